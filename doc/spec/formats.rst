@@ -162,7 +162,8 @@ In the tunnel variant the key has the fields below.
 Bits     Field
 =======  =========================================================
 50       type: 0 source key, 1 destination key
-49:48    class: 0 host (any protocol, port zero), 1 TCP, 2 UDP, 3 unused
+49:48    class: 0 host (ARP and IPv4 other than TCP or UDP, port zero), 1 TCP,
+         2 UDP, 3 unused
 47:32    L4 port, zero for class 0
 31:0     IPv4 address
 =======  =========================================================
@@ -277,7 +278,8 @@ Code  Name                Condition                                           Ch
 ====  ==================  ==================================================  ========
 
 A reason charged to the tenant falls back to the port when the frame's tenant
-is not known. Reasons 4, 1, 2 and 3 are decided at end of frame, so the
+is not known. A frame dropped as SPOOF has no known tenant, because the claimed
+tenant is not trusted. Reasons 4, 1, 2 and 3 are decided at end of frame, so the
 tenant is known when the source lookup (or the tag) was complete by then.
 
 3.11 Frame descriptor

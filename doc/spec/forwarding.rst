@@ -40,6 +40,10 @@ NO_TENANT              uplink, outer header missing or invalid
 PARSE                  frame ends before the needed fields
 =====================  ===========================================================
 
+Lengths and offsets count every frame byte including the FCS, so a frame is
+PARSE only when it ends before the needed field, FCS included. The IPv4 version
+field and the outer header's inner length are not checked on receive.
+
 For IPv4 the header length (IHL) is honoured, so the L4 destination port is
 read at ``14 + 4v + 4*IHL + 2`` on a server port, where ``v`` is one when an
 802.1Q tag is present, plus 24 on an uplink. IHL below five is treated as
@@ -71,7 +75,9 @@ tunnel, ARP        type 0, class 0, sender    type 1, class 0, port 0, target
 4.3 Verdict
 -----------
 
-On a server port a source miss gives UNKNOWN_SOURCE. A source hit names the
+On a server port a source miss gives UNKNOWN_SOURCE. In the tag variant a
+source address with the group bit set is judged UNKNOWN_SOURCE without a
+lookup, because it could otherwise match a flood entry. A source hit names the
 tenant and generation of the frame, and its port mask must contain the ingress
 port or the frame is dropped as SPOOF. The destination lookup then uses that
 tenant and generation with ``use_active`` clear, so both lookups of a frame

@@ -1,0 +1,631 @@
+# ===========================================================================
+# judge.py : model run of a case and comparison with the testbench
+# ===========================================================================
+
+import copy
+from collections import Counter, defaultdict
+from typing import NamedTuple, Optional
+
+from . import formats as fmt
+from . import registers as reg
+from .engine import Config, Engine, Frame, Outcome
+from .exchange import Marker, RxRecord
+from .stimulus import INJECT_RX_ER, INJECT_STALL, WRITE_NS, READ_NS, DRAIN_NS, \
+    schedule
+
+# A frame's source lookup falls within LOOKUP_SPAN_NS after its SFD, and a
+# register write takes effect within EFFECT_SLACK_NS after its QSPI transfer.
+LOOKUP_SPAN_NS = 30000
+EFFECT_SLACK_NS = 2000
+DECISION_SPAN_NS = 45000
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failures = []
+        self.notes = []
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+        return condition
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def note(self, message):
+        self.notes.append(message)
+
+    def summary(self):
+        return "%d passed, %d failed" % (self.passed, len(self.failures))
+
+
+class Choice(NamedTuple):
+    outcome: Outcome
+    version: int
+    event: Optional[object]
+
+
+class FrameResult(NamedTuple):
+    port: int
+    index: int
+    frame: Frame
+    outcome: Optional[Outcome]
+    alternatives: list
+    note: str
+
+
+def describe(outcome):
+    if outcome is None:
+        return "lost"
+    text = fmt.reason_name(outcome.reason)
+    if outcome.charged_to_tenant:
+        text += " tenant %d" % outcome.tenant
+    else:
+        text += " (port)"
+    if outcome.gen is not None and outcome.reason in (fmt.NONE, fmt.POLICED, fmt.NO_ROUTE):
+        text += " gen %d" % outcome.gen
+    if outcome.reason == fmt.NONE:
+        text += " egress 0x%02x" % outcome.egress
+    return text
+
+
+def effect_key(outcome):
+    return (outcome.reason, outcome.tenant, outcome.charged_to_tenant, outcome.egress,
+            outcome.charged_length)
+
+
+class Judge:
+    def __init__(self, case, results=None):
+        self.case = case
+        self.results = results
+        self.variant = case.settings["variant"]
+        self.strict_ports = case.settings.get("strict_ports", 0)
+        self.report = Report()
+        self.frame_results = [[] for _ in range(fmt.PORTS)]
+        self.mac_expected = [dict() for _ in range(fmt.PORTS)]
+
+    # ---- host operations ----------------------------------------------------
+    def replay_host(self):
+        self.op_keys = []
+        flat = []
+        for kind in ("load", "ops", "readback"):
+            for index, op in enumerate(self.case.ops[kind]):
+                self.op_keys.append((kind, index))
+                flat.append(op)
+        self.flat_ops = flat
+        self.registers = reg.RegisterModel(self.variant, Config(self.variant)).run(flat)
+        self.config = self.registers.traffic_config
+        self.engine = Engine(self.config)
+        self.op_times = self.timing(flat)
+        self.go_ns = self.op_times[self.registers.go_index][0] \
+            if self.registers.go_index < len(flat) else 0.0
+
+    def timing(self, flat):
+        """(start, end) of every operation, from the host log or estimated."""
+        times = []
+        if self.results is not None:
+            go_seen = False
+            for number, op in enumerate(flat):
+                key = self.op_keys[number]
+                record = self.results.log.get(key)
+                if op.name == "go":
+                    go_seen = True
+                if record is None:
+                    if go_seen and key[0] != "load":
+                        self.report.fail("host log has no record of %s operation %d"
+                                         % key)
+                    times.append((float("-inf"), float("-inf")))
+                else:
+                    times.append((record.start_ns, record.end_ns))
+            return times
+
+        now = float("-inf")
+        for number, op in enumerate(flat):
+            start = now
+            if op.name == "go":
+                now = start = 0.0
+            elif op.name == "at":
+                now = start = max(now, float(op.a))
+            elif op.name == "wait":
+                now += op.a
+            elif op.name == "wr":
+                now += WRITE_NS
+            elif op.name == "poll" and op.a == reg.COMMIT_STATUS \
+                    and number > 0 and flat[number - 1].name == "wr" \
+                    and flat[number - 1].a == reg.COMMIT \
+                    and (flat[number - 1].b >> 8) & 3 == reg.COMMIT_OP_COMMIT:
+                now += READ_NS + DRAIN_NS
+            else:
+                now += READ_NS
+            times.append((start, now))
+        return times
+
+    def version_window(self, number):
+        """Times between which frames may be judged by version number."""
+        versions = self.registers.versions
+        lower = float("-inf")
+        if number > 0:
+            lower = self.op_times[versions[number].op_index][0] - LOOKUP_SPAN_NS
+        upper = float("inf")
+        if number + 1 < len(versions):
+            upper = self.op_times[versions[number + 1].op_index][1] + EFFECT_SLACK_NS
+        return lower, upper
+
+    def port_events(self, port):
+        events = []
+        for event in self.registers.events:
+            if event.kind in ("clear_cutoff", "shaper") and event.port == port:
+                start, end = self.op_times[event.op_index]
+                poll_end = self.op_times[min(event.op_index + 1, len(self.op_times) - 1)][1]
+                events.append((start - DECISION_SPAN_NS, max(end, poll_end) + EFFECT_SLACK_NS,
+                               event))
+        return events
+
+    def apply_event(self, event):
+        if event.kind == "clear_cutoff":
+            self.engine.clear_cutoff(event.port, event.tenant)
+        else:
+            setting, register = event.setting
+            self.config.shaper[(event.port, event.tenant)] = setting
+            state = self.engine.ports[event.port]
+            if register == reg.SHAPER_GUARD:
+                state.guards[event.tenant].fill()
+            else:
+                state.tokens[event.tenant].fill()
+
+    # ---- ingress ------------------------------------------------------------
+    def reset_windows(self, port):
+        """Nominal receive and core reset windows of a port, from SOFT_RESET."""
+        windows = []
+        held = None
+        for event in self.registers.events:
+            if event.kind != "soft_reset" or event.op_index < self.registers.go_index:
+                continue
+            bits = event.setting & ((1 << port) | reg.SOFT_RESET_CORE)
+            start, end = self.op_times[event.op_index]
+            if bits and held is None:
+                held = (start, "core_reset" if bits & reg.SOFT_RESET_CORE else "rx_reset")
+            elif not bits and held is not None:
+                windows.append((held[0], end, held[1]))
+                held = None
+        return windows
+
+    def records_for(self, port):
+        timed = schedule(self.case.frames[port])
+        if self.results is not None:
+            return self.results.rx[port], timed
+        records = []
+        windows = self.reset_windows(port)
+        for item in timed:
+            frame = item.frame
+            time_ns = self.go_ns + item.time_ns
+            while windows and windows[0][0] <= time_ns:
+                start, end, kind = windows[0]
+                if time_ns <= end:
+                    records.append(Marker(start, kind))
+                    windows[0] = (float("inf"), end, kind)
+                    break
+                if start != float("inf"):
+                    records.append(Marker(start, kind))
+                windows.pop(0)
+            inside = windows and windows[0][0] == float("inf") and time_ns <= windows[0][1]
+            if inside:
+                status = "mac_drop" if windows[0][2] == "core_reset" else "lost"
+                records.append(RxRecord(frame.index, status, time_ns, None, None, None,
+                                        None, None))
+                continue
+            records.append(RxRecord(frame.index, "core", time_ns, item.stamp, None, None,
+                                    None, None))
+            if frame.lost_clock:
+                records.append(Marker(None, "lost_clock"))
+        return records, timed
+
+    def run_port(self, port):
+        report = self.report
+        stimulus = self.case.frames[port]
+        records, timed = self.records_for(port)
+        strict = bool((self.strict_ports >> port) & 1)
+        events = self.port_events(port)
+
+        # Frames without a descriptor just before a core reset may be lost in it
+        may_be_lost = set()
+        waiting = []
+        for entry in records if self.results is not None else []:
+            if isinstance(entry, Marker):
+                if entry.kind == "core_reset":
+                    may_be_lost.update(waiting)
+                waiting = []
+            elif entry.status == "core" and entry.reason is None:
+                waiting.append(entry.index)
+            else:
+                waiting = []
+
+        expected_index = 0
+        in_reset = False
+        mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0}
+        for entry in records:
+            if isinstance(entry, Marker):
+                if entry.kind in ("rx_reset", "lost_clock"):
+                    self.engine.receive_reset(port)
+                    mac.update(frames=0, bytes=0, errors=0, drops=0)
+                    if entry.kind == "lost_clock":
+                        mac["lost"] += 1
+                else:
+                    self.engine.core_reset(port)
+                in_reset = True
+                continue
+
+            if not report.check(entry.index == expected_index and entry.index < len(stimulus),
+                                "port %d: record for frame %d where frame %d was due"
+                                % (port, entry.index, expected_index)):
+                return
+            expected_index += 1
+            source = stimulus[entry.index]
+            if entry.status != "core":
+                report.check(in_reset, "port %d frame %d: %s outside any reset"
+                             % (port, entry.index, entry.status))
+                if entry.status == "mac_drop":
+                    mac["drops"] += 1
+                self.frame_results[port].append(
+                    FrameResult(port, entry.index, None, None, [], entry.status))
+                continue
+            in_reset = False
+
+            time_ns = entry.time_ns
+            if time_ns is None:
+                time_ns = self.go_ns + timed[entry.index].time_ns
+            stamp = entry.stamp if entry.stamp is not None else timed[entry.index].stamp
+            frame = Frame(port, entry.index, source.data,
+                          rx_error=source.injection == INJECT_RX_ER,
+                          stalled=source.injection == INJECT_STALL,
+                          port_down=source.lost_clock, stamp=stamp, time_ns=time_ns)
+            if not frame.port_down:
+                mac["frames"] += 1
+                mac["bytes"] += frame.length
+                if frame.rx_error or not fmt.fcs_ok(frame.data):
+                    mac["errors"] += 1
+            result = self.judge_frame(frame, entry, strict, events,
+                                      entry.index in may_be_lost)
+            self.frame_results[port].append(result)
+            if frame.port_down:
+                self.engine.receive_reset(port)
+                in_reset = True
+
+        report.check(expected_index == len(stimulus),
+                     "port %d: %d of %d frames have a record"
+                     % (port, expected_index, len(stimulus)))
+        self.mac_expected[port] = mac
+
+    def candidates(self, frame, time, events):
+        port_state = self.engine.ports[frame.port]
+        versions = self.registers.versions
+        allowed = []
+        for number in range(port_state.version, len(versions)):
+            lower, upper = self.version_window(number)
+            if lower <= frame.time_ns <= upper:
+                allowed.append(number)
+        if not allowed:
+            allowed = [len(versions) - 1]
+
+        # Events whose window has passed take effect before this frame
+        while events and events[0][1] < frame.time_ns:
+            self.apply_event(events.pop(0)[2])
+        pending = events[0][2] if events and events[0][0] <= frame.time_ns else None
+
+        choices = []
+        for number in allowed:
+            table = versions[number].table
+            for event in ([None, pending] if pending is not None else [None]):
+                saved = None
+                if event is not None:
+                    saved = (copy.deepcopy(port_state), dict(self.config.shaper))
+                    self.apply_event(event)
+                outcome = self.engine.evaluate(frame, table, number, time)
+                choices.append(Choice(outcome, number, event))
+                if self.engine.end_of_frame_ambiguous(frame, outcome) \
+                        and outcome.charged_to_tenant:
+                    other = self.engine.evaluate(frame, table, number, time,
+                                                 known_at_end=False)
+                    choices.append(Choice(other, number, event))
+                if saved is not None:
+                    self.engine.ports[frame.port] = saved[0]
+                    self.config.shaper = saved[1]
+                    port_state = saved[0]
+        return choices
+
+    def consistent(self, outcome, entry, strict):
+        """The outcome as observed, or None when the record contradicts it."""
+        observed = entry.reason
+        if observed is None:
+            return outcome
+        if observed != outcome.reason:
+            late_allowed = fmt.RANK[outcome.reason] >= fmt.RANK[fmt.UNKNOWN_SOURCE]
+            if observed == fmt.LOOKUP_LATE and late_allowed and not strict:
+                outcome = Outcome(fmt.LOOKUP_LATE, None, False, None, 0, 0,
+                                  outcome.version, outcome.tenant_claimed)
+            elif observed == fmt.BUFFER_FULL and not strict \
+                    and outcome.reason in (fmt.NONE, fmt.POLICED):
+                outcome = Outcome(fmt.BUFFER_FULL, None, False, None, 0, 0,
+                                  outcome.version, outcome.tenant_claimed)
+            else:
+                return None
+        if entry.egress is not None and entry.egress != outcome.egress:
+            return None
+        if entry.tenant is not None:
+            if outcome.charged_to_tenant and entry.tenant != outcome.tenant:
+                return None
+            if not outcome.charged_to_tenant and entry.tenant != 0 \
+                    and outcome.reason in fmt.END_OF_FRAME_REASONS:
+                return None
+        if entry.gen is not None and outcome.gen is not None \
+                and outcome.reason in (fmt.NONE, fmt.POLICED, fmt.NO_ROUTE) \
+                and entry.gen != outcome.gen:
+            return None
+        return outcome
+
+    def copies_present(self, frame, outcome):
+        if self.results is None or outcome.reason != fmt.NONE:
+            return False
+        copies = self.engine.copies(frame, outcome)
+        return bool(copies) and all(self.egress_index[egress][data] > 0
+                                    for egress, data in copies.items())
+
+    def judge_frame(self, frame, entry, strict, events, may_be_lost):
+        report = self.report
+        time = self.engine.begin_frame(frame)
+        choices = self.candidates(frame, time, events)
+        distinct = {effect_key(choice.outcome) for choice in choices}
+
+        matching = []
+        for choice in choices:
+            observed = self.consistent(choice.outcome, entry, strict)
+            if observed is not None:
+                matching.append(choice._replace(outcome=observed))
+
+        where = "port %d frame %d" % (frame.port, frame.index)
+        if may_be_lost:
+            judged = [choice for choice in matching
+                      if self.copies_present(frame, choice.outcome)]
+            if not judged:
+                report.note("%s: lost in a core reset" % where)
+                return FrameResult(frame.port, frame.index, frame, None, [], "lost in reset")
+            matching = judged
+
+        if not matching:
+            observed = "%s tenant %s gen %s egress %s" % (
+                fmt.reason_name(entry.reason), entry.tenant, entry.gen,
+                "-" if entry.egress is None else "0x%02x" % entry.egress)
+            report.fail("%s: observed %s, model %s" % (
+                where, observed, " or ".join(sorted({describe(c.outcome) for c in choices}))))
+            chosen = choices[0]
+        else:
+            report.passed += 1
+            effects = {effect_key(choice.outcome) for choice in matching}
+            chosen = matching[0]
+            if len(effects) > 1 and self.results is not None:
+                present = [choice for choice in matching
+                           if self.copies_present(frame, choice.outcome)]
+                if present:
+                    chosen = present[0]
+                elif any(choice.outcome.reason == fmt.NONE for choice in matching):
+                    chosen = [choice for choice in matching
+                              if choice.outcome.reason != fmt.NONE][0]
+                    report.note("%s: no copy sent, taken as %s" % (where, describe(chosen.outcome)))
+                else:
+                    report.fail("%s: outcome is ambiguous (%s) and was not observed"
+                                % (where, " or ".join(describe(c.outcome) for c in matching)))
+
+        if chosen.event is not None:
+            events.pop(0)
+            self.apply_event(chosen.event)
+        self.engine.apply(frame, chosen.outcome, time)
+        alternatives = [choice.outcome for choice in choices] if len(distinct) > 1 else []
+        return FrameResult(frame.port, frame.index, frame, chosen.outcome, alternatives, "")
+
+    # ---- egress -------------------------------------------------------------
+    def build_egress_index(self):
+        self.egress_index = [Counter() for _ in range(fmt.PORTS)]
+        if self.results is None:
+            return
+        for port in range(fmt.PORTS):
+            for entry in self.results.tx[port]:
+                if not isinstance(entry, Marker) and entry.good:
+                    self.egress_index[port][entry.data] += 1
+
+    def expected_copies(self):
+        copies = defaultdict(list)
+        for port in range(fmt.PORTS):
+            for result in self.frame_results[port]:
+                if result.outcome is None or result.outcome.reason != fmt.NONE:
+                    continue
+                for egress, data in sorted(self.engine.copies(result.frame,
+                                                              result.outcome).items()):
+                    copies[port, egress].append((result, data))
+        return copies
+
+    def check_egress(self):
+        report = self.report
+        expected = self.expected_copies()
+        for egress in range(fmt.PORTS):
+            entries = self.results.tx[egress]
+            positions = defaultdict(list)
+            marker_positions = []
+            reset_seen = False
+            for position, entry in enumerate(entries):
+                if isinstance(entry, Marker):
+                    marker_positions.append(position)
+                    reset_seen |= entry.kind in ("tx_reset", "core_reset")
+                elif entry.good:
+                    positions[entry.data].append(position)
+                else:
+                    report.check(reset_seen or any(
+                        isinstance(later, Marker) and later.kind in ("tx_reset", "core_reset")
+                        for later in entries[position:position + 4]),
+                        "egress %d: frame ended with TX_ER away from a reset" % egress)
+            claimed = set()
+            shortfall = spare = 0
+
+            for ingress in range(fmt.PORTS):
+                pair = expected.get((ingress, egress), [])
+                last = -1
+                placed = []
+                for _, data in pair:
+                    found = None
+                    for position in positions.get(data, []):
+                        if position > last and position not in claimed:
+                            found = position
+                            break
+                    if found is not None:
+                        claimed.add(found)
+                        last = found
+                    placed.append(found)
+                below, above = self._account(ingress, egress, pair, placed,
+                                             marker_positions, len(entries))
+                shortfall += below
+                spare += above
+
+            unattributed = self.results.discards.get((None, egress), 0)
+            report.check(shortfall <= unattributed <= spare,
+                         "egress %d: %d discards without an ingress port, %d to %d "
+                         "accounted for" % (egress, unattributed, shortfall, spare))
+
+            for data, where in positions.items():
+                for position in where:
+                    if position not in claimed:
+                        report.fail("egress %d: unexpected frame at record %d (%d bytes)"
+                                    % (egress, position, len(data)))
+            self.mac_expected[egress]["tx"] = self._tx_counts(entries)
+
+    def _account(self, ingress, egress, pair, placed, markers, end):
+        """Missing copies must be discards or fall in a gap across a reset."""
+        report = self.report
+        strict = bool((self.strict_ports >> ingress) & 1)
+        missing = explained = 0
+        run = []
+        previous = -1
+        for (result, _), position in list(zip(pair, placed)) + [((None, None), end)]:
+            if position is None:
+                run.append(result)
+                continue
+            if run:
+                missing += len(run)
+                if any(previous < marker < position for marker in markers):
+                    explained += len(run)
+                elif strict:
+                    report.fail("egress %d: %d copies from strict port %d missing, first "
+                                "frame %d" % (egress, len(run), ingress, run[0].index))
+                run = []
+            previous = position
+        delivered = len(pair) - missing
+        report.passed += delivered
+        discards = self.results.discards.get((ingress, egress), 0)
+        if missing == 0 and discards == 0:
+            return 0, 0
+        if strict:
+            report.check(discards == 0, "egress %d: %d discards from strict port %d"
+                         % (egress, discards, ingress))
+        report.check(discards <= missing, "egress %d from port %d: %d discards but %d "
+                     "copies missing" % (egress, ingress, discards, missing))
+
+        # Copies beyond the pair's own discards go to the unattributed ones
+        below = max(0, missing - explained - discards)
+        above = max(0, missing - discards)
+        return below, above
+
+    @staticmethod
+    def _tx_counts(entries):
+        frames = length = underruns = 0
+        for entry in entries:
+            if isinstance(entry, Marker):
+                if entry.kind == "tx_reset":
+                    frames = length = underruns = 0
+                continue
+            frames += 1
+            length += len(entry.data)
+            if not entry.good:
+                underruns += 1
+        return {"frames": frames, "bytes": length, "underruns": underruns}
+
+    # ---- counters and registers ---------------------------------------------
+    def readback_values(self):
+        values = {}
+        for index, op in enumerate(self.case.ops["readback"]):
+            if op.name != "log":
+                continue
+            record = self.results.log.get(("readback", index))
+            if record is None:
+                self.report.fail("readback operation %d has no logged value" % index)
+                continue
+            values[op.b] = record.value
+        return values
+
+    def check_counters(self):
+        report = self.report
+        values = self.readback_values()
+        unread = 0
+        for label, value in sorted(values.items()):
+            kind, port, tenant, index, high = reg.split_label(label)
+            if high:
+                continue
+            if kind == reg.LABEL_TENANT_COUNTER:
+                full = value | ((values.get(label | 1, 0) & 0xF) << 32)
+                expected = self.engine.ports[port].tenant_counters[tenant][index]
+                report.check(full == expected, "port %d tenant %d %s: read %d, model %d"
+                             % (port, tenant, fmt.TENANT_COUNTER_NAMES[index], full, expected))
+            elif kind == reg.LABEL_PORT_COUNTER:
+                expected = self.engine.ports[port].port_counters[tenant]
+                report.check(value == expected, "port %d counter %s: read %d, model %d"
+                             % (port, fmt.reason_name(tenant), value, expected))
+            elif kind == reg.LABEL_CUTOFF:
+                expected = int(tenant in self.engine.ports[port].cutoff)
+                report.check((value & 1) == expected, "port %d tenant %d cut-off: read %d, "
+                             "model %d" % (port, tenant, value & 1, expected))
+            elif kind == reg.LABEL_MAC_COUNTER:
+                expected = self.mac_counter(port, index)
+                if expected is None:
+                    unread += 1
+                    continue
+                report.check(value == expected & fmt.MAC_COUNTER_MASK,
+                             "port %d %s: read %d, expected %d"
+                             % (port, fmt.MAC_COUNTER_NAMES[index], value, expected))
+            elif kind == reg.LABEL_REGISTER:
+                address = (label >> 4) & 0xFF
+                expected = self.registers.expected_register(address)
+                if expected is not None:
+                    report.check(value == expected, "register 0x%04x: read 0x%08x, model "
+                                 "0x%08x" % (address, value, expected))
+        if unread:
+            report.note("%d MAC counters had no expectation" % unread)
+
+    def mac_counter(self, port, index):
+        expected = self.mac_expected[port]
+        tx = expected.get("tx")
+        if index == fmt.RX_FRAMES:
+            return expected.get("frames")
+        if index == fmt.RX_BYTES:
+            return expected.get("bytes")
+        if index == fmt.RX_FCS_ERRORS:
+            return expected.get("errors")
+        if index == fmt.RX_FIFO_DROPS:
+            return expected.get("drops")
+        if index == fmt.LOST_CLOCK:
+            return expected.get("lost")
+        if tx is None:
+            return None
+        return {fmt.TX_FRAMES: tx["frames"], fmt.TX_BYTES: tx["bytes"],
+                fmt.TX_UNDERRUNS: tx["underruns"]}[index]
+
+    # ---- whole case ---------------------------------------------------------
+    def run(self):
+        self.replay_host()
+        self.build_egress_index()
+        for port in range(fmt.PORTS):
+            self.run_port(port)
+        if self.results is not None:
+            self.check_egress()
+            self.check_counters()
+        return self.report

@@ -1,0 +1,783 @@
+# ===========================================================================
+# stimulus.py : seeded scenarios for the top-level testbench
+# ===========================================================================
+
+import random
+from typing import NamedTuple
+
+from . import formats as fmt
+from . import registers as reg
+from .engine import Config, ShaperSetting
+from .host import HostModel, check_limits, clear_cutoff, configure_ports, \
+    configure_shapers
+
+# ---- injections -------------------------------------------------------------
+INJECT_NONE = 0
+INJECT_FCS = 1
+INJECT_RX_ER = 2
+INJECT_PAUSE = 3
+INJECT_STALL = 4
+INJECTION_NAMES = {INJECT_NONE: "none", INJECT_FCS: "fcs", INJECT_RX_ER: "rx_er",
+                   INJECT_PAUSE: "pause", INJECT_STALL: "stall"}
+
+# A pause of the receive clock up to PAUSE_SAFE byte times is never seen by
+# the supervisor (32 host cycles, 80 byte times), and one of PAUSE_LOST or
+# more always is. The generator uses nothing in between.
+PAUSE_SAFE = 50
+PAUSE_LOST = 120
+REJOIN_BYTES = 2500
+REJOIN_GAP = 3500
+
+MIN_GAP = 12
+BYTE_NS = 8.0
+WRITE_NS = 1300
+READ_NS = 1600
+DRAIN_NS = 20480
+LOCAL_MAC = 0x02AA00000001
+PEER_MAC = 0x02BB00000001
+
+
+def rate_of(fraction):
+    return min(0xFFFF, int(fraction * 65536))
+
+
+class StimulusFrame(NamedTuple):
+    index: int
+    gap: int
+    data: bytes
+    injection: int = INJECT_NONE
+    offset: int = 0
+    duration: int = 0
+    note: str = ""
+
+    @property
+    def lost_clock(self):
+        return self.injection == INJECT_PAUSE and self.duration >= PAUSE_LOST
+
+
+class TimedFrame(NamedTuple):
+    frame: StimulusFrame
+    stamp: int
+    time_ns: float
+    end_ns: float
+
+
+def schedule(frames):
+    """Nominal START stamp and SFD time of every frame of one port."""
+    result = []
+    cycles = 0
+    wall = 0.0
+    base = 0
+    for frame in frames:
+        cycles += frame.gap + 7
+        wall += (frame.gap + 7) * BYTE_NS
+        stamp = (cycles - base) & 0xFFFF
+        sfd_ns = wall
+        cycles += 1 + len(frame.data)
+        wall += (1 + len(frame.data)) * BYTE_NS
+        if frame.injection == INJECT_PAUSE:
+            wall += frame.duration * BYTE_NS
+            if frame.lost_clock:
+                base = cycles - len(frame.data) + frame.offset + REJOIN_BYTES
+        result.append(TimedFrame(frame, stamp, sfd_ns, wall))
+    return result
+
+
+# ---- hosts and tables -------------------------------------------------------
+class Station(NamedTuple):
+    tenant: int
+    port: int
+    number: int
+    mac: int
+    ip: int
+    remote: bool
+
+
+class World:
+    """Tenants, their stations and the tables and frames derived from them."""
+
+    def __init__(self, variant, uplinks):
+        self.variant = variant
+        self.uplinks = list(uplinks)
+        self.stations = {}
+
+    def station(self, tenant, port, number):
+        remote = port in self.uplinks
+        prefix = 0x020100000000 if remote else 0x020000000000
+        mac = prefix | (tenant << 16) | (port << 8) | number
+        third = 100 + port if remote else port
+        ip = (10 << 24) | (tenant << 16) | (third << 8) | number
+        found = Station(tenant, port, number, mac, ip, remote)
+        self.stations.setdefault(tenant, []).append(found)
+        return found
+
+    def flood_mask(self, tenant):
+        mask = 0
+        for station in self.stations.get(tenant, []):
+            mask |= 1 << station.port
+        return mask
+
+    def broadcast_ip(self, tenant):
+        return (10 << 24) | (tenant << 16) | 0xFFFF
+
+    def station_entries(self, station, port_mask=None):
+        """Table entries of one station, on its own port unless told."""
+        mask = 1 << station.port if port_mask is None else port_mask
+        if self.variant == fmt.TAG:
+            return {fmt.mac_key(station.mac): mask}
+        result = {}
+        if not station.remote:
+            result[fmt.tunnel_key(fmt.KEY_SOURCE, fmt.CLASS_HOST, 0, station.ip)] = mask
+        for key_class, l4_port in ((fmt.CLASS_HOST, 0), (fmt.CLASS_TCP, 80),
+                                   (fmt.CLASS_UDP, 53)):
+            result[fmt.tunnel_key(fmt.KEY_DESTINATION, key_class, l4_port,
+                                  station.ip)] = mask
+        return result
+
+    def flood_entries(self, tenant, port_mask=None):
+        mask = self.flood_mask(tenant) if port_mask is None else port_mask
+        if self.variant == fmt.TAG:
+            return {fmt.flood_key(tenant): mask}
+        address = self.broadcast_ip(tenant)
+        return {fmt.tunnel_key(fmt.KEY_DESTINATION, fmt.CLASS_HOST, 0, address): mask,
+                fmt.tunnel_key(fmt.KEY_DESTINATION, fmt.CLASS_UDP, 53, address): mask}
+
+    def entries(self, tenant):
+        result = {}
+        for station in self.stations.get(tenant, []):
+            result.update(self.station_entries(station))
+        result.update(self.flood_entries(tenant))
+        return result
+
+    # ---- frames -------------------------------------------------------------
+    def inner_frame(self, source, destination, length, kind="udp", vlan=None,
+                    options=b"", sequence=0):
+        """Frame bytes with FCS as a server port would send them."""
+        if destination == "broadcast":
+            destination_mac = 0xFFFFFFFFFFFF
+            destination_ip = self.broadcast_ip(source.tenant)
+        else:
+            destination_mac = destination.mac
+            destination_ip = destination.ip
+        marker = bytes([source.port, (sequence >> 16) & 0xFF, (sequence >> 8) & 0xFF,
+                        sequence & 0xFF])
+        link = 14 + (4 if vlan is not None else 0)
+
+        if kind == "arp":
+            packet = fmt.arp_packet(1, source.mac, source.ip, 0, destination_ip)
+            data = fmt.ethernet(destination_mac, source.mac, fmt.ETYPE_ARP,
+                                packet + marker, vlan, pad=False)
+            data += bytes(max(0, length - 4 - len(data)))
+            return fmt.append_fcs(data)
+
+        transport = {"udp": 8, "tcp": 20, "other": 0}[kind]
+        payload_length = length - 4 - link - 20 - len(options) - transport
+        if payload_length < 0:
+            raise ValueError("frame of %d bytes is too short for its headers" % length)
+        payload = (marker * (payload_length // 4 + 1))[:payload_length]
+        if kind == "udp":
+            segment = fmt.udp_datagram(1024 + sequence % 4096, 53, payload)
+            protocol = fmt.PROTOCOL_UDP
+        elif kind == "tcp":
+            segment = fmt.tcp_segment(1024 + sequence % 4096, 80, payload, sequence)
+            protocol = fmt.PROTOCOL_TCP
+        else:
+            segment = payload
+            protocol = 47
+        packet = fmt.ipv4_packet(source.ip, destination_ip, protocol, segment,
+                                 options, identification=sequence)
+        data = fmt.ethernet(destination_mac, source.mac, fmt.ETYPE_IPV4, packet,
+                            vlan, pad=False)
+        return fmt.append_fcs(data)
+
+    def frame(self, source, destination, length, kind="udp", vlan=None,
+              options=b"", sequence=0):
+        """Frame as received on the source's port, edits included."""
+        if not source.remote:
+            return self.inner_frame(source, destination, length, kind, vlan,
+                                    options, sequence)
+        insert = fmt.insert_bytes(self.variant)
+        inner = self.inner_frame(source, destination, length - insert, kind, vlan,
+                                 options, sequence)[:-4]
+        if self.variant == fmt.TAG:
+            body = inner[:12] + fmt.tenant_tag(source.tenant, 0) + inner[12:]
+        else:
+            body = fmt.outer_header(LOCAL_MAC, PEER_MAC, source.tenant, 0,
+                                    len(inner)) + inner
+        return fmt.append_fcs(body)
+
+
+def raw_frame(length, destination=0x020000000001, source=0x020000000002,
+              fill=0x5A):
+    """A frame of any length with a correct FCS, for runts."""
+    data = (fmt.mac_bytes(destination) + fmt.mac_bytes(source)
+            + bytes([fill]) * max(0, length - 16))[:max(0, length - 4)]
+    return fmt.append_fcs(data)
+
+
+# ---- scenario ---------------------------------------------------------------
+class Scenario:
+    def __init__(self, name, variant, seed, scale, uplinks=(7,)):
+        self.name = name
+        self.variant = variant
+        self.seed = seed
+        self.scale = max(1, scale)
+        self.random = random.Random("%s-%d-%d" % (name, variant, seed))
+        self.world = World(variant, uplinks)
+        self.config = Config(variant)
+        for port in uplinks:
+            self.config.uplink[port] = True
+        self.config.local_mac = LOCAL_MAC
+        self.config.peer_mac = PEER_MAC
+        self.load_ops = reg.OpList()
+        self.host_ops = reg.OpList()
+        self.readback_ops = reg.OpList()
+        self.load_ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY,
+                           "lookups ready")
+        self.host = HostModel(variant, self.load_ops)
+        self.ports = [[] for _ in range(fmt.PORTS)]
+        self.ppm = [self.random.choice((-100, -60, -20, 20, 60, 100))
+                    for _ in range(fmt.PORTS)]
+        self.strict_ports = 0
+        self.tenants = set()
+        self.description = ""
+        self.warnings = []
+        self.sequence = 0
+        self.timed_ops = []
+
+    # ---- set-up -------------------------------------------------------------
+    def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
+        self.config.shaper[(port, tenant)] = ShaperSetting(rate, burst, threshold,
+                                                           window)
+        self.tenants.add(tenant)
+
+    def load_tables(self):
+        for tenant in sorted(self.world.stations):
+            self.host.preload(tenant, self.world.entries(tenant))
+            self.tenants.add(tenant)
+
+    def add(self, port, data, gap=MIN_GAP, injection=INJECT_NONE, offset=0,
+            duration=0, note=""):
+        frame = StimulusFrame(len(self.ports[port]), max(MIN_GAP, gap), bytes(data),
+                              injection, offset, duration, note)
+        self.ports[port].append(frame)
+        return frame
+
+    def length(self, low, high):
+        return self.random.randint(low, high)
+
+    def next_sequence(self):
+        self.sequence += 1
+        return self.sequence
+
+    def send(self, source, destination, length, gap=MIN_GAP, kind="udp", vlan=None,
+             options=b"", note=""):
+        data = self.world.frame(source, destination, length, kind, vlan, options,
+                                self.next_sequence())
+        return self.add(source.port, data, gap, note=note)
+
+    def port_time(self, port):
+        timed = schedule(self.ports[port])
+        return timed[-1].end_ns if timed else 0.0
+
+    def at(self, time_ns, note=""):
+        self.host_ops.add("at", int(time_ns), 0, 0, note)
+
+    # ---- output -------------------------------------------------------------
+    def finish(self):
+        """Configuration, go, timed operations and the readback list."""
+        self.warnings = check_limits(self.variant, self.config, self.host.entries)
+        setup = reg.OpList()
+        setup.read(reg.ID, 0xFFFFFFFF, reg.ID_VALUE, "identify")
+        setup.read(reg.BUILD, 1, self.variant)
+        setup.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
+        setup.write(reg.PHY_RESET, 0, "release PHY resets")
+        configure_ports(setup, self.config)
+        configure_shapers(setup, self.config)
+        setup.add("go", note="start traffic")
+        self.host_ops.ops = setup.ops + self.host_ops.ops
+        self.build_readback()
+
+    def traffic_end_ns(self):
+        return max(self.port_time(port) for port in range(fmt.PORTS))
+
+    def build_readback(self, pairs=None, reasons=None):
+        """Counter reads after traffic, all of them unless narrowed."""
+        ops = self.readback_ops = reg.OpList()
+        ops.add("at", int(self.traffic_end_ns() + 60000), 0, 0, "traffic drained")
+        active_ports = [port for port in range(fmt.PORTS) if self.ports[port]]
+        if pairs is None:
+            pairs = {(port, tenant) for (port, tenant) in self.config.shaper
+                     if port in active_ports}
+        pairs = sorted(pairs)
+        for port, tenant in pairs:
+            for index in range(8):
+                address = reg.core_address(reg.UNIT_TENANT_COUNTERS, port, tenant, index)
+                label = reg.make_label(reg.LABEL_TENANT_COUNTER, port, tenant, index)
+                ops.core_read(address, label, "port %d tenant %d %s" % (
+                    port, tenant, fmt.TENANT_COUNTER_NAMES[index]))
+            address = reg.core_address(reg.UNIT_CUTOFF, port, tenant, reg.CUTOFF_FLAG)
+            ops.core_read(address, reg.make_label(reg.LABEL_CUTOFF, port, tenant),
+                          "port %d tenant %d cut-off" % (port, tenant))
+        for port in active_ports:
+            for reason in sorted(fmt.REASON_NAMES):
+                if reason in (fmt.NONE, fmt.POLICED, fmt.CUTOFF):
+                    continue
+                if reasons is not None and reason not in reasons.get(port, ()):
+                    continue
+                address = reg.core_address(reg.UNIT_PORT_COUNTERS, port, 0, reason)
+                label = reg.make_label(reg.LABEL_PORT_COUNTER, port, reason)
+                ops.core_read(address, label, "port %d %s" % (port, fmt.reason_name(reason)))
+        for port in range(fmt.PORTS):
+            for index in range(8):
+                ops.mac_read(port, index, "port %d %s" % (port, fmt.MAC_COUNTER_NAMES[index]))
+        for word in range(4):
+            for base in (reg.ACTIVE_GEN, reg.ABORTED, reg.UNSYNCED):
+                ops.log(base + word, reg.make_label(reg.LABEL_REGISTER, 0, 0, base + word))
+
+
+# ---- traffic helpers --------------------------------------------------------
+PAIRS = ((0, 1), (2, 3), (4, 5), (6, 7))
+
+
+def tenant_world(scenario, tenants, ports, stations_per_port=1):
+    """Stations of each tenant on the given ports, by tenant and port."""
+    result = {}
+    for tenant in tenants:
+        result[tenant] = {}
+        for port in ports:
+            result[tenant][port] = [scenario.world.station(tenant, port, number + 1)
+                                    for number in range(stations_per_port)]
+    return result
+
+
+def pair_world(scenario, tenants_per_pair, first_tenant=1):
+    """Tenants that live on one pair of ports each, as (tenant, port, peer)."""
+    flows = []
+    tenant = first_tenant
+    for port, peer in PAIRS:
+        for _ in range(tenants_per_pair):
+            near = scenario.world.station(tenant, port, 1)
+            far = scenario.world.station(tenant, peer, 1)
+            flows.append((tenant, near, far))
+            flows.append((tenant, far, near))
+            tenant += 1
+    return flows
+
+
+def shape_stations(scenario, rate, burst, threshold=0, window=12):
+    for tenant, stations in scenario.world.stations.items():
+        for port in sorted({station.port for station in stations}):
+            scenario.shaper(port, tenant, rate, burst, threshold, window)
+
+
+def fit_rates(scenario, limit=0.97):
+    """Scale committed rates so that every egress port stays inside its limit."""
+    from .host import senders, RATE_SUM_LIMIT
+    entries = {tenant: scenario.world.entries(tenant) for tenant in scenario.world.stations}
+    worst = 0
+    for egress in range(fmt.PORTS):
+        pairs = senders(scenario.variant, scenario.config, entries, egress)
+        worst = max(worst, sum(scenario.config.setting(port, tenant).rate
+                               for port, tenant in pairs))
+    if worst > RATE_SUM_LIMIT * limit:
+        factor = RATE_SUM_LIMIT * limit / worst
+        for key, setting in list(scenario.config.shaper.items()):
+            scenario.config.shaper[key] = setting._replace(rate=int(setting.rate * factor))
+
+
+def charge_on_wire(variant, length, ingress_uplink, egress_uplink):
+    insert = fmt.insert_bytes(variant)
+    if ingress_uplink:
+        return length - insert + fmt.PREAMBLE_AND_GAP
+    if egress_uplink:
+        return length + insert + fmt.PREAMBLE_AND_GAP
+    return length + fmt.PREAMBLE_AND_GAP
+
+
+def pacing_gap(variant, length, ingress_uplink, egress_uplink, load=1.0):
+    """Gap that keeps one port's frames at a share of the egress line rate."""
+    charge = charge_on_wire(variant, length, ingress_uplink, egress_uplink)
+    return max(MIN_GAP, -(-int(charge * 1000) // int(load * 1000)) - length - 8)
+
+
+def pair_traffic(scenario, flows, length_of, count, kind="udp", vlan=None, options=b"",
+                 load=1.0):
+    """Round-robin frames of every flow on its port, paced below line rate."""
+    by_port = {}
+    for _, source, destination in flows:
+        by_port.setdefault(source.port, []).append((source, destination))
+    for port, port_flows in sorted(by_port.items()):
+        uplink = scenario.config.uplink[port]
+        egress_uplink = scenario.config.uplink[port_flows[0][1].port]
+        length = length_of(uplink)
+        gap = pacing_gap(scenario.variant, length, uplink, egress_uplink, load)
+        for number in range(count):
+            source, destination = port_flows[number % len(port_flows)]
+            scenario.send(source, destination, length, gap, kind, vlan, options)
+
+
+def conforming_rate(scenario, flows, length_of, load=1.0, margin=1.02):
+    """Committed rate for pair_traffic, within the limit of every egress port.
+
+    At full load the rate falls short of the frames by the 200 ppm margin, and
+    the burst covers the difference over a short run.
+    """
+    from .host import RATE_SUM_LIMIT
+    per_port = {}
+    for _, source, _ in flows:
+        per_port[source.port] = per_port.get(source.port, 0) + 1
+    share = max(1, max(per_port.values()))
+    return min(rate_of(load * margin / share), RATE_SUM_LIMIT // share)
+
+
+# ---- scenarios --------------------------------------------------------------
+def smoke(scenario):
+    scenario.description = "a few frames of every kind on four ports"
+    world = scenario.world
+    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7], 2)
+    shape_stations(scenario, rate_of(0.12), 3000, threshold=4)
+    scenario.load_tables()
+    a0, a1, a2, ar = (stations[1][port][0] for port in (0, 1, 2, 7))
+    b1, b2, br = (stations[2][port][0] for port in (1, 2, 7))
+    insert = fmt.insert_bytes(scenario.variant)
+    for _ in range(scenario.scale):
+        scenario.send(a0, a1, 64, 100, note="server to server")
+        scenario.send(a0, ar, 128, 100, kind="tcp", note="server to uplink")
+        scenario.send(a0, "broadcast", 96, 100, note="broadcast")
+        scenario.send(b1, b2, 200, 100, kind="other", note="other IP")
+        scenario.send(b1, br, 1522, 100, note="largest to uplink")
+        scenario.send(ar, a0, 64 + insert, 100, note="uplink to server")
+        scenario.send(br, b2, 300, 100, kind="tcp", note="uplink to server")
+        scenario.send(ar, "broadcast", 120, 100, note="uplink broadcast")
+        scenario.send(b2, stations[1][0][1], 80, 100, note="other tenant, no route")
+        data = world.frame(a2, a0, 100, sequence=scenario.next_sequence())
+        scenario.add(2, fmt.corrupt_fcs(data), 100, INJECT_FCS, note="bad FCS")
+        stranger = Station(3, 2, 9, 0x020000030209, (10 << 24) | (3 << 16) | 0x0209, False)
+        scenario.add(2, world.frame(stranger, a0, 90, sequence=scenario.next_sequence()),
+                     100, note="unknown source")
+        scenario.add(0, world.frame(a1._replace(port=0), a2, 90,
+                                    sequence=scenario.next_sequence()),
+                     100, note="spoofed source")
+
+
+def smallest(scenario):
+    scenario.description = "smallest frames on all eight ports at line rate"
+    flows = pair_world(scenario, 2)
+    length_of = lambda uplink: fmt.smallest_frame(scenario.variant, uplink)
+    shape_stations(scenario, conforming_rate(scenario, flows, length_of), 4000)
+    scenario.load_tables()
+    pair_traffic(scenario, flows, length_of, 40 * scenario.scale)
+    scenario.strict_ports = 0xFF
+
+
+def largest(scenario):
+    scenario.description = "largest frames on all eight ports at line rate"
+    flows = pair_world(scenario, 2)
+    length_of = lambda uplink: fmt.largest_frame(scenario.variant, uplink)
+    shape_stations(scenario, conforming_rate(scenario, flows, length_of), 8000)
+    scenario.load_tables()
+    pair_traffic(scenario, flows, length_of, 6 * scenario.scale, kind="tcp")
+    scenario.strict_ports = 0xFF
+
+
+def errors(scenario):
+    scenario.description = "receive errors, runts, oversize frames and parse cases"
+    world = scenario.world
+    variant = scenario.variant
+    insert = fmt.insert_bytes(variant)
+    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 3, 7])
+    shape_stations(scenario, rate_of(0.1), 3000, threshold=3, window=14)
+    scenario.load_tables()
+    a = {port: stations[1][port][0] for port in (0, 1, 2, 3, 7)}
+    b = {port: stations[2][port][0] for port in (0, 1, 2, 3, 7)}
+    gap = 200
+    for _ in range(scenario.scale):
+        good = world.frame(a[0], a[1], 100, sequence=scenario.next_sequence())
+        scenario.add(0, good, gap, INJECT_RX_ER, 40, note="RX_ER")
+        bad = world.frame(a[0], a[1], 100, sequence=scenario.next_sequence())
+        scenario.add(0, fmt.corrupt_fcs(bad), gap, INJECT_FCS, note="bad FCS")
+        paused = world.frame(a[0], a[1], 300, sequence=scenario.next_sequence())
+        scenario.add(0, paused, gap, INJECT_PAUSE, 120, PAUSE_SAFE - 10,
+                     note="short clock pause")
+        scenario.send(a[0], a[1], 64, gap, note="good")
+
+        for length in (16, 40, 60, 63):
+            scenario.add(1, raw_frame(length, a[2].mac, a[1].mac), gap, note="runt")
+        scenario.send(a[1], a[2], 1522, gap, note="largest")
+        scenario.send(a[1], a[2], 1523, gap, note="oversize")
+        scenario.send(a[1], a[2], 2100, gap, note="above 2,047 bytes")
+
+        scenario.send(b[2], b[3], 64, gap, note="good")
+        if variant == fmt.TUNNEL:
+            frame = world.inner_frame(b[2], b[3], 90, sequence=scenario.next_sequence())
+            scenario.add(2, fmt.append_fcs(frame[:14] + bytes([0x44]) + frame[15:-4]), gap,
+                         note="IHL below five")
+            long_header = world.inner_frame(b[2], b[3], 130, kind="tcp", vlan=5,
+                                            options=bytes(40),
+                                            sequence=scenario.next_sequence())
+            scenario.add(2, fmt.append_fcs(long_header[:66]), gap,
+                         note="L4 port beyond the frame end")
+            other = fmt.ethernet(b[3].mac, b[2].mac, 0x8137, bytes(80))
+            scenario.add(2, fmt.append_fcs(other), gap, note="not IP")
+            scenario.send(b[2], b[3], 64, gap, kind="arp", note="ARP")
+        else:
+            group = Station(2, 2, 1, b[2].mac | (1 << 40), b[2].ip, False)
+            scenario.add(2, world.frame(group, b[3], 80, sequence=scenario.next_sequence()),
+                         gap, note="group source address")
+
+        tagged = bytearray(world.frame(b[7], b[3], 100 + insert,
+                                       sequence=scenario.next_sequence())[:-4])
+        tagged[14] = 0x02
+        scenario.add(7, fmt.append_fcs(bytes(tagged)), gap, note="bad edit version")
+        scenario.send(b[7], b[3], 63 + insert, gap, note="uplink runt")
+        scenario.send(b[7], b[3], 1523 + insert, gap, note="uplink oversize")
+        scenario.send(b[7], a[2], 100 + insert, gap, note="other tenant, no route")
+        scenario.send(b[7], b[3], 100 + insert, gap, note="good")
+
+
+def r1_broadcast(scenario):
+    scenario.description = "broadcast from a server port to a server port and an uplink"
+    stations = tenant_world(scenario, [1], [0, 1, 7])
+    shape_stations(scenario, rate_of(0.3), 3000)
+    scenario.load_tables()
+    insert = fmt.insert_bytes(scenario.variant)
+    kind = "arp" if scenario.variant == fmt.TAG else "udp"
+    for number in range(6 * scenario.scale):
+        length = (64, 200, 1500)[number % 3]
+        scenario.send(stations[1][0][0], "broadcast", length, 3000, kind=kind,
+                      note="broadcast to ports 1 and 7")
+        scenario.send(stations[1][7][0], "broadcast", length + insert, 3000,
+                      note="uplink broadcast to ports 0 and 1")
+    scenario.strict_ports = 0xFF
+
+
+def r3_bursts(scenario):
+    scenario.description = "0.6 of line rate to the uplink plus six bursts of one largest frame"
+    stations = {tenant: tenant_world(scenario, [tenant], [port, 7])[tenant]
+                for tenant, port in ((1, 0), (2, 1), (3, 2), (4, 3), (5, 4), (6, 5), (7, 6))}
+    scenario.load_tables()
+    scenario.shaper(0, 1, rate_of(0.6), 3000)
+    for tenant in range(2, 8):
+        scenario.shaper(tenant - 1, tenant, rate_of(0.066), 1600)
+    charge = charge_on_wire(scenario.variant, 64, False, True)
+    gap = int(charge / 0.59) - 64 - 8
+    for _ in range(120 * scenario.scale):
+        scenario.send(stations[1][0][0], stations[1][7][0], 64, gap, note="tenant A")
+    for tenant in range(2, 8):
+        scenario.send(stations[tenant][tenant - 1][0], stations[tenant][7][0], 1522, 2000,
+                      note="one-frame burst")
+    scenario.strict_ports = 0xFF
+
+
+def r6_ip_options(scenario):
+    scenario.description = "VLAN IPv4 with the largest IP options at line rate"
+    flows = pair_world(scenario, 2)
+    insert = fmt.insert_bytes(scenario.variant)
+    length_of = lambda uplink: 90 + (insert if uplink else 0)
+    shape_stations(scenario, conforming_rate(scenario, flows, length_of), 6000)
+    scenario.load_tables()
+    options = bytes([1] * 39 + [0])
+    pair_traffic(scenario, flows, length_of, 40 * scenario.scale, vlan=100,
+                 options=options)
+    scenario.strict_ports = 0xFF
+
+
+def r7_clock_loss(scenario):
+    scenario.description = "receive clock of port 2 stopped inside frames three times"
+    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 3, 7])
+    shape_stations(scenario, rate_of(0.08), 3000, threshold=2, window=16)
+    scenario.load_tables()
+    victim, peer = stations[1][2][0], stations[1][3][0]
+    for _ in range(3 * scenario.scale):
+        for _ in range(5):
+            scenario.send(victim, peer, 200, 200)
+        data = scenario.world.frame(victim, peer, 600, sequence=scenario.next_sequence())
+        scenario.add(2, data, 200, INJECT_PAUSE, 300, 400, note="clock lost")
+        scenario.send(victim, peer, 200, REJOIN_GAP, note="after rejoin")
+        for _ in range(8):
+            scenario.send(stations[2][0][0], stations[2][1][0], scenario.length(64, 600), 300)
+            scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 600), 300)
+
+
+def r8_runt_flood(scenario):
+    scenario.description = "runt floods on ports 0 and 1, smallest frames on the other six"
+    flows = [flow for flow in pair_world(scenario, 2) if flow[1].port >= 2]
+    length_of = lambda uplink: fmt.smallest_frame(scenario.variant, uplink)
+    shape_stations(scenario, conforming_rate(scenario, flows, length_of), 4000)
+    scenario.load_tables()
+    pair_traffic(scenario, flows, length_of, 60 * scenario.scale)
+    for port in (0, 1):
+        sources = [station for station in scenario.world.stations[1 + port]
+                   if station.port == port]
+        source = sources[0]
+        for _ in range(120 * scenario.scale):
+            scenario.add(port, raw_frame(16, 0x020000000000 | (source.tenant << 16) | 0x0101,
+                                         source.mac), MIN_GAP, note="runt")
+    scenario.strict_ports = 0xFC
+
+
+def mid_update(scenario):
+    scenario.description = "two updates of tenant 1 in mid-traffic, the second after sync"
+    world = scenario.world
+    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7])
+    extra = {name: world.station(1, 1, number)
+             for name, number in (("removed", 2), ("added", 3), ("moved", 4), ("later", 5))}
+    for name in ("added", "later"):
+        world.stations[1].remove(extra[name])
+    shape_stations(scenario, rate_of(0.16), 3000)
+    scenario.load_tables()
+
+    # Update 1 removes one station, adds one and moves one to port 2
+    first = dict(scenario.host.entries[1])
+    for key in world.station_entries(extra["removed"]):
+        del first[key]
+    first.update(world.station_entries(extra["added"]))
+    first.update(world.station_entries(extra["moved"], 1 << 2))
+    second = dict(first)
+    second.update(world.station_entries(extra["later"]))
+
+    source = stations[1][0][0]
+    targets = [stations[1][2][0], extra["removed"], extra["added"], extra["moved"],
+               extra["later"]]
+    for number in range(90 * scenario.scale):
+        scenario.send(source, targets[number % len(targets)], scenario.length(64, 200), 700)
+        scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 400), 900)
+        remote_target = targets[2 + number % 3] if number % 2 else source
+        scenario.send(stations[1][7][0], remote_target, scenario.length(100, 200), 800)
+
+    scenario.host.ops = scenario.host_ops
+    scenario.at(30000, "update 1 of tenant 1")
+    scenario.host.update(1, first)
+    scenario.at(220000, "update 2 of tenant 1")
+    scenario.host.update(1, second)
+
+
+def sram_reset(scenario):
+    scenario.description = "SRAM-domain reset in mid-update, a lost write and a refused commit"
+    world = scenario.world
+    stations = tenant_world(scenario, [1, 2], [0, 1, 7])
+    late = world.station(1, 1, 7)
+    world.stations[1].remove(late)
+    shape_stations(scenario, rate_of(0.15), 3000)
+    scenario.load_tables()
+    for number in range(60 * scenario.scale):
+        scenario.send(stations[1][0][0], late if number % 2 else stations[1][1][0],
+                      scenario.length(64, 300), 400)
+        scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 300), 400)
+
+    staged = dict(scenario.host.entries[1])
+    staged.update(world.station_entries(late))
+    host = scenario.host
+    host.ops = scenario.host_ops
+    ops = scenario.host_ops
+    scenario.at(20000, "SRAM-domain reset while an update is staged")
+    ops.write(reg.SOFT_RESET, reg.SOFT_RESET_SRAM, "hold the SRAM domain in reset")
+    host.stage(1, staged, expect_lost=True)
+    ops.read(reg.ABORTED, 2, 2, "tenant 1 aborted")
+    ops.write(reg.SOFT_RESET, 0, "release the SRAM domain")
+    ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
+    ops.write(reg.COMMIT, 1, "commit refused while aborted")
+    ops.poll(reg.COMMIT_STATUS, 1, 0)
+    ops.read(reg.COMMIT_STATUS, 2, 2)
+    host.rewrite_tenant(1)
+    host.commit(1)
+    host.reconcile(1)
+
+
+def resets(scenario):
+    scenario.description = "each domain reset alone in mid-traffic"
+    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7])
+    shape_stations(scenario, rate_of(0.08), 3000)
+    scenario.load_tables()
+    for _ in range(100 * scenario.scale):
+        scenario.send(stations[1][0][0], stations[1][1][0], scenario.length(64, 300), 300)
+        scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 300), 300)
+        scenario.send(stations[1][7][0], stations[1][2][0], scenario.length(100, 300), 300)
+    ops = scenario.host_ops
+    for time_ns, bits, name in ((40000, 1 << 0, "receive port 0"),
+                                (100000, reg.SOFT_RESET_TX, "transmit"),
+                                (160000, reg.SOFT_RESET_CORE, "core"),
+                                (220000, reg.SOFT_RESET_SRAM, "SRAM")):
+        scenario.at(time_ns, "reset the %s domain" % name)
+        ops.write(reg.SOFT_RESET, bits)
+        ops.add("wait", 2000)
+        ops.write(reg.SOFT_RESET, 0)
+        if bits == reg.SOFT_RESET_SRAM:
+            ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
+
+
+def attack(scenario):
+    scenario.description = "one tenant floods and sends runts while others hold their rates"
+    flows = pair_world(scenario, 1)
+    attacker = 20
+    attack_flows = []
+    for port, peer in PAIRS:
+        near = scenario.world.station(attacker, port, 1)
+        far = scenario.world.station(attacker, peer, 1)
+        attack_flows += [(attacker, near, far), (attacker, far, near)]
+    length_of = lambda uplink: fmt.smallest_frame(scenario.variant, uplink)
+    honest_rate = rate_of(0.55)
+    for tenant, source, _ in flows:
+        scenario.shaper(source.port, tenant, honest_rate, 4000)
+    for _, source, _ in attack_flows:
+        scenario.shaper(source.port, attacker, rate_of(0.05), 400, threshold=6, window=12)
+    scenario.load_tables()
+
+    count = 48 * scenario.scale
+    for (tenant, source, destination), (_, bad_source, bad_destination) in zip(flows,
+                                                                              attack_flows):
+        uplink = scenario.config.uplink[source.port]
+        length = length_of(uplink)
+        gap = pacing_gap(scenario.variant, length, uplink,
+                         scenario.config.uplink[destination.port])
+        for number in range(count):
+            if number % 2 == 0:
+                scenario.send(source, destination, length, gap, note="committed")
+            elif number % 6 == 3 and not uplink:
+                whole = scenario.world.frame(bad_source, bad_destination, 100,
+                                             sequence=scenario.next_sequence())
+                scenario.add(source.port, fmt.append_fcs(whole[:36]), gap,
+                             note="attacker runt")
+            else:
+                scenario.send(bad_source, bad_destination, length, gap, note="attacker")
+    # Clear the cut-off on port 0 after the flood, then send again there
+    clear_time = scenario.traffic_end_ns() + 10000
+    scenario.at(clear_time, "clear the attacker's cut-off on port 0")
+    clear_cutoff(scenario.host_ops, 0, attacker)
+    tenant, source, destination = flows[0]
+    _, bad_source, bad_destination = attack_flows[0]
+    resume_gap = int((clear_time + 30000 - scenario.port_time(0)) / BYTE_NS)
+    for number in range(12 * scenario.scale):
+        gap = resume_gap if number == 0 else 200
+        if number % 2:
+            scenario.send(bad_source, bad_destination, 64, gap, note="attacker after clear")
+        else:
+            scenario.send(source, destination, 64, gap, note="committed")
+
+
+SCENARIOS = {
+    "smoke": smoke,
+    "smallest": smallest,
+    "largest": largest,
+    "errors": errors,
+    "r1_broadcast": r1_broadcast,
+    "r3_bursts": r3_bursts,
+    "r6_ip_options": r6_ip_options,
+    "r7_clock_loss": r7_clock_loss,
+    "r8_runt_flood": r8_runt_flood,
+    "mid_update": mid_update,
+    "sram_reset": sram_reset,
+    "resets": resets,
+    "attack": attack,
+}
+
+
+def build(name, variant, seed=1, scale=1):
+    if name not in SCENARIOS:
+        raise KeyError("unknown scenario %r, known: %s"
+                       % (name, ", ".join(sorted(SCENARIOS))))
+    scenario = Scenario(name, variant, seed, scale)
+    SCENARIOS[name](scenario)
+    scenario.finish()
+    return scenario
