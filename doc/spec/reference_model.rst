@@ -131,9 +131,11 @@ has a shaper setting on that ingress port and a destination entry whose port
 mask holds the egress port, and the two ports are not both uplinks. Beyond
 the pooled-buffer condition of section 9.5 the host model gives the warning
 ``BURST_LIMIT``. The crossbar stores frames in 128-byte pages and caps the
-space held for one egress port at 4,096 bytes per ingress buffer. A burst is
-therefore counted as the pages of its worst frame length, which is one byte
-above a page multiple, and the limit is checked with these two figures.
+space held for one egress port at 4,096 bytes per ingress buffer. A burst may
+mix frame lengths, so it is counted as the largest number of stored bytes that
+any mix of frames with that many charged bytes can take. This is a knapsack
+over the shortest frame of each page count, and the limit is checked with that
+figure and the two above.
 
 10.4 Stimulus
 -------------

@@ -2,6 +2,8 @@
 # host.py : table placement, update procedure and configuration limits
 # ===========================================================================
 
+import functools
+
 from . import formats as fmt
 from . import registers as reg
 from .table import TableImage
@@ -164,23 +166,33 @@ class HostModel:
         for place, way in self.places_of(tenant):
             current[way.stored, self._index_of(place)] = (place, way)
 
-        # Removed and changed entries leave the inactive generation
+        # A refused update leaves the shadow table as it was, so every change
+        # is undone when a key finds no free way.
         touched = []
-        for key, port_mask in old.items():
-            index, stored = fmt.split_key(self.variant, key)
-            place, way = current[stored, index]
-            if entries.get(key) != port_mask:
-                self.set_way(place, way._replace(gen_mask=1 << active))
-                touched.append(place)
+        undo = []
+        try:
+            # Removed and changed entries leave the inactive generation
+            for key, port_mask in old.items():
+                index, stored = fmt.split_key(self.variant, key)
+                place, way = current[stored, index]
+                if entries.get(key) != port_mask:
+                    undo.append((place, self.way_at(place)))
+                    self.set_way(place, way._replace(gen_mask=1 << active))
+                    touched.append(place)
 
-        # New and changed entries go live in the inactive generation only
-        for key, port_mask in sorted(entries.items()):
-            if old.get(key) == port_mask:
-                continue
-            index, stored = fmt.split_key(self.variant, key)
-            place = self.free_place(index)
-            self.set_way(place, fmt.Way(1 << inactive, tenant, stored, port_mask))
-            touched.append(place)
+            # New and changed entries go live in the inactive generation only
+            for key, port_mask in sorted(entries.items()):
+                if old.get(key) == port_mask:
+                    continue
+                index, stored = fmt.split_key(self.variant, key)
+                place = self.free_place(index)
+                undo.append((place, self.way_at(place)))
+                self.set_way(place, fmt.Way(1 << inactive, tenant, stored, port_mask))
+                touched.append(place)
+        except HostError:
+            for place, way in reversed(undo):
+                self.set_way(place, way)
+            raise
 
         self.entries[tenant] = dict(entries)
         self.write_places(touched, tenant, "stage tenant %d" % tenant, expect_lost)
@@ -270,17 +282,26 @@ def senders(variant, config, entries, egress):
     return pairs
 
 
+@functools.lru_cache(maxsize=None)
 def stored_bytes(variant, burst):
     """Worst-case buffer space taken by a burst of charged bytes.
 
-    Frames are stored in whole pages, so the worst burst is made of frames
-    one byte longer than a page multiple.
+    Frames are stored in whole pages, and a burst may mix frame lengths, so
+    the worst case is a knapsack over the shortest frame of each page count.
     """
-    worst = burst
-    for length in range(fmt.MIN_FRAME, fmt.largest_frame(variant, True) + 1):
-        pages = -(-length // PAGE_BYTES)
-        worst = max(worst, burst // (length + fmt.PREAMBLE_AND_GAP) * pages * PAGE_BYTES)
-    return worst
+    largest = fmt.largest_frame(variant, True)
+    items = []
+    for pages in range(1, -(-largest // PAGE_BYTES) + 1):
+        length = max(fmt.MIN_FRAME, (pages - 1) * PAGE_BYTES + 1)
+        items.append((length + fmt.PREAMBLE_AND_GAP, pages * PAGE_BYTES))
+    best = [0] * (burst + 1)
+    for budget in range(1, burst + 1):
+        value = best[budget - 1]
+        for charge, stored in items:
+            if charge <= budget:
+                value = max(value, best[budget - charge] + stored)
+        best[budget] = value
+    return max(burst, best[burst])
 
 
 def check_limits(variant, config, entries):
