@@ -86,8 +86,10 @@ Address  Name             Type  Fields
 0x0061   MDIO_STATUS      RO    [0] busy, [31:16] read data
 =======  ===============  ====  ============================================
 
-A write to TBL_CMD, COMMIT, CORE_CMD or MAC_CMD while its busy bit is set is
-ignored. The table, commit and counter protocols are given in sections 5 and
+A write to TBL_CMD, CORE_CMD or MAC_CMD while its busy bit is set is
+ignored. A write to COMMIT while a commit is busy is ignored too and sets
+COMMIT_STATUS bit 1. The BUILD fields come from the core's constant
+``core_info`` output, because the shell does not depend on the variant. The table, commit and counter protocols are given in sections 5 and
 8.4.
 
 8.3 MAC counters

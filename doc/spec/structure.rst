@@ -70,6 +70,7 @@ Signal                Width       Dir       Meaning
 ``creg_done``         1           out       one-cycle completion, may be the same cycle
 ``creg_rdata``        36          out       valid with ``creg_done``
 ``cutoff_event``      1           out       one-cycle pulse when a tenant is cut off
+``core_info``         16          out       constant, BUILD register bits 15:0
 ====================  ==========  ========  ==============================================
 
 The ``cfg_*`` signals are copies of host registers held in ``core_clk`` by

@@ -1,0 +1,109 @@
+// ===========================================================================
+// async_fifo.sv : gray-pointer FIFO, first word fall-through
+// ===========================================================================
+
+module async_fifo #(
+  parameter int WIDTH = 18,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_valid,
+  output logic                  wr_ready,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic [DEPTH_LOG2:0]   wr_used,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_valid,
+  input  logic                  rd_ready,
+  output logic [WIDTH-1:0]      rd_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+
+  // ---- whole-FIFO reset ----------------------------------------------------
+  // Either side's reset clears both pointers, so the side not in reset sees
+  // full or empty until both are released.
+  logic rd_rst_at_wr, wr_rst_at_rd, wr_hold, rd_hold;
+
+  reset_sync u_rd_rst_at_wr (.clk(wr_clk), .rst_in(rd_rst), .rst_out(rd_rst_at_wr));
+  reset_sync u_wr_rst_at_rd (.clk(rd_clk), .rst_in(wr_rst), .rst_out(wr_rst_at_rd));
+
+  logic wr_rst_any, rd_rst_any;
+  assign wr_rst_any = wr_rst | rd_rst_at_wr;
+  assign rd_rst_any = rd_rst | wr_rst_at_rd;
+
+  reset_sync u_wr_hold (.clk(wr_clk), .rst_in(wr_rst_any), .rst_out(wr_hold));
+  reset_sync u_rd_hold (.clk(rd_clk), .rst_in(rd_rst_any), .rst_out(rd_hold));
+
+  // ---- storage -------------------------------------------------------------
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(logic [DEPTH_LOG2:0] g);
+    logic [DEPTH_LOG2:0] b;
+    b[DEPTH_LOG2] = g[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // ---- write side ----------------------------------------------------------
+  logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_gray_at_wr, rd_bin_at_wr;
+  logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
+  logic                wr_fire;
+
+  assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
+  assign wr_used      = wr_bin - rd_bin_at_wr;
+  assign wr_ready     = !wr_hold && (wr_used != DEPTH[DEPTH_LOG2:0]);
+  assign wr_fire      = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_fire) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_fire) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+  end
+
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_rd_ptr_sync (
+    .clk(wr_clk), .rst(wr_hold), .d(rd_gray), .q(rd_gray_at_wr));
+
+  // ---- read side -----------------------------------------------------------
+  logic                mem_has_data, load;
+
+  assign mem_has_data = (rd_gray != wr_gray_at_rd);
+  assign load         = mem_has_data && (!rd_valid || rd_ready);
+
+  always_ff @(posedge rd_clk) begin
+    if (load) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_hold) begin
+    if (rd_hold) begin
+      rd_bin   <= '0;
+      rd_gray  <= '0;
+      rd_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+      if (load)          rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
+  end
+
+  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) u_wr_ptr_sync (
+    .clk(rd_clk), .rst(rd_hold), .d(wr_gray), .q(wr_gray_at_rd));
+
+endmodule
