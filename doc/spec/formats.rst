@@ -69,7 +69,8 @@ byte times while the port is idle.
 
 The MAC admits a frame only when the FIFO has at least 800 free entries at the
 SFD. Otherwise the whole frame is discarded at the MAC and counted there. The
-core reads faster than line rate, so an admitted frame is never cut short.
+core reads faster than line rate, so an admitted frame is cut short only by a
+reset, which flushes the FIFO as a whole and leaves no START without its END.
 
 3.3 Transmit FIFO entries
 -------------------------
@@ -87,7 +88,8 @@ Type  Name         Bits 15:0
 
 The MAC starts a frame when 32 entries or a whole frame are buffered. It adds
 seven preamble bytes, the SFD and at least 12 bytes of gap. An underrun inside
-a frame drives TX_ER for the rest of the frame.
+a frame, which only a reset can cause, sends one byte time with TX_ER and ends
+the frame.
 
 3.4 Internal stream
 -------------------

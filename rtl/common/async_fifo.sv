@@ -56,10 +56,25 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_at_rd;
   logic                wr_fire;
 
+  // decoded read pointer and full flag registered, off the write-enable path
+  logic [DEPTH_LOG2:0] rd_bin_q;
+  logic                wr_full;
+
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
-  assign wr_used      = wr_bin - rd_bin_at_wr;
-  assign wr_ready     = !wr_hold && (wr_used != DEPTH[DEPTH_LOG2:0]);
+  assign wr_used      = wr_bin - rd_bin_q;
+  assign wr_ready     = !wr_hold && !wr_full;
   assign wr_fire      = wr_valid && wr_ready;
+
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      rd_bin_q <= '0;
+      wr_full  <= 1'b0;
+    end else begin
+      rd_bin_q <= rd_bin_at_wr;
+      wr_full  <= wr_fire ? (wr_used == (DEPTH_LOG2 + 1)'(DEPTH - 1))
+                          : (wr_used == (DEPTH_LOG2 + 1)'(DEPTH));
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_fire) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
