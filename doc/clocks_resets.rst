@@ -1,0 +1,386 @@
+.. ==========================================================================
+.. clocks_resets.rst : clock and reset plan with the crossing list
+.. ==========================================================================
+
+Clocks and Resets
+=================
+
+1. Clocks
+---------
+
+The engine runs in fourteen clock domains. Eight receive clocks come from the
+PHYs, and the other six are made by two PLLs from one 25 MHz reference
+oscillator. PLL_SYS is the lower-left PLL and makes the transmit, core and
+host clocks. PLL_SRAM is the lower-right PLL and makes the SRAM clock and its
+read-capture clock. The domains are listed below.
+
+===============  ===========  ====================  ===========================================
+Clock            Frequency    Source                Contents
+===============  ===========  ====================  ===========================================
+``rx_clk[n]``    125 MHz,     ``rgmii_rxc[n]`` pin  RGMII capture, MAC receive, RX FIFO write
+                 100 ppm                            side, receive counters
+``tx_clk``       125 MHz      PLL_SYS CLKOP         MAC transmit of all ports, TX FIFO read
+                                                    side, transmit counters
+``core_clk``     93.75 MHz    PLL_SYS CLKOS2        the whole core, core side of every FIFO
+                                                    and of the configuration copy
+``host_clk``     50 MHz       PLL_SYS CLKOS3        QSPI slave, register file, MDIO, lost-clock
+                                                    supervisor, reset sequencer
+``sram_clk``     125 MHz      PLL_SRAM CLKOP        SRAM controller, arbiter, SRAM pins
+``sram_rd_clk``  125 MHz      PLL_SRAM CLKOS        SRAM read-data capture only
+``ref_clk``      25 MHz       ``clk_ref`` pin       power-on counter, PLL_SYS reference
+===============  ===========  ====================  ===========================================
+
+Every pair of domains is treated as asynchronous, except the transfer from
+``sram_rd_clk`` to ``sram_clk``. The three PLL_SYS outputs share one VCO, but
+no path relies on their phase.
+
+1.1 PLL settings
+~~~~~~~~~~~~~~~~
+
+Both PLLs take CLKOP as feedback, so the VCO runs at the reference times
+``CLKFB_DIV`` times the CLKOP divider over ``CLKI_DIV``, which is
+25 MHz x 5 x 6 / 1 = 750 MHz. The phase detector runs at 25 MHz. Each output
+is the VCO over its own divider, and an output whose ``CPHASE`` is its
+divider less one is in phase with the feedback. The settings are listed below.
+
+==========  ======  ===  ======  ======  ==========  ==========  ===============
+PLL         Output  DIV  CPHASE  FPHASE  Frequency   Period      Clock
+==========  ======  ===  ======  ======  ==========  ==========  ===============
+PLL_SYS     CLKOP   6    5       0       125 MHz     8.000 ns    ``tx_clk``
+PLL_SYS     CLKOS2  8    7       0       93.75 MHz   10.667 ns   ``core_clk``
+PLL_SYS     CLKOS3  15   14      0       50 MHz      20.000 ns   ``host_clk``
+PLL_SRAM    CLKOP   6    5       0       125 MHz     8.000 ns    ``sram_clk``
+PLL_SRAM    CLKOS   6    5 + P   P mod   125 MHz     8.000 ns    ``sram_rd_clk``
+                         div 8   8
+==========  ======  ===  ======  ======  ==========  ==========  ===============
+
+``P`` is the ``SRAM_RD_PHASE`` parameter of ``tie_shell``, from 0 to 47. One
+step is an eighth of a VCO period, 166.7 ps, so ``sram_rd_clk`` lags
+``sram_clk`` by ``P`` x 166.7 ps, at most 7.83 ns. The value is chosen in
+the SRAM timing budget. The 750 MHz VCO and the 25 MHz phase detector are
+assumed to lie inside the device's PLL ranges (a VCO of 400 to 800 MHz),
+which no tool here checks.
+
+``scripts/cdc_check.py`` checks these figures on the netlist. It derives
+each domain by tracing every clock pin back to a pin or a PLL output,
+computes the PLL outputs from the cell parameters, and fails when a frequency
+differs from this table.
+
+1.2 Clock networks
+~~~~~~~~~~~~~~~~~~
+
+Every clock is carried on the primary clock network through a DCCA. No edge
+clock is used, because the RGMII and SRAM I/O cells are X1 gearing
+(IDDRX1F, ODDRX1F), which take the primary clock. The fabric has 16 primary
+clock lines into every tile, and the design uses 14 of them. The entry of
+each clock is listed below, with the pad-to-DCCA route of the probe run
+recorded in ``runs/cdc-check.md``.
+
+=====================  ==========================================  ==============
+Clock                  Entry                                       Pad to DCCA
+=====================  ==========================================  ==============
+``rx_clk[0..5]``       PCLKT7_0/1, PCLKT6_0/1, PCLKT2_0/1 pins,    0.25 ns
+                       dedicated route to the DCCA
+``rx_clk[6]``          GR_PCLK2_0 (L26), general routing           0.82 ns
+``rx_clk[7]``          GR_PCLK2_1 (N30), general routing           0.60 ns
+``ref_clk``            AD32 (LRC_GPLL0T_IN) into PLL_SRAM, and     not timed
+                       through ``u_ref_dcc`` to PLL_SYS
+PLL outputs            DCCA placed by nextpnr                      not timed
+=====================  ==========================================  ==============
+
+nextpnr-ecp5 gives the primary network itself zero delay, so only the pad to
+DCCA part of a clock's insertion delay appears in its figures. The receive
+budget therefore treats the insertion delay of the primary network as an
+assumed figure. Note that the general-routing entry of ports 6 and 7 is
+routed again in every place and route, because the shell lock fixes cells
+and not routes, so its delay can differ between the two variants.
+
+Three outputs look like clocks at the pins but are data inside the device.
+TXC and the SRAM clock leave through ODDRX1F cells driven with constant
+levels, and MDC is a register toggled on a ``host_clk`` enable.
+
+2. Resets
+---------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously through a three-stage ``reset_sync`` in its own clock. A
+release therefore takes effect on the third rising edge of the domain's clock
+after the request falls. A domain whose clock has stopped stays in reset
+until the clock returns. The sources are listed below.
+
+===============  ==============================================  ===============
+Reset            Asserted by                                     Released in
+===============  ==============================================  ===============
+``host_rst``     power-on count, PLL_SYS lock loss               ``host_clk``
+``rx_rst[n]``    SOFT_RESET bit n, supervisor hold of port n,    ``rx_clk[n]``,
+                 ``host_rst`` sources                            inside the MAC
+``tx_rst``       SOFT_RESET bit 8, ``host_rst`` sources          ``tx_clk``, then
+                                                                 in each MAC
+``core_rst``     SOFT_RESET bit 9, ``host_rst`` sources          ``core_clk``
+``sram_rst``     SOFT_RESET bit 10 after the quiesce, PLL_SRAM   ``sram_clk``
+                 lock loss at once, ``host_rst`` sources
+===============  ==============================================  ===============
+
+The power-on count runs for 1,024 reference cycles (41 us) from
+configuration and needs no reset of its own. Each SOFT_RESET bit holds its
+domain for as long as it is set. The supervisor holds a port after 32 quiet
+``host_clk`` cycles (640 ns) and releases it after 1,000 cycles (20 us) of
+toggles. An SRAM-domain reset requested by SOFT_RESET is taken between
+bursts, after ``quiesce_ack`` or after 64 ``host_clk`` cycles (1.28 us).
+
+2.1 Reset of one domain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The effect of each reset taken alone is listed below. A PLL lock loss is
+listed as its own row because it asserts several resets at once.
+
+=================  =========================  ==========================  ======================================
+Domain             Cleared                    Kept                        Seen by the other domains
+=================  =========================  ==========================  ======================================
+``rx_clk[n]``      framing, byte-time stamp,  every register, DELAYF      ``port_down[n]`` high two core cycles
+                   receive counters, RX FIFO  setting, ``rx_alive``,      after the request, ``rx_valid[n]``
+                   of port n, frame in        LOST_CLOCK, other ports     low, the frame in progress ended as
+                   progress                                               PORT_DOWN and charged to the port,
+                                                                          buckets of the port re-based, counter
+                                                                          reads 0 to 3 end with the error bit,
+                                                                          STATUS port-up bit n low
+``tx_clk``         transmit state and         every register, the core    ``tx_ready`` low on all eight ports,
+                   counters, all eight TX     and its queues              TX_EN low at once on every port, rest
+                   FIFOs                                                  of an interrupted frame taken and
+                                                                          dropped, copies held past the
+                                                                          crossbar hold bound dropped and
+                                                                          counted, reads 4 to 6 end with the
+                                                                          error bit, STATUS bit 10
+``core_clk``       parser, access check,      every register, the         RX FIFO and TX FIFO of every port
+                   shaper state and cut-off   ``cfg_*`` copies, tenant    flushed with ``rx_valid`` and
+                   flags, buffers and         configuration and           ``tx_ready`` low, a frame being
+                   queues, crossbar drop      counters in core RAM        received cut and counted in
+                   counters, lookup FIFOs                                 RX_FIFO_DROPS, a frame being sent
+                                                                          ended with TX_ER, core register
+                                                                          commands ended with the error bit,
+                                                                          ``cfg_*`` sent again after release,
+                                                                          STATUS bit 11
+``sram_clk``       controller state,          every register,             ``lk_req_ready`` low on all ports,
+                   ``sram_clk`` mirror of     ACTIVE_GEN, SRAM contents,  answers in flight lost and their
+                   the active bits, command   the core                    frames dropped as LOOKUP_LATE, a
+                   in progress, lookup                                    command in progress ended without
+                   FIFOs                                                  ``cmd_done`` and its tenant marked
+                                                                          ABORTED, STATUS bits 12 and 13
+``host_clk``       every register, DELAYF     the tables in the SRAM      every other domain held in reset,
+                   settings, LOST_CLOCK,                                  PHY_RESET back at 0xFF
+                   QSPI and MDIO state
+PLL_SYS lock loss  as ``host_clk``, and       the tables in the SRAM      as ``host_clk``, and the host must
+                   every other domain                                     treat it as a power-on and write the
+                                                                          tables and ACTIVE_GEN again
+PLL_SRAM loss      as ``sram_clk``, taken at  as ``sram_clk``             as ``sram_clk``, and a burst in
+                   once without a quiesce                                 progress can be cut, which leaves
+                                                                          that command reported lost
+=================  =========================  ==========================  ======================================
+
+A receive reset held by the supervisor ends with the MAC ignoring the frame
+in progress at release until RX_DV falls, so the port rejoins at the next
+start of frame without reconfiguration. After an SRAM-domain release the
+register file sends LOAD_ACTIVE first, and ``lk_req_ready`` stays low until
+the mirror has been reloaded and the hold-off has passed.
+
+2.2 Boundaries in reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. Each
+boundary and the way it refuses are listed below.
+
+=================================  ===========================================
+Boundary                           While either side is in reset
+=================================  ===========================================
+RX FIFO, rx_clk to core_clk        reset as a whole, ``rx_valid`` low, the MAC
+                                   admits no frame
+TX FIFO, core_clk to tx_clk        reset as a whole, ``tx_ready`` low, the MAC
+                                   starts no frame
+Lookup FIFOs, core_clk, sram_clk   reset as a whole on ``core_rst`` or
+                                   ``sram_rst``, ``lk_req_ready`` low, no
+                                   answer
+Table commands, to sram_clk        ``cmd_start`` dropped while
+                                   ``sram_rst_at_host`` is high, ``cmd_busy``
+                                   falls without ``cmd_done``
+Core registers, to core_clk        a command ends at once with the error bit
+                                   while the core is in reset or its release
+                                   has not been seen in ``host_clk``
+MAC counters, to rx_clk, tx_clk    a read ends with ``cnt_error`` while the
+                                   counter's domain is in reset or enters it
+Configuration copy, to core_clk    both ends reset only by ``host_rst``, the
+                                   copy is sent again after every core release
+=================================  ===========================================
+
+Each asynchronous FIFO synchronises the other side's reset into its own
+clock and holds its pointers until both sides are released, so the side that
+is not in reset reports empty or full for the whole reset and for six of its
+own cycles after the other side's release.
+
+3. Clock Crossings
+------------------
+
+3.1 Methods
+~~~~~~~~~~~
+
+Every crossing uses one of the methods below. The bound is the largest
+routed delay from the launching register to the capturing one.
+
+===================  ====================================  ===============================
+Method               Used for                              Routed delay bound
+===================  ====================================  ===============================
+two-flop             one independent bit, a toggle or a    none, the first stage has one
+                     level, into ``sync_bits``             destination period less the
+                                                           route to resolve
+gray pointer         FIFO pointers and the TX frame-ready  skew below one destination
+                     count, one bit changes per step       period
+RAM read             FIFO entries, read only after their   one destination period
+                     write pointer has crossed
+held data            request and acknowledge handshakes,   one destination period
+                     data held from start to done
+reset                asynchronous assertion, release       none, the release is
+                     through ``reset_sync``                synchronous in the destination
+independent bits     several unrelated levels through one  none, as two-flop
+                     ``sync_bits``
+DELAYF control       ``LOADN``, ``MOVE``, ``DIRECTION``    none, the cell has no clock
+                     from ``delay_stepper``
+phase                ``sram_rd_clk`` falling edge to       the time from the launching
+                     ``sram_clk``                          edge to the next ``sram_clk``
+                                                           edge, set by the read phase
+===================  ====================================  ===============================
+
+Held data is stable for at least two destination cycles before the toggle
+that announces it leaves the second synchroniser stage, so one destination
+period is a bound with margin. The gray-pointer bound keeps every bit of one
+pointer value in the same destination sample or the next one. A DELAYF step
+changes the data delay while data passes, so the setting is changed while the
+port is disabled, and a frame received during a step may arrive with a bad
+FCS.
+
+3.2 Crossing list
+~~~~~~~~~~~~~~~~~
+
+The crossings of the design are listed below. Rows marked x8 occur once per
+port. The list was read from the RTL and is the one that
+``scripts/cdc_check.py`` finds in the netlist, where each row is one or more
+lines of its output.
+
+=====================================  ===================  ================  ================
+Signals                                Domains              Method            Unit
+=====================================  ===================  ================  ================
+RX FIFO write pointer, 12 bits, x8     rx to core           gray pointer      ``async_fifo``
+RX FIFO read pointer, 12 bits, x8      core to rx           gray pointer      ``async_fifo``
+RX FIFO entries, 18 bits, x8           rx to core           RAM read          ``async_fifo``
+TX FIFO write pointer, 11 bits, x8     core to tx           gray pointer      ``async_fifo``
+TX FIFO read pointer, 11 bits, x8      tx to core           gray pointer      ``async_fifo``
+TX FIFO entries, 18 bits, x8           core to tx           RAM read          ``async_fifo``
+TX frame-ready count, 11 bits, x8      core to tx           gray pointer      ``mac_tx_fifo``
+FIFO resets, both directions, x8       rx, tx and core      reset             ``async_fifo``,
+                                                                              ``mac_*_fifo``
+``enable``, x8                         host to rx           two-flop          ``rgmii_mac``
+counter request toggles, x8            host to rx and tx    two-flop          ``mac_counters``
+counter select, 2 bits, x8             host to rx and tx    held data         ``mac_counters``
+counter acknowledge toggles, x8        rx and tx to host    two-flop          ``mac_counters``
+counter values, 32 bits, x8            rx and tx to host    held data         ``mac_counters``
+MAC domain resets seen in host, x8     rx and tx to host    reset             ``mac_counters``
+``rx_alive``, 8 bits                   rx to host           independent bits  ``lost_clock``
+DELAYF controls, 3 per pin, x8         host to DELAYF       DELAYF control    ``rgmii_mac``
+``rx_rst`` requests                    host to rx           reset             ``clock_reset``
+``port_down``, 8 bits                  host, ref, PLL lock  independent bits  ``core_sync``
+                                       to core              with logic
+configuration copy, 240 bits           host to core         held data         ``core_sync``
+cut-off event toggles                  core to host         two-flop          ``core_sync``
+core register command, 65 bits         host to core         held data         ``core_bridge``
+core register result, 37 bits          core to host         held data         ``core_bridge``
+core register toggles                  host and core        two-flop          ``core_bridge``
+domain resets                          host, ref, PLL lock  reset             ``clock_reset``
+                                       to every domain
+reset states and PLL locks, 4 bits     tx, core, PLL lock   independent bits  ``clock_reset``
+                                       to host
+QSPI pins, 6 bits                      pins to host         independent bits  ``qspi_slave``
+MDIO pin                               pin to host          two-flop          ``mdio_master``
+table command, 159 bits                host to sram         held data         ``sram_ctrl``
+table command toggles                  host and sram        two-flop          ``sram_ctrl``
+``quiesce_req``, quiesced              host and sram        two-flop          ``sram_ctrl``
+lookups accepted                       sram to core, host   two-flop with     ``sram_ctrl``
+                                                            logic, open
+lookup request FIFOs, 67 bits, x8      core to sram         gray pointer,     ``async_fifo``
+                                                            RAM read
+lookup answer FIFOs, 60 bits, x8       sram to core         gray pointer,     ``async_fifo``
+                                                            RAM read
+SRAM reset seen in host and core       sram to host, core   reset, two-flop   ``sram_ctrl``
+SRAM read data, 36 bits                sram_rd to sram      phase             ``sram_phy``
+=====================================  ===================  ================  ================
+
+Two rows are explained here. ``port_down`` is taken from ``rx_rst``, which is the
+``host_clk`` request ORed with the power-on and lock-loss reset, so there is
+logic in front of its synchroniser. Each input of that OR changes only
+between resets, so it cannot produce a pulse that was not a reset, and the
+check lists it with that reason. The lookups-accepted level of the SRAM
+controller is decoded from a counter in front of two synchronisers, where a
+decoding glitch can reach the other domain. It is listed as open in section
+3.4.
+
+The pins of the RGMII receive ports are captured in their own ``rx_clk[n]``
+and the SRAM data in ``sram_rd_clk``. These are interface timing, covered by
+the interface budgets, and are not crossings.
+
+3.3 Timing in the flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr-ecp5 checks a path between two clocks only when both clocks have a
+single common driver through combinational cells. The PLL outputs, the
+receive pins and the reference are all separate drivers, so every pair of
+domains here is unrelated. For unrelated clocks nextpnr computes no slack and
+passes or fails nothing. It prints the worst path of each pair as a
+cross-domain path report and a ``Max delay`` line after routing, and it
+ignores ``set_false_path``. Every crossing is therefore routed and reported
+but never held to a limit by the tool.
+
+The bounds of section 3.1 are checked on the routed log by
+``scripts/cdc_check.py --timing``. It reads the last ``Max delay`` block,
+maps each clock net to its domain, and fails when a pair's delay is not below
+one destination period, when the ``sram_rd_clk`` to ``sram_clk`` pair has no
+phase given (``--sram-rd-phase``), or when a line or clock name is not
+understood. The worst path of a pair bounds every path of that pair, so one
+figure per pair is enough. Paths from or to a pin are reported and left to
+the interface budgets. Note that reset assertion paths into ``reset_sync``
+are timed in the same pairs and must meet the same bound, which is stricter
+than they need.
+
+The largest delay of each pair in the probe run of ``runs/cdc-check.md`` was
+4.59 ns (``ref_clk`` into the ``rx_clk[7]`` reset synchroniser), against the
+smallest bound of 8.0 ns. The placed and routed full design has not yet been
+checked this way.
+
+3.4 Structural check
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cdc_check.py`` elaborates the whole design with yosys, flattens it
+and finds every register, RAM port and I/O register whose data, enable or
+asynchronous input is driven, through any logic, from a register of another
+domain or from an asynchronous pin. A crossing passes only when it lands on
+the first stage of a ``sync_bits`` or ``reset_sync`` straight from one
+register, or when it matches an entry of the script's crossing list, which
+gives each method and its reason. It also fails when a first synchroniser
+stage drives anything but the second, when a clock comes from logic, when a
+cell cannot be seen into, and when a list entry matches nothing in the full
+design. The check runs with ``python3 scripts/cdc_check.py`` and its bad
+inputs with ``python3 scripts/cdc_check.py --cases tests/cases/cdc``.
+
+The check is structural. It does not prove that held data is sampled only
+after its toggle, that a pointer is really gray coded, or that two
+independent bits are used independently. Those rules are kept by the shared
+``handshake`` and ``async_fifo`` modules and covered by their unit
+testbenches.
+
+The current state is listed below, from the runs in ``runs/cdc-check.md``.
+
+=========================================================  ===================
+Item                                                       State
+=========================================================  ===================
+Every crossing of the design found and listed              met, 523 rows
+Bad inputs rejected, 19 cases                              met
+``sram_ctrl`` lookups-accepted level, logic in front       open, fails the
+                                                           check
+Routed delays of the full design within their bounds       not yet run
+=========================================================  ===================

@@ -1,0 +1,1006 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# cdc_check.py : clock crossings in the netlist against the crossing list
+# ===========================================================================
+
+import argparse
+import fnmatch
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, "build", "clocking", "cdc")
+PROG = "cdc_check"
+
+# ---- clock sources ---------------------------------------------------------
+# Domains are found by tracing every clock pin back to a top-level input or a
+# PLL output. The tables below only give those sources their usual names.
+PIN_CLOCKS = {"clk_ref": ("ref_clk", 25.0)}
+PIN_CLOCKS.update({"rgmii_rxc[%d]" % n: ("rx_clk[%d]" % n, 125.0) for n in range(8)})
+
+PLL_OUTPUTS = {
+    ("X2/Y94/EHXPLL_LL", "CLKOP"):    "tx_clk",
+    ("X2/Y94/EHXPLL_LL", "CLKOS2"):   "core_clk",
+    ("X2/Y94/EHXPLL_LL", "CLKOS3"):   "host_clk",
+    ("X124/Y94/EHXPLL_LR", "CLKOP"):  "sram_clk",
+    ("X124/Y94/EHXPLL_LR", "CLKOS"):  "sram_rd_clk",
+}
+
+PLAN_MHZ = {
+    "ref_clk": 25.0, "tx_clk": 125.0, "core_clk": 93.75, "host_clk": 50.0,
+    "sram_clk": 125.0, "sram_rd_clk": 125.0,
+}
+PLAN_MHZ.update({"rx_clk[%d]" % n: 125.0 for n in range(8)})
+
+# ---- source-synchronous inputs ---------------------------------------------
+# These pins are captured in the named domain and are timed in the interface
+# budgets. Every other input pin is asynchronous and must be synchronised.
+def pin_capture(pin):
+    match = re.fullmatch(r"rgmii_rxd\[(\d+)\]", pin)
+    if match:
+        return "rx_clk[%d]" % (int(match.group(1)) // 4)
+    match = re.fullmatch(r"rgmii_rx_ctl\[(\d+)\]", pin)
+    if match:
+        return "rx_clk[%d]" % int(match.group(1))
+    if re.fullmatch(r"sram_dq\[\d+\]", pin):
+        return "sram_rd_clk"
+    return None
+
+# ---- synchronisers ---------------------------------------------------------
+# module: (register, first-stage bit or None for every bit)
+SYNC_FIRST_STAGE = {
+    "sync_bits":  ("stage", None),
+    "reset_sync": ("chain", 0),
+}
+RESET_SYNC = {"reset_sync": "chain"}
+
+# ---- crossing list ---------------------------------------------------------
+# kind, source module, source register, destination module, destination
+# register, reason and, where the entry holds for one pair of domains only,
+# that pair. Registers are glob patterns on the name inside the module, and a
+# destination module may name its parent, as in core_sync.u_port_down_sync.
+ALLOWED = [
+    ("gray", "async_fifo", "wr_gray", "async_fifo.u_wr_ptr_sync", "stage",
+     "write pointer in gray code, one bit changes per write"),
+    ("gray", "async_fifo", "rd_gray", "async_fifo.u_rd_ptr_sync", "stage",
+     "read pointer in gray code, one bit changes per read"),
+    ("gray", "mac_tx_fifo", "ready_gray", "mac_tx_fifo.u_ready_sync", "stage",
+     "frame-ready count in gray code, one bit changes per frame"),
+    ("ram", "async_fifo", "mem", "async_fifo", "rd_data",
+     "entry read only after its write pointer has crossed"),
+    ("held", "handshake", "held", "*", "*",
+     "held from start to done, stable two cycles before the toggle is seen"),
+    ("held", "core_bridge", "held_*", "core_bridge", "creg_*",
+     "held from the request toggle until the answer returns"),
+    ("held", "core_bridge", "result_*", "core_bridge", "read_data",
+     "held from the answer toggle until the next request"),
+    ("held", "core_bridge", "result_*", "core_bridge", "error",
+     "held from the answer toggle until the next request"),
+    ("held", "mac_counters", "rx_capture", "mac_counters", "cnt_data",
+     "captured before the acknowledge, held until the next request"),
+    ("held", "mac_counters", "tx_capture", "mac_counters", "cnt_data",
+     "captured before the acknowledge, held until the next request"),
+    ("independent", "reset_sync", "chain", "clock_reset.u_status_sync", "stage",
+     "domain reset states, each bit used alone"),
+    ("independent", "<pll>", "LOCK", "clock_reset.u_status_sync", "stage",
+     "PLL locks, each bit used alone"),
+    ("independent", "rgmii_mac", "alive_count", "lost_clock.u_alive_sync", "stage",
+     "receive clock toggles, each port used alone"),
+    ("independent", "<pin>", "qspi_*", "qspi_slave.u_pin_sync", "stage",
+     "QSPI pins, IO taken with the SCLK edge through equal stages"),
+    ("logic", "clock_reset", "*", "core_sync.u_port_down_sync", "stage",
+     "receive reset request ORed with the power-on and lock-loss reset, a "
+     "level whose inputs change only between resets"),
+    ("logic", "<pll>", "LOCK", "core_sync.u_port_down_sync", "stage",
+     "receive reset request ORed with the power-on and lock-loss reset, a "
+     "level whose inputs change only between resets"),
+    ("delay", "delay_stepper", "*", "<DELAYF>", "*",
+     "DELAYF controls have no clock, steps are taken while the port is idle"),
+    ("phase", "sram_phy", "captured_low", "sram_phy", "read_data",
+     "same-frequency transfer from the read capture clock, bounded from routed "
+     "delays in the SRAM budget", ("sram_rd_clk", "sram_clk")),
+]
+
+# ---- cell classes ----------------------------------------------------------
+FLOP_PORTS = {
+    "$dff":    ("D", "EN", "SRST"), "$dffe":   ("D", "EN", "SRST"),
+    "$adff":   ("D", "EN", "SRST"), "$adffe":  ("D", "EN", "SRST"),
+    "$aldff":  ("D", "EN", "SRST"), "$aldffe": ("D", "EN", "SRST"),
+    "$sdff":   ("D", "EN", "SRST"), "$sdffe":  ("D", "EN", "SRST"),
+    "$sdffce": ("D", "EN", "SRST"), "$dffsr":  ("D", "EN", "SRST"),
+    "$dffsre": ("D", "EN", "SRST"),
+}
+ASYNC_PORTS = ("ARST", "ALOAD", "AD", "SET", "CLR")
+PER_BIT_PORTS = ("D", "AD", "SET", "CLR")
+
+BITWISE = {"$and", "$or", "$xor", "$xnor", "$not", "$pos", "$bweqx"}
+NO_OUTPUT = {"$scopeinfo", "$meminit", "$meminit_v2", "$print", "$check",
+             "$assert", "$assume", "$cover", "$live", "$fair"}
+FULL_DEPENDENCY = {
+    "$add", "$sub", "$mul", "$div", "$mod", "$divfloor", "$modfloor", "$pow",
+    "$neg", "$eq", "$ne", "$eqx", "$nex", "$lt", "$le", "$gt", "$ge",
+    "$logic_and", "$logic_or", "$logic_not", "$reduce_and", "$reduce_or",
+    "$reduce_xor", "$reduce_xnor", "$reduce_bool", "$shl", "$shr", "$sshl",
+    "$sshr", "$shift", "$shiftx", "$alu", "$lcu", "$macc", "$macc_v2",
+    "$lut", "$sop", "$fa", "$concat", "$slice", "$bmux", "$demux",
+}
+PRIMITIVES = {"IDDRX1F", "ODDRX1F", "DELAYF", "DCCA", "EHXPLLL"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def param_int(value):
+    if isinstance(value, int):
+        return value
+    if re.fullmatch(r"[01]+", value):
+        return int(value, 2)
+    return int(value)
+
+
+# ===========================================================================
+# Netlist
+# ===========================================================================
+
+class Netlist:
+    def __init__(self, data, top):
+        if not isinstance(data, dict) or "modules" not in data:
+            raise CheckError("netlist has no modules")
+        if top is None:
+            tops = [name for name, mod in data["modules"].items()
+                    if param_int(mod.get("attributes", {}).get("top", "0"))]
+            if len(tops) != 1:
+                raise CheckError("netlist does not name one top module")
+            top = tops[0]
+        if top not in data["modules"]:
+            raise CheckError("top module %s is not in the netlist" % top)
+        extra = [name for name in data["modules"] if name != top
+                 and not data["modules"][name].get("attributes", {}).get("blackbox")]
+        if extra:
+            raise CheckError("netlist is not flat, module %s is left" % extra[0])
+        self.top = top
+        module = data["modules"][top]
+        self.cells = module.get("cells", {})
+        self.ports = module.get("ports", {})
+        self.netnames = module.get("netnames", {})
+
+        # pins
+        self.pin_bits = {}
+        for name, port in self.ports.items():
+            width = len(port["bits"])
+            for index, bit in enumerate(port["bits"]):
+                if isinstance(bit, int) and port["direction"] in ("input", "inout"):
+                    self.pin_bits[bit] = name if width == 1 else "%s[%d]" % (name, index)
+
+        # drivers and loads
+        self.driver = {}
+        self.loads = {}
+        both = []
+        for cell_name, cell in self.cells.items():
+            directions = cell.get("port_directions")
+            if directions is None:
+                raise CheckError("cell %s has no port directions" % cell_name)
+            for port, bits in cell.get("connections", {}).items():
+                direction = directions.get(port)
+                for index, bit in enumerate(bits):
+                    if not isinstance(bit, int):
+                        continue
+                    if direction == "output":
+                        if bit in self.driver and bit not in self.pin_bits:
+                            raise CheckError("net bit %d has two drivers" % bit)
+                        self.driver[bit] = (cell_name, port, index)
+                    elif direction == "input":
+                        self.loads.setdefault(bit, []).append((cell_name, port, index))
+                    elif direction == "inout":
+                        self.loads.setdefault(bit, []).append((cell_name, port, index))
+                        both.append((bit, (cell_name, port, index)))
+                    else:
+                        raise CheckError("cell %s port %s has direction %s"
+                                         % (cell_name, port, direction))
+        for bit, driver in both:
+            self.driver.setdefault(bit, driver)
+
+        # module of every scope
+        self.scope_module = {"": top}
+        for cell_name, cell in self.cells.items():
+            if cell["type"] == "$scopeinfo" and cell["parameters"].get("TYPE") == "module":
+                self.scope_module[cell_name.replace("\\", "")] = \
+                    cell["attributes"].get("module", "?").split("$")[0]
+
+        # public names
+        self.bit_name = {}
+        for name, net in self.netnames.items():
+            if "$" in name:
+                continue
+            depth = name.count(".")
+            for index, bit in enumerate(net["bits"]):
+                if not isinstance(bit, int):
+                    continue
+                label = name if len(net["bits"]) == 1 else "%s[%d]" % (name, index)
+                known = self.bit_name.get(bit)
+                if known is None or depth > known[0]:
+                    self.bit_name[bit] = (depth, label)
+
+        # registers named by their driver cells
+        self.register_cell = {}
+        for cell_name in self.cells:
+            match = re.match(r"^(?:(.*)\.)?\$driver\$(.+)$", clean_name(cell_name))
+            if match:
+                self.register_cell[(match.group(1) or "", match.group(2))] = cell_name
+
+    def split_scope(self, path):
+        # A path is a module instance, then generate blocks and a name.
+        parts = path.split(".")
+        for cut in range(len(parts) - 1, -1, -1):
+            scope = ".".join(parts[:cut])
+            if scope in self.scope_module:
+                return scope, self.scope_module[scope], ".".join(parts[cut:])
+        return "", self.top, path
+
+    def instance_label(self, scope):
+        # parent module and instance name, for example core_sync.u_port_down_sync
+        if not scope:
+            return self.top
+        parent, module, local = self.split_scope(scope)
+        return "%s.%s" % (module, local)
+
+    def cell_register(self, cell_name, bit_index, q_bits):
+        match = re.match(r"^(?:(.*)\.)?\$driver\$(.+)$", clean_name(cell_name))
+        if match:
+            path = (match.group(1) + "." if match.group(1) else "") + match.group(2)
+            scope, module, local = self.split_scope(path)
+            return module, scope, local, bit_index
+        bit = q_bits[bit_index] if bit_index < len(q_bits) else None
+        if isinstance(bit, int) and bit in self.bit_name:
+            label = self.bit_name[bit][1]
+            index = re.search(r"\[(\d+)\]$", label)
+            scope, module, local = self.split_scope(strip_index(label))
+            return module, scope, local, int(index.group(1)) if index else 0
+        scope, module, local = self.split_scope(clean_name(cell_name))
+        return module, scope, local, bit_index
+
+
+# ===========================================================================
+# Clock domains
+# ===========================================================================
+
+class Domains:
+    def __init__(self, net):
+        self.net = net
+        self.info = {}
+        self.cache = {}
+
+    def clock_of(self, bit, where):
+        if bit in self.cache:
+            return self.cache[bit]
+        label = self._trace(bit, where, 0)
+        self.cache[bit] = label
+        return label
+
+    def _trace(self, bit, where, depth):
+        if depth > 8:
+            raise CheckError("clock of %s does not reach a source" % where)
+        if not isinstance(bit, int):
+            raise CheckError("clock of %s is the constant %s" % (where, bit))
+        if bit in self.net.pin_bits:
+            pin = self.net.pin_bits[bit]
+            label, mhz = PIN_CLOCKS.get(pin, (pin, None))
+            self.info.setdefault(label, ("pin %s" % pin, mhz))
+            return label
+        if bit not in self.net.driver:
+            raise CheckError("clock of %s is undriven" % where)
+        cell_name, port, _ = self.net.driver[bit]
+        cell = self.net.cells[cell_name]
+        if cell["type"] == "DCCA" and port == "CLKO":
+            return self._trace(cell["connections"]["CLKI"][0], where, depth + 1)
+        if cell["type"] == "EHXPLLL" and port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            bel = cell.get("attributes", {}).get("BEL", cell_name)
+            label = PLL_OUTPUTS.get((bel, port), "%s.%s" % (cell_name, port))
+            if label not in self.info:
+                self.info[label] = ("PLL %s %s" % (bel, port),
+                                    self._pll_mhz(cell, port, where, depth))
+            return label
+        raise CheckError("clock of %s comes from %s %s.%s, not from a pin or a PLL"
+                         % (where, cell["type"], cell_name, port))
+
+    def _pll_mhz(self, cell, port, where, depth):
+        params = cell["parameters"]
+        reference = self._trace(cell["connections"]["CLKI"][0], where, depth + 1)
+        ref_mhz = self.info[reference][1]
+        if ref_mhz is None:
+            return None
+        feedback = params.get("FEEDBK_PATH", "CLKOP")
+        if feedback not in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            raise CheckError("PLL feedback %s is not understood" % feedback)
+        vco = ref_mhz * param_int(params["CLKFB_DIV"]) * param_int(params[feedback + "_DIV"]) \
+            / param_int(params["CLKI_DIV"])
+        return vco / param_int(params[port + "_DIV"])
+
+
+# ===========================================================================
+# Crossing analysis
+# ===========================================================================
+
+class Analysis:
+    def __init__(self, net):
+        self.net = net
+        self.domains = Domains(net)
+        self.errors = []
+        self.seq = {}          # cell name: domain
+        self.mem_domain = {}   # memory cell name: write domain
+        self.memo = {}
+        self.crossings = {}
+        self.used_entries = set()
+
+    def error(self, text):
+        self.errors.append(text)
+
+    # ---- sequential cells --------------------------------------------------
+    def classify_cells(self):
+        for name, cell in self.net.cells.items():
+            kind = cell["type"]
+            if kind in FLOP_PORTS:
+                self.seq[name] = self.domains.clock_of(cell["connections"]["CLK"][0], name)
+            elif kind in ("IDDRX1F", "ODDRX1F"):
+                self.seq[name] = self.domains.clock_of(cell["connections"]["SCLK"][0], name)
+            elif kind == "$mem_v2":
+                self._classify_memory(name, cell)
+            elif "latch" in kind or kind in ("$ff", "$sr", "$_FF_"):
+                self.error("%s is a %s, which has no clock edge to check against" % (name, kind))
+            elif kind in PRIMITIVES or kind in BITWISE or kind in FULL_DEPENDENCY \
+                    or kind in NO_OUTPUT or kind in ("$mux", "$pmux", "$bwmux", "$tribuf"):
+                continue
+            else:
+                self.error("cell %s of type %s is not understood" % (name, kind))
+
+    def _classify_memory(self, name, cell):
+        params = cell["parameters"]
+        write_ports = param_int(params["WR_PORTS"])
+        enables = str(params["WR_CLK_ENABLE"]).rjust(write_ports, "0")
+        clocks = set()
+        for port in range(write_ports):
+            if enables[-1 - port] != "1":
+                self.error("memory %s has an unclocked write port" % name)
+                continue
+            clocks.add(self.domains.clock_of(cell["connections"]["WR_CLK"][port], name))
+        if len(clocks) > 1:
+            self.error("memory %s is written in %s" % (name, " and ".join(sorted(clocks))))
+        self.mem_domain[name] = min(clocks) if clocks else None
+
+    def _read_port(self, cell, index):
+        params = cell["parameters"]
+        ports = param_int(params["RD_PORTS"])
+        port = index // param_int(params["WIDTH"])
+        clocked = str(params["RD_CLK_ENABLE"]).rjust(ports, "0")[-1 - port] == "1"
+        return port, clocked
+
+    def memory_name(self, cell_name):
+        scope, module, local = self.net.split_scope(clean_name(cell_name))
+        return module, scope, local
+
+    # ---- what a net bit is computed from ------------------------------------
+    def source_of(self, bit):
+        # (domain, (module, scope, register, bit)) for a bit that starts a path
+        if isinstance(bit, tuple):
+            module, scope, local = self.memory_name(bit[1])
+            return (self.mem_domain[bit[1]], (module, scope, local, 0))
+        if bit in self.net.pin_bits:
+            pin = self.net.pin_bits[bit]
+            name = ("<pin>", "", pin, 0)
+            captured = pin_capture(pin)
+            if captured:
+                return (captured, name)
+            if pin in PIN_CLOCKS:
+                return ("clock " + PIN_CLOCKS[pin][0], name)
+            return ("async " + pin, name)
+        if bit not in self.net.driver:
+            return None
+        cell_name, port, index = self.net.driver[bit]
+        cell = self.net.cells[cell_name]
+        kind = cell["type"]
+        if cell_name in self.seq:
+            return (self.seq[cell_name],
+                    self.net.cell_register(cell_name, index, cell["connections"][port]))
+        if kind == "$mem_v2":
+            read_port, clocked = self._read_port(cell, index)
+            if not clocked:
+                return None
+            module, scope, local = self.memory_name(cell_name)
+            home = self.domains.clock_of(cell["connections"]["RD_CLK"][read_port], cell_name)
+            return (home, (module, scope, local + "[read]", 0))
+        if kind == "EHXPLLL":
+            if port == "LOCK":
+                return ("async %s.LOCK" % cell_name, ("<pll>", cell_name, "LOCK", 0))
+            return ("clock " + self.domains.clock_of(bit, cell_name), ("<pll>", cell_name, port, 0))
+        if kind == "DCCA":
+            return ("clock " + self.domains.clock_of(bit, cell_name), ("<dcca>", cell_name, port, 0))
+        if kind == "DELAYF":
+            if port == "Z":
+                return None
+            return ("unclocked " + cell_name, ("<DELAYF>", cell_name, port, 0))
+        if kind not in PRIMITIVES and not kind.startswith("$"):
+            return ("unknown " + cell_name, ("<cell>", cell_name, port, 0))
+        return None
+
+    def fanin_of(self, bit):
+        cell_name, port, index = self.net.driver[bit]
+        cell = self.net.cells[cell_name]
+        kind = cell["type"]
+        conns = cell["connections"]
+        params = cell["parameters"]
+        if kind == "DELAYF":
+            return conns["A"]
+        if kind == "$mem_v2":
+            read_port, _ = self._read_port(cell, index)
+            abits = param_int(params["ABITS"])
+            return conns["RD_ADDR"][read_port * abits:(read_port + 1) * abits] + [("mem", cell_name)]
+        if kind in BITWISE:
+            widths = {param_int(params[key]) for key in ("A_WIDTH", "B_WIDTH", "Y_WIDTH")
+                      if key in params}
+            if len(widths) == 1:
+                return [conns[key][index] for key in ("A", "B") if key in conns]
+        elif kind == "$mux":
+            return [conns["A"][index], conns["B"][index]] + conns["S"]
+        elif kind == "$bwmux":
+            return [conns["A"][index], conns["B"][index], conns["S"][index]]
+        elif kind == "$pmux":
+            width = param_int(params["WIDTH"])
+            return [conns["A"][index]] + conns["B"][index::width] + conns["S"]
+        elif kind == "$tribuf":
+            return [conns["A"][index]] + conns["EN"]
+        result = []
+        for other, bits in conns.items():
+            if cell["port_directions"].get(other) == "input":
+                result.extend(bits)
+        return result
+
+    def domains_of(self, bit):
+        # every source domain behind one net bit, found without recursion
+        if not isinstance(bit, (int, tuple)):
+            return frozenset()
+        if bit in self.memo:
+            return self.memo[bit]
+        stack = [bit]
+        expanded = set()
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            source = self.source_of(current)
+            if source is not None or (isinstance(current, int) and current not in self.net.driver):
+                self.memo[current] = frozenset([source[0]] if source and source[0] else [])
+                stack.pop()
+                continue
+            fanin = [b for b in self.fanin_of(current) if isinstance(b, (int, tuple))]
+            pending = [b for b in fanin if b not in self.memo]
+            if pending:
+                if current in expanded:
+                    raise CheckError("combinational loop through %s"
+                                     % self.net.driver[current][0])
+                expanded.add(current)
+                stack.extend(pending)
+                continue
+            result = set()
+            for item in fanin:
+                result |= self.memo[item]
+            self.memo[current] = frozenset(result)
+            stack.pop()
+        return self.memo[bit]
+
+    def foreign_sources(self, bit, home):
+        # registers of other domains behind one sink bit
+        found = []
+        seen = set()
+        stack = [bit]
+        while stack:
+            current = stack.pop()
+            if current in seen or not isinstance(current, (int, tuple)):
+                continue
+            seen.add(current)
+            if not (self.domains_of(current) - {home}):
+                continue
+            source = self.source_of(current)
+            if source is not None:
+                found.append(source)
+                continue
+            stack.extend(self.fanin_of(current))
+        return found
+
+    # ---- sinks ---------------------------------------------------------------
+    def sinks(self):
+        # (bit, home domain, where, is asynchronous, port); where is resolved
+        # to a register name only when a crossing is found
+        for name, cell in self.net.cells.items():
+            kind = cell["type"]
+            conns = cell["connections"]
+            if kind in FLOP_PORTS:
+                home = self.seq[name]
+                for port in FLOP_PORTS[kind] + ASYNC_PORTS:
+                    is_async = port in ASYNC_PORTS
+                    for index, bit in enumerate(conns.get(port, [])):
+                        q_index = index if port in PER_BIT_PORTS else 0
+                        yield bit, home, ("cell", name, q_index), is_async, port
+            elif kind in ("IDDRX1F", "ODDRX1F"):
+                home = self.seq[name]
+                for port in ("D", "D0", "D1", "RST"):
+                    for bit in conns.get(port, []):
+                        yield bit, home, (kind, name, port, 0), port == "RST", port
+            elif kind == "$mem_v2":
+                for item in self._memory_sinks(name, cell):
+                    yield item
+            elif kind == "DELAYF":
+                for port in ("LOADN", "MOVE", "DIRECTION"):
+                    for bit in conns.get(port, []):
+                        yield bit, "unclocked " + name, ("<DELAYF>", name, port, 0), False, port
+            elif kind in ("DCCA", "EHXPLLL"):
+                for port, bits in conns.items():
+                    if port in ("CLKI", "CLKFB") or cell["port_directions"][port] != "input":
+                        continue
+                    for bit in bits:
+                        yield bit, "unclocked " + name, ("<%s>" % kind, name, port, 0), False, port
+
+    def _memory_sinks(self, name, cell):
+        params = cell["parameters"]
+        conns = cell["connections"]
+        module, scope, local = self.memory_name(name)
+        write_domain = self.mem_domain[name]
+        if write_domain is not None:
+            for port in ("WR_EN", "WR_ADDR", "WR_DATA"):
+                for bit in conns.get(port, []):
+                    yield bit, write_domain, (module, scope, local, 0), False, port
+        ports = param_int(params["RD_PORTS"])
+        clocked = str(params["RD_CLK_ENABLE"]).rjust(ports, "0")
+        abits = param_int(params["ABITS"])
+        for port in range(ports):
+            if clocked[-1 - port] != "1":
+                continue
+            home = self.domains.clock_of(conns["RD_CLK"][port], name)
+            where = (module, scope, local + "[read]", 0)
+            for bit in conns["RD_ADDR"][port * abits:(port + 1) * abits]:
+                yield bit, home, where, False, "RD_ADDR"
+            for key in ("RD_EN", "RD_SRST"):
+                if key in conns:
+                    yield conns[key][port], home, where, False, key
+            if "RD_ARST" in conns:
+                yield conns["RD_ARST"][port], home, where, True, "RD_ARST"
+            if write_domain is not None:
+                yield ("mem", name), home, where, False, "content"
+
+    # ---- the check -----------------------------------------------------------
+    def run(self):
+        self.classify_cells()
+        if self.errors:
+            return
+        for bit, home, where, is_async, port in self.sinks():
+            if not (self.domains_of(bit) - {home}):
+                continue
+            if where[0] == "cell":
+                cell = self.net.cells[where[1]]
+                where = self.net.cell_register(where[1], where[2], cell["connections"]["Q"])
+            direct = isinstance(bit, int) and self.source_of(bit) is not None
+            for domain, source in self.foreign_sources(bit, home):
+                self._record(domain, source, home, where, is_async, port, direct)
+        self._judge()
+
+    def _record(self, domain, source, home, where, is_async, port, direct):
+        module, scope, local, bit_index = where
+        source_module, source_scope, source_reg, _ = source
+        key = (domain, home, module, scope, strip_index(local),
+               source_module, source_scope, strip_index(source_reg))
+        entry = self.crossings.setdefault(key, {"bits": set(), "kind": None, "direct": True,
+                                                "async": False, "port": port, "need": None})
+        entry["bits"].add((local, bit_index))
+        entry["direct"] = entry["direct"] and direct
+        entry["async"] = entry["async"] or is_async
+        if is_async:
+            entry["port"] = port
+
+    def _judge(self):
+        # Crossings into one synchroniser instance are judged together, so a
+        # bus or logic in front of the stage is seen.
+        per_stage = {}
+        for key, entry in self.crossings.items():
+            domain, home, module, scope, base = key[:5]
+            if domain.startswith("unknown"):
+                entry["need"] = "unknown"
+                continue
+            if entry["async"]:
+                if RESET_SYNC.get(module) == base:
+                    entry["kind"] = "reset"
+                continue
+            stage = SYNC_FIRST_STAGE.get(module)
+            if stage and stage[0] == base and (stage[1] is None
+                                               or {b for _, b in entry["bits"]} == {stage[1]}):
+                per_stage.setdefault((scope, home), []).append(key)
+        for (scope, home), keys in per_stage.items():
+            width = len(keys) if len(keys) > 1 else len(self.crossings[keys[0]]["bits"])
+            direct = all(self.crossings[key]["direct"] for key in keys)
+            for key in keys:
+                entry = self.crossings[key]
+                if not direct:
+                    entry["need"] = "logic"
+                elif width > 1:
+                    entry["need"] = "multi"
+                else:
+                    entry["kind"] = "sync"
+            self._stage_fanout(scope, SYNC_FIRST_STAGE[keys[0][2]][0])
+
+        for key, entry in self.crossings.items():
+            if entry["kind"]:
+                continue
+            if entry["need"] != "unknown":
+                entry["kind"] = self._allowed(key, entry)
+            if entry["kind"]:
+                continue
+            domain, home, module, scope, base, source_module, source_scope, source_reg = key
+            what = {"logic": "logic in front of the synchroniser",
+                    "multi": "a multi-bit synchroniser",
+                    "unknown": "the driving cell cannot be seen into"}.get(entry["need"])
+            if entry["async"] and what is None:
+                what = "asynchronous %s from another domain" % entry["port"]
+            source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
+            self.error("unlisted crossing %s -> %s: %s.%s <- %s%s"
+                       % (domain, home, scope or self.net.top, base, source,
+                          " (%s)" % what if what else ""))
+
+    def _stage_fanout(self, scope, register):
+        # The first stage may only feed the second, so that a metastable
+        # level never reaches logic.
+        cell_name = self.net.register_cell.get((scope, register))
+        if cell_name is None:
+            self.error("first synchroniser stage %s.%s is not a single register" % (scope, register))
+            return
+        home = self.seq[cell_name]
+        for bit in self.net.cells[cell_name]["connections"]["Q"]:
+            for load_cell, load_port, _ in self.net.loads.get(bit, []):
+                load = self.net.cells[load_cell]
+                if load["type"] in FLOP_PORTS and load_port == "D" and self.seq[load_cell] == home:
+                    continue
+                self.error("first synchroniser stage %s.%s drives %s %s"
+                           % (scope, register, load["type"], clean_name(load_cell)))
+
+    def _allowed(self, key, entry):
+        domain, home, module, scope, base, source_module, source_scope, source_reg = key
+        if entry["async"]:
+            return None
+        instance = self.net.instance_label(scope)
+        for index, item in enumerate(ALLOWED):
+            kind, src_module, src_reg, dst_module, dst_reg = item[:5]
+            if (entry["need"] == "logic") != (kind == "logic"):
+                continue
+            if len(item) > 6 and item[6] != (domain, home):
+                continue
+            if fnmatch.fnmatchcase(source_module, src_module) \
+                    and fnmatch.fnmatchcase(source_reg, src_reg) \
+                    and (fnmatch.fnmatchcase(module, dst_module)
+                         or fnmatch.fnmatchcase(instance, dst_module)) \
+                    and fnmatch.fnmatchcase(base, dst_reg):
+                self.used_entries.add(index)
+                return kind
+        return None
+
+
+def clean_name(cell_name):
+    return cell_name.replace("$flatten", "", 1).replace("\\", "")
+
+
+def strip_index(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+
+def report(analysis, require_all_entries):
+    net = analysis.net
+    for label in sorted(analysis.domains.info):
+        source, mhz = analysis.domains.info[label]
+        figure = "%8.3f MHz" % mhz if mhz else "   unknown"
+        print("%s: domain %-12s %s  %s" % (PROG, label, figure, source))
+        plan = PLAN_MHZ.get(label)
+        if plan is not None and (mhz is None or abs(mhz - plan) > 1e-6):
+            analysis.error("domain %s runs at %s MHz, the plan says %s MHz" % (label, mhz, plan))
+
+    rows = []
+    for key, entry in analysis.crossings.items():
+        domain, home, module, scope, base, source_module, source_scope, source_reg = key
+        if not entry["kind"]:
+            continue
+        source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
+        rows.append((domain, home, entry["kind"], "%s.%s" % (scope or net.top, base),
+                     len(entry["bits"]), source))
+    for row in sorted(rows):
+        print("%s: crossing %-22s -> %-22s %-11s %s (%d bits) <- %s" % ((PROG,) + row))
+
+    if require_all_entries:
+        for index, entry in enumerate(ALLOWED):
+            if index not in analysis.used_entries:
+                analysis.error("list entry %s %s.%s -> %s.%s matches no crossing"
+                               % (entry[0], entry[1], entry[2], entry[3], entry[4]))
+
+    for text in analysis.errors:
+        print("%s: ERROR %s" % (PROG, text))
+    kinds = {}
+    for row in rows:
+        kinds[row[2]] = kinds.get(row[2], 0) + 1
+    summary = ", ".join("%d %s" % (kinds[k], k) for k in sorted(kinds))
+    print("%s: %d crossings listed (%s), %d errors"
+          % (PROG, len(rows), summary or "none", len(analysis.errors)))
+    return 1 if analysis.errors else 0
+
+
+# ===========================================================================
+# Routed delays
+# ===========================================================================
+
+TIMING_CLOCKS = [
+    (r"rgmii_rxc\[(\d)\]|g_mac\[(\d)\]", "rx_clk[%s]"),
+    (r"(^|\.)rx_clk(_out)?$", "rx_clk[0]"),
+    (r"sram_rd_clk", "sram_rd_clk"),
+    (r"sram_clk", "sram_clk"),
+    (r"core_clk", "core_clk"),
+    (r"tx_clk", "tx_clk"),
+    (r"host_clk", "host_clk"),
+    (r"clk_ref|ref_global", "ref_clk"),
+]
+
+
+def timing_domain(name):
+    for pattern, label in TIMING_CLOCKS:
+        match = re.search(pattern, name)
+        if match:
+            if "%s" in label:
+                return label % next(g for g in match.groups() if g is not None)
+            return label
+    return None
+
+
+def check_timing(path, rd_phase_steps):
+    if not os.path.isfile(path):
+        print("%s: ERROR timing log %s is missing" % (PROG, path))
+        return 1
+    blocks = []
+    current = None
+    pattern = re.compile(r"^Info: Max delay (?:(posedge|negedge) )?(\S+?)\s*-> "
+                         r"(?:(posedge|negedge) )?(\S+?)\s*: ([0-9.]+) ns$")
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if "Max delay" not in line:
+                if current is not None and line.strip():
+                    current = None
+                continue
+            match = pattern.match(line)
+            if not match:
+                print("%s: ERROR unparsed timing line: %s" % (PROG, line))
+                return 1
+            if current is None:
+                current = []
+                blocks.append(current)
+            current.append(match.groups())
+    if not blocks:
+        print("%s: ERROR no cross-domain delays in %s" % (PROG, path))
+        return 1
+
+    errors = 0
+    for launch_edge, launch, capture_edge, capture, delay in blocks[-1]:
+        delay = float(delay)
+        if launch == "<async>" or capture == "<async>":
+            print("%s: delay %-24s -> %-24s %6.2f ns  pin path, timed in the interface budget"
+                  % (PROG, launch, capture, delay))
+            continue
+        source, destination = timing_domain(launch), timing_domain(capture)
+        if source is None or destination is None:
+            print("%s: ERROR clock %s is not a known domain"
+                  % (PROG, launch if source is None else capture))
+            errors += 1
+            continue
+        bound = 1000.0 / PLAN_MHZ[destination]
+        rule = "one %s period" % destination
+        if source == "sram_rd_clk" and destination == "sram_clk":
+            # Both clocks run at one frequency, so the path has only the time
+            # from its launching edge to the next capturing edge.
+            if rd_phase_steps is None:
+                print("%s: ERROR sram_rd_clk to sram_clk needs --sram-rd-phase" % PROG)
+                errors += 1
+                continue
+            period = bound
+            launch_time = rd_phase_steps * 1000.0 / 750.0 / 8.0
+            if launch_edge == "negedge":
+                launch_time += period / 2
+            if capture_edge == "negedge":
+                launch_time -= period / 2
+            fraction = launch_time % period
+            bound = period - fraction if fraction > 1e-9 else period
+            rule = "to the next sram_clk edge"
+        verdict = "ok" if delay < bound else "OVER"
+        print("%s: delay %-24s -> %-24s %6.2f ns  bound %5.2f ns (%s) %s"
+              % (PROG, "%s %s" % (launch_edge, launch), "%s %s" % (capture_edge, capture),
+                 delay, bound, rule, verdict))
+        if delay >= bound:
+            print("%s: ERROR %s -> %s routed delay %.2f ns is not below %.2f ns"
+                  % (PROG, launch, capture, delay, bound))
+            errors += 1
+    print("%s: %d clock pairs, %d errors" % (PROG, len(blocks[-1]), errors))
+    return 1 if errors else 0
+
+
+# ===========================================================================
+# Netlist build
+# ===========================================================================
+
+def build_netlist(sources, files_list, top, variant, out):
+    yosys = os.environ.get("YOSYS", "yosys")
+    if shutil.which(yosys) is None:
+        raise CheckError("yosys not found (%s)" % yosys)
+    cells = os.path.join(subprocess.run([yosys + "-config", "--datdir"], capture_output=True,
+                                        text=True).stdout.strip() or "/usr/local/share/yosys",
+                         "ecp5", "cells_bb.v") if shutil.which(yosys + "-config") else \
+        "/usr/local/share/yosys/ecp5/cells_bb.v"
+    cells = os.environ.get("ECP5_CELLS", cells)
+    if not os.path.isfile(cells):
+        raise CheckError("ECP5 cell library %s is missing" % cells)
+    for path in sources + ([files_list] if files_list else []):
+        if not os.path.isfile(os.path.join(ROOT, path)) and not os.path.isfile(path):
+            raise CheckError("source %s is missing" % path)
+
+    read = "read_slang -v %s" % cells
+    if files_list:
+        read += " -f %s" % files_list
+    read += "".join(" " + path for path in sources)
+    read += " --top %s --best-effort-hierarchy" % top
+    if variant is not None:
+        read += " -G VARIANT=%s" % variant
+    script = "; ".join([
+        read,
+        "hierarchy -top %s" % top,
+        "proc",
+        "flatten",
+        "opt_clean",
+        "memory -nomap",
+        "opt_clean",
+        "write_json %s" % out,
+    ])
+    os.makedirs(os.path.dirname(out), exist_ok=True)
+    if os.path.exists(out):
+        os.remove(out)
+    log = out[:-5] + ".log"
+    result = subprocess.run([yosys, "-q", "-l", log, "-p", script], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(out):
+        lines = (result.stdout + result.stderr).strip().splitlines()
+        if os.path.isfile(log):
+            with open(log) as handle:
+                lines = [line.strip() for line in handle if "error" in line.lower()] or lines
+        raise CheckError("yosys failed (%s): %s" % (log, " | ".join(lines[-3:])))
+
+
+def check_netlist(path, top, require_all_entries):
+    if not os.path.isfile(path):
+        print("%s: ERROR netlist %s is missing" % (PROG, path))
+        return 1
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+        net = Netlist(data, top)
+        analysis = Analysis(net)
+        analysis.run()
+    except (ValueError, KeyError, IndexError, TypeError) as error:
+        print("%s: ERROR netlist %s could not be parsed: %s %s"
+              % (PROG, path, type(error).__name__, error))
+        return 1
+    except CheckError as error:
+        print("%s: ERROR %s" % (PROG, error))
+        return 1
+    return report(analysis, require_all_entries)
+
+
+# ===========================================================================
+# Bad inputs
+# ===========================================================================
+
+def run_cases(directory):
+    listing = os.path.join(directory, "cases.txt")
+    if not os.path.isfile(listing):
+        print("%s: ERROR case list %s is missing" % (PROG, listing))
+        return 1
+    failures = 0
+    count = 0
+    with open(listing) as handle:
+        lines = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    for line in lines:
+        fields = [field.strip() for field in line.split("|")]
+        if len(fields) != 5:
+            print("%s: ERROR unparsed case line: %s" % (PROG, line))
+            return 1
+        mode, name, top, expected, message = fields
+        count += 1
+        path = os.path.join(directory, name)
+        command = [sys.executable, os.path.abspath(__file__)]
+        env = dict(os.environ)
+        if mode in ("sv", "alone"):
+            common = ["rtl/common/sync_bits.sv", "rtl/common/reset_sync.sv"] if mode == "sv" else []
+            command += ["--sv"] + common + [path, "--top", top,
+                                            "--out", os.path.join(BUILD, "cases", top + ".json")]
+        elif mode == "netlist":
+            command += ["--netlist", path, "--top", top]
+        elif mode == "timing":
+            command += ["--timing", path]
+        elif mode == "noyosys":
+            env["YOSYS"] = "/nonexistent/yosys"
+            command += ["--sv", path, "--top", top, "--out",
+                        os.path.join(BUILD, "cases", top + ".json")]
+        else:
+            print("%s: ERROR unknown case mode %s" % (PROG, mode))
+            return 1
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=env)
+        output = result.stdout + result.stderr
+        ok = str(result.returncode) == expected and message in output
+        if ok:
+            print("PASS  %-24s exit %d: %s" % (name, result.returncode, message))
+        else:
+            print(output.rstrip())
+            print("FAIL  %-24s exit %d, expected exit %s and '%s'"
+                  % (name, result.returncode, expected, message))
+            failures += 1
+    print("%s: cases %d passed, %d failed" % (PROG, count - failures, failures))
+    return 1 if failures or count == 0 else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock-domain crossing check.")
+    parser.add_argument("--netlist", help="check this flat yosys JSON netlist")
+    parser.add_argument("--sv", nargs="+", default=[], help="build from these sources")
+    parser.add_argument("--top", default=None)
+    parser.add_argument("--variant", nargs="+", default=["0", "1"], help="VARIANT values of tie_top")
+    parser.add_argument("--files", default="flow/files.f", help="file list of the whole design")
+    parser.add_argument("--out", default=None, help="netlist written here")
+    parser.add_argument("--cases", help="run the bad inputs in this directory")
+    parser.add_argument("--timing", help="check the routed cross-domain delays of a nextpnr log")
+    parser.add_argument("--sram-rd-phase", type=int, default=None,
+                        help="SRAM_RD_PHASE steps, for the sram_rd_clk to sram_clk bound")
+    args = parser.parse_args()
+
+    if args.cases:
+        return run_cases(args.cases)
+    if args.timing:
+        return check_timing(args.timing, args.sram_rd_phase)
+    if args.netlist:
+        return check_netlist(args.netlist, args.top, False)
+
+    if args.sv:
+        if args.top is None:
+            print("%s: ERROR --sv needs --top" % PROG)
+            return 1
+        out = args.out or os.path.join(BUILD, "cases", args.top + ".json")
+        try:
+            build_netlist(args.sv, None, args.top, None, out)
+        except CheckError as error:
+            print("%s: ERROR %s" % (PROG, error))
+            return 1
+        return check_netlist(out, args.top, False)
+
+    # whole design, every variant
+    status = 0
+    for variant in args.variant:
+        print("%s: tie_top VARIANT=%s" % (PROG, variant))
+        out = os.path.join(BUILD, "tie_top_%s.json" % variant)
+        try:
+            build_netlist([], args.files, "tie_top", variant, out)
+        except CheckError as error:
+            print("%s: ERROR %s" % (PROG, error))
+            status = 1
+            continue
+        status |= check_netlist(out, "tie_top", True)
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
