@@ -33,10 +33,13 @@ frame conforms when ``tokens >= c * 65536``, where ``c`` is the charged length
 does not conform is dropped as POLICED and takes no tokens. Only frames that
 would otherwise be forwarded are policed.
 
-The sweep updates every bucket of a port to the latest stamp that has left
-that port's RX FIFO, and never to a later time. Stamps are therefore
-monotonic for each bucket, and a bucket is updated at least every 8,192 byte
-times, well inside half the 65,536 wrap. A rate of 65,536 would be the full
+The sweep updates every bucket of a port to a stamp that no pending frame
+precedes. While a frame of the port is waiting for its decision, that is the
+START stamp of the oldest such frame. Otherwise it is the latest stamp that
+has left the RX FIFO (START or IDLE_STAMP). The latest stamp alone is not
+enough, because a frame waiting for its verdict is overtaken by the START of
+the next frame. Stamps are therefore monotonic for each bucket, and a bucket
+is updated well inside half the 65,536 wrap. A rate of 65,536 would be the full
 line rate and is not accepted (section 9 gives the limit).
 
 6.2 Guard and cut-off

@@ -93,7 +93,7 @@ The parser produces one header record per frame. The access check turns it
 into one ``verdict_t`` per frame, in frame order, at any time after the frame
 starts. The shaper joins each verdict with the frame's END status, START
 stamp and admission bit and hands one ``desc_t`` per frame, in order, to the
-ingress buffer. The ingress buffer stores the frame's DATA entries from the
+ingress buffer, held until the buffer's ``desc_ready``. The ingress buffer stores the frame's DATA entries from the
 guarded stream as they arrive and releases it to the egress ports in the
 descriptor's mask.
 

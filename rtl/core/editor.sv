@@ -1,0 +1,381 @@
+// ===========================================================================
+// editor.sv : egress insert, strip and FCS regeneration
+// ===========================================================================
+
+module editor
+  import tie_pkg::*;
+#(
+  parameter int VARIANT = VARIANT_TAG,
+  parameter int PORT    = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [15:0] eg_data,
+  input  logic        eg_sof,
+  input  logic        eg_eof,
+  input  logic        eg_odd,
+  input  logic        eg_err,
+  input  logic        eg_valid,
+  output logic        eg_ready,
+
+  output logic [17:0] tx_entry,
+  output logic        tx_valid,
+  input  logic        tx_ready,
+
+  input  logic [7:0]  cfg_uplink,
+  input  logic [47:0] cfg_local_mac,
+  input  logic [47:0] cfg_peer_mac,
+  input  logic        port_down
+);
+
+  localparam int          INS          = ins_bytes(VARIANT);
+  localparam int          INSERT_WORDS = INS / 2;
+  localparam logic [31:0] RESIDUE      = 32'hDEBB20E3;
+  localparam int          FIFO_DEPTH   = 16;
+
+  // Strip removes words 6 to 9 (tag) or 0 to 11 (outer header). Insert
+  // places its words after word 5 (tag) or before word 0 (outer header).
+  localparam int STRIP_FIRST = (VARIANT == VARIANT_TUNNEL) ? 0 : 6;
+  localparam int INSERT_AT   = (VARIANT == VARIANT_TUNNEL) ? 0 : 6;
+
+  typedef enum logic [2:0] {
+    S_HEAD0, S_HEAD1, S_INSERT, S_BODY, S_PAD, S_END
+  } state_t;
+
+  typedef enum logic [1:0] {
+    M_PASS, M_DISCARD, M_INSERT, M_STRIP
+  } mode_t;
+
+  state_t      state;
+  mode_t       mode;
+  logic        space_ok;
+
+  // ---- frame header --------------------------------------------------------
+  logic [15:0] header_high;
+  logic [10:0] frame_length;
+  logic [6:0]  frame_tenant;
+  logic [2:0]  frame_ingress;
+  logic [9:0]  payload_words;
+  logic        payload_half;
+  logic [10:0] last_payload_index;
+  logic [10:0] last_word_index;
+  logic [10:0] word_index;
+  logic [4:0]  insert_index;
+  logic        frame_bad, frame_ended;
+
+  eg_hdr_t     header;
+  logic [10:0] min_length;
+  mode_t       next_mode;
+
+  assign header = eg_hdr_t'({header_high, eg_data});
+
+  logic unused_reserved;
+  assign unused_reserved = ^header.reserved;
+
+  always_comb begin
+    min_length = header.uplink_in ? 11'(MIN_FRAME + INS) : 11'(MIN_FRAME);
+    if (port_down)
+      next_mode = M_DISCARD;
+    else if (!header.uplink_in && !cfg_uplink[PORT])
+      next_mode = M_PASS;
+    else if (header.uplink_in == cfg_uplink[PORT])
+      next_mode = M_DISCARD;
+    else if (header.length < min_length)
+      next_mode = M_DISCARD;
+    else if (header.uplink_in)
+      next_mode = M_STRIP;
+    else
+      next_mode = M_INSERT;
+  end
+
+  // ---- inserted words ------------------------------------------------------
+  logic [15:0] insert_word;
+
+  always_comb begin
+    insert_word = 16'h0000;
+    if (VARIANT == VARIANT_TUNNEL) begin
+      case (insert_index)
+        5'd0:    insert_word = cfg_peer_mac[47:32];
+        5'd1:    insert_word = cfg_peer_mac[31:16];
+        5'd2:    insert_word = cfg_peer_mac[15:0];
+        5'd3:    insert_word = cfg_local_mac[47:32];
+        5'd4:    insert_word = cfg_local_mac[31:16];
+        5'd5:    insert_word = cfg_local_mac[15:0];
+        5'd6:    insert_word = ETYPE_TUNNEL;
+        5'd7:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd8:    insert_word = {5'd0, frame_ingress, 8'h00};
+        5'd9:    insert_word = {5'd0, frame_length - 11'd4};
+        default: insert_word = 16'h0000;
+      endcase
+    end else begin
+      case (insert_index)
+        5'd0:    insert_word = ETYPE_TAG;
+        5'd1:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd2:    insert_word = {5'd0, frame_ingress, 8'h00};
+        default: insert_word = 16'h0000;
+      endcase
+    end
+  end
+
+  // ---- body word classification --------------------------------------------
+  logic        take;
+  logic [15:0] body_word;
+  logic        body_step, in_strip_region, is_payload, is_half;
+  logic        payload_first, insert_step, first_from_insert, insert_point;
+
+  assign take        = eg_valid && eg_ready;
+  assign body_word   = (state == S_PAD) ? 16'h0000 : eg_data;
+  assign body_step   = (state == S_BODY && take) || (state == S_PAD && space_ok);
+  assign insert_step = (state == S_INSERT) && space_ok;
+
+  assign in_strip_region = (mode == M_STRIP) &&
+                           ((word_index - 11'(STRIP_FIRST)) < 11'(INSERT_WORDS));
+  assign is_payload = (mode == M_INSERT || mode == M_STRIP) && !in_strip_region &&
+                      (word_index < {1'b0, payload_words});
+  assign is_half    = (mode == M_INSERT || mode == M_STRIP) && payload_half &&
+                      (word_index == {1'b0, payload_words});
+
+  assign first_from_insert = (mode == M_INSERT) && (INSERT_AT == 0);
+  assign insert_point      = (mode == M_INSERT) && (INSERT_AT != 0) &&
+                             (word_index == 11'(INSERT_AT - 1));
+
+  always_comb begin
+    if (mode == M_STRIP)
+      payload_first = (word_index == 11'(STRIP_FIRST == 0 ? INSERT_WORDS : 0));
+    else
+      payload_first = !first_from_insert && (word_index == 11'd0);
+  end
+
+  // ---- CRC engines ---------------------------------------------------------
+  logic        new_valid, new_first, new_last, new_half;
+  logic [15:0] new_data;
+  logic        check_valid, check_first, check_last, check_half;
+  logic        new_done, check_done;
+  logic [31:0] new_crc, check_crc;
+
+  always_comb begin
+    new_valid = 1'b0;
+    new_first = 1'b0;
+    new_last  = 1'b0;
+    new_half  = 1'b0;
+    new_data  = body_word;
+    if (insert_step) begin
+      new_valid = 1'b1;
+      new_first = first_from_insert && (insert_index == 5'd0);
+      new_data  = insert_word;
+    end else if (body_step && (is_payload || is_half)) begin
+      new_valid = 1'b1;
+      new_first = payload_first;
+      new_last  = (word_index == last_payload_index);
+      new_half  = is_half;
+    end
+  end
+
+  assign check_valid = (state == S_BODY) && take &&
+                       (mode == M_INSERT || mode == M_STRIP);
+  assign check_first = (word_index == 11'd0);
+  assign check_last  = eg_eof;
+  assign check_half  = eg_eof && eg_odd;
+
+  crc_engine u_new_crc (
+    .clk(clk), .rst(rst),
+    .in_valid(new_valid), .in_first(new_first), .in_last(new_last),
+    .in_half(new_half), .in_data(new_data),
+    .out_valid(new_done), .out_crc(new_crc));
+
+  crc_engine u_check_crc (
+    .clk(clk), .rst(rst),
+    .in_valid(check_valid), .in_first(check_first), .in_last(check_last),
+    .in_half(check_half), .in_data(eg_data),
+    .out_valid(check_done), .out_crc(check_crc));
+
+  // ---- frame sequencer -----------------------------------------------------
+  logic        new_ready, check_ready, check_good;
+  logic [31:0] new_result;
+  logic [7:0]  half_byte;
+  logic [1:0]  fcs_index;
+  logic [31:0] fcs;
+  logic        fcs_step, fcs_final;
+
+  assign eg_ready  = !rst && space_ok &&
+                     (state == S_HEAD0 || state == S_HEAD1 || state == S_BODY);
+  assign fcs       = (frame_bad || !check_good) ? new_result : ~new_result;
+  assign fcs_step  = (state == S_END) && new_ready && check_ready && space_ok;
+  assign fcs_final = payload_half ? (fcs_index == 2'd2) : (fcs_index == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state       <= S_HEAD0;
+      mode        <= M_DISCARD;
+      new_ready   <= 1'b0;
+      check_ready <= 1'b0;
+    end else begin
+      if (new_done)   new_ready   <= 1'b1;
+      if (check_done) check_ready <= 1'b1;
+
+      case (state)
+        S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
+
+        S_HEAD1: if (take) begin
+          word_index  <= '0;
+          insert_index   <= '0;
+          frame_bad   <= 1'b0;
+          frame_ended <= 1'b0;
+          mode       <= next_mode;
+          if (eg_eof)
+            state <= S_HEAD0;
+          else if (next_mode == M_INSERT && INSERT_AT == 0)
+            state <= S_INSERT;
+          else
+            state <= S_BODY;
+        end
+
+        S_INSERT: if (insert_step) begin
+          insert_index <= insert_index + 5'd1;
+          if (insert_index == 5'(INSERT_WORDS - 1)) begin
+            if (frame_ended) state <= S_PAD;
+            else             state <= S_BODY;
+          end
+        end
+
+        S_BODY: if (take) begin
+          word_index <= word_index + 11'd1;
+          if (eg_eof) begin
+            frame_ended <= 1'b1;
+            if (eg_err || word_index != last_word_index)
+              frame_bad <= 1'b1;
+          end
+          if (mode == M_PASS || mode == M_DISCARD) begin
+            if (eg_eof) state <= S_HEAD0;
+          end else if (insert_point) begin
+            state <= S_INSERT;
+          end else if (eg_eof) begin
+            if (word_index < last_payload_index) state <= S_PAD;
+            else                                 state <= S_END;
+          end
+        end
+
+        // Missing words of a short frame are sent as zeros with a bad FCS.
+        S_PAD: if (space_ok) begin
+          word_index <= word_index + 11'd1;
+          if (insert_point)
+            state <= S_INSERT;
+          else if (word_index == last_payload_index)
+            state <= S_END;
+        end
+
+        S_END: if (fcs_step && fcs_final) begin
+          state       <= S_HEAD0;
+          new_ready   <= 1'b0;
+          check_ready <= 1'b0;
+        end
+
+        default: state <= S_HEAD0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_HEAD0 && take) header_high <= eg_data;
+
+    if (state == S_HEAD1 && take) begin
+      frame_length       <= header.length;
+      frame_tenant       <= header.tenant;
+      frame_ingress      <= header.ingress;
+      payload_words      <= 10'((header.length - 11'd4) >> 1);
+      payload_half       <= header.length[0];
+      last_payload_index <= ((header.length - 11'd4) >> 1) - {10'd0, !header.length[0]};
+      last_word_index    <= ((header.length + 11'd1) >> 1) - 11'd1;
+    end
+
+    if (body_step && is_half) half_byte <= body_word[15:8];
+    if (new_done)   new_result <= new_crc;
+    if (check_done) check_good <= (check_crc == RESIDUE);
+
+    if (state != S_END)
+      fcs_index <= '0;
+    else if (fcs_step)
+      fcs_index <= fcs_index + 2'd1;
+  end
+
+  // ---- emission ------------------------------------------------------------
+  logic        emit_valid;
+  logic [17:0] emit_entry;
+  logic        next_emit;
+  logic [17:0] next_entry;
+  logic [15:0] pass_word;
+
+  always_comb begin
+    pass_word = eg_data;
+    if (eg_err) pass_word = eg_odd ? {~eg_data[15:8], 8'h00} : ~eg_data;
+  end
+
+  always_comb begin
+    next_emit  = 1'b0;
+    next_entry = {TX_DATA, body_word};
+    if (insert_step) begin
+      next_emit  = 1'b1;
+      next_entry = {TX_DATA, insert_word};
+    end else if (state == S_BODY && take && mode == M_PASS) begin
+      next_emit = 1'b1;
+      if (eg_eof)
+        next_entry = {eg_odd ? TX_LAST1 : TX_LAST2, pass_word};
+      else
+        next_entry = {TX_DATA, eg_data};
+    end else if (body_step && is_payload) begin
+      next_emit  = 1'b1;
+      next_entry = {TX_DATA, body_word};
+    end else if (fcs_step) begin
+      next_emit = 1'b1;
+      if (payload_half) begin
+        case (fcs_index)
+          2'd0:    next_entry = {TX_DATA,  half_byte, fcs[7:0]};
+          2'd1:    next_entry = {TX_DATA,  fcs[15:8], fcs[23:16]};
+          default: next_entry = {TX_LAST1, fcs[31:24], 8'h00};
+        endcase
+      end else begin
+        case (fcs_index)
+          2'd0:    next_entry = {TX_DATA,  fcs[7:0], fcs[15:8]};
+          default: next_entry = {TX_LAST2, fcs[23:16], fcs[31:24]};
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) emit_valid <= 1'b0;
+    else     emit_valid <= next_emit;
+    emit_entry <= next_entry;
+  end
+
+  // ---- output FIFO ---------------------------------------------------------
+  // The sequencer issues only while three places are free, which covers the
+  // word in the emission register, so the FIFO never refuses a write.
+  logic [17:0] fifo_mem [FIFO_DEPTH];
+  logic [3:0]  fifo_write_ptr, fifo_read_ptr;
+  logic [4:0]  fifo_count;
+  logic        fifo_pop;
+
+  assign tx_valid = !rst && (fifo_count != 5'd0);
+  assign tx_entry = fifo_mem[fifo_read_ptr];
+  assign fifo_pop = tx_valid && tx_ready;
+  assign space_ok = (fifo_count <= 5'(FIFO_DEPTH - 3));
+
+  always_ff @(posedge clk) begin
+    if (emit_valid) fifo_mem[fifo_write_ptr] <= emit_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_write_ptr <= '0;
+      fifo_read_ptr  <= '0;
+      fifo_count     <= '0;
+    end else begin
+      if (emit_valid) fifo_write_ptr <= fifo_write_ptr + 4'd1;
+      if (fifo_pop)   fifo_read_ptr  <= fifo_read_ptr + 4'd1;
+      fifo_count <= fifo_count + {4'd0, emit_valid} - {4'd0, fifo_pop};
+    end
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// ===========================================================================
+// shaper_counters.sv : per-tenant and per-reason frame counters
+// ===========================================================================
+
+module shaper_counters #(
+  parameter int TENANTS = 64
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  input  logic                       count_valid,
+  input  logic                       count_port,
+  input  logic [$clog2(TENANTS)-1:0] count_tenant,
+  input  logic [7:0]                 count_mask,
+  input  logic [10:0]                count_length,
+  input  logic [3:0]                 count_reason,
+  output logic                       count_busy,
+
+  input  logic                       read_valid,
+  input  logic                       read_port,
+  input  logic [$clog2(TENANTS)-1:0] read_tenant,
+  input  logic [3:0]                 read_index,
+  output logic                       read_done,
+  output logic [35:0]                read_data
+);
+
+  localparam int TENANT_BITS = $clog2(TENANTS);
+  localparam int WORDS       = TENANTS * 8;
+
+  typedef enum logic [2:0] {
+    C_IDLE, C_READ, C_LATCH, C_ADD, C_HOST, C_HOST_WAIT
+  } state_t;
+
+  state_t state;
+
+  // ---- pending requests ----------------------------------------------------
+  logic                   count_pending, read_pending;
+  logic                   pending_port, pending_read_port;
+  logic [TENANT_BITS-1:0] pending_tenant, pending_read_tenant;
+  logic [7:0]             pending_mask;
+  logic [10:0]            pending_length;
+  logic [3:0]             pending_reason, pending_read_index;
+  logic [2:0]             index;
+
+  assign count_busy = count_pending;
+
+  // ---- storage -------------------------------------------------------------
+  // A collision in the add cycle reads a value that is never used, so no
+  // bypass is built.
+  (* no_rw_check *) logic [35:0] tenant_mem [WORDS];
+  logic [31:0] port_mem   [16];
+  logic [TENANT_BITS+2:0] tenant_read_addr, tenant_write_addr;
+  logic [35:0] tenant_read_data, tenant_value, tenant_write_data;
+  logic        tenant_write;
+  logic [3:0]  port_addr;
+  logic [31:0] port_value;
+  logic        port_write;
+
+  // Block RAM starts at zero after configuration, and the loop gives
+  // simulation the same start.
+  initial begin
+    for (int word = 0; word < WORDS; word++) tenant_mem[word] = '0;
+    for (int word = 0; word < 16; word++)    port_mem[word]   = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tenant_write) tenant_mem[tenant_write_addr] <= tenant_write_data;
+    tenant_read_data <= tenant_mem[tenant_read_addr];
+  end
+
+  assign port_value = port_mem[port_addr];
+
+  always_ff @(posedge clk) begin
+    if (port_write) port_mem[port_addr] <= port_value + 32'd1;
+  end
+
+  // ---- next counter in the mask --------------------------------------------
+  logic [7:0] mask_after;
+  logic       mask_left, more_left;
+  logic [2:0] first_index, following_index;
+
+  function automatic logic [2:0] lowest(input logic [7:0] mask);
+    logic [2:0] found;
+    found = 3'd0;
+    for (int bit_index = 7; bit_index >= 0; bit_index--)
+      if (mask[bit_index]) found = 3'(bit_index);
+    return found;
+  endfunction
+
+  assign mask_after      = pending_mask & ~(8'd1 << index);
+  assign mask_left       = (pending_mask != 8'd0);
+  assign more_left       = (mask_after != 8'd0);
+  assign first_index     = lowest(pending_mask);
+  assign following_index = lowest(mask_after);
+
+  // ---- sequencer -----------------------------------------------------------
+  // A host read waiting in the same cycle as new increments is served first,
+  // so it returns the value before them.
+  always_comb begin
+    tenant_read_addr  = {pending_tenant, index};
+    tenant_write_addr = {pending_tenant, index};
+    tenant_write_data = tenant_value + ((index == 3'd1) ? {25'd0, pending_length} : 36'd1);
+    tenant_write      = (state == C_ADD);
+    port_addr         = pending_reason;
+    port_write        = 1'b0;
+    if (state == C_HOST) begin
+      tenant_read_addr = {pending_read_tenant, pending_read_index[2:0]};
+      port_addr        = pending_read_index;
+    end else if (state == C_IDLE && !read_pending && count_pending && pending_port) begin
+      port_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= C_IDLE;
+      count_pending <= 1'b0;
+      read_pending  <= 1'b0;
+      read_done     <= 1'b0;
+    end else begin
+      read_done <= 1'b0;
+
+      if (count_valid) begin
+        count_pending <= 1'b1;
+        pending_port     <= count_port;
+        pending_tenant   <= count_tenant;
+        pending_mask     <= count_mask;
+        pending_length   <= count_length;
+        pending_reason   <= count_reason;
+      end
+
+      if (read_valid) begin
+        read_pending     <= 1'b1;
+        pending_read_port   <= read_port;
+        pending_read_tenant <= read_tenant;
+        pending_read_index  <= read_index;
+      end
+
+      case (state)
+        C_IDLE: begin
+          if (read_pending) begin
+            state <= C_HOST;
+          end else if (count_pending) begin
+            if (pending_port || !mask_left) begin
+              count_pending <= 1'b0;
+            end else begin
+              index <= first_index;
+              state <= C_READ;
+            end
+          end
+        end
+
+        // The block RAM output is registered before the adder because its
+        // clock-to-output delay leaves no room for a 36-bit add.
+        C_READ:  state <= C_LATCH;
+        C_LATCH: begin
+          tenant_value <= tenant_read_data;
+          state        <= C_ADD;
+        end
+
+        C_ADD: begin
+          pending_mask <= mask_after;
+          if (more_left) begin
+            index <= following_index;
+            state <= C_READ;
+          end else begin
+            count_pending <= 1'b0;
+            state         <= C_IDLE;
+          end
+        end
+
+        C_HOST: begin
+          if (pending_read_port) begin
+            read_data    <= {4'd0, port_value};
+            read_done    <= 1'b1;
+            read_pending <= 1'b0;
+            state        <= C_IDLE;
+          end else begin
+            state <= C_HOST_WAIT;
+          end
+        end
+
+        C_HOST_WAIT: begin
+          read_data    <= tenant_read_data;
+          read_done    <= 1'b1;
+          read_pending <= 1'b0;
+          state        <= C_IDLE;
+        end
+
+        default: state <= C_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,599 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# shaper_cases.py : shaper scenarios, golden model and log checker
+# ===========================================================================
+"""Scenario generator and checker for the shaper testbench.
+
+``gen`` writes one scenario file per case. The testbench plays it and logs
+every START stamp, base stamp, descriptor, cut-off event and host result.
+``check`` replays the log through a golden model of the shaping section,
+using the stamps the testbench drove, and prints ``N passed, M failed``.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+TAG, TUNNEL = 0, 1
+PORT = 2
+TENANTS = 64
+UNIT = 1 << 16
+
+R_NONE, R_FCS, R_RUNT, R_OVERSIZE, R_STALLED = 0, 1, 2, 3, 4
+R_UNKNOWN_SOURCE, R_SPOOF, R_NO_TENANT, R_NOT_IP, R_NO_ROUTE = 5, 6, 7, 8, 9
+R_LOOKUP_LATE, R_POLICED, R_CUTOFF, R_PARSE, R_BUFFER_FULL = 10, 11, 12, 13, 14
+R_PORT_DOWN = 15
+
+TENANT_REASONS = {R_STALLED, R_FCS, R_RUNT, R_OVERSIZE, R_CUTOFF, R_NO_ROUTE,
+                  R_POLICED, R_NONE}
+VIOLATIONS = {R_RUNT, R_OVERSIZE, R_STALLED, R_POLICED}
+
+ST_FCS_BAD, ST_RX_ERROR, ST_TOO_LONG, ST_STALLED, ST_PORT_DOWN = 15, 14, 13, 12, 11
+
+
+def ins_bytes(variant):
+    return 24 if variant == TUNNEL else 8
+
+
+# ---------------------------------------------------------------------------
+# Golden model
+# ---------------------------------------------------------------------------
+
+class Bucket:
+    """Token bucket on unwrapped byte times.
+
+    The background sweep keeps every bucket within half the stamp wrap, so
+    the design must match the true elapsed time, which the testbench logs
+    next to each 16-bit stamp.
+    """
+
+    def __init__(self):
+        self.tokens = 0
+        self.last = 0
+
+    def update(self, time, rate, size):
+        elapsed = time - self.last
+        if elapsed < 0:
+            raise ValueError(f"time runs backwards: {self.last} to {time}")
+        self.tokens = min(size, self.tokens + elapsed * rate)
+        self.last = time
+
+
+class Tenant:
+    def __init__(self):
+        self.rate = 0
+        self.burst = 0
+        self.threshold = 0
+        self.window = 0
+        self.token = Bucket()
+        self.guard = Bucket()
+        self.cutoff = False
+        self.counters = [0] * 8
+
+    def guard_rate(self):
+        return 1 << (16 - self.window)
+
+
+class Golden:
+    def __init__(self, variant, tenants=TENANTS):
+        self.variant = variant
+        self.ins = ins_bytes(variant)
+        self.count = tenants
+        self.tenants = [Tenant() for _ in range(tenants)]
+        self.port_counters = [0] * 16
+        self.cutoff_events = 0
+
+    def configure(self, tenant, register, value):
+        state = self.tenants[tenant]
+        if register == 0:
+            state.rate = value & 0xFFFF
+            state.token.tokens = state.burst * UNIT
+        elif register == 1:
+            state.burst = value & 0xFFFF
+            state.token.tokens = state.burst * UNIT
+        elif register == 2:
+            state.threshold = value & 0xFF
+            state.window = min((value >> 16) & 0x1F, 16)
+            state.guard.tokens = state.threshold * UNIT
+
+    def rebase(self, base):
+        for state in self.tenants:
+            state.token.tokens = state.burst * UNIT
+            state.token.last = base
+            state.guard.tokens = state.threshold * UNIT
+            state.guard.last = base
+
+    def reset(self):
+        for state in self.tenants:
+            state.cutoff = False
+
+    def clear(self, tenant):
+        state = self.tenants[tenant]
+        state.cutoff = False
+        state.guard.tokens = state.threshold * UNIT
+
+    def decide(self, frame, stamp, cfg_uplink):
+        length = frame["status"] & 0x7FF
+        down = (frame["status"] >> ST_PORT_DOWN) & 1
+        stalled = (frame["status"] >> ST_STALLED) & 1
+        too_long = (frame["status"] >> ST_TOO_LONG) & 1
+        bad = ((frame["status"] >> ST_FCS_BAD) | (frame["status"] >> ST_RX_ERROR)) & 1
+        uplink = frame["uplink"]
+        known = frame["vknown"] and frame["vtenant"] < self.count
+        tenant = frame["vtenant"]
+        vreason = frame["vreason"]
+        minimum = 64 + (self.ins if uplink else 0)
+        maximum = 1522 + (self.ins if uplink else 0)
+
+        if down:
+            reason = R_PORT_DOWN
+        elif stalled:
+            reason = R_STALLED
+        elif bad:
+            reason = R_FCS
+        elif length < minimum:
+            reason = R_RUNT
+        elif too_long or length > maximum:
+            reason = R_OVERSIZE
+        elif vreason not in (R_NONE, R_NO_ROUTE):
+            reason = vreason
+        elif known and self.tenants[tenant].cutoff:
+            reason = R_CUTOFF
+        elif vreason == R_NO_ROUTE:
+            reason = R_NO_ROUTE
+        elif not known:
+            reason = R_NO_TENANT
+        elif not frame["admit"]:
+            reason = R_BUFFER_FULL
+        else:
+            reason = R_NONE
+
+        charged_tenant = known and reason in TENANT_REASONS
+        cut = False
+        if reason == R_NONE:
+            state = self.tenants[tenant]
+            if uplink:
+                charge = length - self.ins + 20
+            elif frame["vegress"] & cfg_uplink:
+                charge = length + self.ins + 20
+            else:
+                charge = length + 20
+            state.token.update(stamp, state.rate, state.burst * UNIT)
+            if state.token.tokens >= charge * UNIT:
+                state.token.tokens -= charge * UNIT
+            else:
+                reason = R_POLICED
+
+        if charged_tenant:
+            state = self.tenants[tenant]
+            counters = state.counters
+            if reason == R_NONE:
+                counters[0] += 1
+                counters[1] += length
+            elif reason == R_POLICED:
+                counters[2] += 1
+            elif reason == R_NO_ROUTE:
+                counters[3] += 1
+            elif reason in (R_FCS, R_RUNT, R_OVERSIZE, R_STALLED):
+                counters[4] += 1
+            elif reason == R_CUTOFF:
+                counters[5] += 1
+            if reason in VIOLATIONS:
+                counters[6] += 1
+                state.guard.update(stamp, state.guard_rate(), state.threshold * UNIT)
+                state.guard.tokens = max(0, state.guard.tokens - UNIT)
+                if state.threshold and state.guard.tokens < UNIT and not state.cutoff:
+                    state.cutoff = True
+                    cut = True
+                    counters[7] += 1
+                    self.cutoff_events += 1
+        else:
+            self.port_counters[reason] += 1
+
+        descriptor = {
+            "reason": reason,
+            "tenant": tenant if known else 0,
+            "gen": frame["vgen"],
+            "egress": frame["vegress"] if reason == R_NONE else 0,
+            "length": length,
+        }
+        return descriptor, cut
+
+
+# ---------------------------------------------------------------------------
+# Scenario building
+# ---------------------------------------------------------------------------
+
+class Scenario:
+    def __init__(self, name, variant, seed):
+        self.name = name
+        self.variant = variant
+        self.ins = ins_bytes(variant)
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.uplink = 0
+        self.cfg_uplink = 0x80
+
+    def config(self, tenant, rate, burst, threshold=0, window=0):
+        self.lines.append(f"C {tenant} {rate} {burst} {threshold} {window}")
+
+    def set_uplink(self, mask):
+        self.cfg_uplink = mask
+        self.uplink = (mask >> PORT) & 1
+        self.lines.append(f"U {mask}")
+
+    def frame(self, length, tenant=0, gap=16, words=None, flags=0, admit=1, admit_delay=1,
+              vreason=R_NONE, vknown=1, gen=0, egress=0x01, vdelay=4):
+        if words is None:
+            words = max(1, (min(length, 2047) + 1) // 2)
+        status = (flags | min(length, 2047)) & 0xFFFF
+        self.lines.append(
+            f"F {gap} {words} {status} {admit} {admit_delay} {vreason} {vknown} {tenant} "
+            f"{gen} {egress} {vdelay} {self.uplink}")
+
+    def idle(self, cycles):
+        self.lines.append(f"I {cycles}")
+
+    def port_down(self, cycles):
+        self.lines.append(f"P {cycles}")
+
+    def host(self, write, unit, register, tenant, data=0, expect=-1):
+        self.lines.append(f"H {write} {unit} {register} {tenant} {data} {expect}")
+
+    def reset(self):
+        self.lines.append("R")
+
+    def background_reads(self, enable):
+        self.lines.append(f"L {int(enable)}")
+
+    def text(self):
+        return "\n".join(self.lines + ["E"]) + "\n"
+
+
+def line_rate(fraction):
+    return int(fraction * UNIT)
+
+
+def build(variant, seed):
+    ins = ins_bytes(variant)
+    scenarios = []
+
+    # Conforming and policed traffic at several rates and bursts
+    s = Scenario("policing at several rates", variant, seed + 1)
+    rates = [(0.1, 1600), (0.3, 3000), (0.5, 1600), (0.9, 20000), (0.05, 64 + 28)]
+    for tenant, (fraction, burst) in enumerate(rates):
+        s.config(tenant, line_rate(fraction), burst)
+    for _ in range(260):
+        tenant = s.rng.randrange(len(rates))
+        length = s.rng.choice([64, 65, 128, 512, 1000, 1518, 1522])
+        egress = s.rng.choice([0x01, 0x02, 0x80, 0x81])
+        s.frame(length, tenant, gap=s.rng.randrange(15, 60), egress=egress,
+                vdelay=s.rng.randrange(-3, 40))
+    scenarios.append(s)
+
+    # Uplink ingress, charge after stripping, uplink size limits
+    s = Scenario("uplink ingress", variant, seed + 2)
+    s.set_uplink(0x80 | (1 << PORT))
+    s.config(3, line_rate(0.4), 4000)
+    for _ in range(120):
+        length = s.rng.choice([63 + ins, 64 + ins, 65 + ins, 700, 1522 + ins, 1523 + ins])
+        s.frame(length, 3, gap=s.rng.randrange(15, 40), egress=0x03,
+                vdelay=s.rng.randrange(0, 20))
+    scenarios.append(s)
+
+    # Precedence of every reason
+    s = Scenario("reason precedence", variant, seed + 3)
+    s.config(1, line_rate(0.5), 10000, threshold=200, window=0)
+    s.config(2, 0, 0)
+    flag_sets = [0, 1 << ST_PORT_DOWN, 1 << ST_STALLED, 1 << ST_FCS_BAD, 1 << ST_RX_ERROR,
+                 1 << ST_TOO_LONG,
+                 (1 << ST_PORT_DOWN) | (1 << ST_STALLED) | (1 << ST_FCS_BAD),
+                 (1 << ST_STALLED) | (1 << ST_FCS_BAD), (1 << ST_FCS_BAD) | (1 << ST_TOO_LONG)]
+    verdicts = [R_NONE, R_NO_TENANT, R_PARSE, R_NOT_IP, R_UNKNOWN_SOURCE, R_SPOOF,
+                R_LOOKUP_LATE, R_NO_ROUTE]
+    for flags in flag_sets:
+        for length in (40, 64, 700, 1523, 1600):
+            for vreason in verdicts:
+                for known, tenant in ((1, 1), (0, 1), (1, 70), (1, 2)):
+                    for admit in (1, 0):
+                        if s.rng.random() < 0.25:
+                            s.frame(length, tenant, gap=12, words=3, flags=flags, admit=admit,
+                                    vreason=vreason, vknown=known, egress=0x05,
+                                    vdelay=s.rng.randrange(0, 6))
+    scenarios.append(s)
+
+    # Guard threshold, cut-off, clear, refill by window
+    s = Scenario("guard and cut-off", variant, seed + 4)
+    s.config(5, line_rate(0.5), 5000, threshold=3, window=10)
+    s.config(6, 100, 100, threshold=2, window=16)
+    for _ in range(6):
+        s.frame(20, 5, gap=20)
+    s.frame(200, 5, gap=20)
+    s.frame(1600, 5, gap=20, flags=1 << ST_TOO_LONG)
+    s.host(0, 3, 0, 5, expect=1)
+    s.host(0, 3, 1, 0, expect=1 << 5)
+    s.host(1, 3, 0, 5, 1)
+    s.host(0, 3, 0, 5, expect=0)
+    s.frame(200, 5, gap=20)
+    for _ in range(8):
+        s.frame(20, 5, gap=1600)
+    for _ in range(5):
+        s.frame(300, 6, gap=30)
+    s.frame(300, 6, gap=30)
+    s.host(1, 3, 0, 6, 1)
+    s.frame(300, 6, gap=30)
+    scenarios.append(s)
+
+    # A frame waiting for its verdict while sweeps run past its START. The
+    # delay is long enough to refill the bucket, so a sweep past the START
+    # stamp would let the frame through.
+    s = Scenario("sweep against a pending frame", variant, seed + 5)
+    s.config(7, line_rate(0.5), 1600)
+    s.config(8, line_rate(0.5), 20000)
+    s.frame(1522, 7, gap=30)
+    s.frame(1522, 7, gap=30, vdelay=3000)
+    for _ in range(30):
+        s.frame(200, 8, gap=40, vdelay=0)
+    s.idle(6000)
+    s.frame(1522, 7, gap=30)
+    s.frame(1522, 7, gap=30, vdelay=5000)
+    s.frame(1522, 7, gap=30, vdelay=0)
+    scenarios.append(s)
+
+    # Tenant idle for longer than the stamp wrap
+    s = Scenario("idle longer than the wrap", variant, seed + 6)
+    s.config(9, 8000, 6000)
+    s.config(10, line_rate(0.5), 6000)
+    for _ in range(5):
+        s.frame(1522, 9, gap=20)
+    s.idle(52000)
+    for _ in range(5):
+        s.frame(1522, 9, gap=20)
+    s.frame(100, 10, gap=20)
+    scenarios.append(s)
+
+    # Re-basing after a receive reset. The rate is low, so only the refill
+    # at re-basing lets the frames after the reset through.
+    s = Scenario("re-basing after port down", variant, seed + 7)
+    s.config(11, 300, 3000, threshold=4, window=16)
+    for _ in range(3):
+        s.frame(1000, 11, gap=30)
+    s.frame(1000, 11, gap=30, vdelay=400)
+    s.frame(1000, 11, gap=10, flags=1 << ST_PORT_DOWN, vdelay=500)
+    s.port_down(300)
+    for _ in range(7):
+        s.frame(1000, 11, gap=30)
+    s.idle(200)
+    s.port_down(50)
+    s.frame(1000, 11, gap=5)
+    s.frame(1000, 11, gap=5)
+    scenarios.append(s)
+
+    # Core reset clears cut-offs and re-bases
+    s = Scenario("core reset", variant, seed + 8)
+    s.config(12, line_rate(0.3), 4000, threshold=2, window=16)
+    for _ in range(4):
+        s.frame(20, 12, gap=20)
+    s.frame(500, 12, gap=20)
+    s.frame(500, 12, gap=20, vdelay=2000)
+    s.frame(500, 12, gap=20, vdelay=2000)
+    s.reset()
+    for _ in range(10):
+        s.frame(1000, 12, gap=30)
+    scenarios.append(s)
+
+    # Runt flood with known tenant and background host reads
+    s = Scenario("runt flood", variant, seed + 9)
+    s.config(13, line_rate(0.5), 5000, threshold=255, window=0)
+    s.config(14, line_rate(0.6), 8000)
+    s.background_reads(True)
+    for index in range(2500):
+        if index % 50 == 49:
+            s.frame(100, 14, gap=16, vdelay=8)
+        else:
+            s.frame(12, 13, gap=16, words=6, vdelay=s.rng.randrange(4, 30))
+    s.background_reads(False)
+    scenarios.append(s)
+
+    # Smallest frames at line rate from many tenants
+    s = Scenario("smallest frames at line rate", variant, seed + 10)
+    for tenant in range(TENANTS):
+        s.config(tenant, line_rate(0.02 + 0.01 * (tenant % 7)), 200 + 50 * (tenant % 5))
+    s.background_reads(True)
+    for _ in range(1500):
+        s.frame(64, s.rng.randrange(TENANTS), gap=30, egress=s.rng.choice([0x01, 0x81]),
+                vdelay=s.rng.randrange(0, 300), admit_delay=s.rng.randrange(1, 4))
+    s.background_reads(False)
+    scenarios.append(s)
+
+    # Register map corners
+    s = Scenario("register map", variant, seed + 11)
+    s.config(20, 1234, 5678, threshold=9, window=3)
+    s.host(1, 0, 2, 21, (31 << 16) | 7)
+    s.host(0, 0, 2, 21, expect=(16 << 16) | 7)
+    s.host(1, 0, 3, 21, 99)
+    s.host(0, 0, 0, 20, expect=1234)
+    s.host(0, 0, 1, 20, expect=5678)
+    s.host(0, 0, 2, 20, expect=(3 << 16) | 9)
+    s.host(0, 0, 3, 20, expect=5678 << 16)
+    s.host(0, 0, 4, 20, expect=9 << 16)
+    s.host(0, 0, 0, 70, expect=0)
+    s.host(0, 0, 9, 20, expect=0)
+    s.host(0, 5, 0, 20, expect=0)
+    s.host(0, 2, 40, 0, expect=0)
+    s.host(0, 3, 3, 0, expect=0)
+    s.frame(100, 20, gap=20)
+    s.host(0, 0, 5, 20, expect=-2)
+    scenarios.append(s)
+
+    return scenarios
+
+
+# ---------------------------------------------------------------------------
+# Checking
+# ---------------------------------------------------------------------------
+
+def parse_scenario(path):
+    events = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                events.append((fields[0], [int(x) for x in fields[1:]]))
+    return events
+
+
+def parse_log(path):
+    records = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields:
+                records.append((fields[0], [int(x) for x in fields[1:]]))
+    return records
+
+
+def check(variant, scenario_path, log_path, tenants=TENANTS):
+    """Returns a list of (check name, ok, detail)."""
+    events = parse_scenario(scenario_path)
+    try:
+        log = parse_log(log_path)
+    except OSError as error:
+        return [("log present", False, str(error))]
+
+    golden = Golden(variant, tenants)
+    frames = []
+    for kind, values in events:
+        if kind == "C":
+            tenant, rate, burst, threshold, window = values
+            golden.configure(tenant, 0, rate)
+            golden.configure(tenant, 1, burst)
+            golden.configure(tenant, 2, (window << 16) | threshold)
+        elif kind == "F":
+            keys = ("gap", "words", "status", "admit", "admit_delay", "vreason", "vknown",
+                    "vtenant", "vgen", "vegress", "vdelay", "uplink")
+            frames.append(dict(zip(keys, values)))
+
+    # Frames and re-basing points are decided in the order they reached the
+    # design, which is the order of the log.
+    order = []
+    lost = 0
+    descriptors = []
+    expected = []
+    events_seen = 0
+    host_results = []
+    finals = {}
+    flags = {}
+    for kind, values in log:
+        if kind == "S":
+            order.append(("frame", values))
+        elif kind == "B":
+            order.append(("base", values[1]))
+        elif kind == "D":
+            while order and order[0][0] == "base":
+                golden.rebase(order.pop(0)[1])
+            descriptors.append(values)
+            if not order:
+                expected.append(None)
+                continue
+            index, _, mask, time = order.pop(0)[1]
+            descriptor, _ = golden.decide(frames[index], time, mask)
+            expected.append(descriptor)
+        elif kind == "R":
+            lost += sum(1 for item in order if item[0] == "frame")
+            order = []
+            golden.reset()
+        elif kind == "X":
+            events_seen += 1
+        elif kind == "H":
+            host_results.append(values)
+            write, unit, register, tenant, data = values[:5]
+            if write and unit == 3 and register == 0 and data & 1 and tenant < tenants:
+                golden.clear(tenant)
+            elif write and unit == 0 and register <= 2 and tenant < tenants:
+                golden.configure(tenant, register, data)
+        elif kind == "T":
+            finals[(values[0], values[1], values[2])] = values[3]
+        elif kind == "M":
+            flags[values[0]] = values[1]
+
+    results = []
+    total = len(frames) - lost
+    results.append(("every frame decided once", len(descriptors) == total,
+                    f"{len(descriptors)} descriptors, {len(frames)} frames, {lost} lost in reset"))
+    first_bad = ""
+    mismatches = 0
+    for number, (got, want) in enumerate(zip(descriptors, expected)):
+        got_desc = dict(zip(("reason", "tenant", "gen", "egress", "length"), got[1:]))
+        if want != got_desc:
+            mismatches += 1
+            if not first_bad:
+                first_bad = f"descriptor {number}: got {got_desc}, expected {want}"
+    results.append(("descriptors match", mismatches == 0 and bool(descriptors),
+                    first_bad or f"{len(descriptors)} compared"))
+
+    counter_bad = []
+    for (unit, register, tenant), value in sorted(finals.items()):
+        if unit == 1:
+            want = golden.tenants[tenant].counters[register] & ((1 << 36) - 1)
+        else:
+            want = golden.port_counters[register] & 0xFFFFFFFF
+        if value != want:
+            counter_bad.append(f"unit {unit} reg {register} tenant {tenant}: {value} != {want}")
+    results.append(("counters match", not counter_bad and bool(finals),
+                    counter_bad[0] if counter_bad else f"{len(finals)} counters"))
+    results.append(("cut-off events", events_seen == golden.cutoff_events,
+                    f"{events_seen} seen, {golden.cutoff_events} expected"))
+
+    host_bad = [h for h in host_results if h[5] >= 0 and h[6] != h[5]]
+    results.append(("host results", not host_bad,
+                    f"{host_bad[0]}" if host_bad else f"{len(host_results)} accesses"))
+    results.append(("no queue overflow", flags.get(1, 1) == 0,
+                    f"overflow flag {flags.get(1)}, deepest queue {flags.get(4)}"))
+    latency = flags.get(2, 999)
+    results.append(("host access within 40 cycles", latency <= 40, f"longest {latency} cycles"))
+    results.append(("testbench finished", flags.get(3, 0) == 1, "end marker"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    gen = sub.add_parser("gen")
+    gen.add_argument("--variant", type=int, choices=(0, 1), required=True)
+    gen.add_argument("--seed", type=int, default=11)
+    gen.add_argument("--out", required=True)
+    chk = sub.add_parser("check")
+    chk.add_argument("--variant", type=int, choices=(0, 1), required=True)
+    chk.add_argument("--dir", required=True)
+    chk.add_argument("--tenants", type=int, default=TENANTS)
+    args = parser.parse_args()
+
+    if args.command == "gen":
+        os.makedirs(args.out, exist_ok=True)
+        names = []
+        for number, scenario in enumerate(build(args.variant, args.seed)):
+            with open(os.path.join(args.out, f"scenario_{number}.txt"), "w") as handle:
+                handle.write(scenario.text())
+            names.append(scenario.name)
+        with open(os.path.join(args.out, "names.txt"), "w") as handle:
+            handle.write("\n".join(names) + "\n")
+        return 0
+
+    with open(os.path.join(args.dir, "names.txt")) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    passed = failed = 0
+    for number, name in enumerate(names):
+        results = check(args.variant, os.path.join(args.dir, f"scenario_{number}.txt"),
+                        os.path.join(args.dir, f"log_{number}.txt"), args.tenants)
+        for check_name, ok, detail in results:
+            print(f"{'pass' if ok else 'FAIL'}  {name}: {check_name} ({detail})")
+            passed += ok
+            failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
