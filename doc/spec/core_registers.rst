@@ -5,12 +5,13 @@
 8.5 Core registers
 ------------------
 
-Every core register belongs to the shaper of one port and is reached through
-the core address of section 8.4. The unit field selects the group, the port
+Core registers of units 0 to 3 belong to the shaper of one port, and unit 4
+holds the crossbar's drop counters (section 4.8). All are reached through the
+core address of section 8.4. The unit field selects the group, the port
 field the shaper and the tenant field the tenant. Reads return 36 bits, of
 which the host sees bits 31:0 in CORE_RDATA_LO and bits 35:32 in
 CORE_RDATA_HI. Bits not listed read zero and ignore writes. A register that
-is not listed, a unit above 3 or a tenant at or above ``CORE_TENANTS`` reads
+is not listed, a unit above 4 or a tenant at or above ``CORE_TENANTS`` reads
 zero and ignores writes.
 
 8.5.1 Shaper configuration (unit 0)
@@ -168,5 +169,6 @@ Port               Width  Dir  Meaning
 ``core_regs`` registers ``creg_*`` and passes the command to the addressed
 shaper on ``host_valid[port]``, ``host_write``, ``host_unit``,
 ``host_register``, ``host_tenant`` and ``host_wdata[20:0]``. It returns
-``host_rdata[port]`` on ``creg_rdata`` with ``creg_done``. A unit above 3
-completes in the next cycle with zero.
+``host_rdata[port]`` on ``creg_rdata`` with ``creg_done``. Unit 4 is answered
+by ``tie_core`` from the crossbar, and a unit above 4 completes in the next
+cycle with zero.

@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. derivations.rst : rates, budgets and buffer sizes
+.. ==========================================================================
+
+9. Derivations
+==============
+
+9.1 Core speedup
+----------------
+
+A 64-byte frame occupies 84 byte times on the wire with its preamble and
+gap, which is 672 ns or 63.0 cycles of the 93.75 MHz core clock. Receive
+clocks may run 100 ppm fast, which leaves 62.99 cycles. The figures for one
+port are listed below.
+
+=====================================  ===========  ============
+Path                                   Cycles used  Share of 63
+=====================================  ===========  ============
+RX FIFO entries (START, 32 DATA, END)  34           54%
+plus one IDLE_STAMP in the gap         35           56%
+Crossbar transfer (16 words, header,   26           41%
+arbitration, measured 25.3)
+Editor, 88-byte tunnel output (44      50           79%
+words, two header words, four cycles
+of arbitration gap)
+=====================================  ===========  ============
+
+The editor row is the binding one, and it is measured against the output
+frame, not the input. After the largest insertion the smallest frame is 88
+bytes and occupies 108 byte times (864 ns, 81 core cycles) on the egress
+wire, so the editor needs 50 of 81 cycles, 62% of its time. The crossbar figure was measured in its unit testbench. Every path
+therefore keeps up with line rate on the smallest frame with the largest
+insertion, with the crossbar's arbitration gaps included.
+
+9.2 SRAM lookup budget
+----------------------
+
+Eight ports of 64-byte frames produce 8 x 1,488,095 = 11.90 million frames a
+second, and each needs a source and a destination lookup, so 23.81 million
+probes a second are needed, 23.81 million at 100 ppm more. A probe reads one
+3-word bucket, so it takes three SRAM cycles. The budget is listed below.
+
+=========================================  ==============  ===============
+Item                                       Cycles/s        Share of 125 M
+=========================================  ==============  ===============
+Available at 70% efficiency                87.5 M          70.0%
+Probes, 23.81 M x 3                        71.4 M          57.1%
+Host bucket writes, at most 130 k/s x 4    0.52 M          0.4%
+Total used                                 71.9 M          57.5%
+=========================================  ==============  ===============
+
+The probes and writes use 82% of the derated figure. A host bucket write is
+six QSPI register writes of 16 SCLK cycles at 12.5 MHz, so it cannot come
+faster than once every 7.7 us.
+
+The arbiter grants the eight ports in turn, one probe per grant, so each port
+is guaranteed 125 M / 3 / 8 = 5.21 million probes a second, or 3.65 million
+at 70% efficiency. A port of 64-byte frames needs 2.98 million. A port sending
+12-byte runts (32 byte times each) would ask for 7.81 million, which exceeds
+its share, so its own frames wait and are dropped as LOOKUP_LATE while the
+other ports keep their share (review row R8).
+
+9.3 Buffer sizes
+----------------
+
+The buffer sizes are derived below.
+
+=============  =============  ==============================================
+Buffer         Size           Reason
+=============  =============  ==============================================
+RX FIFO        2,048 x 18     A 1,546-byte frame is 775 entries with START and
+                              END, admitted with 800 free. The core reads one
+                              entry a cycle (93.75 M/s) against at most 62.5 M/s
+                              written, so the FIFO fills only while the core is
+                              in reset. 4 KB holds two largest frames.
+TX FIFO        1,024 x 18     The editor writes at 1.5 Gb/s and the MAC reads
+                              at 1 Gb/s. The MAC starts after 32 entries or a
+                              whole frame, and the editor has the whole frame
+                              in its egress queue, so an underrun can occur
+                              only when the core is reset inside a frame.
+Ingress        8 KB           Frames wait here for their verdict, at most
+buffer                        two response timeouts (2,048 cycles, 21.8 us,
+                              2.7 KB at line rate), plus the capped space of
+                              frames held for a full egress queue.
+Egress queue   24 KB          Shared by every ingress port, it absorbs the
+                              bursts of section 9.5 together with the capped
+                              space in the ingress buffers.
+=============  =============  ==============================================
+
+9.4 Committed rate limit
+------------------------
+
+Tokens accrue in byte times of the ingress port's receive clock, which may
+run 100 ppm fast, while the egress port drains on the transmit clock, which
+may run 100 ppm slow. Committed rates that add up to the line rate would gain
+200 ppm, 25 KB a second, and overflow any buffer. Each frame is charged its
+largest edited length plus 20 bytes, so charges add directly against the
+egress wire. For every egress port the committed rates of all tenants that
+can send to it must therefore satisfy
+
+``sum(rate) <= 65536 x (1 - 0.0002) = 65,522`` in units of 1/65,536 of a
+byte per byte time.
+
+The host model refuses a configuration beyond this limit.
+
+9.5 Pooled buffering
+--------------------
+
+When an egress queue is full the crossbar holds further transfers to it, so a
+burst is absorbed by the egress queue ``Q`` = 24,576 bytes together with the
+space that each ingress buffer allows for frames waiting for that egress,
+capped at ``C`` = 4,096 stored bytes (32 pages of 128 bytes) per ingress port.
+A larger cap would not leave room for two largest frames (13 pages each) of
+other traffic in the 64 pages of the buffer. Let ``S_p`` be the sum of the bursts of the
+tenants on ingress port ``p`` that can send to the egress port. Every burst is
+absorbed without loss when
+
+``sum over p of max(0, S_p - C) <= Q``
+
+because each ingress buffer holds up to ``C`` of its share and the egress
+queue takes the rest. Bursts are counted as stored bytes in whole pages. A burst
+that mixes frame lengths can take more pages than its charged bytes suggest,
+so the host model counts the worst mix (section 10.3).
+
+The worst case in the plan has 448 tenants (64 on each of seven server ports)
+each bursting one charged 1,566-byte frame (1,522 bytes, 24 inserted, 20 of
+gap) to one uplink. That needs 448 x 1,566 = 701,568 bytes, more than the
+479,232 bytes (468 KiB) of the device's 208 block RAMs, so no buffer
+organisation can guarantee it. Beyond the limit above, committed rates are
+held only statistically, and the host model warns.

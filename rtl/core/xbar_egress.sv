@@ -1,0 +1,393 @@
+// ===========================================================================
+// xbar_egress.sv : deficit round robin and egress queue
+// ===========================================================================
+
+module xbar_egress #(
+  parameter int HOLD_CYCLES = 8192,
+  parameter int DEPTH       = 6144
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [7:0]         push_valid,
+  input  logic [7:0][23:0]   push_copy,
+  output logic [7:0]         push_taken,
+
+  input  logic [7:0]         uplink,
+  input  logic [7:0][15:0]   quantum,
+
+  output logic               request_valid,
+  output logic               request_drop,
+  output logic [2:0]         request_port,
+  output logic [16:0]        request_copy,
+  input  logic               granted,
+
+  input  logic               in_valid,
+  input  logic               in_last,
+  input  logic [31:0]        in_data,
+
+  output logic [15:0]        out_data,
+  output logic               out_sof,
+  output logic               out_eof,
+  output logic               out_odd,
+  output logic               out_err,
+  output logic               out_valid,
+  input  logic               out_ready,
+
+  output logic               hold_drop
+);
+
+  function automatic logic [2:0] round_robin(logic [7:0] bits, logic [2:0] start);
+    logic [7:0] upper;
+    logic [2:0] pick;
+    upper = bits & (8'hFF << start);
+    pick  = '0;
+    for (int i = 7; i >= 0; i--) if (bits[i]) pick = 3'(i);
+    for (int i = 7; i >= 0; i--) if (upper[i]) pick = 3'(i);
+    return pick;
+  endfunction
+
+  // ---- virtual output queues -----------------------------------------------
+  // Copies waiting for this egress are held here, one queue per ingress
+  // port, each entry the tenant, length and first page of a frame.
+  // An entry is read only after its write pointer has moved past it.
+  (* no_rw_check *) logic [23:0] voq [512];
+  logic [6:0]  wr_ptr [8];
+  logic [6:0]  rd_ptr [8];
+  logic [7:0]  waiting;
+  logic [7:0]  offer;
+  logic [2:0]  offer_pick;
+  logic [2:0]  offer_next;
+  logic        place_valid;
+  logic [8:0]  place_addr;
+  logic [23:0] place_copy;
+  logic [2:0]  place_port;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]  offer_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        voq_re;
+  logic [8:0]  voq_raddr;
+  logic [23:0] voq_q;
+
+  for (genvar n = 0; n < 8; n++) begin : g_waiting
+    assign waiting[n] = wr_ptr[n] != rd_ptr[n];
+  end
+
+  // Offers are registered on arrival and the ingress sees its
+  // acknowledgement one cycle later, so a port taken in either of the two
+  // previous cycles is left out of this cycle's choice. The copy itself is
+  // held stable by the ingress until it is taken.
+  logic [7:0] offer_seen;
+  logic [7:0] taken_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_seen   <= '0;
+      taken_before <= '0;
+    end else begin
+      offer_seen   <= push_valid;
+      taken_before <= push_taken;
+    end
+  end
+
+  assign offer      = offer_seen & ~push_taken & ~taken_before;
+  assign offer_pick = round_robin(offer, offer_next);
+  assign offer_slot = wr_ptr[offer_pick];
+
+  always_ff @(posedge clk) begin
+    if (place_valid) voq[place_addr] <= place_copy;
+    if (voq_re)      voq_q <= voq[voq_raddr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_taken  <= '0;
+      offer_next  <= '0;
+      place_valid <= 1'b0;
+      for (int n = 0; n < 8; n++) wr_ptr[n] <= '0;
+    end else begin
+      push_taken  <= '0;
+      place_valid <= 1'b0;
+      if (offer != 8'd0) begin
+        push_taken  <= 8'd1 << offer_pick;
+        offer_next  <= offer_pick + 3'd1;
+        place_valid <= 1'b1;
+      end
+      if (place_valid) wr_ptr[place_port] <= wr_ptr[place_port] + 7'd1;
+    end
+    place_port <= offer_pick;
+    place_addr <= {offer_pick, offer_slot[5:0]};
+    place_copy <= push_copy[offer_pick];
+  end
+
+  // ---- scheduler -----------------------------------------------------------
+  typedef enum logic [2:0] {S_LOAD, S_CAPTURE, S_DECIDE, S_REQUEST, S_BUSY} sched_t;
+
+  sched_t      state;
+  logic [2:0]  port;
+  logic        fresh;
+  logic [16:0] deficit [8];
+  logic [7:0]  deficit_valid;
+  logic        deficit_we;
+  logic [16:0] deficit_wdata;
+  logic [16:0] deficit_now;
+  logic        deficit_short;
+  logic [6:0]  cand_tenant;
+  logic [10:0] cand_bytes;
+  logic [9:0]  cand_words;
+  logic [13:0] hold_timer;
+  logic [12:0] used;
+  logic [12:0] free_words;
+  logic        room_ok;
+  logic        header_we;
+  logic [31:0] header_word;
+  logic [6:0]  read_slot;
+
+  logic [5:0]  cand_frame;
+
+  assign deficit_short = {6'd0, cand_bytes} > deficit_now;
+  assign room_ok      = {3'd0, cand_words} <= free_words;
+  assign request_port = port;
+  assign request_copy = {cand_bytes, cand_frame};
+  assign voq_re       = state == S_LOAD && waiting[port];
+  assign read_slot    = rd_ptr[port];
+  assign voq_raddr    = {port, read_slot[5:0]};
+  assign header_we    = state == S_REQUEST && granted && !request_drop;
+  assign header_word  = {cand_bytes, cand_tenant, port, uplink[port], 10'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state         <= S_LOAD;
+      port          <= '0;
+      fresh         <= 1'b1;
+      hold_timer    <= '0;
+      request_valid <= 1'b0;
+      request_drop  <= 1'b0;
+      hold_drop     <= 1'b0;
+      deficit_valid <= '0;
+      for (int n = 0; n < 8; n++) rd_ptr[n] <= '0;
+    end else begin
+      hold_drop <= 1'b0;
+      if (deficit_we) begin
+        deficit_valid[port] <= 1'b1;
+        deficit_now         <= deficit_wdata;
+      end
+
+      case (state)
+        S_LOAD: begin
+          if (waiting[port]) begin
+            state <= S_CAPTURE;
+          end else begin
+            port       <= port + 3'd1;
+            fresh      <= 1'b1;
+            hold_timer <= '0;
+          end
+        end
+
+        // The queue RAM output is slow, so the copy is registered before
+        // any decision is made on it.
+        S_CAPTURE: begin
+          deficit_now <= deficit_valid[port] ? deficit[port] : 17'd0;
+          cand_tenant <= voq_q[23:17];
+          cand_bytes  <= voq_q[16:6];
+          cand_frame  <= voq_q[5:0];
+          cand_words  <= 10'(({1'b0, voq_q[16:6]} + 12'd7) >> 2);
+          state       <= S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          if (fresh) begin
+            fresh <= 1'b0;
+          end else if (deficit_short) begin
+            port       <= port + 3'd1;
+            fresh      <= 1'b1;
+            hold_timer <= '0;
+            state      <= S_LOAD;
+          end else if (room_ok) begin
+            request_valid <= 1'b1;
+            request_drop  <= 1'b0;
+            hold_timer    <= '0;
+            state         <= S_REQUEST;
+          end else if (hold_timer == 14'(HOLD_CYCLES - 1)) begin
+            request_valid <= 1'b1;
+            request_drop  <= 1'b1;
+            hold_timer    <= '0;
+            state         <= S_REQUEST;
+          end else begin
+            hold_timer <= hold_timer + 14'd1;
+          end
+        end
+
+        S_REQUEST: begin
+          if (granted) begin
+            request_valid <= 1'b0;
+            rd_ptr[port]  <= read_slot + 7'd1;
+            state         <= S_BUSY;
+          end
+        end
+
+        S_BUSY: begin
+          if (in_last) begin
+            if (request_drop) hold_drop <= 1'b1;
+            state <= S_LOAD;
+          end
+        end
+
+        default: state <= S_LOAD;
+      endcase
+    end
+  end
+
+  // ---- deficit store -------------------------------------------------------
+  // One write per cycle at the current port, so the deficits live in
+  // distributed RAM with a valid bit per port in place of a reset.
+  always_comb begin
+    deficit_we    = 1'b0;
+    deficit_wdata = '0;
+    if (state == S_LOAD && !waiting[port]) begin
+      deficit_we = 1'b1;
+    end else if (state == S_DECIDE && fresh) begin
+      deficit_we    = 1'b1;
+      deficit_wdata = deficit_now + {1'b0, quantum[port]};
+    end else if (state == S_BUSY && in_last && !request_drop) begin
+      deficit_we    = 1'b1;
+      deficit_wdata = deficit_now - {6'd0, cand_bytes};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deficit_we) deficit[port] <= deficit_wdata;
+  end
+
+  // ---- egress queue --------------------------------------------------------
+  // Only words already written are read, so no address is read and written
+  // in one cycle.
+  (* no_rw_check *) logic [31:0] queue [DEPTH];
+  logic [12:0] wr_addr, rd_addr;
+  logic        issue;
+  logic [31:0] queue_q;
+
+  logic        queue_we;
+  logic [31:0] queue_wdata;
+  logic        write_valid;
+  logic [12:0] write_addr;
+  logic [31:0] write_data;
+
+  assign queue_we    = in_valid || header_we;
+  assign queue_wdata = header_we ? header_word : in_data;
+
+  // Writes pass one register on their way to the twelve blocks, which lie
+  // far apart. Room is taken when the write is decided and words become
+  // readable only once they are written.
+  always_ff @(posedge clk) begin
+    if (rst) write_valid <= 1'b0;
+    else     write_valid <= queue_we;
+    write_addr <= wr_addr;
+    write_data <= queue_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) queue[write_addr] <= write_data;
+    if (issue)       queue_q <= queue[rd_addr];
+  end
+
+  // ---- word fetch ----------------------------------------------------------
+  // The RAM output goes straight into a register, which keeps the slow block
+  // RAM output off every decision path. Three words in flight or waiting
+  // cover the three-cycle round trip at one word every two cycles.
+  logic        inflight;
+  logic        arriving;
+  logic [31:0] queue_hold;
+  logic [31:0] fetch_word [4];
+  logic [2:0]  fetch_wr, fetch_rd;
+  logic [2:0]  fetch_count;
+  logic        take;
+
+  assign fetch_count = fetch_wr - fetch_rd;
+  assign issue       = used != 13'd0 &&
+                       (fetch_count + {2'b00, inflight} + {2'b00, arriving}) < 3'd3;
+
+  always_ff @(posedge clk) begin
+    queue_hold <= queue_q;
+    if (arriving) fetch_word[fetch_wr[1:0]] <= queue_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_addr    <= '0;
+      rd_addr    <= '0;
+      used       <= '0;
+      free_words <= 13'(DEPTH);
+      inflight   <= 1'b0;
+      arriving   <= 1'b0;
+      fetch_wr   <= '0;
+      fetch_rd   <= '0;
+    end else begin
+      if (queue_we) wr_addr <= (wr_addr == 13'(DEPTH - 1)) ? 13'd0 : wr_addr + 13'd1;
+      if (issue)    rd_addr <= (rd_addr == 13'(DEPTH - 1)) ? 13'd0 : rd_addr + 13'd1;
+      used       <= used + {12'd0, write_valid} - {12'd0, issue};
+      free_words <= free_words - {12'd0, queue_we} + {12'd0, issue};
+      inflight   <= issue;
+      arriving   <= inflight;
+      if (arriving) fetch_wr <= fetch_wr + 3'd1;
+      if (take)     fetch_rd <= fetch_rd + 3'd1;
+    end
+  end
+
+  // ---- stream unpack -------------------------------------------------------
+  logic        at_header;
+  logic        half;
+  logic [10:0] frame_bytes;
+  logic [9:0]  halves_left;
+  logic        load;
+  logic [31:0] word;
+
+  assign word          = fetch_word[fetch_rd[1:0]];
+  assign load          = (!out_valid || out_ready) && fetch_count != 3'd0;
+  assign take          = load && (at_header ? half : (half || halves_left == 10'd1));
+  assign out_err       = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_header <= 1'b1;
+      half      <= 1'b0;
+      out_valid <= 1'b0;
+      out_sof   <= 1'b0;
+      out_eof   <= 1'b0;
+      out_odd   <= 1'b0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+      if (at_header) begin
+        out_eof <= 1'b0;
+        out_odd <= 1'b0;
+        if (!half) begin
+          out_data    <= word[31:16];
+          out_sof     <= 1'b1;
+          frame_bytes <= word[31:21];
+          half        <= 1'b1;
+        end else begin
+          out_data    <= word[15:0];
+          out_sof     <= 1'b0;
+          halves_left <= 10'(({1'b0, frame_bytes} + 12'd1) >> 1);
+          half        <= 1'b0;
+          at_header   <= 1'b0;
+        end
+      end else begin
+        out_data    <= half ? word[15:0] : word[31:16];
+        out_sof     <= 1'b0;
+        out_eof     <= halves_left == 10'd1;
+        out_odd     <= halves_left == 10'd1 && frame_bytes[0];
+        halves_left <= halves_left - 10'd1;
+        if (halves_left == 10'd1) begin
+          half      <= 1'b0;
+          at_header <= 1'b1;
+        end else begin
+          half <= !half;
+        end
+      end
+    end else if (out_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+endmodule

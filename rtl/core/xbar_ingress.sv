@@ -1,0 +1,620 @@
+// ===========================================================================
+// xbar_ingress.sv : paged ingress buffer and transfer reader
+// ===========================================================================
+
+module xbar_ingress #(
+  parameter int CAP_PAGES   = 32,
+  parameter int ADMIT_PAGES = 13
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic [17:0]         entry,
+  input  logic                entry_valid,
+  output logic                admit_valid,
+  output logic                admit_ok,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  tie_pkg::desc_t      desc,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                desc_valid,
+  output logic                desc_ready,
+
+  output logic [7:0]          push_valid,
+  output logic [23:0]         push_copy,
+  input  logic [7:0]          push_taken,
+
+  input  logic [7:0]          request,
+  input  logic [7:0]          request_drop,
+  input  logic [7:0][16:0]    request_copy,
+  output logic [7:0]          grant,
+
+  output logic                xfer_valid,
+  output logic                xfer_last,
+  output logic [31:0]         xfer_data,
+  output logic [7:0]          xfer_to,
+
+  output logic [7:0]          cap_drop
+);
+
+  localparam int PAGES         = 64;
+  localparam int SKIP_W        = 9;
+  localparam int PENDING_DEPTH = 64;
+  localparam int DESC_DEPTH    = 16;
+  localparam int DISCARD_DEPTH = 16;
+
+  function automatic logic [3:0] pages_of(logic [10:0] bytes);
+    return (bytes == '0) ? 4'd1 : 4'(({1'b0, bytes} + 12'd127) >> 7);
+  endfunction
+
+  function automatic logic [8:0] words_of(logic [10:0] bytes);
+    return 9'(({1'b0, bytes} + 12'd3) >> 2);
+  endfunction
+
+  function automatic logic [3:0] count_ones(logic [7:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) total = total + {3'd0, bits[i]};
+    return total;
+  endfunction
+
+  function automatic logic [2:0] round_robin(logic [7:0] bits, logic [2:0] start);
+    logic [7:0] upper;
+    logic [2:0] pick;
+    upper = bits & (8'hFF << start);
+    pick  = '0;
+    for (int i = 7; i >= 0; i--) if (bits[i]) pick = 3'(i);
+    for (int i = 7; i >= 0; i--) if (upper[i]) pick = 3'(i);
+    return pick;
+  endfunction
+
+  // ---- entry decode --------------------------------------------------------
+  logic is_start, is_data, is_end;
+
+  assign is_start = entry_valid && entry[17:16] == tie_pkg::RX_START;
+  assign is_data  = entry_valid && entry[17:16] == tie_pkg::RX_DATA;
+  assign is_end   = entry_valid && entry[17:16] == tie_pkg::RX_END;
+
+  // ---- page pool -----------------------------------------------------------
+  // Pages that were never used since reset are handed out by count, so the
+  // free list needs no initialisation after a reset.
+  logic [5:0] free_list [PAGES];
+  logic [6:0] fresh;
+  logic [6:0] free_head, free_tail;
+  logic [6:0] free_count;
+  logic [5:0] spare_page;
+  logic       alloc;
+  logic       release_en;
+  logic [5:0] release_page;
+
+  assign spare_page = fresh[6] ? free_list[free_head[5:0]] : fresh[5:0];
+
+  always_ff @(posedge clk) begin
+    if (release_en) free_list[free_tail[5:0]] <= release_page;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh      <= '0;
+      free_head  <= '0;
+      free_tail  <= '0;
+      free_count <= 7'(PAGES);
+    end else begin
+      if (alloc && !fresh[6]) fresh <= fresh + 7'd1;
+      if (alloc && fresh[6])  free_head <= free_head + 7'd1;
+      if (release_en)         free_tail <= free_tail + 7'd1;
+      free_count <= free_count - {6'd0, alloc} + {6'd0, release_en};
+    end
+  end
+
+  // ---- frame storage -------------------------------------------------------
+  // A page is read only after its frame has ended and is freed only after
+  // its last read, so a read and a write never meet on one address and the
+  // RAM needs no bypass logic.
+  (* no_rw_check *) logic [31:0] buffer [2048];
+  logic [5:0] next_page [PAGES];
+
+  logic        buffer_we;
+  logic [10:0] buffer_waddr;
+  logic [31:0] buffer_wdata;
+  logic        buffer_re;
+  logic [10:0] buffer_raddr;
+  logic [31:0] buffer_q;
+  logic        link_we;
+  logic [5:0]  link_page;
+  logic [5:0]  walk_addr;
+  logic [5:0]  walk_next;
+
+  always_ff @(posedge clk) begin
+    if (buffer_we) buffer[buffer_waddr] <= buffer_wdata;
+    if (buffer_re) buffer_q <= buffer[buffer_raddr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_we) next_page[link_page] <= spare_page;
+  end
+
+  assign walk_next = next_page[walk_addr];
+
+  // ---- pending frames ------------------------------------------------------
+  // Only admitted frames take a slot. Descriptors of frames that were not
+  // admitted are matched by the skip count held with the next slot.
+  logic [SKIP_W+5:0] pend_start [PENDING_DEPTH];
+  logic [15:0]       pend_end   [PENDING_DEPTH];
+  logic [6:0]        pend_head, pend_tail;
+  logic [SKIP_W-1:0] tail_skip, head_skip_used;
+
+  // ---- receive side --------------------------------------------------------
+  logic        open;
+  logic [5:0]  open_page;
+  logic [5:0]  open_slot;
+  logic [8:0]  open_words;
+  logic [3:0]  open_pages;
+  logic [9:0]  open_entries;
+  logic        open_half;
+  logic [15:0] open_high;
+  logic        open_trunc;
+
+  logic        word_event;
+  logic        crossing;
+  logic        overflow;
+  logic [3:0]  pages_after;
+  logic [10:0] end_bytes;
+  logic        admit;
+  logic        tail_consume;
+
+  assign admit      = free_count >= 7'(ADMIT_PAGES);
+  assign word_event = open && !open_trunc && open_half && (is_data || is_end);
+  assign crossing   = word_event && open_words[4:0] == 5'd0 && open_words != 9'd0;
+  assign overflow   = crossing && open_pages == 4'(ADMIT_PAGES);
+  assign alloc      = (is_start && admit) || (crossing && !overflow);
+
+  assign buffer_we    = word_event && !overflow;
+  assign buffer_waddr = {crossing ? spare_page : open_page, open_words[4:0]};
+  assign buffer_wdata = {open_high, is_end ? 16'h0000 : entry[15:0]};
+  assign link_we      = crossing && !overflow;
+  assign link_page    = open_page;
+
+  assign pages_after = open_pages + {3'd0, link_we};
+  assign end_bytes   = (open_trunc || overflow) ? 11'(ADMIT_PAGES * 128)
+                     : {open_entries, 1'b0} - {10'd0, entry[0] && open_entries != 10'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open      <= 1'b0;
+      pend_tail <= '0;
+      tail_skip <= '0;
+    end else begin
+      if (is_start) begin
+        if (admit) begin
+          pend_start[pend_tail[5:0]] <= {tail_skip - SKIP_W'(tail_consume), spare_page};
+          open_slot    <= pend_tail[5:0];
+          pend_tail    <= pend_tail + 7'd1;
+          tail_skip    <= '0;
+          open         <= 1'b1;
+          open_page    <= spare_page;
+          open_words   <= '0;
+          open_pages   <= 4'd1;
+          open_entries <= '0;
+          open_half    <= 1'b0;
+          open_trunc   <= 1'b0;
+        end else begin
+          tail_skip <= tail_skip + SKIP_W'(1) - SKIP_W'(tail_consume);
+          open      <= 1'b0;
+        end
+        // A START inside an open frame closes it as truncated, so its slot
+        // is never left waiting for an END.
+        if (open) pend_end[open_slot] <= {open_pages, 1'b1, 11'(ADMIT_PAGES * 128)};
+      end else begin
+        tail_skip <= tail_skip - SKIP_W'(tail_consume);
+      end
+
+      if (open && is_data && !open_trunc) begin
+        if (!open_half) open_high <= entry[15:0];
+        open_half <= !open_half;
+        if (!overflow) open_entries <= open_entries + 10'd1;
+      end
+
+      if (buffer_we) begin
+        open_words <= open_words + 9'd1;
+        open_page  <= crossing ? spare_page : open_page;
+        open_pages <= pages_after;
+      end
+      if (overflow) open_trunc <= 1'b1;
+
+      if (open && is_end) begin
+        pend_end[open_slot] <= {pages_after, open_trunc || overflow, end_bytes};
+        open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admit_valid <= 1'b0;
+      admit_ok    <= 1'b0;
+    end else begin
+      admit_valid <= is_start;
+      admit_ok    <= is_start && admit;
+    end
+  end
+
+  // ---- descriptor queue ----------------------------------------------------
+  logic [18:0] desc_mem [DESC_DEPTH];
+  logic [4:0]  desc_head, desc_tail;
+  logic        desc_any;
+  logic        desc_take;
+  logic [18:0] desc_front;
+
+  assign desc_any   = desc_head != desc_tail;
+  assign desc_ready = !(desc_head[4] != desc_tail[4] && desc_head[3:0] == desc_tail[3:0]);
+  assign desc_front = desc_mem[desc_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_ready) desc_mem[desc_tail[3:0]] <= {desc.reason, desc.tenant, desc.egress};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_head <= '0;
+      desc_tail <= '0;
+    end else begin
+      if (desc_valid && desc_ready) desc_tail <= desc_tail + 5'd1;
+      if (desc_take) desc_head <= desc_head + 5'd1;
+    end
+  end
+
+  // ---- descriptor match ----------------------------------------------------
+  logic              pend_empty;
+  logic [SKIP_W-1:0] head_skip;
+  logic [5:0]        head_frame;
+  logic [15:0]       head_end;
+  logic              head_done;
+  logic              skip_take;
+  logic              frame_take;
+
+  logic              job_free;
+  logic [5:0]        job_frame;
+  logic [10:0]       job_bytes;
+  logic [3:0]        job_pages;
+  logic              job_trunc;
+  logic [3:0]        job_reason;
+  logic [6:0]        job_tenant;
+  logic [7:0]        job_egress;
+
+  assign pend_empty = pend_head == pend_tail;
+
+  // The head slot is read into registers one cycle ahead, which keeps the
+  // slot RAM off the descriptor decision. A read is trusted only when the
+  // head did not move and the queue was not empty in the cycle it was made.
+  logic              head_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) head_seen <= 1'b0;
+    else     head_seen <= !pend_empty && !frame_take;
+    head_skip  <= pend_start[pend_head[5:0]][SKIP_W+5:6];
+    head_frame <= pend_start[pend_head[5:0]][5:0];
+    head_end   <= pend_end[pend_head[5:0]];
+    head_done  <= !(open && open_slot == pend_head[5:0]);
+  end
+
+  assign tail_consume = desc_any && pend_empty;
+  assign skip_take    = desc_any && !pend_empty && head_seen && head_skip_used != head_skip;
+  assign frame_take   = desc_any && !pend_empty && head_seen && head_skip_used == head_skip
+                        && head_done && job_free;
+  assign desc_take    = tail_consume || skip_take || frame_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_head      <= '0;
+      head_skip_used <= '0;
+    end else begin
+      if (skip_take) head_skip_used <= head_skip_used + SKIP_W'(1);
+      if (frame_take) begin
+        pend_head      <= pend_head + 7'd1;
+        head_skip_used <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_take) begin
+      job_frame  <= head_frame;
+      job_bytes  <= head_end[10:0];
+      job_trunc  <= head_end[11];
+      job_pages  <= head_end[15:12];
+      job_reason <= desc_front[18:15];
+      job_tenant <= desc_front[14:8];
+      job_egress <= desc_front[7:0];
+    end
+  end
+
+  // ---- reader state --------------------------------------------------------
+  typedef enum logic [1:0] {R_IDLE, R_START, R_XFER, R_WALK} reader_t;
+  reader_t     reader;
+  logic [2:0]  accept_port;
+  logic        accept_drop;
+  logic [5:0]  accept_frame;
+  logic [10:0] accept_bytes;
+
+  // ---- descriptor commit ---------------------------------------------------
+  // A forwarded frame is offered to every egress in its mask whose virtual
+  // output queue stays inside the cap. The next descriptor waits until every
+  // egress has taken its copy, which keeps each queue in arrival order.
+  typedef enum logic [1:0] {J_EMPTY, J_EVAL, J_FIRE, J_PUSH} job_t;
+  job_t        job;
+  logic [7:0]  want, fits;
+  logic [7:0]  job_place, job_capped;
+  logic [5:0]  fit_limit;
+  logic        job_forward;
+  logic        job_fire;
+  logic [5:0]  voq_pages [8];
+  logic        discard_push;
+  logic [9:0]  discard_data;
+  logic        discard_full;
+
+  // The reader's START cycle owns the reference-count port, so a descriptor
+  // waits for one cycle when they meet. The cap is judged one cycle before
+  // the copies are placed, and capped space only shrinks in between.
+  assign job_forward = job_reason == tie_pkg::R_NONE && job_egress != 8'd0
+                       && !job_trunc && job_bytes != 11'd0;
+  assign job_free    = job == J_EMPTY;
+  assign job_fire    = job == J_FIRE && reader != R_START && !discard_full;
+  assign fit_limit   = 6'(CAP_PAGES) - {2'b00, job_pages};
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      want[m] = job_forward && job_egress[m];
+      fits[m] = voq_pages[m] <= fit_limit;
+    end
+  end
+
+  assign discard_push = job_fire && job_place == 8'd0;
+  assign discard_data = {job_pages, job_frame};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job        <= J_EMPTY;
+      push_valid <= '0;
+      cap_drop   <= '0;
+    end else begin
+      cap_drop <= job_fire ? job_capped : 8'd0;
+
+      case (job)
+        J_EMPTY: if (frame_take) job <= J_EVAL;
+        J_EVAL:  job <= J_FIRE;
+        J_FIRE: begin
+          if (job_fire) begin
+            push_valid <= job_place;
+            if (job_place != 8'd0) job <= J_PUSH;
+            else                   job <= J_EMPTY;
+          end
+        end
+        default: begin
+          push_valid <= push_valid & ~push_taken;
+          if ((push_valid & ~push_taken) == 8'd0) job <= J_EMPTY;
+        end
+      endcase
+    end
+    if (job == J_EVAL) begin
+      job_place  <= want & fits;
+      job_capped <= want & ~fits;
+    end
+    if (job_fire) push_copy <= {job_tenant, job_bytes, job_frame};
+  end
+
+  // ---- reference counts ----------------------------------------------------
+  logic [3:0]  ref_count [PAGES];
+  logic        ref_we;
+  logic [5:0]  ref_addr;
+  logic [3:0]  ref_wdata;
+
+  always_ff @(posedge clk) begin
+    if (ref_we) ref_count[ref_addr] <= ref_wdata;
+  end
+
+  // ---- discard queue -------------------------------------------------------
+  logic [9:0] discard_mem [DISCARD_DEPTH];
+  logic [4:0] discard_head, discard_tail;
+  logic       discard_pop;
+  logic [9:0] discard_front;
+
+  assign discard_front = discard_mem[discard_head[3:0]];
+  assign discard_full  = discard_head[4] != discard_tail[4] && discard_head[3:0] == discard_tail[3:0];
+
+  always_ff @(posedge clk) begin
+    if (discard_push) discard_mem[discard_tail[3:0]] <= discard_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard_head <= '0;
+      discard_tail <= '0;
+    end else begin
+      if (discard_push) discard_tail <= discard_tail + 5'd1;
+      if (discard_pop)  discard_head <= discard_head + 5'd1;
+    end
+  end
+
+  // ---- capped space per egress ---------------------------------------------
+  logic [3:0] accept_pages;
+
+  assign accept_pages = pages_of(accept_bytes);
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (rst)
+        voq_pages[m] <= '0;
+      else if (job_fire && job_place[m])
+        voq_pages[m] <= voq_pages[m] + {2'b00, job_pages};
+      else if (reader == R_START && accept_port == 3'(m))
+        voq_pages[m] <= voq_pages[m] - {2'b00, accept_pages};
+    end
+  end
+
+  // ---- reader --------------------------------------------------------------
+  logic [3:0]  start_refs;
+  logic        start_last;
+  logic [2:0]  rr_next;
+  logic [16:0] chosen_copy;
+  logic [7:0]  request_seen;
+  logic [7:0]  request_drop_seen;
+  logic [16:0] request_copy_seen [8];
+  logic [7:0]  grant_before;
+  logic [7:0]  grant_older;
+  logic [7:0]  eligible;
+  logic [5:0]  xfer_page;
+  logic [8:0]  xfer_word;
+  logic [8:0]  xfer_final;
+  logic [4:0]  xfer_offset;
+  logic        xfer_release;
+  logic [5:0]  walk_page;
+  logic [3:0]  walk_left;
+
+  logic        stage_valid;
+  logic        stage_last;
+  logic [7:0]  stage_to;
+
+  assign start_refs  = ref_count[accept_frame];
+  assign start_last  = start_refs == 4'd1;
+  // Requests cross the device, so they are registered on arrival, and the
+  // egress registers its grant too. A request granted in either of the two
+  // cycles before may still show here, and is left out.
+  always_ff @(posedge clk) begin
+    if (rst) request_seen <= '0;
+    else     request_seen <= request;
+    request_drop_seen <= request_drop;
+    for (int m = 0; m < 8; m++) request_copy_seen[m] <= request_copy[m];
+  end
+
+  assign eligible    = request_seen & ~grant_before & ~grant_older;
+  assign rr_next     = round_robin(eligible, accept_port + 3'd1);
+  assign chosen_copy = request_copy_seen[rr_next];
+  assign walk_addr   = (reader == R_WALK) ? walk_page : xfer_page;
+  assign xfer_offset = xfer_word[4:0];
+
+  always_comb begin
+    ref_we       = 1'b0;
+    ref_addr     = job_frame;
+    ref_wdata    = count_ones(job_place);
+    discard_pop  = 1'b0;
+    release_en   = 1'b0;
+    release_page = walk_page;
+    buffer_re    = 1'b0;
+    buffer_raddr = {xfer_page, xfer_offset};
+
+    if (job_fire) ref_we = 1'b1;
+
+    case (reader)
+      R_IDLE: begin
+        if (discard_head != discard_tail) discard_pop = 1'b1;
+      end
+      R_START: begin
+        ref_we    = 1'b1;
+        ref_addr  = accept_frame;
+        ref_wdata = start_refs - 4'd1;
+      end
+      R_XFER: begin
+        buffer_re = 1'b1;
+        if (xfer_release && (xfer_word == xfer_final || xfer_offset == 5'd31)) begin
+          release_en   = 1'b1;
+          release_page = xfer_page;
+        end
+      end
+      R_WALK: begin
+        release_en = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader       <= R_IDLE;
+      accept_port  <= '0;
+      accept_drop  <= 1'b0;
+      grant        <= '0;
+      grant_before <= '0;
+      grant_older  <= '0;
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
+      stage_to    <= '0;
+    end else begin
+      grant        <= '0;
+      grant_before <= grant;
+      grant_older  <= grant_before;
+      stage_valid  <= 1'b0;
+      stage_last   <= 1'b0;
+      stage_to     <= '0;
+
+      case (reader)
+        R_IDLE: begin
+          if (discard_head != discard_tail) begin
+            walk_page <= discard_front[5:0];
+            walk_left <= discard_front[9:6];
+            reader    <= R_WALK;
+          end else if (eligible != 8'd0) begin
+            accept_port  <= rr_next;
+            accept_drop  <= request_drop_seen[rr_next];
+            accept_frame <= chosen_copy[5:0];
+            accept_bytes <= chosen_copy[16:6];
+            grant        <= 8'd1 << rr_next;
+            reader       <= R_START;
+          end
+        end
+
+        R_START: begin
+          if (accept_drop) begin
+            stage_last <= 1'b1;
+            stage_to   <= 8'd1 << accept_port;
+            walk_page  <= accept_frame;
+            walk_left  <= accept_pages;
+            if (start_last) reader <= R_WALK;
+            else            reader <= R_IDLE;
+          end else begin
+            xfer_page    <= accept_frame;
+            xfer_word    <= '0;
+            xfer_final   <= words_of(accept_bytes) - 9'd1;
+            xfer_release <= start_last;
+            reader       <= R_XFER;
+          end
+        end
+
+        R_XFER: begin
+          stage_valid <= 1'b1;
+          stage_to    <= 8'd1 << accept_port;
+          xfer_word   <= xfer_word + 9'd1;
+          if (xfer_word == xfer_final) begin
+            stage_last <= 1'b1;
+            reader     <= R_IDLE;
+          end else if (xfer_offset == 5'd31) begin
+            xfer_page <= walk_next;
+          end
+        end
+
+        R_WALK: begin
+          walk_page <= walk_next;
+          walk_left <= walk_left - 4'd1;
+          if (walk_left == 4'd1) reader <= R_IDLE;
+        end
+
+        default: reader <= R_IDLE;
+      endcase
+    end
+  end
+
+  // ---- transfer output -----------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xfer_valid <= 1'b0;
+      xfer_last  <= 1'b0;
+      xfer_to    <= '0;
+    end else begin
+      xfer_valid <= stage_valid;
+      xfer_last  <= stage_last;
+      xfer_to    <= stage_to;
+    end
+    xfer_data <= buffer_q;
+  end
+
+endmodule

@@ -1,0 +1,31 @@
+# ===========================================================================
+# Makefile : crossbar unit testbench
+# ===========================================================================
+
+ROOT  := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/xbar/unit
+SEED  ?= 1
+RTL   := $(ROOT)/rtl/common/tie_pkg.sv \
+         $(ROOT)/rtl/core/xbar_ingress.sv \
+         $(ROOT)/rtl/core/xbar_egress.sv \
+         $(ROOT)/rtl/core/xbar.sv
+
+.PHONY: test lint sim
+
+test: lint sim
+
+lint:
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wall $(CURDIR)/lint.vlt --top-module xbar $(RTL)
+	iverilog -g2012 -o $(BUILD)/xbar_iv.vvp -s xbar $(RTL)
+	yosys -q -p "read_slang $(RTL) --top xbar; hierarchy -top xbar"
+
+$(BUILD)/obj/Vxbar_tb: $(RTL) xbar_tb.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-INITIALDLY \
+	  --top-module xbar_tb -Mdir $(BUILD)/obj $(RTL) $(CURDIR)/xbar_tb.sv > $(BUILD)/build.log
+
+sim: $(BUILD)/obj/Vxbar_tb
+	$(BUILD)/obj/Vxbar_tb +seed=$(SEED) > $(BUILD)/sim.log
+	cat $(BUILD)/sim.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/sim.log

@@ -1,0 +1,942 @@
+// ===========================================================================
+// xbar_tb.sv : self-checking crossbar testbench
+// ===========================================================================
+
+module xbar_tb #(
+  parameter int CAP = 32
+);
+
+  import tie_pkg::*;
+
+  localparam int HOLD       = 8192;
+  localparam int DRAIN_IDLE = 20000;
+  localparam int GRANT_WAIT = 7 * 420;
+
+  // ---- clock and reset -----------------------------------------------------
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  always #5 clk = ~clk;
+
+  // ---- device under test ---------------------------------------------------
+  logic [7:0][17:0]  entry;
+  logic [7:0]        entry_valid;
+  logic [7:0]        admit_valid, admit_ok;
+  desc_t [7:0]       desc;
+  logic [7:0]        desc_valid, desc_ready;
+  logic [7:0]        cfg_uplink;
+  logic [7:0][15:0]  cfg_quantum;
+  logic [7:0][15:0]  eg_data;
+  logic [7:0]        eg_sof, eg_eof, eg_odd, eg_err, eg_valid, eg_ready;
+  logic [4:0]        stat_addr;
+  logic [31:0]       stat_data;
+
+  xbar #(.CAP_PAGES(CAP), .HOLD_CYCLES(HOLD)) dut (
+    .clk         (clk),
+    .rst         (rst),
+    .entry       (entry),
+    .entry_valid (entry_valid),
+    .admit_valid (admit_valid),
+    .admit_ok    (admit_ok),
+    .desc        (desc),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .cfg_uplink  (cfg_uplink),
+    .cfg_quantum (cfg_quantum),
+    .eg_data     (eg_data),
+    .eg_sof      (eg_sof),
+    .eg_eof      (eg_eof),
+    .eg_odd      (eg_odd),
+    .eg_err      (eg_err),
+    .eg_valid    (eg_valid),
+    .eg_ready    (eg_ready),
+    .stat_addr   (stat_addr),
+    .stat_data   (stat_data)
+  );
+
+  // ---- frame records -------------------------------------------------------
+  typedef struct {
+    int       port;
+    int       length;
+    int       tenant;
+    logic [7:0] mask;
+    int       reason;
+    int       gap;
+    int       delay;
+    bit       early;
+    bit       admitted;
+    bit       seen_admit;
+    longint   start_cycle;
+    longint   end_cycle;
+  } frame_t;
+
+  frame_t frames [$];
+  int     send_queue [8][$];
+
+  longint cycle;
+  int     errors;
+  string  test_name;
+
+  function automatic byte payload(int serial, int port, int index);
+    int mixed;
+    case (index)
+      0: return byte'(port);
+      1: return byte'(serial >> 24);
+      2: return byte'(serial >> 16);
+      3: return byte'(serial >> 8);
+      4: return byte'(serial);
+      default: begin
+        mixed = serial * 1103515245 + index * 12345 + port * 7919;
+        return byte'(mixed >> 11);
+      end
+    endcase
+  endfunction
+
+  function automatic void add_frame(int port, int length, logic [7:0] mask, int tenant,
+                                    int reason, int gap, int delay, bit early);
+    frame_t f;
+    f.port        = port;
+    f.length      = length;
+    f.tenant      = tenant;
+    f.mask        = mask;
+    f.reason      = reason;
+    f.gap         = gap;
+    f.delay       = delay;
+    f.early       = early;
+    f.admitted    = 1'b0;
+    f.seen_admit  = 1'b0;
+    f.start_cycle = 0;
+    f.end_cycle   = 0;
+    frames.push_back(f);
+    send_queue[port].push_back(frames.size() - 1);
+  endfunction
+
+  // Idle bytes that hold a stream of this frame size to the given share of
+  // line rate, with 20 bytes of preamble and gap per frame.
+  function automatic int gap_for(int length, real share);
+    return int'((length + 20) * (1.0 / share - 1.0));
+  endfunction
+
+  // ---- receive drivers -----------------------------------------------------
+  // Credit is kept in thirds of a byte time: 125 MHz bytes against a
+  // 93.75 MHz core clock gives four thirds per cycle.
+  typedef enum int {D_IDLE, D_GAP, D_DATA, D_END} drive_t;
+
+  drive_t drive_state [8];
+  int     drive_frame [8];
+  int     drive_index [8];
+  int     drive_credit [8];
+  int     drive_wait [8];
+  bit     traffic_on;
+
+  // ---- descriptor model ----------------------------------------------------
+  int  admit_wait [8][$];
+  int  desc_wait [8][$];
+  int  expect_copies [8][8][$];
+  int  expected [8][8];
+  int  delivered [8][8];
+  longint delivered_bytes [8][8];
+  int  missing [8][8];
+  int  cap_seen [8][8];
+  int  hold_seen [8][8];
+  int  not_admitted [8];
+  longint hold_times [8][$];
+
+  // ---- egress sinks --------------------------------------------------------
+  typedef enum int {K_FULL, K_LINE, K_STALL} sink_t;
+
+  sink_t  sink_mode [8];
+  int     sink_credit [8];
+  int     sink_word [8];
+  byte    sink_bytes [8][$];
+  logic [31:0] sink_header [8];
+  longint window_start, window_end;
+  longint window_bytes [8][8];
+
+  // ---- per-cycle model -----------------------------------------------------
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (rst) begin
+      entry_valid <= '0;
+      desc_valid  <= '0;
+      eg_ready    <= '0;
+    end else begin
+      for (int n = 0; n < 8; n++) drive_port(n);
+      for (int n = 0; n < 8; n++) descriptor_port(n);
+      for (int m = 0; m < 8; m++) begin
+        sink_port(m);
+        case (sink_mode[m])
+          K_FULL:  eg_ready[m] <= 1'b1;
+          K_STALL: eg_ready[m] <= 1'b0;
+          default: eg_ready[m] <= sink_credit[m] >= 6 || sink_word[m] < 2;
+        endcase
+      end
+      watch_drops();
+    end
+  end
+
+  task automatic drive_port(int n);
+    frame_t f;
+    entry_valid[n] <= 1'b0;
+    drive_credit[n] += 4;
+    case (drive_state[n])
+      D_IDLE: begin
+        drive_credit[n] = 0;
+        if (traffic_on && send_queue[n].size() != 0) begin
+          drive_frame[n] = send_queue[n].pop_front();
+          drive_wait[n]  = (frames[drive_frame[n]].gap + 8) * 3;
+          drive_state[n] = D_GAP;
+        end
+      end
+      D_GAP: begin
+        if (drive_credit[n] >= drive_wait[n]) begin
+          drive_credit[n] -= drive_wait[n];
+          entry[n]       <= {RX_START, 16'(cycle)};
+          entry_valid[n] <= 1'b1;
+          frames[drive_frame[n]].start_cycle = cycle;
+          admit_wait[n].push_back(drive_frame[n]);
+          drive_index[n] = 0;
+          drive_state[n] = D_DATA;
+        end
+      end
+      D_DATA: begin
+        f = frames[drive_frame[n]];
+        if (drive_credit[n] >= 6) begin
+          drive_credit[n] -= 6;
+          entry[n] <= {RX_DATA, payload(drive_frame[n], n, drive_index[n]),
+                       (drive_index[n] + 1 < f.length)
+                         ? payload(drive_frame[n], n, drive_index[n] + 1) : 8'h00};
+          entry_valid[n] <= 1'b1;
+          drive_index[n] += 2;
+          if (drive_index[n] >= f.length) drive_state[n] = D_END;
+        end
+      end
+      D_END: begin
+        f = frames[drive_frame[n]];
+        entry[n]       <= {RX_END, 5'd0, 11'(f.length)};
+        entry_valid[n] <= 1'b1;
+        frames[drive_frame[n]].end_cycle = cycle;
+        drive_credit[n] = 0;
+        if (send_queue[n].size() != 0) begin
+          drive_frame[n] = send_queue[n].pop_front();
+          drive_wait[n]  = (frames[drive_frame[n]].gap + 20) * 3;
+          drive_state[n] = D_GAP;
+        end else begin
+          drive_state[n] = D_IDLE;
+        end
+      end
+      default: drive_state[n] = D_IDLE;
+    endcase
+  endtask
+
+  task automatic descriptor_port(int n);
+    int     index;
+    frame_t f;
+    longint due;
+    desc_t  d;
+
+    if (admit_valid[n]) begin
+      if (admit_wait[n].size() == 0) begin
+        $display("ERROR %s: admission bit on port %0d without a START", test_name, n);
+        errors++;
+      end else begin
+        index = admit_wait[n].pop_front();
+        frames[index].admitted   = admit_ok[n];
+        frames[index].seen_admit = 1'b1;
+        if (!admit_ok[n]) not_admitted[n]++;
+        desc_wait[n].push_back(index);
+      end
+    end
+
+    if (desc_valid[n]) begin
+      if (desc_ready[n]) begin
+        desc_wait[n].delete(0);
+        desc_valid[n] <= 1'b0;
+      end
+      return;
+    end
+    if (desc_wait[n].size() == 0) return;
+
+    index = desc_wait[n][0];
+    f = frames[index];
+    if (f.early && f.end_cycle == 0) due = f.start_cycle + f.delay;
+    else if (f.end_cycle == 0) return;
+    else due = f.end_cycle + f.delay;
+    if (cycle < due) return;
+
+    d = '0;
+    d.tenant = 7'(f.tenant);
+    d.length = 11'(f.length);
+    if (!f.admitted) d.reason = R_BUFFER_FULL;
+    else if (f.reason != 0) d.reason = reason_t'(f.reason);
+    else begin
+      d.reason = R_NONE;
+      d.egress = f.mask;
+      for (int m = 0; m < 8; m++) begin
+        if (f.mask[m]) begin
+          expect_copies[n][m].push_back(index);
+          expected[n][m]++;
+        end
+      end
+    end
+    desc[n]       <= d;
+    desc_valid[n] <= 1'b1;
+  endtask
+
+  // A line-rate sink spends six thirds of a byte time per data word and 60
+  // per frame for preamble and gap, and earns four thirds per cycle.
+  task automatic sink_port(int m);
+    bit   fire;
+    int   serial, port, length;
+    logic [31:0] header;
+
+    fire = eg_valid[m] && eg_ready[m];
+    if (fire && sink_mode[m] == K_LINE && sink_word[m] >= 2 && !eg_sof[m]) sink_credit[m] -= 6;
+    if (fire && sink_mode[m] == K_LINE && eg_eof[m]) sink_credit[m] -= 60;
+    if (sink_credit[m] < 12) sink_credit[m] += 4;
+    if (!fire) return;
+
+    if (eg_err[m]) begin
+      $display("ERROR %s: err flag on egress %0d", test_name, m);
+      errors++;
+    end
+    if (eg_sof[m]) begin
+      if (sink_word[m] != 0) begin
+        $display("ERROR %s: sof inside a frame on egress %0d", test_name, m);
+        errors++;
+      end
+      sink_word[m] = 0;
+      sink_bytes[m].delete();
+    end else if (sink_word[m] == 0) begin
+      $display("ERROR %s: word before sof on egress %0d", test_name, m);
+      errors++;
+      return;
+    end
+
+    if (sink_word[m] == 0) sink_header[m][31:16] = eg_data[m];
+    else if (sink_word[m] == 1) sink_header[m][15:0] = eg_data[m];
+    else begin
+      sink_bytes[m].push_back(byte'(eg_data[m][15:8]));
+      if (!(eg_eof[m] && eg_odd[m])) sink_bytes[m].push_back(byte'(eg_data[m][7:0]));
+    end
+    sink_word[m]++;
+
+    if (eg_eof[m]) begin
+      header = sink_header[m];
+      sink_word[m] = 0;
+      port   = int'(sink_bytes[m][0]);
+      serial = {sink_bytes[m][1], sink_bytes[m][2], sink_bytes[m][3], sink_bytes[m][4]};
+      length = sink_bytes[m].size();
+      check_frame(m, port, serial, length, header);
+    end
+  endtask
+
+  task automatic check_frame(int m, int port, int serial, int length, logic [31:0] header);
+    frame_t f;
+    int     found;
+
+    if (port < 0 || port > 7 || serial < 0 || serial >= frames.size()) begin
+      $display("ERROR %s: unknown frame on egress %0d", test_name, m);
+      errors++;
+      return;
+    end
+    f = frames[serial];
+    if (f.port != port || f.length != length) begin
+      $display("ERROR %s: frame %0d on egress %0d has port %0d length %0d", test_name,
+               serial, m, port, length);
+      errors++;
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      if (sink_bytes[m][i] != payload(serial, port, i)) begin
+        $display("ERROR %s: frame %0d byte %0d corrupted on egress %0d", test_name, serial, i, m);
+        errors++;
+        break;
+      end
+    end
+    if (header[31:21] != 11'(length) || header[20:14] != 7'(f.tenant) ||
+        header[13:11] != 3'(port) || header[10] != cfg_uplink[port] || header[9:0] != 10'd0) begin
+      $display("ERROR %s: frame %0d header %08h on egress %0d", test_name, serial, header, m);
+      errors++;
+    end
+
+    found = 0;
+    while (expect_copies[port][m].size() != 0) begin
+      if (expect_copies[port][m][0] == serial) begin
+        void'(expect_copies[port][m].pop_front());
+        found = 1;
+        break;
+      end
+      void'(expect_copies[port][m].pop_front());
+      missing[port][m]++;
+    end
+    if (!found) begin
+      $display("ERROR %s: frame %0d from port %0d on egress %0d out of order or duplicated",
+               test_name, serial, port, m);
+      errors++;
+      return;
+    end
+    delivered[port][m]++;
+    delivered_bytes[port][m] += length;
+    if (cycle >= window_start && cycle < window_end) window_bytes[port][m] += length;
+  endtask
+
+  task automatic watch_drops();
+    for (int n = 0; n < 8; n++)
+      for (int m = 0; m < 8; m++)
+        if (dut.cap_drop[n][m]) cap_seen[n][m]++;
+    for (int m = 0; m < 8; m++) begin
+      if (hold_pulse(m)) begin
+        hold_seen[hold_port(m)][m]++;
+        hold_times[m].push_back(cycle);
+      end
+    end
+  endtask
+
+  function automatic bit hold_pulse(int m);
+    return dut.hold_drop[m];
+  endfunction
+
+  function automatic int hold_port(int m);
+    return int'(dut.request_port[m]);
+  endfunction
+
+  // ---- test control --------------------------------------------------------
+  int passed, failed;
+  bit debug;
+  string only;
+
+  function automatic bit selected(string name);
+    return only == "" || only == name;
+  endfunction
+
+  task automatic clear_test(string name);
+    test_name = name;
+    errors    = 0;
+    frames.delete();
+    traffic_on = 1'b0;
+    window_start = 0;
+    window_end   = 0;
+    for (int n = 0; n < 8; n++) begin
+      send_queue[n].delete();
+      admit_wait[n].delete();
+      desc_wait[n].delete();
+      hold_times[n].delete();
+      drive_state[n]  = D_IDLE;
+      drive_credit[n] = 0;
+      sink_mode[n]    = K_LINE;
+      sink_credit[n]  = 0;
+      sink_word[n]    = 0;
+      not_admitted[n] = 0;
+      cfg_quantum[n]  = 16'd1536;
+      cfg_uplink[n]   = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        expect_copies[n][m].delete();
+        expected[n][m]        = 0;
+        delivered[n][m]       = 0;
+        delivered_bytes[n][m] = 0;
+        missing[n][m]         = 0;
+        cap_seen[n][m]        = 0;
+        hold_seen[n][m]       = 0;
+        window_bytes[n][m]    = 0;
+      end
+    end
+  endtask
+
+  task automatic reset_dut();
+    rst <= 1'b1;
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  function automatic bit sending();
+    for (int n = 0; n < 8; n++)
+      if (send_queue[n].size() != 0 || drive_state[n] != D_IDLE || desc_wait[n].size() != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Runs the traffic, then waits until nothing has left an egress port for
+  // a while, which covers the hold bound of a stalled port.
+  task automatic run_traffic(longint limit);
+    longint quiet;
+    longint start;
+    start = cycle;
+    traffic_on = 1'b1;
+    while (sending() && cycle - start < limit) @(posedge clk);
+    quiet = 0;
+    while (quiet < DRAIN_IDLE && cycle - start < limit) begin
+      @(posedge clk);
+      if (eg_valid != 8'd0 || dut_busy()) quiet = 0;
+      else quiet++;
+    end
+    if (cycle - start >= limit) begin
+      $display("ERROR %s: traffic did not finish within %0d cycles", test_name, limit);
+      errors++;
+    end
+  endtask
+
+  function automatic bit dut_busy();
+    return dut.g_egress[0].u_egress.waiting != 8'd0 || dut.g_egress[1].u_egress.waiting != 8'd0 ||
+           dut.g_egress[2].u_egress.waiting != 8'd0 || dut.g_egress[3].u_egress.waiting != 8'd0 ||
+           dut.g_egress[4].u_egress.waiting != 8'd0 || dut.g_egress[5].u_egress.waiting != 8'd0 ||
+           dut.g_egress[6].u_egress.waiting != 8'd0 || dut.g_egress[7].u_egress.waiting != 8'd0 ||
+           dut.push_valid != '0;
+  endfunction
+
+  task automatic read_stat(int address, output int value);
+    stat_addr <= 5'(address);
+    @(posedge clk);
+    @(posedge clk);
+    #1 value = int'(stat_data);
+  endtask
+
+  // Every copy announced by a forwarding descriptor is delivered once or
+  // counted once as a drop, and every page returns to its free list.
+  task automatic check_accounting();
+    int lost, value, sum;
+    for (int n = 0; n < 8; n++) begin
+      for (int m = 0; m < 8; m++) begin
+        lost = missing[n][m] + expect_copies[n][m].size();
+        if (lost != cap_seen[n][m] + hold_seen[n][m]) begin
+          $display("ERROR %s: pair %0d->%0d lost %0d copies, counted %0d cap and %0d hold",
+                   test_name, n, m, lost, cap_seen[n][m], hold_seen[n][m]);
+          errors++;
+        end
+        if (delivered[n][m] + lost != expected[n][m]) begin
+          $display("ERROR %s: pair %0d->%0d expected %0d, delivered %0d, lost %0d",
+                   test_name, n, m, expected[n][m], delivered[n][m], lost);
+          errors++;
+        end
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      read_stat(i, value);
+      sum = 0;
+      for (int m = 0; m < 8; m++) sum += cap_seen[i][m];
+      if (value != sum) begin
+        $display("ERROR %s: cap counter of ingress %0d reads %0d, expected %0d", test_name, i, value, sum);
+        errors++;
+      end
+      read_stat(8 + i, value);
+      sum = 0;
+      for (int n = 0; n < 8; n++) sum += cap_seen[n][i];
+      if (value != sum) begin
+        $display("ERROR %s: cap counter of egress %0d reads %0d, expected %0d", test_name, i, value, sum);
+        errors++;
+      end
+      read_stat(16 + i, value);
+      sum = 0;
+      for (int n = 0; n < 8; n++) sum += hold_seen[n][i];
+      if (value != sum) begin
+        $display("ERROR %s: hold counter of egress %0d reads %0d, expected %0d", test_name, i, value, sum);
+        errors++;
+      end
+    end
+
+    for (int n = 0; n < 8; n++) begin
+      if (free_pages(n) != 64) begin
+        $display("ERROR %s: ingress %0d holds %0d pages after draining", test_name, n, 64 - free_pages(n));
+        errors++;
+      end
+    end
+    for (int f = 0; f < frames.size(); f++) begin
+      if (!frames[f].seen_admit) begin
+        $display("ERROR %s: frame %0d never received an admission bit", test_name, f);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  function automatic int free_pages(int n);
+    case (n)
+      0: return int'(dut.g_ingress[0].u_ingress.free_count);
+      1: return int'(dut.g_ingress[1].u_ingress.free_count);
+      2: return int'(dut.g_ingress[2].u_ingress.free_count);
+      3: return int'(dut.g_ingress[3].u_ingress.free_count);
+      4: return int'(dut.g_ingress[4].u_ingress.free_count);
+      5: return int'(dut.g_ingress[5].u_ingress.free_count);
+      6: return int'(dut.g_ingress[6].u_ingress.free_count);
+      default: return int'(dut.g_ingress[7].u_ingress.free_count);
+    endcase
+  endfunction
+
+  task automatic finish_test();
+    check_accounting();
+    if (debug) begin
+      for (int n = 0; n < 8; n++)
+        for (int m = 0; m < 8; m++)
+          if (expected[n][m] != 0)
+            $display("  %0d->%0d expected %0d delivered %0d cap %0d hold %0d", n, m, expected[n][m],
+                     delivered[n][m], cap_seen[n][m], hold_seen[n][m]);
+    end
+    if (errors == 0) begin
+      passed++;
+      $display("PASS %s", test_name);
+    end else begin
+      failed++;
+      $display("FAIL %s (%0d errors)", test_name, errors);
+    end
+  endtask
+
+  function automatic int total_lost();
+    int sum;
+    sum = 0;
+    for (int n = 0; n < 8; n++)
+      for (int m = 0; m < 8; m++) sum += cap_seen[n][m] + hold_seen[n][m];
+    return sum;
+  endfunction
+
+  function automatic int total_not_admitted();
+    int sum;
+    sum = 0;
+    for (int n = 0; n < 8; n++) sum += not_admitted[n];
+    return sum;
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = $urandom_range(0, 9);
+    if (pick < 3) return 64;
+    if (pick < 5) return 1522;
+    return int'($urandom_range(64, 1522));
+  endfunction
+
+  function automatic logic [7:0] random_mask(int port, bit multicast);
+    logic [7:0] mask;
+    if (!multicast) begin
+      mask = 8'd1 << ((port + $urandom_range(1, 7)) % 8);
+    end else begin
+      mask = 8'($urandom_range(1, 255));
+      mask[port] = 1'b0;
+      if ($urandom_range(0, 3) == 0) mask = ~(8'd1 << port);
+      if (mask == 8'd0) mask = 8'd1 << ((port + 1) % 8);
+    end
+    return mask;
+  endfunction
+
+  // ---- tests ---------------------------------------------------------------
+  task automatic test_unicast_line_rate();
+    clear_test("unicast_line_rate");
+    reset_dut();
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 120; k++)
+        add_frame(n, random_length(), 8'd1 << ((n + 3) % 8), n * 8 + k % 8, 0, 0,
+                  $urandom_range(0, 400), $urandom_range(0, 4) == 0);
+    run_traffic(2_000_000);
+    if (total_lost() != 0 || total_not_admitted() != 0) begin
+      $display("ERROR %s: %0d copies lost and %0d frames refused at line rate", test_name,
+               total_lost(), total_not_admitted());
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  task automatic test_unicast_mixed();
+    clear_test("unicast_mixed");
+    reset_dut();
+    for (int n = 0; n < 8; n++) sink_mode[n] = K_FULL;
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 150; k++)
+        add_frame(n, random_length(), random_mask(n, 1'b0), k % 64,
+                  ($urandom_range(0, 7) == 0) ? int'(R_POLICED) : 0,
+                  int'($urandom_range(0, 600)), $urandom_range(0, 1500), $urandom_range(0, 3) == 0);
+    run_traffic(3_000_000);
+    finish_test();
+  endtask
+
+  task automatic test_multicast_full_rate();
+    clear_test("multicast_full_rate");
+    reset_dut();
+    for (int n = 0; n < 8; n++) cfg_uplink[n] = (n == 7);
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 120; k++)
+        add_frame(n, random_length(), random_mask(n, 1'b1), k % 64, 0, 0,
+                  $urandom_range(0, 300), $urandom_range(0, 4) == 0);
+    run_traffic(4_000_000);
+    if (total_lost() == 0) begin
+      $display("ERROR %s: overload produced no congestion drop", test_name);
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Ports 1 to 7 burst to a full egress 0 while tenant Y on port 1 sends at
+  // 900 Mb/s to the idle egress 2. No copy to egress 2 may be lost.
+  task automatic test_head_of_line(int y_length, string name);
+    int burst_sent, length;
+    int y_gap;
+    clear_test(name);
+    reset_dut();
+    for (int n = 2; n < 8; n++) begin
+      burst_sent = 0;
+      while (burst_sent < 8600) begin
+        length = random_length();
+        add_frame(n, length, 8'h01, 10 + n, 0, 0, $urandom_range(0, 100), 1'b0);
+        burst_sent += length;
+      end
+    end
+    burst_sent = 0;
+    for (int k = 0; k < 400; k++) begin
+      length = (y_length == 0) ? random_length() : y_length;
+      y_gap  = gap_for(length, 0.9);
+      add_frame(1, length, 8'h04, 5, 0, 0, $urandom_range(0, 100), 1'b0);
+      if (burst_sent < 8600 && k % 4 == 3) begin
+        add_frame(1, 1522, 8'h01, 11, 0, 0, $urandom_range(0, 100), 1'b0);
+        burst_sent += 1522;
+      end else begin
+        frames[frames.size() - 1].gap = y_gap;
+      end
+    end
+    run_traffic(4_000_000);
+    if (missing[1][2] + expect_copies[1][2].size() != 0 || not_admitted[1] != 0) begin
+      $display("ERROR %s: tenant Y lost %0d copies (%0d at the cap, %0d at the hold bound) and %0d frames were refused",
+               test_name, missing[1][2] + expect_copies[1][2].size(), cap_seen[1][2], hold_seen[1][2],
+               not_admitted[1]);
+      errors++;
+    end
+    if (cap_seen[2][0] + cap_seen[3][0] + cap_seen[4][0] == 0) begin
+      $display("ERROR %s: egress 0 never filled", test_name);
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Egress 0 is stopped, so port 1 keeps its whole capped space for it while
+  // tenant Y sends largest frames at 900 Mb/s to the idle egress 2.
+  task automatic test_head_of_line_held();
+    int most_pages;
+    clear_test("head_of_line_held");
+    reset_dut();
+    sink_mode[0] = K_STALL;
+    for (int n = 2; n < 8; n++)
+      for (int k = 0; k < 6; k++)
+        add_frame(n, 1500, 8'h01, 10 + n, 0, 0, 20, 1'b0);
+    for (int k = 0; k < 6; k++)
+      add_frame(1, 1000, 8'h01, 11, 0, (k == 0) ? 8000 : 0, 20, 1'b0);
+    for (int k = 0; k < 150; k++)
+      add_frame(1, 1522, 8'h04, 5, 0, gap_for(1522, 0.9), $urandom_range(0, 100), 1'b0);
+    traffic_on = 1'b1;
+    most_pages = 0;
+    while (sending()) begin
+      @(posedge clk);
+      if (int'(dut.g_ingress[1].u_ingress.voq_pages[0]) > most_pages)
+        most_pages = int'(dut.g_ingress[1].u_ingress.voq_pages[0]);
+    end
+    sink_mode[0] = K_LINE;
+    run_traffic(2_000_000);
+    if (most_pages != CAP) begin
+      $display("ERROR %s: port 1 held at most %0d pages for egress 0, the cap is %0d", test_name,
+               most_pages, CAP);
+      errors++;
+    end
+    if (missing[1][2] + expect_copies[1][2].size() != 0 || not_admitted[1] != 0) begin
+      $display("ERROR %s: tenant Y lost %0d copies and %0d frames were refused", test_name,
+               missing[1][2] + expect_copies[1][2].size(), not_admitted[1]);
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Tenant A at 0.6 of line rate with six single-frame bursts to one uplink.
+  task automatic test_review_r3();
+    int length;
+    clear_test("review_r3");
+    reset_dut();
+    cfg_uplink[7] = 1'b1;
+    for (int k = 0; k < 600; k++) begin
+      length = (k % 3 == 0) ? 64 : int'($urandom_range(64, 600));
+      add_frame(0, length, 8'h80, 1, 0, gap_for(length, 0.6), $urandom_range(0, 200), 1'b0);
+    end
+    for (int n = 1; n < 7; n++) begin
+      add_frame(n, 64, 8'h80, 2 + n, 0, 2000, 10, 1'b0);
+      add_frame(n, 1522, 8'h80, 2 + n, 0, 0, $urandom_range(0, 50), 1'b0);
+    end
+    run_traffic(2_000_000);
+    if (total_lost() != 0 || total_not_admitted() != 0) begin
+      $display("ERROR %s: %0d copies lost and %0d frames refused", test_name,
+               total_lost(), total_not_admitted());
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Four ports overload egress 4 with quanta in the ratio 1:2:3:4.
+  task automatic test_dwrr_shares();
+    longint total;
+    real    share, want;
+    int     quanta [4];
+    quanta = '{500, 1000, 1500, 2000};
+    clear_test("dwrr_shares");
+    reset_dut();
+    for (int n = 0; n < 4; n++) cfg_quantum[n] = 16'(quanta[n]);
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 500; k++)
+        add_frame(n, int'($urandom_range(64, 1522)), 8'h10, n, 0, 0, $urandom_range(0, 100), 1'b0);
+    window_start = cycle + 40000;
+    window_end   = cycle + 260000;
+    run_traffic(3_000_000);
+    total = 0;
+    for (int n = 0; n < 4; n++) total += window_bytes[n][4];
+    for (int n = 0; n < 4; n++) begin
+      share = real'(window_bytes[n][4]) / real'(total);
+      want  = real'(quanta[n]) / 5000.0;
+      $display("  ingress %0d quantum %0d share %0.3f", n, quanta[n], share);
+      if (share < want - 0.03 || share > want + 0.03) begin
+        $display("ERROR %s: ingress %0d share %0.3f, expected %0.3f", test_name, n, share, want);
+        errors++;
+      end
+    end
+    finish_test();
+  endtask
+
+  // Egress 5 stops with its queue full for less than the hold bound.
+  task automatic test_held_and_released();
+    bit    blocked;
+    clear_test("held_and_released");
+    reset_dut();
+    sink_mode[5] = K_STALL;
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 5; k++)
+        add_frame(n, 1400, 8'h20, n, 0, 0, 20, 1'b0);
+    traffic_on = 1'b1;
+    blocked = 1'b0;
+    repeat (9000) begin
+      @(posedge clk);
+      if (dut.g_egress[5].u_egress.hold_timer != 0) blocked = 1'b1;
+    end
+    sink_mode[5] = K_LINE;
+    run_traffic(1_000_000);
+    if (!blocked) begin
+      $display("ERROR %s: egress queue 5 never filled", test_name);
+      errors++;
+    end
+    if (total_lost() != 0 || total_not_admitted() != 0) begin
+      $display("ERROR %s: %0d copies lost and %0d frames refused", test_name,
+               total_lost(), total_not_admitted());
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Egress 6 stops for several hold bounds. Its waiting copies are dropped
+  // one per bound, and traffic from port 2 to egress 3 is untouched.
+  task automatic test_hold_bound();
+    longint blocked_since, gap, start;
+    clear_test("hold_bound");
+    reset_dut();
+    sink_mode[6] = K_STALL;
+    for (int n = 4; n < 6; n++)
+      for (int k = 0; k < 12; k++)
+        add_frame(n, 1522, 8'h40, n, 0, 0, 20, 1'b0);
+    for (int k = 0; k < 300; k++) begin
+      add_frame(2, 1000, 8'h40, 3, 0, 0, 20, 1'b0);
+      add_frame(2, int'($urandom_range(64, 1522)), 8'h08, 4, 0, 0, 20, 1'b0);
+    end
+    traffic_on = 1'b1;
+    blocked_since = 0;
+    start = cycle;
+    while (hold_times[6].size() < 6 && cycle - start < 10 * HOLD + 40000) begin
+      @(posedge clk);
+      if (blocked_since == 0 && dut.g_egress[6].u_egress.hold_timer != 0) blocked_since = cycle;
+    end
+    sink_mode[6] = K_LINE;
+    run_traffic(2_000_000);
+    if (hold_times[6].size() < 6) begin
+      $display("ERROR %s: %0d hold drops while stalled", test_name, hold_times[6].size());
+      errors++;
+    end else begin
+      gap = hold_times[6][0] - blocked_since;
+      if (gap < HOLD - 2 || gap > HOLD + GRANT_WAIT) begin
+        $display("ERROR %s: first hold drop %0d cycles after the queue filled", test_name, gap);
+        errors++;
+      end
+      for (int i = 1; i < 6; i++) begin
+        gap = hold_times[6][i] - hold_times[6][i - 1];
+        if (gap < HOLD || gap > HOLD + GRANT_WAIT) begin
+          $display("ERROR %s: hold drops %0d cycles apart", test_name, gap);
+          errors++;
+        end
+      end
+    end
+    if (missing[2][3] + expect_copies[2][3].size() != 0 || not_admitted[2] != 0) begin
+      $display("ERROR %s: traffic to egress 3 lost %0d copies, %0d frames refused", test_name,
+               missing[2][3] + expect_copies[2][3].size(), not_admitted[2]);
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  // Seven ports send smallest frames to egress 0. While its queue fills, the
+  // crossbar path alone sets the rate of transfers into it.
+  task automatic test_egress_throughput();
+    longint start, transfers, copies;
+    real    per_transfer, per_copy;
+    clear_test("egress_throughput");
+    reset_dut();
+    sink_mode[0] = K_FULL;
+    for (int n = 1; n < 8; n++)
+      for (int k = 0; k < 300; k++)
+        add_frame(n, 64, 8'h01, n, 0, 0, 10, 1'b0);
+    traffic_on = 1'b1;
+    repeat (2000) @(posedge clk);
+    start     = cycle;
+    transfers = 0;
+    window_start = cycle;
+    window_end   = cycle + 5000;
+    repeat (5000) begin
+      @(posedge clk);
+      if (dut.g_egress[0].in_last) transfers++;
+    end
+    run_traffic(1_000_000);
+    copies = 0;
+    for (int n = 1; n < 8; n++) copies += window_bytes[n][0] / 64;
+    per_transfer = 5000.0 / real'(transfers);
+    per_copy     = 5000.0 / real'(copies);
+    $display("  smallest copy: %0.1f cycles per transfer, %0.1f cycles per copy leaving the queue",
+             per_transfer, per_copy);
+    if (per_transfer > 34.0) begin
+      $display("ERROR %s: transfers slower than the egress stream", test_name);
+      errors++;
+    end
+    finish_test();
+  endtask
+
+  initial begin
+    int seed;
+    cycle  = 0;
+    passed = 0;
+    failed = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    entry       = '0;
+    entry_valid = '0;
+    desc        = '0;
+    desc_valid  = '0;
+    eg_ready    = '0;
+    stat_addr   = '0;
+    clear_test("setup");
+
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("only=%s", only)) only = "";
+
+    if (selected("unicast_line_rate"))   test_unicast_line_rate();
+    if (selected("unicast_mixed"))       test_unicast_mixed();
+    if (selected("multicast_full_rate")) test_multicast_full_rate();
+    if (selected("head_of_line_mixed"))  test_head_of_line(0, "head_of_line_mixed");
+    if (selected("head_of_line_small"))  test_head_of_line(64, "head_of_line_small");
+    if (selected("head_of_line_held"))   test_head_of_line_held();
+    if (selected("review_r3"))           test_review_r3();
+    if (selected("dwrr_shares"))         test_dwrr_shares();
+    if (selected("held_and_released"))   test_held_and_released();
+    if (selected("hold_bound"))          test_hold_bound();
+    if (selected("egress_throughput"))   test_egress_throughput();
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
