@@ -174,8 +174,10 @@ byte times of preamble cover the difference.
 11.5 Counters
 -------------
 
-The counters of section 8.3 are held in registers, not in a RAM. Receive
-counters live in ``rx_clk`` and are cleared by a receive reset, transmit
+Counters 0 to 6 of section 8.3 are held in a 4 x 32 distributed RAM per
+clock domain with one 32-bit adder, updated by a read-modify-write at most
+every second cycle. A per-word written bit makes a word read zero after its
+domain's reset. Receive counters live in ``rx_clk`` and are cleared by a receive reset, transmit
 counters live in ``tx_clk`` and are cleared by a transmit reset, and
 LOST_CLOCK lives in ``host_clk`` and is cleared only by a host reset. A
 supervisor hold is a receive reset, so the receive counters restart each time
@@ -200,8 +202,10 @@ A read is a pulse on ``cnt_start`` with ``cnt_sel``. Counter 7 is answered in
 the next cycle. Counters 0 to 6 are captured in their own clock after a
 request crosses from ``host_clk``, and the value is taken into ``cnt_data``
 after the acknowledge crosses back. A read completes within 10 host cycles.
-The captured value is taken at one edge of the counter's clock, before or
-after an increment in that cycle, and is never torn. When the counter's domain
+The captured value is taken at one edge of the counter's clock and is never
+torn. An increment becomes visible 2 to 8 cycles of its clock after the event,
+and a host read takes priority over an update in its cycle, so a read in that
+window returns the value before the increment. When the counter's domain
 is in reset, as seen from ``host_clk``, or enters reset during the read, the
 read completes with ``cnt_error`` set and ``cnt_data`` unchanged. A read
 therefore never hangs, because a stopped receive clock leads to a supervisor

@@ -31,34 +31,111 @@ module mac_counters (
 );
 
   // ---- receive counters ----------------------------------------------------
-  logic [31:0] rx_frames, rx_bytes, rx_fcs_errors, rx_fifo_drops;
+  // The counters of each domain share one 32-bit adder and a 4 x 32 LUT RAM.
+  // An event marks its counters due. A due counter is read and registered
+  // with its increment, and the sum is written back in the next cycle, so a
+  // pick is made at most every second cycle and never reads a word that is
+  // being written. A word reads as zero until it is first written after a
+  // reset, because the RAM itself is not cleared.
+  logic [31:0] rx_table [0:3];
+  logic [3:0]  rx_due, rx_written;
+  logic [10:0] rx_length_held;
+  logic [1:0]  rx_pick, rx_read_index, rx_sel_at_rx, rx_index_q;
+  logic        rx_pulse, rx_pick_now, rx_write_q;
+  logic [31:0] rx_word, rx_word_q;
+  logic [10:0] rx_step_q;
+
+  always_comb begin
+    rx_pick = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (rx_due[k]) rx_pick = 2'(k);
+  end
+
+  assign rx_pick_now   = |rx_due && !rx_pulse && !rx_write_q;
+  assign rx_read_index = rx_pulse ? rx_sel_at_rx : rx_pick;
+  assign rx_word       = rx_written[rx_read_index] ? rx_table[rx_read_index] : '0;
+
+  always_ff @(posedge rx_clk) begin
+    if (rx_write_q) rx_table[rx_index_q] <= rx_word_q + 32'(rx_step_q);
+  end
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      rx_frames     <= '0;
-      rx_bytes      <= '0;
-      rx_fcs_errors <= '0;
-      rx_fifo_drops <= '0;
+      rx_due         <= '0;
+      rx_written     <= '0;
+      rx_length_held <= '0;
+      rx_write_q     <= 1'b0;
+      rx_index_q     <= '0;
+      rx_word_q      <= '0;
+      rx_step_q      <= '0;
     end else begin
-      if (rx_frame)           rx_frames     <= rx_frames + 1'b1;
-      if (rx_frame)           rx_bytes      <= rx_bytes + 32'(rx_length);
-      if (rx_frame && rx_bad) rx_fcs_errors <= rx_fcs_errors + 1'b1;
-      if (rx_drop)            rx_fifo_drops <= rx_fifo_drops + 1'b1;
+      rx_write_q <= rx_pick_now;
+      if (rx_pick_now) begin
+        rx_due[rx_pick] <= 1'b0;
+        rx_index_q      <= rx_pick;
+        rx_word_q       <= rx_word;
+        rx_step_q       <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
+      end
+      if (rx_write_q) rx_written[rx_index_q] <= 1'b1;
+
+      if (rx_frame) begin
+        rx_due[0]      <= 1'b1;
+        rx_due[1]      <= 1'b1;
+        rx_length_held <= rx_length;
+      end
+      if (rx_frame && rx_bad) rx_due[2] <= 1'b1;
+      if (rx_drop)            rx_due[3] <= 1'b1;
     end
   end
 
   // ---- transmit counters ---------------------------------------------------
-  logic [31:0] tx_frames, tx_bytes, tx_underruns;
+  logic [31:0] tx_table [0:3];
+  logic [3:0]  tx_due, tx_written;
+  logic [15:0] tx_length_held;
+  logic [1:0]  tx_pick, tx_read_index, tx_sel_at_tx, tx_index_q;
+  logic        tx_pulse, tx_pick_now, tx_write_q;
+  logic [31:0] tx_word, tx_word_q;
+  logic [15:0] tx_step_q;
+
+  always_comb begin
+    tx_pick = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (tx_due[k]) tx_pick = 2'(k);
+  end
+
+  assign tx_pick_now   = |tx_due && !tx_pulse && !tx_write_q;
+  assign tx_read_index = tx_pulse ? tx_sel_at_tx : tx_pick;
+  assign tx_word       = tx_written[tx_read_index] ? tx_table[tx_read_index] : '0;
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_write_q) tx_table[tx_index_q] <= tx_word_q + 32'(tx_step_q);
+  end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
-      tx_frames    <= '0;
-      tx_bytes     <= '0;
-      tx_underruns <= '0;
+      tx_due         <= '0;
+      tx_written     <= '0;
+      tx_length_held <= '0;
+      tx_write_q     <= 1'b0;
+      tx_index_q     <= '0;
+      tx_word_q      <= '0;
+      tx_step_q      <= '0;
     end else begin
-      if (tx_frame)    tx_frames    <= tx_frames + 1'b1;
-      if (tx_frame)    tx_bytes     <= tx_bytes + 32'(tx_length);
-      if (tx_underrun) tx_underruns <= tx_underruns + 1'b1;
+      tx_write_q <= tx_pick_now;
+      if (tx_pick_now) begin
+        tx_due[tx_pick] <= 1'b0;
+        tx_index_q      <= tx_pick;
+        tx_word_q       <= tx_word;
+        tx_step_q       <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
+      end
+      if (tx_write_q) tx_written[tx_index_q] <= 1'b1;
+
+      if (tx_frame) begin
+        tx_due[0]      <= 1'b1;
+        tx_due[1]      <= 1'b1;
+        tx_length_held <= tx_length;
+      end
+      if (tx_underrun) tx_due[2] <= 1'b1;
     end
   end
 
@@ -82,9 +159,8 @@ module mac_counters (
   // ---- request and capture per domain --------------------------------------
   // The captured value is held from the acknowledge until the next request,
   // so host_clk samples it only after the acknowledge has crossed back.
-  logic       rx_start, rx_done, rx_busy_unused, rx_pulse;
-  logic       tx_start, tx_done, tx_busy_unused, tx_pulse;
-  logic [1:0] rx_sel_at_rx, tx_sel_at_tx;
+  logic       rx_start, rx_done, rx_busy_unused;
+  logic       tx_start, tx_done, tx_busy_unused;
   logic [31:0] rx_capture, tx_capture;
 
   handshake #(.WIDTH(2)) u_rx_link (
@@ -100,28 +176,13 @@ module mac_counters (
     .dst_ack(tx_pulse));
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) begin
-      rx_capture <= '0;
-    end else if (rx_pulse) begin
-      case (rx_sel_at_rx)
-        2'd0:    rx_capture <= rx_frames;
-        2'd1:    rx_capture <= rx_bytes;
-        2'd2:    rx_capture <= rx_fcs_errors;
-        default: rx_capture <= rx_fifo_drops;
-      endcase
-    end
+    if (rx_rst)        rx_capture <= '0;
+    else if (rx_pulse) rx_capture <= rx_word;
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
-      tx_capture <= '0;
-    end else if (tx_pulse) begin
-      case (tx_sel_at_tx)
-        2'd0:    tx_capture <= tx_frames;
-        2'd1:    tx_capture <= tx_bytes;
-        default: tx_capture <= tx_underruns;
-      endcase
-    end
+    if (tx_rst)        tx_capture <= '0;
+    else if (tx_pulse) tx_capture <= tx_word;
   end
 
   // ---- host side -----------------------------------------------------------

@@ -237,7 +237,7 @@ module reg_file #(
   logic         load_pending, table_pending, commit_pending;
   logic         tbl_busy, tbl_lost;
   logic         commit_busy, commit_refused, commit_done;
-  logic [127:0] active_gen, aborted, unsynced;
+  logic [127:0] active_gen;
 
   logic [2:0]   table_op;
   logic [6:0]   table_tenant;
@@ -259,8 +259,7 @@ module reg_file #(
 
   assign table_refused_now = sram_in_reset || !lookups_ready || load_pending ||
                              (channel == CHAN_LOAD);
-  assign commit_blocked    = tbl_busy || aborted[commit_req_tenant] ||
-                             unsynced[commit_req_tenant] || table_refused_now;
+  logic         aborted_now, unsynced_now;
 
   // ---- events of this cycle ----------------------------------------------------
   logic table_request, commit_write, commit_request, sync_request, clear_request;
@@ -294,28 +293,143 @@ module reg_file #(
   assign drain_end   = draining && (drain_count == '0);
   assign send_ready  = (channel == CHAN_IDLE) && !sram_in_reset && !cmd_busy;
 
-  // ---- per-tenant flags ----------------------------------------------------------
-  // Each source selects one tenant, and a loss is applied after a clear of
-  // the same flag in one cycle, so the loss wins.
-  logic [127:0] commit_select, request_select, loss_select;
-  logic [6:0]   loss_tenant;
+  // ---- active generation ---------------------------------------------------------
+  // Kept in flip-flops, because LOAD_ACTIVE sends all 128 bits at once.
+  logic [3:0]  flip_word;
+  logic [31:0] commit_bit;
 
-  assign loss_tenant    = table_refuse ? tbl_cmd_tenant : table_tenant;
-  assign commit_select  = 128'd1 << commit_tenant;
-  assign request_select = 128'd1 << commit_req_tenant;
-  assign loss_select    = 128'd1 << loss_tenant;
+  always_comb begin
+    for (int w = 0; w < 4; w++) flip_word[w] = gen_flip && (commit_tenant[6:5] == 2'(w));
+    for (int b = 0; b < 32; b++) commit_bit[b] = (commit_tenant[4:0] == 5'(b));
+  end
+
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) active_gen <= '0;
+    else
+      for (int w = 0; w < 4; w++)
+        if (flip_word[w]) active_gen[32*w +: 32] <= active_gen[32*w +: 32] ^ commit_bit;
+  end
+
+  // The word read for the bus also gives the generation of a tenant asking
+  // to commit. It is taken when the commit is accepted, and no flip of that
+  // tenant can come before SET_ACTIVE is sent.
+  logic [1:0]  active_port;
+  logic [31:0] active_read;
+  logic        commit_gen;
+
+  assign active_port = bus_write ? commit_req_tenant[6:5] : bus_addr[1:0];
+  assign active_read = active_gen[32*active_port +: 32];
+
+  // ---- aborted and unsynced words --------------------------------------------------
+  // Each flag is four 32-bit words with one read-modify-write port. A host
+  // clear is written in its bus cycle. A set from the SRAM side is written
+  // at once when the bus is idle and otherwise waits in its own slot, and
+  // waiting sets are seen by the commit check. Sets commute with each other,
+  // and a clear cancels an older waiting set of its tenant, so the order of
+  // the events is kept. Two sets in one cycle reach the register one cycle
+  // apart.
+  logic [3:0][31:0] aborted_words, unsynced_words;
+  logic [1:0]       aborted_port, unsynced_port;
+  logic [31:0]      aborted_read, unsynced_read, aborted_new, unsynced_new;
+  logic [6:0]       loss_tenant;
+  logic             bus_idle;
+
+  logic       table_loss_waiting, commit_loss_waiting, drain_waiting;
+  logic [6:0] table_loss_slot, commit_loss_slot, drain_slot;
+  logic       table_loss_due, commit_loss_due, drain_due;
+  logic [6:0] table_loss_target, commit_loss_target, drain_target;
+  logic       pick_table_loss, pick_commit_loss, pick_drain;
+  logic [6:0] aborted_target;
+  logic       aborted_set, aborted_write, unsynced_write;
+  logic [4:0] aborted_bit, unsynced_bit;
+
+  assign bus_idle    = !bus_write && !bus_read;
+  assign loss_tenant = table_refuse ? tbl_cmd_tenant : table_tenant;
+
+  // pending sets
+  assign table_loss_due     = table_loss || table_loss_waiting;
+  assign commit_loss_due    = commit_loss || commit_loss_waiting;
+  assign drain_due          = drain_end || drain_waiting;
+  assign table_loss_target  = table_loss_waiting  ? table_loss_slot  : loss_tenant;
+  assign commit_loss_target = commit_loss_waiting ? commit_loss_slot : commit_tenant;
+  assign drain_target       = drain_waiting       ? drain_slot       : commit_tenant;
+
+  assign pick_table_loss  = bus_idle && table_loss_due;
+  assign pick_commit_loss = bus_idle && !table_loss_due && commit_loss_due;
+  assign pick_drain       = bus_idle && drain_due;
+
+  // aborted port
+  assign aborted_target = table_loss_due ? table_loss_target : commit_loss_target;
+  assign aborted_port   = bus_write ? commit_req_tenant[6:5] :
+                          bus_read  ? bus_addr[1:0] : aborted_target[6:5];
+  assign aborted_read   = aborted_words[aborted_port];
+  assign aborted_set    = pick_table_loss || pick_commit_loss;
+  assign aborted_write  = aborted_set || clear_request;
+  assign aborted_bit    = aborted_set ? aborted_target[4:0] : commit_req_tenant[4:0];
+
+  always_comb begin
+    for (int b = 0; b < 32; b++)
+      aborted_new[b] = (aborted_bit == 5'(b)) ? aborted_set : aborted_read[b];
+  end
+
+  // unsynced port
+  assign unsynced_port  = bus_write ? commit_req_tenant[6:5] :
+                          bus_read  ? bus_addr[1:0] : drain_target[6:5];
+  assign unsynced_read  = unsynced_words[unsynced_port];
+  assign unsynced_write = pick_drain || sync_request;
+  assign unsynced_bit   = pick_drain ? drain_target[4:0] : commit_req_tenant[4:0];
+
+  always_comb begin
+    for (int b = 0; b < 32; b++)
+      unsynced_new[b] = (unsynced_bit == 5'(b)) ? pick_drain : unsynced_read[b];
+  end
+
+  // flags of the requesting tenant, for the commit check
+  assign aborted_now  = aborted_read[commit_req_tenant[4:0]] ||
+                        (table_loss_waiting && (table_loss_slot == commit_req_tenant)) ||
+                        (commit_loss_waiting && (commit_loss_slot == commit_req_tenant));
+  assign unsynced_now = unsynced_read[commit_req_tenant[4:0]] ||
+                        (drain_waiting && (drain_slot == commit_req_tenant));
+
+  assign commit_blocked = tbl_busy || aborted_now || unsynced_now || table_refused_now;
 
   always_ff @(posedge host_clk or posedge host_rst) begin
     if (host_rst) begin
-      active_gen <= '0;
-      aborted    <= '0;
-      unsynced   <= '0;
+      aborted_words       <= '0;
+      unsynced_words      <= '0;
+      table_loss_waiting  <= 1'b0;
+      commit_loss_waiting <= 1'b0;
+      drain_waiting       <= 1'b0;
+      table_loss_slot     <= '0;
+      commit_loss_slot    <= '0;
+      drain_slot          <= '0;
     end else begin
-      if (gen_flip) active_gen <= active_gen ^ commit_select;
-      unsynced <= (unsynced & ~(sync_request ? request_select : '0)) |
-                  (drain_end ? commit_select : '0);
-      aborted  <= (aborted & ~(clear_request ? request_select : '0)) |
-                  (table_loss ? loss_select : '0) | (commit_loss ? commit_select : '0);
+      if (aborted_write)  aborted_words[aborted_port]   <= aborted_new;
+      if (unsynced_write) unsynced_words[unsynced_port] <= unsynced_new;
+
+      if (table_loss && !pick_table_loss) begin
+        table_loss_waiting <= 1'b1;
+        table_loss_slot    <= loss_tenant;
+      end else if (pick_table_loss ||
+                   (clear_request && (table_loss_slot == commit_req_tenant))) begin
+        table_loss_waiting <= 1'b0;
+      end
+
+      if (commit_loss && !pick_commit_loss) begin
+        commit_loss_waiting <= 1'b1;
+        commit_loss_slot    <= commit_tenant;
+      end else if (pick_commit_loss ||
+                   (clear_request && (commit_loss_slot == commit_req_tenant))) begin
+        commit_loss_waiting <= 1'b0;
+      end
+
+      if (drain_end && !pick_drain) begin
+        drain_waiting <= 1'b1;
+        drain_slot    <= commit_tenant;
+      end else if (pick_drain ||
+                   (sync_request && (drain_slot == commit_req_tenant))) begin
+        drain_waiting <= 1'b0;
+      end
     end
   end
 
@@ -337,6 +451,7 @@ module reg_file #(
       table_slot     <= '0;
       table_data     <= '0;
       commit_tenant  <= '0;
+      commit_gen     <= 1'b0;
       draining       <= 1'b0;
       drain_count    <= '0;
       cmd_start      <= 1'b0;
@@ -373,6 +488,7 @@ module reg_file #(
         commit_busy    <= 1'b1;
         commit_pending <= 1'b1;
         commit_tenant  <= commit_req_tenant;
+        commit_gen     <= active_read[commit_req_tenant[4:0]];
       end
 
       // drain timer, which an SRAM-domain reset does not stop
@@ -424,7 +540,7 @@ module reg_file #(
           cmd_tenant     <= commit_tenant;
           cmd_bucket     <= '0;
           cmd_slot       <= '0;
-          cmd_data       <= {127'b0, !active_gen[commit_tenant]};
+          cmd_data       <= {127'b0, !commit_gen};
         end else if (table_pending) begin
           table_pending <= 1'b0;
           channel       <= CHAN_TABLE;
@@ -497,11 +613,9 @@ module reg_file #(
   logic [31:0] core_value, mac_value, mdio_value, read_value;
   logic [3:0]  offset;
   logic [2:0]  port_index;
-  logic [1:0]  word_index;
 
   assign offset     = bus_addr[3:0];
   assign port_index = bus_addr[2:0];
-  assign word_index = bus_addr[1:0];
 
   always_comb begin
     misc_value = '0;
@@ -544,9 +658,9 @@ module reg_file #(
   always_comb begin
     flag_value = '0;
     case (offset[3:2])
-      A_ACTIVE_GEN[3:2]:     flag_value = active_gen[32*word_index +: 32];
-      A_ABORTED[3:2]:        flag_value = aborted[32*word_index +: 32];
-      A_UNSYNCED[3:2]:       flag_value = unsynced[32*word_index +: 32];
+      A_ACTIVE_GEN[3:2]:     flag_value = active_read;
+      A_ABORTED[3:2]:        flag_value = aborted_read;
+      A_UNSYNCED[3:2]:       flag_value = unsynced_read;
       default:               flag_value = '0;
     endcase
   end
