@@ -45,13 +45,16 @@ Item                                       Cycles/s        Share of 125 M
 =========================================  ==============  ===============
 Available at 70% efficiency                87.5 M          70.0%
 Probes, 23.81 M x 3                        71.4 M          57.1%
-Host bucket writes, at most 130 k/s x 4    0.52 M          0.4%
-Total used                                 71.9 M          57.5%
+Host commands, at most 130 k/s x 42        5.5 M           4.4%
+Total used                                 76.9 M          61.5%
 =========================================  ==============  ===============
 
-The probes and writes use 82% of the derated figure. A host bucket write is
-six QSPI register writes of 16 SCLK cycles at 12.5 MHz, so it cannot come
-faster than once every 7.7 us.
+The probes and host commands use 88% of the derated figure. A bucket write
+is two idle cycles for the bus turnaround and three write cycles, and the
+controller stops probes for at most 42 cycles around any host command
+(section 7). A host bucket write is six QSPI register writes of 16 SCLK
+cycles at 12.5 MHz, so it cannot come faster than once every 7.7 us, and the
+row above takes that rate for every command.
 
 The arbiter grants the eight ports in turn, one probe per grant, so each port
 is guaranteed 125 M / 3 / 8 = 5.21 million probes a second, or 3.65 million

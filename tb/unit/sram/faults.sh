@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# faults.sh : planted SRAM controller faults the testbench must catch
+# ===========================================================================
+set -uo pipefail
+root="$(cd "$(dirname "$0")/../../.." && pwd)"
+build="${BUILD:-$root/build/sram}/faults_sram"
+
+# name :: file :: sed expression
+faults=(
+  "register command with probes in flight :: sram_ctrl.sv :: s/assign apply_register = (state == S_DRAIN) \&\& (probes_in_flight == '0);/assign apply_register = (state == S_DRAIN);/"
+  "no hold-off after LOAD_ACTIVE :: sram_ctrl.sv :: s/holdoff_count <= (\$clog2(HOLDOFF+1))'(HOLDOFF);/holdoff_count <= '0;/"
+  "lookups before LOAD_ACTIVE :: sram_ctrl.sv :: s/accepting        <= loaded \&\& (holdoff_count/accepting        <= (holdoff_count/"
+  "mirror not loaded :: sram_ctrl.sv :: s/mirror        <= command_data\[SHELL_TENANTS-1:0\];/mirror        <= '0;/"
+  "output enable never released :: sram_ctrl.sv :: s/pin_drive      <= write_valid3;/pin_drive      <= write_valid3 || pin_drive;/"
+  "overflow ways ignored :: sram_ctrl.sv :: s/end else if (overflow_hit) begin/end else if (1'b0) begin/"
+  "source generation from the request :: sram_ctrl.sv :: s/result.gen          = p.kind ? p.gen : group\[way\[WAY_TENANT_LO +: 4\]\];/result.gen          = p.gen;/"
+  "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 8/parameter int READ_STAGES = 9/"
+  "quiesce inside a burst :: sram_ctrl.sv :: s/quiesced <= quiesce_seen \&\& (state == S_IDLE) \&\& (write_settle == '0) \&\&/quiesced <= quiesce_seen \&\&/"
+  "overflow generations not refreshed :: overflow_ways.sv :: s/      if (gen_valid) begin/      if (1'b0) begin/"
+)
+
+mkdir -p "$build"
+missed=0
+for fault in "${faults[@]}"; do
+  name="${fault%% :: *}"
+  rest="${fault#* :: }"
+  file="${rest%% :: *}"
+  expression="${rest#* :: }"
+  dir="$build/$(echo "$name" | tr ' ' '_')"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  sed "$expression" "$root/rtl/shell/$file" > "$dir/$file"
+  if cmp -s "$root/rtl/shell/$file" "$dir/$file"; then
+    echo "fault not planted: $name"
+    missed=$((missed + 1))
+    continue
+  fi
+  if RTL_OVERRIDE="$dir/$file" BUILD="$dir" bash "$root/tb/unit/sram/run.sh" > "$dir/run.log" 2>&1; then
+    echo "missed: $name"
+    missed=$((missed + 1))
+  else
+    echo "caught: $name ($(tail -1 "$dir/run.log"))"
+  fi
+done
+
+total=${#faults[@]}
+echo "sram faults: $((total - missed)) passed, $missed failed"
+[[ $missed -eq 0 ]]
