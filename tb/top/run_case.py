@@ -1,0 +1,580 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# run_case.py : builds, runs and checks top-level testbench cases
+# ===========================================================================
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+BUILD = os.path.join(ROOT, "build", "topbench")
+VARIANTS = {"tag": 0, "tunnel": 1}
+OP_CODES = {"wr": 0, "rd": 1, "poll": 2, "log": 3, "at": 4, "wait": 5, "go": 6}
+OP_FILES = (("load", "table_load.txt"), ("ops", "host_ops.txt"),
+            ("readback", "readback.txt"))
+
+# QSPI operation times at 12.5 MHz with the host's CS_N gaps, rounded up
+WRITE_US = 1.5
+READ_US = 2.0
+START_US = 150.0
+
+# Cases of the CI set and the variants each runs in, longest first so that
+# the pool finishes together
+CI_CASES = [
+    ("mid_update", ("tag", "tunnel")),
+    ("smallest", ("tag", "tunnel")),
+    ("largest", ("tag", "tunnel")),
+    ("r8_runt_flood", ("tag", "tunnel")),
+    ("r6_ip_options", ("tunnel",)),
+    ("sram_reset", ("tag", "tunnel")),
+    ("r3_bursts", ("tag", "tunnel")),
+    ("resets", ("tag", "tunnel")),
+    ("smoke", ("tag", "tunnel")),
+    ("errors", ("tag", "tunnel")),
+    ("r7_clock_loss", ("tag", "tunnel")),
+    ("r1_broadcast", ("tag", "tunnel")),
+]
+
+# Readback kept in the short runs: the upper four bits of the 36-bit tenant
+# counters are left out, and the tag variant reads only the frame counters
+# of each MAC, because the shell netlist is the same in both variants.
+LABEL_TENANT = 1
+LABEL_MAC = 4
+MAC_FRAME_COUNTERS = (0, 4)
+FULL_CASES = [("attack", ("tag", "tunnel"))]
+
+
+# ---- sources ----------------------------------------------------------------
+def design_sources():
+    rtl = sorted(glob.glob(os.path.join(ROOT, "rtl", "common", "*.sv")))
+    rtl += sorted(glob.glob(os.path.join(ROOT, "rtl", "shell", "*.sv")))
+    rtl += sorted(glob.glob(os.path.join(ROOT, "rtl", "core", "*.sv")))
+    rtl.append(os.path.join(ROOT, "rtl", "tie_top.sv"))
+    packages = [path for path in rtl if is_package(path)]
+    return packages + [path for path in rtl if path not in packages]
+
+
+def is_package(path):
+    with open(path) as handle:
+        return re.search(r"^\s*package\s+\w+", handle.read(), re.M) is not None
+
+
+def bench_sources():
+    return [os.path.join(ROOT, "tb", "prims", "ecp5_prims.sv"),
+            os.path.join(ROOT, "tb", "models", "sram_model.sv"),
+            os.path.join(ROOT, "tb", "models", "qspi_host.sv"),
+            os.path.join(ROOT, "tb", "top", "rgmii_phy.sv"),
+            os.path.join(ROOT, "tb", "top", "tb_top.sv")]
+
+
+def memory_files():
+    return sorted(glob.glob(os.path.join(ROOT, "rtl", "core", "*.mem")))
+
+
+# ---- build ------------------------------------------------------------------
+def binary_path(variant, coverage):
+    name = "obj_%s%s" % (variant, "_cov" if coverage else "")
+    return os.path.join(BUILD, name), os.path.join(BUILD, name, "Vtb_top")
+
+
+def build(variant, coverage=False, jobs=2, log=print, replacements=()):
+    directory, binary = binary_path(variant, coverage)
+    sources = design_sources() + bench_sources()
+    if replacements:
+        sources = [path for path in sources if os.path.isfile(path)] + list(replacements)
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        log("build %s: missing %s" % (variant, ", ".join(os.path.relpath(p, ROOT)
+                                                        for p in missing)))
+        return False
+    command = ["verilator", "--binary", "--timing", "-O2", "--top-module", "tb_top",
+               "-GVARIANT=%d" % VARIANTS[variant], "--timescale", "1ns/1ps",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+               "-Wno-MULTIDRIVEN", "--output-split", "20000", "--output-split-cfuncs", "2000",
+               "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+               "-j", str(jobs), "-Mdir", directory]
+    if coverage:
+        command.append("--coverage-line")
+    command += sources
+
+    stamp = os.path.join(directory, "command.txt")
+    wanted = " ".join(command)
+    if os.path.isfile(binary) and os.path.isfile(stamp):
+        with open(stamp) as handle:
+            same = handle.read() == wanted
+        newest = max(os.path.getmtime(path) for path in sources + memory_files())
+        if same and os.path.getmtime(binary) > newest:
+            log("build %s%s: up to date" % (variant, " with coverage" if coverage else ""))
+            return True
+
+    os.makedirs(directory, exist_ok=True)
+    started = time.time()
+    with open(os.path.join(directory, "build.log"), "w") as output:
+        result = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+                                env=dict(os.environ, OBJCACHE=""))
+    if result.returncode != 0 or not os.path.isfile(binary):
+        log("build %s: FAILED, see %s" % (variant, os.path.relpath(
+            os.path.join(directory, "build.log"), ROOT)))
+        with open(os.path.join(directory, "build.log")) as handle:
+            errors = [line.rstrip() for line in handle if "%Error" in line]
+        for line in errors[:20]:
+            log("  " + line)
+        return False
+    with open(stamp, "w") as handle:
+        handle.write(wanted)
+    log("build %s%s: %.0f s" % (variant, " with coverage" if coverage else "",
+                                time.time() - started))
+    return True
+
+
+# ---- case preparation -------------------------------------------------------
+def parse_ops(path):
+    ops = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 4 or fields[0] not in OP_CODES:
+                raise ValueError("%s: bad operation %r" % (path, line.rstrip()))
+            ops.append((fields[0], int(fields[1], 16), int(fields[2], 16),
+                        int(fields[3], 16)))
+    return ops
+
+
+TBL_INDEX, TBL_DATA0, TBL_CMD = 0x20, 0x21, 0x25
+
+
+def write_image(case, out):
+    """SRAM words of the tables that table_load.txt writes, for the backdoor load.
+
+    Returns False when the load writes an overflow way, which lives in the
+    controller, so the bench must run the load over QSPI instead.
+    """
+    registers = {}
+    words = {}
+    for op, a, b, _ in parse_ops(os.path.join(case, "table_load.txt")):
+        if op != "wr":
+            continue
+        registers[a] = b
+        if a != TBL_CMD:
+            continue
+        if b & 3 != 1:
+            return False
+        bucket = registers.get(TBL_INDEX, 0) & 0x1FFFF
+        data = 0
+        for number in range(4):
+            data |= registers.get(TBL_DATA0 + number, 0) << (32 * number)
+        data &= (1 << 108) - 1
+        for number in range(3):
+            words[3 * bucket + number] = (data >> (36 * number)) & ((1 << 36) - 1)
+    with open(os.path.join(out, "tb_image.hex"), "w") as handle:
+        handle.write("// tables of table_load.txt, written by tb/top/run_case.py\n")
+        for address in sorted(words):
+            handle.write("@%05x %09x\n" % (address, words[address]))
+    return True
+
+
+def read_config(case):
+    settings = {}
+    with open(os.path.join(case, "config.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2 and not fields[0].startswith("#"):
+                settings[fields[0]] = fields[1]
+    return settings
+
+
+def write_tb_ops(case, out):
+    """Numbers every host operation as the checker does and writes them for the bench."""
+    estimate = START_US
+    lines = []
+    for number, (kind, name) in enumerate(OP_FILES):
+        for index, (op, a, b, c) in enumerate(parse_ops(os.path.join(case, name))):
+            lines.append("%d %d %d %08x %08x %08x" % (number, index, OP_CODES[op], a, b, c))
+            if kind == "load":
+                continue
+            if op == "wr":
+                estimate += WRITE_US
+            elif op in ("rd", "log"):
+                estimate += READ_US
+            elif op == "poll":
+                estimate += 25 * READ_US
+            elif op == "wait":
+                estimate += a / 1000.0
+            elif op == "at":
+                estimate = max(estimate, a / 1000.0 + START_US)
+    with open(os.path.join(out, "tb_ops.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return estimate
+
+
+def generate(scenario, variant, seed, scale, readback, out):
+    command = [sys.executable, "-m", "tiemodel.gen", scenario, "--variant", variant,
+               "--seed", str(seed), "--scale", str(scale), "--out", out,
+               "--readback", "all" if readback == "all" else "used"]
+    result = subprocess.run(command, cwd=ROOT, env=model_env(), capture_output=True, text=True)
+    if result.returncode == 0 and scenario == "errors":
+        add_stall(out)
+    if result.returncode == 0 and readback == "short":
+        trim_readback(out, variant)
+    return result
+
+
+# The generator's errors scenario has no stall, so the largest frame of port 1
+# is given one after byte 200, held for more than STALL_TIMEOUT core cycles.
+STALL_PORT = 1
+STALL_LENGTH = 1522
+STALL_OFFSET = 200
+STALL_CYCLES = 400
+
+
+def add_stall(case):
+    path = os.path.join(case, "port%d.txt" % STALL_PORT)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) > 6 and fields[2] == "0" and int(fields[5]) == STALL_LENGTH:
+            fields[2:5] = ["4", str(STALL_OFFSET), str(STALL_CYCLES)]
+            lines[number] = " ".join(fields)
+            break
+    else:
+        raise ValueError("%s has no %d-byte frame for the stall" % (path, STALL_LENGTH))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def trim_readback(case, variant):
+    """Cuts the readback of a generated case down to the short-run set."""
+    path = os.path.join(case, "readback.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    kept = ["# short-run readback written by tb/top/run_case.py from the generated file"]
+    group = []
+    dropped = 0
+    for line in lines:
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            kept.append(line)
+            continue
+        group.append(line)
+        if fields[0] != "log":
+            continue
+        label = int(fields[2], 16)
+        kind, index = label >> 28, (label >> 4) & 0xFF
+        if kind == LABEL_TENANT and label & 1:
+            kept += group[:-1]
+            dropped += 1
+        elif kind == LABEL_MAC and variant == "tag" and index not in MAC_FRAME_COUNTERS:
+            dropped += len(group)
+        else:
+            kept += group
+        group = []
+    kept += group
+    with open(path, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    return dropped
+
+
+def model_env():
+    path = os.path.join(ROOT, "model")
+    old = os.environ.get("PYTHONPATH")
+    return dict(os.environ, PYTHONPATH=path + (os.pathsep + old if old else ""))
+
+
+# ---- one case ---------------------------------------------------------------
+class Result:
+    def __init__(self, name):
+        self.name = name
+        self.passed = False
+        self.lines = []
+        self.seconds = 0.0
+        self.sim_us = 0.0
+
+
+def run_one(name, variant, case, out, coverage, wall_limit, extra):
+    result = Result(name)
+    started = time.time()
+    os.makedirs(out, exist_ok=True)
+    for pattern in ("rx*.txt", "tx*.txt", "host_log.txt", "discards.txt", "tb_status.txt"):
+        for path in glob.glob(os.path.join(out, pattern)):
+            os.remove(path)
+
+    try:
+        settings = read_config(case)
+        estimate = write_tb_ops(case, out)
+    except (OSError, ValueError) as error:
+        result.lines.append("cannot read the case: %s" % error)
+        return result
+    limit_us = estimate + float(settings.get("traffic_ns", 0)) / 1000.0 + 300.0
+
+    try:
+        backdoor = write_image(case, out)
+    except (OSError, ValueError) as error:
+        result.lines.append("cannot read the table load: %s" % error)
+        return result
+    if not backdoor:
+        limit_us += 15.0 * len(parse_ops(os.path.join(case, "table_load.txt")))
+
+    _, binary = binary_path(variant, coverage)
+    command = [binary, "+case=%s" % case, "+out=%s" % out, "+limit_us=%.0f" % limit_us]
+    command.append("+image=%s" % os.path.join(out, "tb_image.hex") if backdoor
+                   else "+qspi_load=1")
+    command += ["+ppm%d=%s" % (port, settings.get("ppm%d" % port, "0")) for port in range(8)]
+    if coverage:
+        command.append("+verilator+coverage+file+%s" % os.path.join(out, "coverage.dat"))
+    command += extra
+    sim_log = os.path.join(out, "sim.log")
+    try:
+        with open(sim_log, "w") as output:
+            sim = subprocess.run(command, cwd=ROOT, stdout=output, stderr=subprocess.STDOUT,
+                                 timeout=wall_limit)
+        sim_code = sim.returncode
+    except subprocess.TimeoutExpired:
+        sim_code = None
+    except OSError as error:
+        result.lines.append("cannot start the simulation: %s" % error)
+        return result
+
+    ok = True
+    if sim_code is None:
+        result.lines.append("simulation passed the wall-clock limit of %d s" % wall_limit)
+        ok = False
+    elif sim_code != 0:
+        result.lines.append("simulation exited with %d, see %s" % (sim_code, sim_log))
+        ok = False
+
+    status = read_status(os.path.join(out, "tb_status.txt"))
+    if status is None:
+        result.lines.append("testbench wrote no status")
+        ok = False
+    else:
+        result.sim_us = status["end"] / 1000.0
+        for line in status["fail"][:20]:
+            result.lines.append("testbench: " + line)
+        if status["failures"] != 0 or status["timeout"] != 0:
+            ok = False
+        result.lines.append("testbench: %d checks, %d failures, %.0f us simulated, "
+                            "first-cycle transfers after reset %s"
+                            % (status["checks"], status["failures"], status["end"] / 1000.0,
+                               status["first"]))
+
+    check = subprocess.run([sys.executable, "-m", "tiemodel.check", case, "--results", out],
+                           cwd=ROOT, env=model_env(), capture_output=True, text=True)
+    with open(os.path.join(out, "check.log"), "w") as handle:
+        handle.write(check.stdout + check.stderr)
+    check_lines = check.stdout.splitlines()
+    result.lines += ["checker: " + line for line in check_lines[:30]]
+    if len(check_lines) > 30:
+        result.lines.append("checker: ... see %s" % os.path.join(out, "check.log"))
+    if check.returncode != 0 or not check_lines or \
+            not re.match(r"^\d+ passed, \d+ failed$", check_lines[-1]):
+        ok = False
+
+    result.passed = ok
+    result.seconds = time.time() - started
+    return result
+
+
+def read_status(path):
+    if not os.path.isfile(path):
+        return None
+    status = {"fail": [], "failures": None, "timeout": None, "checks": 0, "end": 0.0,
+              "first": "-"}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if not fields:
+                continue
+            key, rest = fields[0], fields[1].strip() if len(fields) > 1 else ""
+            if key == "FAIL":
+                status["fail"].append(rest)
+            elif key == "FAILURES":
+                status["failures"] = int(rest)
+            elif key == "TIMEOUT":
+                status["timeout"] = int(rest)
+            elif key == "CHECKS":
+                status["checks"] = int(rest)
+            elif key == "END":
+                status["end"] = float(rest)
+            elif key == "FIRST":
+                status["first"] = rest
+    if status["failures"] is None or status["timeout"] is None:
+        return None
+    return status
+
+
+# ---- line coverage ----------------------------------------------------------
+COVERAGE_TARGET = 90.0
+
+
+def coverage_report(out, names, log=print):
+    """Merges the runs' line coverage and reports it for the files under rtl/."""
+    data = [os.path.join(out, name, "coverage.dat") for name in names]
+    missing = [path for path in data if not os.path.isfile(path)]
+    if missing or not data:
+        log("coverage: no data from %s" % ", ".join(missing) if missing else "coverage: no runs")
+        return False
+    info = os.path.join(out, "coverage.info")
+    merged = subprocess.run(["verilator_coverage", "--write-info", info] + data,
+                            cwd=ROOT, capture_output=True, text=True)
+    if merged.returncode != 0 or not os.path.isfile(info):
+        log("coverage: verilator_coverage failed: %s" % merged.stderr.strip())
+        return False
+
+    lines = {}
+    current = None
+    with open(info) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("SF:"):
+                current = os.path.relpath(os.path.abspath(os.path.join(ROOT, line[3:])), ROOT)
+                lines.setdefault(current, {})
+            elif line.startswith("DA:") and current is not None:
+                number, count = line[3:].split(",")[:2]
+                hits = lines[current]
+                hits[int(number)] = max(hits.get(int(number), 0), int(count))
+    rtl = {path: hits for path, hits in lines.items() if path.startswith("rtl" + os.sep)}
+    if not rtl:
+        log("coverage: no line of rtl/ in %s" % info)
+        return False
+
+    found = hit = 0
+    report = ["%-36s %7s %7s %7s" % ("file", "lines", "hit", "cover")]
+    for path in sorted(rtl):
+        file_found = len(rtl[path])
+        file_hit = sum(1 for count in rtl[path].values() if count > 0)
+        found += file_found
+        hit += file_hit
+        report.append("%-36s %7d %7d %6.1f%%" % (path, file_found, file_hit,
+                                                100.0 * file_hit / max(1, file_found)))
+    total = 100.0 * hit / max(1, found)
+    report.append("%-36s %7d %7d %6.1f%%" % ("rtl/ total", found, hit, total))
+    with open(os.path.join(out, "coverage.txt"), "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    for line in report:
+        log("coverage: " + line)
+    met = total >= COVERAGE_TARGET
+    log("coverage: line coverage of rtl/ is %.1f%%, target %.0f%% %s"
+        % (total, COVERAGE_TARGET, "met" if met else "NOT met"))
+    return met
+
+
+# ---- command line -----------------------------------------------------------
+def expand(names, variants):
+    known = dict(CI_CASES + FULL_CASES)
+    cases = []
+    for name in names:
+        if name == "ci":
+            cases += [(s, v) for s, vs in CI_CASES for v in vs if v in variants]
+        elif name == "full":
+            cases += [(s, v) for s, vs in FULL_CASES for v in vs if v in variants]
+        elif ":" in name:
+            scenario, variant = name.split(":", 1)
+            cases.append((scenario, variant))
+        elif name in known:
+            cases += [(name, v) for v in known[name] if v in variants]
+        else:
+            cases += [(name, v) for v in variants]
+    return cases
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Run top-level testbench cases.")
+    parser.add_argument("cases", nargs="+",
+                        help="scenario names, scenario:variant, 'ci' or 'full'")
+    parser.add_argument("--variants", default="tag,tunnel")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scale", type=int, default=1)
+    parser.add_argument("--readback", choices=("short", "used", "all"), default="short",
+                        help="short: the trimmed set, used: the generator's default, "
+                        "all: every counter")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--case-dir", help="run this case directory instead of generating")
+    parser.add_argument("--out", default=os.path.join(BUILD, "runs"))
+    parser.add_argument("--wall-limit", type=int, default=1500,
+                        help="seconds before one simulation is stopped")
+    parser.add_argument("--plusarg", action="append", default=[])
+    options = parser.parse_args(argv)
+
+    variants = [v for v in options.variants.split(",") if v]
+    cases = expand(options.cases, variants)
+    if not cases:
+        print("no case selected")
+        print("0 passed, 1 failed")
+        return 1
+
+    built = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = {variant: pool.submit(build, variant, options.coverage,
+                                        max(1, options.jobs // 2))
+                   for variant in sorted({v for _, v in cases})}
+        for variant, future in futures.items():
+            built[variant] = future.result()
+
+    def task(item):
+        try:
+            return run_item(item)
+        except Exception as error:
+            result = Result("%s_%s" % item)
+            result.lines.append("run_case.py failed: %r" % error)
+            return result
+
+    def run_item(item):
+        scenario, variant = item
+        name = "%s_%s" % (scenario, variant)
+        if not built.get(variant):
+            result = Result(name)
+            result.lines.append("no simulator for the %s variant" % variant)
+            return result
+        out = os.path.join(options.out, name)
+        if options.case_dir:
+            case = os.path.abspath(options.case_dir)
+        else:
+            case = os.path.join(out, "case")
+            if os.path.isdir(case):
+                shutil.rmtree(case)
+            generated = generate(scenario, variant, options.seed, options.scale,
+                                 options.readback, case)
+            if generated.returncode != 0:
+                result = Result(name)
+                result.lines.append("generator failed: " + (generated.stderr.strip()
+                                                            or generated.stdout.strip()))
+                return result
+        return run_one(name, variant, case, out, options.coverage, options.wall_limit,
+                       options.plusarg)
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        for result in pool.map(task, cases):
+            verdict = "PASS" if result.passed else "FAIL"
+            print("case %s: %s (%.0f s, %.0f us simulated)" % (
+                result.name, verdict, result.seconds, result.sim_us))
+            for line in result.lines:
+                print("  " + line)
+            sys.stdout.flush()
+            if result.passed:
+                passed += 1
+            else:
+                failed += 1
+    if options.coverage:
+        names = ["%s_%s" % case for case in cases]
+        if coverage_report(options.out, names):
+            passed += 1
+        else:
+            failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

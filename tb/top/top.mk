@@ -1,0 +1,52 @@
+# ===========================================================================
+# top.mk : top-level testbench targets
+# ===========================================================================
+
+TB_TOP_DIR    := tb/top
+TB_TOP_BUILD  := build/topbench
+TB_RUN        := python3 $(TB_TOP_DIR)/run_case.py
+TB_JOBS       ?= 4
+TB_FULL_SCALE ?= 100
+
+.PHONY: tb-smoke tb-ci tb-full tb-icarus-x tb-coverage
+
+# ---- Verilator runs ---------------------------------------------------------
+tb-smoke:
+	$(TB_RUN) smoke --jobs $(TB_JOBS)
+
+tb-ci:
+	$(TB_RUN) ci --jobs $(TB_JOBS)
+
+tb-full:
+	$(TB_RUN) full --jobs $(TB_JOBS) --scale $(TB_FULL_SCALE) --readback all \
+	  --wall-limit 20000 --out $(TB_TOP_BUILD)/full
+
+tb-coverage:
+	$(TB_RUN) ci --jobs $(TB_JOBS) --coverage --out $(TB_TOP_BUILD)/coverage
+
+# ---- four-state run in Icarus -------------------------------------------------
+TB_X_SOURCES = $(shell grep -l '^ *package ' rtl/common/*.sv rtl/core/*.sv) \
+               $(filter-out $(shell grep -l '^ *package ' rtl/common/*.sv rtl/core/*.sv), \
+                 $(wildcard rtl/common/*.sv rtl/shell/*.sv rtl/core/*.sv)) \
+               rtl/tie_top.sv tb/prims/ecp5_prims.sv tb/models/sram_model.sv \
+               tb/models/qspi_host.sv $(TB_TOP_DIR)/rgmii_phy.sv $(TB_TOP_DIR)/tb_x.sv
+
+tb-icarus-x:
+	mkdir -p $(TB_TOP_BUILD)/icarus
+	@for variant in 0 1; do \
+	  iverilog -g2012 -P tb_x.VARIANT=$$variant -s tb_x \
+	    -o $(TB_TOP_BUILD)/icarus/tb_x_$$variant $(TB_X_SOURCES) \
+	    2> $(TB_TOP_BUILD)/icarus/build_$$variant.log || \
+	    { grep -i error $(TB_TOP_BUILD)/icarus/build_$$variant.log | head -20; \
+	      echo "0 passed, 1 failed"; exit 1; }; \
+	done
+	@status=0; \
+	for variant in 0 1; do \
+	  case=tests/cases/refmodel/smoke_$$( [ $$variant = 1 ] && echo tunnel || echo tag ); \
+	  echo "four-state run, variant $$variant"; \
+	  timeout 3600 vvp -n $(TB_TOP_BUILD)/icarus/tb_x_$$variant +case=$$case \
+	    > $(TB_TOP_BUILD)/icarus/run_$$variant.log 2>&1; \
+	  grep '^tb_x\|passed' $(TB_TOP_BUILD)/icarus/run_$$variant.log; \
+	  grep -q '^1 passed, 0 failed$$' $(TB_TOP_BUILD)/icarus/run_$$variant.log || status=1; \
+	done; \
+	exit $$status
