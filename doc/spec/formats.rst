@@ -261,7 +261,7 @@ wins. The last column says whose counters are charged.
 ====  ==================  ==================================================  ========
 Code  Name                Condition                                           Charged
 ====  ==================  ==================================================  ========
-15    PORT_DOWN           the supervisor took the port down inside the frame  port
+15    PORT_DOWN           the port's receive domain was reset in the frame    port
 4     STALLED             no entry for ``STALL_TIMEOUT`` cycles in a frame    tenant
 1     FCS                 ``fcs_bad`` or ``rx_error``                         tenant
 2     RUNT                length below 64 bytes                               tenant

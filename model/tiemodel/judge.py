@@ -244,6 +244,17 @@ class Judge:
             else:
                 waiting = []
 
+        # The frame just before a receive reset may be cut by it (PORT_DOWN)
+        may_be_cut = set()
+        last_frame = None
+        for entry in records if self.results is not None else []:
+            if isinstance(entry, Marker):
+                if entry.kind == "rx_reset" and last_frame is not None:
+                    may_be_cut.add(last_frame)
+                last_frame = None
+            else:
+                last_frame = entry.index
+
         expected_index = 0
         in_reset = False
         mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0}
@@ -282,7 +293,9 @@ class Judge:
             frame = Frame(port, entry.index, source.data,
                           rx_error=source.injection == INJECT_RX_ER,
                           stalled=source.injection == INJECT_STALL,
-                          port_down=source.lost_clock, stamp=stamp, time_ns=time_ns)
+                          port_down=source.lost_clock or (
+                              entry.index in may_be_cut and entry.reason == fmt.PORT_DOWN),
+                          stamp=stamp, time_ns=time_ns)
             if not frame.port_down:
                 mac["frames"] += 1
                 mac["bytes"] += frame.length
