@@ -1,0 +1,227 @@
+# ===========================================================================
+# flow.mk : synthesis, locked shell, place and route, bitstreams
+# ===========================================================================
+
+FLOW_OUT           ?= build/flow
+FLOW_FILES         ?= flow/files.f
+FLOW_RTL_DIR       ?= rtl
+FLOW_RTL           := $(shell sed -e 's/\#.*//' -e 's/[[:space:]]*$$//' -e '/^$$/d' $(FLOW_FILES) 2>/dev/null)
+FLOW_CORE_PATTERN  ?= rtl/core/%
+FLOW_DATA          := $(shell find $(FLOW_RTL_DIR) -name '*.mem' 2>/dev/null | sort)
+
+# Every stage reads a copy of the sources taken when the list is checked, so
+# an edit during a long run cannot give the two variants different inputs.
+FLOW_SOURCE        := $(addprefix $(FLOW_OUT)/src/,$(FLOW_RTL))
+FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATTERN),$(FLOW_RTL)))
+FLOW_LPF           := constraints/tie_top.lpf
+FLOW_DEVICE        := --85k --package CABGA756 --speed 8
+FLOW_SEEDS         := 1 2 3 4
+FLOW_SEED          := $(firstword $(FLOW_SEEDS))
+FLOW_VARIANTS      := tag tunnel
+FLOW_NUMBER_tag    := 0
+FLOW_NUMBER_tunnel := 1
+
+FLOW_CELLS         := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+FLOW_TOOLS         := $(subst ",,$(shell yosys -V 2>/dev/null) $(shell nextpnr-ecp5 --version 2>&1 | head -1))
+FLOW_STAMP         := python3 flow/stamp.py
+FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
+FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
+
+.PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
+        flow-release flow-compare flow-seeds ooc FORCE
+FORCE:
+
+# Stage outputs are kept, so a stage is redone only when its inputs change.
+.PRECIOUS: $(FLOW_OUT)/shell-%/inputs.sha $(FLOW_OUT)/shell-%/shell.json \
+           $(FLOW_OUT)/interface-%/inputs.sha $(FLOW_OUT)/interface-%/tie_core_bb.sv \
+           $(FLOW_OUT)/%/core/inputs.sha $(FLOW_OUT)/%/core/core.json \
+           $(FLOW_OUT)/%/merged/inputs.sha $(FLOW_OUT)/%/merged/merged.json \
+           $(FLOW_OUT)/%/pack/inputs.sha $(FLOW_OUT)/%/pack/utilisation.txt \
+           $(FLOW_OUT)/stub/core/inputs.sha $(FLOW_OUT)/%/tie_top.bit
+
+# ---- CI ---------------------------------------------------------------------------
+synth-ci: flow-script-tests flow-ci
+
+flow-script-tests:
+	scripts/test_compare_placement.sh
+	scripts/test_flow_checks.sh
+
+# ---- file list ------------------------------------------------------------------
+# Every RTL source must be in the list, so a new file cannot be left out of
+# synthesis by mistake.
+$(FLOW_OUT)/files.ok: $(FLOW_FILES) FORCE
+	@mkdir -p $(@D)
+	@missing=$$(find $(FLOW_RTL_DIR) -name '*.sv' | sort | while read f; do grep -qx "$$f" $(FLOW_FILES) || echo $$f; done); \
+	if [ -n "$$missing" ]; then echo "flow: not in $(FLOW_FILES): $$missing"; exit 1; fi; \
+	for f in $(FLOW_RTL); do [ -f $$f ] || { echo "flow: listed but missing: $$f"; exit 1; }; done
+	@for f in $(FLOW_RTL); do mkdir -p $(FLOW_OUT)/src/$$(dirname $$f); \
+	    cmp -s $$f $(FLOW_OUT)/src/$$f || cp $$f $(FLOW_OUT)/src/$$f; done
+	@printf '%s\n' $(FLOW_SOURCE) > $(FLOW_OUT)/all-files.f.new
+	@cmp -s $(FLOW_OUT)/all-files.f.new $(FLOW_OUT)/all-files.f && rm $(FLOW_OUT)/all-files.f.new \
+	    || mv $(FLOW_OUT)/all-files.f.new $(FLOW_OUT)/all-files.f
+	@touch $@
+
+# ---- core ports ---------------------------------------------------------------------
+# The shell sees the core only through a black box with the core's ports,
+# which must be the same for both variants.
+$(FLOW_OUT)/interface-%/inputs.sha: $(FLOW_OUT)/files.ok FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) flow/core_ports.tcl flow/make_interface.py \
+	    --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/interface-%/tie_core_bb.sv: $(FLOW_OUT)/interface-%/inputs.sha
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) $(FLOW_YOSYS) -l $(@D)/ports.log -c flow/core_ports.tcl
+	python3 flow/make_interface.py $(@D)/core_ports.txt $@
+
+$(FLOW_OUT)/interface/tie_core_bb.sv: $(FLOW_OUT)/interface-tag/tie_core_bb.sv $(FLOW_OUT)/interface-tunnel/tie_core_bb.sv
+	@mkdir -p $(@D)
+	@cmp -s $^ || { echo "flow: the core ports differ between the variants"; exit 1; }
+	cp $< $@
+
+$(FLOW_OUT)/shell-files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FLOW_SHELL_SOURCE) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# ---- shell netlist, once per variant ----------------------------------------------
+# The shell is synthesized with each variant's parameter and the two netlists
+# must be equal, which shows that the parameter reaches only the core.
+$(FLOW_OUT)/shell-%/inputs.sha: $(FLOW_OUT)/files.ok $(FLOW_OUT)/shell-files.f $(FLOW_OUT)/interface/tie_core_bb.sv FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_SHELL_SOURCE) $(FLOW_OUT)/interface/tie_core_bb.sv \
+	    flow/synth_shell.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/shell-%/shell.json: $(FLOW_OUT)/shell-%/inputs.sha
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) CORE_INTERFACE=$(FLOW_OUT)/interface/tie_core_bb.sv \
+	    FILES_F=$(FLOW_OUT)/shell-files.f ECP5_CELLS=$(FLOW_CELLS) \
+	    yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
+
+$(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell-tunnel/shell.json
+	@mkdir -p $(@D)
+	@cmp -s $^ || { echo "flow: the shell netlist differs between the variants"; exit 1; }
+	cp $< $@
+	@echo "flow: shell netlist equal for both variants"
+
+flow-shell-check: $(FLOW_OUT)/shell/shell.json
+
+# ---- core netlist and merged design, per variant ---------------------------------
+$(FLOW_OUT)/%/core/inputs.sha: $(FLOW_OUT)/files.ok FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/%/core/core.json: $(FLOW_OUT)/%/core/inputs.sha
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
+
+$(FLOW_OUT)/%/merged/inputs.sha: $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/%/core/core.json FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/$*/core/core.json flow/merge.tcl --text "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
+	OUT=$(@D) SHELL_JSON=$(FLOW_OUT)/shell/shell.json CORE_JSON=$(FLOW_OUT)/$*/core/core.json \
+	    yosys -q -l $(@D)/merge.log -c flow/merge.tcl
+	python3 flow/boundary_check.py $@ || { rm -f $@; exit 1; }
+
+# ---- packing for the device --------------------------------------------------------
+$(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) --text "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
+	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
+	    --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
+	    || { tail -20 $(@D)/pack.out; exit 1; }
+	python3 flow/report.py utilisation $(@D)/report.json > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@echo "flow: $* packs and fits the device"; cat $@
+
+flow-synth: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/pack/utilisation.txt)
+
+flow-ci: flow-shell-check flow-synth
+
+# ---- shell placement with the register stub ------------------------------------------
+$(FLOW_OUT)/stub/core/inputs.sha: $(FLOW_OUT)/shell/shell.json FORCE
+	@$(FLOW_STAMP) $@ $< flow/make_stub.py flow/synth_stub.tcl --text "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
+	python3 flow/make_stub.py $(FLOW_OUT)/shell/shell.json $(@D)/stub.sv
+	OUT=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth_stub.tcl
+
+$(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
+	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
+	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
+	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
+	    --placer static --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
+	    && status=0 || status=$$?; echo $$status > $(@D)/status
+	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
+	    --summary $(@D)/timing.json > $(@D)/timing.txt || true
+	cat $(@D)/timing.txt
+	mv $@.new $@
+
+$(FLOW_OUT)/shell/place/placement.png: $(FLOW_OUT)/shell/place/placement.json scripts/placement_png.py
+	python3 scripts/placement_png.py $< $@
+
+flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place/placement.png
+
+# ---- variant place and route on the locked shell -------------------------------------
+# The heap placer is used here, because the static placer of nextpnr 0.11
+# stops on an assertion when carry chains are already placed.
+define FLOW_PNR
+$(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
+	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" "$(FLOW_TOOLS)"
+
+$(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
+	rm -f $$(@D)/placement.json $$@
+	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
+	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
+	    --seed $(2) --placer heap --threads 1 --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
+	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
+	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
+	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
+	    --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
+	cat $$(@D)/timing.txt
+	mv $$@.new $$@
+
+$(FLOW_OUT)/$(1)/seed-$(2)/placement.png: $(FLOW_OUT)/$(1)/seed-$(2)/routed.json scripts/placement_png.py
+	python3 scripts/placement_png.py $$(@D)/placement.json $$@
+endef
+
+$(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(eval $(call FLOW_PNR,$(v),$(s)))))
+
+FLOW_ROUTED := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/routed.json))
+
+# ---- comparison, bitstreams, pictures -------------------------------------------------
+flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json) \
+	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
+	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+
+$(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
+	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
+
+# Every clock must be met on the shell placement, on the committed seed and on
+# at least one other seed of each variant.
+flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
+	python3 flow/report.py seeds $(FLOW_OUT) --shell $(FLOW_OUT)/shell/place/timing.json \
+	    --variants $(FLOW_VARIANTS) --seeds $(FLOW_SEEDS)
+
+flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
+              $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
+              $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
+              flow-compare flow-seeds
+
+# ---- one unit out of context -----------------------------------------------------------
+# make ooc UNIT=editor CLK=125 [PARAMS="-G VARIANT=1"]
+ooc: $(FLOW_OUT)/files.ok
+	@test -n "$(UNIT)" -a -n "$(CLK)" || { echo "usage: make ooc UNIT=<module> CLK=<MHz> [PARAMS=...]"; exit 1; }
+	@mkdir -p $(FLOW_OUT)/ooc/$(UNIT)
+	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" $(FLOW_YOSYS) \
+	    -l $(FLOW_OUT)/ooc/$(UNIT)/synth.log -c flow/synth_ooc.tcl
+	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/ooc/$(UNIT)/unit.json --out-of-context \
+	    --freq $(CLK) --placer static --threads 1 --report $(FLOW_OUT)/ooc/$(UNIT)/report.json \
+	    -l $(FLOW_OUT)/ooc/$(UNIT)/pnr.log > $(FLOW_OUT)/ooc/$(UNIT)/pnr.out 2>&1 \
+	    && status=0 || status=$$?; echo $$status > $(FLOW_OUT)/ooc/$(UNIT)/status
+	python3 flow/report.py utilisation $(FLOW_OUT)/ooc/$(UNIT)/report.json
+	python3 flow/report.py timing $(FLOW_OUT)/ooc/$(UNIT)/report.json $(FLOW_OUT)/ooc/$(UNIT)/pnr.log \
+	    --status $(FLOW_OUT)/ooc/$(UNIT)/status

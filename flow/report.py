@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# report.py : utilisation, timing and seed summaries from nextpnr
+# ===========================================================================
+
+import argparse
+import json
+import os
+import re
+import sys
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D",
+             "TRELLIS_IO", "IOLOGIC", "DCCA", "EHXPLLL"]
+
+MAX_DELAY = re.compile(r"^Info: Max delay (.+?)\s+->\s+(.+?)\s*:\s*([0-9.]+) ns")
+HOLD = re.compile(r"Hold(/min)? time violation", re.I)
+
+
+class CheckError(Exception):
+    pass
+
+
+def clock_name(net):
+    return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "").replace("posedge ", "").replace("negedge ", "~")
+
+
+def load_report(path, sections):
+    if not os.path.isfile(path):
+        raise CheckError("report %s not found" % path)
+    with open(path) as handle:
+        report = json.load(handle)
+    for section in sections:
+        if section not in report:
+            raise CheckError("report %s has no %s section" % (path, section))
+    return report
+
+
+# ---- utilisation -------------------------------------------------------------
+def utilisation(arguments):
+    report = load_report(arguments.report, ["utilization"])
+    used = report["utilization"]
+    print("%-14s %8s %8s %6s" % ("Resource", "Used", "Total", "Share"))
+    for resource in RESOURCES:
+        if resource not in used:
+            raise CheckError("report has no %s count" % resource)
+        entry = used[resource]
+        share = 100.0 * entry["used"] / entry["available"] if entry["available"] else 0.0
+        print("%-14s %8d %8d %5.1f%%" % (resource, entry["used"], entry["available"], share))
+
+    # Packing alone does not stop when a resource is over-used, so the fit is
+    # checked here.
+    over = [name for name, entry in sorted(used.items()) if entry["used"] > entry["available"]]
+    if over:
+        print("utilisation: FAIL, the design does not fit: %s" % ", ".join(
+            "%s %d of %d" % (name, used[name]["used"], used[name]["available"]) for name in over))
+        raise SystemExit(1)
+
+
+# ---- timing ------------------------------------------------------------------
+def timing(arguments):
+    report = load_report(arguments.report, ["utilization", "fmax"])
+    if not os.path.isfile(arguments.log):
+        raise CheckError("log %s not found" % arguments.log)
+    with open(arguments.log) as handle:
+        log = handle.read().splitlines()
+    status = None
+    if arguments.status:
+        if not os.path.isfile(arguments.status):
+            raise CheckError("exit status %s not found" % arguments.status)
+        with open(arguments.status) as handle:
+            status = int(handle.read().strip())
+
+    clocks = []
+    for net, entry in sorted(report["fmax"].items()):
+        achieved, constraint = entry["achieved"], entry["constraint"]
+        clocks.append({"clock": clock_name(net), "constraint": constraint, "achieved": achieved,
+                       "pass": achieved >= constraint})
+    if not clocks:
+        raise CheckError("report has no clock")
+
+    # Only the last set of cross-domain lines is the routed one.
+    crossings = {}
+    for line in log:
+        match = MAX_DELAY.match(line)
+        if match:
+            crossings[(clock_name(match.group(1)), clock_name(match.group(2)))] = float(match.group(3))
+    hold_violations = sum(1 for line in log if HOLD.search(line))
+    finished = any("Program finished normally" in line for line in log)
+
+    print("%-40s %10s %10s %7s" % ("Clock", "Target", "Fmax", "Result"))
+    for clock in clocks:
+        print("%-40s %10.2f %10.2f %7s" % (clock["clock"], clock["constraint"], clock["achieved"],
+                                            "pass" if clock["pass"] else "FAIL"))
+    print()
+    print("%-40s %-40s %8s" % ("From", "To", "Delay ns"))
+    for (source, target), delay in sorted(crossings.items()):
+        print("%-40s %-40s %8.2f" % (source, target, delay))
+    print()
+    print("hold violations reported: %d" % hold_violations)
+    print("nextpnr exit status: %s" % ("not recorded" if status is None else status))
+
+    failures = [c["clock"] for c in clocks if not c["pass"]]
+    passed = not failures and hold_violations == 0 and finished and status in (None, 0)
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            json.dump({"clocks": clocks, "crossings": {"%s -> %s" % k: v for k, v in crossings.items()},
+                       "hold_violations": hold_violations, "finished": finished, "status": status,
+                       "pass": passed}, handle, indent=1)
+    if failures:
+        print("timing: FAIL on %s" % ", ".join(failures))
+    if not finished:
+        print("timing: FAIL, nextpnr did not finish normally")
+    if not passed:
+        raise SystemExit(1)
+    print("timing: pass")
+
+
+# ---- seeds -------------------------------------------------------------------
+def seeds(arguments):
+    failed = False
+    if arguments.shell:
+        if not os.path.isfile(arguments.shell):
+            print("shell: no timing summary")
+            failed = True
+        else:
+            with open(arguments.shell) as handle:
+                shell = json.load(handle)
+            print("shell placement: %s" % ("pass" if shell["pass"] else "FAIL"))
+            failed = failed or not shell["pass"]
+    for variant in arguments.variants:
+        results = {}
+        for seed in arguments.seeds:
+            path = os.path.join(arguments.build, variant, "seed-%s" % seed, "timing.json")
+            if os.path.isfile(path):
+                with open(path) as handle:
+                    results[seed] = json.load(handle)
+            else:
+                results[seed] = None
+        print("%s:" % variant)
+        for seed in arguments.seeds:
+            result = results[seed]
+            if result is None:
+                print("  seed %-4s no timing summary" % seed)
+                continue
+            worst = min(result["clocks"], key=lambda c: c["achieved"] / c["constraint"])
+            print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d"
+                  % (seed, "pass" if result["pass"] else "FAIL", worst["clock"], worst["achieved"],
+                     worst["constraint"], result["hold_violations"]))
+        committed = results[arguments.seeds[0]]
+        others = [results[s] for s in arguments.seeds[1:]]
+        if committed is None or not committed["pass"]:
+            print("  FAIL: the committed seed %s does not meet timing" % arguments.seeds[0])
+            failed = True
+        if not any(o is not None and o["pass"] for o in others):
+            print("  FAIL: no other seed meets timing")
+            failed = True
+    if failed:
+        raise SystemExit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Summaries of nextpnr reports.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("utilisation")
+    command.add_argument("report")
+    command = commands.add_parser("timing")
+    command.add_argument("report")
+    command.add_argument("log")
+    command.add_argument("--status")
+    command.add_argument("--summary")
+    command = commands.add_parser("seeds")
+    command.add_argument("build")
+    command.add_argument("--shell")
+    command.add_argument("--variants", nargs="+", required=True)
+    command.add_argument("--seeds", nargs="+", required=True)
+    arguments = parser.parse_args()
+    try:
+        {"utilisation": utilisation, "timing": timing, "seeds": seeds}[arguments.command](arguments)
+    except CheckError as error:
+        print("report: ERROR: %s" % error)
+        raise SystemExit(1)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,20 @@
+# ===========================================================================
+# synth_core.tcl : core netlist of one variant
+# ===========================================================================
+
+yosys -import
+
+set out $::env(OUT)
+
+# ---- elaborate ----------------------------------------------------------------
+read_slang -v $::env(ECP5_CELLS) -f $::env(FILES_F) --top tie_core \
+    -G VARIANT=$::env(VARIANT)
+hierarchy -top tie_core
+
+# ---- map ------------------------------------------------------------------------
+synth_ecp5 -top tie_core
+
+# ---- write ----------------------------------------------------------------------
+tee -q -o $out/core_stat.txt stat
+select *
+write_json -selected $out/core.json

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# test_flow_checks.sh : shell and boundary checks on small bad designs
+# ===========================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+CASES=tests/cases/flow
+WORK=$(mktemp -d)
+trap 'rm -rf "$WORK"' EXIT
+failures=0
+
+# case, make target under the case's build folder, expected exit, message
+while IFS='|' read -r case target status message; do
+    out="$WORK/$case"
+    make -s -f flow/flow.mk FLOW_FILES="$CASES/$case/files.f" FLOW_RTL_DIR="$CASES/$case" \
+        FLOW_CORE_PATTERN="$CASES/$case/tie_core.sv" \
+        FLOW_OUT="$out" "${target//@/$out}" > "$WORK/$case.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qF -- "$message" "$WORK/$case.log"; then
+            echo "PASS  $case $target: $message"
+            continue
+        fi
+    fi
+    tail -20 "$WORK/$case.log"
+    echo "FAIL  $case $target: exit $got, expected $status and '$message'"
+    failures=$((failures + 1))
+done <<'CASES'
+shell_sees_variant|flow-shell-check|1|the shell netlist differs between the variants
+core_lut_feeds_shell|flow-shell-check|0|shell netlist equal for both variants
+core_lut_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_shell.data_out
+CASES
+
+if [ $failures -ne 0 ]; then
+    echo "test_flow_checks: $failures failures"
+    exit 1
+fi
+echo "test_flow_checks: all passed"
