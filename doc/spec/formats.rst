@@ -317,3 +317,32 @@ Bits     Field       Meaning
 10       uplink_in   the ingress port is an uplink
 9:0      reserved    zero
 =======  ==========  ====================================================
+
+3.13 Table capacity
+-------------------
+
+The table has 131,072 buckets of two ways and 16 overflow ways. A key can be
+placed in a free way of its own bucket or in a free overflow way. The host
+places each new or changed entry in the first free way of its bucket and
+otherwise in the lowest free overflow way, and reports ``NO_FREE_WAY`` and
+writes nothing when neither is free (section 10.3). A changed entry needs a
+second way until the commit and sync have freed the old one, so an update
+counts its changed keys twice.
+
+With ``n`` keys spread evenly, a bucket holds a Poisson number of keys with
+mean ``n / 131,072``, and every key beyond the second in a bucket needs an
+overflow way. The rated capacity is 8,192 entries. The expected demand for
+overflow ways and the probability that more than 16 are needed, taking the
+demand as Poisson, are listed below.
+
+=======  ============  ===============  ======================
+Keys     Keys/bucket   Overflow needed  P(more than 16 needed)
+=======  ============  ===============  ======================
+4,096    0.031         0.66             1.1 x 10^-16
+8,192    0.063         5.2              3.0 x 10^-5
+12,288   0.094         17.2             0.55
+16,384   0.125         40.1             1.0
+=======  ============  ===============  ======================
+
+Keys that share their low 17 bits after the hash split fall in one bucket,
+so a set of keys chosen to collide can exhaust the overflow ways at any load.
