@@ -92,9 +92,10 @@ Each egress port keeps eight queues of up to 64 copies, one for each
 ingress port, in one DP16KD block beside the twelve of its egress queue. An
 entry holds the frame's tenant, stored length and first page. The ingress buffer offers the copies of a forwarded
 frame to every egress port of its mask at once. Each egress takes one offer
-a cycle, choosing among the ingress ports by round robin, and the next
-descriptor of that ingress waits until every copy of the current one has
-been taken. Copies from one ingress port therefore enter each queue in
+a cycle, choosing among the ingress ports by round robin, reads the chosen
+copy in the next cycle and writes it to its queue in the cycle after that.
+The next descriptor of that ingress waits until every copy of the current
+one has been taken. Copies from one ingress port therefore enter each queue in
 frame order, and since every queue and every egress queue is first in,
 first out, frames from one ingress port to one egress port leave in the
 order they arrived.
@@ -116,8 +117,11 @@ port's traffic, so the host must program at least 1.
 
 An ingress buffer has one read port and serves one transfer at a time. When
 it is idle it grants one of the egress ports that request it, by round
-robin starting after the egress it served last. A frame that is waiting to
-be freed goes first, because it returns pages. Each transfer moves the
+robin starting after the egress it served last. The round robin is
+evaluated in every cycle on the requests seen in the cycle before, and the
+copy's length and first page are taken from the granted egress in the cycle
+after the grant. A frame that is waiting to be freed goes first, because it
+returns pages. Each transfer moves the
 copy's words on consecutive cycles, so it never pauses, and the egress
 writes the egress header (section 3.12) in front of it.
 
@@ -126,18 +130,18 @@ a time and holds nothing while it waits. An ingress port never waits for an
 egress, because the room for a copy is reserved before it is requested, and
 every transfer ends. No egress starves, because an ingress serves every
 waiting egress within seven transfers. A transfer holds the reader for at
-most 389 cycles (a 1,546-byte copy), and frames freed in between take less
+most 390 cycles (a 1,546-byte copy), and frames freed in between take less
 than one cycle in 16, so a request is granted within 7 x 420 = 2,940 cycles
 (31.4 us).
 
-A smallest copy takes 25.3 cycles from one transfer to the next at one
+A smallest copy takes 27.2 cycles from one transfer to the next at one
 egress port, measured by the unit testbench (``egress_throughput``). The
 egress stream then needs 34 cycles for the same copy, so the transfer path
 is never the bottleneck.
 
 Copies of a multicast frame are moved one after another, each as its own
 transfer, and not in parallel. A frame flooded to all seven other ports
-costs its ingress reader seven transfers, 7 x 383 = 2,681 cycles for a
+costs its ingress reader seven transfers, 7 x 384 = 2,688 cycles for a
 1,522-byte frame that takes 1,157 cycles on the wire. Flooding at more than
 about 43% of line rate fills the port's own ingress buffer, and the port's
 later frames are refused and dropped as BUFFER_FULL against that port only.
@@ -147,7 +151,8 @@ later frames are refused and dropped as BUFFER_FULL against that port only.
 
 Each egress queue is 24 KB, 6,144 words of 32 bits in twelve DP16KD blocks.
 A copy of ``L`` bytes takes one header word and ``ceil(L/4)`` frame words,
-and it is requested only when that many words are free. The queue is read
+and it is requested only when that many words are free. A word read towards
+the editor is counted free one cycle after its read. The queue is read
 16 bits a cycle towards the editor. The two halves of the header word come
 first, with ``sof`` on the first, and the frame follows with ``eof`` and
 ``odd`` on its last half word.

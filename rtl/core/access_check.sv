@@ -34,6 +34,10 @@ module access_check
   localparam int LATE_W = 10;
   localparam int WAIT_W = $clog2(LK_OUTSTANDING);
 
+  // A tunnel source key is type 0, class 0 and port 0 around the address,
+  // so only the address is kept.
+  localparam int SOURCE_W = (VARIANT == VARIANT_TUNNEL) ? 32 : K;
+
   typedef logic [SLOT_W:0]   pointer_t;
   typedef logic [TIME_W-1:0] stamp_t;
 
@@ -50,11 +54,25 @@ module access_check
     return K'({40'hFF_FFFF_FFFF, 1'b0, tenant});
   endfunction
 
-  function automatic logic [3:0] class_reason(logic [3:0] cls);
+  // reasons of a frame settled when its record arrives
+  localparam logic [1:0] EARLY_PARSE = 2'd0, EARLY_NO_TENANT = 2'd1, EARLY_NOT_IP = 2'd2,
+                         EARLY_UNKNOWN = 2'd3;
+
+  function automatic logic [1:0] early_code(logic [3:0] cls);
+    if (needs_lookup(class_t'(cls))) return EARLY_UNKNOWN;
     case (cls)
-      C_NO_TENANT: return R_NO_TENANT;
-      C_NOT_IP:    return R_NOT_IP;
-      default:     return R_PARSE;
+      C_NO_TENANT: return EARLY_NO_TENANT;
+      C_NOT_IP:    return EARLY_NOT_IP;
+      default:     return EARLY_PARSE;
+    endcase
+  endfunction
+
+  function automatic reason_t early_reason(logic [1:0] code);
+    case (code)
+      EARLY_NO_TENANT: return R_NO_TENANT;
+      EARLY_NOT_IP:    return R_NOT_IP;
+      EARLY_UNKNOWN:   return R_UNKNOWN_SOURCE;
+      default:         return R_PARSE;
     endcase
   endfunction
 
@@ -67,7 +85,9 @@ module access_check
 
   // ---- frame slots ----------------------------------------------------------------
   // Frames stay in order from header to verdict. The source stage, the
-  // destination stage and the verdict each keep their own pointer.
+  // destination stage and the verdict each keep their own pointer. Slot
+  // fields sit in distributed RAM, one memory per writer and reader, and
+  // only the flags that several events write are flip-flops.
   pointer_t tail, source_ptr, dest_ptr, head;
   logic [SLOT_W-1:0] tail_slot, source_slot, dest_slot, head_slot;
 
@@ -76,19 +96,26 @@ module access_check
   assign dest_slot   = dest_ptr[SLOT_W-1:0];
   assign head_slot   = head[SLOT_W-1:0];
 
-  logic [K-1:0]        source_key_mem [SLOTS];
-  logic [K-1:0]        dest_key_mem   [SLOTS];
-  logic                slot_flood     [SLOTS];
-  logic                slot_uplink    [SLOTS];
-  logic                slot_resolved  [SLOTS];
-  logic                slot_source_ok [SLOTS];
-  logic [3:0]          slot_reason    [SLOTS];
-  logic                slot_known     [SLOTS];
-  logic [TENANT_W-1:0] slot_tenant    [SLOTS];
-  logic                slot_gen       [SLOTS];
-  logic [7:0]          slot_egress    [SLOTS];
-  stamp_t              slot_stamp     [SLOTS];   // cycle after the source answer
-  logic [LATE_W-1:0]   slot_late_after[SLOTS];
+  // written when the record arrives
+  logic [SOURCE_W-1:0]   source_key_mem [SLOTS];
+  logic [K-1:0]          dest_key_mem   [SLOTS];
+  logic [TENANT_W-1:0]   dest_info_mem  [SLOTS];   // record tenant
+  logic                  slot_flood     [SLOTS];
+  logic [TENANT_W+4:0]   head_info_mem  [SLOTS];   // uplink, early, code, known, tenant
+  logic                  slot_uplink    [SLOTS];
+  // written by the source answer
+  logic [TENANT_W:0]     source_dest_mem [SLOTS];  // tenant, generation
+  logic [TENANT_W+1:0]   source_head_mem [SLOTS];  // hit, tenant, generation
+  stamp_t                slot_stamp      [SLOTS];  // cycle after the source answer
+  // written by the destination answer
+  logic [9:0]            dest_head_mem   [SLOTS];  // routed, generation, egress
+  // written by the record, or counted up while the slots are full
+  logic [LATE_W-1:0]     slot_late_after [SLOTS];
+
+  logic                  slot_wants_source [SLOTS];
+  logic                  slot_resolved  [SLOTS];
+  logic                  slot_late      [SLOTS];
+  logic                  slot_source_ok [SLOTS];
 
   logic [SLOT_W:0] used;
   logic            push, push_late, group_source;
@@ -101,11 +128,24 @@ module access_check
   // tenant's flood entry and take that tenant's name.
   assign group_source = VARIANT == VARIANT_TAG && !hdr.uplink && hdr.src_key[40];
 
+  logic [SLOT_W-1:0] late_slot;
+  logic [LATE_W-1:0] late_count;
+
+  assign late_slot  = push ? tail_slot : tail_slot - 1'b1;
+  assign late_count = push ? '0 : slot_late_after[tail_slot - 1'b1] + 1'b1;
+
   always_ff @(posedge clk) begin
     if (push) begin
-      source_key_mem[tail_slot] <= hdr.src_key[K-1:0];
+      source_key_mem[tail_slot] <= hdr.src_key[SOURCE_W-1:0];
       dest_key_mem[tail_slot]   <= hdr.dst_key[K-1:0];
+      dest_info_mem[tail_slot]  <= hdr.tenant;
+      slot_flood[tail_slot]     <= hdr.cls == C_TAG_FLOOD;
+      slot_uplink[tail_slot]    <= hdr.uplink;
+      head_info_mem[tail_slot]  <= {hdr.uplink, !needs_lookup(hdr.cls) || group_source,
+                                    early_code(hdr.cls),
+                                    hdr.uplink && hdr.tenant_valid, hdr.tenant};
     end
+    if (push || push_late) slot_late_after[late_slot] <= late_count;
   end
 
   // ---- stage decisions --------------------------------------------------------------
@@ -114,7 +154,7 @@ module access_check
   logic   source_skip, source_fail, dest_skip, dest_fail;
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
-  logic   req_dest_bound;
+  logic   req_dest_bound, req_uplink;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
 
@@ -122,7 +162,7 @@ module access_check
   logic            rsp_match, wait_timeout;
 
   assign source_present = source_ptr != tail;
-  assign source_wants   = !slot_resolved[source_slot] && !slot_uplink[source_slot];
+  assign source_wants   = slot_wants_source[source_slot];
   assign dest_present   = dest_ptr != source_ptr;
   assign dest_wants     = !slot_resolved[dest_slot] &&
                           (slot_uplink[dest_slot] || slot_source_ok[dest_slot]);
@@ -145,10 +185,18 @@ module access_check
   assign source_skip = source_present && !source_wants;
 
   // ---- request register ------------------------------------------------------------
-  logic [K-1:0] dest_key;
+  logic [TENANT_W-1:0] dest_info;
+  logic [TENANT_W:0]   source_dest;
+  logic [TENANT_W-1:0] dest_tenant;
+  logic                dest_gen;
+  logic [K-1:0]        dest_key;
 
-  assign dest_key = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
-                    ? flood_key(slot_tenant[dest_slot]) : dest_key_mem[dest_slot];
+  assign dest_info   = dest_info_mem[dest_slot];
+  assign source_dest = source_dest_mem[dest_slot];
+  assign dest_tenant = slot_uplink[dest_slot] ? dest_info : source_dest[TENANT_W:1];
+  assign dest_gen    = !slot_uplink[dest_slot] && source_dest[0];
+  assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
+                       ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,31 +220,33 @@ module access_check
         req_age        <= (load_dest && !slot_uplink[dest_slot]) ? dest_age + 1'b1 : '0;
         req_dest_bound <= load_dest && !slot_uplink[dest_slot];
         req_slot       <= load_dest ? dest_slot : source_slot;
+        req_uplink     <= load_dest && slot_uplink[dest_slot];
         lk_req.seq     <= seq_next;
         if (load_dest) begin
           lk_req.kind       <= 1'b1;
           lk_req.use_active <= slot_uplink[dest_slot];
-          lk_req.gen        <= slot_gen[dest_slot];
-          lk_req.tenant     <= slot_tenant[dest_slot];
+          lk_req.gen        <= dest_gen;
+          lk_req.tenant     <= dest_tenant;
           {lk_req.bucket, lk_req.key} <= split(dest_key);
         end else begin
           lk_req.kind       <= 1'b0;
           lk_req.use_active <= 1'b0;
           lk_req.gen        <= 1'b0;
           lk_req.tenant     <= '0;
-          {lk_req.bucket, lk_req.key} <= split(source_key_mem[source_slot]);
+          {lk_req.bucket, lk_req.key} <= split(K'(source_key_mem[source_slot]));
         end
       end
     end
   end
 
   // ---- requests awaited --------------------------------------------------------------
-  logic [2:0]        wait_seq   [LK_OUTSTANDING];
-  logic              wait_kind  [LK_OUTSTANDING];
-  logic [SLOT_W-1:0] wait_slot  [LK_OUTSTANDING];
-  stamp_t            wait_start [LK_OUTSTANDING];
+  logic [2:0]        wait_seq    [LK_OUTSTANDING];
+  logic              wait_kind   [LK_OUTSTANDING];
+  logic [SLOT_W-1:0] wait_slot   [LK_OUTSTANDING];
+  logic              wait_uplink [LK_OUTSTANDING];
+  stamp_t            wait_start  [LK_OUTSTANDING];
   stamp_t            req_loaded, head_age;
-  logic [WAIT_W-1:0] wait_head, wait_tail;
+  logic [WAIT_W-1:0] wait_head, wait_tail, wait_next;
   logic              wait_pop;
 
   // copy of the oldest request, so that an answer meets registers only
@@ -210,9 +260,20 @@ module access_check
                         lk_rsp.seq == head_seq && lk_rsp.kind == head_kind;
   assign wait_timeout = wait_count != 0 && !rsp_match && head_age >= stamp_t'(RSP_TIMEOUT);
   assign wait_pop     = rsp_match || wait_timeout;
+  assign wait_next    = wait_head + 1'b1;
 
   always_ff @(posedge clk) begin
     if (load_dest || load_source) req_loaded <= now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_accept) begin
+      wait_seq[wait_tail]    <= lk_req.seq;
+      wait_kind[wait_tail]   <= lk_req.kind;
+      wait_slot[wait_tail]   <= req_slot;
+      wait_uplink[wait_tail] <= req_uplink;
+      wait_start[wait_tail]  <= req_loaded;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -221,30 +282,24 @@ module access_check
       wait_tail  <= '0;
       wait_count <= '0;
     end else begin
-      if (req_accept) begin
-        wait_seq[wait_tail]   <= lk_req.seq;
-        wait_kind[wait_tail]  <= lk_req.kind;
-        wait_slot[wait_tail]  <= req_slot;
-        wait_start[wait_tail] <= req_loaded;
-        wait_tail             <= wait_tail + 1'b1;
-      end
-      if (wait_pop) wait_head <= wait_head + 1'b1;
+      if (req_accept) wait_tail <= wait_tail + 1'b1;
+      if (wait_pop)   wait_head <= wait_next;
       wait_count <= wait_count + {{WAIT_W{1'b0}}, req_accept} - {{WAIT_W{1'b0}}, wait_pop};
     end
 
     // copy and age of the oldest request, its age counted from when it was
     // first presented
     if (wait_pop && wait_count > 1) begin
-      head_seq       <= wait_seq[wait_head + 1'b1];
-      head_kind      <= wait_kind[wait_head + 1'b1];
-      head_wait_slot <= wait_slot[wait_head + 1'b1];
-      head_uplink    <= slot_uplink[wait_slot[wait_head + 1'b1]];
-      head_age       <= now + 1'b1 - wait_start[wait_head + 1'b1];
+      head_seq       <= wait_seq[wait_next];
+      head_kind      <= wait_kind[wait_next];
+      head_wait_slot <= wait_slot[wait_next];
+      head_uplink    <= wait_uplink[wait_next];
+      head_age       <= now + 1'b1 - wait_start[wait_next];
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
-      head_uplink    <= slot_uplink[req_slot];
+      head_uplink    <= req_uplink;
       head_age       <= now + 1'b1 - req_loaded;
     end else begin
       head_age       <= head_age + 1'b1;
@@ -255,8 +310,7 @@ module access_check
   logic [SLOT_W-1:0]   rsp_slot;
   logic [TENANT_W-1:0] rsp_tenant;
   logic [7:0]          rsp_mask, rsp_egress;
-  logic                rsp_source_ok;
-  logic [3:0]          rsp_source_reason;
+  logic                rsp_source_ok, rsp_routed, source_answer, dest_answer;
 
   assign rsp_slot   = head_wait_slot;
   assign rsp_tenant = lk_rsp.way[WAY_TENANT_LO +: TENANT_W];
@@ -265,81 +319,64 @@ module access_check
                       (head_uplink ? ~cfg_uplink : 8'hFF);
 
   // A tenant outside the core is passed on, and the shaper treats it as none.
-  assign rsp_source_ok     = lk_rsp.hit && rsp_mask[PORT];
-  assign rsp_source_reason = lk_rsp.hit ? 4'(R_SPOOF) : 4'(R_UNKNOWN_SOURCE);
-
-  // ---- slot state --------------------------------------------------------------------
-  task automatic resolve(logic [SLOT_W-1:0] slot, logic [3:0] reason);
-    slot_resolved[slot] <= 1'b1;
-    slot_reason[slot]   <= reason;
-  endtask
+  assign rsp_source_ok = lk_rsp.hit && rsp_mask[PORT];
+  assign rsp_routed    = lk_rsp.hit && rsp_egress != 8'd0;
+  assign source_answer = rsp_match && !lk_rsp.kind;
+  assign dest_answer   = rsp_match && lk_rsp.kind;
 
   always_ff @(posedge clk) begin
+    if (source_answer) begin
+      source_dest_mem[rsp_slot] <= {rsp_tenant, lk_rsp.gen};
+      source_head_mem[rsp_slot] <= {lk_rsp.hit, rsp_tenant, lk_rsp.gen};
+      slot_stamp[rsp_slot]      <= now + 1'b1;
+    end
+    if (dest_answer)
+      dest_head_mem[rsp_slot] <= {rsp_routed, lk_rsp.gen, rsp_egress};
+  end
+
+  // ---- slot flags --------------------------------------------------------------------
+  // A slot is resolved once: by its record, by a failed bound, or by the
+  // answer that settles it.
+  always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        slot_resolved[i]   <= 1'b1;
-        slot_late_after[i] <= '0;
-      end
+      for (int i = 0; i < SLOTS; i++) slot_resolved[i] <= 1'b1;
     end else begin
-      if (push) begin
-        slot_flood[tail_slot]      <= hdr.cls == C_TAG_FLOOD;
-        slot_uplink[tail_slot]     <= hdr.uplink;
-        slot_resolved[tail_slot]   <= !needs_lookup(hdr.cls) || group_source;
-        slot_reason[tail_slot]     <= needs_lookup(hdr.cls) ? 4'(R_UNKNOWN_SOURCE)
-                                                             : class_reason(hdr.cls);
-        slot_source_ok[tail_slot]  <= 1'b0;
-        slot_known[tail_slot]      <= hdr.uplink && hdr.tenant_valid;
-        slot_tenant[tail_slot]     <= hdr.tenant;
-        slot_gen[tail_slot]        <= 1'b0;
-        slot_egress[tail_slot]     <= '0;
-        slot_late_after[tail_slot] <= '0;
-      end
-      if (push_late) begin
-        slot_late_after[tail_slot - 1'b1] <= slot_late_after[tail_slot - 1'b1] + 1'b1;
-      end
-
-      if (source_fail) resolve(source_slot, R_LOOKUP_LATE);
-      if (dest_fail)   resolve(dest_slot, R_LOOKUP_LATE);
-      if (req_expire)  resolve(req_slot, R_LOOKUP_LATE);
-      if (wait_timeout) resolve(rsp_slot, R_LOOKUP_LATE);
-
-      if (rsp_match && !lk_rsp.kind) begin
-        if (rsp_source_ok) begin
-          slot_source_ok[rsp_slot] <= 1'b1;
-          slot_known[rsp_slot]     <= 1'b1;
-          slot_tenant[rsp_slot]    <= rsp_tenant;
-          slot_gen[rsp_slot]       <= lk_rsp.gen;
-          slot_stamp[rsp_slot]     <= now + 1'b1;
-        end else begin
-          resolve(rsp_slot, rsp_source_reason);
+      for (int i = 0; i < SLOTS; i++) begin
+        if ((source_fail && source_slot == SLOT_W'(i)) ||
+            (dest_fail && dest_slot == SLOT_W'(i)) ||
+            (req_expire && req_slot == SLOT_W'(i)) ||
+            (wait_timeout && rsp_slot == SLOT_W'(i))) begin
+          slot_resolved[i] <= 1'b1;
+          slot_late[i]     <= 1'b1;
         end
-      end
-
-      if (rsp_match && lk_rsp.kind) begin
-        if (head_uplink) slot_gen[rsp_slot] <= lk_rsp.gen;
-        if (lk_rsp.hit && rsp_egress != 8'd0) begin
-          resolve(rsp_slot, R_NONE);
-          slot_egress[rsp_slot] <= rsp_egress;
-        end else begin
-          resolve(rsp_slot, R_NO_ROUTE);
+        if (rsp_match && rsp_slot == SLOT_W'(i)) begin
+          if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
+          if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
+        end
+        if (push && tail_slot == SLOT_W'(i)) begin
+          slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+          slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
+          slot_late[i]      <= 1'b0;
+          slot_source_ok[i] <= 1'b0;
         end
       end
     end
   end
 
   // ---- age of the destination stage's source answer ----------------------------------
-  logic              source_answer, dest_advance;
+  logic              dest_advance;
   logic [SLOT_W-1:0] dest_next_slot;
+  logic              source_ok_answer;
 
-  assign source_answer  = rsp_match && !lk_rsp.kind && rsp_source_ok;
-  assign dest_advance   = dest_skip || dest_fail || load_dest;
-  assign dest_next_slot = dest_slot + 1'b1;
+  assign source_ok_answer = source_answer && rsp_source_ok;
+  assign dest_advance     = dest_skip || dest_fail || load_dest;
+  assign dest_next_slot   = dest_slot + 1'b1;
 
   always_ff @(posedge clk) begin
     if (dest_advance) begin
-      dest_age <= (source_answer && rsp_slot == dest_next_slot)
+      dest_age <= (source_ok_answer && rsp_slot == dest_next_slot)
                   ? '0 : now + 1'b1 - slot_stamp[dest_next_slot];
-    end else if (source_answer && rsp_slot == dest_slot) begin
+    end else if (source_ok_answer && rsp_slot == dest_slot) begin
       dest_age <= '0;
     end else begin
       dest_age <= dest_age + 1'b1;
@@ -360,11 +397,34 @@ module access_check
   end
 
   // ---- verdicts ----------------------------------------------------------------------
-  logic [LATE_W-1:0] late_pending;
-  logic              out_free, head_ready;
+  // The reason of the head slot follows from how it was resolved.
+  logic [LATE_W-1:0]   late_pending;
+  logic                out_free, head_ready;
+  logic [TENANT_W+4:0] head_info;
+  logic [TENANT_W+1:0] source_head;
+  logic [9:0]          dest_head;
+  logic                head_early, head_source_ok, head_server;
+  logic [3:0]          head_reason;
 
-  assign out_free   = !verdict_valid || verdict_ready;
-  assign head_ready = head != dest_ptr && slot_resolved[head_slot];
+  assign out_free       = !verdict_valid || verdict_ready;
+  assign head_ready     = head != dest_ptr && slot_resolved[head_slot];
+  assign head_info      = head_info_mem[head_slot];
+  assign source_head    = source_head_mem[head_slot];
+  assign dest_head      = dest_head_mem[head_slot];
+  assign head_early     = head_info[TENANT_W+3];
+  assign head_server    = !head_info[TENANT_W+4];
+  assign head_source_ok = head_server && slot_source_ok[head_slot];
+
+  logic [1:0] head_code;
+  logic       head_hit, head_routed;
+
+  assign head_code   = head_info[TENANT_W+2:TENANT_W+1];
+  assign head_hit    = source_head[TENANT_W+1];
+  assign head_routed = dest_head[9];
+  assign head_reason = slot_late[head_slot]             ? R_LOOKUP_LATE :
+                       head_early                       ? early_reason(head_code) :
+                       (head_server && !head_source_ok) ? (head_hit ? R_SPOOF : R_UNKNOWN_SOURCE) :
+                       head_routed                      ? R_NONE : R_NO_ROUTE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,14 +440,17 @@ module access_check
         verdict.reason      <= R_LOOKUP_LATE;
         late_pending        <= late_pending - 1'b1;
       end else if (head_ready) begin
-        verdict_valid       <= 1'b1;
-        verdict.reason      <= reason_t'(slot_reason[head_slot]);
-        verdict.tenant_known <= slot_known[head_slot];
-        verdict.tenant      <= slot_tenant[head_slot];
-        verdict.gen         <= slot_gen[head_slot];
-        verdict.egress      <= slot_reason[head_slot] == R_NONE ? slot_egress[head_slot] : 8'd0;
-        late_pending        <= slot_late_after[head_slot];
-        head                <= head + 1'b1;
+        verdict_valid        <= 1'b1;
+        verdict.reason       <= reason_t'(head_reason);
+        verdict.tenant_known <= head_server ? head_source_ok : head_info[TENANT_W];
+        verdict.tenant       <= head_source_ok ? source_head[TENANT_W:1]
+                                               : head_info[TENANT_W-1:0];
+        verdict.gen          <= head_source_ok ? source_head[0]
+                                               : !head_server && !slot_late[head_slot] &&
+                                                 !head_early && dest_head[8];
+        verdict.egress       <= head_reason == R_NONE ? dest_head[7:0] : 8'd0;
+        late_pending         <= slot_late_after[head_slot];
+        head                 <= head + 1'b1;
       end
     end
   end

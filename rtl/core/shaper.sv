@@ -48,6 +48,8 @@ module shaper
   localparam int RAM_WORDS      = STATE_WORDS + QUEUE_DEPTH;
   localparam int ADDR_BITS      = $clog2(RAM_WORDS);
   localparam int MAP_WORDS      = (TENANTS + 31) / 32;
+  localparam int FLAG_BITS      = TENANT_BITS - 2;
+  localparam int FLAG_WORDS     = TENANTS / 4;
   localparam int SWEEP_INTERVAL = 6144 / TENANTS;
 
   localparam logic [10:0] SERVER_MIN = 11'(MIN_FRAME);
@@ -69,13 +71,12 @@ module shaper
   } record_t;
 
   typedef enum logic [2:0] {
-    J_FRAME, J_SWEEP, J_FILL, J_CLEAR, J_CONFIG, J_READ
+    J_FRAME, J_SWEEP, J_FILL, J_CLEAR, J_CONFIG, J_READ, J_FLAGS
   } job_t;
 
-  typedef enum logic [4:0] {
-    E_IDLE, E_FETCH, E_FETCH_WAIT, E_READ3, E_READ0, E_READ1, E_READ2,
-    E_MULT, E_ACCRUE, E_DECIDE, E_WRITE0, E_WRITE1, E_WRITE2, E_WRITE3,
-    E_COMMIT, E_FINISH
+  typedef enum logic [3:0] {
+    E_IDLE, E_FETCH, E_FETCH_WAIT, E_START, E_READ1, E_READ2, E_READ3, E_MULT,
+    E_ACCRUE, E_DECIDE, E_WRITE, E_COMMIT, E_PEEK, E_FLAGS, E_FINISH
   } engine_t;
 
   engine_t engine;
@@ -141,8 +142,9 @@ module shaper
 
   // ---- staging and admission bits ------------------------------------------
   // An ended frame waits here for its admission bit, which the ingress
-  // buffer sends a few cycles after START.
-  record_t    stage_mem [2];
+  // buffer sends a few cycles after START. Two entries cost fewer LUTs as
+  // flip-flops than as distributed RAM.
+  (* ram_style = "logic" *) record_t stage_mem [2];
   logic       stage_write_ptr, stage_read_ptr;
   logic [1:0] stage_count;
   record_t    stage_head;
@@ -192,8 +194,13 @@ module shaper
   end
 
   // ---- state and queue RAM -------------------------------------------------
-  // The engine never uses a word read in the cycle it is written, and a
-  // queue push never meets a fetch, so no collision bypass is built.
+  // Tenant t holds four words from address 4t:
+  //   0  rate [31:16], last [15:0]
+  //   1  window [28:24], threshold [23:16], burst [15:0]
+  //   2  tokens [31:0]
+  //   3  guard tokens [23:0]
+  // The engine never reads a word in the cycle it writes it, and a queue
+  // push never meets a fetch, so no collision bypass is built.
   (* no_rw_check *) logic [33:0] ram [RAM_WORDS];
   logic                 ram_write;
   logic [ADDR_BITS-1:0] ram_write_addr, ram_read_addr;
@@ -247,6 +254,8 @@ module shaper
   logic [15:0] sweep_time;
 
   // The sweep never passes the START stamp of the oldest undecided frame.
+  // With a head in place this is its stamp, which frame and re-basing jobs
+  // take as well.
   always_comb begin
     sweep_allowed = !rebase_wait && (rebase_pending == 2'd0);
     sweep_time    = latest_stamp;
@@ -270,57 +279,47 @@ module shaper
   logic [7:0]             request_register;
   logic [6:0]             request_tenant;
   logic [20:0]            request_wdata;
-  logic                   request_in_range;
+  logic                   request_in_range, request_map;
   logic [TENANT_BITS-1:0] request_index;
-  logic [TENANTS-1:0]     cutoff;
 
   logic                   count_read, count_read_port, count_read_done;
   logic [35:0]            count_read_data;
 
   assign request_in_range = ({1'b0, request_tenant} < 8'(TENANTS));
   assign request_index    = request_tenant[TENANT_BITS-1:0];
-
-  logic [31:0] cutoff_word;
-  always_comb begin
-    cutoff_word = '0;
-    for (int word = 0; word < MAP_WORDS; word++)
-      if (request_register == 8'(word + 1))
-        for (int bit_index = 0; bit_index < 32; bit_index++)
-          if (word * 32 + bit_index < TENANTS)
-            cutoff_word[bit_index] = cutoff[word * 32 + bit_index];
-  end
+  assign request_map      = (request_register >= 8'd1) &&
+                            (request_register <= 8'(MAP_WORDS));
 
   // ---- engine registers ----------------------------------------------------
-  logic [TENANT_BITS-1:0] job_tenant, rebase_index;
+  logic [TENANT_BITS-1:0] job_tenant, rebase_index, sweep_index;
   logic [15:0]            job_stamp;
   logic [11:0]            job_charge;
   logic                   job_police, job_violation, job_needed;
+  logic                   job_full_tokens, job_full_guard, job_keep_last;
+  logic [3:0]             job_words, write_pending;
   logic [1:0]             multiply_wait;
 
-  logic [15:0] rate, burst, last;
+  logic [15:0] rate, burst, last, elapsed, tokens_high;
   logic [7:0]  threshold;
   logic [4:0]  window;
-  logic [31:0] tokens;
   logic [23:0] guard_tokens;
-  logic [15:0] elapsed;
+  logic [16:0] token_margin;
   logic [31:0] token_product, guard_product;
-  logic [32:0] token_room;
-  logic [24:0] guard_room;
-  logic [31:0] token_accrued;
-  logic [23:0] guard_accrued;
-
-  logic [15:0] new_rate, new_burst, new_last;
-  logic [7:0]  new_threshold;
-  logic [4:0]  new_window;
-  logic [31:0] new_tokens;
+  logic [31:0] token_accrued, new_tokens;
+  logic [24:0] guard_sum;
+  logic        guard_big;
   logic [23:0] new_guard;
-  logic [3:0]  write_mask;
+  logic        decided;
 
   logic [6:0]  frame_tenant;
   logic        frame_gen;
   logic [7:0]  frame_egress;
   reason_t     frame_reason;
   logic        frame_tenant_ok, frame_charged, frame_cut, frame_cutoff;
+
+  logic        flag_map;
+  logic        count_valid, count_busy;
+  logic [7:0]  count_mask;
 
   // ---- pre-decision --------------------------------------------------------
   // The head's own reasons and charges, and the verdict tenant's cut-off
@@ -335,6 +334,8 @@ module shaper
   logic [TENANT_BITS-1:0] pre_tenant;
   reason_t                pre_reason;
   logic [11:0]            pre_charge;
+
+  logic                   verdict_flag;
 
   function automatic logic tenant_reason(input reason_t reason);
     case (reason)
@@ -364,7 +365,7 @@ module shaper
     else             head_charge <= 12'(head.length) + 12'd20;
     head_charge_insert <= 12'(head.length) + 12'(INS) + 12'd20;
 
-    verdict_cutoff <= cutoff[verdict.tenant[TENANT_BITS-1:0]];
+    verdict_cutoff <= verdict_flag;
   end
 
   always_comb begin
@@ -400,17 +401,73 @@ module shaper
       pre_charge = head_charge;
   end
 
-  // ---- bucket arithmetic ---------------------------------------------------
-  logic        multiply_start;
-  logic [32:0] charge_diff;
-  logic [24:0] guard_taken;
-  logic        conform, violation_now;
+  // ---- cut-off flags -------------------------------------------------------
+  // The flags sit in distributed RAM, four tenants to a word. A word whose
+  // live bit is clear reads as zero, which clears every flag at core reset.
+  logic [3:0]            flag_mem [FLAG_WORDS];
+  logic [FLAG_WORDS-1:0] flag_live;
+  logic [FLAG_BITS-1:0]  flag_addr, flag_pointer, verdict_flag_addr;
+  logic [3:0]            flag_word, flag_write_data, verdict_flag_word;
+  logic                  flag_write, flag_value;
 
-  assign multiply_start = (engine == E_READ2);
+  // The verdict port reads every flag word, so the RAM starts defined.
+  initial for (int word = 0; word < FLAG_WORDS; word++) flag_mem[word] = '0;
+
+  assign verdict_flag_addr = verdict.tenant[TENANT_BITS-1:2];
+  assign verdict_flag_word = flag_live[verdict_flag_addr] ? flag_mem[verdict_flag_addr] : 4'd0;
+  assign verdict_flag      = verdict_flag_word[verdict.tenant[1:0]];
+
+  assign flag_addr       = flag_map ? flag_pointer : job_tenant[TENANT_BITS-1:2];
+
+  assign flag_word       = flag_live[flag_addr] ? flag_mem[flag_addr] : 4'd0;
+  assign flag_write      = (engine == E_COMMIT && count_valid && frame_cut) ||
+                           (engine == E_FINISH && job == J_CLEAR);
+  assign flag_value      = (engine == E_COMMIT);
+
+  always_comb begin
+    flag_write_data = flag_word;
+    flag_write_data[job_tenant[1:0]] = flag_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flag_write) flag_mem[flag_addr] <= flag_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)             flag_live <= '0;
+    else if (flag_write) flag_live[flag_addr] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_settled    <= 1'b0;
+      verdict_settled <= 1'b0;
+    end else begin
+      head_settled    <= head_valid && !(engine == E_COMMIT && count_valid);
+      verdict_settled <= verdict_valid && !verdict_ready && !flag_write;
+    end
+  end
+
+  // ---- bucket arithmetic ---------------------------------------------------
+  // Token accrual is a multiply-add: the low half of the tokens enters the
+  // multiplier, and the high half is added to the product's high half. A
+  // bucket saturates when that sum reaches the burst, tested against the
+  // margin tokens_high - burst computed while the multiplier runs.
+  logic        multiply_start;
+  logic [16:0] token_high_sum;
+  logic [17:0] token_over_test;
+  logic        token_over;
+  logic [16:0] charge_diff;
+  logic        conform, violation_now;
+  logic        guard_over;
+  logic [23:0] guard_accrued;
+  logic [24:0] guard_taken;
+
+  assign multiply_start = (engine == E_READ3);
 
   shaper_mult u_token_mult (
-    .clk(clk), .start(multiply_start), .multiplier(elapsed),
-    .multiplicand(rate), .product(token_product));
+    .clk(clk), .start(multiply_start), .multiplier(elapsed), .multiplicand(rate),
+    .addend(ram_read_data[15:0]), .product(token_product));
 
   // The guard rate is 2^(16 - window), so its product is a right shift of
   // elapsed x 65,536, taken four places a cycle within the multiply time.
@@ -429,15 +486,22 @@ module shaper
 
   assign guard_product = guard_shift;
 
-  assign charge_diff   = {1'b0, token_accrued} - {5'd0, job_charge, 16'd0};
-  assign conform       = !charge_diff[32];
-  assign guard_taken   = {1'b0, guard_accrued} - 25'h10000;
+  assign token_high_sum  = {1'b0, token_product[31:16]} + {1'b0, tokens_high};
+  assign token_over_test = {2'b0, token_product[31:16]} + {token_margin[16], token_margin};
+  assign token_over      = job_full_tokens || !token_over_test[17];
+
+  assign charge_diff   = {1'b0, token_accrued[31:16]} - {5'd0, job_charge};
+  assign conform       = !charge_diff[16];
   assign violation_now = job_violation || (job_police && !conform);
 
-  // ---- counter bundle ------------------------------------------------------
-  logic       count_valid, count_busy;
-  logic [7:0] count_mask;
+  // A violation takes one from the accrued guard, floored at zero. The
+  // subtraction acts on bits 24:16 only.
+  assign guard_over    = job_full_guard || guard_big || guard_sum[24] ||
+                         (guard_sum[23:16] >= threshold);
+  assign guard_accrued = guard_over ? {threshold, 16'd0} : guard_sum[23:0];
+  assign guard_taken   = {{1'b0, guard_accrued[23:16]} - 9'd1, guard_accrued[15:0]};
 
+  // ---- counter bundle ------------------------------------------------------
   always_comb begin
     case (frame_reason)
       R_NONE:                         count_mask = 8'b0000_0011;
@@ -466,10 +530,9 @@ module shaper
     .read_data(count_read_data));
 
   // ---- engine choice -------------------------------------------------------
-  logic [TENANT_BITS-1:0] sweep_index;
-  logic [12:0]            sweep_timer;
-  logic                   sweep_due;
-  logic                   choose_host, choose_fetch, choose_fill, choose_sweep, choose_frame;
+  logic [12:0] sweep_timer;
+  logic        sweep_due;
+  logic        choose_host, choose_fetch, choose_fill, choose_sweep, choose_frame;
 
   always_comb begin
     choose_host  = host_engine_pending;
@@ -496,63 +559,63 @@ module shaper
   end
 
   // ---- engine read and write ports -----------------------------------------
+  // Words 0 and 1 can be written as soon as they are read, words 2 and 3
+  // once the decision is made. The lowest word pending and ready goes first.
   logic [ADDR_BITS-1:0] tenant_base;
+  logic [1:0]           peek_word, write_word;
+  logic [3:0]           write_ready;
+  logic                 write_any, write_now;
+  logic [3:0]           write_left;
+
   assign tenant_base = ADDR_BITS'({job_tenant, 2'b00});
+
+  always_comb begin
+    case (request_register[2:0])
+      3'd1, 3'd2: peek_word = 2'd1;
+      3'd3:       peek_word = 2'd2;
+      3'd4:       peek_word = 2'd3;
+      default:    peek_word = 2'd0;
+    endcase
+  end
 
   always_comb begin
     case (engine)
       E_FETCH: ram_read_addr = ADDR_BITS'(STATE_WORDS) + ADDR_BITS'(queue_read_ptr);
-      E_READ3: ram_read_addr = tenant_base + ADDR_BITS'(3);
-      E_READ0: ram_read_addr = tenant_base;
-      E_READ1: ram_read_addr = tenant_base + ADDR_BITS'(1);
-      default: ram_read_addr = tenant_base + ADDR_BITS'(2);
+      E_START: ram_read_addr = tenant_base | ADDR_BITS'(job == J_READ ? peek_word : 2'd0);
+      E_READ1: ram_read_addr = tenant_base | ADDR_BITS'(1);
+      E_READ2: ram_read_addr = tenant_base | ADDR_BITS'(2);
+      default: ram_read_addr = tenant_base | ADDR_BITS'(3);
     endcase
 
-    engine_write      = 1'b0;
-    engine_write_addr = tenant_base;
-    engine_write_data = {2'd0, new_burst, new_rate};
-    case (engine)
-      E_WRITE0: engine_write = write_mask[0];
-      E_WRITE1: begin
-        engine_write      = write_mask[1];
-        engine_write_addr = tenant_base + ADDR_BITS'(1);
-        engine_write_data = {2'd0, new_tokens};
-      end
-      E_WRITE2: begin
-        engine_write      = write_mask[2];
-        engine_write_addr = tenant_base + ADDR_BITS'(2);
-        engine_write_data = {10'd0, new_guard};
-      end
-      E_WRITE3: begin
-        engine_write      = write_mask[3];
-        engine_write_addr = tenant_base + ADDR_BITS'(3);
-        engine_write_data = {5'd0, new_window, new_threshold, new_last};
-      end
-      default: ;
+    write_ready = {decided, decided, 2'b11};
+    write_any   = (write_pending & write_ready) != 4'd0;
+    if (write_pending[0])                      write_word = 2'd0;
+    else if (write_pending[1])                 write_word = 2'd1;
+    else if (write_pending[2])                 write_word = 2'd2;
+    else                                       write_word = 2'd3;
+
+    engine_write      = write_any && (engine == E_MULT || engine == E_ACCRUE ||
+                                      engine == E_DECIDE || engine == E_WRITE);
+    write_now         = engine_write && !queue_push;
+    write_left        = write_pending & ~(write_now ? 4'd1 << write_word : 4'd0);
+    engine_write_addr = tenant_base | ADDR_BITS'(write_word);
+    case (write_word)
+      2'd0:    engine_write_data = {2'd0, rate, job_keep_last ? last : job_stamp};
+      2'd1:    engine_write_data = {5'd0, window, threshold, burst};
+      2'd2:    engine_write_data = {2'd0, new_tokens};
+      default: engine_write_data = {10'd0, new_guard};
     endcase
   end
 
-  // ---- cut-off flags -------------------------------------------------------
-  logic cutoff_write, cutoff_value;
-
-  assign cutoff_write = (engine == E_COMMIT && count_valid && frame_cut) ||
-                        (engine == E_FINISH && job == J_CLEAR);
-  assign cutoff_value = (engine == E_COMMIT);
-
-  always_ff @(posedge clk) begin
-    if (rst)               cutoff <= '0;
-    else if (cutoff_write) cutoff[job_tenant] <= cutoff_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_settled    <= 1'b0;
-      verdict_settled <= 1'b0;
-    end else begin
-      head_settled    <= head_valid && !(engine == E_COMMIT && count_valid);
-      verdict_settled <= verdict_valid && !verdict_ready && !cutoff_write;
-    end
-  end
+  // ---- host read data ------------------------------------------------------
+  function automatic logic [31:0] peek_field(input logic [2:0] register, input logic [33:0] word);
+    case (register)
+      3'd0:       return {16'd0, word[31:16]};
+      3'd2:       return {11'd0, word[28:24], 8'd0, word[23:16]};
+      3'd3, 3'd4: return word[31:0];
+      default:    return {16'd0, word[15:0]};
+    endcase
+  endfunction
 
   // ---- engine sequencer ----------------------------------------------------
   always_ff @(posedge clk) begin
@@ -568,6 +631,7 @@ module shaper
       host_engine_pending <= 1'b0;
       host_done           <= 1'b0;
       count_read          <= 1'b0;
+      write_pending       <= '0;
     end else begin
       if (desc_ready) desc_valid <= 1'b0;
       cutoff_event <= 1'b0;
@@ -614,16 +678,11 @@ module shaper
             end
           end
           4'd3: begin
-            if (request_register == 8'd0 && request_in_range && request_write &&
-                request_wdata[0]) begin
+            if (request_write ? (request_register == 8'd0 && request_in_range && request_wdata[0])
+                              : ((request_register == 8'd0 && request_in_range) || request_map))
               host_engine_pending <= 1'b1;
-            end else begin
+            else
               host_done <= 1'b1;
-              if (request_register == 8'd0 && request_in_range && !request_write)
-                host_rdata <= {35'd0, cutoff[request_index]};
-              else if (!request_write)
-                host_rdata <= {4'd0, cutoff_word};
-            end
           end
           default: host_done <= 1'b1;
         endcase
@@ -635,62 +694,95 @@ module shaper
 
       // word capture
       case (engine)
-        E_READ0: begin
-          last      <= ram_read_data[15:0];
-          threshold <= ram_read_data[23:16];
-          window    <= ram_read_data[28:24];
-        end
         E_READ1: begin
-          rate    <= ram_read_data[15:0];
-          burst   <= ram_read_data[31:16];
+          rate <= (job == J_CONFIG && request_register == 8'd0) ? request_wdata[15:0]
+                                                                 : ram_read_data[31:16];
+          last <= ram_read_data[15:0];
+        end
+        E_READ2: begin
+          if (job == J_CONFIG && request_register == 8'd1)
+            burst <= request_wdata[15:0];
+          else
+            burst <= ram_read_data[15:0];
+          if (job == J_CONFIG && request_register == 8'd2) begin
+            threshold <= request_wdata[7:0];
+            window    <= (request_wdata[20:16] > 5'd16) ? 5'd16 : request_wdata[20:16];
+          end else begin
+            threshold <= ram_read_data[23:16];
+            window    <= ram_read_data[28:24];
+          end
           elapsed <= job_stamp - last;
         end
-        E_READ2: tokens <= ram_read_data[31:0];
+        E_READ3: tokens_high <= ram_read_data[31:16];
         default: ;
       endcase
-      if (engine == E_MULT && multiply_wait == 2'd0)
+      if (engine == E_MULT && multiply_wait == 2'd0) begin
         guard_tokens <= ram_read_data[23:0];
+        token_margin <= {1'b0, tokens_high} - {1'b0, burst};
+      end
 
-      token_room <= {1'b0, burst, 16'd0} - {1'b0, tokens};
-      guard_room <= {1'b0, threshold, 16'd0} - {1'b0, guard_tokens};
+      // engine writes
+      write_pending <= write_left;
 
       case (engine)
         E_IDLE: begin
+          decided         <= 1'b0;
+          job_police      <= 1'b0;
+          job_violation   <= 1'b0;
+          job_keep_last   <= 1'b0;
+          job_stamp       <= sweep_time;
+          flag_map        <= 1'b0;
           if (choose_host) begin
-            job_tenant <= request_index;
-            if (request_unit == 4'd3) job <= J_CLEAR;
-            else if (request_write)   job <= J_CONFIG;
-            else                      job <= J_READ;
-            engine <= E_READ3;
+            job_tenant    <= request_index;
+            job_keep_last <= 1'b1;
+            if (request_unit == 4'd3 && request_write) job <= J_CLEAR;
+            else if (request_unit == 4'd3)             job <= J_FLAGS;
+            else if (request_write)                    job <= J_CONFIG;
+            else                                       job <= J_READ;
+            job_full_tokens <= request_unit == 4'd0 && request_register != 8'd2;
+            job_full_guard  <= request_unit == 4'd3 || request_register == 8'd2;
+            if (request_unit == 4'd3)             job_words <= 4'b1000;
+            else if (request_register == 8'd0)    job_words <= 4'b0101;
+            else if (request_register == 8'd1)    job_words <= 4'b0110;
+            else                                  job_words <= 4'b1010;
+            flag_map     <= request_unit == 4'd3 && !request_write && request_register != 8'd0;
+            flag_pointer <= FLAG_BITS'({request_register - 8'd1, 3'd0});
+            engine <= E_START;
           end else if (choose_fetch) begin
             engine <= E_FETCH;
           end else if (choose_fill) begin
-            job        <= J_FILL;
-            job_tenant <= rebase_index;
-            job_stamp  <= head.stamp;
-            engine     <= E_READ3;
+            job             <= J_FILL;
+            job_tenant      <= rebase_index;
+            job_full_tokens <= 1'b1;
+            job_full_guard  <= 1'b1;
+            job_words       <= 4'b1101;
+            engine          <= E_START;
           end else if (choose_sweep) begin
-            job        <= J_SWEEP;
-            job_tenant <= sweep_index;
-            job_stamp  <= sweep_time;
-            engine     <= E_READ3;
+            job             <= J_SWEEP;
+            job_tenant      <= sweep_index;
+            job_full_tokens <= 1'b0;
+            job_full_guard  <= 1'b0;
+            job_words       <= 4'b1101;
+            engine          <= E_START;
           end else if (choose_frame) begin
             frame_tenant    <= verdict.tenant;
             frame_gen       <= verdict.gen;
             frame_egress    <= verdict.egress;
             job             <= J_FRAME;
             job_tenant      <= pre_tenant;
-            job_stamp       <= head.stamp;
             job_charge      <= pre_charge;
             job_police      <= (pre_reason == R_NONE);
             job_violation   <= pre_violation;
+            job_full_tokens <= 1'b0;
+            job_full_guard  <= 1'b0;
+            job_words       <= 4'b1101;
             frame_reason    <= pre_reason;
             frame_tenant_ok <= pre_tenant_ok;
             frame_charged   <= pre_charged;
             frame_cut       <= 1'b0;
             frame_cutoff    <= pre_cutoff;
             job_needed      <= pre_job;
-            engine          <= E_READ3;
+            engine          <= E_START;
           end
         end
 
@@ -702,122 +794,74 @@ module shaper
           engine     <= E_IDLE;
         end
 
-        // A frame that needs no bucket update leaves after one read cycle,
-        // which keeps the pre-decision off the state register's path.
-        E_READ3: begin
+        // A frame that needs no bucket update leaves after one cycle, which
+        // keeps the pre-decision off the state register's path.
+        E_START: begin
           if (job == J_FRAME && !job_needed) engine <= E_COMMIT;
-          else                               engine <= E_READ0;
+          else if (job == J_READ)            engine <= E_PEEK;
+          else if (job == J_FLAGS)           engine <= E_FLAGS;
+          else                               engine <= E_READ1;
         end
-        E_READ0: engine <= E_READ1;
         E_READ1: engine <= E_READ2;
-        E_READ2: begin
-          multiply_wait <= '0;
-          engine    <= E_MULT;
+        E_READ2: engine <= E_READ3;
+        E_READ3: begin
+          write_pending  <= job_words;
+          multiply_wait  <= '0;
+          if (job == J_FRAME || job == J_SWEEP) engine <= E_MULT;
+          else                                  engine <= E_ACCRUE;
         end
 
         E_MULT: begin
           multiply_wait <= multiply_wait + 2'd1;
-          if (job == J_READ)
-            engine <= E_FINISH;
-          else if (job != J_FRAME && job != J_SWEEP)
-            engine <= E_DECIDE;
-          else if (multiply_wait == 2'd3)
-            engine <= E_ACCRUE;
+          if (multiply_wait == 2'd3) engine <= E_ACCRUE;
         end
 
         E_ACCRUE: begin
-          token_accrued <= (token_room[32] || {1'b0, token_product} >= token_room)
-                           ? {burst, 16'd0} : tokens + token_product;
-          guard_accrued <= (guard_room[24] || guard_product >= {7'd0, guard_room})
-                           ? {threshold, 16'd0} : guard_tokens + guard_product[23:0];
-          engine <= E_DECIDE;
+          token_accrued <= token_over ? {burst, 16'd0}
+                                      : {token_high_sum[15:0], token_product[15:0]};
+          guard_sum     <= {1'b0, guard_tokens} + {1'b0, guard_product[23:0]};
+          guard_big     <= guard_product[31:24] != 8'd0;
+          engine        <= E_DECIDE;
         end
 
         E_DECIDE: begin
-          new_rate      <= rate;
-          new_burst     <= burst;
-          new_threshold <= threshold;
-          new_window    <= window;
-          new_tokens    <= tokens;
-          new_guard     <= guard_tokens;
-          new_last      <= last;
-          write_mask    <= 4'b0000;
-          case (job)
-            J_FRAME, J_SWEEP: begin
-              new_tokens <= token_accrued;
-              new_guard  <= guard_accrued;
-              new_last   <= job_stamp;
-              write_mask <= 4'b1110;
-              if (job == J_FRAME && job_police) begin
-                if (conform) new_tokens <= charge_diff[31:0];
-                else         frame_reason <= R_POLICED;
-              end
-              if (job == J_FRAME && violation_now) begin
-                new_guard <= guard_taken[24] ? 24'd0 : guard_taken[23:0];
-                frame_cut <= (threshold != 8'd0) && !frame_cutoff &&
-                             (guard_taken[24] || guard_taken[23:16] == 8'd0);
-              end
-            end
-            J_FILL: begin
-              new_tokens <= {burst, 16'd0};
-              new_guard  <= {threshold, 16'd0};
-              new_last   <= job_stamp;
-              write_mask <= 4'b1110;
-            end
-            J_CLEAR: begin
-              new_guard  <= {threshold, 16'd0};
-              write_mask <= 4'b0100;
-            end
-            J_CONFIG: begin
-              case (request_register)
-                8'd0: begin
-                  new_rate   <= request_wdata[15:0];
-                  new_tokens <= {burst, 16'd0};
-                  write_mask <= 4'b0011;
-                end
-                8'd1: begin
-                  new_burst  <= request_wdata[15:0];
-                  new_tokens <= {request_wdata[15:0], 16'd0};
-                  write_mask <= 4'b0011;
-                end
-                default: begin
-                  new_threshold <= request_wdata[7:0];
-                  new_window    <= (request_wdata[20:16] > 5'd16) ? 5'd16 : request_wdata[20:16];
-                  new_guard     <= {request_wdata[7:0], 16'd0};
-                  write_mask    <= 4'b1100;
-                end
-              endcase
-            end
-            default: ;
-          endcase
-          if (job == J_CONFIG && request_register <= 8'd1) engine <= E_WRITE0;
-          else                                               engine <= E_WRITE1;
+          new_tokens <= token_accrued;
+          new_guard  <= guard_accrued;
+          decided    <= 1'b1;
+          if (job_police) begin
+            if (conform) new_tokens <= {charge_diff[15:0], token_accrued[15:0]};
+            else         frame_reason <= R_POLICED;
+          end
+          if (violation_now) begin
+            new_guard <= guard_taken[24] ? 24'd0 : guard_taken[23:0];
+            frame_cut <= (threshold != 8'd0) && !frame_cutoff &&
+                         (guard_taken[24] || guard_taken[23:16] == 8'd0);
+          end
+          engine <= E_WRITE;
         end
 
-        E_WRITE0: if (!(write_mask[0] && queue_push)) engine <= E_WRITE1;
-        E_WRITE1: if (!(write_mask[1] && queue_push)) engine <= E_WRITE2;
-        E_WRITE2: if (!(write_mask[2] && queue_push)) engine <= E_WRITE3;
-
-        E_WRITE3: if (!(write_mask[3] && queue_push)) begin
-          case (job)
-            J_FRAME: engine <= E_COMMIT;
-            J_SWEEP: begin
-              sweep_index <= (sweep_index == TENANT_BITS'(TENANTS - 1)) ? '0 : sweep_index + 1'b1;
-              engine      <= E_IDLE;
-            end
-            J_FILL: begin
-              if (rebase_index == TENANT_BITS'(TENANTS - 1)) begin
-                rebase_index   <= '0;
-                head_valid     <= 1'b0;
-                rebase_pending <= rebase_pending - 2'd1 +
-                                  {1'b0, stage_push && stage_record.rebase};
-              end else begin
-                rebase_index <= rebase_index + 1'b1;
+        E_WRITE: begin
+          if (write_left == 4'd0) begin
+            case (job)
+              J_FRAME: engine <= E_COMMIT;
+              J_SWEEP: begin
+                sweep_index <= (sweep_index == TENANT_BITS'(TENANTS - 1)) ? '0 : sweep_index + 1'b1;
+                engine      <= E_IDLE;
               end
-              engine <= E_IDLE;
-            end
-            default: engine <= E_FINISH;
-          endcase
+              J_FILL: begin
+                if (rebase_index == TENANT_BITS'(TENANTS - 1)) begin
+                  rebase_index   <= '0;
+                  head_valid     <= 1'b0;
+                  rebase_pending <= rebase_pending - 2'd1 +
+                                    {1'b0, stage_push && stage_record.rebase};
+                end else begin
+                  rebase_index <= rebase_index + 1'b1;
+                end
+                engine <= E_IDLE;
+              end
+              default: engine <= E_FINISH;
+            endcase
+          end
         end
 
         E_COMMIT: if (count_valid) begin
@@ -834,19 +878,28 @@ module shaper
           engine <= E_IDLE;
         end
 
+        E_PEEK: begin
+          host_rdata <= {4'd0, peek_field(request_register[2:0], ram_read_data)};
+          engine       <= E_FINISH;
+        end
+
+        // One flag word a cycle, shifted in from the top, so that word k of
+        // the map lands in bits 4k+3:4k.
+        E_FLAGS: begin
+          if (request_register == 8'd0) begin
+            host_rdata <= {35'd0, flag_word[job_tenant[1:0]]};
+            engine       <= E_FINISH;
+          end else begin
+            host_rdata <= {4'd0, flag_word, host_rdata[31:4]};
+            flag_pointer <= flag_pointer + 1'b1;
+            if (flag_pointer[2:0] == 3'd7) engine <= E_FINISH;
+          end
+        end
+
         E_FINISH: begin
           host_done           <= 1'b1;
           host_engine_pending <= 1'b0;
-          case (request_register)
-            8'd0:    host_rdata <= {20'd0, rate};
-            8'd1:    host_rdata <= {20'd0, burst};
-            8'd2:    host_rdata <= {15'd0, window, 8'd0, threshold};
-            8'd3:    host_rdata <= {4'd0, tokens};
-            8'd4:    host_rdata <= {12'd0, guard_tokens};
-            default: host_rdata <= {20'd0, last};
-          endcase
-          if (job != J_READ) host_rdata <= '0;
-          engine <= E_IDLE;
+          engine              <= E_IDLE;
         end
 
         default: engine <= E_IDLE;

@@ -70,6 +70,11 @@ module shaper_counters #(
 
   assign port_value = port_mem[port_addr];
 
+  // The result is valid while the read state holds its address, and the
+  // shaper registers it.
+  assign read_done = (state == C_HOST && pending_read_port) || state == C_HOST_WAIT;
+  assign read_data = pending_read_port ? {4'd0, port_value} : tenant_read_data;
+
   always_ff @(posedge clk) begin
     if (port_write) port_mem[port_addr] <= port_value + 32'd1;
   end
@@ -116,10 +121,7 @@ module shaper_counters #(
       state         <= C_IDLE;
       count_pending <= 1'b0;
       read_pending  <= 1'b0;
-      read_done     <= 1'b0;
     end else begin
-      read_done <= 1'b0;
-
       if (count_valid) begin
         count_pending <= 1'b1;
         pending_port     <= count_port;
@@ -171,8 +173,6 @@ module shaper_counters #(
 
         C_HOST: begin
           if (pending_read_port) begin
-            read_data    <= {4'd0, port_value};
-            read_done    <= 1'b1;
             read_pending <= 1'b0;
             state        <= C_IDLE;
           end else begin
@@ -181,8 +181,6 @@ module shaper_counters #(
         end
 
         C_HOST_WAIT: begin
-          read_data    <= tenant_read_data;
-          read_done    <= 1'b1;
           read_pending <= 1'b0;
           state        <= C_IDLE;
         end

@@ -1,5 +1,5 @@
 // ===========================================================================
-// shaper_mult.sv : serial 16 x 16 multiplier, four bits a cycle
+// shaper_mult.sv : serial 16 x 16 multiply-add, four bits a cycle
 // ===========================================================================
 
 module shaper_mult (
@@ -7,6 +7,7 @@ module shaper_mult (
   input  logic        start,
   input  logic [15:0] multiplier,
   input  logic [15:0] multiplicand,
+  input  logic [15:0] addend,
   output logic [31:0] product
 );
 
@@ -28,7 +29,8 @@ module shaper_mult (
 
   // ---- one radix-16 step ---------------------------------------------------
   // The three addends meet in a carry-save stage, so the step holds one
-  // carry chain.
+  // carry chain. The addend starts in the high half and enters at weight
+  // one, so the result is multiplier x multiplicand + addend.
   logic [19:0] addend_high, addend_low, addend_mid, save_sum, step_sum;
   logic [18:0] save_carry;
 
@@ -45,7 +47,7 @@ module shaper_mult (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      high       <= '0;
+      high       <= addend;
       low        <= multiplier;
       single     <= multiplicand;
       triple     <= {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};

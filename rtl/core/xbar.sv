@@ -40,10 +40,9 @@ module xbar #(
   logic [7:0][7:0]        push_taken;
   logic [7:0][7:0]        request;
   logic [7:0][7:0]        grant;
-  logic [7:0]             xfer_valid;
-  logic [7:0]             xfer_last;
+  logic [7:0][7:0]        xfer_valid;
+  logic [7:0][7:0]        xfer_last;
   logic [7:0][31:0]       xfer_data;
-  logic [7:0][7:0]        xfer_to;
   logic [7:0][7:0]        cap_drop;
 
   logic [7:0]             request_valid;
@@ -83,39 +82,29 @@ module xbar #(
       .xfer_valid   (xfer_valid[n]),
       .xfer_last    (xfer_last[n]),
       .xfer_data    (xfer_data[n]),
-      .xfer_to      (xfer_to[n]),
       .cap_drop     (cap_drop[n])
     );
   end
 
   // ---- crossbar and egress side --------------------------------------------
-  // Each ingress drives its word towards one egress at a time, so an AND-OR
-  // select replaces the 8:1 multiplexer.
+  // Each egress takes words only from the ingress port it was granted by,
+  // so its own port register selects the transfer path.
   for (genvar m = 0; m < 8; m++) begin : g_egress
     logic [7:0]        offered, granted_by;
-    logic [7:0]        valid_term, last_term;
-    logic [31:0]       data_term [8];
+    logic [7:0]        valid_from, last_from;
     logic              granted;
     logic              in_valid, in_last;
     logic [31:0]       in_data;
-    logic              sel_valid, sel_last;
-    logic [31:0]       sel_data;
+    logic [2:0]        source;
 
     for (genvar n = 0; n < 8; n++) begin : g_source
       assign offered[n]    = push_valid[n][m];
       assign granted_by[n] = grant[n][m];
-      assign valid_term[n] = xfer_valid[n] & xfer_to[n][m];
-      assign last_term[n]  = xfer_last[n] & xfer_to[n][m];
-      assign data_term[n]  = xfer_data[n] & {32{xfer_to[n][m]}};
+      assign valid_from[n] = xfer_valid[n][m];
+      assign last_from[n]  = xfer_last[n][m];
     end
 
-    assign sel_valid = |valid_term;
-    assign sel_last  = |last_term;
-
-    always_comb begin
-      sel_data = '0;
-      for (int n = 0; n < 8; n++) sel_data = sel_data | data_term[n];
-    end
+    assign source = request_port[m];
 
     // Grants, like the transfer words, cross the device and are registered
     // on arrival.
@@ -126,10 +115,10 @@ module xbar #(
         in_last  <= 1'b0;
       end else begin
         granted  <= |granted_by;
-        in_valid <= sel_valid;
-        in_last  <= sel_last;
+        in_valid <= valid_from[source];
+        in_last  <= last_from[source];
       end
-      in_data <= sel_data;
+      in_data <= xfer_data[source];
     end
 
     xbar_egress #(
@@ -170,9 +159,6 @@ module xbar #(
   endfunction
 
   logic [7:0][7:0]  cap_drop_by_egress;
-  logic [31:0]      cap_in   [8];
-  logic [31:0]      cap_out  [8];
-  logic [31:0]      hold_out [8];
 
   for (genvar m = 0; m < 8; m++) begin : g_transpose
     for (genvar n = 0; n < 8; n++) begin : g_bit
@@ -180,40 +166,66 @@ module xbar #(
     end
   end
 
-  // The drop pulses come from all over the device, so they are counted one
-  // cycle after they are registered here.
-  logic [7:0][3:0] cap_in_add, cap_out_add;
-  logic [7:0]      hold_add;
+  // The drop pulses come from all over the device, so they are registered
+  // here before they are counted. Counter k answers stat address k.
+  logic [23:0][3:0] drop_add;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cap_in_add  <= '0;
-      cap_out_add <= '0;
-      hold_add    <= '0;
-      for (int i = 0; i < 8; i++) begin
-        cap_in[i]   <= '0;
-        cap_out[i]  <= '0;
-        hold_out[i] <= '0;
-      end
+      drop_add <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        cap_in_add[i]  <= count_ones(cap_drop[i]);
-        cap_out_add[i] <= count_ones(cap_drop_by_egress[i]);
-        hold_add[i]    <= hold_drop[i];
-        cap_in[i]      <= cap_in[i]   + {28'd0, cap_in_add[i]};
-        cap_out[i]     <= cap_out[i]  + {28'd0, cap_out_add[i]};
-        hold_out[i]    <= hold_out[i] + {31'd0, hold_add[i]};
+        drop_add[i]      <= count_ones(cap_drop[i]);
+        drop_add[8 + i]  <= count_ones(cap_drop_by_egress[i]);
+        drop_add[16 + i] <= {3'd0, hold_drop[i]};
       end
     end
   end
 
+  // The low byte of each counter is held in flip-flops and the upper 24 bits
+  // in distributed RAM. A carry out of the low byte waits in a flag until a
+  // sweep, which visits one counter a cycle, adds it to the upper bits. A
+  // low byte gains at most 8 a cycle, so it carries at most once in 32
+  // cycles and the 24-cycle sweep never misses one. A read adds the waiting
+  // carry, so every read is exact.
+  logic [23:0][7:0] low;
+  logic [23:0]      carry;
+  logic [23:0]      written;
+  logic [4:0]       sweep;
+  logic [23:0]      high [32];
+  logic [23:0]      sweep_high;
+  logic [23:0]      read_high;
+  logic             read_counter;
+
   always_ff @(posedge clk) begin
-    case (stat_addr[4:3])
-      2'd0:    stat_data <= cap_in[stat_addr[2:0]];
-      2'd1:    stat_data <= cap_out[stat_addr[2:0]];
-      2'd2:    stat_data <= hold_out[stat_addr[2:0]];
-      default: stat_data <= '0;
-    endcase
+    if (rst) begin
+      low     <= '0;
+      carry   <= '0;
+      written <= '0;
+      sweep   <= '0;
+    end else begin
+      for (int k = 0; k < 24; k++) begin
+        logic [8:0] sum;
+        sum      = {1'b0, low[k]} + {5'd0, drop_add[k]};
+        low[k]   <= sum[7:0];
+        carry[k] <= sum[8] || (carry[k] && sweep != 5'(k));
+      end
+      written[sweep] <= 1'b1;
+      sweep <= (sweep == 5'd23) ? 5'd0 : sweep + 5'd1;
+    end
+  end
+
+  assign sweep_high = written[sweep] ? high[sweep] : 24'd0;
+
+  always_ff @(posedge clk) begin
+    high[sweep] <= sweep_high + {23'd0, carry[sweep]};
+  end
+
+  assign read_counter = stat_addr[4:3] != 2'd3;
+  assign read_high    = (read_counter && written[stat_addr]) ? high[stat_addr] : 24'd0;
+
+  always_ff @(posedge clk) begin
+    stat_data <= read_counter ? {read_high + {23'd0, carry[stat_addr]}, low[stat_addr]} : 32'd0;
   end
 
 endmodule

@@ -51,20 +51,21 @@ module xbar_egress #(
   // Copies waiting for this egress are held here, one queue per ingress
   // port, each entry the tenant, length and first page of a frame.
   // An entry is read only after its write pointer has moved past it.
+  // The cap keeps a queue below 33 copies, so six-bit pointers never wrap
+  // onto a full queue.
   (* no_rw_check *) logic [23:0] voq [512];
-  logic [6:0]  wr_ptr [8];
-  logic [6:0]  rd_ptr [8];
+  logic [5:0]  wr_ptr [8];
+  logic [5:0]  rd_ptr [8];
   logic [7:0]  waiting;
   logic [7:0]  offer;
   logic [2:0]  offer_pick;
   logic [2:0]  offer_next;
+  logic        pick_valid;
+  logic [2:0]  pick_port;
   logic        place_valid;
-  logic [8:0]  place_addr;
-  logic [23:0] place_copy;
   logic [2:0]  place_port;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0]  offer_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]  place_slot;
+  logic [23:0] place_copy;
   logic        voq_re;
   logic [8:0]  voq_raddr;
   logic [23:0] voq_q;
@@ -92,10 +93,12 @@ module xbar_egress #(
 
   assign offer      = offer_seen & ~push_taken & ~taken_before;
   assign offer_pick = round_robin(offer, offer_next);
-  assign offer_slot = wr_ptr[offer_pick];
 
+  // The copy is fetched one cycle after its port is chosen, so the wide
+  // select never follows the round robin. The ingress changes its copy no
+  // sooner than three cycles after it sees the acknowledgement.
   always_ff @(posedge clk) begin
-    if (place_valid) voq[place_addr] <= place_copy;
+    if (place_valid) voq[{place_port, place_slot}] <= place_copy;
     if (voq_re)      voq_q <= voq[voq_raddr];
   end
 
@@ -103,21 +106,23 @@ module xbar_egress #(
     if (rst) begin
       push_taken  <= '0;
       offer_next  <= '0;
+      pick_valid  <= 1'b0;
       place_valid <= 1'b0;
       for (int n = 0; n < 8; n++) wr_ptr[n] <= '0;
     end else begin
       push_taken  <= '0;
-      place_valid <= 1'b0;
+      pick_valid  <= offer != 8'd0;
+      place_valid <= pick_valid;
       if (offer != 8'd0) begin
-        push_taken  <= 8'd1 << offer_pick;
-        offer_next  <= offer_pick + 3'd1;
-        place_valid <= 1'b1;
+        push_taken <= 8'd1 << offer_pick;
+        offer_next <= offer_pick + 3'd1;
       end
-      if (place_valid) wr_ptr[place_port] <= wr_ptr[place_port] + 7'd1;
+      if (place_valid) wr_ptr[place_port] <= place_slot + 6'd1;
     end
-    place_port <= offer_pick;
-    place_addr <= {offer_pick, offer_slot[5:0]};
-    place_copy <= push_copy[offer_pick];
+    pick_port  <= offer_pick;
+    place_port <= pick_port;
+    place_slot <= wr_ptr[pick_port];
+    place_copy <= push_copy[pick_port];
   end
 
   // ---- scheduler -----------------------------------------------------------
@@ -132,6 +137,8 @@ module xbar_egress #(
   logic [16:0] deficit_wdata;
   logic [16:0] deficit_now;
   logic        deficit_short;
+  logic [15:0] quantum_now;
+  logic        uplink_now;
   logic [6:0]  cand_tenant;
   logic [10:0] cand_bytes;
   logic [9:0]  cand_words;
@@ -141,7 +148,7 @@ module xbar_egress #(
   logic        room_ok;
   logic        header_we;
   logic [31:0] header_word;
-  logic [6:0]  read_slot;
+  logic [5:0]  read_slot;
 
   logic [5:0]  cand_frame;
 
@@ -153,7 +160,7 @@ module xbar_egress #(
   assign read_slot    = rd_ptr[port];
   assign voq_raddr    = {port, read_slot[5:0]};
   assign header_we    = state == S_REQUEST && granted && !request_drop;
-  assign header_word  = {cand_bytes, cand_tenant, port, uplink[port], 10'd0};
+  assign header_word  = {cand_bytes, cand_tenant, port, uplink_now, 10'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,7 +228,7 @@ module xbar_egress #(
         S_REQUEST: begin
           if (granted) begin
             request_valid <= 1'b0;
-            rd_ptr[port]  <= read_slot + 7'd1;
+            rd_ptr[port]  <= read_slot + 6'd1;
             state         <= S_BUSY;
           end
         end
@@ -236,6 +243,13 @@ module xbar_egress #(
         default: state <= S_LOAD;
       endcase
     end
+
+    // Port settings are taken while the copy is captured, so the selects
+    // stay off the deficit and header paths.
+    if (state == S_CAPTURE) begin
+      quantum_now <= quantum[port];
+      uplink_now  <= uplink[port];
+    end
   end
 
   // ---- deficit store -------------------------------------------------------
@@ -248,7 +262,7 @@ module xbar_egress #(
       deficit_we = 1'b1;
     end else if (state == S_DECIDE && fresh) begin
       deficit_we    = 1'b1;
-      deficit_wdata = deficit_now + {1'b0, quantum[port]};
+      deficit_wdata = deficit_now + {1'b0, quantum_now};
     end else if (state == S_BUSY && in_last && !request_drop) begin
       deficit_we    = 1'b1;
       deficit_wdata = deficit_now - {6'd0, cand_bytes};
@@ -278,7 +292,9 @@ module xbar_egress #(
 
   // Writes pass one register on their way to the twelve blocks, which lie
   // far apart. Room is taken when the write is decided and words become
-  // readable only once they are written.
+  // readable only once they are written. A word read is returned to the
+  // room count one cycle after its read is issued, because the read side
+  // and the room count sit at opposite ends of the blocks.
   always_ff @(posedge clk) begin
     if (rst) write_valid <= 1'b0;
     else     write_valid <= queue_we;
@@ -326,7 +342,7 @@ module xbar_egress #(
       if (queue_we) wr_addr <= (wr_addr == 13'(DEPTH - 1)) ? 13'd0 : wr_addr + 13'd1;
       if (issue)    rd_addr <= (rd_addr == 13'(DEPTH - 1)) ? 13'd0 : rd_addr + 13'd1;
       used       <= used + {12'd0, write_valid} - {12'd0, issue};
-      free_words <= free_words - {12'd0, queue_we} + {12'd0, issue};
+      free_words <= free_words - {12'd0, queue_we} + {12'd0, inflight};
       inflight   <= issue;
       arriving   <= inflight;
       if (arriving) fetch_wr <= fetch_wr + 3'd1;

@@ -29,10 +29,9 @@ module xbar_ingress #(
   input  logic [7:0][16:0]    request_copy,
   output logic [7:0]          grant,
 
-  output logic                xfer_valid,
-  output logic                xfer_last,
+  output logic [7:0]          xfer_valid,
+  output logic [7:0]          xfer_last,
   output logic [31:0]         xfer_data,
-  output logic [7:0]          xfer_to,
 
   output logic [7:0]          cap_drop
 );
@@ -44,7 +43,7 @@ module xbar_ingress #(
   localparam int DISCARD_DEPTH = 16;
 
   function automatic logic [3:0] pages_of(logic [10:0] bytes);
-    return (bytes == '0) ? 4'd1 : 4'(({1'b0, bytes} + 12'd127) >> 7);
+    return (bytes == '0) ? 4'd1 : bytes[10:7] + {3'd0, bytes[6:0] != 7'd0};
   endfunction
 
   function automatic logic [8:0] words_of(logic [10:0] bytes);
@@ -140,7 +139,7 @@ module xbar_ingress #(
   // Only admitted frames take a slot. Descriptors of frames that were not
   // admitted are matched by the skip count held with the next slot.
   logic [SKIP_W+5:0] pend_start [PENDING_DEPTH];
-  logic [15:0]       pend_end   [PENDING_DEPTH];
+  logic [11:0]       pend_end   [PENDING_DEPTH];
   logic [6:0]        pend_head, pend_tail;
   logic [SKIP_W-1:0] tail_skip, head_skip_used;
 
@@ -162,6 +161,7 @@ module xbar_ingress #(
   logic [10:0] end_bytes;
   logic        admit;
   logic        tail_consume;
+  logic [SKIP_W-1:0] skip_up, skip_down;
 
   assign admit      = free_count >= 7'(ADMIT_PAGES);
   assign word_event = open && !open_trunc && open_half && (is_data || is_end);
@@ -175,8 +175,16 @@ module xbar_ingress #(
   assign link_we      = crossing && !overflow;
   assign link_page    = open_page;
 
+  // Both neighbours of the skip count are formed before the descriptor
+  // side decides, which keeps its adder off the match path.
+  assign skip_up   = tail_skip + SKIP_W'(1);
+  assign skip_down = tail_skip - SKIP_W'(1);
+
+  // A cut-short frame is never forwarded, so its length field holds its
+  // page count times 128, which pages_of turns back into the pages to free.
+  // For every other frame pages_of gives the pages it was written into.
   assign pages_after = open_pages + {3'd0, link_we};
-  assign end_bytes   = (open_trunc || overflow) ? 11'(ADMIT_PAGES * 128)
+  assign end_bytes   = (open_trunc || overflow) ? {pages_after, 7'd0}
                      : {open_entries, 1'b0} - {10'd0, entry[0] && open_entries != 10'd0};
 
   always_ff @(posedge clk) begin
@@ -187,7 +195,7 @@ module xbar_ingress #(
     end else begin
       if (is_start) begin
         if (admit) begin
-          pend_start[pend_tail[5:0]] <= {tail_skip - SKIP_W'(tail_consume), spare_page};
+          pend_start[pend_tail[5:0]] <= {tail_consume ? skip_down : tail_skip, spare_page};
           open_slot    <= pend_tail[5:0];
           pend_tail    <= pend_tail + 7'd1;
           tail_skip    <= '0;
@@ -199,14 +207,14 @@ module xbar_ingress #(
           open_half    <= 1'b0;
           open_trunc   <= 1'b0;
         end else begin
-          tail_skip <= tail_skip + SKIP_W'(1) - SKIP_W'(tail_consume);
+          tail_skip <= tail_consume ? tail_skip : skip_up;
           open      <= 1'b0;
         end
         // A START inside an open frame closes it as truncated, so its slot
         // is never left waiting for an END.
-        if (open) pend_end[open_slot] <= {open_pages, 1'b1, 11'(ADMIT_PAGES * 128)};
+        if (open) pend_end[open_slot] <= {1'b1, open_pages, 7'd0};
       end else begin
-        tail_skip <= tail_skip - SKIP_W'(tail_consume);
+        tail_skip <= tail_consume ? skip_down : tail_skip;
       end
 
       if (open && is_data && !open_trunc) begin
@@ -223,7 +231,7 @@ module xbar_ingress #(
       if (overflow) open_trunc <= 1'b1;
 
       if (open && is_end) begin
-        pend_end[open_slot] <= {pages_after, open_trunc || overflow, end_bytes};
+        pend_end[open_slot] <= {open_trunc || overflow, end_bytes};
         open <= 1'b0;
       end
     end
@@ -240,18 +248,19 @@ module xbar_ingress #(
   end
 
   // ---- descriptor queue ----------------------------------------------------
-  logic [18:0] desc_mem [DESC_DEPTH];
+  logic [14:0] desc_mem [DESC_DEPTH];
   logic [4:0]  desc_head, desc_tail;
   logic        desc_any;
   logic        desc_take;
-  logic [18:0] desc_front;
+  logic [14:0] desc_front;
 
   assign desc_any   = desc_head != desc_tail;
   assign desc_ready = !(desc_head[4] != desc_tail[4] && desc_head[3:0] == desc_tail[3:0]);
   assign desc_front = desc_mem[desc_head[3:0]];
 
   always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) desc_mem[desc_tail[3:0]] <= {desc.reason, desc.tenant, desc.egress};
+    if (desc_valid && desc_ready)
+      desc_mem[desc_tail[3:0]] <= {desc.tenant, desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -268,7 +277,7 @@ module xbar_ingress #(
   logic              pend_empty;
   logic [SKIP_W-1:0] head_skip;
   logic [5:0]        head_frame;
-  logic [15:0]       head_end;
+  logic [11:0]       head_end;
   logic              head_done;
   logic              skip_take;
   logic              frame_take;
@@ -278,9 +287,9 @@ module xbar_ingress #(
   logic [10:0]       job_bytes;
   logic [3:0]        job_pages;
   logic              job_trunc;
-  logic [3:0]        job_reason;
   logic [6:0]        job_tenant;
   logic [7:0]        job_egress;
+  logic [5:0]        fit_limit;
 
   assign pend_empty = pend_head == pend_tail;
 
@@ -322,15 +331,15 @@ module xbar_ingress #(
       job_frame  <= head_frame;
       job_bytes  <= head_end[10:0];
       job_trunc  <= head_end[11];
-      job_pages  <= head_end[15:12];
-      job_reason <= desc_front[18:15];
+      job_pages  <= pages_of(head_end[10:0]);
       job_tenant <= desc_front[14:8];
       job_egress <= desc_front[7:0];
+      fit_limit  <= 6'(CAP_PAGES) - {2'b00, pages_of(head_end[10:0])};
     end
   end
 
   // ---- reader state --------------------------------------------------------
-  typedef enum logic [1:0] {R_IDLE, R_START, R_XFER, R_WALK} reader_t;
+  typedef enum logic [2:0] {R_IDLE, R_FETCH, R_START, R_XFER, R_WALK} reader_t;
   reader_t     reader;
   logic [2:0]  accept_port;
   logic        accept_drop;
@@ -345,7 +354,6 @@ module xbar_ingress #(
   job_t        job;
   logic [7:0]  want, fits;
   logic [7:0]  job_place, job_capped;
-  logic [5:0]  fit_limit;
   logic        job_forward;
   logic        job_fire;
   logic [5:0]  voq_pages [8];
@@ -356,11 +364,10 @@ module xbar_ingress #(
   // The reader's START cycle owns the reference-count port, so a descriptor
   // waits for one cycle when they meet. The cap is judged one cycle before
   // the copies are placed, and capped space only shrinks in between.
-  assign job_forward = job_reason == tie_pkg::R_NONE && job_egress != 8'd0
+  assign job_forward = job_egress != 8'd0
                        && !job_trunc && job_bytes != 11'd0;
   assign job_free    = job == J_EMPTY;
   assign job_fire    = job == J_FIRE && reader != R_START && !discard_full;
-  assign fit_limit   = 6'(CAP_PAGES) - {2'b00, job_pages};
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -437,18 +444,20 @@ module xbar_ingress #(
   end
 
   // ---- capped space per egress ---------------------------------------------
+  // A descriptor never fires in the reader's START cycle, so one adder per
+  // egress serves both the copies placed and the copy accepted.
   logic [3:0] accept_pages;
+  logic [5:0] accept_minus;
+  logic [5:0] pages_delta;
 
-  assign accept_pages = pages_of(accept_bytes);
+  assign pages_delta = (reader == R_START) ? accept_minus : {2'b00, job_pages};
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 8; m++) begin
       if (rst)
         voq_pages[m] <= '0;
-      else if (job_fire && job_place[m])
-        voq_pages[m] <= voq_pages[m] + {2'b00, job_pages};
-      else if (reader == R_START && accept_port == 3'(m))
-        voq_pages[m] <= voq_pages[m] - {2'b00, accept_pages};
+      else if ((job_fire && job_place[m]) || (reader == R_START && accept_port == 3'(m)))
+        voq_pages[m] <= voq_pages[m] + pages_delta;
     end
   end
 
@@ -456,7 +465,8 @@ module xbar_ingress #(
   logic [3:0]  start_refs;
   logic        start_last;
   logic [2:0]  rr_next;
-  logic [16:0] chosen_copy;
+  logic        pick_valid;
+  logic [2:0]  pick_port;
   logic [7:0]  request_seen;
   logic [7:0]  request_drop_seen;
   logic [16:0] request_copy_seen [8];
@@ -489,7 +499,16 @@ module xbar_ingress #(
 
   assign eligible    = request_seen & ~grant_before & ~grant_older;
   assign rr_next     = round_robin(eligible, accept_port + 3'd1);
-  assign chosen_copy = request_copy_seen[rr_next];
+
+  // The round robin is registered before the grant. Requests only leave
+  // when granted and the reader is busy for two cycles after a grant, so a
+  // choice one cycle old is still eligible when it is used.
+  always_ff @(posedge clk) begin
+    if (rst) pick_valid <= 1'b0;
+    else     pick_valid <= eligible != 8'd0;
+    pick_port <= rr_next;
+  end
+
   assign walk_addr   = (reader == R_WALK) ? walk_page : xfer_page;
   assign xfer_offset = xfer_word[4:0];
 
@@ -553,14 +572,20 @@ module xbar_ingress #(
             walk_page <= discard_front[5:0];
             walk_left <= discard_front[9:6];
             reader    <= R_WALK;
-          end else if (eligible != 8'd0) begin
-            accept_port  <= rr_next;
-            accept_drop  <= request_drop_seen[rr_next];
-            accept_frame <= chosen_copy[5:0];
-            accept_bytes <= chosen_copy[16:6];
-            grant        <= 8'd1 << rr_next;
-            reader       <= R_START;
+          end else if (pick_valid) begin
+            accept_port <= pick_port;
+            grant       <= 8'd1 << pick_port;
+            reader      <= R_FETCH;
           end
+        end
+
+        R_FETCH: begin
+          accept_drop  <= request_drop_seen[accept_port];
+          accept_frame <= request_copy_seen[accept_port][5:0];
+          accept_bytes <= request_copy_seen[accept_port][16:6];
+          accept_pages <= pages_of(request_copy_seen[accept_port][16:6]);
+          accept_minus <= 6'd0 - {2'b00, pages_of(request_copy_seen[accept_port][16:6])};
+          reader       <= R_START;
         end
 
         R_START: begin
@@ -606,13 +631,11 @@ module xbar_ingress #(
   // ---- transfer output -----------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      xfer_valid <= 1'b0;
-      xfer_last  <= 1'b0;
-      xfer_to    <= '0;
+      xfer_valid <= '0;
+      xfer_last  <= '0;
     end else begin
-      xfer_valid <= stage_valid;
-      xfer_last  <= stage_last;
-      xfer_to    <= stage_to;
+      xfer_valid <= stage_valid ? stage_to : 8'd0;
+      xfer_last  <= stage_last ? stage_to : 8'd0;
     end
     xfer_data <= buffer_q;
   end
