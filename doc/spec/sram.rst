@@ -88,8 +88,8 @@ each other without a gap. The operations of the sequencer are listed below.
 Operation           Bus cycles        Notes
 ==================  ================  =================================================
 probe               3 reads           back to back with the next probe or a write
-WRITE_BUCKET        2 idle, 3 writes  the idle cycles turn the data bus around, the
-                                      acknowledge follows the last word by 4 cycles
+WRITE_BUCKET        2 idle, 3         the idle cycles turn the data bus around, the
+                    writes, 1 idle    acknowledge follows the last word by 4 cycles
 WRITE_OVERFLOW,     none              wait until no probe is in flight, write, then
 SET_ACTIVE,                           refresh the overflow ways' generations in 21
 LOAD_ACTIVE                           cycles before the acknowledge
@@ -99,13 +99,13 @@ A table command waits at most for the probe on the bus and is then served
 before the next probe. The mirror and the overflow ways therefore change only
 between a probe's compare and the next probe's first read (section 5.2).
 
-The read data of a probe is registered in ``sram_clk`` 8 cycles after its
+The read data of a probe is registered in ``sram_clk`` 7 cycles after its
 address register is loaded (``READ_STAGES``). The compare then takes four
 cycles. The first reads the mirror group of sixteen tenants that holds each
 bucket way's tenant, the second the tenant's own bit and the key compares,
 the third forms the match, and the fourth waits for the overflow ways, whose
 compare and first-match selection run alongside. The answer is registered in
-the next cycle. An idle controller answers a request about 24 ``sram_clk``
+the next cycle. An idle controller answers a request about 23 ``sram_clk``
 and 4 ``core_clk`` cycles after the access check hands it over. The active
 generations of the overflow ways are held in registers that the refresh
 recomputes after every command that changes the mirror or an overflow way.
@@ -125,19 +125,32 @@ with the FIFO, as section 3.9 allows.
 7.3 Interface timing budget
 ---------------------------
 
-Every SRAM output leaves through an ODDRX1F on ``sram_clk``, and the clock pin
-leaves through an ODDRX1F with ``D0`` = 0 and ``D1`` = 1. The SRAM clock
-therefore rises half a cycle after address, control and write data change,
-and both setup and hold at the SRAM get about 4 ns. Read data is captured by
-an IDDRX1F on ``sram_rd_clk``, retimed on the falling edge of
-``sram_rd_clk`` and then taken into ``sram_clk``. The figures the budget
-assumes are listed below. None of them is measured, and each must be checked
-against the board and the SRAM part that is fitted.
+Address and control leave through ODDRX1F cells on ``sram_clk`` with
+``D0`` = ``D1``, and the clock pin leaves through an ODDRX1F with ``D0`` = 0
+and ``D1`` = 1. Write data leaves from fabric registers loaded at the rising
+edge of ``sram_clk``, because the IOLOGIC of a data pin is clocked by
+``sram_rd_clk`` for the read capture. Every output therefore changes just
+after the rising edge of ``sram_clk``, and the SRAM clock rises half a cycle
+later, at the falling edge. Read data is captured by an IDDRX1F on
+``sram_rd_clk``, retimed on the falling edge of ``sram_rd_clk`` and then
+taken into ``sram_clk``.
+
+The SRAM registers address and control at its clock edge ``n``. Read data
+leaves its output register at edge ``n`` + 1 and is valid at edge ``n`` + 2,
+and write data is taken at edge ``n`` + 2, so a read and a write use the
+data bus in the same cycle. The last write word is still driven half a cycle
+after the SRAM edge that takes it, which is the edge at which a read issued
+in the next cycle would start driving. A write burst is therefore followed
+by one idle cycle.
+
+The figures the budget assumes are listed below. None of them is measured,
+and each must be checked against the board and the SRAM part that is fitted.
 
 =========================================  ==========  ==========  ==========
 Figure (assumed)                           Symbol      Min (ns)    Max (ns)
 =========================================  ==========  ==========  ==========
-ODDRX1F clock to pad, clock and data       t_out       2.0         3.0
+ODDRX1F clock to pad, clock, address and   t_out       2.0         3.0
+control
 skew between two ODDRX1F outputs           t_skew                  0.3
 board trace, each way                      t_board     0.3         0.7
 trace skew between SRAM signals                                    0.2
@@ -149,7 +162,8 @@ pad to IDDRX1F data input                  t_in        0.5         1.0
 IDDRX1F setup and hold                     t_su, t_hd  0.3, 0.5
 skew between the IDDRX1F and ODDRX1F       t_clk                   0.2
 clocks
-fabric register to pad output enable       t_oe        2.0         5.0
+fabric register to pad, data and output    t_oe        2.0         5.0
+enable
 skew between PLL_SRAM CLKOP and CLKOS                              0.3
 =========================================  ==========  ==========  ==========
 
@@ -162,8 +176,10 @@ edge at which the FPGA's output enable falls.
 ============================  ==================================================  =======
 Path                          Arithmetic                                          Margin
 ============================  ==================================================  =======
-address and write data setup  4.0 - 0.3 - 0.2 - 1.4                               2.1 ns
-address and write data hold   4.0 - 0.3 - 0.2 - 0.4                               3.1 ns
+address setup                 4.0 - 0.3 - 0.2 - 1.4                               2.1 ns
+address hold                  4.0 - 0.3 - 0.2 - 0.4                               3.1 ns
+write data setup              4.0 + 2.0 - 5.0 - 0.2 - 1.4                         -0.6 ns
+write data hold               8.0 + 2.0 - 4.0 - 3.0 - 0.2 - 0.4                   2.4 ns
 read data valid from          4.0 + 3.0 + 0.7 + 3.2 + 0.7 + 1.0 = 12.6
 read data valid until         8.0 + 4.0 + 2.0 + 0.3 + 1.0 + 0.3 + 0.5 = 16.1
 capture window                12.6 + 0.3 + 0.2 = 13.1 to 16.1 - 0.5 - 0.2 = 15.4
@@ -171,15 +187,21 @@ capture at E + 14.17, setup   14.17 - 13.1                                      
 capture at E + 14.17, hold    15.4 - 14.17                                        1.23 ns
 retime to sram_clk, setup     32.0 - (14.17 + 8.0 + 4.0) - 0.3                    5.53 ns
 retime to sram_clk, hold      (14.17 + 8.0 + 4.0) - 24.0 - 0.3                    1.87 ns
-read then write turnaround    (E + 16 + 2.0 + 0.3) - (E + 4 + 3.0 + 3.0)          8.3 ns
+read then write turnaround    (E + 24 + 2.0 + 0.3) - (E + 4 + 3.0 + 3.0)          16.3 ns
 write then read turnaround    (E + 4 + 2.0 + 0.3 + 1.0) - (E + 5.0 + 0.7)         1.6 ns
 ============================  ==================================================  =======
 
 The capture edge at ``E + 14.17`` ns is ``sram_rd_clk`` 6.17 ns (277.5
 degrees) behind ``sram_clk``, which is ``SRAM_RD_PHASE`` = 37 eighths of a
-VCO period. It lies 0.08 ns from the middle of the window. With a single
-idle cycle before a write the read-then-write turnaround margin would be
-0.3 ns, so a write burst starts with two idle cycles.
+VCO period. It lies 0.08 ns from the middle of the window.
+
+The write data setup fails by 0.6 ns over the full range of ``t_oe``. It
+holds when the routed clock-to-pad delay of the data registers is at most
+4.4 ns, which must be shown from the routed design. A write burst starts with
+two idle cycles, although one would leave 8.3 ns for the read-then-write
+turnaround. The write-then-read row assumes the idle cycle after the burst.
+Without it the SRAM would start driving 6.4 ns before the FPGA releases the
+bus.
 
 The phase was also swept in the unit testbench, with the SRAM model at
 t_co = 3.2 ns and t_doh = 1.0 ns, 3.0 ns from every ODDRX1F to the SRAM and
@@ -189,9 +211,9 @@ t_co = 3.2 ns and t_doh = 1.0 ns, 3.0 ns from every ODDRX1F to the SRAM and
 ====================  =========================================================
 SRAM_RD_PHASE         Result
 ====================  =========================================================
-0 to 7                12 passed, 0 failed
-8 to 23               5 passed, 7 failed
-24 to 47              12 passed, 0 failed
+0 to 7                13 passed, 0 failed
+8 to 23               5 passed, 8 failed
+24 to 47              13 passed, 0 failed
 ====================  =========================================================
 
 The failures from 24 down to 23 mark where the retimed word moves one
@@ -206,8 +228,8 @@ simulation, which has none of the spread of the budget above.
 The lookup budget of section 9.2 assumes three SRAM cycles a probe and four
 a host bucket write. The controller issues probes back to back, and the unit
 testbench measured 41.6 million lookups a second from eight saturated ports,
-which is the 41.67 million of three cycles a probe. A bucket write takes five
-cycles here, two idle and three writes, and a WRITE_OVERFLOW, SET_ACTIVE or
+which is the 41.67 million of three cycles a probe. A bucket write takes six
+cycles here, two idle, three writes and one idle, and a WRITE_OVERFLOW, SET_ACTIVE or
 LOAD_ACTIVE stops probes for at most 42 cycles while the pipeline drains and
 the overflow generations are refreshed. The corrected figures are listed
 below.
@@ -217,9 +239,9 @@ Item                                            Cycles/s        Share of 125 M
 ==============================================  ==============  ===============
 Available at 70% efficiency                     87.5 M          70.0%
 Probes, 23.81 M x 3                             71.4 M          57.1%
-Host bucket writes, at most 130 k/s x 5         0.65 M          0.5%
+Host bucket writes, at most 130 k/s x 6         0.78 M          0.6%
 Overflow writes, at most 195 k/s x 42           8.2 M           6.6%
-Total used                                      80.3 M          64.2%
+Total used                                      80.4 M          64.3%
 ==============================================  ==============  ===============
 
 An overflow write is four QSPI register writes, so it cannot come faster than

@@ -6,7 +6,7 @@ module sram_ctrl
   import tie_pkg::*;
 #(
   parameter int HOLDOFF     = 512,
-  parameter int READ_STAGES = 8
+  parameter int READ_STAGES = 7
 ) (
   input  logic                              sram_clk,
   input  logic                              sram_rd_clk,
@@ -255,13 +255,15 @@ module sram_ctrl
   logic       refresh_start, refresh_busy, apply_register, overflow_write;
 
   // The bus is free from the next cycle on when it idles now or ends a read
-  // burst now, so probes follow each other without a gap.
+  // burst now, so probes follow each other without a gap. A write burst is
+  // followed by one idle cycle, because the last write word is held on the
+  // pins half a cycle past the SRAM edge at which a read would start driving.
   // The waiting flags are registered and so one cycle late. A started
   // command is never started twice, because the cycle after a start is never
   // one that frees the bus.
   logic waiting_write, waiting_register, probe_allowed;
 
-  assign bus_free_next  = (state == S_IDLE) || (state == S_READ2) || (state == S_WRITE2);
+  assign bus_free_next  = (state == S_IDLE) || (state == S_READ2);
   assign start_write    = bus_free_next && waiting_write;
   assign start_register = bus_free_next && waiting_register;
   assign issue_probe    = bus_free_next && !waiting_write && !waiting_register &&
@@ -270,7 +272,7 @@ module sram_ctrl
   always_comb begin
     state_next = state;
     case (state)
-      S_IDLE, S_READ2, S_WRITE2: begin
+      S_IDLE, S_READ2: begin
         if (start_write)         state_next = S_TURN0;
         else if (start_register) state_next = S_DRAIN;
         else if (issue_probe)    state_next = S_READ0;
@@ -282,6 +284,7 @@ module sram_ctrl
       S_TURN1:  state_next = S_WRITE0;
       S_WRITE0: state_next = S_WRITE1;
       S_WRITE1: state_next = S_WRITE2;
+      S_WRITE2: state_next = S_IDLE;
       S_DRAIN:  if (probes_in_flight == '0) state_next = S_REFRESH;
       S_REFRESH: if (!refresh_busy && !refresh_start) state_next = S_ACK;
       S_ACK:    state_next = S_IDLE;

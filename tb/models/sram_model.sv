@@ -4,10 +4,11 @@
 
 `timescale 1ns / 1ps
 
-// Address and control are registered at the rising edge. Read data is driven
-// after the second rising edge that follows, write data is taken at the
-// second rising edge that follows. OE_N acts at once. Reads see every write
-// whose address came earlier, as the real part forwards pending writes.
+// Address and control are registered at the rising edge. Read data leaves
+// the output register at the next rising edge and is sampled at the second,
+// and write data is taken at the second rising edge, so a read and a write
+// hold the data bus in the same cycle. OE_N acts at once. Reads see every
+// write whose address came earlier, as the real part forwards pending writes.
 module sram_model #(
   parameter real T_CO      = 3.2,
   parameter real T_DOH     = 1.0,
@@ -40,12 +41,11 @@ module sram_model #(
 
   // ---- pipeline ----------------------------------------------------------
   // Stage 1 holds the operation of the last edge, stage 2 the one before.
-  logic        read1, read2, write1, write2;
+  logic        read1, write1, write2;
   logic [18:0] addr1, addr2;
 
   initial begin
     read1  = 1'b0;
-    read2  = 1'b0;
     write1 = 1'b0;
     write2 = 1'b0;
     addr1  = '0;
@@ -145,11 +145,10 @@ module sram_model #(
       memory[addr2] = dq;
     end
 
-    // read data of the operation two edges back
-    if (read2)           drive_word(memory[addr2]);
+    // read data of the operation one edge back, after any write above
+    if (read1)           drive_word(memory[addr1]);
     else if (out_enable) release_bus();
 
-    read2  = read1;
     write2 = write1;
     addr2  = addr1;
 

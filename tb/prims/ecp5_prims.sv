@@ -67,7 +67,6 @@ module ODDRX1F #(
 
   logic high_half = 1'b0;
   logic low_next  = 1'b0;
-  logic low_half  = 1'b0;
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin
@@ -79,12 +78,10 @@ module ODDRX1F #(
     end
   end
 
-  always @(negedge SCLK or posedge RST) begin
-    if (RST) low_half <= 1'b0;
-    else     low_half <= low_next;
-  end
-
-  assign Q = SCLK ? high_half : low_half;
+  // The low half is taken from the register loaded at the rising edge. A
+  // second register loaded at the falling edge would show the previous D1
+  // for one delta there, which is where the forwarded SRAM clock rises.
+  assign Q = SCLK ? high_half : low_next;
 
 endmodule
 
@@ -121,9 +118,24 @@ module DELAYF #(
 
   initial delayed = 1'b0;
 
-  always @(A) delayed <= #(steps * STEP_NS) A;
+  // Each edge is carried by its own process with the value taken at the
+  // edge, because Verilator reads the right-hand side of an intra-assignment
+  // delay when the delay ends. At zero steps A passes straight through.
+  task automatic delay_edge(input logic value, input real delay_ns);
+    fork
+      begin
+        #(delay_ns);
+        delayed = value;
+      end
+    join_none
+  endtask
 
-  assign Z = delayed;
+  always @(A) begin
+    if (steps != 0) delay_edge(A, steps * STEP_NS);
+    else            delayed = A;
+  end
+
+  assign Z = (steps == 0) ? A : delayed;
 
 endmodule
 

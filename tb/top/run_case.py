@@ -393,10 +393,7 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
 # A testbench failure listed here is reported and recorded but does not fail
 # the case, while its cause is open in the README's known issues. The
 # checker's comparison with the reference model must still pass.
-KNOWN_MISSES = [
-    (r"timing or protocol errors at the SRAM pins$",
-     "the SRAM controller is aligned to a race in the ODDRX1F simulation model"),
-]
+KNOWN_MISSES = []
 
 
 def known_miss(line):

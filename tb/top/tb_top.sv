@@ -99,9 +99,30 @@ module tb_top #(
   logic sram_driving;
   int   sram_errors;
 
+  // board delays as in the SRAM unit bench
+  localparam real BOARD_OUT_NS = 3.0;
+  localparam real BOARD_IN_NS  = 1.25;
+  wire         clk_board, ce_n_board, we_n_board, adv_board, oe_n_board;
+  wire  [18:0] a_board;
+  wire  [35:0] dq_board;
+  logic [35:0] fpga_value_board, sram_value_board;
+  logic        fpga_drive_board, sram_drive_board;
+  assign #(BOARD_OUT_NS * 1.0ns) clk_board  = sram_clk;
+  assign #(BOARD_OUT_NS * 1.0ns) a_board    = sram_a;
+  assign #(BOARD_OUT_NS * 1.0ns) ce_n_board = sram_ce_n;
+  assign #(BOARD_OUT_NS * 1.0ns) we_n_board = sram_we_n;
+  assign #(BOARD_OUT_NS * 1.0ns) adv_board  = sram_adv_ld_n;
+  assign #(BOARD_OUT_NS * 1.0ns) oe_n_board = sram_oe_n;
+  assign #(BOARD_OUT_NS * 1.0ns) fpga_drive_board = u_dut.u_shell.u_sram_ctrl.u_phy.drive;
+  assign #(BOARD_OUT_NS * 1.0ns) fpga_value_board = sram_dq;
+  assign #(BOARD_IN_NS * 1.0ns)  sram_drive_board = sram_driving;
+  assign #(BOARD_IN_NS * 1.0ns)  sram_value_board = dq_board;
+  assign dq_board = fpga_drive_board ? fpga_value_board : 'z;
+  assign sram_dq  = sram_drive_board ? sram_value_board : 'z;
+
   sram_model u_sram (
-    .clk(sram_clk), .a(sram_a), .dq(sram_dq), .ce_n(sram_ce_n), .we_n(sram_we_n),
-    .adv_ld_n(sram_adv_ld_n), .oe_n(sram_oe_n), .driving(sram_driving),
+    .clk(clk_board), .a(a_board), .dq(dq_board), .ce_n(ce_n_board), .we_n(we_n_board),
+    .adv_ld_n(adv_board), .oe_n(oe_n_board), .driving(sram_driving),
     .errors(sram_errors));
 
   qspi_host u_host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));

@@ -15,7 +15,7 @@ faults=(
   "output enable never released :: sram_ctrl.sv :: s/pin_drive      <= write_valid3;/pin_drive      <= write_valid3 || pin_drive;/"
   "overflow ways ignored :: sram_ctrl.sv :: s/end else if (overflow_hit) begin/end else if (1'b0) begin/"
   "source generation from the request :: sram_ctrl.sv :: s/result.gen          = p.kind ? p.gen : group\[way\[WAY_TENANT_LO +: 4\]\];/result.gen          = p.gen;/"
-  "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 8/parameter int READ_STAGES = 9/"
+  "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 7/parameter int READ_STAGES = 8/"
   "quiesce inside a burst :: sram_ctrl.sv :: s/quiesced <= quiesce_seen \&\& (state == S_IDLE) \&\& (write_settle == '0) \&\&/quiesced <= quiesce_seen \&\&/"
   "overflow generations not refreshed :: overflow_ways.sv :: s/      if (gen_valid) begin/      if (1'b0) begin/"
 )

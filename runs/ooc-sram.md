@@ -85,3 +85,68 @@ fed from one register to sixteen comparators. Its margin is 0.46 ns at
 
 Seeds 2 and 3 were not run. The SRAM pin budget and the I/O cell paths are
 not in these figures.
+
+## Read and write alignment at the SRAM pins
+
+The ODDRX1F model in `tb/prims/ecp5_prims.sv` took its low half from a
+register loaded at the falling edge of SCLK, so at that edge it showed the
+previous cycle's D1 for one delta. The forwarded SRAM clock rises at that
+edge. The top-level testbench connects the SRAM model to the pins without
+delay, so the model saw the previous address there and reported control
+hold errors. The unit testbench was not affected, because its delayed board
+nets filter a pulse of zero width. The model now takes the low half from the
+register loaded at the rising edge, which is how the cell behaves with
+D0 = D1. DELAYF now carries each input edge in its own process with the value
+taken at the edge, and passes its input straight through at zero steps.
+
+Comparing the SRAM model with a pipelined SRAM without turnaround cycles
+showed a second fault. The model drove read data after the second edge
+following the address, so its reads came one cycle later than the part's,
+whose read data is sampled at the second edge, the same edge at which write
+data is taken. The controller was aligned to the model, so on the board every
+probe would have taken the word of the following cycle. The model now drives
+read data after the first edge, `READ_STAGES` goes from 8 to 7, and a write
+burst is followed by one idle cycle. That idle cycle is needed because the
+last write word stays on the pins for half a cycle after the SRAM edge at
+which a read issued in the next cycle would start to drive.
+
+The top-level testbench still has no board delays. The read data window then
+starts 4.25 ns earlier than in the unit testbench, and `SRAM_RD_PHASE` = 37
+samples the word while it is still changing. The runs below with board
+delays used a copy of `tb/top/tb_top.sv` with the delays of the unit
+testbench (3.0 ns out, 1.25 ns back) between the pins and the SRAM model.
+
+| Run | Before | After |
+|---|---|---|
+| `tb/unit/sram/run.sh` | 13 passed, 0 failed | 13 passed, 0 failed |
+| same, corrected SRAM model with `READ_STAGES` = 8 | not run | 5 passed, 8 failed |
+| same, corrected SRAM model without the idle cycle after a write | not run | 12 passed, 1 failed (`sram_pins`, bus driven from both ends in 40 half cycles) |
+| read-phase sweep, `+phase=0` to `47` | not rerun | 0 to 7 and 24 to 47 pass, 8 to 23 give 5 passed, 8 failed |
+| smoke, top-level testbench as committed, no board delays | not run | tag 117 passed, 27 failed, tunnel 165 passed, 27 failed, every lookup misses, no SRAM pin error |
+| smoke, with board delays | not run | tag 148 passed, 0 failed, tunnel 196 passed, 0 failed, no SRAM pin error |
+| mid_update, with board delays | not run | tag 849 passed, 0 failed, tunnel 883 passed, 0 failed, no SRAM pin error |
+| `make -C tb/unit/mac icarus` | not run | 63 passed and 17 passed, 0 failed |
+| `make -C tb/unit/shell icarus` | not run | 52, 42, 17, 10 and 27 passed, 0 failed |
+
+The two runs with a planted fault show that the unit testbench catches a read
+capture one cycle late and a write burst without its idle cycle. The
+top-level runs used the RTL of the core as it stood in the work tree.
+
+The top-level testbench must get the board delays before its SRAM cases can
+pass at the committed phase. `tb/unit/sram/faults.sh` still plants
+`READ_STAGES = 9` by replacing `READ_STAGES = 8`, which no longer matches.
+
+The out-of-context run of `tb/unit/sram/ooc.sh` was repeated after this
+change on seed 1 only. It used 5,668 TRELLIS_COMB, 5,144 TRELLIS_FF and 274
+TRELLIS_RAMW cells, and every clock still meets its target.
+
+```
+Info: Max frequency for clock 'sram_rd_clk': 362.84 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock    'core_clk': 271.52 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock    'host_clk': 228.26 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock    'sram_clk': 184.81 MHz (PASS at 167.00 MHz)
+```
+
+The write data setup at the SRAM depends on the routed clock-to-pad delay of
+the data registers (section 7.3 of the specification), which no run has
+shown yet.
