@@ -1,24 +1,19 @@
 // ===========================================================================
-// crc_engine.sv : two Ethernet CRC-32 states over one data path
+// crc_engine.sv : Ethernet CRC-32, 16 bits a cycle
 // ===========================================================================
 
 module crc_engine (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        preset,
+  input  logic        in_valid,
+  input  logic        in_first,
+  input  logic        in_last,
+  input  logic        in_half,
   input  logic [15:0] in_data,
 
-  input  logic        new_valid,
-  input  logic        new_last,
-  input  logic        new_half,
-  input  logic        check_valid,
-  input  logic        check_last,
-
-  output logic        new_done,
-  output logic [31:0] new_crc,
-  output logic        check_done,
-  output logic [31:0] check_crc
+  output logic        out_valid,
+  output logic [31:0] out_crc
 );
 
   localparam logic [31:0] POLY = 32'hEDB88320;
@@ -37,68 +32,49 @@ module crc_engine (
   endfunction
 
   // ---- data terms, one stage ahead -----------------------------------------
-  // Both states see the same word in any cycle in which both take one, so
-  // the data terms are built once. The states are preset to the initial
-  // value before the first word, which keeps it out of the terms.
-  logic        new_word, new_end, new_byte;
-  logic        check_word, check_end;
-  logic [31:0] word_terms, byte_terms;
+  logic        word_valid, word_first, word_last, word_half;
+  logic [31:0] word_terms;
+  logic [7:0]  word_byte;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      new_word   <= 1'b0;
-      check_word <= 1'b0;
+      word_valid <= 1'b0;
     end else begin
-      new_word   <= new_valid;
-      check_word <= check_valid;
+      word_valid <= in_valid;
     end
-    new_end    <= new_last;
-    new_byte   <= new_half;
-    check_end  <= check_last;
-    word_terms <= crc_word(32'd0, in_data);
-    byte_terms <= crc_byte(32'd0, in_data[15:8]);
+    word_first <= in_first;
+    word_last  <= in_last;
+    word_half  <= in_half;
+    word_byte  <= in_data[15:8];
+    word_terms <= in_first ? (crc_word(INIT, 16'd0) ^ crc_word(32'd0, in_data))
+                           : crc_word(32'd0, in_data);
   end
 
-  // ---- state loops ---------------------------------------------------------
-  // Only state terms and the registered data terms meet here. The check
-  // takes a trailing byte as a whole word with a zero low byte, and its
-  // result is compared against the residue carried through that byte.
-  logic [31:0] new_state, check_state;
+  // ---- state loop ----------------------------------------------------------
+  // Only state terms and the registered data terms meet here.
+  logic [31:0] state;
 
   always_ff @(posedge clk) begin
-    if (preset)
-      new_state <= INIT;
-    else if (new_word && !new_byte)
-      new_state <= crc_word(new_state, 16'd0) ^ word_terms;
-
-    if (preset)
-      check_state <= INIT;
-    else if (check_word)
-      check_state <= crc_word(check_state, 16'd0) ^ word_terms;
+    if (word_valid && !word_half)
+      state <= word_first ? word_terms : (crc_word(state, 16'd0) ^ word_terms);
   end
 
-  // ---- trailing byte and results -------------------------------------------
-  // A single trailing byte can only end a frame, so it is folded in outside
-  // the loop.
-  logic        new_pending, new_last_byte, check_pending;
-  logic [31:0] new_half_crc;
+  // ---- trailing byte and result --------------------------------------------
+  logic        result_pending, result_half;
+  logic [31:0] half_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      new_pending   <= 1'b0;
-      new_done      <= 1'b0;
-      check_pending <= 1'b0;
-      check_done    <= 1'b0;
+      result_pending <= 1'b0;
+      out_valid      <= 1'b0;
     end else begin
-      new_pending   <= new_word && new_end;
-      new_done      <= new_pending;
-      check_pending <= check_word && check_end;
-      check_done    <= check_pending;
+      result_pending <= word_valid && word_last;
+      out_valid      <= result_pending;
     end
-    new_last_byte <= new_byte;
-    new_half_crc  <= crc_byte(new_state, 8'd0) ^ byte_terms;
-    if (new_pending)   new_crc   <= new_last_byte ? new_half_crc : new_state;
-    if (check_pending) check_crc <= check_state;
+    result_half <= word_half;
+    half_result <= crc_byte(word_first ? INIT : state, word_byte);
+    if (result_pending)
+      out_crc <= result_half ? half_result : state;
   end
 
 endmodule
