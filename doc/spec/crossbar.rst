@@ -88,15 +88,16 @@ dropped, is freed by walking its page chain, one page a cycle.
 4.8.2 Virtual output queues
 ...........................
 
-Each egress port keeps eight queues of up to 64 copies, one for each
-ingress port, in one DP16KD block beside the twelve of its egress queue. An
-entry holds the frame's tenant, stored length and first page. The ingress buffer offers the copies of a forwarded
+Each egress port keeps eight queues of up to 64 copies, one for each ingress
+port, in one DP16KD block beside the twelve of its egress queue. An entry
+holds the frame's tenant, stored length, first page and the number of queue
+words the copy needs. The ingress buffer offers the copies of a forwarded
 frame to every egress port of its mask at once. Each egress takes one offer
 a cycle, choosing among the ingress ports by round robin, reads the chosen
 copy in the next cycle and writes it to its queue in the cycle after that.
 The next descriptor of that ingress waits until every copy of the current
-one has been taken. Copies from one ingress port therefore enter each queue in
-frame order, and since every queue and every egress queue is first in,
+one has been taken. Copies from one ingress port therefore enter each queue
+in frame order, and since every queue and every egress queue is first in,
 first out, frames from one ingress port to one egress port leave in the
 order they arrived.
 
@@ -116,14 +117,14 @@ deficit. An empty queue clears its deficit. A quantum of zero stops the
 port's traffic, so the host must program at least 1.
 
 An ingress buffer has one read port and serves one transfer at a time. When
-it is idle it grants one of the egress ports that request it, by round
-robin starting after the egress it served last. The round robin is
-evaluated in every cycle on the requests seen in the cycle before, and the
-copy's length and first page are taken from the granted egress in the cycle
-after the grant. A frame that is waiting to be freed goes first, because it
-returns pages. Each transfer moves the
-copy's words on consecutive cycles, so it never pauses, and the egress
-writes the egress header (section 3.12) in front of it.
+it is idle it grants one of the egress ports that request it, by round robin
+starting after the egress it served last. The round robin is evaluated in
+every cycle on the requests seen in the cycle before, and the copy's length
+and first page are taken from the granted egress in the cycle after the
+grant. A frame that is waiting to be freed goes first, because it returns
+pages. Each transfer moves the copy's words on consecutive cycles, so it
+never pauses, and the egress writes the egress header (section 3.12) in
+front of it.
 
 The scheme cannot deadlock. An egress requests exactly one ingress port at
 a time and holds nothing while it waits. An ingress port never waits for an
@@ -149,13 +150,13 @@ later frames are refused and dropped as BUFFER_FULL against that port only.
 4.8.4 Egress queue
 ..................
 
-Each egress queue is 24 KB, 6,144 words of 32 bits in twelve DP16KD blocks.
-A copy of ``L`` bytes takes one header word and ``ceil(L/4)`` frame words,
-and it is requested only when that many words are free. A word read towards
-the editor is counted free one cycle after its read. The queue is read
-16 bits a cycle towards the editor. The two halves of the header word come
-first, with ``sof`` on the first, and the frame follows with ``eof`` and
-``odd`` on its last half word.
+Each egress queue is 24 KB, 6,144 words of 32 bits in three banks of four
+DP16KD blocks. A copy of ``L`` bytes takes one header word and ``ceil(L/4)``
+frame words, and it is requested only when that many words are free. A word
+read towards the editor is counted free one cycle after its read. The queue
+is read 16 bits a cycle towards the editor. The two halves of the header
+word come first, with ``sof`` on the first, and the frame follows with
+``eof`` and ``odd`` on its last half word.
 
 4.8.5 Hold bound
 ................

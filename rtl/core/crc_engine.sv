@@ -1,19 +1,24 @@
 // ===========================================================================
-// crc_engine.sv : Ethernet CRC-32, 16 bits a cycle
+// crc_engine.sv : two Ethernet CRC-32 states over one data path
 // ===========================================================================
 
 module crc_engine (
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        in_valid,
-  input  logic        in_first,
-  input  logic        in_last,
-  input  logic        in_half,
+  input  logic        preset,
   input  logic [15:0] in_data,
 
-  output logic        out_valid,
-  output logic [31:0] out_crc
+  input  logic        new_valid,
+  input  logic        new_last,
+  input  logic        new_half,
+  input  logic        check_valid,
+  input  logic        check_last,
+
+  output logic        new_done,
+  output logic [31:0] new_crc,
+  output logic        check_done,
+  output logic [31:0] check_crc
 );
 
   localparam logic [31:0] POLY = 32'hEDB88320;
@@ -32,49 +37,68 @@ module crc_engine (
   endfunction
 
   // ---- data terms, one stage ahead -----------------------------------------
-  logic        word_valid, word_first, word_last, word_half;
-  logic [31:0] word_terms;
-  logic [7:0]  word_byte;
+  // Both states see the same word in any cycle in which both take one, so
+  // the data terms are built once. The states are preset to the initial
+  // value before the first word, which keeps it out of the terms.
+  logic        new_word, new_end, new_byte;
+  logic        check_word, check_end;
+  logic [31:0] word_terms, byte_terms;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid <= 1'b0;
+      new_word   <= 1'b0;
+      check_word <= 1'b0;
     end else begin
-      word_valid <= in_valid;
+      new_word   <= new_valid;
+      check_word <= check_valid;
     end
-    word_first <= in_first;
-    word_last  <= in_last;
-    word_half  <= in_half;
-    word_byte  <= in_data[15:8];
-    word_terms <= in_first ? (crc_word(INIT, 16'd0) ^ crc_word(32'd0, in_data))
-                           : crc_word(32'd0, in_data);
+    new_end    <= new_last;
+    new_byte   <= new_half;
+    check_end  <= check_last;
+    word_terms <= crc_word(32'd0, in_data);
+    byte_terms <= crc_byte(32'd0, in_data[15:8]);
   end
 
-  // ---- state loop ----------------------------------------------------------
-  // Only state terms and the registered data terms meet here.
-  logic [31:0] state;
+  // ---- state loops ---------------------------------------------------------
+  // Only state terms and the registered data terms meet here. The check
+  // takes a trailing byte as a whole word with a zero low byte, and its
+  // result is compared against the residue carried through that byte.
+  logic [31:0] new_state, check_state;
 
   always_ff @(posedge clk) begin
-    if (word_valid && !word_half)
-      state <= word_first ? word_terms : (crc_word(state, 16'd0) ^ word_terms);
+    if (preset)
+      new_state <= INIT;
+    else if (new_word && !new_byte)
+      new_state <= crc_word(new_state, 16'd0) ^ word_terms;
+
+    if (preset)
+      check_state <= INIT;
+    else if (check_word)
+      check_state <= crc_word(check_state, 16'd0) ^ word_terms;
   end
 
-  // ---- trailing byte and result --------------------------------------------
-  logic        result_pending, result_half;
-  logic [31:0] half_result;
+  // ---- trailing byte and results -------------------------------------------
+  // A single trailing byte can only end a frame, so it is folded in outside
+  // the loop.
+  logic        new_pending, new_last_byte, check_pending;
+  logic [31:0] new_half_crc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      result_pending <= 1'b0;
-      out_valid      <= 1'b0;
+      new_pending   <= 1'b0;
+      new_done      <= 1'b0;
+      check_pending <= 1'b0;
+      check_done    <= 1'b0;
     end else begin
-      result_pending <= word_valid && word_last;
-      out_valid      <= result_pending;
+      new_pending   <= new_word && new_end;
+      new_done      <= new_pending;
+      check_pending <= check_word && check_end;
+      check_done    <= check_pending;
     end
-    result_half <= word_half;
-    half_result <= crc_byte(word_first ? INIT : state, word_byte);
-    if (result_pending)
-      out_crc <= result_half ? half_result : state;
+    new_last_byte <= new_byte;
+    new_half_crc  <= crc_byte(new_state, 8'd0) ^ byte_terms;
+    if (new_pending)   new_crc   <= new_last_byte ? new_half_crc : new_state;
+    if (check_pending) check_crc <= check_state;
   end
 
 endmodule

@@ -32,12 +32,38 @@ module editor
   localparam int          INS          = ins_bytes(VARIANT);
   localparam int          INSERT_WORDS = INS / 2;
   localparam logic [31:0] RESIDUE      = 32'hDEBB20E3;
+  localparam logic [31:0] POLY         = 32'hEDB88320;
   localparam int          FIFO_DEPTH   = 16;
+
+  // The residue after one more zero byte, which is what the check holds at
+  // the end of a copy of odd length.
+  function automatic logic [31:0] odd_residue(input logic [31:0] residue);
+    logic [31:0] value;
+    value = residue;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      value = value[0] ? ((value >> 1) ^ POLY) : (value >> 1);
+    return value;
+  endfunction
 
   // Strip removes words 6 to 9 (tag) or 0 to 11 (outer header). Insert
   // places its words after word 5 (tag) or before word 0 (outer header).
   localparam int STRIP_FIRST = (VARIANT == VARIANT_TUNNEL) ? 0 : 6;
   localparam int INSERT_AT   = (VARIANT == VARIANT_TUNNEL) ? 0 : 6;
+
+  // The stripped words as a table over word_index, so the test is a LUT
+  // and not a subtract and compare in series. The position is unsigned, so
+  // the subtraction wraps below STRIP_FIRST as it does on word_index.
+  function automatic logic [31:0] strip_region_table();
+    logic [31:0] region;
+    logic [10:0] position;
+    for (int index = 0; index < 32; index++) begin
+      position      = 11'(index);
+      region[index] = ((position - 11'(STRIP_FIRST)) < 11'(INSERT_WORDS));
+    end
+    return region;
+  endfunction
+
+  localparam logic [31:0] STRIP_REGION = strip_region_table();
 
   typedef enum logic [2:0] {
     S_HEAD0, S_HEAD1, S_INSERT, S_BODY, S_PAD, S_END
@@ -56,11 +82,10 @@ module editor
   logic [10:0] frame_length;
   logic [6:0]  frame_tenant;
   logic [2:0]  frame_ingress;
-  logic [9:0]  payload_words;
   logic        payload_half;
-  logic [10:0] last_payload_index;
-  logic [10:0] last_word_index;
-  logic [10:0] word_index;
+  logic [11:0] words_left;
+  logic        left_zero, left_positive;
+  logic [4:0]  word_index;
   logic [4:0]  insert_index;
   logic        frame_bad, frame_ended;
 
@@ -122,73 +147,70 @@ module editor
   logic        take;
   logic [15:0] body_word;
   logic        body_step, in_strip_region, is_payload, is_half;
-  logic        payload_first, insert_step, first_from_insert, insert_point;
+  logic        insert_step, insert_point;
 
   assign take        = eg_valid && eg_ready;
   assign body_word   = (state == S_PAD) ? 16'h0000 : eg_data;
   assign body_step   = (state == S_BODY && take) || (state == S_PAD && space_ok);
   assign insert_step = (state == S_INSERT) && space_ok;
 
-  assign in_strip_region = (mode == M_STRIP) &&
-                           ((word_index - 11'(STRIP_FIRST)) < 11'(INSERT_WORDS));
+  // words_left counts down to the last word holding payload, so every
+  // length test is against zero. word_index only has to reach the end of
+  // the tag or outer header, and it stops at 31.
+  assign left_zero     = (words_left == 12'd0);
+  assign left_positive = !words_left[11] && !left_zero;
+
+  assign in_strip_region = (mode == M_STRIP) && STRIP_REGION[word_index];
   assign is_payload = (mode == M_INSERT || mode == M_STRIP) && !in_strip_region &&
-                      (word_index < {1'b0, payload_words});
-  assign is_half    = (mode == M_INSERT || mode == M_STRIP) && payload_half &&
-                      (word_index == {1'b0, payload_words});
+                      (payload_half ? left_positive : !words_left[11]);
+  assign is_half    = (mode == M_INSERT || mode == M_STRIP) && payload_half && left_zero;
 
-  assign first_from_insert = (mode == M_INSERT) && (INSERT_AT == 0);
   assign insert_point      = (mode == M_INSERT) && (INSERT_AT != 0) &&
-                             (word_index == 11'(INSERT_AT - 1));
-
-  always_comb begin
-    if (mode == M_STRIP)
-      payload_first = (word_index == 11'(STRIP_FIRST == 0 ? INSERT_WORDS : 0));
-    else
-      payload_first = !first_from_insert && (word_index == 11'd0);
-  end
+                             (word_index == 5'(INSERT_AT - 1));
 
   // ---- CRC engines ---------------------------------------------------------
-  logic        new_valid, new_first, new_last, new_half;
+  // The new FCS covers every output word before the FCS, and the check
+  // covers every received word of an edited copy. In a cycle where both
+  // take a word it is the same word, so they share one data path.
+  logic        crc_preset;
+  logic        new_valid, new_last, new_half;
   logic [15:0] new_data;
-  logic        check_valid, check_first, check_last, check_half;
+  logic        check_valid, check_last, check_half;
+  logic [15:0] crc_data;
   logic        new_done, check_done;
   logic [31:0] new_crc, check_crc;
 
   always_comb begin
     new_valid = 1'b0;
-    new_first = 1'b0;
     new_last  = 1'b0;
     new_half  = 1'b0;
     new_data  = body_word;
     if (insert_step) begin
       new_valid = 1'b1;
-      new_first = first_from_insert && (insert_index == 5'd0);
       new_data  = insert_word;
     end else if (body_step && (is_payload || is_half)) begin
       new_valid = 1'b1;
-      new_first = payload_first;
-      new_last  = (word_index == last_payload_index);
+      new_last  = left_zero;
       new_half  = is_half;
     end
   end
 
+  assign crc_preset  = (state == S_HEAD1) && take;
   assign check_valid = (state == S_BODY) && take &&
                        (mode == M_INSERT || mode == M_STRIP);
-  assign check_first = (word_index == 11'd0);
   assign check_last  = eg_eof;
   assign check_half  = eg_eof && eg_odd;
 
-  crc_engine u_new_crc (
-    .clk(clk), .rst(rst),
-    .in_valid(new_valid), .in_first(new_first), .in_last(new_last),
-    .in_half(new_half), .in_data(new_data),
-    .out_valid(new_done), .out_crc(new_crc));
+  // A trailing byte reaches the check with a zero low byte, unless the new
+  // FCS takes the same word, which only a copy cut short does, and that copy
+  // is sent bad whatever the check finds.
+  assign crc_data = (check_half && !new_valid) ? {new_data[15:8], 8'h00} : new_data;
 
-  crc_engine u_check_crc (
-    .clk(clk), .rst(rst),
-    .in_valid(check_valid), .in_first(check_first), .in_last(check_last),
-    .in_half(check_half), .in_data(eg_data),
-    .out_valid(check_done), .out_crc(check_crc));
+  crc_engine u_crc (
+    .clk(clk), .rst(rst), .preset(crc_preset), .in_data(crc_data),
+    .new_valid(new_valid), .new_last(new_last), .new_half(new_half),
+    .check_valid(check_valid), .check_last(check_last),
+    .new_done(new_done), .new_crc(new_crc), .check_done(check_done), .check_crc(check_crc));
 
   // ---- frame sequencer -----------------------------------------------------
   logic        new_ready, check_ready, check_good;
@@ -218,8 +240,9 @@ module editor
         S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
 
         S_HEAD1: if (take) begin
-          word_index  <= '0;
-          insert_index   <= '0;
+          word_index   <= '0;
+          words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
+          insert_index <= '0;
           frame_bad   <= 1'b0;
           frame_ended <= 1'b0;
           mode       <= next_mode;
@@ -240,10 +263,11 @@ module editor
         end
 
         S_BODY: if (take) begin
-          word_index <= word_index + 11'd1;
+          if (word_index != 5'd31) word_index <= word_index + 5'd1;
+          words_left <= words_left - 12'd1;
           if (eg_eof) begin
             frame_ended <= 1'b1;
-            if (eg_err || word_index != last_word_index)
+            if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
               frame_bad <= 1'b1;
           end
           if (mode == M_PASS || mode == M_DISCARD) begin
@@ -251,17 +275,18 @@ module editor
           end else if (insert_point) begin
             state <= S_INSERT;
           end else if (eg_eof) begin
-            if (word_index < last_payload_index) state <= S_PAD;
+            if (left_positive) state <= S_PAD;
             else                                 state <= S_END;
           end
         end
 
         // Missing words of a short frame are sent as zeros with a bad FCS.
         S_PAD: if (space_ok) begin
-          word_index <= word_index + 11'd1;
+          if (word_index != 5'd31) word_index <= word_index + 5'd1;
+          words_left <= words_left - 12'd1;
           if (insert_point)
             state <= S_INSERT;
-          else if (word_index == last_payload_index)
+          else if (left_zero)
             state <= S_END;
         end
 
@@ -283,15 +308,12 @@ module editor
       frame_length       <= header.length;
       frame_tenant       <= header.tenant;
       frame_ingress      <= header.ingress;
-      payload_words      <= 10'((header.length - 11'd4) >> 1);
       payload_half       <= header.length[0];
-      last_payload_index <= ((header.length - 11'd4) >> 1) - {10'd0, !header.length[0]};
-      last_word_index    <= ((header.length + 11'd1) >> 1) - 11'd1;
     end
 
     if (body_step && is_half) half_byte <= body_word[15:8];
     if (new_done)   new_result <= new_crc;
-    if (check_done) check_good <= (check_crc == RESIDUE);
+    if (check_done) check_good <= (check_crc == (payload_half ? odd_residue(RESIDUE) : RESIDUE));
 
     if (state != S_END)
       fcs_index <= '0;
@@ -306,41 +328,32 @@ module editor
   logic [17:0] next_entry;
   logic [15:0] pass_word;
 
+  // A pass copy whose last word carries eg_err has that word's bytes
+  // inverted, and a missing word of a short copy is sent as zeros.
   always_comb begin
-    pass_word = eg_data;
-    if (eg_err) pass_word = eg_odd ? {~eg_data[15:8], 8'h00} : ~eg_data;
+    pass_word = body_word;
+    if (state == S_BODY && mode == M_PASS && eg_eof && eg_err)
+      pass_word = eg_odd ? {~eg_data[15:8], 8'h00} : ~eg_data;
   end
 
   always_comb begin
-    next_emit  = 1'b0;
-    next_entry = {TX_DATA, body_word};
-    if (insert_step) begin
-      next_emit  = 1'b1;
+    next_emit = insert_step || fcs_step || (state == S_BODY && take && mode == M_PASS) ||
+                (body_step && is_payload);
+    if (insert_step)
       next_entry = {TX_DATA, insert_word};
-    end else if (state == S_BODY && take && mode == M_PASS) begin
-      next_emit = 1'b1;
-      if (eg_eof)
-        next_entry = {eg_odd ? TX_LAST1 : TX_LAST2, pass_word};
-      else
-        next_entry = {TX_DATA, eg_data};
-    end else if (body_step && is_payload) begin
-      next_emit  = 1'b1;
-      next_entry = {TX_DATA, body_word};
-    end else if (fcs_step) begin
-      next_emit = 1'b1;
-      if (payload_half) begin
-        case (fcs_index)
-          2'd0:    next_entry = {TX_DATA,  half_byte, fcs[7:0]};
-          2'd1:    next_entry = {TX_DATA,  fcs[15:8], fcs[23:16]};
-          default: next_entry = {TX_LAST1, fcs[31:24], 8'h00};
-        endcase
-      end else begin
-        case (fcs_index)
-          2'd0:    next_entry = {TX_DATA,  fcs[7:0], fcs[15:8]};
-          default: next_entry = {TX_LAST2, fcs[23:16], fcs[31:24]};
-        endcase
-      end
-    end
+    else if (fcs_step && payload_half)
+      case (fcs_index)
+        2'd0:    next_entry = {TX_DATA,  half_byte, fcs[7:0]};
+        2'd1:    next_entry = {TX_DATA,  fcs[15:8], fcs[23:16]};
+        default: next_entry = {TX_LAST1, fcs[31:24], 8'h00};
+      endcase
+    else if (fcs_step)
+      next_entry = (fcs_index == 2'd0) ? {TX_DATA,  fcs[7:0], fcs[15:8]}
+                                       : {TX_LAST2, fcs[23:16], fcs[31:24]};
+    else if (mode == M_PASS && eg_eof)
+      next_entry = {eg_odd ? TX_LAST1 : TX_LAST2, pass_word};
+    else
+      next_entry = {TX_DATA, pass_word};
   end
 
   always_ff @(posedge clk) begin

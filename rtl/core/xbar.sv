@@ -88,37 +88,46 @@ module xbar #(
 
   // ---- crossbar and egress side --------------------------------------------
   // Each egress takes words only from the ingress port it was granted by,
-  // so its own port register selects the transfer path.
+  // so a one-hot copy of its port register selects the transfer path. The
+  // copy is taken one cycle late, because the port is settled several
+  // cycles before the first word of its transfer arrives.
   for (genvar m = 0; m < 8; m++) begin : g_egress
     logic [7:0]        offered, granted_by;
     logic [7:0]        valid_from, last_from;
+    logic [31:0]       data_term [8];
+    logic [31:0]       data_from;
     logic              granted;
     logic              in_valid, in_last;
     logic [31:0]       in_data;
-    logic [2:0]        source;
+    logic [7:0]        source;
 
     for (genvar n = 0; n < 8; n++) begin : g_source
       assign offered[n]    = push_valid[n][m];
       assign granted_by[n] = grant[n][m];
       assign valid_from[n] = xfer_valid[n][m];
       assign last_from[n]  = xfer_last[n][m];
+      assign data_term[n]  = xfer_data[n] & {32{source[n]}};
     end
 
-    assign source = request_port[m];
+    always_comb begin
+      data_from = '0;
+      for (int n = 0; n < 8; n++) data_from = data_from | data_term[n];
+    end
 
     // Grants, like the transfer words, cross the device and are registered
     // on arrival.
     always_ff @(posedge clk) begin
+      source <= 8'd1 << request_port[m];
       if (rst) begin
         granted  <= 1'b0;
         in_valid <= 1'b0;
         in_last  <= 1'b0;
       end else begin
         granted  <= |granted_by;
-        in_valid <= valid_from[source];
-        in_last  <= last_from[source];
+        in_valid <= |(valid_from & source);
+        in_last  <= |(last_from & source);
       end
-      in_data <= xfer_data[source];
+      in_data <= data_from;
     end
 
     xbar_egress #(

@@ -47,13 +47,20 @@ module xbar_egress #(
     return pick;
   endfunction
 
+  // Queue words of a copy, its header included.
+  function automatic logic [9:0] words_of(logic [10:0] bytes);
+    return 10'(({1'b0, bytes} + 12'd7) >> 2);
+  endfunction
+
   // ---- virtual output queues -----------------------------------------------
   // Copies waiting for this egress are held here, one queue per ingress
-  // port, each entry the tenant, length and first page of a frame.
-  // An entry is read only after its write pointer has moved past it.
+  // port, each entry the queue words, tenant, length and first page of a
+  // frame. The words are counted before the entry is written, so no adder
+  // follows the slow block RAM output.
+  // An entry is used only after its write pointer has moved past it.
   // The cap keeps a queue below 33 copies, so six-bit pointers never wrap
   // onto a full queue.
-  (* no_rw_check *) logic [23:0] voq [512];
+  (* no_rw_check *) logic [33:0] voq [512];
   logic [5:0]  wr_ptr [8];
   logic [5:0]  rd_ptr [8];
   logic [7:0]  waiting;
@@ -66,9 +73,8 @@ module xbar_egress #(
   logic [2:0]  place_port;
   logic [5:0]  place_slot;
   logic [23:0] place_copy;
-  logic        voq_re;
   logic [8:0]  voq_raddr;
-  logic [23:0] voq_q;
+  logic [33:0] voq_q;
 
   for (genvar n = 0; n < 8; n++) begin : g_waiting
     assign waiting[n] = wr_ptr[n] != rd_ptr[n];
@@ -96,10 +102,13 @@ module xbar_egress #(
 
   // The copy is fetched one cycle after its port is chosen, so the wide
   // select never follows the round robin. The ingress changes its copy no
-  // sooner than three cycles after it sees the acknowledgement.
+  // sooner than three cycles after it sees the acknowledgement. The queue
+  // head is read in every cycle, because only the read that follows the
+  // scheduler's LOAD state is used, and an enable would have to cross the
+  // device to the block.
   always_ff @(posedge clk) begin
-    if (place_valid) voq[{place_port, place_slot}] <= place_copy;
-    if (voq_re)      voq_q <= voq[voq_raddr];
+    if (place_valid) voq[{place_port, place_slot}] <= {words_of(place_copy[16:6]), place_copy};
+    voq_q <= voq[voq_raddr];
   end
 
   always_ff @(posedge clk) begin
@@ -156,7 +165,6 @@ module xbar_egress #(
   assign room_ok      = {3'd0, cand_words} <= free_words;
   assign request_port = port;
   assign request_copy = {cand_bytes, cand_frame};
-  assign voq_re       = state == S_LOAD && waiting[port];
   assign read_slot    = rd_ptr[port];
   assign voq_raddr    = {port, read_slot[5:0]};
   assign header_we    = state == S_REQUEST && granted && !request_drop;
@@ -198,7 +206,7 @@ module xbar_egress #(
           cand_tenant <= voq_q[23:17];
           cand_bytes  <= voq_q[16:6];
           cand_frame  <= voq_q[5:0];
-          cand_words  <= 10'(({1'b0, voq_q[16:6]} + 12'd7) >> 2);
+          cand_words  <= voq_q[33:24];
           state       <= S_DECIDE;
         end
 
@@ -274,12 +282,15 @@ module xbar_egress #(
   end
 
   // ---- egress queue --------------------------------------------------------
-  // Only words already written are read, so no address is read and written
-  // in one cycle.
-  (* no_rw_check *) logic [31:0] queue [DEPTH];
+  // The queue is built as banks of 2,048 words, each four blocks wide, and
+  // every bank output is registered before the bank is chosen. The blocks
+  // lie far apart and their output is slow, so no select may follow them.
+  localparam int BANKS = DEPTH / 2048;
+
   logic [12:0] wr_addr, rd_addr;
   logic        issue;
-  logic [31:0] queue_q;
+  logic [BANKS-1:0][31:0] bank_q;
+  logic [1:0]  read_bank;
 
   logic        queue_we;
   logic [31:0] queue_wdata;
@@ -302,9 +313,20 @@ module xbar_egress #(
     write_data <= queue_wdata;
   end
 
+  // Only words already written are used, so a read that meets a write on
+  // one address is discarded and the RAM needs no bypass logic. The read
+  // side reads in every cycle and keeps only the words it issued.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    (* no_rw_check *) logic [31:0] queue [2048];
+
+    always_ff @(posedge clk) begin
+      if (write_valid && write_addr[12:11] == 2'(b)) queue[write_addr[10:0]] <= write_data;
+      bank_q[b] <= queue[rd_addr[10:0]];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (write_valid) queue[write_addr] <= write_data;
-    if (issue)       queue_q <= queue[rd_addr];
+    read_bank <= rd_addr[12:11];
   end
 
   // ---- word fetch ----------------------------------------------------------
@@ -313,7 +335,8 @@ module xbar_egress #(
   // cover the three-cycle round trip at one word every two cycles.
   logic        inflight;
   logic        arriving;
-  logic [31:0] queue_hold;
+  logic [BANKS-1:0][31:0] bank_hold;
+  logic [1:0]  hold_bank;
   logic [31:0] fetch_word [4];
   logic [2:0]  fetch_wr, fetch_rd;
   logic [2:0]  fetch_count;
@@ -324,8 +347,9 @@ module xbar_egress #(
                        (fetch_count + {2'b00, inflight} + {2'b00, arriving}) < 3'd3;
 
   always_ff @(posedge clk) begin
-    queue_hold <= queue_q;
-    if (arriving) fetch_word[fetch_wr[1:0]] <= queue_hold;
+    bank_hold <= bank_q;
+    hold_bank <= read_bank;
+    if (arriving) fetch_word[fetch_wr[1:0]] <= bank_hold[hold_bank];
   end
 
   always_ff @(posedge clk) begin

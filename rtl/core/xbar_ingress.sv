@@ -107,16 +107,18 @@ module xbar_ingress #(
   end
 
   // ---- frame storage -------------------------------------------------------
-  // A page is read only after its frame has ended and is freed only after
-  // its last read, so a read and a write never meet on one address and the
-  // RAM needs no bypass logic.
+  // A page is used by a transfer only after its frame has ended and is freed
+  // only after its last read, so a read that meets a write on one address
+  // is discarded and the RAM needs no bypass logic.
   (* no_rw_check *) logic [31:0] buffer [2048];
   logic [5:0] next_page [PAGES];
 
   logic        buffer_we;
   logic [10:0] buffer_waddr;
   logic [31:0] buffer_wdata;
-  logic        buffer_re;
+  logic        store_we;
+  logic [10:0] store_addr;
+  logic [31:0] store_data;
   logic [10:0] buffer_raddr;
   logic [31:0] buffer_q;
   logic        link_we;
@@ -124,9 +126,21 @@ module xbar_ingress #(
   logic [5:0]  walk_addr;
   logic [5:0]  walk_next;
 
+  // Writes pass one register, because the free list that names a new page
+  // and the four blocks may lie far apart. A frame is read no sooner than
+  // several cycles after its END, so its last word is always written by
+  // then. The reader reads in every cycle and the transfer marks the words
+  // it uses, so the read needs no enable.
   always_ff @(posedge clk) begin
-    if (buffer_we) buffer[buffer_waddr] <= buffer_wdata;
-    if (buffer_re) buffer_q <= buffer[buffer_raddr];
+    if (rst) store_we <= 1'b0;
+    else     store_we <= buffer_we;
+    store_addr <= buffer_waddr;
+    store_data <= buffer_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_we) buffer[store_addr] <= store_data;
+    buffer_q <= buffer[buffer_raddr];
   end
 
   always_ff @(posedge clk) begin
@@ -478,6 +492,7 @@ module xbar_ingress #(
   logic [8:0]  xfer_final;
   logic [4:0]  xfer_offset;
   logic        xfer_release;
+  logic        xfer_ending;
   logic [5:0]  walk_page;
   logic [3:0]  walk_left;
 
@@ -519,7 +534,6 @@ module xbar_ingress #(
     discard_pop  = 1'b0;
     release_en   = 1'b0;
     release_page = walk_page;
-    buffer_re    = 1'b0;
     buffer_raddr = {xfer_page, xfer_offset};
 
     if (job_fire) ref_we = 1'b1;
@@ -534,8 +548,7 @@ module xbar_ingress #(
         ref_wdata = start_refs - 4'd1;
       end
       R_XFER: begin
-        buffer_re = 1'b1;
-        if (xfer_release && (xfer_word == xfer_final || xfer_offset == 5'd31)) begin
+        if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin
           release_en   = 1'b1;
           release_page = xfer_page;
         end
@@ -600,6 +613,7 @@ module xbar_ingress #(
             xfer_page    <= accept_frame;
             xfer_word    <= '0;
             xfer_final   <= words_of(accept_bytes) - 9'd1;
+            xfer_ending  <= words_of(accept_bytes) == 9'd1;
             xfer_release <= start_last;
             reader       <= R_XFER;
           end
@@ -609,7 +623,8 @@ module xbar_ingress #(
           stage_valid <= 1'b1;
           stage_to    <= 8'd1 << accept_port;
           xfer_word   <= xfer_word + 9'd1;
-          if (xfer_word == xfer_final) begin
+          xfer_ending <= xfer_word + 9'd1 == xfer_final;
+          if (xfer_ending) begin
             stage_last <= 1'b1;
             reader     <= R_IDLE;
           end else if (xfer_offset == 5'd31) begin

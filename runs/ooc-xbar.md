@@ -11,43 +11,62 @@ the specification) was synthesized alone with `synth_ecp5` (yosys 0.69,
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json xbar.json \
         --out-of-context --freq 125 --placer static --threads 1 --report report.json
 
-One full run takes about 45 minutes, most of it in routing. The ingress
-buffer and the egress side were also run alone in the same way, which takes
-a few minutes each. All figures below come from these runs on the working
-tree, in the order they were made. LUT4, CCU2C, DPR16X4 and DP16KD are
+Up to run 8 a full run took about 45 minutes, most of it in routing, and
+used nextpnr's default seed. From run 9 on, each netlist was placed and
+routed with `--seed 1` and `--seed 2` side by side, about 25 minutes each.
+The ingress buffer and the egress side were also run alone in the same way,
+which takes a few minutes each. All figures below come from these runs on
+the working tree, in the order they were made. LUT4, CCU2C, DPR16X4 and DP16KD are
 yosys' counts, COMB is nextpnr's TRELLIS_COMB count, which holds every LUT4
 including the halves of carry cells and the LUTs of distributed RAM.
 
 ## Result
 
-The target is not met. The best run (run 6) closed at 110.51 MHz and the
-last (run 8) at 108.01 MHz, against 125 MHz out of context and 93.75 MHz in
-the design. The worst path of run 8 lies inside one ingress buffer, from a
-registered request through the round robin into the grant, and 7.35 ns of
-its 9.26 ns are routing, because the static placer spread that buffer's
-logic over about 30 rows:
+The target is met with the static placer. Run 17, the design as it now
+stands, closed at 130.23 MHz on seed 1 and 131.04 MHz on seed 2 against
+125 MHz out of context, with no hold violation. Both worst paths run from
+the sweep of the drop counters through their distributed RAM and the carry
+adder back into the RAM, and are mostly routing:
 
-    Info:   clk-to-q  0.40  0.40 Source g_ingress[1].u_ingress.request_seen_TRELLIS_FF_Q_3.Q
-    Info:    routing  2.28  3.34 Net ... (56,42) -> (72,64)
-    Info:    routing  1.50  7.73 Net ... (55,65) -> (70,71)
-    Info: 1.91 ns logic, 7.35 ns routing
-    ERROR: Max frequency for clock 'clk': 108.01 MHz (FAIL at 125.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source sweep_TRELLIS_FF_Q.Q
+    Info:      setup  0.00  7.68 Source high.1.5$DPRAM_COMB1.WD
+    Info: 2.00 ns logic, 5.68 ns routing
+    Info: Max frequency for clock 'clk': 130.23 MHz (PASS at 125.00 MHz)
 
-By their slack histograms, at most about 300 endpoints fail in runs 7 and 8,
-all within 1.3 ns of the target. The same buffer alone
-closes at 127.70 MHz, so the next fixes are placement constraints that keep
-each ingress and egress side together, or another placer, before any more
-pipeline stages.
+The figures before and after the rework are compared below.
 
-The unit is also far larger than its estimate of 7,400 LUTs and 128 RAMs.
-Run 8 used 20,167 LUT4, 2,376 CCU2C and 584 DPR16X4 cells (30,425 COMB, 36%
-of the device), 8,824 flip-flops and 136 DP16KD blocks. The ingress buffer
-alone synthesizes to 971 LUT4 and 173 CCU2C, the egress side to 1,228 LUT4
-and 84 CCU2C (both measured after run 5), and the crossbar with its drop
-counters to about 2,400 LUT4. The virtual output queues cost most of the
-difference: 64 queues with their heads, the paged buffers with their free
-lists and reference counts, and the offer and request paths between every
-pair of ports. The design was neither padded nor cut to meet the estimate.
+| Figure                 | Run 8 netlist      | Run 17      |
+|------------------------|--------------------|-------------|
+| LUT4                   | 20,167             | 14,780      |
+| CCU2C                  | 2,376              | 1,891       |
+| DPR16X4                | 584                | 568         |
+| Flip-flops             | 8,824              | 9,309       |
+| DP16KD                 | 136                | 136         |
+| COMB (nextpnr)         | 30,425             | 23,728      |
+| Fmax, seed 1           | 113.96 MHz (run 19) | 130.23 MHz  |
+| Fmax, seed 2           | 114.21 MHz (run 19) | 131.04 MHz  |
+| Fmax, default seed     | 108.01 MHz (run 8) | not run     |
+
+With nextpnr's default heap placer, which the variant runs of the full flow
+use, the unit does not close: runs 12, 16 and 18 reached 98.82, 112.25 and
+105.03 MHz on seed 1. The heap placer spreads the unit further, and its
+worst paths cross the device between a block RAM or a free list and the
+logic that feeds or reads it.
+
+The unit is still far larger than its estimate of 7,400 LUTs and 128 RAMs.
+Run 17 used 136 DP16KD blocks, eight above the estimate, because each
+egress port keeps its 64 virtual output queues in a block of its own. The
+LUT4 count is set by what the architecture needs between every pair of
+ports. Each egress selects one of eight 24-bit copies for its queues and one
+of eight 32-bit transfer words (about 145 and 160 LUT4), and the
+request, offer and grant paths join every pair. The design was neither
+padded nor cut to meet the estimate.
+
+The observable behaviour is unchanged except in timing. A smallest copy now
+takes 27.2 cycles from one transfer to the next at one egress port, against
+25.3 before, and a transfer holds its ingress reader for at most 390 cycles,
+one more than before. The deficit round robin still gives shares of 0.099,
+0.200, 0.301 and 0.401 for quanta in the ratio 1:2:3:4 (seed 1).
 
 ## Runs
 
@@ -61,10 +80,22 @@ pair of ports. The design was neither padded nor cut to meet the estimate.
 | 6   | equality tests for queue state                        | 19,962 | 2,376 | 584     | 136    | 30,220 | 110.51 MHz  |
 | 7   | egress queue writes registered                        | 19,208 | 2,376 | 584     | 136    | 29,466 | 109.45 MHz  |
 | 8   | grants registered at the egress                       | 20,167 | 2,376 | 584     | 136    | 30,425 | 108.01 MHz  |
+| 9   | round robins registered and copies selected a cycle later, transfer path selected by the egress port, port settings taken at capture | 14,213 | 2,184 | 584 | 136 | 23,863 | 111.67 / 114.36 MHz |
+| 10  | page counts registered at the fetch, drop counters in distributed RAM with pending counts | 14,579 | 1,883 | 616 | 136 | 23,799 | 119.30 / 113.75 MHz |
+| 11  | counters as a low byte and a carry, narrower slot and descriptor RAMs, skip count neighbours formed early, room returned from the issue register | 14,446 | 1,891 | 568 | 136 | 23,394 | 132.98 / 133.83 MHz |
+| 12  | run 11 with the heap placer, seed 1                   | 14,446 | 1,891 | 568     | 136    | 23,394 | 98.82 MHz   |
+| 13  | block RAM reads without enables, waiting bits registered | 15,387 | 1,891 | 568  | 136    | 24,335 | 125.34 / 132.01 MHz |
+| 14  | transfer end registered a word ahead, waiting bits as compares, one-hot transfer select | 14,953 | 1,891 | 568 | 136 | 23,901 | 122.17 / 129.13 MHz |
+| 15  | egress queue in three banks with registered outputs, queue words stored with each copy | 14,941 | 1,891 | 568 | 136 | 23,889 | 133.16 / 130.51 MHz |
+| 16  | run 15 with the heap placer, seed 1                   | 14,941 | 1,891 | 568     | 136    | 23,889 | 112.25 MHz  |
+| 17  | ingress buffer writes registered                      | 14,780 | 1,891 | 568     | 136    | 23,728 | 130.23 / 131.04 MHz |
+| 18  | run 17 with the heap placer, seed 1                   | 14,780 | 1,891 | 568     | 136    | 23,728 | 105.03 MHz  |
+| 19  | run 8's netlist again, seeds 1 and 2                  | 20,167 | 2,376 | 584     | 136    | 30,425 | 113.96 / 114.21 MHz |
 
 Run 2 was stopped during placement, when its size showed that the queues
 had to leave distributed RAM. Its synthesis log and that of run 4 were
-overwritten by later runs, so the missing figures are not known.
+overwritten by later runs, so the missing figures are not known. From run 9
+the Fmax column gives seed 1 and seed 2 in that order.
 
 ## Cause and fix
 
@@ -96,10 +127,135 @@ where it is now set by placement.
 
 Between runs 3 and 5 the count of LUT4 grew by about 3,800, mostly in the
 egress side, where the offer registers, the four-word read buffer and the
-deficit register were added. This was not investigated further.
+deficit register were added. Run 9 found the cause. A select whose index
+comes from a round robin in the same cycle is mapped as one wide cone, so
+the copy select behind each egress's offer round robin took about 620 LUT4
+and the copy select behind each ingress grant about 340. Both round robins
+now register their choice, and the copy is selected one cycle later by the
+registered port, which the ingress holds stable for three more cycles. The
+egress also registers the quantum and role of its current port while it
+captures the copy, and selects its transfer words by its own port register
+in place of an AND-OR of terms for every pair. Run 9 failed on both seeds
+on the accepted copy's length through the page count, its negation and the
+cap adder, three carry chains in one cycle (8.95 ns).
+
+Run 10 registers the page count and its negation when the copy is fetched,
+and the cap limit when the descriptor is taken. Its drop counters, kept in
+distributed RAM with 8-bit pending counts, saved 300 CCU2C but added LUT4.
+Seed 1 then failed in the descriptor match, from the pending tail through
+the empty test into the skip count adder (8.38 ns). Seed 2 failed on the
+egress read issue, which reached the free-word count at the far end of the
+queue's blocks over routes of 2.27 ns and 1.78 ns (8.79 ns).
+
+Run 11 forms both neighbours of the skip count before the match decides,
+and the free-word count takes back a read from the register that already
+follows the issue, one cycle later. The counters now keep their low byte in
+flip-flops and their upper 24 bits in distributed RAM, which a sweep
+updates from a carry flag. A cut-short frame, which is never forwarded,
+keeps its page count in its length field, and the descriptor queue stores
+the mask already cleared for a drop, so the slot RAM lost 4 of its 16
+DPR16X4 and the descriptor queue 1 of 5. Both seeds met the target, at
+132.98 MHz (descriptor head enable, 7.52 ns) and 133.83 MHz (fetch select
+into the negated page count, 7.47 ns).
+
+Run 12 placed the same netlist with the heap placer and reached 98.82 MHz.
+The worst path ran from the queue pointers through the waiting test into
+the clock enable of the virtual output queue block, 44 rows away (8.18 ns
+of routing in 10.12 ns). Run 13 therefore reads the three kinds of block
+RAM in every cycle and discards the reads that are not used, so no enable
+crosses the device, and it registered the waiting bits from the pointers'
+next values. It met the target on both seeds, seed 1 only just (125.34 MHz),
+on the transfer's last-word compare through the page release into the free
+page count (7.98 ns). The registered waiting bits and a select that the
+mapper re-encoded cost about 940 LUT4.
+
+Run 14 marks the last word of a transfer in a register one word ahead,
+forms the waiting bits as plain compares again, since no enable follows
+them now, and selects the transfer words by an AND-OR on a one-hot copy of
+the egress port, 5 LUT4 a bit against 6 for the encoded select. Seed 1
+failed at 122.17 MHz on the egress queue output: 4.26 ns from clock to
+block RAM output, then 3.35 ns of route to the three-way select of the
+queue's banks. Run 15 builds the queue as three banks of four blocks, each
+registered before the bank is chosen, and stores the queue words of a copy
+in its virtual output queue entry, so no adder follows that block either.
+It met the target on both seeds.
+
+Run 16 placed run 15's netlist with the heap placer and reached
+112.25 MHz. The heap placer had put one ingress buffer's free list in a
+corner of the device, 50 columns from its block RAMs, and the new page it
+names fed the write address directly (8.91 ns, 7.59 ns of it routing). Run
+17 registers the ingress buffer's writes, as the egress queue's already
+were. A frame is read no sooner than several cycles after its END, so the
+later write is never seen. Run 17 met the target on both seeds, and its
+worst paths moved into the drop counters' sweep.
+
+Run 18 placed run 17's netlist with the heap placer and reached
+105.03 MHz. Its worst path stayed inside one egress, from the free-word
+count through the room compare into the request state, but the heap placer
+had spread that scheduler over 26 columns (7.87 ns of routing in 9.52 ns).
+Runs 16 and 18 differ by 7 MHz on the same seed with nearly the same logic,
+so the heap placer's spread, more than any one path, sets its result. Region
+constraints that keep each ingress buffer and each egress side together are
+the next step for it.
+
+Run 19 placed run 8's netlist again on seeds 1 and 2, so that the figures
+before and after the rework come from the same seeds. It failed on both,
+at 113.96 and 114.21 MHz, so the rework gained about 16 MHz on the same
+seeds as well as 6,700 COMB.
+
+## Checks
+
+Each run's RTL passed the unit testbench (`make -C tb/unit/xbar test`,
+which also lints with Verilator, Icarus Verilog and yosys). Run 17's RTL
+passed all 11 cases on seeds 1 to 7. The seven faults of the testbench's
+own record (the first seven rows) and nine more in the logic added here
+were planted in copies of run 17's RTL, one text substitution each, and the
+whole testbench was run on each with seed 1. The results are listed below.
+
+| Fault                                              | Cases that failed |
+|----------------------------------------------------|-------------------|
+| `short_transfer`                                   | all 11 |
+| `deficit_kept`                                     | dwrr_shares, held_and_released |
+| `early_hold`                                       | hold_bound |
+| `cap_unreported`                                   | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput |
+| `cap_off_by_one`                                   | head_of_line_held |
+| `page_leak`                                        | all 11 |
+| `order_swap`                                       | all 11 |
+| `carry_lost`                                       | dwrr_shares, egress_throughput |
+| `fetch_wrong_port`                                 | unicast_mixed, multicast_full_rate |
+| `reason_ignored`                                   | none, not caught |
+| `skip_miscount`                                    | multicast_full_rate |
+| `place_stale_port`                                 | all 11 |
+| `ending_late`                                      | all 11 |
+| `bank_misaligned`                                  | all 11 |
+| `words_short`                                      | none, not caught |
+| `source_skewed`                                    | all 11 |
+
+The fault that forwards a frame whose descriptor carries a drop reason is
+not caught. The testbench, like the descriptor format, always gives a
+dropped frame an empty mask, so this fault changes nothing it drives. The
+unit testbench also never sends a frame longer than 13 pages or one cut
+short by the next START, so those paths were run only in a copy of the
+testbench outside the repository, with 40 of each among unicast frames.
+Every page came back, and planting a wrong page count in either path left
+53 and 40 pages held.
+
+The fault that stores one queue word too few with a copy (`words_short`)
+is not caught either. The egress then counts one word more free than it
+has after that copy leaves, which overwrites a word only when the queue is
+filled to its last word. No case fills it so exactly, so the fault stays a
+listed weakness of the testbench.
+
+The faults are planted by `tb/unit/xbar/faults.sh`, which writes each copy
+and its log under `build/xbar/faults/`.
 
 ## Not done
 
-The 125 MHz target is open, with run 8 at 108.01 MHz. Every run used
-nextpnr's default seed and no other seed was tried. The unit was not placed
-inside the full design, and the default placer was not tried.
+The unit does not close with the heap placer (runs 12, 16 and 18), which the
+variant runs of the full flow use, and it was not placed inside the full
+design. The next fix for the static placer is to register the read of the
+counters' upper bits before the carry is added.
+The static placer was not tried on seeds other than 1 and 2 from run 9 on.
+The testbench cases for cut-short frames and for drop reasons with a mask,
+named above, are not in the repository. The estimate of 7,400 LUTs and 128
+RAMs is not met, for the reasons given under the result.

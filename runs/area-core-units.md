@@ -1,0 +1,182 @@
+# Shaper, access check and editor, area
+
+The three per-port units of the core were reworked for area with their
+behaviour kept. "Before" is commit b092da5. "After" is the working tree that
+this record goes in with. Cell counts come from yosys 0.69 with `read_slang`
+and `synth_ecp5 -nowidelut`, flattened, which is how the whole-design figure
+of 55,672 LUT4 was taken. Fmax and COMB come from the flow's own synthesis
+(`synth_ecp5` without options) placed and routed out of context:
+
+    yosys -p "read_slang <files> --top <unit> -G VARIANT=<v>; synth_ecp5 -top <unit> -nowidelut; stat"
+    yosys -p "read_slang <files> --top <unit> -G VARIANT=<v>; synth_ecp5 -top <unit> -json <unit>.json"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 125 \
+        --json <unit>.json --placer static --threads 1 --seed <n> --report report.json
+
+The before figures were remade with these commands and agree with
+runs/ooc-shaper-editor.md where that record has them. Positions counts LUT
+sites as LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4, since a distributed RAM takes
+two slices and its write slice.
+
+## Result
+
+| Unit   | Variant | Run    | LUT4  | CCU2C | DPR16X4 | FF    | DP16KD | Positions | COMB  | Fmax seed 1 | Fmax seed 2 |
+|--------|---------|--------|-------|-------|---------|-------|--------|-----------|-------|-------------|-------------|
+| shaper | tag     | before | 1,352 | 227   | 17      | 1,028 | 2      | 1,908     | 2,120 | 162.81 MHz  | 148.79 MHz  |
+| shaper | tag     | after  | 1,148 | 174   | 10      | 909   | 2      | 1,556     | 1,746 | 143.31 MHz  | 138.24 MHz  |
+| shaper | tunnel  | before | 1,353 | 227   | 17      | 1,028 | 2      | 1,909     | 2,089 | 165.21 MHz  | 161.29 MHz  |
+| shaper | tunnel  | after  | 1,149 | 174   | 10      | 909   | 2      | 1,557     | 1,729 | 145.41 MHz  | 143.16 MHz  |
+| access | tag     | before | 1,008 | 52    | 32      | 477   | 0      | 1,304     | 1,459 | 144.91 MHz  | 143.60 MHz  |
+| access | tag     | after  | 515   | 52    | 51      | 259   | 0      | 925       | 1,187 | 155.50 MHz  | 154.80 MHz  |
+| access | tunnel  | before | 1,008 | 52    | 34      | 472   | 0      | 1,316     | 1,549 | 152.98 MHz  | 152.58 MHz  |
+| access | tunnel  | after  | 477   | 52    | 48      | 254   | 0      | 869       | 1,113 | 154.25 MHz  | 147.82 MHz  |
+| editor | tag     | before | 870   | 60    | 5       | 454   | 0      | 1,020     | 1,248 | 142.45 MHz  | 145.03 MHz  |
+| editor | tag     | after  | 647   | 32    | 5       | 375   | 0      | 741       | 936   | 145.77 MHz  | 152.14 MHz  |
+| editor | tunnel  | before | 983   | 60    | 5       | 463   | 0      | 1,133     | 1,444 | 133.96 MHz  | 137.04 MHz  |
+| editor | tunnel  | after  | 757   | 37    | 5       | 385   | 0      | 861       | 1,216 | 137.82 MHz  | 132.08 MHz  |
+
+For the tunnel variant the three units of one port fall from 4,358 to 3,287
+positions, so eight ports save about 8,600 positions, a tenth of the device.
+Every run meets 125 MHz on both seeds. The worst paths after the change are
+listed below. None is the CRC state loop.
+
+    shaper tunnel  ram.0.0.DOB10 -> host_rdata        4.26 ns clock-to-output, 6.88 ns
+    access tunnel  slot_resolved[4] -> dest_age       2.31 ns logic, 4.18 ns routing
+    editor tunnel  insert_index -> u_crc.word_terms   2.07 ns logic, 5.50 ns routing
+
+## Shaper, cause and fix
+
+The shaper's state already lived in block RAM, so the LUTs went into the
+logic around it. Removing the host port alone took 225 LUT4 out of the
+shaper's own 897: the read result was a chain of 36-bit priority selects.
+The 64 cut-off flags were flip-flops with a 64-to-1 select for the verdict,
+another for the host and a write decode. Each decision copied its results
+into a second register set before the write-back, and the bucket test used
+three 33-bit carry chains.
+
+The changes are listed below.
+
+* The cut-off flags sit in distributed RAM, four tenants to a word, read at
+  the verdict tenant and at the job tenant. A live bit per word reads a
+  never-written word as zero, so a core reset still clears every flag at
+  once. A map read shifts eight words into the result, so a host command
+  still completes in 16 to 22 cycles against the 40 allowed.
+* Every host result is written straight into `host_rdata`. A unit 0 read
+  fetches one state word and picks the field. The counter read data is
+  valid while the read state holds its address, without a register of its
+  own.
+* Token accrual is a multiply-add. The low half of the tokens enters the
+  multiplier as its initial high half, saturation is tested on the high
+  half against tokens_high - burst, which is ready before the product, and
+  the charge acts on the high half only. The guard saturates and takes its
+  violation on bits 24:16.
+* Configuration jobs change the captured fields in place, and the
+  write-back takes the lowest word pending. Words 0 and 1 are written while
+  the multiplier runs, so a frame job takes 14 cycles instead of 15. The
+  state words were reordered so that rate and last arrive first.
+* The two staging entries are flip-flops.
+
+The multiplier and the counters were left as they were. A radix-4
+multiplier would save about 100 LUT4 but add four cycles to every bucket
+job. Replacing it by one MULT18X18D gives 1,009 LUT4 for the tunnel shaper
+(synthesis only), but the requirements count no multipliers.
+
+The frame queue stays at 256. The access check holds a verdict for at most
+RSP_TIMEOUT + DST_BOUND + RSP_TIMEOUT = 2,304 cycles, in which 147 frames of
+one byte (21 byte times, 15.75 cycles) can end, so 147 entries and the
+engine's backlog are needed. State and queue share one DP16KD of 512 words,
+so any depth from 129 to 256 costs the same RAM and the same 8-bit pointers.
+
+With `-G TENANTS=128` the tunnel shaper synthesizes to 1,197 LUT4, 185 CCU2C,
+12 DPR16X4 and 4 DP16KD, against 1,588, 232, 17 and 4 before. That is 5% more
+positions than at 64 tenants, where it was 13%. The shaper testbench at 128
+tenants (tunnel) gives 88 passed, 0 failed. Its runt flood reaches a queue
+depth of 47, where the old shaper reaches 193 on the same scenario.
+
+## Access check, cause and fix
+
+Every slot field was a flip-flop array with several writers and up to four
+read pointers, and each read was an 8-to-1 select. The fields now sit in
+distributed RAM with one writer each and one memory per reader: the
+record's fields, the source answer's fields, the destination answer's fields
+and the late count. Only the flags that several events write are
+flip-flops (resolved, late, source found, wants a source lookup), and the
+reason is rebuilt at the head from how the slot was resolved. The ingress
+role travels with the request and the awaited-request FIFO. In the tunnel
+variant only the address of the source key is kept, because its type, class
+and port are zero in every header record. The pipeline, the timers and the
+bounds were not touched, and the unit gives the same outputs cycle for
+cycle (see the comparison below).
+
+## Editor, cause and fix
+
+The editor had two complete CRC engines, each with its own data terms, a
+first-word select inside the state loop and a trailing-byte step. Both
+states now take their data terms from one registered data path, because in
+any cycle in which both take a word it is the same word. The states are
+preset to the initial value at the second header word, so the loop holds
+only an XOR of at most ten state bits with the registered term, which is
+shorter than before. The check takes a trailing byte as a whole word with a
+zero low byte and compares with the residue carried through one zero byte,
+so it needs no byte step. A count of words to the last payload word replaces
+the 11-bit comparators, the strip test is a table over a 5-bit word index,
+and pass and payload words share one select. The cycles per frame are
+unchanged (1,225, 1,033 and 817 cycles for 24 smallest frames, tunnel).
+
+One fault was found. The old editor took a length mismatch only by word
+count, so a stream one byte shorter or longer than its header, with the same
+number of words and a valid residue, was sent with a good FCS. The
+specification's editor section sends such a copy bad, and the new editor
+does. The crossbar always sends a stream that matches its header, so the
+case is not reachable from the core.
+
+## Checks run
+
+Each unit was linted for both variants with Verilator 5.046 (`-Wall` with the
+project's waivers), Icarus Verilog 13 (`-g2012`) and yosys `read_slang`, with
+no message. The unit testbenches and planted faults give the results below.
+
+| Check                      | Tag                | Tunnel             |
+|----------------------------|--------------------|--------------------|
+| tb/unit/shaper/run.sh      | 88 passed, 0 failed, decode 16 passed | 88 passed, 0 failed |
+| tb/unit/shaper/faults.sh   | 6 of 6 caught      | 6 of 6 caught      |
+| tb/unit/access/run.sh      | 731 passed, 0 failed | 731 passed, 0 failed |
+| tb/unit/access/faults.sh   | 8 of 8 caught      | 7 of 8 caught      |
+| tb/unit/editor/run.sh      | 29 passed, 0 failed | 29 passed, 0 failed |
+| tb/unit/editor/faults.sh   | 5 of 5 caught      | (runs both)        |
+
+In the tunnel variant the flood-key fault of the access check changes
+nothing, because there are no flood keys, and the old access check misses
+it there too. CI runs the faults in the tag variant.
+
+Each new unit was also run against the old one on random stimulus in a
+comparison testbench outside the repository. The access check was compared
+every cycle over 1,000,000 cycles with two seeds per variant (about 19,000
+verdicts each, answers late, lost, stray and refused), and the editor every
+cycle over 6,000 frames with two seeds per variant (about 700,000 TX
+entries, stalls on both sides, bad and good FCS, streams a whole word off
+their header, odd ends with a nonzero low byte). The shaper's timing
+changed, so its descriptors, cut-off events and host reads at quiet points
+were compared: 4,000 frames per variant, 12,000 frames in the tag variant
+and 4,000 frames at 128 tenants. Every comparison ended with no difference.
+The comparison found one fault of this work before it landed: a group
+source address on a PARSE frame was given UNKNOWN_SOURCE. The access
+testbench has no such case.
+
+## Not met or not checked
+
+* The estimates are not reached. After the change the tunnel shaper takes
+  1,557 positions against 600 and two DP16KD against one, the access check
+  869 against 700, and the editor 861 against 900. The per-tenant counters
+  alone (64 x 8 x 36 bits) fill one DP16KD, so the shaper cannot fit one,
+  and at 128 tenants it needs four where the plan allows one more.
+* The top-level testbench was first run on a tree in which the shell was
+  being changed, and failed at the SRAM pins with the old core units as
+  well. After the shell's SRAM timing was corrected, `make tb-ci` was run on
+  the tree this record goes in with, the crossbar rework included: 23
+  passed, 0 failed, both variants.
+* Hold timing, the locked shell and the routes into the core were not
+  checked, because these are out-of-context runs of single units.
+* The flow's `synth_ecp5` without options maps more LUT4 than
+  `-nowidelut` here: 1,113 against 907 COMB for the tunnel access check
+  (156.7 MHz), and 1,729 against 1,655 for the tunnel shaper (127.7 MHz,
+  seed 1). The flow was not changed.
