@@ -9,7 +9,7 @@ BUILD := $(ROOT)/build
 export TMPDIR := /tmp
 
 .PHONY: ci lint unit unit-shell unit-mac unit-parser unit-access unit-shaper \
-        unit-editor unit-xbar unit-sram model-test pin-check faults cdc \
+        unit-editor unit-xbar unit-sram model-test pin-check doc-check faults cdc \
         synth-ci-known release
 
 # ---- CI ----------------------------------------------------------------------
@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/known-misses*.txt
-	$(MAKE) -k -j4 --output-sync=target lint pin-check model-test unit cdc tb-ci synth-ci-known faults
+	$(MAKE) -k -j4 --output-sync=target lint pin-check doc-check model-test unit cdc tb-ci synth-ci-known faults
 	@cat $(BUILD)/ci/known-misses*.txt
 	@echo "ci: every check ran; known misses are listed above"
 
@@ -63,6 +63,14 @@ lint:
 	    2>&1 | tee $(BUILD)/lint/lint_$$variant.log; \
 	done
 	@echo "lint: both variants clean"
+
+# ---- documents ---------------------------------------------------------------
+# Every document renders with no docutils warning; the bad case must fail.
+doc-check:
+	python3 scripts/doc_check.py
+	python3 scripts/doc_check.py tests/cases/doc/good.rst
+	! python3 scripts/doc_check.py tests/cases/doc/malformed_table.rst > /dev/null
+	@echo "doc-check: the malformed table is rejected"
 
 # ---- pins --------------------------------------------------------------------
 pin-check:

@@ -36,15 +36,15 @@ without changing the shell.
 .. include:: spec/structure.rst
 .. include:: spec/formats.rst
 .. include:: spec/forwarding.rst
+.. include:: spec/editor.rst
+.. include:: spec/parser.rst
+.. include:: spec/crossbar.rst
 .. include:: spec/update_protocol.rst
 .. include:: spec/shaping.rst
-.. include:: spec/shell.rst
+.. include:: spec/sram.rst
 .. include:: spec/registers.rst
 .. include:: spec/core_registers.rst
 .. include:: spec/derivations.rst
 .. include:: spec/reference_model.rst
 .. include:: spec/mac.rst
-.. include:: spec/sram.rst
-.. include:: spec/parser.rst
-.. include:: spec/editor.rst
-.. include:: spec/crossbar.rst
+.. include:: spec/shell.rst

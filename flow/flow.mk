@@ -146,9 +146,10 @@ $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
+	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $@.new
 	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
-	    --placer static --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+	    --placer static --router router2 --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
@@ -163,17 +164,19 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 
 # ---- variant place and route on the locked shell -------------------------------------
 # The heap placer is used here, because the static placer of nextpnr 0.11
-# stops on an assertion when carry chains are already placed.
+# stops on an assertion when carry chains are already placed. Both placements
+# route with router2: router1 stalled on the shell placement of the real SRAM
+# read capture with 83,600 of 105,864 arcs left after 32,000 iterations.
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
-	rm -f $$(@D)/placement.json $$@
+	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
-	    --seed $(2) --placer heap --threads 1 --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --seed $(2) --placer heap --router router2 --threads 1 --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
@@ -216,6 +219,7 @@ flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
 ooc: $(FLOW_OUT)/files.ok
 	@test -n "$(UNIT)" -a -n "$(CLK)" || { echo "usage: make ooc UNIT=<module> CLK=<MHz> [PARAMS=...]"; exit 1; }
 	@mkdir -p $(FLOW_OUT)/ooc/$(UNIT)
+	rm -f $(FLOW_OUT)/ooc/$(UNIT)/report.json $(FLOW_OUT)/ooc/$(UNIT)/status
 	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" $(FLOW_YOSYS) \
 	    -l $(FLOW_OUT)/ooc/$(UNIT)/synth.log -c flow/synth_ooc.tcl
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/ooc/$(UNIT)/unit.json --out-of-context \

@@ -34,57 +34,57 @@ Registers are 32 bits at 16-bit word addresses, in ``host_clk``. A reset of any
 other domain leaves them unchanged. Bits not listed read zero. The map is
 listed below.
 
-=======  ===============  ====  ============================================
-Address  Name             Type  Fields
-=======  ===============  ====  ============================================
-0x0000   ID               RO    0x5449_4531
-0x0001   BUILD            RO    [0] variant (1 tunnel), [15:8] core tenants
-0x0002   SOFT_RESET       RW    [7:0] rx port, [8] tx, [9] core, [10] sram;
-                                a set bit holds the domain in reset
-0x0003   STATUS           RO    [7:0] port up, [8] PLL_SYS lock,
-                                [9] PLL_SRAM lock, [10] tx in reset,
-                                [11] core in reset, [12] sram in reset,
-                                [13] lookups ready
-0x0004   IRQ_STATUS       W1C   [0] commit done, [1] cut-off, [2] table
-                                write lost, [3] port down
-0x0005   IRQ_ENABLE       RW    as IRQ_STATUS
-0x0006   PHY_RESET        RW    [7:0] PHY reset asserted, reset value 0xFF
-0x0008   LOCAL_MAC_HI     RW    [15:0] MAC bits 47:32
-0x0009   LOCAL_MAC_LO     RW    MAC bits 31:0
-0x000A   PEER_MAC_HI      RW    [15:0] MAC bits 47:32
-0x000B   PEER_MAC_LO      RW    MAC bits 31:0
-0x0010+n PORT_CONFIG[n]   RW    [0] uplink, [1] enable, [8:2] receive
-                                delay (DELAYF steps), [31:16] DWRR quantum
-                                in bytes, reset value 0x0600_0002
-0x0020   TBL_INDEX        RW    [16:0] bucket, [27:24] overflow slot
-0x0021   TBL_DATA0        RW    bucket bits 31:0 (overflow: way 31:0)
-0x0022   TBL_DATA1        RW    bucket bits 63:32 (overflow: [21:0] way 53:32)
-0x0023   TBL_DATA2        RW    bucket bits 95:64
-0x0024   TBL_DATA3        RW    [11:0] bucket bits 107:96
-0x0025   TBL_CMD          WO    [1:0] 1 write bucket, 2 write overflow way;
-                                [14:8] tenant the write belongs to
-0x0026   TBL_STATUS       RO    [0] busy, [1] last write lost
-0x0028   COMMIT           WO    [6:0] tenant, [9:8] 0 commit, 1 sync done,
-                                2 clear aborted
-0x0029   COMMIT_STATUS    RO    [0] busy, [1] last request refused,
-                                [2] last commit done
-0x0030+i ACTIVE_GEN[i]    RO    active generation of tenants 32i to 32i+31
-0x0034+i ABORTED[i]       RO    aborted flags
-0x0038+i UNSYNCED[i]      RO    committed, sync not yet reported
-0x0040   CORE_ADDR        RW    core register address
-0x0041   CORE_WDATA       RW    write data
-0x0042   CORE_CMD         WO    [0] 1 write, 0 read; starts the access
-0x0043   CORE_STATUS      RO    [0] busy, [1] error (core in reset)
-0x0044   CORE_RDATA_LO    RO    read data 31:0
-0x0045   CORE_RDATA_HI    RO    read data 35:32 in [3:0]
-0x0050   MAC_SEL          RW    [2:0] port, [7:4] counter
-0x0051   MAC_CMD          WO    any write starts a read
-0x0052   MAC_STATUS       RO    [0] busy, [1] error (domain in reset)
-0x0053   MAC_DATA         RO    counter value
-0x0060   MDIO_CMD         WO    [31:30] 1 write, 2 read; [29:25] PHY;
-                                [24:20] register; [15:0] data
-0x0061   MDIO_STATUS      RO    [0] busy, [31:16] read data
-=======  ===============  ====  ============================================
+========  ===============  ====  =============================================
+Address   Name             Type  Fields
+========  ===============  ====  =============================================
+0x0000    ID               RO    0x5449_4531
+0x0001    BUILD            RO    [0] variant (1 tunnel), [15:8] core tenants
+0x0002    SOFT_RESET       RW    [7:0] rx port, [8] tx, [9] core, [10] sram;
+                                 a set bit holds the domain in reset
+0x0003    STATUS           RO    [7:0] port up, [8] PLL_SYS lock,
+                                 [9] PLL_SRAM lock, [10] tx in reset,
+                                 [11] core in reset, [12] sram in reset,
+                                 [13] lookups ready
+0x0004    IRQ_STATUS       W1C   [0] commit done, [1] cut-off, [2] table
+                                 write lost, [3] port down
+0x0005    IRQ_ENABLE       RW    as IRQ_STATUS
+0x0006    PHY_RESET        RW    [7:0] PHY reset asserted, reset value 0xFF
+0x0008    LOCAL_MAC_HI     RW    [15:0] MAC bits 47:32
+0x0009    LOCAL_MAC_LO     RW    MAC bits 31:0
+0x000A    PEER_MAC_HI      RW    [15:0] MAC bits 47:32
+0x000B    PEER_MAC_LO      RW    MAC bits 31:0
+0x0010+n  PORT_CONFIG[n]   RW    [0] uplink, [1] enable, [8:2] receive
+                                 delay (DELAYF steps), [31:16] DWRR quantum
+                                 in bytes, reset value 0x0600_0002
+0x0020    TBL_INDEX        RW    [16:0] bucket, [27:24] overflow slot
+0x0021    TBL_DATA0        RW    bucket bits 31:0 (overflow: way 31:0)
+0x0022    TBL_DATA1        RW    bucket bits 63:32 (overflow: [21:0] way 53:32)
+0x0023    TBL_DATA2        RW    bucket bits 95:64
+0x0024    TBL_DATA3        RW    [11:0] bucket bits 107:96
+0x0025    TBL_CMD          WO    [1:0] 1 write bucket, 2 write overflow way;
+                                 [14:8] tenant the write belongs to
+0x0026    TBL_STATUS       RO    [0] busy, [1] last write lost
+0x0028    COMMIT           WO    [6:0] tenant, [9:8] 0 commit, 1 sync done,
+                                 2 clear aborted
+0x0029    COMMIT_STATUS    RO    [0] busy, [1] last request refused,
+                                 [2] last commit done
+0x0030+i  ACTIVE_GEN[i]    RO    active generation of tenants 32i to 32i+31
+0x0034+i  ABORTED[i]       RO    aborted flags
+0x0038+i  UNSYNCED[i]      RO    committed, sync not yet reported
+0x0040    CORE_ADDR        RW    core register address
+0x0041    CORE_WDATA       RW    write data
+0x0042    CORE_CMD         WO    [0] 1 write, 0 read; starts the access
+0x0043    CORE_STATUS      RO    [0] busy, [1] error (core in reset)
+0x0044    CORE_RDATA_LO    RO    read data 31:0
+0x0045    CORE_RDATA_HI    RO    read data 35:32 in [3:0]
+0x0050    MAC_SEL          RW    [2:0] port, [7:4] counter
+0x0051    MAC_CMD          WO    any write starts a read
+0x0052    MAC_STATUS       RO    [0] busy, [1] error (domain in reset)
+0x0053    MAC_DATA         RO    counter value
+0x0060    MDIO_CMD         WO    [31:30] 1 write, 2 read; [29:25] PHY;
+                                 [24:20] register; [15:0] data
+0x0061    MDIO_STATUS      RO    [0] busy, [31:16] read data
+========  ===============  ====  =============================================
 
 A write to TBL_CMD, CORE_CMD or MAC_CMD while its busy bit is set is
 ignored. A write to COMMIT while a commit is busy is ignored too and sets
