@@ -2,6 +2,9 @@
 # ===========================================================================
 # boundary_check.py : no core LUT alone feeds a shell flip-flop
 # ===========================================================================
+# A LUT here is any cell whose output the packer builds from a LUT: a LUT4 or
+# wide-function mux, the sum outputs of a carry cell and the read outputs of
+# a distributed RAM, whose read port is a LUT of its own slice.
 
 import json
 import sys
@@ -10,8 +13,13 @@ import sys
 # two together. If the LUT is in the core and the flip-flop in the shell, the
 # shell flip-flop follows the core and cannot stay locked, so every such pair
 # is reported before placement.
-LUT_TYPES = {"LUT4", "PFUMX", "L6MUX21"}
-LUT_OUTPUTS = {"Z"}
+LUT_OUTPUTS = {
+    "LUT4": {"Z"},
+    "PFUMX": {"Z"},
+    "L6MUX21": {"Z"},
+    "CCU2C": {"S0", "S1"},
+    "TRELLIS_DPR16X4": {"DO"},
+}
 
 
 def main():
@@ -36,7 +44,7 @@ def main():
 
     pairs = []
     for bit, (name, kind, port) in drivers.items():
-        if not name.startswith("u_core.") or kind not in LUT_TYPES or port not in LUT_OUTPUTS:
+        if not name.startswith("u_core.") or port not in LUT_OUTPUTS.get(kind, ()):
             continue
         users = loads.get(bit, [])
         if len(users) == 1:
@@ -47,7 +55,7 @@ def main():
     for lut, flop in sorted(pairs)[:50]:
         print("boundary_check: ERROR: core LUT %s alone feeds shell flip-flop %s" % (lut, flop))
     if pairs:
-        print("boundary_check: FAIL, %d core LUTs feed shell flip-flops directly; "
+        print("boundary_check: FAIL, %d core LUT outputs feed shell flip-flops directly; "
               "the core must drive these shell inputs from registers" % len(pairs))
         return 1
     print("boundary_check: PASS, no core LUT alone feeds a shell flip-flop")

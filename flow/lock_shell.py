@@ -40,6 +40,7 @@ for key in sorted(set(saved) & set(current)):
 # into the LUT beside the flip-flop's saved place, or the placer would carry
 # the shell flip-flop along with it.
 partners = {}
+partner_flops = {}
 for key, cell in sorted(current.items()):
     if str(cell.type) != "TRELLIS_FF":
         continue
@@ -56,14 +57,39 @@ for key, cell in sorted(current.items()):
                 errors.append("constant driver %s feeds the DI of more than one shell flip-flop" % driver.name)
             elif key in saved:
                 partners[str(driver.name)] = saved[key]["bel"].replace(".FF", ".K")
+                partner_flops[str(driver.name)] = cell
         elif len(net.users) == 1:
             errors.append("core LUT %s drives shell flip-flop %s through net %s"
                           % (driver.name, key, net.name))
 
+# The packer picks the flip-flop it pairs with a constant driver, and with a
+# different core it can pick a shell flip-flop whose saved slice has that LUT
+# taken by another shell cell. Such a flip-flop takes the constant through its
+# M input instead, as the packer does for every other flip-flop with a
+# constant input, and the constant driver is left to the placer.
 saved_bels = {entry["bel"] for entry in saved.values()}
+rerouted = []
 for name, bel in sorted(partners.items()):
     if bel in saved_bels:
-        errors.append("constant driver %s pairs with a shell flip-flop, but %s holds a shell cell" % (name, bel))
+        flop = partner_flops[name]
+        flop_ports = {}
+        for port_name, port in flop.ports:
+            flop_ports[str(port_name)] = port
+        net = flop_ports["DI"].net
+        if "M" not in flop_ports:
+            flop.addInput("M")
+        elif flop_ports["M"].net is not None:
+            errors.append("constant driver %s pairs with shell flip-flop %s, %s holds a shell cell and "
+                          "its M input is used" % (name, flop.name, bel))
+            continue
+        net_name = str(net.name)
+        ctx.disconnectPort(str(flop.name), "DI")
+        ctx.connectPort(net_name, str(flop.name), "M")
+        rerouted.append(name)
+        print("lock_shell: shell flip-flop %s takes %s through M, since %s holds a shell cell"
+              % (flop.name, net_name, bel))
+for name in rerouted:
+    del partners[name]
 
 # ---- lock ---------------------------------------------------------------------
 locked = 0

@@ -31,6 +31,7 @@ done <<'CASES'
 shell_sees_variant|flow-shell-check|1|the shell netlist differs between the variants
 core_lut_feeds_shell|flow-shell-check|0|shell netlist equal for both variants
 core_lut_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_shell.data_out
+core_ram_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_shell.data_out
 CASES
 
 if [ $failures -ne 0 ]; then

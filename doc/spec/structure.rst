@@ -41,6 +41,13 @@ Every signal between shell and core is in ``core_clk`` and is driven from a
 register on the shell side. Port arrays are packed with port ``n`` in slice
 ``n``. The boundary is listed below, seen from the core.
 
+A core output whose only load is a shell flip-flop must not come from a
+core LUT, a carry cell's sum or a distributed RAM's read port. The packer
+places such a LUT in the slice of the flip-flop it feeds, so the locked
+shell flip-flop would move with the core. The core's TX entries therefore
+leave the editor from a register, and the flow's boundary check rejects any
+such pair in the merged netlist before placement.
+
 ====================  ==========  ========  ==============================================
 Signal                Width       Dir       Meaning
 ====================  ==========  ========  ==============================================

@@ -364,19 +364,30 @@ module editor
 
   // ---- output FIFO ---------------------------------------------------------
   // The sequencer issues only while three places are free, which covers the
-  // word in the emission register, so the FIFO never refuses a write.
+  // word in the emission register, so the FIFO never refuses a write. The
+  // entry offered to the shell is held in a register after the FIFO, because
+  // the shell's input flip-flops are locked and a LUT of the core, such as the
+  // FIFO's read port, must not be their only driver (specification 2.2).
   logic [17:0] fifo_mem [FIFO_DEPTH];
   logic [3:0]  fifo_write_ptr, fifo_read_ptr;
   logic [4:0]  fifo_count;
   logic        fifo_pop;
+  logic        out_valid;
+  logic [17:0] out_entry;
 
-  assign tx_valid = !rst && (fifo_count != 5'd0);
-  assign tx_entry = fifo_mem[fifo_read_ptr];
-  assign fifo_pop = tx_valid && tx_ready;
+  assign tx_valid = !rst && out_valid;
+  assign tx_entry = out_entry;
+  assign fifo_pop = (fifo_count != 5'd0) && (!out_valid || tx_ready);
   assign space_ok = (fifo_count <= 5'(FIFO_DEPTH - 3));
 
   always_ff @(posedge clk) begin
     if (emit_valid) fifo_mem[fifo_write_ptr] <= emit_entry;
+    if (fifo_pop)   out_entry <= fifo_mem[fifo_read_ptr];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)                         out_valid <= 1'b0;
+    else if (!out_valid || tx_ready) out_valid <= (fifo_count != 5'd0);
   end
 
   always_ff @(posedge clk) begin
