@@ -347,6 +347,15 @@ the interface budgets. Note that reset assertion paths into ``reset_sync``
 are timed in the same pairs and must meet the same bound, which is stricter
 than they need.
 
+Each port registers ``core_rst`` once more in ``core_clk`` inside the port's
+own MAC (``core_rst_near``). That copy asserts the port's TX and RX FIFO
+synchronisers in ``tx_clk`` and ``rx_clk`` and resets the FIFOs' core sides,
+which therefore leave reset one core cycle after the core. The floorplan
+keeps the copy in the port's region, so a port's reset assertion paths stay
+inside that region. Without it, the routed shell placement of
+``runs/2026-12-21-shell-placement.md`` took 8.68 and 8.72 ns from the clock
+and reset unit to port 0's RX and TX synchronisers, over the 8.0 ns bound.
+
 The largest delay of each pair in the probe run of ``runs/cdc-check.md`` was
 4.59 ns (``ref_clk`` into the ``rx_clk[7]`` reset synchroniser), against the
 smallest bound of 8.0 ns. The placed and routed full design has not yet been

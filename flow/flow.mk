@@ -20,6 +20,11 @@ FLOW_SEED          := $(firstword $(FLOW_SEEDS))
 FLOW_VARIANTS      := tag tunnel
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
+# The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
+# crossing, is taken from the shell's own parameter.
+FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
+FLOW_CDC           = python3 scripts/cdc_check.py --timing $(1)/pnr.log --sram-rd-phase $(FLOW_SRAM_RD_PHASE) \
+                         > $(1)/cdc.txt 2>&1 || true; tail -1 $(1)/cdc.txt
 
 FLOW_CELLS         := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 FLOW_TOOLS         := $(subst ",,$(shell yosys -V 2>/dev/null) $(shell nextpnr-ecp5 --version 2>&1 | head -1))
@@ -146,7 +151,7 @@ $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
-	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $@.new
+	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $@.new
 	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
 	    --placer static --router router2 --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
@@ -155,6 +160,7 @@ $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
 	    --summary $(@D)/timing.json > $(@D)/timing.txt || true
 	cat $(@D)/timing.txt
+	$(call FLOW_CDC,$(@D))
 	mv $@.new $@
 
 $(FLOW_OUT)/shell/place/placement.png: $(FLOW_OUT)/shell/place/placement.json scripts/placement_png.py
@@ -173,7 +179,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLO
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
-	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$@ $$@.new
+	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer heap --router router2 --threads 1 --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
@@ -183,6 +189,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
 	    --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
 	cat $$(@D)/timing.txt
+	$$(call FLOW_CDC,$$(@D))
 	mv $$@.new $$@
 
 $(FLOW_OUT)/$(1)/seed-$(2)/placement.png: $(FLOW_OUT)/$(1)/seed-$(2)/routed.json scripts/placement_png.py
@@ -203,8 +210,9 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
 
-# Every clock must be met on the shell placement, on the committed seed and on
-# at least one other seed of each variant.
+# Every clock must be met and every routed clock crossing kept within its
+# bound on the shell placement, on the committed seed and on at least one
+# other seed of each variant.
 flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
 	python3 flow/report.py seeds $(FLOW_OUT) --shell $(FLOW_OUT)/shell/place/timing.json \
 	    --variants $(FLOW_VARIANTS) --seeds $(FLOW_SEEDS)

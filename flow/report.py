@@ -115,7 +115,83 @@ def timing(arguments):
     print("timing: pass")
 
 
+# ---- worst paths -------------------------------------------------------------
+PATH_HEAD = re.compile(r"^Info: Critical path report for (clock|cross-domain path) '(.+?)'( \((.+?)\))?:")
+PATH_STEP = re.compile(r"^Info:\s+(clk-to-q|routing|logic|setup)\s+([0-9.]+)\s+([0-9.]+) (Source|Net) (\S+)")
+PATH_SINK = re.compile(r"^Info:\s+Sink (\S+)")
+PATH_SPLIT = re.compile(r"^Info: ([0-9.]+) ns logic, ([0-9.]+) ns routing")
+
+
+def worst_paths(log):
+    """The critical path of each clock and crossing in the last report block."""
+    blocks = []
+    current = None
+    for line in log:
+        head = PATH_HEAD.match(line)
+        if head:
+            current = {"kind": head.group(1), "name": head.group(2), "edges": head.group(4),
+                       "source": None, "sink": None, "total": None, "logic": None, "routing": None}
+            blocks.append(current)
+            continue
+        if current is None:
+            continue
+        step = PATH_STEP.match(line)
+        if step:
+            if current["source"] is None and step.group(1) == "clk-to-q":
+                current["source"] = step.group(5)
+            current["total"] = float(step.group(3))
+            continue
+        sink = PATH_SINK.match(line)
+        if sink:
+            current["sink"] = sink.group(1)
+            continue
+        split = PATH_SPLIT.match(line)
+        if split:
+            current["logic"], current["routing"] = float(split.group(1)), float(split.group(2))
+            current = None
+    # nextpnr prints the reports after placement and again after routing; a
+    # name seen again starts the later set, so the last report of a name wins.
+    last = {}
+    for block in blocks:
+        last[(block["kind"], block["name"], block["edges"])] = block
+    return list(last.values())
+
+
+def paths(arguments):
+    if not os.path.isfile(arguments.log):
+        raise CheckError("log %s not found" % arguments.log)
+    with open(arguments.log) as handle:
+        log = handle.read().splitlines()
+    found = [b for b in worst_paths(log) if b["kind"] == "clock"]
+    if not found:
+        raise CheckError("log %s has no critical path report" % arguments.log)
+    for block in sorted(found, key=lambda b: -(b["total"] or 0)):
+        if block["total"] is None or block["logic"] is None or block["sink"] is None:
+            raise CheckError("critical path of %s not understood" % block["name"])
+        print("%s (%s): %.2f ns, %.2f logic, %.2f routing" % (
+            clock_name(block["name"]), block["edges"], block["total"], block["logic"], block["routing"]))
+        print("    from %s" % block["source"])
+        print("    to   %s" % block["sink"])
+
+
 # ---- seeds -------------------------------------------------------------------
+CDC_CLOSE = re.compile(r"^cdc_check: (\d+) clock pairs, (\d+) errors$")
+
+
+def cdc_result(path):
+    """pass, or what is wrong with the routed clock-crossing check of a run."""
+    if not os.path.isfile(path):
+        return "not run"
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    match = CDC_CLOSE.match(lines[-1]) if lines else None
+    if match is None:
+        return "not understood"
+    if int(match.group(1)) == 0:
+        return "no pair found"
+    return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
+
+
 def seeds(arguments):
     failed = False
     if arguments.shell:
@@ -125,8 +201,10 @@ def seeds(arguments):
         else:
             with open(arguments.shell) as handle:
                 shell = json.load(handle)
-            print("shell placement: %s" % ("pass" if shell["pass"] else "FAIL"))
-            failed = failed or not shell["pass"]
+            shell_cdc = cdc_result(os.path.join(os.path.dirname(arguments.shell), "cdc.txt"))
+            print("shell placement: %s, clock crossings %s" % ("pass" if shell["pass"] else "FAIL", shell_cdc))
+            failed = failed or not shell["pass"] or shell_cdc != "pass"
+
     for variant in arguments.variants:
         results = {}
         for seed in arguments.seeds:
@@ -134,6 +212,8 @@ def seeds(arguments):
             if os.path.isfile(path):
                 with open(path) as handle:
                     results[seed] = json.load(handle)
+                results[seed]["cdc"] = cdc_result(os.path.join(os.path.dirname(path), "cdc.txt"))
+                results[seed]["pass"] = results[seed]["pass"] and results[seed]["cdc"] == "pass"
             else:
                 results[seed] = None
         print("%s:" % variant)
@@ -143,9 +223,9 @@ def seeds(arguments):
                 print("  seed %-4s no timing summary" % seed)
                 continue
             worst = min(result["clocks"], key=lambda c: c["achieved"] / c["constraint"])
-            print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d"
+            print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d, clock crossings %s"
                   % (seed, "pass" if result["pass"] else "FAIL", worst["clock"], worst["achieved"],
-                     worst["constraint"], result["hold_violations"]))
+                     worst["constraint"], result["hold_violations"], result["cdc"]))
         committed = results[arguments.seeds[0]]
         others = [results[s] for s in arguments.seeds[1:]]
         if committed is None or not committed["pass"]:
@@ -168,6 +248,8 @@ def main():
     command.add_argument("log")
     command.add_argument("--status")
     command.add_argument("--summary")
+    command = commands.add_parser("paths")
+    command.add_argument("log")
     command = commands.add_parser("seeds")
     command.add_argument("build")
     command.add_argument("--shell")
@@ -175,7 +257,7 @@ def main():
     command.add_argument("--seeds", nargs="+", required=True)
     arguments = parser.parse_args()
     try:
-        {"utilisation": utilisation, "timing": timing, "seeds": seeds}[arguments.command](arguments)
+        {"utilisation": utilisation, "timing": timing, "paths": paths, "seeds": seeds}[arguments.command](arguments)
     except CheckError as error:
         print("report: ERROR: %s" % error)
         raise SystemExit(1)

@@ -34,6 +34,21 @@ core_lut_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_sh
 core_ram_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_shell.data_out
 CASES
 
+# The seed summary: seed 2 meets every clock but has two clock crossings over
+# their bound, so no seed but the committed one passes and the check fails.
+if python3 flow/report.py seeds $CASES/seeds --shell $CASES/seeds/shell/place/timing.json \
+       --variants tag --seeds 1 2 > "$WORK/seeds.log" 2>&1; then
+    cat "$WORK/seeds.log"
+    echo "FAIL  seeds: a seed with clock crossings over their bound was accepted"
+    failures=$((failures + 1))
+elif grep -q "seed 2    FAIL .*clock crossings 2 errors" "$WORK/seeds.log"; then
+    echo "PASS  seeds: clock crossings over their bound fail the seed"
+else
+    cat "$WORK/seeds.log"
+    echo "FAIL  seeds: unexpected summary"
+    failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
     echo "test_flow_checks: $failures failures"
     exit 1

@@ -97,6 +97,17 @@ module rgmii_mac (
 
   assign rx_alive = alive_count[2];
 
+  // ---- core reset near the port ---------------------------------------------
+  // core_rst comes from the clock and reset unit at the bottom of the device
+  // and asserts the reset synchronisers of this port's other domains
+  // asynchronously. A copy registered here, inside the port's region, keeps
+  // those cross-domain assertion paths short (clocks and resets, section 3.1);
+  // the FIFOs' core sides leave reset one core cycle after the core. The
+  // copy is kept apart from the other ports' copies by its attribute.
+  (* keep *) logic core_rst_near;
+
+  always_ff @(posedge core_clk) core_rst_near <= core_rst;
+
   // ---- receive framing -----------------------------------------------------
   logic        enable_rx;
   logic        rx_wr_valid, rx_wr_ready;
@@ -116,7 +127,7 @@ module rgmii_mac (
   mac_rx_fifo #(.DEPTH_LOG2(11)) u_rx_fifo (
     .rx_clk(rx_clk), .rx_rst(rx_reset),
     .wr_valid(rx_wr_valid), .wr_ready(rx_wr_ready), .wr_data(rx_wr_data), .wr_used(rx_wr_used),
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst_near),
     .rx_entry(rx_entry), .rx_valid(rx_valid), .rx_ready(rx_ready));
 
   // ---- transmit ------------------------------------------------------------
@@ -129,7 +140,7 @@ module rgmii_mac (
   logic [15:0] tx_length;
 
   mac_tx_fifo u_tx_fifo (
-    .core_clk(core_clk), .core_rst(core_rst),
+    .core_clk(core_clk), .core_rst(core_rst_near),
     .tx_entry(tx_entry), .tx_valid(tx_valid), .tx_ready(tx_ready),
     .tx_clk(tx_clk), .tx_rst(tx_reset), .fifo_hold(tx_fifo_hold),
     .frame_ready(tx_frame_ready), .frame_start(tx_frame_start),
