@@ -32,64 +32,96 @@ for key in sorted(set(saved) & set(current)):
     if str(current[key].type) != saved[key]["type"]:
         errors.append("shell cell %s is %s, saved as %s" % (key, current[key].type, saved[key]["type"]))
 
-# ---- no shell cell clustered with the core ------------------------------------
-# The packer pairs a LUT with a flip-flop that is its only load, and the pair
-# is placed as one. A core LUT paired so with a shell flip-flop is an error in
-# the core's netlist. A constant driver is paired with one flip-flop whose DI
-# it feeds. When that flip-flop is in the shell, the constant driver is locked
-# into the LUT beside the flip-flop's saved place, or the placer would carry
-# the shell flip-flop along with it.
-partners = {}
-partner_flops = {}
+# ---- data inputs that the saved placement cannot honour ------------------------
+# The packer pairs a LUT with a flip-flop whose DI it drives, and the pair is
+# placed as one slice position; every other flip-flop takes its data through
+# M. When a LUT drives several flip-flops, or is a constant driver feeding
+# hundreds, which one it pairs with depends on the whole netlist, so a
+# variant can pair differently from the shell placement. A shell flip-flop
+# that is left with DI from a LUT not saved beside it cannot be routed, and
+# one paired with an unlocked constant driver is carried away with it.
+#
+# Such a flip-flop takes its data through M, and a constant driver paired
+# with a shell flip-flop is locked: beside the flip-flop when that LUT is
+# free, else in the nearest LUT that no shell cell holds. A core LUT that is
+# the only driver of a shell flip-flop is an error of the core's netlist.
+def slice_of(bel):
+    return bel.rsplit(".", 1)[0]
+
+
+saved_bels = {entry["bel"] for entry in saved.values()}
+flop_ports = {}
+moved_to_m = []
+constant_homes = {}
 for key, cell in sorted(current.items()):
     if str(cell.type) != "TRELLIS_FF":
         continue
+    ports = {}
     for port_name, port in cell.ports:
-        net = port.net
-        if str(port_name) != "DI" or net is None or net.driver.cell is None:
-            continue
-        driver = net.driver.cell
-        driver_key = keys[str(driver.name)]
-        if str(driver.type) != "TRELLIS_COMB" or is_shell(driver_key):
-            continue
-        if driver_key in SHARED:
-            if str(driver.name) in partners:
-                errors.append("constant driver %s feeds the DI of more than one shell flip-flop" % driver.name)
-            elif key in saved:
-                partners[str(driver.name)] = saved[key]["bel"].replace(".FF", ".K")
-                partner_flops[str(driver.name)] = cell
-        elif len(net.users) == 1:
+        ports[str(port_name)] = port
+    data = ports.get("DI")
+    if data is None or data.net is None or data.net.driver.cell is None:
+        continue
+    net = data.net
+    driver = net.driver.cell
+    driver_key = keys[str(driver.name)]
+    if str(driver.type) != "TRELLIS_COMB":
+        continue
+    if not is_shell(driver_key) and driver_key not in SHARED:
+        if len(net.users) == 1:
             errors.append("core LUT %s drives shell flip-flop %s through net %s"
                           % (driver.name, key, net.name))
-
-# The packer picks the flip-flop it pairs with a constant driver, and with a
-# different core it can pick a shell flip-flop whose saved slice has that LUT
-# taken by another shell cell. Such a flip-flop takes the constant through its
-# M input instead, as the packer does for every other flip-flop with a
-# constant input, and the constant driver is left to the placer.
-saved_bels = {entry["bel"] for entry in saved.values()}
-rerouted = []
-for name, bel in sorted(partners.items()):
-    if bel in saved_bels:
-        flop = partner_flops[name]
-        flop_ports = {}
-        for port_name, port in flop.ports:
-            flop_ports[str(port_name)] = port
-        net = flop_ports["DI"].net
-        if "M" not in flop_ports:
-            flop.addInput("M")
-        elif flop_ports["M"].net is not None:
-            errors.append("constant driver %s pairs with shell flip-flop %s, %s holds a shell cell and "
-                          "its M input is used" % (name, flop.name, bel))
+        continue
+    partner = saved[key]["bel"].replace(".FF", ".K")
+    if driver_key in SHARED:
+        if str(driver.name) in constant_homes:
+            errors.append("constant driver %s feeds the DI of more than one shell flip-flop" % driver.name)
             continue
-        net_name = str(net.name)
-        ctx.disconnectPort(str(flop.name), "DI")
-        ctx.connectPort(net_name, str(flop.name), "M")
-        rerouted.append(name)
-        print("lock_shell: shell flip-flop %s takes %s through M, since %s holds a shell cell"
-              % (flop.name, net_name, bel))
-for name in rerouted:
-    del partners[name]
+        if partner not in saved_bels:
+            constant_homes[str(driver.name)] = partner
+            continue
+        constant_homes[str(driver.name)] = None
+    elif saved.get(driver_key, {}).get("bel") == partner:
+        continue
+    if "M" in ports and ports["M"].net is not None:
+        errors.append("shell flip-flop %s has DI from %s, not saved beside it, and its M is used"
+                      % (key, driver.name))
+        continue
+    if "M" not in ports:
+        cell.addInput("M")
+    net_name = str(net.name)
+    ctx.disconnectPort(str(cell.name), "DI")
+    ctx.connectPort(net_name, str(cell.name), "M")
+    moved_to_m.append((key, str(driver.name)))
+
+# A constant driver whose paired flip-flop now takes M is locked in the
+# nearest LUT that no shell cell holds, so the placer never moves the pair.
+for name, home in sorted(constant_homes.items()):
+    if home is not None:
+        continue
+    flop = [key for key, driver in moved_to_m if driver == name][0]
+    origin = ctx.getBelLocation(saved[flop]["bel"])
+    best = None
+    for bel in ctx.getBels():
+        bel_name = str(bel)
+        if not bel_name.endswith((".K0", ".K1")) or bel_name in saved_bels or not ctx.checkBelAvail(bel):
+            continue
+        location = ctx.getBelLocation(bel)
+        distance = abs(location.x - origin.x) + abs(location.y - origin.y)
+        if best is None or distance < best[0]:
+            best = (distance, bel_name)
+    if best is None:
+        errors.append("no free LUT for constant driver %s" % name)
+    else:
+        constant_homes[name] = best[1]
+
+partners = {name: home for name, home in constant_homes.items() if home is not None}
+for key, driver in moved_to_m[:10]:
+    print("lock_shell: shell flip-flop %s takes its data from %s through M" % (key, driver))
+print("lock_shell: %d shell flip-flops take their data through M, paired otherwise than in the shell placement"
+      % len(moved_to_m))
+for name, home in sorted(partners.items()):
+    print("lock_shell: constant driver %s locked at %s" % (name, home))
 
 # ---- lock ---------------------------------------------------------------------
 locked = 0

@@ -2,9 +2,9 @@
 # ===========================================================================
 # doc_check.py : every reStructuredText document renders with no warning
 # ===========================================================================
-# Each file named, or every .rst file at the top of doc/ when none is named,
-# is rendered with docutils. Any warning or error fails the check, and so
-# does a missing docutils or a file that cannot be read.
+# Each file named, or every .rst file at the top of doc/ and flow/ when none
+# is named, is rendered with docutils. Any warning or error fails the check,
+# and so does a missing docutils or a file that cannot be read.
 
 import glob
 import io
@@ -31,7 +31,8 @@ def render(path):
 
 def main():
     root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
-    paths = sys.argv[1:] or sorted(glob.glob(os.path.join(root, "doc", "*.rst")))
+    paths = sys.argv[1:] or sorted(glob.glob(os.path.join(root, "doc", "*.rst")) +
+                                   glob.glob(os.path.join(root, "flow", "*.rst")))
     if not paths:
         sys.exit("doc_check: FAIL, no document found")
     failed = 0
