@@ -18,6 +18,9 @@ FLOW_DEVICE        := --85k --package CABGA756 --speed 8
 FLOW_SEEDS         := 1 2 3 4
 FLOW_SEED          := $(firstword $(FLOW_SEEDS))
 FLOW_VARIANTS      := tag tunnel
+# nextpnr threads of one variant run; seeds run side by side with one each
+FLOW_THREADS       ?= 1
+FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREADS)")
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
@@ -176,13 +179,13 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
-	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" "$(FLOW_TOOLS)"
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" $(FLOW_THREADS_TEXT) "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
-	    --seed $(2) --placer heap --router router2 --threads 1 --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --seed $(2) --placer heap --router router2 --threads $(FLOW_THREADS) --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status

@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.environ["FLOW_DIR"])
-from cell_keys import SHARED, cell_keys, is_shell
+from cell_keys import SHARED, cell_keys, is_core, is_shell
 
 with open(os.environ["SHELL_PLACEMENT"]) as handle:
     saved = {entry["key"]: entry for entry in json.load(handle).values()
@@ -116,6 +116,28 @@ for name, home in sorted(constant_homes.items()):
         constant_homes[name] = best[1]
 
 partners = {name: home for name, home in constant_homes.items() if home is not None}
+
+# A flip-flop moved to M after packing still has its old port in the data the
+# placer checks slices with, so the placer could put a core cell that uses the
+# same M wire into that slice, which router2 then refuses ("attempting to
+# reserve sink input path wire"). Core cells are therefore kept out of the
+# slices of the moved flip-flops.
+blocked = sorted({slice_of(saved[key]["bel"]) for key, driver in moved_to_m})
+if blocked:
+    blocked_prefixes = tuple(name + "." for name in blocked)
+    ctx.createRectangularRegion("core_outside_moved", 0, 0, 0, 0)
+    free_bels = 0
+    for bel in ctx.getBels():
+        bel_name = str(bel)
+        if not bel_name.startswith(blocked_prefixes):
+            ctx.addBelToRegion("core_outside_moved", bel)
+            free_bels += 1
+    constrained = 0
+    for name, cell in ctx.cells:
+        if str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW") and is_core(keys[name] or ""):
+            ctx.constrainCellToRegion(name, "core_outside_moved")
+            constrained += 1
+    print("lock_shell: %d core cells kept out of %d slices of moved shell flip-flops" % (constrained, len(blocked)))
 for key, driver in moved_to_m[:10]:
     print("lock_shell: shell flip-flop %s takes its data from %s through M" % (key, driver))
 print("lock_shell: %d shell flip-flops take their data through M, paired otherwise than in the shell placement"

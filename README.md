@@ -35,15 +35,17 @@ and Python 3.11. `build/` holds every output.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command CI runs: lint, unit tests, reference-model tests, pin check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
+| `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
-| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, bitstreams, full-length simulations |
+| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations |
 
 ## Status
 
-Figures below come from the runs named with them, on commit e83bcd1 or its
-parents; the `make ci` results are from a clean clone of e83bcd1. `make ci`
-runs every check of the first table; the known misses are listed after it.
+Figures below come from the runs named with them. The RTL is that of commit
+3a455ce; later commits changed the flow scripts and documents only. `make
+ci` passed in a clean clone of c10ca4e (same RTL and checks) in 23 minutes on
+a machine that was also running eight place-and-route jobs. `make ci` runs
+every check of the first table; the known misses are listed after it.
 
 ### Met
 
@@ -52,41 +54,52 @@ runs every check of the first table; the known misses are listed after it.
 | Formats, forwarding, update protocol, shaping, registers and derivations fixed before the units | doc/specification.rst |
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
+| Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | `make model`: 7,281,301 states, no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 264 passed |
-| Unit benches of every unit pass; each unit's faults.sh planted faults that its bench caught, run by the unit's author | `make unit` |
-| Shell netlist identical for both variants; both variants synthesize and pack for the device | `make synth-ci` |
-| Full-size shell placed alone with a register stub, every clock met | runs/2026-12-21-shell-placement.md |
+| Unit benches of every unit pass, with planted faults caught by each unit's bench (two crossbar faults are not, see known issues) | `make unit`; tb/unit/*/faults.sh: SRAM 10 of 10, crossbar 14 of 16 (runs/ooc-xbar.md) |
+| Shell netlist identical for both variants; both variants synthesize and pack for the device | `make synth-ci`: tag 73,882 and tunnel 75,869 of 83,640 logic cells, 184 of 208 DP16KD |
+| No core LUT, carry sum or distributed RAM read alone drives a locked shell flip-flop | `flow/boundary_check.py` in every merge; scripts/test_flow_checks.sh |
+| Full-size shell placed alone with a register stub, every clock met, every routed clock crossing within its bound | runs/2026-12-21-shell-placement.md, run D |
 | Top-level bench on the pins against the reference model, both variants, 23 CI cases | `make tb-ci`: 23 passed, 0 failed |
-| Line coverage of rtl/ over the CI cases: 94.0% (target 90%), in a run before the last SRAM and core changes | `make tb-coverage`, doc/verification.rst |
-| No unknown control output after reset in a four-state Icarus run, before the last SRAM and core changes | `make tb-icarus-x` |
-| Every clock crossing listed and checked in the netlist | `make cdc`, runs/cdc-check.md |
+| Line coverage of rtl/ over the CI cases: 93.8% (target 90%) | `make tb-coverage`, doc/verification.rst section 8.1 |
+| No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
+| Every clock crossing listed and checked in the netlist | `make cdc`: 532 crossings, runs/cdc-check.md |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
+| Crossbar out of context at 125 MHz with the static placer | runs/ooc-xbar.md run 17: 130.23 and 131.04 MHz |
 
 ### Known issues
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **No full-size place and route yet.** Neither variant has been placed and
-   routed on the locked shell, so timing closure of the whole device, hold,
-   the four seeds, routed clock-crossing delays, the placement comparison on
-   the real design and the bitstreams are all open. Both variants now fit and
-   pack, but full: tag 75,720 and tunnel 77,930 of 83,640 logic cells (90.5%
-   and 93.2%), 184 of 208 DP16KD (`make ci` on e83bcd1). The first synthesis
-   had packed to 107% and 109% (runs/2026-12-21-first-synthesis.md).
+1. **Place and route of the variants on the locked shell.** Both variants
+   were placed at full size on the locked shell on four seeds each, but no
+   run has finished routing yet (runs/2026-12-21-first-pnr.md). The placer's
+   own estimate for `core_clk` after placement was 42.00 to 53.58 MHz
+   against 93.75 MHz on all eight seeds of run 3, with every shell clock at
+   its shell-placement figure, so the core does not close in context. The
+   first routing attempts stopped on shell flip-flops that the packer had
+   paired otherwise than in the shell placement (item 13). Timing closure,
+   hold, the four seeds, routed clock crossings of the variants, the
+   placement comparison and the bitstreams are open.
 2. **Sizes above the estimates.** Per copy, measured out of context on the
-   units alone: crossbar about 20,000 LUT4 before its rework (estimate 7,400)
-   and 136 DP16KD (128), shaper 1,497 packed LUT cells after rework (600) and
-   2 DP16KD (1), editor up to 1,450 (900), access check about 1,500 (700),
+   units alone: crossbar 14,780 LUT4 and 23,728 packed LUT cells after its
+   rework (estimate 7,400) and 136 DP16KD (128), shaper 1,557 LUT positions
+   (600) and 2 DP16KD (1), editor 861 (900, met), access check 869 (700),
    SRAM controller 5,859 (2,500, of which 2,289 for the 16 overflow ways),
    QSPI and register file 2,156 (2,000 for the whole host unit). Nothing was
-   padded or cut to match (runs/ooc-*.md, runs/area-shell.md).
-3. **Crossbar out-of-context timing.** The crossbar reached 110.5 MHz against
-   its 125 MHz target before its rework (runs/ooc-xbar.md). Every other unit
-   meets its target out of context.
-4. **CI time.** `make ci` took 22 minutes in a clean clone of e83bcd1 against
-   its twenty-minute aim, mostly the core synthesis of each variant and the
-   23 top-level cases.
+   padded or cut to match (runs/ooc-xbar.md, runs/area-core-units.md,
+   runs/area-shell.md). The whole design packs to 88.3% (tag) and 90.7%
+   (tunnel) of the logic cells.
+3. **Crossbar timing with the heap placer.** Out of context the crossbar
+   meets 125 MHz with the static placer but reached only 98.82 to 112.25 MHz
+   with the heap placer that the variant runs use (runs/ooc-xbar.md runs 12,
+   16 and 18). The static placer stops on an assertion when carry chains are
+   locked, so it cannot place a variant on the locked shell.
+4. **CI time.** `make ci` took 22 minutes in a clean clone of e83bcd1 on an
+   idle machine and 23 minutes in a clean clone of c10ca4e on a loaded one,
+   against its twenty-minute aim, mostly the core synthesis of each variant
+   and the 23 top-level cases.
 5. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.
@@ -97,25 +110,31 @@ Each item is open, with its reason. Figures name the run that made them.
 7. **SRAM write-data setup.** With the write data in fabric registers, the
    budget has -0.6 ns of setup margin at the SRAM with the assumed output
    delay, and holds only if the routed clock-to-pad delay is at most 4.4 ns
-   (doc/spec/sram.rst section 7.3). No routed run has shown it.
+   (doc/spec/sram.rst section 7.3). No routed variant has shown it.
 8. **Ports 6 and 7.** Their receive clocks reach the clock network through
    general routing, which the shell lock does not fix, so the delay can differ
    between variants (doc/interface_budgets.rst).
-9. **Later growth to 128 tenants.** The shaper at 128 tenants takes 14% more
-   LUTs and 4 DP16KD, not the expected under a tenth and one RAM, and a runt
-   flood then nearly fills its verdict queue (runs/ooc-shaper-editor.md).
+9. **Later growth to 128 tenants.** The shaper at 128 tenants takes 5% more
+   positions than at 64 and 4 DP16KD against one more allowed
+   (runs/area-core-units.md).
 10. **Untested corners.** `mdio_master.sv` has 40.5% line coverage; `cfg_enable`
     is not used in the core, so copies to a disabled port are not discarded;
     the crossbar's drop counters are cleared by a core reset, unlike the
     shaper's; a flood from one port to all seven others above about 43% of line
     rate fills its own ingress buffer (by arithmetic, not simulated); a lost
     table write and a lost commit in one cycle reach ABORTED one cycle apart.
+    The crossbar bench catches neither a queue entry one word short nor a
+    dropped frame forwarded with a mask, because no case fills an egress
+    queue to its last word and every dropped descriptor has an empty mask
+    (runs/ooc-xbar.md).
 11. **Table capacity.** With two ways per bucket and 16 overflow ways the
     rated capacity is 8,192 entries (specification section 3.13); a set of
     keys chosen to collide exhausts the overflow ways at any load.
 12. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
     on assumed board and device figures, marked in doc/interface_budgets.rst.
-13. **Checks not rerun after the last changes.** Line coverage, the four-state
-    Icarus run, the out-of-context timing of the reworked crossbar, shaper and
-    access check, and `tb/unit/sram/faults.sh` after the SRAM read-latency fix
-    were not rerun on e83bcd1.
+13. **Packer pairing on the locked shell.** The packer pairs LUTs and
+    flip-flops differently in each variant from the stub run, so
+    `flow/lock_shell.py` moves the data of such shell flip-flops to M (4 in
+    the tunnel variant, 67 in the tag variant) and keeps core cells out of
+    their 47 slices at most. This changes the shell's routing in those
+    slices between variants; the placement itself stays locked.

@@ -13,6 +13,7 @@ in the order they were made.
 | A | an earlier shell with a local copy of `sram_phy.sv` whose read capture was clocked by `sram_clk` | router1 | every clock met, 26 minutes |
 | B | the shell of commit 2dc9ef7, the real read capture clocked by `sram_rd_clk` | router1 | stopped: after 32,000 iterations and 12 minutes, 83,600 of 105,864 arcs were still unrouted and each thousand took over two minutes |
 | C | the same netlist and placement as B | router2 | every clock met, 7.3 minutes of placement and 3.8 of routing |
+| D | commit 3a455ce, each port with its own copy of `core_rst` | router2 | every clock met and every crossing within its bound, 5.5 minutes of placement and 3.7 of routing |
 
 Run C is run B's command with `--router router2`, outside make. Its saved
 placement is byte for byte the one run B wrote before routing, so the
@@ -76,6 +77,33 @@ RX and TX FIFO synchronisers, 8.0 ns of route from the clock and reset unit
 at (79,68) to the left edge. The check also failed because no
 `--sram-rd-phase` was given. Each port now registers its own copy of
 `core_rst` (doc/clocks_resets.rst section 3.2).
+
+## Result of run D
+
+Run D is `make FLOW_OUT=build/flow/c2 flow-shell-place` on the shell of
+commit 3a455ce. nextpnr exited normally with no hold violation, and
+`scripts/cdc_check.py --timing` with `--sram-rd-phase 37` found every one of
+the 58 clock pairs within its bound (largest: `host_clk` to `rgmii_rxc[3]`
+and the reference into the receive domains, all under 6 ns).
+
+| Clock | Target MHz | Fmax MHz |
+|---|---|---|
+| rgmii_rxc[0..7] | 125.00 | 142.98 to 176.62 |
+| tx_clk | 125.00 | 153.19 |
+| sram_clk | 125.00 | 137.70 |
+| sram_rd_clk | 125.00 | 311.92 |
+| core_clk (stub) | 93.75 | 162.50 |
+| host_clk | 50.00 | 66.25 |
+| ref_global (power-on counter) | 25.00 | 333.78 |
+
+```
+u_shell.host_clk (posedge -> posedge): 15.09 ns, 2.22 logic, 12.87 routing
+    from u_shell.u_qspi.bus_read_TRELLIS_FF_Q.Q
+    to   u_shell.u_reg_file.port_up_LUT4_B_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_C_LUT4_Z_1_B_TRELLIS_FF_Q.CE
+u_shell.sram_clk (posedge -> posedge): 7.26 ns, 1.42 logic, 5.84 routing
+    from u_shell.u_sram_ctrl.fetched_port_TRELLIS_FF_Q.Q
+    to   u_shell.u_sram_ctrl.port[1].u_request.rd_bin_TRELLIS_FF_Q_1.CE
+```
 
 ## Not checked
 
