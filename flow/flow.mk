@@ -21,6 +21,9 @@ FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
 FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREADS)")
+# placer of the variant runs; the stamp names it, so a change reruns them
+FLOW_PLACER        ?= static
+FLOW_ROUTER        ?= router2
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
@@ -36,7 +39,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds ooc FORCE
+        flow-release flow-compare flow-seeds flow-diag ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -172,20 +175,24 @@ $(FLOW_OUT)/shell/place/placement.png: $(FLOW_OUT)/shell/place/placement.json sc
 flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place/placement.png
 
 # ---- variant place and route on the locked shell -------------------------------------
-# The heap placer is used here, because the static placer of nextpnr 0.11
-# stops on an assertion when carry chains are already placed. Both placements
-# route with router2: router1 stalled on the shell placement of the real SRAM
-# read capture with 83,600 of 105,864 arcs left after 32,000 iterations.
+# The variants are placed with the static placer, like the shell: on the
+# locked shell it left 627,530 to 659,454 of wire after placement against
+# 737,925 to 775,374 with the heap placer, and about half the overused wires
+# in routing (runs/2026-12-21-first-pnr.md, runs 5 and 6). FLOW_PLACER=heap
+# gives the heap placer again. Routing uses router2 by default, because
+# router1 stalled on the shell placement of the real SRAM read capture with
+# 83,600 of 105,864 arcs left after 32,000 iterations; FLOW_ROUTER=router1
+# selects it. The stamp names both, so changing either reruns the seed.
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
-	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" $(FLOW_THREADS_TEXT) "$(FLOW_TOOLS)"
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
-	    --seed $(2) --placer heap --router router2 --threads $(FLOW_THREADS) --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
@@ -224,6 +231,27 @@ flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
               $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
               flow-compare flow-seeds
+
+# ---- diagnostics of one placement ---------------------------------------------------
+# make flow-diag DIAG=tunnel/seed-1 [DIAG_ITERATION=6] [FLOW_THREADS=n]
+# Fixes the placement that a variant run saved before routing (lock_placement.py),
+# lists its long connections (long_arcs.py, which ends the run before routing),
+# and runs router2 until iteration DIAG_ITERATION has written its heat maps
+# (scripts/congestion_report.py). The seed run needs only to have been placed.
+DIAG           ?= tunnel/seed-1
+DIAG_ITERATION ?= 6
+FLOW_DIAG_DIR  := $(FLOW_OUT)/$(DIAG)/diag
+FLOW_DIAG_RUN   = env FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json \
+                  VARIANT_PLACEMENT=$(FLOW_OUT)/$(DIAG)/placement.json LONG_ARCS_OUT=$(FLOW_DIAG_DIR)/long_arcs.txt \
+                  $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(firstword $(subst /, ,$(DIAG)))/merged/merged.json \
+                  --lpf $(FLOW_LPF) --placer heap --pre-place flow/lock_placement.py --router router2
+
+flow-diag: $(FLOW_OUT)/$(DIAG)/placement.json
+	rm -rf $(FLOW_DIAG_DIR); mkdir -p $(FLOW_DIAG_DIR)
+	$(FLOW_DIAG_RUN) --pre-route flow/long_arcs.py -l $(FLOW_DIAG_DIR)/long_arcs.log > $(FLOW_DIAG_DIR)/long_arcs.out 2>&1
+	head -3 $(FLOW_DIAG_DIR)/long_arcs.txt
+	python3 scripts/congestion_report.py --iteration $(DIAG_ITERATION) --out $(FLOW_DIAG_DIR)/congestion \
+	    -- $(FLOW_DIAG_RUN) --threads $(FLOW_THREADS)
 
 # ---- one unit out of context -----------------------------------------------------------
 # make ooc UNIT=editor CLK=125 [PARAMS="-G VARIANT=1"]

@@ -49,6 +49,32 @@ else
     failures=$((failures + 1))
 fi
 
+# The congestion summary: the good maps give the shares of each unit, and a
+# line of the net map without a count fails.
+cp -r $CASES/congestion "$WORK/congestion"
+if python3 scripts/congestion_report.py --iteration 2 --out "$WORK/congestion/good" --summary-only \
+       > "$WORK/congestion-good.log" 2>&1 \
+   && grep -q "6  66.7%  u_core.g_port\[\*\].u_access" "$WORK/congestion/good/congestion_2.txt" \
+   && grep -q "WIRE_TYPE_V02 .* 24 .* 4" "$WORK/congestion/good/congestion_2.txt" \
+   && [ -s "$WORK/congestion/good/congestion_2.png" ]; then
+    echo "PASS  congestion: shares by unit and overused wires by type"
+else
+    cat "$WORK/congestion-good.log" "$WORK/congestion/good/congestion_2.txt" 2>/dev/null
+    echo "FAIL  congestion: unexpected summary of the good maps"
+    failures=$((failures + 1))
+fi
+if python3 scripts/congestion_report.py --iteration 2 --out "$WORK/congestion/bad" --summary-only \
+       > "$WORK/congestion-bad.log" 2>&1; then
+    echo "FAIL  congestion: a net map line without a count was accepted"
+    failures=$((failures + 1))
+elif grep -q "unparsed line" "$WORK/congestion-bad.log"; then
+    echo "PASS  congestion: a net map line without a count fails"
+else
+    cat "$WORK/congestion-bad.log"
+    echo "FAIL  congestion: unexpected failure of the bad maps"
+    failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
     echo "test_flow_checks: $failures failures"
     exit 1
