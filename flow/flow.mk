@@ -23,7 +23,7 @@ FLOW_THREADS       ?= 1
 FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREADS)")
 # placer of the variant runs; the stamp names it, so a change reruns them
 FLOW_PLACER        ?= static
-FLOW_ROUTER        ?= router2
+FLOW_ROUTER        ?= router1
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
@@ -179,10 +179,12 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 # locked shell it left 627,530 to 659,454 of wire after placement against
 # 737,925 to 775,374 with the heap placer, and about half the overused wires
 # in routing (runs/2026-12-21-first-pnr.md, runs 5 and 6). FLOW_PLACER=heap
-# gives the heap placer again. Routing uses router2 by default, because
-# router1 stalled on the shell placement of the real SRAM read capture with
-# 83,600 of 105,864 arcs left after 32,000 iterations; FLOW_ROUTER=router1
-# selects it. The stamp names both, so changing either reruns the seed.
+# gives the heap placer again. The variants are routed with router1: router2
+# diverged on all six seeds of runs 5 and 6, while router1 routed the tunnel
+# variant completely in about three hours (run 8). The shell placement keeps
+# router2, because router1 stalled there with 83,600 of 105,864 arcs left
+# after 32,000 iterations. FLOW_ROUTER=router2 selects router2 for the
+# variants. The stamp names placer and router, so changing either reruns the seed.
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \

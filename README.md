@@ -38,14 +38,16 @@ and Python 3.11. `build/` holds every output.
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
 | `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations |
+| `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
 
 ## Status
 
 Figures below come from the runs named with them. The RTL is that of commit
-3a455ce; later commits changed the flow scripts and documents only. `make
-ci` passed in a clean clone of c10ca4e (same RTL and checks) in 23 minutes on
-a machine that was also running eight place-and-route jobs. `make ci` runs
-every check of the first table; the known misses are listed after it.
+3a455ce; later commits changed the flow scripts, tests and documents only.
+`make ci` passed in a clean clone of 0daa86f in 6 minutes 48 seconds on this machine
+while place-and-route runs used most of its cores (c10ca4e had taken 23
+minutes on the previous machine). `make ci` runs every check of the first
+table; the known misses are listed after it.
 
 ### Met
 
@@ -61,6 +63,7 @@ every check of the first table; the known misses are listed after it.
 | Shell netlist identical for both variants; both variants synthesize and pack for the device | `make synth-ci`: tag 73,882 and tunnel 75,869 of 83,640 logic cells, 184 of 208 DP16KD |
 | No core LUT, carry sum or distributed RAM read alone drives a locked shell flip-flop | `flow/boundary_check.py` in every merge; scripts/test_flow_checks.sh |
 | Full-size shell placed alone with a register stub, every clock met, every routed clock crossing within its bound | runs/2026-12-21-shell-placement.md, run D |
+| Tunnel variant placed and routed once at full size on the locked shell, no allow-fail option: every shell clock met, every routed crossing within its bound, `core_clk` missed (known issue 1) | runs/2026-12-21-first-pnr.md, run 8 |
 | Top-level bench on the pins against the reference model, both variants, 23 CI cases | `make tb-ci`: 23 passed, 0 failed |
 | Line coverage of rtl/ over the CI cases: 93.8% (target 90%) | `make tb-coverage`, doc/verification.rst section 8.1 |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
@@ -72,16 +75,19 @@ every check of the first table; the known misses are listed after it.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **Place and route of the variants on the locked shell.** Both variants
-   were placed at full size on the locked shell on four seeds each, but no
-   run has finished routing yet (runs/2026-12-21-first-pnr.md). The placer's
-   own estimate for `core_clk` after placement was 42.00 to 53.58 MHz
-   against 93.75 MHz on all eight seeds of run 3, with every shell clock at
-   its shell-placement figure, so the core does not close in context. The
-   first routing attempts stopped on shell flip-flops that the packer had
-   paired otherwise than in the shell placement (item 13). Timing closure,
-   hold, the four seeds, routed clock crossings of the variants, the
-   placement comparison and the bitstreams are open.
+1. **Timing and routing of the variants on the locked shell.** The tunnel
+   variant has been placed and routed at full size once on the locked
+   shell, with every shell clock met and every routed clock crossing within
+   its bound, but `core_clk` reached 56.94 MHz against 93.75 MHz
+   (runs/2026-12-21-first-pnr.md, run 8). That route came from router1 run
+   by hand on a placement the flow saved; it took three hours and wrote no
+   netlist. The flow's own router1 seeds of both variants had not finished
+   when this was written, and router2 diverged on all six seeds it was given
+   (runs 5 and 6). The tag variant has not been routed. The worst path
+   crosses the device inside one editor: the design fills 97.9% of the
+   slices (tunnel), so units cannot stay together (item 2). Timing closure,
+   the four seeds, the placement comparison of routed variants and the
+   bitstreams are open.
 2. **Sizes above the estimates.** Per copy, measured out of context on the
    units alone: crossbar 14,780 LUT4 and 23,728 packed LUT cells after its
    rework (estimate 7,400) and 136 DP16KD (128), shaper 1,557 LUT positions
@@ -90,16 +96,17 @@ Each item is open, with its reason. Figures name the run that made them.
    QSPI and register file 2,156 (2,000 for the whole host unit). Nothing was
    padded or cut to match (runs/ooc-xbar.md, runs/area-core-units.md,
    runs/area-shell.md). The whole design packs to 88.3% (tag) and 90.7%
-   (tunnel) of the logic cells.
-3. **Crossbar timing with the heap placer.** Out of context the crossbar
-   meets 125 MHz with the static placer but reached only 98.82 to 112.25 MHz
-   with the heap placer that the variant runs use (runs/ooc-xbar.md runs 12,
-   16 and 18). The static placer stops on an assertion when carry chains are
-   locked, so it cannot place a variant on the locked shell.
-4. **CI time.** `make ci` took 22 minutes in a clean clone of e83bcd1 on an
-   idle machine and 23 minutes in a clean clone of c10ca4e on a loaded one,
-   against its twenty-minute aim, mostly the core synthesis of each variant
-   and the 23 top-level cases.
+   (tunnel) of the logic cells and, once placed, holds a cell in 97.0% and
+   97.9% of the slices (runs/2026-12-21-first-pnr.md, run 8), which is what
+   keeps router2 from converging and units from staying together.
+3. **Crossbar timing in context.** Out of context the crossbar meets 125 MHz
+   with the static placer, which the variant runs now use, but reached only
+   98.82 to 112.25 MHz with the heap placer (runs/ooc-xbar.md runs 12, 16
+   and 18). In the full design its egress queues reach block RAMs across
+   half the device (runs/2026-12-21-first-pnr.md, "Where routing is short").
+4. **CI time depends on the machine.** `make ci` took 22 and 23 minutes in
+   clean clones on the previous machine, against its twenty-minute aim, and
+   6 minutes 48 seconds on this one (see Status).
 5. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.

@@ -4,10 +4,11 @@
 
 Each variant is synthesized whole, merged with the shell netlist, packed and
 placed and routed by `make FLOW_OUT=<dir> <dir>/<variant>/seed-<n>/routed.json`
-with seeds 1 to 4 side by side, the heap placer, router2 and every shell
-cell locked to the saved shell placement by `flow/lock_shell.py`. No run
-used `--timing-allow-fail` or `--lpf-allow-unconstrained`. Tools were yosys
-0.69 and nextpnr-0.11.1. The runs are listed in the order they were made.
+with seeds side by side and every shell cell locked to the saved shell
+placement by `flow/lock_shell.py`. Runs 1 to 5 used the heap placer and
+router2; later runs name their placer and router. No run used
+`--timing-allow-fail` or `--lpf-allow-unconstrained`. Tools were yosys 0.69
+and nextpnr-0.11.1. The runs are listed in the order they were made.
 
 | Run | Folder | RTL and flow | Shell placement | Result |
 |---|---|---|---|---|
@@ -15,6 +16,10 @@ used `--timing-allow-fail` or `--lpf-allow-unconstrained`. Tools were yosys
 | 2 | build/flow/fullsize | commit 3e50f64, editor output registered | run C | stopped in `lock_shell.py`: the constant-zero driver was paired with a shell flip-flop whose saved LUT holds a shell RAM |
 | 3 | build/flow/fullsize | run 2 with the first `lock_shell.py` fix | run C | placed on all 8 seeds; router2 stopped at once on 6 seeds, the other 2 were stopped; one shell flip-flop moved on every seed |
 | 4 | build/flow/c2 | commit df5a059 (tunnel) and the region fix after it (tag) | run D, each port with its own copy of `core_rst` | see below |
+| 5 | build/flow | commit 0daa86f, heap placer, router2 with 3 threads, seeds 1 and 2 | run D, remade from an empty build folder | placed; routing diverged and was stopped |
+| 6 | build/flow | run 5 with the static placer, router2 with 3 or 4 threads, seeds 1 and 2 | run D | placed with 15% less wire; routing diverged later and was stopped |
+| 7 | outside make | run 6 without timing-driven placement, tunnel seed 1 | run D | more wire than run 6; stopped in routing |
+| 8 | build/flow and outside make | static placer and router1: run 6's tunnel seed 2 placement routed again, and seeds 3 and 4 of both variants | run D | tunnel routed completely; `core_clk` 56.94 MHz, every other clock met; seeds 3 and 4 still routing when recorded |
 
 ## Run 3
 
@@ -77,5 +82,166 @@ in its slice. `lock_shell.py` now keeps core cells out of the slices of
 moved flip-flops (47 slices in the tag variant), and the tag variant was
 placed again on seeds 1 to 4 with it.
 
-When this record was first committed, the routing of both variants was
-still running.
+The routing of run 4 was stopped when the machine was replaced, with
+every seed still in router2's iterations.
+
+## Runs 5 to 7
+
+The build folder was lost with the machine, so run 5 remade every stage from
+an empty folder with `make` on commit 0daa86f. The shell placement came out
+with the figures of run D (sram_clk 137.70 MHz, core_clk with the stub
+162.50, host_clk 66.25, tx_clk 153.19, rgmii_rxc 142.98 to 176.62, 58 clock
+pairs and no crossing over its bound). Both variants packed as before:
+
+| Resource | Tag | Tunnel | Device |
+|---|---|---|---|
+| TRELLIS_COMB | 73,882 (88.3%) | 75,869 (90.7%) | 83,640 |
+| TRELLIS_FF | 39,911 (47.7%) | 39,767 (47.5%) | 83,640 |
+| TRELLIS_RAMW | 1,498 | 1,474 | 10,455 |
+| DP16KD | 184 (88.5%) | 184 (88.5%) | 208 |
+| Slices holding a cell after placement (run 8, seed 3) | 40,565 (97.0%) | 40,952 (97.9%) | 41,820 |
+
+Placement took about 14 minutes per seed with three threads. Router2 then
+went through its iterations at one to seven minutes each. The figures below
+come from the logs: the wire after placement, the placer's estimate for
+`core_clk` (target 93.75 MHz), and the overused wires at their lowest and
+when the run was stopped.
+
+| Run | Variant, seed | Wire after placement | core_clk estimate | Fewest overused wires | When stopped |
+|---|---|---|---|---|---|
+| 5 heap | tag 1 | 737,925 | 45.85 MHz | 48,428 (iteration 5) | 63,273 (iteration 11) |
+| 5 heap | tunnel 1 | 775,374 | 49.69 MHz | 57,267 (iteration 5) | 63,544 (iteration 8) |
+| 6 static | tag 1 | 627,530 | 39.99 MHz | 24,849 (iteration 7) | 38,443 (iteration 14) |
+| 6 static | tag 2 | 656,434 | 41.65 MHz | 29,518 (iteration 6) | 41,150 (iteration 12) |
+| 6 static | tunnel 1 | 659,454 | 46.16 MHz | 23,796 (iteration 7) | 51,115 (iteration 19) |
+| 6 static | tunnel 2 | 657,354 | 35.91 MHz | 25,488 (iteration 7) | 42,688 (iteration 15) |
+| 7 static, `--no-tmdriv` | tunnel 1 | 721,137 | 38.48 MHz | 44,108 (iteration 5) | 44,108 (iteration 5) |
+
+Seed 2 of run 5 reached 54,189 (tag, iteration 7) and 58,778 (tunnel,
+iteration 6) overused wires before it was stopped to make room for run 6;
+its log was overwritten. In every router2 run the overuse fell for five to
+seven iterations and then rose again while router2 doubled its price for
+shared wires, so none was going to finish. The static placer, which an
+earlier version of the flow could not use with a locked shell, placed both
+variants without error and left about 15% less wire and half the overused
+wires, so the flow now places the variants with it (`FLOW_PLACER`). Run 7,
+started by hand with `--no-tmdriv`, gave more wire than run 6 and was
+stopped at its fifth iteration.
+
+## Run 8: the tunnel variant routed
+
+Router1 routes one connection at a time and rips up only what it must, so it
+was tried on a placement that router2 could not finish. Run 6's tunnel
+seed 2 placement, as the flow saved it before routing, was fixed again and
+routed with router1 by hand, one thread, in `build/diag`:
+
+```
+FLOW_DIR=flow SHELL_PLACEMENT=build/flow/shell/place/placement.json \
+VARIANT_PLACEMENT=<run 6 tunnel seed 2 placement.json> \
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/flow/tunnel/merged/merged.json \
+    --lpf constraints/tie_top.lpf --placer heap --pre-place <lock script> --router router1 -l r1.log
+```
+
+The lock script was the first form of `flow/lock_placement.py` (the same
+steps, without its error checks); every cell was bound, so the placer moved
+nothing. There was no `--write`, so the run left its log but no routed
+netlist or bitstream. Router1 routed all 343,960 connections in 10,628
+seconds (2 hours 57 minutes) and 1,507,831 iterations; the remaining count
+fell quickly at first and slowly over the last 5,000. The timing after
+routing, from the log:
+
+| Clock | Target MHz | Fmax MHz |
+|---|---|---|
+| core_clk | 93.75 | 56.94 (FAIL) |
+| sram_clk | 125.00 | 176.71 |
+| sram_rd_clk | 125.00 | 345.78 |
+| tx_clk | 125.00 | 155.91 |
+| rgmii_rxc[0..7] | 125.00 | 169.26 to 210.53 |
+| host_clk | 50.00 | 85.92 |
+| ref_global | 25.00 | 333.78 |
+
+No hold violation was reported, and `scripts/cdc_check.py --timing` on the
+log found all 58 clock pairs within their bounds. nextpnr ended with its
+error for the missed `core_clk`, as it must without `--timing-allow-fail`.
+The worst `core_clk` path lies inside port 4's editor: from `frame_length`
+through the frame-end carry chain at (115,63), across the device to a LUT at
+(51,24), back to (102,65) and on through the CRC byte terms into
+`u_crc.word_terms`; 17.56 ns, of which 2.30 ns logic and 15.26 ns routing.
+The editor met 125 MHz alone (runs/area-core-units.md); here its cells are
+scattered over half the device.
+
+Seeds 3 and 4 of both variants were placed by the flow with router1
+(`make FLOW_ROUTER=router1 build/flow/<variant>/seed-<n>/routed.json`). When
+this record was committed, after 2 hours 25 minutes to 2 hours 53 minutes
+of routing, tunnel seeds 3 and 4 had 5,606 and 2,682 connections left and
+tag seeds 3 and 4 84,093 and 76,984; the placer's estimates for `core_clk`
+were 43.08 and 36.00 MHz (tunnel 3 and 4) and 45.78 and 39.61 MHz (tag 3
+and 4).
+
+![Tunnel placement](2026-12-21-tunnel-placement.png)
+
+The tunnel picture shows the routed placement of this run (run 6, tunnel
+seed 2), the tag picture the placement of tag seed 3; shell tiles in orange,
+core tiles in blue.
+
+![Tag placement](2026-12-21-tag-placement.png)
+
+## Where routing is short
+
+`make flow-diag DIAG=tunnel/seed-1` was run on run 6's tunnel seed 1. It
+fixes that placement again, lists its long connections and runs router2 to
+its sixth iteration with heat maps (flow/README.rst section 6). The output
+is in `build/flow/tunnel/seed-1/diag`.
+
+The overuse charged to each unit at iteration 6 (54,258 in all) is spread
+over the whole design: access check 12.4%, crossbar egress 12.0%, editor
+11.4%, shaper 9.6%, register file 7.4%, MACs 6.7%, parser 4.0%, overflow
+ways 3.8%, crossbar top 3.5% and ingress 3.1%. Short vertical wires carry the
+most overuse (V02: 6,124 of 131,350 used), then slice-local wires (5,600),
+H06 (4,176) and H02 (3,285). The worst tiles lie right of the centre, where
+the bottom shell region (SRAM controller, register file) meets the core,
+with a second patch in the upper left quarter of the core region.
+
+Of 374,307 connections, 24,892 span 40 tiles or more. Most are inside one
+unit: the access check of one port spreads over up to 92 tiles
+(`g_port[5].u_access`, 856 such connections), the editor of port 4 over 72,
+and the egress queues of the crossbar reach their block RAMs across half
+the device. Two nets stand out by size: the constant-zero driver feeds 8,031
+pins from one LUT, and `core_rst` feeds 7,429 pins from the clock and reset
+unit, both through general routing; the log shows nextpnr promoting only the
+14 clocks to the global network. In the merged netlist the largest groups
+of constant-zero inputs that packing cannot absorb into a LUT are unused
+address bits of distributed RAMs (2,756), data, address and select inputs of
+block RAMs (about 4,000) and carry-chain inputs; which of them reach the
+packed net was not counted.
+
+The cause is the size of the design. Nearly every slice holds a cell, so the
+placer cannot keep a unit together or leave room for routes, and the 184
+block RAMs sit in the device's four block RAM rows (y = 22, 46, 70 and 82,
+52 each), far from much of the logic that uses them.
+
+## Next fixes
+
+In the order of their expected gain:
+
+1. Make the design smaller. The tunnel variant fills 90.7% of the LUTs and
+   97.9% of the slices; the units furthest above their estimates are the
+   crossbar (22,648 packed logic cells in the tunnel variant against 7,400
+   LUTs),
+   the eight shapers (about 1,600 each against 600), the SRAM controller
+   (6,067 against 2,500) and the access checks (about 870 each against
+   700). Room for routing, not timing, is what stops the runs.
+2. Take `core_rst` off general routing: a DCCA in the clock and reset unit
+   would put its 7,429 loads on one of the two global lines left, or the
+   registers that need no reset could lose it.
+3. Floorplan the core, each port's units near its MAC and each crossbar
+   queue beside its block RAMs, so that no unit spreads across the device.
+4. Only then work on `core_clk`: 56.94 MHz routed in run 8 and estimates of
+   35.91 to 49.69 MHz after placement, against 93.75, come from connections
+   that cross the device inside one unit, as the worst path of run 8 does
+   inside an editor that met 125 MHz alone. The first three steps shorten
+   them; the paths left after that decide which units need pipelining.
+5. Route the tag variant to the end and make the routed runs of both
+   variants come out of `make` with their netlists, the placement
+   comparison and bitstreams: router1 needs about three hours a seed at
+   this size, and the tag seeds had not finished.

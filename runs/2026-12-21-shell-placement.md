@@ -15,6 +15,9 @@ in the order they were made.
 | C | the same netlist and placement as B | router2 | every clock met, 7.3 minutes of placement and 3.8 of routing |
 | D | commit 3a455ce, each port with its own copy of `core_rst` | router2 | every clock met and every crossing within its bound, 5.5 minutes of placement and 3.7 of routing |
 
+Run D was made again from an empty build folder on a replaced machine, with
+the same figures (run 5 of runs/2026-12-21-first-pnr.md).
+
 Run C is run B's command with `--router router2`, outside make. Its saved
 placement is byte for byte the one run B wrote before routing, so the
 static placer gave the same result twice, and the flow now routes with

@@ -48,7 +48,7 @@ The figures before and after the rework are compared below.
 | Fmax, default seed     | 108.01 MHz (run 8) | not run     |
 
 With nextpnr's default heap placer, which the variant runs of the full flow
-use, the unit does not close: runs 12, 16 and 18 reached 98.82, 112.25 and
+used until run 6 of runs/2026-12-21-first-pnr.md, the unit does not close: runs 12, 16 and 18 reached 98.82, 112.25 and
 105.03 MHz on seed 1. The heap placer spreads the unit further, and its
 worst paths cross the device between a block RAM or a free list and the
 logic that feeds or reads it.
