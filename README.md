@@ -44,7 +44,7 @@ and Python 3.11. `build/` holds every output.
 
 Figures below come from the runs named with them. The RTL is that of commit
 3a455ce; later commits changed the flow scripts, tests and documents only.
-`make ci` passed in a clean clone of 0daa86f in 6 minutes 48 seconds on this machine
+`make ci` passed in a clean clone of c486f20 in 7 minutes 14 seconds on this machine
 while place-and-route runs used most of its cores (c10ca4e had taken 23
 minutes on the previous machine). `make ci` runs every check of the first
 table; the known misses are listed after it.
@@ -63,12 +63,13 @@ table; the known misses are listed after it.
 | Shell netlist identical for both variants; both variants synthesize and pack for the device | `make synth-ci`: tag 73,882 and tunnel 75,869 of 83,640 logic cells, 184 of 208 DP16KD |
 | No core LUT, carry sum or distributed RAM read alone drives a locked shell flip-flop | `flow/boundary_check.py` in every merge; scripts/test_flow_checks.sh |
 | Full-size shell placed alone with a register stub, every clock met, every routed clock crossing within its bound | runs/2026-12-21-shell-placement.md, run D |
-| Tunnel variant placed and routed once at full size on the locked shell, no allow-fail option: every shell clock met, every routed crossing within its bound, `core_clk` missed (known issue 1) | runs/2026-12-21-first-pnr.md, run 8 |
+| Tunnel variant placed and routed at full size on the locked shell, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, shell placement unchanged, bitstream packs; `core_clk` missed (known issue 1) | runs/2026-12-21-first-pnr.md, run 8 (tunnel seed 4) |
 | Top-level bench on the pins against the reference model, both variants, 23 CI cases | `make tb-ci`: 23 passed, 0 failed |
 | Line coverage of rtl/ over the CI cases: 93.8% (target 90%) | `make tb-coverage`, doc/verification.rst section 8.1 |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 532 crossings, runs/cdc-check.md |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
+| `make ci` within its twenty-minute aim | 7 minutes 14 seconds in a clean clone of c486f20 on this machine; 22 and 23 minutes in clean clones on the previous machine |
 | Crossbar out of context at 125 MHz with the static placer | runs/ooc-xbar.md run 17: 130.23 and 131.04 MHz |
 
 ### Known issues
@@ -76,18 +77,19 @@ table; the known misses are listed after it.
 Each item is open, with its reason. Figures name the run that made them.
 
 1. **Timing and routing of the variants on the locked shell.** The tunnel
-   variant has been placed and routed at full size once on the locked
-   shell, with every shell clock met and every routed clock crossing within
-   its bound, but `core_clk` reached 56.94 MHz against 93.75 MHz
-   (runs/2026-12-21-first-pnr.md, run 8). That route came from router1 run
-   by hand on a placement the flow saved; it took three hours and wrote no
-   netlist. The flow's own router1 seeds of both variants had not finished
-   when this was written, and router2 diverged on all six seeds it was given
-   (runs 5 and 6). The tag variant has not been routed. The worst path
-   crosses the device inside one editor: the design fills 97.9% of the
-   slices (tunnel), so units cannot stay together (item 2). Timing closure,
-   the four seeds, the placement comparison of routed variants and the
-   bitstreams are open.
+   variant was placed and routed at full size on the locked shell by
+   `make FLOW_ROUTER=router1 build/flow/tunnel/seed-4/routed.json`: every
+   shell clock met, no hold violation, all 58 routed clock crossings within
+   their bounds, the shell placement unchanged, but `core_clk` reached
+   54.95 MHz against 93.75 MHz (runs/2026-12-21-first-pnr.md, run 8; a
+   second route by hand gave 56.94 MHz). Routing took two and a half hours
+   with router1; router2 diverged on all six seeds it was given (runs 5 and
+   6). The tag variant and the other tunnel seeds had not finished routing
+   when this was written. The worst paths cross the device inside one
+   editor: the design holds a cell in 97.9% of the slices, so units cannot
+   stay together (item 2). Timing closure, the four seeds of each variant,
+   the routed tag variant and the release targets' bitstream and comparison
+   on a routed seed (run by hand on tunnel seed 4) are open.
 2. **Sizes above the estimates.** Per copy, measured out of context on the
    units alone: crossbar 14,780 LUT4 and 23,728 packed LUT cells after its
    rework (estimate 7,400) and 136 DP16KD (128), shaper 1,557 LUT positions
@@ -104,27 +106,27 @@ Each item is open, with its reason. Figures name the run that made them.
    98.82 to 112.25 MHz with the heap placer (runs/ooc-xbar.md runs 12, 16
    and 18). In the full design its egress queues reach block RAMs across
    half the device (runs/2026-12-21-first-pnr.md, "Where routing is short").
-4. **CI time depends on the machine.** `make ci` took 22 and 23 minutes in
-   clean clones on the previous machine, against its twenty-minute aim, and
-   6 minutes 48 seconds on this one (see Status).
-5. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
+4. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.
-6. **Host-side sampling at an SRAM-domain reset.** `sram_rst_at_host`,
+5. **Host-side sampling at an SRAM-domain reset.** `sram_rst_at_host`,
    `cmd_busy` and `lookups_ready` change between host clock edges when the SRAM
    reset asserts, and the register file samples them directly. The risk of
    metastability is found by reasoning and not covered by a test.
-7. **SRAM write-data setup.** With the write data in fabric registers, the
+6. **SRAM write-data setup.** With the write data in fabric registers, the
    budget has -0.6 ns of setup margin at the SRAM with the assumed output
    delay, and holds only if the routed clock-to-pad delay is at most 4.4 ns
-   (doc/spec/sram.rst section 7.3). No routed variant has shown it.
-8. **Ports 6 and 7.** Their receive clocks reach the clock network through
+   (doc/spec/sram.rst section 7.3). The routed tunnel seed 4 reports at
+   most 4.30 ns from an `sram_clk` register to an output, measured from the
+   register's clock pin, so the clock network's delay is not in it and the
+   bound is not yet shown (runs/2026-12-21-first-pnr.md, run 8).
+7. **Ports 6 and 7.** Their receive clocks reach the clock network through
    general routing, which the shell lock does not fix, so the delay can differ
    between variants (doc/interface_budgets.rst).
-9. **Later growth to 128 tenants.** The shaper at 128 tenants takes 5% more
+8. **Later growth to 128 tenants.** The shaper at 128 tenants takes 5% more
    positions than at 64 and 4 DP16KD against one more allowed
    (runs/area-core-units.md).
-10. **Untested corners.** `mdio_master.sv` has 40.5% line coverage; `cfg_enable`
+9. **Untested corners.** `mdio_master.sv` has 40.5% line coverage; `cfg_enable`
     is not used in the core, so copies to a disabled port are not discarded;
     the crossbar's drop counters are cleared by a core reset, unlike the
     shaper's; a flood from one port to all seven others above about 43% of line
@@ -134,12 +136,12 @@ Each item is open, with its reason. Figures name the run that made them.
     dropped frame forwarded with a mask, because no case fills an egress
     queue to its last word and every dropped descriptor has an empty mask
     (runs/ooc-xbar.md).
-11. **Table capacity.** With two ways per bucket and 16 overflow ways the
+10. **Table capacity.** With two ways per bucket and 16 overflow ways the
     rated capacity is 8,192 entries (specification section 3.13); a set of
     keys chosen to collide exhausts the overflow ways at any load.
-12. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
+11. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
     on assumed board and device figures, marked in doc/interface_budgets.rst.
-13. **Packer pairing on the locked shell.** The packer pairs LUTs and
+12. **Packer pairing on the locked shell.** The packer pairs LUTs and
     flip-flops differently in each variant from the stub run, so
     `flow/lock_shell.py` moves the data of such shell flip-flops to M (4 in
     the tunnel variant, 67 in the tag variant) and keeps core cells out of

@@ -19,7 +19,7 @@ and nextpnr-0.11.1. The runs are listed in the order they were made.
 | 5 | build/flow | commit 0daa86f, heap placer, router2 with 3 threads, seeds 1 and 2 | run D, remade from an empty build folder | placed; routing diverged and was stopped |
 | 6 | build/flow | run 5 with the static placer, router2 with 3 or 4 threads, seeds 1 and 2 | run D | placed with 15% less wire; routing diverged later and was stopped |
 | 7 | outside make | run 6 without timing-driven placement, tunnel seed 1 | run D | more wire than run 6; stopped in routing |
-| 8 | build/flow and outside make | static placer and router1: run 6's tunnel seed 2 placement routed again, and seeds 3 and 4 of both variants | run D | tunnel routed completely; `core_clk` 56.94 MHz, every other clock met; seeds 3 and 4 still routing when recorded |
+| 8 | build/flow and outside make | static placer and router1, seeds 3 and 4 of both variants, and run 6's tunnel seed 2 placement routed again by hand | run D | tunnel seed 4 and the hand run routed completely: `core_clk` 54.95 and 56.94 MHz, every other clock met; the other seeds still routing when recorded |
 
 ## Run 3
 
@@ -101,8 +101,8 @@ pairs and no crossing over its bound). Both variants packed as before:
 | DP16KD | 184 (88.5%) | 184 (88.5%) | 208 |
 | Slices holding a cell after placement (run 8, seed 3) | 40,565 (97.0%) | 40,952 (97.9%) | 41,820 |
 
-Placement took about 14 minutes per seed with three threads. Router2 then
-went through its iterations at one to seven minutes each. The figures below
+Heap placement took about 14 minutes per seed with three threads. Router2 went
+through its iterations at one to seven minutes each. The figures below
 come from the logs: the wire after placement, the placer's estimate for
 `core_clk` (target 93.75 MHz), and the overused wires at their lowest and
 when the run was stopped.
@@ -131,9 +131,40 @@ stopped at its fifth iteration.
 ## Run 8: the tunnel variant routed
 
 Router1 routes one connection at a time and rips up only what it must, so it
-was tried on a placement that router2 could not finish. Run 6's tunnel
-seed 2 placement, as the flow saved it before routing, was fixed again and
-routed with router1 by hand, one thread, in `build/diag`:
+was tried on placements that router2 could not finish. Two routes of the
+tunnel variant finished.
+
+**Tunnel seed 4, by the flow.** `make FLOW_ROUTER=router1
+build/flow/tunnel/seed-4/routed.json` placed the tunnel variant with the
+static placer (652,169 of wire, 577 s of annealing, 40,966 slices holding a
+cell) and router1 routed all 344,032 connections in 8,936 seconds (2 hours
+29 minutes, 1,386,470 iterations, one thread). nextpnr wrote the routed
+netlist, the report and the configuration and ended with status 1 for the
+missed `core_clk`, as it must without `--timing-allow-fail`. `timing.txt`,
+`report.py paths` and `cdc.txt` of that folder give:
+
+| Clock | Target MHz | Fmax MHz | Worst path |
+|---|---|---|---|
+| core_clk | 93.75 | 54.95 (FAIL) | 18.20 ns, 2.11 logic, 16.09 routing: `g_port[4].u_editor.insert_index` to `u_crc.word_terms` |
+| sram_clk | 125.00 | 174.52 | 5.73 ns: the probe key into the overflow ways' compare |
+| sram_rd_clk | 125.00 | 369.00 | 1.36 ns (half period): read capture |
+| tx_clk | 125.00 | 155.91 | 6.41 ns: TX FIFO block RAM output of port 0 |
+| rgmii_rxc[0..7] | 125.00 | 178.54 to 212.95 | 5.60 ns at most (port 2) |
+| host_clk | 50.00 | 86.27 | 11.59 ns: QSPI bus address into the register file's read value |
+| ref_global | 25.00 | 333.78 | 3.00 ns: power-on counter |
+
+No hold violation was reported, and all 58 routed clock crossings were
+within their bounds. The largest delay from an `sram_clk` register to an
+output was 4.30 ns, measured from the register's clock pin. `scripts/compare_placement.py` found the 36,095 shell
+cells of the saved shell placement at the same BELs in the seed's
+placement and in its routed netlist (0 differences), and `ecppack
+--compress` made a 1,888,894-byte bitstream from its configuration, which
+was not kept. The flow's bitstream target and `flow-compare` use seed 1,
+which was not routed with router1, so these two steps were run by hand on
+seed 4.
+
+**Run 6's tunnel seed 2, by hand.** The placement that run 6 saved before
+its router2 run was fixed again and routed with router1 in `build/diag`:
 
 ```
 FLOW_DIR=flow SHELL_PLACEMENT=build/flow/shell/place/placement.json \
@@ -144,45 +175,32 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/flow/tunnel/merged/
 
 The lock script was the first form of `flow/lock_placement.py` (the same
 steps, without its error checks); every cell was bound, so the placer moved
-nothing. There was no `--write`, so the run left its log but no routed
-netlist or bitstream. Router1 routed all 343,960 connections in 10,628
-seconds (2 hours 57 minutes) and 1,507,831 iterations; the remaining count
-fell quickly at first and slowly over the last 5,000. The timing after
-routing, from the log:
+nothing. There was no `--write`, so only the log is left. Router1 routed all
+343,960 connections in 10,628 seconds (2 hours 57 minutes). `core_clk`
+reached 56.94 MHz, every other clock passed (sram_clk 176.71, tx_clk 155.91,
+host_clk 85.92, rgmii_rxc 169.26 to 210.53 MHz), no hold violation was
+reported and `scripts/cdc_check.py --timing` on the log found the 58 clock
+pairs within their bounds. Its worst `core_clk` path is again inside port
+4's editor, from `frame_length` through the frame-end carry chain at
+(115,63), across the device to a LUT at (51,24), back to (102,65) and on
+through the CRC byte terms into `u_crc.word_terms`: 17.56 ns, 15.26 ns of it
+routing.
 
-| Clock | Target MHz | Fmax MHz |
-|---|---|---|
-| core_clk | 93.75 | 56.94 (FAIL) |
-| sram_clk | 125.00 | 176.71 |
-| sram_rd_clk | 125.00 | 345.78 |
-| tx_clk | 125.00 | 155.91 |
-| rgmii_rxc[0..7] | 125.00 | 169.26 to 210.53 |
-| host_clk | 50.00 | 85.92 |
-| ref_global | 25.00 | 333.78 |
+The editor met 125 MHz alone (runs/area-core-units.md); in both routes its
+cells are scattered over half the device. In both, the remaining count of
+connections fell quickly at first and slowly over the last few thousand.
 
-No hold violation was reported, and `scripts/cdc_check.py --timing` on the
-log found all 58 clock pairs within their bounds. nextpnr ended with its
-error for the missed `core_clk`, as it must without `--timing-allow-fail`.
-The worst `core_clk` path lies inside port 4's editor: from `frame_length`
-through the frame-end carry chain at (115,63), across the device to a LUT at
-(51,24), back to (102,65) and on through the CRC byte terms into
-`u_crc.word_terms`; 17.56 ns, of which 2.30 ns logic and 15.26 ns routing.
-The editor met 125 MHz alone (runs/area-core-units.md); here its cells are
-scattered over half the device.
-
-Seeds 3 and 4 of both variants were placed by the flow with router1
-(`make FLOW_ROUTER=router1 build/flow/<variant>/seed-<n>/routed.json`). When
-this record was committed, after 2 hours 25 minutes to 2 hours 53 minutes
-of routing, tunnel seeds 3 and 4 had 5,606 and 2,682 connections left and
-tag seeds 3 and 4 84,093 and 76,984; the placer's estimates for `core_clk`
-were 43.08 and 36.00 MHz (tunnel 3 and 4) and 45.78 and 39.61 MHz (tag 3
-and 4).
+When this record was committed, tunnel seed 3 had 5,252 connections left
+after 3 hours 3 minutes of routing, and tag seeds 3 and 4 about 80,000
+each; the tag variant had not been routed. The placer's estimates for
+`core_clk` were 43.08 and 36.00 MHz (tunnel seeds 3 and 4) and 45.78 and
+39.61 MHz (tag seeds 3 and 4).
 
 ![Tunnel placement](2026-12-21-tunnel-placement.png)
 
-The tunnel picture shows the routed placement of this run (run 6, tunnel
-seed 2), the tag picture the placement of tag seed 3; shell tiles in orange,
-core tiles in blue.
+The tunnel picture shows the routed placement of seed 4, the tag picture
+the placement of tag seed 3, which was still routing; shell tiles in
+orange, core tiles in blue.
 
 ![Tag placement](2026-12-21-tag-placement.png)
 
@@ -197,7 +215,7 @@ The overuse charged to each unit at iteration 6 (54,258 in all) is spread
 over the whole design: access check 12.4%, crossbar egress 12.0%, editor
 11.4%, shaper 9.6%, register file 7.4%, MACs 6.7%, parser 4.0%, overflow
 ways 3.8%, crossbar top 3.5% and ingress 3.1%. Short vertical wires carry the
-most overuse (V02: 6,124 of 131,350 used), then slice-local wires (5,600),
+most overuse (V02: 6,124 of 131,350 used), then wires of no named type (5,600),
 H06 (4,176) and H02 (3,285). The worst tiles lie right of the centre, where
 the bottom shell region (SRAM controller, register file) meets the core,
 with a second patch in the upper left quarter of the core region.
@@ -236,12 +254,13 @@ In the order of their expected gain:
    registers that need no reset could lose it.
 3. Floorplan the core, each port's units near its MAC and each crossbar
    queue beside its block RAMs, so that no unit spreads across the device.
-4. Only then work on `core_clk`: 56.94 MHz routed in run 8 and estimates of
-   35.91 to 49.69 MHz after placement, against 93.75, come from connections
-   that cross the device inside one unit, as the worst path of run 8 does
-   inside an editor that met 125 MHz alone. The first three steps shorten
-   them; the paths left after that decide which units need pipelining.
-5. Route the tag variant to the end and make the routed runs of both
-   variants come out of `make` with their netlists, the placement
-   comparison and bitstreams: router1 needs about three hours a seed at
-   this size, and the tag seeds had not finished.
+4. Only then work on `core_clk`: 54.95 and 56.94 MHz routed in run 8 and
+   estimates of 35.91 to 49.69 MHz after placement, against 93.75, come from
+   connections that cross the device inside one unit, as the worst paths of
+   run 8 do inside an editor that met 125 MHz alone. The first three steps
+   shorten them; the paths left after that decide which units need
+   pipelining.
+5. Route the tag variant to the end, and let the bitstream and comparison
+   targets take the routed seed: they use `FLOW_SEED`, which also enters the
+   shell placement's stamp, so they were run by hand on tunnel seed 4.
+   Router1 needs two and a half to three hours a seed at this size.
