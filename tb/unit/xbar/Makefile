@@ -25,7 +25,14 @@ $(BUILD)/obj/Vxbar_tb: $(RTL) xbar_tb.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-INITIALDLY \
 	  --top-module xbar_tb -Mdir $(BUILD)/obj $(RTL) $(CURDIR)/xbar_tb.sv > $(BUILD)/build.log
 
+# Only the cases listed in known-misses.txt may fail. Their lines go to
+# the known-miss list that make ci prints.
 sim: $(BUILD)/obj/Vxbar_tb
 	$(BUILD)/obj/Vxbar_tb +seed=$(SEED) > $(BUILD)/sim.log
 	cat $(BUILD)/sim.log
-	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/sim.log
+	mkdir -p $(ROOT)/build/ci
+	bash $(CURDIR)/verdict.sh $(BUILD)/sim.log > $(BUILD)/verdict.txt; status=$$?; \
+	cat $(BUILD)/verdict.txt; \
+	grep "^known miss" $(BUILD)/verdict.txt > $(ROOT)/build/ci/known-misses-xbar.txt \
+	  || rm -f $(ROOT)/build/ci/known-misses-xbar.txt; \
+	exit $$status

@@ -3,11 +3,14 @@
 # faults.sh : faults planted in copies of the crossbar, one substitution each
 # ===========================================================================
 # Each fault is planted in its own copy, built with Verilator and run through
-# the whole unit testbench with its default seed. The first seven are the
-# faults of the testbench's own record, the rest cover the logic of the area
-# and timing rework. Two are known not to be caught (runs/ooc-xbar.md).
+# the whole unit testbench with its default seed, at most JOBS at a time. A
+# fault is caught when verdict.sh rejects the run. A fault that cannot be
+# planted or built counts as not caught, and the script then fails.
 cd "$(dirname "$0")/../../.."
 out=build/xbar/faults
+jobs_max=${JOBS:-3}
+mkdir -p $out
+
 run() {
   name=$1; file=$2; from=$3; to=$4
   d=$out/$name; rm -rf $d; mkdir -p $d
@@ -19,29 +22,52 @@ s=open(p).read()
 assert s.count(a)==1, (p,a,s.count(a))
 open(p,'w').write(s.replace(a,b))
 PY
-  if [ $? -ne 0 ]; then echo "$name: fault not planted"; return; fi
-  verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-INITIALDLY --top-module xbar_tb -Mdir $d/obj \
-    $d/tie_pkg.sv $d/xbar_ingress.sv $d/xbar_egress.sv $d/xbar.sv tb/unit/xbar/xbar_tb.sv > $d/build.log 2>&1
-  timeout 600 $d/obj/Vxbar_tb > $d/run.log 2>&1
-  echo "$name: $(grep -E '^[0-9]+ passed' $d/run.log) failing: $(grep ^FAIL $d/run.log | cut -d' ' -f2 | tr '\n' ' ')"
+  if [ $? -ne 0 ]; then echo "NOT PLANTED" > $d/result; echo "$name: fault not planted"; return; fi
+  if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-INITIALDLY --top-module xbar_tb -Mdir $d/obj \
+      $d/tie_pkg.sv $d/xbar_ingress.sv $d/xbar_egress.sv $d/xbar.sv tb/unit/xbar/xbar_tb.sv > $d/build.log 2>&1; then
+    echo "NOT BUILT" > $d/result; echo "$name: copy does not build"; return
+  fi
+  timeout 900 $d/obj/Vxbar_tb > $d/run.log 2>&1
+  if bash tb/unit/xbar/verdict.sh $d/run.log > $d/verdict.txt; then
+    echo "MISSED" > $d/result
+  else
+    echo "CAUGHT" > $d/result
+  fi
+  echo "$name: $(cat $d/result), $(grep -E '^[0-9]+ passed' $d/run.log), failing: $(grep ^FAIL $d/run.log | cut -d' ' -f2 | tr '\n' ' ')"
 }
-run short_transfer xbar_ingress.sv "xfer_final   <= words_of(accept_bytes) - 9'd1;" "xfer_final   <= words_of(accept_bytes) - 9'd2;" &
-run deficit_kept xbar_egress.sv "deficit_wdata = deficit_now - {6'd0, cand_bytes};" "deficit_wdata = deficit_now;" &
-run early_hold xbar_egress.sv "hold_timer == 14'(HOLD_CYCLES - 1)" "hold_timer == 14'(HOLD_CYCLES / 2)" &
-run cap_unreported xbar_ingress.sv "cap_drop <= job_fire ? job_capped : 8'd0;" "cap_drop <= 8'd0;" &
-run cap_off_by_one xbar_ingress.sv "fits[m] = voq_pages[m] <= fit_limit;" "fits[m] = voq_pages[m] < fit_limit;" &
-run page_leak xbar_ingress.sv "if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin" "if (xfer_release && xfer_offset == 5'd31) begin" &
-run order_swap xbar_egress.sv "assign voq_raddr    = {port, read_slot[5:0]};" "assign voq_raddr    = {port, read_slot[5:1], ~read_slot[0]};" &
-run carry_lost xbar.sv "high[sweep] <= sweep_high + {23'd0, carry[sweep]};" "high[sweep] <= sweep_high;" &
-run fetch_wrong_port xbar_ingress.sv "accept_bytes <= request_copy_seen[accept_port][16:6];" "accept_bytes <= request_copy_seen[pick_port][16:6];" &
-run reason_ignored xbar_ingress.sv "desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0" "desc.egress" &
-run skip_miscount xbar_ingress.sv "tail_skip <= tail_consume ? tail_skip : skip_up;" "tail_skip <= skip_up;" &
-run place_stale_port xbar_egress.sv "place_copy <= push_copy[pick_port];" "place_copy <= push_copy[offer_pick];" &
-run ending_late xbar_ingress.sv "xfer_ending <= xfer_word + 9'd1 == xfer_final;" "xfer_ending <= xfer_word == xfer_final;" &
-run bank_misaligned xbar_egress.sv "hold_bank <= read_bank;" "hold_bank <= rd_addr[12:11];" &
-run words_short xbar_egress.sv "<= {words_of(place_copy[16:6]), place_copy};" "<= {words_of(place_copy[16:6]) - 10'd1, place_copy};" &
-run source_skewed xbar.sv "source <= 8'd1 << request_port[m];" "source <= 8'd1 << request_port[(m + 1) % 8];" &
+
+plant() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do wait -n; done
+  run "$@" &
+}
+
+# ---- faults of the first testbench record ------------------------------------
+plant short_transfer xbar_ingress.sv "xfer_final   <= words_of(accept_bytes) - 9'd1;" "xfer_final   <= words_of(accept_bytes) - 9'd2;"
+plant deficit_kept xbar_egress.sv "deficit_wdata = deficit_now - {6'd0, cand_bytes};" "deficit_wdata = deficit_now;"
+plant early_hold xbar_egress.sv "hold_timer == 14'(HOLD_CYCLES - 1)" "hold_timer == 14'(HOLD_CYCLES / 2)"
+plant cap_unreported xbar_ingress.sv "cap_drop <= job_fire ? job_capped : 8'd0;" "cap_drop <= 8'd0;"
+plant cap_off_by_one xbar_ingress.sv "fits[m] = voq_pages[m] <= fit_limit;" "fits[m] = voq_pages[m] < fit_limit;"
+plant page_leak xbar_ingress.sv "if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin" "if (xfer_release && xfer_offset == 5'd31) begin"
+plant order_swap xbar_egress.sv "assign voq_raddr    = {port, read_slot[5:0]};" "assign voq_raddr    = {port, read_slot[5:1], ~read_slot[0]};"
+
+# ---- faults of the area and timing rework ------------------------------------
+plant carry_lost xbar.sv "high[sweep] <= sweep_high + {23'd0, carry[sweep]};" "high[sweep] <= sweep_high;"
+plant fetch_wrong_port xbar_ingress.sv "accept_bytes <= request_copy_seen[accept_port][16:6];" "accept_bytes <= request_copy_seen[pick_port][16:6];"
+plant reason_ignored xbar_ingress.sv "desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0" "desc.egress"
+plant skip_miscount xbar_ingress.sv "tail_skip <= tail_consume ? tail_skip : skip_up;" "tail_skip <= skip_up;"
+plant place_stale_port xbar_egress.sv "place_copy <= push_copy[pick_port];" "place_copy <= push_copy[offer_pick];"
+plant ending_late xbar_ingress.sv "xfer_ending <= xfer_word + 9'd1 == xfer_final;" "xfer_ending <= xfer_word == xfer_final;"
+plant bank_misaligned xbar_egress.sv "hold_bank <= read_bank;" "hold_bank <= rd_addr[12:11];"
+plant words_short xbar_egress.sv "<= {words_of(place_copy[16:6]), place_copy};" "<= {words_of(place_copy[16:6]) - 10'd1, place_copy};"
+plant source_skewed xbar.sv "source <= 8'd1 << request_port[m];" "source <= 8'd1 << request_port[(m + 1) % 8];"
+
+# ---- faults in the cut-short and oversize paths -------------------------------
+plant cut_pages xbar_ingress.sv "if (open) pend_end[open_slot] <= {1'b1, open_pages, 7'd0};" "if (open) pend_end[open_slot] <= {1'b1, open_pages - 4'd1, 7'd0};"
+plant oversize_pages xbar_ingress.sv "(open_trunc || overflow) ? {pages_after, 7'd0}" "(open_trunc || overflow) ? {pages_after - 4'd1, 7'd0}"
+plant oversize_forwarded xbar_ingress.sv "pend_end[open_slot] <= {open_trunc || overflow, end_bytes};" "pend_end[open_slot] <= {open_trunc, end_bytes};"
 wait
-caught=$(grep -l '^[0-9]* passed, [1-9][0-9]* failed' $out/*/run.log | wc -l)
-total=$(ls -d $out/*/ | wc -l)
+
+caught=$(grep -l '^CAUGHT' $out/*/result | wc -l)
+total=$(ls $out/*/result | wc -l)
 echo "xbar faults: $caught of $total caught"
+[ "$caught" -eq "$total" ]

@@ -60,11 +60,14 @@ module xbar_tb #(
     int       tenant;
     logic [7:0] mask;
     int       reason;
+    bit       masked;
+    int       cut;
     int       gap;
     int       delay;
     bit       early;
     bit       admitted;
     bit       seen_admit;
+    bit       forwarded;
     longint   start_cycle;
     longint   end_cycle;
   } frame_t;
@@ -99,15 +102,38 @@ module xbar_tb #(
     f.tenant      = tenant;
     f.mask        = mask;
     f.reason      = reason;
+    f.masked      = 1'b0;
+    f.cut         = -1;
     f.gap         = gap;
     f.delay       = delay;
     f.early       = early;
     f.admitted    = 1'b0;
     f.seen_admit  = 1'b0;
+    f.forwarded   = 1'b0;
     f.start_cycle = 0;
     f.end_cycle   = 0;
     frames.push_back(f);
     send_queue[port].push_back(frames.size() - 1);
+  endfunction
+
+  // A dropped frame whose descriptor still carries its egress mask.
+  function automatic void add_masked_drop(int port, int length, logic [7:0] mask, int tenant,
+                                          int reason, int gap, int delay, bit early);
+    add_frame(port, length, mask, tenant, reason, gap, delay, early);
+    frames[frames.size() - 1].masked = 1'b1;
+  endfunction
+
+  // A frame cut short by the next START after the given number of bytes.
+  function automatic void add_cut_frame(int port, int length, int cut, logic [7:0] mask,
+                                        int tenant, int reason, int gap, int delay, bit early);
+    add_masked_drop(port, length, mask, tenant, reason, gap, delay, early);
+    frames[frames.size() - 1].cut = cut;
+  endfunction
+
+  // The buffer stores at most 13 pages of a frame and never forwards an
+  // empty, cut-short or longer frame, whatever its descriptor says.
+  function automatic bit forwardable(frame_t f);
+    return f.length > 0 && f.length <= 13 * 128 && f.cut < 0;
   endfunction
 
   // Idle bytes that hold a stream of this frame size to the given share of
@@ -123,18 +149,21 @@ module xbar_tb #(
 
   drive_t drive_state [8];
   int     drive_frame [8];
+  int     drive_cut [8];
   int     drive_index [8];
   int     drive_credit [8];
   int     drive_wait [8];
   bit     traffic_on;
 
   // ---- descriptor model ----------------------------------------------------
+  bit  hold_descriptors [8];
   int  admit_wait [8][$];
   int  desc_wait [8][$];
   int  expect_copies [8][8][$];
   int  expected [8][8];
   int  delivered [8][8];
   longint delivered_bytes [8][8];
+  longint announced_bytes [8][8];
   int  missing [8][8];
   int  cap_seen [8][8];
   int  hold_seen [8][8];
@@ -194,14 +223,29 @@ module xbar_tb #(
           entry[n]       <= {RX_START, 16'(cycle)};
           entry_valid[n] <= 1'b1;
           frames[drive_frame[n]].start_cycle = cycle;
+          if (drive_cut[n] >= 0) frames[drive_cut[n]].end_cycle = cycle;
+          drive_cut[n] = -1;
           admit_wait[n].push_back(drive_frame[n]);
           drive_index[n] = 0;
-          drive_state[n] = D_DATA;
+          drive_state[n] = (frames[drive_frame[n]].length == 0) ? D_END : D_DATA;
         end
       end
       D_DATA: begin
         f = frames[drive_frame[n]];
-        if (drive_credit[n] >= 6) begin
+        // The next START closes a cut frame, so its descriptor is due from
+        // then on.
+        if (f.cut >= 0 && drive_index[n] >= f.cut && send_queue[n].size() == 0) begin
+          $display("ERROR %s: frame %0d on port %0d is cut but no frame follows", test_name,
+                   drive_frame[n], n);
+          errors++;
+          drive_state[n] = D_END;
+        end else if (f.cut >= 0 && drive_index[n] >= f.cut) begin
+          drive_cut[n]    = drive_frame[n];
+          drive_credit[n] = 0;
+          drive_frame[n]  = send_queue[n].pop_front();
+          drive_wait[n]   = (frames[drive_frame[n]].gap + 20) * 3;
+          drive_state[n]  = D_GAP;
+        end else if (drive_credit[n] >= 6) begin
           drive_credit[n] -= 6;
           entry[n] <= {RX_DATA, payload(drive_frame[n], n, drive_index[n]),
                        (drive_index[n] + 1 < f.length)
@@ -255,7 +299,7 @@ module xbar_tb #(
       end
       return;
     end
-    if (desc_wait[n].size() == 0) return;
+    if (desc_wait[n].size() == 0 || hold_descriptors[n]) return;
 
     index = desc_wait[n][0];
     f = frames[index];
@@ -267,15 +311,15 @@ module xbar_tb #(
     d = '0;
     d.tenant = 7'(f.tenant);
     d.length = 11'(f.length);
-    if (!f.admitted) d.reason = R_BUFFER_FULL;
-    else if (f.reason != 0) d.reason = reason_t'(f.reason);
-    else begin
-      d.reason = R_NONE;
-      d.egress = f.mask;
+    d.reason = f.admitted ? reason_t'(f.reason) : R_BUFFER_FULL;
+    if (f.masked || d.reason == R_NONE) d.egress = f.mask;
+    if (d.reason == R_NONE && forwardable(f)) begin
+      frames[index].forwarded = 1'b1;
       for (int m = 0; m < 8; m++) begin
         if (f.mask[m]) begin
           expect_copies[n][m].push_back(index);
           expected[n][m]++;
+          announced_bytes[n][m] += f.length;
         end
       end
     end
@@ -341,6 +385,12 @@ module xbar_tb #(
       return;
     end
     f = frames[serial];
+    if (f.port == port && !f.forwarded) begin
+      $display("ERROR %s: frame %0d from port %0d left on egress %0d, its descriptor did not forward it",
+               test_name, serial, port, m);
+      errors++;
+      return;
+    end
     if (f.port != port || f.length != length) begin
       $display("ERROR %s: frame %0d on egress %0d has port %0d length %0d", test_name,
                serial, m, port, length);
@@ -424,6 +474,8 @@ module xbar_tb #(
       hold_times[n].delete();
       drive_state[n]  = D_IDLE;
       drive_credit[n] = 0;
+      drive_cut[n]    = -1;
+      hold_descriptors[n] = 1'b0;
       sink_mode[n]    = K_LINE;
       sink_credit[n]  = 0;
       sink_word[n]    = 0;
@@ -435,6 +487,7 @@ module xbar_tb #(
         expected[n][m]        = 0;
         delivered[n][m]       = 0;
         delivered_bytes[n][m] = 0;
+        announced_bytes[n][m] = 0;
         missing[n][m]         = 0;
         cap_seen[n][m]        = 0;
         hold_seen[n][m]       = 0;
@@ -905,6 +958,264 @@ module xbar_tb #(
     finish_test();
   endtask
 
+  // ---- page probe ----------------------------------------------------------
+  // Descriptors are held back, so every admitted 64-byte frame keeps its one
+  // page. A buffer with all its pages free admits exactly PAGES -
+  // ADMIT_PAGES + 1 frames in a row and refuses the next one.
+  localparam int PAGES       = 64;
+  localparam int ADMIT_PAGES = 13;
+
+  task automatic probe_pages();
+    int     first [8];
+    int     admitted, refused;
+    longint start;
+
+    for (int n = 0; n < 8; n++) begin
+      hold_descriptors[n] = 1'b1;
+      first[n] = frames.size();
+      for (int k = 0; k < PAGES - ADMIT_PAGES + 2; k++)
+        add_masked_drop(n, 64, ~(8'd1 << n), 127, int'(R_POLICED), 0, 0, 1'b0);
+    end
+
+    traffic_on = 1'b1;
+    start = cycle;
+    while (cycle - start < 100000 && !probe_seen(first)) @(posedge clk);
+
+    for (int n = 0; n < 8; n++) begin
+      admitted = 0;
+      refused  = 0;
+      for (int k = 0; k < PAGES - ADMIT_PAGES + 2; k++) begin
+        if (!frames[first[n] + k].seen_admit) continue;
+        if (frames[first[n] + k].admitted && refused == 0) admitted++;
+        else refused++;
+      end
+      if (admitted != PAGES - ADMIT_PAGES + 1 || refused != 1) begin
+        $display("ERROR %s: page probe on ingress %0d admitted %0d frames and refused %0d, expected %0d and 1",
+                 test_name, n, admitted, refused, PAGES - ADMIT_PAGES + 1);
+        errors++;
+      end
+      hold_descriptors[n] = 1'b0;
+    end
+    run_traffic(500_000);
+  endtask
+
+  function automatic bit probe_seen(int first [8]);
+    for (int n = 0; n < 8; n++)
+      if (!frames[first[n] + PAGES - ADMIT_PAGES + 1].seen_admit) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit no_loss_or_refusal();
+    if (total_lost() == 0 && total_not_admitted() == 0) return 1'b1;
+    $display("ERROR %s: %0d copies lost and %0d frames refused", test_name, total_lost(),
+             total_not_admitted());
+    return 1'b0;
+  endfunction
+
+  // Every second frame is dropped with a reason other than NONE but keeps a
+  // nonzero egress mask. Forwarded frames go to one egress each, so no
+  // egress is overloaded.
+  task automatic test_drop_reason_mask();
+    clear_test("drop_reason_mask");
+    reset_dut();
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 160; k++) begin
+        if (k % 2 == 0)
+          add_frame(n, random_length(), 8'd1 << ((n + 3) % 8), n * 8 + k % 8, 0, 0,
+                    $urandom_range(0, 400), $urandom_range(0, 4) == 0);
+        else
+          add_masked_drop(n, random_length(), 8'($urandom_range(1, 255)), n * 8 + k % 8,
+                          int'($urandom_range(1, 15)), 0, $urandom_range(0, 400),
+                          $urandom_range(0, 4) == 0);
+      end
+    run_traffic(3_000_000);
+    if (!no_loss_or_refusal()) errors++;
+    probe_pages();
+    finish_test();
+  endtask
+
+  // Frames over 13 pages are cut at 1,664 bytes and never forwarded, with
+  // descriptors of reason NONE or OVERSIZE that carry an egress mask. The
+  // boundary lengths 1,663 and 1,664 are forwarded.
+  task automatic test_oversize_frames();
+    int boundary [6];
+    int length, reason;
+    logic [7:0] mask;
+    boundary = '{1663, 1664, 1665, 1666, 1793, 2047};
+    clear_test("oversize_frames");
+    reset_dut();
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 180; k++) begin
+        mask = 8'd1 << ((n + 3) % 8);
+        case (k % 3)
+          0:       length = random_length();
+          1:       length = boundary[$urandom_range(0, 5)];
+          default: length = int'($urandom_range(1665, 2047));
+        endcase
+        reason = (length > 1664 && $urandom_range(0, 1) == 0) ? int'(R_OVERSIZE) : 0;
+        if (reason != 0) mask = 8'($urandom_range(1, 255));
+        add_masked_drop(n, length, mask, n * 8 + k % 8, reason, 0, $urandom_range(0, 400),
+                        $urandom_range(0, 4) == 0);
+      end
+    run_traffic(3_000_000);
+    if (!no_loss_or_refusal()) errors++;
+    probe_pages();
+    finish_test();
+  endtask
+
+  // Every second frame is cut short by the next START, at page and word
+  // boundaries and beyond 1,664 bytes, and some frames are empty. Their
+  // descriptors carry NONE, STALLED, PORT_DOWN or RUNT with an egress mask.
+  task automatic test_cut_short_frames();
+    int cuts [16];
+    int reasons [4];
+    int cut, length;
+    cuts    = '{0, 2, 4, 6, 62, 64, 66, 126, 128, 130, 1022, 1024, 1026, 1664, 1666, 2046};
+    reasons = '{0, int'(R_STALLED), int'(R_PORT_DOWN), int'(R_RUNT)};
+    clear_test("cut_short_frames");
+    reset_dut();
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 180; k++) begin
+        if (k % 2 == 0) begin
+          add_frame(n, random_length(), 8'd1 << ((n + 3) % 8), n * 8 + k % 8, 0, 0,
+                    $urandom_range(0, 400), $urandom_range(0, 4) == 0);
+        end else if (k % 18 == 17) begin
+          add_masked_drop(n, 0, 8'($urandom_range(1, 255)), n * 8 + k % 8, 0, 0,
+                          $urandom_range(0, 400), 1'b0);
+        end else begin
+          cut    = (k % 4 == 1) ? cuts[$urandom_range(0, 15)] : 2 * int'($urandom_range(0, 1000));
+          length = cut + int'($urandom_range(2, 600));
+          if (length > 2047) length = 2047;
+          add_cut_frame(n, length, cut, 8'($urandom_range(1, 255)), n * 8 + k % 8,
+                        reasons[$urandom_range(0, 3)], 0, $urandom_range(0, 400),
+                        $urandom_range(0, 4) == 0);
+        end
+      end
+      add_frame(n, 64, 8'd1 << ((n + 3) % 8), n * 8, 0, 0, 20, 1'b0);
+    end
+    run_traffic(3_000_000);
+    if (!no_loss_or_refusal()) errors++;
+    probe_pages();
+    finish_test();
+  endtask
+
+  // Seven ports fill the stopped egress 5 with copies whose queue words add
+  // up to the queue's 6,144 words plus an offset. Words that were read ahead
+  // towards the stopped sink count as free, so for one offset the queue
+  // reaches exactly zero free words and for the next the last copy needs one
+  // word more than is free. The offsets cover up to six words read ahead.
+  localparam int QUEUE_WORDS = 6144;
+
+  task automatic test_egress_queue_exact();
+    int senders [7];
+    int total, copies, base, words, length;
+    senders = '{0, 1, 2, 3, 4, 6, 7};
+    clear_test("egress_queue_exact");
+    reset_dut();
+    for (int offset = 0; offset < 8; offset++) begin
+      total  = QUEUE_WORDS + offset;
+      copies = 24 + int'($urandom_range(0, 4));
+      base   = total / copies;
+      for (int i = 0; i < copies; i++) begin
+        words  = base + ((i < total % copies) ? 1 : 0);
+        length = int'($urandom_range(4 * (words - 2) + 1, 4 * (words - 1)));
+        add_frame(senders[i % 7], length, 8'h20, 40 + offset, 0, 0, $urandom_range(0, 100), 1'b0);
+      end
+      sink_mode[5] = K_STALL;
+      traffic_on = 1'b1;
+      while (sending()) @(posedge clk);
+      repeat (8000) @(posedge clk);
+      sink_mode[5] = K_FULL;
+      run_traffic(1_000_000);
+    end
+    if (!no_loss_or_refusal()) errors++;
+    finish_test();
+  endtask
+
+  // Ports 2 to 4 congest egress 0 and ports 5 to 7 congest egress 3. Port 1
+  // has the smallest quantum and keeps copies waiting for both, while tenant
+  // Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2.
+  localparam int TENANT_Y = 5;
+
+  task automatic test_r19_two_congested();
+    longint port1_bytes, sent;
+    int     first_y, last_y, refused_y, length;
+    int     outstanding [2];
+    int     fewest [2];
+    int     most [2];
+    int     congested [2];
+    clear_test("r19_two_congested");
+    reset_dut();
+    cfg_quantum[1] = 16'd100;
+
+    port1_bytes = 20000;
+    for (int j = 0; j < 10; j++) begin
+      add_frame(1, 1024, (j % 2 == 0) ? 8'h01 : 8'h08, 11, 0, (j == 0) ? 20000 : 0,
+                $urandom_range(0, 100), 1'b0);
+      port1_bytes += 1044;
+    end
+    first_y = frames.size();
+    for (int k = 0; k < 200; k++) begin
+      add_frame(1, 1522, 8'h04, TENANT_Y, 0, 61, $urandom_range(0, 100), 1'b0);
+      port1_bytes += 1603;
+      last_y = frames.size() - 1;
+      if (k % 10 == 9) begin
+        add_frame(1, 1024, ((k / 10) % 2 == 0) ? 8'h01 : 8'h08, 11, 0, 61,
+                  $urandom_range(0, 100), 1'b0);
+        port1_bytes += 1105;
+      end
+    end
+
+    for (int n = 2; n < 8; n++) begin
+      sent = 0;
+      while (sent < port1_bytes + 20000) begin
+        length = random_length();
+        add_frame(n, length, (n < 5) ? 8'h01 : 8'h08, 10 + n, 0, 0, $urandom_range(0, 100), 1'b0);
+        sent += length + 20;
+      end
+    end
+
+    fewest = '{1000, 1000};
+    most   = '{0, 0};
+    traffic_on = 1'b1;
+    while (sending()) begin
+      @(posedge clk);
+      if (frames[first_y + 5].start_cycle != 0 && frames[last_y].start_cycle == 0) begin
+        outstanding[0] = expected[1][0] - delivered[1][0] - cap_seen[1][0] - hold_seen[1][0];
+        outstanding[1] = expected[1][3] - delivered[1][3] - cap_seen[1][3] - hold_seen[1][3];
+        for (int i = 0; i < 2; i++) begin
+          if (outstanding[i] < fewest[i]) fewest[i] = outstanding[i];
+          if (outstanding[i] > most[i]) most[i] = outstanding[i];
+        end
+      end
+    end
+    run_traffic(2_000_000);
+
+    refused_y = 0;
+    for (int i = first_y; i <= last_y; i++)
+      if (frames[i].port == 1 && frames[i].tenant == TENANT_Y && !frames[i].admitted) refused_y++;
+    $display("  port 1 copies waiting for egress 0: %0d to %0d, for egress 3: %0d to %0d",
+             fewest[0], most[0], fewest[1], most[1]);
+    if (refused_y + missing[1][2] + expect_copies[1][2].size() != 0) begin
+      $display("ERROR %s: tenant Y had %0d frames refused and lost %0d copies", test_name,
+               refused_y, missing[1][2] + expect_copies[1][2].size());
+      errors++;
+    end
+    if (fewest[0] < 1 || fewest[1] < 1) begin
+      $display("ERROR %s: port 1 did not keep copies waiting for both congested egress ports",
+               test_name);
+      errors++;
+    end
+    congested = '{0, 0};
+    for (int n = 2; n < 8; n++)
+      congested[n / 5] += not_admitted[n] + cap_seen[n][0] + cap_seen[n][3];
+    if (congested[0] == 0 || congested[1] == 0) begin
+      $display("ERROR %s: egress 0 or egress 3 never congested", test_name);
+      errors++;
+    end
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     cycle  = 0;
@@ -934,6 +1245,11 @@ module xbar_tb #(
     if (selected("held_and_released"))   test_held_and_released();
     if (selected("hold_bound"))          test_hold_bound();
     if (selected("egress_throughput"))   test_egress_throughput();
+    if (selected("drop_reason_mask"))    test_drop_reason_mask();
+    if (selected("egress_queue_exact"))  test_egress_queue_exact();
+    if (selected("oversize_frames"))     test_oversize_frames();
+    if (selected("cut_short_frames"))    test_cut_short_frames();
+    if (selected("r19_two_congested"))   test_r19_two_congested();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
