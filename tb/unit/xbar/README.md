@@ -8,7 +8,7 @@ random delay, and reads the eight egress streams with sinks that run at full
 speed, at line rate or not at all. It prints one line per case and closes
 with `N passed, M failed`.
 
-## Running
+## 1. Running
 
 `make test` lints the RTL with Verilator `-Wall`, Icarus Verilog `-g2012`
 and yosys `read_slang`, then builds and runs the testbench. `make sim
@@ -16,49 +16,139 @@ SEED=n` runs it with another seed. Build output goes to `build/xbar/unit`.
 A single case runs with `+only=NAME`, and `+debug` prints the copies
 expected, delivered and dropped for every pair of ports.
 
-## Checks
+The run passes when every failing case is listed in `known-misses.txt`
+with its reason and every listed case fails. `verdict.sh` makes that
+judgement and writes the listed misses to `build/ci/known-misses-xbar.txt`,
+which `make ci` prints. A listed case that passes fails the run, so the list
+is corrected as soon as a miss is fixed.
+
+## 2. Checks
 
 For every pair of ingress and egress port the testbench keeps the frames
 announced by forwarding descriptors in order. Each frame that leaves must be
 the next one of its pair or a later one, with its bytes, length and egress
-header intact. Frames passed over are lost copies, and at the end of a case
-the lost copies of each pair must equal the cap drops and hold drops seen on
-the unit's internal drop pulses for that pair. The three drop counters read
-through `stat_addr` must match the same tallies, and every ingress buffer
-must have all 64 pages free again. The cases are listed in section 4.8.8 of
-the specification.
+header intact. A frame whose descriptor did not forward it, or which the
+buffer must not forward (empty, cut short or longer than 13 pages), fails
+the case when it leaves. Frames passed over are lost copies, and at the end
+of a case the lost copies of each pair must equal the cap drops and hold
+drops seen on the unit's internal drop pulses for that pair. The three drop
+counters read through `stat_addr` must match the same tallies, and every
+ingress buffer must have all 64 pages free again.
 
-## Results
+The cases with dropped frames also count the free pages at the ports. With
+every descriptor held back, each port sends 53 frames of 64 bytes, one page
+each. A buffer with all 64 pages free admits exactly 52 of them and refuses
+the 53rd, because a frame needs 13 free pages at its START, so a single lost
+page shows as one admission fewer.
+
+## 3. Cases
+
+The cases are listed below in the order they run. The first eleven are the
+cases of section 4.8.8 of the specification.
+
+| Case                  | What must hold                                                  |
+|-----------------------|-----------------------------------------------------------------|
+| `unicast_line_rate`   | all ports at line rate, one egress each, no loss                |
+| `unicast_mixed`       | random unicast with drops by descriptor                         |
+| `multicast_full_rate` | random masks and broadcast on all ports, overload               |
+| `head_of_line_mixed`  | seven 8.6 KB bursts to egress 0 and tenant Y at 900 Mb/s to egress 2, no copy of Y lost |
+| `head_of_line_small`  | the same with 64-byte frames for Y                              |
+| `head_of_line_held`   | egress 0 stopped, port 1 at its cap, Y sends largest frames at 900 Mb/s, none refused or lost |
+| `review_r3`           | tenant A at 0.6 of line rate and six 1,522-byte bursts to one uplink, no loss (review row R3) |
+| `dwrr_shares`         | quanta 500, 1,000, 1,500 and 2,000 give shares within 0.03 of 0.1, 0.2, 0.3 and 0.4 |
+| `held_and_released`   | a full egress queue stopped for 9,000 cycles, no loss           |
+| `hold_bound`          | a stopped egress drops one copy per bound, no loss to another egress of the same ingress port |
+| `egress_throughput`   | cycles per smallest transfer                                    |
+| `drop_reason_mask`    | every second frame dropped with a reason other than NONE and a nonzero egress mask, none forwarded, no loss or refusal of the others, all pages free |
+| `egress_queue_exact`  | copies from seven ports fill a stopped egress queue to 6,144 words plus 0 to 7, then drain, every byte checked, no loss |
+| `oversize_frames`     | frames of 1,665 to 2,047 bytes with reason NONE or OVERSIZE and a mask never forwarded, 1,663 and 1,664 bytes forwarded, all pages free |
+| `cut_short_frames`    | frames cut short by the next START at page, word and 13-page boundaries, and empty frames, never forwarded, all pages free |
+| `r19_two_congested`   | ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 has the smallest quantum and keeps copies waiting for both, tenant Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2, no frame of Y refused or lost (review row R19) |
+
+In `drop_reason_mask`, `oversize_frames` and `cut_short_frames` the frames
+that are forwarded go to one egress each, so no egress is overloaded and any
+refusal means that pages were lost. The dropped frames use every reason code
+from 1 to 15, BUFFER_FULL on admitted frames included. The cut points lie at
+0, 2 and 4 bytes, on both sides of page boundaries and of 1,664 bytes, and
+at random even offsets up to 2,000 bytes.
+
+`egress_queue_exact` stops egress 5 and sends 24 to 28 copies whose queue
+words (one header word and `ceil(L/4)` frame words) add up to the queue's
+6,144 words plus an offset from 0 to 7, then releases the sink at full
+speed. Words read ahead towards the stopped sink are counted free, so the
+queue takes as many more words as the egress reads ahead. At the offset equal
+to that read-ahead the queue reaches exactly zero free words, and at the
+next offset the last copy finds one word less than it needs and must wait.
+The offsets cover a read-ahead of up to six words. The committed RTL reads
+three words ahead, and a copy of the testbench that printed the egress
+queue's internal free count showed it reach 0 at offset 3 and the last copy
+wait with 244 free words for 245 at offset 4.
+
+`r19_two_congested` gives port 1 a quantum of 100 bytes against 1,536 for
+the others. Port 1 first sends ten 1,024-byte frames, alternately to
+egress 0 and 3, and then 200 frames of tenant Y with one more 1,024-byte
+frame to egress 0 or 3 after every tenth, with gaps that hold Y at 0.9 of
+line rate. The case also requires that port 1 keeps at least one copy
+waiting for each congested egress while Y sends, counted as copies announced
+and neither delivered nor dropped, and that egress 0 and egress 3 each see
+refusals or cap drops.
+
+## 4. Results
 
 The results below come from the RTL as written in this tree, with
-Verilator 5.046.
+Verilator 5.046 (runs/2026-12-22-xbar-bench.md).
 
 | Run                                   | Result                                |
 |---------------------------------------|---------------------------------------|
-| seeds 1 to 7                          | 11 passed, 0 failed for each seed     |
-| `egress_throughput`, seed 1           | 25.3 cycles per smallest transfer     |
-| `dwrr_shares`, seed 1                 | 0.098, 0.202, 0.301, 0.400            |
-| `-GCAP=40`, `head_of_line_held`       | fails, two frames of tenant Y refused |
+| seeds 1 to 7                          | 15 passed, 1 failed for each seed, the failure is `r19_two_congested` |
+| `r19_two_congested`, seeds 1 to 7     | 129 to 142 of tenant Y's 200 frames refused |
+| `egress_throughput`, seed 1           | 27.2 cycles per smallest transfer     |
+| `dwrr_shares`, seed 1                 | 0.099, 0.200, 0.301, 0.401            |
+| `-GCAP=40`, `head_of_line_held`       | fails, two frames of tenant Y refused (earlier RTL) |
 
-The last row builds the testbench with a cap of 40 pages (5 KB) and shows
-the failure that the cap of 32 pages avoids.
+`r19_two_congested` is a listed miss. The cap of 32 pages applies to each
+egress port alone, so port 1 holds 3 to 5 copies of 8 pages for egress 0
+and 2 to 4 for egress 3, up to all 64 of its pages, and most of tenant Y's
+frames find fewer than 13 pages free at their START. The last row was run
+on the RTL before the area and timing rework and was not repeated.
 
-## Planted faults
+## 5. Planted faults
 
-Each fault below was planted in a copy of the RTL and the whole testbench
-was run on it, to show that the checks fail on a bad design. The copies were
-made by a script outside the repository, one text substitution each.
+`faults.sh` plants each fault below in its own copy of the RTL, one text
+substitution each, and runs the whole testbench on it with seed 1, at most
+three copies at a time (`JOBS`). A fault is caught when `verdict.sh` rejects
+the run. `r19_two_congested` fails in every copy, as it does on the
+committed RTL, and is left out of the table. The results are listed below.
 
-| Fault                                          | Cases that failed            |
-|------------------------------------------------|------------------------------|
-| transfer one word short                        | all 11                       |
-| deficit not reduced after a transfer           | dwrr_shares, held_and_released |
-| hold timer expires at half the bound           | hold_bound                   |
-| cap drops not reported                         | 7 of 11                      |
-| cap test one page too strict                   | head_of_line_held            |
-| last page of a frame never freed               | all 11                       |
-| virtual output queue read out of order         | all 11                       |
+| Fault                | Cases that failed                                         |
+|----------------------|-----------------------------------------------------------|
+| `short_transfer`     | all 15                                                    |
+| `deficit_kept`       | dwrr_shares, held_and_released                            |
+| `early_hold`         | hold_bound                                                |
+| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput |
+| `cap_off_by_one`     | head_of_line_held                                         |
+| `page_leak`          | all 15                                                    |
+| `order_swap`         | all 15                                                    |
+| `carry_lost`         | dwrr_shares, egress_throughput                            |
+| `fetch_wrong_port`   | unicast_mixed, multicast_full_rate                        |
+| `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames       |
+| `skip_miscount`      | multicast_full_rate                                       |
+| `place_stale_port`   | all 15                                                    |
+| `ending_late`        | all 15                                                    |
+| `bank_misaligned`    | all 15                                                    |
+| `words_short`        | egress_queue_exact                                        |
+| `source_skewed`      | all 15                                                    |
+| `cut_pages`          | cut_short_frames                                          |
+| `oversize_pages`     | oversize_frames                                           |
+| `oversize_forwarded` | oversize_frames                                           |
 
-The cap fault first passed every case. `head_of_line_held` was then given a
-check that port 1 holds exactly the cap for the stopped egress, and the
-fault was caught.
+`reason_ignored` forwards a frame whose descriptor carries a drop reason, and
+`drop_reason_mask` fails on the dropped frames that leave. `words_short`
+stores one queue word too few with each copy, so at offset 4 of
+`egress_queue_exact` the last copy is written into one word less than it
+needs and overwrites a word of a frame still in the queue (bytes 8 to 11 of
+frame 99 with seed 1). The three
+faults in the last rows free one page too few for a cut-short frame or for
+an oversize one, or forward a frame that overflowed its 13th page in its
+last word. The page probe catches the first two, and the forwarded frames
+catch the third.

@@ -1,0 +1,84 @@
+# Crossbar unit testbench, new cases on the committed crossbar
+
+## 1. Cause
+
+Two of the sixteen faults planted in the crossbar were not caught by its unit
+testbench (runs/ooc-xbar.md). `reason_ignored` forwards a frame whose
+descriptor carries a drop reason, but the testbench gave every dropped frame
+an empty mask. `words_short` lets a copy be requested with one queue word
+less than it needs, but no case filled an egress queue that exactly. Frames
+longer than 13 pages and frames cut short by the next START were never sent,
+and review row R19 had no unit case.
+
+## 2. Fix
+
+Five cases were added to `tb/unit/xbar/xbar_tb.sv`: `drop_reason_mask`,
+`egress_queue_exact`, `oversize_frames`, `cut_short_frames` and
+`r19_two_congested` (tb/unit/xbar/README.md, section 3). The cases with
+dropped frames end with a page probe at the ports, which holds every
+descriptor back and requires exactly 52 admitted 64-byte frames and one
+refusal on each port. The new cases are written against the unit's ports and
+section 4.8 of the specification. The existing accounting still reads the
+unit's internal drop pulses and free page counts.
+
+`r19_two_congested` fails on the committed crossbar and is listed in
+`tb/unit/xbar/known-misses.txt`. `make test` and `faults.sh` judge each run
+with `verdict.sh`, which passes only when the failing cases are exactly the
+listed ones. `faults.sh` now runs at most three copies at a time, fails when
+a fault cannot be planted or built, and plants three more faults in the
+cut-short and oversize paths.
+
+## 3. Runs
+
+All runs used Verilator 5.046 on the RTL of commit 4fbb67e. `make -C
+tb/unit/xbar test` (lint, build, seed 1) ran in 29 s, of which the
+simulation took 11 to 13 s. Seeds 2 to 7 were run with the same binary, and
+`tb/unit/xbar/faults.sh` took 13 minutes on three cores.
+
+    PASS cut_short_frames
+      port 1 copies waiting for egress 0: 3 to 5, for egress 3: 2 to 4
+    ERROR r19_two_congested: tenant Y had 133 frames refused and lost 0 copies
+    FAIL r19_two_congested (1 errors)
+    15 passed, 1 failed
+    known miss: xbar unit case r19_two_congested fails: the cap is per egress port, ...
+    xbar faults: 19 of 19 caught
+
+The figures before and after the change are compared below.
+
+| Figure                                  | Before            | After                     |
+|-----------------------------------------|-------------------|---------------------------|
+| Cases                                   | 11                | 16                        |
+| Seeds 1 to 7                            | 11 passed each    | 15 passed, `r19_two_congested` failed each |
+| Tenant Y frames refused in `r19_two_congested` | no case    | 133, 142, 142, 139, 137, 131, 129 of 200 |
+| Planted faults caught                   | 14 of 16          | 19 of 19                  |
+| `reason_ignored`                        | not caught        | drop_reason_mask, oversize_frames, cut_short_frames |
+| `words_short`                           | not caught        | egress_queue_exact        |
+| `egress_throughput`, seed 1             | 27.2 cycles       | 27.2 cycles               |
+| `dwrr_shares`, seed 1                   | 0.099, 0.200, 0.301, 0.401 | unchanged        |
+
+The old cases run first with the same random sequence as before, so their
+figures did not move. The R19 failure is larger than the review's estimate
+of about 100 us of refusals, because port 1 keeps sending a 1,024-byte frame
+to egress 0 or 3 after every tenth frame of Y, so its waiting copies never
+drain.
+
+## 4. Checks of the checks
+
+`verdict.sh` was seen to fail on a log cut before its summary line and on a
+list that named a passing case. The new faults `cut_pages` and
+`oversize_pages` were caught by the page probe (for example `page probe on
+ingress 7 admitted 2 frames and refused 51`), and `oversize_forwarded` by
+frames that left although their descriptor did not forward them. A copy of
+the testbench outside the repository printed the egress queue's internal
+free count in `egress_queue_exact`. It reached 0 at offset 3, and at
+offset 4 the last copy waited with 244 free words for 245 while its hold
+timer reached about 4,100 of 8,192 cycles before the sink was released.
+
+## 5. Not checked
+
+The page probe and the exact-fill offsets assume 64 pages, an admission
+threshold of 13 pages and a read-ahead of at most six words, as in the
+committed RTL. The outstanding-copy count of `r19_two_congested` includes
+copies already in an egress queue, so it shows that port 1 has copies
+waiting, not how many pages they hold. No case checks a reset in the middle
+of a cut-short or oversize frame.
