@@ -74,6 +74,12 @@ free count in `egress_queue_exact`. It reached 0 at offset 3, and at
 offset 4 the last copy waited with 244 free words for 245 while its hold
 timer reached about 4,100 of 8,192 cycles before the sink was released.
 
+To show that `r19_two_congested` can pass, the testbench was also built with
+`-GCAP=19`, so that copies waiting for two egress ports hold at most 38 of
+port 1's pages. The case passed on seeds 1, 2 and 3, with 1 to 3 copies
+waiting for each congested egress. This is a check of the case, not a
+proposed fix.
+
 ## 5. Not checked
 
 The page probe and the exact-fill offsets assume 64 pages, an admission
