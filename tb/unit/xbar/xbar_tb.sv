@@ -1216,6 +1216,32 @@ module xbar_tb #(
     finish_test();
   endtask
 
+  // Each port alternates a 1,522-byte broadcast, a dropped 1,522-byte frame
+  // and eight 64-byte frames. The broadcast keeps the reader busy, so the
+  // dropped frame waits to be freed and runs of small frames are refused.
+  // Their descriptor delays are swept, so the descriptor of one refused
+  // frame is often taken in the cycle in which the next frame is refused.
+  task automatic test_refused_back_to_back();
+    clear_test("refused_back_to_back");
+    reset_dut();
+    for (int n = 0; n < 8; n++) sink_mode[n] = K_FULL;
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 150; k++) begin
+        add_frame(n, 1522, ~(8'd1 << n), n * 8, 0, 0, $urandom_range(0, 30), 1'b0);
+        add_masked_drop(n, 1522, ~(8'd1 << n), n * 8 + 1, int'(R_POLICED), 0,
+                        $urandom_range(0, 30), 1'b0);
+        for (int j = 0; j < 8; j++)
+          add_frame(n, 64, 8'd1 << ((n + 3) % 8), n * 8 + 2, 0, 0, (k + 3 * j + n) % 24, 1'b0);
+      end
+    run_traffic(4_000_000);
+    $display("  %0d frames refused, %0d copies dropped", total_not_admitted(), total_lost());
+    if (total_not_admitted() == 0) begin
+      $display("ERROR %s: no frame was refused", test_name);
+      errors++;
+    end
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     cycle  = 0;
@@ -1250,6 +1276,7 @@ module xbar_tb #(
     if (selected("oversize_frames"))     test_oversize_frames();
     if (selected("cut_short_frames"))    test_cut_short_frames();
     if (selected("r19_two_congested"))   test_r19_two_congested();
+    if (selected("refused_back_to_back")) test_refused_back_to_back();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

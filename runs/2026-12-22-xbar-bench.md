@@ -12,9 +12,13 @@ and review row R19 had no unit case.
 
 ## 2. Fix
 
-Five cases were added to `tb/unit/xbar/xbar_tb.sv`: `drop_reason_mask`,
-`egress_queue_exact`, `oversize_frames`, `cut_short_frames` and
-`r19_two_congested` (tb/unit/xbar/README.md, section 3). The cases with
+Six cases were added to `tb/unit/xbar/xbar_tb.sv`: `drop_reason_mask`,
+`egress_queue_exact`, `oversize_frames`, `cut_short_frames`,
+`r19_two_congested` and `refused_back_to_back` (tb/unit/xbar/README.md,
+section 3). The last one makes a refused frame meet the taking of an
+earlier refused frame's descriptor in the same cycle, which
+`skip_miscount` needs and which `multicast_full_rate` gives only on some
+seeds. The cases with
 dropped frames end with a page probe at the ports, which holds every
 descriptor back and requires exactly 52 admitted 64-byte frames and one
 refusal on each port. The new cases are written against the unit's ports and
@@ -33,7 +37,9 @@ cut-short and oversize paths.
 All runs used Verilator 5.046 on the RTL of commit 4fbb67e. `make -C
 tb/unit/xbar test` (lint, build, seed 1) ran in 29 s, of which the
 simulation took 11 to 13 s. Seeds 2 to 7 were run with the same binary, and
-`tb/unit/xbar/faults.sh` took 13 minutes on three cores.
+`tb/unit/xbar/faults.sh` took 13 minutes on three cores. `refused_back_to_back`
+was added after those runs. It was run alone on seeds 1 to 7 (3,590 to
+3,704 frames refused, all passed) and `faults.sh` was run again with it.
 
     PASS cut_short_frames
       port 1 copies waiting for egress 0: 3 to 5, for egress 3: 2 to 4
@@ -47,8 +53,8 @@ The figures before and after the change are compared below.
 
 | Figure                                  | Before            | After                     |
 |-----------------------------------------|-------------------|---------------------------|
-| Cases                                   | 11                | 16                        |
-| Seeds 1 to 7                            | 11 passed each    | 15 passed, `r19_two_congested` failed each |
+| Cases                                   | 11                | 17                        |
+| Seeds 1 to 7                            | 11 passed each    | 16 passed, `r19_two_congested` failed each |
 | Tenant Y frames refused in `r19_two_congested` | no case    | 133, 142, 142, 139, 137, 131, 129 of 200 |
 | Planted faults caught                   | 14 of 16          | 19 of 19                  |
 | `reason_ignored`                        | not caught        | drop_reason_mask, oversize_frames, cut_short_frames |

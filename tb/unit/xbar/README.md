@@ -64,6 +64,7 @@ cases of section 4.8.8 of the specification.
 | `oversize_frames`     | frames of 1,665 to 2,047 bytes with reason NONE or OVERSIZE and a mask never forwarded, 1,663 and 1,664 bytes forwarded, all pages free |
 | `cut_short_frames`    | frames cut short by the next START at page, word and 13-page boundaries, and empty frames, never forwarded, all pages free |
 | `r19_two_congested`   | ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 has the smallest quantum and keeps copies waiting for both, tenant Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2, no frame of Y refused or lost (review row R19) |
+| `refused_back_to_back` | runs of refused frames whose descriptors are taken while the next frames are refused, every descriptor matched to its own frame |
 
 In `drop_reason_mask`, `oversize_frames` and `cut_short_frames` the frames
 that are forwarded go to one egress each, so no egress is overloaded and any
@@ -84,6 +85,14 @@ three words ahead, and a copy of the testbench that printed the egress
 queue's internal free count showed it reach 0 at offset 3 and the last copy
 wait with 244 free words for 245 at offset 4.
 
+`refused_back_to_back` sends, on every port, a 1,522-byte broadcast, a
+dropped 1,522-byte frame and eight 64-byte frames, 150 times. The broadcast
+keeps the reader busy, so the dropped frame waits to be freed and the small
+frames behind it are refused. Their descriptor delays are swept from 0 to 23
+cycles, so the descriptor of a refused frame is often taken in the cycle in
+which the next frame is refused. Random traffic meets that cycle only on
+some seeds. The case requires at least one refusal.
+
 `r19_two_congested` gives port 1 a quantum of 100 bytes against 1,536 for
 the others. Port 1 first sends ten 1,024-byte frames, alternately to
 egress 0 and 3, and then 200 frames of tenant Y with one more 1,024-byte
@@ -100,7 +109,8 @@ Verilator 5.046 (runs/2026-12-22-xbar-bench.md).
 
 | Run                                   | Result                                |
 |---------------------------------------|---------------------------------------|
-| seeds 1 to 7                          | 15 passed, 1 failed for each seed, the failure is `r19_two_congested` |
+| seeds 1 to 7                          | every case passes except `r19_two_congested` |
+| `refused_back_to_back`, seeds 1 to 7  | 3,590 to 3,704 frames refused         |
 | `r19_two_congested`, seeds 1 to 7     | 129 to 142 of tenant Y's 200 frames refused |
 | `egress_throughput`, seed 1           | 27.2 cycles per smallest transfer     |
 | `dwrr_shares`, seed 1                 | 0.099, 0.200, 0.301, 0.401            |
@@ -122,22 +132,22 @@ committed RTL, and is left out of the table. The results are listed below.
 
 | Fault                | Cases that failed                                         |
 |----------------------|-----------------------------------------------------------|
-| `short_transfer`     | all 15                                                    |
+| `short_transfer`     | all 16                                                    |
 | `deficit_kept`       | dwrr_shares, held_and_released                            |
 | `early_hold`         | hold_bound                                                |
-| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput |
+| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, refused_back_to_back |
 | `cap_off_by_one`     | head_of_line_held                                         |
-| `page_leak`          | all 15                                                    |
-| `order_swap`         | all 15                                                    |
-| `carry_lost`         | dwrr_shares, egress_throughput                            |
-| `fetch_wrong_port`   | unicast_mixed, multicast_full_rate                        |
-| `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames       |
-| `skip_miscount`      | multicast_full_rate                                       |
-| `place_stale_port`   | all 15                                                    |
-| `ending_late`        | all 15                                                    |
-| `bank_misaligned`    | all 15                                                    |
+| `page_leak`          | all 16                                                    |
+| `order_swap`         | all 16                                                    |
+| `carry_lost`         | dwrr_shares, egress_throughput, refused_back_to_back      |
+| `fetch_wrong_port`   | unicast_mixed, multicast_full_rate, refused_back_to_back  |
+| `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back |
+| `skip_miscount`      | multicast_full_rate, refused_back_to_back                 |
+| `place_stale_port`   | all 16                                                    |
+| `ending_late`        | all 16                                                    |
+| `bank_misaligned`    | all 16                                                    |
 | `words_short`        | egress_queue_exact                                        |
-| `source_skewed`      | all 15                                                    |
+| `source_skewed`      | all 16                                                    |
 | `cut_pages`          | cut_short_frames                                          |
 | `oversize_pages`     | oversize_frames                                           |
 | `oversize_forwarded` | oversize_frames                                           |
@@ -147,8 +157,9 @@ committed RTL, and is left out of the table. The results are listed below.
 stores one queue word too few with each copy, so at offset 4 of
 `egress_queue_exact` the last copy is written into one word less than it
 needs and overwrites a word of a frame still in the queue (bytes 8 to 11 of
-frame 99 with seed 1). The three
-faults in the last rows free one page too few for a cut-short frame or for
-an oversize one, or forward a frame that overflowed its 13th page in its
-last word. The page probe catches the first two, and the forwarded frames
-catch the third.
+frame 99 with seed 1). `skip_miscount` miscounts the refused frames when a
+frame is refused in the cycle in which the descriptor of an earlier refused
+frame is taken. The three faults in the last rows free one page too few for
+a cut-short frame or for an oversize one, or forward a frame that overflowed
+its 13th page in its last word. The page probe catches the first two, and
+the forwarded frames catch the third.
