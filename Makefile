@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci lint unit unit-shell unit-mac unit-parser unit-access unit-shaper \
         unit-editor unit-xbar unit-sram model-test pin-check doc-check faults cdc \
-        synth-ci-known release
+        synth-ci-known release area
 
 # ---- CI ----------------------------------------------------------------------
 # The checks run side by side; each writes its own log under build/.
@@ -48,6 +48,21 @@ synth-ci-known:
 # ---- full-size runs ----------------------------------------------------------
 release:
 	$(MAKE) -j8 flow-release tb-full tb-coverage tb-icarus-x model
+
+# ---- area per unit ---------------------------------------------------------------
+# One synthesis of the whole design per variant, its cells attributed to the
+# plan's units and to the sub-blocks of the crossbar and the shaper.
+area:
+	@mkdir -p $(BUILD)/area
+	for variant in 0 1; do \
+	  yosys -q -l $(BUILD)/area/synth_$$variant.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	    -f flow/files.f --top tie_top -G VARIANT=$$variant; hierarchy -top tie_top; \
+	    synth_ecp5 -top tie_top -noflatten; write_json $(BUILD)/area/area_$$variant.json" > /dev/null; \
+	  python3 scripts/area_report.py $(BUILD)/area/area_$$variant.json --units > $(BUILD)/area/units_$$variant.txt; \
+	  python3 scripts/area_report.py $(BUILD)/area/area_$$variant.json > $(BUILD)/area/blocks_$$variant.txt; \
+	done
+	! python3 scripts/area_report.py tests/cases/area/no_top.json > /dev/null 2>&1
+	@cat $(BUILD)/area/units_*.txt
 
 # ---- lint --------------------------------------------------------------------
 LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \

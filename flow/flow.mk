@@ -26,6 +26,11 @@ FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
+# The later growth to 128 tenants is packed on the same shell and must leave
+# a quarter of the logic cells free.
+FLOW_NUMBER_tunnel128  := 1
+FLOW_DEFINES_tunnel128 := -D TIE_CORE_TENANTS=128
+FLOW_COMB_LIMIT_tunnel128 := 75
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
 # crossing, is taken from the shell's own parameter.
 FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
@@ -39,7 +44,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-diag ooc FORCE
+        flow-release flow-compare flow-seeds flow-diag flow-growth ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -115,10 +120,11 @@ flow-shell-check: $(FLOW_OUT)/shell/shell.json
 
 # ---- core netlist and merged design, per variant ---------------------------------
 $(FLOW_OUT)/%/core/inputs.sha: $(FLOW_OUT)/files.ok FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl \
+	    --text "$(FLOW_NUMBER_$*) $(FLOW_DEFINES_$*)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/core/core.json: $(FLOW_OUT)/%/core/inputs.sha
-	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) DEFINES="$(FLOW_DEFINES_$*)" $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
 
 $(FLOW_OUT)/%/merged/inputs.sha: $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/%/core/core.json FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/$*/core/core.json flow/merge.tcl --text "$(FLOW_TOOLS)"
@@ -130,19 +136,22 @@ $(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
 
 # ---- packing for the device --------------------------------------------------------
 $(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
-	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) --text "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/report.py --text "$(FLOW_COMB_LIMIT_$*)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
 	    --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
 	    || { tail -20 $(@D)/pack.out; exit 1; }
-	python3 flow/report.py utilisation $(@D)/report.json > $@.new || { cat $@.new; exit 1; }
+	python3 flow/report.py utilisation $(@D)/report.json \
+	    $(if $(FLOW_COMB_LIMIT_$*),--comb-limit $(FLOW_COMB_LIMIT_$*)) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@echo "flow: $* packs and fits the device"; cat $@
 
 flow-synth: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/pack/utilisation.txt)
 
 flow-ci: flow-shell-check flow-synth
+
+flow-growth: $(FLOW_OUT)/tunnel128/pack/utilisation.txt
 
 # ---- shell placement with the register stub ------------------------------------------
 $(FLOW_OUT)/stub/core/inputs.sha: $(FLOW_OUT)/shell/shell.json FORCE

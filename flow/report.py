@@ -55,6 +55,15 @@ def utilisation(arguments):
             "%s %d of %d" % (name, used[name]["used"], used[name]["available"]) for name in over))
         raise SystemExit(1)
 
+    if arguments.comb_limit is not None:
+        comb = used["TRELLIS_COMB"]
+        share = 100.0 * comb["used"] / comb["available"]
+        if share > arguments.comb_limit:
+            print("utilisation: FAIL, logic cells %d of %d (%.1f%%) above the %.0f%% bar"
+                  % (comb["used"], comb["available"], share, arguments.comb_limit))
+            raise SystemExit(1)
+        print("utilisation: logic cells %.1f%% within the %.0f%% bar" % (share, arguments.comb_limit))
+
 
 # ---- timing ------------------------------------------------------------------
 def timing(arguments):
@@ -243,6 +252,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("utilisation")
     command.add_argument("report")
+    command.add_argument("--comb-limit", type=float, help="highest share of logic cells, percent")
     command = commands.add_parser("timing")
     command.add_argument("report")
     command.add_argument("log")

@@ -7,8 +7,9 @@ yosys -import
 set out $::env(OUT)
 
 # ---- elaborate ----------------------------------------------------------------
+set defines [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : ""}]
 read_slang -v $::env(ECP5_CELLS) -f $::env(FILES_F) --top tie_core \
-    -G VARIANT=$::env(VARIANT)
+    -G VARIANT=$::env(VARIANT) {*}$defines
 hierarchy -top tie_core
 
 # ---- map ------------------------------------------------------------------------

@@ -7,7 +7,11 @@ package tie_pkg;
   // ---- sizes --------------------------------------------------------------
   localparam int PORTS         = 8;
   localparam int SHELL_TENANTS = 128;
+`ifdef TIE_CORE_TENANTS
+  localparam int CORE_TENANTS  = `TIE_CORE_TENANTS;
+`else
   localparam int CORE_TENANTS  = 64;
+`endif
   localparam int TENANT_W      = 7;
 
   // ---- variant ------------------------------------------------------------
