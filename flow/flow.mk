@@ -16,7 +16,11 @@ FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATT
 FLOW_LPF           := constraints/tie_top.lpf
 FLOW_DEVICE        := --85k --package CABGA756 --speed 8
 FLOW_SEEDS         := 1 2 3 4
-FLOW_SEED          := $(firstword $(FLOW_SEEDS))
+# The committed seed of the variants gives the bitstreams and the placement
+# comparison; the shell placement has a seed of its own, so choosing another
+# variant seed never places the shell again.
+FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
+FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
@@ -44,7 +48,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-diag flow-growth ooc FORCE
+        flow-release flow-compare flow-seeds flow-diag flow-growth flow-compare-seeds ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -163,12 +167,12 @@ $(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
 
 $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
-	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
+	    --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $@.new
 	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
-	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
+	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SHELL_SEED) \
 	    --placer static --router router2 --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
@@ -228,6 +232,17 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
 	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
 
+# Every seed's pair of routed variants is compared as well, one report each.
+$(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-%/routed.json)
+	@mkdir -p $(@D)
+	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) \
+	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$*/placement.json \
+	        $(FLOW_OUT)/$(v)/seed-$*/routed.json) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@; tail -3 $@
+
+flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
+
 $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
 
@@ -241,7 +256,7 @@ flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
 flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
               $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
-              flow-compare flow-seeds
+              flow-compare flow-compare-seeds flow-seeds
 
 # ---- diagnostics of one placement ---------------------------------------------------
 # make flow-diag DIAG=tunnel/seed-1 [DIAG_ITERATION=6] [FLOW_THREADS=n]
