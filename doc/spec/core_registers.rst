@@ -30,8 +30,8 @@ Register  Name            Type  Fields
 0x01      BURST           RW    [15:0] bucket size in bytes
 0x02      GUARD           RW    [7:0] threshold in violations, zero disables
                                 the guard; [20:16] window, 0 to 16
-0x03      TOKENS          RO    [31:0] tokens at the last update, in 1/65,536
-                                byte
+0x03      TOKENS          RO    [35:0] tokens at the last update, in 1/65,536
+                                byte, two's complement (section 6.1)
 0x04      GUARD_TOKENS    RO    [23:0] guard tokens at the last update, in
                                 1/65,536 violation
 0x05      LAST            RO    [15:0] stamp of the last update

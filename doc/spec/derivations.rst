@@ -96,15 +96,17 @@ Egress queue   24 KB          Shared by every ingress port, it absorbs the
 Tokens accrue in byte times of the ingress port's receive clock, which may
 run 100 ppm fast, while the egress port drains on the transmit clock, which
 may run 100 ppm slow. Committed rates that add up to the line rate would gain
-200 ppm, 25 KB a second, and overflow any buffer. Each frame is charged its
-largest edited length plus 20 bytes, so charges add directly against the
-egress wire. For every egress port the committed rates of all tenants that
-can send to it must therefore satisfy
+200 ppm, 25 KB a second, and overflow any buffer. Each copy is charged its
+own edited length plus 20 bytes, so the charges of the copies sent to one
+egress port add directly against its wire. For every egress port the
+committed rates of all tenants that can send to it must therefore satisfy
 
 ``sum(rate) <= 65536 x (1 - 0.0002) = 65,522`` in units of 1/65,536 of a
 byte per byte time.
 
-The host model refuses a configuration beyond this limit.
+The host model refuses a configuration beyond this limit. There is no limit
+per ingress port, because section 9.6 bounds the copy load of an ingress port
+from the limit above.
 
 9.5 Pooled buffering
 --------------------
@@ -131,3 +133,70 @@ gap) to one uplink. That needs 448 x 1,566 = 701,568 bytes, more than the
 479,232 bytes (468 KiB) of the device's 208 block RAMs, so no buffer
 organisation can guarantee it. Beyond the limit above, committed rates are
 held only statistically, and the host model warns.
+
+9.6 Multicast charging
+----------------------
+
+A frame conforms when the bucket holds its largest copy ``m`` and then pays
+the sum ``c`` of its copies (section 6.1). A frame has at most seven copies,
+each at most ``m``, so the tokens after it are at least ``m - 7m = -6m``. The
+ranges of the bucket are listed below.
+
+===============================  ===============  ===============
+Quantity                         Tag              Tunnel
+===============================  ===============  ===============
+Largest copy ``m``               1,550 bytes      1,566 bytes
+Frame charge ``c``, at most      10,850 bytes     10,962 bytes
+Lowest tokens ``-6m``            -9,300 bytes     -9,396 bytes
+Highest tokens                   65,535 bytes     65,535 bytes
+===============================  ===============  ===============
+
+Tokens therefore need 17 integer bits with the sign and 16 fraction bits, 33
+bits in all, and ``c`` needs 14 bits. The largest copy is a 1,522-byte frame
+from a server port to an uplink.
+
+No egress port receives more than the burst beyond the committed rate. Take
+one egress port ``e`` and a shadow bucket with the same rate, size and
+accrual as the tenant's bucket that pays only the copy to ``e`` of each
+frame. Both start full, the shadow pays no more than the real bucket at every
+frame, and the capped accrual is monotonic, so the shadow never holds less
+than the real bucket. A frame conforms only when the real bucket holds its
+largest copy, and so the shadow holds at least the copy to ``e``, which
+keeps the shadow at or above zero. It is an ordinary token bucket, so the
+copies to ``e`` in any interval ``T`` cost at most ``rate x T + burst``. The
+pooled-buffering condition of section 9.5, which counts one burst per tenant
+and egress port, is therefore unchanged. Over a long interval the real bucket
+can pay at most six largest copies more than ``rate x T + burst``, so the
+long-term rate is the committed rate.
+
+No per-ingress limit is needed, because the per-egress limit bounds the copy
+load of one ingress port. Let the frames of the port fall into flows ``j``,
+each with ``f_j`` frames per byte time, ``k_j`` copies and a received length
+of ``b_j`` bytes, and let ``C_j`` be the charge of one frame. The reader
+moves ``R = sum(f_j k_j b_j)`` bytes per byte time. The two limits are:
+
+* the ingress wire, ``sum(f_j (b_j + 20)) <= 1``;
+* the per-egress limit summed over the seven egress ports that the port can
+  reach, ``sum(k_j f_j C_j) <= 7``, because a flow that reaches ``k_j``
+  egress ports is counted in ``k_j`` of their sums.
+
+Every copy is charged at least ``b_j + 20`` from a server port and ``b_j + 20
+- INS`` from an uplink, so ``C_j / k_j >= b_j^2 / (b_j + 20)`` for every
+``b_j`` of 5 bytes or more in both variants. By the Cauchy-Schwarz inequality
+
+``R = sum( sqrt(f_j (b_j + 20)) x sqrt(f_j k_j^2 b_j^2 / (b_j + 20)) )
+<= sqrt(sum(f_j (b_j + 20))) x sqrt(sum(k_j f_j C_j)) <= sqrt(7) = 2.65``
+
+line rates of received bytes. Between server ports, where every copy costs
+``b_j + 20``, the same steps bound the copy load counted with its 20 bytes of
+gap, and whole numbers of copies reach at most 2.6 line rates there (40% of
+the wire in frames with two copies and 60% in frames with three). The reader
+moves 3 Gb/s, three line rates, and its per-transfer overhead in the worst mix
+of frame lengths is derived against this margin with the crossbar (section
+4.8). A narrower reader would break the bound, so the reader's rate is a
+property of the crossbar and not a limit that the host enforces.
+
+An uplink that sends one line rate of unicast to seven server ports, each
+filled to 0.9998 of line rate, passes the per-egress limit (review row R17).
+Its committed rates on the uplink add up to seven line rates, but its copy
+load is one line rate.

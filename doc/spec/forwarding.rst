@@ -120,8 +120,10 @@ stripped frame is never shorter than 64 bytes.
 4.5 Charged length
 ------------------
 
-The shaper charges each frame its largest length after editing plus 20 bytes
-of preamble and gap. For a frame from a server port this is ``length + INS +
-20`` when the egress mask contains an uplink and ``length + 20`` otherwise.
-For a frame from an uplink it is ``length - INS + 20``. A frame dropped
-before the shaper's decision is not charged.
+The shaper charges a frame once for every copy in its egress mask, each copy
+at its own length after the edit of section 4.4 plus 20 bytes of preamble and
+gap. From a server port a copy costs ``length + INS + 20`` to an uplink and
+``length + 20`` to a server port. From an uplink every copy costs ``length -
+INS + 20``. The largest copy decides whether the frame conforms and the sum is
+taken from the bucket (section 6.1). A frame dropped before the shaper's
+decision is not charged.

@@ -81,7 +81,8 @@ The model settles the points below, which the sections above leave open.
 ---------------------
 
 Token and guard buckets follow sections 6.1 to 6.3 in exact integer
-arithmetic in units of 1/65,536. The model unwraps each port's 16-bit stamps
+arithmetic in units of 1/65,536, and the tokens may fall below zero after a
+multicast frame. The model unwraps each port's 16-bit stamps
 into a running count, choosing for each frame the number of wraps that best
 matches the frames' recorded times at 8 ns a byte time. This gives the same
 result as the sweeps, which keep every update within one wrap. A bucket that
@@ -125,6 +126,9 @@ Error              Condition
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)
 =================  ===========================================================
+
+The committed rates of one ingress port are not limited in sum, because
+section 9.6 bounds its copy load from the per-egress limit.
 
 A pair of ingress port and tenant can reach an egress port when the tenant
 has a shaper setting on that ingress port and a destination entry whose port

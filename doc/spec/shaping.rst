@@ -17,7 +17,7 @@ Field       Width   Meaning
 ==========  ======  ==========================================================
 ``rate``    16      committed rate in 1/65,536 of a byte per byte time
 ``burst``   16      bucket size in bytes
-``tokens``  32      tokens in 1/65,536 of a byte
+``tokens``  33      tokens in 1/65,536 of a byte, two's complement
 ``last``    16      stamp of the last update
 ==========  ======  ==========================================================
 
@@ -27,20 +27,37 @@ is exact, and accrual is monotonic under the cap, so the result after any
 number of updates depends only on the first and last stamps. Background sweeps
 therefore never change a decision.
 
-At a frame's decision the bucket is updated to the frame's START stamp. The
-frame conforms when ``tokens >= c * 65536``, where ``c`` is the charged length
-(section 4.5), and then ``tokens`` is reduced by ``c * 65536``. A frame that
-does not conform is dropped as POLICED and takes no tokens. Only frames that
-would otherwise be forwarded are policed.
+At a frame's decision the bucket is updated to the frame's START stamp. A
+frame is charged once per copy, each copy at its own edited length plus 20
+bytes (section 4.5). Let ``m`` be the charge of its largest copy and ``c`` the
+sum over its copies. The frame conforms when ``tokens >= m * 65536``, and then
+``tokens`` is reduced by the whole ``c * 65536``. A frame that does not
+conform is dropped as POLICED and takes no tokens. Only frames that would
+otherwise be forwarded are policed.
 
-The sweep updates every bucket of a port to a stamp that no pending frame
-precedes. While a frame of the port is waiting for its decision, that is the
-START stamp of the oldest such frame. Otherwise it is the latest stamp that
-has left the RX FIFO (START or IDLE_STAMP). The latest stamp alone is not
-enough, because a frame waiting for its verdict is overtaken by the START of
-the next frame. Stamps are therefore monotonic for each bucket, and a bucket
-is updated well inside half the 65,536 wrap. A rate of 65,536 would be the full
-line rate and is not accepted (section 9 gives the limit).
+A conforming multicast frame can therefore leave the tokens below zero, by at
+most six copies, because a frame has at most seven copies and the bucket held
+the largest of them. A tenant whose burst is one smallest frame can send a
+broadcast, and its next frame waits until the accrual has paid the deficit
+back, so its long-term rate is unchanged. Section 9.6 derives the width of
+``tokens`` and shows that no egress port receives more than the burst. The
+example below is a tag-variant tenant on server port 0 with a burst of 92
+bytes and a rate of 6,554 (a tenth of line rate) that sends a 64-byte
+broadcast with the egress mask {1, 7}, port 7 being an uplink.
+
+=================================  ============  ==============  ==============
+Frame                              Copy charges  ``m``, ``c``    Tokens after
+=================================  ============  ==============  ==============
+(bucket full)                                                    92
+broadcast at stamp ``t``           84, 92        92, 176         -84
+broadcast at ``t + 1,759``         84, 92        92, 176         91.91, POLICED
+broadcast at ``t + 1,760``         84, 92        92, 176         -83.99
+=================================  ============  ==============  ==============
+
+The tokens reach zero 840 byte times after the first broadcast and hold 92
+bytes again after 1,760. A tenant that spaces its broadcasts by the time its
+rate needs to pay for their whole charge is therefore never policed, whatever
+its burst, as long as the burst holds the largest copy.
 
 6.2 Guard and cut-off
 ---------------------
