@@ -234,12 +234,14 @@ class Engine:
         if egress == 0:
             return outcome(fmt.NO_ROUTE, tenant)
 
-        # Token bucket at the START stamp
-        charged_length = self.charged_length(uplink, length, egress)
+        # Token bucket at the START stamp: the largest copy decides, and the
+        # whole charge is taken
+        charges = self.copy_charges(uplink, length, egress)
+        charged_length = sum(charges)
         setting = config.setting(port, tenant)
         tokens = self.ports[port].tokens[tenant].value_at(
             time, setting.rate, setting.burst * fmt.BYTE_UNIT)
-        if tokens < charged_length * fmt.BYTE_UNIT:
+        if tokens < max(charges) * fmt.BYTE_UNIT:
             return outcome(fmt.POLICED, tenant, charged_length)
         return outcome(fmt.NONE, tenant, charged_length)
 
@@ -275,13 +277,24 @@ class Engine:
                 egress &= ~self.config.uplink_mask()
         return fmt.NONE, tenant, gen, egress, None, True
 
-    def charged_length(self, uplink, length, egress):
+    def copy_charges(self, uplink, length, egress):
+        """Charge of every copy in the egress mask, at its edited length."""
         insert = fmt.insert_bytes(self.variant)
-        if uplink:
-            return length - insert + fmt.PREAMBLE_AND_GAP
-        if egress & self.config.uplink_mask():
-            return length + insert + fmt.PREAMBLE_AND_GAP
-        return length + fmt.PREAMBLE_AND_GAP
+        uplinks = self.config.uplink_mask()
+        charges = []
+        for port in range(fmt.PORTS):
+            if not (egress >> port) & 1:
+                continue
+            if uplink:
+                charges.append(length - insert + fmt.PREAMBLE_AND_GAP)
+            elif (uplinks >> port) & 1:
+                charges.append(length + insert + fmt.PREAMBLE_AND_GAP)
+            else:
+                charges.append(length + fmt.PREAMBLE_AND_GAP)
+        return charges
+
+    def charged_length(self, uplink, length, egress):
+        return sum(self.copy_charges(uplink, length, egress))
 
     def end_of_frame_ambiguous(self, frame, outcome):
         """True when the tenant of an end-of-frame drop depends on timing."""

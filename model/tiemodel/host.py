@@ -305,7 +305,12 @@ def stored_bytes(variant, burst):
 
 
 def check_limits(variant, config, entries):
-    """Refuse committed rates beyond line rate and warn on pooled bursts."""
+    """Refuse committed rates beyond line rate and warn on pooled bursts.
+
+    Every copy is charged, so a tenant's rate counts in full against each
+    egress port it can reach. The rates of one ingress port are not summed,
+    because the per-egress sums already bound its copy load.
+    """
     warnings = []
     for egress in range(fmt.PORTS):
         pairs = senders(variant, config, entries, egress)

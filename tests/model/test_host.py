@@ -315,6 +315,19 @@ def test_rate_limit_counts_only_reaching_senders():
     assert error.value.name == "RATE_LIMIT"
 
 
+def test_no_per_ingress_limit():
+    """Uplink tenants that fill each of seven server ports to the limit are accepted, seven line rates on one port."""
+    config = Config(TAG)
+    config.uplink[7] = True
+    entries = {}
+    for tenant in range(1, 8):
+        server = tenant - 1
+        config.shaper[(7, tenant)] = ShaperSetting(65522, 1600, 0, 0)
+        entries[tenant] = {0x0200_0000_0000 | tenant << 16 | server << 8 | 1: 1 << server}
+    check_limits(TAG, config, entries)
+    assert sum(setting.rate for setting in config.shaper.values()) == 7 * 65522
+
+
 def worst_stored(burst, largest=1546, page=128):
     """Most buffer bytes that any mix of frames with charges within the burst can take."""
     items = [(64 + 20, page)]

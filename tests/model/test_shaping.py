@@ -27,7 +27,7 @@ def runt(frame, length=40):
 # ---- charged length -----------------------------------------------------------
 @pytest.mark.parametrize("variant", BOTH)
 def test_charged_length(variant):
-    """A frame is charged its largest length after editing plus 20 bytes."""
+    """A frame is charged once per copy, each at its length after editing plus 20 bytes."""
     world = world_of(variant)
     insert = INSERT[variant]
     both = world.station(1, 3, 1, port_mask=(1 << 3) | (1 << UPLINK))
@@ -35,7 +35,7 @@ def test_charged_length(variant):
         (0, world.frame(world.a, world.b, 64), 64 + 20),
         (0, world.frame(world.a, world.b, 1522), 1522 + 20),
         (0, world.frame(world.a, world.r, 64), 64 + insert + 20),
-        (0, world.frame(world.a, both, 100), 100 + insert + 20),
+        (0, world.frame(world.a, both, 100), (100 + 20) + (100 + insert + 20)),
         (UPLINK, world.frame(world.r, world.b, 64 + insert), 64 + 20),
         (UPLINK, world.frame(world.r, world.b, 1522 + insert), 1522 + 20),
     ]
@@ -54,6 +54,56 @@ def test_conform_at_exact_charge(variant):
     assert lane.send(world.frame(world.a, world.r, 64), 200).reason == fmt.POLICED
     world = shaped_world(variant, 0, 64 + INSERT[variant] + 19)
     assert world.lane(0).send(world.frame(world.a, world.r, 64), 100).reason == fmt.POLICED
+
+
+# ---- multicast charging ---------------------------------------------------------
+def broadcast_world(variant, rate, burst, mask):
+    world = world_of(variant)
+    world.group = world.station(1, 5, 9, port_mask=mask)
+    world.shapers[(0, 1)] = (rate, burst, 0, 0)
+    return world
+
+
+@pytest.mark.parametrize("variant", BOTH)
+def test_largest_copy_decides(variant):
+    """A smallest-burst tenant sends a broadcast to {1, 7}: the largest copy conforms and the whole charge is taken."""
+    insert = INSERT[variant]
+    largest, total = 64 + insert + 20, (64 + 20) + (64 + insert + 20)
+    world = broadcast_world(variant, 6554, largest, 0x82)
+    lane = world.lane(0)
+    first = lane.send(world.frame(world.a, world.group, 64), 1000)
+    assert (first.reason, first.charged_length) == (fmt.NONE, total)
+    # back to a full bucket after (total * 65,536) / 6,554 byte times, rounded up
+    refill = -(-total * UNIT // 6554)
+    assert lane.send(world.frame(world.a, world.group, 64), 1000 + refill - 1).reason \
+        == fmt.POLICED
+    assert lane.send(world.frame(world.a, world.group, 64), 1000 + refill).reason == fmt.NONE
+    world = broadcast_world(variant, 0, largest - 1, 0x82)
+    assert world.lane(0).send(world.frame(world.a, world.group, 64), 1000).reason \
+        == fmt.POLICED
+
+
+def test_tokens_negative_by_six_copies():
+    """A broadcast to seven ports leaves the tokens six copies below zero, and they recover at the rate."""
+    world = broadcast_world(TAG, 65536 // 8, 92, 0xFE)
+    lane = world.lane(0)
+    assert lane.send(world.frame(world.a, world.group, 64), 1000).charged_length == 6 * 84 + 92
+    bucket = lane.engine.ports[0].tokens[1]
+    assert bucket.level == -6 * 84 * UNIT
+    # unicast of 84 bytes needs 588 bytes accrued, 4,704 byte times at an eighth
+    assert lane.send(world.frame(world.a, world.b, 64), 1000 + 4703).reason == fmt.POLICED
+    assert lane.send(world.frame(world.a, world.b, 64), 1000 + 4704).reason == fmt.NONE
+
+
+def test_smallest_burst_broadcasts_never_policed():
+    """Broadcasts spaced by their whole charge at the committed rate always conform with a one-frame burst."""
+    world = broadcast_world(TAG, 6554, 92, 0x82)
+    lane = world.lane(0)
+    spacing = -(-176 * UNIT // 6554)
+    for number in range(50):
+        outcome = lane.send(world.frame(world.a, world.group, 64), 1000 + spacing * number)
+        assert outcome.reason == fmt.NONE, number
+    assert lane.counters(1)[fmt.VIOLATIONS] == 0
 
 
 def test_unconfigured_tenant_policed():
