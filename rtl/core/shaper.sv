@@ -125,19 +125,17 @@ module shaper
       else if (stage_push && stage_record.rebase)
         rebase_wait <= 1'b0;
 
-      if (entry_valid) begin
-        case (entry_type)
-          RX_START: begin
-            in_frame     <= 1'b1;
-            frame_stamp  <= entry_value;
-            latest_stamp <= entry_value;
-          end
-          RX_END:  in_frame     <= 1'b0;
-          RX_IDLE: latest_stamp <= entry_value;
-          default: ;
-        endcase
-      end
+      if (entry_valid && entry_type == RX_START)
+        in_frame <= 1'b1;
+      else if (entry_valid && entry_type == RX_END)
+        in_frame <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid && entry_type == RX_START) frame_stamp <= entry_value;
+    if (entry_valid && (entry_type == RX_START || entry_type == RX_IDLE))
+      latest_stamp <= entry_value;
   end
 
   // ---- staging and admission bits ------------------------------------------
@@ -197,7 +195,7 @@ module shaper
   // Tenant t holds four words from address 4t:
   //   0  rate [31:16], last [15:0]
   //   1  window [28:24], threshold [23:16], burst [15:0]
-  //   2  tokens [31:0]
+  //   2  tokens [32:0], two's complement
   //   3  guard tokens [23:0]
   // The engine never reads a word in the cycle it writes it, and a queue
   // push never meets a fetch, so no collision bypass is built.
@@ -291,21 +289,24 @@ module shaper
                             (request_register <= 8'(MAP_WORDS));
 
   // ---- engine registers ----------------------------------------------------
-  logic [TENANT_BITS-1:0] job_tenant, rebase_index, sweep_index;
+  logic [TENANT_BITS-1:0] job_tenant, rebase_index;
   logic [15:0]            job_stamp;
   logic [11:0]            job_charge;
+  logic [13:0]            job_total;
+  logic [7:0]             copy_mask, copy_uplink;
   logic                   job_police, job_violation, job_needed;
   logic                   job_full_tokens, job_full_guard, job_keep_last;
   logic [3:0]             job_words, write_pending;
   logic [1:0]             multiply_wait;
 
-  logic [15:0] rate, burst, last, elapsed, tokens_high;
+  logic [15:0] rate, burst, last, elapsed;
+  logic [16:0] tokens_high;
   logic [7:0]  threshold;
   logic [4:0]  window;
   logic [23:0] guard_tokens;
-  logic [16:0] token_margin;
+  logic [17:0] token_margin;
   logic [31:0] token_product, guard_product;
-  logic [31:0] token_accrued, new_tokens;
+  logic [32:0] token_accrued, new_tokens;
   logic [24:0] guard_sum;
   logic        guard_big;
   logic [23:0] new_guard;
@@ -450,14 +451,16 @@ module shaper
 
   // ---- bucket arithmetic ---------------------------------------------------
   // Token accrual is a multiply-add: the low half of the tokens enters the
-  // multiplier, and the high half is added to the product's high half. A
-  // bucket saturates when that sum reaches the burst, tested against the
-  // margin tokens_high - burst computed while the multiplier runs.
+  // multiplier, and the signed high half is added to the product's high half.
+  // A bucket saturates when that sum reaches the burst, tested against the
+  // margin tokens_high - burst computed while the multiplier runs. The high
+  // half is kept to 17 bits, which holds every value from -6 copies to the
+  // largest burst.
   logic        multiply_start;
-  logic [16:0] token_high_sum;
-  logic [17:0] token_over_test;
+  logic [16:0] token_high_sum, token_left;
+  logic [18:0] token_over_test;
   logic        token_over;
-  logic [16:0] charge_diff;
+  logic [17:0] charge_diff;
   logic        conform, violation_now;
   logic        guard_over;
   logic [23:0] guard_accrued;
@@ -486,12 +489,14 @@ module shaper
 
   assign guard_product = guard_shift;
 
-  assign token_high_sum  = {1'b0, token_product[31:16]} + {1'b0, tokens_high};
-  assign token_over_test = {2'b0, token_product[31:16]} + {token_margin[16], token_margin};
-  assign token_over      = job_full_tokens || !token_over_test[17];
+  assign token_high_sum  = {1'b0, token_product[31:16]} + tokens_high;
+  assign token_over_test = {3'b0, token_product[31:16]} + {token_margin[17], token_margin};
+  assign token_over      = job_full_tokens || !token_over_test[18];
 
-  assign charge_diff   = {1'b0, token_accrued[31:16]} - {5'd0, job_charge};
-  assign conform       = !charge_diff[16];
+  // The largest copy decides, and the charge of every copy is taken.
+  assign charge_diff   = {token_accrued[32], token_accrued[32:16]} - {6'd0, job_charge};
+  assign conform       = !charge_diff[17];
+  assign token_left    = token_accrued[32:16] - {3'd0, job_total};
   assign violation_now = job_violation || (job_police && !conform);
 
   // A violation takes one from the accrued guard, floored at zero. The
@@ -530,8 +535,17 @@ module shaper
     .read_data(count_read_data));
 
   // ---- engine choice -------------------------------------------------------
-  logic [12:0] sweep_timer;
-  logic        sweep_due;
+  // The sweep's position and timer need no reset, because any tenant and
+  // any phase give the same decisions. The initial values serve simulation.
+  logic [TENANT_BITS-1:0] sweep_index;
+  logic [12:0]            sweep_timer;
+  logic                   sweep_due;
+
+  initial begin
+    sweep_index = '0;
+    sweep_timer = '0;
+    sweep_due   = 1'b0;
+  end
   logic        choose_host, choose_fetch, choose_fill, choose_sweep, choose_frame;
 
   always_comb begin
@@ -544,18 +558,13 @@ module shaper
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_timer <= '0;
-      sweep_due   <= 1'b0;
-    end else begin
-      if (sweep_timer == 13'(SWEEP_INTERVAL - 1)) sweep_timer <= '0;
-      else                                        sweep_timer <= sweep_timer + 13'd1;
+    if (sweep_timer == 13'(SWEEP_INTERVAL - 1)) sweep_timer <= '0;
+    else                                        sweep_timer <= sweep_timer + 13'd1;
 
-      if (sweep_timer == 13'(SWEEP_INTERVAL - 1))
-        sweep_due <= 1'b1;
-      else if (engine == E_IDLE && choose_sweep)
-        sweep_due <= 1'b0;
-    end
+    if (sweep_timer == 13'(SWEEP_INTERVAL - 1))
+      sweep_due <= 1'b1;
+    else if (engine == E_IDLE && choose_sweep)
+      sweep_due <= 1'b0;
   end
 
   // ---- engine read and write ports -----------------------------------------
@@ -602,20 +611,37 @@ module shaper
     case (write_word)
       2'd0:    engine_write_data = {2'd0, rate, job_keep_last ? last : job_stamp};
       2'd1:    engine_write_data = {5'd0, window, threshold, burst};
-      2'd2:    engine_write_data = {2'd0, new_tokens};
+      2'd2:    engine_write_data = {1'd0, new_tokens};
       default: engine_write_data = {10'd0, new_guard};
     endcase
   end
 
   // ---- host read data ------------------------------------------------------
-  function automatic logic [31:0] peek_field(input logic [2:0] register, input logic [33:0] word);
+  function automatic logic [35:0] peek_field(input logic [2:0] register, input logic [33:0] word);
     case (register)
-      3'd0:       return {16'd0, word[31:16]};
-      3'd2:       return {11'd0, word[28:24], 8'd0, word[23:16]};
-      3'd3, 3'd4: return word[31:0];
-      default:    return {16'd0, word[15:0]};
+      3'd0:    return {20'd0, word[31:16]};
+      3'd2:    return {15'd0, word[28:24], 8'd0, word[23:16]};
+      3'd3:    return {{3{word[32]}}, word[32:0]};
+      3'd4:    return {12'd0, word[23:0]};
+      default: return {20'd0, word[15:0]};
     endcase
   endfunction
+
+  // ---- copy charges --------------------------------------------------------
+  // One egress port is added a cycle from the frame's choice, so the sum is
+  // complete after the multiply, a cycle before the decision needs it.
+  always_ff @(posedge clk) begin
+    if (engine == E_IDLE) begin
+      copy_mask   <= verdict.egress;
+      copy_uplink <= head.uplink ? 8'd0 : cfg_uplink;
+      job_total   <= '0;
+    end else begin
+      copy_mask   <= copy_mask >> 1;
+      copy_uplink <= copy_uplink >> 1;
+      if (copy_mask[0])
+        job_total <= job_total + 14'(copy_uplink[0] ? head_charge_insert : head_charge);
+    end
+  end
 
   // ---- engine sequencer ----------------------------------------------------
   always_ff @(posedge clk) begin
@@ -624,14 +650,12 @@ module shaper
       head_valid          <= 1'b0;
       rebase_pending      <= '0;
       rebase_index        <= '0;
-      sweep_index         <= '0;
       desc_valid          <= 1'b0;
       cutoff_event        <= 1'b0;
       host_pending        <= 1'b0;
       host_engine_pending <= 1'b0;
       host_done           <= 1'b0;
       count_read          <= 1'b0;
-      write_pending       <= '0;
     end else begin
       if (desc_ready) desc_valid <= 1'b0;
       cutoff_event <= 1'b0;
@@ -642,17 +666,9 @@ module shaper
         rebase_pending <= rebase_pending + 2'd1;
 
       // host dispatch
-      if (host_valid) begin
-        host_pending     <= 1'b1;
-        request_write    <= host_write;
-        request_unit     <= host_unit;
-        request_register <= host_register;
-        request_tenant   <= host_tenant;
-        request_wdata    <= host_wdata;
-      end
+      if (host_valid) host_pending <= 1'b1;
       if (host_pending) begin
         host_pending <= 1'b0;
-        host_rdata   <= '0;
         case (request_unit)
           4'd0: begin
             if (request_in_range && request_register <= 8'd5 &&
@@ -662,20 +678,16 @@ module shaper
               host_done <= 1'b1;
           end
           4'd1: begin
-            if (request_in_range && request_register < 8'd8 && !request_write) begin
-              count_read      <= 1'b1;
-              count_read_port <= 1'b0;
-            end else begin
+            if (request_in_range && request_register < 8'd8 && !request_write)
+              count_read <= 1'b1;
+            else
               host_done <= 1'b1;
-            end
           end
           4'd2: begin
-            if (request_register < 8'd16 && !request_write) begin
-              count_read      <= 1'b1;
-              count_read_port <= 1'b1;
-            end else begin
+            if (request_register < 8'd16 && !request_write)
+              count_read <= 1'b1;
+            else
               host_done <= 1'b1;
-            end
           end
           4'd3: begin
             if (request_write ? (request_register == 8'd0 && request_in_range && request_wdata[0])
@@ -687,109 +699,20 @@ module shaper
           default: host_done <= 1'b1;
         endcase
       end
-      if (count_read_done) begin
-        host_done  <= 1'b1;
-        host_rdata <= count_read_data;
-      end
-
-      // word capture
-      case (engine)
-        E_READ1: begin
-          rate <= (job == J_CONFIG && request_register == 8'd0) ? request_wdata[15:0]
-                                                                 : ram_read_data[31:16];
-          last <= ram_read_data[15:0];
-        end
-        E_READ2: begin
-          if (job == J_CONFIG && request_register == 8'd1)
-            burst <= request_wdata[15:0];
-          else
-            burst <= ram_read_data[15:0];
-          if (job == J_CONFIG && request_register == 8'd2) begin
-            threshold <= request_wdata[7:0];
-            window    <= (request_wdata[20:16] > 5'd16) ? 5'd16 : request_wdata[20:16];
-          end else begin
-            threshold <= ram_read_data[23:16];
-            window    <= ram_read_data[28:24];
-          end
-          elapsed <= job_stamp - last;
-        end
-        E_READ3: tokens_high <= ram_read_data[31:16];
-        default: ;
-      endcase
-      if (engine == E_MULT && multiply_wait == 2'd0) begin
-        guard_tokens <= ram_read_data[23:0];
-        token_margin <= {1'b0, tokens_high} - {1'b0, burst};
-      end
-
-      // engine writes
-      write_pending <= write_left;
+      if (count_read_done) host_done <= 1'b1;
 
       case (engine)
         E_IDLE: begin
-          decided         <= 1'b0;
-          job_police      <= 1'b0;
-          job_violation   <= 1'b0;
-          job_keep_last   <= 1'b0;
-          job_stamp       <= sweep_time;
-          flag_map        <= 1'b0;
-          if (choose_host) begin
-            job_tenant    <= request_index;
-            job_keep_last <= 1'b1;
-            if (request_unit == 4'd3 && request_write) job <= J_CLEAR;
-            else if (request_unit == 4'd3)             job <= J_FLAGS;
-            else if (request_write)                    job <= J_CONFIG;
-            else                                       job <= J_READ;
-            job_full_tokens <= request_unit == 4'd0 && request_register != 8'd2;
-            job_full_guard  <= request_unit == 4'd3 || request_register == 8'd2;
-            if (request_unit == 4'd3)             job_words <= 4'b1000;
-            else if (request_register == 8'd0)    job_words <= 4'b0101;
-            else if (request_register == 8'd1)    job_words <= 4'b0110;
-            else                                  job_words <= 4'b1010;
-            flag_map     <= request_unit == 4'd3 && !request_write && request_register != 8'd0;
-            flag_pointer <= FLAG_BITS'({request_register - 8'd1, 3'd0});
-            engine <= E_START;
-          end else if (choose_fetch) begin
-            engine <= E_FETCH;
-          end else if (choose_fill) begin
-            job             <= J_FILL;
-            job_tenant      <= rebase_index;
-            job_full_tokens <= 1'b1;
-            job_full_guard  <= 1'b1;
-            job_words       <= 4'b1101;
-            engine          <= E_START;
-          end else if (choose_sweep) begin
-            job             <= J_SWEEP;
-            job_tenant      <= sweep_index;
-            job_full_tokens <= 1'b0;
-            job_full_guard  <= 1'b0;
-            job_words       <= 4'b1101;
-            engine          <= E_START;
-          end else if (choose_frame) begin
-            frame_tenant    <= verdict.tenant;
-            frame_gen       <= verdict.gen;
-            frame_egress    <= verdict.egress;
-            job             <= J_FRAME;
-            job_tenant      <= pre_tenant;
-            job_charge      <= pre_charge;
-            job_police      <= (pre_reason == R_NONE);
-            job_violation   <= pre_violation;
-            job_full_tokens <= 1'b0;
-            job_full_guard  <= 1'b0;
-            job_words       <= 4'b1101;
-            frame_reason    <= pre_reason;
-            frame_tenant_ok <= pre_tenant_ok;
-            frame_charged   <= pre_charged;
-            frame_cut       <= 1'b0;
-            frame_cutoff    <= pre_cutoff;
-            job_needed      <= pre_job;
-            engine          <= E_START;
-          end
+          if (choose_host)       engine <= E_START;
+          else if (choose_fetch) engine <= E_FETCH;
+          else if (choose_fill)  engine <= E_START;
+          else if (choose_sweep) engine <= E_START;
+          else if (choose_frame) engine <= E_START;
         end
 
         E_FETCH: engine <= E_FETCH_WAIT;
 
         E_FETCH_WAIT: begin
-          head       <= record_t'(ram_read_data);
           head_valid <= 1'b1;
           engine     <= E_IDLE;
         end
@@ -805,49 +728,19 @@ module shaper
         E_READ1: engine <= E_READ2;
         E_READ2: engine <= E_READ3;
         E_READ3: begin
-          write_pending  <= job_words;
-          multiply_wait  <= '0;
           if (job == J_FRAME || job == J_SWEEP) engine <= E_MULT;
           else                                  engine <= E_ACCRUE;
         end
 
-        E_MULT: begin
-          multiply_wait <= multiply_wait + 2'd1;
-          if (multiply_wait == 2'd3) engine <= E_ACCRUE;
-        end
-
-        E_ACCRUE: begin
-          token_accrued <= token_over ? {burst, 16'd0}
-                                      : {token_high_sum[15:0], token_product[15:0]};
-          guard_sum     <= {1'b0, guard_tokens} + {1'b0, guard_product[23:0]};
-          guard_big     <= guard_product[31:24] != 8'd0;
-          engine        <= E_DECIDE;
-        end
-
-        E_DECIDE: begin
-          new_tokens <= token_accrued;
-          new_guard  <= guard_accrued;
-          decided    <= 1'b1;
-          if (job_police) begin
-            if (conform) new_tokens <= {charge_diff[15:0], token_accrued[15:0]};
-            else         frame_reason <= R_POLICED;
-          end
-          if (violation_now) begin
-            new_guard <= guard_taken[24] ? 24'd0 : guard_taken[23:0];
-            frame_cut <= (threshold != 8'd0) && !frame_cutoff &&
-                         (guard_taken[24] || guard_taken[23:16] == 8'd0);
-          end
-          engine <= E_WRITE;
-        end
+        E_MULT:   if (multiply_wait == 2'd3) engine <= E_ACCRUE;
+        E_ACCRUE: engine <= E_DECIDE;
+        E_DECIDE: engine <= E_WRITE;
 
         E_WRITE: begin
           if (write_left == 4'd0) begin
             case (job)
               J_FRAME: engine <= E_COMMIT;
-              J_SWEEP: begin
-                sweep_index <= (sweep_index == TENANT_BITS'(TENANTS - 1)) ? '0 : sweep_index + 1'b1;
-                engine      <= E_IDLE;
-              end
+              J_SWEEP: engine <= E_IDLE;
               J_FILL: begin
                 if (rebase_index == TENANT_BITS'(TENANTS - 1)) begin
                   rebase_index   <= '0;
@@ -865,35 +758,16 @@ module shaper
         end
 
         E_COMMIT: if (count_valid) begin
-          desc_valid      <= 1'b1;
-          desc.reason     <= frame_reason;
-          desc.tenant     <= frame_tenant_ok ? frame_tenant : 7'd0;
-          desc.gen        <= frame_gen;
-          desc.egress     <= (frame_reason == R_NONE) ? frame_egress : 8'd0;
-          desc.stamp_hi   <= '0;
-          desc.reserved   <= '0;
-          desc.length     <= head.length;
-          head_valid      <= 1'b0;
+          desc_valid <= 1'b1;
+          head_valid <= 1'b0;
           if (frame_cut) cutoff_event <= 1'b1;
           engine <= E_IDLE;
         end
 
-        E_PEEK: begin
-          host_rdata <= {4'd0, peek_field(request_register[2:0], ram_read_data)};
-          engine       <= E_FINISH;
-        end
+        E_PEEK: engine <= E_FINISH;
 
-        // One flag word a cycle, shifted in from the top, so that word k of
-        // the map lands in bits 4k+3:4k.
         E_FLAGS: begin
-          if (request_register == 8'd0) begin
-            host_rdata <= {35'd0, flag_word[job_tenant[1:0]]};
-            engine       <= E_FINISH;
-          end else begin
-            host_rdata <= {4'd0, flag_word, host_rdata[31:4]};
-            flag_pointer <= flag_pointer + 1'b1;
-            if (flag_pointer[2:0] == 3'd7) engine <= E_FINISH;
-          end
+          if (request_register == 8'd0 || flag_pointer[2:0] == 3'd7) engine <= E_FINISH;
         end
 
         E_FINISH: begin
@@ -905,6 +779,174 @@ module shaper
         default: engine <= E_IDLE;
       endcase
     end
+  end
+
+  // ---- engine data ---------------------------------------------------------
+  // Job and frame fields are loaded before they are used, so they take no
+  // reset.
+  always_ff @(posedge clk) begin
+    if (host_valid) begin
+      request_write    <= host_write;
+      request_unit     <= host_unit;
+      request_register <= host_register;
+      request_tenant   <= host_tenant;
+      request_wdata    <= host_wdata;
+    end
+    if (host_pending) begin
+      host_rdata      <= '0;
+      count_read_port <= request_unit == 4'd2;
+    end
+    if (count_read_done) host_rdata <= count_read_data;
+
+    // word capture
+    case (engine)
+      E_READ1: begin
+        rate <= (job == J_CONFIG && request_register == 8'd0) ? request_wdata[15:0]
+                                                               : ram_read_data[31:16];
+        last <= ram_read_data[15:0];
+      end
+      E_READ2: begin
+        if (job == J_CONFIG && request_register == 8'd1)
+          burst <= request_wdata[15:0];
+        else
+          burst <= ram_read_data[15:0];
+        if (job == J_CONFIG && request_register == 8'd2) begin
+          threshold <= request_wdata[7:0];
+          window    <= (request_wdata[20:16] > 5'd16) ? 5'd16 : request_wdata[20:16];
+        end else begin
+          threshold <= ram_read_data[23:16];
+          window    <= ram_read_data[28:24];
+        end
+        elapsed <= job_stamp - last;
+      end
+      E_READ3: tokens_high <= ram_read_data[32:16];
+      default: ;
+    endcase
+    if (engine == E_MULT && multiply_wait == 2'd0) begin
+      guard_tokens <= ram_read_data[23:0];
+      token_margin <= {tokens_high[16], tokens_high} - {2'd0, burst};
+    end
+
+    // engine writes
+    write_pending <= write_left;
+
+    case (engine)
+      E_IDLE: begin
+        decided         <= 1'b0;
+        job_police      <= 1'b0;
+        job_violation   <= 1'b0;
+        job_keep_last   <= 1'b0;
+        job_stamp       <= sweep_time;
+        flag_map        <= 1'b0;
+        if (choose_host) begin
+          job_tenant    <= request_index;
+          job_keep_last <= 1'b1;
+          if (request_unit == 4'd3 && request_write) job <= J_CLEAR;
+          else if (request_unit == 4'd3)             job <= J_FLAGS;
+          else if (request_write)                    job <= J_CONFIG;
+          else                                       job <= J_READ;
+          job_full_tokens <= request_unit == 4'd0 && request_register != 8'd2;
+          job_full_guard  <= request_unit == 4'd3 || request_register == 8'd2;
+          if (request_unit == 4'd3)             job_words <= 4'b1000;
+          else if (request_register == 8'd0)    job_words <= 4'b0101;
+          else if (request_register == 8'd1)    job_words <= 4'b0110;
+          else                                  job_words <= 4'b1010;
+          flag_map     <= request_unit == 4'd3 && !request_write && request_register != 8'd0;
+          flag_pointer <= FLAG_BITS'({request_register - 8'd1, 3'd0});
+        end else if (choose_fill) begin
+          job             <= J_FILL;
+          job_tenant      <= rebase_index;
+          job_full_tokens <= 1'b1;
+          job_full_guard  <= 1'b1;
+          job_words       <= 4'b1101;
+        end else if (choose_sweep) begin
+          job             <= J_SWEEP;
+          job_tenant      <= sweep_index;
+          job_full_tokens <= 1'b0;
+          job_full_guard  <= 1'b0;
+          job_words       <= 4'b1101;
+        end else if (choose_frame) begin
+          frame_tenant    <= verdict.tenant;
+          frame_gen       <= verdict.gen;
+          frame_egress    <= verdict.egress;
+          job             <= J_FRAME;
+          job_tenant      <= pre_tenant;
+          job_charge      <= pre_charge;
+          job_police      <= (pre_reason == R_NONE);
+          job_violation   <= pre_violation;
+          job_full_tokens <= 1'b0;
+          job_full_guard  <= 1'b0;
+          job_words       <= 4'b1101;
+          frame_reason    <= pre_reason;
+          frame_tenant_ok <= pre_tenant_ok;
+          frame_charged   <= pre_charged;
+          frame_cut       <= 1'b0;
+          frame_cutoff    <= pre_cutoff;
+          job_needed      <= pre_job;
+        end
+      end
+
+      E_FETCH_WAIT: head <= record_t'(ram_read_data);
+
+      E_READ3: begin
+        write_pending <= job_words;
+        multiply_wait <= '0;
+      end
+
+      E_MULT: multiply_wait <= multiply_wait + 2'd1;
+
+      E_ACCRUE: begin
+        token_accrued <= token_over ? {1'b0, burst, 16'd0}
+                                    : {token_high_sum, token_product[15:0]};
+        guard_sum     <= {1'b0, guard_tokens} + {1'b0, guard_product[23:0]};
+        guard_big     <= guard_product[31:24] != 8'd0;
+      end
+
+      E_DECIDE: begin
+        new_tokens <= token_accrued;
+        new_guard  <= guard_accrued;
+        decided    <= 1'b1;
+        if (job_police) begin
+          if (conform) new_tokens <= {token_left, token_accrued[15:0]};
+          else         frame_reason <= R_POLICED;
+        end
+        if (violation_now) begin
+          new_guard <= guard_taken[24] ? 24'd0 : guard_taken[23:0];
+          frame_cut <= (threshold != 8'd0) && !frame_cutoff &&
+                       (guard_taken[24] || guard_taken[23:16] == 8'd0);
+        end
+      end
+
+      E_WRITE: begin
+        if (write_left == 4'd0 && job == J_SWEEP)
+          sweep_index <= (sweep_index == TENANT_BITS'(TENANTS - 1)) ? '0 : sweep_index + 1'b1;
+      end
+
+      E_COMMIT: if (count_valid) begin
+        desc.reason   <= frame_reason;
+        desc.tenant   <= frame_tenant_ok ? frame_tenant : 7'd0;
+        desc.gen      <= frame_gen;
+        desc.egress   <= (frame_reason == R_NONE) ? frame_egress : 8'd0;
+        desc.stamp_hi <= '0;
+        desc.reserved <= '0;
+        desc.length   <= head.length;
+      end
+
+      E_PEEK: host_rdata <= peek_field(request_register[2:0], ram_read_data);
+
+      // One flag word a cycle, shifted in from the top, so that word k of
+      // the map lands in bits 4k+3:4k.
+      E_FLAGS: begin
+        if (request_register == 8'd0) begin
+          host_rdata <= {35'd0, flag_word[job_tenant[1:0]]};
+        end else begin
+          host_rdata   <= {4'd0, flag_word, host_rdata[31:4]};
+          flag_pointer <= flag_pointer + 1'b1;
+        end
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule

@@ -32,6 +32,10 @@ VIOLATIONS = {R_RUNT, R_OVERSIZE, R_STALLED, R_POLICED}
 ST_FCS_BAD, ST_RX_ERROR, ST_TOO_LONG, ST_STALLED, ST_PORT_DOWN = 15, 14, 13, 12, 11
 
 
+GOLDEN_TOKENS = -3
+NEVER_POLICED = "smallest burst sends broadcasts"
+
+
 def ins_bytes(variant):
     return 24 if variant == TUNNEL else 8
 
@@ -153,15 +157,19 @@ class Golden:
         cut = False
         if reason == R_NONE:
             state = self.tenants[tenant]
-            if uplink:
-                charge = length - self.ins + 20
-            elif frame["vegress"] & cfg_uplink:
-                charge = length + self.ins + 20
-            else:
-                charge = length + 20
+            charges = []
+            for port in range(8):
+                if not (frame["vegress"] >> port) & 1:
+                    continue
+                if uplink:
+                    charges.append(length - self.ins + 20)
+                elif (cfg_uplink >> port) & 1:
+                    charges.append(length + self.ins + 20)
+                else:
+                    charges.append(length + 20)
             state.token.update(stamp, state.rate, state.burst * UNIT)
-            if state.token.tokens >= charge * UNIT:
-                state.token.tokens -= charge * UNIT
+            if state.token.tokens >= max(charges) * UNIT:
+                state.token.tokens -= sum(charges) * UNIT
             else:
                 reason = R_POLICED
 
@@ -407,6 +415,56 @@ def build(variant, seed):
     s.background_reads(False)
     scenarios.append(s)
 
+    # Multicast frames charged per copy, read back through TOKENS at rate zero
+    s = Scenario("multicast charge", variant, seed + 12)
+    s.config(15, 0, 20000)
+    s.frame(200, 15, gap=20, egress=0x01)
+    s.frame(200, 15, gap=20, egress=0x81)
+    s.frame(1000, 15, gap=20, egress=0xFB)
+    s.host(0, 0, 3, 15, expect=GOLDEN_TOKENS)
+    s.frame(64, 15, gap=20, egress=0x7B)
+    s.host(0, 0, 3, 15, expect=GOLDEN_TOKENS)
+    s.frame(1522, 15, gap=20, egress=0xFB)
+    s.frame(1522, 15, gap=20, egress=0xFB)
+    s.host(0, 0, 3, 15, expect=GOLDEN_TOKENS)
+    s.frame(64, 15, gap=20, egress=0x01)
+    s.host(0, 0, 3, 15, expect=GOLDEN_TOKENS)
+    scenarios.append(s)
+
+    # The largest copy decides: a one-frame burst pays a broadcast and goes
+    # negative, and one byte less refuses it.
+    s = Scenario("largest copy decides", variant, seed + 13)
+    s.config(16, 0, 64 + ins + 20)
+    s.config(17, 0, 64 + ins + 19)
+    s.frame(64, 16, gap=20, egress=0x82)
+    s.host(0, 0, 3, 16, expect=GOLDEN_TOKENS)
+    s.frame(64, 16, gap=20, egress=0x01)
+    s.frame(64, 17, gap=20, egress=0x82)
+    s.host(0, 0, 3, 17, expect=GOLDEN_TOKENS)
+    scenarios.append(s)
+
+    # Seven copies take the tokens six copies below zero, and the rate pays
+    # them back while unicast frames are policed.
+    s = Scenario("tokens negative and recover", variant, seed + 14)
+    s.config(18, line_rate(0.25), 64 + ins + 20)
+    for _ in range(3):
+        s.frame(64, 18, gap=20, egress=0xFB)
+        for _ in range(14):
+            s.frame(64, 18, gap=s.rng.randrange(100, 300), egress=0x01,
+                    vdelay=s.rng.randrange(0, 30))
+    scenarios.append(s)
+
+    # A tenant whose burst is one smallest frame sends broadcasts spaced by
+    # their whole charge at its rate, and none is policed.
+    s = Scenario(NEVER_POLICED, variant, seed + 15)
+    s.config(19, 6554, 64 + ins + 20, threshold=1, window=16)
+    gap = 20
+    for number in range(40):
+        egress = 0xFB if number % 4 == 3 else 0x82
+        s.frame(64, 19, gap=gap, egress=egress, vdelay=s.rng.randrange(0, 40))
+        gap = 4800 if egress == 0xFB else 1500
+    scenarios.append(s)
+
     # Register map corners
     s = Scenario("register map", variant, seed + 11)
     s.config(20, 1234, 5678, threshold=9, window=3)
@@ -454,7 +512,7 @@ def parse_log(path):
     return records
 
 
-def check(variant, scenario_path, log_path, tenants=TENANTS):
+def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     """Returns a list of (check name, ok, detail)."""
     events = parse_scenario(scenario_path)
     try:
@@ -507,8 +565,11 @@ def check(variant, scenario_path, log_path, tenants=TENANTS):
         elif kind == "X":
             events_seen += 1
         elif kind == "H":
-            host_results.append(values)
             write, unit, register, tenant, data = values[:5]
+            if values[5] == GOLDEN_TOKENS and tenant < tenants:
+                values = values[:5] + [golden.tenants[tenant].token.tokens % (1 << 36)] + \
+                    values[6:]
+            host_results.append(values)
             if write and unit == 3 and register == 0 and data & 1 and tenant < tenants:
                 golden.clear(tenant)
             elif write and unit == 0 and register <= 2 and tenant < tenants:
@@ -532,6 +593,10 @@ def check(variant, scenario_path, log_path, tenants=TENANTS):
                 first_bad = f"descriptor {number}: got {got_desc}, expected {want}"
     results.append(("descriptors match", mismatches == 0 and bool(descriptors),
                     first_bad or f"{len(descriptors)} compared"))
+    if name == NEVER_POLICED:
+        policed = sum(1 for got in descriptors if got[1] == R_POLICED)
+        results.append(("no broadcast policed", policed == 0 and bool(descriptors),
+                        f"{policed} of {len(descriptors)} policed"))
 
     counter_bad = []
     for (unit, register, tenant), value in sorted(finals.items()):
@@ -586,7 +651,7 @@ def main():
     passed = failed = 0
     for number, name in enumerate(names):
         results = check(args.variant, os.path.join(args.dir, f"scenario_{number}.txt"),
-                        os.path.join(args.dir, f"log_{number}.txt"), args.tenants)
+                        os.path.join(args.dir, f"log_{number}.txt"), args.tenants, name)
         for check_name, ok, detail in results:
             print(f"{'pass' if ok else 'FAIL'}  {name}: {check_name} ({detail})")
             passed += ok
