@@ -253,20 +253,18 @@ module shaper
 
   // The sweep never passes the START stamp of the oldest undecided frame.
   // With a head in place this is its stamp, which frame and re-basing jobs
-  // take as well.
+  // take as well. Otherwise it is the latest stamp, which inside a frame is
+  // its START because IDLE_STAMP entries come only between frames. A frame
+  // in the stage holds the sweep back for the few cycles until its
+  // admission bit.
   always_comb begin
     sweep_allowed = !rebase_wait && (rebase_pending == 2'd0);
     sweep_time    = latest_stamp;
     if (head_valid) begin
       sweep_time = head.stamp;
       if (head.rebase) sweep_allowed = 1'b0;
-    end else if (queue_nonempty) begin
+    end else if (queue_nonempty || stage_count != 2'd0) begin
       sweep_allowed = 1'b0;
-    end else if (stage_count != 2'd0) begin
-      sweep_time = stage_head.stamp;
-      if (stage_head.rebase) sweep_allowed = 1'b0;
-    end else if (in_frame) begin
-      sweep_time = frame_stamp;
     end
   end
 

@@ -28,7 +28,7 @@ module shaper_counters #(
   localparam int WORDS       = TENANTS * 8;
 
   typedef enum logic [2:0] {
-    C_IDLE, C_READ, C_LATCH, C_ADD, C_HOST, C_HOST_WAIT
+    C_IDLE, C_READ, C_LATCH, C_ADD, C_HOST, C_HOST_WAIT, C_HOST_DONE
   } state_t;
 
   state_t state;
@@ -55,6 +55,7 @@ module shaper_counters #(
   logic [3:0]  port_addr;
   logic [31:0] port_value;
   logic        port_write;
+  logic        value_from_port;
 
   // Block RAM starts at zero after configuration, and the loop gives
   // simulation the same start.
@@ -70,14 +71,14 @@ module shaper_counters #(
 
   assign port_value = port_mem[port_addr];
 
-  // The result is valid while the read state holds its address, and the
-  // shaper registers it.
-  assign read_done = (state == C_HOST && pending_read_port) || state == C_HOST_WAIT;
-  assign read_data = pending_read_port ? {4'd0, port_value} : tenant_read_data;
-
   always_ff @(posedge clk) begin
-    if (port_write) port_mem[port_addr] <= port_value + 32'd1;
+    if (port_write) port_mem[port_addr] <= tenant_write_data[31:0];
   end
+
+  // Port and tenant values share one register and one adder. A host read
+  // is latched there too and stays valid while the read state holds.
+  assign read_done = (state == C_HOST_DONE);
+  assign read_data = tenant_value;
 
   // ---- next counter in the mask --------------------------------------------
   logic [7:0] mask_after;
@@ -104,15 +105,42 @@ module shaper_counters #(
   always_comb begin
     tenant_read_addr  = {pending_tenant, index};
     tenant_write_addr = {pending_tenant, index};
-    tenant_write_data = tenant_value + ((index == 3'd1) ? {25'd0, pending_length} : 36'd1);
-    tenant_write      = (state == C_ADD);
+    tenant_write_data = tenant_value +
+                        ((index == 3'd1 && !pending_port) ? {25'd0, pending_length} : 36'd1);
+    tenant_write      = (state == C_ADD) && !pending_port;
+    port_write        = (state == C_ADD) && pending_port;
     port_addr         = pending_reason;
-    port_write        = 1'b0;
-    if (state == C_HOST) begin
+    value_from_port   = pending_port;
+    if (state == C_HOST || state == C_HOST_WAIT) begin
       tenant_read_addr = {pending_read_tenant, pending_read_index[2:0]};
       port_addr        = pending_read_index;
-    end else if (state == C_IDLE && !read_pending && count_pending && pending_port) begin
-      port_write = 1'b1;
+      value_from_port  = pending_read_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == C_LATCH || state == C_HOST_WAIT)
+      tenant_value <= value_from_port ? {4'd0, port_value} : tenant_read_data;
+    if (state == C_IDLE && !read_pending && count_pending)
+      index <= pending_port ? 3'd0 : first_index;
+    else if (state == C_ADD)
+      index <= following_index;
+
+    if (count_valid) begin
+      pending_port   <= count_port;
+      pending_tenant <= count_tenant;
+      pending_length <= count_length;
+      pending_reason <= count_reason;
+    end
+    if (count_valid)
+      pending_mask <= count_mask;
+    else if (state == C_ADD)
+      pending_mask <= mask_after;
+
+    if (read_valid) begin
+      pending_read_port   <= read_port;
+      pending_read_tenant <= read_tenant;
+      pending_read_index  <= read_index;
     end
   end
 
@@ -122,48 +150,26 @@ module shaper_counters #(
       count_pending <= 1'b0;
       read_pending  <= 1'b0;
     end else begin
-      if (count_valid) begin
-        count_pending <= 1'b1;
-        pending_port     <= count_port;
-        pending_tenant   <= count_tenant;
-        pending_mask     <= count_mask;
-        pending_length   <= count_length;
-        pending_reason   <= count_reason;
-      end
-
-      if (read_valid) begin
-        read_pending     <= 1'b1;
-        pending_read_port   <= read_port;
-        pending_read_tenant <= read_tenant;
-        pending_read_index  <= read_index;
-      end
+      if (count_valid) count_pending <= 1'b1;
+      if (read_valid)  read_pending  <= 1'b1;
 
       case (state)
         C_IDLE: begin
-          if (read_pending) begin
+          if (read_pending)
             state <= C_HOST;
-          end else if (count_pending) begin
-            if (pending_port || !mask_left) begin
-              count_pending <= 1'b0;
-            end else begin
-              index <= first_index;
-              state <= C_READ;
-            end
-          end
+          else if (count_pending && !pending_port && !mask_left)
+            count_pending <= 1'b0;
+          else if (count_pending)
+            state <= C_READ;
         end
 
         // The block RAM output is registered before the adder because its
         // clock-to-output delay leaves no room for a 36-bit add.
         C_READ:  state <= C_LATCH;
-        C_LATCH: begin
-          tenant_value <= tenant_read_data;
-          state        <= C_ADD;
-        end
+        C_LATCH: state <= C_ADD;
 
         C_ADD: begin
-          pending_mask <= mask_after;
-          if (more_left) begin
-            index <= following_index;
+          if (!pending_port && more_left) begin
             state <= C_READ;
           end else begin
             count_pending <= 1'b0;
@@ -171,16 +177,9 @@ module shaper_counters #(
           end
         end
 
-        C_HOST: begin
-          if (pending_read_port) begin
-            read_pending <= 1'b0;
-            state        <= C_IDLE;
-          end else begin
-            state <= C_HOST_WAIT;
-          end
-        end
-
-        C_HOST_WAIT: begin
+        C_HOST:      state <= C_HOST_WAIT;
+        C_HOST_WAIT: state <= C_HOST_DONE;
+        C_HOST_DONE: begin
           read_pending <= 1'b0;
           state        <= C_IDLE;
         end
