@@ -92,6 +92,104 @@ positions than at 64 tenants, where it was 13%. The shaper testbench at 128
 tenants (tunnel) gives 88 passed, 0 failed. Its runt flood reaches a queue
 depth of 47, where the old shaper reaches 193 on the same scenario.
 
+## Shaper with per-copy charging
+
+The shaper now charges a multicast frame once per copy and decides on its
+largest copy (specification sections 4.5, 6.1 and 9.6), and it was reworked
+for area and reset in the same series. "Before" is commit 4fbb67e, the
+"after" of the table above. "After" is the working tree that this section
+goes in with. The commands are those at the top of this record, both
+seeds, tunnel and tag.
+
+| Variant | Run    | LUT4  | CCU2C | DPR16X4 | FF  | DP16KD | Positions | COMB  | Fmax seed 1 | Fmax seed 2 |
+|---------|--------|-------|-------|---------|-----|--------|-----------|-------|-------------|-------------|
+| tunnel  | before | 1,149 | 174   | 10      | 909 | 2      | 1,557     | 1,729 | 145.41 MHz  | 143.16 MHz  |
+| tunnel  | after  | 1,153 | 180   | 10      | 944 | 2      | 1,573     | 1,711 | 148.50 MHz  | 157.48 MHz  |
+| tag     | before | 1,148 | 174   | 10      | 909 | 2      | 1,556     | 1,746 | 143.31 MHz  | 138.24 MHz  |
+| tag     | after  | 1,147 | 180   | 10      | 944 | 2      | 1,567     | 1,729 | 141.76 MHz  | 154.70 MHz  |
+
+Per-copy charging alone took the tunnel shaper from 1,557 to 1,640
+positions. The charge of every copy is summed one egress port a cycle while
+the multiplier runs (a 14-bit accumulator and two 8-bit shift registers),
+the tokens became 33-bit signed, and the decision gained a second
+subtraction, because the largest copy is compared and the sum is taken. Two
+changes then took it back to 1,573:
+
+* Port counters go through the tenant counters' register and 36-bit adder
+  instead of their own 32-bit incrementer, and a host read is latched in the
+  same register, which removed the output select. A port count takes four
+  cycles instead of one, and the longest host access in the testbench went
+  from 16 to 22 cycles against the 40 allowed.
+* The sweep time is the head's stamp or the latest stamp. A frame waiting in
+  the two-entry stage for its admission bit holds the sweep back for those
+  few cycles instead of feeding a third stamp into the select.
+
+The cells were attributed to sub-blocks in two ways, listed below in
+positions for the tunnel variant. The multiplier and the counters were
+synthesized as their own modules (`read_slang --keep-hierarchy`,
+`synth_ecp5 -noflatten`), which is exact for them. The rest comes from the
+flattened netlist by the name of the net that each cell drives, and abc
+names a cell after one of several nets, so those rows can move by a few
+dozen positions between builds.
+
+| Sub-block                               | Before | After | Method              |
+|-----------------------------------------|--------|-------|---------------------|
+| Multiplier                              | 175    | 175   | own module          |
+| Counters                                | 239    | 201   | own module          |
+| Bucket arithmetic with the multiplier   | 277    | 425   | driven-net name     |
+| Guard, cut-off flags                    | 296    | 333   | driven-net name     |
+| Counters                                | 292    | 184   | driven-net name     |
+| Frame queue, stage, state RAM port      | 485    | 435   | driven-net name     |
+| Host access                             | 95     | 90    | driven-net name     |
+| Engine control                          | 112    | 106   | driven-net name     |
+
+Removing the host read data alone (an ablation, not kept) saves 105
+positions, so the host access costs at least that. The largest single items
+left are the state RAM's write-data select (149 positions, a 34-bit choice
+among the queue record and four state words), the multiplier's radix-16
+step (151), the guard shifter (58) and the host read select.
+
+Nothing larger was changed, for the reasons below.
+
+* A radix-4 multiplier would save about 100 positions but add four cycles to
+  every bucket job. At 128 tenants a sweep job is due every 48 cycles, and a
+  flood of 12-byte runts from a known tenant brings two frame jobs in that
+  time, which already use about 47 of the 48 cycles. The 128-tenant runt
+  flood reaches a queue depth of 47 of 256 in the testbench.
+* One MULT18X18D instead of the serial multiplier gave 1,009 LUT4 against
+  1,149 in the earlier rework (synthesis only). The requirements' unit
+  totals use no multipliers, so it was not taken.
+* The port counters cannot move into block RAM without a third DP16KD at 64
+  tenants, because the tenant counters fill one DP16KD and the state words
+  and the 256-entry queue fill the other.
+
+Registers that need no reset lost it: the stamps of the stream tracker,
+every job, frame, request and host-read register, the sweep position and
+timer, the write-pending mask and the counters' pending fields. They are
+loaded before they are used. The engine state, the queue and stage
+pointers, the re-basing index and count, the cut-off live bits and every
+valid bit keep the reset. The cells that read `rst` fell from 118 to 97
+and the flip-flops with a reset from 81 to 69. The sweep position and timer
+have initial values for simulation only, because any tenant and any phase
+give the same decisions.
+
+With `-G TENANTS=128` the tunnel shaper synthesizes to 1,198 LUT4, 187
+CCU2C, 12 DPR16X4, 966 FF and 4 DP16KD, 1,644 positions, against 1,639
+before. That is 4.5% above the 64-tenant build. The shaper testbench at 128
+tenants (tunnel, `-P tb_shaper.TENANTS=128` with `check --tenants 128`) gives
+121 passed, 0 failed.
+
+The shaper testbench gives 121 passed, 0 failed in each variant, with four
+new cases: a multicast charge read back through TOKENS, the largest copy
+deciding (a one-frame burst pays a broadcast, one byte less refuses it),
+tokens six copies below zero recovering at the rate, and a smallest-burst
+tenant sending 40 broadcasts of which none is policed. The first three
+fail on the shaper before this change, and the fourth passes there because
+that shaper charged a single copy. `tb/unit/shaper/faults.sh` gives 8 of 8
+caught, with two new faults (conformance on the whole charge, and one copy
+taken), each caught by one of the new cases. The fault "no background
+sweep" followed its line, whose indent changed.
+
 ## Access check, cause and fix
 
 Every slot field was a flip-flop array with several writers and up to four

@@ -65,6 +65,29 @@ settled, which costs one cycle on the fast path and none on a bucket job.
 | registered counter read                      | 133.89 MHz | 122.25 MHz |
 | head reasons and cut-off flag a cycle ahead  | 162.81 MHz | 165.21 MHz |
 
+## Shaper with per-copy charging
+
+The shaper that charges every copy of a multicast frame was run again with
+the commands above on both seeds (working tree of the record
+runs/area-core-units.md, section "Shaper with per-copy charging").
+
+| Variant | Fmax seed 1 | Fmax seed 2 | COMB  | FF  | RAMW | DP16KD |
+|---------|-------------|-------------|-------|-----|------|--------|
+| tag     | 141.76 MHz  | 154.70 MHz  | 1,729 | 944 | 10   | 2      |
+| tunnel  | 148.50 MHz  | 157.48 MHz  | 1,711 | 944 | 10   | 2      |
+
+Every run meets 125 MHz. The worst path on seed 1 runs from the state RAM's
+output through the host read select into `host_rdata`:
+
+    Info:   clk-to-q  4.10  4.10 Source ram.0.0.DOA16
+    Info:      setup  0.00  6.73 Source host_rdata_TRELLIS_FF_Q.M
+    Info: 4.76 ns logic, 1.97 ns routing
+
+The sum of the copy charges is built one egress port a cycle while the
+multiplier runs, and the decision compares the largest copy and subtracts
+the sum in the same cycle from registered operands, so neither is on the
+worst path.
+
 ## Unit testbenches
 
 `tb/unit/shaper/run.sh` gives 88 passed, 0 failed for each variant, and the
