@@ -31,6 +31,7 @@ def test_charged_length(variant):
     world = world_of(variant)
     insert = INSERT[variant]
     both = world.station(1, 3, 1, port_mask=(1 << 3) | (1 << UPLINK))
+    servers = world.station(1, 4, 1, port_mask=(1 << 1) | (1 << 4))
     cases = [
         (0, world.frame(world.a, world.b, 64), 64 + 20),
         (0, world.frame(world.a, world.b, 1522), 1522 + 20),
@@ -38,6 +39,7 @@ def test_charged_length(variant):
         (0, world.frame(world.a, both, 100), (100 + 20) + (100 + insert + 20)),
         (UPLINK, world.frame(world.r, world.b, 64 + insert), 64 + 20),
         (UPLINK, world.frame(world.r, world.b, 1522 + insert), 1522 + 20),
+        (UPLINK, world.frame(world.r, servers, 64 + insert), 2 * (64 + 20)),
     ]
     for number, (port, data, expected) in enumerate(cases):
         outcome = world.lane(port).send(data, 100)
