@@ -188,7 +188,10 @@ fail on the shaper before this change, and the fourth passes there because
 that shaper charged a single copy. `tb/unit/shaper/faults.sh` gives 8 of 8
 caught, with two new faults (conformance on the whole charge, and one copy
 taken), each caught by one of the new cases. The fault "no background
-sweep" followed its line, whose indent changed.
+sweep" followed its line, whose indent changed. The planted faults F002 and
+F003 of tests/planted_faults.csv, both in the shaper, are still caught by
+`make unit-shaper`. On the final tree `make tb-ci` gives 23 passed, 0
+failed, and `make tb-icarus-x` passes in both variants.
 
 ## Access check, cause and fix
 
@@ -262,6 +265,13 @@ testbench has no such case.
 
 ## Not met or not checked
 
+* With per-copy charging the tunnel shaper takes 1,573 positions and 1,711
+  logic cells against the estimate of 600, and two DP16KD against one. The
+  items left are listed in the section on per-copy charging. Closing the gap
+  needs a change of structure (a hardware multiplier, or fewer state words
+  and write formats), not tuning. The whole design was not synthesized or
+  packed for this change, only the shaper alone and the top-level
+  testbench.
 * The estimates are not reached. After the change the tunnel shaper takes
   1,557 positions against 600 and two DP16KD against one, the access check
   869 against 700, and the editor 861 against 900. The per-tenant counters
