@@ -175,7 +175,9 @@ give the same decisions.
 
 With `-G TENANTS=128` the tunnel shaper synthesizes to 1,198 LUT4, 187
 CCU2C, 12 DPR16X4, 966 FF and 4 DP16KD, 1,644 positions, against 1,639
-before. That is 4.5% above the 64-tenant build. The shaper testbench at 128
+before. That is 4.5% above the 64-tenant build. Placed and routed out of
+context on seed 1 it takes 1,774 logic cells and reaches 136.15 MHz (one
+seed only). The shaper testbench at 128
 tenants (tunnel, `-P tb_shaper.TENANTS=128` with `check --tenants 128`) gives
 121 passed, 0 failed.
 
