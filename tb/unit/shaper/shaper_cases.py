@@ -465,6 +465,20 @@ def build(variant, seed):
         gap = 4800 if egress == 0xFB else 1500
     scenarios.append(s)
 
+    # Random egress masks against small bursts, so that tokens often go
+    # negative and sweeps run over them
+    s = Scenario("random multicast", variant, seed + 16)
+    settings = [(0.05, 64 + ins + 20), (0.2, 300), (0.5, 1600), (0.8, 3200), (0.3, 1566)]
+    for offset, (fraction, burst) in enumerate(settings):
+        s.config(21 + offset, line_rate(fraction), burst)
+    for _ in range(300):
+        tenant = 21 + s.rng.randrange(len(settings))
+        length = s.rng.choice([64, 65, 200, 777, 1522])
+        egress = s.rng.randrange(1, 256) & ~(1 << PORT)
+        s.frame(length, tenant, gap=s.rng.randrange(15, 400), egress=egress or 0x01,
+                vdelay=s.rng.randrange(0, 60))
+    scenarios.append(s)
+
     # Register map corners
     s = Scenario("register map", variant, seed + 11)
     s.config(20, 1234, 5678, threshold=9, window=3)
