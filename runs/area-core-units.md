@@ -177,17 +177,18 @@ With `-G TENANTS=128` the tunnel shaper synthesizes to 1,198 LUT4, 187
 CCU2C, 12 DPR16X4, 966 FF and 4 DP16KD, 1,644 positions, against 1,639
 before. That is 4.5% above the 64-tenant build. Placed and routed out of
 context on seed 1 it takes 1,774 logic cells and reaches 136.15 MHz (one
-seed only). The shaper testbench at 128
-tenants (tunnel, `-P tb_shaper.TENANTS=128` with `check --tenants 128`) gives
-121 passed, 0 failed.
+seed only). The shaper testbench at 128 tenants (tunnel, `-P
+tb_shaper.TENANTS=128` with `check --tenants 128`) gives 129 passed, 0
+failed.
 
-The shaper testbench gives 121 passed, 0 failed in each variant, with four
+The shaper testbench gives 129 passed, 0 failed in each variant, with five
 new cases: a multicast charge read back through TOKENS, the largest copy
 deciding (a one-frame burst pays a broadcast, one byte less refuses it),
-tokens six copies below zero recovering at the rate, and a smallest-burst
-tenant sending 40 broadcasts of which none is policed. The first three
-fail on the shaper before this change, and the fourth passes there because
-that shaper charged a single copy. `tb/unit/shaper/faults.sh` gives 8 of 8
+tokens six copies below zero recovering at the rate, a smallest-burst
+tenant sending 40 broadcasts of which none is policed, and 300 frames with
+random egress masks against small bursts (157 forwarded, 143 policed in the
+tag variant). All but the fourth fail on the shaper before this change, and
+the fourth passes there because that shaper charged a single copy. `tb/unit/shaper/faults.sh` gives 8 of 8
 caught, with two new faults (conformance on the whole charge, and one copy
 taken), each caught by one of the new cases. The fault "no background
 sweep" followed its line, whose indent changed. The planted faults F002 and
