@@ -25,14 +25,27 @@ one egress port leave in the order they arrived. Frames from different
 ingress ports to one egress port leave in an order set by the weighted
 round robin, which a testbench must treat as free.
 
+A port whose PORT_CONFIG enable bit is clear receives nothing. A frame
+whose SFD arrives while the port is disabled is discarded and counted in no
+MAC, port or tenant counter. A frame in progress when the bit changes is
+received whole if its SFD came while the port was enabled, and ignored
+otherwise. The port's configuration, counters and shaper state are kept, so
+it rejoins without reconfiguration when the bit is set again.
+
 1.2 RGMII transmit
 ~~~~~~~~~~~~~~~~~~
 
 Every frame is sent with seven preamble bytes, the SFD and a gap of at least
 12 bytes. A frame is never sent with TX_ER except after a core or transmit
 reset inside the frame. The MAC then sends one byte time with TX_ER and ends
-the frame. A copy whose
-received FCS was wrong leaves with the correct FCS inverted.
+the frame. A copy whose received FCS was wrong leaves with the correct FCS
+inverted.
+
+A disabled port sends no frame that starts later than 40 us after the write
+that disabled it, and every frame it sends is whole. A copy that would have
+gone to a disabled port is not counted. A frame that has no other egress
+port is dropped as NO_ROUTE and counted against its tenant, and one that has
+is counted once as forwarded.
 
 1.3 Register interface
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -89,4 +102,20 @@ receive reset ends                     20 us of continuous clock. A frame alread
 A frame in the first cycle after a     Entries wait in the RX FIFO, which was reset with
 core reset ends                        the core and accepts no entry during the reset.
                                        Buckets are full and re-based on the first stamp.
+Port disabled while copies to it       Every copy whose frame has its SFD 1 us or more
+are queued or in flight                after the write is kept from the port. A copy
+                                       queued before the write, or a frame that started
+                                       earlier, may be sent or discarded. Either outcome
+                                       is correct, and a discarded copy is not counted.
+                                       A copy being sent is always sent whole.
+Port enabled while frames to it are    A frame whose SFD arrives 1 us or more after the
+being judged                           write has the port in its egress mask where the
+                                       destination entry names it. Earlier frames may or
+                                       may not have the port in their mask, and a copy
+                                       already queued is sent.
+Port disabled, and a frame to it that  The frame is counted once, as forwarded when a
+names only disabled ports or also      copy is left, otherwise as NO_ROUTE against its
+enabled ones                           tenant. Its charge covers only the copies left.
+Port enable changed during a frame's   The MAC decides at the SFD. A frame already in
+reception on that port                 progress keeps the decision made at its SFD.
 =====================================  =====================================================

@@ -28,6 +28,7 @@ Port               Width  Dir  Meaning
 ``cfg_uplink``     8      in   port roles, bit ``PORT`` is this port's own
 ``cfg_local_mac``  48     in   LOCAL_MAC
 ``cfg_peer_mac``   48     in   PEER_MAC
+``cfg_enable``     8      in   ports enabled, bit ``PORT`` is this port's own
 ``port_down``      1      in   this port's receive domain is in reset
 =================  =====  ===  ===============================================
 
@@ -37,13 +38,13 @@ The parameters are ``VARIANT`` and ``PORT``.
 ...........
 
 The mode of a copy is chosen from its egress header (section 3.12), the
-port's role and ``port_down``, all sampled when the second header word is
-taken. The modes are listed below.
+port's role, its ``cfg_enable`` bit and ``port_down``, all sampled when the
+second header word is taken. The modes are listed below.
 
 ================================  ==========  ================================
 Condition                         Mode        Output
 ================================  ==========  ================================
-``port_down``                     discard     nothing
+``port_down`` or port disabled    discard     nothing
 server to server                  pass        the frame unchanged with its FCS
 server to uplink                  insert      tag or outer header, new FCS
 uplink to server                  strip       frame without tag or outer

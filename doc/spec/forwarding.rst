@@ -84,8 +84,9 @@ tenant and generation with ``use_active`` clear, so both lookups of a frame
 see one generation.
 
 A destination miss gives NO_ROUTE. On a hit the egress mask is the way's port
-mask with the ingress port removed, and with every uplink removed when the
-ingress port is an uplink. An empty result gives NO_ROUTE.
+mask with the ingress port and every disabled port removed, and with every
+uplink removed when the ingress port is an uplink. An empty result gives
+NO_ROUTE.
 
 The destination request must be accepted by the shell within
 ``DST_BOUND`` = 256 ``core_clk`` cycles of the source response, and every
@@ -111,11 +112,54 @@ uplink         uplink         never happens, removed from the egress mask
 
 The editor checks the received FCS while it computes the new one. When the
 received FCS is wrong, the output FCS is the correct value inverted, so the
-copy is sent with a bad FCS. A copy to a port that is down is discarded by
-the editor.
+copy is sent with a bad FCS. A copy to a port that is down or disabled is
+discarded by the editor (section 4.4.1).
 
 An uplink frame shorter than ``64 + INS`` bytes is dropped as RUNT, so a
 stripped frame is never shorter than 64 bytes.
+
+4.4.1 Disabled ports
+....................
+
+A port is enabled by bit 1 of its PORT_CONFIG register, and the core sees the
+bit as ``cfg_enable``. A disabled port neither receives nor sends frames. Its
+role, quantum, shaper settings, counters and table entries are kept, so the
+port rejoins without reconfiguration as soon as the bit is set again.
+
+On receive the MAC samples the bit at the SFD (section 11.2). A frame that
+starts while the port is disabled is discarded by the MAC, writes no RX FIFO
+entry and is counted nowhere, so the core never sees it. A frame whose SFD
+came before the port was disabled is received whole and judged like any
+other. The MAC keeps writing IDLE_STAMP entries, so the port's buckets stay
+in step with its receive clock. A frame already in progress when the port is
+enabled is ignored until RX_DV falls.
+
+On transmit the core keeps copies away from the port in two places:
+
+* The access check removes every port whose ``cfg_enable`` bit is clear from
+  the egress mask when it takes the destination answer, as it removes the
+  ingress port. A removed copy is not counted on its own. The frame is
+  counted once, as forwarded when a copy is left, and otherwise as NO_ROUTE
+  against its tenant. The charged length (section 4.5) follows the mask that
+  is left.
+* The editor discards a copy whose egress header arrives while its port is
+  disabled, as it does for a port that is down, and takes the copy's words at
+  one per cycle without writing a TX FIFO entry. Such a copy was queued
+  before the port was disabled and is not counted.
+
+The editor decides at the second header word, so a copy that it has started
+is always sent whole, and the MAC sends every entry already in the TX FIFO.
+No frame starts on a disabled port later than 40 us after the write that
+cleared the bit. The write reaches ``cfg_enable`` within 1 us, and after that
+at most the TX FIFO (1,024 entries, 2,048 bytes), the editor's own FIFO and
+the rest of one largest copy remain to be sent. That is at most 3,626 bytes
+in at most 35 frames, 4,326 byte times or 34.6 us on the wire.
+
+After the bit is set again, a copy whose egress header reaches the editor is
+sent, and every frame whose SFD arrives at any port 1 us or more after the
+write has the port in its mask where its destination entry names the port.
+A frame that started before that was judged with the port disabled or
+enabled, and either outcome is correct.
 
 4.5 Charged length
 ------------------

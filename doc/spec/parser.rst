@@ -40,6 +40,7 @@ Port               Width        Dir    Meaning
 ``hdr``            115          in     header record
 ``hdr_valid``      1            in     always accepted
 ``cfg_uplink``     8            in     roles of all ports
+``cfg_enable``     8            in     enabled ports
 ``lk_req``         67           out    lookup request (section 3.9)
 ``lk_req_valid``   1            out
 ``lk_req_ready``   1            in
@@ -298,9 +299,10 @@ The verdict is formed as below.
 * A source hit names the tenant and generation, also for a tenant at or
   above ``CORE_TENANTS``, which the shaper treats as no tenant.
 * The destination key of TAG_FLOOD is the flood key of the frame's tenant.
-* The egress mask is the destination way's port mask without ``PORT`` and,
-  for an uplink frame, without every port set in ``cfg_uplink``, which is
-  read when the answer arrives. A miss or an empty mask gives NO_ROUTE.
+* The egress mask is the destination way's port mask without ``PORT``,
+  without every port whose ``cfg_enable`` bit is clear and, for an uplink
+  frame, without every port set in ``cfg_uplink``. Both are read when the
+  answer arrives. A miss or an empty mask gives NO_ROUTE.
 * The verdict's generation is that of the source answer on a server port and
   that of the destination answer on an uplink. A commit between the two
   lookups of a frame does not change the generation it is judged by.

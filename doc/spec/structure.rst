@@ -66,7 +66,7 @@ Signal                Width       Dir       Meaning
 ``lk_rsp_valid``      8           in
 ``port_down``         8           in        receive domain of the port in reset
 ``cfg_uplink``        8           in        port role, 1 for an uplink
-``cfg_enable``        8           in        port enabled
+``cfg_enable``        8           in        port enabled (section 4.4.1)
 ``cfg_quantum``       8 x 16      in        DWRR quantum of each ingress port
 ``cfg_local_mac``     48          in        LOCAL_MAC
 ``cfg_peer_mac``      48          in        PEER_MAC
