@@ -45,6 +45,9 @@ class Config:
     def uplink_mask(self):
         return sum(1 << port for port in range(fmt.PORTS) if self.uplink[port])
 
+    def enable_mask(self):
+        return sum(1 << port for port in range(fmt.PORTS) if self.enable[port])
+
     def setting(self, port, tenant):
         return self.shaper.get((port, tenant), ShaperSetting())
 
@@ -273,6 +276,7 @@ class Engine:
             egress = result.way.port_mask & ~(1 << port) & 0xFF
             if uplink:
                 egress &= ~self.config.uplink_mask()
+            egress &= self.config.enable_mask()
         return fmt.NONE, tenant, gen, egress, None, True
 
     def charged_length(self, uplink, length, egress):

@@ -15,6 +15,7 @@ module access_check
   input  hdr_t       hdr,
   input  logic       hdr_valid,
   input  logic [7:0] cfg_uplink,
+  input  logic [7:0] cfg_enable,
 
   output lk_req_t    lk_req,
   output logic       lk_req_valid,
@@ -315,7 +316,7 @@ module access_check
   assign rsp_slot   = head_wait_slot;
   assign rsp_tenant = lk_rsp.way[WAY_TENANT_LO +: TENANT_W];
   assign rsp_mask   = lk_rsp.way[WAY_MASK_LO +: 8];
-  assign rsp_egress = rsp_mask & ~(8'd1 << PORT) &
+  assign rsp_egress = rsp_mask & ~(8'd1 << PORT) & cfg_enable &
                       (head_uplink ? ~cfg_uplink : 8'hFF);
 
   // A tenant outside the core is passed on, and the shaper treats it as none.

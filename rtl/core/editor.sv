@@ -26,6 +26,7 @@ module editor
   input  logic [7:0]  cfg_uplink,
   input  logic [47:0] cfg_local_mac,
   input  logic [47:0] cfg_peer_mac,
+  input  logic [7:0]  cfg_enable,
   input  logic        port_down
 );
 
@@ -100,7 +101,7 @@ module editor
 
   always_comb begin
     min_length = header.uplink_in ? 11'(MIN_FRAME + INS) : 11'(MIN_FRAME);
-    if (port_down)
+    if (port_down || !cfg_enable[PORT])
       next_mode = M_DISCARD;
     else if (!header.uplink_in && !cfg_uplink[PORT])
       next_mode = M_PASS;

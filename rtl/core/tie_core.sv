@@ -24,9 +24,7 @@ module tie_core #(
 
   input  logic [7:0]         port_down,
   input  logic [7:0]         cfg_uplink,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]         cfg_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0][15:0]   cfg_quantum,
   input  logic [47:0]        cfg_local_mac,
   input  logic [47:0]        cfg_peer_mac,
@@ -116,6 +114,7 @@ module tie_core #(
       .hdr           (hdr),
       .hdr_valid     (hdr_valid),
       .cfg_uplink    (cfg_uplink),
+      .cfg_enable    (cfg_enable),
       .lk_req        (request),
       .lk_req_valid  (lk_req_valid[n]),
       .lk_req_ready  (lk_req_ready[n]),
@@ -183,6 +182,7 @@ module tie_core #(
       .cfg_uplink    (cfg_uplink),
       .cfg_local_mac (cfg_local_mac),
       .cfg_peer_mac  (cfg_peer_mac),
+      .cfg_enable    (cfg_enable),
       .port_down     (port_down[n])
     );
   end

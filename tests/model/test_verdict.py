@@ -82,6 +82,24 @@ def test_uplink_to_uplink_removed(variant):
 
 
 @pytest.mark.parametrize("variant", BOTH)
+def test_disabled_port_removed(variant):
+    """A disabled port leaves the egress mask, and a frame left with no port is NO_ROUTE against its tenant."""
+    world = world_of(variant)
+    both = world.station(1, 1, 2, port_mask=0x06)
+    lane = world.lane(0)
+    lane.engine.config.enable[2] = False
+    outcome = lane.send(world.frame(world.a, both), 100)
+    assert (outcome.reason, outcome.egress) == (fmt.NONE, 0x02)
+    lane.engine.config.enable[1] = False
+    outcome = lane.send(world.frame(world.a, both), 300)
+    assert (outcome.reason, outcome.tenant) == (fmt.NO_ROUTE, 1)
+    assert lane.counters(1)[fmt.NO_ROUTE_FRAMES] == 1
+    lane.engine.config.enable[1] = lane.engine.config.enable[2] = True
+    outcome = lane.send(world.frame(world.a, both), 500)
+    assert (outcome.reason, outcome.egress) == (fmt.NONE, 0x06)
+
+
+@pytest.mark.parametrize("variant", BOTH)
 def test_destination_uses_source_generation(variant):
     """The destination lookup uses the tenant and generation of the source hit."""
     world = World(variant)

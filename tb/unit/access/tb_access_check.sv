@@ -24,6 +24,7 @@ module tb_access_check;
   hdr_t     hdr;
   logic     hdr_valid = 1'b0;
   logic [7:0] cfg_uplink = 8'b1000_0001;
+  logic [7:0] cfg_enable = 8'hFF;
   lk_req_t  lk_req;
   logic     lk_req_valid, lk_req_ready;
   lk_rsp_t  lk_rsp;
@@ -37,6 +38,7 @@ module tb_access_check;
     .hdr          (hdr),
     .hdr_valid    (hdr_valid),
     .cfg_uplink   (cfg_uplink),
+    .cfg_enable   (cfg_enable),
     .lk_req       (lk_req),
     .lk_req_valid (lk_req_valid),
     .lk_req_ready (lk_req_ready),
@@ -108,6 +110,7 @@ module tb_access_check;
   logic [6:0]  want_tenant  [FRAMES];
   logic        want_gen     [FRAMES];
   logic [7:0]  want_egress  [FRAMES];
+  logic [7:0]  want_enabled_only [FRAMES];  // mask lost to disabled ports
   int          late_rule    [FRAMES];   // 0 exact, 1 exact or late, 2 late
 
   function automatic logic [KEY_W-1:0] flood(logic [6:0] tenant);
@@ -125,6 +128,7 @@ module tb_access_check;
     want_tenant[index] = h.tenant;
     want_gen[index]    = 1'b0;
     want_egress[index] = 8'd0;
+    want_enabled_only[index] = 8'd0;
     case (h.cls)
       C_PARSE:     begin want_reason[index] = R_PARSE;     return; end
       C_NO_TENANT: begin want_reason[index] = R_NO_TENANT; return; end
@@ -161,6 +165,8 @@ module tb_access_check;
     end
 
     egress = result[7:0] & ~(8'd1 << PORT) & (h.uplink ? ~cfg_uplink : 8'hFF);
+    if (result[55]) want_enabled_only[index] = egress & ~cfg_enable;
+    egress &= cfg_enable;
     if (!result[55] || egress == 8'd0) begin
       want_reason[index] = R_NO_ROUTE;
     end else begin
@@ -628,6 +634,26 @@ module tb_access_check;
           verdict_cycle[0] - source_answer_cycle[0] <= DST_BOUND + 20);
     check("bound while held: next frame timed from its own answer",
           verdict_cycle[1] - source_answer_cycle[1] <= DST_BOUND + 20);
+
+    // disabled ports 5 and 7 leave every mask
+    restart();
+    cfg_enable = 8'b0101_1111;
+    fill_table();
+    mixed_frames(0, 100);
+    mixed_frames(1600, 100);
+    run("disabled ports", 5000);
+    begin
+      int trimmed, emptied;
+      trimmed = 0;
+      emptied = 0;
+      for (int f = 0; f < frame_count; f++) begin
+        if (want_enabled_only[f] != 8'd0 && want_reason[f] == R_NONE)     trimmed++;
+        if (want_enabled_only[f] != 8'd0 && want_reason[f] == R_NO_ROUTE) emptied++;
+      end
+      $display("disabled ports: %0d masks trimmed, %0d emptied", trimmed, emptied);
+      check("disabled ports: a mask trimmed and a mask emptied", trimmed > 0 && emptied > 0);
+    end
+    cfg_enable = 8'hFF;
 
     // reset in mid-traffic, then a header in the first cycle after it
     restart();

@@ -13,6 +13,7 @@ faults=(
   "FCS not complemented :: s/: ~new_result;/: new_result;/"
   "output FIFO margin too small :: s/(fifo_count <= 5'(FIFO_DEPTH - 3))/(fifo_count <= 5'(FIFO_DEPTH - 1))/"
   "strip keeps one word :: s/< 11'(INSERT_WORDS));/< 11'(INSERT_WORDS - 1));/"
+  "disabled port sends :: s/if (port_down || !cfg_enable\[PORT\])/if (port_down)/"
 )
 
 mkdir -p "$build"

@@ -60,10 +60,12 @@ def tx_entries(frame):
 
 
 class Case:
-    def __init__(self, name, egress_uplink=0, port_down=0, ready_mode=0, valid_mode=0):
+    def __init__(self, name, egress_uplink=0, port_down=0, disabled=0, ready_mode=0,
+                 valid_mode=0):
         self.name = name
         self.egress_uplink = egress_uplink
         self.port_down = port_down
+        self.disabled = disabled
         self.ready_mode = ready_mode
         self.valid_mode = valid_mode
         self.inputs = []
@@ -106,7 +108,7 @@ class Case:
     def edit(self, variant, frame, stream, uplink_in, tenant, ingress, err):
         ins = ins_bytes(variant)
         length = len(frame)
-        if self.port_down or uplink_in == self.egress_uplink == 1:
+        if self.port_down or self.disabled or uplink_in == self.egress_uplink == 1:
             return None
         if not uplink_in and not self.egress_uplink:
             if not err:
@@ -129,7 +131,7 @@ class Case:
         return out + fcs.to_bytes(4, "little")
 
     def lines(self, number):
-        text = [f"1 {number} {self.egress_uplink} {self.port_down} {self.ready_mode} "
+        text = [f"1 {number} {self.egress_uplink} {self.port_down | self.disabled << 1} {self.ready_mode} "
                 f"{self.valid_mode} {len(self.expected)} {self.frames} {int(self.wire_cycles)}"]
         for sof, eof, odd, err, word in self.inputs:
             text.append(f"2 {sof} {eof} {odd} {err} {word:04x}")
@@ -177,6 +179,12 @@ def build(variant, seed):
     case.add(variant, rng, 64, 0)
     case.add(variant, rng, 90, 0)
     cases.append(case)
+
+    for name, uplink_in, egress_uplink in (("insert", 0, 1), ("strip", 1, 0), ("pass", 0, 0)):
+        case = Case(f"disabled port discards, {name}", egress_uplink=egress_uplink, disabled=1)
+        case.add(variant, rng, 64 + (ins if uplink_in else 0), uplink_in)
+        case.add(variant, rng, 91 + (ins if uplink_in else 0), uplink_in)
+        cases.append(case)
 
     case = Case("short uplink frame discarded")
     case.add(variant, rng, 63 + ins, 1)

@@ -16,6 +16,7 @@ module ooc_port
   input  logic        port_down,
   input  logic        uplink,
   input  logic [7:0]  cfg_uplink,
+  input  logic [7:0]  cfg_enable,
   output lk_req_t     lk_req,
   output logic        lk_req_valid,
   input  logic        lk_req_ready,
@@ -39,8 +40,8 @@ module ooc_port
   );
 
   access_check #(.VARIANT(VARIANT), .PORT(3)) u_access (
-    .clk, .rst, .hdr, .hdr_valid, .cfg_uplink, .lk_req, .lk_req_valid, .lk_req_ready,
-    .lk_rsp, .lk_rsp_valid, .verdict, .verdict_valid, .verdict_ready
+    .clk, .rst, .hdr, .hdr_valid, .cfg_uplink, .cfg_enable, .lk_req, .lk_req_valid,
+    .lk_req_ready, .lk_rsp, .lk_rsp_valid, .verdict, .verdict_valid, .verdict_ready
   );
 
 endmodule
