@@ -77,12 +77,13 @@ module access_check
     endcase
   endfunction
 
+  // Only differences of stamps are used, so the time base runs free. Its
+  // initial value only keeps simulation defined.
   stamp_t now;
 
-  always_ff @(posedge clk) begin
-    if (rst) now <= '0;
-    else     now <= now + 1'b1;
-  end
+  initial now = '0;
+
+  always_ff @(posedge clk) now <= now + 1'b1;
 
   // ---- frame slots ----------------------------------------------------------------
   // Frames stay in order from header to verdict. The source stage, the
@@ -199,44 +200,44 @@ module access_check
   assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
                        ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
+  // The request fields lie behind lk_req_valid and take no reset.
   always_ff @(posedge clk) begin
+    if (req_accept || req_expire) lk_req_valid <= 1'b0;
+    req_age <= req_age + 1'b1;
+
+    // A request the shell does not take in time is withdrawn, and later
+    // frames fail at once until the shell shows ready again.
+    if (req_expire)        blocked <= 1'b1;
+    else if (lk_req_ready) blocked <= 1'b0;
+
+    if (load_dest || load_source) begin
+      lk_req_valid   <= 1'b1;
+      seq_next       <= seq_next + 1'b1;
+      // a server's destination request is timed from its source answer
+      req_age        <= (load_dest && !slot_uplink[dest_slot]) ? dest_age + 1'b1 : '0;
+      req_dest_bound <= load_dest && !slot_uplink[dest_slot];
+      req_slot       <= load_dest ? dest_slot : source_slot;
+      req_uplink     <= load_dest && slot_uplink[dest_slot];
+      lk_req.seq     <= seq_next;
+      if (load_dest) begin
+        lk_req.kind       <= 1'b1;
+        lk_req.use_active <= slot_uplink[dest_slot];
+        lk_req.gen        <= dest_gen;
+        lk_req.tenant     <= dest_tenant;
+        {lk_req.bucket, lk_req.key} <= split(dest_key);
+      end else begin
+        lk_req.kind       <= 1'b0;
+        lk_req.use_active <= 1'b0;
+        lk_req.gen        <= 1'b0;
+        lk_req.tenant     <= '0;
+        {lk_req.bucket, lk_req.key} <= split(K'(source_key_mem[source_slot]));
+      end
+    end
+
     if (rst) begin
       lk_req_valid <= 1'b0;
-      lk_req       <= '0;
       seq_next     <= '0;
       blocked      <= 1'b0;
-    end else begin
-      if (req_accept || req_expire) lk_req_valid <= 1'b0;
-      req_age <= req_age + 1'b1;
-
-      // A request the shell does not take in time is withdrawn, and later
-      // frames fail at once until the shell shows ready again.
-      if (req_expire)        blocked <= 1'b1;
-      else if (lk_req_ready) blocked <= 1'b0;
-
-      if (load_dest || load_source) begin
-        lk_req_valid   <= 1'b1;
-        seq_next       <= seq_next + 1'b1;
-        // a server's destination request is timed from its source answer
-        req_age        <= (load_dest && !slot_uplink[dest_slot]) ? dest_age + 1'b1 : '0;
-        req_dest_bound <= load_dest && !slot_uplink[dest_slot];
-        req_slot       <= load_dest ? dest_slot : source_slot;
-        req_uplink     <= load_dest && slot_uplink[dest_slot];
-        lk_req.seq     <= seq_next;
-        if (load_dest) begin
-          lk_req.kind       <= 1'b1;
-          lk_req.use_active <= slot_uplink[dest_slot];
-          lk_req.gen        <= dest_gen;
-          lk_req.tenant     <= dest_tenant;
-          {lk_req.bucket, lk_req.key} <= split(dest_key);
-        end else begin
-          lk_req.kind       <= 1'b0;
-          lk_req.use_active <= 1'b0;
-          lk_req.gen        <= 1'b0;
-          lk_req.tenant     <= '0;
-          {lk_req.bucket, lk_req.key} <= split(K'(source_key_mem[source_slot]));
-        end
-      end
     end
   end
 
@@ -338,29 +339,31 @@ module access_check
   // ---- slot flags --------------------------------------------------------------------
   // A slot is resolved once: by its record, by a failed bound, or by the
   // answer that settles it.
+  // Only the resolved flags are reset. The others are written when a record
+  // takes the slot.
   always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if ((source_fail && source_slot == SLOT_W'(i)) ||
+          (dest_fail && dest_slot == SLOT_W'(i)) ||
+          (req_expire && req_slot == SLOT_W'(i)) ||
+          (wait_timeout && rsp_slot == SLOT_W'(i))) begin
+        slot_resolved[i] <= 1'b1;
+        slot_late[i]     <= 1'b1;
+      end
+      if (rsp_match && rsp_slot == SLOT_W'(i)) begin
+        if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
+        if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
+      end
+      if (push && tail_slot == SLOT_W'(i)) begin
+        slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+        slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
+        slot_late[i]      <= 1'b0;
+        slot_source_ok[i] <= 1'b0;
+      end
+    end
+
     if (rst) begin
       for (int i = 0; i < SLOTS; i++) slot_resolved[i] <= 1'b1;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if ((source_fail && source_slot == SLOT_W'(i)) ||
-            (dest_fail && dest_slot == SLOT_W'(i)) ||
-            (req_expire && req_slot == SLOT_W'(i)) ||
-            (wait_timeout && rsp_slot == SLOT_W'(i))) begin
-          slot_resolved[i] <= 1'b1;
-          slot_late[i]     <= 1'b1;
-        end
-        if (rsp_match && rsp_slot == SLOT_W'(i)) begin
-          if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
-          if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
-        end
-        if (push && tail_slot == SLOT_W'(i)) begin
-          slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
-          slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
-          slot_late[i]      <= 1'b0;
-          slot_source_ok[i] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -428,12 +431,7 @@ module access_check
                        head_routed                      ? R_NONE : R_NO_ROUTE;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head          <= '0;
-      late_pending  <= '0;
-      verdict_valid <= 1'b0;
-      verdict       <= '0;
-    end else if (out_free) begin
+    if (out_free) begin
       verdict_valid <= 1'b0;
       if (late_pending != '0) begin
         verdict_valid       <= 1'b1;
@@ -453,6 +451,12 @@ module access_check
         late_pending         <= slot_late_after[head_slot];
         head                 <= head + 1'b1;
       end
+    end
+
+    if (rst) begin
+      head          <= '0;
+      late_pending  <= '0;
+      verdict_valid <= 1'b0;
     end
   end
 

@@ -33,38 +33,39 @@ module core_regs #(
   logic unused_bits;
   assign unused_bits = ^{creg_addr[27], creg_addr[23], creg_addr[15:8], creg_wdata[31:21]};
 
+  // The command fields and the read data lie behind host_valid and creg_done.
   always_ff @(posedge clk) begin
+    host_valid <= '0;
+    creg_done  <= 1'b0;
+
+    // decode
+    if (creg_valid && !waiting) begin
+      host_write    <= creg_write;
+      host_unit     <= creg_addr[31:28];
+      host_register <= creg_addr[7:0];
+      host_tenant   <= creg_addr[22:16];
+      host_wdata    <= creg_wdata[20:0];
+      port          <= creg_addr[24 +: PORT_BITS];
+      if (creg_addr[31:28] <= 4'd3) begin
+        host_valid[creg_addr[24 +: PORT_BITS]] <= 1'b1;
+        waiting <= 1'b1;
+      end else begin
+        creg_rdata <= '0;
+        creg_done  <= 1'b1;
+      end
+    end
+
+    // completion
+    if (waiting && host_done[port]) begin
+      creg_rdata <= host_rdata[port];
+      creg_done  <= 1'b1;
+      waiting    <= 1'b0;
+    end
+
     if (rst) begin
       host_valid <= '0;
       waiting    <= 1'b0;
       creg_done  <= 1'b0;
-    end else begin
-      host_valid <= '0;
-      creg_done  <= 1'b0;
-
-      // decode
-      if (creg_valid && !waiting) begin
-        host_write    <= creg_write;
-        host_unit     <= creg_addr[31:28];
-        host_register <= creg_addr[7:0];
-        host_tenant   <= creg_addr[22:16];
-        host_wdata    <= creg_wdata[20:0];
-        port          <= creg_addr[24 +: PORT_BITS];
-        if (creg_addr[31:28] <= 4'd3) begin
-          host_valid[creg_addr[24 +: PORT_BITS]] <= 1'b1;
-          waiting <= 1'b1;
-        end else begin
-          creg_rdata <= '0;
-          creg_done  <= 1'b1;
-        end
-      end
-
-      // completion
-      if (waiting && host_done[port]) begin
-        creg_rdata <= host_rdata[port];
-        creg_done  <= 1'b1;
-        waiting    <= 1'b0;
-      end
     end
   end
 

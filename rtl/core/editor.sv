@@ -227,78 +227,79 @@ module editor
   assign fcs_step  = (state == S_END) && new_ready && check_ready && space_ok;
   assign fcs_final = payload_half ? (fcs_index == 2'd2) : (fcs_index == 2'd1);
 
+  // The sequencer state and the CRC ready flags are reset. The mode and the
+  // frame counts are written at the second header word before any use.
   always_ff @(posedge clk) begin
+    if (new_done)   new_ready   <= 1'b1;
+    if (check_done) check_ready <= 1'b1;
+
+    case (state)
+      S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
+
+      S_HEAD1: if (take) begin
+        word_index   <= '0;
+        words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
+        insert_index <= '0;
+        frame_bad   <= 1'b0;
+        frame_ended <= 1'b0;
+        mode       <= next_mode;
+        if (eg_eof)
+          state <= S_HEAD0;
+        else if (next_mode == M_INSERT && INSERT_AT == 0)
+          state <= S_INSERT;
+        else
+          state <= S_BODY;
+      end
+
+      S_INSERT: if (insert_step) begin
+        insert_index <= insert_index + 5'd1;
+        if (insert_index == 5'(INSERT_WORDS - 1)) begin
+          if (frame_ended) state <= S_PAD;
+          else             state <= S_BODY;
+        end
+      end
+
+      S_BODY: if (take) begin
+        if (word_index != 5'd31) word_index <= word_index + 5'd1;
+        words_left <= words_left - 12'd1;
+        if (eg_eof) begin
+          frame_ended <= 1'b1;
+          if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
+            frame_bad <= 1'b1;
+        end
+        if (mode == M_PASS || mode == M_DISCARD) begin
+          if (eg_eof) state <= S_HEAD0;
+        end else if (insert_point) begin
+          state <= S_INSERT;
+        end else if (eg_eof) begin
+          if (left_positive) state <= S_PAD;
+          else                                 state <= S_END;
+        end
+      end
+
+      // Missing words of a short frame are sent as zeros with a bad FCS.
+      S_PAD: if (space_ok) begin
+        if (word_index != 5'd31) word_index <= word_index + 5'd1;
+        words_left <= words_left - 12'd1;
+        if (insert_point)
+          state <= S_INSERT;
+        else if (left_zero)
+          state <= S_END;
+      end
+
+      S_END: if (fcs_step && fcs_final) begin
+        state       <= S_HEAD0;
+        new_ready   <= 1'b0;
+        check_ready <= 1'b0;
+      end
+
+      default: state <= S_HEAD0;
+    endcase
+
     if (rst) begin
       state       <= S_HEAD0;
-      mode        <= M_DISCARD;
       new_ready   <= 1'b0;
       check_ready <= 1'b0;
-    end else begin
-      if (new_done)   new_ready   <= 1'b1;
-      if (check_done) check_ready <= 1'b1;
-
-      case (state)
-        S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
-
-        S_HEAD1: if (take) begin
-          word_index   <= '0;
-          words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
-          insert_index <= '0;
-          frame_bad   <= 1'b0;
-          frame_ended <= 1'b0;
-          mode       <= next_mode;
-          if (eg_eof)
-            state <= S_HEAD0;
-          else if (next_mode == M_INSERT && INSERT_AT == 0)
-            state <= S_INSERT;
-          else
-            state <= S_BODY;
-        end
-
-        S_INSERT: if (insert_step) begin
-          insert_index <= insert_index + 5'd1;
-          if (insert_index == 5'(INSERT_WORDS - 1)) begin
-            if (frame_ended) state <= S_PAD;
-            else             state <= S_BODY;
-          end
-        end
-
-        S_BODY: if (take) begin
-          if (word_index != 5'd31) word_index <= word_index + 5'd1;
-          words_left <= words_left - 12'd1;
-          if (eg_eof) begin
-            frame_ended <= 1'b1;
-            if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
-              frame_bad <= 1'b1;
-          end
-          if (mode == M_PASS || mode == M_DISCARD) begin
-            if (eg_eof) state <= S_HEAD0;
-          end else if (insert_point) begin
-            state <= S_INSERT;
-          end else if (eg_eof) begin
-            if (left_positive) state <= S_PAD;
-            else                                 state <= S_END;
-          end
-        end
-
-        // Missing words of a short frame are sent as zeros with a bad FCS.
-        S_PAD: if (space_ok) begin
-          if (word_index != 5'd31) word_index <= word_index + 5'd1;
-          words_left <= words_left - 12'd1;
-          if (insert_point)
-            state <= S_INSERT;
-          else if (left_zero)
-            state <= S_END;
-        end
-
-        S_END: if (fcs_step && fcs_final) begin
-          state       <= S_HEAD0;
-          new_ready   <= 1'b0;
-          check_ready <= 1'b0;
-        end
-
-        default: state <= S_HEAD0;
-      endcase
     end
   end
 

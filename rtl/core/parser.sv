@@ -38,10 +38,10 @@ module parser
   assign in_end   = valid && entry[17:16] == RX_END;
   assign in_odd   = entry[0];
 
+  // pending and the sequencer's skip state and instruction are set at every
+  // START and read only while running, so they take no reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= 1'b0;
-    end else if (in_data) begin
+    if (in_data) begin
       pending <= 1'b1;
     end else if (in_start || in_end) begin
       pending <= 1'b0;
@@ -110,21 +110,17 @@ module parser
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      running  <= 1'b0;
-      skipping <= 1'b0;
-      instr    <= '0;
-    end else begin
-      running <= run_next;
-      if (advance) instr <= next_instr;
+    if (rst) running <= 1'b0;
+    else     running <= run_next;
 
-      if (in_start) begin
-        skipping <= 1'b0;
-      end else if (consume && skipping) begin
-        skipping <= skip_count != 5'd1;
-      end else if (execute && instr.skip) begin
-        skipping <= ihl > 4'd5;
-      end
+    if (advance) instr <= next_instr;
+
+    if (in_start) begin
+      skipping <= 1'b0;
+    end else if (consume && skipping) begin
+      skipping <= skip_count != 5'd1;
+    end else if (execute && instr.skip) begin
+      skipping <= ihl > 4'd5;
     end
   end
 

@@ -41,80 +41,78 @@ module rx_guard
     return {RX_END, flag | {5'd0, bytes}};
   endfunction
 
+  // Only the frame state and the valid bits are reset. The data registers
+  // follow the same decisions and are read only behind them.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_frame   <= 1'b0;
-      quiet      <= '0;
-      length     <= '0;
-      held       <= 1'b0;
-      held_stamp <= '0;
-      entry      <= '0;
-      valid      <= 1'b0;
-    end else begin
-      valid <= 1'b0;
+    valid <= 1'b0;
 
-      if (held) begin
-        // ---- replay the held START
-        entry    <= {RX_START, held_stamp};
+    if (held) begin
+      // ---- replay the held START
+      entry    <= {RX_START, held_stamp};
+      valid    <= 1'b1;
+      held     <= 1'b0;
+      in_frame <= 1'b1;
+      quiet    <= '0;
+      length   <= '0;
+
+    end else if (in_frame) begin
+      if (port_down) begin
+        // ---- port taken down
+        entry    <= cut_end(PORT_DOWN_FLAG, length);
         valid    <= 1'b1;
-        held     <= 1'b0;
+        in_frame <= 1'b0;
+        if (take && kind == RX_START) begin
+          held       <= 1'b1;
+          held_stamp <= rx_entry[15:0];
+        end
+
+      end else if (take && kind == RX_START) begin
+        // ---- START without END
+        entry      <= cut_end(STALLED_FLAG, length);
+        valid      <= 1'b1;
+        in_frame   <= 1'b0;
+        held       <= 1'b1;
+        held_stamp <= rx_entry[15:0];
+
+      end else if (take && kind == RX_DATA) begin
+        entry  <= rx_entry;
+        valid  <= 1'b1;
+        quiet  <= '0;
+        length <= (length > 11'd2045) ? 11'd2047 : length + 11'd2;
+
+      end else if (take && kind == RX_END) begin
+        entry    <= rx_entry;
+        valid    <= 1'b1;
+        in_frame <= 1'b0;
+
+      end else if (quiet == QUIET_W'(STALL_TIMEOUT - 1)) begin
+        // ---- stall timeout
+        entry    <= cut_end(STALLED_FLAG, length);
+        valid    <= 1'b1;
+        in_frame <= 1'b0;
+
+      end else begin
+        quiet <= quiet + 1'b1;
+      end
+
+    end else if (take) begin
+      // ---- between frames
+      if (kind == RX_START) begin
+        entry    <= rx_entry;
+        valid    <= 1'b1;
         in_frame <= 1'b1;
         quiet    <= '0;
         length   <= '0;
-
-      end else if (in_frame) begin
-        if (port_down) begin
-          // ---- port taken down
-          entry    <= cut_end(PORT_DOWN_FLAG, length);
-          valid    <= 1'b1;
-          in_frame <= 1'b0;
-          if (take && kind == RX_START) begin
-            held       <= 1'b1;
-            held_stamp <= rx_entry[15:0];
-          end
-
-        end else if (take && kind == RX_START) begin
-          // ---- START without END
-          entry      <= cut_end(STALLED_FLAG, length);
-          valid      <= 1'b1;
-          in_frame   <= 1'b0;
-          held       <= 1'b1;
-          held_stamp <= rx_entry[15:0];
-
-        end else if (take && kind == RX_DATA) begin
-          entry  <= rx_entry;
-          valid  <= 1'b1;
-          quiet  <= '0;
-          length <= (length > 11'd2045) ? 11'd2047 : length + 11'd2;
-
-        end else if (take && kind == RX_END) begin
-          entry    <= rx_entry;
-          valid    <= 1'b1;
-          in_frame <= 1'b0;
-
-        end else if (quiet == QUIET_W'(STALL_TIMEOUT - 1)) begin
-          // ---- stall timeout
-          entry    <= cut_end(STALLED_FLAG, length);
-          valid    <= 1'b1;
-          in_frame <= 1'b0;
-
-        end else begin
-          quiet <= quiet + 1'b1;
-        end
-
-      end else if (take) begin
-        // ---- between frames
-        if (kind == RX_START) begin
-          entry    <= rx_entry;
-          valid    <= 1'b1;
-          in_frame <= 1'b1;
-          quiet    <= '0;
-          length   <= '0;
-        end else if (kind == RX_IDLE) begin
-          entry <= rx_entry;
-          valid <= 1'b1;
-        end
+      end else if (kind == RX_IDLE) begin
+        entry <= rx_entry;
+        valid <= 1'b1;
       end
+    end
+
+    if (rst) begin
+      in_frame <= 1'b0;
+      held     <= 1'b0;
+      valid    <= 1'b0;
     end
   end
 
