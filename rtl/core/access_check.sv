@@ -77,7 +77,8 @@ module access_check
     endcase
   endfunction
 
-  // Only differences of stamps are used, so the time base runs free. Its
+  // Every age is kept as the stamp of its start and taken as a difference
+  // from now, so the time base runs free and no age needs a counter. Its
   // initial value only keeps simulation defined.
   stamp_t now;
 
@@ -156,6 +157,10 @@ module access_check
   logic   source_skip, source_fail, dest_skip, dest_fail;
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
+  stamp_t req_start, dest_start;
+
+  assign req_age  = now - req_start;
+  assign dest_age = now - dest_start;
   logic   req_dest_bound, req_uplink;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
@@ -203,7 +208,6 @@ module access_check
   // The request fields lie behind lk_req_valid and take no reset.
   always_ff @(posedge clk) begin
     if (req_accept || req_expire) lk_req_valid <= 1'b0;
-    req_age <= req_age + 1'b1;
 
     // A request the shell does not take in time is withdrawn, and later
     // frames fail at once until the shell shows ready again.
@@ -214,7 +218,7 @@ module access_check
       lk_req_valid   <= 1'b1;
       seq_next       <= seq_next + 1'b1;
       // a server's destination request is timed from its source answer
-      req_age        <= (load_dest && !slot_uplink[dest_slot]) ? dest_age + 1'b1 : '0;
+      req_start      <= (load_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
       req_dest_bound <= load_dest && !slot_uplink[dest_slot];
       req_slot       <= load_dest ? dest_slot : source_slot;
       req_uplink     <= load_dest && slot_uplink[dest_slot];
@@ -247,7 +251,9 @@ module access_check
   logic [SLOT_W-1:0] wait_slot   [LK_OUTSTANDING];
   logic              wait_uplink [LK_OUTSTANDING];
   stamp_t            wait_start  [LK_OUTSTANDING];
-  stamp_t            req_loaded, head_age;
+  stamp_t            req_loaded, head_age, head_start;
+
+  assign head_age = now - head_start;
   logic [WAIT_W-1:0] wait_head, wait_tail, wait_next;
   logic              wait_pop;
 
@@ -296,15 +302,13 @@ module access_check
       head_kind      <= wait_kind[wait_next];
       head_wait_slot <= wait_slot[wait_next];
       head_uplink    <= wait_uplink[wait_next];
-      head_age       <= now + 1'b1 - wait_start[wait_next];
+      head_start     <= wait_start[wait_next];
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
       head_uplink    <= req_uplink;
-      head_age       <= now + 1'b1 - req_loaded;
-    end else begin
-      head_age       <= head_age + 1'b1;
+      head_start     <= req_loaded;
     end
   end
 
@@ -378,12 +382,10 @@ module access_check
 
   always_ff @(posedge clk) begin
     if (dest_advance) begin
-      dest_age <= (source_ok_answer && rsp_slot == dest_next_slot)
-                  ? '0 : now + 1'b1 - slot_stamp[dest_next_slot];
+      dest_start <= (source_ok_answer && rsp_slot == dest_next_slot)
+                    ? now + 1'b1 : slot_stamp[dest_next_slot];
     end else if (source_ok_answer && rsp_slot == dest_slot) begin
-      dest_age <= '0;
-    end else begin
-      dest_age <= dest_age + 1'b1;
+      dest_start <= now + 1'b1;
     end
   end
 

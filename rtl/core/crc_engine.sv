@@ -98,7 +98,10 @@ module crc_engine (
     new_last_byte <= new_byte;
     new_half_crc  <= crc_byte(new_state, 8'd0) ^ byte_terms;
     if (new_pending)   new_crc   <= new_last_byte ? new_half_crc : new_state;
-    if (check_pending) check_crc <= check_state;
   end
+
+  // The check state takes no word after the last one until the next preset,
+  // so it is the result itself.
+  assign check_crc = check_state;
 
 endmodule

@@ -116,30 +116,37 @@ module editor
   end
 
   // ---- inserted words ------------------------------------------------------
-  logic [15:0] insert_word;
+  // The next inserted word waits in a register, so its select stays out of
+  // the CRC data terms and the emission select. insert_index names the word
+  // after it. Word 0 needs no frame field, and later words are selected well
+  // after the fields are taken at the second header word.
+  logic [15:0] insert_word, insert_select;
+  logic [4:0]  insert_at;
+
+  assign insert_at = (state == S_HEAD1) ? 5'd0 : insert_index;
 
   always_comb begin
-    insert_word = 16'h0000;
+    insert_select = 16'h0000;
     if (VARIANT == VARIANT_TUNNEL) begin
-      case (insert_index)
-        5'd0:    insert_word = cfg_peer_mac[47:32];
-        5'd1:    insert_word = cfg_peer_mac[31:16];
-        5'd2:    insert_word = cfg_peer_mac[15:0];
-        5'd3:    insert_word = cfg_local_mac[47:32];
-        5'd4:    insert_word = cfg_local_mac[31:16];
-        5'd5:    insert_word = cfg_local_mac[15:0];
-        5'd6:    insert_word = ETYPE_TUNNEL;
-        5'd7:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
-        5'd8:    insert_word = {5'd0, frame_ingress, 8'h00};
-        5'd9:    insert_word = {5'd0, frame_length - 11'd4};
-        default: insert_word = 16'h0000;
+      case (insert_at)
+        5'd0:    insert_select = cfg_peer_mac[47:32];
+        5'd1:    insert_select = cfg_peer_mac[31:16];
+        5'd2:    insert_select = cfg_peer_mac[15:0];
+        5'd3:    insert_select = cfg_local_mac[47:32];
+        5'd4:    insert_select = cfg_local_mac[31:16];
+        5'd5:    insert_select = cfg_local_mac[15:0];
+        5'd6:    insert_select = ETYPE_TUNNEL;
+        5'd7:    insert_select = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd8:    insert_select = {5'd0, frame_ingress, 8'h00};
+        5'd9:    insert_select = {5'd0, frame_length - 11'd4};
+        default: insert_select = 16'h0000;
       endcase
     end else begin
-      case (insert_index)
-        5'd0:    insert_word = ETYPE_TAG;
-        5'd1:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
-        5'd2:    insert_word = {5'd0, frame_ingress, 8'h00};
-        default: insert_word = 16'h0000;
+      case (insert_at)
+        5'd0:    insert_select = ETYPE_TAG;
+        5'd1:    insert_select = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd2:    insert_select = {5'd0, frame_ingress, 8'h00};
+        default: insert_select = 16'h0000;
       endcase
     end
   end
@@ -168,6 +175,10 @@ module editor
 
   assign insert_point      = (mode == M_INSERT) && (INSERT_AT != 0) &&
                              (word_index == 5'(INSERT_AT - 1));
+
+  always_ff @(posedge clk) begin
+    if (state == S_HEAD1 || insert_step) insert_word <= insert_select;
+  end
 
   // ---- CRC engines ---------------------------------------------------------
   // The new FCS covers every output word before the FCS, and the check
@@ -215,7 +226,6 @@ module editor
 
   // ---- frame sequencer -----------------------------------------------------
   logic        new_ready, check_ready, check_good;
-  logic [31:0] new_result;
   logic [7:0]  half_byte;
   logic [1:0]  fcs_index;
   logic [31:0] fcs;
@@ -223,7 +233,9 @@ module editor
 
   assign eg_ready  = !rst && space_ok &&
                      (state == S_HEAD0 || state == S_HEAD1 || state == S_BODY);
-  assign fcs       = (frame_bad || !check_good) ? new_result : ~new_result;
+  // Both CRC results hold until the next copy starts, which is after this
+  // copy's FCS has gone, so they need no copy of their own.
+  assign fcs       = (frame_bad || !check_good) ? new_crc : ~new_crc;
   assign fcs_step  = (state == S_END) && new_ready && check_ready && space_ok;
   assign fcs_final = payload_half ? (fcs_index == 2'd2) : (fcs_index == 2'd1);
 
@@ -239,7 +251,7 @@ module editor
       S_HEAD1: if (take) begin
         word_index   <= '0;
         words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
-        insert_index <= '0;
+        insert_index <= 5'd1;
         frame_bad   <= 1'b0;
         frame_ended <= 1'b0;
         mode       <= next_mode;
@@ -253,7 +265,7 @@ module editor
 
       S_INSERT: if (insert_step) begin
         insert_index <= insert_index + 5'd1;
-        if (insert_index == 5'(INSERT_WORDS - 1)) begin
+        if (insert_index == 5'(INSERT_WORDS)) begin
           if (frame_ended) state <= S_PAD;
           else             state <= S_BODY;
         end
@@ -314,7 +326,6 @@ module editor
     end
 
     if (body_step && is_half) half_byte <= body_word[15:8];
-    if (new_done)   new_result <= new_crc;
     if (check_done) check_good <= (check_crc == (payload_half ? odd_residue(RESIDUE) : RESIDUE));
 
     if (state != S_END)

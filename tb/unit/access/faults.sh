@@ -16,7 +16,7 @@ faults=(
   "no flood key :: s/VARIANT == VARIANT_TAG \&\& slot_flood\[dest_slot\]/1'b0/"
   "destination bound only in the register :: s/(dest_expired || blocked)/blocked/"
   "queue-full frames lost :: s/slot_late_after\[tail_slot - 1'b1\] + 1'b1/slot_late_after[tail_slot - 1'b1]/"
-  "bound restarted at the next frame :: s/? '0 : now + 1'b1 - slot_stamp\[dest_next_slot\];/? '0 : '0;/"
+  "bound restarted at the next frame :: s/? now + 1'b1 : slot_stamp\[dest_next_slot\];/? now + 1'b1 : now + 1'b1;/"
   "disabled ports kept in the mask :: s/ \& cfg_enable \&/ \&/"
 )
 
