@@ -130,8 +130,8 @@ On receive the MAC samples the bit at the SFD (section 11.2). A frame that
 starts while the port is disabled is discarded by the MAC, writes no RX FIFO
 entry and is counted nowhere, so the core never sees it. A frame whose SFD
 came before the port was disabled is received whole and judged like any
-other. The MAC keeps writing IDLE_STAMP entries, so the port's buckets stay
-in step with its receive clock. A frame already in progress when the port is
+other. The MAC keeps writing IDLE_STAMP entries between frames, so the
+port's buckets stay in step with its receive clock. A frame already in progress when the port is
 enabled is ignored until RX_DV falls.
 
 On transmit the core keeps copies away from the port in two places:

@@ -180,3 +180,148 @@ testbench has no such case.
   `-nowidelut` here: 1,113 against 907 COMB for the tunnel access check
   (156.7 MHz), and 1,729 against 1,655 for the tunnel shaper (127.7 MHz,
   seed 1). The flow was not changed.
+
+# Resets and size, second pass
+
+This pass took the reset off the data registers of the port units and the
+core register decode, and looked again at the access check and the editor,
+the two units furthest above their estimates. "Before" is commit 4fbb67e and
+"after" is commit fb79b5a. The disabled-port change of commit 29321f1 sits
+between them and adds one mask term to each unit. Sizes and Fmax come from
+the commands at the top of this record (flow synthesis, nextpnr 0.11 out of
+context at 125 MHz, static placer, seeds 1 and 2).
+
+## Reset loads
+
+core_rst drives 7,328 cell inputs in the tunnel core as synthesized alone
+(`synth_ecp5`, every input pin on the `core_rst` net counted from the JSON
+netlist), on general routing. Most registers of the port units held data
+behind a valid bit and were still cleared by it, and a reset in the same
+branch as the data also put `rst` into their enable logic. Each unit now
+resets only its state and valid bits, at the end of its clocked block, so
+the data registers carry neither a reset nor `rst` in their enable. The
+access check's time base runs free from a power-up value, because only
+differences of its stamps are used. The loads per copy are listed below, as
+input pins on `rst` with the flip-flops whose LSR is `rst` in parentheses.
+
+| Unit         | Tag before | Tag after | Tunnel before | Tunnel after |
+|--------------|------------|-----------|---------------|--------------|
+| rx_guard     | 39 (35)    | 5 (2)     | 39 (35)       | 5 (2)        |
+| parser       | 13 (12)    | 3 (3)     | 15 (14)       | 3 (3)        |
+| access_check | 197 (142)  | 56 (56)   | 198 (145)     | 56 (56)      |
+| editor       | 47 (23)    | 37 (23)   | 42 (23)       | 34 (23)      |
+| core_regs    | 8 (1)      | 3 (1)     | 8 (1)         | 3 (1)        |
+
+One port's four units fall from 294 to 98 loads in the tunnel variant. The
+whole tunnel core falls from 7,328 to 5,826 loads, and from 5,860 to 4,780
+flip-flops with `core_rst` on LSR. The rest is in the shaper and the
+crossbar, which this pass did not touch. The remaining loads of the editor
+are its state, the FIFO pointers, the CRC valid bits and the gating of
+`eg_ready` and `tx_valid`, which must refuse transfers in reset.
+
+## Size and timing
+
+| Unit   | Variant | Run    | LUT4  | CCU2C | DPR16X4 | FF  | COMB  | Fmax seed 1 | Fmax seed 2 |
+|--------|---------|--------|-------|-------|---------|-----|-------|-------------|-------------|
+| access | tag     | before | 739   | 52    | 51      | 259 | 1,187 | 155.50 MHz  | 154.80 MHz  |
+| access | tag     | after  | 632   | 34    | 51      | 259 | 1,032 | 167.06 MHz  | 152.51 MHz  |
+| access | tunnel  | before | 683   | 52    | 48      | 254 | 1,113 | 154.25 MHz  | 147.82 MHz  |
+| access | tunnel  | after  | 606   | 34    | 48      | 254 | 988   | 151.13 MHz  | 158.63 MHz  |
+| editor | tag     | before | 738   | 32    | 5       | 390 | 866   | 144.43 MHz  | 143.25 MHz  |
+| editor | tag     | after  | 773   | 32    | 5       | 337 | 901   | 153.80 MHz  | 150.65 MHz  |
+| editor | tunnel  | before | 1,048 | 37    | 5       | 400 | 1,190 | 139.35 MHz  | 129.65 MHz  |
+| editor | tunnel  | after  | 816   | 37    | 5       | 352 | 958   | 141.56 MHz  | 154.54 MHz  |
+
+LUT4 counts are from flow synthesis, which keeps wide LUTs, so they differ
+from the `-nowidelut` figures of the first pass. COMB is the packed
+TRELLIS_COMB count. The tunnel access check falls by 125 cells and the
+tunnel editor by 232, 357 per port and about 2,860 over eight ports. The
+tag editor grows by 35 cells. The worst paths after the change are listed
+below.
+
+    access tunnel  dest_start -> dest_start CE     2.05 ns logic, 4.57 ns routing
+    editor tunnel  fifo_count -> u_crc.word_terms  2.38 ns logic, 4.68 ns routing
+
+The other units whose resets changed were timed the same way after the
+change. rx_guard packs to 137 cells (283.61 and 282.65 MHz), the tag parser
+to 154 (165.02 and 163.99 MHz), the tunnel parser to 254 (149.75 and 153.82
+MHz) and core_regs to 240 (246.67 and 275.71 MHz). runs/ooc-parser.md gives
+118, 152 and 298 cells before, so rx_guard grew by 19 cells when its reset
+went. tie_core changed only by the `cfg_enable` connections and was not
+timed alone.
+
+## Access check, cause and fix
+
+Three ages were counters that reloaded from a subtraction: the age of the
+destination stage's source answer, the age of the request in the register
+and the age of the oldest awaited request. Each needed an adder for the
+reload, an incrementer and a three-way select. Each age is now the stamp of
+its start, and the age is the difference from the free-running time base.
+The arithmetic is modulo 4,096 as before, so every bound fires in the same
+cycle. The reload from the slot's stamp, which made the first access check
+miss timing (runs/ooc-parser.md), stays in front of a register, so the
+subtraction starts from `dest_start`. Four adders went, 18 CCU2C.
+
+## Editor, cause and fix
+
+The select of the inserted word (ten words in the tunnel variant, from the
+two MAC addresses and the frame's fields) fed both the CRC data terms and
+the TX entry select, and synthesis merged it into both. The next inserted
+word now waits in a register loaded at the second header word and at each
+inserted word, so both cones see one register. The select is indexed by a
+counter that runs one word ahead, so no adder sits in front of it. Word 0
+needs no frame field, and later words are selected long after the fields
+are taken. The check result was held in two registers of 32 bits and the
+new FCS in two more. Both CRC results hold until the next copy starts, so
+one register each was dropped (64 flip-flops).
+
+## Checks run
+
+| Check                                   | Tag                  | Tunnel               |
+|-----------------------------------------|----------------------|----------------------|
+| tb/unit/parser/run.sh (with rx_guard)   | 282 passed, 0 failed | 1,500 passed, 0 failed |
+| tb/unit/access/run.sh                   | 766 passed, 0 failed | 766 passed, 0 failed |
+| tb/unit/access/faults.sh                | 9 of 9 caught        | 8 of 9 caught        |
+| tb/unit/editor/run.sh (both variants)   | 32 passed, 0 failed  |                      |
+| tb/unit/editor/faults.sh                | 6 of 6 caught        |                      |
+| `make lint`, `make tb-icarus-x`         | clean, passed        | clean, passed        |
+
+The rx_guard bench gives 23 passed, 0 failed. On the tree of commit fb79b5a
+`make tb-ci` gives 23 passed, 0 failed, `make cdc` lists 531 (tag) and 533
+(tunnel) crossings with no error, and `make synth-ci-known` packs both
+variants: 72,879 logic cells for the tag variant and 73,207 for the tunnel
+variant, against 73,882 and 75,869 in the README's figures before this
+pass. Two faults moved with their
+lines and kept their operators: the access check's bound restart now
+replaces the slot stamp with `now + 1'b1`, and the editor's uncomplemented
+FCS now drops the inversion of `new_crc`. In the tunnel variant the
+flood-key fault still changes nothing, as recorded above.
+
+Each new unit was run against its version at commit 29321f1 every cycle on
+random stimulus in a comparison testbench outside the repository, with the
+same inputs to both. The access check was compared over 1,000,000 cycles
+with two seeds per variant (between 18,000 and 26,000 requests and about
+33,000 verdicts each, with late, lost and stray answers, refused requests,
+core resets and changes of `cfg_enable` and `cfg_uplink`). The editor was
+compared over 400,000 cycles with two seeds per variant (about 3,700 frames
+each, stalls on both sides, streams off their header, bad FCS, error flags,
+core resets and changes of role, enable and `port_down`). No comparison
+found a difference. The comparison does see a changed unit: an access check
+whose oldest request is timed from the wrong stamp gave 141,494
+differences. The bound-restart fault gave none in the comparison, which
+does not hold a destination request long enough, and is caught by the unit
+bench.
+
+## Not met or not checked
+
+* The estimates are not reached: the tunnel access check packs to 988 cells
+  against 700, and the tunnel editor to 958 against 900.
+* Flow synthesis keeps wide LUTs. With `-nowidelut` the same units take
+  431 LUT4 (access check) and 724 LUT4 (editor) in the tunnel variant
+  against 606 and 816. The flow was not changed here, and neither timing
+  nor packing was run with that option.
+* The tag editor grew by 35 cells and rx_guard by 19. Both follow from
+  synthesis of the same logic without the reset, and other forms of
+  rx_guard tried here took more.
+* Hold timing, the locked shell and the routes into the core were not
+  checked, because these are out-of-context runs of single units.
