@@ -316,10 +316,11 @@ bench.
 
 * The estimates are not reached: the tunnel access check packs to 988 cells
   against 700, and the tunnel editor to 958 against 900.
-* Flow synthesis keeps wide LUTs. With `-nowidelut` the same units take
-  431 LUT4 (access check) and 724 LUT4 (editor) in the tunnel variant
-  against 606 and 816. The flow was not changed here, and neither timing
-  nor packing was run with that option.
+* Flow synthesis keeps wide LUTs. Synthesized with `-nowidelut` and run
+  out of context the same way, the tunnel access check packs to 813 cells
+  (149.72 and 155.69 MHz) and the tunnel editor to 866 (136.46 and 129.25
+  MHz), against 988 and 958. The flow was not changed here, and the whole
+  design was not built with that option.
 * The tag editor grew by 35 cells and rx_guard by 19. Both follow from
   synthesis of the same logic without the reset, and other forms of
   rx_guard tried here took more.
