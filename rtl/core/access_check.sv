@@ -15,6 +15,7 @@ module access_check
   input  hdr_t       hdr,
   input  logic       hdr_valid,
   input  logic [7:0] cfg_uplink,
+  input  logic [7:0] cfg_enable,
 
   output lk_req_t    lk_req,
   output logic       lk_req_valid,
@@ -76,12 +77,14 @@ module access_check
     endcase
   endfunction
 
+  // Every age is kept as the stamp of its start and taken as a difference
+  // from now, so the time base runs free and no age needs a counter. Its
+  // initial value only keeps simulation defined.
   stamp_t now;
 
-  always_ff @(posedge clk) begin
-    if (rst) now <= '0;
-    else     now <= now + 1'b1;
-  end
+  initial now = '0;
+
+  always_ff @(posedge clk) now <= now + 1'b1;
 
   // ---- frame slots ----------------------------------------------------------------
   // Frames stay in order from header to verdict. The source stage, the
@@ -154,6 +157,10 @@ module access_check
   logic   source_skip, source_fail, dest_skip, dest_fail;
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
+  stamp_t req_start, dest_start;
+
+  assign req_age  = now - req_start;
+  assign dest_age = now - dest_start;
   logic   req_dest_bound, req_uplink;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
@@ -198,44 +205,43 @@ module access_check
   assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
                        ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
+  // The request fields lie behind lk_req_valid and take no reset.
   always_ff @(posedge clk) begin
+    if (req_accept || req_expire) lk_req_valid <= 1'b0;
+
+    // A request the shell does not take in time is withdrawn, and later
+    // frames fail at once until the shell shows ready again.
+    if (req_expire)        blocked <= 1'b1;
+    else if (lk_req_ready) blocked <= 1'b0;
+
+    if (load_dest || load_source) begin
+      lk_req_valid   <= 1'b1;
+      seq_next       <= seq_next + 1'b1;
+      // a server's destination request is timed from its source answer
+      req_start      <= (load_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
+      req_dest_bound <= load_dest && !slot_uplink[dest_slot];
+      req_slot       <= load_dest ? dest_slot : source_slot;
+      req_uplink     <= load_dest && slot_uplink[dest_slot];
+      lk_req.seq     <= seq_next;
+      if (load_dest) begin
+        lk_req.kind       <= 1'b1;
+        lk_req.use_active <= slot_uplink[dest_slot];
+        lk_req.gen        <= dest_gen;
+        lk_req.tenant     <= dest_tenant;
+        {lk_req.bucket, lk_req.key} <= split(dest_key);
+      end else begin
+        lk_req.kind       <= 1'b0;
+        lk_req.use_active <= 1'b0;
+        lk_req.gen        <= 1'b0;
+        lk_req.tenant     <= '0;
+        {lk_req.bucket, lk_req.key} <= split(K'(source_key_mem[source_slot]));
+      end
+    end
+
     if (rst) begin
       lk_req_valid <= 1'b0;
-      lk_req       <= '0;
       seq_next     <= '0;
       blocked      <= 1'b0;
-    end else begin
-      if (req_accept || req_expire) lk_req_valid <= 1'b0;
-      req_age <= req_age + 1'b1;
-
-      // A request the shell does not take in time is withdrawn, and later
-      // frames fail at once until the shell shows ready again.
-      if (req_expire)        blocked <= 1'b1;
-      else if (lk_req_ready) blocked <= 1'b0;
-
-      if (load_dest || load_source) begin
-        lk_req_valid   <= 1'b1;
-        seq_next       <= seq_next + 1'b1;
-        // a server's destination request is timed from its source answer
-        req_age        <= (load_dest && !slot_uplink[dest_slot]) ? dest_age + 1'b1 : '0;
-        req_dest_bound <= load_dest && !slot_uplink[dest_slot];
-        req_slot       <= load_dest ? dest_slot : source_slot;
-        req_uplink     <= load_dest && slot_uplink[dest_slot];
-        lk_req.seq     <= seq_next;
-        if (load_dest) begin
-          lk_req.kind       <= 1'b1;
-          lk_req.use_active <= slot_uplink[dest_slot];
-          lk_req.gen        <= dest_gen;
-          lk_req.tenant     <= dest_tenant;
-          {lk_req.bucket, lk_req.key} <= split(dest_key);
-        end else begin
-          lk_req.kind       <= 1'b0;
-          lk_req.use_active <= 1'b0;
-          lk_req.gen        <= 1'b0;
-          lk_req.tenant     <= '0;
-          {lk_req.bucket, lk_req.key} <= split(K'(source_key_mem[source_slot]));
-        end
-      end
     end
   end
 
@@ -245,7 +251,9 @@ module access_check
   logic [SLOT_W-1:0] wait_slot   [LK_OUTSTANDING];
   logic              wait_uplink [LK_OUTSTANDING];
   stamp_t            wait_start  [LK_OUTSTANDING];
-  stamp_t            req_loaded, head_age;
+  stamp_t            req_loaded, head_age, head_start;
+
+  assign head_age = now - head_start;
   logic [WAIT_W-1:0] wait_head, wait_tail, wait_next;
   logic              wait_pop;
 
@@ -294,15 +302,13 @@ module access_check
       head_kind      <= wait_kind[wait_next];
       head_wait_slot <= wait_slot[wait_next];
       head_uplink    <= wait_uplink[wait_next];
-      head_age       <= now + 1'b1 - wait_start[wait_next];
+      head_start     <= wait_start[wait_next];
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
       head_uplink    <= req_uplink;
-      head_age       <= now + 1'b1 - req_loaded;
-    end else begin
-      head_age       <= head_age + 1'b1;
+      head_start     <= req_loaded;
     end
   end
 
@@ -315,7 +321,7 @@ module access_check
   assign rsp_slot   = head_wait_slot;
   assign rsp_tenant = lk_rsp.way[WAY_TENANT_LO +: TENANT_W];
   assign rsp_mask   = lk_rsp.way[WAY_MASK_LO +: 8];
-  assign rsp_egress = rsp_mask & ~(8'd1 << PORT) &
+  assign rsp_egress = rsp_mask & ~(8'd1 << PORT) & cfg_enable &
                       (head_uplink ? ~cfg_uplink : 8'hFF);
 
   // A tenant outside the core is passed on, and the shaper treats it as none.
@@ -337,29 +343,31 @@ module access_check
   // ---- slot flags --------------------------------------------------------------------
   // A slot is resolved once: by its record, by a failed bound, or by the
   // answer that settles it.
+  // Only the resolved flags are reset. The others are written when a record
+  // takes the slot.
   always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if ((source_fail && source_slot == SLOT_W'(i)) ||
+          (dest_fail && dest_slot == SLOT_W'(i)) ||
+          (req_expire && req_slot == SLOT_W'(i)) ||
+          (wait_timeout && rsp_slot == SLOT_W'(i))) begin
+        slot_resolved[i] <= 1'b1;
+        slot_late[i]     <= 1'b1;
+      end
+      if (rsp_match && rsp_slot == SLOT_W'(i)) begin
+        if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
+        if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
+      end
+      if (push && tail_slot == SLOT_W'(i)) begin
+        slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+        slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
+        slot_late[i]      <= 1'b0;
+        slot_source_ok[i] <= 1'b0;
+      end
+    end
+
     if (rst) begin
       for (int i = 0; i < SLOTS; i++) slot_resolved[i] <= 1'b1;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if ((source_fail && source_slot == SLOT_W'(i)) ||
-            (dest_fail && dest_slot == SLOT_W'(i)) ||
-            (req_expire && req_slot == SLOT_W'(i)) ||
-            (wait_timeout && rsp_slot == SLOT_W'(i))) begin
-          slot_resolved[i] <= 1'b1;
-          slot_late[i]     <= 1'b1;
-        end
-        if (rsp_match && rsp_slot == SLOT_W'(i)) begin
-          if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
-          if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
-        end
-        if (push && tail_slot == SLOT_W'(i)) begin
-          slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
-          slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
-          slot_late[i]      <= 1'b0;
-          slot_source_ok[i] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -374,12 +382,10 @@ module access_check
 
   always_ff @(posedge clk) begin
     if (dest_advance) begin
-      dest_age <= (source_ok_answer && rsp_slot == dest_next_slot)
-                  ? '0 : now + 1'b1 - slot_stamp[dest_next_slot];
+      dest_start <= (source_ok_answer && rsp_slot == dest_next_slot)
+                    ? now + 1'b1 : slot_stamp[dest_next_slot];
     end else if (source_ok_answer && rsp_slot == dest_slot) begin
-      dest_age <= '0;
-    end else begin
-      dest_age <= dest_age + 1'b1;
+      dest_start <= now + 1'b1;
     end
   end
 
@@ -427,12 +433,7 @@ module access_check
                        head_routed                      ? R_NONE : R_NO_ROUTE;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      head          <= '0;
-      late_pending  <= '0;
-      verdict_valid <= 1'b0;
-      verdict       <= '0;
-    end else if (out_free) begin
+    if (out_free) begin
       verdict_valid <= 1'b0;
       if (late_pending != '0) begin
         verdict_valid       <= 1'b1;
@@ -452,6 +453,12 @@ module access_check
         late_pending         <= slot_late_after[head_slot];
         head                 <= head + 1'b1;
       end
+    end
+
+    if (rst) begin
+      head          <= '0;
+      late_pending  <= '0;
+      verdict_valid <= 1'b0;
     end
   end
 
