@@ -31,13 +31,17 @@ module mac_counters (
 );
 
   // ---- receive counters ----------------------------------------------------
-  // The counters of each domain share one 32-bit adder and a 4 x 32 LUT RAM.
+  // The counters of each domain share one 32-bit adder and a LUT RAM.
   // An event marks its counters due. A due counter is read and registered
   // with its increment, and the sum is written back in the next cycle, so a
   // pick is made at most every second cycle and never reads a word that is
   // being written. A word reads as zero until it is first written after a
   // reset, because the RAM itself is not cleared.
-  logic [31:0] rx_table [0:3];
+  //
+  // The RAM is addressed with the 2-bit index repeated, so words 0, 5, 10
+  // and 15 are used. The upper address pins then take the index instead of
+  // the constant-zero net, which has no tie-off at a LUT RAM address.
+  logic [31:0] rx_table [0:15];
   logic [3:0]  rx_due, rx_written;
   logic [10:0] rx_length_held;
   logic [1:0]  rx_pick, rx_read_index, rx_sel_at_rx, rx_index_q;
@@ -53,35 +57,35 @@ module mac_counters (
 
   assign rx_pick_now   = |rx_due && !rx_pulse && !rx_write_q;
   assign rx_read_index = rx_pulse ? rx_sel_at_rx : rx_pick;
-  assign rx_word       = rx_written[rx_read_index] ? rx_table[rx_read_index] : '0;
+  assign rx_word       = rx_written[rx_read_index] ? rx_table[{rx_read_index, rx_read_index}] : '0;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_write_q) rx_table[rx_index_q] <= rx_word_q + 32'(rx_step_q);
+    if (rx_write_q) rx_table[{rx_index_q, rx_index_q}] <= rx_word_q + 32'(rx_step_q);
+  end
+
+  // ---- pick registers ------------------------------------------------------
+  always_ff @(posedge rx_clk) begin
+    if (rx_frame) rx_length_held <= rx_length;
+    if (rx_pick_now) begin
+      rx_index_q <= rx_pick;
+      rx_word_q  <= rx_word;
+      rx_step_q  <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
+    end
   end
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      rx_due         <= '0;
-      rx_written     <= '0;
-      rx_length_held <= '0;
-      rx_write_q     <= 1'b0;
-      rx_index_q     <= '0;
-      rx_word_q      <= '0;
-      rx_step_q      <= '0;
+      rx_due     <= '0;
+      rx_written <= '0;
+      rx_write_q <= 1'b0;
     end else begin
       rx_write_q <= rx_pick_now;
-      if (rx_pick_now) begin
-        rx_due[rx_pick] <= 1'b0;
-        rx_index_q      <= rx_pick;
-        rx_word_q       <= rx_word;
-        rx_step_q       <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
-      end
+      if (rx_pick_now) rx_due[rx_pick] <= 1'b0;
       if (rx_write_q) rx_written[rx_index_q] <= 1'b1;
 
       if (rx_frame) begin
-        rx_due[0]      <= 1'b1;
-        rx_due[1]      <= 1'b1;
-        rx_length_held <= rx_length;
+        rx_due[0] <= 1'b1;
+        rx_due[1] <= 1'b1;
       end
       if (rx_frame && rx_bad) rx_due[2] <= 1'b1;
       if (rx_drop)            rx_due[3] <= 1'b1;
@@ -89,7 +93,7 @@ module mac_counters (
   end
 
   // ---- transmit counters ---------------------------------------------------
-  logic [31:0] tx_table [0:3];
+  logic [31:0] tx_table [0:15];
   logic [3:0]  tx_due, tx_written;
   logic [15:0] tx_length_held;
   logic [1:0]  tx_pick, tx_read_index, tx_sel_at_tx, tx_index_q;
@@ -105,35 +109,35 @@ module mac_counters (
 
   assign tx_pick_now   = |tx_due && !tx_pulse && !tx_write_q;
   assign tx_read_index = tx_pulse ? tx_sel_at_tx : tx_pick;
-  assign tx_word       = tx_written[tx_read_index] ? tx_table[tx_read_index] : '0;
+  assign tx_word       = tx_written[tx_read_index] ? tx_table[{tx_read_index, tx_read_index}] : '0;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_write_q) tx_table[tx_index_q] <= tx_word_q + 32'(tx_step_q);
+    if (tx_write_q) tx_table[{tx_index_q, tx_index_q}] <= tx_word_q + 32'(tx_step_q);
+  end
+
+  // ---- pick registers ------------------------------------------------------
+  always_ff @(posedge tx_clk) begin
+    if (tx_frame) tx_length_held <= tx_length;
+    if (tx_pick_now) begin
+      tx_index_q <= tx_pick;
+      tx_word_q  <= tx_word;
+      tx_step_q  <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
+    end
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
-      tx_due         <= '0;
-      tx_written     <= '0;
-      tx_length_held <= '0;
-      tx_write_q     <= 1'b0;
-      tx_index_q     <= '0;
-      tx_word_q      <= '0;
-      tx_step_q      <= '0;
+      tx_due     <= '0;
+      tx_written <= '0;
+      tx_write_q <= 1'b0;
     end else begin
       tx_write_q <= tx_pick_now;
-      if (tx_pick_now) begin
-        tx_due[tx_pick] <= 1'b0;
-        tx_index_q      <= tx_pick;
-        tx_word_q       <= tx_word;
-        tx_step_q       <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
-      end
+      if (tx_pick_now) tx_due[tx_pick] <= 1'b0;
       if (tx_write_q) tx_written[tx_index_q] <= 1'b1;
 
       if (tx_frame) begin
-        tx_due[0]      <= 1'b1;
-        tx_due[1]      <= 1'b1;
-        tx_length_held <= tx_length;
+        tx_due[0] <= 1'b1;
+        tx_due[1] <= 1'b1;
       end
       if (tx_underrun) tx_due[2] <= 1'b1;
     end

@@ -71,9 +71,13 @@ module rgmii_mac (
       .DIRECTION(delay_direction), .Z(rx_delayed[i]),
       /* verilator lint_off PINCONNECTEMPTY */ .CFLAG() /* verilator lint_on PINCONNECTEMPTY */);
 
+    // RST is left open, so nextpnr ties the I/O cell's reset inside the cell
+    // (LSRIMUX 0) instead of routing the constant-zero net to it.
+    /* verilator lint_off PINCONNECTEMPTY */
     IDDRX1F u_iddr (
-      .D(rx_delayed[i]), .SCLK(rx_clk), .RST(1'b0),
+      .D(rx_delayed[i]), .SCLK(rx_clk), .RST(),
       .Q0(rx_rise[i]), .Q1(rx_fall[i]));
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   logic       rx_dv, rx_er;
@@ -161,8 +165,10 @@ module rgmii_mac (
   assign tx_fall = {1'b0, tx_en ^ tx_er, tx_byte[7:4]};
 
   for (genvar i = 0; i < 6; i++) begin : g_tx_pin
+    /* verilator lint_off PINCONNECTEMPTY */
     ODDRX1F u_oddr (
-      .SCLK(tx_clk), .RST(1'b0), .D0(tx_rise[i]), .D1(tx_fall[i]), .Q(tx_pins[i]));
+      .SCLK(tx_clk), .RST(), .D0(tx_rise[i]), .D1(tx_fall[i]), .Q(tx_pins[i]));
+    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   assign rgmii_txd    = tx_pins[3:0];
