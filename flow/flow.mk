@@ -39,7 +39,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-diag ooc FORCE
+        flow-release flow-compare flow-seeds flow-rx-window flow-diag ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -130,11 +130,11 @@ $(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
 
 # ---- packing for the device --------------------------------------------------------
 $(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
-	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) --text "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py --text "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
-	    --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
+	    --pre-pack flow/reset_globals.py --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
 	    || { tail -20 $(@D)/pack.out; exit 1; }
 	python3 flow/report.py utilisation $(@D)/report.json > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -154,13 +154,14 @@ $(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
 
 $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
-	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
+	    flow/reset_globals.py flow/route_globals.py --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $@.new
 	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
-	    --placer static --router router2 --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+	    --placer static --router router2 --threads 1 --pre-pack flow/reset_globals.py \
+	    --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
@@ -188,13 +189,19 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
-	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
+	    flow/clock_entry.py \
+	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
-	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt $$@ $$@.new
+	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
+	    $$(@D)/clock_entry.json $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
+	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
-	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
+	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
+	    --post-route flow/clock_entry.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
@@ -219,6 +226,12 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
 	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
 
+# Ports 6 and 7 reach their DCCA over general routing, which each variant
+# routes again, so both variants must sample inside the receive window with
+# one DELAYF setting per port.
+flow-rx-window: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	python3 flow/rx_window.py $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/clock_entry.json)
+
 $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
 
@@ -232,7 +245,7 @@ flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
 flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
               $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
-              flow-compare flow-seeds
+              flow-compare flow-seeds flow-rx-window
 
 # ---- diagnostics of one placement ---------------------------------------------------
 # make flow-diag DIAG=tunnel/seed-1 [DIAG_ITERATION=6] [FLOW_THREADS=n]
@@ -246,7 +259,8 @@ FLOW_DIAG_DIR  := $(FLOW_OUT)/$(DIAG)/diag
 FLOW_DIAG_RUN   = env FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json \
                   VARIANT_PLACEMENT=$(FLOW_OUT)/$(DIAG)/placement.json LONG_ARCS_OUT=$(FLOW_DIAG_DIR)/long_arcs.txt \
                   $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(firstword $(subst /, ,$(DIAG)))/merged/merged.json \
-                  --lpf $(FLOW_LPF) --placer heap --pre-place flow/lock_placement.py --router router2
+                  --lpf $(FLOW_LPF) --placer heap --pre-pack flow/reset_globals.py --pre-place flow/lock_placement.py \
+                  --router router2
 
 flow-diag: $(FLOW_OUT)/$(DIAG)/placement.json
 	rm -rf $(FLOW_DIAG_DIR); mkdir -p $(FLOW_DIAG_DIR)

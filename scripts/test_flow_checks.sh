@@ -75,6 +75,37 @@ else
     failures=$((failures + 1))
 fi
 
+# The receive window: one DELAYF setting per port must serve both variants.
+# Port 6 routed 1.49 ns apart in the two variants leaves both outside.
+WINDOW=$CASES/rx_window
+if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/tunnel_near.json \
+       > "$WORK/rx-near.log" 2>&1 && grep -q "every sample point inside the window" "$WORK/rx-near.log"; then
+    echo "PASS  rx_window: routes 0.15 ns apart sample inside the window"
+else
+    cat "$WORK/rx-near.log"
+    echo "FAIL  rx_window: routes 0.15 ns apart were rejected"
+    failures=$((failures + 1))
+fi
+if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/tunnel_far.json \
+       > "$WORK/rx-far.log" 2>&1; then
+    cat "$WORK/rx-far.log"
+    echo "FAIL  rx_window: routes 1.49 ns apart were accepted"
+    failures=$((failures + 1))
+elif grep -q "rgmii_rxc\[6\] *tunnel .*OUTSIDE" "$WORK/rx-far.log"; then
+    echo "PASS  rx_window: routes 1.49 ns apart fail"
+else
+    cat "$WORK/rx-far.log"
+    echo "FAIL  rx_window: unexpected failure"
+    failures=$((failures + 1))
+fi
+if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/missing.json \
+       > "$WORK/rx-missing.log" 2>&1; then
+    echo "FAIL  rx_window: a missing run was accepted"
+    failures=$((failures + 1))
+else
+    echo "PASS  rx_window: a missing run fails"
+fi
+
 if [ $failures -ne 0 ]; then
     echo "test_flow_checks: $failures failures"
     exit 1
