@@ -38,7 +38,18 @@ module async_fifo #(
   reset_sync u_rd_hold (.clk(rd_clk), .rst_in(rd_rst_any), .rst_out(rd_hold));
 
   // ---- storage -------------------------------------------------------------
-  logic [WIDTH-1:0] mem [DEPTH];
+  // A LUT RAM holds 16 words. A shallower FIFO repeats its index into the
+  // upper address bits, so those pins take a routed signal instead of the
+  // constant-zero net, which has no tie-off at a LUT RAM address.
+  localparam int ADDRESS_BITS = (DEPTH_LOG2 < 4) ? 4 : DEPTH_LOG2;
+
+  logic [WIDTH-1:0] mem [1 << ADDRESS_BITS];
+
+  function automatic logic [ADDRESS_BITS-1:0] address_of(logic [DEPTH_LOG2-1:0] index);
+    logic [ADDRESS_BITS-1:0] address;
+    for (int i = 0; i < ADDRESS_BITS; i++) address[i] = index[i % DEPTH_LOG2];
+    return address;
+  endfunction
 
   function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] b);
     return b ^ (b >> 1);
@@ -77,7 +88,7 @@ module async_fifo #(
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_fire) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    if (wr_fire) mem[address_of(wr_bin[DEPTH_LOG2-1:0])] <= wr_data;
   end
 
   always_ff @(posedge wr_clk or posedge wr_hold) begin
@@ -100,7 +111,7 @@ module async_fifo #(
   assign load         = mem_has_data && (!rd_valid || rd_ready);
 
   always_ff @(posedge rd_clk) begin
-    if (load) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+    if (load) rd_data <= mem[address_of(rd_bin[DEPTH_LOG2-1:0])];
   end
 
   always_ff @(posedge rd_clk or posedge rd_hold) begin
