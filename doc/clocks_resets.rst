@@ -72,9 +72,9 @@ differs from this table.
 Every clock is carried on the primary clock network through a DCCA. No edge
 clock is used, because the RGMII and SRAM I/O cells are X1 gearing
 (IDDRX1F, ODDRX1F), which take the primary clock. The fabric has 16 primary
-clock lines into every tile, and the design uses 14 of them. The entry of
-each clock is listed below, with the pad-to-DCCA route of the probe run
-recorded in ``runs/cdc-check.md``.
+clock lines into every tile. The 14 clocks use 14 of them and two resets use
+the other two (section 2.1). The entry of each clock is listed below, with
+the pad-to-DCCA route of the probe run recorded in ``runs/cdc-check.md``.
 
 =====================  ==========================================  ==============
 Clock                  Entry                                       Pad to DCCA
@@ -94,6 +94,31 @@ budget therefore treats the insertion delay of the primary network as an
 assumed figure. Note that the general-routing entry of ports 6 and 7 is
 routed again in every place and route, because the shell lock fixes cells
 and not routes, so its delay can differ between the two variants.
+
+The lines are assigned as listed below. nextpnr-ecp5 0.11 gives a global
+that feeds anything but a slice clock or LUT RAM write clock (a block RAM
+clock, a PLL input, an LSR) only lines 0 to 7. The receive clocks clock
+block RAMs and take lines 0 to 7, so nextpnr leaves ``core_clk``,
+``tx_clk`` and the reference unrouted, and its router skips every global,
+with no error. The runs of ``runs/2026-12-21-first-pnr.md`` and
+``runs/2026-12-21-shell-placement.md`` have those three clocks unrouted.
+``flow/route_globals.py`` now routes every open DCCA net after the router
+and stops the run if any load stays open (``flow/README.rst`` section 4).
+
+=========================================  ==========  =========================
+Net                                        Line        Routed by
+=========================================  ==========  =========================
+``rx_clk[0..7]``                           0 to 7      nextpnr
+``sram_rd_clk``, ``host_clk``,             8, 9, 10    nextpnr
+``sram_clk``
+``core_rst``, ``host_rst`` LSR loads       15, 14      ``route_globals.py``
+``core_clk``, ``tx_clk``, reference        13, 12, 11  ``route_globals.py``
+=========================================  ==========  =========================
+
+The order in which nextpnr takes its lines comes from its cell order, so the
+table is that of the shell placement of ``runs/2026-12-22-shell-reset.md``,
+and each run prints its own assignment. An LSR input can take a global only
+from lines 4 to 8, 14 and 15, so the reset nets are routed first.
 
 Three outputs look like clocks at the pins but are data inside the device.
 TXC and the SRAM clock leave through ODDRX1F cells driven with constant
@@ -128,7 +153,23 @@ domain for as long as it is set. The supervisor holds a port after 32 quiet
 toggles. An SRAM-domain reset requested by SOFT_RESET is taken between
 bursts, after ``quiesce_ack`` or after 64 ``host_clk`` cycles (1.28 us).
 
-2.1 Reset of one domain
+2.1 Distribution
+~~~~~~~~~~~~~~~~
+
+``core_rst`` reaches about 7,400 loads across the device and ``host_rst``
+about 2,900, each from one register in the clock and reset unit. The flow
+puts every LSR load of these two nets on a global line through a DCCA at a
+fixed bottom BEL (``flow/reset_globals.py``, BDCC0 and BDCC1), and their LUT,
+CE and data loads stay on general routing. The loads of each net and the
+routed delay from the register to its DCCA are printed by every run. The
+release of either reset then reaches its loads one primary-network insertion
+(about 2 ns, assumed) after the DCCA, which nextpnr does not time, so the
+release path has that much less margin than reported. The other resets
+stay on general routing, because ``sram_rst`` (about 680 loads) lies in the
+bottom region and each port's receive and transmit resets are made again in
+the port's own MAC.
+
+2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The effect of each reset taken alone is listed below. A PLL lock loss is
@@ -183,7 +224,7 @@ start of frame without reconfiguration. After an SRAM-domain release the
 register file sends LOAD_ACTIVE first, and ``lk_req_ready`` stays low until
 the mirror has been reloaded and the hold-off has passed.
 
-2.2 Boundaries in reset
+2.3 Boundaries in reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port accepts a transfer while the logic behind it is in reset. Each

@@ -105,10 +105,17 @@ read, and the centre of the error-free range is kept. That range should be
 about 55 steps wide. A range cut off at step 127 means that ``G`` is above
 the centred figure of the table. A port with no error-free setting has ``G``
 above the last column, where the sample falls into the next half cycle,
-which the MAC does not support. The general-routing entry of ports 6 and 7
-is routed again for each variant, so its routed delay must be compared
-between the two variants, and the sweep repeated when it moves by more than
-0.1 ns (4 steps).
+which the MAC does not support.
+
+The general-routing entry of ports 6 and 7 is routed again in each variant,
+so ``c`` can differ between them while one setting per port must serve
+both. ``make flow-rx-window`` reads the routed ``c`` of every port from both
+variants' committed seed, centres one setting per port on their mean and
+fails when either variant's sample point falls outside the window above
+(``flow/README.rst`` section 4.2). The check passes while the two variants'
+``c`` differ by less than the window's 1.37 ns less one step, and the sweep
+on the board is repeated when a new run moves ``c`` by more than 0.1 ns
+(4 steps). No variant run has been made with the check yet.
 
 3. RGMII Transmit
 -----------------

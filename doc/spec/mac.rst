@@ -174,9 +174,11 @@ byte times of preamble cover the difference.
 11.5 Counters
 -------------
 
-Counters 0 to 6 of section 8.3 are held in a 4 x 32 distributed RAM per
+Counters 0 to 6 of section 8.3 are held in a 16 x 32 distributed RAM per
 clock domain with one 32-bit adder, updated by a read-modify-write at most
-every second cycle. A per-word written bit makes a word read zero after its
+every second cycle. The 2-bit counter index is repeated to form the 4-bit
+address, so words 0, 5, 10 and 15 are used and no address pin is tied to a
+constant. A per-word written bit makes a word read zero after its
 domain's reset. Receive counters live in ``rx_clk`` and are cleared by a receive reset, transmit
 counters live in ``tx_clk`` and are cleared by a transmit reset, and
 LOST_CLOCK lives in ``host_clk`` and is cleared only by a host reset. A
