@@ -63,29 +63,29 @@ module mac_counters (
     if (rx_write_q) rx_table[{rx_index_q, rx_index_q}] <= rx_word_q + 32'(rx_step_q);
   end
 
-  // ---- pick registers ------------------------------------------------------
-  always_ff @(posedge rx_clk) begin
-    if (rx_frame) rx_length_held <= rx_length;
-    if (rx_pick_now) begin
-      rx_index_q <= rx_pick;
-      rx_word_q  <= rx_word;
-      rx_step_q  <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
-    end
-  end
-
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      rx_due     <= '0;
-      rx_written <= '0;
-      rx_write_q <= 1'b0;
+      rx_due         <= '0;
+      rx_written     <= '0;
+      rx_length_held <= '0;
+      rx_write_q     <= 1'b0;
+      rx_index_q     <= '0;
+      rx_word_q      <= '0;
+      rx_step_q      <= '0;
     end else begin
       rx_write_q <= rx_pick_now;
-      if (rx_pick_now) rx_due[rx_pick] <= 1'b0;
+      if (rx_pick_now) begin
+        rx_due[rx_pick] <= 1'b0;
+        rx_index_q      <= rx_pick;
+        rx_word_q       <= rx_word;
+        rx_step_q       <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
+      end
       if (rx_write_q) rx_written[rx_index_q] <= 1'b1;
 
       if (rx_frame) begin
-        rx_due[0] <= 1'b1;
-        rx_due[1] <= 1'b1;
+        rx_due[0]      <= 1'b1;
+        rx_due[1]      <= 1'b1;
+        rx_length_held <= rx_length;
       end
       if (rx_frame && rx_bad) rx_due[2] <= 1'b1;
       if (rx_drop)            rx_due[3] <= 1'b1;
@@ -115,29 +115,29 @@ module mac_counters (
     if (tx_write_q) tx_table[{tx_index_q, tx_index_q}] <= tx_word_q + 32'(tx_step_q);
   end
 
-  // ---- pick registers ------------------------------------------------------
-  always_ff @(posedge tx_clk) begin
-    if (tx_frame) tx_length_held <= tx_length;
-    if (tx_pick_now) begin
-      tx_index_q <= tx_pick;
-      tx_word_q  <= tx_word;
-      tx_step_q  <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
-    end
-  end
-
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
-      tx_due     <= '0;
-      tx_written <= '0;
-      tx_write_q <= 1'b0;
+      tx_due         <= '0;
+      tx_written     <= '0;
+      tx_length_held <= '0;
+      tx_write_q     <= 1'b0;
+      tx_index_q     <= '0;
+      tx_word_q      <= '0;
+      tx_step_q      <= '0;
     end else begin
       tx_write_q <= tx_pick_now;
-      if (tx_pick_now) tx_due[tx_pick] <= 1'b0;
+      if (tx_pick_now) begin
+        tx_due[tx_pick] <= 1'b0;
+        tx_index_q      <= tx_pick;
+        tx_word_q       <= tx_word;
+        tx_step_q       <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
+      end
       if (tx_write_q) tx_written[tx_index_q] <= 1'b1;
 
       if (tx_frame) begin
-        tx_due[0] <= 1'b1;
-        tx_due[1] <= 1'b1;
+        tx_due[0]      <= 1'b1;
+        tx_due[1]      <= 1'b1;
+        tx_length_held <= tx_length;
       end
       if (tx_underrun) tx_due[2] <= 1'b1;
     end
