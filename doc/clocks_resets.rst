@@ -111,8 +111,8 @@ Net                                        Line        Routed by
 ``rx_clk[0..7]``                           0 to 7      nextpnr
 ``sram_rd_clk``, ``host_clk``,             8, 9, 10    nextpnr
 ``sram_clk``
-``core_rst``, ``host_rst`` LSR loads       15, 14      ``route_globals.py``
-``core_clk``, ``tx_clk``, reference        13, 12, 11  ``route_globals.py``
+``host_rst``, ``core_rst`` LSR loads       15, 14      ``route_globals.py``
+``tx_clk``, ``core_clk``, reference        13, 12, 11  ``route_globals.py``
 =========================================  ==========  =========================
 
 The order in which nextpnr takes its lines comes from its cell order, so the
