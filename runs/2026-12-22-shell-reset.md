@@ -137,6 +137,13 @@ timing is that of the shell placements D and H.
 | DCCA cells, shell placement | 14 | 16 |
 | TRELLIS_COMB, shell placement | 20,712 | 20,944 |
 
+The repeated counter index costs 232 logic cells (tunnel variant packed
+by `make flow-ci`: 76,101 TRELLIS_COMB against 75,869 in run 8). In the
+shell netlist each MAC's counters map to 256 LUT4, 56 PFUMX and 16
+L6MUX21 against 230, 44 and 4, so yosys builds the read of the 16-word
+RAM with wider muxes. In exchange 1,280 constant loads in the side regions
+are gone, each of them a route from the one constant driver.
+
 The timing of the shell placements, from `timing.txt` of runs D and H, is
 listed below. H exited with status 0, no hold violation was reported, and
 `scripts/cdc_check.py --timing` found the 58 clock pairs within their
