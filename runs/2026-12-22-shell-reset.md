@@ -137,11 +137,11 @@ timing is that of the shell placements D and H.
 | DCCA cells, shell placement | 14 | 16 |
 | TRELLIS_COMB, shell placement | 20,712 | 20,944 |
 
-The repeated counter index costs 232 logic cells (tunnel variant packed
-by `make flow-ci`: 76,101 TRELLIS_COMB against 75,869 in run 8). In the
-shell netlist each MAC's counters map to 256 LUT4, 56 PFUMX and 16
-L6MUX21 against 230, 44 and 4, so yosys builds the read of the 16-word
-RAM with wider muxes. In exchange 1,280 constant loads in the side regions
+The shell grew by 232 LUT4 (tunnel variant packed by `make flow-ci`:
+76,101 TRELLIS_COMB against 75,869 in run 8), 208 of them in the MAC
+counters. In the shell netlist each MAC's counters map to 256 LUT4, 56
+PFUMX and 16 L6MUX21 against 230, 44 and 4, so yosys builds the read of
+the 16-word RAM with wider muxes. The other 24 were not traced. In exchange 1,280 constant loads in the side regions
 are gone, each of them a route from the one constant driver.
 
 The timing of the shell placements, from `timing.txt` of runs D and H, is
