@@ -125,10 +125,10 @@ flow-shell-check: $(FLOW_OUT)/shell/shell.json
 # ---- core netlist and merged design, per variant ---------------------------------
 $(FLOW_OUT)/%/core/inputs.sha: $(FLOW_OUT)/files.ok FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl \
-	    --text "$(FLOW_NUMBER_$*) $(FLOW_DEFINES_$*)" "$(FLOW_TOOLS)"
+	    --text "$(FLOW_NUMBER_$*) $(FLOW_DEFINES_$*) $(FLOW_SYNTH_OPTIONS)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/core/core.json: $(FLOW_OUT)/%/core/inputs.sha
-	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) DEFINES="$(FLOW_DEFINES_$*)" $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) DEFINES="$(FLOW_DEFINES_$*)" SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
 
 $(FLOW_OUT)/%/merged/inputs.sha: $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/%/core/core.json FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/$*/core/core.json flow/merge.tcl --text "$(FLOW_TOOLS)"

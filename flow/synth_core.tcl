@@ -13,7 +13,8 @@ read_slang -v $::env(ECP5_CELLS) -f $::env(FILES_F) --top tie_core \
 hierarchy -top tie_core
 
 # ---- map ------------------------------------------------------------------------
-synth_ecp5 -top tie_core
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth_ecp5 -top tie_core {*}$options
 
 # ---- write ----------------------------------------------------------------------
 tee -q -o $out/core_stat.txt stat
