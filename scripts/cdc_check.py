@@ -47,7 +47,7 @@ def pin_capture(pin):
     if match:
         return "rx_clk[%d]" % int(match.group(1))
     if re.fullmatch(r"sram_dq\[\d+\]", pin):
-        return "sram_rd_clk"
+        return "sram_clk"
     return None
 
 # ---- synchronisers ---------------------------------------------------------
@@ -74,6 +74,9 @@ ALLOWED = [
      "entry read only after its write pointer has crossed"),
     ("held", "handshake", "held", "*", "*",
      "held from start to done, stable two cycles before the toggle is seen"),
+    ("held", "sram_ctrl", "command_held", "sram_ctrl*", "*",
+     "held from the request toggle until the acknowledge, stable two cycles before "
+     "the toggle is seen"),
     ("held", "core_bridge", "held_*", "core_bridge", "creg_*",
      "held from the request toggle until the answer returns"),
     ("held", "core_bridge", "result_*", "core_bridge", "read_data",
@@ -100,9 +103,6 @@ ALLOWED = [
      "level whose inputs change only between resets"),
     ("delay", "delay_stepper", "*", "<DELAYF>", "*",
      "DELAYF controls have no clock, steps are taken while the port is idle"),
-    ("phase", "sram_phy", "captured_low", "sram_phy", "read_data",
-     "same-frequency transfer from the read capture clock, bounded from routed "
-     "delays in the SRAM budget", ("sram_rd_clk", "sram_clk")),
 ]
 
 # ---- cell classes ----------------------------------------------------------

@@ -1,187 +1,154 @@
 // ===========================================================================
-// overflow_ways.sv : sixteen extra ways held in registers
+// overflow_ways.sv : set-associative overflow ways in block RAM
 // ===========================================================================
 
 module overflow_ways
   import tie_pkg::*;
-(
-  input  logic                    clk,
-  input  logic                    rst,
+#(
+  parameter int LEAD = 7
+) (
+  input  logic                     clk,
+  input  logic                     rst,
 
-  input  logic                    write_enable,
-  input  logic [3:0]              write_slot,
-  input  logic [BUCKET_IDX_W-1:0] write_bucket,
-  input  logic [WAY_W-1:0]        write_way,
+  input  logic                     write_enable,
+  input  logic [1:0]               write_slot,
+  input  logic [BUCKET_IDX_W-1:0]  write_bucket,
+  input  logic [WAY_W-1:0]         write_way,
 
   input  logic [SHELL_TENANTS-1:0] mirror,
-  input  logic                    refresh_start,
-  output logic                    refresh_busy,
 
-  input  logic                    probe_valid,
-  input  logic [BUCKET_IDX_W-1:0] probe_bucket,
-  input  logic [STORED_W-1:0]     probe_key,
-  input  logic                    probe_kind,
-  input  logic [TENANT_W-1:0]     probe_tenant,
-  input  logic                    probe_gen,
+  input  logic                     issue,
+  input  logic [BUCKET_IDX_W-1:0]  issue_bucket,
 
-  output logic                    hit,
-  output logic                    hit_gen,
-  output logic [WAY_W-1:0]        hit_way
+  input  logic [BUCKET_IDX_W-1:0]  probe_bucket,
+  input  logic [STORED_W-1:0]      probe_key,
+  input  logic                     probe_kind,
+  input  logic [TENANT_W-1:0]      probe_tenant,
+  input  logic                     probe_gen,
+
+  output logic                     hit,
+  output logic                     hit_gen,
+  output logic [WAY_W-1:0]         hit_way
 );
 
-  localparam int SLOTS = OVERFLOW_WAYS;
+  localparam int SET_W   = 8;
+  localparam int TAG_W   = BUCKET_IDX_W - SET_W;
+  localparam int ENTRY_W = TAG_W + WAY_W;
+
+  typedef logic [ENTRY_W-1:0] entry_t;
 
   // ---- storage ---------------------------------------------------------------
-  // Neither reset clears the ways, because they are table contents like the
-  // SRAM. They start free from configuration.
-  logic [WAY_W-1:0]        ways    [SLOTS];
-  logic [BUCKET_IDX_W-1:0] buckets [SLOTS];
+  // Set s holds slots 0 to 3 of every bucket whose low eight bits are s.
+  // Slot k is in row 2s + k[1] of the RAM for position k[0]. The RAMs start
+  // free from configuration and no reset clears them, because they are table
+  // contents like the SRAM.
+  entry_t position0 [2**(SET_W+1)];
+  entry_t position1 [2**(SET_W+1)];
 
   initial begin
-    for (int i = 0; i < SLOTS; i++) begin
-      ways[i]    = '0;
-      buckets[i] = '0;
+    for (int i = 0; i < 2**(SET_W+1); i++) begin
+      position0[i] = '0;
+      position1[i] = '0;
     end
   end
 
-  // The write is registered and decoded first, because each slot enables
-  // 71 flip-flops. The refresh starts one cycle later to match.
-  logic [SLOTS-1:0]        write_select;
-  logic [WAY_W-1:0]        write_way_held;
-  logic [BUCKET_IDX_W-1:0] write_bucket_held;
-  logic                    refresh_go;
+  // The write is registered once, because the RAM write port is far from
+  // the command word.
+  logic             write_held, write_position;
+  logic [SET_W:0]   write_row;
+  entry_t           write_entry;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      write_select <= '0;
-      refresh_go   <= 1'b0;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) write_select[i] <= write_enable && write_slot == 4'(i);
-      refresh_go <= refresh_start;
-    end
+    if (rst) write_held <= 1'b0;
+    else     write_held <= write_enable;
   end
 
   always_ff @(posedge clk) begin
-    write_way_held    <= write_way;
-    write_bucket_held <= write_bucket;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (write_select[i]) begin
-        ways[i]    <= write_way_held;
-        buckets[i] <= write_bucket_held;
-      end
-    end
+    write_position <= write_slot[0];
+    write_row      <= {write_bucket[SET_W-1:0], write_slot[1]};
+    write_entry    <= {write_bucket[BUCKET_IDX_W-1:SET_W], write_way};
   end
 
-  // ---- active generation of each way's tenant --------------------------------
-  // One shared mirror lookup is stepped over the slots after every change of
-  // the mirror or of a way, in a four-stage pipeline that reads a group of
-  // sixteen tenants and then one. No probe is compared while this runs.
-  logic [SLOTS-1:0]    active_gen, active_live;
-  logic [4:0]          refresh_slot;
-  logic [3:0]          read_slot, group_slot, gen_slot;
-  logic                read_valid, group_valid, gen_valid;
-  logic [TENANT_W-1:0] read_tenant;
-  logic [1:0]          read_mask, group_mask;
-  logic [15:0]         group_bits;
-  logic [3:0]          group_index;
-  logic                gen_value, live_value;
-
-  assign refresh_busy = !refresh_slot[4] || refresh_start || refresh_go || read_valid ||
-                        group_valid || gen_valid;
+  // ---- row reads, timed from the issue ---------------------------------------
+  // The bucket completes LEAD + 3 cycles after its issue. Row 0 of its set is
+  // read three cycles before that and row 1 in the next cycle.
+  logic [SET_W-1:0] set_line [LEAD+2];
+  logic [LEAD+1:0]  issue_line;
+  logic [SET_W:0]   read_row;
+  entry_t           read0, read1;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      refresh_slot <= 5'h10;
-      read_valid   <= 1'b0;
-      group_valid  <= 1'b0;
-      gen_valid    <= 1'b0;
-      read_slot    <= '0;
-      group_slot   <= '0;
-      gen_slot     <= '0;
-      group_mask   <= '0;
-      group_bits   <= '0;
-      group_index  <= '0;
-      read_tenant  <= '0;
-      read_mask    <= '0;
-      gen_value    <= 1'b0;
-      live_value   <= 1'b0;
-      active_gen   <= '0;
-      active_live  <= '0;
-    end else begin
-      if (refresh_go)             refresh_slot <= '0;
-      else if (!refresh_slot[4])  refresh_slot <= refresh_slot + 1'b1;
-
-      // read the way
-      read_valid  <= !refresh_slot[4] && !refresh_go;
-      read_slot   <= refresh_slot[3:0];
-      read_tenant <= ways[refresh_slot[3:0]][WAY_TENANT_LO +: TENANT_W];
-      read_mask   <= ways[refresh_slot[3:0]][WAY_GEN_LO +: 2];
-
-      // look up its tenant's group, then its bit
-      group_valid <= read_valid;
-      group_slot  <= read_slot;
-      group_mask  <= read_mask;
-      group_bits  <= mirror[16*int'(read_tenant[6:4]) +: 16];
-      group_index <= read_tenant[3:0];
-
-      gen_valid  <= group_valid;
-      gen_slot   <= group_slot;
-      gen_value  <= group_bits[group_index];
-      live_value <= group_mask[group_bits[group_index]];
-
-      // store
-      if (gen_valid) begin
-        active_gen[gen_slot]  <= gen_value;
-        active_live[gen_slot] <= live_value;
-      end
-    end
-  end
-
-  // ---- compare ---------------------------------------------------------------
-  // The compare needs no SRAM data, so it starts a cycle before the bucket
-  // ways' and takes two cycles: the field compares, then the match.
-  logic [SLOTS-1:0] bucket_equal, key_equal, tenant_equal, match, match_gen;
-  logic             compare_valid, compare_kind, compare_gen;
-
-  always_ff @(posedge clk) begin
-    compare_valid <= probe_valid;
-    compare_kind  <= probe_kind;
-    compare_gen   <= probe_gen;
-    for (int i = 0; i < SLOTS; i++) begin
-      bucket_equal[i] <= buckets[i] == probe_bucket;
-      key_equal[i]    <= ways[i][WAY_KEY_LO +: STORED_W] == probe_key;
-      tenant_equal[i] <= ways[i][WAY_TENANT_LO +: TENANT_W] == probe_tenant;
-    end
+    if (rst) issue_line <= '0;
+    else     issue_line <= {issue_line[LEAD:0], issue};
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      logic live;
-      live = compare_kind ? (ways[i][WAY_GEN_LO + int'(compare_gen)] && tenant_equal[i])
-                          : active_live[i];
-      match[i]     <= compare_valid && live && bucket_equal[i] && key_equal[i];
-      match_gen[i] <= compare_kind ? compare_gen : active_gen[i];
-    end
+    set_line[0] <= issue_bucket[SET_W-1:0];
+    for (int k = 1; k < LEAD + 2; k++) set_line[k] <= set_line[k-1];
   end
 
-  // ---- first match, then its way -------------------------------------------------
-  logic [3:0] first, first_slot;
-  logic       first_hit, first_gen;
+  assign read_row = issue_line[LEAD+1] ? {set_line[LEAD+1], 1'b1} : {set_line[LEAD], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (write_held && !write_position) position0[write_row] <= write_entry;
+    if (write_held &&  write_position) position1[write_row] <= write_entry;
+    read0 <= position0[read_row];
+    read1 <= position1[read_row];
+  end
+
+  // ---- compare, one row a cycle ------------------------------------------------
+  // Row 0 is in the entry registers in the cycle the bucket completes and
+  // row 1 one cycle later, while the probe fields are still held.
+  entry_t           entry [2];
+  logic [1:0]       key_equal, tag_equal, tenant_equal;
+  logic [15:0]      group [2];
+  logic [3:0]       group_index [2];
+  logic [WAY_W-1:0] way [2];
+  logic             stage_kind, stage_gen;
+
+  always_ff @(posedge clk) begin
+    entry[0] <= read0;
+    entry[1] <= read1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      key_equal[k]    <= entry[k][WAY_KEY_LO +: STORED_W] == probe_key;
+      tag_equal[k]    <= entry[k][WAY_W +: TAG_W] == probe_bucket[BUCKET_IDX_W-1:SET_W];
+      tenant_equal[k] <= entry[k][WAY_TENANT_LO +: TENANT_W] == probe_tenant;
+      group[k]        <= mirror[16*int'(entry[k][WAY_TENANT_LO + 4 +: 3]) +: 16];
+      group_index[k]  <= entry[k][WAY_TENANT_LO +: 4];
+      way[k]          <= entry[k][WAY_W-1:0];
+    end
+    stage_kind <= probe_kind;
+    stage_gen  <= probe_gen;
+  end
+
+  // ---- match in the row, then across the two rows ------------------------------
+  logic [1:0]       row_match, row_gen;
+  logic             row_hit, row_hit_gen, earlier_hit, earlier_gen;
+  logic [WAY_W-1:0] row_way, earlier_way;
 
   always_comb begin
-    first = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (match[i]) first = 4'(i);
+    for (int k = 0; k < 2; k++) begin
+      logic gen;
+      gen          = stage_kind ? stage_gen : group[k][group_index[k]];
+      row_gen[k]   = gen;
+      row_match[k] = way[k][WAY_GEN_LO + int'(gen)] && key_equal[k] && tag_equal[k] &&
+                     (!stage_kind || tenant_equal[k]);
     end
   end
 
   always_ff @(posedge clk) begin
-    first_hit  <= |match;
-    first_gen  <= match_gen[first];
-    first_slot <= first;
-    hit        <= first_hit;
-    hit_gen    <= first_gen;
-    hit_way    <= ways[first_slot];
+    row_hit     <= |row_match;
+    row_hit_gen <= row_match[0] ? row_gen[0] : row_gen[1];
+    row_way     <= row_match[0] ? way[0] : way[1];
+    earlier_hit <= row_hit;
+    earlier_gen <= row_hit_gen;
+    earlier_way <= row_way;
+    hit         <= earlier_hit || row_hit;
+    hit_gen     <= earlier_hit ? earlier_gen : row_hit_gen;
+    hit_way     <= earlier_hit ? earlier_way : row_way;
   end
 
 endmodule

@@ -57,20 +57,69 @@ module sram_ctrl
   // Command channel from host_clk
   // =========================================================================
 
-  logic             host_side_rst, command_pulse, command_ack;
-  logic [CMD_W-1:0] command_word;
+  // Every status that the host samples leaves a synchronizer whose only
+  // reset is host_rst, so it changes on host_clk edges alone.
+  logic             command_pulse, command_ack;
+  logic [CMD_W-1:0] command_held;
+  logic             request_toggle, acknowledge_toggle, acknowledge_at_host, acknowledge_seen;
+  logic             host_busy, host_start;
 
-  reset_sync u_sram_rst_at_host (.clk(host_clk), .rst_in(sram_rst), .rst_out(sram_rst_at_host));
+  sync_bits #(.RESET_VALUE(1'b1)) u_sram_rst_at_host (
+    .clk(host_clk), .rst(host_rst), .d(sram_rst), .q(sram_rst_at_host));
+  sync_bits u_acknowledge_at_host (.clk(host_clk), .rst(host_rst), .d(acknowledge_toggle),
+                                   .q(acknowledge_at_host));
 
-  assign host_side_rst = host_rst | sram_rst_at_host;
+  assign host_start = cmd_start && !host_busy && !sram_rst_at_host;
+  assign cmd_busy   = host_busy && !sram_rst_at_host;
 
-  handshake #(.WIDTH(CMD_W)) u_command (
-    .src_clk(host_clk), .src_rst(host_side_rst),
-    .src_start(cmd_start && !sram_rst_at_host),
-    .src_data({cmd_op, cmd_tenant, cmd_bucket, cmd_slot, cmd_data}),
-    .src_busy(cmd_busy), .src_done(cmd_done),
-    .dst_clk(sram_clk), .dst_rst(sram_rst),
-    .dst_pulse(command_pulse), .dst_data(command_word), .dst_ack(command_ack));
+  // An acknowledge wins over a reset seen in the same cycle, because the
+  // toggle moves only after the command has taken effect.
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) begin
+      request_toggle   <= 1'b0;
+      acknowledge_seen <= 1'b0;
+      host_busy        <= 1'b0;
+      cmd_done         <= 1'b0;
+    end else begin
+      cmd_done         <= 1'b0;
+      acknowledge_seen <= acknowledge_at_host;
+      if (host_busy && (acknowledge_at_host != acknowledge_seen)) begin
+        host_busy <= 1'b0;
+        cmd_done  <= 1'b1;
+      end else if (sram_rst_at_host) begin
+        host_busy <= 1'b0;
+      end else if (host_start) begin
+        request_toggle <= !request_toggle;
+        host_busy      <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_start) command_held <= {cmd_op, cmd_tenant, cmd_bucket, cmd_slot, cmd_data};
+  end
+
+  // ---- sram_clk end ------------------------------------------------------------
+  // The toggles are reset only with the host side, never by sram_rst alone,
+  // so an SRAM-domain reset cannot fake an acknowledge. A request seen while
+  // sram_rst is high is dropped, and the host counts that command as lost.
+  logic link_rst, request_at_sram, request_seen;
+
+  reset_sync u_link_rst (.clk(sram_clk), .rst_in(host_rst), .rst_out(link_rst));
+  sync_bits u_request_at_sram (.clk(sram_clk), .rst(link_rst), .d(request_toggle),
+                               .q(request_at_sram));
+
+  always_ff @(posedge sram_clk or posedge link_rst) begin
+    if (link_rst) begin
+      request_seen       <= 1'b0;
+      command_pulse      <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      request_seen  <= request_at_sram;
+      command_pulse <= (request_at_sram != request_seen) && !sram_rst;
+      if (command_ack) acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
 
   logic [2:0]              command_op;
   logic [TENANT_W-1:0]     command_tenant;
@@ -78,20 +127,20 @@ module sram_ctrl
   logic [3:0]              command_slot;
   logic [127:0]            command_data;
 
-  // The source holds the word until the acknowledge returns.
-  assign {command_op, command_tenant, command_bucket, command_slot, command_data} = command_word;
+  // The host holds the word from the request toggle until the acknowledge.
+  assign {command_op, command_tenant, command_bucket, command_slot, command_data} = command_held;
 
   // ---- status into host_clk ------------------------------------------------
-  logic accepting, quiesced, quiesce_seen, quiesced_at_host;
+  logic accepting, quiesced, quiesce_seen, quiesced_at_host, ready_at_host;
 
-  sync_bits u_ready_at_host (.clk(host_clk), .rst(host_side_rst), .d(accepting),
-                             .q(lookups_ready));
-  sync_bits u_quiesced_at_host (.clk(host_clk), .rst(host_side_rst), .d(quiesced),
+  sync_bits u_ready_at_host (.clk(host_clk), .rst(host_rst), .d(accepting), .q(ready_at_host));
+  sync_bits u_quiesced_at_host (.clk(host_clk), .rst(host_rst), .d(quiesced),
                                 .q(quiesced_at_host));
   sync_bits u_quiesce_seen (.clk(sram_clk), .rst(sram_rst), .d(quiesce_req),
                             .q(quiesce_seen));
 
-  assign quiesce_ack = quiesce_req && quiesced_at_host;
+  assign lookups_ready = ready_at_host && !sram_rst_at_host;
+  assign quiesce_ack   = quiesce_req && quiesced_at_host && !sram_rst_at_host;
 
   // =========================================================================
   // Lookup FIFOs
@@ -210,21 +259,19 @@ module sram_ctrl
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       fetched_valid <= 1'b0;
-      fetched_port  <= '0;
       next_valid    <= 1'b0;
-      next_port     <= '0;
-      next_request  <= '0;
     end else begin
       fetched_valid <= grant_valid;
-      if (grant_valid) fetched_port <= grant_port;
+      if (fetched_valid)    next_valid <= 1'b1;
+      else if (issue_probe) next_valid <= 1'b0;
+    end
+  end
 
-      if (fetched_valid) begin
-        next_valid   <= 1'b1;
-        next_port    <= fetched_port;
-        next_request <= granted_request;
-      end else if (issue_probe) begin
-        next_valid <= 1'b0;
-      end
+  always_ff @(posedge sram_clk) begin
+    if (grant_valid) fetched_port <= grant_port;
+    if (fetched_valid) begin
+      next_port    <= fetched_port;
+      next_request <= granted_request;
     end
   end
 
@@ -243,7 +290,6 @@ module sram_ctrl
     S_WRITE1,
     S_WRITE2,
     S_DRAIN,
-    S_REFRESH,
     S_ACK
   } state_t;
 
@@ -252,7 +298,7 @@ module sram_ctrl
   logic       command_started, bus_free_next, start_write, start_register;
   logic [2:0] probes_in_flight;
   logic [2:0] write_settle;
-  logic       refresh_start, refresh_busy, apply_register, overflow_write;
+  logic       apply_register, overflow_write;
 
   // The bus is free from the next cycle on when it idles now or ends a read
   // burst now, so probes follow each other without a gap. A write burst is
@@ -285,8 +331,7 @@ module sram_ctrl
       S_WRITE0: state_next = S_WRITE1;
       S_WRITE1: state_next = S_WRITE2;
       S_WRITE2: state_next = S_IDLE;
-      S_DRAIN:  if (probes_in_flight == '0) state_next = S_REFRESH;
-      S_REFRESH: if (!refresh_busy && !refresh_start) state_next = S_ACK;
+      S_DRAIN:  if (probes_in_flight == '0) state_next = S_ACK;
       S_ACK:    state_next = S_IDLE;
       default:  state_next = S_IDLE;
     endcase
@@ -296,7 +341,6 @@ module sram_ctrl
   // between its first read and its compare, so a probe never sees two views.
   assign apply_register = (state == S_DRAIN) && (probes_in_flight == '0);
   assign overflow_write = apply_register && (command_op == OP_WRITE_OVERFLOW);
-  assign refresh_start  = apply_register;
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
@@ -381,76 +425,62 @@ module sram_ctrl
   // Only the first cycle of a burst is a decision. The pin registers of the
   // later cycles follow from the present state, which keeps the decision
   // logic off their paths.
+  // ---- controls, reset to an idle bus -----------------------------------------
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
-      pin_address    <= '0;
-      pin_ce_n       <= 1'b1;
-      pin_we_n       <= 1'b1;
-      pin_oe_n       <= 1'b1;
-      pin_drive      <= 1'b0;
-      pin_write_data <= '0;
-      probe_plus1    <= '0;
-      probe_plus2    <= '0;
-      write_base     <= '0;
-      write_stage1   <= '0;
-      write_stage2   <= '0;
-      write_valid1   <= 1'b0;
-      write_valid2   <= 1'b0;
-      write_valid3   <= 1'b0;
-    end else begin
-      pin_oe_n <= 1'b0;
-      pin_ce_n <= 1'b1;
-      pin_we_n <= 1'b1;
+      pin_ce_n     <= 1'b1;
+      pin_we_n     <= 1'b1;
+      pin_oe_n     <= 1'b1;
+      pin_drive    <= 1'b0;
       write_valid1 <= 1'b0;
+      write_valid2 <= 1'b0;
+      write_valid3 <= 1'b0;
+    end else begin
+      pin_oe_n     <= 1'b0;
+      pin_ce_n     <= !(issue_probe || (state == S_READ0) || (state == S_READ1) ||
+                        (state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1));
+      pin_we_n     <= !((state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1));
+      write_valid1 <= (state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1);
 
-      // bucket b starts at SRAM word 3b, and the command word is stable
-      write_base <= {1'b0, command_bucket, 1'b0} + {2'b0, command_bucket};
-
-      if (issue_probe) begin
-        pin_address <= probe_base;
-        probe_plus1 <= probe_base + 19'd1;
-        probe_plus2 <= probe_base + 19'd2;
-        pin_ce_n    <= 1'b0;
-      end
-
-      case (state)
-        S_READ0: begin
-          pin_address <= probe_plus1;
-          pin_ce_n    <= 1'b0;
-        end
-        S_READ1: begin
-          pin_address <= probe_plus2;
-          pin_ce_n    <= 1'b0;
-        end
-        S_TURN1, S_WRITE0, S_WRITE1: begin
-          pin_ce_n     <= 1'b0;
-          pin_we_n     <= 1'b0;
-          write_valid1 <= 1'b1;
-          case (state)
-            S_TURN1: begin
-              pin_address  <= write_base;
-              write_stage1 <= command_data[35:0];
-            end
-            S_WRITE0: begin
-              pin_address  <= write_base + 19'd1;
-              write_stage1 <= command_data[71:36];
-            end
-            default: begin
-              pin_address  <= write_base + 19'd2;
-              write_stage1 <= command_data[107:72];
-            end
-          endcase
-        end
-        default: ;
-      endcase
-
-      // write data two cycles behind its address, output enable one more
-      write_stage2   <= write_stage1;
-      write_valid2   <= write_valid1;
-      pin_write_data <= write_stage2;
-      write_valid3   <= write_valid2;
-      pin_drive      <= write_valid3;
+      // write data two cycles behind its address, and the bus driven from
+      // one cycle before the first word to the last
+      write_valid2 <= write_valid1;
+      write_valid3 <= write_valid2;
+      pin_drive    <= write_valid2 || write_valid3;
     end
+  end
+
+  // ---- address and data --------------------------------------------------------
+  always_ff @(posedge sram_clk) begin
+    // bucket b starts at SRAM word 3b, and the command word is stable
+    write_base <= {1'b0, command_bucket, 1'b0} + {2'b0, command_bucket};
+
+    if (issue_probe) begin
+      pin_address <= probe_base;
+      probe_plus1 <= probe_base + 19'd1;
+      probe_plus2 <= probe_base + 19'd2;
+    end
+
+    case (state)
+      S_READ0:  pin_address <= probe_plus1;
+      S_READ1:  pin_address <= probe_plus2;
+      S_TURN1: begin
+        pin_address  <= write_base;
+        write_stage1 <= command_data[35:0];
+      end
+      S_WRITE0: begin
+        pin_address  <= write_base + 19'd1;
+        write_stage1 <= command_data[71:36];
+      end
+      S_WRITE1: begin
+        pin_address  <= write_base + 19'd2;
+        write_stage1 <= command_data[107:72];
+      end
+      default: ;
+    endcase
+
+    write_stage2   <= write_stage1;
+    pin_write_data <= write_stage2;
   end
 
   logic [35:0] read_data;
@@ -576,7 +606,7 @@ module sram_ctrl
   logic [WAY_W-1:0] c3_way0, c3_way1;
   probe_t           c1_probe;
   logic             c1_valid;
-  logic             overflow_hit, overflow_gen, refresh_active;
+  logic             overflow_hit, overflow_gen;
   logic [WAY_W-1:0] overflow_way;
 
   always_ff @(posedge sram_clk) begin
@@ -613,16 +643,14 @@ module sram_ctrl
     c3_probe <= c2_probe;
   end
 
-  overflow_ways u_overflow (
+  overflow_ways #(.LEAD(READ_STAGES)) u_overflow (
     .clk(sram_clk), .rst(sram_rst),
-    .write_enable(overflow_write), .write_slot(command_slot),
+    .write_enable(overflow_write), .write_slot(command_slot[1:0]),
     .write_bucket(command_bucket), .write_way(command_data[WAY_W-1:0]),
-    .mirror(mirror), .refresh_start(refresh_start), .refresh_busy(refresh_active),
-    .probe_valid(bucket_done), .probe_bucket(probe.bucket), .probe_key(probe.key),
+    .mirror(mirror), .issue(issue_probe), .issue_bucket(next_request.bucket),
+    .probe_bucket(probe.bucket), .probe_key(probe.key),
     .probe_kind(probe.kind), .probe_tenant(probe.tenant), .probe_gen(probe.gen),
     .hit(overflow_hit), .hit_gen(overflow_gen), .hit_way(overflow_way));
-
-  assign refresh_busy = refresh_active;
 
   // ---- response ------------------------------------------------------------------
   logic              rsp_valid;
@@ -653,6 +681,7 @@ module sram_ctrl
 
   always_ff @(posedge sram_clk) begin
     rsp_word <= response;
+    rsp_port <= c3_probe.port;
   end
 
   always_comb begin
@@ -673,7 +702,6 @@ module sram_ctrl
       c2_valid         <= 1'b0;
       c3_valid         <= 1'b0;
       rsp_valid        <= 1'b0;
-      rsp_port         <= '0;
       probes_in_flight <= '0;
       for (int n = 0; n < PORTS; n++) port_inflight[n] <= '0;
     end else begin
@@ -686,7 +714,6 @@ module sram_ctrl
       c2_valid    <= c1_valid;
       c3_valid    <= c2_valid;
       rsp_valid   <= c3_valid;
-      rsp_port    <= c3_probe.port;
 
       if (issued_valid) ring_write <= ring_write + 1'b1;
       if (bucket_done) ring_read  <= ring_read + 1'b1;

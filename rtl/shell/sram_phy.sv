@@ -1,5 +1,5 @@
 // ===========================================================================
-// sram_phy.sv : SRAM pin registers and read capture
+// sram_phy.sv : SRAM pin registers and forwarded clock
 // ===========================================================================
 
 module sram_phy (
@@ -24,9 +24,9 @@ module sram_phy (
 );
 
   // ---- forwarded clock -----------------------------------------------------
-  // The clock leaves inverted, so the SRAM samples address and data half a
-  // cycle after the output registers change them.
-  ODDRX1F u_clock (.SCLK(sram_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clk_out));
+  // The SRAM clock is the phase-shifted sram_rd_clk, so every data pin can
+  // keep sram_clk as the one clock of its I/O cell in both directions.
+  ODDRX1F u_clock (.SCLK(sram_rd_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk_out));
 
   // ---- address and control -------------------------------------------------
   for (genvar i = 0; i < 19; i++) begin : address_pin
@@ -44,26 +44,19 @@ module sram_phy (
   assign sram_adv_ld_n = 1'b0;
 
   // ---- data ----------------------------------------------------------------
-  // The output enable comes from a fabric register one cycle behind the data,
-  // which lines it up with the data register.
-  logic [35:0] dq_out, dq_in, captured, captured_low;
-
-  // Write data leaves from fabric registers, because the pin's one IOLOGIC
-  // clock is taken by the read capture on sram_rd_clk.
-  always_ff @(posedge sram_clk) dq_out <= write_data;
+  // drive comes from a fabric register, because the flow merges the 36 equal
+  // enable registers into one that no I/O cell can take. It rises one cycle
+  // ahead of the first write word, so its longer route bounds only the
+  // turnaround and never the write data setup.
+  logic [35:0] data_out, captured;
 
   for (genvar i = 0; i < 36; i++) begin : data_pin
-    assign sram_dq[i] = drive ? dq_out[i] : 1'bz;
-    assign dq_in[i]   = sram_dq[i];
-    IDDRX1F u_iddr (.D(dq_in[i]), .SCLK(sram_rd_clk), .RST(1'b0), .Q0(captured[i]),
-                    .Q1());
+    ODDRX1F u_oddr (.SCLK(sram_clk), .RST(1'b0), .D0(write_data[i]), .D1(write_data[i]),
+                    .Q(data_out[i]));
+    assign sram_dq[i] = drive ? data_out[i] : 1'bz;
+    IDDRX1F u_iddr (.D(sram_dq[i]), .SCLK(sram_clk), .RST(1'b0), .Q0(captured[i]), .Q1());
   end
 
-  // ---- read transfer to sram_clk --------------------------------------------
-  // The falling edge of sram_rd_clk re-times the capture so that the path to
-  // sram_clk is about three quarters of a cycle long for the phase chosen in
-  // the SRAM budget. Both edges are timed from routed delays.
-  always_ff @(negedge sram_rd_clk) captured_low <= captured;
-  always_ff @(posedge sram_clk)    read_data    <= captured_low;
+  always_ff @(posedge sram_clk) read_data <= captured;
 
 endmodule

@@ -12,12 +12,13 @@ faults=(
   "no hold-off after LOAD_ACTIVE :: sram_ctrl.sv :: s/holdoff_count <= (\$clog2(HOLDOFF+1))'(HOLDOFF);/holdoff_count <= '0;/"
   "lookups before LOAD_ACTIVE :: sram_ctrl.sv :: s/accepting        <= loaded \&\& (holdoff_count/accepting        <= (holdoff_count/"
   "mirror not loaded :: sram_ctrl.sv :: s/mirror        <= command_data\[SHELL_TENANTS-1:0\];/mirror        <= '0;/"
-  "output enable never released :: sram_ctrl.sv :: s/pin_drive      <= write_valid3;/pin_drive      <= write_valid3 || pin_drive;/"
+  "output enable never released :: sram_ctrl.sv :: s/pin_drive    <= write_valid2 || write_valid3;/pin_drive    <= write_valid2 || write_valid3 || pin_drive;/"
   "overflow ways ignored :: sram_ctrl.sv :: s/end else if (overflow_hit) begin/end else if (1'b0) begin/"
   "source generation from the request :: sram_ctrl.sv :: s/result.gen          = p.kind ? p.gen : group\[way\[WAY_TENANT_LO +: 4\]\];/result.gen          = p.gen;/"
   "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 7/parameter int READ_STAGES = 8/"
   "quiesce inside a burst :: sram_ctrl.sv :: s/quiesced <= quiesce_seen \&\& (state == S_IDLE) \&\& (write_settle == '0) \&\&/quiesced <= quiesce_seen \&\&/"
-  "overflow generations not refreshed :: overflow_ways.sv :: s/      if (gen_valid) begin/      if (1'b0) begin/"
+  "overflow bucket tag ignored :: overflow_ways.sv :: s/key_equal\[k\] \&\& tag_equal\[k\] \&\&/key_equal[k] \&\&/"
+  "overflow row 1 not compared :: overflow_ways.sv :: s/hit         <= earlier_hit || row_hit;/hit         <= earlier_hit;/"
 )
 
 mkdir -p "$build"

@@ -144,14 +144,20 @@ module tb_sram_ctrl;
   // The table as the testbench wrote it, and the state before each of the
   // last eight commands, because a lookup that overlaps commands may see the
   // table as it was before any of them.
-  localparam int HISTORY = 8;
+  localparam int HISTORY   = 8;
+  localparam int OVF_SLOTS = 1024;
+
+  // overflow slot s of the set of bucket b is entry {b[7:0], s}
+  function automatic int ovf_index(input logic [16:0] bucket, input logic [1:0] slot);
+    return int'({bucket[7:0], slot});
+  endfunction
 
   logic [127:0]       ref_mirror;
-  logic [WAY_W-1:0]   ref_ovf_way [16];
-  logic [16:0]        ref_ovf_bucket [16];
+  logic [WAY_W-1:0]   ref_ovf_way [OVF_SLOTS];
+  logic [16:0]        ref_ovf_bucket [OVF_SLOTS];
   logic [127:0]       old_mirror [HISTORY];
-  logic [WAY_W-1:0]   old_ovf_way [HISTORY][16];
-  logic [16:0]        old_ovf_bucket [HISTORY][16];
+  logic [WAY_W-1:0]   old_ovf_way [HISTORY][OVF_SLOTS];
+  logic [16:0]        old_ovf_bucket [HISTORY][OVF_SLOTS];
   logic [107:0]       old_bucket_data [HISTORY];
   logic [16:0]        old_bucket_index [HISTORY];
   logic               old_valid [HISTORY];
@@ -169,8 +175,8 @@ module tb_sram_ctrl;
   // which < 0 looks up the present table, otherwise the state before a command
   function automatic lk_rsp_t lookup(input lk_req_t request, input int which);
     logic [107:0]     bucket;
-    logic [WAY_W-1:0] candidate [18];
-    logic [17:0]      present;
+    logic [WAY_W-1:0] candidate [6];
+    logic [5:0]       present;
     logic [127:0]     mirror;
     lk_rsp_t          answer;
     logic             use_old;
@@ -190,16 +196,18 @@ module tb_sram_ctrl;
     candidate[0] = bucket[53:0];
     candidate[1] = bucket[107:54];
     present[1:0] = 2'b11;
-    for (int i = 0; i < 16; i++) begin
-      candidate[2 + i] = use_old ? old_ovf_way[which][i] : ref_ovf_way[i];
-      present[2 + i]   = (use_old ? old_ovf_bucket[which][i] : ref_ovf_bucket[i]) ==
+    for (int i = 0; i < 4; i++) begin
+      int k;
+      k = ovf_index(request.bucket, 2'(i));
+      candidate[2 + i] = use_old ? old_ovf_way[which][k] : ref_ovf_way[k];
+      present[2 + i]   = (use_old ? old_ovf_bucket[which][k] : ref_ovf_bucket[k]) ==
                          request.bucket;
     end
     answer      = '0;
     answer.seq  = request.seq;
     answer.kind = request.kind;
     if (request.kind) answer.gen = request.use_active ? mirror[request.tenant] : request.gen;
-    for (int i = 17; i >= 0; i--) begin
+    for (int i = 5; i >= 0; i--) begin
       logic [6:0] tenant;
       logic       gen, live;
       tenant = candidate[i][51:45];
@@ -240,8 +248,8 @@ module tb_sram_ctrl;
     cmd_start = 1'b0;
     case (op)
       WRITE_OVERFLOW: begin
-        ref_ovf_way[slot]    = data[53:0];
-        ref_ovf_bucket[slot] = bucket;
+        ref_ovf_way[ovf_index(bucket, slot[1:0])]    = data[53:0];
+        ref_ovf_bucket[ovf_index(bucket, slot[1:0])] = bucket;
       end
       SET_ACTIVE:  ref_mirror[tenant] = data[0];
       LOAD_ACTIVE: ref_mirror = data;
@@ -425,7 +433,7 @@ module tb_sram_ctrl;
       lost[n] = 0;
     end
     ref_mirror = '0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < OVF_SLOTS; i++) begin
       ref_ovf_way[i] = '0;
       ref_ovf_bucket[i] = '0;
     end
@@ -483,16 +491,18 @@ module tb_sram_ctrl;
     // ---- 2: ways, overflow ways and generations ---------------------------------------
     begin_test("way_order_and_generations");
     begin
-      logic [53:0] w0, w1, o0, o1;
+      logic [53:0] w0, w1, o0, o1, o2;
       lk_req_t r;
       w0 = make_way(2'b01, 7'd0, 37'h11, 8'h01);     // tenant 0 active gen 1: not live
       w1 = make_way(2'b10, 7'd0, 37'h11, 8'h02);     // tenant 0 gen 1: live
       o0 = make_way(2'b11, 7'd1, 37'h11, 8'h04);     // tenant 1, same key
       o1 = make_way(2'b11, 7'd2, 37'h22, 8'h08);
+      o2 = make_way(2'b11, 7'd1, 37'h44, 8'h10);     // same set, bucket 261
       send(SET_ACTIVE, 7'd0, '0, '0, 128'd1);
       write_bucket(17'd5, w0, w1);
       send(WRITE_OVERFLOW, 7'd1, 17'd5, 4'd3, {74'b0, o0});
       send(WRITE_OVERFLOW, 7'd2, 17'd5, 4'd9, {74'b0, o1});
+      send(WRITE_OVERFLOW, 7'd1, 17'd261, 4'd2, {74'b0, o2});
       for (int kind = 0; kind < 2; kind++) begin
         for (int tenant = 0; tenant < 3; tenant++) begin
           for (int gen = 0; gen < 4; gen++) begin
@@ -508,6 +518,10 @@ module tb_sram_ctrl;
             request(1, r);
             r.key = 37'h33;
             request(2, r);
+            r.key = 37'h44;
+            request(3, r);
+            r.bucket = 17'd261;
+            request(4, r);
           end
         end
       end
