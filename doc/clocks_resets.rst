@@ -26,13 +26,13 @@ Clock            Frequency    Source                Contents
 ``host_clk``     50 MHz       PLL_SYS CLKOS3        QSPI slave, register file, MDIO, lost-clock
                                                     supervisor, reset sequencer
 ``sram_clk``     125 MHz      PLL_SRAM CLKOP        SRAM controller, arbiter, SRAM pins
-``sram_rd_clk``  125 MHz      PLL_SRAM CLKOS        SRAM read-data capture only
+``sram_rd_clk``  125 MHz      PLL_SRAM CLKOS        SRAM clock pin only
 ``ref_clk``      25 MHz       ``clk_ref`` pin       power-on counter, PLL_SYS reference
 ===============  ===========  ====================  ===========================================
 
-Every pair of domains is treated as asynchronous, except the transfer from
-``sram_rd_clk`` to ``sram_clk``. The three PLL_SYS outputs share one VCO, but
-no path relies on their phase.
+Every pair of domains is treated as asynchronous. No register is clocked by
+``sram_rd_clk``, which drives only the I/O cell of the SRAM clock pin. The
+three PLL_SYS outputs share one VCO, but no path relies on their phase.
 
 1.1 PLL settings
 ~~~~~~~~~~~~~~~~
@@ -243,9 +243,6 @@ independent bits     several unrelated levels through one  none, as two-flop
                      ``sync_bits``
 DELAYF control       ``LOADN``, ``MOVE``, ``DIRECTION``    none, the cell has no clock
                      from ``delay_stepper``
-phase                ``sram_rd_clk`` falling edge to       the time from the launching
-                     ``sram_clk``                          edge to the next ``sram_clk``
-                                                           edge, set by the read phase
 ===================  ====================================  ===============================
 
 Held data is stable for at least two destination cycles before the toggle
@@ -300,28 +297,30 @@ QSPI pins, 6 bits                      pins to host         independent bits  ``
 MDIO pin                               pin to host          two-flop          ``mdio_master``
 table command, 159 bits                host to sram         held data         ``sram_ctrl``
 table command toggles                  host and sram        two-flop          ``sram_ctrl``
+host reset to the command toggles      host to sram         reset             ``sram_ctrl``
 ``quiesce_req``, quiesced              host and sram        two-flop          ``sram_ctrl``
-lookups accepted                       sram to core, host   two-flop with     ``sram_ctrl``
-                                                            logic, open
+lookups accepted                       sram to core, host   two-flop          ``sram_ctrl``
 lookup request FIFOs, 67 bits, x8      core to sram         gray pointer,     ``async_fifo``
                                                             RAM read
 lookup answer FIFOs, 60 bits, x8       sram to core         gray pointer,     ``async_fifo``
                                                             RAM read
-SRAM reset seen in host and core       sram to host, core   reset, two-flop   ``sram_ctrl``
-SRAM read data, 36 bits                sram_rd to sram      phase             ``sram_phy``
+SRAM reset seen in host                sram to host         two-flop          ``sram_ctrl``
+SRAM reset seen in core                sram to core         two-flop          ``sram_ctrl``
 =====================================  ===================  ================  ================
 
 Two rows are explained here. ``port_down`` is taken from ``rx_rst``, which is the
 ``host_clk`` request ORed with the power-on and lock-loss reset, so there is
 logic in front of its synchroniser. Each input of that OR changes only
 between resets, so it cannot produce a pulse that was not a reset, and the
-check lists it with that reason. The lookups-accepted level of the SRAM
-controller is decoded from a counter in front of two synchronisers, where a
-decoding glitch can reach the other domain. It is listed as open in section
-3.4.
+check lists it with that reason. Every status of the SRAM controller that
+the host samples (``sram_rst_at_host``, the acknowledge toggle behind
+``cmd_busy`` and ``cmd_done``, ``lookups_ready`` and the quiesced level) is
+a register in ``sram_clk`` or ``sram_rst`` itself, taken by a two-flop
+synchroniser whose only reset is ``host_rst``, so none of them changes
+between ``host_clk`` edges.
 
 The pins of the RGMII receive ports are captured in their own ``rx_clk[n]``
-and the SRAM data in ``sram_rd_clk``. These are interface timing, covered by
+and the SRAM data in ``sram_clk``. These are interface timing, covered by
 the interface budgets, and are not crossings.
 
 3.3 Timing in the flow
@@ -379,17 +378,17 @@ inputs with ``python3 scripts/cdc_check.py --cases tests/cases/cdc``.
 The check is structural. It does not prove that held data is sampled only
 after its toggle, that a pointer is really gray coded, or that two
 independent bits are used independently. Those rules are kept by the shared
-``handshake`` and ``async_fifo`` modules and covered by their unit
-testbenches.
+``handshake`` and ``async_fifo`` modules and the command channel of
+``sram_ctrl``, and covered by their unit testbenches.
 
 The current state is listed below, from the runs in ``runs/cdc-check.md``.
 
 =========================================================  ===================
 Item                                                       State
 =========================================================  ===================
-Every crossing of the design found and listed              met, 523 rows
+Every crossing of the design found and listed              met, 531 and 533
 Bad inputs rejected, 19 cases                              met
-``sram_ctrl`` lookups-accepted level, logic in front       open, fails the
-                                                           check
+``sram_ctrl`` status into ``host_clk``, each from one      met
+register through ``sync_bits``
 Routed delays of the full design within their bounds       not yet run
 =========================================================  ===================

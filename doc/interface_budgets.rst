@@ -137,19 +137,39 @@ frequency error is that of the reference oscillator, assumed within 50 ppm.
 4. SRAM
 -------
 
-The SRAM budget belongs in section 7 of the specification, with the SRAM
-controller. It rests on the scheme of ``sram_phy``. Address, control
-and write data leave through ODDRX1F cells in ``sram_clk``, and the SRAM clock
-leaves inverted, so the SRAM samples half a cycle after the outputs change.
-Read data is captured by IDDRX1F cells in ``sram_rd_clk``, re-timed on its
-falling edge and taken into ``sram_clk``. ``SRAM_RD_PHASE`` sets the capture
-point in steps of 166.7 ps.
+The SRAM budget is derived in section 7.3 of the specification, with the
+SRAM controller, and rests on the scheme of ``sram_phy``. Every address,
+control and data pin has its registers in its I/O cell on ``sram_clk``:
+ODDRX1F cells for address, control and write data, and IDDRX1F cells for
+the read capture. The SRAM clock pin is an ODDRX1F on ``sram_rd_clk``,
+``SRAM_RD_PHASE`` steps of 166.7 ps behind ``sram_clk``, so the phase that
+places the read capture is applied to the SRAM clock and every data pin
+keeps one clock in both directions. Read data therefore crosses no clock.
 
 The FPGA figures of that budget are the LVCMOS33 buffer, ODDRX1F and
-IDDRX1F figures of section 1, and the last transfer is bounded by the
-``sram_rd_clk`` to ``sram_clk`` rule of the clock plan, checked on the routed
-log. Section 7 so far holds only the ports, so this budget is
-open.
+IDDRX1F figures of section 1 and the probe routes. The assumed figures are
+the board, the SRAM part, the skew between the two PLL_SRAM outputs at the
+I/O cells and the bus driver, which stays a fabric register. The margins
+are listed below, from section 7.3.2 of the specification.
+
+============================  =======  =======
+Path                          P = 37   P = 29
+============================  =======  =======
+address and control setup     3.97 ns  2.63 ns
+address and control hold      0.63 ns  1.97 ns
+write data setup              3.97 ns  2.63 ns
+write data hold               0.63 ns  1.97 ns
+read capture setup            0.46 ns  1.80 ns
+read capture hold             3.00 ns  1.66 ns
+read then write turnaround    5.39 ns  6.73 ns
+write then read turnaround    4.43 ns  3.09 ns
+============================  =======  =======
+
+Every path closes with a positive margin at the committed phase 37, and
+phase 29 leaves at least 1.66 ns on each. The only routed figure is the bus
+driver's route from ``pin_drive`` to the pad buffers, read from the ``Max
+delay posedge <sram_clk net> -> <async>`` line of the shell placement, which
+must stay below 2.8 ns. No shell placement has been run with this scheme.
 
 5. QSPI
 -------

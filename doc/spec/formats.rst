@@ -201,10 +201,13 @@ way 0 in bucket bits 53:0 and way 1 in bits 107:54. Bucket ``b`` (0 to
 131,071) is held at SRAM addresses ``3b``, ``3b+1`` and ``3b+2``, which hold
 bucket bits 35:0, 71:36 and 107:72. Addresses 393,216 and above are unused.
 
-The SRAM controller also holds 16 overflow ways, each a 54-bit way with a
-17-bit bucket index. A probe of bucket ``b`` considers way 0, way 1 and every
-overflow way whose index is ``b``, in that order, and the first that matches
-wins.
+The SRAM controller also holds 1,024 overflow ways in 256 sets of four
+slots. Set ``s`` serves the buckets whose index has ``s`` in its low eight
+bits, and each slot holds a 54-bit way with the 17-bit bucket index it
+belongs to. A probe of bucket ``b`` considers way 0, way 1 and then slots 0
+to 3 of set ``b mod 256`` whose index is ``b``, in that order, and the first
+that matches wins. WRITE_OVERFLOW writes the slot given in TBL_INDEX bits
+25:24 of the set of its bucket.
 
 3.9 Lookup request and response
 -------------------------------
@@ -321,28 +324,37 @@ Bits     Field       Meaning
 3.13 Table capacity
 -------------------
 
-The table has 131,072 buckets of two ways and 16 overflow ways. A key can be
-placed in a free way of its own bucket or in a free overflow way. The host
-places each new or changed entry in the first free way of its bucket and
-otherwise in the lowest free overflow way, and reports ``NO_FREE_WAY`` and
-writes nothing when neither is free (section 10.3). A changed entry needs a
-second way until the commit and sync have freed the old one, so an update
-counts its changed keys twice.
+The table has 131,072 buckets of two ways and 256 overflow sets of four
+slots, each set shared by 512 buckets. A key can be placed in a free way of
+its own bucket or in a free slot of its bucket's set. The host places each
+new or changed entry in the first free way of its bucket and otherwise in
+the lowest free slot of the set, and reports ``NO_FREE_WAY`` and writes
+nothing when neither is free (section 10.3). A changed entry needs a second
+way until the commit and sync have freed the old one, so an update counts
+its changed keys twice.
 
 With ``n`` keys spread evenly, a bucket holds a Poisson number of keys with
 mean ``n / 131,072``, and every key beyond the second in a bucket needs an
-overflow way. The rated capacity is 8,192 entries. The expected demand for
-overflow ways and the probability that more than 16 are needed, taking the
-demand as Poisson, are listed below.
+overflow slot. A placement fails when the buckets of one set need more than
+four slots together. The rated capacity is 8,192 entries. For each load the
+table gives the expected number of overflow slots needed in the whole table,
+and the probability that some set needs more than four, computed from the
+exact distribution of one set's demand (the sum over its 512 buckets) and
+taking the 256 sets as independent. ``scripts/overflow_capacity.py`` prints
+the table.
 
-=======  ============  ===============  ======================
-Keys     Keys/bucket   Overflow needed  P(more than 16 needed)
-=======  ============  ===============  ======================
-4,096    0.031         0.66             1.1 x 10^-16
-8,192    0.063         5.2              3.0 x 10^-5
-12,288   0.094         17.2             0.55
-16,384   0.125         40.1             1.0
-=======  ============  ===============  ======================
+=======  ============  ===============  ==========================
+Keys     Keys/bucket   Overflow needed  P(some set needs over 4)
+=======  ============  ===============  ==========================
+4,096    0.031         0.66             2.0 x 10^-9
+8,192    0.063         5.2              1.1 x 10^-6
+12,288   0.094         17.2             6.9 x 10^-5
+16,384   0.125         40.1             1.6 x 10^-3
+=======  ============  ===============  ==========================
 
-Keys that share their low 17 bits after the hash split fall in one bucket,
-so a set of keys chosen to collide can exhaust the overflow ways at any load.
+At the rated capacity the chance of a refused placement is lower than with
+the 16 fully associative ways used before (3.0 x 10^-5), and it stays small
+well past it. Keys that share their low 17 bits after the hash split fall in
+one bucket, so a set of keys chosen to collide can exhaust a set's slots at
+any load, with seven keys in one bucket or three in each of five buckets of
+one set.

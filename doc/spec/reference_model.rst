@@ -95,7 +95,7 @@ port's cut-offs.
 
 The host model keeps its own copy of the table and issues register
 operations only. An entry is placed in the first free way of its bucket (way
-0, then way 1) or else in the lowest free overflow way. A tenant's table
+0, then way 1) or else in the lowest free overflow slot of its set. A tenant's table
 changes in the steps below, each write being a whole bucket or one overflow
 way followed by a poll of TBL_STATUS.
 
@@ -116,7 +116,7 @@ both generations, which is equivalent to the backdoor image of section
 =================  ===========================================================
 Error              Condition
 =================  ===========================================================
-``NO_FREE_WAY``    both ways of the bucket and all 16 overflow ways are taken
+``NO_FREE_WAY``    both ways of the bucket and the four overflow slots of its set are taken
 ``KEY_IN_USE``     a key that a source lookup can match belongs to another
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit

@@ -56,7 +56,7 @@ Address   Name             Type  Fields
 0x0010+n  PORT_CONFIG[n]   RW    [0] uplink, [1] enable, [8:2] receive
                                  delay (DELAYF steps), [31:16] DWRR quantum
                                  in bytes, reset value 0x0600_0002
-0x0020    TBL_INDEX        RW    [16:0] bucket, [27:24] overflow slot
+0x0020    TBL_INDEX        RW    [16:0] bucket, [25:24] overflow slot
 0x0021    TBL_DATA0        RW    bucket bits 31:0 (overflow: way 31:0)
 0x0022    TBL_DATA1        RW    bucket bits 63:32 (overflow: [21:0] way 53:32)
 0x0023    TBL_DATA2        RW    bucket bits 95:64

@@ -9,8 +9,9 @@ The SRAM controller ``sram_ctrl`` serves the eight lookup ports and the table
 commands of the register file from one 512K x 36 pipelined SRAM. It runs in
 ``sram_clk`` and holds the lookup FIFOs to and from ``core_clk``, the round
 robin arbiter, the overflow ways, the ``sram_clk`` mirror of the active
-generation bits and both ends of the command handshake from ``host_clk``.
-Its output registers and input registers at the pins are I/O cells.
+generation bits and both ends of the command channel from ``host_clk``.
+Every address, control and data register at the pins is an I/O cell clocked
+by ``sram_clk``, and the SRAM clock pin carries ``sram_rd_clk``.
 
 7.1 Ports
 ---------
@@ -22,7 +23,7 @@ The ports of ``sram_ctrl`` are listed below. Arrays are packed with port
 Port                   Width       Dir   Clock       Meaning
 =====================  ==========  ====  ==========  ==========================================
 ``sram_clk``           1           in                125 MHz, PLL_SRAM CLKOP
-``sram_rd_clk``        1           in                125 MHz, PLL_SRAM CLKOS, read capture only
+``sram_rd_clk``        1           in                125 MHz, PLL_SRAM CLKOS, SRAM clock pin only
 ``sram_rst``           1           in    sram_clk    domain reset, asynchronous assert
 ``host_clk``           1           in                50 MHz
 ``host_rst``           1           in    host_clk    register file reset
@@ -61,14 +62,26 @@ Port                   Width       Dir   Clock       Meaning
 afterwards. ``cmd_busy`` rises in the next cycle and falls either with
 ``cmd_done`` or, without it, when ``sram_rst_at_host`` rises. In the second
 case the command may or may not have taken effect, and the register file
-treats it as lost. ``sram_rst_at_host`` is asserted asynchronously with
-``sram_rst`` and released three ``host_clk`` cycles after the SRAM domain
-leaves reset. A ``cmd_start`` while ``sram_rst_at_host`` is high is dropped.
+treats it as lost. ``cmd_done`` is given only after the command has taken
+effect, and it wins when it comes in the same cycle as ``sram_rst_at_host``.
+A ``cmd_start`` while ``sram_rst_at_host`` is high is dropped.
+
+Every output in ``host_clk`` is driven from a register whose only
+asynchronous reset is ``host_rst``, so the register file samples no signal
+that changes between ``host_clk`` edges. ``sram_rst_at_host`` is ``sram_rst``
+through a two-stage synchronizer, so it rises two or three ``host_clk``
+cycles after ``sram_rst`` and falls as long after the SRAM domain leaves
+reset. A command started in that first window is still dropped by the
+controller and reported lost. An ``sram_rst`` must last at least 100 ns,
+which every source in the clock and reset plan does by a wide margin,
+because a command launched just before a shorter reset could take effect
+after it, and its acknowledge could then end the next command.
 
 ``quiesce_ack`` is high while ``quiesce_req`` is high and the controller has
 finished its burst and starts no new one. ``lookups_ready`` rises after
 LOAD_ACTIVE has executed and the reset hold-off of section 5 has passed, and
-falls with ``sram_rst_at_host``.
+is low whenever ``sram_rst_at_host`` is high. Both are gated by
+``sram_rst_at_host`` after their synchronizers.
 
 The SRAM clock pin is ``sram_clk`` at the top level (section 2.5). It is
 named ``sram_clk_out`` here because ``sram_clk`` is the controller's own
@@ -91,8 +104,8 @@ probe               3 reads           back to back with the next probe or a writ
 WRITE_BUCKET        2 idle, 3         the idle cycles turn the data bus around, the
                     writes, 1 idle    acknowledge follows the last word by 4 cycles
 WRITE_OVERFLOW,     none              wait until no probe is in flight, write, then
-SET_ACTIVE,                           refresh the overflow ways' generations in 21
-LOAD_ACTIVE                           cycles before the acknowledge
+SET_ACTIVE,                           acknowledge in the next cycle
+LOAD_ACTIVE
 ==================  ================  =================================================
 
 A table command waits at most for the probe on the bus and is then served
@@ -103,18 +116,30 @@ The read data of a probe is registered in ``sram_clk`` 7 cycles after its
 address register is loaded (``READ_STAGES``). The compare then takes four
 cycles. The first reads the mirror group of sixteen tenants that holds each
 bucket way's tenant, the second the tenant's own bit and the key compares,
-the third forms the match, and the fourth waits for the overflow ways, whose
-compare and first-match selection run alongside. The answer is registered in
-the next cycle. An idle controller answers a request about 23 ``sram_clk``
-and 4 ``core_clk`` cycles after the access check hands it over. The active
-generations of the overflow ways are held in registers that the refresh
-recomputes after every command that changes the mirror or an overflow way.
+the third forms the match, and the fourth waits for the overflow ways. The
+answer is registered in the next cycle. An idle controller answers a request
+about 23 ``sram_clk`` and 4 ``core_clk`` cycles after the access check hands
+it over.
+
+The overflow ways are held in four DP16KD blocks as 256 sets of four slots.
+Set ``s`` serves every bucket whose low eight bits are ``s``, and each slot
+holds a 54-bit way and the upper nine bits of its bucket index. The two rows
+of a set are read three and two cycles before the bucket's last SRAM word is
+registered, timed from the issue of the probe, and pass one after the other
+through the same compare: the bucket tag, the key, the tenant and the active
+generation of the way's tenant from the mirror, as for the bucket ways. The
+first match in slot order wins, after way 0 and way 1. The generations are
+therefore read from the mirror at compare time, and no command has to
+recompute them.
 
 ``quiesce_ack`` is given only with the sequencer idle, no write word still
 to be driven and no command half done. An SRAM-domain reset clears the
 sequencer, the lookup FIFOs and the mirror. It never clears the overflow
 ways, which like the SRAM hold table contents and start free from
-configuration.
+configuration. Registers that carry only data (the address and write word
+registers, the probe descriptors, the compare pipeline and the overflow
+RAMs) have no reset, and each is qualified by a valid or state bit that
+has one.
 
 The lookup port outputs toward the core are registers in ``core_clk``. The
 SRAM-domain reset reaches them through a two-stage synchronizer, so they
@@ -125,102 +150,161 @@ with the FIFO, as section 3.9 allows.
 7.3 Interface timing budget
 ---------------------------
 
-Address and control leave through ODDRX1F cells on ``sram_clk`` with
-``D0`` = ``D1``, and the clock pin leaves through an ODDRX1F with ``D0`` = 0
-and ``D1`` = 1. Write data leaves from fabric registers loaded at the rising
-edge of ``sram_clk``, because the IOLOGIC of a data pin is clocked by
-``sram_rd_clk`` for the read capture. Every output therefore changes just
-after the rising edge of ``sram_clk``, and the SRAM clock rises half a cycle
-later, at the falling edge. Read data is captured by an IDDRX1F on
-``sram_rd_clk``, retimed on the falling edge of ``sram_rd_clk`` and then
-taken into ``sram_clk``.
+Every address, control and data pin has its registers in its I/O cell, all
+clocked by ``sram_clk``. Address and control leave through ODDRX1F cells with
+``D0`` = ``D1``, write data through ODDRX1F cells in the same way, and read
+data is captured by IDDRX1F cells on the rising edge of ``sram_clk`` into a
+fabric register in the same clock. An ECP5 I/O cell has one clock for its
+input and output registers, so the phase needed for the read capture is put
+on the SRAM clock instead. The SRAM clock pin leaves through an ODDRX1F on
+``sram_rd_clk`` with ``D0`` = 1 and ``D1`` = 0, so it rises ``P`` x 166.7 ps
+after ``sram_clk`` (``P`` = ``SRAM_RD_PHASE``, 37 in ``tie_shell``, which
+gives 6.17 ns). Only the data bus driver stays a fabric register (section
+7.3.2).
 
 The SRAM registers address and control at its clock edge ``n``. Read data
 leaves its output register at edge ``n`` + 1 and is valid at edge ``n`` + 2,
 and write data is taken at edge ``n`` + 2, so a read and a write use the
-data bus in the same cycle. The last write word is still driven half a cycle
-after the SRAM edge that takes it, which is the edge at which a read issued
-in the next cycle would start driving. A write burst is therefore followed
-by one idle cycle.
+data bus in the same cycle. A write burst is followed by one idle cycle,
+because the last write word is still driven after the SRAM edge at which a
+read issued in the next cycle would start driving.
 
-The figures the budget assumes are listed below. None of them is measured,
-and each must be checked against the board and the SRAM part that is fitted.
+7.3.1 Figures
+.............
 
-=========================================  ==========  ==========  ==========
-Figure (assumed)                           Symbol      Min (ns)    Max (ns)
-=========================================  ==========  ==========  ==========
-ODDRX1F clock to pad, clock, address and   t_out       2.0         3.0
-control
-skew between two ODDRX1F outputs           t_skew                  0.3
-board trace, each way                      t_board     0.3         0.7
-trace skew between SRAM signals                                    0.2
-SRAM setup and hold                        t_s, t_h    1.4, 0.4
-SRAM clock to data valid                   t_co                    3.2
-SRAM data hold after clock                 t_doh       1.0
-SRAM clock to high impedance, to drive     t_chz       1.0         3.0
-pad to IDDRX1F data input                  t_in        0.5         1.0
-IDDRX1F setup and hold                     t_su, t_hd  0.3, 0.5
-skew between the IDDRX1F and ODDRX1F       t_clk                   0.2
-clocks
-fabric register to pad, data and output    t_oe        2.0         5.0
-enable
-skew between PLL_SRAM CLKOP and CLKOS                              0.3
-=========================================  ==========  ==========  ==========
+The figures of the budget are listed below. Those marked DB come from the
+Trellis timing database for speed grade 8 and the probe run, as collected in
+section 1 of ``doc/interface_budgets.rst``. Those marked assumed have no
+datasheet or tool run behind them, and the SRAM figures must be checked
+against the part that is fitted. The insertion delay of the clock network is
+the same for every I/O cell on one clock and cancels in each path below,
+because the SRAM clock and the capture clock come from one PLL. The
+difference between its two outputs at the I/O cells is ``t_pll``.
 
-The budget for each path is derived below. Times are counted from the
-``sram_clk`` edge ``E`` whose falling half produces the SRAM clock edge that
-launches the read data. In the two turnaround rows ``E`` is instead the edge
-whose falling half makes the SRAM edge that ends the last read word, and the
-edge at which the FPGA's output enable falls.
+=========================================  ==========  =============  =======
+Figure                                     Symbol      Min, max (ns)  Source
+=========================================  ==========  =============  =======
+ODDRX1F clock to pad (0.74 cell, 0.10      t_out       2.66, 3.04     DB
+route, 1.82 to 2.19 LVCMOS33 buffer)
+skew between two ODDRX1F outputs           t_skew      0.3            assumed
+PLL_SRAM CLKOP to CLKOS skew at the I/O    t_pll       0.3            assumed
+cells, clock network included
+board trace, each way                      t_board     0.3, 0.7       assumed
+trace skew between SRAM signals            t_trace     0.2            assumed
+SRAM setup and hold                        t_s, t_h    1.4, 0.4       assumed
+SRAM clock to data valid                   t_co        3.2            assumed
+SRAM data hold after clock                 t_doh       1.0            assumed
+SRAM clock to high impedance, to drive     t_chz       1.0, 3.0       assumed
+pad to IDDRX1F (0.92 to 0.97 buffer,       t_in        1.07, 1.12     DB
+0.15 route)
+IDDRX1F setup and hold                     t_su, t_hd  0.31, 0.20     DB
+bus driver, fabric register to pad         t_oe        2.0, 5.0       assumed
+=========================================  ==========  =============  =======
 
-============================  ==================================================  =======
-Path                          Arithmetic                                          Margin
-============================  ==================================================  =======
-address setup                 4.0 - 0.3 - 0.2 - 1.4                               2.1 ns
-address hold                  4.0 - 0.3 - 0.2 - 0.4                               3.1 ns
-write data setup              4.0 + 2.0 - 5.0 - 0.2 - 1.4                         -0.6 ns
-write data hold               8.0 + 2.0 - 4.0 - 3.0 - 0.2 - 0.4                   2.4 ns
-read data valid from          4.0 + 3.0 + 0.7 + 3.2 + 0.7 + 1.0 = 12.6
-read data valid until         8.0 + 4.0 + 2.0 + 0.3 + 1.0 + 0.3 + 0.5 = 16.1
-capture window                12.6 + 0.3 + 0.2 = 13.1 to 16.1 - 0.5 - 0.2 = 15.4
-capture at E + 14.17, setup   14.17 - 13.1                                        1.07 ns
-capture at E + 14.17, hold    15.4 - 14.17                                        1.23 ns
-retime to sram_clk, setup     32.0 - (14.17 + 8.0 + 4.0) - 0.3                    5.53 ns
-retime to sram_clk, hold      (14.17 + 8.0 + 4.0) - 24.0 - 0.3                    1.87 ns
-read then write turnaround    (E + 24 + 2.0 + 0.3) - (E + 4 + 3.0 + 3.0)          16.3 ns
-write then read turnaround    (E + 4 + 2.0 + 0.3 + 1.0) - (E + 5.0 + 0.7)         1.6 ns
-============================  ==================================================  =======
+7.3.2 Paths
+...........
 
-The capture edge at ``E + 14.17`` ns is ``sram_rd_clk`` 6.17 ns (277.5
-degrees) behind ``sram_clk``, which is ``SRAM_RD_PHASE`` = 37 eighths of a
-VCO period. It lies 0.08 ns from the middle of the window.
+Times are counted from the ``sram_clk`` edge ``E`` at which the address, or
+the write word, leaves its ODDRX1F, with ``phi`` the lag of the SRAM clock
+(``P`` x 0.1667 ns). The read data of that address is captured at ``E`` +
+24 ns. In the two turnaround rows ``E`` is the edge at which the last read
+address, or the last write word, leaves the I/O cell. The budget for each
+path is derived below, at the committed ``P`` = 37 (``phi`` = 6.17 ns) and
+at ``P`` = 29 (4.83 ns), which centres the read capture.
 
-The write data setup fails by 0.6 ns over the full range of ``t_oe``. It
-holds when the routed clock-to-pad delay of the data registers is at most
-4.4 ns, which must be shown from the routed design. A write burst starts with
-two idle cycles, although one would leave 8.3 ns for the read-then-write
-turnaround. The write-then-read row assumes the idle cycle after the burst.
-Without it the SRAM would start driving 6.4 ns before the FPGA releases the
-bus.
+============================  ==========================================  =======  =======
+Path                          Arithmetic                                  P = 37   P = 29
+============================  ==========================================  =======  =======
+address and control setup     phi - t_skew - t_pll - t_trace - t_s        3.97 ns  2.63 ns
+                              = phi - 2.2
+address and control hold      8.0 - phi - 0.3 - 0.3 - 0.2 - 0.4           0.63 ns  1.97 ns
+write data setup              as address, from its own ODDRX1F            3.97 ns  2.63 ns
+write data hold               as address, the driver turns off later      0.63 ns  1.97 ns
+read data valid from          E + 8.0 + phi + 3.04 + 0.7 + 3.2 + 0.7
+                              + 1.12 = E + phi + 16.76
+read data valid until         E + 16.0 + phi + 2.66 + 0.3 + 1.0 + 0.3
+                              + 1.07 = E + phi + 21.33
+read capture setup            24.0 - (phi + 16.76) - t_pll - t_su         0.46 ns  1.80 ns
+                              = 6.63 - phi
+read capture hold             (phi + 21.33) - 24.0 - t_pll - t_hd         3.00 ns  1.66 ns
+                              = phi - 3.17
+read then write turnaround    driver on at E + 32 + 2.0 + 0.3, SRAM off   5.39 ns  6.73 ns
+                              at E + 16 + phi + 3.04 + 0.7 + 3.0
+write then read turnaround    SRAM on at E + 8 + phi + 2.66 + 0.3 + 1.0,  4.43 ns  3.09 ns
+                              driver off at E + 8 + 5.0 + 0.7
+============================  ==========================================  =======  =======
 
-The phase was also swept in the unit testbench, with the SRAM model at
-t_co = 3.2 ns and t_doh = 1.0 ns, 3.0 ns from every ODDRX1F to the SRAM and
-1.25 ns back to the IDDRX1F. The table below gives the result of each run of
-``tb/unit/sram/run.sh +phase=N``.
+Every margin is positive over the full range of the figures, and no path
+depends on a routed fabric delay except the bus driver in the two
+turnaround rows. The driver rises one cycle before the first write word and
+falls after the last, so ``t_oe`` enters only the turnaround rows and never
+the write data window. The smallest margins are the read setup and the
+address hold, which shrink as ``phi`` grows. ``SRAM_RD_PHASE`` = 29 leaves
+at least 1.66 ns on every path, and the committed 37 leaves 0.46 ns on the
+read setup. The phase is a parameter of ``tie_shell``.
+
+Without the idle cycle after a write burst the write then read row loses
+8 ns, and the SRAM would drive into the last write word.
+
+The routed figures that the placed shell contributes are the route of the
+bus driver (``pin_drive`` to the 36 tristate controls) and the IOLOGIC
+placement of every other pin. nextpnr reports the first as the line ``Max
+delay posedge <sram_clk net> -> <async>`` and the path ``'posedge
+<sram_clk net>' -> '<async>'`` of its critical path report, measured from
+the register's clock pin to the input of the pad buffer. It must stay below
+2.8 ns, so that ``t_oe`` stays within 5.0 ns with up to 2.19 ns in the
+buffer. nextpnr gives the clock network zero delay and times no path inside
+an I/O cell, so those figures stay as listed above. The flow does not check
+this line yet.
+
+7.3.3 Testbench sweep
+.....................
+
+The phase was swept in the unit testbench, with the SRAM model at t_co =
+3.2 ns and t_doh = 1.0 ns, 3.0 ns from every ODDRX1F to the SRAM and
+1.25 ns back to the IDDRX1F. The table below gives the result of each run
+of ``tb/unit/sram/run.sh +phase=N`` on the committed RTL.
 
 ====================  =========================================================
 SRAM_RD_PHASE         Result
 ====================  =========================================================
-0 to 7                13 passed, 0 failed
-8 to 23               5 passed, 8 failed
-24 to 47              13 passed, 0 failed
+0 to 8                4 passed, 9 failed, read data one cycle off
+9 to 16               5 passed, 8 failed, read data one cycle off
+17 to 45              13 passed, 0 failed
+46 and 47             12 passed, 1 failed, SRAM model hold errors
 ====================  =========================================================
 
-The failures from 24 down to 23 mark where the retimed word moves one
-``sram_clk`` cycle earlier, and those from 7 up to 8 mark the end of the data
-window at ``E + 17.25`` ns. The committed value 37 sits 13 steps (2.17 ns)
-from the first edge and 19 steps (3.17 ns) from the second in this
-simulation, which has none of the spread of the budget above.
+The failures below 17 mark where the read word moves past the capture edge,
+and those from 46 mark the address hold at the SRAM model. The committed
+value 37 sits 20 steps (3.33 ns) from the first edge and 9 steps (1.5 ns)
+from the second, and 29 sits 12 steps (2.0 ns) and 17 steps (2.83 ns) from
+them, in this simulation, which has none of the spread of the budget above.
+
+7.3.4 I/O cell packing
+......................
+
+What nextpnr-ecp5 0.11 packs into an I/O cell was read from its packer
+source (``ecp5/pack.cc``) and tried on a small design with two data pins
+and one output on SRAM pins of the pinout, placed and routed in full (not
+out of context). The results are listed below.
+
+==================================================  ==========================================
+Tried                                               Result
+==================================================  ==========================================
+ODDRX1F data and IDDRX1F capture on one pin,        packed into one IOLOGIC, mode
+one clock                                           ``IDDRX1_ODDRX1``
+ODDRX1F on one clock, IDDRX1F on another            error, the IOLOGIC has conflicting clocks
+flip-flop with ``syn_useioff`` driving an output    packed as the output register (SIOLOGIC on
+                                                    the bottom edge)
+flip-flop with ``syn_useioff`` driving the          error, yosys merges the equal enable
+tristate control of two pins                        registers into one, and the packer needs
+                                                    one register per pad
+==================================================  ==========================================
+
+The packer takes a tristate register only when its output drives nothing
+but the control of one pad. The flow would need one instantiated OFS1P3DX
+per pin, which the RTL's cell library does not declare, so the bus driver
+stays in the fabric and the budget covers it with the early turn-on.
 
 7.4 Lookup budget check
 -----------------------
@@ -230,9 +314,8 @@ a host bucket write. The controller issues probes back to back, and the unit
 testbench measured 41.6 million lookups a second from eight saturated ports,
 which is the 41.67 million of three cycles a probe. A bucket write takes six
 cycles here, two idle, three writes and one idle, and a WRITE_OVERFLOW, SET_ACTIVE or
-LOAD_ACTIVE stops probes for at most 42 cycles while the pipeline drains and
-the overflow generations are refreshed. The corrected figures are listed
-below.
+LOAD_ACTIVE stops probes for at most 15 cycles while the pipeline drains.
+The corrected figures are listed below.
 
 ==============================================  ==============  ===============
 Item                                            Cycles/s        Share of 125 M
@@ -240,13 +323,15 @@ Item                                            Cycles/s        Share of 125 M
 Available at 70% efficiency                     87.5 M          70.0%
 Probes, 23.81 M x 3                             71.4 M          57.1%
 Host bucket writes, at most 130 k/s x 6         0.78 M          0.6%
-Overflow writes, at most 195 k/s x 42           8.2 M           6.6%
-Total used                                      80.4 M          64.3%
+Overflow writes, at most 195 k/s x 15           2.9 M           2.3%
+Total used                                      75.1 M          60.1%
 ==============================================  ==============  ===============
 
 An overflow write is four QSPI register writes, so it cannot come faster than
-once every 5.1 us. The total is 92% of the derated figure, so the budget
-still holds. Commits add one register command per drain period and are left
+once every 5.1 us. The total is 86% of the derated figure, so the budget
+still holds. The 15 cycles are counted in the RTL from the cycle after the
+last probe's third read to the first read of the next probe, and they are
+set by the last answer, which leaves the compare 12 cycles after that read. Commits add one register command per drain period and are left
 out. The share of each port under round robin is unchanged.
 
 7.5 Clock crossings
@@ -260,23 +345,25 @@ Signal                 From         To           Method
 lookup requests        core_clk     sram_clk     ``async_fifo``, 4 entries a port
 lookup responses       sram_clk     core_clk     ``async_fifo``, 4 entries a port,
                                                  then a register
-table command          host_clk     sram_clk     ``handshake``, word held until the
-                                                 acknowledge
-command acknowledge    sram_clk     host_clk     ``handshake`` toggle
-read data              sram_rd_clk  sram_clk     same frequency, falling-edge retime,
-                                                 section 7.3
-SRAM-domain reset      sram_clk     host_clk     ``reset_sync``
+table command          host_clk     sram_clk     word held from the request toggle
+                                                 until the acknowledge
+command request        host_clk     sram_clk     toggle, ``sync_bits``
+command acknowledge    sram_clk     host_clk     toggle, ``sync_bits``
+host reset             host_clk     sram_clk     ``reset_sync``, resets the toggles
+SRAM-domain reset      sram_clk     host_clk     ``sync_bits``, ``sram_rst_at_host``
 SRAM-domain reset      sram_clk     core_clk     ``sync_bits``
-lookups accepted       sram_clk     core_clk,    ``sync_bits``
+lookups accepted       sram_clk     core_clk,    ``sync_bits``, ``lookups_ready``
                                     host_clk
 quiesce request        host_clk     sram_clk     ``sync_bits``
-quiesced               sram_clk     host_clk     ``sync_bits``
+quiesced               sram_clk     host_clk     ``sync_bits``, ``quiesce_ack``
 =====================  ===========  ===========  ====================================
 
-The command word is held by the handshake for at least two ``sram_clk``
-cycles before the request toggle is seen and until the acknowledge, so any
-routed delay below 16 ns is safe. The routed figure is given in the run
-record.
+The command word is held for at least two ``sram_clk`` cycles before the
+request toggle is seen and until the acknowledge, so any routed delay below
+16 ns is safe. The toggles in ``sram_clk`` are reset only through the host
+reset, because an acknowledge toggle cleared by ``sram_rst`` alone would
+look like an acknowledge to the host. Read data crosses no clock, since it
+is captured in ``sram_clk``.
 
 7.6 Reset behaviour
 -------------------
@@ -288,13 +375,14 @@ Reset             Effect
 ================  ============================================================
 ``sram_rst``      Sequencer, mirror, hold-off, probe pipeline and every lookup
                   FIFO are cleared, the command in flight is lost and
-                  ``sram_rst_at_host`` rises. Overflow ways are kept. Lookups
-                  resume after LOAD_ACTIVE and the hold-off.
+                  ``sram_rst_at_host`` rises. Overflow ways and the toggles of
+                  the command channel are kept. Lookups resume after
+                  LOAD_ACTIVE and the hold-off.
 ``core_rst``      The lookup FIFOs are cleared and the core-side registers
                   reset. Probes already fetched still run and their answers
                   are dropped by the held FIFO, which needs the reset to last
                   at least 32 ``sram_clk`` cycles (256 ns).
-``host_rst``      The command handshake's source is reset, and a command in
+``host_rst``      Both ends of the command channel are reset, and a command in
                   flight may still take effect.
 ================  ============================================================
 
@@ -311,8 +399,8 @@ change with a probe in flight, that quiesce is never reported inside a burst,
 that the SRAM model sees no setup, hold or control error, and that the data
 bus is never driven from both ends. The
 tests are listed below. ``tb/unit/sram/run.sh`` runs them under Verilator,
-and ``tb/unit/sram/faults.sh`` plants ten faults in the RTL that the tests
-must catch.
+and ``tb/unit/sram/faults.sh`` plants eleven faults in the RTL that the
+tests must catch.
 
 =================================  ===========================================
 Test                               Checks
@@ -320,7 +408,8 @@ Test                               Checks
 ``request_after_reset``            requests held from the first cycle after
                                    reset until LOAD_ACTIVE and the hold-off
 ``way_order_and_generations``      way 0, way 1, overflow order, generations,
-                                   tenants, both lookup kinds
+                                   tenants, both lookup kinds, an overflow way
+                                   of another bucket in the same set
 ``full_rate_eight_ports``          12,000 random lookups from eight saturated
                                    ports, at least 38 M lookups a second
 ``write_atomic_against_lookups``   bucket rewritten 40 times under lookups of
@@ -348,23 +437,30 @@ Test                               Checks
 -------------
 
 The controller was synthesized alone with ``synth_ecp5``, with its I/O cells,
-and uses the cells listed below. The estimate for the unit is 2,500 LUTs and
-4 block RAMs.
+and packed out of context with the I/O cells replaced by fabric registers
+(``runs/area-shell.md``). It uses the cells listed below. The estimate for
+the unit is 2,500 LUTs and 4 block RAMs.
 
 ==========================================  ========  ========================
 Part                                        LUT4      Other
 ==========================================  ========  ========================
-overflow ways, 16 associative ways          2,289     1,200 flip-flops
-lookup FIFOs, 16 of 4 entries               720       256 TRELLIS_DPR16X4
-sequencer, compare, mirror, pin registers   1,522     18 TRELLIS_DPR16X4
-arbiter and command handshake               56
-Total, flattened                            4,130     4,983 flip-flops,
-                                                      274 TRELLIS_DPR16X4,
-                                                      64 CCU2C, no block RAM,
+overflow ways, 256 sets of 4 in block RAM   594       736 flip-flops, 4 DP16KD
+lookup FIFOs, 16 of 4 entries               about     256 TRELLIS_DPR16X4
+                                            690
+sequencer, compare, mirror, pin registers,  about     17 TRELLIS_DPR16X4
+arbiter and command channel                 1,150
+Total, flattened                            2,438     4,268 flip-flops,
+                                                      273 TRELLIS_DPR16X4,
+                                                      60 CCU2C, 4 DP16KD,
                                                       no multiplier
+Packed                                      4,250     TRELLIS_COMB, and 273
+                                                      TRELLIS_RAMW
 ==========================================  ========  ========================
 
-The unit is 1,630 LUTs over its estimate. Most of the excess is the overflow
-ways, which compare 16 ways of 71 bits in one cycle, and the FIFOs, which
-are distributed RAM rather than block RAM. Block RAM would not help the
-FIFOs, whose eight ports each need their own write port.
+The unit is still above its estimate. The largest part left is the lookup
+FIFOs, whose 256 distributed RAM cells pack to 1,024 logic cells and take
+the LUTs of 273 more slices as write ports. Each of the eight ports writes
+its own request FIFO in ``core_clk``, so one block RAM cannot take them
+without a shared write port and an arbiter in front of it. The response
+FIFOs have one writer and could share a block RAM read by a round robin in
+``core_clk``, which was not tried.

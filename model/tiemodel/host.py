@@ -6,7 +6,7 @@ import functools
 
 from . import formats as fmt
 from . import registers as reg
-from .table import TableImage
+from .table import TableImage, overflow_position
 
 # ---- errors and warnings ----------------------------------------------------
 NO_FREE_WAY = "NO_FREE_WAY"
@@ -87,11 +87,12 @@ class HostModel:
             return ("bucket", index, 0)
         if way1.free():
             return ("bucket", index, 1)
-        for slot, (_, way) in enumerate(self.table.overflow):
-            if way.free():
-                return ("overflow", slot, index)
+        for slot in range(fmt.OVERFLOW_SET_WAYS):
+            position = overflow_position(index, slot)
+            if self.table.overflow[position][1].free():
+                return ("overflow", position, index)
         raise HostError(NO_FREE_WAY, "bucket 0x%05x has no free way and every "
-                        "overflow way is taken" % index)
+                        "overflow way of its set is taken" % index)
 
     def write_places(self, places, tenant, note, expect_lost=False):
         buckets = sorted({place[1] for place in places if place[0] == "bucket"})
@@ -110,8 +111,8 @@ class HostModel:
         for slot in slots:
             index, way = self.table.overflow[slot]
             value = fmt.pack_way(way)
-            self.ops.write(reg.TBL_INDEX, index | (slot << 24),
-                           "%s, overflow way %d" % (note, slot))
+            self.ops.write(reg.TBL_INDEX, index | ((slot % fmt.OVERFLOW_SET_WAYS) << 24),
+                           "%s, overflow way %d" % (note, slot % fmt.OVERFLOW_SET_WAYS))
             self.ops.write(reg.TBL_DATA0, value & 0xFFFFFFFF)
             self.ops.write(reg.TBL_DATA1, (value >> 32) & 0x3FFFFF)
             self.ops.write(reg.TBL_CMD, reg.TBL_OP_OVERFLOW | (tenant << 8))

@@ -16,6 +16,11 @@ class LookupResult(NamedTuple):
 MISS = LookupResult(False, None, fmt.FREE_WAY)
 
 
+def overflow_position(index, slot):
+    """Overflow way `slot` of the set that the low bits of bucket `index` pick."""
+    return (index % fmt.OVERFLOW_SETS) * fmt.OVERFLOW_SET_WAYS + slot % fmt.OVERFLOW_SET_WAYS
+
+
 class TableImage:
     """Buckets, overflow ways and the active generation of every tenant."""
 
@@ -42,7 +47,7 @@ class TableImage:
             self.buckets[index] = (way0, way1)
 
     def write_overflow(self, slot, index, way):
-        self.overflow[slot] = (index & 0x1FFFF, way)
+        self.overflow[overflow_position(index, slot)] = (index & 0x1FFFF, way)
 
     def set_active(self, tenant, generation):
         self.active[tenant] = generation & 1
@@ -51,7 +56,8 @@ class TableImage:
     def probe_ways(self, index):
         way0, way1 = self.bucket(index)
         ways = [way0, way1]
-        ways.extend(way for slot_index, way in self.overflow
+        first = overflow_position(index, 0)
+        ways.extend(way for slot_index, way in self.overflow[first:first + fmt.OVERFLOW_SET_WAYS]
                     if slot_index == index)
         return ways
 

@@ -7,7 +7,7 @@ from typing import NamedTuple
 
 from tiemodel import formats as fmt
 from tiemodel.engine import Engine, Config, Frame, ShaperSetting
-from tiemodel.table import TableImage
+from tiemodel.table import TableImage, overflow_position
 
 TAG = 0
 TUNNEL = 1
@@ -167,8 +167,8 @@ class TableBuilder:
         elif way1.free():
             self.table.write_bucket(index, way0, way)
         else:
-            slot = next(number for number, (_, other) in enumerate(self.table.overflow)
-                        if other.free())
+            slot = next(number for number in range(fmt.OVERFLOW_SET_WAYS)
+                        if self.table.overflow[overflow_position(index, number)][1].free())
             self.table.write_overflow(slot, index, way)
         return index
 
@@ -203,7 +203,8 @@ class RegisterOracle:
                     | ((value(TBL_DATA3, 0) & 0xFFF) << 96)
             elif data & 3 == 2:
                 way = value(TBL_DATA0, 0) | ((value(TBL_DATA1, 0) & 0x3FFFFF) << 32)
-                self.overflow[(index >> 24) & 0xF] = (index & 0x1FFFF, way)
+                self.overflow[overflow_position(index, (index >> 24) & 0xF)] = \
+                    (index & 0x1FFFF, way)
             self.writes += 1
             return True
         if address == COMMIT and (data >> 8) & 3 == 0:

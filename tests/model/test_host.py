@@ -7,6 +7,7 @@ import pytest
 from tiemodel import registers as reg
 from tiemodel.engine import Config, ShaperSetting
 from tiemodel.host import HostError, HostModel, check_limits, configure_shapers
+from tiemodel.table import overflow_position
 
 from builders import (TAG, TUNNEL, RegisterOracle, flood_key, join, keys_in_bucket, split,
                       tunnel_key, way_fields)
@@ -41,10 +42,11 @@ def test_placement_order():
     way0, way1 = bucket_ways(oracle, BUCKET)
     assert way0 == (3, 1, split(keys[0])[1], 0x02)
     assert way1 == (3, 2, split(keys[1])[1], 0x04)
-    assert oracle.overflow[0] == (BUCKET, (3 << 52) | (3 << 45) | (split(keys[2])[1] << 8)
-                                  | 0x08)
-    assert oracle.overflow[1][0] == BUCKET
-    assert way_fields(oracle.overflow[1][1])[1] == 4
+    first = overflow_position(BUCKET, 0)
+    assert oracle.overflow[first] == (BUCKET, (3 << 52) | (3 << 45) | (split(keys[2])[1] << 8)
+                                      | 0x08)
+    assert oracle.overflow[first + 1][0] == BUCKET
+    assert way_fields(oracle.overflow[first + 1][1])[1] == 4
 
 
 def test_overflow_lowest_free_slot():
@@ -58,24 +60,25 @@ def test_overflow_lowest_free_slot():
     assert set(oracle.visible(1)) == {keys[0], keys[1], keys[3], keys[4]}
     occupied = {slot: way_fields(way)[2] for slot, (_, way) in oracle.overflow.items()
                 if way_fields(way)[0]}
-    assert sorted(occupied) == [0, 1]
+    first = overflow_position(BUCKET, 0)
+    assert sorted(occupied) == [first, first + 1]
 
 
 def test_no_free_way():
-    """A key is refused with NO_FREE_WAY when both ways and all 16 overflow ways are taken."""
-    keys = keys_in_bucket(BUCKET, 19)
+    """A key is refused with NO_FREE_WAY when both ways and the four overflow ways of its set are taken."""
+    keys = keys_in_bucket(BUCKET, 7)
     host = HostModel(TAG)
-    host.preload(1, {key: 1 for key in keys[:18]})
+    host.preload(1, {key: 1 for key in keys[:6]})
     oracle = replay(host.ops.ops)
-    assert len(oracle.visible(1)) == 18
+    assert len(oracle.visible(1)) == 6
     with pytest.raises(HostError) as error:
-        host.preload(2, {keys[18]: 1})
+        host.preload(2, {keys[6]: 1})
     assert error.value.name == "NO_FREE_WAY"
 
 
 def test_other_bucket_still_placed():
     """A full bucket does not stop placement in a bucket with a free way."""
-    keys = keys_in_bucket(BUCKET, 18)
+    keys = keys_in_bucket(BUCKET, 6)
     host = HostModel(TAG)
     host.preload(1, {key: 1 for key in keys})
     other = keys_in_bucket(BUCKET + 1, 2)
@@ -401,16 +404,16 @@ def test_core_writes_ignored():
 
 def test_refused_update_has_no_effect():
     """An update refused with NO_FREE_WAY writes nothing, and a later update still gives the requested table."""
-    keys = keys_in_bucket(BUCKET, 19)
+    keys = keys_in_bucket(BUCKET, 7)
     host = HostModel(TAG)
-    host.preload(1, {key: 1 for key in keys[:18]})
+    host.preload(1, {key: 1 for key in keys[:6]})
     before = len(host.ops.ops)
-    wanted = {key: 1 for key in keys[1:19]}
+    wanted = {key: 1 for key in keys[1:7]}
     with pytest.raises(HostError) as error:
         host.update(1, wanted)
     assert error.value.name == "NO_FREE_WAY"
     assert not [op for op in host.ops.ops[before:] if op.name == "wr" and op.a == TBL_CMD]
 
     other = keys_in_bucket(BUCKET + 2, 1)[0]
-    host.update(1, {**{key: 1 for key in keys[:18]}, other: 2})
-    assert replay(host.ops.ops).visible(1) == {**{key: 1 for key in keys[:18]}, other: 2}
+    host.update(1, {**{key: 1 for key in keys[:6]}, other: 2})
+    assert replay(host.ops.ops).visible(1) == {**{key: 1 for key in keys[:6]}, other: 2}
