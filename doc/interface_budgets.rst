@@ -162,14 +162,15 @@ write data hold               0.63 ns  1.97 ns
 read capture setup            0.46 ns  1.80 ns
 read capture hold             3.00 ns  1.66 ns
 read then write turnaround    5.39 ns  6.73 ns
-write then read turnaround    4.43 ns  3.09 ns
+write then read turnaround    3.43 ns  2.09 ns
 ============================  =======  =======
 
 Every path closes with a positive margin at the committed phase 37, and
 phase 29 leaves at least 1.66 ns on each. The only routed figure is the bus
 driver's route from ``pin_drive`` to the pad buffers, read from the ``Max
-delay posedge <sram_clk net> -> <async>`` line of the shell placement, which
-must stay below 2.8 ns. No shell placement has been run with this scheme.
+delay posedge <sram_clk net> -> <async>`` line of the shell placement and of
+each variant run, which must stay below 3.8 ns. ``flow/report.py`` checks it
+in both. No shell placement has been run with this scheme.
 
 5. QSPI
 -------

@@ -29,6 +29,9 @@ FLOW_NUMBER_tunnel := 1
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
 # crossing, is taken from the shell's own parameter.
 FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
+# The SRAM bus driver is the one fabric register left on an SRAM pin, and its
+# route to the pads enters the turnaround budget (doc/spec/sram.rst, 7.3.2).
+FLOW_PIN_LIMITS    := --pin-limit '\bsram_clk$$=3.8'
 FLOW_CDC           = python3 scripts/cdc_check.py --timing $(1)/pnr.log --sram-rd-phase $(FLOW_SRAM_RD_PHASE) \
                          > $(1)/cdc.txt 2>&1 || true; tail -1 $(1)/cdc.txt
 
@@ -164,7 +167,7 @@ $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
-	    --summary $(@D)/timing.json > $(@D)/timing.txt || true
+	    $(FLOW_PIN_LIMITS) --summary $(@D)/timing.json > $(@D)/timing.txt || true
 	cat $(@D)/timing.txt
 	$(call FLOW_CDC,$(@D))
 	mv $@.new $@
@@ -199,7 +202,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
 	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
-	    --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
+	    $(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
 	cat $$(@D)/timing.txt
 	$$(call FLOW_CDC,$$(@D))
 	mv $$@.new $$@

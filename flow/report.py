@@ -57,6 +57,28 @@ def utilisation(arguments):
 
 
 # ---- timing ------------------------------------------------------------------
+def pin_limit(text):
+    pattern, _, limit = text.rpartition("=")
+    try:
+        re.compile(pattern)
+        return pattern, float(limit)
+    except (re.error, ValueError):
+        raise argparse.ArgumentTypeError("pin limit %s is not CLOCK=NS" % text)
+
+
+def pin_paths(crossings, limits):
+    """Register to pad delays of the clocks that a limit names."""
+    found = []
+    for pattern, limit in limits:
+        matched = [(source, delay) for (source, target), delay in sorted(crossings.items())
+                   if target == "<async>" and re.search(pattern, source)]
+        if not matched:
+            raise CheckError("no pin path from a clock matching %s" % pattern)
+        for source, delay in matched:
+            found.append({"clock": source, "limit": limit, "delay": delay, "pass": delay <= limit})
+    return found
+
+
 def timing(arguments):
     report = load_report(arguments.report, ["utilization", "fmax"])
     if not os.path.isfile(arguments.log):
@@ -86,6 +108,7 @@ def timing(arguments):
             crossings[(clock_name(match.group(1)), clock_name(match.group(2)))] = float(match.group(3))
     hold_violations = sum(1 for line in log if HOLD.search(line))
     finished = any("Program finished normally" in line for line in log)
+    pins = pin_paths(crossings, arguments.pin_limit)
 
     print("%-40s %10s %10s %7s" % ("Clock", "Target", "Fmax", "Result"))
     for clock in clocks:
@@ -95,16 +118,24 @@ def timing(arguments):
     print("%-40s %-40s %8s" % ("From", "To", "Delay ns"))
     for (source, target), delay in sorted(crossings.items()):
         print("%-40s %-40s %8.2f" % (source, target, delay))
+    if pins:
+        print()
+        print("%-40s %10s %10s %7s" % ("Register to pad", "Limit ns", "Delay ns", "Result"))
+        for pin in pins:
+            print("%-40s %10.2f %10.2f %7s" % (pin["clock"], pin["limit"], pin["delay"],
+                                                "pass" if pin["pass"] else "FAIL"))
     print()
     print("hold violations reported: %d" % hold_violations)
     print("nextpnr exit status: %s" % ("not recorded" if status is None else status))
 
     failures = [c["clock"] for c in clocks if not c["pass"]]
+    failures += ["%s to pad" % p["clock"] for p in pins if not p["pass"]]
     passed = not failures and hold_violations == 0 and finished and status in (None, 0)
     if arguments.summary:
         with open(arguments.summary, "w") as handle:
             json.dump({"clocks": clocks, "crossings": {"%s -> %s" % k: v for k, v in crossings.items()},
-                       "hold_violations": hold_violations, "finished": finished, "status": status,
+                       "pins": pins, "hold_violations": hold_violations, "finished": finished,
+                       "status": status,
                        "pass": passed}, handle, indent=1)
     if failures:
         print("timing: FAIL on %s" % ", ".join(failures))
@@ -248,6 +279,9 @@ def main():
     command.add_argument("log")
     command.add_argument("--status")
     command.add_argument("--summary")
+    command.add_argument("--pin-limit", action="append", default=[], type=pin_limit,
+                         metavar="CLOCK=NS",
+                         help="longest register to pad delay of the clocks matching CLOCK")
     command = commands.add_parser("paths")
     command.add_argument("log")
     command = commands.add_parser("seeds")

@@ -75,6 +75,27 @@ else
     failures=$((failures + 1))
 fi
 
+# The register to pad limit: the case's sram_clk pin path is 4.10 ns, so a
+# 4.5 ns limit passes, 3.8 ns fails and a clock with no pin path is an error.
+PINS=$CASES/pin_limit
+for limit in '\bsram_clk$=4.5|0|sram_clk .* 4.50 .* 4.10 .* pass' \
+             '\bsram_clk$=3.8|1|timing: FAIL on u_shell.sram_clk to pad' \
+             '\bhost_clk$=3.8|1|no pin path from a clock matching'; do
+    IFS='|' read -r argument status message <<< "$limit"
+    python3 flow/report.py timing $PINS/report.json $PINS/pnr.log --pin-limit "$argument" \
+        > "$WORK/pins.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qE -- "$message" "$WORK/pins.log"; then
+            echo "PASS  pin limit $argument: exit $got"
+            continue
+        fi
+    fi
+    cat "$WORK/pins.log"
+    echo "FAIL  pin limit $argument: exit $got, expected $status and '$message'"
+    failures=$((failures + 1))
+done
+
 if [ $failures -ne 0 ]; then
     echo "test_flow_checks: $failures failures"
     exit 1

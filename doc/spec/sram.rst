@@ -198,7 +198,7 @@ SRAM clock to high impedance, to drive     t_chz       1.0, 3.0       assumed
 pad to IDDRX1F (0.92 to 0.97 buffer,       t_in        1.07, 1.12     DB
 0.15 route)
 IDDRX1F setup and hold                     t_su, t_hd  0.31, 0.20     DB
-bus driver, fabric register to pad         t_oe        2.0, 5.0       assumed
+bus driver, fabric register to pad         t_oe        2.0, 6.0       assumed
 =========================================  ==========  =============  =======
 
 7.3.2 Paths
@@ -230,8 +230,8 @@ read capture hold             (phi + 21.33) - 24.0 - t_pll - t_hd         3.00 n
                               = phi - 3.17
 read then write turnaround    driver on at E + 32 + 2.0 + 0.3, SRAM off   5.39 ns  6.73 ns
                               at E + 16 + phi + 3.04 + 0.7 + 3.0
-write then read turnaround    SRAM on at E + 8 + phi + 2.66 + 0.3 + 1.0,  4.43 ns  3.09 ns
-                              driver off at E + 8 + 5.0 + 0.7
+write then read turnaround    SRAM on at E + 8 + phi + 2.66 + 0.3 + 1.0,  3.43 ns  2.09 ns
+                              driver off at E + 8 + 6.0 + 0.7
 ============================  ==========================================  =======  =======
 
 Every margin is positive over the full range of the figures, and no path
@@ -252,10 +252,12 @@ placement of every other pin. nextpnr reports the first as the line ``Max
 delay posedge <sram_clk net> -> <async>`` and the path ``'posedge
 <sram_clk net>' -> '<async>'`` of its critical path report, measured from
 the register's clock pin to the input of the pad buffer. It must stay below
-2.8 ns, so that ``t_oe`` stays within 5.0 ns with up to 2.19 ns in the
-buffer. nextpnr gives the clock network zero delay and times no path inside
-an I/O cell, so those figures stay as listed above. The flow does not check
-this line yet.
+3.8 ns, so that ``t_oe`` stays within 6.0 ns with up to 2.19 ns in the
+buffer. ``flow/report.py timing`` prints this figure for every clock with a
+pin path and fails the shell placement and each variant run when the
+``sram_clk`` figure is missing or over 3.8 ns. nextpnr gives the clock
+network zero delay and times no path inside an I/O cell, so those figures
+stay as listed above.
 
 7.3.3 Testbench sweep
 .....................
