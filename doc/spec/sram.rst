@@ -124,8 +124,9 @@ it over.
 The overflow ways are held in four DP16KD blocks as 256 sets of four slots.
 Set ``s`` serves every bucket whose low eight bits are ``s``, and each slot
 holds a 54-bit way and the upper nine bits of its bucket index. The two rows
-of a set are read three and two cycles before the bucket's last SRAM word is
-registered, timed from the issue of the probe, and pass one after the other
+of a set are read four and three cycles before the bucket's last SRAM word is
+registered, timed from the issue of the probe, registered once more because
+the block RAM's own clock to output takes 4.26 ns, and pass one after the other
 through the same compare: the bucket tag, the key, the tenant and the active
 generation of the way's tenant from the mirror, as for the bucket ways. The
 first match in slot order wins, after way 0 and way 1. The generations are
@@ -446,16 +447,16 @@ the unit is 2,500 LUTs and 4 block RAMs.
 ==========================================  ========  ========================
 Part                                        LUT4      Other
 ==========================================  ========  ========================
-overflow ways, 256 sets of 4 in block RAM   594       736 flip-flops, 4 DP16KD
+overflow ways, 256 sets of 4 in block RAM   458       714 flip-flops, 4 DP16KD
 lookup FIFOs, 16 of 4 entries               about     256 TRELLIS_DPR16X4
                                             690
 sequencer, compare, mirror, pin registers,  about     17 TRELLIS_DPR16X4
-arbiter and command channel                 1,150
-Total, flattened                            2,438     4,268 flip-flops,
+arbiter and command channel                 1,170
+Total, flattened                            2,320     4,245 flip-flops,
                                                       273 TRELLIS_DPR16X4,
                                                       60 CCU2C, 4 DP16KD,
                                                       no multiplier
-Packed                                      4,250     TRELLIS_COMB, and 273
+Packed                                      4,094     TRELLIS_COMB, and 273
                                                       TRELLIS_RAMW
 ==========================================  ========  ========================
 

@@ -42,8 +42,8 @@ module overflow_ways
   // Slot k is in row 2s + k[1] of the RAM for position k[0]. The RAMs start
   // free from configuration and no reset clears them, because they are table
   // contents like the SRAM.
-  entry_t position0 [2**(SET_W+1)];
-  entry_t position1 [2**(SET_W+1)];
+  (* no_rw_check *) entry_t position0 [2**(SET_W+1)];
+  (* no_rw_check *) entry_t position1 [2**(SET_W+1)];
 
   initial begin
     for (int i = 0; i < 2**(SET_W+1); i++) begin
@@ -71,29 +71,38 @@ module overflow_ways
 
   // ---- row reads, timed from the issue ---------------------------------------
   // The bucket completes LEAD + 3 cycles after its issue. Row 0 of its set is
-  // read three cycles before that and row 1 in the next cycle.
-  logic [SET_W-1:0] set_line [LEAD+2];
-  logic [LEAD+1:0]  issue_line;
+  // read four cycles before that and row 1 in the next cycle, and the RAM
+  // output is registered once more before the compare, because the DP16KD
+  // clock to output alone takes most of a cycle at 167 MHz.
+  logic [SET_W-1:0] set_line [LEAD+1];
+  logic [LEAD:0]    issue_line;
   logic [SET_W:0]   read_row;
-  entry_t           read0, read1;
+  entry_t           read0, read1, fetch0, fetch1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) issue_line <= '0;
-    else     issue_line <= {issue_line[LEAD:0], issue};
+    else     issue_line <= {issue_line[LEAD-1:0], issue};
   end
 
   always_ff @(posedge clk) begin
     set_line[0] <= issue_bucket[SET_W-1:0];
-    for (int k = 1; k < LEAD + 2; k++) set_line[k] <= set_line[k-1];
+    for (int k = 1; k < LEAD + 1; k++) set_line[k] <= set_line[k-1];
   end
 
-  assign read_row = issue_line[LEAD+1] ? {set_line[LEAD+1], 1'b1} : {set_line[LEAD], 1'b0};
+  assign read_row = issue_line[LEAD] ? {set_line[LEAD], 1'b1} : {set_line[LEAD-1], 1'b0};
 
+  // Writes come only with no probe in flight, so a read never meets a write
+  // to its row and the two ports are kept apart.
   always_ff @(posedge clk) begin
     if (write_held && !write_position) position0[write_row] <= write_entry;
     if (write_held &&  write_position) position1[write_row] <= write_entry;
-    read0 <= position0[read_row];
-    read1 <= position1[read_row];
+  end
+
+  always_ff @(posedge clk) begin
+    read0  <= position0[read_row];
+    read1  <= position1[read_row];
+    fetch0 <= read0;
+    fetch1 <= read1;
   end
 
   // ---- compare, one row a cycle ------------------------------------------------
@@ -107,8 +116,8 @@ module overflow_ways
   logic             stage_kind, stage_gen;
 
   always_ff @(posedge clk) begin
-    entry[0] <= read0;
-    entry[1] <= read1;
+    entry[0] <= fetch0;
+    entry[1] <= fetch1;
   end
 
   always_ff @(posedge clk) begin
