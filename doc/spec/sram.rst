@@ -66,7 +66,7 @@ treats it as lost. ``cmd_done`` is given only after the command has taken
 effect, and it wins when it comes in the same cycle as ``sram_rst_at_host``.
 A ``cmd_start`` while ``sram_rst_at_host`` is high is dropped.
 
-Every output in ``host_clk`` is driven from a register whose only
+Every output in ``host_clk`` is a register, or the AND of two, whose only
 asynchronous reset is ``host_rst``, so the register file samples no signal
 that changes between ``host_clk`` edges. ``sram_rst_at_host`` is ``sram_rst``
 through a two-stage synchronizer, so it rises two or three ``host_clk``
@@ -441,7 +441,7 @@ Test                               Checks
 
 The controller was synthesized alone with ``synth_ecp5``, with its I/O cells,
 and packed out of context with the I/O cells replaced by fabric registers
-(``runs/area-shell.md``). It uses the cells listed below. The estimate for
+(``runs/2026-12-22-sram-controller.md``). It uses the cells listed below. The estimate for
 the unit is 2,500 LUTs and 4 block RAMs.
 
 ==========================================  ========  ========================

@@ -150,3 +150,25 @@ Info: Max frequency for clock    'sram_clk': 184.81 MHz (PASS at 167.00 MHz)
 The write data setup at the SRAM depends on the routed clock-to-pad delay of
 the data registers (section 7.3 of the specification), which no run has
 shown yet.
+
+## Overflow ways in block RAM and I/O-cell data registers
+
+The controller was rebuilt with the overflow ways in four DP16KD blocks,
+the write data and read capture in ODDRX1F and IDDRX1F cells on `sram_clk`
+and the host status through synchronisers
+(`runs/2026-12-22-sram-controller.md`). `tb/unit/sram/ooc.sh` was run on
+seeds 1 and 2, one after the other. It used 4,094 TRELLIS_COMB, 4,313
+TRELLIS_FF, 273 TRELLIS_RAMW and 4 DP16KD, and every clock met its target
+on both seeds.
+
+| Seed | sram_clk | core_clk | host_clk | Worst sram_clk path |
+|---|---|---|---|---|
+| 1 | 181.19 | 266.03 | 292.65 | DP16KD clock to output, 1.26 ns route (5.52 ns) |
+| 2 | 181.00 | 265.25 | 292.40 | the same (5.53 ns) |
+
+The routed crossings of seed 1 were 1.12 ns (`core_clk` to `sram_clk`),
+3.76 ns (`host_clk` to `sram_clk`, the held command word), 1.45 ns
+(`sram_clk` to `core_clk`) and 0.93 ns (`sram_clk` to `host_clk`). There is
+no `sram_rd_clk` to `sram_clk` path any more, since read data is captured in
+`sram_clk`. The stand-in I/O cells of this run say nothing about the pin
+budget, which section 7.3 of the specification derives.

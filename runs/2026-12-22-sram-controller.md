@@ -1,0 +1,144 @@
+# SRAM controller: size, I/O cells, host status and resets
+
+## Cause
+
+The first full-size run packed the SRAM controller and lookup arbiter to
+6,067 logic cells against an estimate of 2,500. Out of context it packed to
+5,668 TRELLIS_COMB, and its 16 overflow ways alone mapped to 2,044 LUT4:
+sixteen 71-bit registers compared in parallel, a 16-way read-back
+multiplexer and a refresh engine that recomputed each way's active
+generation after every command. The lookup FIFOs took the other large share,
+256 TRELLIS_DPR16X4 that pack to 1,024 logic cells plus their write-port
+slices.
+
+The write data left from fabric registers, because the I/O cell of a data
+pin was clocked by `sram_rd_clk` for the read capture, and the budget of
+section 7.3 had -0.6 ns of write setup. The status that the register file
+samples in `host_clk` (`sram_rst_at_host`, `cmd_busy`, `cmd_done`,
+`lookups_ready`, `quiesce_ack`) came from registers whose asynchronous reset
+was `sram_rst`, so each could change between `host_clk` edges.
+
+## Fix
+
+**Overflow ways.** They are now 256 sets of four slots in four DP16KD
+blocks. Set `s` serves the buckets whose low eight bits are `s`, and each
+slot keeps the upper nine bucket bits as a tag. The two rows of the set are
+read at a fixed time after the probe's issue and pass one after the other
+through one compare that takes the way's generation from the mirror, so the
+refresh is gone and a register command stops probes for 15 cycles instead
+of 42. Capacity is kept: at the rated 8,192 entries the chance that some set
+needs more than four slots is 1.1e-6, against 3.0e-5 for the 16 ways
+(`scripts/overflow_capacity.py`, section 3.13 of the specification). The
+host model places by set, and the model tests follow the four-slot limit.
+
+**I/O cells.** Every address, control and data pin has its registers in its
+I/O cell on `sram_clk`: ODDRX1F for address, control and write data, IDDRX1F
+for the read capture. The phase that places the capture moved to the SRAM
+clock pin, an ODDRX1F on `sram_rd_clk`, so no I/O cell needs two clocks and
+read data crosses no clock. The bus driver stays a fabric register and rises
+one cycle before the first write word. With the Trellis figures the budget
+closes on every path, 0.46 ns least (read setup) at the committed
+`SRAM_RD_PHASE` = 37 and 1.66 ns least at 29.
+
+**Host status.** The command channel is written out in `sram_ctrl`. Each
+status into `host_clk` is a two-flop synchroniser reset only by `host_rst`,
+and the toggles in `sram_clk` are reset only with the host, because an
+acknowledge toggle cleared by `sram_rst` would look like an acknowledge.
+
+**Resets.** Address and write word registers, probe descriptors, the
+compare pipeline and the overflow RAMs lost their reset. Sequencer state,
+valid bits, pin controls and pointers keep it.
+
+## What nextpnr packs into an I/O cell
+
+Read in `ecp5/pack.cc` of nextpnr, then tried on a two-pin design on SRAM
+pins, placed and routed in full with nextpnr-0.11 (`--lpf-allow-unconstrained`
+for the probe's other pins only):
+
+| Tried | Result |
+|---|---|
+| ODDRX1F and IDDRX1F on one pin, one clock | packed, one IOLOGIC, mode `IDDRX1_ODDRX1` |
+| ODDRX1F and IDDRX1F on two clocks | `ERROR: IOLOGIC 'sram_dq[1]$tr_io$IOL' has conflicting clocks` |
+| flip-flop with `syn_useioff` on an output | packed (SIOLOGIC on the bottom edge) |
+| flip-flop with `syn_useioff` on two tristate controls | `ERROR: Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC`, yosys had merged the two equal registers into one |
+
+The packer takes a tristate register only when it drives the control of
+one pad, which needs one instantiated OFS1P3DX per pin; the cell library the
+RTL reads does not declare it. nextpnr ends a register-to-pin path at the
+pad buffer's input and gives the clock network zero delay, so the routed
+figure the flow can check is the bus driver's route, the `Max delay posedge
+<sram_clk> -> <async>` line. `flow/report.py timing --pin-limit` now checks
+it against 3.8 ns in the shell placement and in every variant run; its bad
+cases in `scripts/test_flow_checks.sh` fail as they should.
+
+## Size
+
+Both builds were synthesized alone with `synth_ecp5` (Yosys 0.69) and packed
+out of context with the stand-in I/O cells of `tb/unit/sram/ooc.sh`
+(`nextpnr-ecp5 --out-of-context --pack-only`, nextpnr-0.11). "Before" is
+commit 4fbb67e.
+
+| Build | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | TRELLIS_COMB | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|---|
+| sram_ctrl before | 3,891 | 64 | 274 | 5,076 | 0 | 5,668 | 274 |
+| sram_ctrl after | 2,320 | 60 | 273 | 4,245 | 4 | 4,094 | 273 |
+| overflow_ways alone, before | 2,044 | 3 | 0 | 1,454 | 0 | | |
+| overflow_ways alone, after | 458 | 0 | 0 | 714 | 4 | | |
+
+The unit loses 1,574 packed logic cells and is still 1,594 over its
+estimate. Most of the rest is the lookup FIFOs (about 690 LUT4 and 256
+DPR16X4). The response FIFOs have one writer and could share one block RAM
+with a round-robin reader in `core_clk`, which would save about 480 logic
+cells and 120 write-port slices; that was not tried. The full design was
+not synthesized again.
+
+## Timing out of context
+
+`tb/unit/sram/ooc.sh` with the clocks a third above their own, seeds 1 and
+2, run one after the other because the script shares its synthesis folder:
+
+```
+seed 1: Info: Max frequency for clock 'sram_clk': 181.19 MHz (PASS at 167.00 MHz)
+seed 1: Info: Max frequency for clock 'core_clk': 266.03 MHz (PASS at 125.00 MHz)
+seed 1: Info: Max frequency for clock 'host_clk': 292.65 MHz (PASS at 67.00 MHz)
+seed 2: Info: Max frequency for clock 'sram_clk': 181.00 MHz (PASS at 167.00 MHz)
+seed 2: Info: Max frequency for clock 'core_clk': 265.25 MHz (PASS at 125.00 MHz)
+seed 2: Info: Max frequency for clock 'host_clk': 292.40 MHz (PASS at 67.00 MHz)
+```
+
+The first version missed: sram_clk 160.80 MHz on seed 1, through the DP16KD
+clock to output (4.26 ns) and a bypass multiplexer that yosys added to
+emulate read-old-data. The rows are now read one cycle earlier into a plain
+register and the RAMs carry `no_rw_check`, which holds because writes come
+only with no probe in flight. The worst path of both seeds is now that
+clock to output plus 1.26 ns of route, 0.47 ns inside 167 MHz; yosys does
+not use the block's output register.
+
+## Tests
+
+| Check | Result |
+|---|---|
+| `make lint` | both variants clean |
+| `tb/unit/sram/run.sh` | 13 passed, 0 failed |
+| `tb/unit/sram/faults.sh` | 11 of 11 caught; two new overflow faults (bucket tag ignored, row 1 not compared) replace the refresh fault, whose logic is gone |
+| read-phase sweep `+phase=0` to `47` | 17 to 45 pass; below 17 the read word is off by a cycle, 46 and 47 give SRAM model hold errors |
+| `make -C tb/unit/shell icarus-tb_reg_file verilator-tb_reg_file` | 42 passed, 0 failed in each |
+| `make cdc` | 19 bad-input cases pass; 531 and 533 crossings listed, 0 errors |
+| `make cdc` on a copy with `lookups_ready` taken raw from `accepting` | fails, "unlisted crossing sram_clk -> host_clk" into the register file |
+| `make model-test` | 264 passed |
+| `python3 tb/top/run_case.py sram_reset mid_update smoke` | 6 passed, 0 failed (both variants) |
+| `scripts/test_flow_checks.sh` | all passed, three new pin-limit cases |
+
+A first version of the bus driver was one cycle late at the end of a burst;
+the phase sweep showed bus contention from phase 17 to 24 until it was
+fixed.
+
+## Not checked
+
+No shell placement or full-size route was run, so the bus driver's routed
+delay, the IOLOGIC placement of the data pins and the packing of IDDRX1F
+and ODDRX1F on the 36 data pins are known only from the two-pin probe. The
+committed phase 37 leaves 0.46 ns of read setup; 29 would centre the
+capture, and the parameter lives in `tie_shell.sv`. The top-level cases ran
+before the last change to the overflow read timing, which the unit bench
+and both out-of-context seeds cover.
