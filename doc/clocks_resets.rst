@@ -302,7 +302,7 @@ host reset to the command toggles      host to sram         reset             ``
 lookups accepted                       sram to core, host   two-flop          ``sram_ctrl``
 lookup request FIFOs, 67 bits, x8      core to sram         gray pointer,     ``async_fifo``
                                                             RAM read
-lookup answer FIFOs, 60 bits, x8       sram to core         gray pointer,     ``async_fifo``
+lookup answers, 60 bits, x8            sram to core         gray pointer,     ``sram_ctrl``
                                                             RAM read
 SRAM reset seen in host                sram to host         two-flop          ``sram_ctrl``
 SRAM reset seen in core                sram to core         two-flop          ``sram_ctrl``
@@ -386,7 +386,7 @@ The current state is listed below, from the runs in ``runs/cdc-check.md``.
 =========================================================  ===================
 Item                                                       State
 =========================================================  ===================
-Every crossing of the design found and listed              met, 531 and 533
+Every crossing of the design found and listed              met, 510 and 512
 Bad inputs rejected, 19 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``

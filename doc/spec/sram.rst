@@ -142,6 +142,13 @@ registers, the probe descriptors, the compare pipeline and the overflow
 RAMs) have no reset, and each is qualified by a valid or state bit that
 has one.
 
+The answers of all eight ports share one DP16KD, because they are written
+one at a time in ``sram_clk``. Each port has four entries and its own gray
+pointers, and a round robin in ``core_clk`` reads one answer a cycle.
+Answers come at most one every three ``sram_clk`` cycles (2.25 ``core_clk``
+cycles), so an answer waits at most two ``core_clk`` cycles for the round
+robin. Either reset clears every pointer, as in ``async_fifo``.
+
 The lookup port outputs toward the core are registers in ``core_clk``. The
 SRAM-domain reset reaches them through a two-stage synchronizer, so they
 never change between ``core_clk`` edges. ``lk_req_ready`` falls within three
@@ -346,8 +353,8 @@ The crossings inside ``sram_ctrl`` are listed below.
 Signal                 From         To           Method
 =====================  ===========  ===========  ====================================
 lookup requests        core_clk     sram_clk     ``async_fifo``, 4 entries a port
-lookup responses       sram_clk     core_clk     ``async_fifo``, 4 entries a port,
-                                                 then a register
+lookup responses       sram_clk     core_clk     one block RAM, 4 entries a port,
+                                                 gray pointers a port, then a register
 table command          host_clk     sram_clk     word held from the request toggle
                                                  until the acknowledge
 command request        host_clk     sram_clk     toggle, ``sync_bits``
@@ -441,29 +448,29 @@ Test                               Checks
 
 The controller was synthesized alone with ``synth_ecp5``, with its I/O cells,
 and packed out of context with the I/O cells replaced by fabric registers
-(``runs/2026-12-22-sram-controller.md``). It uses the cells listed below. The estimate for
-the unit is 2,500 LUTs and 4 block RAMs.
+(``runs/2026-12-22-sram-controller.md``). It uses the cells listed below.
+The parts are from the overflow ways and one request FIFO synthesized alone,
+and the rest is the difference. The estimate for the unit is 2,500 LUTs and
+4 block RAMs.
 
 ==========================================  ========  ========================
 Part                                        LUT4      Other
 ==========================================  ========  ========================
 overflow ways, 256 sets of 4 in block RAM   458       714 flip-flops, 4 DP16KD
-lookup FIFOs, 16 of 4 entries               about     256 TRELLIS_DPR16X4
-                                            690
-sequencer, compare, mirror, pin registers,  about     17 TRELLIS_DPR16X4
-arbiter and command channel                 1,170
-Total, flattened                            2,320     4,245 flip-flops,
-                                                      273 TRELLIS_DPR16X4,
-                                                      60 CCU2C, 4 DP16KD,
+request FIFOs, 8 of 4 entries               344       136 TRELLIS_DPR16X4
+answer buffer, sequencer, compare, mirror,  about     2 DP16KD,
+pin registers, arbiter, command channel     1,630     17 TRELLIS_DPR16X4
+Total, flattened                            2,434     3,346 flip-flops,
+                                                      153 TRELLIS_DPR16X4,
+                                                      60 CCU2C, 6 DP16KD,
                                                       no multiplier
-Packed                                      4,094     TRELLIS_COMB, and 273
+Packed                                      3,485     TRELLIS_COMB, and 153
                                                       TRELLIS_RAMW
 ==========================================  ========  ========================
 
-The unit is still above its estimate. The largest part left is the lookup
-FIFOs, whose 256 distributed RAM cells pack to 1,024 logic cells and take
-the LUTs of 273 more slices as write ports. Each of the eight ports writes
-its own request FIFO in ``core_clk``, so one block RAM cannot take them
-without a shared write port and an arbiter in front of it. The response
-FIFOs have one writer and could share a block RAM read by a round robin in
-``core_clk``, which was not tried.
+The unit is still about 1,000 logic cells above its estimate and uses two
+block RAMs more. The largest part left is the request FIFOs, whose 136
+distributed RAM cells pack to 544 logic cells and take the LUTs of 136 more
+slices as write ports. Each of the eight ports writes its own request FIFO
+in ``core_clk``, so one block RAM would need a shared write port and a 67-bit
+8:1 multiplexer in front of it, which would cost most of what it saves.

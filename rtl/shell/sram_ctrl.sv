@@ -159,6 +159,8 @@ module sram_ctrl
   logic [PORTS-1:0]    req_head_valid, req_pop;
   logic [LK_REQ_W-1:0] req_head [PORTS];
   logic [PORTS-1:0]    rsp_push;
+  logic                rsp_valid;
+  logic [PORT_W-1:0]   rsp_port;
   logic [LK_RSP_W-1:0] rsp_word;
   logic [2:0]          rsp_used [PORTS];
 
@@ -182,25 +184,113 @@ module sram_ctrl
       .wr_ready(), .wr_data(lk_req[n]), .wr_used(req_used),
       .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_valid(req_head_valid[n]),
       .rd_ready(req_pop[n]), .rd_data(req_head[n]));
+  end
 
-    // ---- responses, every one taken by the core -----------------------------------
-    // The FIFO's read side is cleared at once by an SRAM-domain reset, so its
-    // outputs are registered again before they reach the core.
-    logic                rsp_fifo_valid;
-    logic [LK_RSP_W-1:0] rsp_fifo_data;
+  // ---- answers, one block RAM for all ports -----------------------------------
+  // Answers are written one at a time in sram_clk, so the eight answer FIFOs
+  // share one RAM, each with its own gray pointers. A round robin in core_clk
+  // reads one answer a cycle, more than twice the rate the SRAM can give.
+  // Either reset clears every pointer, as in async_fifo, so the side not in
+  // reset sees empty or full until both are released.
+  function automatic logic [2:0] to_gray(logic [2:0] value);
+    return value ^ (value >> 1);
+  endfunction
 
-    async_fifo #(.WIDTH(LK_RSP_W), .DEPTH_LOG2(2)) u_response (
-      .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_valid(rsp_push[n]),
-      .wr_ready(), .wr_data(rsp_word), .wr_used(rsp_used[n]),
-      .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rsp_fifo_valid),
-      .rd_ready(1'b1), .rd_data(rsp_fifo_data));
+  function automatic logic [2:0] from_gray(logic [2:0] value);
+    return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
+  endfunction
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) lk_rsp_valid[n] <= 1'b0;
-      else          lk_rsp_valid[n] <= rsp_fifo_valid && !sram_rst_at_core;
+  logic core_rst_at_answers, sram_rst_at_answers, answer_write_hold, answer_read_hold;
+
+  reset_sync u_core_rst_at_answers (.clk(sram_clk), .rst_in(core_rst),
+                                    .rst_out(core_rst_at_answers));
+  reset_sync u_sram_rst_at_answers (.clk(core_clk), .rst_in(sram_rst),
+                                    .rst_out(sram_rst_at_answers));
+  reset_sync u_answer_write_hold (.clk(sram_clk), .rst_in(sram_rst | core_rst_at_answers),
+                                  .rst_out(answer_write_hold));
+  reset_sync u_answer_read_hold (.clk(core_clk), .rst_in(core_rst | sram_rst_at_answers),
+                                 .rst_out(answer_read_hold));
+
+  (* ram_style = "block" *) logic [LK_RSP_W-1:0] answer_mem [PORTS * DEPTH];
+
+  logic [2:0]          answer_write_bin [PORTS];
+  logic [PORTS-1:0]    answer_waiting, answer_take;
+  logic [2:0]          answer_read_bin [PORTS];
+  logic                answer_grant, answer_valid;
+  logic [PORT_W-1:0]   answer_grant_port, answer_port;
+  logic [LK_RSP_W-1:0] answer_q;
+
+  always_ff @(posedge sram_clk) begin
+    if (rsp_valid && !answer_write_hold)
+      answer_mem[{rsp_port, answer_write_bin[rsp_port][1:0]}] <= rsp_word;
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : answer
+    logic [2:0] write_gray, read_at_write, read_bin_at_write;
+    logic [2:0] read_gray, write_at_read;
+
+    // ---- sram_clk side ------------------------------------------------------------
+    always_ff @(posedge sram_clk or posedge answer_write_hold) begin
+      if (answer_write_hold) begin
+        answer_write_bin[n] <= '0;
+        write_gray          <= '0;
+        read_bin_at_write   <= '0;
+      end else begin
+        read_bin_at_write <= from_gray(read_at_write);
+        if (rsp_push[n]) begin
+          answer_write_bin[n] <= answer_write_bin[n] + 1'b1;
+          write_gray          <= to_gray(answer_write_bin[n] + 1'b1);
+        end
+      end
     end
 
-    always_ff @(posedge core_clk) lk_rsp[n] <= rsp_fifo_data;
+    sync_bits #(.WIDTH(3)) u_answer_read_sync (
+      .clk(sram_clk), .rst(answer_write_hold), .d(read_gray), .q(read_at_write));
+
+    assign rsp_used[n] = answer_write_bin[n] - read_bin_at_write;
+
+    // ---- core_clk side ------------------------------------------------------------
+    always_ff @(posedge core_clk or posedge answer_read_hold) begin
+      if (answer_read_hold) begin
+        answer_read_bin[n] <= '0;
+        read_gray          <= '0;
+      end else if (answer_take[n]) begin
+        answer_read_bin[n] <= answer_read_bin[n] + 1'b1;
+        read_gray          <= to_gray(answer_read_bin[n] + 1'b1);
+      end
+    end
+
+    sync_bits #(.WIDTH(3)) u_answer_write_sync (
+      .clk(core_clk), .rst(answer_read_hold), .d(write_gray), .q(write_at_read));
+
+    assign answer_waiting[n] = (read_gray != write_at_read);
+    assign answer_take[n]    = answer_grant && (answer_grant_port == PORT_W'(n));
+  end
+
+  sram_arbiter #(.PORTS(PORTS)) u_answer_arbiter (
+    .clk(core_clk), .rst(answer_read_hold), .request(answer_waiting), .enable(1'b1),
+    .grant_valid(answer_grant), .grant_port(answer_grant_port));
+
+  always_ff @(posedge core_clk) begin
+    answer_q    <= answer_mem[{answer_grant_port, answer_read_bin[answer_grant_port][1:0]}];
+    answer_port <= answer_grant_port;
+  end
+
+  always_ff @(posedge core_clk or posedge answer_read_hold) begin
+    if (answer_read_hold) answer_valid <= 1'b0;
+    else                  answer_valid <= answer_grant;
+  end
+
+  // The read side is cleared at once by an SRAM-domain reset, so the answers
+  // are registered again before they reach the core.
+  for (genvar n = 0; n < PORTS; n++) begin : answer_out
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) lk_rsp_valid[n] <= 1'b0;
+      else          lk_rsp_valid[n] <= answer_valid && (answer_port == PORT_W'(n)) &&
+                                       !sram_rst_at_core;
+    end
+
+    always_ff @(posedge core_clk) lk_rsp[n] <= answer_q;
   end
 
   // =========================================================================
@@ -653,8 +743,6 @@ module sram_ctrl
     .hit(overflow_hit), .hit_gen(overflow_gen), .hit_way(overflow_way));
 
   // ---- response ------------------------------------------------------------------
-  logic              rsp_valid;
-  logic [PORT_W-1:0] rsp_port;
   lk_rsp_t           response;
 
   always_comb begin

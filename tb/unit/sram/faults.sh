@@ -19,6 +19,7 @@ faults=(
   "quiesce inside a burst :: sram_ctrl.sv :: s/quiesced <= quiesce_seen \&\& (state == S_IDLE) \&\& (write_settle == '0) \&\&/quiesced <= quiesce_seen \&\&/"
   "overflow bucket tag ignored :: overflow_ways.sv :: s/key_equal\[k\] \&\& tag_equal\[k\] \&\&/key_equal[k] \&\&/"
   "overflow row 1 not compared :: overflow_ways.sv :: s/hit         <= earlier_hit || row_hit;/hit         <= earlier_hit;/"
+  "answer pointers kept through an SRAM-domain reset :: sram_ctrl.sv :: s/.rst_in(core_rst | sram_rst_at_answers)/.rst_in(core_rst)/"
 )
 
 mkdir -p "$build"
