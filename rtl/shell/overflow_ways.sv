@@ -133,31 +133,37 @@ module overflow_ways
     stage_gen  <= probe_gen;
   end
 
-  // ---- match in the row, then across the two rows ------------------------------
-  logic [1:0]       row_match, row_gen;
-  logic             row_hit, row_hit_gen, earlier_hit, earlier_gen;
-  logic [WAY_W-1:0] row_way, earlier_way;
+  // ---- match in the row, then the first of the four slots -----------------------
+  // The matches are registered before any way is selected, so the 54-bit
+  // selection never waits for the compare.
+  logic [1:0]       match_now, gen_now, row_match, row_gen, earlier_match, earlier_gen;
+  logic [WAY_W-1:0] row_way [2];
+  logic [WAY_W-1:0] earlier_way [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic gen;
-      gen          = stage_kind ? stage_gen : group[k][group_index[k]];
-      row_gen[k]   = gen;
-      row_match[k] = way[k][WAY_GEN_LO + int'(gen)] && key_equal[k] && tag_equal[k] &&
+      gen_now[k]   = stage_kind ? stage_gen : group[k][group_index[k]];
+      match_now[k] = way[k][WAY_GEN_LO + int'(gen_now[k])] && key_equal[k] && tag_equal[k] &&
                      (!stage_kind || tenant_equal[k]);
     end
   end
 
   always_ff @(posedge clk) begin
-    row_hit     <= |row_match;
-    row_hit_gen <= row_match[0] ? row_gen[0] : row_gen[1];
-    row_way     <= row_match[0] ? way[0] : way[1];
-    earlier_hit <= row_hit;
-    earlier_gen <= row_hit_gen;
-    earlier_way <= row_way;
-    hit         <= earlier_hit || row_hit;
-    hit_gen     <= earlier_hit ? earlier_gen : row_hit_gen;
-    hit_way     <= earlier_hit ? earlier_way : row_way;
+    row_match     <= match_now;
+    row_gen       <= gen_now;
+    earlier_match <= row_match;
+    earlier_gen   <= row_gen;
+    for (int k = 0; k < 2; k++) begin
+      row_way[k]     <= way[k];
+      earlier_way[k] <= row_way[k];
+    end
+    hit           <= |{earlier_match, row_match};
+    casez ({row_match, earlier_match})
+      4'b??_?1: begin hit_gen <= earlier_gen[0]; hit_way <= earlier_way[0]; end
+      4'b??_10: begin hit_gen <= earlier_gen[1]; hit_way <= earlier_way[1]; end
+      4'b?1_00: begin hit_gen <= row_gen[0];     hit_way <= row_way[0];     end
+      default:  begin hit_gen <= row_gen[1];     hit_way <= row_way[1];     end
+    endcase
   end
 
 endmodule

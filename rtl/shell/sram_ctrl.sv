@@ -214,7 +214,7 @@ module sram_ctrl
   (* ram_style = "block" *) logic [LK_RSP_W-1:0] answer_mem [PORTS * DEPTH];
 
   logic [2:0]          answer_write_bin [PORTS];
-  logic [PORTS-1:0]    answer_waiting, answer_take;
+  logic [PORTS-1:0]    answer_waiting, answer_eligible, answer_take;
   logic [2:0]          answer_read_bin [PORTS];
   logic                answer_grant, answer_valid;
   logic [PORT_W-1:0]   answer_grant_port, answer_port;
@@ -267,8 +267,16 @@ module sram_ctrl
     assign answer_take[n]    = answer_grant && (answer_grant_port == PORT_W'(n));
   end
 
+  // Eligibility is registered, so the pointer compare stays off the path to
+  // the RAM address. A port just served sits out one cycle, because its own
+  // pointer has not yet moved.
+  always_ff @(posedge core_clk or posedge answer_read_hold) begin
+    if (answer_read_hold) answer_eligible <= '0;
+    else                  answer_eligible <= answer_waiting & ~answer_take;
+  end
+
   sram_arbiter #(.PORTS(PORTS)) u_answer_arbiter (
-    .clk(core_clk), .rst(answer_read_hold), .request(answer_waiting), .enable(1'b1),
+    .clk(core_clk), .rst(answer_read_hold), .request(answer_eligible), .enable(1'b1),
     .grant_valid(answer_grant), .grant_port(answer_grant_port));
 
   always_ff @(posedge core_clk) begin

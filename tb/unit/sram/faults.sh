@@ -18,7 +18,7 @@ faults=(
   "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 7/parameter int READ_STAGES = 8/"
   "quiesce inside a burst :: sram_ctrl.sv :: s/quiesced <= quiesce_seen \&\& (state == S_IDLE) \&\& (write_settle == '0) \&\&/quiesced <= quiesce_seen \&\&/"
   "overflow bucket tag ignored :: overflow_ways.sv :: s/key_equal\[k\] \&\& tag_equal\[k\] \&\&/key_equal[k] \&\&/"
-  "overflow row 1 not compared :: overflow_ways.sv :: s/hit         <= earlier_hit || row_hit;/hit         <= earlier_hit;/"
+  "overflow row 1 not compared :: overflow_ways.sv :: s/hit           <= |{earlier_match, row_match};/hit           <= |earlier_match;/"
   "answer pointers kept through an SRAM-domain reset :: sram_ctrl.sv :: s/.rst_in(core_rst | sram_rst_at_answers)/.rst_in(core_rst)/"
 )
 
