@@ -129,7 +129,8 @@ registered, timed from the issue of the probe, registered once more because
 the block RAM's own clock to output takes 4.26 ns, and pass one after the other
 through the same compare: the bucket tag, the key, the tenant and the active
 generation of the way's tenant from the mirror, as for the bucket ways. The
-first match in slot order wins, after way 0 and way 1. The generations are
+matches of both rows are registered, and the first match in slot order
+wins, after way 0 and way 1. The generations are
 therefore read from the mirror at compare time, and no command has to
 recompute them.
 
@@ -144,8 +145,9 @@ has one.
 
 The answers of all eight ports share one DP16KD, because they are written
 one at a time in ``sram_clk``. Each port has four entries and its own gray
-pointers, and a round robin in ``core_clk`` reads one answer a cycle.
-Answers come at most one every three ``sram_clk`` cycles (2.25 ``core_clk``
+pointers, and a round robin in ``core_clk`` reads one answer a cycle from
+the ports that hold one, a port just served sitting out one cycle. Answers
+come at most one every three ``sram_clk`` cycles (2.25 ``core_clk``
 cycles), so an answer waits at most two ``core_clk`` cycles for the round
 robin. Either reset clears every pointer, as in ``async_fifo``.
 
@@ -456,19 +458,19 @@ and the rest is the difference. The estimate for the unit is 2,500 LUTs and
 ==========================================  ========  ========================
 Part                                        LUT4      Other
 ==========================================  ========  ========================
-overflow ways, 256 sets of 4 in block RAM   458       714 flip-flops, 4 DP16KD
+overflow ways, 256 sets of 4 in block RAM   528       826 flip-flops, 4 DP16KD
 request FIFOs, 8 of 4 entries               344       136 TRELLIS_DPR16X4
 answer buffer, sequencer, compare, mirror,  about     2 DP16KD,
-pin registers, arbiter, command channel     1,630     17 TRELLIS_DPR16X4
-Total, flattened                            2,434     3,346 flip-flops,
+pin registers, arbiter, command channel     1,580     17 TRELLIS_DPR16X4
+Total, flattened                            2,448     3,466 flip-flops,
                                                       153 TRELLIS_DPR16X4,
                                                       60 CCU2C, 6 DP16KD,
                                                       no multiplier
-Packed                                      3,485     TRELLIS_COMB, and 153
+Packed                                      3,514     TRELLIS_COMB, and 153
                                                       TRELLIS_RAMW
 ==========================================  ========  ========================
 
-The unit is still about 1,000 logic cells above its estimate and uses two
+The unit is still about 1,010 logic cells above its estimate and uses two
 block RAMs more. The largest part left is the request FIFOs, whose 136
 distributed RAM cells pack to 544 logic cells and take the LUTs of 136 more
 slices as write ports. Each of the eight ports writes its own request FIFO

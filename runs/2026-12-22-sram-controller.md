@@ -45,6 +45,11 @@ status into `host_clk` is a two-flop synchroniser reset only by `host_rst`,
 and the toggles in `sram_clk` are reset only with the host, because an
 acknowledge toggle cleared by `sram_rst` would look like an acknowledge.
 
+**Answer FIFOs.** Answers are written one at a time in `sram_clk`, so the
+eight answer FIFOs now share one DP16KD, with four entries and a pair of
+gray pointers for each port and a round robin in `core_clk` that reads one
+answer a cycle. Either reset clears every pointer, as in `async_fifo`.
+
 **Resets.** Address and write word registers, probe descriptors, the
 compare pipeline and the overflow RAMs lost their reset. Sequencer state,
 valid bits, pin controls and pointers keep it.
@@ -81,38 +86,46 @@ commit 4fbb67e.
 | Build | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | TRELLIS_COMB | TRELLIS_RAMW |
 |---|---|---|---|---|---|---|---|
 | sram_ctrl before | 3,891 | 64 | 274 | 5,076 | 0 | 5,668 | 274 |
-| sram_ctrl after | 2,320 | 60 | 273 | 4,245 | 4 | 4,094 | 273 |
+| sram_ctrl, overflow ways in block RAM | 2,320 | 60 | 273 | 4,245 | 4 | 4,094 | 273 |
+| sram_ctrl, answers shared as well (committed) | 2,448 | 60 | 153 | 3,466 | 6 | 3,514 | 153 |
 | overflow_ways alone, before | 2,044 | 3 | 0 | 1,454 | 0 | | |
-| overflow_ways alone, after | 458 | 0 | 0 | 714 | 4 | | |
+| overflow_ways alone, after | 528 | 0 | 0 | 826 | 4 | | |
 
-The unit loses 1,574 packed logic cells and is still 1,594 over its
-estimate. Most of the rest is the lookup FIFOs (about 690 LUT4 and 256
-DPR16X4). The response FIFOs have one writer and could share one block RAM
-with a round-robin reader in `core_clk`, which would save about 480 logic
-cells and 120 write-port slices; that was not tried. The full design was
-not synthesized again.
+The unit loses 2,154 packed logic cells and 121 write-port slices, and uses
+six DP16KD against the estimate's four. It is still 1,014 logic cells over
+its estimate. The largest part left is the request FIFOs, 136 DPR16X4 that pack
+to 544 logic cells. Each port writes its own in `core_clk`, so a shared
+block RAM would need a 67-bit 8:1 multiplexer in front of its write port,
+and that was not tried. The full design was not synthesized again.
 
 ## Timing out of context
 
-`tb/unit/sram/ooc.sh` with the clocks a third above their own, seeds 1 and
-2, run one after the other because the script shares its synthesis folder:
+`tb/unit/sram/ooc.sh` with the clocks a third above their own (sram_clk
+167 MHz, core_clk 125 MHz, host_clk 67 MHz), seeds 1 and 2 side by side in
+separate build folders, on the committed RTL:
 
 ```
-seed 1: Info: Max frequency for clock 'sram_clk': 181.19 MHz (PASS at 167.00 MHz)
-seed 1: Info: Max frequency for clock 'core_clk': 266.03 MHz (PASS at 125.00 MHz)
-seed 1: Info: Max frequency for clock 'host_clk': 292.65 MHz (PASS at 67.00 MHz)
-seed 2: Info: Max frequency for clock 'sram_clk': 181.00 MHz (PASS at 167.00 MHz)
-seed 2: Info: Max frequency for clock 'core_clk': 265.25 MHz (PASS at 125.00 MHz)
-seed 2: Info: Max frequency for clock 'host_clk': 292.40 MHz (PASS at 67.00 MHz)
+seed 1: Info: Max frequency for clock 'sram_clk': 188.15 MHz (PASS at 167.00 MHz)
+seed 1: Info: Max frequency for clock 'core_clk': 132.75 MHz (PASS at 125.00 MHz)
+seed 1: Info: Max frequency for clock 'host_clk': 310.46 MHz (PASS at 67.00 MHz)
+seed 2: Info: Max frequency for clock 'sram_clk': 187.51 MHz (PASS at 167.00 MHz)
+seed 2: Info: Max frequency for clock 'core_clk': 144.28 MHz (PASS at 125.00 MHz)
+seed 2: Info: Max frequency for clock 'host_clk': 307.03 MHz (PASS at 67.00 MHz)
 ```
 
-The first version missed: sram_clk 160.80 MHz on seed 1, through the DP16KD
-clock to output (4.26 ns) and a bypass multiplexer that yosys added to
-emulate read-old-data. The rows are now read one cycle earlier into a plain
-register and the RAMs carry `no_rw_check`, which holds because writes come
-only with no probe in flight. The worst path of both seeds is now that
-clock to output plus 1.26 ns of route, 0.47 ns inside 167 MHz; yosys does
-not use the block's output register.
+The worst `core_clk` path of both seeds runs from the answer round robin to
+the read address of the answer RAM (7.53 ns on seed 1, 5.73 ns of it
+routing), and the worst `sram_clk` path of seed 1 is the probe key into the
+overflow key compare. Three builds missed on the way, each fixed as listed.
+
+| Build | Seed | Result | Cause | Fix |
+|---|---|---|---|---|
+| overflow ways in block RAM | 1 | sram_clk 160.80 MHz | DP16KD clock to output (4.26 ns) and a bypass multiplexer that yosys added to emulate read-old-data | rows read one cycle earlier into a plain register, `no_rw_check` on the RAMs (writes come only with no probe in flight) |
+| after that fix | 1, 2 | sram_clk 181.19, 181.00 MHz | | |
+| answers in one RAM | 2 | core_clk 116.97, sram_clk 163.00 MHz | every port's gray compare fed the round robin and the RAM address; the overflow match selected a 54-bit way in the same cycle | eligibility registered, a port just served sits out one cycle; matches registered before the selection |
+
+Yosys does not use the output register of the DP16KD, so the block's
+clock to output stays inside a cycle wherever a RAM output is registered.
 
 ## Tests
 
@@ -120,13 +133,13 @@ not use the block's output register.
 |---|---|
 | `make lint` | both variants clean |
 | `tb/unit/sram/run.sh` | 13 passed, 0 failed |
-| `tb/unit/sram/faults.sh` | 11 of 11 caught; two new overflow faults (bucket tag ignored, row 1 not compared) replace the refresh fault, whose logic is gone |
+| `tb/unit/sram/faults.sh` | 12 of 12 caught; two new overflow faults (bucket tag ignored, row 1 not compared) replace the refresh fault, whose logic is gone, and one keeps the answer pointers through an SRAM-domain reset |
 | read-phase sweep `+phase=0` to `47` | 17 to 45 pass; below 17 the read word is off by a cycle, 46 and 47 give SRAM model hold errors |
 | `make -C tb/unit/shell icarus-tb_reg_file verilator-tb_reg_file` | 42 passed, 0 failed in each |
-| `make cdc` | 19 bad-input cases pass; 531 and 533 crossings listed, 0 errors |
+| `make cdc` | 19 bad-input cases pass; 510 and 512 crossings listed, 0 errors |
 | `make cdc` on a copy with `lookups_ready` taken raw from `accepting` | fails, "unlisted crossing sram_clk -> host_clk" into the register file |
 | `make model-test` | 264 passed |
-| `python3 tb/top/run_case.py sram_reset mid_update smoke` | 6 passed, 0 failed (both variants) |
+| `python3 tb/top/run_case.py sram_reset mid_update smoke resets` | 8 passed, 0 failed (both variants) |
 | `scripts/test_flow_checks.sh` | all passed, three new pin-limit cases |
 
 A first version of the bus driver was one cycle late at the end of a burst;

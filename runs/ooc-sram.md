@@ -151,23 +151,24 @@ The write data setup at the SRAM depends on the routed clock-to-pad delay of
 the data registers (section 7.3 of the specification), which no run has
 shown yet.
 
-## Overflow ways in block RAM and I/O-cell data registers
+## Overflow ways and answers in block RAM, I/O-cell data registers
 
-The controller was rebuilt with the overflow ways in four DP16KD blocks,
-the write data and read capture in ODDRX1F and IDDRX1F cells on `sram_clk`
-and the host status through synchronisers
-(`runs/2026-12-22-sram-controller.md`). `tb/unit/sram/ooc.sh` was run on
-seeds 1 and 2, one after the other. It used 4,094 TRELLIS_COMB, 4,313
-TRELLIS_FF, 273 TRELLIS_RAMW and 4 DP16KD, and every clock met its target
-on both seeds.
+The controller was rebuilt with the overflow ways in four DP16KD blocks, the
+eight answer FIFOs in one shared DP16KD pair, the write data and read
+capture in ODDRX1F and IDDRX1F cells on `sram_clk` and the host status
+through synchronisers (`runs/2026-12-22-sram-controller.md`, which also
+lists the builds that missed on the way). `tb/unit/sram/ooc.sh` was run on
+seeds 1 and 2 side by side, in separate build folders. It used 3,514
+TRELLIS_COMB, 3,534 TRELLIS_FF, 153 TRELLIS_RAMW and 6 DP16KD, and every
+clock met its target on both seeds.
 
-| Seed | sram_clk | core_clk | host_clk | Worst sram_clk path |
+| Seed | sram_clk | core_clk | host_clk | Worst core_clk path |
 |---|---|---|---|---|
-| 1 | 181.19 | 266.03 | 292.65 | DP16KD clock to output, 1.26 ns route (5.52 ns) |
-| 2 | 181.00 | 265.25 | 292.40 | the same (5.53 ns) |
+| 1 | 188.15 | 132.75 | 310.46 | answer round robin to the answer RAM address (7.53 ns) |
+| 2 | 187.51 | 144.28 | 307.03 | the same (6.93 ns) |
 
-The routed crossings of seed 1 were 1.12 ns (`core_clk` to `sram_clk`),
-3.76 ns (`host_clk` to `sram_clk`, the held command word), 1.45 ns
+The routed crossings of seed 1 were 1.16 ns (`core_clk` to `sram_clk`),
+3.52 ns (`host_clk` to `sram_clk`, the held command word), 1.71 ns
 (`sram_clk` to `core_clk`) and 0.93 ns (`sram_clk` to `host_clk`). There is
 no `sram_rd_clk` to `sram_clk` path any more, since read data is captured in
 `sram_clk`. The stand-in I/O cells of this run say nothing about the pin
