@@ -152,6 +152,8 @@ No shell placement or full-size route was run, so the bus driver's routed
 delay, the IOLOGIC placement of the data pins and the packing of IDDRX1F
 and ODDRX1F on the 36 data pins are known only from the two-pin probe. The
 committed phase 37 leaves 0.46 ns of read setup; 29 would centre the
-capture, and the parameter lives in `tie_shell.sv`. The top-level cases ran
-before the last change to the overflow read timing, which the unit bench
-and both out-of-context seeds cover.
+capture, and the parameter lives in `tie_shell.sv`. The four-state
+Icarus run, the rest of the top-level CI cases and `make ci` as a whole were
+not run. The run of `tb/unit/sram/faults.sh` for READ_STAGES = 8 ended on
+the bench's own watchdog ("timeout, 4 passed, 7 failed"), which the script
+counts as caught.
