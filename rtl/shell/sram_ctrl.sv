@@ -400,8 +400,8 @@ module sram_ctrl
 
   // The bus is free from the next cycle on when it idles now or ends a read
   // burst now, so probes follow each other without a gap. A write burst is
-  // followed by one idle cycle, because the last write word is held on the
-  // pins half a cycle past the SRAM edge at which a read would start driving.
+  // followed by one idle cycle, because the last write word is still driven
+  // when the SRAM would start driving the data of a read issued next.
   // The waiting flags are registered and so one cycle late. A started
   // command is never started twice, because the cycle after a start is never
   // one that frees the bus.
