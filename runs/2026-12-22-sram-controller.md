@@ -140,6 +140,8 @@ clock to output stays inside a cycle wherever a RAM output is registered.
 | `make cdc` on a copy with `lookups_ready` taken raw from `accepting` | fails, "unlisted crossing sram_clk -> host_clk" into the register file |
 | `make model-test` | 264 passed |
 | `python3 tb/top/run_case.py sram_reset mid_update smoke resets` | 8 passed, 0 failed (both variants) |
+| `python3 tb/top/run_case.py ci` (the CI set) | 23 passed, 0 failed |
+| `make tb-icarus-x` | 1 passed, 0 failed in each variant |
 | `scripts/test_flow_checks.sh` | all passed, three new pin-limit cases |
 
 A first version of the bus driver was one cycle late at the end of a burst;
@@ -152,8 +154,7 @@ No shell placement or full-size route was run, so the bus driver's routed
 delay, the IOLOGIC placement of the data pins and the packing of IDDRX1F
 and ODDRX1F on the 36 data pins are known only from the two-pin probe. The
 committed phase 37 leaves 0.46 ns of read setup; 29 would centre the
-capture, and the parameter lives in `tie_shell.sv`. The four-state
-Icarus run, the rest of the top-level CI cases and `make ci` as a whole were
-not run. The run of `tb/unit/sram/faults.sh` for READ_STAGES = 8 ended on
+capture, and the parameter lives in `tie_shell.sv`. `make ci` as a
+whole was not run; its parts listed above were. The run of `tb/unit/sram/faults.sh` for READ_STAGES = 8 ended on
 the bench's own watchdog ("timeout, 4 passed, 7 failed"), which the script
 counts as caught.
