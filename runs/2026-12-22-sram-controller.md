@@ -96,7 +96,10 @@ six DP16KD against the estimate's four. It is still 1,014 logic cells over
 its estimate. The largest part left is the request FIFOs, 136 DPR16X4 that pack
 to 544 logic cells. Each port writes its own in `core_clk`, so a shared
 block RAM would need a 67-bit 8:1 multiplexer in front of its write port,
-and that was not tried. The full design was not synthesized again.
+and that was not tried. In the whole design (`make synth-ci`, this branch)
+the variants pack to 71,553 (tag) and 73,540 (tunnel) TRELLIS_COMB and 190
+DP16KD, against 73,882 and 75,869 and 184 in run 5 of
+`runs/2026-12-21-first-pnr.md` on commit 0daa86f.
 
 ## Timing out of context
 
@@ -142,6 +145,7 @@ clock to output stays inside a cycle wherever a RAM output is registered.
 | `python3 tb/top/run_case.py sram_reset mid_update smoke resets` | 8 passed, 0 failed (both variants) |
 | `python3 tb/top/run_case.py ci` (the CI set) | 23 passed, 0 failed |
 | `make tb-icarus-x` | 1 passed, 0 failed in each variant |
+| `make -j2 -k synth-ci` | both variants pack and fit: tag 71,553 TRELLIS_COMB (85.5%), tunnel 73,540 (87.9%), 190 DP16KD, 124 IOLOGIC; the pack log places 59 SRAM I/O cells, ODDRX1F and IDDRX1F sharing one cell on each data pin |
 | `scripts/test_flow_checks.sh` | all passed, three new pin-limit cases |
 
 A first version of the bus driver was one cycle late at the end of a burst;
@@ -151,8 +155,8 @@ fixed.
 ## Not checked
 
 No shell placement or full-size route was run, so the bus driver's routed
-delay, the IOLOGIC placement of the data pins and the packing of IDDRX1F
-and ODDRX1F on the 36 data pins are known only from the two-pin probe. The
+delay and the placed I/O cells of the data pins are known only from the
+two-pin probe and the packing of the whole design. The
 committed phase 37 leaves 0.46 ns of read setup; 29 would centre the
 capture, and the parameter lives in `tie_shell.sv`. `make ci` as a
 whole was not run; its parts listed above were. The run of `tb/unit/sram/faults.sh` for READ_STAGES = 8 ended on
