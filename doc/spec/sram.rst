@@ -316,7 +316,9 @@ tristate control of two pins                        registers into one, and the 
 The packer takes a tristate register only when its output drives nothing
 but the control of one pad. The flow would need one instantiated OFS1P3DX
 per pin, which the RTL's cell library does not declare, so the bus driver
-stays in the fabric and the budget covers it with the early turn-on.
+stays in the fabric and the budget covers it with the early turn-on. The
+packing of the whole design places all 59 SRAM I/O cells this way
+(``runs/2026-12-22-sram-controller.md``).
 
 7.4 Lookup budget check
 -----------------------
