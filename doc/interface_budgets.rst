@@ -172,7 +172,7 @@ read then write turnaround    5.39 ns  6.73 ns
 write then read turnaround    3.43 ns  2.09 ns
 ============================  =======  =======
 
-Every path closes with a positive margin at the committed phase 37, and
+Every path closes with a positive margin at both phases, and the committed
 phase 29 leaves at least 1.66 ns on each. The only routed figure is the bus
 driver's route from ``pin_drive`` to the pad buffers, read from the ``Max
 delay posedge <sram_clk net> -> <async>`` line of the shell placement and of

@@ -168,8 +168,8 @@ fabric register in the same clock. An ECP5 I/O cell has one clock for its
 input and output registers, so the phase needed for the read capture is put
 on the SRAM clock instead. The SRAM clock pin leaves through an ODDRX1F on
 ``sram_rd_clk`` with ``D0`` = 1 and ``D1`` = 0, so it rises ``P`` x 166.7 ps
-after ``sram_clk`` (``P`` = ``SRAM_RD_PHASE``, 37 in ``tie_shell``, which
-gives 6.17 ns). Only the data bus driver stays a fabric register (section
+after ``sram_clk`` (``P`` = ``SRAM_RD_PHASE``, 29 in ``tie_shell``, which
+gives 4.83 ns). Only the data bus driver stays a fabric register (section
 7.3.2).
 
 The SRAM registers address and control at its clock edge ``n``. Read data
@@ -219,8 +219,8 @@ the write word, leaves its ODDRX1F, with ``phi`` the lag of the SRAM clock
 (``P`` x 0.1667 ns). The read data of that address is captured at ``E`` +
 24 ns. In the two turnaround rows ``E`` is the edge at which the last read
 address, or the last write word, leaves the I/O cell. The budget for each
-path is derived below, at the committed ``P`` = 37 (``phi`` = 6.17 ns) and
-at ``P`` = 29 (4.83 ns), which centres the read capture.
+path is derived below, at ``P`` = 37 (``phi`` = 6.17 ns) and at the
+committed ``P`` = 29 (4.83 ns), which centres the read capture.
 
 ============================  ==========================================  =======  =======
 Path                          Arithmetic                                  P = 37   P = 29
@@ -249,9 +249,9 @@ depends on a routed fabric delay except the bus driver in the two
 turnaround rows. The driver rises one cycle before the first write word and
 falls after the last, so ``t_oe`` enters only the turnaround rows and never
 the write data window. The smallest margins are the read setup and the
-address hold, which shrink as ``phi`` grows. ``SRAM_RD_PHASE`` = 29 leaves
-at least 1.66 ns on every path, and the committed 37 leaves 0.46 ns on the
-read setup. The phase is a parameter of ``tie_shell``.
+address hold, which shrink as ``phi`` grows. ``SRAM_RD_PHASE`` = 29, the
+committed phase, leaves at least 1.66 ns on every path, where 37 would leave
+0.46 ns on the read setup. The phase is a parameter of ``tie_shell``.
 
 Without the idle cycle after a write burst the write then read row loses
 8 ns, and the SRAM would drive into the last write word.
@@ -288,8 +288,8 @@ SRAM_RD_PHASE         Result
 
 The failures below 17 mark where the read word moves past the capture edge,
 and those from 46 mark the address hold at the SRAM model. The committed
-value 37 sits 20 steps (3.33 ns) from the first edge and 9 steps (1.5 ns)
-from the second, and 29 sits 12 steps (2.0 ns) and 17 steps (2.83 ns) from
+value 29 sits 12 steps (2.0 ns) from the first edge and 17 steps (2.83 ns)
+from the second, and 37 sits 20 steps (3.33 ns) and 9 steps (1.5 ns) from
 them, in this simulation, which has none of the spread of the budget above.
 
 7.3.4 I/O cell packing

@@ -60,7 +60,6 @@ package tie_pkg;
   localparam int BUCKET_W    = 108;
   localparam int STORED_W    = 37;
   localparam int BUCKET_IDX_W = 17;
-  localparam int OVERFLOW_WAYS = 16;
 
   localparam int WAY_GEN_LO    = 52;   // 53:52 generation mask
   localparam int WAY_TENANT_LO = 45;   // 51:45 tenant

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module tie_shell #(
-  parameter int SRAM_RD_PHASE = 37
+  parameter int SRAM_RD_PHASE = 29
 ) (
   // ---- pins ------------------------------------------------------------------
   input  logic              clk_ref,
