@@ -28,6 +28,10 @@ FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREA
 # placer of the variant runs; the stamp names it, so a change reruns them
 FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
+# Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
+# without them the tunnel variant packed to 72,112 logic cells against 73,506
+# (runs/2026-12-22-area-breakdown.md).
+FLOW_SYNTH_OPTIONS ?= -nowidelut
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
 # The later growth to 128 tenants is packed on the same shell and must leave
@@ -110,12 +114,12 @@ $(FLOW_OUT)/shell-files.f: FORCE
 # must be equal, which shows that the parameter reaches only the core.
 $(FLOW_OUT)/shell-%/inputs.sha: $(FLOW_OUT)/files.ok $(FLOW_OUT)/shell-files.f $(FLOW_OUT)/interface/tie_core_bb.sv FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_SHELL_SOURCE) $(FLOW_OUT)/interface/tie_core_bb.sv \
-	    flow/synth_shell.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+	    flow/synth_shell.tcl --text "$(FLOW_NUMBER_$*) $(FLOW_SYNTH_OPTIONS)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell-%/shell.json: $(FLOW_OUT)/shell-%/inputs.sha
 	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) CORE_INTERFACE=$(FLOW_OUT)/interface/tie_core_bb.sv \
 	    FILES_F=$(FLOW_OUT)/shell-files.f ECP5_CELLS=$(FLOW_CELLS) \
-	    yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
+	    SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
 
 $(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell-tunnel/shell.json
 	@mkdir -p $(@D)
@@ -302,7 +306,7 @@ ooc: $(FLOW_OUT)/files.ok
 	@test -n "$(UNIT)" -a -n "$(CLK)" || { echo "usage: make ooc UNIT=<module> CLK=<MHz> [PARAMS=...]"; exit 1; }
 	@mkdir -p $(FLOW_OUT)/ooc/$(UNIT)
 	rm -f $(FLOW_OUT)/ooc/$(UNIT)/report.json $(FLOW_OUT)/ooc/$(UNIT)/status
-	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" $(FLOW_YOSYS) \
+	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" $(FLOW_YOSYS) \
 	    -l $(FLOW_OUT)/ooc/$(UNIT)/synth.log -c flow/synth_ooc.tcl
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/ooc/$(UNIT)/unit.json --out-of-context \
 	    --freq $(CLK) --placer static --threads 1 --report $(FLOW_OUT)/ooc/$(UNIT)/report.json \

@@ -17,7 +17,8 @@ setparam -unset VARIANT tie_top/u_core
 # ---- map ------------------------------------------------------------------------
 # The shell hierarchy is kept, so every cell name carries its unit's path
 # for the floorplan.
-synth_ecp5 -top tie_top -noflatten
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth_ecp5 -top tie_top -noflatten {*}$options
 
 # ---- write ----------------------------------------------------------------------
 tee -q -o $out/shell_stat.txt stat
