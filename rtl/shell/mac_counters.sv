@@ -32,10 +32,11 @@ module mac_counters (
 
   // ---- receive counters ----------------------------------------------------
   // The counters of each domain share one 32-bit adder and a LUT RAM.
-  // An event marks its counters due. A due counter is read and registered
-  // with its increment, and the sum is written back in the next cycle, so a
-  // pick is made at most every second cycle and never reads a word that is
-  // being written. A word reads as zero until it is first written after a
+  // An event marks its counters due. The index of a due counter is
+  // registered, the word is read in the next cycle, and the sum is written
+  // back in the cycle after, so a pick is made at most every second cycle
+  // and never reads a word before its last write. A host read takes the
+  // same registered index, so no select sits in front of the RAM. A word reads as zero until it is first written after a
   // reset, because the RAM itself is not cleared.
   //
   // The RAM is addressed with the 2-bit index repeated, so words 0, 5, 10
@@ -45,7 +46,7 @@ module mac_counters (
   logic [3:0]  rx_due, rx_written;
   logic [10:0] rx_length_held;
   logic [1:0]  rx_pick, rx_read_index, rx_sel_at_rx, rx_index_q;
-  logic        rx_pulse, rx_pick_now, rx_write_q;
+  logic        rx_pulse, rx_pick_now, rx_write_q, rx_read_pick, rx_read_capture;
   logic [31:0] rx_word, rx_word_q;
   logic [10:0] rx_step_q;
 
@@ -55,9 +56,8 @@ module mac_counters (
       if (rx_due[k]) rx_pick = 2'(k);
   end
 
-  assign rx_pick_now   = |rx_due && !rx_pulse && !rx_write_q;
-  assign rx_read_index = rx_pulse ? rx_sel_at_rx : rx_pick;
-  assign rx_word       = rx_written[rx_read_index] ? rx_table[{rx_read_index, rx_read_index}] : '0;
+  assign rx_pick_now = |rx_due && !rx_pulse && !rx_read_pick;
+  assign rx_word     = rx_written[rx_read_index] ? rx_table[{rx_read_index, rx_read_index}] : '0;
 
   always_ff @(posedge rx_clk) begin
     if (rx_write_q) rx_table[{rx_index_q, rx_index_q}] <= rx_word_q + 32'(rx_step_q);
@@ -69,16 +69,24 @@ module mac_counters (
       rx_written     <= '0;
       rx_length_held <= '0;
       rx_write_q     <= 1'b0;
+      rx_read_pick   <= 1'b0;
+      rx_read_capture <= 1'b0;
+      rx_read_index  <= '0;
       rx_index_q     <= '0;
       rx_word_q      <= '0;
       rx_step_q      <= '0;
     end else begin
-      rx_write_q <= rx_pick_now;
+      rx_read_pick    <= rx_pick_now;
+      rx_read_capture <= rx_pulse;
+      rx_read_index   <= rx_pulse ? rx_sel_at_rx : rx_pick;
+      rx_write_q      <= rx_read_pick;
       if (rx_pick_now) begin
         rx_due[rx_pick] <= 1'b0;
-        rx_index_q      <= rx_pick;
-        rx_word_q       <= rx_word;
         rx_step_q       <= (rx_pick == 2'd1) ? rx_length_held : 11'd1;
+      end
+      if (rx_read_pick) begin
+        rx_index_q <= rx_read_index;
+        rx_word_q  <= rx_word;
       end
       if (rx_write_q) rx_written[rx_index_q] <= 1'b1;
 
@@ -97,7 +105,7 @@ module mac_counters (
   logic [3:0]  tx_due, tx_written;
   logic [15:0] tx_length_held;
   logic [1:0]  tx_pick, tx_read_index, tx_sel_at_tx, tx_index_q;
-  logic        tx_pulse, tx_pick_now, tx_write_q;
+  logic        tx_pulse, tx_pick_now, tx_write_q, tx_read_pick, tx_read_capture;
   logic [31:0] tx_word, tx_word_q;
   logic [15:0] tx_step_q;
 
@@ -107,9 +115,8 @@ module mac_counters (
       if (tx_due[k]) tx_pick = 2'(k);
   end
 
-  assign tx_pick_now   = |tx_due && !tx_pulse && !tx_write_q;
-  assign tx_read_index = tx_pulse ? tx_sel_at_tx : tx_pick;
-  assign tx_word       = tx_written[tx_read_index] ? tx_table[{tx_read_index, tx_read_index}] : '0;
+  assign tx_pick_now = |tx_due && !tx_pulse && !tx_read_pick;
+  assign tx_word     = tx_written[tx_read_index] ? tx_table[{tx_read_index, tx_read_index}] : '0;
 
   always_ff @(posedge tx_clk) begin
     if (tx_write_q) tx_table[{tx_index_q, tx_index_q}] <= tx_word_q + 32'(tx_step_q);
@@ -121,16 +128,24 @@ module mac_counters (
       tx_written     <= '0;
       tx_length_held <= '0;
       tx_write_q     <= 1'b0;
+      tx_read_pick   <= 1'b0;
+      tx_read_capture <= 1'b0;
+      tx_read_index  <= '0;
       tx_index_q     <= '0;
       tx_word_q      <= '0;
       tx_step_q      <= '0;
     end else begin
-      tx_write_q <= tx_pick_now;
+      tx_read_pick    <= tx_pick_now;
+      tx_read_capture <= tx_pulse;
+      tx_read_index   <= tx_pulse ? tx_sel_at_tx : tx_pick;
+      tx_write_q      <= tx_read_pick;
       if (tx_pick_now) begin
         tx_due[tx_pick] <= 1'b0;
-        tx_index_q      <= tx_pick;
-        tx_word_q       <= tx_word;
         tx_step_q       <= (tx_pick == 2'd1) ? tx_length_held : 16'd1;
+      end
+      if (tx_read_pick) begin
+        tx_index_q <= tx_read_index;
+        tx_word_q  <= tx_word;
       end
       if (tx_write_q) tx_written[tx_index_q] <= 1'b1;
 
@@ -181,12 +196,12 @@ module mac_counters (
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst)        rx_capture <= '0;
-    else if (rx_pulse) rx_capture <= rx_word;
+    else if (rx_read_capture) rx_capture <= rx_word;
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst)        tx_capture <= '0;
-    else if (tx_pulse) tx_capture <= tx_word;
+    else if (tx_read_capture) tx_capture <= tx_word;
   end
 
   // ---- host side -----------------------------------------------------------
