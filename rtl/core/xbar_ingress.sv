@@ -304,6 +304,8 @@ module xbar_ingress #(
   logic [6:0]        job_tenant;
   logic [7:0]        job_egress;
   logic [5:0]        fit_limit;
+  logic [5:0]        reserve_limit;
+  logic [3:0]        share_limit;
 
   assign pend_empty = pend_head == pend_tail;
 
@@ -348,17 +350,31 @@ module xbar_ingress #(
       job_pages  <= pages_of(head_end[10:0]);
       job_tenant <= desc_front[14:8];
       job_egress <= desc_front[7:0];
-      fit_limit  <= 6'(CAP_PAGES) - {2'b00, pages_of(head_end[10:0])};
+      fit_limit     <= 6'(CAP_PAGES) - {2'b00, pages_of(head_end[10:0])};
+      reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, pages_of(head_end[10:0])};
+      share_limit   <= 4'(ADMIT_PAGES) - pages_of(head_end[10:0]);
     end
   end
 
   // ---- reader state --------------------------------------------------------
-  typedef enum logic [2:0] {R_IDLE, R_FETCH, R_START, R_XFER, R_WALK} reader_t;
-  reader_t     reader;
+  // The next copy is granted, fetched and started while the current one
+  // moves, so transfers follow each other without a gap.
+  typedef enum logic [2:0] {P_IDLE, P_SELECT, P_FETCH, P_START, P_READY} setup_t;
+  typedef enum logic [1:0] {E_IDLE, E_XFER, E_WALK} engine_t;
+  setup_t      setup;
+  engine_t     engine;
   logic [2:0]  accept_port;
+  logic [7:0]  accept_to;
   logic        accept_drop;
   logic [5:0]  accept_frame;
   logic [10:0] accept_bytes;
+  logic [3:0]  accept_pages;
+  logic [5:0]  accept_minus;
+  logic [8:0]  accept_final;
+  logic        accept_single;
+  logic        accept_release;
+  logic [3:0]  start_refs;
+  logic        start_last;
 
   // ---- descriptor commit ---------------------------------------------------
   // A forwarded frame is offered to every egress in its mask whose virtual
@@ -370,23 +386,33 @@ module xbar_ingress #(
   logic [7:0]  job_place, job_capped;
   logic        job_forward;
   logic        job_fire;
+  logic        below_cap, below_reserve;
+  logic [5:0]  held_pages;
   logic [5:0]  voq_pages [8];
   logic        discard_push;
   logic [9:0]  discard_data;
   logic        discard_full;
 
-  // The reader's START cycle owns the reference-count port, so a descriptor
-  // waits for one cycle when they meet. The cap is judged one cycle before
-  // the copies are placed, and capped space only shrinks in between.
+  // The START cycle of a copy owns the reference-count port, so a
+  // descriptor waits for one cycle when they meet. The cap is judged one
+  // cycle before the copies are placed, and held space only shrinks in
+  // between.
   assign job_forward = job_egress != 8'd0
                        && !job_trunc && job_bytes != 11'd0;
   assign job_free    = job == J_EMPTY;
-  assign job_fire    = job == J_FIRE && reader != R_START && !discard_full;
+  assign job_fire    = job == J_FIRE && setup != P_START && !discard_full;
+
+  // A copy is kept while the pages held for all egress ports together stay
+  // within the cap. An egress that holds less than one largest frame here
+  // may also use a reserve of that size, so traffic that keeps moving is
+  // never refused behind egress ports that are congested.
+  assign below_cap     = held_pages <= fit_limit;
+  assign below_reserve = held_pages <= reserve_limit;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       want[m] = job_forward && job_egress[m];
-      fits[m] = voq_pages[m] <= fit_limit;
+      fits[m] = below_cap || (below_reserve && voq_pages[m] <= {2'b00, share_limit});
     end
   end
 
@@ -457,42 +483,47 @@ module xbar_ingress #(
     end
   end
 
-  // ---- capped space per egress ---------------------------------------------
-  // A descriptor never fires in the reader's START cycle, so one adder per
-  // egress serves both the copies placed and the copy accepted.
-  logic [3:0] accept_pages;
-  logic [5:0] accept_minus;
+  // ---- held space ----------------------------------------------------------
+  // Pages of frames with a copy still queued, once per frame in held_pages
+  // and once per egress in voq_pages. A descriptor never fires in the START
+  // cycle of a copy, so one adder each serves both the copies placed and the
+  // copy accepted.
   logic [5:0] pages_delta;
 
-  assign pages_delta = (reader == R_START) ? accept_minus : {2'b00, job_pages};
+  assign pages_delta = (setup == P_START) ? accept_minus : {2'b00, job_pages};
 
   always_ff @(posedge clk) begin
+    if (rst)
+      held_pages <= '0;
+    else if ((job_fire && job_place != 8'd0) || (setup == P_START && start_last))
+      held_pages <= held_pages + pages_delta;
+
     for (int m = 0; m < 8; m++) begin
       if (rst)
         voq_pages[m] <= '0;
-      else if ((job_fire && job_place[m]) || (reader == R_START && accept_port == 3'(m)))
+      else if ((job_fire && job_place[m]) || (setup == P_START && accept_port == 3'(m)))
         voq_pages[m] <= voq_pages[m] + pages_delta;
     end
   end
 
   // ---- reader --------------------------------------------------------------
-  logic [3:0]  start_refs;
-  logic        start_last;
   logic [2:0]  rr_next;
   logic        pick_valid;
   logic [2:0]  pick_port;
   logic [7:0]  request_seen;
-  logic [7:0]  request_drop_seen;
-  logic [16:0] request_copy_seen [8];
   logic [7:0]  grant_before;
   logic [7:0]  grant_older;
   logic [7:0]  eligible;
+  logic        discard_any;
+  logic        load_next;
+  logic [16:0] copy_from;
   logic [5:0]  xfer_page;
   logic [8:0]  xfer_word;
   logic [8:0]  xfer_final;
   logic [4:0]  xfer_offset;
   logic        xfer_release;
   logic        xfer_ending;
+  logic [7:0]  xfer_to;
   logic [5:0]  walk_page;
   logic [3:0]  walk_left;
 
@@ -502,29 +533,44 @@ module xbar_ingress #(
 
   assign start_refs  = ref_count[accept_frame];
   assign start_last  = start_refs == 4'd1;
+  assign discard_any = discard_head != discard_tail;
+
   // Requests cross the device, so they are registered on arrival, and the
   // egress registers its grant too. A request granted in either of the two
   // cycles before may still show here, and is left out.
   always_ff @(posedge clk) begin
     if (rst) request_seen <= '0;
     else     request_seen <= request;
-    request_drop_seen <= request_drop;
-    for (int m = 0; m < 8; m++) request_copy_seen[m] <= request_copy[m];
   end
 
   assign eligible    = request_seen & ~grant_before & ~grant_older;
   assign rr_next     = round_robin(eligible, accept_port + 3'd1);
 
   // The round robin is registered before the grant. Requests only leave
-  // when granted and the reader is busy for two cycles after a grant, so a
-  // choice one cycle old is still eligible when it is used.
+  // when granted and the setup takes four cycles from one grant to the
+  // next, so a choice one cycle old is still eligible when it is used.
   always_ff @(posedge clk) begin
     if (rst) pick_valid <= 1'b0;
     else     pick_valid <= eligible != 8'd0;
     pick_port <= rr_next;
   end
 
-  assign walk_addr   = (reader == R_WALK) ? walk_page : xfer_page;
+  // The granted egress holds its copy until the copy's last word, so the
+  // copy is selected straight from the egress registers by the one-hot
+  // port, like the transfer words at the egress.
+  always_comb begin
+    copy_from = '0;
+    for (int m = 0; m < 8; m++) copy_from = copy_from | (request_copy[m] & {17{accept_to[m]}});
+  end
+
+  // A copy that has started follows a transfer in the cycle after its last
+  // word. Frames waiting to be freed go first, because they return pages,
+  // and a dropped copy waits for the transfer, because it may walk its
+  // frame.
+  assign load_next = (setup == P_START || setup == P_READY) && !accept_drop && !discard_any
+                     && (engine == E_IDLE || (engine == E_XFER && xfer_ending));
+
+  assign walk_addr   = (engine == E_WALK) ? walk_page : xfer_page;
   assign xfer_offset = xfer_word[4:0];
 
   always_comb begin
@@ -538,108 +584,140 @@ module xbar_ingress #(
 
     if (job_fire) ref_we = 1'b1;
 
-    case (reader)
-      R_IDLE: begin
-        if (discard_head != discard_tail) discard_pop = 1'b1;
+    if (setup == P_START) begin
+      ref_we    = 1'b1;
+      ref_addr  = accept_frame;
+      ref_wdata = start_refs - 4'd1;
+    end
+
+    case (engine)
+      E_IDLE: begin
+        if (discard_any) discard_pop = 1'b1;
       end
-      R_START: begin
-        ref_we    = 1'b1;
-        ref_addr  = accept_frame;
-        ref_wdata = start_refs - 4'd1;
-      end
-      R_XFER: begin
+      E_XFER: begin
         if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin
           release_en   = 1'b1;
           release_page = xfer_page;
         end
       end
-      R_WALK: begin
+      E_WALK: begin
         release_en = 1'b1;
       end
       default: ;
     endcase
   end
 
+  // copy setup
   always_ff @(posedge clk) begin
     if (rst) begin
-      reader       <= R_IDLE;
+      setup        <= P_IDLE;
       accept_port  <= '0;
-      accept_drop  <= 1'b0;
       grant        <= '0;
       grant_before <= '0;
       grant_older  <= '0;
-      stage_valid <= 1'b0;
-      stage_last  <= 1'b0;
-      stage_to    <= '0;
     end else begin
       grant        <= '0;
       grant_before <= grant;
       grant_older  <= grant_before;
-      stage_valid  <= 1'b0;
-      stage_last   <= 1'b0;
-      stage_to     <= '0;
 
-      case (reader)
-        R_IDLE: begin
-          if (discard_head != discard_tail) begin
-            walk_page <= discard_front[5:0];
-            walk_left <= discard_front[9:6];
-            reader    <= R_WALK;
-          end else if (pick_valid) begin
+      case (setup)
+        P_IDLE: begin
+          if (pick_valid) begin
             accept_port <= pick_port;
             grant       <= 8'd1 << pick_port;
-            reader      <= R_FETCH;
+            setup       <= P_SELECT;
           end
         end
-
-        R_FETCH: begin
-          accept_drop  <= request_drop_seen[accept_port];
-          accept_frame <= request_copy_seen[accept_port][5:0];
-          accept_bytes <= request_copy_seen[accept_port][16:6];
-          accept_pages <= pages_of(request_copy_seen[accept_port][16:6]);
-          accept_minus <= 6'd0 - {2'b00, pages_of(request_copy_seen[accept_port][16:6])};
-          reader       <= R_START;
+        P_SELECT: setup <= P_FETCH;
+        P_FETCH:  setup <= P_START;
+        P_START: begin
+          if (load_next) setup <= P_IDLE;
+          else           setup <= P_READY;
         end
+        P_READY: begin
+          if (load_next || (engine == E_IDLE && !discard_any)) setup <= P_IDLE;
+        end
+        default: setup <= P_IDLE;
+      endcase
+    end
 
-        R_START: begin
-          if (accept_drop) begin
+    if (setup == P_IDLE) accept_to <= 8'd1 << pick_port;
+    if (setup == P_SELECT) begin
+      accept_drop  <= |(request_drop & accept_to);
+      accept_frame <= copy_from[5:0];
+      accept_bytes <= copy_from[16:6];
+    end
+    if (setup == P_FETCH) begin
+      accept_pages  <= pages_of(accept_bytes);
+      accept_minus  <= 6'd0 - {2'b00, pages_of(accept_bytes)};
+      accept_final  <= words_of(accept_bytes) - 9'd1;
+      accept_single <= words_of(accept_bytes) == 9'd1;
+    end
+    if (setup == P_START) accept_release <= start_last;
+  end
+
+  // transfer engine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine      <= E_IDLE;
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
+    end else begin
+      stage_valid <= 1'b0;
+      stage_last  <= 1'b0;
+
+      case (engine)
+        E_IDLE: begin
+          if (discard_any) begin
+            engine <= E_WALK;
+          end else if (setup == P_READY && accept_drop) begin
             stage_last <= 1'b1;
-            stage_to   <= 8'd1 << accept_port;
-            walk_page  <= accept_frame;
-            walk_left  <= accept_pages;
-            if (start_last) reader <= R_WALK;
-            else            reader <= R_IDLE;
-          end else begin
-            xfer_page    <= accept_frame;
-            xfer_word    <= '0;
-            xfer_final   <= words_of(accept_bytes) - 9'd1;
-            xfer_ending  <= words_of(accept_bytes) == 9'd1;
-            xfer_release <= start_last;
-            reader       <= R_XFER;
+            if (accept_release) engine <= E_WALK;
+          end else if (load_next) begin
+            engine <= E_XFER;
           end
         end
 
-        R_XFER: begin
+        E_XFER: begin
           stage_valid <= 1'b1;
-          stage_to    <= 8'd1 << accept_port;
-          xfer_word   <= xfer_word + 9'd1;
-          xfer_ending <= xfer_word + 9'd1 == xfer_final;
           if (xfer_ending) begin
             stage_last <= 1'b1;
-            reader     <= R_IDLE;
-          end else if (xfer_offset == 5'd31) begin
-            xfer_page <= walk_next;
+            if (!load_next) engine <= E_IDLE;
           end
         end
 
-        R_WALK: begin
-          walk_page <= walk_next;
-          walk_left <= walk_left - 4'd1;
-          if (walk_left == 4'd1) reader <= R_IDLE;
+        E_WALK: begin
+          if (walk_left == 4'd1) engine <= E_IDLE;
         end
 
-        default: reader <= R_IDLE;
+        default: engine <= E_IDLE;
       endcase
+    end
+
+    stage_to <= (engine == E_XFER) ? xfer_to : accept_to;
+
+    if (load_next) begin
+      xfer_page    <= accept_frame;
+      xfer_word    <= '0;
+      xfer_final   <= accept_final;
+      xfer_ending  <= accept_single;
+      xfer_release <= (setup == P_START) ? start_last : accept_release;
+      xfer_to      <= accept_to;
+    end else if (engine == E_XFER) begin
+      xfer_word   <= xfer_word + 9'd1;
+      xfer_ending <= xfer_word + 9'd1 == xfer_final;
+      if (xfer_offset == 5'd31) xfer_page <= walk_next;
+    end
+
+    if (engine == E_IDLE && discard_any) begin
+      walk_page <= discard_front[5:0];
+      walk_left <= discard_front[9:6];
+    end else if (engine == E_IDLE && setup == P_READY && accept_drop) begin
+      walk_page <= accept_frame;
+      walk_left <= accept_pages;
+    end else if (engine == E_WALK) begin
+      walk_page <= walk_next;
+      walk_left <= walk_left - 4'd1;
     end
   end
 
