@@ -86,6 +86,22 @@ module xbar #(
     );
   end
 
+  // ---- port settings -------------------------------------------------------
+  // The role and quantum of one ingress port a cycle are sent round, and
+  // every egress keeps its own copy in distributed RAM in place of an 8:1
+  // select. A new setting is in place within eight cycles, long before the
+  // first copy after a reset can be captured.
+  logic [2:0]  setting_port;
+  logic [2:0]  setting_at;
+  logic [16:0] setting;
+
+  always_ff @(posedge clk) begin
+    if (rst) setting_port <= '0;
+    else     setting_port <= setting_port + 3'd1;
+    setting_at <= setting_port;
+    setting    <= {cfg_uplink[setting_port], cfg_quantum[setting_port]};
+  end
+
   // ---- crossbar and egress side --------------------------------------------
   // Each egress takes words only from the ingress port it was granted by,
   // so a one-hot copy of its port register selects the transfer path. The
@@ -115,19 +131,14 @@ module xbar #(
     end
 
     // Grants, like the transfer words, cross the device and are registered
-    // on arrival.
+    // on arrival. They follow registers that are reset, so they need no
+    // reset of their own.
     always_ff @(posedge clk) begin
-      source <= 8'd1 << request_port[m];
-      if (rst) begin
-        granted  <= 1'b0;
-        in_valid <= 1'b0;
-        in_last  <= 1'b0;
-      end else begin
-        granted  <= |granted_by;
-        in_valid <= |(valid_from & source);
-        in_last  <= |(last_from & source);
-      end
-      in_data <= data_from;
+      source   <= 8'd1 << request_port[m];
+      granted  <= |granted_by;
+      in_valid <= |(valid_from & source);
+      in_last  <= |(last_from & source);
+      in_data  <= data_from;
     end
 
     xbar_egress #(
@@ -138,8 +149,8 @@ module xbar #(
       .push_valid    (offered),
       .push_copy     (push_copy),
       .push_taken    (push_taken[m]),
-      .uplink        (cfg_uplink),
-      .quantum       (cfg_quantum),
+      .setting_at    (setting_at),
+      .setting       (setting),
       .request_valid (request_valid[m]),
       .request_drop  (request_drop[m]),
       .request_port  (request_port[m]),
@@ -180,14 +191,10 @@ module xbar #(
   logic [23:0][3:0] drop_add;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drop_add <= '0;
-    end else begin
-      for (int i = 0; i < 8; i++) begin
-        drop_add[i]      <= count_ones(cap_drop[i]);
-        drop_add[8 + i]  <= count_ones(cap_drop_by_egress[i]);
-        drop_add[16 + i] <= {3'd0, hold_drop[i]};
-      end
+    for (int i = 0; i < 8; i++) begin
+      drop_add[i]      <= count_ones(cap_drop[i]);
+      drop_add[8 + i]  <= count_ones(cap_drop_by_egress[i]);
+      drop_add[16 + i] <= {3'd0, hold_drop[i]};
     end
   end
 

@@ -13,8 +13,8 @@ module xbar_egress #(
   input  logic [7:0][23:0]   push_copy,
   output logic [7:0]         push_taken,
 
-  input  logic [7:0]         uplink,
-  input  logic [7:0][15:0]   quantum,
+  input  logic [2:0]         setting_at,
+  input  logic [16:0]        setting,
 
   output logic               request_valid,
   output logic               request_drop,
@@ -58,8 +58,8 @@ module xbar_egress #(
   // frame. The words are counted before the entry is written, so no adder
   // follows the slow block RAM output.
   // An entry is used only after its write pointer has moved past it.
-  // The cap keeps a queue below 33 copies, so six-bit pointers never wrap
-  // onto a full queue.
+  // The cap and its reserve keep a queue below 46 copies, so six-bit
+  // pointers never wrap onto a full queue.
   (* no_rw_check *) logic [33:0] voq [512];
   logic [5:0]  wr_ptr [8];
   logic [5:0]  rd_ptr [8];
@@ -73,6 +73,8 @@ module xbar_egress #(
   logic [2:0]  place_port;
   logic [5:0]  place_slot;
   logic [23:0] place_copy;
+  logic [23:0] copy_from;
+  logic [5:0]  slot_from;
   logic [8:0]  voq_raddr;
   logic [33:0] voq_q;
 
@@ -88,13 +90,8 @@ module xbar_egress #(
   logic [7:0] taken_before;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      offer_seen   <= '0;
-      taken_before <= '0;
-    end else begin
-      offer_seen   <= push_valid;
-      taken_before <= push_taken;
-    end
+    offer_seen   <= push_valid;
+    taken_before <= push_taken;
   end
 
   assign offer      = offer_seen & ~push_taken & ~taken_before;
@@ -130,8 +127,26 @@ module xbar_egress #(
     end
     pick_port  <= offer_pick;
     place_port <= pick_port;
-    place_slot <= wr_ptr[pick_port];
-    place_copy <= push_copy[pick_port];
+    place_slot <= slot_from;
+    place_copy <= copy_from;
+  end
+
+  // The acknowledgement is a one-hot copy of the chosen port, so it selects
+  // the copy and its slot as an AND-OR.
+  always_comb begin
+    copy_from = '0;
+    slot_from = '0;
+    for (int n = 0; n < 8; n++) begin
+      copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});
+      slot_from = slot_from | (wr_ptr[n] & {6{push_taken[n]}});
+    end
+  end
+
+  // ---- port settings -------------------------------------------------------
+  logic [16:0] settings [8];
+
+  always_ff @(posedge clk) begin
+    settings[setting_at] <= setting;
   end
 
   // ---- scheduler -----------------------------------------------------------
@@ -161,6 +176,9 @@ module xbar_egress #(
 
   logic [5:0]  cand_frame;
 
+  // The hold timer has no reset. The first LOAD state after a reset always
+  // finds the queues empty and clears it.
+
   assign deficit_short = {6'd0, cand_bytes} > deficit_now;
   assign room_ok      = {3'd0, cand_words} <= free_words;
   assign request_port = port;
@@ -175,7 +193,6 @@ module xbar_egress #(
       state         <= S_LOAD;
       port          <= '0;
       fresh         <= 1'b1;
-      hold_timer    <= '0;
       request_valid <= 1'b0;
       request_drop  <= 1'b0;
       hold_drop     <= 1'b0;
@@ -252,13 +269,11 @@ module xbar_egress #(
       endcase
     end
 
-    // Port settings are taken while the copy is captured, so the selects
-    // stay off the deficit and header paths.
-    if (state == S_CAPTURE) begin
-      quantum_now <= quantum[port];
-      uplink_now  <= uplink[port];
-    end
+    // Port settings are taken while the copy is captured, so the read stays
+    // off the deficit and header paths.
+    if (state == S_CAPTURE) {uplink_now, quantum_now} <= settings[port];
   end
+
 
   // ---- deficit store -------------------------------------------------------
   // One write per cycle at the current port, so the deficits live in

@@ -539,8 +539,9 @@ module xbar_ingress #(
   // egress registers its grant too. A request granted in either of the two
   // cycles before may still show here, and is left out.
   always_ff @(posedge clk) begin
-    if (rst) request_seen <= '0;
-    else     request_seen <= request;
+    request_seen <= request;
+    grant_before <= grant;
+    grant_older  <= grant_before;
   end
 
   assign eligible    = request_seen & ~grant_before & ~grant_older;
@@ -613,12 +614,8 @@ module xbar_ingress #(
       setup        <= P_IDLE;
       accept_port  <= '0;
       grant        <= '0;
-      grant_before <= '0;
-      grant_older  <= '0;
     end else begin
       grant        <= '0;
-      grant_before <= grant;
-      grant_older  <= grant_before;
 
       case (setup)
         P_IDLE: begin
@@ -722,15 +719,12 @@ module xbar_ingress #(
   end
 
   // ---- transfer output -----------------------------------------------------
+  // core_rst lasts at least three cycles, so registers that only follow
+  // reset registers one or two stages behind need no reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      xfer_valid <= '0;
-      xfer_last  <= '0;
-    end else begin
-      xfer_valid <= stage_valid ? stage_to : 8'd0;
-      xfer_last  <= stage_last ? stage_to : 8'd0;
-    end
-    xfer_data <= buffer_q;
+    xfer_valid <= stage_valid ? stage_to : 8'd0;
+    xfer_last  <= stage_last ? stage_to : 8'd0;
+    xfer_data  <= buffer_q;
   end
 
 endmodule
