@@ -134,7 +134,7 @@ module xbar #(
     // on arrival. They follow registers that are reset, so they need no
     // reset of their own.
     always_ff @(posedge clk) begin
-      source   <= 8'd1 << request_port[m];
+      source <= 8'd1 << request_port[m];
       granted  <= |granted_by;
       in_valid <= |(valid_from & source);
       in_last  <= |(last_from & source);

@@ -176,8 +176,8 @@ module xbar_egress #(
 
   logic [5:0]  cand_frame;
 
-  // The hold timer has no reset. The first LOAD state after a reset always
-  // finds the queues empty and clears it.
+  // The hold timer has no reset, because every LOAD state clears it and the
+  // scheduler starts in LOAD.
 
   assign deficit_short = {6'd0, cand_bytes} > deficit_now;
   assign room_ok      = {3'd0, cand_words} <= free_words;
@@ -206,13 +206,15 @@ module xbar_egress #(
       end
 
       case (state)
+        // The timer is cleared here whether or not the port has a copy, so
+        // the queue test stays off its enable.
         S_LOAD: begin
+          hold_timer <= '0;
           if (waiting[port]) begin
             state <= S_CAPTURE;
           end else begin
-            port       <= port + 3'd1;
-            fresh      <= 1'b1;
-            hold_timer <= '0;
+            port  <= port + 3'd1;
+            fresh <= 1'b1;
           end
         end
 
