@@ -323,10 +323,28 @@ module xbar_ingress #(
     head_done  <= !(open && open_slot == pend_head[5:0]);
   end
 
-  assign tail_consume = desc_any && pend_empty;
-  assign skip_take    = desc_any && !pend_empty && head_seen && head_skip_used != head_skip;
-  assign frame_take   = desc_any && !pend_empty && head_seen && head_skip_used == head_skip
-                        && head_done && job_free;
+  // The match is decided one cycle before it is taken, and nothing is
+  // decided in the cycle of a take, so a descriptor takes two cycles. Only
+  // a START can change the conditions in between, by filling an empty slot
+  // queue, so a refused frame's descriptor checks that again when taken.
+  logic consume_due, skip_due, frame_due;
+
+  always_ff @(posedge clk) begin
+    if (rst || desc_take) begin
+      consume_due <= 1'b0;
+      skip_due    <= 1'b0;
+      frame_due   <= 1'b0;
+    end else begin
+      consume_due <= desc_any && pend_empty;
+      skip_due    <= desc_any && !pend_empty && head_seen && head_skip_used != head_skip;
+      frame_due   <= desc_any && !pend_empty && head_seen && head_skip_used == head_skip
+                     && head_done && job_free;
+    end
+  end
+
+  assign tail_consume = consume_due && pend_empty;
+  assign skip_take    = skip_due;
+  assign frame_take   = frame_due;
   assign desc_take    = tail_consume || skip_take || frame_take;
 
   always_ff @(posedge clk) begin
