@@ -46,9 +46,11 @@ The parameters and the sizes that follow from them are listed below.
 ===============  =======  ======================================================
 Parameter        Value    Meaning
 ===============  =======  ======================================================
-``CAP_PAGES``    32       pages that copies waiting for one egress port may
-                          hold in one ingress buffer (4,096 bytes)
-``ADMIT_PAGES``  13       free pages needed to admit a frame (1,664 bytes)
+``CAP_PAGES``    32       pages that copies waiting for all egress ports
+                          together may hold in one ingress buffer (4,096 bytes)
+``ADMIT_PAGES``  13       free pages needed to admit a frame (1,664 bytes), and
+                          the reserve above the cap for an egress port that
+                          holds less than that
 ``HOLD_CYCLES``  8,192    hold bound of a copy that waits for room (87.4 us)
 ===============  =======  ======================================================
 
@@ -80,10 +82,10 @@ frame.
 
 A frame is forwarded when its descriptor carries reason NONE and a nonzero
 egress mask, and it was neither empty nor cut short. Each copy goes to the
-virtual output queue of its egress port unless that would raise the pages
-held for that egress above ``CAP_PAGES``, in which case the copy is dropped
-and counted. A frame that is not forwarded, or whose copies were all
-dropped, is freed by walking its page chain, one page a cycle.
+virtual output queue of its egress port if the cap of section 4.8.6 allows
+it, and is dropped and counted otherwise. A frame that is not forwarded, or
+whose copies were all dropped, is freed by walking its page chain, one page
+a cycle.
 
 4.8.2 Virtual output queues
 ...........................
@@ -114,38 +116,82 @@ the deficit covers its length and the egress queue has room for the whole
 copy, and the deficit is reduced by the length after the transfer. When the
 deficit is short, the egress moves to the next ingress port and keeps the
 deficit. An empty queue clears its deficit. A quantum of zero stops the
-port's traffic, so the host must program at least 1.
+port's traffic, so the host must program at least 1. The quantum and role
+of one ingress port a cycle are copied into every egress port, so a change
+of ``cfg_quantum`` or ``cfg_uplink`` takes effect within eight cycles.
 
-An ingress buffer has one read port and serves one transfer at a time. When
-it is idle it grants one of the egress ports that request it, by round robin
-starting after the egress it served last. The round robin is evaluated in
-every cycle on the requests seen in the cycle before, and the copy's length
-and first page are taken from the granted egress in the cycle after the
-grant. A frame that is waiting to be freed goes first, because it returns
-pages. Each transfer moves the copy's words on consecutive cycles, so it
-never pauses, and the egress writes the egress header (section 3.12) in
-front of it.
+An ingress buffer has one read port and serves one transfer at a time. Its
+reader grants one of the egress ports that request it, by round robin
+starting after the egress it granted last, takes the copy's length and first
+page from the granted egress in the next cycle, forms its page and word
+counts in the cycle after, and then starts the copy, taking its reference
+count down. These steps overlap the transfer in progress, so the first word
+of the next copy follows the last word of the current one in the next
+cycle. The round robin is evaluated in every cycle on the requests seen in
+the cycle before. A frame that is waiting to be freed goes first, because it
+returns pages, and a copy dropped at the hold bound waits until no transfer
+is in progress, because it may walk its frame. Each transfer moves the
+copy's words on consecutive cycles, so it never pauses, and the egress
+writes the egress header (section 3.12) in front of it.
 
 The scheme cannot deadlock. An egress requests exactly one ingress port at
 a time and holds nothing while it waits. An ingress port never waits for an
 egress, because the room for a copy is reserved before it is requested, and
 every transfer ends. No egress starves, because an ingress serves every
 waiting egress within seven transfers. A transfer holds the reader for at
-most 390 cycles (a 1,546-byte copy), and frames freed in between take less
-than one cycle in 16, so a request is granted within 7 x 420 = 2,940 cycles
-(31.4 us).
+most 388 cycles (a 1,546-byte copy of 387 words and the cycle that loads
+it), and frames freed in between take less than one cycle in 16, so a
+request is granted within 7 x 420 = 2,940 cycles (31.4 us).
 
-A smallest copy takes 27.2 cycles from one transfer to the next at one
-egress port, measured by the unit testbench (``egress_throughput``). The
-egress stream then needs 34 cycles for the same copy, so the transfer path
-is never the bottleneck.
+A smallest copy takes 28.2 cycles from one transfer to the next at one
+egress port, measured by the unit testbench (``egress_throughput``, seed 1).
+The egress stream then needs 34 cycles for the same copy, so the transfer
+path is never the bottleneck.
 
 Copies of a multicast frame are moved one after another, each as its own
-transfer, and not in parallel. A frame flooded to all seven other ports
-costs its ingress reader seven transfers, 7 x 384 = 2,688 cycles for a
-1,522-byte frame that takes 1,157 cycles on the wire. Flooding at more than
-about 43% of line rate fills the port's own ingress buffer, and the port's
-later frames are refused and dropped as BUFFER_FULL against that port only.
+transfer. When each copy is charged to its tenant at its own edited length
+plus 20 bytes, the charged copy load of one ingress port is at most the
+square root of seven line rates (2.65 line rates, 3.53 charged bytes per
+core cycle). A copy of ``S`` stored bytes holds the reader for ``ceil(S/4) + h``
+cycles, where ``h`` is the overhead per copy, and the reader keeps up when
+every copy moves within the cycles that its charge allows:
+
+``ceil(S/4) + h <= (E + 20) / 3.53``, with ``E`` the edited length.
+
+A copy from an uplink to a server port is the worst case, because the reader
+moves the tag or outer header that the editor then strips, so ``E = S -
+INS``. The allowed overhead falls as the copy gets shorter and is smallest
+for a tunnel frame of 89 bytes, whose 23 words must move in 24.09 cycles.
+The limits for the shortest copies are listed below, with the cycles per
+copy measured by a case that floods every frame to the seven other ports, so
+that requests are always waiting. The case was run in a copy of the unit
+testbench and is not in the repository (runs/ooc-xbar.md).
+
+========================  ======  =====  =======  ========  ========
+Copy                      Stored  Words  Charged  Allowed   Measured
+========================  ======  =====  =======  ========  ========
+server port, shortest     64      16     84       23.81     16.34
+tag strip, shortest       72      18     84       23.81     18.36
+tunnel strip, shortest    88      22     84       23.81     22.39
+tunnel strip, odd length  89      23     85       24.09     23.40
+========================  ======  =====  =======  ========  ========
+
+The overhead is zero whenever another copy is waiting, because the next copy
+is granted and started while the current one moves. A load above one line
+rate comes from at least two egress ports, since each receives at most one,
+and an egress port requests its next copy about 12 cycles after its last
+transfer ends (28.2 cycles per 16-word copy in ``egress_throughput``), so a
+copy is waiting when a transfer ends. The measured
+overhead of 0.34 to 0.41 cycles per copy comes from the frames whose copies
+were all dropped at the cap and which the reader walks, and it leaves 2.9%
+of margin for the 89-byte copy.
+
+A frame that is not forwarded costs the reader one cycle per page and one
+to start the walk, two cycles for a smallest frame against its 63 cycles on
+the wire. When a share ``d`` of the ingress wire carries such frames, the
+forwarded copy load is at most ``sqrt(7 (1 - d))`` line rates, and the
+reader is busy for at most ``0.971 sqrt(1 - d) + 0.032 d`` of its cycles,
+which never exceeds 0.971.
 
 4.8.4 Egress queue
 ..................
@@ -180,26 +226,52 @@ to 118.8 us) after its egress stopped.
 4.8.6 Sizes
 ...........
 
-The cap and the admission threshold share the 64 pages of an ingress buffer.
-A port whose capped space is full for a stopped egress, and which sends
-largest frames to an idle egress, must still hold the previous frame while
-it waits for its descriptor and transfer (13 pages) and admit the next one
-(13 pages). That needs ``CAP_PAGES`` + 26 <= 64, so the cap may be at most
-38 pages. ``CAP_PAGES`` is 32, which leaves 6 pages for descriptors that
-lag behind small frames. A cap of 40 pages (5 KB) fails this case. Built
-with ``CAP_PAGES`` = 40, the unit testbench case ``head_of_line_held``
-refuses two frames of tenant Y, which it passes with 32.
+The copies that wait in one ingress buffer share one cap for all egress
+ports together. A frame's pages are held from the time its copies are placed
+until its last copy is accepted, and they count once however many copies it
+has. A copy of a frame of ``p`` pages is placed when the pages held stay
+within ``CAP_PAGES``, or when its egress port then holds at most
+``ADMIT_PAGES`` pages of this buffer and the pages held stay within
+``CAP_PAGES + ADMIT_PAGES``. Otherwise it is dropped and counted. Congested
+egress ports therefore hold at most ``CAP_PAGES`` together however many
+there are, and an egress port whose copies keep moving finds room for a
+largest frame.
+
+The 64 pages of a buffer are shared out as listed below, for a port whose
+congested egress ports hold the whole cap while it sends largest frames to
+an egress port that keeps moving.
+
+===============================================  =====
+Use                                              Pages
+===============================================  =====
+copies for congested egress ports                32
+previous frame, waiting for its descriptor or    13
+in the reserve until its copy is accepted
+next frame, admitted at its START                13
+descriptors that lag behind small frames         6
+===============================================  =====
+
+That needs ``CAP_PAGES`` + 26 <= 64, so the cap may be at most 38 pages. A
+cap of 40 pages (5 KB) fails this case. Built with ``CAP_PAGES`` = 40, the
+unit testbench case ``head_of_line_held`` fails, which it passes with 32.
 
 Capped space is counted in pages. A stored frame of ``L`` bytes counts
 ``ceil(L/128)`` pages, so a 64-byte frame counts 128 bytes, and the cap
 holds 32 smallest frames or two largest ones per ingress port. The pooled
-buffering of section 9.5 therefore uses ``C`` = 4,096 stored bytes in pages
-of 128.
+buffering of section 9.5 shares these 4,096 stored bytes among the egress
+ports that can be congested at once.
 
-A virtual output queue never holds more than 32 copies, because each copy
-counts at least one page against the cap, so its 64 entries never fill. The
-descriptor queue holds 16 descriptors and holds back the shaper with
-``desc_ready`` when full.
+Two cases fall outside this budget. A congested egress port that holds
+less than ``ADMIT_PAGES`` pages of a buffer can also take the reserve, and
+copies for a third egress port are then dropped until its copy is accepted.
+A copy for an egress port that keeps moving can wait behind seven largest
+transfers (31.4 us), and if it still holds the reserve when the frame after
+the next one starts, that frame is refused.
+
+A virtual output queue never holds more than 45 copies, because each copy
+counts at least one page against the cap and its reserve, so its 64 entries
+never fill. The descriptor queue holds 16 descriptors and holds back the
+shaper with ``desc_ready`` when full.
 
 4.8.7 Drop counters
 ...................

@@ -111,19 +111,33 @@ The host model refuses a configuration beyond this limit.
 
 When an egress queue is full the crossbar holds further transfers to it, so a
 burst is absorbed by the egress queue ``Q`` = 24,576 bytes together with the
-space that each ingress buffer allows for frames waiting for that egress,
-capped at ``C`` = 4,096 stored bytes (32 pages of 128 bytes) per ingress port.
-A larger cap would not leave room for two largest frames (13 pages each) of
-other traffic in the 64 pages of the buffer. Let ``S_p`` be the sum of the bursts of the
-tenants on ingress port ``p`` that can send to the egress port. Every burst is
-absorbed without loss when
+pages that the ingress buffers hold for copies waiting for that egress. One
+ingress buffer holds at most ``C`` = 32 pages of 128 bytes (4,096 stored
+bytes) for all waiting egress ports together (section 4.8.6), so the egress
+ports that are congested at the same time share that space. A larger cap
+would not leave room for two largest frames (13 pages each) of other traffic
+in the 64 pages of the buffer.
 
-``sum over p of max(0, S_p - C) <= Q``
+Let ``P(p,e)`` be the pages of the bursts of the tenants on ingress port
+``p`` that can send to egress port ``e``, counted as stored bytes in whole
+pages. A burst that mixes frame lengths can take more pages than its
+charged bytes suggest, so the host model counts the worst mix (section
+10.3). While ``e`` absorbs a burst, every other egress port ``f`` that can
+be congested at the same time holds at most ``min(C, P(p,f))`` pages of
+port ``p``, so ``e`` is left at least
 
-because each ingress buffer holds up to ``C`` of its share and the egress
-queue takes the rest. Bursts are counted as stored bytes in whole pages. A burst
-that mixes frame lengths can take more pages than its charged bytes suggest,
-so the host model counts the worst mix (section 10.3).
+``A(p,e) = max(0, C - sum over f != e of min(C, P(p,f)))`` pages.
+
+Every burst is absorbed without loss when, for every egress port ``e``,
+
+``sum over p of 128 x max(0, P(p,e) - A(p,e)) <= Q``
+
+because each ingress buffer holds ``A(p,e)`` pages of its share and the
+egress queue takes the rest. The host model takes every egress port that
+the tenants of ``p`` can burst to as congested at the same time. With a
+single congested egress port ``A(p,e) = C``. With two, an ingress port whose
+tenants can burst 24 pages to each leaves 8 pages for either, so the other
+16 pages (2,048 bytes) of each burst must fit in the egress queue.
 
 The worst case in the plan has 448 tenants (64 on each of seven server ports)
 each bursting one charged 1,566-byte frame (1,522 bytes, 24 inserted, 20 of

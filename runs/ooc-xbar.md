@@ -15,23 +15,142 @@ Up to run 8 a full run took about 45 minutes, most of it in routing, and
 used nextpnr's default seed. From run 9 on, each netlist was placed and
 routed with `--seed 1` and `--seed 2` side by side, about 25 minutes each.
 The ingress buffer and the egress side were also run alone in the same way,
-which takes a few minutes each. All figures below come from these runs on
-the working tree, in the order they were made. LUT4, CCU2C, DPR16X4 and DP16KD are
+which takes a few minutes each. Runs 20 to 22 each took about 10 minutes
+per seed. All figures below come from these runs on the working tree, in
+the order they were made. LUT4, CCU2C, DPR16X4 and DP16KD are
 yosys' counts, COMB is nextpnr's TRELLIS_COMB count, which holds every LUT4
 including the halves of carry cells and the LUTs of distributed RAM.
 
 ## Result
 
-The target is met with the static placer. Run 17, the design as it now
-stands, closed at 130.23 MHz on seed 1 and 131.04 MHz on seed 2 against
-125 MHz out of context, with no hold violation. Both worst paths run from
-the sweep of the drop counters through their distributed RAM and the carry
-adder back into the RAM, and are mostly routing:
+The target is met with the static placer. Run 22, the design as it now
+stands, closed at 129.60 MHz on seed 1 and 131.96 MHz on seed 2 against
+125 MHz out of context, with no hold violation reported. Both worst paths
+run inside one egress port, from its port register through the waiting test
+of its virtual output queues into the port register's enable, and are
+mostly routing:
 
-    Info:   clk-to-q  0.40  0.40 Source sweep_TRELLIS_FF_Q.Q
-    Info:      setup  0.00  7.68 Source high.1.5$DPRAM_COMB1.WD
-    Info: 2.00 ns logic, 5.68 ns routing
-    Info: Max frequency for clock 'clk': 130.23 MHz (PASS at 125.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source g_egress[4].u_egress.port_TRELLIS_FF_Q_2.Q
+    Info:    routing  1.28  1.68 Net request_port[12] (53,33) -> (54,47)
+    Info:      setup  0.00  7.72 Source g_egress[4].u_egress.port_TRELLIS_FF_Q_1.CE
+    Info: 1.42 ns logic, 6.30 ns routing
+    Info: Max frequency for clock 'clk': 129.60 MHz (PASS at 125.00 MHz)
+
+Runs 20 to 22 bound the pages that an ingress buffer holds for all waiting
+egress ports together (review row R19), let the reader start the next copy
+while the current one moves, so that it carries the copy load of per-copy
+charging, and made the unit smaller. The figures of run 17 and run 22 are
+compared below. Positions count LUT4 + 2 CCU2C + 6 DPR16X4, as
+`scripts/area_report.py` does, and reset loads are the flip-flops whose
+reset input is `rst`, counted in the yosys netlist.
+
+| Figure                                  | Run 17      | Run 22      |
+|-----------------------------------------|-------------|-------------|
+| LUT4                                    | 14,780      | 13,588      |
+| CCU2C                                   | 1,891       | 1,979       |
+| DPR16X4                                 | 568         | 608         |
+| LUT positions                           | 21,970      | 21,194      |
+| Flip-flops                              | 9,309       | 9,540       |
+| Flip-flops on `rst`                     | 3,448       | 2,939       |
+| DP16KD                                  | 136         | 136         |
+| COMB (nextpnr)                          | 23,728      | 23,080      |
+| Fmax, seed 1                            | 130.23 MHz  | 129.60 MHz  |
+| Fmax, seed 2                            | 131.04 MHz  | 131.96 MHz  |
+| Reader cycles per 89-byte copy          | 26.00       | 23.40       |
+| Cycles per smallest transfer at one egress (`egress_throughput`) | 27.2 | 28.2 |
+
+The reader figure is measured as described under "Reader throughput" below.
+The unit is still far above its estimate of 7,400 LUTs and 128 RAMs.
+
+### Cap for all egress ports together
+
+The cap counted pages per egress port, so two congested egress ports could
+each take 32 of an ingress buffer's 64 pages and leave no room to admit a
+frame for a third. Run 17's RTL refuses 121 frames of tenant Y in the case
+`r19_two_congested` (ports 2 to 4 congest egress 0, ports 5 to 7 congest
+egress 3, port 1 has the smallest quantum and Y sends 1,522-byte frames at
+900 Mb/s to egress 2).
+
+The ingress buffer now also counts the pages of frames with a copy still
+queued, once per frame, and a copy is kept while that count stays within
+32 pages. An egress port that holds at most 13 pages of the buffer, the new
+copy included, may go 13 pages beyond the cap, so an egress port that keeps
+moving is never shut out by congested ones. The per-egress counts stay,
+because they decide that reserve. Section 4.8.6 of the specification gives
+the budget of the 64 pages and the two cases it does not cover, and section
+9.5 shares the 32 pages among egress ports congested at once. With
+`CAP_PAGES` = 40 the case `head_of_line_held` refuses five frames of Y, and
+with 32 it passes.
+
+### Reader throughput
+
+The reader spent three cycles between transfers (grant, fetch, start). A
+stripped 89-byte tunnel copy, whose charge allows 24.09 cycles at the copy
+load of 2.65 line rates, therefore took 26 cycles. The reader now grants,
+fetches and starts the next copy while the current one moves and loads it
+in the cycle after the last word. The copy's length and first page are
+selected by a one-hot port straight from the granted egress, which holds
+them until the copy's last word, so the 17-bit request copies of all eight
+egress ports are no longer registered at every ingress port.
+
+The cycles per copy were measured in a copy of the unit testbench with one
+case added outside the repository: port 0 floods 600 frames of one length
+to the seven other ports, every sink takes words at full speed, and words
+and last words leaving ingress 0 are counted over 30,000 cycles after 6,000
+cycles of warm-up. Requests were waiting in every cycle of the window.
+
+| Stored length | Words | Allowed cycles | Run 17 RTL | Run 22 RTL | Overhead |
+|---------------|-------|----------------|------------|------------|----------|
+| 64            | 16    | 23.81          | 19.00      | 16.34      | 0.34     |
+| 72            | 18    | 23.81          | 21.01      | 18.36      | 0.36     |
+| 88            | 22    | 23.81          | 25.00      | 22.39      | 0.39     |
+| 89            | 23    | 24.09          | 26.00      | 23.40      | 0.41     |
+
+The remaining overhead is the walks of frames whose copies were all dropped
+at the cap. A single egress port now waits one cycle longer between its own
+transfers, 28.2 cycles per smallest copy against 27.2, because the setup
+has one more stage, and that is still below the 34 cycles of the egress
+stream.
+
+### Area and resets
+
+Each egress port took the quantum and role of its current ingress port
+through a 17-bit 8:1 select (897 and 54 positions over the eight egress
+ports). One port's settings a cycle are now sent round, and every egress
+port keeps a copy in five DPR16X4. The offered copy and its queue slot are
+selected by the one-hot acknowledgement that the egress already registers,
+an AND-OR in place of an encoded select. Registers that only follow reset
+registers by one or two stages lose their reset, because `core_rst` lasts
+at least three cycles (three-stage `reset_sync`): the grant history,
+registered requests and offers, transfer valid and last bits, the drop
+counters' pending counts and the egress grant and transfer registers. The
+hold timer loses its reset because every LOAD state now clears it.
+
+The sub-blocks of `scripts/area_report.py --top xbar` are listed below for
+the RTL of run 17 and run 22.
+
+| Sub-block                                         | Run 17 | Run 22 |
+|---------------------------------------------------|--------|--------|
+| Ingress buffer (pages, pending slots, free list)  | 5,866  | 5,947  |
+| Ingress descriptors, cap and offers               | 2,528  | 2,440  |
+| Ingress requests, grants and copy select          | 1,458  | 1,338  |
+| Ingress transfer and reader                       | 818    | 939    |
+| Egress virtual output queues                      | 2,402  | 2,238  |
+| Egress scheduling                                 | 2,640  | 1,731  |
+| Egress queue                                      | 2,377  | 2,366  |
+| Egress hold bound and other                       | 593    | 676    |
+| Transfer select                                   | 1,488  | 1,446  |
+| Top level (drop counters, settings, registers)    | 1,799  | 2,074  |
+| Total                                             | 21,970 | 21,194 |
+
+The distributed RAMs of the ingress buffers (pending slots, free list, page
+links, reference counts) are unchanged at 384 DPR16X4. Moving the 64
+pending slots of each buffer (27 bits) into block RAM would save about
+1,340 positions of DPR16X4 and most of their 4:1 read selects, and costs
+eight DP16KD, which with the 16 that the shapers need at 128 tenants fills
+all 208. It was not done.
+
+### Earlier rework
 
 The figures before and after the rework are compared below.
 
@@ -91,6 +210,9 @@ one more than before. The deficit round robin still gives shares of 0.099,
 | 17  | ingress buffer writes registered                      | 14,780 | 1,891 | 568     | 136    | 23,728 | 130.23 / 131.04 MHz |
 | 18  | run 17 with the heap placer, seed 1                   | 14,780 | 1,891 | 568     | 136    | 23,728 | 105.03 MHz  |
 | 19  | run 8's netlist again, seeds 1 and 2                  | 20,167 | 2,376 | 584     | 136    | 30,425 | 113.96 / 114.21 MHz |
+| 20  | one cap for all egress ports with a reserve, next copy set up during the transfer, copy selected from the egress by a one-hot port | 14,468 | 1,979 | 568 | 136 | 23,720 | 128.45 / 124.27 MHz |
+| 21  | port settings in distributed RAM at each egress, one-hot offer select, resets of following registers removed, hold timer cleared in every LOAD state | 13,386 | 1,979 | 608 | 136 | 22,878 | 116.93 / 123.46 MHz |
+| 22  | descriptor match decided a cycle before it is taken   | 13,588 | 1,979 | 608     | 136    | 23,080 | 129.60 / 131.96 MHz |
 
 Run 2 was stopped during placement, when its size showed that the queues
 had to leave distributed RAM. Its synthesis log and that of run 4 were
@@ -203,7 +325,28 @@ before and after the rework come from the same seeds. It failed on both,
 at 113.96 and 114.21 MHz, so the rework gained about 16 MHz on the same
 seeds as well as 6,700 COMB.
 
+Run 20 met 125 MHz on seed 1 (128.45 MHz, from the head slot's length
+through the new reserve limit) and missed it on seed 2 at 124.27 MHz, from
+a queue pointer of egress 0 through the waiting test and the LOAD state
+into the hold timer's enable (8.05 ns, 6.39 ns of it routing). The timer is
+zero whenever the scheduler enters LOAD, so run 21 clears it there without
+the test.
+
+Run 21 failed on both seeds in the descriptor match of an ingress buffer,
+which this work had not changed: from the descriptor queue pointers or the
+skip count compare through the take into the descriptor head's enable and
+the job state (116.93 MHz, 8.55 ns with 7.06 ns of routing, two routes of
+about 2 ns across 45 columns; 123.46 MHz on seed 2). The smaller netlist
+was placed differently, and the path had been close before (run 10). Run
+22 registers the decision one cycle before the take and makes no decision
+in the cycle of a take, so a descriptor needs two cycles, against at least
+35 cycles between frames. A refused frame's descriptor checks again when it
+is taken that the slot queue is still empty, because a START may have
+filled it in between. Run 22 met the target on both seeds.
+
 ## Checks
+
+### Runs 1 to 19
 
 Each run's RTL passed the unit testbench (`make -C tb/unit/xbar test`,
 which also lints with Verilator, Icarus Verilog and yosys). Run 17's RTL
@@ -249,13 +392,54 @@ listed weakness of the testbench.
 The faults are planted by `tb/unit/xbar/faults.sh`, which writes each copy
 and its log under `build/xbar/faults/`.
 
+### Runs 20 to 22
+
+Run 22's RTL passed `make -C tb/unit/xbar test` (all 11 cases and the
+three lints) with seed 1, and the same testbench on seeds 2 to 7. Five cases that are not in the
+repository (`drop_reason_mask`, `egress_queue_exact`, `oversize_frames`,
+`cut_short_frames` and `r19_two_congested`) were run from a copy of the
+testbench that holds them, together with the 11, and all 16 passed on seeds
+1 to 7. Run 17's RTL fails `r19_two_congested` in the same copy, with 121
+frames of tenant Y refused.
+
+Faults were planted in the logic added by runs 20 to 22, one text
+substitution each in a copy of run 22's RTL, and that copy of the testbench
+was run on each with seed 1. The results are listed below.
+
+| Fault               | Substitution                                          | Cases that failed |
+|---------------------|-------------------------------------------------------|-------------------|
+| `reserve_off`       | copies placed only within the cap                     | head_of_line_held, hold_bound, r19_two_congested |
+| `cap_closed`        | the cap never passes, only the reserve                | 7 of 16, r19_two_congested among them |
+| `held_not_released` | held pages never taken back at the start of a copy    | 12 of 16 |
+| `release_stale`     | a copy started and loaded in one cycle frees nothing  | unicast_line_rate, multicast_full_rate, head_of_line_mixed |
+| `walk_skipped`      | the next copy loaded while a frame waits to be freed  | multicast_full_rate, dwrr_shares, cut_short_frames, r19_two_congested |
+| `copy_wrong_port`   | the copy select follows the round robin after a grant | 8 of 16 |
+| `settings_stale`    | port settings written one port off                    | multicast_full_rate, review_r3, dwrr_shares, r19_two_congested |
+| `slot_wrong`        | the queue slot taken from the read pointer            | 15 of 16 |
+
+Four lines that `tb/unit/xbar/faults.sh` plants faults in were rewritten,
+so its substitutions no longer apply. The same faults on the new lines are
+listed below, with what the 16 cases caught.
+
+| Fault              | Line it now plants in                               | Cases that failed |
+|--------------------|-----------------------------------------------------|-------------------|
+| `short_transfer`   | `accept_final  <= words_of(accept_bytes) - 9'd1;`, `- 9'd2` | all 16 |
+| `cap_off_by_one`   | `assign below_cap     = held_pages <= fit_limit;`, `<` | head_of_line_held, r19_two_congested |
+| `fetch_wrong_port` | `accept_bytes <= copy_from[16:6];`, `request_copy[pick_port][16:6]` | unicast_mixed, multicast_full_rate |
+| `place_stale_port` | `place_copy <= copy_from;`, `push_copy[offer_pick]` | all 16 |
+
 ## Not done
 
 The unit does not close with the heap placer (runs 12, 16 and 18), which the
-variant runs of the full flow use, and it was not placed inside the full
-design. The next fix for the static placer is to register the read of the
-counters' upper bits before the carry is added.
-The static placer was not tried on seeds other than 1 and 2 from run 9 on.
-The testbench cases for cut-short frames and for drop reasons with a mask,
-named above, are not in the repository. The estimate of 7,400 LUTs and 128
-RAMs is not met, for the reasons given under the result.
+variant runs of the full flow used until the static placer was adopted, and
+runs 20 to 22 were not tried with it. The unit was not placed inside the
+full design. The static placer was not tried on seeds other than 1 and 2
+from run 9 on. The measurement of the reader's cycles per copy is not a case
+of the unit testbench in the repository. The two cases outside the page
+budget of section 4.8.6 (a congested egress port taking the reserve, and a
+copy for a moving egress port that still holds the reserve two frames later)
+are not covered by any test. The testbench cases for cut-short frames and
+for drop reasons with a mask are still not in the repository. The pending
+slots were left in distributed RAM
+because block RAM is short. The estimate of 7,400 LUTs and 128 RAMs is not
+met: run 22 uses 13,588 LUT4 (21,194 LUT positions) and 136 DP16KD.
