@@ -402,6 +402,12 @@ testbench that holds them, together with the 11, and all 16 passed on seeds
 1 to 7. Run 17's RTL fails `r19_two_congested` in the same copy, with 121
 frames of tenant Y refused.
 
+On run 22's RTL the whole design also passed `make lint`, the 23 cases of
+`make tb-ci` against the reference model, and the four-state Icarus run of
+both variants (`make tb-icarus-x`), which the removed resets could have
+upset. `make ci` as a whole and the planted-fault table of
+`scripts/plant_bugs.py` were not run.
+
 Faults were planted in the logic added by runs 20 to 22, one text
 substitution each in a copy of run 22's RTL, and that copy of the testbench
 was run on each with seed 1. The results are listed below.
