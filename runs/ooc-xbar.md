@@ -405,8 +405,10 @@ frames of tenant Y refused.
 On run 22's RTL the whole design also passed `make lint`, the 23 cases of
 `make tb-ci` against the reference model, and the four-state Icarus run of
 both variants (`make tb-icarus-x`), which the removed resets could have
-upset. `make ci` as a whole and the planted-fault table of
-`scripts/plant_bugs.py` were not run.
+upset, and `make cdc`. `make synth-ci-known` packed both variants, the
+tunnel variant to 74,987 TRELLIS_COMB (89.7%) and the tag variant to
+73,882, each with 184 DP16KD. `make ci` as a whole and the planted-fault
+table of `scripts/plant_bugs.py` were not run.
 
 Faults were planted in the logic added by runs 20 to 22, one text
 substitution each in a copy of run 22's RTL, and that copy of the testbench
