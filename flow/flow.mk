@@ -16,7 +16,11 @@ FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATT
 FLOW_LPF           := constraints/tie_top.lpf
 FLOW_DEVICE        := --85k --package CABGA756 --speed 8
 FLOW_SEEDS         := 1 2 3 4
-FLOW_SEED          := $(firstword $(FLOW_SEEDS))
+# The committed seed of the variants gives the bitstreams and the placement
+# comparison; the shell placement has a seed of its own, so choosing another
+# variant seed never places the shell again.
+FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
+FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
@@ -24,11 +28,23 @@ FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREA
 # placer of the variant runs; the stamp names it, so a change reruns them
 FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
+# Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
+# without them the tunnel variant packed to 72,112 logic cells against 73,506
+# (runs/2026-12-22-area-breakdown.md).
+FLOW_SYNTH_OPTIONS ?= -nowidelut
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
+# The later growth to 128 tenants is packed on the same shell and must leave
+# a quarter of the logic cells free.
+FLOW_NUMBER_tunnel128  := 1
+FLOW_DEFINES_tunnel128 := -D TIE_CORE_TENANTS=128
+FLOW_COMB_LIMIT_tunnel128 := 75
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
 # crossing, is taken from the shell's own parameter.
 FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
+# The SRAM bus driver is the one fabric register left on an SRAM pin, and its
+# route to the pads enters the turnaround budget (doc/spec/sram.rst, 7.3.2).
+FLOW_PIN_LIMITS    := --pin-limit '\bsram_clk$$=3.8'
 FLOW_CDC           = python3 scripts/cdc_check.py --timing $(1)/pnr.log --sram-rd-phase $(FLOW_SRAM_RD_PHASE) \
                          > $(1)/cdc.txt 2>&1 || true; tail -1 $(1)/cdc.txt
 
@@ -39,7 +55,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-diag ooc FORCE
+        flow-release flow-compare flow-seeds flow-rx-window flow-diag flow-growth flow-compare-seeds ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -98,12 +114,12 @@ $(FLOW_OUT)/shell-files.f: FORCE
 # must be equal, which shows that the parameter reaches only the core.
 $(FLOW_OUT)/shell-%/inputs.sha: $(FLOW_OUT)/files.ok $(FLOW_OUT)/shell-files.f $(FLOW_OUT)/interface/tie_core_bb.sv FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_SHELL_SOURCE) $(FLOW_OUT)/interface/tie_core_bb.sv \
-	    flow/synth_shell.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+	    flow/synth_shell.tcl --text "$(FLOW_NUMBER_$*) $(FLOW_SYNTH_OPTIONS)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell-%/shell.json: $(FLOW_OUT)/shell-%/inputs.sha
 	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) CORE_INTERFACE=$(FLOW_OUT)/interface/tie_core_bb.sv \
 	    FILES_F=$(FLOW_OUT)/shell-files.f ECP5_CELLS=$(FLOW_CELLS) \
-	    yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
+	    SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
 
 $(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell-tunnel/shell.json
 	@mkdir -p $(@D)
@@ -115,10 +131,11 @@ flow-shell-check: $(FLOW_OUT)/shell/shell.json
 
 # ---- core netlist and merged design, per variant ---------------------------------
 $(FLOW_OUT)/%/core/inputs.sha: $(FLOW_OUT)/files.ok FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl --text "$(FLOW_NUMBER_$*)" "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $(FLOW_SOURCE) $(FLOW_DATA) flow/synth_core.tcl \
+	    --text "$(FLOW_NUMBER_$*) $(FLOW_DEFINES_$*) $(FLOW_SYNTH_OPTIONS)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/core/core.json: $(FLOW_OUT)/%/core/inputs.sha
-	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
+	OUT=$(@D) VARIANT=$(FLOW_NUMBER_$*) DEFINES="$(FLOW_DEFINES_$*)" SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" $(FLOW_YOSYS) -l $(@D)/synth.log -c flow/synth_core.tcl
 
 $(FLOW_OUT)/%/merged/inputs.sha: $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/%/core/core.json FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_OUT)/shell/shell.json $(FLOW_OUT)/$*/core/core.json flow/merge.tcl --text "$(FLOW_TOOLS)"
@@ -130,19 +147,22 @@ $(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
 
 # ---- packing for the device --------------------------------------------------------
 $(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
-	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) --text "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py flow/report.py --text "$(FLOW_COMB_LIMIT_$*)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
-	    --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
+	    --pre-pack flow/reset_globals.py --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
 	    || { tail -20 $(@D)/pack.out; exit 1; }
-	python3 flow/report.py utilisation $(@D)/report.json > $@.new || { cat $@.new; exit 1; }
+	python3 flow/report.py utilisation $(@D)/report.json \
+	    $(if $(FLOW_COMB_LIMIT_$*),--comb-limit $(FLOW_COMB_LIMIT_$*)) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@echo "flow: $* packs and fits the device"; cat $@
 
 flow-synth: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/pack/utilisation.txt)
 
 flow-ci: flow-shell-check flow-synth
+
+flow-growth: $(FLOW_OUT)/tunnel128/pack/utilisation.txt
 
 # ---- shell placement with the register stub ------------------------------------------
 $(FLOW_OUT)/stub/core/inputs.sha: $(FLOW_OUT)/shell/shell.json FORCE
@@ -154,17 +174,18 @@ $(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
 
 $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
-	    --text "$(FLOW_SEED)" "$(FLOW_TOOLS)"
+	    flow/reset_globals.py flow/route_globals.py --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $@.new
 	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
-	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SEED) \
-	    --placer static --router router2 --threads 1 --pre-place flow/floorplan.py --pre-route flow/placement_dump.py \
+	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SHELL_SEED) \
+	    --placer static --router router2 --threads 1 --pre-pack flow/reset_globals.py \
+	    --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
-	    --summary $(@D)/timing.json > $(@D)/timing.txt || true
+	    $(FLOW_PIN_LIMITS) --summary $(@D)/timing.json > $(@D)/timing.txt || true
 	cat $(@D)/timing.txt
 	$(call FLOW_CDC,$(@D))
 	mv $@.new $@
@@ -188,18 +209,24 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
-	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
+	    flow/clock_entry.py \
+	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
-	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt $$@ $$@.new
+	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
+	    $$(@D)/clock_entry.json $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
+	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
-	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py \
+	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
+	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
+	    --post-route flow/clock_entry.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
 	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
-	    --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
+	    $(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
 	cat $$(@D)/timing.txt
 	$$(call FLOW_CDC,$$(@D))
 	mv $$@.new $$@
@@ -219,6 +246,23 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
 	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
 
+# Every seed's pair of routed variants is compared as well, one report each.
+$(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-%/routed.json)
+	@mkdir -p $(@D)
+	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) \
+	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$*/placement.json \
+	        $(FLOW_OUT)/$(v)/seed-$*/routed.json) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@; tail -3 $@
+
+flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
+
+# Ports 6 and 7 reach their DCCA over general routing, which each variant
+# routes again, so both variants must sample inside the receive window with
+# one DELAYF setting per port.
+flow-rx-window: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	python3 flow/rx_window.py $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/clock_entry.json)
+
 $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
 
@@ -232,7 +276,7 @@ flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
 flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
               $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
-              flow-compare flow-seeds
+              flow-compare flow-compare-seeds flow-seeds flow-rx-window
 
 # ---- diagnostics of one placement ---------------------------------------------------
 # make flow-diag DIAG=tunnel/seed-1 [DIAG_ITERATION=6] [FLOW_THREADS=n]
@@ -246,7 +290,8 @@ FLOW_DIAG_DIR  := $(FLOW_OUT)/$(DIAG)/diag
 FLOW_DIAG_RUN   = env FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json \
                   VARIANT_PLACEMENT=$(FLOW_OUT)/$(DIAG)/placement.json LONG_ARCS_OUT=$(FLOW_DIAG_DIR)/long_arcs.txt \
                   $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(firstword $(subst /, ,$(DIAG)))/merged/merged.json \
-                  --lpf $(FLOW_LPF) --placer heap --pre-place flow/lock_placement.py --router router2
+                  --lpf $(FLOW_LPF) --placer heap --pre-pack flow/reset_globals.py --pre-place flow/lock_placement.py \
+                  --router router2
 
 flow-diag: $(FLOW_OUT)/$(DIAG)/placement.json
 	rm -rf $(FLOW_DIAG_DIR); mkdir -p $(FLOW_DIAG_DIR)
@@ -261,7 +306,7 @@ ooc: $(FLOW_OUT)/files.ok
 	@test -n "$(UNIT)" -a -n "$(CLK)" || { echo "usage: make ooc UNIT=<module> CLK=<MHz> [PARAMS=...]"; exit 1; }
 	@mkdir -p $(FLOW_OUT)/ooc/$(UNIT)
 	rm -f $(FLOW_OUT)/ooc/$(UNIT)/report.json $(FLOW_OUT)/ooc/$(UNIT)/status
-	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" $(FLOW_YOSYS) \
+	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" $(FLOW_YOSYS) \
 	    -l $(FLOW_OUT)/ooc/$(UNIT)/synth.log -c flow/synth_ooc.tcl
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/ooc/$(UNIT)/unit.json --out-of-context \
 	    --freq $(CLK) --placer static --threads 1 --report $(FLOW_OUT)/ooc/$(UNIT)/report.json \

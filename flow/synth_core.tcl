@@ -7,12 +7,14 @@ yosys -import
 set out $::env(OUT)
 
 # ---- elaborate ----------------------------------------------------------------
+set defines [expr {[info exists ::env(DEFINES)] ? $::env(DEFINES) : ""}]
 read_slang -v $::env(ECP5_CELLS) -f $::env(FILES_F) --top tie_core \
-    -G VARIANT=$::env(VARIANT)
+    -G VARIANT=$::env(VARIANT) {*}$defines
 hierarchy -top tie_core
 
 # ---- map ------------------------------------------------------------------------
-synth_ecp5 -top tie_core
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth_ecp5 -top tie_core {*}$options
 
 # ---- write ----------------------------------------------------------------------
 tee -q -o $out/core_stat.txt stat

@@ -47,7 +47,7 @@ def pin_capture(pin):
     if match:
         return "rx_clk[%d]" % int(match.group(1))
     if re.fullmatch(r"sram_dq\[\d+\]", pin):
-        return "sram_rd_clk"
+        return "sram_clk"
     return None
 
 # ---- synchronisers ---------------------------------------------------------
@@ -70,10 +70,19 @@ ALLOWED = [
      "read pointer in gray code, one bit changes per read"),
     ("gray", "mac_tx_fifo", "ready_gray", "mac_tx_fifo.u_ready_sync", "stage",
      "frame-ready count in gray code, one bit changes per frame"),
+    ("gray", "sram_ctrl", "answer*.write_gray", "sram_ctrl.answer*.u_answer_write_sync", "stage",
+     "answer write pointer in gray code, one bit changes per answer"),
+    ("gray", "sram_ctrl", "answer*.read_gray", "sram_ctrl.answer*.u_answer_read_sync", "stage",
+     "answer read pointer in gray code, one bit changes per answer"),
     ("ram", "async_fifo", "mem", "async_fifo", "rd_data",
      "entry read only after its write pointer has crossed"),
+    ("ram", "sram_ctrl", "answer_mem", "sram_ctrl", "answer_mem[[]read[]]",
+     "answer read only after its port's write pointer has crossed"),
     ("held", "handshake", "held", "*", "*",
      "held from start to done, stable two cycles before the toggle is seen"),
+    ("held", "sram_ctrl", "command_held", "sram_ctrl*", "*",
+     "held from the request toggle until the acknowledge, stable two cycles before "
+     "the toggle is seen"),
     ("held", "core_bridge", "held_*", "core_bridge", "creg_*",
      "held from the request toggle until the answer returns"),
     ("held", "core_bridge", "result_*", "core_bridge", "read_data",
@@ -100,9 +109,6 @@ ALLOWED = [
      "level whose inputs change only between resets"),
     ("delay", "delay_stepper", "*", "<DELAYF>", "*",
      "DELAYF controls have no clock, steps are taken while the port is idle"),
-    ("phase", "sram_phy", "captured_low", "sram_phy", "read_data",
-     "same-frequency transfer from the read capture clock, bounded from routed "
-     "delays in the SRAM budget", ("sram_rd_clk", "sram_clk")),
 ]
 
 # ---- cell classes ----------------------------------------------------------

@@ -81,7 +81,8 @@ The model settles the points below, which the sections above leave open.
 ---------------------
 
 Token and guard buckets follow sections 6.1 to 6.3 in exact integer
-arithmetic in units of 1/65,536. The model unwraps each port's 16-bit stamps
+arithmetic in units of 1/65,536, and the tokens may fall below zero after a
+multicast frame. The model unwraps each port's 16-bit stamps
 into a running count, choosing for each frame the number of wraps that best
 matches the frames' recorded times at 8 ns a byte time. This gives the same
 result as the sweeps, which keep every update within one wrap. A bucket that
@@ -95,7 +96,7 @@ port's cut-offs.
 
 The host model keeps its own copy of the table and issues register
 operations only. An entry is placed in the first free way of its bucket (way
-0, then way 1) or else in the lowest free overflow way. A tenant's table
+0, then way 1) or else in the lowest free overflow slot of its set. A tenant's table
 changes in the steps below, each write being a whole bucket or one overflow
 way followed by a poll of TBL_STATUS.
 
@@ -116,7 +117,7 @@ both generations, which is equivalent to the backdoor image of section
 =================  ===========================================================
 Error              Condition
 =================  ===========================================================
-``NO_FREE_WAY``    both ways of the bucket and all 16 overflow ways are taken
+``NO_FREE_WAY``    both ways of the bucket and the four overflow slots of its set are taken
 ``KEY_IN_USE``     a key that a source lookup can match belongs to another
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit
@@ -125,6 +126,9 @@ Error              Condition
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)
 =================  ===========================================================
+
+The committed rates of one ingress port are not limited in sum, because
+section 9.6 bounds its copy load from the per-egress limit.
 
 A pair of ingress port and tenant can reach an egress port when the tenant
 has a shaper setting on that ingress port and a destination entry whose port

@@ -26,6 +26,7 @@ module editor
   input  logic [7:0]  cfg_uplink,
   input  logic [47:0] cfg_local_mac,
   input  logic [47:0] cfg_peer_mac,
+  input  logic [7:0]  cfg_enable,
   input  logic        port_down
 );
 
@@ -100,7 +101,7 @@ module editor
 
   always_comb begin
     min_length = header.uplink_in ? 11'(MIN_FRAME + INS) : 11'(MIN_FRAME);
-    if (port_down)
+    if (port_down || !cfg_enable[PORT])
       next_mode = M_DISCARD;
     else if (!header.uplink_in && !cfg_uplink[PORT])
       next_mode = M_PASS;
@@ -115,30 +116,37 @@ module editor
   end
 
   // ---- inserted words ------------------------------------------------------
-  logic [15:0] insert_word;
+  // The next inserted word waits in a register, so its select stays out of
+  // the CRC data terms and the emission select. insert_index names the word
+  // after it. Word 0 needs no frame field, and later words are selected well
+  // after the fields are taken at the second header word.
+  logic [15:0] insert_word, insert_select;
+  logic [4:0]  insert_at;
+
+  assign insert_at = (state == S_HEAD1) ? 5'd0 : insert_index;
 
   always_comb begin
-    insert_word = 16'h0000;
+    insert_select = 16'h0000;
     if (VARIANT == VARIANT_TUNNEL) begin
-      case (insert_index)
-        5'd0:    insert_word = cfg_peer_mac[47:32];
-        5'd1:    insert_word = cfg_peer_mac[31:16];
-        5'd2:    insert_word = cfg_peer_mac[15:0];
-        5'd3:    insert_word = cfg_local_mac[47:32];
-        5'd4:    insert_word = cfg_local_mac[31:16];
-        5'd5:    insert_word = cfg_local_mac[15:0];
-        5'd6:    insert_word = ETYPE_TUNNEL;
-        5'd7:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
-        5'd8:    insert_word = {5'd0, frame_ingress, 8'h00};
-        5'd9:    insert_word = {5'd0, frame_length - 11'd4};
-        default: insert_word = 16'h0000;
+      case (insert_at)
+        5'd0:    insert_select = cfg_peer_mac[47:32];
+        5'd1:    insert_select = cfg_peer_mac[31:16];
+        5'd2:    insert_select = cfg_peer_mac[15:0];
+        5'd3:    insert_select = cfg_local_mac[47:32];
+        5'd4:    insert_select = cfg_local_mac[31:16];
+        5'd5:    insert_select = cfg_local_mac[15:0];
+        5'd6:    insert_select = ETYPE_TUNNEL;
+        5'd7:    insert_select = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd8:    insert_select = {5'd0, frame_ingress, 8'h00};
+        5'd9:    insert_select = {5'd0, frame_length - 11'd4};
+        default: insert_select = 16'h0000;
       endcase
     end else begin
-      case (insert_index)
-        5'd0:    insert_word = ETYPE_TAG;
-        5'd1:    insert_word = {EDIT_VERSION, 1'b0, frame_tenant};
-        5'd2:    insert_word = {5'd0, frame_ingress, 8'h00};
-        default: insert_word = 16'h0000;
+      case (insert_at)
+        5'd0:    insert_select = ETYPE_TAG;
+        5'd1:    insert_select = {EDIT_VERSION, 1'b0, frame_tenant};
+        5'd2:    insert_select = {5'd0, frame_ingress, 8'h00};
+        default: insert_select = 16'h0000;
       endcase
     end
   end
@@ -167,6 +175,10 @@ module editor
 
   assign insert_point      = (mode == M_INSERT) && (INSERT_AT != 0) &&
                              (word_index == 5'(INSERT_AT - 1));
+
+  always_ff @(posedge clk) begin
+    if (state == S_HEAD1 || insert_step) insert_word <= insert_select;
+  end
 
   // ---- CRC engines ---------------------------------------------------------
   // The new FCS covers every output word before the FCS, and the check
@@ -214,7 +226,6 @@ module editor
 
   // ---- frame sequencer -----------------------------------------------------
   logic        new_ready, check_ready, check_good;
-  logic [31:0] new_result;
   logic [7:0]  half_byte;
   logic [1:0]  fcs_index;
   logic [31:0] fcs;
@@ -222,82 +233,85 @@ module editor
 
   assign eg_ready  = !rst && space_ok &&
                      (state == S_HEAD0 || state == S_HEAD1 || state == S_BODY);
-  assign fcs       = (frame_bad || !check_good) ? new_result : ~new_result;
+  // Both CRC results hold until the next copy starts, which is after this
+  // copy's FCS has gone, so they need no copy of their own.
+  assign fcs       = (frame_bad || !check_good) ? new_crc : ~new_crc;
   assign fcs_step  = (state == S_END) && new_ready && check_ready && space_ok;
   assign fcs_final = payload_half ? (fcs_index == 2'd2) : (fcs_index == 2'd1);
 
+  // The sequencer state and the CRC ready flags are reset. The mode and the
+  // frame counts are written at the second header word before any use.
   always_ff @(posedge clk) begin
+    if (new_done)   new_ready   <= 1'b1;
+    if (check_done) check_ready <= 1'b1;
+
+    case (state)
+      S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
+
+      S_HEAD1: if (take) begin
+        word_index   <= '0;
+        words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
+        insert_index <= 5'd1;
+        frame_bad   <= 1'b0;
+        frame_ended <= 1'b0;
+        mode       <= next_mode;
+        if (eg_eof)
+          state <= S_HEAD0;
+        else if (next_mode == M_INSERT && INSERT_AT == 0)
+          state <= S_INSERT;
+        else
+          state <= S_BODY;
+      end
+
+      S_INSERT: if (insert_step) begin
+        insert_index <= insert_index + 5'd1;
+        if (insert_index == 5'(INSERT_WORDS)) begin
+          if (frame_ended) state <= S_PAD;
+          else             state <= S_BODY;
+        end
+      end
+
+      S_BODY: if (take) begin
+        if (word_index != 5'd31) word_index <= word_index + 5'd1;
+        words_left <= words_left - 12'd1;
+        if (eg_eof) begin
+          frame_ended <= 1'b1;
+          if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
+            frame_bad <= 1'b1;
+        end
+        if (mode == M_PASS || mode == M_DISCARD) begin
+          if (eg_eof) state <= S_HEAD0;
+        end else if (insert_point) begin
+          state <= S_INSERT;
+        end else if (eg_eof) begin
+          if (left_positive) state <= S_PAD;
+          else                                 state <= S_END;
+        end
+      end
+
+      // Missing words of a short frame are sent as zeros with a bad FCS.
+      S_PAD: if (space_ok) begin
+        if (word_index != 5'd31) word_index <= word_index + 5'd1;
+        words_left <= words_left - 12'd1;
+        if (insert_point)
+          state <= S_INSERT;
+        else if (left_zero)
+          state <= S_END;
+      end
+
+      S_END: if (fcs_step && fcs_final) begin
+        state       <= S_HEAD0;
+        new_ready   <= 1'b0;
+        check_ready <= 1'b0;
+      end
+
+      default: state <= S_HEAD0;
+    endcase
+
     if (rst) begin
       state       <= S_HEAD0;
-      mode        <= M_DISCARD;
       new_ready   <= 1'b0;
       check_ready <= 1'b0;
-    end else begin
-      if (new_done)   new_ready   <= 1'b1;
-      if (check_done) check_ready <= 1'b1;
-
-      case (state)
-        S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
-
-        S_HEAD1: if (take) begin
-          word_index   <= '0;
-          words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
-          insert_index <= '0;
-          frame_bad   <= 1'b0;
-          frame_ended <= 1'b0;
-          mode       <= next_mode;
-          if (eg_eof)
-            state <= S_HEAD0;
-          else if (next_mode == M_INSERT && INSERT_AT == 0)
-            state <= S_INSERT;
-          else
-            state <= S_BODY;
-        end
-
-        S_INSERT: if (insert_step) begin
-          insert_index <= insert_index + 5'd1;
-          if (insert_index == 5'(INSERT_WORDS - 1)) begin
-            if (frame_ended) state <= S_PAD;
-            else             state <= S_BODY;
-          end
-        end
-
-        S_BODY: if (take) begin
-          if (word_index != 5'd31) word_index <= word_index + 5'd1;
-          words_left <= words_left - 12'd1;
-          if (eg_eof) begin
-            frame_ended <= 1'b1;
-            if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
-              frame_bad <= 1'b1;
-          end
-          if (mode == M_PASS || mode == M_DISCARD) begin
-            if (eg_eof) state <= S_HEAD0;
-          end else if (insert_point) begin
-            state <= S_INSERT;
-          end else if (eg_eof) begin
-            if (left_positive) state <= S_PAD;
-            else                                 state <= S_END;
-          end
-        end
-
-        // Missing words of a short frame are sent as zeros with a bad FCS.
-        S_PAD: if (space_ok) begin
-          if (word_index != 5'd31) word_index <= word_index + 5'd1;
-          words_left <= words_left - 12'd1;
-          if (insert_point)
-            state <= S_INSERT;
-          else if (left_zero)
-            state <= S_END;
-        end
-
-        S_END: if (fcs_step && fcs_final) begin
-          state       <= S_HEAD0;
-          new_ready   <= 1'b0;
-          check_ready <= 1'b0;
-        end
-
-        default: state <= S_HEAD0;
-      endcase
     end
   end
 
@@ -312,7 +326,6 @@ module editor
     end
 
     if (body_step && is_half) half_byte <= body_word[15:8];
-    if (new_done)   new_result <= new_crc;
     if (check_done) check_good <= (check_crc == (payload_half ? odd_residue(RESIDUE) : RESIDUE));
 
     if (state != S_END)
