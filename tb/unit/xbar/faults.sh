@@ -42,20 +42,20 @@ plant() {
 }
 
 # ---- faults of the first testbench record ------------------------------------
-plant short_transfer xbar_ingress.sv "xfer_final   <= words_of(accept_bytes) - 9'd1;" "xfer_final   <= words_of(accept_bytes) - 9'd2;"
+plant short_transfer xbar_ingress.sv "accept_final  <= words_of(accept_bytes) - 9'd1;" "accept_final  <= words_of(accept_bytes) - 9'd2;"
 plant deficit_kept xbar_egress.sv "deficit_wdata = deficit_now - {6'd0, cand_bytes};" "deficit_wdata = deficit_now;"
 plant early_hold xbar_egress.sv "hold_timer == 14'(HOLD_CYCLES - 1)" "hold_timer == 14'(HOLD_CYCLES / 2)"
 plant cap_unreported xbar_ingress.sv "cap_drop <= job_fire ? job_capped : 8'd0;" "cap_drop <= 8'd0;"
-plant cap_off_by_one xbar_ingress.sv "fits[m] = voq_pages[m] <= fit_limit;" "fits[m] = voq_pages[m] < fit_limit;"
+plant cap_off_by_one xbar_ingress.sv "assign below_cap     = held_pages <= fit_limit;" "assign below_cap     = held_pages < fit_limit;"
 plant page_leak xbar_ingress.sv "if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin" "if (xfer_release && xfer_offset == 5'd31) begin"
 plant order_swap xbar_egress.sv "assign voq_raddr    = {port, read_slot[5:0]};" "assign voq_raddr    = {port, read_slot[5:1], ~read_slot[0]};"
 
 # ---- faults of the area and timing rework ------------------------------------
 plant carry_lost xbar.sv "high[sweep] <= sweep_high + {23'd0, carry[sweep]};" "high[sweep] <= sweep_high;"
-plant fetch_wrong_port xbar_ingress.sv "accept_bytes <= request_copy_seen[accept_port][16:6];" "accept_bytes <= request_copy_seen[pick_port][16:6];"
+plant fetch_wrong_port xbar_ingress.sv "accept_bytes <= copy_from[16:6];" "accept_bytes <= request_copy[pick_port][16:6];"
 plant reason_ignored xbar_ingress.sv "desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0" "desc.egress"
 plant skip_miscount xbar_ingress.sv "tail_skip <= tail_consume ? tail_skip : skip_up;" "tail_skip <= skip_up;"
-plant place_stale_port xbar_egress.sv "place_copy <= push_copy[pick_port];" "place_copy <= push_copy[offer_pick];"
+plant place_stale_port xbar_egress.sv "copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});" "copy_from = copy_from | (push_copy[n] & {24{offer_pick == 3'(n)}});"
 plant ending_late xbar_ingress.sv "xfer_ending <= xfer_word + 9'd1 == xfer_final;" "xfer_ending <= xfer_word == xfer_final;"
 plant bank_misaligned xbar_egress.sv "hold_bank <= read_bank;" "hold_bank <= rd_addr[12:11];"
 plant words_short xbar_egress.sv "<= {words_of(place_copy[16:6]), place_copy};" "<= {words_of(place_copy[16:6]) - 10'd1, place_copy};"

@@ -94,3 +94,47 @@ committed RTL. The outstanding-copy count of `r19_two_congested` includes
 copies already in an egress queue, so it shows that port 1 has copies
 waiting, not how many pages they hold. No case checks a reset in the middle
 of a cut-short or oversize frame.
+
+## 6. Second run, on the crossbar with one cap for all egress ports
+
+The crossbar RTL then changed to one cap for all egress ports with a
+reserve of 13 pages, and to a reader that starts the next copy while the
+current one moves (section 4.8 of the specification, runs/ooc-xbar.md). The
+same testbench was run on it at merge commit f401dde. `r19_two_congested`
+passed, so `verdict.sh` rejected the run until the case was taken off
+`known-misses.txt`:
+
+    port 1 copies waiting for egress 0: 1 to 3, for egress 3: 1 to 3
+    PASS r19_two_congested
+    xbar: r19_two_congested passes but is listed in known-misses.txt
+
+Four fault lines had been rewritten. Each fault was moved to the new line
+with its operator and meaning kept, and none was retired. The moves are
+listed below.
+
+| Fault              | Old line                                 | New line                                       |
+|--------------------|------------------------------------------|------------------------------------------------|
+| `short_transfer`   | `xfer_final <= words_of(...) - 9'd1`     | `accept_final <= words_of(...) - 9'd1`         |
+| `cap_off_by_one`   | `fits[m] = voq_pages[m] <= fit_limit`    | `below_cap = held_pages <= fit_limit`          |
+| `fetch_wrong_port` | `request_copy_seen[accept_port]` to `[pick_port]` | `copy_from[16:6]` to `request_copy[pick_port][16:6]` |
+| `place_stale_port` | `push_copy[pick_port]` to `[offer_pick]` | one-hot select by `push_taken[n]` to `offer_pick == n` |
+
+The results on the two crossbars are compared below.
+
+| Figure                                  | Per-egress cap (4fbb67e) | Shared cap (f401dde)     |
+|-----------------------------------------|--------------------------|--------------------------|
+| Seeds 1 to 7                            | 16 passed, 1 failed each | 17 passed each           |
+| Tenant Y frames refused, seeds 1 to 7   | 129 to 142 of 200        | 0                        |
+| Copies of port 1 waiting per congested egress | 2 to 5             | 1 to 3                   |
+| `refused_back_to_back`, frames refused  | 3,590 to 3,704           | 299 to 398               |
+| `egress_throughput`, seed 1             | 27.2 cycles              | 28.2 cycles              |
+| `dwrr_shares`, seed 1                   | 0.099, 0.200, 0.301, 0.401 | 0.099, 0.201, 0.299, 0.400 |
+| Planted faults caught                   | 19 of 19                 | 19 of 19                 |
+| `skip_miscount` caught by               | multicast_full_rate, refused_back_to_back | refused_back_to_back only |
+
+`egress_queue_exact` still reached exactly zero free words at offset 3 and
+left the last copy one word short at offset 4, in the copy of the testbench
+that prints the internal free count. `faults.sh` took 13 minutes on three
+cores and the simulation of seed 1 took 18 s. Before `refused_back_to_back`
+was added, `skip_miscount` on this crossbar was caught on seed 2 only of
+seeds 1 to 4, which is why that case was written.

@@ -109,45 +109,46 @@ Verilator 5.046 (runs/2026-12-22-xbar-bench.md).
 
 | Run                                   | Result                                |
 |---------------------------------------|---------------------------------------|
-| seeds 1 to 7                          | every case passes except `r19_two_congested` |
-| `refused_back_to_back`, seeds 1 to 7  | 3,590 to 3,704 frames refused         |
-| `r19_two_congested`, seeds 1 to 7     | 129 to 142 of tenant Y's 200 frames refused |
-| `egress_throughput`, seed 1           | 27.2 cycles per smallest transfer     |
-| `dwrr_shares`, seed 1                 | 0.099, 0.200, 0.301, 0.401            |
-| `-GCAP=40`, `head_of_line_held`       | fails, two frames of tenant Y refused (earlier RTL) |
+| seeds 1 to 7                          | 17 passed, 0 failed for each seed     |
+| `egress_throughput`, seed 1           | 28.2 cycles per smallest transfer     |
+| `dwrr_shares`, seed 1                 | 0.099, 0.201, 0.299, 0.400            |
+| `r19_two_congested`, seeds 1 to 7     | 1 to 3 copies waiting for each congested egress, no frame of Y refused |
+| `refused_back_to_back`, seeds 1 to 7  | 299 to 398 frames refused             |
 
-`r19_two_congested` is a listed miss. The cap of 32 pages applies to each
-egress port alone, so port 1 holds 3 to 5 copies of 8 pages for egress 0
-and 2 to 4 for egress 3, up to all 64 of its pages, and most of tenant Y's
-frames find fewer than 13 pages free at their START. The last row was run
-on the RTL before the area and timing rework and was not repeated.
+`known-misses.txt` lists no case. On the crossbar before the cap was shared
+by all egress ports, `r19_two_congested` failed on every seed, with 129 to
+142 of tenant Y's 200 frames refused, because port 1 held copies for
+egress 0 and egress 3 in up to all 64 of its pages.
 
 ## 5. Planted faults
 
 `faults.sh` plants each fault below in its own copy of the RTL, one text
 substitution each, and runs the whole testbench on it with seed 1, at most
 three copies at a time (`JOBS`). A fault is caught when `verdict.sh` rejects
-the run. `r19_two_congested` fails in every copy, as it does on the
-committed RTL, and is left out of the table. The results are listed below.
+the run. A fault follows its line when the line is rewritten, with the same
+operator and meaning. `short_transfer`, `cap_off_by_one`, `fetch_wrong_port`
+and `place_stale_port` now change the rewritten lines that form the copy's
+last word, test the shared cap, take the copy's length and select the
+offered copy. The results are listed below.
 
 | Fault                | Cases that failed                                         |
 |----------------------|-----------------------------------------------------------|
-| `short_transfer`     | all 16                                                    |
+| `short_transfer`     | all 17                                                    |
 | `deficit_kept`       | dwrr_shares, held_and_released                            |
 | `early_hold`         | hold_bound                                                |
-| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, refused_back_to_back |
-| `cap_off_by_one`     | head_of_line_held                                         |
-| `page_leak`          | all 16                                                    |
-| `order_swap`         | all 16                                                    |
-| `carry_lost`         | dwrr_shares, egress_throughput, refused_back_to_back      |
+| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, r19_two_congested, refused_back_to_back |
+| `cap_off_by_one`     | head_of_line_held, r19_two_congested                      |
+| `page_leak`          | all 17                                                    |
+| `order_swap`         | all 17                                                    |
+| `carry_lost`         | multicast_full_rate, dwrr_shares, egress_throughput, r19_two_congested, refused_back_to_back |
 | `fetch_wrong_port`   | unicast_mixed, multicast_full_rate, refused_back_to_back  |
 | `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back |
-| `skip_miscount`      | multicast_full_rate, refused_back_to_back                 |
-| `place_stale_port`   | all 16                                                    |
-| `ending_late`        | all 16                                                    |
-| `bank_misaligned`    | all 16                                                    |
+| `skip_miscount`      | refused_back_to_back                                      |
+| `place_stale_port`   | all 17                                                    |
+| `ending_late`        | all 17                                                    |
+| `bank_misaligned`    | all 17                                                    |
 | `words_short`        | egress_queue_exact                                        |
-| `source_skewed`      | all 16                                                    |
+| `source_skewed`      | all 17                                                    |
 | `cut_pages`          | cut_short_frames                                          |
 | `oversize_pages`     | oversize_frames                                           |
 | `oversize_forwarded` | oversize_frames                                           |
