@@ -46,24 +46,24 @@ page shows as one admission fewer.
 The cases are listed below in the order they run. The first eleven are the
 cases of section 4.8.8 of the specification.
 
-| Case                  | What must hold                                                  |
-|-----------------------|-----------------------------------------------------------------|
-| `unicast_line_rate`   | all ports at line rate, one egress each, no loss                |
-| `unicast_mixed`       | random unicast with drops by descriptor                         |
-| `multicast_full_rate` | random masks and broadcast on all ports, overload               |
-| `head_of_line_mixed`  | seven 8.6 KB bursts to egress 0 and tenant Y at 900 Mb/s to egress 2, no copy of Y lost |
-| `head_of_line_small`  | the same with 64-byte frames for Y                              |
-| `head_of_line_held`   | egress 0 stopped, port 1 at its cap, Y sends largest frames at 900 Mb/s, none refused or lost |
-| `review_r3`           | tenant A at 0.6 of line rate and six 1,522-byte bursts to one uplink, no loss (review row R3) |
-| `dwrr_shares`         | quanta 500, 1,000, 1,500 and 2,000 give shares within 0.03 of 0.1, 0.2, 0.3 and 0.4 |
-| `held_and_released`   | a full egress queue stopped for 9,000 cycles, no loss           |
-| `hold_bound`          | a stopped egress drops one copy per bound, no loss to another egress of the same ingress port |
-| `egress_throughput`   | cycles per smallest transfer                                    |
-| `drop_reason_mask`    | every second frame dropped with a reason other than NONE and a nonzero egress mask, none forwarded, no loss or refusal of the others, all pages free |
-| `egress_queue_exact`  | copies from seven ports fill a stopped egress queue to 6,144 words plus 0 to 7, then drain, every byte checked, no loss |
-| `oversize_frames`     | frames of 1,665 to 2,047 bytes with reason NONE or OVERSIZE and a mask never forwarded, 1,663 and 1,664 bytes forwarded, all pages free |
-| `cut_short_frames`    | frames cut short by the next START at page, word and 13-page boundaries, and empty frames, never forwarded, all pages free |
-| `r19_two_congested`   | ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 has the smallest quantum and keeps copies waiting for both, tenant Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2, no frame of Y refused or lost (review row R19) |
+| Case                   | What must hold                                                  |
+|------------------------|-----------------------------------------------------------------|
+| `unicast_line_rate`    | all ports at line rate, one egress each, no loss                |
+| `unicast_mixed`        | random unicast with drops by descriptor                         |
+| `multicast_full_rate`  | random masks and broadcast on all ports, overload               |
+| `head_of_line_mixed`   | seven 8.6 KB bursts to egress 0 and tenant Y at 900 Mb/s to egress 2, no copy of Y lost |
+| `head_of_line_small`   | the same with 64-byte frames for Y                              |
+| `head_of_line_held`    | egress 0 stopped, port 1 at its cap, Y sends largest frames at 900 Mb/s, none refused or lost |
+| `review_r3`            | tenant A at 0.6 of line rate and six 1,522-byte bursts to one uplink, no loss (review row R3) |
+| `dwrr_shares`          | quanta 500, 1,000, 1,500 and 2,000 give shares within 0.03 of 0.1, 0.2, 0.3 and 0.4 |
+| `held_and_released`    | a full egress queue stopped for 9,000 cycles, no loss           |
+| `hold_bound`           | a stopped egress drops one copy per bound, no loss to another egress of the same ingress port |
+| `egress_throughput`    | cycles per smallest transfer                                    |
+| `drop_reason_mask`     | every second frame dropped with a reason other than NONE and a nonzero egress mask, none forwarded, no loss or refusal of the others, all pages free |
+| `egress_queue_exact`   | copies from seven ports fill a stopped egress queue to 6,144 words plus 0 to 7, then drain, every byte checked, no loss |
+| `oversize_frames`      | frames of 1,665 to 2,047 bytes with reason NONE or OVERSIZE and a mask never forwarded, 1,663 and 1,664 bytes forwarded, all pages free |
+| `cut_short_frames`     | frames cut short by the next START at page, word and 13-page boundaries, and empty frames, never forwarded, all pages free |
+| `r19_two_congested`    | ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 has the smallest quantum and keeps copies waiting for both, tenant Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2, no frame of Y refused or lost (review row R19) |
 | `refused_back_to_back` | runs of refused frames whose descriptors are taken while the next frames are refused, every descriptor matched to its own frame |
 
 In `drop_reason_mask`, `oversize_frames` and `cut_short_frames` the frames
