@@ -55,6 +55,12 @@ class StimulusFrame(NamedTuple):
         return self.injection == INJECT_PAUSE and self.duration >= PAUSE_LOST
 
 
+class ProtectedFlow(NamedTuple):
+    port: int
+    tenant: int
+    egress: int
+
+
 class TimedFrame(NamedTuple):
     frame: StimulusFrame
     stamp: int
@@ -100,6 +106,7 @@ class World:
         self.variant = variant
         self.uplinks = list(uplinks)
         self.stations = {}
+        self.groups = {}
 
     def station(self, tenant, port, number):
         remote = port in self.uplinks
@@ -119,6 +126,14 @@ class World:
 
     def broadcast_ip(self, tenant):
         return (10 << 24) | (tenant << 16) | 0xFFFF
+
+    def group(self, tenant, number):
+        """A multicast group of a tenant, sent to the ports of its flood mask."""
+        mac = 0x01005E000000 | (tenant << 8) | number
+        ip = (239 << 24) | (tenant << 16) | number
+        found = Station(tenant, None, number, mac, ip, False)
+        self.groups.setdefault(tenant, []).append(found)
+        return found
 
     def station_entries(self, station, port_mask=None):
         """Table entries of one station, on its own port unless told."""
@@ -142,11 +157,21 @@ class World:
         return {fmt.tunnel_key(fmt.KEY_DESTINATION, fmt.CLASS_HOST, 0, address): mask,
                 fmt.tunnel_key(fmt.KEY_DESTINATION, fmt.CLASS_UDP, 53, address): mask}
 
+    def group_entries(self, group):
+        # The tag variant resolves every group address through the flood key
+        if self.variant == fmt.TAG:
+            return {}
+        mask = self.flood_mask(group.tenant)
+        return {fmt.tunnel_key(fmt.KEY_DESTINATION, key_class, l4_port, group.ip): mask
+                for key_class, l4_port in ((fmt.CLASS_HOST, 0), (fmt.CLASS_UDP, 53))}
+
     def entries(self, tenant):
         result = {}
         for station in self.stations.get(tenant, []):
             result.update(self.station_entries(station))
         result.update(self.flood_entries(tenant))
+        for group in self.groups.get(tenant, []):
+            result.update(self.group_entries(group))
         return result
 
     # ---- frames -------------------------------------------------------------
@@ -244,6 +269,9 @@ class Scenario:
         self.warnings = []
         self.sequence = 0
         self.timed_ops = []
+        self.frame_tenants = {}
+        self.protected = []
+        self.settle_ns = 60000
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -255,6 +283,10 @@ class Scenario:
         for tenant in sorted(self.world.stations):
             self.host.preload(tenant, self.world.entries(tenant))
             self.tenants.add(tenant)
+
+    def protect(self, port, tenant, egress):
+        """Every frame of this tenant on this port must reach every port of egress."""
+        self.protected.append(ProtectedFlow(port, tenant, egress))
 
     def add(self, port, data, gap=MIN_GAP, injection=INJECT_NONE, offset=0,
             duration=0, note=""):
@@ -274,7 +306,13 @@ class Scenario:
              options=b"", note=""):
         data = self.world.frame(source, destination, length, kind, vlan, options,
                                 self.next_sequence())
-        return self.add(source.port, data, gap, note=note)
+        frame = self.add(source.port, data, gap, note=note)
+        self.frame_tenants[source.port, frame.index] = source.tenant
+        return frame
+
+    def frames_of(self, port, tenant):
+        return [frame for frame in self.ports[port]
+                if self.frame_tenants.get((port, frame.index)) == tenant]
 
     def port_time(self, port):
         timed = schedule(self.ports[port])
@@ -304,7 +342,7 @@ class Scenario:
     def build_readback(self, pairs=None, reasons=None):
         """Counter reads after traffic, all of them unless narrowed."""
         ops = self.readback_ops = reg.OpList()
-        ops.add("at", int(self.traffic_end_ns() + 60000), 0, 0, "traffic drained")
+        ops.add("at", int(self.traffic_end_ns() + self.settle_ns), 0, 0, "traffic drained")
         active_ports = [port for port in range(fmt.PORTS) if self.ports[port]]
         if pairs is None:
             pairs = {(port, tenant) for (port, tenant) in self.config.shaper
@@ -429,6 +467,37 @@ def conforming_rate(scenario, flows, length_of, load=1.0, margin=1.02):
         per_port[source.port] = per_port.get(source.port, 0) + 1
     share = max(1, max(per_port.values()))
     return min(rate_of(load * margin / share), RATE_SUM_LIMIT // share)
+
+
+def copy_charge(scenario, length, ingress, egress_mask):
+    """Charge of a frame counted once for each egress copy."""
+    uplink = scenario.config.uplink
+    return sum(charge_on_wire(scenario.variant, length, uplink[ingress], uplink[egress])
+               for egress in range(fmt.PORTS) if (egress_mask >> egress) & 1)
+
+
+def committed_starts(rate, charges, first=0.0, margin=1.01):
+    """START times in byte times of frames that keep within a committed rate."""
+    starts = []
+    time = first
+    for charge in charges:
+        starts.append(time)
+        time += charge * 65536.0 / rate * margin
+    return starts
+
+
+def place(scenario, port, planned):
+    """Send (start, source, destination, length, kind, note) frames of one port.
+
+    Each frame starts at its planned time in byte times, or after the frame
+    before it when the wire is still busy.
+    """
+    free = scenario.port_time(port) / BYTE_NS
+    for start, source, destination, length, kind, note in sorted(planned,
+                                                                 key=lambda item: item[0]):
+        gap = max(MIN_GAP, int(start - 7 - free + 0.999))
+        scenario.send(source, destination, length, gap, kind=kind, note=note)
+        free += gap + 8 + length
 
 
 # ---- scenarios --------------------------------------------------------------
@@ -707,6 +776,132 @@ def resets(scenario):
             ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
 
 
+def r15_multicast_flood(scenario):
+    scenario.description = ("tenant X floods largest broadcasts at half of line rate from "
+                            "port 0, tenant Z on the same port sends at 0.4 to port 2")
+    world = scenario.world
+    variant = scenario.variant
+    flooder = world.station(1, 0, 1)
+    for port in range(1, fmt.PORTS):
+        world.station(1, port, 1)
+    steady, steady_peer = world.station(2, 0, 1), world.station(2, 2, 1)
+    scenario.load_tables()
+
+    # X is paced for a frame charged once, at its largest copy
+    largest = fmt.largest_frame(variant, False)
+    flood_charge = charge_on_wire(variant, largest, False, True)
+    flood_rate, steady_rate = rate_of(0.5), rate_of(0.4)
+    scenario.shaper(0, 1, flood_rate, 2 * flood_charge + 800)
+    scenario.shaper(0, 2, steady_rate, 4000)
+
+    count = 16 * scenario.scale
+    planned = [(start, flooder, "broadcast", largest, "udp", "X broadcast")
+               for start in committed_starts(flood_rate, [flood_charge] * count)]
+    span = planned[-1][0] + 2 * flood_charge
+    lengths = []
+    while sum(length + fmt.PREAMBLE_AND_GAP for length in lengths) * 2.5 < span:
+        lengths.append(scenario.length(64, 1000))
+    starts = committed_starts(steady_rate, [length + fmt.PREAMBLE_AND_GAP
+                                            for length in lengths], first=40)
+    planned += [(start, steady, steady_peer, length, "udp", "Z")
+                for start, length in zip(starts, lengths)]
+    place(scenario, 0, planned)
+    scenario.protect(0, 2, 1 << 2)
+    scenario.strict_ports = 0x01
+
+
+def r18_smallest_burst(scenario):
+    scenario.description = ("tenants whose burst is one smallest frame send broadcasts "
+                            "and multicast at their committed rates")
+    world = scenario.world
+    variant = scenario.variant
+    everywhere = {port: world.station(1, port, 1) for port in range(fmt.PORTS)}
+    pair = {port: world.station(2, port, 1) for port in (0, 1, 7)}
+    group = world.group(2, 1)
+    scenario.load_tables()
+
+    # The burst holds the largest copy of a smallest frame and nothing more
+    smallest = fmt.smallest_frame(variant, False)
+    burst = charge_on_wire(variant, smallest, False, True)
+    rate = rate_of(0.3)
+    scenario.shaper(2, 1, rate, burst, threshold=2, window=12)
+    scenario.shaper(0, 2, rate, burst, threshold=2, window=12)
+    broadcast_kind = "arp" if variant == fmt.TAG else "udp"
+
+    flood_mask = 0xFF & ~(1 << 2)
+    count = 12 * scenario.scale
+    charge = copy_charge(scenario, smallest, 2, flood_mask)
+    place(scenario, 2, [(start, everywhere[2], "broadcast", smallest, broadcast_kind,
+                         "broadcast to seven ports")
+                        for start in committed_starts(rate, [charge] * count, margin=1.02)])
+
+    pair_mask = (1 << 1) | (1 << 7)
+    charge = copy_charge(scenario, smallest, 0, pair_mask)
+    planned = []
+    for number, start in enumerate(committed_starts(rate, [charge] * (2 * count),
+                                                    margin=1.02)):
+        if number % 2:
+            planned.append((start, pair[0], group, smallest, "udp", "multicast to ports 1 and 7"))
+        else:
+            planned.append((start, pair[0], "broadcast", smallest, broadcast_kind,
+                            "broadcast to ports 1 and 7"))
+    place(scenario, 0, planned)
+
+    scenario.protect(2, 1, flood_mask)
+    scenario.protect(0, 2, pair_mask)
+    scenario.strict_ports = 0xFF
+
+
+def r19_two_congested(scenario):
+    scenario.description = ("ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 "
+                            "holds copies for both and tenant Y sends at 900 Mb/s to port 2")
+    world = scenario.world
+    variant = scenario.variant
+    congested = {2: 0, 3: 0, 4: 0, 5: 3, 6: 3, 7: 3}
+    senders = {}
+    for port, egress in congested.items():
+        tenant = port + 1
+        senders[port] = (world.station(tenant, port, 1), world.station(tenant, egress, 1))
+    waiting = (world.station(2, 1, 1), world.station(2, 0, 1), world.station(2, 3, 1))
+    steady, steady_peer = world.station(1, 1, 1), world.station(1, 2, 1)
+    scenario.load_tables()
+    scenario.config.quantum[1] = 64
+
+    # Line rate fills both egress queues, then 1.08 of line rate keeps them full
+    fill_end = 12500
+    hold_end = 34000 * scenario.scale
+    for port, (source, destination) in senders.items():
+        scenario.shaper(port, port + 1, rate_of(0.3), 16000)
+        length = fmt.largest_frame(variant, scenario.config.uplink[port])
+        charge = charge_on_wire(variant, length, scenario.config.uplink[port], False)
+        starts = []
+        time = 0.0
+        while time < hold_end:
+            starts.append(time)
+            time += charge if time < fill_end else charge / 0.36
+        place(scenario, port, [(start, source, destination, length, "tcp", "congestion")
+                               for start in starts])
+
+    # Port 1 queues smallest frames for egress 0 and 3 while they are full
+    scenario.shaper(1, 2, rate_of(0.05), 6000)
+    smallest = fmt.smallest_frame(variant, False)
+    planned = [(fill_end + 500 + number * (smallest + 20), waiting[0], waiting[1 + number % 2],
+                smallest, "udp", "waits for a congested egress") for number in range(64)]
+
+    # Y at 900 Mb/s to the idle egress 2
+    largest = fmt.largest_frame(variant, False)
+    steady_rate = rate_of(0.9)
+    scenario.shaper(1, 1, steady_rate, 4000)
+    first = planned[-1][0] + 200
+    count = int((hold_end - first) * 0.9 / (largest + 20))
+    planned += [(start, steady, steady_peer, largest, "udp", "Y")
+                for start in committed_starts(steady_rate, [largest + 20] * count,
+                                              first=first)]
+    place(scenario, 1, planned)
+    scenario.protect(1, 1, 1 << 2)
+    scenario.settle_ns = 260000
+
+
 def attack(scenario):
     scenario.description = "one tenant floods and sends runts while others hold their rates"
     flows = pair_world(scenario, 1)
@@ -769,6 +964,9 @@ SCENARIOS = {
     "mid_update": mid_update,
     "sram_reset": sram_reset,
     "resets": resets,
+    "r15_multicast_flood": r15_multicast_flood,
+    "r18_smallest_burst": r18_smallest_burst,
+    "r19_two_congested": r19_two_congested,
     "attack": attack,
 }
 

@@ -14,6 +14,11 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from tiemodel import exchange, stimulus
+from tiemodel import formats as fmt
+
 BUILD = os.path.join(ROOT, "build", "topbench")
 VARIANTS = {"tag": 0, "tunnel": 1}
 OP_CODES = {"wr": 0, "rd": 1, "poll": 2, "log": 3, "at": 4, "wait": 5, "go": 6}
@@ -35,8 +40,11 @@ CI_CASES = [
     ("r6_ip_options", ("tunnel",)),
     ("sram_reset", ("tag", "tunnel")),
     ("r3_bursts", ("tag", "tunnel")),
+    ("r19_two_congested", ("tag", "tunnel")),
     ("resets", ("tag", "tunnel")),
+    ("r15_multicast_flood", ("tag", "tunnel")),
     ("smoke", ("tag", "tunnel")),
+    ("r18_smallest_burst", ("tag", "tunnel")),
     ("errors", ("tag", "tunnel")),
     ("r7_clock_loss", ("tag", "tunnel")),
     ("r1_broadcast", ("tag", "tunnel")),
@@ -384,9 +392,80 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
             not re.match(r"^\d+ passed, \d+ failed$", check_lines[-1]):
         ok = False
 
+    protected_lines, protected_ok = check_protected(case, out)
+    result.lines += protected_lines
+    ok = ok and protected_ok
+
     result.passed = ok
     result.seconds = time.time() - started
     return result
+
+
+# ---- protected flows ----------------------------------------------------------
+# A scenario names the flows that must lose nothing. Their frames are counted
+# here from the records directly, because the checker accepts BUFFER_FULL and
+# crossbar discards on ports outside strict_ports.
+def check_protected(case, out):
+    try:
+        stimulus_case = exchange.read_case(case)
+    except exchange.CaseError as error:
+        return ["protected: cannot read the case: %s" % error], False
+    settings = stimulus_case.settings
+    name = settings.get("scenario")
+    if name not in stimulus.SCENARIOS:
+        return [], True
+    scenario = stimulus.build(name, settings["variant"], settings.get("seed", 1),
+                              settings.get("scale", 1))
+    if not scenario.protected:
+        return [], True
+    try:
+        results = exchange.read_results(out)
+    except exchange.CaseError as error:
+        return ["protected: cannot read the results: %s" % error], False
+
+    delivered_frames = [{} for _ in range(fmt.PORTS)]
+    for egress in range(fmt.PORTS):
+        for entry in results.tx[egress]:
+            if isinstance(entry, exchange.TxRecord) and entry.good:
+                counts = delivered_frames[egress]
+                counts[entry.data] = counts.get(entry.data, 0) + 1
+
+    config = scenario.config
+    lines = []
+    ok = True
+    for flow in scenario.protected:
+        frames = scenario.frames_of(flow.port, flow.tenant)
+        sent = stimulus_case.frames[flow.port]
+        if any(frame.index >= len(sent) or sent[frame.index].data != frame.data
+               for frame in frames):
+            lines.append("protected: port %d differs from scenario %s" % (flow.port, name))
+            ok = False
+            continue
+        records = {entry.index: entry for entry in results.rx[flow.port]
+                   if isinstance(entry, exchange.RxRecord)}
+        forwarded = copies = delivered = 0
+        for frame in frames:
+            record = records.get(frame.index)
+            if record is not None and record.status == "core" \
+                    and record.reason == fmt.NONE and record.egress == flow.egress:
+                forwarded += 1
+            for egress in range(fmt.PORTS):
+                if not (flow.egress >> egress) & 1:
+                    continue
+                copies += 1
+                data = fmt.edit_copy(settings["variant"], frame.data, config.uplink[flow.port],
+                                     config.uplink[egress], flow.tenant, flow.port,
+                                     config.local_mac, config.peer_mac)
+                if delivered_frames[egress].get(data, 0) > 0:
+                    delivered_frames[egress][data] -= 1
+                    delivered += 1
+        passed = frames and forwarded == len(frames) and delivered == copies
+        lines.append("protected: tenant %d on port %d, %d sent, %d forwarded to 0x%02x, "
+                     "%d of %d copies delivered%s"
+                     % (flow.tenant, flow.port, len(frames), forwarded, flow.egress,
+                        delivered, copies, "" if passed else ", FAILED"))
+        ok = ok and bool(passed)
+    return lines, ok
 
 
 # ---- known misses -------------------------------------------------------------
