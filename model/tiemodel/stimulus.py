@@ -271,6 +271,7 @@ class Scenario:
         self.timed_ops = []
         self.frame_tenants = {}
         self.protected = []
+        self.always_read = set()
         self.settle_ns = 60000
 
     # ---- set-up -------------------------------------------------------------
@@ -347,7 +348,7 @@ class Scenario:
         if pairs is None:
             pairs = {(port, tenant) for (port, tenant) in self.config.shaper
                      if port in active_ports}
-        pairs = sorted(pairs)
+        pairs = sorted(set(pairs) | self.always_read)
         for port, tenant in pairs:
             for index in range(8):
                 address = reg.core_address(reg.UNIT_TENANT_COUNTERS, port, tenant, index)
@@ -902,6 +903,57 @@ def r19_two_congested(scenario):
     scenario.settle_ns = 260000
 
 
+def disabled_port(scenario):
+    scenario.description = ("server port 3 and uplink port 7 disabled, frames into them "
+                            "discarded and copies to them removed")
+    world = scenario.world
+    variant = scenario.variant
+    insert = fmt.insert_bytes(variant)
+    stations = tenant_world(scenario, [1, 2], [0, 1, 3, 7])
+    for port in (0, 1, 7):
+        world.station(3, port, 1)
+    scenario.config.enable[3] = scenario.config.enable[7] = False
+    scenario.load_tables()
+    scenario.shaper(0, 1, rate_of(0.45), 3000)
+    scenario.shaper(1, 2, rate_of(0.3), 3000)
+    for port in (3, 7):
+        for tenant in (1, 2):
+            scenario.shaper(port, tenant, rate_of(0.05), 3000)
+
+    # Tenant 3's bucket holds a smallest frame to a server port only, so its
+    # broadcasts conform only when the disabled uplink is left out of the charge
+    smallest = fmt.smallest_frame(variant, False)
+    scenario.shaper(0, 3, rate_of(0.1), smallest + fmt.PREAMBLE_AND_GAP)
+    charged = world.stations[3][0]
+
+    a, b = ({port: stations[tenant][port][0] for port in (0, 1, 3, 7)} for tenant in (1, 2))
+    gap = 300
+    for _ in range(6 * scenario.scale):
+        scenario.send(a[0], a[1], scenario.length(64, 600), gap, note="to an enabled port")
+        scenario.send(a[0], a[3], scenario.length(64, 600), gap, note="to a disabled port")
+        scenario.send(charged, "broadcast", smallest, gap, note="broadcast, uplink disabled")
+        scenario.send(a[0], a[7], scenario.length(64, 600), gap, note="to the disabled uplink")
+        scenario.send(a[0], "broadcast", scenario.length(64, 600), gap,
+                      note="broadcast, one port left")
+        scenario.send(b[1], b[0], scenario.length(64, 600), gap, note="to an enabled port")
+        scenario.send(b[1], b[3], scenario.length(64, 600), gap, note="to a disabled port")
+
+        scenario.send(a[3], a[0], scenario.length(64, 600), gap, note="into a disabled port")
+        scenario.send(b[3], "broadcast", scenario.length(64, 600), gap,
+                      note="broadcast into a disabled port")
+        data = world.frame(a[3], a[1], 200, sequence=scenario.next_sequence())
+        scenario.add(3, fmt.corrupt_fcs(data), gap, INJECT_FCS, note="bad FCS, disabled")
+        scenario.add(3, raw_frame(40, a[0].mac, a[3].mac), gap, note="runt, disabled")
+        scenario.send(a[7], a[0], scenario.length(64, 600) + insert, gap,
+                      note="into the disabled uplink")
+        scenario.send(b[7], "broadcast", scenario.length(64, 600) + insert, gap,
+                      note="broadcast into the disabled uplink")
+
+    scenario.protect(0, 3, 1 << 1)
+    scenario.always_read |= {(port, tenant) for port in (3, 7) for tenant in (1, 2)}
+    scenario.strict_ports = 0xFF
+
+
 def attack(scenario):
     scenario.description = "one tenant floods and sends runts while others hold their rates"
     flows = pair_world(scenario, 1)
@@ -967,6 +1019,7 @@ SCENARIOS = {
     "r15_multicast_flood": r15_multicast_flood,
     "r18_smallest_burst": r18_smallest_burst,
     "r19_two_congested": r19_two_congested,
+    "disabled_port": disabled_port,
     "attack": attack,
 }
 

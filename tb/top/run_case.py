@@ -45,6 +45,7 @@ CI_CASES = [
     ("r15_multicast_flood", ("tag", "tunnel")),
     ("smoke", ("tag", "tunnel")),
     ("r18_smallest_burst", ("tag", "tunnel")),
+    ("disabled_port", ("tag", "tunnel")),
     ("errors", ("tag", "tunnel")),
     ("r7_clock_loss", ("tag", "tunnel")),
     ("r1_broadcast", ("tag", "tunnel")),
@@ -392,36 +393,49 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
             not re.match(r"^\d+ passed, \d+ failed$", check_lines[-1]):
         ok = False
 
-    protected_lines, protected_ok = check_protected(case, out)
-    result.lines += protected_lines
-    ok = ok and protected_ok
+    scenario_lines, scenario_ok = check_scenario(case, out)
+    result.lines += scenario_lines
+    ok = ok and scenario_ok
 
     result.passed = ok
     result.seconds = time.time() - started
     return result
 
 
-# ---- protected flows ----------------------------------------------------------
+# ---- protected flows and disabled ports --------------------------------------
 # A scenario names the flows that must lose nothing. Their frames are counted
 # here from the records directly, because the checker accepts BUFFER_FULL and
-# crossbar discards on ports outside strict_ports.
-def check_protected(case, out):
+# crossbar discards on ports outside strict_ports. A port disabled in the
+# scenario's configuration must take no frame in and send none.
+def check_scenario(case, out):
     try:
         stimulus_case = exchange.read_case(case)
     except exchange.CaseError as error:
-        return ["protected: cannot read the case: %s" % error], False
+        return ["scenario: cannot read the case: %s" % error], False
     settings = stimulus_case.settings
     name = settings.get("scenario")
     if name not in stimulus.SCENARIOS:
         return [], True
     scenario = stimulus.build(name, settings["variant"], settings.get("seed", 1),
                               settings.get("scale", 1))
-    if not scenario.protected:
+    disabled = [port for port in range(fmt.PORTS) if not scenario.config.enable[port]]
+    if not scenario.protected and not disabled:
         return [], True
     try:
         results = exchange.read_results(out)
     except exchange.CaseError as error:
-        return ["protected: cannot read the results: %s" % error], False
+        return ["scenario: cannot read the results: %s" % error], False
+
+    lines = []
+    ok = True
+    for port in disabled:
+        frames = [entry for entry in results.rx[port] if isinstance(entry, exchange.RxRecord)]
+        received = sum(1 for entry in frames if entry.status != "lost")
+        sent = sum(1 for entry in results.tx[port] if isinstance(entry, exchange.TxRecord))
+        passed = received == 0 and sent == 0
+        lines.append("disabled: port %d, %d of %d frames received, %d frames sent%s"
+                     % (port, received, len(frames), sent, "" if passed else ", FAILED"))
+        ok = ok and bool(passed)
 
     delivered_frames = [{} for _ in range(fmt.PORTS)]
     for egress in range(fmt.PORTS):
@@ -431,8 +445,6 @@ def check_protected(case, out):
                 counts[entry.data] = counts.get(entry.data, 0) + 1
 
     config = scenario.config
-    lines = []
-    ok = True
     for flow in scenario.protected:
         frames = scenario.frames_of(flow.port, flow.tenant)
         sent = stimulus_case.frames[flow.port]

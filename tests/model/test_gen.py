@@ -122,10 +122,10 @@ def scenarios():
 
 
 def test_strict_ports(scenarios):
-    """smallest, largest, r1_broadcast, r3_bursts, r6_ip_options and r18_smallest_burst are strict on every port, r8_runt_flood on ports 2 to 7, r15_multicast_flood on port 0."""
+    """smallest, largest, r1_broadcast, r3_bursts, r6_ip_options, r18_smallest_burst and disabled_port are strict on every port, r8_runt_flood on ports 2 to 7, r15_multicast_flood on port 0."""
     strict = {"smallest": 0xFF, "largest": 0xFF, "r1_broadcast": 0xFF, "r3_bursts": 0xFF,
               "r6_ip_options": 0xFF, "r8_runt_flood": 0xFC, "r15_multicast_flood": 0x01,
-              "r18_smallest_burst": 0xFF}
+              "r18_smallest_burst": 0xFF, "disabled_port": 0xFF}
     for (name, variant), scenario in scenarios.items():
         assert scenario.strict_ports == strict.get(name, 0), (name, variant)
 
