@@ -1,0 +1,112 @@
+# Review cases on the landed design
+
+## Run
+
+The top-level cases for design review rows R15, R18 and R19 and for the
+disabled port were run on the RTL of commit 4fbb67e, which charges a
+multicast frame once, caps the space of each egress port in an ingress
+buffer at 32 pages with no bound on the total, and does not yet remove
+disabled ports from the egress mask. The simulators were built by
+`run_case.py` from that RTL with the bench of this branch.
+
+```
+python3 tb/top/run_case.py r15_multicast_flood r18_smallest_burst r19_two_congested --jobs 3
+python3 tb/top/run_case.py disabled_port --jobs 2
+python3 tb/top/run_case.py ci --jobs 3
+```
+
+The third command ran the CI set as it stood before `disabled_port` joined
+it (29 runs). It passed 25 and failed 4 in 10 min 37 s on a machine loaded
+with other place-and-route work, and each of the 23 older runs passed.
+
+## Results
+
+The results of the review cases are listed below. A protected flow is
+counted by the bench from the records (verification document, section 1.5).
+
+| Case | Variant | Checker passed / failed | Protected flow or port | Result | Wall (s) | Simulated (us) |
+|---|---|---|---|---|---|---|
+| `r15_multicast_flood` | tag | 265 / 37 | Z: 30 sent, 25 forwarded, 19 of 30 delivered | FAIL | 41 | 809 |
+| `r15_multicast_flood` | tunnel | 317 / 27 | Z: 34 sent, 25 forwarded, 17 of 34 delivered | FAIL | 59 | 1,094 |
+| `r18_smallest_burst` | tag | 272 / 0 | 84 of 84 and 48 of 48 copies | PASS | 32 | 610 |
+| `r18_smallest_burst` | tunnel | 320 / 0 | 84 of 84 and 48 of 48 copies | PASS | 51 | 891 |
+| `r19_two_congested` | tag | 595 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 77 | 1,460 |
+| `r19_two_congested` | tunnel | 643 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 83 | 1,736 |
+| `disabled_port` | tag | 287 / 36 | ports 3 and 7 sent 18 and 12 frames, tenant 3 0 of 6 | FAIL | 44 | 989 |
+| `disabled_port` | tunnel | 336 / 36 | as tag | FAIL | 56 | 1,280 |
+
+## R15
+
+Tenant X's 1,522-byte broadcasts at half of line rate conform, because the
+frame is charged once, and each one costs port 0's ingress reader seven
+transfers. Port 0's buffer fills within about 90 us of traffic (the first
+refusal came 87 us after the first frame in the tag variant and 117 us in
+the tunnel variant). Z then loses frames in two ways: refused at admission
+as BUFFER_FULL, and copies dropped at the 32-page cap of egress 2, which X's
+copies to port 2 share. In the tag variant Z had 5 frames refused and 6
+copies dropped, and X had one frame refused and 11 copies dropped (17
+discards from port 0 to egress 2). In the tunnel variant Z had 9 refused and
+8 dropped, and X lost 13 copies (21 discards).
+
+```
+FAIL port 0 frame 10: observed BUFFER_FULL tenant 2 gen 0 egress 0x00, model NONE tenant 2 gen 0 egress 0x04
+FAIL egress 2: 17 discards from strict port 0
+protected: tenant 2 on port 0, 30 sent, 25 forwarded to 0x04, 19 of 30 copies delivered, FAILED
+```
+
+The fix is the per-copy charge of architecture section 13. The reference
+model still charges a frame once, so after that fix the checker will report
+X's policed frames as a mismatch until the model charges per copy.
+
+## R19
+
+Port 1, with a quantum of 64 bytes, held its 64-byte frames for egress 0
+and 3 while both queues were full, up to 32 pages for each. Its last eight
+such frames were refused as BUFFER_FULL, and then frames 64, 65, 67, 69 and
+71 of port 1, five of tenant Y's nine, failed the 13-page admission over
+about 100 us. The crossbar discarded nothing, so the checker passed: the
+loss is seen only by the protected-flow count, which is why that count was
+added.
+
+```
+protected: tenant 1 on port 1, 9 sent, 4 forwarded to 0x04, 4 of 9 copies delivered, FAILED
+```
+
+## R18
+
+Both tenants forwarded every frame and delivered every copy. This design
+charges a 64-byte broadcast its uplink copy once (92 bytes tag, 108
+tunnel), which the burst holds, so the case passes here without testing
+the rule that matters after the per-copy change: a frame conforms when the
+bucket holds its largest copy, and the tokens may then go below zero.
+
+## Disabled port
+
+The MAC already discards a frame that starts on a disabled port: no frame
+into port 3 or 7 reached the core, and every MAC, port and tenant counter of
+those ports read zero. The transmit side is not yet in this RTL. Copies
+were still sent to the disabled ports, and tenant 3, whose burst is one
+64-byte frame to a server port, was charged the disabled uplink's insertion
+and policed. The reference model on this branch judges every frame into a
+disabled port as received, so the checker failed those 36 frames.
+
+```
+FAIL port 3 frame 0: lost outside any reset
+disabled: port 3, 0 of 24 frames received, 18 frames sent, FAILED
+protected: tenant 3 on port 0, 6 sent, 0 forwarded to 0x02, 0 of 6 copies delivered, FAILED
+```
+
+## Checks seen to fail
+
+The protected-flow count failed on R15 and R19 above, and on the R18 tag
+results with the first good transmit record of port 1 removed (47 of 48
+copies, FAILED). With a transmit file deleted it failed with "cannot read
+the results". The disabled-port check failed on the RTL above.
+
+## Not checked
+
+No enable change during traffic was run, because the reference model takes
+port configuration from the operations before traffic only. The 40 us
+transmit bound after a disable and the rejoin after an enable are therefore
+not covered at the top level. None of the cases was run on the per-copy
+charging or the bounded crossbar, which are not in this RTL.
