@@ -490,13 +490,15 @@ def committed_starts(rate, charges, first=0.0, margin=1.01):
 def place(scenario, port, planned):
     """Send (start, source, destination, length, kind, note) frames of one port.
 
-    Each frame starts at its planned time in byte times, or after the frame
-    before it when the wire is still busy.
+    Planned times are in byte times from the first possible START. A frame
+    starts at its planned time, or after the frame before it when the wire is
+    still busy.
     """
     free = scenario.port_time(port) / BYTE_NS
+    origin = free + MIN_GAP + 7
     for start, source, destination, length, kind, note in sorted(planned,
                                                                  key=lambda item: item[0]):
-        gap = max(MIN_GAP, int(start - 7 - free + 0.999))
+        gap = max(MIN_GAP, int(origin + start - 7 - free + 0.999))
         scenario.send(source, destination, length, gap, kind=kind, note=note)
         free += gap + 8 + length
 
