@@ -7,17 +7,18 @@ disabled port were run on the RTL of commit 4fbb67e, which charges a
 multicast frame once, caps the space of each egress port in an ingress
 buffer at 32 pages with no bound on the total, and does not yet remove
 disabled ports from the egress mask. The simulators were built by
-`run_case.py` from that RTL with the bench of this branch.
+`run_case.py` from that RTL with the bench of commit 98de68a.
 
 ```
-python3 tb/top/run_case.py r15_multicast_flood r18_smallest_burst r19_two_congested --jobs 3
-python3 tb/top/run_case.py disabled_port --jobs 2
-python3 tb/top/run_case.py ci --jobs 3
+python3 tb/top/run_case.py r15_multicast_flood r18_smallest_burst r19_two_congested disabled_port --jobs 3
 ```
 
-The third command ran the CI set as it stood before `disabled_port` joined
-it (29 runs). It passed 25 and failed 4 in 10 min 37 s on a machine loaded
-with other place-and-route work, and each of the 23 older runs passed.
+The whole CI set was run once with the bench of commit c190300, before
+`disabled_port` joined it and before the new cases' frames were planned from
+the first possible START (29 runs, `python3 tb/top/run_case.py ci --jobs
+3`). It passed 25 and failed 4 in 10 min 37 s on a machine loaded with other
+place-and-route work. Each of the 23 older runs passed, and the four
+failures were R15 and R19 in both variants, as below.
 
 ## Results
 
@@ -26,14 +27,14 @@ counted by the bench from the records (verification document, section 1.5).
 
 | Case | Variant | Checker passed / failed | Protected flow or port | Result | Wall (s) | Simulated (us) |
 |---|---|---|---|---|---|---|
-| `r15_multicast_flood` | tag | 265 / 37 | Z: 30 sent, 25 forwarded, 19 of 30 delivered | FAIL | 41 | 809 |
-| `r15_multicast_flood` | tunnel | 317 / 27 | Z: 34 sent, 25 forwarded, 17 of 34 delivered | FAIL | 59 | 1,094 |
-| `r18_smallest_burst` | tag | 272 / 0 | 84 of 84 and 48 of 48 copies | PASS | 32 | 610 |
-| `r18_smallest_burst` | tunnel | 320 / 0 | 84 of 84 and 48 of 48 copies | PASS | 51 | 891 |
-| `r19_two_congested` | tag | 595 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 77 | 1,460 |
-| `r19_two_congested` | tunnel | 643 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 83 | 1,736 |
-| `disabled_port` | tag | 287 / 36 | ports 3 and 7 sent 18 and 12 frames, tenant 3 0 of 6 | FAIL | 44 | 989 |
-| `disabled_port` | tunnel | 336 / 36 | as tag | FAIL | 56 | 1,280 |
+| `r15_multicast_flood` | tag | 266 / 36 | Z: 30 sent, 26 forwarded, 17 of 30 delivered | FAIL | 37 | 809 |
+| `r15_multicast_flood` | tunnel | 317 / 27 | Z: 34 sent, 25 forwarded, 17 of 34 delivered | FAIL | 53 | 1,094 |
+| `r18_smallest_burst` | tag | 272 / 0 | 84 of 84 and 48 of 48 copies | PASS | 30 | 610 |
+| `r18_smallest_burst` | tunnel | 320 / 0 | 84 of 84 and 48 of 48 copies | PASS | 39 | 892 |
+| `r19_two_congested` | tag | 595 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 65 | 1,460 |
+| `r19_two_congested` | tunnel | 643 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 71 | 1,737 |
+| `disabled_port` | tag | 287 / 36 | ports 3 and 7 sent 18 and 12 frames, tenant 3 0 of 6 | FAIL | 39 | 989 |
+| `disabled_port` | tunnel | 336 / 36 | as tag | FAIL | 51 | 1,280 |
 
 ## R15
 
@@ -43,15 +44,15 @@ transfers. Port 0's buffer fills within about 90 us of traffic (the first
 refusal came 87 us after the first frame in the tag variant and 117 us in
 the tunnel variant). Z then loses frames in two ways: refused at admission
 as BUFFER_FULL, and copies dropped at the 32-page cap of egress 2, which X's
-copies to port 2 share. In the tag variant Z had 5 frames refused and 6
-copies dropped, and X had one frame refused and 11 copies dropped (17
+copies to port 2 share. In the tag variant Z had 4 frames refused and 9
+copies dropped, and X had one frame refused and 9 copies dropped (18
 discards from port 0 to egress 2). In the tunnel variant Z had 9 refused and
 8 dropped, and X lost 13 copies (21 discards).
 
 ```
 FAIL port 0 frame 10: observed BUFFER_FULL tenant 2 gen 0 egress 0x00, model NONE tenant 2 gen 0 egress 0x04
-FAIL egress 2: 17 discards from strict port 0
-protected: tenant 2 on port 0, 30 sent, 25 forwarded to 0x04, 19 of 30 copies delivered, FAILED
+FAIL egress 2: 18 discards from strict port 0
+protected: tenant 2 on port 0, 30 sent, 26 forwarded to 0x04, 17 of 30 copies delivered, FAILED
 ```
 
 The fix is the per-copy charge of architecture section 13. The reference
@@ -64,7 +65,7 @@ Port 1, with a quantum of 64 bytes, held its 64-byte frames for egress 0
 and 3 while both queues were full, up to 32 pages for each. Its last eight
 such frames were refused as BUFFER_FULL, and then frames 64, 65, 67, 69 and
 71 of port 1, five of tenant Y's nine, failed the 13-page admission over
-about 100 us. The crossbar discarded nothing, so the checker passed: the
+97 us. The crossbar discarded nothing, so the checker passed: the
 loss is seen only by the protected-flow count, which is why that count was
 added.
 
@@ -95,6 +96,33 @@ FAIL port 3 frame 0: lost outside any reset
 disabled: port 3, 0 of 24 frames received, 18 frames sent, FAILED
 protected: tenant 3 on port 0, 6 sent, 0 forwarded to 0x02, 0 of 6 copies delivered, FAILED
 ```
+
+## On the changes not yet merged
+
+The same cases were run on two trees assembled outside the repository from
+this bench and the commits that are not yet on main: per-copy charging in
+the shaper and the reference model (fb43d04, e1285e6) with the bounded
+crossbar (5ed2b63), and the disabled-port specification, RTL and model mask
+(e6029b6, 29321f1). The results are listed below.
+
+| Case | Tree | Checker | Protected flow or port | Result |
+|---|---|---|---|---|
+| `r15_multicast_flood` | per-copy, bounded crossbar | 208 / 0 tag, 268 / 0 tunnel | Z: 30 of 30 and 34 of 34 delivered | PASS |
+| `r18_smallest_burst` | per-copy, bounded crossbar | 272 / 0 tag, 320 / 0 tunnel | every copy delivered | PASS |
+| `r19_two_congested` | per-copy, bounded crossbar | 582 / 0 tag, 630 / 0 tunnel | Y: 9 of 9 delivered | PASS |
+| `disabled_port` | disabled port | 263 / 36 tag, 312 / 36 tunnel | ports 3 and 7 sent nothing, tenant 3 6 of 6 | FAIL |
+
+The first run of `r18_smallest_burst` on the per-copy tree failed: tenant
+2's second frame was policed, by the model as well as the design, because
+its first frame had started 19 byte times after its planned time and the
+second on time, 580 byte times apart against a refill of 587. The planner
+now counts from the first possible START (commit 98de68a), and the case
+passed. With a frame charged once the burst had hidden the fault.
+
+The 36 failures left in `disabled_port` are the checker's "lost outside any
+reset" for every frame into ports 3 and 7. The reference model does not yet
+accept a frame that a disabled port discards, and every other check of the
+case passed.
 
 ## Checks seen to fail
 
