@@ -272,7 +272,6 @@ class Scenario:
         self.frame_tenants = {}
         self.protected = []
         self.always_read = set()
-        self.settle_ns = 60000
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -343,7 +342,7 @@ class Scenario:
     def build_readback(self, pairs=None, reasons=None):
         """Counter reads after traffic, all of them unless narrowed."""
         ops = self.readback_ops = reg.OpList()
-        ops.add("at", int(self.traffic_end_ns() + self.settle_ns), 0, 0, "traffic drained")
+        ops.add("at", int(self.traffic_end_ns() + 60000), 0, 0, "traffic drained")
         active_ports = [port for port in range(fmt.PORTS) if self.ports[port]]
         if pairs is None:
             pairs = {(port, tenant) for (port, tenant) in self.config.shaper
@@ -902,7 +901,6 @@ def r19_two_congested(scenario):
                                               first=first)]
     place(scenario, 1, planned)
     scenario.protect(1, 1, 1 << 2)
-    scenario.settle_ns = 260000
 
 
 def disabled_port(scenario):

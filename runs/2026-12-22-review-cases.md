@@ -7,7 +7,10 @@ disabled port were run on the RTL of commit 4fbb67e, which charges a
 multicast frame once, caps the space of each egress port in an ingress
 buffer at 32 pages with no bound on the total, and does not yet remove
 disabled ports from the egress mask. The simulators were built by
-`run_case.py` from that RTL with the bench of commit 98de68a.
+`run_case.py` from that RTL with the bench of commit 98de68a, and
+`r19_two_congested` again after its counters were read 60 us after the last
+frame instead of 260 us, which saved 200 us of simulated time and changed no
+other figure.
 
 ```
 python3 tb/top/run_case.py r15_multicast_flood r18_smallest_burst r19_two_congested disabled_port --jobs 3
@@ -31,8 +34,8 @@ counted by the bench from the records (verification document, section 1.5).
 | `r15_multicast_flood` | tunnel | 317 / 27 | Z: 34 sent, 25 forwarded, 17 of 34 delivered | FAIL | 53 | 1,094 |
 | `r18_smallest_burst` | tag | 272 / 0 | 84 of 84 and 48 of 48 copies | PASS | 30 | 610 |
 | `r18_smallest_burst` | tunnel | 320 / 0 | 84 of 84 and 48 of 48 copies | PASS | 39 | 892 |
-| `r19_two_congested` | tag | 595 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 65 | 1,460 |
-| `r19_two_congested` | tunnel | 643 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 71 | 1,737 |
+| `r19_two_congested` | tag | 595 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 69 | 1,260 |
+| `r19_two_congested` | tunnel | 643 / 0 | Y: 9 sent, 4 forwarded, 4 delivered | FAIL | 79 | 1,537 |
 | `disabled_port` | tag | 287 / 36 | ports 3 and 7 sent 18 and 12 frames, tenant 3 0 of 6 | FAIL | 39 | 989 |
 | `disabled_port` | tunnel | 336 / 36 | as tag | FAIL | 51 | 1,280 |
 
@@ -103,7 +106,8 @@ The same cases were run on two trees assembled outside the repository from
 this bench and the commits that are not yet on main: per-copy charging in
 the shaper and the reference model (fb43d04, e1285e6) with the bounded
 crossbar (5ed2b63), and the disabled-port specification, RTL and model mask
-(e6029b6, 29321f1). The results are listed below.
+(e6029b6, 29321f1). The bench was that of this record. The results are
+listed below.
 
 | Case | Tree | Checker | Protected flow or port | Result |
 |---|---|---|---|---|
