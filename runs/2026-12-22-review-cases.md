@@ -116,6 +116,12 @@ listed below.
 | `r19_two_congested` | per-copy, bounded crossbar | 582 / 0 tag, 630 / 0 tunnel | Y: 9 of 9 delivered | PASS |
 | `disabled_port` | disabled port | 263 / 36 tag, 312 / 36 tunnel | ports 3 and 7 sent nothing, tenant 3 6 of 6 | FAIL |
 
+The bench was also run on main at a44f066, where per-copy charging had
+merged and the crossbar change had not. `r15_multicast_flood` passed (208 /
+0 and 268 / 0, Z lost nothing), `r18_smallest_burst` passed (272 / 0 and
+320 / 0), and `r19_two_congested` failed as on 4fbb67e (Y: 4 of 9
+delivered in both variants).
+
 The first run of `r18_smallest_burst` on the per-copy tree failed: tenant
 2's second frame was policed, by the model as well as the design, because
 its first frame had started 19 byte times after its planned time and the
