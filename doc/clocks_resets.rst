@@ -26,13 +26,13 @@ Clock            Frequency    Source                Contents
 ``host_clk``     50 MHz       PLL_SYS CLKOS3        QSPI slave, register file, MDIO, lost-clock
                                                     supervisor, reset sequencer
 ``sram_clk``     125 MHz      PLL_SRAM CLKOP        SRAM controller, arbiter, SRAM pins
-``sram_rd_clk``  125 MHz      PLL_SRAM CLKOS        SRAM read-data capture only
+``sram_rd_clk``  125 MHz      PLL_SRAM CLKOS        SRAM clock pin only
 ``ref_clk``      25 MHz       ``clk_ref`` pin       power-on counter, PLL_SYS reference
 ===============  ===========  ====================  ===========================================
 
-Every pair of domains is treated as asynchronous, except the transfer from
-``sram_rd_clk`` to ``sram_clk``. The three PLL_SYS outputs share one VCO, but
-no path relies on their phase.
+Every pair of domains is treated as asynchronous. No register is clocked by
+``sram_rd_clk``, which drives only the I/O cell of the SRAM clock pin. The
+three PLL_SYS outputs share one VCO, but no path relies on their phase.
 
 1.1 PLL settings
 ~~~~~~~~~~~~~~~~
@@ -72,9 +72,9 @@ differs from this table.
 Every clock is carried on the primary clock network through a DCCA. No edge
 clock is used, because the RGMII and SRAM I/O cells are X1 gearing
 (IDDRX1F, ODDRX1F), which take the primary clock. The fabric has 16 primary
-clock lines into every tile, and the design uses 14 of them. The entry of
-each clock is listed below, with the pad-to-DCCA route of the probe run
-recorded in ``runs/cdc-check.md``.
+clock lines into every tile. The 14 clocks use 14 of them and two resets use
+the other two (section 2.1). The entry of each clock is listed below, with
+the pad-to-DCCA route of the probe run recorded in ``runs/cdc-check.md``.
 
 =====================  ==========================================  ==============
 Clock                  Entry                                       Pad to DCCA
@@ -94,6 +94,31 @@ budget therefore treats the insertion delay of the primary network as an
 assumed figure. Note that the general-routing entry of ports 6 and 7 is
 routed again in every place and route, because the shell lock fixes cells
 and not routes, so its delay can differ between the two variants.
+
+The lines are assigned as listed below. nextpnr-ecp5 0.11 gives a global
+that feeds anything but a slice clock or LUT RAM write clock (a block RAM
+clock, a PLL input, an LSR) only lines 0 to 7. The receive clocks clock
+block RAMs and take lines 0 to 7, so nextpnr leaves ``core_clk``,
+``tx_clk`` and the reference unrouted, and its router skips every global,
+with no error. The runs of ``runs/2026-12-21-first-pnr.md`` and
+``runs/2026-12-21-shell-placement.md`` have those three clocks unrouted.
+``flow/route_globals.py`` now routes every open DCCA net after the router
+and stops the run if any load stays open (``flow/README.rst`` section 4).
+
+=========================================  ==========  =========================
+Net                                        Line        Routed by
+=========================================  ==========  =========================
+``rx_clk[0..7]``                           0 to 7      nextpnr
+``sram_rd_clk``, ``host_clk``,             8, 9, 10    nextpnr
+``sram_clk``
+``host_rst``, ``core_rst`` LSR loads       15, 14      ``route_globals.py``
+``tx_clk``, ``core_clk``, reference        13, 12, 11  ``route_globals.py``
+=========================================  ==========  =========================
+
+The order in which nextpnr takes its lines comes from its cell order, so the
+table is that of the shell placement of ``runs/2026-12-22-shell-reset.md``,
+and each run prints its own assignment. An LSR input can take a global only
+from lines 4 to 8, 14 and 15, so the reset nets are routed first.
 
 Three outputs look like clocks at the pins but are data inside the device.
 TXC and the SRAM clock leave through ODDRX1F cells driven with constant
@@ -128,7 +153,23 @@ domain for as long as it is set. The supervisor holds a port after 32 quiet
 toggles. An SRAM-domain reset requested by SOFT_RESET is taken between
 bursts, after ``quiesce_ack`` or after 64 ``host_clk`` cycles (1.28 us).
 
-2.1 Reset of one domain
+2.1 Distribution
+~~~~~~~~~~~~~~~~
+
+``core_rst`` reaches about 7,400 loads across the device and ``host_rst``
+about 2,900, each from one register in the clock and reset unit. The flow
+puts every LSR load of these two nets on a global line through a DCCA at a
+fixed bottom BEL (``flow/reset_globals.py``, BDCC0 and BDCC1), and their LUT,
+CE and data loads stay on general routing. The loads of each net and the
+routed delay from the register to its DCCA are printed by every run. The
+release of either reset then reaches its loads one primary-network insertion
+(about 2 ns, assumed) after the DCCA, which nextpnr does not time, so the
+release path has that much less margin than reported. The other resets
+stay on general routing, because ``sram_rst`` (about 680 loads) lies in the
+bottom region and each port's receive and transmit resets are made again in
+the port's own MAC.
+
+2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The effect of each reset taken alone is listed below. A PLL lock loss is
@@ -183,7 +224,7 @@ start of frame without reconfiguration. After an SRAM-domain release the
 register file sends LOAD_ACTIVE first, and ``lk_req_ready`` stays low until
 the mirror has been reloaded and the hold-off has passed.
 
-2.2 Boundaries in reset
+2.3 Boundaries in reset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 No port accepts a transfer while the logic behind it is in reset. Each
@@ -243,9 +284,6 @@ independent bits     several unrelated levels through one  none, as two-flop
                      ``sync_bits``
 DELAYF control       ``LOADN``, ``MOVE``, ``DIRECTION``    none, the cell has no clock
                      from ``delay_stepper``
-phase                ``sram_rd_clk`` falling edge to       the time from the launching
-                     ``sram_clk``                          edge to the next ``sram_clk``
-                                                           edge, set by the read phase
 ===================  ====================================  ===============================
 
 Held data is stable for at least two destination cycles before the toggle
@@ -300,28 +338,30 @@ QSPI pins, 6 bits                      pins to host         independent bits  ``
 MDIO pin                               pin to host          two-flop          ``mdio_master``
 table command, 159 bits                host to sram         held data         ``sram_ctrl``
 table command toggles                  host and sram        two-flop          ``sram_ctrl``
+host reset to the command toggles      host to sram         reset             ``sram_ctrl``
 ``quiesce_req``, quiesced              host and sram        two-flop          ``sram_ctrl``
-lookups accepted                       sram to core, host   two-flop with     ``sram_ctrl``
-                                                            logic, open
+lookups accepted                       sram to core, host   two-flop          ``sram_ctrl``
 lookup request FIFOs, 67 bits, x8      core to sram         gray pointer,     ``async_fifo``
                                                             RAM read
-lookup answer FIFOs, 60 bits, x8       sram to core         gray pointer,     ``async_fifo``
+lookup answers, 60 bits, x8            sram to core         gray pointer,     ``sram_ctrl``
                                                             RAM read
-SRAM reset seen in host and core       sram to host, core   reset, two-flop   ``sram_ctrl``
-SRAM read data, 36 bits                sram_rd to sram      phase             ``sram_phy``
+SRAM reset seen in host                sram to host         two-flop          ``sram_ctrl``
+SRAM reset seen in core                sram to core         two-flop          ``sram_ctrl``
 =====================================  ===================  ================  ================
 
 Two rows are explained here. ``port_down`` is taken from ``rx_rst``, which is the
 ``host_clk`` request ORed with the power-on and lock-loss reset, so there is
 logic in front of its synchroniser. Each input of that OR changes only
 between resets, so it cannot produce a pulse that was not a reset, and the
-check lists it with that reason. The lookups-accepted level of the SRAM
-controller is decoded from a counter in front of two synchronisers, where a
-decoding glitch can reach the other domain. It is listed as open in section
-3.4.
+check lists it with that reason. Every status of the SRAM controller that
+the host samples (``sram_rst_at_host``, the acknowledge toggle behind
+``cmd_busy`` and ``cmd_done``, ``lookups_ready`` and the quiesced level) is
+a register in ``sram_clk`` or ``sram_rst`` itself, taken by a two-flop
+synchroniser whose only reset is ``host_rst``, so none of them changes
+between ``host_clk`` edges.
 
 The pins of the RGMII receive ports are captured in their own ``rx_clk[n]``
-and the SRAM data in ``sram_rd_clk``. These are interface timing, covered by
+and the SRAM data in ``sram_clk``. These are interface timing, covered by
 the interface budgets, and are not crossings.
 
 3.3 Timing in the flow
@@ -379,17 +419,17 @@ inputs with ``python3 scripts/cdc_check.py --cases tests/cases/cdc``.
 The check is structural. It does not prove that held data is sampled only
 after its toggle, that a pointer is really gray coded, or that two
 independent bits are used independently. Those rules are kept by the shared
-``handshake`` and ``async_fifo`` modules and covered by their unit
-testbenches.
+``handshake`` and ``async_fifo`` modules and the command channel of
+``sram_ctrl``, and covered by their unit testbenches.
 
 The current state is listed below, from the runs in ``runs/cdc-check.md``.
 
 =========================================================  ===================
 Item                                                       State
 =========================================================  ===================
-Every crossing of the design found and listed              met, 523 rows
+Every crossing of the design found and listed              met, 510 and 512
 Bad inputs rejected, 19 cases                              met
-``sram_ctrl`` lookups-accepted level, logic in front       open, fails the
-                                                           check
+``sram_ctrl`` status into ``host_clk``, each from one      met
+register through ``sync_bits``
 Routed delays of the full design within their bounds       not yet run
 =========================================================  ===================

@@ -7,7 +7,11 @@ package tie_pkg;
   // ---- sizes --------------------------------------------------------------
   localparam int PORTS         = 8;
   localparam int SHELL_TENANTS = 128;
+`ifdef TIE_CORE_TENANTS
+  localparam int CORE_TENANTS  = `TIE_CORE_TENANTS;
+`else
   localparam int CORE_TENANTS  = 64;
+`endif
   localparam int TENANT_W      = 7;
 
   // ---- variant ------------------------------------------------------------
@@ -56,7 +60,6 @@ package tie_pkg;
   localparam int BUCKET_W    = 108;
   localparam int STORED_W    = 37;
   localparam int BUCKET_IDX_W = 17;
-  localparam int OVERFLOW_WAYS = 16;
 
   localparam int WAY_GEN_LO    = 52;   // 53:52 generation mask
   localparam int WAY_TENANT_LO = 45;   // 51:45 tenant

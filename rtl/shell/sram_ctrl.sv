@@ -57,20 +57,69 @@ module sram_ctrl
   // Command channel from host_clk
   // =========================================================================
 
-  logic             host_side_rst, command_pulse, command_ack;
-  logic [CMD_W-1:0] command_word;
+  // Every status that the host samples leaves a synchronizer whose only
+  // reset is host_rst, so it changes on host_clk edges alone.
+  logic             command_pulse, command_ack;
+  logic [CMD_W-1:0] command_held;
+  logic             request_toggle, acknowledge_toggle, acknowledge_at_host, acknowledge_seen;
+  logic             host_busy, host_start;
 
-  reset_sync u_sram_rst_at_host (.clk(host_clk), .rst_in(sram_rst), .rst_out(sram_rst_at_host));
+  sync_bits #(.RESET_VALUE(1'b1)) u_sram_rst_at_host (
+    .clk(host_clk), .rst(host_rst), .d(sram_rst), .q(sram_rst_at_host));
+  sync_bits u_acknowledge_at_host (.clk(host_clk), .rst(host_rst), .d(acknowledge_toggle),
+                                   .q(acknowledge_at_host));
 
-  assign host_side_rst = host_rst | sram_rst_at_host;
+  assign host_start = cmd_start && !host_busy && !sram_rst_at_host;
+  assign cmd_busy   = host_busy && !sram_rst_at_host;
 
-  handshake #(.WIDTH(CMD_W)) u_command (
-    .src_clk(host_clk), .src_rst(host_side_rst),
-    .src_start(cmd_start && !sram_rst_at_host),
-    .src_data({cmd_op, cmd_tenant, cmd_bucket, cmd_slot, cmd_data}),
-    .src_busy(cmd_busy), .src_done(cmd_done),
-    .dst_clk(sram_clk), .dst_rst(sram_rst),
-    .dst_pulse(command_pulse), .dst_data(command_word), .dst_ack(command_ack));
+  // An acknowledge wins over a reset seen in the same cycle, because the
+  // toggle moves only after the command has taken effect.
+  always_ff @(posedge host_clk or posedge host_rst) begin
+    if (host_rst) begin
+      request_toggle   <= 1'b0;
+      acknowledge_seen <= 1'b0;
+      host_busy        <= 1'b0;
+      cmd_done         <= 1'b0;
+    end else begin
+      cmd_done         <= 1'b0;
+      acknowledge_seen <= acknowledge_at_host;
+      if (host_busy && (acknowledge_at_host != acknowledge_seen)) begin
+        host_busy <= 1'b0;
+        cmd_done  <= 1'b1;
+      end else if (sram_rst_at_host) begin
+        host_busy <= 1'b0;
+      end else if (host_start) begin
+        request_toggle <= !request_toggle;
+        host_busy      <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_start) command_held <= {cmd_op, cmd_tenant, cmd_bucket, cmd_slot, cmd_data};
+  end
+
+  // ---- sram_clk end ------------------------------------------------------------
+  // The toggles are reset only with the host side, never by sram_rst alone,
+  // so an SRAM-domain reset cannot fake an acknowledge. A request seen while
+  // sram_rst is high is dropped, and the host counts that command as lost.
+  logic link_rst, request_at_sram, request_seen;
+
+  reset_sync u_link_rst (.clk(sram_clk), .rst_in(host_rst), .rst_out(link_rst));
+  sync_bits u_request_at_sram (.clk(sram_clk), .rst(link_rst), .d(request_toggle),
+                               .q(request_at_sram));
+
+  always_ff @(posedge sram_clk or posedge link_rst) begin
+    if (link_rst) begin
+      request_seen       <= 1'b0;
+      command_pulse      <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+    end else begin
+      request_seen  <= request_at_sram;
+      command_pulse <= (request_at_sram != request_seen) && !sram_rst;
+      if (command_ack) acknowledge_toggle <= !acknowledge_toggle;
+    end
+  end
 
   logic [2:0]              command_op;
   logic [TENANT_W-1:0]     command_tenant;
@@ -78,20 +127,20 @@ module sram_ctrl
   logic [3:0]              command_slot;
   logic [127:0]            command_data;
 
-  // The source holds the word until the acknowledge returns.
-  assign {command_op, command_tenant, command_bucket, command_slot, command_data} = command_word;
+  // The host holds the word from the request toggle until the acknowledge.
+  assign {command_op, command_tenant, command_bucket, command_slot, command_data} = command_held;
 
   // ---- status into host_clk ------------------------------------------------
-  logic accepting, quiesced, quiesce_seen, quiesced_at_host;
+  logic accepting, quiesced, quiesce_seen, quiesced_at_host, ready_at_host;
 
-  sync_bits u_ready_at_host (.clk(host_clk), .rst(host_side_rst), .d(accepting),
-                             .q(lookups_ready));
-  sync_bits u_quiesced_at_host (.clk(host_clk), .rst(host_side_rst), .d(quiesced),
+  sync_bits u_ready_at_host (.clk(host_clk), .rst(host_rst), .d(accepting), .q(ready_at_host));
+  sync_bits u_quiesced_at_host (.clk(host_clk), .rst(host_rst), .d(quiesced),
                                 .q(quiesced_at_host));
   sync_bits u_quiesce_seen (.clk(sram_clk), .rst(sram_rst), .d(quiesce_req),
                             .q(quiesce_seen));
 
-  assign quiesce_ack = quiesce_req && quiesced_at_host;
+  assign lookups_ready = ready_at_host && !sram_rst_at_host;
+  assign quiesce_ack   = quiesce_req && quiesced_at_host && !sram_rst_at_host;
 
   // =========================================================================
   // Lookup FIFOs
@@ -110,6 +159,8 @@ module sram_ctrl
   logic [PORTS-1:0]    req_head_valid, req_pop;
   logic [LK_REQ_W-1:0] req_head [PORTS];
   logic [PORTS-1:0]    rsp_push;
+  logic                rsp_valid;
+  logic [PORT_W-1:0]   rsp_port;
   logic [LK_RSP_W-1:0] rsp_word;
   logic [2:0]          rsp_used [PORTS];
 
@@ -133,25 +184,121 @@ module sram_ctrl
       .wr_ready(), .wr_data(lk_req[n]), .wr_used(req_used),
       .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_valid(req_head_valid[n]),
       .rd_ready(req_pop[n]), .rd_data(req_head[n]));
+  end
 
-    // ---- responses, every one taken by the core -----------------------------------
-    // The FIFO's read side is cleared at once by an SRAM-domain reset, so its
-    // outputs are registered again before they reach the core.
-    logic                rsp_fifo_valid;
-    logic [LK_RSP_W-1:0] rsp_fifo_data;
+  // ---- answers, one block RAM for all ports -----------------------------------
+  // Answers are written one at a time in sram_clk, so the eight answer FIFOs
+  // share one RAM, each with its own gray pointers. A round robin in core_clk
+  // reads one answer a cycle, more than twice the rate the SRAM can give.
+  // Either reset clears every pointer, as in async_fifo, so the side not in
+  // reset sees empty or full until both are released.
+  function automatic logic [2:0] to_gray(logic [2:0] value);
+    return value ^ (value >> 1);
+  endfunction
 
-    async_fifo #(.WIDTH(LK_RSP_W), .DEPTH_LOG2(2)) u_response (
-      .wr_clk(sram_clk), .wr_rst(sram_rst), .wr_valid(rsp_push[n]),
-      .wr_ready(), .wr_data(rsp_word), .wr_used(rsp_used[n]),
-      .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(rsp_fifo_valid),
-      .rd_ready(1'b1), .rd_data(rsp_fifo_data));
+  function automatic logic [2:0] from_gray(logic [2:0] value);
+    return {value[2], value[2] ^ value[1], value[2] ^ value[1] ^ value[0]};
+  endfunction
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-      if (core_rst) lk_rsp_valid[n] <= 1'b0;
-      else          lk_rsp_valid[n] <= rsp_fifo_valid && !sram_rst_at_core;
+  logic core_rst_at_answers, sram_rst_at_answers, answer_write_hold, answer_read_hold;
+
+  reset_sync u_core_rst_at_answers (.clk(sram_clk), .rst_in(core_rst),
+                                    .rst_out(core_rst_at_answers));
+  reset_sync u_sram_rst_at_answers (.clk(core_clk), .rst_in(sram_rst),
+                                    .rst_out(sram_rst_at_answers));
+  reset_sync u_answer_write_hold (.clk(sram_clk), .rst_in(sram_rst | core_rst_at_answers),
+                                  .rst_out(answer_write_hold));
+  reset_sync u_answer_read_hold (.clk(core_clk), .rst_in(core_rst | sram_rst_at_answers),
+                                 .rst_out(answer_read_hold));
+
+  (* ram_style = "block" *) logic [LK_RSP_W-1:0] answer_mem [PORTS * DEPTH];
+
+  logic [2:0]          answer_write_bin [PORTS];
+  logic [PORTS-1:0]    answer_waiting, answer_eligible, answer_take;
+  logic [2:0]          answer_read_bin [PORTS];
+  logic                answer_grant, answer_valid;
+  logic [PORT_W-1:0]   answer_grant_port, answer_port;
+  logic [LK_RSP_W-1:0] answer_q;
+
+  always_ff @(posedge sram_clk) begin
+    if (rsp_valid && !answer_write_hold)
+      answer_mem[{rsp_port, answer_write_bin[rsp_port][1:0]}] <= rsp_word;
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : answer
+    logic [2:0] write_gray, read_at_write, read_bin_at_write;
+    logic [2:0] read_gray, write_at_read;
+
+    // ---- sram_clk side ------------------------------------------------------------
+    always_ff @(posedge sram_clk or posedge answer_write_hold) begin
+      if (answer_write_hold) begin
+        answer_write_bin[n] <= '0;
+        write_gray          <= '0;
+        read_bin_at_write   <= '0;
+      end else begin
+        read_bin_at_write <= from_gray(read_at_write);
+        if (rsp_push[n]) begin
+          answer_write_bin[n] <= answer_write_bin[n] + 1'b1;
+          write_gray          <= to_gray(answer_write_bin[n] + 1'b1);
+        end
+      end
     end
 
-    always_ff @(posedge core_clk) lk_rsp[n] <= rsp_fifo_data;
+    sync_bits #(.WIDTH(3)) u_answer_read_sync (
+      .clk(sram_clk), .rst(answer_write_hold), .d(read_gray), .q(read_at_write));
+
+    assign rsp_used[n] = answer_write_bin[n] - read_bin_at_write;
+
+    // ---- core_clk side ------------------------------------------------------------
+    always_ff @(posedge core_clk or posedge answer_read_hold) begin
+      if (answer_read_hold) begin
+        answer_read_bin[n] <= '0;
+        read_gray          <= '0;
+      end else if (answer_take[n]) begin
+        answer_read_bin[n] <= answer_read_bin[n] + 1'b1;
+        read_gray          <= to_gray(answer_read_bin[n] + 1'b1);
+      end
+    end
+
+    sync_bits #(.WIDTH(3)) u_answer_write_sync (
+      .clk(core_clk), .rst(answer_read_hold), .d(write_gray), .q(write_at_read));
+
+    assign answer_waiting[n] = (read_gray != write_at_read);
+    assign answer_take[n]    = answer_grant && (answer_grant_port == PORT_W'(n));
+  end
+
+  // Eligibility is registered, so the pointer compare stays off the path to
+  // the RAM address. A port just served sits out one cycle, because its own
+  // pointer has not yet moved.
+  always_ff @(posedge core_clk or posedge answer_read_hold) begin
+    if (answer_read_hold) answer_eligible <= '0;
+    else                  answer_eligible <= answer_waiting & ~answer_take;
+  end
+
+  sram_arbiter #(.PORTS(PORTS)) u_answer_arbiter (
+    .clk(core_clk), .rst(answer_read_hold), .request(answer_eligible), .enable(1'b1),
+    .grant_valid(answer_grant), .grant_port(answer_grant_port));
+
+  always_ff @(posedge core_clk) begin
+    answer_q    <= answer_mem[{answer_grant_port, answer_read_bin[answer_grant_port][1:0]}];
+    answer_port <= answer_grant_port;
+  end
+
+  always_ff @(posedge core_clk or posedge answer_read_hold) begin
+    if (answer_read_hold) answer_valid <= 1'b0;
+    else                  answer_valid <= answer_grant;
+  end
+
+  // The read side is cleared at once by an SRAM-domain reset, so the answers
+  // are registered again before they reach the core.
+  for (genvar n = 0; n < PORTS; n++) begin : answer_out
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) lk_rsp_valid[n] <= 1'b0;
+      else          lk_rsp_valid[n] <= answer_valid && (answer_port == PORT_W'(n)) &&
+                                       !sram_rst_at_core;
+    end
+
+    always_ff @(posedge core_clk) lk_rsp[n] <= answer_q;
   end
 
   // =========================================================================
@@ -210,21 +357,19 @@ module sram_ctrl
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       fetched_valid <= 1'b0;
-      fetched_port  <= '0;
       next_valid    <= 1'b0;
-      next_port     <= '0;
-      next_request  <= '0;
     end else begin
       fetched_valid <= grant_valid;
-      if (grant_valid) fetched_port <= grant_port;
+      if (fetched_valid)    next_valid <= 1'b1;
+      else if (issue_probe) next_valid <= 1'b0;
+    end
+  end
 
-      if (fetched_valid) begin
-        next_valid   <= 1'b1;
-        next_port    <= fetched_port;
-        next_request <= granted_request;
-      end else if (issue_probe) begin
-        next_valid <= 1'b0;
-      end
+  always_ff @(posedge sram_clk) begin
+    if (grant_valid) fetched_port <= grant_port;
+    if (fetched_valid) begin
+      next_port    <= fetched_port;
+      next_request <= granted_request;
     end
   end
 
@@ -243,7 +388,6 @@ module sram_ctrl
     S_WRITE1,
     S_WRITE2,
     S_DRAIN,
-    S_REFRESH,
     S_ACK
   } state_t;
 
@@ -252,12 +396,12 @@ module sram_ctrl
   logic       command_started, bus_free_next, start_write, start_register;
   logic [2:0] probes_in_flight;
   logic [2:0] write_settle;
-  logic       refresh_start, refresh_busy, apply_register, overflow_write;
+  logic       apply_register, overflow_write;
 
   // The bus is free from the next cycle on when it idles now or ends a read
   // burst now, so probes follow each other without a gap. A write burst is
-  // followed by one idle cycle, because the last write word is held on the
-  // pins half a cycle past the SRAM edge at which a read would start driving.
+  // followed by one idle cycle, because the last write word is still driven
+  // when the SRAM would start driving the data of a read issued next.
   // The waiting flags are registered and so one cycle late. A started
   // command is never started twice, because the cycle after a start is never
   // one that frees the bus.
@@ -285,8 +429,7 @@ module sram_ctrl
       S_WRITE0: state_next = S_WRITE1;
       S_WRITE1: state_next = S_WRITE2;
       S_WRITE2: state_next = S_IDLE;
-      S_DRAIN:  if (probes_in_flight == '0) state_next = S_REFRESH;
-      S_REFRESH: if (!refresh_busy && !refresh_start) state_next = S_ACK;
+      S_DRAIN:  if (probes_in_flight == '0) state_next = S_ACK;
       S_ACK:    state_next = S_IDLE;
       default:  state_next = S_IDLE;
     endcase
@@ -296,7 +439,6 @@ module sram_ctrl
   // between its first read and its compare, so a probe never sees two views.
   assign apply_register = (state == S_DRAIN) && (probes_in_flight == '0);
   assign overflow_write = apply_register && (command_op == OP_WRITE_OVERFLOW);
-  assign refresh_start  = apply_register;
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
@@ -381,76 +523,62 @@ module sram_ctrl
   // Only the first cycle of a burst is a decision. The pin registers of the
   // later cycles follow from the present state, which keeps the decision
   // logic off their paths.
+  // ---- controls, reset to an idle bus -----------------------------------------
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
-      pin_address    <= '0;
-      pin_ce_n       <= 1'b1;
-      pin_we_n       <= 1'b1;
-      pin_oe_n       <= 1'b1;
-      pin_drive      <= 1'b0;
-      pin_write_data <= '0;
-      probe_plus1    <= '0;
-      probe_plus2    <= '0;
-      write_base     <= '0;
-      write_stage1   <= '0;
-      write_stage2   <= '0;
-      write_valid1   <= 1'b0;
-      write_valid2   <= 1'b0;
-      write_valid3   <= 1'b0;
-    end else begin
-      pin_oe_n <= 1'b0;
-      pin_ce_n <= 1'b1;
-      pin_we_n <= 1'b1;
+      pin_ce_n     <= 1'b1;
+      pin_we_n     <= 1'b1;
+      pin_oe_n     <= 1'b1;
+      pin_drive    <= 1'b0;
       write_valid1 <= 1'b0;
+      write_valid2 <= 1'b0;
+      write_valid3 <= 1'b0;
+    end else begin
+      pin_oe_n     <= 1'b0;
+      pin_ce_n     <= !(issue_probe || (state == S_READ0) || (state == S_READ1) ||
+                        (state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1));
+      pin_we_n     <= !((state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1));
+      write_valid1 <= (state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1);
 
-      // bucket b starts at SRAM word 3b, and the command word is stable
-      write_base <= {1'b0, command_bucket, 1'b0} + {2'b0, command_bucket};
-
-      if (issue_probe) begin
-        pin_address <= probe_base;
-        probe_plus1 <= probe_base + 19'd1;
-        probe_plus2 <= probe_base + 19'd2;
-        pin_ce_n    <= 1'b0;
-      end
-
-      case (state)
-        S_READ0: begin
-          pin_address <= probe_plus1;
-          pin_ce_n    <= 1'b0;
-        end
-        S_READ1: begin
-          pin_address <= probe_plus2;
-          pin_ce_n    <= 1'b0;
-        end
-        S_TURN1, S_WRITE0, S_WRITE1: begin
-          pin_ce_n     <= 1'b0;
-          pin_we_n     <= 1'b0;
-          write_valid1 <= 1'b1;
-          case (state)
-            S_TURN1: begin
-              pin_address  <= write_base;
-              write_stage1 <= command_data[35:0];
-            end
-            S_WRITE0: begin
-              pin_address  <= write_base + 19'd1;
-              write_stage1 <= command_data[71:36];
-            end
-            default: begin
-              pin_address  <= write_base + 19'd2;
-              write_stage1 <= command_data[107:72];
-            end
-          endcase
-        end
-        default: ;
-      endcase
-
-      // write data two cycles behind its address, output enable one more
-      write_stage2   <= write_stage1;
-      write_valid2   <= write_valid1;
-      pin_write_data <= write_stage2;
-      write_valid3   <= write_valid2;
-      pin_drive      <= write_valid3;
+      // write data two cycles behind its address, and the bus driven from
+      // one cycle before the first word to the last
+      write_valid2 <= write_valid1;
+      write_valid3 <= write_valid2;
+      pin_drive    <= write_valid2 || write_valid3;
     end
+  end
+
+  // ---- address and data --------------------------------------------------------
+  always_ff @(posedge sram_clk) begin
+    // bucket b starts at SRAM word 3b, and the command word is stable
+    write_base <= {1'b0, command_bucket, 1'b0} + {2'b0, command_bucket};
+
+    if (issue_probe) begin
+      pin_address <= probe_base;
+      probe_plus1 <= probe_base + 19'd1;
+      probe_plus2 <= probe_base + 19'd2;
+    end
+
+    case (state)
+      S_READ0:  pin_address <= probe_plus1;
+      S_READ1:  pin_address <= probe_plus2;
+      S_TURN1: begin
+        pin_address  <= write_base;
+        write_stage1 <= command_data[35:0];
+      end
+      S_WRITE0: begin
+        pin_address  <= write_base + 19'd1;
+        write_stage1 <= command_data[71:36];
+      end
+      S_WRITE1: begin
+        pin_address  <= write_base + 19'd2;
+        write_stage1 <= command_data[107:72];
+      end
+      default: ;
+    endcase
+
+    write_stage2   <= write_stage1;
+    pin_write_data <= write_stage2;
   end
 
   logic [35:0] read_data;
@@ -576,7 +704,7 @@ module sram_ctrl
   logic [WAY_W-1:0] c3_way0, c3_way1;
   probe_t           c1_probe;
   logic             c1_valid;
-  logic             overflow_hit, overflow_gen, refresh_active;
+  logic             overflow_hit, overflow_gen;
   logic [WAY_W-1:0] overflow_way;
 
   always_ff @(posedge sram_clk) begin
@@ -613,20 +741,16 @@ module sram_ctrl
     c3_probe <= c2_probe;
   end
 
-  overflow_ways u_overflow (
+  overflow_ways #(.LEAD(READ_STAGES)) u_overflow (
     .clk(sram_clk), .rst(sram_rst),
-    .write_enable(overflow_write), .write_slot(command_slot),
+    .write_enable(overflow_write), .write_slot(command_slot[1:0]),
     .write_bucket(command_bucket), .write_way(command_data[WAY_W-1:0]),
-    .mirror(mirror), .refresh_start(refresh_start), .refresh_busy(refresh_active),
-    .probe_valid(bucket_done), .probe_bucket(probe.bucket), .probe_key(probe.key),
+    .mirror(mirror), .issue(issue_probe), .issue_bucket(next_request.bucket),
+    .probe_bucket(probe.bucket), .probe_key(probe.key),
     .probe_kind(probe.kind), .probe_tenant(probe.tenant), .probe_gen(probe.gen),
     .hit(overflow_hit), .hit_gen(overflow_gen), .hit_way(overflow_way));
 
-  assign refresh_busy = refresh_active;
-
   // ---- response ------------------------------------------------------------------
-  logic              rsp_valid;
-  logic [PORT_W-1:0] rsp_port;
   lk_rsp_t           response;
 
   always_comb begin
@@ -653,6 +777,7 @@ module sram_ctrl
 
   always_ff @(posedge sram_clk) begin
     rsp_word <= response;
+    rsp_port <= c3_probe.port;
   end
 
   always_comb begin
@@ -673,7 +798,6 @@ module sram_ctrl
       c2_valid         <= 1'b0;
       c3_valid         <= 1'b0;
       rsp_valid        <= 1'b0;
-      rsp_port         <= '0;
       probes_in_flight <= '0;
       for (int n = 0; n < PORTS; n++) port_inflight[n] <= '0;
     end else begin
@@ -686,7 +810,6 @@ module sram_ctrl
       c2_valid    <= c1_valid;
       c3_valid    <= c2_valid;
       rsp_valid   <= c3_valid;
-      rsp_port    <= c3_probe.port;
 
       if (issued_valid) ring_write <= ring_write + 1'b1;
       if (bucket_done) ring_read  <= ring_read + 1'b1;
