@@ -1,4 +1,4 @@
-# Review cases on the landed design
+# Review cases on the landed and the merged design
 
 ## Run
 
@@ -133,6 +133,36 @@ The 36 failures left in `disabled_port` are the checker's "lost outside any
 reset" for every frame into ports 3 and 7. The reference model does not yet
 accept a frame that a disabled port discards, and every other check of the
 case passed.
+
+## After the merge
+
+Main at 3fd069d, with per-copy charging, the bounded crossbar and the
+disabled port, was merged into this branch (6295bfc), and the whole CI set
+was run with `python3 tb/top/run_case.py ci --jobs 3`. It passed 29 and
+failed 2 of 31 runs in 12 min 55 s, with the load of other place-and-route
+work on the machine. Every older case passed. The review cases are listed
+below against their first run.
+
+| Case | Variant | 4fbb67e | 3fd069d | Protected flow or port on 3fd069d | Wall (s) |
+|---|---|---|---|---|---|
+| `r15_multicast_flood` | tag | FAIL, Z 17 of 30 | PASS, 208 / 0 | Z: 30 of 30 delivered | 40 |
+| `r15_multicast_flood` | tunnel | FAIL, Z 17 of 34 | PASS, 268 / 0 | Z: 34 of 34 delivered | 53 |
+| `r18_smallest_burst` | tag | PASS | PASS, 272 / 0 | 84 of 84 and 48 of 48 | 32 |
+| `r18_smallest_burst` | tunnel | PASS | PASS, 320 / 0 | 84 of 84 and 48 of 48 | 43 |
+| `r19_two_congested` | tag | FAIL, Y 4 of 9 | PASS, 582 / 0 | Y: 9 of 9 delivered | 67 |
+| `r19_two_congested` | tunnel | FAIL, Y 4 of 9 | PASS, 630 / 0 | Y: 9 of 9 delivered | 83 |
+| `disabled_port` | tag | FAIL | FAIL, 263 / 36 | ports 3 and 7 sent nothing, tenant 3 6 of 6 | 57 |
+| `disabled_port` | tunnel | FAIL | FAIL, 312 / 36 | as tag | 63 |
+
+With per-copy charging the reference model predicts X's policed frames in
+`r15_multicast_flood`, and the checker agrees with the design on every
+frame. The remaining failure of `disabled_port` is the 36 "lost outside any
+reset" reports of the frames into ports 3 and 7: the model still judges a
+frame into a disabled port as received. The design's own behaviour on both
+sides matched the specification in this run.
+
+The CI set now takes about 13 minutes of the twenty-minute aim on three
+jobs under load. `make ci` as a whole was not run on the merged tree.
 
 ## Checks seen to fail
 
