@@ -176,5 +176,5 @@ the results". The disabled-port check failed on the RTL above.
 No enable change during traffic was run, because the reference model takes
 port configuration from the operations before traffic only. The 40 us
 transmit bound after a disable and the rejoin after an enable are therefore
-not covered at the top level. None of the cases was run on the per-copy
-charging or the bounded crossbar, which are not in this RTL.
+not covered at the top level. Coverage, the four-state run and `make ci`
+as a whole were not run with the new cases.
