@@ -276,8 +276,16 @@ class Judge:
                 return
             expected_index += 1
             source = stimulus[entry.index]
+            # A port disabled before traffic takes no frame: the MAC discards
+            # it at the SFD and no counter moves (specification 4.4.1).
+            disabled = not self.config.enable[port]
+            if disabled:
+                report.check(entry.status != "core",
+                             "port %d frame %d: taken by the core on a disabled port"
+                             % (port, entry.index))
             if entry.status != "core":
-                report.check(in_reset, "port %d frame %d: %s outside any reset"
+                report.check(in_reset or (disabled and entry.status == "lost"),
+                             "port %d frame %d: %s outside any reset"
                              % (port, entry.index, entry.status))
                 if entry.status == "mac_drop":
                     mac["drops"] += 1
