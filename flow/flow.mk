@@ -226,7 +226,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
 	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
-	    $(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt || true
+	    $$(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt 2>&1 || true
 	cat $$(@D)/timing.txt
 	$$(call FLOW_CDC,$$(@D))
 	mv $$@.new $$@
