@@ -390,7 +390,10 @@ filled to its last word. No case fills it so exactly, so the fault stays a
 listed weakness of the testbench.
 
 The faults are planted by `tb/unit/xbar/faults.sh`, which writes each copy
-and its log under `build/xbar/faults/`.
+and its log under `build/xbar/faults/`. Both faults above are caught since
+the testbench gained its cases for dropped descriptors with a mask, an
+exactly full egress queue, oversize and cut-short frames
+(runs/2026-12-22-xbar-bench.md): 19 of 19 faults on run 22's RTL.
 
 ### Runs 20 to 22
 
@@ -446,8 +449,7 @@ from run 9 on. The measurement of the reader's cycles per copy is not a case
 of the unit testbench in the repository. The two cases outside the page
 budget of section 4.8.6 (a congested egress port taking the reserve, and a
 copy for a moving egress port that still holds the reserve two frames later)
-are not covered by any test. The testbench cases for cut-short frames and
-for drop reasons with a mask are still not in the repository. The pending
+are not covered by any test. The pending
 slots were left in distributed RAM
 because block RAM is short. The estimate of 7,400 LUTs and 128 RAMs is not
 met: run 22 uses 13,588 LUT4 (21,194 LUT positions) and 136 DP16KD.
