@@ -18,8 +18,8 @@ Path                                   Cycles used  Share of 63
 =====================================  ===========  ============
 RX FIFO entries (START, 32 DATA, END)  34           54%
 plus one IDLE_STAMP in the gap         35           56%
-Crossbar transfer (16 words, header,   26           41%
-arbitration, measured 25.3)
+Crossbar transfer (16 words, header,   29           46%
+arbitration, measured 28.2)
 Editor, 88-byte tunnel output (44      50           79%
 words, two header words, four cycles
 of arbitration gap)
