@@ -319,11 +319,21 @@ def check_limits(variant, config, entries):
         if total > RATE_SUM_LIMIT:
             raise HostError(RATE_LIMIT, "committed rates to egress port %d sum to "
                             "%d, above %d" % (egress, total, RATE_SUM_LIMIT))
+    # Pages held for waiting copies are capped per ingress buffer over all
+    # egress ports, which share the cap while congested together (9.5).
+    pages = [[0] * fmt.PORTS for _ in range(fmt.PORTS)]
+    for egress in range(fmt.PORTS):
+        for port, tenant in senders(variant, config, entries, egress):
+            stored = stored_bytes(variant, config.setting(port, tenant).burst)
+            pages[port][egress] += -(-stored // PAGE_BYTES)
+    cap = INGRESS_CAP_BYTES // PAGE_BYTES
+    for egress in range(fmt.PORTS):
         excess = 0
         for port in range(fmt.PORTS):
-            burst = sum(stored_bytes(variant, config.setting(p, t).burst)
-                        for p, t in pairs if p == port)
-            excess += max(0, burst - INGRESS_CAP_BYTES)
+            others = sum(min(cap, pages[port][other])
+                         for other in range(fmt.PORTS) if other != egress)
+            kept = max(0, cap - others)
+            excess += PAGE_BYTES * max(0, pages[port][egress] - kept)
         if excess > EGRESS_QUEUE_BYTES:
             warnings.append("%s: bursts to egress port %d need %d bytes beyond the "
                             "ingress caps, above the %d-byte egress queue, so "

@@ -381,6 +381,19 @@ def test_burst_limit_mixed_frames():
     assert any(text.startswith("BURST_LIMIT") for text in warnings)
 
 
+def test_burst_limit_two_congested_egress_ports():
+    """The 32-page cap is shared by the egress ports that one ingress buffer can burst to (R19)."""
+    config, entries = burst_config(11, 1490)
+    assert not any(text.startswith("BURST_LIMIT") for text in check_limits(TAG, config, entries))
+    # A tenant of the same port bursting 8 pages to egress 1 leaves egress 7 only 24 pages
+    # of the cap, so the 11 bursts need 25,088 bytes of the 24,576-byte egress queue.
+    assert worst_stored(600) == 8 * 128
+    config.shaper[(0, 20)] = ShaperSetting(1000, 600, 0, 0)
+    entries[20] = {0x0200_0000_0001 | 20 << 16: 0x01, 0x0200_0000_0101 | 20 << 16: 0x02}
+    warnings = check_limits(TAG, config, entries)
+    assert any(text.startswith("BURST_LIMIT: bursts to egress port 7") for text in warnings)
+
+
 # ---- core register writes -------------------------------------------------------------
 def core_write(ops, unit, port, tenant, register, value):
     ops.write(reg.CORE_ADDR, (unit << 28) | (port << 24) | (tenant << 16) | register)
