@@ -106,3 +106,21 @@ through the DELAYF stand-in and does not exist in the real design.
 Hold time is not reported by nextpnr-ecp5 in these runs. The I/O cells, the
 RGMII receive window and the forwarded transmit clock were not timed. The
 figures do not include routing from the locked shell regions into the core.
+
+## Counter read index registered
+
+After the MAC counters' read index was registered before their LUT RAM
+(runs/2026-12-22-locked-shell.md), `make -C tb/unit/mac ooc` was run again
+on the RTL of commit 3fd069d, once as committed (seed 1) and once with
+`--seed 2` given on the command line. Every clock met its target a third
+above its own frequency, as listed below (MHz).
+
+| Clock      | Target | Seed 1 | Seed 2 |
+|------------|--------|--------|--------|
+| rx_clk     | 167    | 203.54 | 208.64 |
+| tx_clk     | 167    | 193.84 | 193.72 |
+| core_clk   | 125    | 182.82 | 187.55 |
+| host_clk   | 67     | 219.78 | 240.33 |
+
+lost_clock alone reached 289.27 and 275.63 MHz on host_clk. The MAC bench
+(63 and 17 passed) and its planted faults (5 of 5) were run on the change.
