@@ -25,6 +25,7 @@ Two variants close from one SystemVerilog source over one locked shell:
 | doc/clocks_resets.rst | clock and reset plan, clock crossings |
 | doc/interface_budgets.rst | timing budgets of the external interfaces |
 | doc/verification.rst | testbench, cases and coverage |
+| doc/proposals/ | a crossbar structure that was specified, reviewed and built, and not adopted |
 | runs/ | records of the runs that decided something |
 
 ## Build and test
@@ -38,16 +39,19 @@ and Python 3.11. `build/` holds every output.
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
 | `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations |
+| `make area` | cells of one synthesis per variant shared out to units and sub-blocks |
+| `make flow-growth` | packing of the 128-tenant tunnel build against the 75% bar |
 | `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
 
 ## Status
 
 Figures below come from the runs named with them. The RTL is that of commit
-3a455ce; later commits changed the flow scripts, tests and documents only.
-`make ci` passed in a clean clone of c486f20 in 7 minutes 14 seconds on this machine
-while place-and-route runs used most of its cores (c10ca4e had taken 23
-minutes on the previous machine). `make ci` runs every check of the first
-table; the known misses are listed after it.
+3fd069d, from which the full-size runs of runs/2026-12-22-variants.md were
+made; later commits changed the flow's timing report, the reference model,
+tests and documents only. `make ci` passed in a clean clone of f464bae in
+10 minutes 14 seconds on this machine while place-and-route runs used most
+of its cores. `make ci` runs every check of the first table that names it;
+the known issues follow the table.
 
 ### Met
 
@@ -57,93 +61,97 @@ table; the known misses are listed after it.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | `make model`: 7,281,301 states, no error; six planted protocol faults each give a counterexample |
-| Reference model tested from the specification by an engineer other than its author | `make model-test`: 264 passed |
-| Unit benches of every unit pass, with planted faults caught by each unit's bench (two crossbar faults are not, see known issues) | `make unit`; tb/unit/*/faults.sh: SRAM 10 of 10, crossbar 14 of 16 (runs/ooc-xbar.md) |
-| Shell netlist identical for both variants; both variants synthesize and pack for the device | `make synth-ci`: tag 73,882 and tunnel 75,869 of 83,640 logic cells, 184 of 208 DP16KD |
-| No core LUT, carry sum or distributed RAM read alone drives a locked shell flip-flop | `flow/boundary_check.py` in every merge; scripts/test_flow_checks.sh |
-| Full-size shell placed alone with a register stub, every clock met, every routed clock crossing within its bound | runs/2026-12-21-shell-placement.md, run D |
-| Tunnel variant placed and routed at full size on the locked shell, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, shell placement unchanged, bitstream packs; `core_clk` missed (known issue 1) | runs/2026-12-21-first-pnr.md, run 8 (tunnel seed 4) |
-| Top-level bench on the pins against the reference model, both variants, 23 CI cases | `make tb-ci`: 23 passed, 0 failed |
-| Line coverage of rtl/ over the CI cases: 93.8% (target 90%) | `make tb-coverage`, doc/verification.rst section 8.1 |
+| Update protocol model-checked before the SRAM controller was written | `make model`: 7,281,301 states, no error; six planted protocol faults each give a counterexample (run on the protocol as it stands; not rerun this time) |
+| Reference model tested from the specification by an engineer other than its author | `make model-test`: 271 passed |
+| Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
+| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
+| Shell final and locked, every shell clock met with the stub, every crossing within bound, SRAM bus driver within its budget | runs/2026-12-22-locked-shell.md, run J: rx_clk 150.06 to 176.09 MHz, tx_clk 150.65, sram_clk 168.83, host_clk 70.25 |
+| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | runs/2026-12-22-variants.md |
+| SRAM pins registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3: at least 1.66 ns with the assumed figures; bus driver 3.03 ns to its pads against 3.8 ns (run J) |
+| core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
+| Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
+| Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed |
+| Line coverage of rtl/ over the CI cases: 93.9% (target 90%) | `make tb-coverage` |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
-| Every clock crossing listed and checked in the netlist | `make cdc`: 532 crossings, runs/cdc-check.md |
+| Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 7 minutes 14 seconds in a clean clone of c486f20 on this machine; 22 and 23 minutes in clean clones on the previous machine |
-| Crossbar out of context at 125 MHz with the static placer | runs/ooc-xbar.md run 17: 130.23 and 131.04 MHz |
+| `make ci` within its twenty-minute aim | 10 minutes 14 seconds in a clean clone of f464bae |
+| Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
+| Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
 ### Known issues
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **Timing and routing of the variants on the locked shell.** The tunnel
-   variant was placed and routed at full size on the locked shell by
-   `make FLOW_ROUTER=router1 build/flow/tunnel/seed-4/routed.json`: every
-   shell clock met, no hold violation, all 58 routed clock crossings within
-   their bounds, the shell placement unchanged, but `core_clk` reached
-   54.95 MHz against 93.75 MHz (runs/2026-12-21-first-pnr.md, run 8; a
-   second route by hand gave 56.94 MHz). Routing took two and a half hours
-   with router1; router2 diverged on all six seeds it was given (runs 5 and
-   6). The tag variant and the other tunnel seeds had not finished routing
-   when this was written. The worst paths cross the device inside one
-   editor: the design holds a cell in 97.9% of the slices, so units cannot
-   stay together (item 2). Timing closure, the four seeds of each variant,
-   the routed tag variant and the release targets' bitstream and comparison
-   on a routed seed (run by hand on tunnel seed 4) are open.
-2. **Sizes above the estimates.** Per copy, measured out of context on the
-   units alone: crossbar 14,780 LUT4 and 23,728 packed LUT cells after its
-   rework (estimate 7,400) and 136 DP16KD (128), shaper 1,557 LUT positions
-   (600) and 2 DP16KD (1), editor 861 (900, met), access check 869 (700),
-   SRAM controller 5,859 (2,500, of which 2,289 for the 16 overflow ways),
-   QSPI and register file 2,156 (2,000 for the whole host unit). Nothing was
-   padded or cut to match (runs/ooc-xbar.md, runs/area-core-units.md,
-   runs/area-shell.md). The whole design packs to 88.3% (tag) and 90.7%
-   (tunnel) of the logic cells and, once placed, holds a cell in 97.0% and
-   97.9% of the slices (runs/2026-12-21-first-pnr.md, run 8), which is what
-   keeps router2 from converging and units from staying together.
-3. **Crossbar timing in context.** Out of context the crossbar meets 125 MHz
-   with the static placer, which the variant runs now use, but reached only
-   98.82 to 112.25 MHz with the heap placer (runs/ooc-xbar.md runs 12, 16
-   and 18). In the full design its egress queues reach block RAMs across
-   half the device (runs/2026-12-21-first-pnr.md, "Where routing is short").
-4. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
+1. **core_clk timing.** Both variants route on four seeds, but `core_clk`
+   reaches only 59.03 to 77.41 MHz against 93.75 MHz (runs/2026-12-22-variants.md).
+   The worst path of every seed runs inside the access check of port 5,
+   with 12.4 to 14.9 ns of routing in 14.4 to 16.9 ns, because no core
+   floorplan keeps a unit together. The core floorplan and pipelining are
+   the next work.
+2. **75% packing bar of the 128-tenant build not met.** The tunnel variant
+   built for 128 tenants packs to 67,672 logic cells, 80.9% against 75%, and
+   206 of 208 DP16KD (`make flow-growth`). Three attempts were made: the
+   unit reworks with synthesis without wide-LUT muxes (90.7% to 80.9% for
+   the 64-tenant tunnel variant), the crossbar tuned in its landed
+   structure (to 80.1%, runs/ooc-xbar.md runs 20 to 22), and a shared-memory
+   crossbar that was specified, reviewed, built and not adopted because it
+   saved only 12% of the crossbar's cells and missed 125 MHz
+   (runs/2026-12-22-xbar-shared-memory.md). The first release reaches
+   80.1% (tunnel) and 79.6% (tag) against the plan's 66%.
+3. **Sizes above the estimates.** Crossbar 23,080 logic cells and 136 DP16KD
+   (7,400 LUTs, 128 RAMs; runs/ooc-xbar.md run 22), shaper 1,711 logic cells
+   and 2 DP16KD per copy (600 and 1; 4 DP16KD at 128 tenants), SRAM
+   controller 3,514 and 6 DP16KD (2,500 and 4;
+   runs/2026-12-22-sram-controller.md), access check 988 (700) and editor
+   958 (900) in the tunnel variant (runs/area-core-units.md). The shaper's
+   token multiplier takes about 150 positions per copy; a MULT18X18D would
+   save most of them, but the requirements' budget counts no multipliers.
+   Nothing was padded or cut to match.
+4. **router2 diverges.** At 80% of the logic cells router2 still fails to
+   converge (overuse falls to about 10,000 wires by iteration 11 and then
+   rises, runs/2026-12-22-variants.md), so the variants route with router1,
+   which now takes 46 to 146 minutes per seed.
+5. **Earlier bitstreams.** Before `flow/route_globals.py`, nextpnr left
+   `core_clk`, `tx_clk` and the PLL reference unrouted with no message, so
+   the bitstream of the first full-size run (runs/2026-12-21-first-pnr.md,
+   run 8) would not have worked (runs/2026-12-22-shell-reset.md).
+6. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.
-5. **Host-side sampling at an SRAM-domain reset.** `sram_rst_at_host`,
-   `cmd_busy` and `lookups_ready` change between host clock edges when the SRAM
-   reset asserts, and the register file samples them directly. The risk of
-   metastability is found by reasoning and not covered by a test.
-6. **SRAM write-data setup.** With the write data in fabric registers, the
-   budget has -0.6 ns of setup margin at the SRAM with the assumed output
-   delay, and holds only if the routed clock-to-pad delay is at most 4.4 ns
-   (doc/spec/sram.rst section 7.3). The routed tunnel seed 4 reports at
-   most 4.30 ns from an `sram_clk` register to an output, measured from the
-   register's clock pin, so the clock network's delay is not in it and the
-   bound is not yet shown (runs/2026-12-21-first-pnr.md, run 8).
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
-   general routing, which the shell lock does not fix, so the delay can differ
-   between variants (doc/interface_budgets.rst).
-8. **Later growth to 128 tenants.** The shaper at 128 tenants takes 5% more
-   positions than at 64 and 4 DP16KD against one more allowed
-   (runs/area-core-units.md).
-9. **Untested corners.** `mdio_master.sv` has 40.5% line coverage; `cfg_enable`
-    is not used in the core, so copies to a disabled port are not discarded;
-    the crossbar's drop counters are cleared by a core reset, unlike the
-    shaper's; a flood from one port to all seven others above about 43% of line
-    rate fills its own ingress buffer (by arithmetic, not simulated); a lost
-    table write and a lost commit in one cycle reach ABORTED one cycle apart.
-    The crossbar bench catches neither a queue entry one word short nor a
-    dropped frame forwarded with a mask, because no case fills an egress
-    queue to its last word and every dropped descriptor has an empty mask
-    (runs/ooc-xbar.md).
-10. **Table capacity.** With two ways per bucket and 16 overflow ways the
-    rated capacity is 8,192 entries (specification section 3.13); a set of
-    keys chosen to collide exhausts the overflow ways at any load.
-11. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
+   general routing, which each variant routes again. `make flow-rx-window` reads each variant's routed entry: on seed 1 ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-variants.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
+8. **Untested corners.** Copies that reach the editor of a port that is down
+   or disabled are discarded without a count (specification 4.4.1); the
+   reference model takes the port enables at the start of traffic, so enable
+   changes during traffic are not covered at top level; the crossbar's drop
+   counters are cleared by a core reset, unlike the shaper's; a lost table
+   write and a lost commit in one cycle reach ABORTED one cycle apart; two
+   cases of the crossbar's 13-page reserve (a congested egress port taking
+   it, and a copy still holding it two frames later) and the reader's cycles
+   per copy (23.40 against 24.09 allowed) have no bench case; the crossbar
+   bench reads internal signals of the unit; `mdio_master.sv` has 40.5% line
+   coverage.
+9. **Table capacity.** With two ways per bucket and 256 overflow sets of
+   four slots the rated capacity is 8,192 entries at a refusal chance of
+   1.1e-6 (specification section 3.13); seven keys chosen to collide in one
+   bucket exhaust its set.
+10. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
     on assumed board and device figures, marked in doc/interface_budgets.rst.
-12. **Packer pairing on the locked shell.** The packer pairs LUTs and
-    flip-flops differently in each variant from the stub run, so
-    `flow/lock_shell.py` moves the data of such shell flip-flops to M (4 in
-    the tunnel variant, 67 in the tag variant) and keeps core cells out of
-    their 47 slices at most. This changes the shell's routing in those
-    slices between variants; the placement itself stays locked.
+    nextpnr gives global lines no delay, so the clock network's share of the
+    SRAM paths and the global insertion of the two reset lines (about 2 ns)
+    are assumed, not routed figures.
+11. **Packer pairing on the locked shell.** The packer pairs LUTs and
+    flip-flops differently in the variants from the stub run, so
+    `flow/lock_shell.py` gives 11 shell flip-flops their data through M and
+    keeps core cells out of 22 slices in every seed of both variants. This
+    changes the shell's routing in those slices; the placement stays locked.
+12. **SRAM bus-driver route.** The 36 output enables of the SRAM data pins
+    share one fabric register, whose route to the pads took 4.12 ns in tag
+    seed 1 against the 3.8 ns limit of doc/spec/sram.rst section 7.3.2 (3.60
+    to 3.78 ns in the other seven seeds, runs/2026-12-22-variants.md). One
+    enable register per pin in its I/O cell would fix it, and changes the
+    shell.
+13. **Clock-crossing check.** `scripts/cdc_check.py` accepts the output of a
+    reset synchronizer used as data in its destination domain, which is how
+    the SRAM status once reached the register file unsynchronized.
