@@ -511,7 +511,7 @@ module sram_ctrl
   // =========================================================================
 
   logic [18:0] pin_address;
-  logic        pin_ce_n, pin_we_n, pin_oe_n, pin_drive;
+  logic        pin_ce_n, pin_we_n, pin_oe_n;
   logic [35:0] pin_write_data;
   logic [18:0] probe_base, write_base, probe_plus1, probe_plus2;
   logic [35:0] write_stage1, write_stage2;
@@ -529,7 +529,6 @@ module sram_ctrl
       pin_ce_n     <= 1'b1;
       pin_we_n     <= 1'b1;
       pin_oe_n     <= 1'b1;
-      pin_drive    <= 1'b0;
       write_valid1 <= 1'b0;
       write_valid2 <= 1'b0;
       write_valid3 <= 1'b0;
@@ -540,11 +539,9 @@ module sram_ctrl
       pin_we_n     <= !((state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1));
       write_valid1 <= (state == S_TURN1) || (state == S_WRITE0) || (state == S_WRITE1);
 
-      // write data two cycles behind its address, and the bus driven from
-      // one cycle before the first word to the last
+      // write data two cycles behind its address
       write_valid2 <= write_valid1;
       write_valid3 <= write_valid2;
-      pin_drive    <= write_valid2 || write_valid3;
     end
   end
 
@@ -583,10 +580,12 @@ module sram_ctrl
 
   logic [35:0] read_data;
 
+  // The enable registers sit in the data pins' I/O cells, so the bus is
+  // driven from one cycle before the first write word to the last.
   sram_phy u_phy (
-    .sram_clk(sram_clk), .sram_rd_clk(sram_rd_clk),
+    .sram_clk(sram_clk), .sram_rd_clk(sram_rd_clk), .sram_rst(sram_rst),
     .address(pin_address), .chip_enable_n(pin_ce_n), .write_enable_n(pin_we_n),
-    .output_enable_n(pin_oe_n), .write_data(pin_write_data), .drive(pin_drive),
+    .output_enable_n(pin_oe_n), .write_data(pin_write_data), .drive(write_valid2 || write_valid3),
     .read_data(read_data),
     .sram_clk_out(sram_clk_out), .sram_a(sram_a), .sram_dq(sram_dq),
     .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld_n(sram_adv_ld_n),

@@ -5,6 +5,7 @@
 module sram_phy (
   input  logic        sram_clk,
   input  logic        sram_rd_clk,
+  input  logic        sram_rst,
 
   input  logic [18:0] address,
   input  logic        chip_enable_n,
@@ -44,19 +45,36 @@ module sram_phy (
   assign sram_adv_ld_n = 1'b0;
 
   // ---- data ----------------------------------------------------------------
-  // drive comes from a fabric register, because the flow merges the 36 equal
-  // enable registers into one that no I/O cell can take. It rises one cycle
-  // ahead of the first write word, so its longer route bounds only the
-  // turnaround and never the write data setup.
-  logic [35:0] data_out, captured;
+  // Every pin has its own enable register, kept apart so that synthesis does
+  // not merge the 36 equal registers into one, which nextpnr could not place
+  // in any I/O cell. The register holds the pad's tristate control (high
+  // releases the bus) and drives a BB buffer directly, because an inferred
+  // tristate puts an inverter between register and pad. drive is the enable
+  // of the next cycle. The three registers of a data pin share one reset,
+  // because an I/O cell has one reset line.
+  logic [35:0] data_out, captured, release_bus, pad_in;
 
   for (genvar i = 0; i < 36; i++) begin : data_pin
-    ODDRX1F u_oddr (.SCLK(sram_clk), .RST(1'b0), .D0(write_data[i]), .D1(write_data[i]),
+    ODDRX1F u_oddr (.SCLK(sram_clk), .RST(sram_rst), .D0(write_data[i]), .D1(write_data[i]),
                     .Q(data_out[i]));
-    assign sram_dq[i] = drive ? data_out[i] : 1'bz;
-    IDDRX1F u_iddr (.D(sram_dq[i]), .SCLK(sram_clk), .RST(1'b0), .Q0(captured[i]), .Q1());
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge sram_clk or posedge sram_rst)
+      if (sram_rst) release_bus[i] <= 1'b1;
+      else          release_bus[i] <= !drive;
+
+    BB u_pad (.I(data_out[i]), .T(release_bus[i]), .O(pad_in[i]), .B(sram_dq[i]));
+    IDDRX1F u_iddr (.D(pad_in[i]), .SCLK(sram_clk), .RST(sram_rst), .Q0(captured[i]), .Q1());
   end
 
   always_ff @(posedge sram_clk) read_data <= captured;
 
 endmodule
+
+`ifdef SYNTHESIS
+// ---- bidirectional pad -------------------------------------------------------
+// synth_ecp5 maps BB to TRELLIS_IO, but its cell library does not declare it.
+(* blackbox *)
+module BB (input logic I, input logic T, output logic O, inout wire B);
+endmodule
+`endif

@@ -12,7 +12,7 @@ faults=(
   "no hold-off after LOAD_ACTIVE :: sram_ctrl.sv :: s/holdoff_count <= (\$clog2(HOLDOFF+1))'(HOLDOFF);/holdoff_count <= '0;/"
   "lookups before LOAD_ACTIVE :: sram_ctrl.sv :: s/accepting        <= loaded \&\& (holdoff_count/accepting        <= (holdoff_count/"
   "mirror not loaded :: sram_ctrl.sv :: s/mirror        <= command_data\[SHELL_TENANTS-1:0\];/mirror        <= '0;/"
-  "output enable never released :: sram_ctrl.sv :: s/pin_drive    <= write_valid2 || write_valid3;/pin_drive    <= write_valid2 || write_valid3 || pin_drive;/"
+  "output enable never released :: sram_phy.sv :: s/else          release_bus\[i\] <= !drive;/else          release_bus[i] <= !drive \&\& release_bus[i];/"
   "overflow ways ignored :: sram_ctrl.sv :: s/end else if (overflow_hit) begin/end else if (1'b0) begin/"
   "source generation from the request :: sram_ctrl.sv :: s/result.gen          = p.kind ? p.gen : group\[way\[WAY_TENANT_LO +: 4\]\];/result.gen          = p.gen;/"
   "read data one cycle late :: sram_ctrl.sv :: s/parameter int READ_STAGES = 7/parameter int READ_STAGES = 8/"

@@ -91,7 +91,8 @@ module tb_sram_ctrl;
   logic [35:0] fpga_value_board, sram_value_board;
   logic        fpga_drive_board, sram_drive_board;
 
-  assign fpga_drive = dut.u_phy.drive;
+  // Any data pin whose enable register drives counts as the FPGA driving.
+  assign fpga_drive = !(&dut.u_phy.release_bus);
   assign #(BOARD_OUT_NS * 1.0ns) fpga_drive_board = fpga_drive;
   assign #(BOARD_OUT_NS * 1.0ns) fpga_value_board = dq_fpga;
   assign #(BOARD_IN_NS * 1.0ns)  sram_drive_board = sram_driving;
