@@ -42,9 +42,9 @@ FLOW_COMB_LIMIT_tunnel128 := 75
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
 # crossing, is taken from the shell's own parameter.
 FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
-# The SRAM bus driver is the one fabric register left on an SRAM pin, and its
-# route to the pads enters the turnaround budget (doc/spec/sram.rst, 7.3.2).
-FLOW_PIN_LIMITS    := --pin-limit '\bsram_clk$$=3.8'
+# Every SRAM pin register sits in its I/O cell, so a register to pad path
+# from sram_clk means one has left it (doc/spec/sram.rst, 7.3.4).
+FLOW_PIN_LIMITS    := --no-pin-path '\bsram_clk$$'
 FLOW_CDC           = python3 scripts/cdc_check.py --timing $(1)/pnr.log --sram-rd-phase $(FLOW_SRAM_RD_PHASE) \
                          > $(1)/cdc.txt 2>&1 || true; tail -1 $(1)/cdc.txt
 

@@ -88,6 +88,23 @@ def pin_paths(crossings, limits):
     return found
 
 
+def absent_pin_paths(crossings, clocks, patterns):
+    """Clocks whose registers must all sit in I/O cells, with no path to a pad."""
+    found = []
+    for pattern in patterns:
+        if not any(re.search(pattern, clock["clock"]) for clock in clocks):
+            raise CheckError("no clock matching %s in the report" % pattern)
+        if not crossings:
+            raise CheckError("log has no cross-domain delays to look for a pin path in")
+        matched = [(source, delay) for (source, target), delay in sorted(crossings.items())
+                   if target == "<async>" and re.search(pattern, source)]
+        for source, delay in matched:
+            found.append({"clock": source, "limit": None, "delay": delay, "pass": False})
+        if not matched:
+            found.append({"clock": pattern, "limit": None, "delay": None, "pass": True})
+    return found
+
+
 def timing(arguments):
     report = load_report(arguments.report, ["utilization", "fmax"])
     if not os.path.isfile(arguments.log):
@@ -118,6 +135,7 @@ def timing(arguments):
     hold_violations = sum(1 for line in log if HOLD.search(line))
     finished = any("Program finished normally" in line for line in log)
     pins = pin_paths(crossings, arguments.pin_limit)
+    pins += absent_pin_paths(crossings, clocks, arguments.no_pin_path)
 
     print("%-40s %10s %10s %7s" % ("Clock", "Target", "Fmax", "Result"))
     for clock in clocks:
@@ -131,8 +149,10 @@ def timing(arguments):
         print()
         print("%-40s %10s %10s %7s" % ("Register to pad", "Limit ns", "Delay ns", "Result"))
         for pin in pins:
-            print("%-40s %10.2f %10.2f %7s" % (pin["clock"], pin["limit"], pin["delay"],
-                                                "pass" if pin["pass"] else "FAIL"))
+            limit = "none" if pin["limit"] is None else "%.2f" % pin["limit"]
+            delay = "none" if pin["delay"] is None else "%.2f" % pin["delay"]
+            print("%-40s %10s %10s %7s" % (pin["clock"], limit, delay,
+                                           "pass" if pin["pass"] else "FAIL"))
     print()
     print("hold violations reported: %d" % hold_violations)
     print("nextpnr exit status: %s" % ("not recorded" if status is None else status))
@@ -292,6 +312,8 @@ def main():
     command.add_argument("--pin-limit", action="append", default=[], type=pin_limit,
                          metavar="CLOCK=NS",
                          help="longest register to pad delay of the clocks matching CLOCK")
+    command.add_argument("--no-pin-path", action="append", default=[], metavar="CLOCK",
+                         help="clocks matching CLOCK must have no register to pad path")
     command = commands.add_parser("paths")
     command.add_argument("log")
     command = commands.add_parser("seeds")

@@ -127,6 +127,28 @@ for limit in '\bsram_clk$=4.5|0|sram_clk .* 4.50 .* 4.10 .* pass' \
     failures=$((failures + 1))
 done
 
+# Registers that must all sit in I/O cells: the sram_clk pin path of the case
+# fails, a log without it passes, and a log with no cross-domain delays, or a
+# clock the report does not have, is an error.
+for case in 'pnr.log|\bsram_clk$|1|timing: FAIL on u_shell.sram_clk to pad' \
+            'pnr_in_io_cells.log|\bsram_clk$|0|sram_clk\$ +none +none +pass' \
+            'pnr_no_crossings.log|\bsram_clk$|1|no cross-domain delays' \
+            'pnr_in_io_cells.log|\bhost_clk$|1|no clock matching'; do
+    IFS='|' read -r log argument status message <<< "$case"
+    python3 flow/report.py timing $PINS/report.json $PINS/$log --no-pin-path "$argument" \
+        > "$WORK/pins.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qE -- "$message" "$WORK/pins.log"; then
+            echo "PASS  no pin path $argument on $log: exit $got"
+            continue
+        fi
+    fi
+    cat "$WORK/pins.log"
+    echo "FAIL  no pin path $argument on $log: exit $got, expected $status and '$message'"
+    failures=$((failures + 1))
+done
+
 if [ $failures -ne 0 ]; then
     echo "test_flow_checks: $failures failures"
     exit 1
