@@ -31,8 +31,10 @@ LVCMOS25 input, pad to fabric                     0.826 to 0.876 ns   DB
 LVCMOS25 output, fast slew                        1.736 to 1.766 ns   DB
 LVCMOS33 input, pad to fabric                     0.921 to 0.970 ns   DB
 LVCMOS33 output, fast slew                        1.819 to 2.193 ns   DB
+LVCMOS33 tristate control to pad                  2.113 to 2.542 ns   DB
 IDDRX1F setup and hold at the I/O cell            0.305 and 0.197 ns  DB
 ODDRX1F clock to output                           0.739 to 0.743 ns   DB
+I/O cell tristate register, clock to output       0.763 ns            DB
 Input route, pad to I/O cell data                 0.15 ns             probe
 Output route, I/O cell to pad                     0.10 ns             probe
 Insertion of the primary clock network ``G``      2.0 ns              assumed
@@ -154,10 +156,11 @@ places the read capture is applied to the SRAM clock and every data pin
 keeps one clock in both directions. Read data therefore crosses no clock.
 
 The FPGA figures of that budget are the LVCMOS33 buffer, ODDRX1F and
-IDDRX1F figures of section 1 and the probe routes. The assumed figures are
-the board, the SRAM part, the skew between the two PLL_SRAM outputs at the
-I/O cells and the bus driver, which stays a fabric register. The margins
-are listed below, from section 7.3.2 of the specification.
+IDDRX1F figures of section 1 and the probe routes, and the bus driver is
+the tristate register of each data pin's I/O cell with the LVCMOS33
+tristate buffer. The assumed figures are the board, the SRAM part and the
+skew between the two PLL_SRAM outputs at the I/O cells. The margins are
+listed below, from section 7.3.2 of the specification.
 
 ============================  =======  =======
 Path                          P = 37   P = 29
@@ -168,16 +171,16 @@ write data setup              3.97 ns  2.63 ns
 write data hold               0.63 ns  1.97 ns
 read capture setup            0.46 ns  1.80 ns
 read capture hold             3.00 ns  1.66 ns
-read then write turnaround    5.39 ns  6.73 ns
-write then read turnaround    3.43 ns  2.09 ns
+read then write turnaround    6.36 ns  7.70 ns
+write then read turnaround    6.03 ns  4.69 ns
 ============================  =======  =======
 
 Every path closes with a positive margin at both phases, and the committed
-phase 29 leaves at least 1.66 ns on each. The only routed figure is the bus
-driver's route from ``pin_drive`` to the pad buffers, read from the ``Max
-delay posedge <sram_clk net> -> <async>`` line of the shell placement and of
-each variant run, which must stay below 3.8 ns. ``flow/report.py`` checks it
-in both. No shell placement has been run with this scheme.
+phase 29 leaves at least 1.66 ns on each. No path has a routed fabric
+figure. ``flow/report.py`` instead checks that the shell placement and each
+variant run report no register to pad path from ``sram_clk``, which would
+mean that an SRAM register has left its I/O cell. No shell placement has
+been run with this scheme.
 
 5. QSPI
 -------

@@ -169,8 +169,9 @@ input and output registers, so the phase needed for the read capture is put
 on the SRAM clock instead. The SRAM clock pin leaves through an ODDRX1F on
 ``sram_rd_clk`` with ``D0`` = 1 and ``D1`` = 0, so it rises ``P`` x 166.7 ps
 after ``sram_clk`` (``P`` = ``SRAM_RD_PHASE``, 29 in ``tie_shell``, which
-gives 4.83 ns). Only the data bus driver stays a fabric register (section
-7.3.2).
+gives 4.83 ns). Each data pin also has its own output-enable register in
+its I/O cell, which drives the pad's tristate control through a BB buffer
+(section 7.3.4).
 
 The SRAM registers address and control at its clock edge ``n``. Read data
 leaves its output register at edge ``n`` + 1 and is valid at edge ``n`` + 2,
@@ -208,7 +209,9 @@ SRAM clock to high impedance, to drive     t_chz       1.0, 3.0       assumed
 pad to IDDRX1F (0.92 to 0.97 buffer,       t_in        1.07, 1.12     DB
 0.15 route)
 IDDRX1F setup and hold                     t_su, t_hd  0.31, 0.20     DB
-bus driver, fabric register to pad         t_oe        2.0, 6.0       assumed
+bus driver, enable register to pad (0.76   t_oe        2.97, 3.40     DB
+cell, 0.10 route, 2.11 to 2.54 LVCMOS33
+tristate buffer)
 =========================================  ==========  =============  =======
 
 7.3.2 Paths
@@ -238,17 +241,16 @@ read capture setup            24.0 - (phi + 16.76) - t_pll - t_su         0.46 n
                               = 6.63 - phi
 read capture hold             (phi + 21.33) - 24.0 - t_pll - t_hd         3.00 ns  1.66 ns
                               = phi - 3.17
-read then write turnaround    driver on at E + 32 + 2.0 + 0.3, SRAM off   5.39 ns  6.73 ns
+read then write turnaround    driver on at E + 32 + 2.97 + 0.3, SRAM off  6.36 ns  7.70 ns
                               at E + 16 + phi + 3.04 + 0.7 + 3.0
-write then read turnaround    SRAM on at E + 8 + phi + 2.66 + 0.3 + 1.0,  3.43 ns  2.09 ns
-                              driver off at E + 8 + 6.0 + 0.7
+write then read turnaround    SRAM on at E + 8 + phi + 2.66 + 0.3 + 1.0,  6.03 ns  4.69 ns
+                              driver off at E + 8 + 3.40 + 0.7
 ============================  ==========================================  =======  =======
 
 Every margin is positive over the full range of the figures, and no path
-depends on a routed fabric delay except the bus driver in the two
-turnaround rows. The driver rises one cycle before the first write word and
-falls after the last, so ``t_oe`` enters only the turnaround rows and never
-the write data window. The smallest margins are the read setup and the
+depends on a routed fabric delay. The driver rises one cycle before the
+first write word and falls after the last, so ``t_oe`` enters only the
+turnaround rows and never the write data window. The smallest margins are the read setup and the
 address hold, which shrink as ``phi`` grows. ``SRAM_RD_PHASE`` = 29, the
 committed phase, leaves at least 1.66 ns on every path, where 37 would leave
 0.46 ns on the read setup. The phase is a parameter of ``tie_shell``.
@@ -256,18 +258,16 @@ committed phase, leaves at least 1.66 ns on every path, where 37 would leave
 Without the idle cycle after a write burst the write then read row loses
 8 ns, and the SRAM would drive into the last write word.
 
-The routed figures that the placed shell contributes are the route of the
-bus driver (``pin_drive`` to the 36 tristate controls) and the IOLOGIC
-placement of every other pin. nextpnr reports the first as the line ``Max
-delay posedge <sram_clk net> -> <async>`` and the path ``'posedge
-<sram_clk net>' -> '<async>'`` of its critical path report, measured from
-the register's clock pin to the input of the pad buffer. It must stay below
-3.8 ns, so that ``t_oe`` stays within 6.0 ns with up to 2.19 ns in the
-buffer. ``flow/report.py timing`` prints this figure for every clock with a
-pin path and fails the shell placement and each variant run when the
-``sram_clk`` figure is missing or over 3.8 ns. nextpnr gives the clock
-network zero delay and times no path inside an I/O cell, so those figures
-stay as listed above.
+The placed shell contributes no routed figure to these paths, because
+nextpnr gives the clock network zero delay and times no path inside an I/O
+cell. What placement must keep is every SRAM register in its I/O cell. A
+register left in the fabric would show as the line ``Max delay posedge
+<sram_clk net> -> <async>`` of nextpnr's log, so ``flow/report.py timing
+--no-pin-path`` fails the shell placement and each variant run when that
+line is present for ``sram_clk``. It also fails when the log has no
+cross-domain delays at all or the report has no ``sram_clk``, so a missing
+figure is never taken as a pass. This check replaces the 3.8 ns limit on
+the route of the earlier fabric bus driver.
 
 7.3.3 Testbench sweep
 .....................
@@ -296,9 +296,10 @@ them, in this simulation, which has none of the spread of the budget above.
 ......................
 
 What nextpnr-ecp5 0.11 packs into an I/O cell was read from its packer
-source (``ecp5/pack.cc``) and tried on a small design with two data pins
-and one output on SRAM pins of the pinout, placed and routed in full (not
-out of context). The results are listed below.
+source (``ecp5/pack.cc``) and tried on small designs on SRAM pins of the
+pinout, placed and routed in full (not out of context). The results are
+listed below (``runs/2026-12-22-sram-controller.md`` and
+``runs/2026-12-22-sram-output-enable.md``).
 
 ==================================================  ==========================================
 Tried                                               Result
@@ -309,16 +310,26 @@ ODDRX1F on one clock, IDDRX1F on another            error, the IOLOGIC has confl
 flip-flop with ``syn_useioff`` driving an output    packed as the output register (SIOLOGIC on
                                                     the bottom edge)
 flip-flop with ``syn_useioff`` driving the          error, yosys merges the equal enable
-tristate control of two pins                        registers into one, and the packer needs
-                                                    one register per pad
+tristate control of two pins                        registers into one
+``syn_useioff`` and ``keep`` on the ``always_ff``   36 registers kept, but not packed, because
+of each pin, inferred tristate                      nextpnr puts an inverter LUT between an
+                                                    inferred tristate's enable and the pad
+as above, register driving ``T`` of a BB buffer,    error, the IOLOGIC has conflicting LSR
+ODDRX1F and IDDRX1F without reset                   signals
+as above, ODDRX1F and IDDRX1F on ``sram_rst``       packed, each register in its pin's IOLOGIC
 ==================================================  ==========================================
 
-The packer takes a tristate register only when its output drives nothing
-but the control of one pad. The flow would need one instantiated OFS1P3DX
-per pin, which the RTL's cell library does not declare, so the bus driver
-stays in the fabric and the budget covers it with the early turn-on. The
-packing of the whole design places all 59 SRAM I/O cells this way
-(``runs/2026-12-22-sram-controller.md``).
+The committed RTL uses the last row. The attribute must sit on the
+``always_ff`` block, not on the variable, for yosys to keep the 36 cells.
+The register holds the tristate control itself (high releases the bus), so
+it reaches ``T`` with no gate between. The yosys cell library of the flow
+does not declare BB, so ``sram_phy.sv`` declares it as a black box for
+synthesis, and ``synth_ecp5`` maps it to TRELLIS_IO. An I/O cell has one
+reset line, so the ODDRX1F and IDDRX1F of every data pin are reset with
+``sram_rst`` like the enable register. This clears the write word and the
+captured word while the SRAM domain is in reset, which no transfer can
+observe. Packing the whole shell with the register stub places all 59 SRAM
+I/O cells this way, with 124 IOLOGIC in use as before.
 
 7.4 Lookup budget check
 -----------------------
