@@ -113,7 +113,7 @@ module tb_top #(
   assign #(BOARD_OUT_NS * 1.0ns) we_n_board = sram_we_n;
   assign #(BOARD_OUT_NS * 1.0ns) adv_board  = sram_adv_ld_n;
   assign #(BOARD_OUT_NS * 1.0ns) oe_n_board = sram_oe_n;
-  assign #(BOARD_OUT_NS * 1.0ns) fpga_drive_board = u_dut.u_shell.u_sram_ctrl.u_phy.drive;
+  assign #(BOARD_OUT_NS * 1.0ns) fpga_drive_board = !(&u_dut.u_shell.u_sram_ctrl.u_phy.release_bus);
   assign #(BOARD_OUT_NS * 1.0ns) fpga_value_board = sram_dq;
   assign #(BOARD_IN_NS * 1.0ns)  sram_drive_board = sram_driving;
   assign #(BOARD_IN_NS * 1.0ns)  sram_value_board = dq_board;
