@@ -134,7 +134,7 @@ FULL_DEPENDENCY = {
     "$sshr", "$shift", "$shiftx", "$alu", "$lcu", "$macc", "$macc_v2",
     "$lut", "$sop", "$fa", "$concat", "$slice", "$bmux", "$demux",
 }
-PRIMITIVES = {"IDDRX1F", "ODDRX1F", "DELAYF", "DCCA", "EHXPLLL"}
+PRIMITIVES = {"IDDRX1F", "ODDRX1F", "DELAYF", "DCCA", "EHXPLLL", "BB"}
 
 
 class CheckError(Exception):
@@ -429,6 +429,9 @@ class Analysis:
             if port == "Z":
                 return None
             return ("unclocked " + cell_name, ("<DELAYF>", cell_name, port, 0))
+        if kind == "BB":
+            # a bidirectional pad reads back its own pin
+            return self.source_of(cell["connections"]["B"][0])
         if kind not in PRIMITIVES and not kind.startswith("$"):
             return ("unknown " + cell_name, ("<cell>", cell_name, port, 0))
         return None
