@@ -14,8 +14,10 @@ rtl="rtl/common/tie_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv
      rtl/shell/overflow_ways.sv rtl/shell/sram_phy.sv rtl/shell/sram_ctrl.sv"
 
 # The data bus tri-state is turned into logic, since there is no pad.
-yosys -q -l "$build/synth.log" -p "read_slang tb/unit/sram/ooc_io_cells.sv $(echo $rtl) \
-  --top sram_ctrl; proc; flatten; tribuf -formal; \
+# SYNTHESIS is undefined so that the stand-in BB replaces the black box, and
+# the enable registers lose syn_useioff, which needs a pad.
+yosys -q -l "$build/synth.log" -p "read_slang -U SYNTHESIS tb/unit/sram/ooc_io_cells.sv $(echo $rtl) \
+  --top sram_ctrl; proc; flatten; tribuf -formal; setattr -unset syn_useioff; \
   synth_ecp5 -top sram_ctrl -json $build/sram_ctrl.json; tee -o $build/stat.txt stat"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \

@@ -42,3 +42,15 @@ module ODDRX1F (
   assign Q = high ^ low ^ D1;
 
 endmodule
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
