@@ -48,9 +48,9 @@ and Python 3.11. `build/` holds every output.
 Figures below come from the runs named with them. The RTL is that of commit
 3fd069d, from which the full-size runs of runs/2026-12-22-variants.md were
 made; later commits changed the flow's timing report, the reference model,
-tests and documents only. `make ci` passed in a clean clone of f464bae in
-10 minutes 14 seconds on this machine while place-and-route runs used most
-of its cores. `make ci` runs every check of the first table that names it;
+tests and documents only. `make ci` passed in a clean clone of 0b70c5b in
+9 minutes 32 seconds on this machine (10 minutes 14 seconds on f464bae while
+eight place-and-route runs used most of its cores). `make ci` runs every check of the first table that names it;
 the known issues follow the table.
 
 ### Met
@@ -75,7 +75,7 @@ the known issues follow the table.
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 10 minutes 14 seconds in a clean clone of f464bae |
+| `make ci` within its twenty-minute aim | 9 minutes 32 seconds in a clean clone of 0b70c5b |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
