@@ -20,9 +20,15 @@ yosys -q -l "$build/synth.log" -p "read_slang -U SYNTHESIS tb/unit/sram/ooc_io_c
   --top sram_ctrl; proc; flatten; tribuf -formal; setattr -unset syn_useioff; \
   synth_ecp5 -top sram_ctrl -json $build/sram_ctrl.json; tee -o $build/stat.txt stat"
 
+rm -f "$build/report_$seed.json" "$build/status_$seed"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
   --seed "$seed" --pre-pack tb/unit/sram/ooc_clocks.py --json "$build/sram_ctrl.json" \
-  --report "$build/report_$seed.json" -l "$build/pnr_$seed.log" > /dev/null 2>&1 || true
+  --report "$build/report_$seed.json" -l "$build/pnr_$seed.log" > /dev/null 2>&1 \
+  && status=0 || status=$?
+echo "$status" > "$build/status_$seed"
 
-grep -E "Max frequency|Max delay" "$build/pnr_$seed.log" | tail -10
-! grep -q "FAIL at" "$build/pnr_$seed.log"
+# The verdict comes from the routed report and the exit status only: the
+# placer's estimate earlier in the log may print FAIL lines of its own. A
+# crash, a missing report or a missing clock fails here.
+python3 flow/report.py timing "$build/report_$seed.json" "$build/pnr_$seed.log" \
+  --status "$build/status_$seed"

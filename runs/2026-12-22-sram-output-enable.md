@@ -88,7 +88,8 @@ The results are listed below.
 | `python3 tb/top/run_case.py sram_reset mid_update smoke --jobs 3` | 6 passed, 0 failed |
 | `make cdc` | 0 errors on both variants, 495 and 497 crossings listed |
 | `scripts/test_flow_checks.sh` | all passed |
-| `tb/unit/sram/ooc.sh 1` | routed: sram_clk 176.68 MHz (167), core_clk 127.55 MHz (125), host_clk 301.84 MHz; exit 1 |
+| `tb/unit/sram/ooc.sh 1` | routed: sram_clk 176.68 MHz (167), core_clk 127.55 MHz (125), host_clk 301.84 MHz (67); first exit 1, then 0 with the check below |
+| `tb/unit/sram/ooc.sh 2` | routed: sram_clk 171.56 MHz, core_clk 157.28 MHz, host_clk 370.37 MHz; exit 0 |
 
 The unit bench first failed 3 of 13 cases and `mid_update` failed on both
 variants, because their board models took the FPGA's drive from the phy's
@@ -99,8 +100,12 @@ The out-of-context run failed in packing on the `syn_useioff` registers,
 which need a pin-constrained PIO, so `ooc.sh` replaces BB by a fabric
 stand-in and drops the attribute. Its exit 1 comes from the `FAIL at` lines
 of the placement estimate (core_clk 103.34 MHz, sram_clk 162.89 MHz), which
-its check also matches. Whether the run before this change exited the same
-way was not checked.
+its check also matched. That check also ignored nextpnr's exit status. It
+now passes the routed report, the log and the exit status to
+`flow/report.py timing`, as the flow's `make ooc` does; given the same
+report with an exit status of 1 it failed, and given a missing report it
+failed. Whether the script before this change exited 1 on the same design
+was not checked.
 
 ## Not run
 
