@@ -45,10 +45,14 @@ and Python 3.11. `build/` holds every output.
 
 ## Status
 
-Figures below come from the runs named with them. The RTL is that of commit
-3fd069d, from which the full-size runs of runs/2026-12-22-variants.md were
-made; later commits changed the flow's timing report, the reference model,
-tests and documents only. `make ci` passed in a clean clone of 0b70c5b in
+Figures below come from the runs named with them. The full-size runs of
+runs/2026-12-22-variants.md were made from the RTL of commit 3fd069d on
+locked shell J. The SRAM output enables then moved into the data pins' I/O
+cells (commit 6e19bc3), the shell was placed again as run K, and seven of
+eight variant seeds were routed on it (runs/2026-12-22-variants-shell-k.md,
+merged in d8a8c7a); shell K is the locked shell from then on. The CI suite
+passed on that branch in a clean clone in 17 minutes 21 seconds while the
+eight place-and-route runs held eight of the fifteen cores. `make ci` passed in a clean clone of 0b70c5b in
 9 minutes 32 seconds on this machine (10 minutes 14 seconds on f464bae while
 eight place-and-route runs used most of its cores). `make ci` runs every check of the first table that names it;
 the known issues follow the table.
@@ -65,9 +69,9 @@ the known issues follow the table.
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 271 passed |
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
-| Shell final and locked, every shell clock met with the stub, every crossing within bound, SRAM bus driver within its budget | runs/2026-12-22-locked-shell.md, run J: rx_clk 150.06 to 176.09 MHz, tx_clk 150.65, sram_clk 168.83, host_clk 70.25 |
-| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | runs/2026-12-22-variants.md |
-| SRAM pins registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3: at least 1.66 ns with the assumed figures; bus driver 3.03 ns to its pads against 3.8 ns (run J) |
+| Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
+| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md, all eight seeds; shell K: runs/2026-12-22-variants-shell-k.md, seven of eight seeds (known issue 14), core_clk 62.15 to 80.12 MHz |
+| SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed |
@@ -84,8 +88,10 @@ the known issues follow the table.
 Each item is open, with its reason. Figures name the run that made them.
 
 1. **core_clk timing.** Both variants route on four seeds, but `core_clk`
-   reaches only 59.03 to 77.41 MHz against 93.75 MHz (runs/2026-12-22-variants.md).
-   The worst path of every seed runs inside the access check of port 5,
+   reaches only 59.03 to 77.41 MHz against 93.75 MHz on shell J
+   (runs/2026-12-22-variants.md) and 62.15 to 80.12 MHz on shell K
+   (runs/2026-12-22-variants-shell-k.md, seven seeds). The worst path of
+   every seed runs inside the access check of port 5, 6 or 7,
    with 12.4 to 14.9 ns of routing in 14.4 to 16.9 ns, because no core
    floorplan keeps a unit together. The core floorplan and pipelining are
    the next work.
@@ -146,12 +152,17 @@ Each item is open, with its reason. Figures name the run that made them.
     `flow/lock_shell.py` gives 11 shell flip-flops their data through M and
     keeps core cells out of 22 slices in every seed of both variants. This
     changes the shell's routing in those slices; the placement stays locked.
-12. **SRAM bus-driver route.** The 36 output enables of the SRAM data pins
-    share one fabric register, whose route to the pads took 4.12 ns in tag
-    seed 1 against the 3.8 ns limit of doc/spec/sram.rst section 7.3.2 (3.60
-    to 3.78 ns in the other seven seeds, runs/2026-12-22-variants.md). One
-    enable register per pin in its I/O cell would fix it, and changes the
-    shell.
+12. **SRAM bus-driver route on shell J.** On shell J the 36 output enables
+    shared one fabric register, whose route to the pads took 4.12 ns in tag
+    seed 1 against the 3.8 ns limit (runs/2026-12-22-variants.md). Shell K
+    gives every data pin its enable register in its I/O cell
+    (runs/2026-12-22-sram-output-enable.md); the figure of shell J stays in
+    its record.
 13. **Clock-crossing check.** `scripts/cdc_check.py` accepts the output of a
     reset synchronizer used as data in its destination domain, which is how
     the SRAM status once reached the register file unsynchronized.
+14. **Shell K routes incomplete.** Tag seed 3 on shell K was still in
+    router1 when the session's runs were recorded, so it has no figures,
+    and seed 3 has no shell comparison on shell K. `make flow-rx-window` and
+    the bitstreams were not run on the shell K placements; their last
+    results are those of shell J (runs/2026-12-22-variants.md).
