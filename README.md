@@ -50,11 +50,10 @@ runs/2026-12-22-variants.md were made from the RTL of commit 3fd069d on
 locked shell J. The SRAM output enables then moved into the data pins' I/O
 cells (commit 6e19bc3), the shell was placed again as run K, and seven of
 eight variant seeds were routed on it (runs/2026-12-22-variants-shell-k.md,
-merged in d8a8c7a); shell K is the locked shell from then on. The CI suite
-passed on that branch in a clean clone in 17 minutes 21 seconds while the
-eight place-and-route runs held eight of the fifteen cores. `make ci` passed in a clean clone of 0b70c5b in
-9 minutes 32 seconds on this machine (10 minutes 14 seconds on f464bae while
-eight place-and-route runs used most of its cores). `make ci` runs every check of the first table that names it;
+merged in d8a8c7a); shell K is the locked shell from then on. `make ci`
+passed in a clean clone of ee0a49e in 14 minutes 39 seconds while one
+place-and-route run held a core (17 minutes 21 seconds on the branch while
+eight did; 9 minutes 32 seconds on 0b70c5b on an idle machine). `make ci` runs every check of the first table that names it;
 the known issues follow the table.
 
 ### Met
@@ -79,7 +78,7 @@ the known issues follow the table.
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 9 minutes 32 seconds in a clean clone of 0b70c5b |
+| `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
