@@ -48,9 +48,10 @@ and Python 3.11. `build/` holds every output.
 Figures below come from the runs named with them. The full-size runs of
 runs/2026-12-22-variants.md were made from the RTL of commit 3fd069d on
 locked shell J. The SRAM output enables then moved into the data pins' I/O
-cells (commit 6e19bc3), the shell was placed again as run K, and seven of
-eight variant seeds were routed on it (runs/2026-12-22-variants-shell-k.md,
-merged in d8a8c7a); shell K is the locked shell from then on. `make ci`
+cells (commit 6e19bc3), the shell was placed again as run K, and all eight
+variant seeds were routed on it from the RTL of d8a8c7a
+(runs/2026-12-22-variants-shell-k.md); shell K is the locked shell from then
+on. `make ci`
 passed in a clean clone of ee0a49e in 14 minutes 39 seconds while one
 place-and-route run held a core (17 minutes 21 seconds on the branch while
 eight did; 9 minutes 32 seconds on 0b70c5b on an idle machine). `make ci` runs every check of the first table that names it;
@@ -69,7 +70,7 @@ the known issues follow the table.
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md, all eight seeds; shell K: runs/2026-12-22-variants-shell-k.md, seven of eight seeds (known issue 14), core_clk 62.15 to 80.12 MHz |
+| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md; shell K: runs/2026-12-22-variants-shell-k.md, all eight seeds, shell comparison PASS on each, core_clk 62.15 to 82.39 MHz |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
@@ -88,8 +89,8 @@ Each item is open, with its reason. Figures name the run that made them.
 
 1. **core_clk timing.** Both variants route on four seeds, but `core_clk`
    reaches only 59.03 to 77.41 MHz against 93.75 MHz on shell J
-   (runs/2026-12-22-variants.md) and 62.15 to 80.12 MHz on shell K
-   (runs/2026-12-22-variants-shell-k.md, seven seeds). The worst path of
+   (runs/2026-12-22-variants.md) and 62.15 to 82.39 MHz on shell K
+   (runs/2026-12-22-variants-shell-k.md, eight seeds). The worst path of
    every seed runs inside the access check of port 5, 6 or 7,
    with 12.4 to 14.9 ns of routing in 14.4 to 16.9 ns, because no core
    floorplan keeps a unit together. The core floorplan and pipelining are
@@ -125,7 +126,7 @@ Each item is open, with its reason. Figures name the run that made them.
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
-   general routing, which each variant routes again. `make flow-rx-window` reads each variant's routed entry: on seed 1 ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-variants.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
+   general routing, which each variant routes again. `make flow-rx-window` reads each variant's routed entry: on seed 1 of shell K ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-variants-shell-k.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
    or disabled are discarded without a count (specification 4.4.1); the
    reference model takes the port enables at the start of traffic, so enable
@@ -160,8 +161,3 @@ Each item is open, with its reason. Figures name the run that made them.
 13. **Clock-crossing check.** `scripts/cdc_check.py` accepts the output of a
     reset synchronizer used as data in its destination domain, which is how
     the SRAM status once reached the register file unsynchronized.
-14. **Shell K routes incomplete.** Tag seed 3 on shell K was still in
-    router1 when the session's runs were recorded, so it has no figures,
-    and seed 3 has no shell comparison on shell K. `make flow-rx-window` and
-    the bitstreams were not run on the shell K placements; their last
-    results are those of shell J (runs/2026-12-22-variants.md).
