@@ -20,7 +20,7 @@ DISCARDS_FILE = "discards.txt"
 OP_FILES = (("load", LOAD_FILE), ("ops", OPS_FILE), ("readback", READBACK_FILE))
 
 RX_STATUS = ("core", "lost", "mac_drop")
-RX_MARKERS = ("rx_reset", "core_reset", "lost_clock")
+RX_MARKERS = ("rx_reset", "core_reset", "lost_clock", "host_reset")
 TX_MARKERS = ("tx_reset", "core_reset", "port_down", "port_up")
 
 
@@ -60,6 +60,7 @@ def write_case(scenario, directory, expected_text=None):
                 ("traffic_ns", int(scenario.traffic_end_ns()))]
     settings += [("ppm%d" % port, scenario.ppm[port]) for port in range(fmt.PORTS)]
     settings += [("frames%d" % port, len(scenario.ports[port])) for port in range(fmt.PORTS)]
+    settings += sorted(scenario.bench.items())
     put(CONFIG_FILE, [generator_line(scenario)] + ["%s %s" % pair for pair in settings])
 
     note = generator_line(scenario)

@@ -18,6 +18,8 @@ from .stimulus import INJECT_RX_ER, INJECT_STALL, WRITE_NS, READ_NS, DRAIN_NS, \
 LOOKUP_SPAN_NS = 30000
 EFFECT_SLACK_NS = 2000
 DECISION_SPAN_NS = 45000
+HOST_RELOCK_NS = 2600
+SFD_SLACK_NS = 100
 
 
 class Report:
@@ -132,6 +134,8 @@ class Judge:
                 now = start = max(now, float(op.a))
             elif op.name == "wait":
                 now += op.a
+            elif op.name == "host_reset":
+                now += op.a + HOST_RELOCK_NS + READ_NS
             elif op.name == "wr":
                 now += WRITE_NS
             elif op.name == "poll" and op.a == reg.COMMIT_STATUS \
@@ -249,22 +253,34 @@ class Judge:
         last_frame = None
         for entry in records if self.results is not None else []:
             if isinstance(entry, Marker):
-                if entry.kind == "rx_reset" and last_frame is not None:
+                if entry.kind in ("rx_reset", "host_reset") and last_frame is not None:
                     may_be_cut.add(last_frame)
                 last_frame = None
             else:
                 last_frame = entry.index
+
+        # A frame whose SFD came just before a reset's marker is admitted or
+        # refused only when the MAC sees the SFD, a few receive cycles later
+        before_reset = set()
+        for entry, following in zip(records, records[1:]) if self.results is not None else []:
+            if isinstance(entry, RxRecord) and isinstance(following, Marker) \
+                    and following.kind != "lost_clock" and entry.time_ns is not None \
+                    and following.time_ns is not None \
+                    and following.time_ns - entry.time_ns <= SFD_SLACK_NS:
+                before_reset.add(entry.index)
 
         expected_index = 0
         in_reset = False
         mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0}
         for entry in records:
             if isinstance(entry, Marker):
-                if entry.kind in ("rx_reset", "lost_clock"):
+                if entry.kind in ("rx_reset", "lost_clock", "host_reset"):
                     self.engine.receive_reset(port)
                     mac.update(frames=0, bytes=0, errors=0, drops=0)
                     if entry.kind == "lost_clock":
                         mac["lost"] += 1
+                    elif entry.kind == "host_reset":
+                        mac["lost"] = 0
                 else:
                     self.engine.core_reset(port)
                 in_reset = True
@@ -284,7 +300,8 @@ class Judge:
                              "port %d frame %d: taken by the core on a disabled port"
                              % (port, entry.index))
             if entry.status != "core":
-                report.check(in_reset or (disabled and entry.status == "lost"),
+                report.check(in_reset or entry.index in before_reset
+                             or (disabled and entry.status == "lost"),
                              "port %d frame %d: %s outside any reset"
                              % (port, entry.index, entry.status))
                 if entry.status == "mac_drop":
@@ -559,11 +576,17 @@ class Judge:
 
     @staticmethod
     def _tx_counts(entries):
+        # A frame cut by a transmit reset can be recorded after the reset's
+        # marker, but it began before it and is not counted.
         frames = length = underruns = 0
+        reset_ns = None
         for entry in entries:
             if isinstance(entry, Marker):
                 if entry.kind == "tx_reset":
                     frames = length = underruns = 0
+                    reset_ns = entry.time_ns
+                continue
+            if reset_ns is not None and entry.time_ns is not None and entry.time_ns < reset_ns:
                 continue
             frames += 1
             length += len(entry.data)

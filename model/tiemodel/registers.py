@@ -42,6 +42,8 @@ MAC_SEL = 0x0050
 MAC_CMD = 0x0051
 MAC_STATUS = 0x0052
 MAC_DATA = 0x0053
+MDIO_CMD = 0x0060
+MDIO_STATUS = 0x0061
 
 ID_VALUE = 0x54494531
 
@@ -49,6 +51,9 @@ SOFT_RESET_TX = 1 << 8
 SOFT_RESET_CORE = 1 << 9
 SOFT_RESET_SRAM = 1 << 10
 STATUS_LOOKUPS_READY = 1 << 13
+PHY_RESET_VALUE = 0xFF
+MDIO_WRITE = 1
+MDIO_READ = 2
 
 TBL_OP_BUCKET = 1
 TBL_OP_OVERFLOW = 2
@@ -121,7 +126,10 @@ class Op(NamedTuple):
         return text
 
 
-OP_NAMES = {"wr", "rd", "poll", "log", "at", "wait", "go"}
+# host_reset drops the PLL_SYS lock for a nanoseconds, which resets every
+# domain, and the testbench then reads ID from the first host cycle after the
+# host domain's release.
+OP_NAMES = {"wr", "rd", "poll", "log", "at", "wait", "go", "host_reset"}
 
 
 def parse_op(line):
@@ -157,6 +165,9 @@ class OpList:
     def log(self, address, label, note=""):
         self.add("log", address, label, 0, note)
 
+    def host_reset(self, duration_ns, note=""):
+        self.add("host_reset", duration_ns, 0, 0, note)
+
     # ---- composite accesses -------------------------------------------------
     def core_write(self, address, data, note=""):
         self.write(CORE_ADDR, address, note)
@@ -171,6 +182,10 @@ class OpList:
         self.poll(CORE_STATUS, 1, 0)
         self.log(CORE_RDATA_LO, label)
         self.log(CORE_RDATA_HI, label | 1)
+
+    def mdio(self, request, phy, register, data=0, note=""):
+        self.write(MDIO_CMD, ((request & 3) << 30) | ((phy & 0x1F) << 25)
+                   | ((register & 0x1F) << 20) | (data & 0xFFFF), note)
 
     def mac_read(self, port, index, note=""):
         self.write(MAC_SEL, (port & 7) | ((index & 0xF) << 4), note)
@@ -227,6 +242,8 @@ class RegisterModel:
                 self.start_traffic(index)
             elif op.name == "wr":
                 self.write(index, op.a, op.b)
+            elif op.name == "host_reset":
+                self.host_reset(index)
         if self.go_index is None:
             self.start_traffic(len(ops))
         return self
@@ -257,6 +274,19 @@ class RegisterModel:
                 | self.registers.get(LOCAL_MAC_LO, 0)
             self.config.peer_mac = ((self.registers.get(PEER_MAC_HI, 0) & 0xFFFF) << 32) \
                 | self.registers.get(PEER_MAC_LO, 0)
+
+    def host_reset(self, index):
+        """Every shell register back at its reset value; the SRAM keeps the tables."""
+        self.registers = {}
+        self.aborted = [False] * fmt.SHELL_TENANTS
+        self.unsynced = [False] * fmt.SHELL_TENANTS
+        self.sram_reset = False
+        self.last_write_lost = False
+        self.last_commit_refused = False
+        if any(self.table.active):
+            self.table.active = [0] * len(self.table.active)
+            if self.go_index is not None:
+                self.versions.append(TableVersion(index, self.table.copy(), -1))
 
     def _table_command(self, data):
         op = data & 3

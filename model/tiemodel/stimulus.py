@@ -17,8 +17,10 @@ INJECT_FCS = 1
 INJECT_RX_ER = 2
 INJECT_PAUSE = 3
 INJECT_STALL = 4
+INJECT_RELEASE = 5
 INJECTION_NAMES = {INJECT_NONE: "none", INJECT_FCS: "fcs", INJECT_RX_ER: "rx_er",
-                   INJECT_PAUSE: "pause", INJECT_STALL: "stall"}
+                   INJECT_PAUSE: "pause", INJECT_STALL: "stall",
+                   INJECT_RELEASE: "release"}
 
 # A pause of the receive clock up to PAUSE_SAFE byte times is never seen by
 # the supervisor (32 host cycles, 80 byte times), and one of PAUSE_LOST or
@@ -272,6 +274,7 @@ class Scenario:
         self.frame_tenants = {}
         self.protected = []
         self.always_read = set()
+        self.bench = {}
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -1003,6 +1006,190 @@ def attack(scenario):
             scenario.send(source, destination, 64, gap, note="committed")
 
 
+# ---- resets of one domain, MDIO and receive delay ---------------------------
+# The bench's first_cycle bits follow SOFT_RESET, with the host domain in bit 11.
+FIRST_HOST = 1 << 11
+RESET_HOLD_NS = 2000
+RELEASE_LEAD_NS = 2600
+
+
+def mdio_register_value(phy, register):
+    """Contents of a register of the testbench's PHYs before any write."""
+    return 0x8000 | (phy << 9) | (register << 4) | 0x5
+
+
+def port_config_value(config, port, rx_delay=0):
+    return (1 if config.uplink[port] else 0) | (2 if config.enable[port] else 0) \
+        | ((rx_delay & 0x7F) << 2) | ((config.quantum[port] & 0xFFFF) << 16)
+
+
+def add_release_frame(scenario, source, destination, length, start_ns, note):
+    """A frame planned to start at start_ns, held by its PHY until the port's
+    receive reset ends and then started at the first RXC edge after."""
+    gap = max(MIN_GAP, int((start_ns - scenario.port_time(source.port)) / BYTE_NS))
+    data = scenario.world.frame(source, destination, length,
+                                sequence=scenario.next_sequence())
+    frame = scenario.add(source.port, data, gap, INJECT_RELEASE, note=note)
+    scenario.frame_tenants[source.port, frame.index] = source.tenant
+    return frame
+
+
+def ring_flows(scenario, ports):
+    """One tenant on each pair of neighbours in the list, which sends both ways,
+    so every egress port has two senders and no flood reaches further."""
+    flows = {port: [] for port in ports}
+    for position, port in enumerate(ports):
+        peer = ports[(position + 1) % len(ports)]
+        near = scenario.world.station(position + 1, port, 1)
+        far = scenario.world.station(position + 1, peer, 1)
+        flows[port].append((near, far))
+        flows[peer].append((far, near))
+    return flows
+
+
+def ring_traffic(scenario, flows, end_ns, gap, lengths, releases=None):
+    """Frames of every port's flows in turn until end_ns, with a release
+    frame at each planned time of the port."""
+    insert = fmt.insert_bytes(scenario.variant)
+    for port, port_flows in sorted(flows.items()):
+        targets = sorted((releases or {}).get(port, []))
+        number = 0
+        while scenario.port_time(port) < end_ns or targets:
+            source, destination = port_flows[number % len(port_flows)]
+            length = scenario.length(*lengths) + (insert if scenario.config.uplink[port] else 0)
+            free = scenario.port_time(port)
+            if targets and free + (gap + 8 + length + MIN_GAP) * BYTE_NS > targets[0]:
+                add_release_frame(scenario, source, destination, length, targets.pop(0),
+                                  "first frame after the receive reset")
+            else:
+                scenario.send(source, destination, length, gap)
+            number += 1
+
+
+def restore_shell_registers(ops, config):
+    """PORT_CONFIG and the edit addresses again after a host reset.
+
+    The uplink ports and the edit addresses go first, so the core has them
+    before the supervisor releases the ports 20 us after the host domain.
+    """
+    writes = reg.OpList()
+    configure_ports(writes, config)
+    uplinks = {reg.PORT_CONFIG + port for port in range(fmt.PORTS) if config.uplink[port]}
+    addresses = {reg.LOCAL_MAC_HI, reg.LOCAL_MAC_LO, reg.PEER_MAC_HI, reg.PEER_MAC_LO}
+    rank = lambda op: 0 if op.a in uplinks else 1 if op.a in addresses else 2
+    ops.ops += sorted(writes.ops, key=rank)
+
+
+def domain_resets(scenario):
+    scenario.description = ("every receive port, transmit, core, SRAM and host reset alone in "
+                            "mid-traffic, each with a transfer in its first cycle after")
+    ports = list(range(fmt.PORTS))
+    flows = ring_flows(scenario, ports)
+    shape_stations(scenario, rate_of(0.4), 3000)
+    scenario.load_tables()
+
+    spacing = 20000
+    resets = [(30000 + spacing * port, 1 << port, "receive port %d" % port) for port in ports]
+    later = resets[-1][0] + spacing
+    resets += [(later, reg.SOFT_RESET_TX, "transmit"),
+               (later + spacing, reg.SOFT_RESET_CORE, "core"),
+               (later + 2 * spacing, reg.SOFT_RESET_SRAM, "SRAM")]
+    host_time = later + 3 * spacing + 5000
+    releases = {port: [resets[port][0] + RELEASE_LEAD_NS, host_time + 10000] for port in ports}
+    ring_traffic(scenario, flows, host_time + 60000, 300, (64, 300), releases)
+
+    ops = scenario.host_ops
+    for time_ns, bits, name in resets:
+        scenario.at(time_ns, "reset the %s domain alone" % name)
+        ops.write(reg.SOFT_RESET, bits)
+        ops.add("wait", RESET_HOLD_NS)
+        ops.write(reg.SOFT_RESET, 0)
+        if bits == reg.SOFT_RESET_SRAM:
+            ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
+
+    # The host domain has no reset of its own in operation: a PLL_SYS lock
+    # loss asserts it, and with it every other domain.
+    scenario.at(host_time, "reset the host domain")
+    ops.host_reset(RESET_HOLD_NS, "PLL_SYS lock lost, ID read in the first host cycle after")
+    ops.read(reg.PHY_RESET, 0xFF, reg.PHY_RESET_VALUE, "PHY resets asserted again")
+    restore_shell_registers(ops, scenario.config)
+    ops.write(reg.PHY_RESET, 0, "release PHY resets")
+    ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
+    scenario.bench["first_cycle"] = 0xFF | reg.SOFT_RESET_TX | reg.SOFT_RESET_CORE \
+        | reg.SOFT_RESET_SRAM | FIRST_HOST
+
+
+def mdio(scenario):
+    scenario.description = "MDIO reads and writes to the PHYs during traffic"
+    flows = ring_flows(scenario, [0, 1, 7])
+    shape_stations(scenario, rate_of(0.2), 3000)
+    scenario.load_tables()
+    ring_traffic(scenario, flows, 380000, 2000, (64, 600))
+
+    ops = scenario.host_ops
+    frames = 0
+
+    def command(request, phy, register, data=0, note=""):
+        nonlocal frames
+        ops.mdio(request, phy, register, data, note)
+        frames += 1
+
+    def expect(value, note=""):
+        ops.poll(reg.MDIO_STATUS, 1, 0)
+        ops.read(reg.MDIO_STATUS, 0xFFFF0000, value << 16, note)
+
+    scenario.at(20000, "management accesses")
+    command(reg.MDIO_READ, 2, 2, note="read PHY 2 register 2")
+    ops.read(reg.MDIO_STATUS, 1, 1, "busy while the frame runs")
+    expect(mdio_register_value(2, 2))
+    command(reg.MDIO_WRITE, 5, 4, 0x1DE1, "write PHY 5 register 4")
+    expect(mdio_register_value(2, 2), "a write leaves the data of the last read")
+    command(reg.MDIO_READ, 5, 4)
+    expect(0x1DE1, "written value read back")
+    command(reg.MDIO_READ, 4, 4)
+    expect(mdio_register_value(4, 4), "the write reached PHY 5 only")
+    command(reg.MDIO_READ, 31, 1, note="no PHY at address 31")
+    expect(0xFFFF, "the pull-up reads as ones")
+
+    for request in (0, 3):
+        ops.mdio(request, 3, 3, 0x1234, "request %d is ignored" % request)
+        ops.read(reg.MDIO_STATUS, 0xFFFF0001, 0xFFFF << 16, "not busy, data kept")
+
+    command(reg.MDIO_READ, 7, 0, note="read PHY 7 register 0")
+    ops.mdio(reg.MDIO_WRITE, 7, 0, 0x0BAD, "written while busy, ignored")
+    expect(mdio_register_value(7, 0))
+    command(reg.MDIO_READ, 7, 0)
+    expect(mdio_register_value(7, 0), "the write while busy took no effect")
+
+    for value in (0xA5A5, 0x5A5A):
+        command(reg.MDIO_WRITE, 0, 31, value, "PHY 0 register 31")
+        ops.poll(reg.MDIO_STATUS, 1, 0)
+        command(reg.MDIO_READ, 0, 31)
+        expect(value)
+    scenario.bench["mdio_frames"] = frames
+
+
+def rx_delay(scenario):
+    scenario.description = ("receive delays moved up and down during traffic, the whole "
+                            "range on an idle port")
+    flows = ring_flows(scenario, [0, 1, 2, 7])
+    shape_stations(scenario, rate_of(0.45), 4000)
+    scenario.load_tables()
+    ring_traffic(scenario, flows, 240000, 200, (64, 600))
+
+    # Ports with traffic stay at 40 steps or less (1 ns), inside the 2 ns
+    # that the PHY model leaves before each RXC edge. Port 5 has no traffic
+    # and takes the whole range.
+    moves = [(20000, 2, 40), (40000, 2, 12), (60000, 0, 30), (60000, 7, 25),
+             (90000, 0, 0), (110000, 7, 25), (130000, 5, 127), (150000, 5, 0),
+             (170000, 1, 1), (190000, 2, 0)]
+    for time_ns, port, steps in moves:
+        scenario.at(time_ns, "port %d receive delay %d" % (port, steps))
+        scenario.host_ops.write(reg.PORT_CONFIG + port,
+                                port_config_value(scenario.config, port, steps))
+    scenario.bench["delay_traffic"] = (1 << 0) | (1 << 2) | (1 << 7)
+
+
 SCENARIOS = {
     "smoke": smoke,
     "smallest": smallest,
@@ -1021,6 +1208,9 @@ SCENARIOS = {
     "r19_two_congested": r19_two_congested,
     "disabled_port": disabled_port,
     "attack": attack,
+    "domain_resets": domain_resets,
+    "mdio": mdio,
+    "rx_delay": rx_delay,
 }
 
 
