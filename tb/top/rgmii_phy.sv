@@ -8,6 +8,7 @@ module rgmii_phy #(
   parameter int PORT = 0
 ) (
   input  logic       start,
+  input  logic       rx_reset,
 
   output logic       rxc,
   output logic       rx_ctl,
@@ -26,6 +27,8 @@ module rgmii_phy #(
   localparam int  MIN_GAP      = 12;
   localparam int  INJECT_RX_ER = 2;
   localparam int  INJECT_PAUSE = 3;
+  localparam int  INJECT_RELEASE = 5;
+  localparam real RELEASE_WAIT_NS = 100000.0;
 
   // ---- settings ------------------------------------------------------------
   // The receive clock runs at ppm from the case file plus a slow sinusoidal
@@ -44,6 +47,8 @@ module rgmii_phy #(
   int          frame_length[];
   int          frame_first[];
   logic [7:0]  frame_bytes[];
+  logic        release_missed[];
+  int          receiving = -1;
 
   task automatic load_frames();
     int    fd, code, index, gap, injection, offset, duration, length, total, value;
@@ -74,6 +79,7 @@ module rgmii_phy #(
     frame_duration  = new[frame_count];
     frame_length    = new[frame_count];
     frame_first     = new[frame_count];
+    release_missed  = new[frame_count];
     frame_bytes     = new[total];
 
     fd = $fopen(name, "r");
@@ -135,14 +141,30 @@ module rgmii_phy #(
   endtask
 
   // ---- receive frames ------------------------------------------------------
+  // A release frame waits with idle bytes until the MAC's receive reset has
+  // been asserted and released, and then starts at once, so its first
+  // preamble byte is sampled at the first RXC edge after the release. A
+  // frame that waits longer than RELEASE_WAIT_NS is sent anyway and marked.
+  task automatic wait_release(input int frame);
+    realtime started;
+    started = $realtime;
+    while (!rx_reset && $realtime - started < RELEASE_WAIT_NS * 1.0ns)
+      send_byte(8'h00, 1'b0, 1'b0);
+    while (rx_reset && $realtime - started < RELEASE_WAIT_NS * 1.0ns)
+      send_byte(8'h00, 1'b0, 1'b0);
+    release_missed[frame] = rx_reset || $realtime - started >= RELEASE_WAIT_NS * 1.0ns;
+  endtask
+
   task automatic send_frame(input int frame);
     logic [7:0] data;
     logic       er;
 
     for (int i = 0; i < frame_gap[frame]; i++) send_byte(8'h00, 1'b0, 1'b0);
+    if (frame_injection[frame] == INJECT_RELEASE) wait_release(frame);
     for (int i = 0; i < 7; i++) send_byte(8'h55, 1'b1, 1'b0);
     sent_frames = frame + 1;
     send_byte(8'hD5, 1'b1, 1'b0);
+    receiving = frame;
 
     for (int i = 0; i < frame_length[frame]; i++) begin
       data = frame_bytes[frame_first[frame] + i];
@@ -151,6 +173,7 @@ module rgmii_phy #(
       if (frame_injection[frame] == INJECT_PAUSE && i == frame_offset[frame])
         stop_clock(frame_duration[frame]);
     end
+    receiving = -1;
   endtask
 
   initial begin
@@ -183,6 +206,12 @@ module rgmii_phy #(
   int          idle_bytes;
   realtime     tx_start;
 
+  // the last frame recorded, for the testbench's own checks
+  int          tx_count;
+  logic [7:0]  tx_last[$];
+  logic        tx_last_good;
+  realtime     tx_last_start;
+
   task automatic write_marker(input string kind);
     if (tx_fd != 0) $fdisplay(tx_fd, "M %0.1f %s", $realtime / 1.0ns, kind);
   endtask
@@ -214,6 +243,11 @@ module rgmii_phy #(
     end
 
     length = tx_data.size() - 8;
+    tx_last.delete();
+    for (int i = 8; i < tx_data.size(); i++) tx_last.push_back(tx_data[i]);
+    tx_last_good  = !tx_bad;
+    tx_last_start = tx_start;
+    tx_count++;
     line = $sformatf("%s %0.1f %0d", tx_bad ? "E" : "F", tx_start / 1.0ns, length);
     for (int i = 8; i < tx_data.size(); i++) line = {line, $sformatf(" %02x", tx_data[i])};
     if (tx_fd != 0) $fdisplay(tx_fd, "%s", line);
@@ -222,6 +256,7 @@ module rgmii_phy #(
   initial begin
     tx_fd      = 0;
     tx_errors  = 0;
+    tx_count   = 0;
     tx_active  = 1'b0;
     tx_bad     = 1'b0;
     idle_bytes = MIN_GAP;

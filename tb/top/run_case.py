@@ -21,7 +21,8 @@ from tiemodel import formats as fmt
 
 BUILD = os.path.join(ROOT, "build", "topbench")
 VARIANTS = {"tag": 0, "tunnel": 1}
-OP_CODES = {"wr": 0, "rd": 1, "poll": 2, "log": 3, "at": 4, "wait": 5, "go": 6}
+OP_CODES = {"wr": 0, "rd": 1, "poll": 2, "log": 3, "at": 4, "wait": 5, "go": 6,
+            "host_reset": 7}
 OP_FILES = (("load", "table_load.txt"), ("ops", "host_ops.txt"),
             ("readback", "readback.txt"))
 
@@ -29,6 +30,10 @@ OP_FILES = (("load", "table_load.txt"), ("ops", "host_ops.txt"),
 WRITE_US = 1.5
 READ_US = 2.0
 START_US = 150.0
+RELOCK_US = 3.0
+
+# Case settings handed to the bench as plusargs of the same name
+BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic")
 
 # Cases of the CI set and the variants each runs in, longest first so that
 # the pool finishes together
@@ -80,6 +85,7 @@ def bench_sources():
             os.path.join(ROOT, "tb", "models", "sram_model.sv"),
             os.path.join(ROOT, "tb", "models", "qspi_host.sv"),
             os.path.join(ROOT, "tb", "top", "rgmii_phy.sv"),
+            os.path.join(ROOT, "tb", "top", "mdio_phy.sv"),
             os.path.join(ROOT, "tb", "top", "tb_top.sv")]
 
 
@@ -88,16 +94,21 @@ def memory_files():
 
 
 # ---- build ------------------------------------------------------------------
-def binary_path(variant, coverage):
-    name = "obj_%s%s" % (variant, "_cov" if coverage else "")
+def binary_path(variant, coverage, tag=""):
+    name = "obj_%s%s%s" % (variant, "_cov" if coverage else "", "_" + tag if tag else "")
     return os.path.join(BUILD, name), os.path.join(BUILD, name, "Vtb_top")
 
 
-def build(variant, coverage=False, jobs=2, log=print, replacements=()):
-    directory, binary = binary_path(variant, coverage)
+def build(variant, coverage=False, jobs=2, log=print, replacements=None, tag=""):
+    """Builds the simulator; replacements maps a source to the copy built instead."""
+    directory, binary = binary_path(variant, coverage, tag)
     sources = design_sources() + bench_sources()
     if replacements:
-        sources = [path for path in sources if os.path.isfile(path)] + list(replacements)
+        unknown = [path for path in replacements if path not in sources]
+        if unknown:
+            log("build %s: no source %s to replace" % (variant, ", ".join(unknown)))
+            return False
+        sources = [replacements.get(path, path) for path in sources]
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing:
         log("build %s: missing %s" % (variant, ", ".join(os.path.relpath(p, ROOT)
@@ -218,6 +229,8 @@ def write_tb_ops(case, out):
                 estimate += 25 * READ_US
             elif op == "wait":
                 estimate += a / 1000.0
+            elif op == "host_reset":
+                estimate += a / 1000.0 + RELOCK_US + READ_US
             elif op == "at":
                 estimate = max(estimate, a / 1000.0 + START_US)
     with open(os.path.join(out, "tb_ops.txt"), "w") as handle:
@@ -309,7 +322,7 @@ class Result:
         self.sim_us = 0.0
 
 
-def run_one(name, variant, case, out, coverage, wall_limit, extra):
+def run_one(name, variant, case, out, coverage, wall_limit, extra, tag=""):
     result = Result(name)
     started = time.time()
     os.makedirs(out, exist_ok=True)
@@ -333,11 +346,12 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
     if not backdoor:
         limit_us += 15.0 * len(parse_ops(os.path.join(case, "table_load.txt")))
 
-    _, binary = binary_path(variant, coverage)
+    _, binary = binary_path(variant, coverage, tag)
     command = [binary, "+case=%s" % case, "+out=%s" % out, "+limit_us=%.0f" % limit_us]
     command.append("+image=%s" % os.path.join(out, "tb_image.hex") if backdoor
                    else "+qspi_load=1")
     command += ["+ppm%d=%s" % (port, settings.get("ppm%d" % port, "0")) for port in range(8)]
+    command += ["+%s=%s" % (name, settings[name]) for name in BENCH_SETTINGS if name in settings]
     if coverage:
         command.append("+verilator+coverage+file+%s" % os.path.join(out, "coverage.dat"))
     command += extra
@@ -376,10 +390,10 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
         elif status["failures"] != 0:
             result.lines.append("testbench: known miss only, see README known issues")
             record_known_misses(status["fail"])
-        result.lines.append("testbench: %d checks, %d failures, %.0f us simulated, "
-                            "first-cycle transfers after reset %s"
-                            % (status["checks"], status["failures"], status["end"] / 1000.0,
-                               status["first"]))
+        result.lines.append("testbench: %d checks, %d failures, %.0f us simulated"
+                            % (status["checks"], status["failures"], status["end"] / 1000.0))
+        result.lines.append("testbench: first cycle after reset: %s" % status["first"])
+        result.lines += ["testbench: " + line for line in status["info"]]
 
     check = subprocess.run([sys.executable, "-m", "tiemodel.check", case, "--results", out],
                            cwd=ROOT, env=model_env(), capture_output=True, text=True)
@@ -484,7 +498,10 @@ def check_scenario(case, out):
 # A testbench failure listed here is reported and recorded but does not fail
 # the case, while its cause is open in the README's known issues. The
 # checker's comparison with the reference model must still pass.
-KNOWN_MISSES = []
+KNOWN_MISSES = [
+    (r"MDIO: MDC high time 220\.0 ns, specified 240 ns$",
+     "the last MDC high of a frame is one host cycle short, README known issue 15"),
+]
 
 
 def known_miss(line):
@@ -503,7 +520,7 @@ def read_status(path):
     if not os.path.isfile(path):
         return None
     status = {"fail": [], "failures": None, "timeout": None, "checks": 0, "end": 0.0,
-              "first": "-"}
+              "first": "-", "info": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split(None, 1)
@@ -522,6 +539,8 @@ def read_status(path):
                 status["end"] = float(rest)
             elif key == "FIRST":
                 status["first"] = rest
+            elif key == "INFO":
+                status["info"].append(rest)
     if status["failures"] is None or status["timeout"] is None:
         return None
     return status
@@ -619,7 +638,20 @@ def main(argv=None):
     parser.add_argument("--wall-limit", type=int, default=1500,
                         help="seconds before one simulation is stopped")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
+                        help="build with COPY in place of SOURCE, for planted faults")
+    parser.add_argument("--tag", default="",
+                        help="name of the simulator build, needed with --replace")
     options = parser.parse_args(argv)
+
+    replacements = {}
+    for item in options.replace:
+        source, _, copy = item.partition("=")
+        replacements[os.path.abspath(source)] = os.path.abspath(copy)
+    if replacements and not options.tag:
+        print("--replace needs --tag, so the normal simulator is not overwritten")
+        print("0 passed, 1 failed")
+        return 1
 
     variants = [v for v in options.variants.split(",") if v]
     cases = expand(options.cases, variants)
@@ -631,7 +663,8 @@ def main(argv=None):
     built = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         futures = {variant: pool.submit(build, variant, options.coverage,
-                                        max(1, options.jobs // 2))
+                                        max(1, options.jobs // 2), print, replacements,
+                                        options.tag)
                    for variant in sorted({v for _, v in cases})}
         for variant, future in futures.items():
             built[variant] = future.result()
@@ -666,7 +699,7 @@ def main(argv=None):
                                                             or generated.stdout.strip()))
                 return result
         return run_one(name, variant, case, out, options.coverage, options.wall_limit,
-                       options.plusarg)
+                       options.plusarg, options.tag)
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:

@@ -10,6 +10,7 @@
 `define SHAPER(n)        u_dut.u_core.g_port[n].u_shaper
 `define XBAR             u_dut.u_core.u_xbar
 `define EGRESS(m)        u_dut.u_core.u_xbar.g_egress[m].u_egress
+`define PLL_SYS          u_dut.u_shell.u_clock_reset.u_pll_sys
 
 module tb_top #(
   parameter int VARIANT = 0
@@ -24,12 +25,18 @@ module tb_top #(
   localparam int OP_AT   = 4;
   localparam int OP_WAIT = 5;
   localparam int OP_GO   = 6;
+  localparam int OP_HOST_RESET = 7;
 
-  localparam int INJECT_STALL = 4;
+  localparam int INJECT_STALL   = 4;
+  localparam int INJECT_RELEASE = 5;
 
   localparam int MARK_RX_RESET   = -1;
   localparam int MARK_CORE_RESET = -2;
   localparam int MARK_LOST_CLOCK = -3;
+  localparam int MARK_HOST_RESET = -4;
+
+  localparam logic [31:0] ID_VALUE = 32'h5449_4531;
+  localparam real         HOST_NS  = 20.0;
 
   // ---- settings ------------------------------------------------------------
   string case_dir, out_dir;
@@ -37,6 +44,9 @@ module tb_top #(
   real   limit_us;
   int    poll_limit;
   int    load_mode;
+  int    first_required;
+  int    mdio_frames_expected;
+  int    delay_traffic_required;
 
   initial begin
     case_dir   = ".";
@@ -51,7 +61,83 @@ module tb_top #(
     void'($value$plusargs("limit_us=%f", limit_us));
     void'($value$plusargs("poll_limit=%d", poll_limit));
     void'($value$plusargs("qspi_load=%d", load_mode));
+    first_required         = 0;
+    mdio_frames_expected   = -1;
+    delay_traffic_required = 0;
+    void'($value$plusargs("first_cycle=%d", first_required));
+    void'($value$plusargs("mdio_frames=%d", mdio_frames_expected));
+    void'($value$plusargs("delay_traffic=%d", delay_traffic_required));
   end
+
+  // ---- first transfers and receive delays -------------------------------------
+  // Filled in by the monitors below and checked at the end of the run.
+  localparam int ANSWER_CYCLES = 128;
+
+  int         host_first_total, host_first_good;
+  int         tx_resets, tx_resets_first, tx_first_ports, tx_first_sent;
+  int         core_resets, core_resets_first, core_first_ports;
+  int         sram_resets, sram_resets_first, sram_first_ports, sram_answered;
+  logic       tx_active, tx_alone, tx_had_first, core_counted;
+  logic       sram_active, sram_alone, sram_had_first;
+  logic [7:0] tx_wait, sram_wait, tx_mid, tx_capture, tx_taking, tx_compare;
+  logic [7:0] lk_ready_last, tx_ready_last;
+  logic [7:0] tx_expected [8][$];
+  realtime    tx_release_time;
+  int         answer_due [8];
+  int         release_frames [8][$];
+  logic       release_late [8][$];
+  int         core_first_frames [8][$];
+
+  int         delay_now [8];
+  int         delay_before [8];
+  int         delay_expected [8];
+  int         delay_serial [8];
+  int         delay_moves [8];
+  int         delay_planned [8];
+  int         delay_inside [8];
+  int         delay_frames [8][$];
+
+  initial begin
+    host_first_total  = 0;
+    host_first_good   = 0;
+    tx_resets         = 0;
+    tx_resets_first   = 0;
+    tx_first_ports    = 0;
+    tx_first_sent     = 0;
+    core_resets       = 0;
+    core_resets_first = 0;
+    core_first_ports  = 0;
+    sram_resets       = 0;
+    sram_resets_first = 0;
+    sram_first_ports  = 0;
+    sram_answered     = 0;
+    tx_active         = 1'b0;
+    sram_active       = 1'b0;
+    core_counted      = 1'b1;
+    tx_mid            = '0;
+    tx_capture        = '0;
+    tx_taking         = '0;
+    tx_compare        = '0;
+    lk_ready_last     = '0;
+    tx_ready_last     = '0;
+    tx_release_time   = 0.0;
+    for (int n = 0; n < 8; n++) begin
+      answer_due[n]     = 0;
+      delay_now[n]      = 0;
+      delay_before[n]   = 0;
+      delay_expected[n] = 0;
+      delay_serial[n]   = 0;
+      delay_moves[n]    = 0;
+      delay_planned[n]  = 0;
+      delay_inside[n]   = 0;
+    end
+  end
+
+  function automatic logic same_bytes(input logic [7:0] a [$], input logic [7:0] b [$]);
+    if (a.size() != b.size()) return 1'b0;
+    for (int i = 0; i < a.size(); i++) if (a[i] != b[i]) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // ---- pins ----------------------------------------------------------------
   logic        clk_ref;
@@ -137,11 +223,18 @@ module tb_top #(
 
   for (genvar n = 0; n < 8; n++) begin : g_phy
     rgmii_phy #(.PORT(n)) u_phy (
-      .start(traffic_go),
+      .start(traffic_go), .rx_reset(`MAC(n).rx_reset),
       .rxc(rgmii_rxc[n]), .rx_ctl(rgmii_rx_ctl[n]), .rxd(rgmii_rxd[4*n +: 4]),
       .txc(rgmii_txc[n]), .tx_ctl(rgmii_tx_ctl[n]), .txd(rgmii_txd[4*n +: 4]),
       .sent_frames(sent_frames[n]), .tx_errors(tx_errors[n]));
   end
+
+  // ---- PHY management ------------------------------------------------------
+  int mdio_frames, mdio_errors;
+
+  mdio_phy u_mdio_phy (
+    .mdc(mdc), .mdio(mdio), .master_driving(`SHELL.mdio_oe),
+    .frames(mdio_frames), .errors(mdio_errors));
 
   // ---- failures found by the testbench -------------------------------------
   int    tb_failures;
@@ -176,8 +269,13 @@ module tb_top #(
     data  = 32'd0;
     case (op)
       OP_WR: begin
+        if (a[15:3] == 13'h0002) delay_before[a[2:0]] = delay_now[a[2:0]];
         u_host.reg_write(a[15:0], b);
         data = b;
+        if (a[15:3] == 13'h0002) begin
+          delay_expected[a[2:0]] = int'(b[8:2]);
+          delay_serial[a[2:0]]++;
+        end
       end
       OP_RD: begin
         u_host.reg_read(a[15:0], data);
@@ -206,6 +304,20 @@ module tb_top #(
         go_time    = $realtime;
         start      = go_time;
         traffic_go = 1'b1;
+      end
+      // The lock loss resets every domain. The ID read starts in the first
+      // host cycle after the host domain's release.
+      OP_HOST_RESET: begin
+        `PLL_SYS.force_unlock = 1'b1;
+        #(a * 1.0ns);
+        `PLL_SYS.force_unlock = 1'b0;
+        @(negedge `SHELL.host_rst);
+        u_host.reg_read(16'h0000, data);
+        host_first_total++;
+        tb_checks++;
+        if (data == ID_VALUE) host_first_good++;
+        else tb_fail($sformatf("ID read from the first host cycle after the host reset gave 0x%08x",
+                               data));
       end
       default: tb_fail($sformatf("unknown operation %0d", op));
     endcase
@@ -285,6 +397,7 @@ module tb_top #(
   function automatic string marker_name(input int kind);
     if (kind == MARK_RX_RESET)   return "rx_reset";
     if (kind == MARK_CORE_RESET) return "core_reset";
+    if (kind == MARK_HOST_RESET) return "host_reset";
     return "lost_clock";
   endfunction
 
@@ -387,11 +500,16 @@ module tb_top #(
         record_item[n].push_back(sent_frames[n] - 1);
         record_time[n].push_back($realtime);
         frame_status[n][sent_frames[n] - 1] = ST_LOST;
+        if (g_phy[n].u_phy.frame_injection[sent_frames[n] - 1] == INJECT_RELEASE) begin
+          release_frames[n].push_back(sent_frames[n] - 1);
+          release_late[n].push_back(g_phy[n].u_phy.release_missed[sent_frames[n] - 1]);
+        end
       end
     end
 
-    // receive reset and lost clock markers
+    // receive reset, host reset and lost clock markers
     always @(posedge `SHELL.soft_reset[n]) if (traffic_go) add_marker(n, MARK_RX_RESET);
+    always @(posedge `SHELL.host_rst) if (traffic_go) add_marker(n, MARK_HOST_RESET);
     always @(posedge `SHELL.host_clk) if (traffic_go && `SHELL.lost_event[n]) add_marker(n, MARK_LOST_CLOCK);
 
     // START written into the RX FIFO, or the frame dropped at the MAC
@@ -420,9 +538,14 @@ module tb_top #(
       stall_due = 1'b0;
     end
 
+    logic core_waiting = 1'b0;
+
+    always @(posedge u_dut.core_rst) if (traffic_go) core_waiting = 1'b1;
+
     always @(posedge u_dut.core_clk) begin
       logic [17:0] entry;
       int          frame;
+      logic        first_entry;
 
       if (u_dut.core_rst) begin
         core_index[n].delete();
@@ -437,7 +560,12 @@ module tb_top #(
           end
         end
 
-        entry = u_dut.rx_entry[n];
+        entry       = u_dut.rx_entry[n];
+        first_entry = core_waiting && u_dut.rx_valid[n];
+        if (first_entry) begin
+          core_waiting = 1'b0;
+          core_first_entry(n, entry, u_dut.rx_ready[n]);
+        end
         if (u_dut.rx_valid[n] && u_dut.rx_ready[n]) begin
           if (entry[17:16] == RX_START) begin
             frame = -1;
@@ -448,6 +576,7 @@ module tb_top #(
             end
             if (frame < 0) tb_fail($sformatf("port %0d: START %04x matches no frame", n, entry[15:0]));
             core_index[n].push_back(frame);
+            if (first_entry && frame >= 0) core_first_frames[n].push_back(frame);
             current    = frame;
             data_bytes = 0;
           end else if (entry[17:16] == RX_DATA && current >= 0) begin
@@ -478,6 +607,87 @@ module tb_top #(
       release u_dut.rx_valid[n];
       release u_dut.rx_ready[n];
       stall_due = 1'b0;
+    end
+
+    // ---- first frame on the wire after a transmit reset ---------------------
+    always @(g_phy[n].u_phy.tx_count) begin
+      if (tx_compare[n] && g_phy[n].u_phy.tx_last_start > tx_release_time) begin
+        tx_compare[n] = 1'b0;
+        tb_checks++;
+        if (!g_phy[n].u_phy.tx_last_good || tx_capture[n]
+            || !same_bytes(g_phy[n].u_phy.tx_last, tx_expected[n]))
+          tb_fail($sformatf("port %0d: first frame sent after the transmit reset (%0d bytes) is not the first one offered from the first cycle (%0d bytes)",
+                            n, g_phy[n].u_phy.tx_last.size(), tx_expected[n].size()));
+        else
+          tx_first_sent++;
+      end
+    end
+
+    // ---- receive delay steps -------------------------------------------------
+    // All five cells of a port must reach the register's setting within four
+    // host cycles a step, and DIRECTION must hold for a host cycle on both
+    // sides of each MOVE pulse.
+    realtime direction_time = 0.0;
+    realtime move_fall_time = 0.0;
+
+    always @(`MAC(n).g_rx_pin[0].u_delay.steps) delay_now[n] = `MAC(n).g_rx_pin[0].u_delay.steps;
+
+    always @(`MAC(n).delay_direction) begin
+      if ($realtime > 0.0 && !`SHELL.host_rst
+          && (`MAC(n).delay_move || $realtime - move_fall_time < (HOST_NS - 0.1) * 1.0ns))
+        tb_fail($sformatf("port %0d: DELAYF DIRECTION changed within a host cycle of MOVE", n));
+      direction_time = $realtime;
+    end
+
+    always @(posedge `MAC(n).delay_move) begin
+      if ($realtime - direction_time < (HOST_NS - 0.1) * 1.0ns)
+        tb_fail($sformatf("port %0d: DELAYF MOVE rose within a host cycle of DIRECTION", n));
+    end
+
+    always @(negedge `MAC(n).delay_move) begin
+      move_fall_time = $realtime;
+      if (!`SHELL.host_rst) begin
+        delay_moves[n]++;
+        if (g_phy[n].u_phy.receiving >= 0) begin
+          delay_inside[n]++;
+          delay_frames[n].push_back(g_phy[n].u_phy.receiving);
+        end
+      end
+    end
+
+    task automatic delay_deadline(input int serial, input int target, input int distance);
+      fork
+        begin
+          #((distance * 4 + 8) * HOST_NS * 1.0ns);
+          if (serial == delay_serial[n]) begin
+            tb_checks++;
+            if (`MAC(n).g_rx_pin[0].u_delay.steps != target || `MAC(n).g_rx_pin[1].u_delay.steps != target
+                || `MAC(n).g_rx_pin[2].u_delay.steps != target || `MAC(n).g_rx_pin[3].u_delay.steps != target
+                || `MAC(n).g_rx_pin[4].u_delay.steps != target)
+              tb_fail($sformatf("port %0d: DELAYF cells at %0d %0d %0d %0d %0d steps, %0d expected",
+                                n, `MAC(n).g_rx_pin[0].u_delay.steps, `MAC(n).g_rx_pin[1].u_delay.steps,
+                                `MAC(n).g_rx_pin[2].u_delay.steps, `MAC(n).g_rx_pin[3].u_delay.steps,
+                                `MAC(n).g_rx_pin[4].u_delay.steps, target));
+          end
+        end
+      join_none
+    endtask
+
+    always @(delay_serial[n]) begin
+      int distance;
+      distance = delay_expected[n] - delay_before[n];
+      if (distance < 0) distance = -distance;
+      delay_planned[n] += distance;
+      delay_deadline(delay_serial[n], delay_expected[n], distance);
+    end
+
+    // a host reset loads every cell with zero and the register with its reset value
+    always @(negedge `SHELL.host_rst) begin
+      if (traffic_go) begin
+        delay_before[n]   = delay_now[n];
+        delay_expected[n] = 0;
+        delay_serial[n]++;
+      end
     end
 
     // ---- transfers refused in reset ----------------------------------------
@@ -518,45 +728,225 @@ module tb_top #(
   end
 
   // ---- first transfer after each reset -------------------------------------
-  // Counts the transmit and SRAM-domain resets after which a transfer was
-  // waiting when the released interface first became ready, and was taken in
-  // that first cycle.
-  int         first_seen [2];
-  int         first_reset [2];
-  logic [7:0] lk_ready_last, tx_ready_last;
-  logic       sram_rst_seen, tx_rst_seen;
+  // For a transmit or SRAM-domain reset alone, the first cycle after it is
+  // the one in which each port's ready rises again. A transfer waiting there
+  // must be taken: the first whole frame offered from that cycle must be the
+  // first one sent, and a lookup must be answered. After a core reset the
+  // first entry each RX FIFO offers must be a START or IDLE entry taken in
+  // that cycle, and its frame must reach the shaper.
+  task automatic core_first_entry(input int port, input logic [17:0] entry, input logic taken);
+    core_first_ports++;
+    if (!core_counted) begin
+      core_resets_first++;
+      core_counted = 1'b1;
+    end
+    tb_checks++;
+    if (entry[17:16] == RX_DATA || entry[17:16] == RX_END)
+      tb_fail($sformatf("port %0d: first RX entry after the core reset is a %s entry", port,
+                        entry[17:16] == RX_DATA ? "DATA" : "END"));
+    if (!taken)
+      tb_fail($sformatf("port %0d: first RX entry after the core reset not taken in its first cycle",
+                        port));
+  endtask
 
-  initial begin
-    first_seen    = '{0, 0};
-    first_reset   = '{0, 0};
-    sram_rst_seen = 1'b0;
-    tx_rst_seen   = 1'b0;
-    lk_ready_last = '0;
-    tx_ready_last = '0;
+  always @(posedge u_dut.core_rst) begin
+    if (traffic_go) begin
+      core_resets++;
+      core_counted = 1'b0;
+    end
   end
 
+  always @(negedge `SHELL.tx_rst) tx_release_time = $realtime;
+
   always @(posedge u_dut.core_clk) begin
+    logic [17:0] entry;
+    logic        last;
+
     if (traffic_go) begin
-      if (`SHELL.sram_rst) sram_rst_seen = 1'b1;
-      if (`SHELL.tx_rst)   tx_rst_seen   = 1'b1;
-      if (sram_rst_seen && !`SHELL.sram_rst && (u_dut.lk_req_ready & ~lk_ready_last) != 0) begin
-        first_reset[1]++;
-        if ((u_dut.lk_req_valid & u_dut.lk_req_ready & ~lk_ready_last) != 0) first_seen[1]++;
-        sram_rst_seen = 1'b0;
+      // transmit reset and the first ready cycle of each port
+      if (`SHELL.tx_rst && !tx_active) begin
+        tx_active    = 1'b1;
+        tx_alone     = 1'b1;
+        tx_had_first = 1'b0;
+        tx_wait      = '1;
       end
-      if (tx_rst_seen && !`SHELL.tx_rst && (u_dut.tx_ready & ~tx_ready_last) != 0) begin
-        first_reset[0]++;
-        if ((u_dut.tx_valid & u_dut.tx_ready & ~tx_ready_last) != 0) first_seen[0]++;
-        tx_rst_seen = 1'b0;
+      if (tx_active && (u_dut.core_rst || `SHELL.host_rst)) tx_alone = 1'b0;
+      if (tx_active && !`SHELL.tx_rst) begin
+        for (int n = 0; n < 8; n++) begin
+          if (tx_wait[n] && u_dut.tx_ready[n] && !tx_ready_last[n]) begin
+            tx_wait[n] = 1'b0;
+            if (u_dut.tx_valid[n] && tx_alone) begin
+              tx_first_ports++;
+              tx_had_first  = 1'b1;
+              tx_capture[n] = 1'b1;
+              tx_taking[n]  = 1'b0;
+              tx_compare[n] = 1'b1;
+              tx_expected[n].delete();
+            end
+          end
+        end
+        if (tx_wait == '0) begin
+          tx_active = 1'b0;
+          if (tx_alone) begin
+            tx_resets++;
+            if (tx_had_first) tx_resets_first++;
+          end
+        end
+      end
+
+      // the core side's frames, and the first whole one from the first cycle
+      for (int n = 0; n < 8; n++) begin
+        if (u_dut.core_rst) begin
+          tx_mid[n]     = 1'b0;
+          tx_capture[n] = 1'b0;
+          tx_taking[n]  = 1'b0;
+        end else if (u_dut.tx_valid[n] && u_dut.tx_ready[n]) begin
+          entry = u_dut.tx_entry[n];
+          last  = (entry[17:16] == TX_LAST2) || (entry[17:16] == TX_LAST1);
+          if (tx_capture[n] && (tx_taking[n] || !tx_mid[n])) begin
+            tx_taking[n] = 1'b1;
+            tx_expected[n].push_back(entry[15:8]);
+            if (entry[17:16] != TX_LAST1) tx_expected[n].push_back(entry[7:0]);
+            if (last) begin
+              tx_capture[n] = 1'b0;
+              tx_taking[n]  = 1'b0;
+            end
+          end
+          tx_mid[n] = !last;
+        end
+      end
+
+      // answers owed to lookups taken in the first cycle
+      for (int n = 0; n < 8; n++) begin
+        if (answer_due[n] > 0) begin
+          if (u_dut.lk_rsp_valid[n]) begin
+            answer_due[n] = 0;
+            sram_answered++;
+          end else begin
+            answer_due[n]--;
+            if (answer_due[n] == 0)
+              tb_fail($sformatf("port %0d: lookup taken in the first cycle after the SRAM reset had no answer within %0d core cycles",
+                                n, ANSWER_CYCLES));
+          end
+        end
+      end
+
+      // SRAM-domain reset and the first ready cycle of each port
+      if (`SHELL.sram_rst && !sram_active) begin
+        sram_active    = 1'b1;
+        sram_alone     = 1'b1;
+        sram_had_first = 1'b0;
+        sram_wait      = '1;
+        for (int n = 0; n < 8; n++) answer_due[n] = 0;
+      end
+      if (sram_active && (u_dut.core_rst || `SHELL.host_rst)) sram_alone = 1'b0;
+      if (sram_active && !`SHELL.sram_rst) begin
+        for (int n = 0; n < 8; n++) begin
+          if (sram_wait[n] && u_dut.lk_req_ready[n] && !lk_ready_last[n]) begin
+            sram_wait[n] = 1'b0;
+            if (u_dut.lk_req_valid[n] && sram_alone) begin
+              sram_first_ports++;
+              sram_had_first = 1'b1;
+              answer_due[n]  = ANSWER_CYCLES;
+              tb_checks++;
+            end
+          end
+        end
+        if (sram_wait == '0) begin
+          sram_active = 1'b0;
+          if (sram_alone) begin
+            sram_resets++;
+            if (sram_had_first) sram_resets_first++;
+          end
+        end
       end
     end
     lk_ready_last = u_dut.lk_req_ready;
     tx_ready_last = u_dut.tx_ready;
   end
 
+  // Checks at the end of the run, and the domains the case requires to have
+  // had a transfer in their first cycle (bits as SOFT_RESET, host in bit 11).
+  task automatic check_first_transfers(output string summary);
+    int rx_total, rx_good, frame;
+    rx_total = 0;
+    rx_good  = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < release_frames[n].size(); i++) begin
+        frame = release_frames[n][i];
+        rx_total++;
+        tb_checks++;
+        if (release_late[n][i])
+          tb_fail($sformatf("port %0d frame %0d: no receive reset ended while it waited", n, frame));
+        else if (frame_status[n][frame] != ST_CORE)
+          tb_fail($sformatf("port %0d frame %0d, started in the first cycle after the receive reset, was not written to the RX FIFO",
+                            n, frame));
+        else if (!frame_desc[n].exists(frame))
+          tb_fail($sformatf("port %0d frame %0d, started in the first cycle after the receive reset, got no descriptor",
+                            n, frame));
+        else
+          rx_good++;
+      end
+      for (int i = 0; i < core_first_frames[n].size(); i++) begin
+        tb_checks++;
+        if (!frame_desc[n].exists(core_first_frames[n][i]))
+          tb_fail($sformatf("port %0d frame %0d, the first entry after the core reset, got no descriptor",
+                            n, core_first_frames[n][i]));
+      end
+      if (tx_compare[n])
+        tb_fail($sformatf("port %0d: no frame sent after the transmit reset to compare", n));
+      if (answer_due[n] > 0)
+        tb_fail($sformatf("port %0d: run ended while a first-cycle lookup awaited its answer", n));
+      if (first_required[n] && release_frames[n].size() == 0)
+        tb_fail($sformatf("port %0d: no frame started in the first cycle after a receive reset", n));
+    end
+    if (first_required[8] && (tx_resets == 0 || tx_resets_first != tx_resets))
+      tb_fail($sformatf("%0d of %0d transmit resets alone had a transfer in their first cycle",
+                        tx_resets_first, tx_resets));
+    if (first_required[9] && (core_resets == 0 || core_resets_first != core_resets))
+      tb_fail($sformatf("%0d of %0d core resets had an RX entry in their first cycle",
+                        core_resets_first, core_resets));
+    if (first_required[10] && (sram_resets == 0 || sram_resets_first != sram_resets))
+      tb_fail($sformatf("%0d of %0d SRAM-domain resets alone had a lookup in their first cycle",
+                        sram_resets_first, sram_resets));
+    if (first_required[11] && host_first_total == 0)
+      tb_fail("no access in the first cycle after a host reset");
+    summary = $sformatf("rx %0d of %0d frames, tx %0d of %0d resets (%0d ports, %0d first frames sent), core %0d of %0d resets (%0d ports), sram %0d of %0d resets (%0d ports, %0d answered), host %0d of %0d",
+                        rx_good, rx_total, tx_resets_first, tx_resets, tx_first_ports, tx_first_sent,
+                        core_resets_first, core_resets, core_first_ports,
+                        sram_resets_first, sram_resets, sram_first_ports, sram_answered,
+                        host_first_good, host_first_total);
+  endtask
+
+  // Every step counted against the settings written, every frame that a step
+  // fell in received, and a step inside a frame on each port the case names.
+  task automatic check_delays(output string summary);
+    summary = "";
+    for (int n = 0; n < 8; n++) begin
+      if (delay_moves[n] != delay_planned[n])
+        tb_fail($sformatf("port %0d: %0d DELAYF steps taken for settings %0d steps apart",
+                          n, delay_moves[n], delay_planned[n]));
+      for (int i = 0; i < delay_frames[n].size(); i++) begin
+        tb_checks++;
+        if (frame_status[n][delay_frames[n][i]] != ST_CORE
+            || !frame_desc[n].exists(delay_frames[n][i]))
+          tb_fail($sformatf("port %0d frame %0d, received while the delay stepped, did not reach the shaper",
+                            n, delay_frames[n][i]));
+      end
+      if (delay_traffic_required[n] && delay_inside[n] == 0)
+        tb_fail($sformatf("port %0d: no DELAYF step taken inside a frame", n));
+      if (delay_planned[n] != 0 || delay_moves[n] != 0) begin
+        if (summary != "") summary = {summary, ", "};
+        summary = {summary, $sformatf("port %0d %0d steps, %0d inside frames", n,
+                                      delay_moves[n], delay_inside[n])};
+      end
+    end
+  endtask
+
   // ---- end of run ----------------------------------------------------------
   task automatic finish_run();
-    int phy_errors;
+    int    phy_errors;
+    string summary;
     for (int n = 0; n < 8; n++) write_rx_records(n);
     write_discards();
     phy_errors = 0;
@@ -566,8 +956,19 @@ module tb_top #(
       tb_fail($sformatf("%0d timing or protocol errors at the SRAM pins", sram_errors));
     if (u_host.setup_errors != 0)
       tb_fail($sformatf("%0d QSPI read nibbles changed inside the setup time", u_host.setup_errors));
-    $fdisplay(status_fd, "FIRST tx %0d of %0d, sram %0d of %0d",
-              first_seen[0], first_reset[0], first_seen[1], first_reset[1]);
+    check_first_transfers(summary);
+    $fdisplay(status_fd, "FIRST %s", summary);
+    u_mdio_phy.finish(summary);
+    for (int i = 0; i < u_mdio_phy.messages.size(); i++) tb_fail({"MDIO: ", u_mdio_phy.messages[i]});
+    if (u_mdio_phy.errors > u_mdio_phy.messages.size())
+      tb_fail($sformatf("MDIO: %0d errors in all", u_mdio_phy.errors));
+    if (mdio_frames_expected >= 0 && u_mdio_phy.frames != mdio_frames_expected)
+      tb_fail($sformatf("%0d MDIO frames, %0d commands taken", u_mdio_phy.frames,
+                        mdio_frames_expected));
+    if (u_mdio_phy.frames != 0 || mdio_frames_expected >= 0)
+      $fdisplay(status_fd, "INFO %s", summary);
+    check_delays(summary);
+    if (summary != "") $fdisplay(status_fd, "INFO receive delay %s", summary);
     $fdisplay(status_fd, "CHECKS %0d", tb_checks);
     $fdisplay(status_fd, "FAILURES %0d", tb_failures);
     $fdisplay(status_fd, "TIMEOUT %0d", timed_out);

@@ -53,7 +53,7 @@ module tb_x #(
 
   for (genvar n = 0; n < 8; n++) begin : g_phy
     rgmii_phy #(.PORT(n)) u_phy (
-      .start(traffic_go),
+      .start(traffic_go), .rx_reset(u_dut.u_shell.g_mac[n].u_mac.rx_reset),
       .rxc(rgmii_rxc[n]), .rx_ctl(rgmii_rx_ctl[n]), .rxd(rgmii_rxd[4*n +: 4]),
       .txc(rgmii_txc[n]), .tx_ctl(rgmii_tx_ctl[n]), .txd(rgmii_txd[4*n +: 4]),
       .sent_frames(sent_frames[n]), .tx_errors(tx_errors[n]));
