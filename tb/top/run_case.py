@@ -38,6 +38,7 @@ BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic")
 # Cases of the CI set and the variants each runs in, longest first so that
 # the pool finishes together
 CI_CASES = [
+    ("domain_resets", ("tag", "tunnel")),
     ("mid_update", ("tag", "tunnel")),
     ("smallest", ("tag", "tunnel")),
     ("largest", ("tag", "tunnel")),
@@ -48,6 +49,8 @@ CI_CASES = [
     ("r19_two_congested", ("tag", "tunnel")),
     ("resets", ("tag", "tunnel")),
     ("r15_multicast_flood", ("tag", "tunnel")),
+    ("rx_delay", ("tag", "tunnel")),
+    ("mdio", ("tag", "tunnel")),
     ("smoke", ("tag", "tunnel")),
     ("r18_smallest_burst", ("tag", "tunnel")),
     ("disabled_port", ("tag", "tunnel")),
