@@ -40,9 +40,9 @@ R4    64 tenants on one port need 6,912 bytes of   serious   A full egress queue
                                                              absorb bursts together. The limit is derived    test.
                                                              and the host model warns beyond it.
 R5    An SRAM-domain reset in mid-update tears a   serious   Active bits live in the register file and are   Murphi model; ``sram_ctrl`` unit test;
-      write, loses the queued writes and commit              mirrored; the mirror is reloaded before         top-level case ``sram_reset``.
-      and clears the active bits.                            lookups resume; resets wait for the end of a
-                                                             burst; a lost write or commit sets an aborted
+      write, loses the queued writes and commit              mirrored; the mirror is reloaded before         top-level cases ``sram_reset`` and
+      and clears the active bits.                            lookups resume; resets wait for the end of a    ``domain_resets`` (lookup in the first
+                                                             burst; a lost write or commit sets an aborted   cycle after the release).
                                                              flag.
 R6    With the frame held in the RX FIFO until     serious   The parser reads the stream once as it is       Top-level case ``r6_ip_options``
       its verdict, header words are read twice               written into the ingress buffer, and frames     (tunnel).
@@ -64,7 +64,8 @@ R12   The shell read tenant and generation at      moderate  Every way starts wi
       variant-dependent positions, so the shell              positions.                                      variants; placement comparison on a
       netlist differed.                                                                                      test design only.
 R13   MDC at host_clk/20 is exactly at its limit.  moderate  Divide by 24 (2.08 MHz).                        MDIO unit test; MDIO budget in the
-                                                                                                             interface budgets.
+                                                                                                             interface budgets; top-level case
+                                                                                                             ``mdio`` (MDC period at the pin).
 R14   A tenant idle for one timestamp wrap plus    moderate  A sweep visits every bucket well within half    Shaper unit test with a tenant idle
       1 ms is credited only 1 ms of tokens.                  the wrap.                                       longer than the wrap.
 ====  ===========================================  ========  ==============================================  ==========================================

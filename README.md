@@ -73,12 +73,13 @@ the known issues follow the table.
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed |
-| Line coverage of rtl/ over the CI cases: 93.9% (target 90%) | `make tb-coverage` |
+| Top-level bench on the pins against the reference model, both variants, 37 CI cases | `make tb-ci TB_JOBS=3`: 37 passed, 0 failed, one known miss (issue 15) (runs/2026-12-22-release-cases.md) |
+| Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
+| Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | `make tb-coverage TB_JOBS=3`: 2,951 of 3,103 lines (runs/2026-12-22-release-cases.md) |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it |
+| `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it; not run since the three release cases joined the CI set, which add about 440 s of simulation |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
@@ -135,8 +136,7 @@ Each item is open, with its reason. Figures name the run that made them.
    cases of the crossbar's 13-page reserve (a congested egress port taking
    it, and a copy still holding it two frames later) and the reader's cycles
    per copy (23.40 against 24.09 allowed) have no bench case; the crossbar
-   bench reads internal signals of the unit; `mdio_master.sv` has 40.5% line
-   coverage.
+   bench reads internal signals of the unit.
 9. **Table capacity.** With two ways per bucket and 256 overflow sets of
    four slots the rated capacity is 8,192 entries at a refusal chance of
    1.1e-6 (specification section 3.13); seven keys chosen to collide in one
@@ -165,3 +165,8 @@ Each item is open, with its reason. Figures name the run that made them.
     and seed 3 has no shell comparison on shell K. `make flow-rx-window` and
     the bitstreams were not run on the shell K placements; their last
     results are those of shell J (runs/2026-12-22-variants.md).
+15. **Last MDC high time.** The last MDC high of every MDIO frame lasts
+    220 ns against the specification's 240 ns, because `mdio_master` lowers
+    MDC one host cycle early at the end of the frame. Clause 22's 160 ns is
+    met. The one-line fix would place the locked shell again and is not
+    made; the `mdio` case lists the miss (runs/2026-12-22-release-cases.md).
