@@ -174,14 +174,15 @@ $(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
 
 $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
-	    flow/reset_globals.py flow/route_globals.py --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
+	    flow/reset_globals.py flow/route_globals.py flow/io_delays.py --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
-	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $@.new
-	FLOW_DIR=flow PLACEMENT_OUT=$@.new $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
+	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $(@D)/io_delays.json $@.new
+	FLOW_DIR=flow PLACEMENT_OUT=$@.new IO_DELAYS_OUT=$(@D)/io_delays.json $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SHELL_SEED) \
 	    --placer static --router router2 --threads 1 --pre-pack flow/reset_globals.py \
 	    --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
+	    --post-route flow/io_delays.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
@@ -210,18 +211,18 @@ define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
-	    flow/clock_entry.py \
+	    flow/clock_entry.py flow/io_delays.py \
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
-	    $$(@D)/clock_entry.json $$@ $$@.new
+	    $$(@D)/clock_entry.json $$(@D)/io_delays.json $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
-	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json \
+	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json IO_DELAYS_OUT=$$(@D)/io_delays.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
 	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
-	    --post-route flow/clock_entry.py \
+	    --post-route flow/clock_entry.py --post-route flow/io_delays.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
