@@ -55,7 +55,7 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-rx-window flow-diag flow-growth flow-compare-seeds ooc FORCE
+        flow-release flow-compare flow-seeds flow-rx-window flow-io-budget flow-diag flow-growth flow-compare-seeds ooc FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -194,7 +194,15 @@ $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 $(FLOW_OUT)/shell/place/placement.png: $(FLOW_OUT)/shell/place/placement.json scripts/placement_png.py
 	python3 scripts/placement_png.py $< $@
 
-flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place/placement.png
+# The shell holds every pin, so its placement is held to the interface
+# budgets as well; the variants are checked again because they route again.
+$(FLOW_OUT)/shell/place/io_budget.txt: $(FLOW_OUT)/shell/place/placement.json flow/io_budget.py
+	python3 flow/io_budget.py --sram-rd-phase $(FLOW_SRAM_RD_PHASE) --run shell=$(@D)/io_delays.json \
+	    > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@; tail -1 $@
+
+flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place/placement.png \
+                  $(FLOW_OUT)/shell/place/io_budget.txt
 
 # ---- variant place and route on the locked shell -------------------------------------
 # The variants are placed with the static placer, like the shell: on the
@@ -211,18 +219,18 @@ define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
-	    flow/clock_entry.py flow/io_delays.py \
+	    flow/io_delays.py \
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
-	    $$(@D)/clock_entry.json $$(@D)/io_delays.json $$@ $$@.new
+	    $$(@D)/io_delays.json $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
-	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json IO_DELAYS_OUT=$$(@D)/io_delays.json \
+	    IO_DELAYS_OUT=$$(@D)/io_delays.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
 	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
-	    --post-route flow/clock_entry.py --post-route flow/io_delays.py \
+	    --post-route flow/io_delays.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
@@ -258,11 +266,16 @@ $(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/se
 
 flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
 
-# Ports 6 and 7 reach their DCCA over general routing, which each variant
-# routes again, so both variants must sample inside the receive window with
-# one DELAYF setting per port.
+# Every interface budget is checked against the routed delays of both
+# variants. Ports 6 and 7 reach their DCCA over general routing, which each
+# variant routes again, so one DELAYF setting per port must serve both.
+FLOW_IO_RUNS := $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/io_delays.json)
+
+flow-io-budget: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	python3 flow/io_budget.py --sram-rd-phase $(FLOW_SRAM_RD_PHASE) $(FLOW_IO_RUNS)
+
 flow-rx-window: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
-	python3 flow/rx_window.py $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/clock_entry.json)
+	python3 flow/io_budget.py --sram-rd-phase $(FLOW_SRAM_RD_PHASE) --only receive $(FLOW_IO_RUNS)
 
 $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
@@ -277,7 +290,7 @@ flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
 flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
               $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
-              flow-compare flow-compare-seeds flow-seeds flow-rx-window
+              flow-compare flow-compare-seeds flow-seeds flow-io-budget
 
 # ---- diagnostics of one placement ---------------------------------------------------
 # make flow-diag DIAG=tunnel/seed-1 [DIAG_ITERATION=6] [FLOW_THREADS=n]

@@ -75,36 +75,63 @@ else
     failures=$((failures + 1))
 fi
 
-# The receive window: one DELAYF setting per port must serve both variants.
-# Port 6 routed 1.49 ns apart in the two variants leaves both outside.
-WINDOW=$CASES/rx_window
-if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/tunnel_near.json \
-       > "$WORK/rx-near.log" 2>&1 && grep -q "every sample point inside the window" "$WORK/rx-near.log"; then
-    echo "PASS  rx_window: routes 0.15 ns apart sample inside the window"
-else
-    cat "$WORK/rx-near.log"
-    echo "FAIL  rx_window: routes 0.15 ns apart were rejected"
+# The interface budgets. shell.json is the hook output of a shell placement
+# run; mdio_far.json is the same with the MDIO input route made 130 ns long,
+# and hook_error.json is what the hook writes when it fails. The other bad
+# runs are made here from shell.json.
+BUDGET=$CASES/io_budget
+doctor() {
+    python3 - "$BUDGET/shell.json" "$WORK/$1.json" "$2" <<'DOCTOR'
+import json, sys
+source, target, change = sys.argv[1:]
+pins = json.load(open(source))["pins"]
+exec(change)
+json.dump({"pins": pins}, open(target, "w"))
+DOCTOR
+}
+doctor rx_near 'pins["rgmii_rxc[6]"]["paths"]["in"][0]["routes"][0][1] += 0.15'
+doctor rx_far 'pins["rgmii_rxc[6]"]["paths"]["in"][0]["routes"][0][1] += 1.49'
+doctor missing_pin 'del pins["sram_dq[7]"]'
+doctor unrouted 'pins["qspi_sclk"]["paths"]["in"][0]["routes"][0][1] = None'
+doctor fabric_capture 'pins["rgmii_rxd[9]"]["paths"]["in"][0]["end"] = "register"'
+doctor extra_pin 'pins["debug"] = pins["led[0]"]'
+python3 - "${TRELLIS_DB:-/usr/local/share/trellis/database}/ECP5/timing/speed_8/cells.json" "$WORK/cells.json" <<'DOCTOR'
+import json, sys
+cells = json.load(open(sys.argv[1]))
+for entry in cells["IOLOGIC:MODE=IDDRX1F"]:
+    if entry.get("pin") == "DI":
+        entry["setup"] = [405, 405, 405]
+json.dump(cells, open(sys.argv[2], "w"))
+DOCTOR
+
+# runs, extra argument, expected exit, message
+while IFS='|' read -r runs extra status message; do
+    python3 flow/io_budget.py --sram-rd-phase 29 $runs $extra > "$WORK/budget.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qE -- "$message" "$WORK/budget.log"; then
+            echo "PASS  io_budget $runs $extra: exit $got"
+            continue
+        fi
+    fi
+    cat "$WORK/budget.log"
+    echo "FAIL  io_budget $runs $extra: exit $got, expected $status and '$message'"
     failures=$((failures + 1))
-fi
-if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/tunnel_far.json \
-       > "$WORK/rx-far.log" 2>&1; then
-    cat "$WORK/rx-far.log"
-    echo "FAIL  rx_window: routes 1.49 ns apart were accepted"
-    failures=$((failures + 1))
-elif grep -q "rgmii_rxc\[6\] *tunnel .*OUTSIDE" "$WORK/rx-far.log"; then
-    echo "PASS  rx_window: routes 1.49 ns apart fail"
-else
-    cat "$WORK/rx-far.log"
-    echo "FAIL  rx_window: unexpected failure"
-    failures=$((failures + 1))
-fi
-if python3 flow/rx_window.py --run tag=$WINDOW/tag.json --run tunnel=$WINDOW/missing.json \
-       > "$WORK/rx-missing.log" 2>&1; then
-    echo "FAIL  rx_window: a missing run was accepted"
-    failures=$((failures + 1))
-else
-    echo "PASS  rx_window: a missing run fails"
-fi
+done <<CASES
+--run shell=$BUDGET/shell.json||0|rows checked, every margin positive
+--run tag=$BUDGET/shell.json --run tunnel=$WORK/rx_near.json||0|rows checked, every margin positive
+--run tag=$BUDGET/shell.json --run tunnel=$WORK/rx_far.json||1|port 6 sample, setting [0-9]+, RXC entry +tunnel .* FAIL
+--run tag=$BUDGET/shell.json --run tunnel=$WORK/rx_far.json|--only receive|1|port 6 sample, setting [0-9]+, RXC entry +tunnel .* FAIL
+--run shell=$BUDGET/mdio_far.json||1|read, PHY output to the master sample +shell .* FAIL
+--run shell=$BUDGET/hook_error.json||1|the hook failed: RuntimeError
+--run shell=$WORK/missing_pin.json||1|no routed figures for sram_dq\[7\]
+--run shell=$WORK/unrouted.json||1|qspi_sclk in path has an unrouted net
+--run shell=$WORK/fabric_capture.json||1|rgmii_rxd\[9\] in path ends at register
+--run shell=$WORK/extra_pin.json||1|pin debug has no budget
+--run shell=$WORK/absent.json||1|absent.json not found
+||1|no routed run given
+--run shell=$BUDGET/shell.json|--database $WORK/cells.json|1|iddr_setup is 0.305 to 0.305 ns in the table but 0.405
+CASES
 
 # The register to pad limit: the case's sram_clk pin path is 4.10 ns, so a
 # 4.5 ns limit passes, 3.8 ns fails and a clock with no pin path is an error.
