@@ -267,7 +267,9 @@ register left in the fabric would show as the line ``Max delay posedge
 line is present for ``sram_clk``. It also fails when the log has no
 cross-domain delays at all or the report has no ``sram_clk``, so a missing
 figure is never taken as a pass. This check replaces the 3.8 ns limit on
-the route of the earlier fabric bus driver.
+the route of the earlier fabric bus driver. The rows above are evaluated
+again for every routed run, with the routes between each I/O cell and its
+pad in place of the probe figures (``doc/interface_budgets.rst`` section 4).
 
 7.3.3 Testbench sweep
 .....................

@@ -38,9 +38,10 @@ and Python 3.11. `build/` holds every output.
 |---|---|
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
-| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations |
+| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, interface budgets, bitstreams, full-length simulations |
 | `make area` | cells of one synthesis per variant shared out to units and sub-blocks |
 | `make flow-growth` | packing of the 128-tenant tunnel build against the 75% bar |
+| `make flow-io-budget` | every interface budget against the routed delays of both variants' committed seed (doc/interface_budgets.rst section 1.1) |
 | `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
 
 ## Status
@@ -125,7 +126,7 @@ Each item is open, with its reason. Figures name the run that made them.
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
    top-level bench forces the RX FIFO output low to test it.
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
-   general routing, which each variant routes again. `make flow-rx-window` reads each variant's routed entry: on seed 1 ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-variants.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
+   general routing, which each variant routes again. `make flow-io-budget` checks every interface budget, these ports included, against the routed delays of both variants: on seed 1 of shell K ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-io-budget.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
    or disabled are discarded without a count (specification 4.4.1); the
    reference model takes the port enables at the start of traffic, so enable
@@ -142,7 +143,8 @@ Each item is open, with its reason. Figures name the run that made them.
    1.1e-6 (specification section 3.13); seven keys chosen to collide in one
    bucket exhaust its set.
 10. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
-    on assumed board and device figures, marked in doc/interface_budgets.rst.
+    on assumed board and device figures, marked in doc/interface_budgets.rst
+    and held in the `FIGURES` table of `flow/io_budget.py`.
     nextpnr gives global lines no delay, so the clock network's share of the
     SRAM paths and the global insertion of the two reset lines (about 2 ns)
     are assumed, not routed figures.
@@ -162,6 +164,8 @@ Each item is open, with its reason. Figures name the run that made them.
     the SRAM status once reached the register file unsynchronized.
 14. **Shell K routes incomplete.** Tag seed 3 on shell K was still in
     router1 when the session's runs were recorded, so it has no figures,
-    and seed 3 has no shell comparison on shell K. `make flow-rx-window` and
-    the bitstreams were not run on the shell K placements; their last
-    results are those of shell J (runs/2026-12-22-variants.md).
+    and seed 3 has no shell comparison on shell K. The bitstreams were not
+    made on the shell K placements. The interface budgets were checked on
+    seed 1 of both variants by loading their routed designs into nextpnr,
+    and no variant run has yet had `flow/io_delays.py` inside it
+    (runs/2026-12-22-io-budget.md).
