@@ -272,6 +272,7 @@ class Scenario:
         self.frame_tenants = {}
         self.protected = []
         self.always_read = set()
+        self.attacker = None
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -954,53 +955,219 @@ def disabled_port(scenario):
     scenario.strict_ports = 0xFF
 
 
+# ---- full-length attack -------------------------------------------------------
+# Committed rates of the attack scenario. The honest tenants of the server
+# ports share CONVERGE_SHARE of the rate limit of uplink port 7, and the uplink
+# tenants take what the server egress ports leave. Each honest tenant offers
+# OFFER_MARGIN of its committed rate, which its burst covers over the run.
+ATTACKER = 20
+ATTACK_RATE = 256
+ATTACK_BURST = 400
+ATTACK_THRESHOLD = 6
+ATTACK_PHASES = 8
+CONVERGE_SHARE = 0.97
+CONVERGE_FLOOR = 0.95
+HONEST_WEIGHTS = (1, 2, 3, 4)
+HONEST_BURST_FRAMES = 2
+OFFER_MARGIN = 1.005
+SCALE_BYTE_TIMES = 13125
+STALL_OFFSET = 100
+STALL_CYCLES = 400
+OWED_WAIT = 8192
+
+
+def attack_rates(scenario, servers, uplink):
+    """Committed rate of every tenant on every port, by (port, tenant)."""
+    from .host import RATE_SUM_LIMIT
+    honest = [tenant for tenant in range(fmt.CORE_TENANTS) if tenant != ATTACKER]
+    rates = {}
+
+    def share(port, total):
+        weights = {tenant: HONEST_WEIGHTS[(tenant + port) % len(HONEST_WEIGHTS)]
+                   for tenant in honest}
+        whole = sum(weights.values())
+        for tenant in honest:
+            rates[port, tenant] = total * weights[tenant] // whole
+        rates[port, ATTACKER] = ATTACK_RATE
+
+    for port in servers:
+        share(port, int(CONVERGE_SHARE * RATE_SUM_LIMIT / len(servers)))
+    port_sums = [sum(rates[port, tenant] for tenant in range(fmt.CORE_TENANTS))
+                 for port in servers]
+    share(uplink, RATE_SUM_LIMIT - sum(port_sums) + min(port_sums) - ATTACK_RATE)
+
+    converging = sum(rates[port, tenant] for port in servers for tenant in honest)
+    if converging < CONVERGE_FLOOR * RATE_SUM_LIMIT:
+        raise ValueError("honest rates to port %d sum to %d, below %.0f"
+                         % (uplink, converging, CONVERGE_FLOOR * RATE_SUM_LIMIT))
+    return rates
+
+
+class AttackStream:
+    """Frames of the attacker on one port: a flood with runts, oversize and stalls.
+
+    Of every 128 frames of the pattern one is stalled, two are oversize, 16 are
+    runts and five are broadcasts, and the rest are smallest unicast frames.
+    Oversize and stalled frames wait for a gap long enough to hold them, while
+    the rest of the pattern goes on, and go out anyway after OWED_WAIT byte
+    times.
+    """
+
+    def __init__(self, scenario, port, source, targets):
+        self.scenario = scenario
+        self.port = port
+        self.source = source
+        self.targets = targets
+        self.uplink = scenario.config.uplink[port]
+        self.smallest = fmt.MIN_FRAME + (fmt.insert_bytes(scenario.variant)
+                                         if self.uplink else 0)
+        self.position = 0
+        self.sent = 0
+        self.owed = []
+
+    def pattern(self):
+        if self.position % 128 == 64:
+            return "stall", self.smallest + 136
+        if self.position % 64 == 32:
+            extra = 77 * (self.position // 64 % 2)
+            return "oversize", self.smallest + fmt.MAX_SERVER_FRAME - fmt.MIN_FRAME + 1 + extra
+        if self.position % 8 == 4:
+            return "runt", self.smallest - 1 if self.uplink else 40
+        if self.position % 16 == 0:
+            return "broadcast", self.smallest
+        return "flood", self.smallest
+
+    def pick(self, space, now):
+        """The next frame that fits in space bytes, as (kind, length), or None."""
+        kind, length = self.pattern()
+        while kind in ("stall", "oversize"):
+            self.owed.append((now, kind, length))
+            self.position += 1
+            kind, length = self.pattern()
+        for number, (since, owed_kind, owed_length) in enumerate(self.owed):
+            if owed_length <= space or (number == 0 and now - since > OWED_WAIT):
+                del self.owed[number]
+                return owed_kind, owed_length
+        if length <= space:
+            self.position += 1
+            return kind, length
+        return None
+
+    def send(self, kind, length):
+        scenario = self.scenario
+        target = self.targets[self.sent % len(self.targets)]
+        self.sent += 1
+        if kind == "broadcast":
+            frame = scenario.send(self.source, "broadcast", length, note="attacker broadcast")
+        elif kind == "stall":
+            data = scenario.world.frame(self.source, target, length,
+                                        sequence=scenario.next_sequence())
+            frame = scenario.add(self.port, data, MIN_GAP, INJECT_STALL, STALL_OFFSET,
+                                 STALL_CYCLES, note="attacker stall")
+        elif kind == "runt" and not self.uplink:
+            whole = scenario.world.frame(self.source, target, 100,
+                                         sequence=scenario.next_sequence())
+            frame = scenario.add(self.port, fmt.append_fcs(whole[:length - 4]),
+                                 note="attacker runt")
+        else:
+            frame = scenario.send(self.source, target, length, note="attacker " + kind)
+        scenario.frame_tenants[self.port, frame.index] = self.source.tenant
+
+
+def fill_port(scenario, port, planned, stream, end):
+    """Honest frames at their planned STARTs, the attacker in every gap that fits.
+
+    An attacker frame goes out only when it ends early enough for the next
+    honest frame to keep its planned START. The one exception is an oversize
+    or stalled frame that has waited OWED_WAIT byte times for such a gap,
+    which delays the honest frames behind it.
+    """
+    free = scenario.port_time(port) / BYTE_NS
+    origin = free + MIN_GAP + 7
+    planned = sorted(planned, key=lambda item: item[0])
+    number = 0
+    while True:
+        due = origin + (planned[number][0] if number < len(planned) else end)
+        chosen = stream.pick(due - 7 - MIN_GAP - free - MIN_GAP - 8, free - origin)
+        if chosen is not None:
+            stream.send(*chosen)
+            free += MIN_GAP + 8 + chosen[1]
+            continue
+        if number >= len(planned):
+            break
+        _, source, destination, length = planned[number]
+        gap = max(MIN_GAP, int(due - 7 - free + 0.999))
+        scenario.send(source, destination, length, gap, note="committed")
+        free += gap + 8 + length
+        number += 1
+
+
 def attack(scenario):
-    scenario.description = "one tenant floods and sends runts while others hold their rates"
-    flows = pair_world(scenario, 1)
-    attacker = 20
-    attack_flows = []
-    for port, peer in PAIRS:
-        near = scenario.world.station(attacker, port, 1)
-        far = scenario.world.station(attacker, peer, 1)
-        attack_flows += [(attacker, near, far), (attacker, far, near)]
-    length_of = lambda uplink: fmt.smallest_frame(scenario.variant, uplink)
-    honest_rate = rate_of(0.55)
-    for tenant, source, _ in flows:
-        scenario.shaper(source.port, tenant, honest_rate, 4000)
-    for _, source, _ in attack_flows:
-        scenario.shaper(source.port, attacker, rate_of(0.05), 400, threshold=6, window=12)
+    scenario.description = ("64 tenants on every port, smallest frames at line rate, the "
+                            "server ports converging on the uplink, and tenant %d attacking "
+                            "on every port" % ATTACKER)
+    world = scenario.world
+    variant = scenario.variant
+    config = scenario.config
+    uplink = fmt.PORTS - 1
+    servers = [port for port in range(fmt.PORTS) if not config.uplink[port]]
+    # Station numbers spread the keys so that no bucket holds more than its two
+    # ways, which keeps every entry in the backdoor image of the tables
+    stations = {(tenant, port): world.station(tenant, port, 1 + (tenant * 8 + port) % 250)
+                for tenant in range(fmt.CORE_TENANTS) for port in range(fmt.PORTS)}
     scenario.load_tables()
 
-    count = 48 * scenario.scale
-    for (tenant, source, destination), (_, bad_source, bad_destination) in zip(flows,
-                                                                              attack_flows):
-        uplink = scenario.config.uplink[source.port]
-        length = length_of(uplink)
-        gap = pacing_gap(scenario.variant, length, uplink,
-                         scenario.config.uplink[destination.port])
-        for number in range(count):
-            if number % 2 == 0:
-                scenario.send(source, destination, length, gap, note="committed")
-            elif number % 6 == 3 and not uplink:
-                whole = scenario.world.frame(bad_source, bad_destination, 100,
-                                             sequence=scenario.next_sequence())
-                scenario.add(source.port, fmt.append_fcs(whole[:36]), gap,
-                             note="attacker runt")
+    # Committed rates and bursts
+    rates = attack_rates(scenario, servers, uplink)
+    smallest = fmt.smallest_frame(variant, False)
+    insert = fmt.insert_bytes(variant)
+    for (port, tenant), rate in sorted(rates.items()):
+        if tenant == ATTACKER:
+            scenario.shaper(port, tenant, rate, ATTACK_BURST, threshold=ATTACK_THRESHOLD,
+                            window=12)
+            continue
+        to_uplink = not config.uplink[port]
+        charge = charge_on_wire(variant, smallest + (0 if to_uplink else insert),
+                                not to_uplink, to_uplink)
+        scenario.shaper(port, tenant, rate, HONEST_BURST_FRAMES * charge)
+    scenario.attacker = ATTACKER
+
+    # Honest frames: server tenants to their station behind the uplink, uplink
+    # tenants to their station on one server port, evenly spread in phase
+    end = SCALE_BYTE_TIMES * scenario.scale
+    for port in range(fmt.PORTS):
+        planned = []
+        for tenant in range(fmt.CORE_TENANTS):
+            if tenant == ATTACKER:
+                continue
+            if config.uplink[port]:
+                destination = stations[tenant, servers[tenant % len(servers)]]
+                length = smallest + insert
             else:
-                scenario.send(bad_source, bad_destination, length, gap, note="attacker")
-    # Clear the cut-off on port 0 after the flood, then send again there
-    clear_time = scenario.traffic_end_ns() + 10000
-    scenario.at(clear_time, "clear the attacker's cut-off on port 0")
-    clear_cutoff(scenario.host_ops, 0, attacker)
-    tenant, source, destination = flows[0]
-    _, bad_source, bad_destination = attack_flows[0]
-    resume_gap = int((clear_time + 30000 - scenario.port_time(0)) / BYTE_NS)
-    for number in range(12 * scenario.scale):
-        gap = resume_gap if number == 0 else 200
-        if number % 2:
-            scenario.send(bad_source, bad_destination, 64, gap, note="attacker after clear")
+                destination = stations[tenant, uplink]
+                length = smallest
+            charge = charge_on_wire(variant, length, config.uplink[port],
+                                    config.uplink[destination.port])
+            period = charge * 65536.0 / (rates[port, tenant] * OFFER_MARGIN)
+            start = period * ((tenant * 41 + port * 13) % 64) / 64.0
+            while start < end:
+                planned.append((start, stations[tenant, port], destination, length))
+                start += period
+            scenario.protect(port, tenant, 1 << destination.port)
+        if config.uplink[port]:
+            targets = [stations[ATTACKER, other] for other in servers]
         else:
-            scenario.send(source, destination, 64, gap, note="committed")
+            targets = [stations[ATTACKER, uplink]]
+        stream = AttackStream(scenario, port, stations[ATTACKER, port], targets)
+        fill_port(scenario, port, planned, stream, end)
+
+    # The host clears the attacker's cut-off on every port ATTACK_PHASES - 1
+    # times, and the attacker is cut off again each time
+    for phase in range(1, ATTACK_PHASES):
+        time_ns = end * BYTE_NS * phase / ATTACK_PHASES
+        scenario.at(time_ns, "clear the attacker's cut-off, phase %d" % phase)
+        for port in range(fmt.PORTS):
+            clear_cutoff(scenario.host_ops, port, ATTACKER)
 
 
 SCENARIOS = {
