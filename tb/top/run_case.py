@@ -406,7 +406,11 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
 # A scenario names the flows that must lose nothing. Their frames are counted
 # here from the records directly, because the checker accepts BUFFER_FULL and
 # crossbar discards on ports outside strict_ports. A port disabled in the
-# scenario's configuration must take no frame in and send none.
+# scenario's configuration must take no frame in and send none. Beyond
+# FLOW_LINES flows only the failing ones are printed, with a count.
+FLOW_LINES = 16
+
+
 def check_scenario(case, out):
     try:
         stimulus_case = exchange.read_case(case)
@@ -445,6 +449,7 @@ def check_scenario(case, out):
                 counts[entry.data] = counts.get(entry.data, 0) + 1
 
     config = scenario.config
+    flows_passed = 0
     for flow in scenario.protected:
         frames = scenario.frames_of(flow.port, flow.tenant)
         sent = stimulus_case.frames[flow.port]
@@ -472,11 +477,31 @@ def check_scenario(case, out):
                     delivered_frames[egress][data] -= 1
                     delivered += 1
         passed = frames and forwarded == len(frames) and delivered == copies
-        lines.append("protected: tenant %d on port %d, %d sent, %d forwarded to 0x%02x, "
-                     "%d of %d copies delivered%s"
-                     % (flow.tenant, flow.port, len(frames), forwarded, flow.egress,
-                        delivered, copies, "" if passed else ", FAILED"))
+        if passed:
+            flows_passed += 1
+        if not passed or len(scenario.protected) <= FLOW_LINES:
+            lines.append("protected: tenant %d on port %d, %d sent, %d forwarded to 0x%02x, "
+                         "%d of %d copies delivered%s"
+                         % (flow.tenant, flow.port, len(frames), forwarded, flow.egress,
+                            delivered, copies, "" if passed else ", FAILED"))
         ok = ok and bool(passed)
+    if len(scenario.protected) > FLOW_LINES:
+        lines.append("protected: %d of %d flows lost nothing"
+                     % (flows_passed, len(scenario.protected)))
+
+    # A scenario with an attacker is also judged by the rate of every tenant
+    if scenario.attacker is not None:
+        table = os.path.join(out, "rates.txt")
+        rates = subprocess.run([sys.executable, "-m", "tiemodel.rates", case, "--results",
+                                out, "--table", table],
+                               cwd=ROOT, env=model_env(), capture_output=True, text=True)
+        rate_lines = rates.stdout.splitlines()
+        lines += ["rates: " + line for line in rate_lines[:40]]
+        lines.append("rates: every tenant in %s" % os.path.relpath(table, ROOT))
+        if rates.returncode != 0 or not rate_lines or \
+                not re.match(r"^\d+ held, 0 short$", rate_lines[-1]):
+            lines += ["rates: " + line for line in rates.stderr.splitlines()[-5:]]
+            ok = False
     return lines, ok
 
 
