@@ -19,6 +19,14 @@ LOOKUP_SPAN_NS = 30000
 EFFECT_SLACK_NS = 2000
 DECISION_SPAN_NS = 45000
 
+# A mismatch goes back at most this many frames to a frame where a host
+# command could have been placed on either side.
+REWIND_FRAMES = 256
+
+
+class _Rewind(Exception):
+    """A frame matches no outcome, and an earlier placement can be changed."""
+
 
 class Report:
     def __init__(self):
@@ -258,7 +266,12 @@ class Judge:
         expected_index = 0
         in_reset = False
         mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0}
-        for entry in records:
+        checkpoints = []
+        forced = set()
+        position = 0
+        while position < len(records):
+            entry = records[position]
+            position += 1
             if isinstance(entry, Marker):
                 if entry.kind in ("rx_reset", "lost_clock"):
                     self.engine.receive_reset(port)
@@ -270,6 +283,8 @@ class Judge:
                 in_reset = True
                 continue
 
+            before = (expected_index, in_reset, report.passed, len(report.failures),
+                      len(report.notes))
             if not report.check(entry.index == expected_index and entry.index < len(stimulus),
                                 "port %d: record for frame %d where frame %d was due"
                                 % (port, entry.index, expected_index)):
@@ -304,13 +319,44 @@ class Judge:
                           port_down=source.lost_clock or (
                               entry.index in may_be_cut and entry.reason == fmt.PORT_DOWN),
                           stamp=stamp, time_ns=time_ns)
+
+            # A host command that may take effect before or after this frame's
+            # decision, with the same outcome for the frame, leaves two states.
+            # The first is followed and the other kept, so that a later
+            # mismatch on the port can go back and take the other.
+            snapshot = None
+            if events and events[0][0] <= time_ns and position - 1 not in forced:
+                snapshot = (position - 1, copy.deepcopy(self.engine.ports[port]), list(events),
+                            dict(self.config.shaper), dict(mac),
+                            len(self.frame_results[port])) + before
+            checkpoints = [saved for saved in checkpoints
+                           if position - 1 - saved[0] <= REWIND_FRAMES]
+
             if not frame.port_down:
                 mac["frames"] += 1
                 mac["bytes"] += frame.length
                 if frame.rx_error or not fmt.fcs_ok(frame.data):
                     mac["errors"] += 1
-            result = self.judge_frame(frame, entry, strict, events,
-                                      entry.index in may_be_lost)
+            try:
+                result, ambiguous = self.judge_frame(
+                    frame, entry, strict, events, entry.index in may_be_lost,
+                    prefer_event=position - 1 in forced, can_rewind=bool(checkpoints))
+            except _Rewind:
+                (position, state, saved_events, shaper, mac, results, expected_index,
+                 in_reset, passed, failures, notes) = checkpoints.pop()
+                forced = {earlier for earlier in forced if earlier < position} | {position}
+                self.engine.ports[port] = state
+                events[:] = saved_events
+                self.config.shaper = shaper
+                del self.frame_results[port][results:]
+                report.passed = passed
+                del report.failures[failures:]
+                del report.notes[notes:]
+                report.note("port %d frame %d: a host command is placed before this frame's "
+                            "decision to match a later frame" % (port, records[position].index))
+                continue
+            if ambiguous and snapshot is not None:
+                checkpoints.append(snapshot)
             self.frame_results[port].append(result)
             if frame.port_down:
                 self.engine.receive_reset(port)
@@ -395,7 +441,10 @@ class Judge:
         return bool(copies) and all(self.egress_index[egress][data] > 0
                                     for egress, data in copies.items())
 
-    def judge_frame(self, frame, entry, strict, events, may_be_lost):
+    def judge_frame(self, frame, entry, strict, events, may_be_lost, prefer_event=False,
+                    can_rewind=False):
+        """The frame's result, and whether a pending host command could also
+        have been placed on the other side of it."""
         report = self.report
         time = self.engine.begin_frame(frame)
         choices = self.candidates(frame, time, events)
@@ -413,10 +462,14 @@ class Judge:
                       if self.copies_present(frame, choice.outcome)]
             if not judged:
                 report.note("%s: lost in a core reset" % where)
-                return FrameResult(frame.port, frame.index, frame, None, [], "lost in reset")
+                return FrameResult(frame.port, frame.index, frame, None, [],
+                                   "lost in reset"), False
             matching = judged
 
+        ambiguous = False
         if not matching:
+            if can_rewind:
+                raise _Rewind()
             observed = "%s tenant %s gen %s egress %s" % (
                 fmt.reason_name(entry.reason), entry.tenant, entry.gen,
                 "-" if entry.egress is None else "0x%02x" % entry.egress)
@@ -427,6 +480,11 @@ class Judge:
             report.passed += 1
             effects = {effect_key(choice.outcome) for choice in matching}
             chosen = matching[0]
+            placed = {choice.event is not None for choice in matching}
+            if len(effects) == 1 and len(placed) > 1:
+                ambiguous = not prefer_event
+                if prefer_event:
+                    chosen = [choice for choice in matching if choice.event is not None][0]
             if len(effects) > 1 and self.results is not None:
                 present = [choice for choice in matching
                            if self.copies_present(frame, choice.outcome)]
@@ -445,7 +503,8 @@ class Judge:
             self.apply_event(chosen.event)
         self.engine.apply(frame, chosen.outcome, time)
         alternatives = [choice.outcome for choice in choices] if len(distinct) > 1 else []
-        return FrameResult(frame.port, frame.index, frame, chosen.outcome, alternatives, "")
+        return FrameResult(frame.port, frame.index, frame, chosen.outcome, alternatives,
+                           ""), ambiguous
 
     # ---- egress -------------------------------------------------------------
     def build_egress_index(self):

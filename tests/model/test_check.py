@@ -5,6 +5,7 @@
 import os
 import subprocess
 import sys
+import zlib
 
 import pytest
 
@@ -45,9 +46,10 @@ def table_ops(entries):
     return lines
 
 
-def shaper_ops():
+def shaper_ops(guard=None):
     lines = []
-    for register, value in ((0, 30000), (1, 3000)):
+    settings = ((0, 30000), (1, 3000)) + (((2, guard),) if guard is not None else ())
+    for register, value in settings:
         lines += [op_line("wr", 0x40, (1 << 16) | register),
                   op_line("wr", 0x41, value),
                   op_line("wr", 0x42, 1),
@@ -64,7 +66,8 @@ def hexed(data):
     return " ".join("%02x" % byte for byte in data)
 
 
-def write_case(directory, entries, frames, timed_ops=(), readback=(), strict_ports=0):
+def write_case(directory, entries, frames, timed_ops=(), readback=(), strict_ports=0,
+               guard=None):
     """Port 0 frames of tenant 1 with their records, as a testbench would leave them.
 
     frames holds (SFD time in ns, bytes, descriptor fields, egress port of the copy).
@@ -74,7 +77,7 @@ def write_case(directory, entries, frames, timed_ops=(), readback=(), strict_por
     write(directory, "config.txt", ["scenario single", "variant 0", "seed 1", "scale 1",
                                     "strict_ports %d" % strict_ports])
     write(directory, "table_load.txt", table_ops(entries))
-    setup = shaper_ops()
+    setup = shaper_ops(guard)
     write(directory, "host_ops.txt", setup + [line for line, _, _ in timed_ops])
     write(directory, "readback.txt", [line for line, _ in readback])
     write(directory, "port0.txt", ["%d 12 0 0 0 %d %s" % (number, len(data), hexed(data))
@@ -276,3 +279,46 @@ def test_lost_frame_needs_reset(tmp_path, marker, code):
     lines += ["F 1 lost 3000 - - - - -", "F 2 core 9000 900 NONE 1 0 02"]
     write(tmp_path, "rx0.txt", lines)
     assert run_check(tmp_path)[0] == code
+
+
+# ---- cut-off clear beside a violation -------------------------------------------
+# Tenant 1 on port 0 has a guard threshold of two. Two runts cut it off, the
+# host clears the cut-off at 4.0 us, and two more runts follow at 4.0 and 6.0
+# us. The clear may take effect before or after the runt at 4.0 us is
+# decided, and only the frame at 8.0 us shows which.
+CLEAR_OPS = [(op_line("wr", 0x40, 0x3001_0000), 3700, 3800),
+             (op_line("wr", 0x41, 1), 3800, 3900),
+             (op_line("wr", 0x42, 1), 3900, 4000),
+             (op_line("poll", 0x43, 1, 0), 4000, 4100)]
+
+
+def clear_case(directory, last_fields, last_egress):
+    runt = ethernet(STATION_B, STATION_A, 0x0800, bytes(46))[:36]
+    runt = runt + zlib.crc32(runt).to_bytes(4, "little")
+    frames = [(1000, runt, "RUNT 1 0 00", None),
+              (2000, runt, "RUNT 1 0 00", None),
+              (3000, ethernet(STATION_B, STATION_A, 0x0800, bytes(46)), "CUTOFF 1 0 00", None),
+              (4000, runt, "RUNT 1 0 00", None),
+              (6000, runt, "RUNT 1 0 00", None),
+              (8000, ethernet(STATION_B, STATION_A, 0x0800, bytes(47)), last_fields,
+               last_egress)]
+    write_case(directory, [(STATION_A, 0x01, 3), (STATION_B, 0x02, 3)], frames,
+               timed_ops=CLEAR_OPS, guard=2 | (12 << 16))
+
+
+@pytest.mark.parametrize("fields, egress", [("CUTOFF 1 0 00", None), ("NONE 1 0 02", 1)])
+def test_clear_on_either_side_of_a_violation(tmp_path, fields, egress):
+    """A clear taken before the runt's decision cuts the tenant off again at the next runt, one taken after does not, and both orders pass."""
+    clear_case(tmp_path, fields, egress)
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+
+
+def test_clear_with_no_consistent_order(tmp_path):
+    """A forwarded frame while the tenant must still be cut off fails in either order."""
+    clear_case(tmp_path, "NONE 1 0 02", 1)
+    replace_line(tmp_path, "rx0.txt", "F 2 core 3000 375 CUTOFF 1 0 00",
+                 "F 2 core 3000 375 NONE 1 0 02")
+    code, output = run_check(tmp_path)
+    assert code == 1, output
+
