@@ -29,6 +29,7 @@ class Row(NamedTuple):
     copies: int
     delivered_copies: int
     bound: float
+    worst: int
     held: bool
     note: str
 
@@ -163,12 +164,12 @@ def measure(case, results, scenario):
                     * fmt.BYTE_UNIT / span
 
         rate = setting.rate
+        worst = max(per_egress.values()) if per_egress else 0
         if attacker:
             # Copies to one egress port in any interval cost at most the
             # committed rate over it plus the burst (specification 9.6)
             bound = rate * span / fmt.BYTE_UNIT * (len(frames) - 1) / len(frames) \
                 + setting.burst
-            worst = max(per_egress.values()) if per_egress else 0
             held = not notes and worst <= bound
             if worst > bound:
                 notes.append("%d bytes to one egress port, above %.0f" % (worst, bound))
@@ -179,7 +180,7 @@ def measure(case, results, scenario):
         rows.append(Row(port, tenant, attacker, rate, setting.burst,
                         offered * fmt.BYTE_UNIT / span, forwarded,
                         delivered * fmt.BYTE_UNIT / span, len(frames), forwarded_frames,
-                        copies, delivered_copies, bound, held, "; ".join(notes)))
+                        copies, delivered_copies, bound, worst, held, "; ".join(notes)))
     return rows
 
 
@@ -197,7 +198,9 @@ def megabits(rate):
 
 def row_line(row):
     if row.attacker:
-        result = "within rate and burst" if row.held else "ABOVE rate and burst"
+        result = "%s, %d of %.0f bytes to one egress port" % (
+            "within rate and burst" if row.held else "ABOVE rate and burst", row.worst,
+            row.bound)
     else:
         result = "held" if row.held else "SHORT"
     if row.note:
