@@ -174,8 +174,10 @@ Scenario            Traffic
 ``sram_reset``      an SRAM-domain reset while an update is staged, the lost
                     write, the refused commit and the rewrite
 ``resets``          a receive, transmit, core and SRAM-domain reset in turn
-``attack``          one tenant floods and sends runts on every port while the
-                    others send at their committed rates
+``attack``          64 tenants on every port, smallest frames at line rate on
+                    all eight, honest tenants at their committed rates into
+                    uplink port 7 or from it, and tenant 20 flooding with
+                    runts, oversize and stalled frames on every port
 ==================  ==========================================================
 
 The rates in ``r3_bursts`` are 0.6 and 0.066 of line rate, because the case

@@ -65,7 +65,7 @@ the known issues follow the table.
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | `make model`: 7,281,301 states, no error; six planted protocol faults each give a counterexample (run on the protocol as it stands; not rerun this time) |
-| Reference model tested from the specification by an engineer other than its author | `make model-test`: 271 passed |
+| Reference model tested from the specification by an engineer other than its author | `make model-test`: 279 passed (commit 41770cf, with the tests of the rate table and of a cut-off clear beside a violation) |
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
@@ -73,7 +73,8 @@ the known issues follow the table.
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed |
+| Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed (also `run_case.py ci --jobs 1` on 0c05653) |
+| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | `make tb-full`: 2 passed, 0 failed in 47 min on 0c05653; runs/2026-12-22-full-length.md with the rate table of every tenant |
 | Line coverage of rtl/ over the CI cases: 93.9% (target 90%) | `make tb-coverage` |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
@@ -123,7 +124,9 @@ Each item is open, with its reason. Figures name the run that made them.
    run 8) would not have worked (runs/2026-12-22-shell-reset.md).
 6. **STALLED cannot be produced from the pins.** Lost-clock detection (0.64 us)
    always ends a frame as PORT_DOWN before the stall timeout (2.73 us). The
-   top-level bench forces the RX FIFO output low to test it.
+   top-level bench forces the RX FIFO output low to test it, in the
+   `errors` case and for the attacker's stalled frames of the full-length
+   run (one in every 128 of its frames).
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
    general routing, which each variant routes again. `make flow-rx-window` reads each variant's routed entry: on seed 1 ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-variants.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
@@ -165,3 +168,10 @@ Each item is open, with its reason. Figures name the run that made them.
     and seed 3 has no shell comparison on shell K. `make flow-rx-window` and
     the bitstreams were not run on the shell K placements; their last
     results are those of shell J (runs/2026-12-22-variants.md).
+15. **Full-length run beyond the burst guarantee.** With 64 tenants on
+    every port each tenant can burst to every egress port, so the host
+    model warns `BURST_LIMIT` on all eight for the full-length run
+    (specification section 9.5). The run shows every committed rate held
+    with paced traffic, not with every tenant's burst arriving at once,
+    which no buffer of the device could guarantee for that many tenants.
+    Only seed 1 was run (runs/2026-12-22-full-length.md).
