@@ -47,7 +47,7 @@ synth-ci-known:
 
 # ---- full-size runs ----------------------------------------------------------
 release:
-	$(MAKE) -j8 flow-release tb-full tb-coverage tb-icarus-x model
+	$(MAKE) -j8 flow-release tb-full tb-coverage tb-icarus-x tb-netlist model
 
 # ---- area per unit ---------------------------------------------------------------
 # One synthesis of the whole design per variant, its cells attributed to the

@@ -87,15 +87,64 @@ def memory_files():
     return sorted(glob.glob(os.path.join(ROOT, "rtl", "core", "*.mem")))
 
 
+# ---- netlist runs -------------------------------------------------------------
+# A netlist run replaces the RTL below tb_top with the synthesized netlist of
+# the variant and the probe wrapper that tb/top/netlist_top.py writes for it.
+# Logic cells come from the cell library of yosys, read in place, and the
+# block RAM, DDR, delay, PLL and pad cells from tb/prims.
+NETLIST_FILES = ("tie_top_netlist.v", "tie_top.sv")
+NETLIST_KNOWN = "desc_known.txt"
+
+
+def yosys_cells():
+    try:
+        result = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True)
+    except OSError:
+        return None
+    if result.returncode != 0 or not result.stdout.strip():
+        return None
+    return result.stdout.strip()
+
+
+def netlist_sources(variant, netlist):
+    cells = yosys_cells()
+    if cells is None:
+        return None, []
+    library = [os.path.join(cells, "ecp5", "common_sim.vh"),
+               os.path.join(cells, "ecp5", "ccu2c_sim.vh"),
+               os.path.join(cells, "simcells.v")]
+    sources = library + [os.path.join(ROOT, "rtl", "common", "tie_pkg.sv"),
+                         os.path.join(ROOT, "tb", "prims", "dp16kd.sv")]
+    sources += [os.path.join(netlist, variant, name) for name in NETLIST_FILES]
+    sources += bench_sources()
+    return sources, ["-DNO_INCLUDES", "-I" + os.path.join(cells, "ecp5")]
+
+
+def netlist_plusargs(variant, netlist):
+    with open(os.path.join(netlist, variant, NETLIST_KNOWN)) as handle:
+        return ["+desc_known=%s" % handle.read().strip()]
+
+
+def has_stall(case):
+    return any(frame.injection == stimulus.INJECT_STALL
+               for frames in exchange.read_case(case).frames for frame in frames)
+
+
 # ---- build ------------------------------------------------------------------
-def binary_path(variant, coverage):
-    name = "obj_%s%s" % (variant, "_cov" if coverage else "")
+def binary_path(variant, coverage, netlist=None):
+    name = "obj_%s%s%s" % (variant, "_cov" if coverage else "", "_netlist" if netlist else "")
     return os.path.join(BUILD, name), os.path.join(BUILD, name, "Vtb_top")
 
 
-def build(variant, coverage=False, jobs=2, log=print, replacements=()):
-    directory, binary = binary_path(variant, coverage)
+def build(variant, coverage=False, jobs=2, log=print, replacements=(), netlist=None):
+    directory, binary = binary_path(variant, coverage, netlist)
     sources = design_sources() + bench_sources()
+    options = []
+    if netlist:
+        sources, options = netlist_sources(variant, netlist)
+        if sources is None:
+            log("build %s: yosys-config gives no cell library" % variant)
+            return False
     if replacements:
         sources = [path for path in sources if os.path.isfile(path)] + list(replacements)
     missing = [path for path in sources if not os.path.isfile(path)]
@@ -111,7 +160,7 @@ def build(variant, coverage=False, jobs=2, log=print, replacements=()):
                "-j", str(jobs), "-Mdir", directory]
     if coverage:
         command.append("--coverage-line")
-    command += sources
+    command += options + sources
 
     stamp = os.path.join(directory, "command.txt")
     wanted = " ".join(command)
@@ -120,7 +169,8 @@ def build(variant, coverage=False, jobs=2, log=print, replacements=()):
             same = handle.read() == wanted
         newest = max(os.path.getmtime(path) for path in sources + memory_files())
         if same and os.path.getmtime(binary) > newest:
-            log("build %s%s: up to date" % (variant, " with coverage" if coverage else ""))
+            log("build %s%s%s: up to date" % (variant, " with coverage" if coverage else "",
+                                              " netlist" if netlist else ""))
             return True
 
     os.makedirs(directory, exist_ok=True)
@@ -138,8 +188,8 @@ def build(variant, coverage=False, jobs=2, log=print, replacements=()):
         return False
     with open(stamp, "w") as handle:
         handle.write(wanted)
-    log("build %s%s: %.0f s" % (variant, " with coverage" if coverage else "",
-                                time.time() - started))
+    log("build %s%s%s: %.0f s" % (variant, " with coverage" if coverage else "",
+                                  " netlist" if netlist else "", time.time() - started))
     return True
 
 
@@ -309,7 +359,7 @@ class Result:
         self.sim_us = 0.0
 
 
-def run_one(name, variant, case, out, coverage, wall_limit, extra):
+def run_one(name, variant, case, out, coverage, wall_limit, extra, netlist=None):
     result = Result(name)
     started = time.time()
     os.makedirs(out, exist_ok=True)
@@ -333,8 +383,14 @@ def run_one(name, variant, case, out, coverage, wall_limit, extra):
     if not backdoor:
         limit_us += 15.0 * len(parse_ops(os.path.join(case, "table_load.txt")))
 
-    _, binary = binary_path(variant, coverage)
+    _, binary = binary_path(variant, coverage, netlist)
     command = [binary, "+case=%s" % case, "+out=%s" % out, "+limit_us=%.0f" % limit_us]
+    if netlist:
+        try:
+            command += netlist_plusargs(variant, netlist)
+        except OSError as error:
+            result.lines.append("cannot read the netlist's descriptor bits: %s" % error)
+            return result
     command.append("+image=%s" % os.path.join(out, "tb_image.hex") if backdoor
                    else "+qspi_load=1")
     command += ["+ppm%d=%s" % (port, settings.get("ppm%d" % port, "0")) for port in range(8)]
@@ -619,7 +675,10 @@ def main(argv=None):
     parser.add_argument("--wall-limit", type=int, default=1500,
                         help="seconds before one simulation is stopped")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--netlist", help="directory with a netlist and probe wrapper per "
+                        "variant, run in place of the RTL")
     options = parser.parse_args(argv)
+    netlist = os.path.abspath(options.netlist) if options.netlist else None
 
     variants = [v for v in options.variants.split(",") if v]
     cases = expand(options.cases, variants)
@@ -631,7 +690,7 @@ def main(argv=None):
     built = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         futures = {variant: pool.submit(build, variant, options.coverage,
-                                        max(1, options.jobs // 2))
+                                        max(1, options.jobs // 2), netlist=netlist)
                    for variant in sorted({v for _, v in cases})}
         for variant, future in futures.items():
             built[variant] = future.result()
@@ -665,8 +724,14 @@ def main(argv=None):
                 result.lines.append("generator failed: " + (generated.stderr.strip()
                                                             or generated.stdout.strip()))
                 return result
+        # Stalls are forced on the probe wrapper's copy of rx_valid and rx_ready,
+        # which does not reach the netlist.
+        if netlist and has_stall(case):
+            result = Result(name)
+            result.lines.append("the case injects a stall, which a netlist run cannot apply")
+            return result
         return run_one(name, variant, case, out, options.coverage, options.wall_limit,
-                       options.plusarg)
+                       options.plusarg, netlist)
 
     passed = failed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:

@@ -273,6 +273,18 @@ module tb_top #(
   int        mac_stamp    [8][$];
   int        core_index   [8][$];
 
+  // A netlist keeps no net for descriptor bits that nothing reads after the
+  // shaper, so a netlist run names the bits it has and the others are
+  // recorded as unknown.
+  desc_t                    desc_known;
+  logic [$bits(desc_t)-1:0] known_bits;
+
+  initial begin
+    known_bits = '1;
+    void'($value$plusargs("desc_known=%h", known_bits));
+    desc_known = desc_t'(known_bits);
+  end
+
   localparam int ST_LOST = 0;
   localparam int ST_CORE = 1;
   localparam int ST_DROP = 2;
@@ -312,8 +324,10 @@ module tb_top #(
         line = {line, " -"};
       if (frame_desc[port].exists(frame)) begin
         desc = frame_desc[port][frame];
-        line = {line, $sformatf(" %0d %0d %0d %02x", desc.reason, desc.tenant, desc.gen,
-                                desc.egress)};
+        line = {line, &desc_known.reason ? $sformatf(" %0d", desc.reason) : " -",
+                      &desc_known.tenant ? $sformatf(" %0d", desc.tenant) : " -",
+                      desc_known.gen     ? $sformatf(" %0d", desc.gen)    : " -",
+                      &desc_known.egress ? $sformatf(" %02x", desc.egress) : " -"};
       end else begin
         line = {line, " - - - -"};
       end

@@ -8,7 +8,7 @@ TB_RUN        := python3 $(TB_TOP_DIR)/run_case.py
 TB_JOBS       ?= 4
 TB_FULL_SCALE ?= 100
 
-.PHONY: tb-smoke tb-ci tb-full tb-icarus-x tb-coverage
+.PHONY: tb-smoke tb-ci tb-full tb-icarus-x tb-coverage tb-netlist
 
 # ---- Verilator runs ---------------------------------------------------------
 tb-smoke:
@@ -50,3 +50,24 @@ tb-icarus-x:
 	  grep -q '^1 passed, 0 failed$$' $(TB_TOP_BUILD)/icarus/run_$$variant.log || status=1; \
 	done; \
 	exit $$status
+
+# ---- smoke case on the synthesized netlists -------------------------------------
+# The flow's merged netlist of a variant, shell and core as they are placed,
+# is written as Verilog around the probes of tb_top and run in Verilator.
+# The pad cells are renamed to BB, because the pad model of yosys tests its
+# enable against Z, which Verilator does not support.
+TB_NETLIST_BUILD    := $(TB_TOP_BUILD)/netlist
+TB_NETLIST_VARIANTS ?= tag tunnel
+TB_NETLIST_JOBS     ?= 2
+
+$(TB_NETLIST_BUILD)/%/tie_top.sv: $(FLOW_OUT)/%/merged/merged.json tb/top/netlist_top.py
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/write.log -p "read_json $<; \
+	    select -assert-none t:TRELLIS_IO r:DIR=BIDIR %d; chtype -map TRELLIS_IO BB t:TRELLIS_IO; \
+	    setparam -unset DIR t:BB; rename tie_top tie_top_netlist; \
+	    write_verilog -noattr $(@D)/tie_top_netlist.v"
+	python3 tb/top/netlist_top.py $< --variant $(FLOW_NUMBER_$*) --out $@ --known $(@D)/desc_known.txt
+
+tb-netlist: $(foreach v,$(TB_NETLIST_VARIANTS),$(TB_NETLIST_BUILD)/$(v)/tie_top.sv)
+	$(TB_RUN) smoke --variants $$(echo $(TB_NETLIST_VARIANTS) | tr ' ' ,) \
+	  --netlist $(TB_NETLIST_BUILD) --jobs $(TB_NETLIST_JOBS) --out $(TB_NETLIST_BUILD)/runs
