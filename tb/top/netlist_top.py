@@ -38,7 +38,8 @@ def net(names, name, allow_unknown=False):
         raise NetlistError("the netlist has no net %s" % name)
     bits = names[name]["bits"]
     if not allow_unknown and "x" in bits:
-        raise NetlistError("net %s has %d bits without a driver" % (name, bits.count("x")))
+        raise NetlistError("net %s has %d of %d bits without a driver"
+                           % (name, bits.count("x"), len(bits)))
     return len(bits)
 
 

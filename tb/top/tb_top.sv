@@ -274,8 +274,8 @@ module tb_top #(
   int        core_index   [8][$];
 
   // A netlist keeps no net for descriptor bits that nothing reads after the
-  // shaper, so a netlist run names the bits it has and the others are
-  // recorded as unknown.
+  // shaper, so a netlist run names the bits it has. Only gen may be missing
+  // from the recorded fields, and it is then recorded as unknown.
   desc_t                    desc_known;
   logic [$bits(desc_t)-1:0] known_bits;
 
@@ -580,6 +580,8 @@ module tb_top #(
       tb_fail($sformatf("%0d timing or protocol errors at the SRAM pins", sram_errors));
     if (u_host.setup_errors != 0)
       tb_fail($sformatf("%0d QSPI read nibbles changed inside the setup time", u_host.setup_errors));
+    if (!(&desc_known.reason && &desc_known.tenant && &desc_known.egress))
+      tb_fail("the descriptor's reason, tenant or egress has bits that the run cannot observe");
     $fdisplay(status_fd, "FIRST tx %0d of %0d, sram %0d of %0d",
               first_seen[0], first_reset[0], first_seen[1], first_reset[1]);
     $fdisplay(status_fd, "CHECKS %0d", tb_checks);

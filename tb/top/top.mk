@@ -69,5 +69,9 @@ $(TB_NETLIST_BUILD)/%/tie_top.sv: $(FLOW_OUT)/%/merged/merged.json tb/top/netlis
 	python3 tb/top/netlist_top.py $< --variant $(FLOW_NUMBER_$*) --out $@ --known $(@D)/desc_known.txt
 
 tb-netlist: $(foreach v,$(TB_NETLIST_VARIANTS),$(TB_NETLIST_BUILD)/$(v)/tie_top.sv)
+	! python3 tb/top/netlist_top.py tests/cases/netlist/undriven_probe.json --variant 0 \
+	  --out $(TB_NETLIST_BUILD)/bad_top.sv --known $(TB_NETLIST_BUILD)/bad_known.txt \
+	  > $(TB_NETLIST_BUILD)/undriven.txt
+	grep -q "net rx_valid has 1 of 8 bits without a driver" $(TB_NETLIST_BUILD)/undriven.txt
 	$(TB_RUN) smoke --variants $$(echo $(TB_NETLIST_VARIANTS) | tr ' ' ,) \
 	  --netlist $(TB_NETLIST_BUILD) --jobs $(TB_NETLIST_JOBS) --out $(TB_NETLIST_BUILD)/runs
