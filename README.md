@@ -38,7 +38,7 @@ and Python 3.11. `build/` holds every output.
 |---|---|
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
-| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations |
+| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, bitstreams, full-length simulations, smoke case on the synthesized netlists |
 | `make area` | cells of one synthesis per variant shared out to units and sub-blocks |
 | `make flow-growth` | packing of the 128-tenant tunnel build against the 75% bar |
 | `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
@@ -76,6 +76,7 @@ the known issues follow the table.
 | Top-level bench on the pins against the reference model, both variants, 31 CI cases | `make tb-ci`: 31 passed, 0 failed |
 | Line coverage of rtl/ over the CI cases: 93.9% (target 90%) | `make tb-coverage` |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` on fcbeebc: 148 and 196 checker items passed, records equal to the RTL run (runs/2026-12-22-netlist-smoke.md); outside CI, about 19 minutes after synthesis |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
 | `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it |
