@@ -18,6 +18,7 @@ are listed below.
 | D | fcbeebc, RTL | `run_case.py smoke:tag --plusarg +desc_known=0` | failed as it must |
 | C | fcbeebc | `make tb-netlist` | both variants passed, 18 min 52 s |
 | R | fcbeebc, RTL | `make tb-smoke TB_JOBS=2` | both variants passed, 2 min 0 s |
+| T | fcbeebc, RTL | `make tb-ci TB_JOBS=2` | 31 passed, 0 failed, 14 min 29 s |
 | I | fcbeebc, tag netlist | `iverilog -g2012` with the testbench | 69 errors in `tb_top.sv` after 15 min 36 s |
 
 ## What the netlist needed
@@ -101,6 +102,7 @@ The generator of the probe wrapper rejects `tests/cases/netlist/undriven_probe.j
 * The DP16KD model was checked only through the netlist runs, not by a
   bench of its own.
 * The planted fault was run in the tag variant only.
-* `make ci` was not run, because it uses four jobs. `make tb-smoke` and
-  `make doc-check` were run on the changed testbench and documents.
+* `make ci` was not run, because it uses four jobs. On the changed
+  testbench of fcbeebc, `make tb-ci TB_JOBS=2` passed all 31 RTL cases in
+  14 min 29 s, and `make doc-check` passed on the documents.
 * Icarus could not be compared, because it does not compile `tb_top`.
