@@ -385,6 +385,18 @@ module tb_top #(
   int        mac_stamp    [8][$];
   int        core_index   [8][$];
 
+  // A netlist keeps no net for descriptor bits that nothing reads after the
+  // shaper, so a netlist run names the bits it has. Only gen may be missing
+  // from the recorded fields, and it is then recorded as unknown.
+  desc_t                    desc_known;
+  logic [$bits(desc_t)-1:0] known_bits;
+
+  initial begin
+    known_bits = '1;
+    void'($value$plusargs("desc_known=%h", known_bits));
+    desc_known = desc_t'(known_bits);
+  end
+
   localparam int ST_LOST = 0;
   localparam int ST_CORE = 1;
   localparam int ST_DROP = 2;
@@ -425,8 +437,10 @@ module tb_top #(
         line = {line, " -"};
       if (frame_desc[port].exists(frame)) begin
         desc = frame_desc[port][frame];
-        line = {line, $sformatf(" %0d %0d %0d %02x", desc.reason, desc.tenant, desc.gen,
-                                desc.egress)};
+        line = {line, &desc_known.reason ? $sformatf(" %0d", desc.reason) : " -",
+                      &desc_known.tenant ? $sformatf(" %0d", desc.tenant) : " -",
+                      desc_known.gen     ? $sformatf(" %0d", desc.gen)    : " -",
+                      &desc_known.egress ? $sformatf(" %02x", desc.egress) : " -"};
       end else begin
         line = {line, " - - - -"};
       end
@@ -956,6 +970,8 @@ module tb_top #(
       tb_fail($sformatf("%0d timing or protocol errors at the SRAM pins", sram_errors));
     if (u_host.setup_errors != 0)
       tb_fail($sformatf("%0d QSPI read nibbles changed inside the setup time", u_host.setup_errors));
+    if (!(&desc_known.reason && &desc_known.tenant && &desc_known.egress))
+      tb_fail("the descriptor's reason, tenant or egress has bits that the run cannot observe");
     check_first_transfers(summary);
     $fdisplay(status_fd, "FIRST %s", summary);
     u_mdio_phy.finish(summary);

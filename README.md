@@ -38,7 +38,7 @@ and Python 3.11. `build/` holds every output.
 |---|---|
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
-| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, interface budgets, bitstreams, full-length simulations |
+| `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, interface budgets, bitstreams, full-length simulations, smoke case on the synthesized netlists |
 | `make area` | cells of one synthesis per variant shared out to units and sub-blocks |
 | `make flow-growth` | packing of the 128-tenant tunnel build against the 75% bar |
 | `make flow-io-budget` | every interface budget against the routed delays of both variants' committed seed (doc/interface_budgets.rst section 1.1) |
@@ -80,6 +80,7 @@ the known issues follow the table.
 | Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | `make tb-full`: 2 passed, 0 failed in 47 min on 0c05653; runs/2026-12-22-full-length.md with the rate table of every tenant |
 | Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | `make tb-coverage TB_JOBS=3`: 2,951 of 3,103 lines (runs/2026-12-22-release-cases.md) |
 | No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` on fcbeebc: 148 and 196 checker items passed, records equal to the RTL run (runs/2026-12-22-netlist-smoke.md); outside CI, about 19 minutes after synthesis |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
 | `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it; not run since the three release cases joined the CI set, which add about 440 s of simulation |
