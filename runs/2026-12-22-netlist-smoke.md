@@ -5,7 +5,7 @@
 The `smoke` case of the top-level testbench was run on the flow's merged
 netlist of each variant (`build/flow/<variant>/merged/merged.json`, shell
 and core joined as nextpnr receives them) with `make tb-netlist`, which
-doc/verification.rst section 6 describes. Tools were yosys 0.69 and
+doc/verification.rst section 10 describes. Tools were yosys 0.69 and
 Verilator 5.046, on two cores of a machine shared with other runs. The runs
 are listed below.
 
