@@ -28,6 +28,8 @@ FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREA
 # placer of the variant runs; the stamp names it, so a change reruns them
 FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
+# port zones of the core in the variant runs (flow/core_floorplan.py)
+FLOW_FLOORPLAN     ?= ports
 # Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
 # without them the tunnel variant packed to 72,112 logic cells against 73,506
 # (runs/2026-12-22-area-breakdown.md).
@@ -210,18 +212,19 @@ define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
-	    flow/clock_entry.py \
-	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" "$(FLOW_TOOLS)"
+	    flow/clock_entry.py flow/core_floorplan.py flow/path_survey.py \
+	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" \
+	    "floorplan $(FLOW_FLOORPLAN)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
 	    $$(@D)/clock_entry.json $$@ $$@.new
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
-	    CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json \
+	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) SURVEY_OUT=$$(@D)/survey.txt CLOCK_ENTRY_OUT=$$(@D)/clock_entry.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
 	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
-	    --post-route flow/clock_entry.py \
+	    --post-route flow/clock_entry.py --post-route flow/path_survey.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status

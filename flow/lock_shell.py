@@ -180,3 +180,11 @@ if errors:
 print("lock_shell: %d shell cells locked, %d placed by the packer or a BEL attribute, %d constant drivers locked"
       % (locked, len(saved) - locked, len(partners)))
 sys.stdout.flush()
+
+# ---- core floorplan -------------------------------------------------------------
+# Port zones for the core (core_floorplan.py), after the lock, so that each
+# zone's free sites are counted without the shell's.
+import core_floorplan  # noqa: E402
+
+core_floorplan.apply(ctx, keys, is_core, blocked)
+sys.stdout.flush()

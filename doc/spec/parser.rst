@@ -255,9 +255,16 @@ makes the destination lookup with the tenant and generation of the answer
 and ``use_active`` clear, or, on an uplink, with the tag's tenant and
 ``use_active`` set. The verdict stage issues the oldest slot once it is
 resolved. One request register drives ``lk_req``, and the destination stage
-takes it first when both stages are ready. A request is loaded only while
-fewer than ``LK_OUTSTANDING`` = 4 requests are accepted and unanswered,
-counting the one in the register. A frame that needs no lookup is resolved
+takes it first when both stages are ready. A request is loaded only into an
+empty register and only while fewer than ``LK_OUTSTANDING`` = 4 requests are
+accepted and unanswered, so ``lk_req_ready``, which comes from the SRAM
+controller across the device, reaches only the request's valid, the blocked
+flag and the count of requests awaited. A port therefore presents at most one
+request every two cycles, 46.9 million a second at 93.75 MHz, against the
+2 x 1.49 million a second that two lookups per smallest frame at line rate
+need. Each answer is taken into a register before it is decoded, for the same
+reason, and that cycle counts against ``RSP_TIMEOUT`` like the rest of the
+round trip. A frame that needs no lookup is resolved
 when its record arrives. The lookups of later frames therefore overlap the
 wait for earlier answers, and each frame's verdict follows two round trips
 of its own.

@@ -180,15 +180,24 @@ module access_check
                       req_age >= (req_dest_bound ? stamp_t'(DST_BOUND) : stamp_t'(RSP_TIMEOUT));
 
   // Requests in flight stay within LK_OUTSTANDING, the shell's FIFO depth.
-  assign can_load = (!lk_req_valid || lk_req_ready) &&
-                    (wait_count + {{WAIT_W{1'b0}}, lk_req_valid}) < (WAIT_W + 1)'(LK_OUTSTANDING);
+  // A request is loaded only into an empty register, so lk_req_ready, which
+  // comes from the shell's SRAM controller across the device, reaches only
+  // the request's valid, the blocked flag and the wait pointers, and never
+  // the request fields. At most one request every two cycles is far above
+  // the two lookups a frame needs (doc/spec/parser.rst).
+  assign can_load = !lk_req_valid && wait_count < (WAIT_W + 1)'(LK_OUTSTANDING);
 
+  // pick_dest names the request that a load takes, whether or not a load
+  // happens this cycle.
+  logic pick_dest;
+
+  assign pick_dest   = dest_present && dest_wants && !dest_expired && !blocked;
   assign dest_fail   = dest_present && dest_wants && (dest_expired || blocked);
-  assign load_dest   = dest_present && dest_wants && !dest_expired && !blocked && can_load;
+  assign load_dest   = pick_dest && can_load;
   assign dest_skip   = dest_present && slot_resolved[dest_slot];
 
   assign source_fail = source_present && source_wants && blocked;
-  assign load_source = source_present && source_wants && !blocked && can_load && !load_dest;
+  assign load_source = source_present && source_wants && !blocked && can_load && !pick_dest;
   assign source_skip = source_present && !source_wants;
 
   // ---- request register ------------------------------------------------------------
@@ -205,7 +214,9 @@ module access_check
   assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
                        ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
-  // The request fields lie behind lk_req_valid and take no reset.
+  // The request fields lie behind lk_req_valid and take no reset. They
+  // follow the picked request while the register is empty, so the load
+  // decision reaches only the valid, the sequence count and the pointers.
   always_ff @(posedge clk) begin
     if (req_accept || req_expire) lk_req_valid <= 1'b0;
 
@@ -215,15 +226,18 @@ module access_check
     else if (lk_req_ready) blocked <= 1'b0;
 
     if (load_dest || load_source) begin
-      lk_req_valid   <= 1'b1;
-      seq_next       <= seq_next + 1'b1;
+      lk_req_valid <= 1'b1;
+      seq_next     <= seq_next + 1'b1;
+    end
+
+    if (!lk_req_valid) begin
       // a server's destination request is timed from its source answer
-      req_start      <= (load_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
-      req_dest_bound <= load_dest && !slot_uplink[dest_slot];
-      req_slot       <= load_dest ? dest_slot : source_slot;
-      req_uplink     <= load_dest && slot_uplink[dest_slot];
+      req_start      <= (pick_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
+      req_dest_bound <= pick_dest && !slot_uplink[dest_slot];
+      req_slot       <= pick_dest ? dest_slot : source_slot;
+      req_uplink     <= pick_dest && slot_uplink[dest_slot];
       lk_req.seq     <= seq_next;
-      if (load_dest) begin
+      if (pick_dest) begin
         lk_req.kind       <= 1'b1;
         lk_req.use_active <= slot_uplink[dest_slot];
         lk_req.gen        <= dest_gen;
@@ -245,6 +259,18 @@ module access_check
     end
   end
 
+  // ---- answer register ---------------------------------------------------------------
+  // The answer is taken into a register before it is decoded, because the
+  // shell's SRAM controller that drives it sits across the device from most
+  // ports. Its one cycle counts against RSP_TIMEOUT like any other.
+  lk_rsp_t answer;
+  logic    answer_valid;
+
+  always_ff @(posedge clk) begin
+    answer       <= lk_rsp;
+    answer_valid <= lk_rsp_valid && !rst;
+  end
+
   // ---- requests awaited --------------------------------------------------------------
   logic [2:0]        wait_seq    [LK_OUTSTANDING];
   logic              wait_kind   [LK_OUTSTANDING];
@@ -264,23 +290,27 @@ module access_check
 
   // Responses come back in request order, so only the oldest can match.
   // Anything else is late or belongs to a request lost in a reset.
-  assign rsp_match    = lk_rsp_valid && wait_count != 0 &&
-                        lk_rsp.seq == head_seq && lk_rsp.kind == head_kind;
+  assign rsp_match    = answer_valid && wait_count != 0 &&
+                        answer.seq == head_seq && answer.kind == head_kind;
   assign wait_timeout = wait_count != 0 && !rsp_match && head_age >= stamp_t'(RSP_TIMEOUT);
   assign wait_pop     = rsp_match || wait_timeout;
   assign wait_next    = wait_head + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (load_dest || load_source) req_loaded <= now;
+    if (!lk_req_valid) req_loaded <= now;
   end
 
+  // The entry at wait_tail follows the picked request while a load is
+  // allowed, and the tail moves on when the shell accepts it. A withdrawn
+  // request leaves the tail where it is, and the next load writes the same
+  // entry again.
   always_ff @(posedge clk) begin
-    if (req_accept) begin
-      wait_seq[wait_tail]    <= lk_req.seq;
-      wait_kind[wait_tail]   <= lk_req.kind;
-      wait_slot[wait_tail]   <= req_slot;
-      wait_uplink[wait_tail] <= req_uplink;
-      wait_start[wait_tail]  <= req_loaded;
+    if (can_load) begin
+      wait_seq[wait_tail]    <= seq_next;
+      wait_kind[wait_tail]   <= pick_dest;
+      wait_slot[wait_tail]   <= pick_dest ? dest_slot : source_slot;
+      wait_uplink[wait_tail] <= pick_dest && slot_uplink[dest_slot];
+      wait_start[wait_tail]  <= now;
     end
   end
 
@@ -319,25 +349,25 @@ module access_check
   logic                rsp_source_ok, rsp_routed, source_answer, dest_answer;
 
   assign rsp_slot   = head_wait_slot;
-  assign rsp_tenant = lk_rsp.way[WAY_TENANT_LO +: TENANT_W];
-  assign rsp_mask   = lk_rsp.way[WAY_MASK_LO +: 8];
+  assign rsp_tenant = answer.way[WAY_TENANT_LO +: TENANT_W];
+  assign rsp_mask   = answer.way[WAY_MASK_LO +: 8];
   assign rsp_egress = rsp_mask & ~(8'd1 << PORT) & cfg_enable &
                       (head_uplink ? ~cfg_uplink : 8'hFF);
 
   // A tenant outside the core is passed on, and the shaper treats it as none.
-  assign rsp_source_ok = lk_rsp.hit && rsp_mask[PORT];
-  assign rsp_routed    = lk_rsp.hit && rsp_egress != 8'd0;
-  assign source_answer = rsp_match && !lk_rsp.kind;
-  assign dest_answer   = rsp_match && lk_rsp.kind;
+  assign rsp_source_ok = answer.hit && rsp_mask[PORT];
+  assign rsp_routed    = answer.hit && rsp_egress != 8'd0;
+  assign source_answer = rsp_match && !answer.kind;
+  assign dest_answer   = rsp_match && answer.kind;
 
   always_ff @(posedge clk) begin
     if (source_answer) begin
-      source_dest_mem[rsp_slot] <= {rsp_tenant, lk_rsp.gen};
-      source_head_mem[rsp_slot] <= {lk_rsp.hit, rsp_tenant, lk_rsp.gen};
+      source_dest_mem[rsp_slot] <= {rsp_tenant, answer.gen};
+      source_head_mem[rsp_slot] <= {answer.hit, rsp_tenant, answer.gen};
       slot_stamp[rsp_slot]      <= now + 1'b1;
     end
     if (dest_answer)
-      dest_head_mem[rsp_slot] <= {rsp_routed, lk_rsp.gen, rsp_egress};
+      dest_head_mem[rsp_slot] <= {rsp_routed, answer.gen, rsp_egress};
   end
 
   // ---- slot flags --------------------------------------------------------------------
@@ -355,8 +385,8 @@ module access_check
         slot_late[i]     <= 1'b1;
       end
       if (rsp_match && rsp_slot == SLOT_W'(i)) begin
-        if (lk_rsp.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
-        if (!lk_rsp.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
+        if (answer.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
+        if (!answer.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
       end
       if (push && tail_slot == SLOT_W'(i)) begin
         slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;

@@ -82,9 +82,21 @@ module tie_core #(
     assign lk_req[n] = request;
     assign response  = lk_rsp[n];
 
+    // Each unit takes core_rst through a register of its own, placed with
+    // it, so the reset reaches its LUTs from nearby and not from the shell.
+    // Every unit leaves reset one cycle after the shell's core side.
+    (* keep *) logic guard_rst, access_rst, shaper_rst, editor_rst;
+
+    always_ff @(posedge clk) begin
+      guard_rst  <= rst;
+      access_rst <= rst;
+      shaper_rst <= rst;
+      editor_rst <= rst;
+    end
+
     rx_guard u_guard (
       .clk       (clk),
-      .rst       (rst),
+      .rst       (guard_rst),
       .rx_entry  (rx_entry[n]),
       .rx_valid  (rx_valid[n]),
       .rx_ready  (rx_ready[n]),
@@ -97,7 +109,7 @@ module tie_core #(
       .VARIANT (VARIANT)
     ) u_parser (
       .clk       (clk),
-      .rst       (rst),
+      .rst       (guard_rst),
       .entry     (guard_entry[n]),
       .valid     (guard_valid[n]),
       .uplink    (cfg_uplink[n]),
@@ -110,7 +122,7 @@ module tie_core #(
       .PORT    (n)
     ) u_access (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (access_rst),
       .hdr           (hdr),
       .hdr_valid     (hdr_valid),
       .cfg_uplink    (cfg_uplink),
@@ -130,7 +142,7 @@ module tie_core #(
       .PORT    (n)
     ) u_shaper (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (shaper_rst),
       .entry         (guard_entry[n]),
       .entry_valid   (guard_valid[n]),
       .verdict       (verdict[n]),
@@ -168,7 +180,7 @@ module tie_core #(
       .PORT    (n)
     ) u_editor (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (editor_rst),
       .eg_data       (eg_data[n]),
       .eg_sof        (eg_sof[n]),
       .eg_eof        (eg_eof[n]),

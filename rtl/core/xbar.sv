@@ -51,8 +51,18 @@ module xbar #(
   logic [7:0][16:0]       request_copy;
   logic [7:0]             hold_drop;
 
+  // ---- local resets ----------------------------------------------------------
+  // Every part takes the reset through a register of its own, placed with
+  // it, and leaves reset one cycle after the shell's core side.
+  (* keep *) logic scheduler_rst;
+
+  always_ff @(posedge clk) scheduler_rst <= rst;
+
   for (genvar n = 0; n < 8; n++) begin : g_ingress
     logic [7:0] taken;
+    (* keep *) logic ingress_rst;
+
+    always_ff @(posedge clk) ingress_rst <= rst;
 
     for (genvar m = 0; m < 8; m++) begin : g_link
       assign request[n][m] = request_valid[m] && request_port[m] == 3'(n);
@@ -64,7 +74,7 @@ module xbar #(
       .ADMIT_PAGES (ADMIT_PAGES)
     ) u_ingress (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (ingress_rst),
       .entry        (entry[n]),
       .entry_valid  (entry_valid[n]),
       .admit_valid  (admit_valid[n]),
@@ -96,7 +106,7 @@ module xbar #(
   logic [16:0] setting;
 
   always_ff @(posedge clk) begin
-    if (rst) setting_port <= '0;
+    if (scheduler_rst) setting_port <= '0;
     else     setting_port <= setting_port + 3'd1;
     setting_at <= setting_port;
     setting    <= {cfg_uplink[setting_port], cfg_quantum[setting_port]};
@@ -108,6 +118,10 @@ module xbar #(
   // copy is taken one cycle late, because the port is settled several
   // cycles before the first word of its transfer arrives.
   for (genvar m = 0; m < 8; m++) begin : g_egress
+    (* keep *) logic egress_rst;
+
+    always_ff @(posedge clk) egress_rst <= rst;
+
     logic [7:0]        offered, granted_by;
     logic [7:0]        valid_from, last_from;
     logic [31:0]       data_term [8];
@@ -145,7 +159,7 @@ module xbar #(
       .HOLD_CYCLES (HOLD_CYCLES)
     ) u_egress (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (egress_rst),
       .push_valid    (offered),
       .push_copy     (push_copy),
       .push_taken    (push_taken[m]),
@@ -214,7 +228,7 @@ module xbar #(
   logic             read_counter;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (scheduler_rst) begin
       low     <= '0;
       carry   <= '0;
       written <= '0;

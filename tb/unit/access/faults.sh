@@ -9,7 +9,7 @@ variant="${VARIANT:-0}"
 
 # name :: sed expression on access_check.sv
 faults=(
-  "answer kind not compared :: s/lk_rsp.kind == head_kind/1'b1/"
+  "answer kind not compared :: s/answer.kind == head_kind/1'b1/"
   "ingress port kept in the mask :: s/rsp_mask \& ~(8'd1 << PORT)/rsp_mask/"
   "server destination on the active generation :: s/lk_req.use_active <= slot_uplink\[dest_slot\]/lk_req.use_active <= 1'b1/"
   "no response timeout :: s/!rsp_match \&\& head_age >= stamp_t'(RSP_TIMEOUT)/1'b0/"

@@ -245,9 +245,12 @@ module tb_access_check;
         sources_answered++;
       end
       pending_head++;
-    end else if (stray_left > 0 && u_dut.wait_count != 0 && !lk_rsp_valid && !u_dut.wait_timeout) begin
+    end else if (stray_left > 0 && u_dut.wait_count != 0 && !lk_rsp_valid && !u_dut.answer_valid &&
+                 u_dut.head_age + 2 < RSP_TIMEOUT) begin
       // an answer that matches the oldest request in one field only, sent
-      // when that request cannot leave before the answer arrives
+      // when that request cannot leave before the answer is decoded, two
+      // cycles on: no answer is on the pins or in the DUT's answer register,
+      // and the oldest request cannot time out before then
       lk_rsp.seq   <= u_dut.wait_seq[u_dut.wait_head] + 3'((strays_sent % 2 == 0) ? 0 : 1);
       lk_rsp.kind  <= u_dut.wait_kind[u_dut.wait_head] ^ (strays_sent % 2 == 0);
       lk_rsp.hit   <= 1'b1;
