@@ -17,8 +17,10 @@
 # The module is imported by lock_shell.py, which gives it the cell keys and
 # the slices that core cells must stay out of.
 
+import collections
 import os
 import re
+import sys
 
 # tile rectangles (x0, y0, x1, y1) of each port's zone
 ZONES = {
@@ -53,8 +55,11 @@ UNITS = {
     "ports+xbar": r"u_core\.(?:g_port\[(\d)\]\.|u_xbar\.g_(?:ingress|egress)\[(\d)\]\.)",
 }
 
+# Block RAMs are left out of the zones: two of the right-hand bands hold no
+# free block RAM row, and the placer puts a port's few block RAMs in the
+# nearest row anyway.
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-PLACEABLE = LOGIC + ("DP16KD",)
+PLACEABLE = LOGIC
 
 
 def zone_of(key, pattern):
@@ -83,24 +88,58 @@ def apply(ctx, keys, is_core, blocked_slices):
         if port is not None:
             assigned[name] = port
 
-    # A flip-flop placed with the LUT that drives its DI alone takes the
-    # LUT's zone, else the pair would ask for two regions.
+    # Cells that the packer ties together (a carry chain, a distributed RAM
+    # with its write port, a LUT with the flip-flop that its output alone
+    # feeds) must share one region, else legalisation finds no site for the
+    # group and never ends. Groups are found through those nets, and each
+    # takes the zone that most of its members have.
+    parent = {}
+
+    def find(name):
+        while parent.setdefault(name, name) != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    core_cells = {}
     for name, cell in ctx.cells:
-        if str(cell.type) != "TRELLIS_FF" or not is_core(keys[name] or ""):
-            continue
+        if str(cell.type) in LOGIC and is_core(keys[name] or ""):
+            core_cells[name] = cell
+    for name, cell in core_cells.items():
         for port_name, port in cell.ports:
             net = port.net
-            if str(port_name) != "DI" or net is None or net.driver.cell is None:
+            if net is None or net.driver.cell is None:
                 continue
             driver = str(net.driver.cell.name)
-            if str(net.driver.cell.type) == "TRELLIS_COMB" and len(net.users) == 1:
-                if driver in assigned:
-                    assigned[name] = assigned[driver]
-                else:
-                    assigned.pop(name, None)
+            if driver == name or driver not in core_cells:
+                continue
+            port_name = str(port_name)
+            driver_port = str(net.driver.port)
+            tied = (port_name == "FCI" and driver_port == "FCO") or \
+                   (str(cell.type) == "TRELLIS_COMB" and port_name.startswith(("WAD", "WD")) and
+                    str(net.driver.cell.type) == "TRELLIS_RAMW") or \
+                   (port_name == "DI" and str(net.driver.cell.type) == "TRELLIS_COMB" and len(net.users) == 1)
+            if tied:
+                join(name, driver)
+
+    members = collections.defaultdict(list)
+    for name in core_cells:
+        members[find(name)].append(name)
+    for group in members.values():
+        if len(group) == 1:
+            continue
+        votes = collections.Counter(assigned[name] for name in group if name in assigned)
+        if not votes:
+            continue
+        port = votes.most_common(1)[0][0]
+        for name in group:
+            assigned[name] = port
 
     # regions, without the blocked slices, in one pass over the BELs
-    capacity = {port: 0 for port in zones}
+    capacity = {port: collections.Counter() for port in zones}
     for port in zones:
         ctx.createRectangularRegion("core_port_%d" % port, 0, 0, 0, 0)
     for bel in ctx.getBels():
@@ -112,26 +151,33 @@ def apply(ctx, keys, is_core, blocked_slices):
             if any(x0 <= location.x <= x1 and y0 <= location.y <= y1
                    for x0, y0, x1, y1 in rectangles):
                 ctx.addBelToRegion("core_port_%d" % port, bel)
-                if bel_name.endswith((".K0", ".K1")) and ctx.checkBelAvail(bel):
-                    capacity[port] += 1
+                if ctx.checkBelAvail(bel):
+                    kind = str(ctx.getBelType(bel))
+                    capacity[port][kind] += 1
 
-    demand = {port: 0 for port in zones}
+    demand = {port: collections.Counter() for port in zones}
     for name, port in sorted(assigned.items()):
         ctx.constrainCellToRegion(name, "core_port_%d" % port)
-        if str(ctx.cells[name].type) == "TRELLIS_COMB":
-            demand[port] += 1
+        demand[port][str(ctx.cells[name].type)] += 1
 
     errors = 0
     for port in sorted(zones):
-        share = 100.0 * demand[port] / max(capacity[port], 1)
-        print("core_floorplan: port %d zone %s: %d logic cells in %d free LUT sites (%.1f%%)"
-              % (port, zones[port], demand[port], capacity[port], share))
-        # A zone above nine tenths would leave legalisation searching for
-        # sites for hours; it fails here instead.
-        if share > 90.0:
-            print("core_floorplan: ERROR: port %d zone is filled above 90%%" % port)
-            errors += 1
+        line = []
+        for kind in PLACEABLE:
+            share = 100.0 * demand[port][kind] / max(capacity[port][kind], 1)
+            line.append("%s %d/%d" % (kind, demand[port][kind], capacity[port][kind]))
+            # A zone above nine tenths would leave legalisation searching for
+            # sites for hours; it fails here instead.
+            if share > 90.0 and demand[port][kind] > 0:
+                print("core_floorplan: ERROR: port %d zone needs %d %s of %d free"
+                      % (port, demand[port][kind], kind, capacity[port][kind]))
+                errors += 1
+        print("core_floorplan: port %d zone %s: %s" % (port, zones[port], ", ".join(line)))
     if errors:
         raise SystemExit("core_floorplan: %d zones too full" % errors)
     print("core_floorplan: %s, %d core cells given a port zone" % (plan, len(assigned)))
+    # a check of the zones alone ends the run here
+    if os.environ.get("FLOORPLAN_EXIT") == "1":
+        sys.stdout.flush()
+        os._exit(0)
     return len(assigned)

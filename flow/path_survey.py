@@ -161,15 +161,15 @@ with open(OUT, "w") as handle:
     for pair, count in pairs.most_common(60):
         total, path = worst_of_pair[pair]
         handle.write("%6d  %-44s -> %-44s %.2f ns, %d cells\n" % (count, pair[0], pair[1], total, len(path)))
-    handle.write("\nworst 40 endpoints\n")
-    for total, name, port, driver, driver_port in endpoints[:40]:
-        path = path_of(driver, driver_port) + [name]
-        handle.write("%.2f ns  %s.%s\n" % (total, name, port))
+    handle.write("\nworst path of the first 30 pairs\n")
+    for pair, count in pairs.most_common(30):
+        total, path = worst_of_pair[pair]
+        handle.write("%.2f ns  %s -> %s\n" % (total, pair[0], pair[1]))
         for cell_name in path:
             cell = ctx.cells[cell_name]
             place = ctx.getBelLocation(cell.bel) if cell.bel is not None else None
             where = "(%d,%d)" % (place.x, place.y) if place is not None else "(-)"
-            handle.write("        %-10s %s %s\n" % (where, str(cell.type), cell_name))
+            handle.write("        %-10s %-12s %s\n" % (where, str(cell.type), cell_name))
 print("path_survey: %d endpoints of %s, %d above %.3f ns, written to %s"
       % (len(endpoints), CLOCK, len(failing), PERIOD, OUT))
 

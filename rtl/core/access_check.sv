@@ -442,7 +442,10 @@ module access_check
   logic                head_early, head_source_ok, head_server;
   logic [3:0]          head_reason;
 
-  assign out_free       = !verdict_valid || verdict_ready;
+  // A verdict is issued only into an empty register, so the shaper's ready,
+  // which depends on the crossbar, reaches only verdict_valid. One verdict
+  // every two cycles is far above one a frame.
+  assign out_free       = !verdict_valid;
   assign head_ready     = head != dest_ptr && slot_resolved[head_slot];
   assign head_info      = head_info_mem[head_slot];
   assign source_head    = source_head_mem[head_slot];
@@ -463,8 +466,9 @@ module access_check
                        head_routed                      ? R_NONE : R_NO_ROUTE;
 
   always_ff @(posedge clk) begin
+    if (verdict_ready) verdict_valid <= 1'b0;
+
     if (out_free) begin
-      verdict_valid <= 1'b0;
       if (late_pending != '0) begin
         verdict_valid       <= 1'b1;
         verdict             <= '0;

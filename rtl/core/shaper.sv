@@ -518,8 +518,11 @@ module shaper
   end
 
   // A commit waits for the counters and for the previous descriptor to be
-  // taken, because the ingress buffer's descriptor queue can fill.
-  assign count_valid   = !rst && (engine == E_COMMIT) && !count_busy && (!desc_valid || desc_ready);
+  // taken, because the ingress buffer's descriptor queue can fill. It waits
+  // for the descriptor register to be empty rather than for desc_ready, so
+  // the crossbar's ready reaches only desc_valid. This costs at most one
+  // cycle a frame, against the 63 cycles a smallest frame leaves.
+  assign count_valid   = !rst && (engine == E_COMMIT) && !count_busy && !desc_valid;
   assign verdict_ready = count_valid;
   assign queue_fetch   = (engine == E_FETCH);
 

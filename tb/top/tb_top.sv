@@ -482,16 +482,22 @@ module tb_top #(
 
     // ---- transfers refused in reset ----------------------------------------
     // No boundary transfer may complete while the core is in reset, and no
-    // lookup request may be taken while the SRAM domain is. The self-test
-    // forces one RX transfer of port 0 in the first core reset, so the run
-    // must fail.
-    int sram_reset_age = 0;
+    // lookup request may be taken while the SRAM domain is. The core's units
+    // and the MAC FIFOs' core sides take core_rst one cycle late, so RX and
+    // TX are checked against that copy, and lookups against both. The
+    // self-test forces one RX transfer of port 0 in the first core reset, so
+    // the run must fail.
+    int   sram_reset_age = 0;
+    logic units_rst = 1'b0;
+
+    always @(posedge u_dut.core_clk) units_rst <= u_dut.core_rst;
 
     if (n == 0) begin : g_selftest
       initial begin
         if ($test$plusargs("reset_selftest")) begin
           wait (traffic_go);
           @(posedge u_dut.core_rst);
+          @(posedge u_dut.core_clk);
           @(negedge u_dut.core_clk);
           force u_dut.rx_valid[0] = 1'b1;
           force u_dut.rx_ready[0] = 1'b1;
@@ -503,11 +509,13 @@ module tb_top #(
     end
 
     always @(posedge u_dut.core_clk) begin
-      if (u_dut.core_rst) begin
+      if (units_rst) begin
         if (u_dut.rx_valid[n] && u_dut.rx_ready[n])
           tb_fail($sformatf("port %0d: RX entry taken while the core is in reset", n));
         if (u_dut.tx_valid[n] && u_dut.tx_ready[n])
           tb_fail($sformatf("port %0d: TX entry offered while the core is in reset", n));
+      end
+      if (u_dut.core_rst || units_rst) begin
         if (u_dut.lk_req_valid[n] && u_dut.lk_req_ready[n])
           tb_fail($sformatf("port %0d: lookup taken while the core is in reset", n));
       end
