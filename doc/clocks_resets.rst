@@ -169,6 +169,19 @@ stay on general routing, because ``sram_rst`` (about 680 loads) lies in the
 bottom region and each port's receive and transmit resets are made again in
 the port's own MAC.
 
+Inside the core, every unit takes ``core_rst`` through a register of its own:
+the guard and parser, access check, shaper and editor of each port, each
+ingress and egress port of the crossbar, and the crossbar's scheduling. The
+copies carry ``keep`` so that synthesis does not merge them, and the core
+floorplan places each with its unit, so a unit's LUT and LSR loads are
+reached from nearby. The units therefore enter and leave reset one cycle
+after ``core_rst``, as the MAC FIFOs' core sides do through ``core_rst_near``.
+The register bridge, the core registers, the SRAM controller's lookup side
+and the cut-off event take ``core_rst`` itself. A host command reaches a
+shaper at the earliest one cycle after the bridge sees ``core_rst`` low, when
+the shaper has left reset, and no lookup is taken in the extra cycle because
+the access check drives ``lk_req_valid`` low while in reset.
+
 2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -24,29 +24,32 @@ import sys
 
 # tile rectangles (x0, y0, x1, y1) of each port's zone
 ZONES = {
+    # Each port takes a band of 23 rows from its side of the device to the
+    # middle column. The first zones, 37 to 61 columns wide and 13 to 23
+    # rows high beside the MACs, could not be legalised: the heap placer
+    # found no site for cells of port 7, whose zone was 80% full counting
+    # free LUTs in slices that shell cells share.
     "ports": {
-        0: [(2, 2, 38, 24)],
-        1: [(2, 25, 38, 47)],
-        3: [(2, 48, 38, 70)],
-        2: [(2, 71, 38, 93)],
-        6: [(64, 2, 124, 15)],
-        5: [(64, 16, 124, 28)],
-        7: [(64, 29, 124, 41)],
-        4: [(64, 42, 124, 55)],
+        0: [(2, 2, 60, 24)],
+        1: [(2, 25, 60, 47)],
+        3: [(2, 48, 60, 70)],
+        2: [(2, 71, 60, 93)],
+        6: [(61, 2, 124, 24)],
+        5: [(61, 25, 124, 47)],
+        7: [(61, 48, 124, 70)],
+        4: [(61, 71, 124, 93)],
     },
-    # With the crossbar's port halves each zone needs about 5,900 logic
-    # cells, so the zones cover the device: the left ports take the columns
-    # up to 50, the right ports the rest, each right band reaching down into
-    # shell_bottom.
+    # With the crossbar's port halves each zone needs about 6,200 logic
+    # cells.
     "ports+xbar": {
-        0: [(2, 2, 50, 24)],
-        1: [(2, 25, 50, 47)],
-        3: [(2, 48, 50, 70)],
-        2: [(2, 71, 50, 93)],
-        6: [(51, 2, 124, 20)],
-        5: [(51, 21, 124, 39)],
-        7: [(51, 40, 124, 57)],
-        4: [(51, 58, 124, 93)],
+        0: [(2, 2, 60, 24)],
+        1: [(2, 25, 60, 47)],
+        3: [(2, 48, 60, 70)],
+        2: [(2, 71, 60, 93)],
+        6: [(61, 2, 124, 24)],
+        5: [(61, 25, 124, 47)],
+        7: [(61, 48, 124, 70)],
+        4: [(61, 71, 124, 93)],
     },
 }
 
@@ -60,6 +63,9 @@ UNITS = {
 # nearest row anyway.
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 PLACEABLE = LOGIC
+
+# largest share of a zone's free sites, in percent
+LIMIT = 75.0
 
 
 def zone_of(key, pattern):
@@ -142,6 +148,13 @@ def apply(ctx, keys, is_core, blocked_slices):
     capacity = {port: collections.Counter() for port in zones}
     for port in zones:
         ctx.createRectangularRegion("core_port_%d" % port, 0, 0, 0, 0)
+    # A LUT site counts only in a slice that no shell cell uses, because a
+    # core flip-flop cannot share a slice's clock, reset and enable with the
+    # shell's.
+    used_slices = set()
+    for bel in ctx.getBels():
+        if not ctx.checkBelAvail(bel):
+            used_slices.add(str(bel).rsplit(".", 1)[0])
     for bel in ctx.getBels():
         bel_name = str(bel)
         if bel_name.startswith(blocked):
@@ -151,9 +164,8 @@ def apply(ctx, keys, is_core, blocked_slices):
             if any(x0 <= location.x <= x1 and y0 <= location.y <= y1
                    for x0, y0, x1, y1 in rectangles):
                 ctx.addBelToRegion("core_port_%d" % port, bel)
-                if ctx.checkBelAvail(bel):
-                    kind = str(ctx.getBelType(bel))
-                    capacity[port][kind] += 1
+                if bel_name.rsplit(".", 1)[0] not in used_slices:
+                    capacity[port][str(ctx.getBelType(bel))] += 1
 
     demand = {port: collections.Counter() for port in zones}
     for name, port in sorted(assigned.items()):
@@ -166,10 +178,10 @@ def apply(ctx, keys, is_core, blocked_slices):
         for kind in PLACEABLE:
             share = 100.0 * demand[port][kind] / max(capacity[port][kind], 1)
             line.append("%s %d/%d" % (kind, demand[port][kind], capacity[port][kind]))
-            # A zone above nine tenths would leave legalisation searching for
-            # sites for hours; it fails here instead.
-            if share > 90.0 and demand[port][kind] > 0:
-                print("core_floorplan: ERROR: port %d zone needs %d %s of %d free"
+            # A fuller zone would leave legalisation searching for sites for
+            # hours; it fails here instead.
+            if share > LIMIT and demand[port][kind] > 0:
+                print("core_floorplan: ERROR: port %d zone needs %d %s of %d free, above the limit"
                       % (port, demand[port][kind], kind, capacity[port][kind]))
                 errors += 1
         print("core_floorplan: port %d zone %s: %s" % (port, zones[port], ", ".join(line)))

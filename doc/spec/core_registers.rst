@@ -161,7 +161,8 @@ Port               Width  Dir  Meaning
 ``host_done``      1      out  one-cycle completion
 ``host_rdata``     36     out  valid with ``host_done``
 ``desc``           40     out  ``desc_t`` (section 3.11)
-``desc_valid``     1      out  held until ``desc_ready``
+``desc_valid``     1      out  held until ``desc_ready``; the next frame is
+                                committed only once it is low
 ``desc_ready``     1      in   tie high when the sink always accepts
 ``cutoff_event``   1      out  one-cycle pulse per cut-off
 =================  =====  ===  ==============================================

@@ -244,7 +244,9 @@ reference model shares.
 
 The access check holds ``HDR_QUEUE`` = 8 frame slots, filled in frame order
 from the header records. A frame keeps its slot until its verdict is taken
-into the verdict register, which therefore holds a ninth frame. A record
+into the verdict register, which therefore holds a ninth frame. A verdict is
+issued only into an empty register, one at most every two cycles, so the
+shaper's ``verdict_ready`` clears the register and reaches nothing else. A record
 that finds all eight slots taken is dropped as LOOKUP_LATE without a lookup.
 Its verdict is counted against the newest slot and issued right after that
 slot's verdict, so verdicts stay in frame order.
