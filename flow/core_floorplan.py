@@ -53,7 +53,22 @@ ZONES = {
     },
 }
 
+# Each access check alone in a box of the core region, clear of the shell:
+# ports 0 to 3 beside shell_left, ports 4 to 7 between shell_right and the
+# SRAM controller that answers their lookups.
+ZONES["access"] = {
+    0: [(14, 2, 27, 24)],
+    1: [(14, 25, 27, 47)],
+    3: [(14, 48, 27, 70)],
+    2: [(14, 71, 27, 93)],
+    6: [(88, 2, 103, 13)],
+    5: [(88, 14, 103, 27)],
+    7: [(88, 28, 103, 41)],
+    4: [(88, 42, 103, 55)],
+}
+
 UNITS = {
+    "access": r"u_core\.g_port\[(\d)\]\.u_access\.",
     "ports": r"u_core\.g_port\[(\d)\]\.",
     "ports+xbar": r"u_core\.(?:g_port\[(\d)\]\.|u_xbar\.g_(?:ingress|egress)\[(\d)\]\.)",
 }

@@ -28,8 +28,8 @@ FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREA
 # placer of the variant runs; the stamp names it, so a change reruns them
 FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
-# port zones of the core in the variant runs (flow/core_floorplan.py)
-FLOW_FLOORPLAN     ?= ports
+# zones of the core in the variant runs (flow/core_floorplan.py)
+FLOW_FLOORPLAN     ?= access
 # Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
 # without them the tunnel variant packed to 72,112 logic cells against 73,506
 # (runs/2026-12-22-area-breakdown.md).
