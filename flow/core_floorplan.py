@@ -125,9 +125,11 @@ def apply(ctx, keys, is_core, blocked_slices):
     def join(first, second):
         parent[find(first)] = find(second)
 
+    # Every cell not yet placed takes part, because the carry feeds that the
+    # packer adds may have no key that names their unit.
     core_cells = {}
     for name, cell in ctx.cells:
-        if str(cell.type) in LOGIC and is_core(keys[name] or ""):
+        if str(cell.type) in LOGIC and cell.bel is None:
             core_cells[name] = cell
     for name, cell in core_cells.items():
         for port_name, port in cell.ports:
@@ -146,6 +148,7 @@ def apply(ctx, keys, is_core, blocked_slices):
             if tied:
                 join(name, driver)
 
+    joined = 0
     members = collections.defaultdict(list)
     for name in core_cells:
         members[find(name)].append(name)
@@ -157,6 +160,8 @@ def apply(ctx, keys, is_core, blocked_slices):
             continue
         port = votes.most_common(1)[0][0]
         for name in group:
+            if name not in assigned:
+                joined += 1
             assigned[name] = port
 
     # regions, without the blocked slices, in one pass over the BELs
@@ -202,7 +207,8 @@ def apply(ctx, keys, is_core, blocked_slices):
         print("core_floorplan: port %d zone %s: %s" % (port, zones[port], ", ".join(line)))
     if errors:
         raise SystemExit("core_floorplan: %d zones too full" % errors)
-    print("core_floorplan: %s, %d core cells given a port zone" % (plan, len(assigned)))
+    print("core_floorplan: %s, %d core cells given a port zone, %d of them through their group"
+          % (plan, len(assigned), joined))
     # a check of the zones alone ends the run here
     if os.environ.get("FLOORPLAN_EXIT") == "1":
         sys.stdout.flush()
