@@ -166,8 +166,13 @@ def apply(ctx, keys, is_core, blocked_slices):
 
     # regions, without the blocked slices, in one pass over the BELs
     capacity = {port: collections.Counter() for port in zones}
-    for port in zones:
-        ctx.createRectangularRegion("core_port_%d" % port, 0, 0, 0, 0)
+    # The placers draw a region's cells toward its bounding box, so each
+    # region is created with the box of its zone; the BELs added after it
+    # then decide which sites are legal.
+    for port, rectangles in zones.items():
+        ctx.createRectangularRegion("core_port_%d" % port,
+                                    min(r[0] for r in rectangles), min(r[1] for r in rectangles),
+                                    max(r[2] for r in rectangles), max(r[3] for r in rectangles))
     # A LUT site counts only in a slice that no shell cell uses, because a
     # core flip-flop cannot share a slice's clock, reset and enable with the
     # shell's.
