@@ -55,7 +55,9 @@ ZONES = {
 
 # Each access check alone in a box of the core region, clear of the shell:
 # ports 0 to 3 beside shell_left, ports 4 to 7 between shell_right and the
-# SRAM controller that answers their lookups.
+# SRAM controller that answers their lookups. Neither placer could legalise
+# these boxes: the heap placer found no site for access-check cells of ports
+# 0 and 6, and the static placer stalled in its last legalisation.
 ZONES["access"] = {
     0: [(14, 2, 27, 24)],
     1: [(14, 25, 27, 47)],

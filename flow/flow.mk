@@ -29,7 +29,7 @@ FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREA
 FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
 # zones of the core in the variant runs (flow/core_floorplan.py)
-FLOW_FLOORPLAN     ?= access
+FLOW_FLOORPLAN     ?= ports
 # Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
 # without them the tunnel variant packed to 72,112 logic cells against 73,506
 # (runs/2026-12-22-area-breakdown.md).

@@ -24,6 +24,10 @@ EMPTY = (52, 52, 58)
 SHELL = (235, 140, 40)
 CORE = (60, 140, 235)
 OTHER = (230, 230, 230)
+# per-port units of the core, with --ports
+PORT_COLOURS = [(230, 70, 70), (240, 200, 60), (90, 200, 90), (70, 200, 210),
+                (150, 110, 230), (230, 110, 190), (160, 120, 70), (250, 250, 250)]
+PORT_UNIT = re.compile(r"u_core\.g_port\[(\d)\]\.")
 
 # Logic tiles hold 8 LUTs and 8 flip-flops.
 TILE_CAPACITY = 16
@@ -52,6 +56,8 @@ def main():
     parser = argparse.ArgumentParser(description="Draw a placement dump as a PNG.")
     parser.add_argument("placement")
     parser.add_argument("png")
+    parser.add_argument("--ports", action="store_true",
+                        help="colour each port's guard, parser, access check, shaper and editor")
     arguments = parser.parse_args()
 
     if not os.path.isfile(arguments.placement):
@@ -65,9 +71,13 @@ def main():
         match = re.match(r"X(\d+)/Y(\d+)/", entry.get("bel") or "")
         if not match:
             continue
-        tile = tiles.setdefault((int(match.group(1)), int(match.group(2))), {"shell": 0, "core": 0, "other": 0, "logic": 0})
+        tile = tiles.setdefault((int(match.group(1)), int(match.group(2))),
+                                {"shell": 0, "core": 0, "other": 0, "logic": 0, "ports": [0] * 8})
         key = entry.get("key") or ""
         part = "shell" if is_shell(key) else "core" if is_core(key) else "other"
+        port = PORT_UNIT.search(key) if arguments.ports else None
+        if port is not None:
+            tile["ports"][int(port.group(1))] += 1
         tile[part] += 1
         if entry["type"] in LOGIC:
             tile["logic"] += 1
@@ -86,6 +96,8 @@ def main():
                     colour = SHELL
                 elif tile["core"] >= tile["other"]:
                     colour = CORE
+                    if max(tile["ports"]) * 2 > tile["core"]:
+                        colour = PORT_COLOURS[tile["ports"].index(max(tile["ports"]))]
                 else:
                     colour = OTHER
                 share = 0.35 + 0.65 * min(1.0, total / float(TILE_CAPACITY))
