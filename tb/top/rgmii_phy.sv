@@ -225,6 +225,11 @@ module rgmii_phy #(
     string line;
     int    length;
 
+    // A burst that a reset cut inside its preamble carries no frame.
+    if (tx_bad && tx_data.size() < 8) begin
+      $display("rgmii_phy %0d: %0.1f ns burst of %0d bytes cut by a reset", PORT, tx_start / 1.0ns, tx_data.size());
+      return;
+    end
     if (tx_data.size() < 8) begin
       tx_errors++;
       $display("rgmii_phy %0d: %0.1f ns transmit burst of %0d bytes", PORT, tx_start / 1.0ns, tx_data.size());
