@@ -1,0 +1,223 @@
+# ===========================================================================
+# core_floorplan.py : per-port core regions for the variant runs
+# ===========================================================================
+#
+# Each port's units sit in a band of rows beside the MAC that serves it:
+# ports 0 to 3 beside shell_left, ports 4 to 7 beside shell_right. The bands
+# follow the rows where the shell placement put each MAC's core-side FIFOs
+# (runs/2026-12-22-locked-shell.md), and reach into the shell's own regions,
+# whose free sites the core may use. Cells outside every zone, the crossbar's
+# scheduling and the core registers among them, are placed anywhere.
+#
+# FLOW_FLOORPLAN selects what a port zone holds:
+#   none        no core region (the runs before the floorplan)
+#   ports       guard, parser, access check, shaper and editor of the port
+#   ports+xbar  the above and the port's crossbar ingress and egress
+#
+# The module is imported by lock_shell.py, which gives it the cell keys and
+# the slices that core cells must stay out of.
+
+import collections
+import os
+import re
+import sys
+
+# tile rectangles (x0, y0, x1, y1) of each port's zone
+ZONES = {
+    # Each port takes a band of 23 rows from its side of the device to the
+    # middle column. The first zones, 37 to 61 columns wide and 13 to 23
+    # rows high beside the MACs, could not be legalised: the heap placer
+    # found no site for cells of port 7, whose zone was 80% full counting
+    # free LUTs in slices that shell cells share.
+    "ports": {
+        0: [(2, 2, 60, 24)],
+        1: [(2, 25, 60, 47)],
+        3: [(2, 48, 60, 70)],
+        2: [(2, 71, 60, 93)],
+        6: [(61, 2, 124, 24)],
+        5: [(61, 25, 124, 47)],
+        7: [(61, 48, 124, 70)],
+        4: [(61, 71, 124, 93)],
+    },
+    # With the crossbar's port halves each zone needs about 6,200 logic
+    # cells.
+    "ports+xbar": {
+        0: [(2, 2, 60, 24)],
+        1: [(2, 25, 60, 47)],
+        3: [(2, 48, 60, 70)],
+        2: [(2, 71, 60, 93)],
+        6: [(61, 2, 124, 24)],
+        5: [(61, 25, 124, 47)],
+        7: [(61, 48, 124, 70)],
+        4: [(61, 71, 124, 93)],
+    },
+}
+
+# Each access check alone in a box of the core region, clear of the shell:
+# ports 0 to 3 beside shell_left, ports 4 to 7 between shell_right and the
+# SRAM controller that answers their lookups. Neither placer could legalise
+# these boxes: the heap placer found no site for access-check cells of ports
+# 0 and 6, and the static placer stalled in its last legalisation.
+ZONES["access"] = {
+    0: [(14, 2, 27, 24)],
+    1: [(14, 25, 27, 47)],
+    3: [(14, 48, 27, 70)],
+    2: [(14, 71, 27, 93)],
+    6: [(88, 2, 103, 13)],
+    5: [(88, 14, 103, 27)],
+    7: [(88, 28, 103, 41)],
+    4: [(88, 42, 103, 55)],
+}
+
+UNITS = {
+    "access": r"u_core\.g_port\[(\d)\]\.u_access\.",
+    "ports": r"u_core\.g_port\[(\d)\]\.",
+    "ports+xbar": r"u_core\.(?:g_port\[(\d)\]\.|u_xbar\.g_(?:ingress|egress)\[(\d)\]\.)",
+}
+
+# Block RAMs are left out of the zones: two of the right-hand bands hold no
+# free block RAM row, and the placer puts a port's few block RAMs in the
+# nearest row anyway.
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+PLACEABLE = LOGIC
+
+# largest share of a zone's free sites, in percent
+LIMIT = 75.0
+
+
+def zone_of(key, pattern):
+    match = re.search(pattern, key or "")
+    if match is None:
+        return None
+    return int(next(group for group in match.groups() if group is not None))
+
+
+def apply(ctx, keys, is_core, blocked_slices):
+    """Constrain core cells; return the number of cells given a zone."""
+    plan = os.environ.get("FLOW_FLOORPLAN", "none")
+    if plan == "none":
+        return 0
+    if plan not in ZONES:
+        raise SystemExit("core_floorplan: unknown floorplan %r" % plan)
+    zones = ZONES[plan]
+    pattern = UNITS[plan]
+    blocked = tuple(name + "." for name in blocked_slices)
+
+    assigned = {}
+    for name, cell in ctx.cells:
+        if str(cell.type) not in PLACEABLE or not is_core(keys[name] or ""):
+            continue
+        port = zone_of(keys[name], pattern)
+        if port is not None:
+            assigned[name] = port
+
+    # Cells that the packer ties together (a carry chain, a distributed RAM
+    # with its write port, a LUT with the flip-flop that its output alone
+    # feeds) must share one region, else legalisation finds no site for the
+    # group and never ends. Groups are found through those nets, and each
+    # takes the zone that most of its members have.
+    parent = {}
+
+    def find(name):
+        while parent.setdefault(name, name) != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def join(first, second):
+        parent[find(first)] = find(second)
+
+    # Every cell not yet placed takes part, because the carry feeds that the
+    # packer adds may have no key that names their unit.
+    core_cells = {}
+    for name, cell in ctx.cells:
+        if str(cell.type) in LOGIC and cell.bel is None:
+            core_cells[name] = cell
+    for name, cell in core_cells.items():
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or net.driver.cell is None:
+                continue
+            driver = str(net.driver.cell.name)
+            if driver == name or driver not in core_cells:
+                continue
+            port_name = str(port_name)
+            driver_port = str(net.driver.port)
+            tied = (port_name == "FCI" and driver_port == "FCO") or \
+                   (str(cell.type) == "TRELLIS_COMB" and port_name.startswith(("WAD", "WD")) and
+                    str(net.driver.cell.type) == "TRELLIS_RAMW") or \
+                   (port_name == "DI" and str(net.driver.cell.type) == "TRELLIS_COMB" and len(net.users) == 1)
+            if tied:
+                join(name, driver)
+
+    joined = 0
+    members = collections.defaultdict(list)
+    for name in core_cells:
+        members[find(name)].append(name)
+    for group in members.values():
+        if len(group) == 1:
+            continue
+        votes = collections.Counter(assigned[name] for name in group if name in assigned)
+        if not votes:
+            continue
+        port = votes.most_common(1)[0][0]
+        for name in group:
+            if name not in assigned:
+                joined += 1
+            assigned[name] = port
+
+    # regions, without the blocked slices, in one pass over the BELs
+    capacity = {port: collections.Counter() for port in zones}
+    # The placers draw a region's cells toward its bounding box, so each
+    # region is created with the box of its zone; the BELs added after it
+    # then decide which sites are legal.
+    for port, rectangles in zones.items():
+        ctx.createRectangularRegion("core_port_%d" % port,
+                                    min(r[0] for r in rectangles), min(r[1] for r in rectangles),
+                                    max(r[2] for r in rectangles), max(r[3] for r in rectangles))
+    # A LUT site counts only in a slice that no shell cell uses, because a
+    # core flip-flop cannot share a slice's clock, reset and enable with the
+    # shell's.
+    used_slices = set()
+    for bel in ctx.getBels():
+        if not ctx.checkBelAvail(bel):
+            used_slices.add(str(bel).rsplit(".", 1)[0])
+    for bel in ctx.getBels():
+        bel_name = str(bel)
+        if bel_name.startswith(blocked):
+            continue
+        location = ctx.getBelLocation(bel)
+        for port, rectangles in zones.items():
+            if any(x0 <= location.x <= x1 and y0 <= location.y <= y1
+                   for x0, y0, x1, y1 in rectangles):
+                ctx.addBelToRegion("core_port_%d" % port, bel)
+                if bel_name.rsplit(".", 1)[0] not in used_slices:
+                    capacity[port][str(ctx.getBelType(bel))] += 1
+
+    demand = {port: collections.Counter() for port in zones}
+    for name, port in sorted(assigned.items()):
+        ctx.constrainCellToRegion(name, "core_port_%d" % port)
+        demand[port][str(ctx.cells[name].type)] += 1
+
+    errors = 0
+    for port in sorted(zones):
+        line = []
+        for kind in PLACEABLE:
+            share = 100.0 * demand[port][kind] / max(capacity[port][kind], 1)
+            line.append("%s %d/%d" % (kind, demand[port][kind], capacity[port][kind]))
+            # A fuller zone would leave legalisation searching for sites for
+            # hours; it fails here instead.
+            if share > LIMIT and demand[port][kind] > 0:
+                print("core_floorplan: ERROR: port %d zone needs %d %s of %d free, above the limit"
+                      % (port, demand[port][kind], kind, capacity[port][kind]))
+                errors += 1
+        print("core_floorplan: port %d zone %s: %s" % (port, zones[port], ", ".join(line)))
+    if errors:
+        raise SystemExit("core_floorplan: %d zones too full" % errors)
+    print("core_floorplan: %s, %d core cells given a port zone, %d of them through their group"
+          % (plan, len(assigned), joined))
+    # a check of the zones alone ends the run here
+    if os.environ.get("FLOORPLAN_EXIT") == "1":
+        sys.stdout.flush()
+        os._exit(0)
+    return len(assigned)
