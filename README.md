@@ -23,6 +23,7 @@ Two variants close from one SystemVerilog source over one locked shell:
 | doc/pinout.rst | pin and bank plan |
 | doc/design_review.rst | faults found in the plan, their fixes and the tests that cover them |
 | doc/clocks_resets.rst | clock and reset plan, clock crossings |
+| doc/floorplan.rst | shell regions and core zones, with the placement picture |
 | doc/interface_budgets.rst | timing budgets of the external interfaces |
 | doc/verification.rst | testbench, cases and coverage |
 | doc/proposals/ | a crossbar structure that was specified, reviewed and built, and not adopted |
@@ -52,7 +53,9 @@ locked shell J. The SRAM output enables then moved into the data pins' I/O
 cells (commit 6e19bc3), the shell was placed again as run K, and all eight
 variant seeds were routed on it from the RTL of d8a8c7a
 (runs/2026-12-22-variants-shell-k.md); shell K is the locked shell from then
-on. `make ci`
+on. Both variants were then routed on four seeds on shell K with the core
+zones and the path changes of commit 27bb217
+(runs/2026-12-22-core-floorplan.md, merged with this README). `make ci`
 passed in a clean clone of ee0a49e in 14 minutes 39 seconds while one
 place-and-route run held a core (17 minutes 21 seconds on the branch while
 eight did; 9 minutes 32 seconds on 0b70c5b on an idle machine). `make ci` runs every check of the first table that names it;
@@ -71,7 +74,7 @@ the known issues follow the table.
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md; shell K: runs/2026-12-22-variants-shell-k.md, all eight seeds, shell comparison PASS on each, core_clk 62.15 to 82.39 MHz |
+| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md; shell K: runs/2026-12-22-variants-shell-k.md, all eight seeds, shell comparison PASS on each, core_clk 62.15 to 82.39 MHz; with core zones: runs/2026-12-22-core-floorplan.md, eight seeds, PASS on each, core_clk 69.08 to 77.14 MHz |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
@@ -85,20 +88,31 @@ the known issues follow the table.
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
 | `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it; not run since the three release cases joined the CI set, which add about 440 s of simulation |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
 ### Known issues
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **core_clk timing.** Both variants route on four seeds, but `core_clk`
-   reaches only 59.03 to 77.41 MHz against 93.75 MHz on shell J
-   (runs/2026-12-22-variants.md) and 62.15 to 82.39 MHz on shell K
-   (runs/2026-12-22-variants-shell-k.md, eight seeds). The worst path of
-   every seed runs inside the access check of port 5, 6 or 7,
-   with 12.4 to 14.9 ns of routing in 14.4 to 16.9 ns, because no core
-   floorplan keeps a unit together. The core floorplan and pipelining are
-   the next work.
+1. **core_clk timing not met.** Both variants route on four seeds on the
+   locked shell with every other clock met, but `core_clk` reaches 59.03 to
+   77.41 MHz on shell J (runs/2026-12-22-variants.md), 62.15 to 82.39 MHz
+   on shell K (runs/2026-12-22-variants-shell-k.md), and 69.08 to 77.14 MHz
+   with the core zones and the path changes of commits c88dc9d and 27bb217
+   (runs/2026-12-22-core-floorplan.md), against 93.75 MHz. Best figure
+   82.39 MHz (tag seed 3, shell K). Three attempts were made: local core
+   resets and cut ready paths (answer register, loads and verdicts into
+   empty registers, commit on an empty descriptor register), a core
+   floorplan of per-port zones (after four zone plans that did not place,
+   listed in the record), and both together on four seeds. Each path
+   remains 78 to 85% routing at about 92% of the slices used. The worst
+   paths now run in the access checks of ports 4 and 7, whose zones lie over
+   the shell's SRAM controller, and from the register bridge's address
+   into the crossbar counters, a two-cycle path timed as one. Registering
+   that address in the core, moving those two zones and pipelining the
+   access check's destination stage are the next work. Release 1.0 is not
+   made while this is open.
 2. **75% packing bar of the 128-tenant build not met.** The tunnel variant
    built for 128 tenants packs to 67,672 logic cells, 80.9% against 75%, and
    206 of 208 DP16KD (`make flow-growth`). Three attempts were made: the
