@@ -55,10 +55,9 @@ variant seeds were routed on it from the RTL of d8a8c7a
 (runs/2026-12-22-variants-shell-k.md); shell K is the locked shell from then
 on. Both variants were then routed on four seeds on shell K with the core
 zones and the path changes of commit 27bb217
-(runs/2026-12-22-core-floorplan.md, merged with this README). `make ci`
-passed in a clean clone of ee0a49e in 14 minutes 39 seconds while one
-place-and-route run held a core (17 minutes 21 seconds on the branch while
-eight did; 9 minutes 32 seconds on 0b70c5b on an idle machine). `make ci` runs every check of the first table that names it;
+(runs/2026-12-22-core-floorplan.md, merged with this README). `make ci` passed in a clean clone of 48751ee in 9 minutes 51 seconds on an
+otherwise idle machine (14 minutes 39 seconds on ee0a49e while one
+place-and-route run held a core). `make ci` runs every check of the first table that names it;
 the known issues follow the table.
 
 ### Met
