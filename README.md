@@ -85,7 +85,7 @@ the known issues follow the table.
 | Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` on fcbeebc: 148 and 196 checker items passed, records equal to the RTL run (runs/2026-12-22-netlist-smoke.md); outside CI, about 19 minutes after synthesis |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 14 minutes 39 seconds in a clean clone of ee0a49e, one place-and-route run beside it; not run since the three release cases joined the CI set, which add about 440 s of simulation |
+| `make ci` within its twenty-minute aim | 9 minutes 51 seconds in a clean clone of 48751ee, with the release cases in the CI set |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
