@@ -23,6 +23,7 @@ rtl/shell/sram_arbiter.sv
 rtl/shell/overflow_ways.sv
 rtl/shell/sram_ctrl.sv
 rtl/shell/tie_shell.sv
+rtl/core/unit_reset.sv
 rtl/core/rx_guard.sv
 rtl/core/parser_rom.sv
 rtl/core/parser.sv

@@ -149,11 +149,11 @@ $(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
 
 # ---- packing for the device --------------------------------------------------------
 $(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
-	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py flow/report.py --text "$(FLOW_COMB_LIMIT_$*)" "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py flow/unit_resets.py flow/report.py --text "$(FLOW_COMB_LIMIT_$*)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
-	    --pre-pack flow/reset_globals.py --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
+	    --pre-pack flow/reset_globals.py --pre-pack flow/unit_resets.py --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
 	    || { tail -20 $(@D)/pack.out; exit 1; }
 	python3 flow/report.py utilisation $(@D)/report.json \
 	    $(if $(FLOW_COMB_LIMIT_$*),--comb-limit $(FLOW_COMB_LIMIT_$*)) > $@.new || { cat $@.new; exit 1; }
@@ -220,8 +220,8 @@ flow-shell-place: $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/shell/place
 define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
-	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/route_globals.py \
-	    flow/io_delays.py flow/core_floorplan.py flow/path_survey.py \
+	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/unit_resets.py \
+	    flow/route_globals.py flow/io_delays.py flow/core_floorplan.py flow/path_survey.py \
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" \
 	    "floorplan $(FLOW_FLOORPLAN)" "$(FLOW_TOOLS)"
 
@@ -232,7 +232,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
-	    --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
+	    --pre-pack flow/unit_resets.py --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
 	    --post-route flow/io_delays.py --post-route flow/path_survey.py \
 	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
@@ -307,7 +307,8 @@ FLOW_DIAG_DIR  := $(FLOW_OUT)/$(DIAG)/diag
 FLOW_DIAG_RUN   = env FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json \
                   VARIANT_PLACEMENT=$(FLOW_OUT)/$(DIAG)/placement.json LONG_ARCS_OUT=$(FLOW_DIAG_DIR)/long_arcs.txt \
                   $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(firstword $(subst /, ,$(DIAG)))/merged/merged.json \
-                  --lpf $(FLOW_LPF) --placer heap --pre-pack flow/reset_globals.py --pre-place flow/lock_placement.py \
+                  --lpf $(FLOW_LPF) --placer heap --pre-pack flow/reset_globals.py --pre-pack flow/unit_resets.py \
+                  --pre-place flow/lock_placement.py \
                   --router router2
 
 flow-diag: $(FLOW_OUT)/$(DIAG)/placement.json

@@ -38,7 +38,7 @@ Port               Width       Dir    Meaning
 ``eg_valid``       8           out
 ``eg_ready``       8           in
 ``stat_addr``      5           in     drop counter select (section 4.8.7)
-``stat_data``      32          out    counter value, one cycle after the address
+``stat_data``      32          out    counter value, three cycles after the address
 =================  ==========  =====  =============================================
 
 The parameters and the sizes that follow from them are listed below.
@@ -292,6 +292,13 @@ Register  Name                Counts
 Every copy named by a forwarding descriptor is delivered once or counted
 once in these counters. A core reset loses the frames held in the buffers
 and queues without counting them.
+
+A read takes three cycles from ``stat_addr`` to ``stat_data``: the address
+is registered beside the counters, because it comes from the shell's
+register bridge across the device; the counter's low byte, upper bits and
+waiting carry are taken in one cycle, so a sweep cannot split them; and the
+carry is added in the third. The core answers the register command one
+cycle later, four cycles after it (section 8.4).
 
 4.8.8 Verification
 ..................

@@ -80,11 +80,20 @@ module access_check
   // Every age is kept as the stamp of its start and taken as a difference
   // from now, so the time base runs free and no age needs a counter. Its
   // initial value only keeps simulation defined.
-  stamp_t now;
+  // The three bounds that decide a frame's fate (a request's time in the
+  // register, the destination stage's wait and the oldest awaited answer)
+  // are compared one cycle ahead, against the age each will have in the next
+  // cycle, so the decisions read a flip-flop and not a subtractor and a
+  // comparator in a row. now_ahead is now + 1 at all times.
+  stamp_t now, now_ahead;
 
   initial now = '0;
+  initial now_ahead = stamp_t'(1);
 
-  always_ff @(posedge clk) now <= now + 1'b1;
+  always_ff @(posedge clk) begin
+    now       <= now + 1'b1;
+    now_ahead <= now_ahead + 1'b1;
+  end
 
   // ---- frame slots ----------------------------------------------------------------
   // Frames stay in order from header to verdict. The source stage, the
@@ -158,9 +167,16 @@ module access_check
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
   stamp_t req_start, dest_start;
+  logic   req_due, dest_late;
 
   assign req_age  = now - req_start;
   assign dest_age = now - dest_start;
+
+  // ages in the next cycle of a start that stays
+  stamp_t req_age_ahead, dest_age_ahead;
+
+  assign req_age_ahead  = now_ahead - req_start;
+  assign dest_age_ahead = now_ahead - dest_start;
   logic   req_dest_bound, req_uplink;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
@@ -173,11 +189,12 @@ module access_check
   assign dest_present   = dest_ptr != source_ptr;
   assign dest_wants     = !slot_resolved[dest_slot] &&
                           (slot_uplink[dest_slot] || slot_source_ok[dest_slot]);
-  assign dest_expired   = !slot_uplink[dest_slot] && dest_age >= stamp_t'(DST_BOUND);
+  assign dest_expired   = !slot_uplink[dest_slot] && dest_late;
 
+  // dest_late is dest_age >= DST_BOUND and req_due is req_age against the
+  // request's bound, each registered from the next cycle's age (below).
   assign req_accept = lk_req_valid && lk_req_ready;
-  assign req_expire = lk_req_valid && !lk_req_ready &&
-                      req_age >= (req_dest_bound ? stamp_t'(DST_BOUND) : stamp_t'(RSP_TIMEOUT));
+  assign req_expire = lk_req_valid && !lk_req_ready && req_due;
 
   // Requests in flight stay within LK_OUTSTANDING, the shell's FIFO depth.
   // A request is loaded only into an empty register, so lk_req_ready, which
@@ -225,13 +242,18 @@ module access_check
     if (req_expire)        blocked <= 1'b1;
     else if (lk_req_ready) blocked <= 1'b0;
 
+    if (lk_req_valid)
+      req_due <= req_age_ahead >= (req_dest_bound ? stamp_t'(DST_BOUND) : stamp_t'(RSP_TIMEOUT));
+
     if (load_dest || load_source) begin
       lk_req_valid <= 1'b1;
       seq_next     <= seq_next + 1'b1;
     end
 
     if (!lk_req_valid) begin
-      // a server's destination request is timed from its source answer
+      // a server's destination request is timed from its source answer; a
+      // request timed from its load is 0 cycles old in the next cycle
+      req_due        <= pick_dest && !slot_uplink[dest_slot] && dest_age_ahead >= stamp_t'(DST_BOUND);
       req_start      <= (pick_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
       req_dest_bound <= pick_dest && !slot_uplink[dest_slot];
       req_slot       <= pick_dest ? dest_slot : source_slot;
@@ -278,6 +300,7 @@ module access_check
   logic              wait_uplink [LK_OUTSTANDING];
   stamp_t            wait_start  [LK_OUTSTANDING];
   stamp_t            req_loaded, head_age, head_start;
+  logic              head_due;  // head_age >= RSP_TIMEOUT, registered one cycle ahead
 
   assign head_age = now - head_start;
   logic [WAIT_W-1:0] wait_head, wait_tail, wait_next;
@@ -292,7 +315,7 @@ module access_check
   // Anything else is late or belongs to a request lost in a reset.
   assign rsp_match    = answer_valid && wait_count != 0 &&
                         answer.seq == head_seq && answer.kind == head_kind;
-  assign wait_timeout = wait_count != 0 && !rsp_match && head_age >= stamp_t'(RSP_TIMEOUT);
+  assign wait_timeout = wait_count != 0 && !rsp_match && head_due;
   assign wait_pop     = rsp_match || wait_timeout;
   assign wait_next    = wait_head + 1'b1;
 
@@ -333,12 +356,16 @@ module access_check
       head_wait_slot <= wait_slot[wait_next];
       head_uplink    <= wait_uplink[wait_next];
       head_start     <= wait_start[wait_next];
+      head_due       <= stamp_t'(now_ahead - wait_start[wait_next]) >= stamp_t'(RSP_TIMEOUT);
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
       head_uplink    <= req_uplink;
       head_start     <= req_loaded;
+      head_due       <= stamp_t'(now_ahead - req_loaded) >= stamp_t'(RSP_TIMEOUT);
+    end else begin
+      head_due       <= stamp_t'(now_ahead - head_start) >= stamp_t'(RSP_TIMEOUT);
     end
   end
 
@@ -414,8 +441,13 @@ module access_check
     if (dest_advance) begin
       dest_start <= (source_ok_answer && rsp_slot == dest_next_slot)
                     ? now + 1'b1 : slot_stamp[dest_next_slot];
+      dest_late  <= !(source_ok_answer && rsp_slot == dest_next_slot) &&
+                    stamp_t'(now_ahead - slot_stamp[dest_next_slot]) >= stamp_t'(DST_BOUND);
     end else if (source_ok_answer && rsp_slot == dest_slot) begin
       dest_start <= now + 1'b1;
+      dest_late  <= 1'b0;
+    end else begin
+      dest_late  <= dest_age_ahead >= stamp_t'(DST_BOUND);
     end
   end
 

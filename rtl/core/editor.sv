@@ -383,15 +383,18 @@ module editor
   // FIFO's read port, must not be their only driver (specification 2.2).
   logic [17:0] fifo_mem [FIFO_DEPTH];
   logic [3:0]  fifo_write_ptr, fifo_read_ptr;
-  logic [4:0]  fifo_count;
-  logic        fifo_pop;
+  logic [4:0]  fifo_count, fifo_count_next;
+  logic        fifo_pop, space_ok_q;
   logic        out_valid;
   logic [17:0] out_entry;
 
   assign tx_valid = !rst && out_valid;
   assign tx_entry = out_entry;
   assign fifo_pop = (fifo_count != 5'd0) && (!out_valid || tx_ready);
-  assign space_ok = (fifo_count <= 5'(FIFO_DEPTH - 3));
+  // space_ok is registered from the next count, so the body and CRC steps
+  // that it gates start from a flip-flop and not from the count's compare.
+  assign space_ok        = space_ok_q;
+  assign fifo_count_next = fifo_count + {4'd0, emit_valid} - {4'd0, fifo_pop};
 
   always_ff @(posedge clk) begin
     if (emit_valid) fifo_mem[fifo_write_ptr] <= emit_entry;
@@ -408,10 +411,12 @@ module editor
       fifo_write_ptr <= '0;
       fifo_read_ptr  <= '0;
       fifo_count     <= '0;
+      space_ok_q     <= 1'b1;
     end else begin
       if (emit_valid) fifo_write_ptr <= fifo_write_ptr + 4'd1;
       if (fifo_pop)   fifo_read_ptr  <= fifo_read_ptr + 4'd1;
-      fifo_count <= fifo_count + {4'd0, emit_valid} - {4'd0, fifo_pop};
+      fifo_count <= fifo_count_next;
+      space_ok_q <= fifo_count_next <= 5'(FIFO_DEPTH - 3);
     end
   end
 

@@ -85,14 +85,12 @@ module tie_core #(
     // Each unit takes core_rst through a register of its own, placed with
     // it, so the reset reaches its LUTs from nearby and not from the shell.
     // Every unit leaves reset one cycle after the shell's core side.
-    (* keep *) logic guard_rst, access_rst, shaper_rst, editor_rst;
+    logic guard_rst, access_rst, shaper_rst, editor_rst;
 
-    always_ff @(posedge clk) begin
-      guard_rst  <= rst;
-      access_rst <= rst;
-      shaper_rst <= rst;
-      editor_rst <= rst;
-    end
+    unit_reset u_guard_reset  (.clk(clk), .rst_in(rst), .rst_out(guard_rst));
+    unit_reset u_access_reset (.clk(clk), .rst_in(rst), .rst_out(access_rst));
+    unit_reset u_shaper_reset (.clk(clk), .rst_in(rst), .rst_out(shaper_rst));
+    unit_reset u_editor_reset (.clk(clk), .rst_in(rst), .rst_out(editor_rst));
 
     rx_guard u_guard (
       .clk       (clk),
@@ -227,10 +225,11 @@ module tie_core #(
   );
 
   // ---- core registers ------------------------------------------------------
-  // Unit 4 holds the crossbar drop counters and is answered here, two cycles
-  // after the command. Every other unit goes to the shapers.
+  // Unit 4 holds the crossbar drop counters and is answered here, four
+  // cycles after the command: three for the crossbar's counter read and one
+  // for the answer register. Every other unit goes to the shapers.
   logic        crossbar_command;
-  logic        crossbar_wait;
+  logic [2:0]  crossbar_wait;
   logic        crossbar_zero;
   logic        crossbar_done;
   logic [31:0] crossbar_data;
@@ -242,11 +241,11 @@ module tie_core #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      crossbar_wait <= 1'b0;
+      crossbar_wait <= '0;
       crossbar_done <= 1'b0;
     end else begin
-      crossbar_wait <= crossbar_command;
-      crossbar_done <= crossbar_wait;
+      crossbar_wait <= {crossbar_wait[1:0], crossbar_command};
+      crossbar_done <= crossbar_wait[2];
     end
     if (crossbar_command) crossbar_zero <= creg_addr[7:2] != 6'd0;
     crossbar_data <= crossbar_zero ? 32'd0 : stat_data;

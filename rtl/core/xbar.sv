@@ -54,15 +54,15 @@ module xbar #(
   // ---- local resets ----------------------------------------------------------
   // Every part takes the reset through a register of its own, placed with
   // it, and leaves reset one cycle after the shell's core side.
-  (* keep *) logic scheduler_rst;
+  logic scheduler_rst;
 
-  always_ff @(posedge clk) scheduler_rst <= rst;
+  unit_reset u_scheduler_reset (.clk(clk), .rst_in(rst), .rst_out(scheduler_rst));
 
   for (genvar n = 0; n < 8; n++) begin : g_ingress
     logic [7:0] taken;
-    (* keep *) logic ingress_rst;
+    logic ingress_rst;
 
-    always_ff @(posedge clk) ingress_rst <= rst;
+    unit_reset u_ingress_reset (.clk(clk), .rst_in(rst), .rst_out(ingress_rst));
 
     for (genvar m = 0; m < 8; m++) begin : g_link
       assign request[n][m] = request_valid[m] && request_port[m] == 3'(n);
@@ -118,9 +118,9 @@ module xbar #(
   // copy is taken one cycle late, because the port is settled several
   // cycles before the first word of its transfer arrives.
   for (genvar m = 0; m < 8; m++) begin : g_egress
-    (* keep *) logic egress_rst;
+    logic egress_rst;
 
-    always_ff @(posedge clk) egress_rst <= rst;
+    unit_reset u_egress_reset (.clk(clk), .rst_in(rst), .rst_out(egress_rst));
 
     logic [7:0]        offered, granted_by;
     logic [7:0]        valid_from, last_from;
@@ -251,11 +251,26 @@ module xbar #(
     high[sweep] <= sweep_high + {23'd0, carry[sweep]};
   end
 
-  assign read_counter = stat_addr[4:3] != 2'd3;
-  assign read_high    = (read_counter && written[stat_addr]) ? high[stat_addr] : 24'd0;
+  // A read takes three cycles: the address is registered where the counters
+  // are, because it comes from the shell's register bridge across the
+  // device; the counter's parts are taken together, so a sweep between the
+  // two later cycles cannot split them; and the waiting carry is added last.
+  logic [4:0]  stat_read;
+  logic        stat_counter;
+  logic [23:0] stat_high;
+  logic        stat_carry;
+  logic [7:0]  stat_low;
+
+  assign read_counter = stat_read[4:3] != 2'd3;
+  assign read_high    = (read_counter && written[stat_read]) ? high[stat_read] : 24'd0;
 
   always_ff @(posedge clk) begin
-    stat_data <= read_counter ? {read_high + {23'd0, carry[stat_addr]}, low[stat_addr]} : 32'd0;
+    stat_read    <= stat_addr;
+    stat_counter <= read_counter;
+    stat_high    <= read_high;
+    stat_carry   <= read_counter && carry[stat_read];
+    stat_low     <= read_counter ? low[stat_read] : 8'd0;
+    stat_data    <= stat_counter ? {stat_high + {23'd0, stat_carry}, stat_low} : 32'd0;
   end
 
 endmodule

@@ -283,6 +283,28 @@ module tb_access_check;
     if (outstanding > outstanding_max) outstanding_max = outstanding;
   end
 
+  // ---- bounds compared one cycle ahead --------------------------------------------------------
+  // The access check registers each bound decision from the age it will
+  // have in the next cycle. Every cycle, each registered flag must equal the
+  // comparison of the present age that it replaces.
+  int ahead_compared = 0, ahead_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_dut.lk_req_valid && !$isunknown(u_dut.req_start)) begin
+      ahead_compared++;
+      if (u_dut.req_due !== (u_dut.req_age >= (u_dut.req_dest_bound ? DST_BOUND : RSP_TIMEOUT)))
+        ahead_errors++;
+    end
+    if (!rst && !$isunknown(u_dut.dest_start)) begin
+      ahead_compared++;
+      if (u_dut.dest_late !== (u_dut.dest_age >= DST_BOUND)) ahead_errors++;
+    end
+    if (!rst && u_dut.wait_count != 0) begin
+      ahead_compared++;
+      if (u_dut.head_due !== (u_dut.head_age >= RSP_TIMEOUT)) ahead_errors++;
+    end
+  end
+
   // ---- stimulus and checking -----------------------------------------------------------------
   int sent = 0, judged = 0, late_seen = 0, start_cycle = 0;
   int verdict_cycle [FRAMES];
@@ -669,6 +691,8 @@ module tb_access_check;
     run("after reset", 5000);
 
     check("request held stable while waiting", protocol_errors == 0);
+    check("bounds registered ahead equal the ages they replace", ahead_errors == 0 && ahead_compared > 10000);
+    $display("bounds registered ahead: %0d compared, %0d differ", ahead_compared, ahead_errors);
     check("requests in flight never above four", outstanding_max <= LK_OUTSTANDING);
     $display("access check %s", VARIANT == VARIANT_TUNNEL ? "tunnel" : "tag");
     $display("%0d passed, %0d failed", passed, failed);

@@ -180,6 +180,17 @@ module tb_editor;
     $display("%s case %0d", errors == 0 ? "pass" : "FAIL", number);
   endtask
 
+  // space_ok is registered from the FIFO's next count; every cycle out of
+  // reset it must equal the compare of the present count that it replaces.
+  int space_compared = 0, space_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      space_compared++;
+      if (dut.space_ok !== (dut.fifo_count <= 5'(dut.FIFO_DEPTH - 3))) space_errors++;
+    end
+  end
+
   initial begin
     eg_valid   = 1'b0;
     eg_data    = '0;
@@ -192,6 +203,12 @@ module tb_editor;
     repeat (4) @(posedge clk);
     rst = 1'b0;
     for (int number = 0; number < case_total; number++) run_case(number);
+    $display("space_ok registered ahead: %0d cycles compared, %0d differ", space_compared, space_errors);
+    if (space_errors == 0 && space_compared > 1000) passed++;
+    else begin
+      failed++;
+      $display("FAIL space_ok registered ahead equals the count's compare");
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -6,6 +6,7 @@ ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/xbar/unit
 SEED  ?= 1
 RTL   := $(ROOT)/rtl/common/tie_pkg.sv \
+         $(ROOT)/rtl/core/unit_reset.sv \
          $(ROOT)/rtl/core/xbar_ingress.sv \
          $(ROOT)/rtl/core/xbar_egress.sv \
          $(ROOT)/rtl/core/xbar.sv

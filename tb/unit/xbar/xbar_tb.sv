@@ -540,8 +540,7 @@ module xbar_tb #(
 
   task automatic read_stat(int address, output int value);
     stat_addr <= 5'(address);
-    @(posedge clk);
-    @(posedge clk);
+    repeat (3) @(posedge clk);
     #1 value = int'(stat_data);
   endtask
 
