@@ -13,11 +13,10 @@ read_slang -v $::env(ECP5_CELLS) -f $::env(FILES_F) --top tie_core \
 hierarchy -top tie_core
 
 # Each unit's copy of the core reset (rtl/core/unit_reset.sv) is kept, so
-# that synthesis does not merge the equal registers into one.
+# that synthesis does not merge the equal registers into one. Packing fails
+# when a full core has none (flow/unit_resets.py).
 yosys proc
-select -assert-min 1 t:\$dff a:src=*rtl/core/unit_reset.sv:* %i
 setattr -set keep 1 t:\$dff a:src=*rtl/core/unit_reset.sv:* %i
-select -count a:keep t:\$dff %i
 
 # ---- map ------------------------------------------------------------------------
 set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]

@@ -1,21 +1,22 @@
 # ===========================================================================
-# unit_resets.py : the LSR loads of the core's unit resets onto one global
+# unit_resets.py : the core units' reset copies onto the core reset global
 # ===========================================================================
 
 # Each core unit takes the core reset through a flip-flop of its own
-# (rtl/core/unit_reset.sv), so its LUT and clock-enable loads are fed from
-# a register placed with the unit. Every copy holds the same value in every
-# cycle, so the LSR loads of all copies, several thousand across the device,
-# are moved together behind one DCCA fed by the first copy by name, and ride
-# a global line as core_rst did before the copies (flow/reset_globals.py).
-# The copies are the flip-flops that come from rtl/core/unit_reset.sv, which
-# synth_core.tcl keeps apart.
-# The LUT and CE loads stay on each copy's own net. route_globals.py routes
-# the global after the router. Runs after reset_globals.py, in variant runs
-# only: the shell's stub core has no unit reset.
+# (rtl/core/unit_reset.sv, kept apart by synth_core.tcl), so its LUT and CE
+# loads are fed from a register placed with the unit. Every copy holds the
+# same value in every cycle, so the LSR loads of all copies, several
+# thousand across the device, ride one global line. All sixteen lines are
+# taken, so the copies take over the line of core_rst that reset_globals.py
+# set up: its DCCA, which keeps its name and locked BEL, is fed by the first
+# copy by name, and the few shell LSR loads of core_rst go back to core_rst
+# on general routing, so the shell's core side leaves reset as before. This
+# runs after reset_globals.py and in variant runs only, because the shell's
+# stub core has no unit reset.
 
 UNIT_RESET_SOURCE = "rtl/core/unit_reset.sv:"
-UNIT_RESET_BEL = "X67/Y95/BDCC2"
+BUFFER = "$reset_dcc$core_rst"
+GLOBAL = "$reset_global$core_rst"
 
 
 def items(sequence):
@@ -34,6 +35,8 @@ copies = sorted(name for name, cell in items(ctx.cells)
                 and UNIT_RESET_SOURCE in str(cell.attrs["src"]))
 if not copies:
     errors.append("no flip-flop from %s found" % UNIT_RESET_SOURCE)
+if BUFFER not in ctx.cells or GLOBAL not in ctx.nets:
+    errors.append("%s or %s not found; reset_globals.py must run first" % (BUFFER, GLOBAL))
 
 nets = []
 for name in copies:
@@ -49,22 +52,18 @@ if nets and not loads:
     errors.append("the unit reset copies have no LSR load")
 
 if not errors:
-    source = nets[0]
-    buffer_name = "$reset_dcc$" + source
-    global_name = "$reset_global$" + source
-    buffer = ctx.createCell(buffer_name, "DCCA")
-    buffer.addInput("CLKI")
-    buffer.addInput("CE")
-    buffer.addOutput("CLKO")
-    ctx.createNet(global_name)
-    ctx.connectPort(source, buffer_name, "CLKI")
-    ctx.connectPort(global_name, buffer_name, "CLKO")
+    shell_loads = [(user.cell.name, user.port) for user in items(ctx.nets[GLOBAL].users)]
+    for load, port in shell_loads:
+        ctx.disconnectPort(load, port)
+        ctx.connectPort("core_rst", load, port)
+    ctx.disconnectPort(BUFFER, "CLKI")
+    ctx.connectPort(nets[0], BUFFER, "CLKI")
     for load, port in loads:
         ctx.disconnectPort(load, port)
-        ctx.connectPort(global_name, load, port)
-    ctx.bindBel(UNIT_RESET_BEL, buffer, STRENGTH_LOCKED)
-    print("unit_resets: %d copies; %d LSR loads of theirs moved behind %s at %s"
-          % (len(copies), len(loads), buffer_name, UNIT_RESET_BEL))
+        ctx.connectPort(GLOBAL, load, port)
+    print("unit_resets: %d shell LSR loads back on core_rst; %s now fed by %s"
+          % (len(shell_loads), BUFFER, nets[0]))
+    print("unit_resets: %d copies; %d LSR loads of theirs moved behind %s" % (len(copies), len(loads), BUFFER))
 
 for error in errors:
     print("unit_resets: ERROR: " + error)

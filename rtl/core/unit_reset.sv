@@ -8,7 +8,7 @@
 // holds the same value in every cycle. Synthesis merges equal registers, and
 // a keep attribute on a signal does not stop it, so flow/synth_core.tcl puts
 // keep on the flip-flop of every copy, found by this file's name. The flow
-// moves the LSR inputs of all copies onto one global line
+// moves the LSR inputs of all copies onto the core reset's global line
 // (flow/unit_resets.py), which is sound because the copies are equal.
 
 module unit_reset (
