@@ -167,7 +167,7 @@ module access_check
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
   stamp_t req_start, dest_start;
-  logic   req_due, dest_late;
+  logic   req_due, dest_late, dest_uplink;
 
   assign req_age  = now - req_start;
   assign dest_age = now - dest_start;
@@ -188,8 +188,8 @@ module access_check
   assign source_wants   = slot_wants_source[source_slot];
   assign dest_present   = dest_ptr != source_ptr;
   assign dest_wants     = !slot_resolved[dest_slot] &&
-                          (slot_uplink[dest_slot] || slot_source_ok[dest_slot]);
-  assign dest_expired   = !slot_uplink[dest_slot] && dest_late;
+                          (dest_uplink || slot_source_ok[dest_slot]);
+  assign dest_expired   = !dest_uplink && dest_late;
 
   // dest_late is dest_age >= DST_BOUND and req_due is req_age against the
   // request's bound, each registered from the next cycle's age (below).
@@ -226,8 +226,8 @@ module access_check
 
   assign dest_info   = dest_info_mem[dest_slot];
   assign source_dest = source_dest_mem[dest_slot];
-  assign dest_tenant = slot_uplink[dest_slot] ? dest_info : source_dest[TENANT_W:1];
-  assign dest_gen    = !slot_uplink[dest_slot] && source_dest[0];
+  assign dest_tenant = dest_uplink ? dest_info : source_dest[TENANT_W:1];
+  assign dest_gen    = !dest_uplink && source_dest[0];
   assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
                        ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
@@ -253,15 +253,15 @@ module access_check
     if (!lk_req_valid) begin
       // a server's destination request is timed from its source answer; a
       // request timed from its load is 0 cycles old in the next cycle
-      req_due        <= pick_dest && !slot_uplink[dest_slot] && dest_age_ahead >= stamp_t'(DST_BOUND);
-      req_start      <= (pick_dest && !slot_uplink[dest_slot]) ? dest_start : now + 1'b1;
-      req_dest_bound <= pick_dest && !slot_uplink[dest_slot];
+      req_due        <= pick_dest && !dest_uplink && dest_age_ahead >= stamp_t'(DST_BOUND);
+      req_start      <= (pick_dest && !dest_uplink) ? dest_start : now + 1'b1;
+      req_dest_bound <= pick_dest && !dest_uplink;
       req_slot       <= pick_dest ? dest_slot : source_slot;
-      req_uplink     <= pick_dest && slot_uplink[dest_slot];
+      req_uplink     <= pick_dest && dest_uplink;
       lk_req.seq     <= seq_next;
       if (pick_dest) begin
         lk_req.kind       <= 1'b1;
-        lk_req.use_active <= slot_uplink[dest_slot];
+        lk_req.use_active <= dest_uplink;
         lk_req.gen        <= dest_gen;
         lk_req.tenant     <= dest_tenant;
         {lk_req.bucket, lk_req.key} <= split(dest_key);
@@ -332,7 +332,7 @@ module access_check
       wait_seq[wait_tail]    <= seq_next;
       wait_kind[wait_tail]   <= pick_dest;
       wait_slot[wait_tail]   <= pick_dest ? dest_slot : source_slot;
-      wait_uplink[wait_tail] <= pick_dest && slot_uplink[dest_slot];
+      wait_uplink[wait_tail] <= pick_dest && dest_uplink;
       wait_start[wait_tail]  <= now;
     end
   end
@@ -436,6 +436,15 @@ module access_check
   assign source_ok_answer = source_answer && rsp_source_ok;
   assign dest_advance     = dest_skip || dest_fail || load_dest;
   assign dest_next_slot   = dest_slot + 1'b1;
+
+  // The destination slot's uplink flag is kept in a register, read from the
+  // slot the pointer will hold in the next cycle. A slot is written only at
+  // its push, and the destination stage reaches it no earlier than two
+  // cycles later, after the source stage has passed it, so the register
+  // always holds the written value when the stage uses it.
+  always_ff @(posedge clk) begin
+    dest_uplink <= slot_uplink[dest_advance ? dest_next_slot : dest_slot];
+  end
 
   always_ff @(posedge clk) begin
     if (dest_advance) begin

@@ -86,6 +86,7 @@ module editor
   logic        payload_half;
   logic [11:0] words_left;
   logic        left_zero, left_positive;
+  logic [11:0] words_first;
   logic [4:0]  word_index;
   logic [4:0]  insert_index;
   logic        frame_bad, frame_ended;
@@ -165,7 +166,9 @@ module editor
   // words_left counts down to the last word holding payload, so every
   // length test is against zero. word_index only has to reach the end of
   // the tag or outer header, and it stops at 31.
-  assign left_zero     = (words_left == 12'd0);
+  // left_zero is a flip-flop written with words_left, so the CRC's data
+  // select does not wait for a 12-bit compare.
+  assign words_first   = 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
   assign left_positive = !words_left[11] && !left_zero;
 
   assign in_strip_region = (mode == M_STRIP) && STRIP_REGION[word_index];
@@ -250,7 +253,8 @@ module editor
 
       S_HEAD1: if (take) begin
         word_index   <= '0;
-        words_left   <= 12'((header.length - 11'd4) >> 1) - {11'd0, !header.length[0]};
+        words_left   <= words_first;
+        left_zero    <= words_first == 12'd0;
         insert_index <= 5'd1;
         frame_bad   <= 1'b0;
         frame_ended <= 1'b0;
@@ -274,6 +278,7 @@ module editor
       S_BODY: if (take) begin
         if (word_index != 5'd31) word_index <= word_index + 5'd1;
         words_left <= words_left - 12'd1;
+        left_zero  <= words_left == 12'd1;
         if (eg_eof) begin
           frame_ended <= 1'b1;
           if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
@@ -293,6 +298,7 @@ module editor
       S_PAD: if (space_ok) begin
         if (word_index != 5'd31) word_index <= word_index + 5'd1;
         words_left <= words_left - 12'd1;
+        left_zero  <= words_left == 12'd1;
         if (insert_point)
           state <= S_INSERT;
         else if (left_zero)

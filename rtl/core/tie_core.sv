@@ -103,13 +103,25 @@ module tie_core #(
       .valid     (guard_valid[n])
     );
 
+    // The guard sits beside its MAC and the parser beside its microcode
+    // ROM, so the stream is registered once more on its way to the parser.
+    // Its headers come one cycle later, and the frame waits in the ingress
+    // buffer for its verdict as before.
+    logic [17:0] parser_entry;
+    logic        parser_valid;
+
+    always_ff @(posedge clk) begin
+      parser_entry <= guard_entry[n];
+      parser_valid <= guard_valid[n] && !guard_rst;
+    end
+
     parser #(
       .VARIANT (VARIANT)
     ) u_parser (
       .clk       (clk),
       .rst       (guard_rst),
-      .entry     (guard_entry[n]),
-      .valid     (guard_valid[n]),
+      .entry     (parser_entry),
+      .valid     (parser_valid),
       .uplink    (cfg_uplink[n]),
       .hdr       (hdr),
       .hdr_valid (hdr_valid)

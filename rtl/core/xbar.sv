@@ -115,8 +115,10 @@ module xbar #(
   // ---- crossbar and egress side --------------------------------------------
   // Each egress takes words only from the ingress port it was granted by,
   // so a one-hot copy of its port register selects the transfer path. The
-  // copy is taken one cycle late, because the port is settled several
-  // cycles before the first word of its transfer arrives.
+  // copy is taken two cycles late, through a register of its own, because
+  // the port is settled several cycles before the first word of its
+  // transfer arrives. The own register keeps the decode beside the select
+  // flip-flops from sharing a LUT with the egress state logic.
   for (genvar m = 0; m < 8; m++) begin : g_egress
     logic egress_rst;
 
@@ -130,6 +132,7 @@ module xbar #(
     logic              in_valid, in_last;
     logic [31:0]       in_data;
     logic [7:0]        source;
+    logic [2:0]        port_seen;
 
     for (genvar n = 0; n < 8; n++) begin : g_source
       assign offered[n]    = push_valid[n][m];
@@ -148,7 +151,8 @@ module xbar #(
     // on arrival. They follow registers that are reset, so they need no
     // reset of their own.
     always_ff @(posedge clk) begin
-      source <= 8'd1 << request_port[m];
+      port_seen <= request_port[m];
+      source    <= 8'd1 << port_seen;
       granted  <= |granted_by;
       in_valid <= |(valid_from & source);
       in_last  <= |(last_from & source);

@@ -285,8 +285,9 @@ module tb_access_check;
 
   // ---- bounds compared one cycle ahead --------------------------------------------------------
   // The access check registers each bound decision from the age it will
-  // have in the next cycle. Every cycle, each registered flag must equal the
-  // comparison of the present age that it replaces.
+  // have in the next cycle, and the destination slot's uplink flag from the
+  // slot it will point at. Every cycle, each registered flag must equal the
+  // comparison or read that it replaces.
   int ahead_compared = 0, ahead_errors = 0;
 
   always @(posedge clk) begin
@@ -298,6 +299,10 @@ module tb_access_check;
     if (!rst && !$isunknown(u_dut.dest_start)) begin
       ahead_compared++;
       if (u_dut.dest_late !== (u_dut.dest_age >= DST_BOUND)) ahead_errors++;
+    end
+    if (!rst && u_dut.dest_present) begin
+      ahead_compared++;
+      if (u_dut.dest_uplink !== u_dut.slot_uplink[u_dut.dest_slot]) ahead_errors++;
     end
     if (!rst && u_dut.wait_count != 0) begin
       ahead_compared++;

@@ -180,14 +180,19 @@ module tb_editor;
     $display("%s case %0d", errors == 0 ? "pass" : "FAIL", number);
   endtask
 
-  // space_ok is registered from the FIFO's next count; every cycle out of
-  // reset it must equal the compare of the present count that it replaces.
+  // space_ok is registered from the FIFO's next count and left_zero with
+  // words_left; every cycle out of reset each must equal the compare of the
+  // present count that it replaces.
   int space_compared = 0, space_errors = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
       space_compared++;
       if (dut.space_ok !== (dut.fifo_count <= 5'(dut.FIFO_DEPTH - 3))) space_errors++;
+    end
+    if (!rst && !$isunknown(dut.words_left)) begin
+      space_compared++;
+      if (dut.left_zero !== (dut.words_left == 12'd0)) space_errors++;
     end
   end
 
@@ -203,11 +208,11 @@ module tb_editor;
     repeat (4) @(posedge clk);
     rst = 1'b0;
     for (int number = 0; number < case_total; number++) run_case(number);
-    $display("space_ok registered ahead: %0d cycles compared, %0d differ", space_compared, space_errors);
+    $display("flags registered ahead: %0d compared, %0d differ", space_compared, space_errors);
     if (space_errors == 0 && space_compared > 1000) passed++;
     else begin
       failed++;
-      $display("FAIL space_ok registered ahead equals the count's compare");
+      $display("FAIL flags registered ahead equal the compares they replace");
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
