@@ -20,80 +20,94 @@ whose coverage is still missing says so.
 
 The rows of the first review are listed below.
 
-====  ===========================================  ========  ==============================================  ==========================================
+====  ===========================================  ========  ==============================================  ==================================================
 Row   Failing case                                 Severity  Fix                                             Covered by
-====  ===========================================  ========  ==============================================  ==========================================
+====  ===========================================  ========  ==============================================  ==================================================
 R1    A broadcast from a server port to a server   serious   Edits are made per egress copy by an editor on  Top-level case ``r1_broadcast``, both
       port and an uplink gets one edit for both              each egress port. Server-to-server copies keep  variants; editor unit test, every role
       copies, so either the server sees the tag              their received FCS.                             pair.
       or the uplink copy has no tenant.
-R2    With one generation bit, every kept entry    serious   Each way carries a two-bit generation mask, so  Murphi model of the update protocol;
-      of a tenant must be copied into a second               unchanged entries stay live in both             top-level case ``mid_update``.
-      way at each update, which fails for most               generations. Two ways per bucket and 16
-      tenants.                                               overflow ways.
+R2    With one generation bit, every kept entry    serious   Each way carries a two-bit generation mask, so  Murphi model (``make model``, outside CI).
+      of a tenant must be copied into a second               unchanged entries stay live in both             Top-level case ``mid_update``. Host model test
+      way at each update, which fails for most               generations. Two ways per bucket and 256        ``test_no_free_way`` for a key that cannot be
+      tenants.                                               overflow sets of four slots.                    placed.
 R3    Tenant A on port 0 commits 0.6 of line rate  serious   An 8 KB ingress buffer per port and a 24 KB     ``xbar`` unit case ``review_r3``; top-level
       to the uplink while six ports each send one            queue per egress port, joined by a 3 Gb/s       case ``r3_bursts``.
       1,522-byte frame to it; A's per-crosspoint             transfer.
       buffer overflows.
-R4    64 tenants on one port need 6,912 bytes of   serious   A full egress queue holds the transfer up to a  Derivation in section 9 of the
-      burst against 2,550 bytes of headroom.                 bound, so egress queue and ingress buffers      specification; host model warning
-                                                             absorb bursts together. The limit is derived    test.
-                                                             and the host model warns beyond it.
-R5    An SRAM-domain reset in mid-update tears a   serious   Active bits live in the register file and are   Murphi model; ``sram_ctrl`` unit test;
-      write, loses the queued writes and commit              mirrored; the mirror is reloaded before         top-level cases ``sram_reset`` and
-      and clears the active bits.                            lookups resume; resets wait for the end of a    ``domain_resets`` (lookup in the first
-                                                             burst; a lost write or commit sets an aborted   cycle after the release).
-                                                             flag.
-R6    With the frame held in the RX FIFO until     serious   The parser reads the stream once as it is       Top-level case ``r6_ip_options``
-      its verdict, header words are read twice               written into the ingress buffer, and frames     (tunnel).
-      and the FIFO overflows at line rate.                   wait for their verdict there.
-R7    A receive clock that stops inside a frame    serious   The stall timeout (2.73 us) is longer than      Top-level case ``r7_clock_loss``; MAC
-      is charged to the tenant as a stalled frame            lost-clock detection (0.64 us), and a port      unit test.
+R4    64 tenants on one port need 6,912 bytes of   serious   A full egress queue holds the transfer up to a  Derivation in specification section 9.5. Host
+      burst against 2,550 bytes of headroom.                 bound, so egress queue and ingress buffers      model tests ``test_burst_limit``,
+                                                             absorb bursts together. The limit is derived    ``test_burst_limit_mixed_frames`` and
+                                                             and the host model warns beyond it.             ``test_burst_limit_two_congested_egress_ports``.
+                                                                                                             The full-length run lies beyond the limit, with
+                                                                                                             BURST_LIMIT on all eight egress ports, so no run
+                                                                                                             holds every burst at the derived limit.
+R5    An SRAM-domain reset in mid-update tears a   serious   Active bits live in the register file and are   Murphi model. SRAM controller unit cases
+      write, loses the queued writes and commit              mirrored; the mirror is reloaded before         ``reset_mid_write``, ``quiesced_reset``,
+      and clears the active bits.                            lookups resume; resets wait for the end of a    ``reset_mid_lookup`` and ``request_after_reset``.
+                                                             burst; a lost write or commit sets an aborted   Top-level cases ``sram_reset`` and
+                                                             flag.                                           ``domain_resets`` (a lookup in the first cycle
+                                                                                                             after the release).
+R6    With the frame held in the RX FIFO until     serious   The parser reads the stream once as it is       Top-level cases ``r6_ip_options`` (tunnel) and
+      its verdict, header words are read twice               written into the ingress buffer, and frames     ``smallest``. Full-length run ``tb-full``,
+      and the FIFO overflows at line rate.                   wait for their verdict there.                   smallest frames on all eight ports.
+R7    A receive clock that stops inside a frame    serious   The stall timeout (2.73 us) is longer than      Top-level case ``r7_clock_loss``. MAC unit test,
+      is charged to the tenant as a stalled frame            lost-clock detection (0.64 us), and a port      receive clock lost and restored.
       and cuts it off.                                       reset ends the frame as PORT_DOWN, charged to
                                                              the port.
-R8    Runt floods on two ports take 115% of the    serious   Round-robin arbiter, one probe per grant, so    ``sram_ctrl`` unit test; top-level case
-      derated SRAM rate and every port misses                each port is guaranteed an eighth. A late       ``r8_runt_flood``.
-      its verdict bound.                                     verdict is charged to its port.
-R9    Rates that add up to line rate overflow      moderate  Committed rates on an egress port sum to at     Host model limit check; full-length
-      through 200 ppm of clock tolerance.                    most line rate less 200 ppm.                    isolation run on drifting clocks.
+R8    Runt floods on two ports take 115% of the    serious   Round-robin arbiter, one probe per grant, so    Top-level case ``r8_runt_flood``, with ports 2 to
+      derated SRAM rate and every port misses its            each port is guaranteed an eighth. A late       7 strict. The SRAM controller unit case
+      verdict bound.                                         verdict is charged to its port.                 ``full_rate_eight_ports`` checks the total lookup
+                                                                                                             rate but not the share of each port.
+R9    Rates that add up to line rate overflow      moderate  Committed rates on an egress port sum to at     Host model test ``test_rate_limit_at_65522``.
+      through 200 ppm of clock tolerance.                    most line rate less 200 ppm.                    Full-length run on drifting clocks, every tenant
+                                                                                                             into port 7 at 99.40% of the limit. The reference
+                                                                                                             stays at 25 MHz less 50 ppm, so no run pairs
+                                                                                                             receive clocks 100 ppm fast with a transmit clock
+                                                                                                             100 ppm slow.
 R10   Ports 0 and 1 were given bank 6 clock        moderate  Ports 0 and 1 use PCLKT7_0 and PCLKT7_1,        Pin check in CI, with a bad input that
       pins, ports 2 and 3 bank 7 ones.                       ports 2 and 3 PCLKT6_0 and PCLKT6_1.            moves port 0's clock to PCLKT6_0.
-R11   Both PLLs were placed in one corner.         moderate  PLL_SRAM is the lower-right PLL, PLL_SYS the    Full-size shell placement record
-                                                             lower-left one.                                 (PLL sites).
-R12   The shell read tenant and generation at      moderate  Every way starts with a header at fixed         Shell netlist comparison between the
-      variant-dependent positions, so the shell              positions.                                      variants; placement comparison on a
-      netlist differed.                                                                                      test design only.
+R11   Both PLLs were placed in one corner.         moderate  PLL_SRAM is the lower-right PLL, PLL_SYS the    Shell placement records
+                                                             lower-left one.                                 runs/2026-12-21-shell-placement.md and
+                                                                                                             runs/ooc-shell.md (PLL sites).
+R12   The shell read tenant and generation at      moderate  Every way starts with a header at fixed         ``flow-shell-check`` in ``make synth-ci``, seen to
+      variant-dependent positions, so the shell              positions.                                      fail on tests/cases/flow/shell_sees_variant. Shell
+      netlist differed.                                                                                      placement comparison of both routed variants on
+                                                                                                             every seed (runs/2026-12-22-variants-shell-k.md,
+                                                                                                             runs/2026-12-22-core-floorplan.md).
 R13   MDC at host_clk/20 is exactly at its limit.  moderate  Divide by 24 (2.08 MHz).                        MDIO unit test; MDIO budget in the
                                                                                                              interface budgets; top-level case
                                                                                                              ``mdio`` (MDC period at the pin).
-R14   A tenant idle for one timestamp wrap plus    moderate  A sweep visits every bucket well within half    Shaper unit test with a tenant idle
-      1 ms is credited only 1 ms of tokens.                  the wrap.                                       longer than the wrap.
-====  ===========================================  ========  ==============================================  ==========================================
+R14   A tenant idle for one timestamp wrap plus 1  moderate  A sweep visits every bucket well within half    Shaper unit case "idle longer than the wrap".
+      ms is credited only 1 ms of tokens.                    the wrap.                                       Model tests ``test_idle_longer_than_wrap`` and
+                                                                                                             ``test_idle_longer_than_wrap_with_sweeps``.
+====  ===========================================  ========  ==============================================  ==================================================
 
 3. Second review
 ----------------
 
 The rows of the second review are listed below.
 
-====  ===========================================  ========  ==============================================  ==========================================
+====  ===========================================  ========  ==============================================  ==================================================
 Row   Failing case                                 Severity  Fix                                             Covered by
-====  ===========================================  ========  ==============================================  ==========================================
-S1    Update 1 removes B and adds C; update 2      serious   After a commit is done the host copies every    Murphi model (second update); host
-      only adds D. Generation 0 was never                    entry's active bit into its inactive bit and    model test; register-file unit test of
-      brought up to date, so the second commit               reports sync done. A commit is refused while    the refused commit.
-      revives B and loses C.                                 the previous one is not synced.
-S2    Seven 8.6 KB bursts fill egress 0; tenant    serious   Each ingress buffer keeps one frame list per    ``xbar`` unit case ``head_of_line_mixed``.
-      Y on port 1 sends 900 Mb/s to idle egress              egress port, with a cap on the space that one
-      2 and queues behind the held frames.                   held egress can take. Only the capped space
+====  ===========================================  ========  ==============================================  ==================================================
+S1    Update 1 removes B and adds C; update 2      serious   After a commit is done the host copies every    Murphi model (fault SKIP_SYNC). Host model tests
+      only adds D. Generation 0 was never brought            entry's active bit into its inactive bit and    ``test_second_update`` and
+      up to date, so the second commit revives B             reports sync done. A commit is refused while    ``test_second_commit_refused_until_sync``.
+      and loses C.                                           the previous one is not synced.                 Register-file unit test of the commit refused
+                                                                                                             while UNSYNCED is set.
+S2    Seven 8.6 KB bursts fill egress 0; tenant Y  serious   Each ingress buffer keeps one frame list per    ``xbar`` unit cases ``head_of_line_mixed``,
+      on port 1 sends 900 Mb/s to idle egress 2              egress port, with a cap on the space that one   ``head_of_line_small`` and ``head_of_line_held``.
+      and queues behind the held frames.                     held egress can take. Only the capped space
                                                              counts in the burst limit.
-S3    A lookup answer that arrives after its       serious   Every request carries a 3-bit sequence number   ``access_check`` unit test of a late
-      frame timed out is applied to the next                 and its kind, echoed in the response. A         answer and of an answer lost in an SRAM
-      frame, and after an SRAM-domain reset a                response that does not match the oldest         reset.
+S3    A lookup answer that arrives after its       serious   Every request carries a 3-bit sequence number   Access check unit cases "late answers", "lost
+      frame timed out is applied to the next                 and its kind, echoed in the response. A         answer", "sram reset" and "stray answers".
+      frame, and after an SRAM-domain reset a                response that does not match the oldest
       valid answer would be discarded instead.               outstanding request is discarded.
-S4    A sweep moves a bucket's time past a frame   serious   Idle stamps travel through the RX FIFO in       Shaper unit test of a sweep during a
-      that is still waiting for its decision, and            order with the frames, and the sweep uses only  long frame; accrual is exact, so the
-      the elapsed time wraps to a full bucket.               the latest stamp that has left the FIFO.        decision does not depend on sweeps.
-====  ===========================================  ========  ==============================================  ==========================================
+S4    A sweep moves a bucket's time past a frame   serious   Idle stamps travel through the RX FIFO in       Shaper unit case "sweep against a pending frame".
+      that is still waiting for its decision, and            order with the frames, and the sweep uses only  Model test ``test_sweeps_never_change_decisions``.
+      the elapsed time wraps to a full bucket.               the latest stamp that has left the FIFO.
+====  ===========================================  ========  ==============================================  ==================================================
 
 4. Findings in the landed design and review of the revision
 -----------------------------------------------------------
@@ -105,56 +119,70 @@ reviewer who had no part in it. Rows R15 and R16 come from the first
 reading, R17 to R20 from the review of the revision, and R21 to R23 were
 found while the revision was built. The rows are listed below.
 
-====  ===========================================  ========  ==============================================  ==========================================
+====  ===========================================  ========  ==============================================  ==================================================
 Row   Failing case                                 Severity  Fix                                             Covered by
-====  ===========================================  ========  ==============================================  ==========================================
+====  ===========================================  ========  ==============================================  ==================================================
 R15   Tenant X on server port 0 commits half of    serious   A frame is charged once per copy, each copy at  Shaper unit cases of the multicast charge
       line rate and floods 1,522-byte broadcasts             its edited length plus 20 bytes (specification  and of random multicast; model test
       to seven ports. Charged once, X conforms,              4.5 and 6.1).                                   test_charged_length; top-level case
       but its reader needs 3.5 Gb/s, so tenant Z                                                             r15_multicast_flood, both variants.
       on port 0 at 0.4 to one egress is refused
       as BUFFER_FULL.
-R16   The tunnel variant packs to 90.7% of the     serious   Every unit worked for area, wide-LUT muxes      make flow-growth and the packing records;
-      logic cells and holds a cell in 97.9% of               left out of synthesis, core_rst and host_rst    the routed variant runs of
-      the slices after placement, so units spread            moved to global lines and the constant-zero     runs/2026-12-22-variants.md.
-      over half the device and router2 diverges              net halved. The larger variant's 128-tenant
-      on every seed.                                         build must pack to at most 75%.
-R17   Tenants reached from uplink port 7 fill      serious   No per-ingress limit. Under per-copy charging   Host model test test_no_per_ingress_limit;
-      each of seven server egress ports. A per-              the copy load of one ingress port is at most    the derivation of 4.8.3. The reader
-      ingress rate limit at the reader's 3 Gb/s              the square root of seven line rates             measurement is not yet a bench case.
-      would refuse this ordinary configuration.              (specification 9.6), and the reader sets up
-                                                             the next copy during a transfer, moving a
-                                                             stripped 89-byte copy in 23.40 cycles against
+R16   The tunnel variant packs to 90.7% of the     serious   Every unit worked for area, wide-LUT muxes      ``make flow-growth`` and the packing records,
+      logic cells and holds a cell in 97.9% of               left out of synthesis, core_rst and host_rst    which miss the bar with the 128-tenant tunnel
+      the slices after placement, so units spread            moved to global lines and the constant-zero     build at 80.9% (README known issue 2). Routed runs
+      over half the device and router2 diverges              net halved. The larger variant's 128-tenant     of both variants on four seeds in
+      on every seed.                                         build must pack to at most 75%.                 runs/2026-12-22-variants.md,
+                                                                                                             runs/2026-12-22-variants-shell-k.md and
+                                                                                                             runs/2026-12-22-core-floorplan.md. Router2 still
+                                                                                                             diverges, so the variants route with router1
+                                                                                                             (README known issue 4).
+R17   Tenants reached from uplink port 7 fill      serious   No per-ingress limit. Under per-copy charging   Host model test ``test_no_per_ingress_limit`` and
+      each of seven server egress ports. A per-              the copy load of one ingress port is at most    the derivation of specification section 4.8.3. The
+      ingress rate limit at the reader's 3 Gb/s              the square root of seven line rates             reader's cycles per copy were measured once in a
+      would refuse this ordinary configuration.              (specification 9.6), and the reader sets up     copy of the crossbar testbench that is not in the
+                                                             the next copy during a transfer, moving a       repository (runs/ooc-xbar.md), so no committed
+                                                             stripped 89-byte copy in 23.40 cycles against   test checks them.
                                                              24.09 allowed (4.8.3).
-R18   A tenant with a burst of one smallest frame  serious   A frame conforms when the bucket holds its      Shaper unit cases largest copy decides,
-      sends an ARP broadcast to two ports.                   largest single copy. The whole per-copy charge  tokens negative and recover, smallest
-      Charged per copy it costs 176 bytes, is                is then taken and the tokens may go below zero  burst sends broadcasts; model tests; top-
-      always POLICED and the tenant is cut off.              by up to six copies.                            level case r18_smallest_burst, both
+R18   A tenant with a burst of one smallest frame  serious   A frame conforms when the bucket holds its      Shaper unit cases "largest copy decides", "tokens
+      sends an ARP broadcast to two ports.                   largest single copy. The whole per-copy charge  negative and recover" and "smallest burst sends
+      Charged per copy it costs 176 bytes, is                is then taken and the tokens may go below zero  broadcasts". Model tests
+      always POLICED and the tenant is cut off.              by up to six copies.                            ``test_largest_copy_decides``,
+                                                                                                             ``test_tokens_negative_by_six_copies`` and
+                                                                                                             ``test_smallest_burst_broadcasts_never_policed``.
+                                                                                                             Top-level case ``r18_smallest_burst``, both
                                                                                                              variants.
-R19   Ports 2 to 4 congest egress 0 and ports 5    serious   One 32-page cap per ingress buffer for all      xbar unit case r19_two_congested; top-
-      to 7 egress 3. Port 1, with the smallest               waiting egress ports together, with a 13-page   level case r19_two_congested.
-      quantum, holds about 54 of its 64 pages for            reserve, so two largest frames always fit. The
-      the two, and tenant Y's 1,522-byte frames              pooled-buffering condition of 9.5 shares the
-      to idle egress 2 fail admission.                       cap among egress ports congested at once.
-R20   The first release packs to 75% and passes,   moderate  The 75% bar applies to the 128-tenant build of  make flow-growth, which fails above 75%
-      but the growth to 128 tenants adds about               the tunnel variant.                             (seen to fail on the 90.7% pack of the
-      2,270 cells on a shell that can no longer                                                              first full-size run).
-      move.
+R19   Ports 2 to 4 congest egress 0 and ports 5    serious   One 32-page cap per ingress buffer for all      ``xbar`` unit case ``r19_two_congested`` and
+      to 7 egress 3. Port 1, with the smallest               waiting egress ports together, with a 13-page   top-level case ``r19_two_congested``, both
+      quantum, holds about 54 of its 64 pages for            reserve, so two largest frames always fit. The  variants. A congested egress port taking the
+      the two, and tenant Y's 1,522-byte frames              pooled-buffering condition of 9.5 shares the    13-page reserve, and a copy still holding it two
+      to idle egress 2 fail admission.                       cap among egress ports congested at once.       frames later, have no bench case (README known
+                                                                                                             issue 8).
+R20   The first release packs to 75% and passes,   moderate  The 75% bar applies to the 128-tenant build of  ``make flow-growth``, which fails above 75%. It
+      but the growth to 128 tenants adds about               the tunnel variant.                             was seen to fail on the 90.7% pack of the first
+      2,270 cells on a shell that can no longer                                                              full-size run (runs/2026-12-22-area-breakdown.md)
+      move.                                                                                                  and fails today at 80.9% (README known issue 2).
 R21   A port whose enable bit is clear still       moderate  Disabled ports leave the egress mask at the     Access and editor unit cases of disabled
       receives copies, because cfg_enable is not             destination answer, and the editor discards     ports; model test
       used in the core.                                      copies already queued (specification 4.4.1).    test_disabled_port_removed; top-level case
                                                                                                              disabled_port.
-R22   An SRAM-domain reset changes                 serious   Every SRAM status sampled in host_clk passes a  make cdc, with a bad case that takes
-      sram_rst_at_host, cmd_busy and                         two-stage synchronizer reset only by host_rst.  lookups_ready raw; SRAM unit reset cases.
-      lookups_ready between host_clk edges, so
-      register-file flip-flops see it in
-      different cycles.
-R23   nextpnr gives a global that feeds block RAM  serious   flow/route_globals.py routes every clock-       Shell placement run J and every variant
-      clocks or a PLL input only lines 0 to 7,               buffer load left open after routing and stops   run (route_globals lines in the log).
-      which the receive clocks take, and leaves              the run otherwise.
-      core_clk, tx_clk and the reference unrouted
-      with no message.
-====  ===========================================  ========  ==============================================  ==========================================
+R22   An SRAM-domain reset changes                 serious   Every SRAM status sampled in host_clk passes a  ``make cdc`` checks every clock crossing of the
+      sram_rst_at_host, cmd_busy and                         two-stage synchronizer reset only by host_rst.  netlist, those into the register file included. It
+      lookups_ready between host_clk edges, so                                                               was seen to fail once on a copy that took
+      register-file flip-flops see it in                                                                     ``lookups_ready`` raw
+      different cycles.                                                                                      (runs/2026-12-22-sram-controller.md), a case not
+                                                                                                             kept in tests/cases/cdc. The check still accepts a
+                                                                                                             reset synchronizer's output used as data, the form
+                                                                                                             in which this fault first appeared (README known
+                                                                                                             issue 13). Simulation cannot show a change between
+                                                                                                             ``host_clk`` edges, so no testbench covers it.
+R23   nextpnr gives a global that feeds block RAM  serious   flow/route_globals.py routes every clock-       ``flow/route_globals.py`` runs after routing in
+      clocks or a PLL input only lines 0 to 7,               buffer load left open after routing and stops   the shell run and every variant run, and its lines
+      which the receive clocks take, and leaves              the run otherwise.                              are quoted in runs/2026-12-22-shell-reset.md,
+      core_clk, tx_clk and the reference unrouted                                                            runs/2026-12-22-locked-shell.md (runs J and K) and
+      with no message.                                                                                       runs/2026-12-22-variants.md. Its stop on a load
+                                                                                                             left open has no committed bad case.
+====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar
 ---------------------------------------
@@ -214,3 +242,56 @@ C11   Resource figures: 14-bit row selects         minor     Figures corrected; 
       counted as 13 bits, a sum off by one, and              of 64 RAMs is cited.
       an estimate of 128 DP16KD with no source.
 ====  ===========================================  ========  ==============================================  ==========================================
+
+6. Coverage audit
+-----------------
+
+The last column of every row was checked for the release against the
+repository. Each test, case, make target, script and run record that a row
+names was looked up under that name in ``tb/``, ``tests/``, ``scripts/``,
+``flow/``, ``formal/``, the Makefiles and ``runs/``. Each named testbench case
+and model test was read, to see that it drives the failing case of its row
+and checks its outcome. Rows R1 to R20 were compared with the review
+findings that they carry forward, and every finding has its row. Nothing
+was run for the audit. The files that each group of rows was checked
+against are listed below.
+
+=============================  ==============================================
+Rows                           Checked against
+=============================  ==============================================
+R1, R3, R5 to R8, R15, R18,    ``CI_CASES`` of ``tb/top/run_case.py`` and the
+R19, R21                       scenarios of ``model/tiemodel/stimulus.py``,
+                               with their protected flows and strict ports
+R1, R21                        ``tb/unit/editor/gen_vectors.py``
+R2, R5, S1                     ``formal/model.mk`` and the fault switches of
+                               ``formal/murphi/update_msg.m``
+R3, R19, S2                    ``tb/unit/xbar/xbar_tb.sv`` and
+                               ``tb/unit/xbar/README.md``
+R5, R8                         ``tb/unit/sram/tb_sram_ctrl.sv``
+R7                             ``tb/unit/mac/tb_mac.sv``
+R14, R15, R18, S4              ``tb/unit/shaper/shaper_cases.py`` and
+                               ``tb/unit/shaper/tb_shaper.sv`` (stamp rate)
+S3, R21                        ``tb/unit/access/tb_access_check.sv``
+S1                             ``tb/unit/shell/tb_reg_file.sv``
+R13                            ``tb/unit/shell/tb_mdio.sv`` and section 6 of
+                               the interface budgets
+R2, R4, R9, R14, R15, R17,     ``tests/model/test_host.py``,
+R18, R21, S1, S4               ``test_shaping.py`` and ``test_verdict.py``
+R10                            ``scripts/test_pin_check.sh`` and
+                               ``tests/cases/pin_check``
+R12, R16, R20                  ``flow/flow.mk`` and
+                               ``scripts/test_flow_checks.sh``
+R22                            the ``cdc`` target, ``tests/cases/cdc/cases.txt``
+                               and ``tests/planted_faults.csv``
+R4, R9, R11, R12, R16, R17,    the run records that the rows name, and the
+R19, R20, R22, R23             known issues of the README
+C1 to C11                      names only, since the structure was not adopted
+=============================  ==============================================
+
+The audit changed rows R2, R4 to R9, R11, R12, R14, R16 to R20, R22, R23
+and S1 to S4. Most gained the exact case names. Row R2 had a stale overflow
+size, R8 named an SRAM controller case that does not check the share of
+each port, R12 still named a placement comparison on a test design only,
+and R22 named a bad clock-crossing case that is not in the repository. Rows
+R4, R9, R16, R17, R19, R20, R22 and R23 now say what no committed test or
+run covers, or which target is still missed.
