@@ -46,8 +46,10 @@ synth-ci-known:
 	fi
 
 # ---- full-size runs ----------------------------------------------------------
+# The eight seed runs take one core each, so the simulations get four more
+# job slots and run beside them rather than after them.
 release:
-	$(MAKE) -j8 flow-release tb-full tb-coverage tb-icarus-x tb-netlist model
+	$(MAKE) -j12 flow-release tb-full tb-coverage tb-icarus-x tb-netlist model
 
 # ---- area per unit ---------------------------------------------------------------
 # One synthesis of the whole design per variant, its cells attributed to the

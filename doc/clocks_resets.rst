@@ -111,7 +111,7 @@ Net                                        Line        Routed by
 ``rx_clk[0..7]``                           0 to 7      nextpnr
 ``sram_rd_clk``, ``host_clk``,             8, 9, 10    nextpnr
 ``sram_clk``
-``host_rst``, ``core_rst`` LSR loads       15, 14      ``route_globals.py``
+``host_rst``, unit reset LSR loads         15, 14      ``route_globals.py``
 ``tx_clk``, ``core_clk``, reference        13, 12, 11  ``route_globals.py``
 =========================================  ==========  =========================
 
@@ -169,13 +169,21 @@ stay on general routing, because ``sram_rst`` (about 680 loads) lies in the
 bottom region and each port's receive and transmit resets are made again in
 the port's own MAC.
 
-Inside the core, every unit takes ``core_rst`` through a register of its own:
-the guard and parser, access check, shaper and editor of each port, each
-ingress and egress port of the crossbar, and the crossbar's scheduling. The
-copies carry ``keep`` so that synthesis does not merge them, and the core
-floorplan places each with its unit, so a unit's LUT and LSR loads are
-reached from nearby. The units therefore enter and leave reset one cycle
-after ``core_rst``, as the MAC FIFOs' core sides do through ``core_rst_near``.
+Inside the core, every unit takes ``core_rst`` through a register of its own
+(``rtl/core/unit_reset.sv``): the guard and parser, access check, shaper and
+editor of each port, each ingress and egress port of the crossbar, and the
+crossbar's scheduling, 49 copies in all. A ``keep`` attribute on the signal
+does not stop synthesis from merging equal registers, and until commit
+d56bc4a all 49 were one flip-flop driving about 5,000 loads on general
+routing. ``flow/synth_core.tcl`` now puts ``keep`` on each copy's flip-flop,
+and the core floorplan places each with its unit, so a unit's LUT and CE
+loads are reached from nearby. All sixteen global lines are taken, so the
+copies' LSR loads (4,171) take over the line of ``core_rst``: in the variant
+runs ``flow/unit_resets.py`` feeds the BDCC0 buffer from the first copy and
+returns the shell's 61 core-side LSR loads of ``core_rst`` to general
+routing. This is sound because every copy holds the same value in every
+cycle. The units therefore enter and leave reset one cycle after
+``core_rst``, as the MAC FIFOs' core sides do through ``core_rst_near``.
 The register bridge, the core registers, the SRAM controller's lookup side
 and the cut-off event take ``core_rst`` itself. A host command reaches a
 shaper at the earliest one cycle after the bridge sees ``core_rst`` low, when

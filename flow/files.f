@@ -24,6 +24,7 @@ rtl/shell/overflow_ways.sv
 rtl/shell/sram_ctrl.sv
 rtl/shell/tie_shell.sv
 rtl/core/unit_reset.sv
+rtl/core/kept_register.sv
 rtl/core/rx_guard.sv
 rtl/core/parser_rom.sv
 rtl/core/parser.sv

@@ -106,14 +106,17 @@ module tie_core #(
     // The guard sits beside its MAC and the parser beside its microcode
     // ROM, so the stream is registered once more on its way to the parser.
     // Its headers come one cycle later, and the frame waits in the ingress
-    // buffer for its verdict as before.
+    // buffer for its verdict as before. The crossbar's copy of the stream
+    // is an equal register, so this one is kept apart to stay with the
+    // parser.
     logic [17:0] parser_entry;
     logic        parser_valid;
 
-    always_ff @(posedge clk) begin
-      parser_entry <= guard_entry[n];
-      parser_valid <= guard_valid[n] && !guard_rst;
-    end
+    kept_register #(.WIDTH(19)) u_parser_input (
+      .clk (clk),
+      .d   ({guard_valid[n] && !guard_rst, guard_entry[n]}),
+      .q   ({parser_valid, parser_entry})
+    );
 
     parser #(
       .VARIANT (VARIANT)
