@@ -12,13 +12,13 @@ PORTS = 8
 # ---- probes of tb_top ------------------------------------------------------------
 # Scope in the wrapper, signal, and the net of the flattened netlist. "{n}"
 # stands for the index of the generate loop around the scope.
-BOUNDARY = ["core_clk", "core_rst", "rx_entry", "rx_valid", "rx_ready", "tx_valid",
-            "tx_ready", "lk_req_valid", "lk_req_ready", "port_down"]
-SHELL = ["tx_rst", "sram_rst", "host_clk", "soft_reset", "lost_event"]
+BOUNDARY = ["core_clk", "core_rst", "rx_entry", "rx_valid", "rx_ready", "tx_entry", "tx_valid",
+            "tx_ready", "lk_req_valid", "lk_req_ready", "lk_rsp_valid", "port_down"]
+SHELL = ["tx_rst", "sram_rst", "host_clk", "host_rst", "soft_reset", "lost_event", "mdio_oe"]
 PHY = "u_shell.u_sram_ctrl.u_phy.release_bus"
 CAP_DROP = "u_core.u_xbar.cap_drop"
-MAC = ("u_shell.g_mac[{n}].u_mac", ["rx_clk", "rx_wr_valid", "rx_wr_ready", "rx_wr_data",
-                                    "rx_drop"])
+MAC = ("u_shell.g_mac[{n}].u_mac", ["rx_clk", "rx_reset", "rx_wr_valid", "rx_wr_ready",
+                                    "rx_wr_data", "rx_drop", "delay_direction", "delay_move"])
 EGRESS = ("u_core.u_xbar.g_egress[{n}].u_egress", ["request_valid", "request_drop",
                                                    "request_port", "granted"])
 SHAPER = ("u_core.g_port[{n}].u_shaper", ["desc", "desc_valid"])

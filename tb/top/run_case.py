@@ -126,7 +126,7 @@ def netlist_sources(variant, netlist):
                          os.path.join(ROOT, "tb", "prims", "dp16kd.sv")]
     sources += [os.path.join(netlist, variant, name) for name in NETLIST_FILES]
     sources += bench_sources()
-    return sources, ["-DNO_INCLUDES", "-I" + os.path.join(cells, "ecp5")]
+    return sources, ["-DNO_INCLUDES", "-DTB_NETLIST", "-I" + os.path.join(cells, "ecp5")]
 
 
 def netlist_plusargs(variant, netlist):

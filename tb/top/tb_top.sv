@@ -96,6 +96,7 @@ module tb_top #(
   int         delay_planned [8];
   int         delay_inside [8];
   int         delay_frames [8][$];
+  int         delay_unchecked = 0;
 
   initial begin
     host_first_total  = 0;
@@ -308,9 +309,13 @@ module tb_top #(
       // The lock loss resets every domain. The ID read starts in the first
       // host cycle after the host domain's release.
       OP_HOST_RESET: begin
+`ifndef TB_NETLIST
         `PLL_SYS.force_unlock = 1'b1;
         #(a * 1.0ns);
         `PLL_SYS.force_unlock = 1'b0;
+`else
+        tb_fail("a PLL lock loss is not forced on the netlist");
+`endif
         @(negedge `SHELL.host_rst);
         u_host.reg_read(16'h0000, data);
         host_first_total++;
@@ -644,7 +649,11 @@ module tb_top #(
     realtime direction_time = 0.0;
     realtime move_fall_time = 0.0;
 
+    // The netlist keeps no name for the delay cells' settings, so a netlist
+    // run checks the stepping only through DIRECTION and MOVE.
+`ifndef TB_NETLIST
     always @(`MAC(n).g_rx_pin[0].u_delay.steps) delay_now[n] = `MAC(n).g_rx_pin[0].u_delay.steps;
+`endif
 
     always @(`MAC(n).delay_direction) begin
       if ($realtime > 0.0 && !`SHELL.host_rst
@@ -673,6 +682,7 @@ module tb_top #(
       fork
         begin
           #((distance * 4 + 8) * HOST_NS * 1.0ns);
+`ifndef TB_NETLIST
           if (serial == delay_serial[n]) begin
             tb_checks++;
             if (`MAC(n).g_rx_pin[0].u_delay.steps != target || `MAC(n).g_rx_pin[1].u_delay.steps != target
@@ -683,6 +693,9 @@ module tb_top #(
                                 `MAC(n).g_rx_pin[2].u_delay.steps, `MAC(n).g_rx_pin[3].u_delay.steps,
                                 `MAC(n).g_rx_pin[4].u_delay.steps, target));
           end
+`else
+          if (serial == delay_serial[n]) delay_unchecked++;
+`endif
         end
       join_none
     endtask
@@ -993,6 +1006,9 @@ module tb_top #(
       $fdisplay(status_fd, "INFO %s", summary);
     check_delays(summary);
     if (summary != "") $fdisplay(status_fd, "INFO receive delay %s", summary);
+    if (delay_unchecked != 0)
+      $fdisplay(status_fd, "INFO %0d receive delay settings not checked, the netlist has no name for them",
+                delay_unchecked);
     $fdisplay(status_fd, "CHECKS %0d", tb_checks);
     $fdisplay(status_fd, "FAILURES %0d", tb_failures);
     $fdisplay(status_fd, "TIMEOUT %0d", timed_out);
