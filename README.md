@@ -47,18 +47,22 @@ and Python 3.11. `build/` holds every output.
 
 ## Status
 
-Figures below come from the runs named with them. The full-size runs of
-runs/2026-12-22-variants.md were made from the RTL of commit 3fd069d on
-locked shell J. The SRAM output enables then moved into the data pins' I/O
-cells (commit 6e19bc3), the shell was placed again as run K, and all eight
-variant seeds were routed on it from the RTL of d8a8c7a
-(runs/2026-12-22-variants-shell-k.md); shell K is the locked shell from then
-on. Both variants were then routed on four seeds on shell K with the core
-zones and the path changes of commit 27bb217
-(runs/2026-12-22-core-floorplan.md, merged with this README). `make ci` passed in a clean clone of 48751ee in 9 minutes 51 seconds on an
-otherwise idle machine (14 minutes 39 seconds on ee0a49e while one
-place-and-route run held a core). `make ci` runs every check of the first table that names it;
-the known issues follow the table.
+**Release 1.0 is commit f324abd**, with the netlist bench fix of 4177d85,
+which changes only `tb/top`. `make -k release` ran once from a clean
+checkout of f324abd (runs/2026-12-23-release-1.0.md): every item of the
+release passed except `core_clk` closure, which tag seed 4 meets and no
+other seed of either variant does (known issue 1), and the netlist smoke
+test, whose bench did not build until 4177d85 and then passed from a clean
+checkout of that commit. The release is made with that target not met, as
+the requirements allow after three well-founded attempts; the known issues
+below give each miss with its reason.
+
+Figures below come from the runs named with them, on the locked shell K
+(runs/2026-12-22-variants-shell-k.md). The release figures come from the RTL
+and flow of f324abd. `make ci` passed in a clean clone of f324abd in 12
+minutes 12 seconds beside the release run, and in 9 minutes 51 seconds on
+48751ee on an otherwise idle machine. `make ci` runs every check of the first
+table that names it; the known issues follow the table.
 
 ### Met
 
@@ -68,26 +72,30 @@ the known issues follow the table.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | `make model`: 7,281,301 states, no error; six planted protocol faults each give a counterexample (run on the protocol as it stands; not rerun this time) |
+| Update protocol model-checked before the SRAM controller was written | release run, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 279 passed (commit 41770cf, with the tests of the rate table and of a cut-off clear beside a violation) |
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell on four seeds each, no allow-fail option: every shell clock met, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` missed (known issue 1) | shell J: runs/2026-12-22-variants.md; shell K: runs/2026-12-22-variants-shell-k.md, all eight seeds, shell comparison PASS on each, core_clk 62.15 to 82.39 MHz; with core zones: runs/2026-12-22-core-floorplan.md, eight seeds, PASS on each, core_clk 69.08 to 77.14 MHz |
+| Both variants placed and routed at full size on the locked shell on four seeds each by `make release`, no allow-fail option: every clock but `core_clk` met on every seed, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` met on tag seed 4 only (known issue 1) | release run of f324abd (runs/2026-12-23-release-1.0.md): core_clk tag 89.35, 86.06, 92.12 and 93.98 MHz, tunnel 81.91, 75.73, 84.13 and 78.29 MHz against 93.75; shell comparison PASS on all four seeds; earlier runs in runs/2026-12-22-unit-resets.md, runs/2026-12-22-core-floorplan.md and runs/2026-12-22-variants-shell-k.md |
+| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release run: 87 rows of the committed seed, every margin positive, and 44 rows on the shell placement; the same on all four seeds of both rounds of runs/2026-12-22-unit-resets.md |
+| Bitstreams of both variants packed from `make release` | release run: `tie_top.bit` of the committed seed, tag and tunnel |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 37 CI cases | `make tb-ci TB_JOBS=3`: 37 passed, 0 failed, one known miss (known issue 14) (runs/2026-12-22-release-cases.md) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | `make tb-full`: 2 passed, 0 failed in 47 min on 0c05653; runs/2026-12-22-full-length.md with the rate table of every tenant |
-| Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | `make tb-coverage TB_JOBS=3`: 2,951 of 3,103 lines (runs/2026-12-22-release-cases.md) |
-| No unknown control output after reset in a four-state Icarus run | `make tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` on fcbeebc: 148 and 196 checker items passed, records equal to the RTL run (runs/2026-12-22-netlist-smoke.md); outside CI, about 19 minutes after synthesis |
+| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release run: `attack` passed in both variants, 504 of 504 honest tenants held, runs/2026-12-23-release-rates-tag.txt and -tunnel.txt; the scenario in runs/2026-12-22-full-length.md |
+| Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | release run, `tb-coverage`: 2,983 of 3,136 lines, 38 passed |
+| No unknown control output after reset in a four-state Icarus run | release run, `tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` from a clean checkout of 4177d85 (runs/2026-12-23-release-1.0.md): NETLIST_SHORT; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 9 minutes 51 seconds in a clean clone of 48751ee, with the release cases in the CI set |
+| `make ci` within its twenty-minute aim | 12 minutes 12 seconds in a clean clone of f324abd beside the release run; 9 minutes 51 seconds on 48751ee on an idle machine |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-tag-release.png and runs/2026-12-23-tunnel-release.png |
+| Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
+| Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
 
 ### Known issues
@@ -95,23 +103,31 @@ the known issues follow the table.
 Each item is open, with its reason. Figures name the run that made them.
 
 1. **core_clk timing not met.** Both variants route on four seeds on the
-   locked shell with every other clock met, but `core_clk` reaches 59.03 to
-   77.41 MHz on shell J (runs/2026-12-22-variants.md), 62.15 to 82.39 MHz
-   on shell K (runs/2026-12-22-variants-shell-k.md), and 69.08 to 77.14 MHz
-   with the core zones and the path changes of commits c88dc9d and 27bb217
-   (runs/2026-12-22-core-floorplan.md), against 93.75 MHz. Best figure
-   82.39 MHz (tag seed 3, shell K). Three attempts were made: local core
-   resets and cut ready paths (answer register, loads and verdicts into
-   empty registers, commit on an empty descriptor register), a core
-   floorplan of per-port zones (after four zone plans that did not place,
-   listed in the record), and both together on four seeds. Each path
-   remains 78 to 85% routing at about 92% of the slices used. The worst
-   paths now run in the access checks of ports 4 and 7, whose zones lie over
-   the shell's SRAM controller, and from the register bridge's address
-   into the crossbar counters, a two-cycle path timed as one. Registering
-   that address in the core, moving those two zones and pipelining the
-   access check's destination stage are the next work. Release 1.0 is not
-   made while this is open.
+   locked shell with every other clock met, no hold violation and every
+   crossing within bound, but `core_clk` meets its 93.75 MHz only on tag
+   seed 4 of the release run, where the sign-off needs the committed seed
+   and one other in both variants. Figures by run: 59.03 to 77.41 MHz on shell J (runs/2026-12-22-variants.md),
+   62.15 to 82.39 on shell K (runs/2026-12-22-variants-shell-k.md), 69.08
+   to 77.14 with the core zones (runs/2026-12-22-core-floorplan.md), then
+   69.75 to 89.23 and 74.09 to 88.43 in the two rounds after the unit reset
+   fix (runs/2026-12-22-unit-resets.md), and tag 86.06 to 93.98 and tunnel
+   75.73 to 84.13 in the release run (runs/2026-12-23-release-1.0.md).
+   Best figures: tag 93.98 MHz (seed 4, release run), tunnel 89.23 MHz
+   (seed 1, round 1 of runs/2026-12-22-unit-resets.md). Five attempts were made:
+   per-unit resets and cut ready paths; a core floorplan of per-port zones;
+   both together on four seeds; the unit reset copies kept apart by
+   synthesis with the access check's bounds, the editor's FIFO flag and the
+   crossbar counter read registered a cycle ahead; and a parser input
+   register, the destination slot's uplink flag, the editor's last-word
+   flag and a crossbar egress port copy in registers. The remaining paths
+   are the destination stage of the access checks of ports 4 and 7 (11
+   cells from a slot flag through the 8:1 selects, `pick_dest` and
+   `dest_advance` into `dest_start`), whose zones lie over the shell's SRAM
+   controller with their cells 20 to 40 columns apart, then the editors'
+   CRC select and the shapers' queue push. Next: a destination stage that
+   keeps its slot's flags in registers with a bypass for the flags that
+   answers change, and room for the zones of ports 4 and 7 outside the SRAM
+   controller.
 2. **75% packing bar of the 128-tenant build not met.** The tunnel variant
    built for 128 tenants packs to 67,672 logic cells, 80.9% against 75%, and
    206 of 208 DP16KD (`make flow-growth`). Three attempts were made: the
@@ -145,7 +161,13 @@ Each item is open, with its reason. Figures name the run that made them.
    `errors` case and for the attacker's stalled frames of the full-length
    run (one in every 128 of its frames).
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
-   general routing, which each variant routes again. `make flow-io-budget` checks every interface budget, these ports included, against the routed delays of both variants: on seed 1 of shell K ports 6 and 7 reach their clock buffers in 0.575 ns in both variants, and every port samples inside the RGMII window with one delay setting (runs/2026-12-22-io-budget.md, runs/2026-12-22-variants-shell-k.md). The check rests on the assumed PHY figures and must be run again on every routed pair.
+   general routing, which each variant routes again. `make flow-io-budget`
+   checks every interface budget, these ports included, against the routed
+   delays of both variants: in the release run ports 6 and 7 reach their
+   clock buffers in 0.575 ns in both variants, and every port samples inside
+   the RGMII window with one delay setting per port (runs/2026-12-23-release-1.0.md).
+   The check rests on the assumed PHY figures and must be run again on every
+   routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
    or disabled are discarded without a count (specification 4.4.1); the
    reference model takes the port enables at the start of traffic, so enable
@@ -185,14 +207,25 @@ Each item is open, with its reason. Figures name the run that made them.
     MDC one host cycle early at the end of the frame. Clause 22's 160 ns is
     met. The one-line fix would place the locked shell again and is not
     made; the `mdio` case lists the miss (runs/2026-12-22-release-cases.md).
-15. **Interface budgets from reloaded designs.** The interface budgets were
-    checked on seed 1 of both variants by loading their routed designs into
-    nextpnr, and no variant run has yet had `flow/io_delays.py` inside it
-    (runs/2026-12-22-io-budget.md).
-16. **Full-length run beyond the burst guarantee.** With 64 tenants on
+15. **Full-length run beyond the burst guarantee.** With 64 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run
     (specification section 9.5). The run shows every committed rate held
     with paced traffic, not with every tenant's burst arriving at once,
     which no buffer of the device could guarantee for that many tenants.
     Only seed 1 was run (runs/2026-12-22-full-length.md).
+16. **Register interface findings.** Reading the register file, bridge and
+    MDIO master against the specification for doc/interface.rst found: a
+    second write to `TBL_CMD`, `CORE_CMD`, `MAC_CMD` or `MDIO_CMD` while the
+    first is busy is dropped with no status bit (only `COMMIT` records a
+    refusal); `TBL_INDEX` stores and reads back bits 27:26, which the
+    specification lists as reading zero; `MDIO_STATUS[31:16]` shifts while
+    a read runs instead of holding the last read; after a write
+    `CORE_RDATA` returns the counter value for unit 4 and zero for the
+    others; a role change in `PORT_CONFIG` during traffic can judge a frame
+    under one role and edit it under the other, with no bench case. Each is
+    recorded in doc/interface.rst as the device behaves. The first three lie
+    in the shell, whose fix would place the locked shell again; the fourth
+    is the core's answer to a unit-4 write and was left as built. The SRAM
+    controller bench's `full_rate_eight_ports` case computes each port's
+    least and most lookups but does not check them (review row R8).
