@@ -88,7 +88,7 @@ table that names it; the known issues follow the table.
 | Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release run: `attack` passed in both variants, 504 of 504 honest tenants held, runs/2026-12-23-release-rates-tag.txt and -tunnel.txt; the scenario in runs/2026-12-22-full-length.md |
 | Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | release run, `tb-coverage`: 2,983 of 3,136 lines, 38 passed |
 | No unknown control output after reset in a four-state Icarus run | release run, `tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` from a clean checkout of 4177d85 (runs/2026-12-23-release-1.0.md): NETLIST_SHORT; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
+| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` from a clean checkout of 4177d85 (runs/2026-12-23-release-1.0.md): 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
 | `make ci` within its twenty-minute aim | 12 minutes 12 seconds in a clean clone of f324abd beside the release run; 9 minutes 51 seconds on 48751ee on an idle machine |

@@ -87,7 +87,23 @@ of a netlist build (doc/verification.rst section 10.2). It changes only
 `tb/top`; the RTL and flow are those of f324abd. `make tb-netlist` from a
 clean checkout of 4177d85 synthesized both variants again and gave:
 
-NETLIST_RESULT
+```
+case smoke_tag: PASS (118 s, 846 us simulated)
+  testbench: 135 checks, 0 failures, 846 us simulated
+  testbench: 16 receive delay settings not checked, the netlist has no name for them
+  checker: 148 passed, 0 failed
+case smoke_tunnel: PASS (159 s, 1123 us simulated)
+  testbench: 183 checks, 0 failures, 1123 us simulated
+  testbench: 16 receive delay settings not checked, the netlist has no name for them
+  checker: 196 passed, 0 failed
+2 passed, 0 failed
+```
+
+It took 27 min 35 s of wall time beside other place-and-route runs. The
+checker items equal those of the RTL smoke runs of the release (148 and
+196). The 16 delay settings per variant that the netlist run cannot read
+are listed on its result, and the DIRECTION and MOVE timing of each step
+was checked as in the RTL run.
 
 ## Not met, and not run
 
