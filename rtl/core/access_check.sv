@@ -167,7 +167,7 @@ module access_check
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
   stamp_t req_start, dest_start;
-  logic   req_due, dest_late, dest_uplink;
+  logic   req_due, dest_late, dest_uplink, dest_resolved, dest_source_ok;
 
   assign req_age  = now - req_start;
   assign dest_age = now - dest_start;
@@ -187,8 +187,7 @@ module access_check
   assign source_present = source_ptr != tail;
   assign source_wants   = slot_wants_source[source_slot];
   assign dest_present   = dest_ptr != source_ptr;
-  assign dest_wants     = !slot_resolved[dest_slot] &&
-                          (dest_uplink || slot_source_ok[dest_slot]);
+  assign dest_wants     = !dest_resolved && (dest_uplink || dest_source_ok);
   assign dest_expired   = !dest_uplink && dest_late;
 
   // dest_late is dest_age >= DST_BOUND and req_due is req_age against the
@@ -211,7 +210,7 @@ module access_check
   assign pick_dest   = dest_present && dest_wants && !dest_expired && !blocked;
   assign dest_fail   = dest_present && dest_wants && (dest_expired || blocked);
   assign load_dest   = pick_dest && can_load;
-  assign dest_skip   = dest_present && slot_resolved[dest_slot];
+  assign dest_skip   = dest_present && dest_resolved;
 
   assign source_fail = source_present && source_wants && blocked;
   assign load_source = source_present && source_wants && !blocked && can_load && !pick_dest;
@@ -402,29 +401,41 @@ module access_check
   // answer that settles it.
   // Only the resolved flags are reset. The others are written when a record
   // takes the slot.
-  always_ff @(posedge clk) begin
+  // The resolved and source-ok flags are formed as next values, so the
+  // destination stage can keep its own slot's pair in registers.
+  logic slot_failed        [SLOTS];
+  logic slot_resolved_next [SLOTS];
+  logic slot_source_ok_next[SLOTS];
+
+  always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      if ((source_fail && source_slot == SLOT_W'(i)) ||
-          (dest_fail && dest_slot == SLOT_W'(i)) ||
-          (req_expire && req_slot == SLOT_W'(i)) ||
-          (wait_timeout && rsp_slot == SLOT_W'(i))) begin
-        slot_resolved[i] <= 1'b1;
-        slot_late[i]     <= 1'b1;
-      end
+      slot_failed[i] = (source_fail && source_slot == SLOT_W'(i)) ||
+                       (dest_fail && dest_slot == SLOT_W'(i)) ||
+                       (req_expire && req_slot == SLOT_W'(i)) ||
+                       (wait_timeout && rsp_slot == SLOT_W'(i));
+      slot_resolved_next[i]  = slot_resolved[i] || slot_failed[i];
+      slot_source_ok_next[i] = slot_source_ok[i];
       if (rsp_match && rsp_slot == SLOT_W'(i)) begin
-        if (answer.kind || !rsp_source_ok) slot_resolved[i] <= 1'b1;
-        if (!answer.kind && rsp_source_ok) slot_source_ok[i] <= 1'b1;
+        if (answer.kind || !rsp_source_ok) slot_resolved_next[i] = 1'b1;
+        if (!answer.kind && rsp_source_ok) slot_source_ok_next[i] = 1'b1;
       end
       if (push && tail_slot == SLOT_W'(i)) begin
-        slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
-        slot_resolved[i]  <= !needs_lookup(hdr.cls) || group_source;
-        slot_late[i]      <= 1'b0;
-        slot_source_ok[i] <= 1'b0;
+        slot_resolved_next[i]  = !needs_lookup(hdr.cls) || group_source;
+        slot_source_ok_next[i] = 1'b0;
       end
+      if (rst) slot_resolved_next[i] = 1'b1;
     end
+  end
 
-    if (rst) begin
-      for (int i = 0; i < SLOTS; i++) slot_resolved[i] <= 1'b1;
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_resolved[i]  <= slot_resolved_next[i];
+      slot_source_ok[i] <= slot_source_ok_next[i];
+      if (slot_failed[i]) slot_late[i] <= 1'b1;
+      if (push && tail_slot == SLOT_W'(i)) begin
+        slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+        slot_late[i]         <= 1'b0;
+      end
     end
   end
 
@@ -442,8 +453,16 @@ module access_check
   // its push, and the destination stage reaches it no earlier than two
   // cycles later, after the source stage has passed it, so the register
   // always holds the written value when the stage uses it.
+  // The resolved and source-ok flags of the slot the pointer will hold are
+  // taken from their next values, so they always equal the slot's own.
+  logic [SLOT_W-1:0] dest_slot_ahead;
+
+  assign dest_slot_ahead = rst ? '0 : dest_advance ? dest_next_slot : dest_slot;
+
   always_ff @(posedge clk) begin
-    dest_uplink <= slot_uplink[dest_advance ? dest_next_slot : dest_slot];
+    dest_uplink    <= slot_uplink[dest_advance ? dest_next_slot : dest_slot];
+    dest_resolved  <= slot_resolved_next[dest_slot_ahead];
+    dest_source_ok <= slot_source_ok_next[dest_slot_ahead];
   end
 
   always_ff @(posedge clk) begin

@@ -304,6 +304,12 @@ module tb_access_check;
       ahead_compared++;
       if (u_dut.dest_uplink !== u_dut.slot_uplink[u_dut.dest_slot]) ahead_errors++;
     end
+    if (!rst) begin
+      ahead_compared++;
+      if (u_dut.dest_resolved !== u_dut.slot_resolved[u_dut.dest_slot] ||
+          (u_dut.dest_present && u_dut.dest_source_ok !== u_dut.slot_source_ok[u_dut.dest_slot]))
+        ahead_errors++;
+    end
     if (!rst && u_dut.wait_count != 0) begin
       ahead_compared++;
       if (u_dut.head_due !== (u_dut.head_age >= RSP_TIMEOUT)) ahead_errors++;
