@@ -48,7 +48,8 @@ and Python 3.11. `build/` holds every output.
 ## Status
 
 **Release 1.0 is commit f324abd**, with the netlist bench fix of 4177d85,
-which changes only `tb/top`. `make -k release` ran once from a clean
+which changes only `tb/top`. Main has moved on since by one access-check
+change (be796eb, known issue 1), which no release run has routed. `make -k release` ran once from a clean
 checkout of f324abd (runs/2026-12-23-release-1.0.md): every item of the
 release passed except `core_clk` closure, which tag seed 4 meets and no
 other seed of either variant does (known issue 1), and the netlist smoke
@@ -119,15 +120,19 @@ Each item is open, with its reason. Figures name the run that made them.
    synthesis with the access check's bounds, the editor's FIFO flag and the
    crossbar counter read registered a cycle ahead; and a parser input
    register, the destination slot's uplink flag, the editor's last-word
-   flag and a crossbar egress port copy in registers. The remaining paths
-   are the destination stage of the access checks of ports 4 and 7 (11
-   cells from a slot flag through the 8:1 selects, `pick_dest` and
-   `dest_advance` into `dest_start`), whose zones lie over the shell's SRAM
-   controller with their cells 20 to 40 columns apart, then the editors'
-   CRC select and the shapers' queue push. Next: a destination stage that
-   keeps its slot's flags in registers with a bypass for the flags that
-   answers change, and room for the zones of ports 4 and 7 outside the SRAM
-   controller.
+   flag and a crossbar egress port copy in registers. A sixth, after the
+   release, registers the destination slot's resolved and source-ok flags
+   (commit be796eb, on main after release 1.0): tag 83.66 to 93.02 MHz and
+   tunnel 81.55 to 84.35 MHz on the seeds that finished, no seed met
+   (runs/2026-12-22-unit-resets.md, round 3). In the release run the
+   worst paths are the destination stage of the access checks of ports 4
+   and 7 (11 cells from a slot flag through the 8:1 selects, `pick_dest`
+   and `dest_advance` into `dest_start`), whose zones lie over the shell's
+   SRAM controller with their cells 20 to 40 columns apart, then the
+   editors' CRC select and the shapers' queue push; after round 3 the
+   editors and the crossbar ingress of port 4 lead. Next: room for the
+   zones of ports 4 and 7 outside the SRAM controller, and a register stage
+   in the editors' CRC select.
 2. **75% packing bar of the 128-tenant build not met.** The tunnel variant
    built for 128 tenants packs to 67,672 logic cells, 80.9% against 75%, and
    206 of 208 DP16KD (`make flow-growth`). Three attempts were made: the

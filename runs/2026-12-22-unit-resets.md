@@ -136,3 +136,34 @@ the flags that answers change.
 No bitstream was packed from these runs; the release packs its own. The
 full-length simulation was not run on the RTL of either round; the
 release runs it.
+
+## Round 3, after the release: RTL of be796eb
+
+The release run (runs/2026-12-23-release-1.0.md) still had the access
+checks' destination stage among its worst pairs. Commit be796eb forms the
+resolved and source-ok flag arrays as next values and registers the pair of
+the slot that the destination pointer will hold, so `pick_dest` starts from
+two flip-flops instead of two 8:1 selects. The access bench compares the
+pair with the arrays in every cycle (153,991 and 154,565 comparisons, 0
+differ) and saw 317 and 298 differences on a version that reads the present
+flags; the unit bench passed 767 of 767 per variant and `make faults` 4 of
+4, with planted fault F004 moved to its rewritten line. The eight seeds
+were routed from a build folder of that commit, as in rounds 1 and 2.
+
+| Variant | Seed | core_clk MHz (93.75) | Endpoints above 10.67 ns | Worst pair in the survey |
+|---|---|---|---|---|
+| tag    | 1 | 83.66 | 225 | port 4 editor |
+| tag    | 2 | 93.02 | 262 | port 7 editor |
+| tag    | 3 | 86.93 | 272 | port 4 editor |
+| tag    | 4 | 90.37 | 360 | crossbar ingress 4 |
+| tunnel | 1 | 81.64 | 460 | crossbar ingress 4 |
+| tunnel | 2 | not finished: still in router1 after 70 min with about 25,000 overused wires when this record was written | | |
+| tunnel | 3 | 84.35 | 376 | crossbar ingress 4 |
+| tunnel | 4 | 81.55 | 425 | port 4 editor |
+
+No hold violation and 56 crossing pairs within bound on each finished seed.
+The access checks left the head of the survey in every seed, but core_clk
+did not rise beyond the seed-to-seed spread of the release run (tag 86.06
+to 93.98, tunnel 75.73 to 84.13), and no seed meets 93.75 MHz. The editors
+of ports 4 and 7 and the crossbar ingress of port 4, all beside the SRAM
+controller, now lead.
