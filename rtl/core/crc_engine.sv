@@ -36,6 +36,30 @@ module crc_engine (
     return crc_byte(crc_byte(crc, data[15:8]), data[7:0]);
   endfunction
 
+  // ---- input register -------------------------------------------------------
+  // Every input is taken into a register first, so the editor's word select
+  // ends here and the data terms below start from flip-flops. All inputs
+  // move by the same cycle, so the engine behind the register is the one
+  // before it and every result comes one cycle later.
+  logic        in_preset, in_new, in_new_last, in_new_half, in_check, in_check_last;
+  logic [15:0] in_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_preset <= 1'b0;
+      in_new    <= 1'b0;
+      in_check  <= 1'b0;
+    end else begin
+      in_preset <= preset;
+      in_new    <= new_valid;
+      in_check  <= check_valid;
+    end
+    in_new_last   <= new_last;
+    in_new_half   <= new_half;
+    in_check_last <= check_last;
+    in_word       <= in_data;
+  end
+
   // ---- data terms, one stage ahead -----------------------------------------
   // Both states see the same word in any cycle in which both take one, so
   // the data terms are built once. The states are preset to the initial
@@ -49,14 +73,14 @@ module crc_engine (
       new_word   <= 1'b0;
       check_word <= 1'b0;
     end else begin
-      new_word   <= new_valid;
-      check_word <= check_valid;
+      new_word   <= in_new;
+      check_word <= in_check;
     end
-    new_end    <= new_last;
-    new_byte   <= new_half;
-    check_end  <= check_last;
-    word_terms <= crc_word(32'd0, in_data);
-    byte_terms <= crc_byte(32'd0, in_data[15:8]);
+    new_end    <= in_new_last;
+    new_byte   <= in_new_half;
+    check_end  <= in_check_last;
+    word_terms <= crc_word(32'd0, in_word);
+    byte_terms <= crc_byte(32'd0, in_word[15:8]);
   end
 
   // ---- state loops ---------------------------------------------------------
@@ -66,12 +90,12 @@ module crc_engine (
   logic [31:0] new_state, check_state;
 
   always_ff @(posedge clk) begin
-    if (preset)
+    if (in_preset)
       new_state <= INIT;
     else if (new_word && !new_byte)
       new_state <= crc_word(new_state, 16'd0) ^ word_terms;
 
-    if (preset)
+    if (in_preset)
       check_state <= INIT;
     else if (check_word)
       check_state <= crc_word(check_state, 16'd0) ^ word_terms;
