@@ -78,12 +78,13 @@ A copy in pass mode keeps its received FCS. When ``eg_err`` is set on its
 last word, the byte or bytes of that word are inverted, so the FCS no longer
 matches.
 
-Each engine computes 16 bits a cycle. The data terms of a word, which also
-carry the initial value on the first word, are computed and registered one
-stage before the state loop, so the loop holds only an XOR of at most ten
-state bits with one registered term. A trailing single byte is folded in
-outside the loop, because it can only be the last of a frame. The result is
-ready three cycles after the last word enters.
+Each engine computes 16 bits a cycle. The engines take their inputs through
+a register, so the sequencer's word select ends at a flip-flop. The data
+terms of a word are computed from that register and registered one stage
+before the state loop, so the loop holds only an XOR of at most ten state
+bits with one registered term. A trailing single byte is folded in outside
+the loop, because it can only be the last of a frame. The result is ready
+four cycles after the last word enters.
 
 4.6.3 Timing
 ............
@@ -99,11 +100,11 @@ wire time of the output frame.
 =======================  ==========  ==============  ========================
 Copy                     Output      Editor cycles   Wire time (core cycles)
 =======================  ==========  ==============  ========================
-tag insert, 64 bytes     72 bytes    43.0            69
-tunnel insert, 64 bytes  88 bytes    51.0            81
-tag strip, 72 bytes      64 bytes    43.0            63
-tunnel strip, 88 bytes   64 bytes    51.0            63
-pass, 64 bytes           64 bytes    34.0            63
+tag insert, 64 bytes     72 bytes    44.1            69
+tunnel insert, 64 bytes  88 bytes    52.1            81
+tag strip, 72 bytes      64 bytes    44.1            63
+tunnel strip, 88 bytes   64 bytes    52.1            63
+pass, 64 bytes           64 bytes    34.1            63
 =======================  ==========  ==============  ========================
 
 Once the MAC has started a frame the editor therefore stays ahead of it,

@@ -399,8 +399,15 @@ module editor
   assign fifo_pop = (fifo_count != 5'd0) && (!out_valid || tx_ready);
   // space_ok is registered from the next count, so the body and CRC steps
   // that it gates start from a flip-flop and not from the count's compare.
+  // The count moves by at most one a cycle, so the flag is picked from three
+  // compares of the present count, which do not wait for the pop.
+  logic count_below, count_at, count_above;
+
   assign space_ok        = space_ok_q;
   assign fifo_count_next = fifo_count + {4'd0, emit_valid} - {4'd0, fifo_pop};
+  assign count_below     = fifo_count <= 5'(FIFO_DEPTH - 4);
+  assign count_at        = fifo_count <= 5'(FIFO_DEPTH - 3);
+  assign count_above     = fifo_count <= 5'(FIFO_DEPTH - 2);
 
   always_ff @(posedge clk) begin
     if (emit_valid) fifo_mem[fifo_write_ptr] <= emit_entry;
@@ -422,7 +429,9 @@ module editor
       if (emit_valid) fifo_write_ptr <= fifo_write_ptr + 4'd1;
       if (fifo_pop)   fifo_read_ptr  <= fifo_read_ptr + 4'd1;
       fifo_count <= fifo_count_next;
-      space_ok_q <= fifo_count_next <= 5'(FIFO_DEPTH - 3);
+      if (emit_valid && !fifo_pop)      space_ok_q <= count_below;
+      else if (fifo_pop && !emit_valid) space_ok_q <= count_above;
+      else                              space_ok_q <= count_at;
     end
   end
 
