@@ -140,6 +140,10 @@ module access_check
   // tenant's flood entry and take that tenant's name.
   assign group_source = VARIANT == VARIANT_TAG && !hdr.uplink && hdr.src_key[40];
 
+  logic push_wants;
+
+  assign push_wants = needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+
   logic [SLOT_W-1:0] late_slot;
   logic [LATE_W-1:0] late_count;
 
@@ -185,7 +189,6 @@ module access_check
   logic            rsp_match, wait_timeout;
 
   assign source_present = source_ptr != tail;
-  assign source_wants   = slot_wants_source[source_slot];
   assign dest_present   = dest_ptr != source_ptr;
   assign dest_wants     = !dest_resolved && (dest_uplink || dest_source_ok);
   assign dest_expired   = !dest_uplink && dest_late;
@@ -194,6 +197,14 @@ module access_check
   // request's bound, each registered from the next cycle's age (below).
   assign req_accept = lk_req_valid && lk_req_ready;
   assign req_expire = lk_req_valid && !lk_req_ready && req_due;
+
+  // A withdrawal fails its slot one cycle later, so lk_req_ready, which
+  // arrives from across the device, ends in a flip-flop here and not in the
+  // slot flags. req_slot still names the withdrawn request in that cycle,
+  // because the register is loaded only while it is empty.
+  logic req_withdrawn;
+
+  always_ff @(posedge clk) req_withdrawn <= req_expire && !rst;
 
   // Requests in flight stay within LK_OUTSTANDING, the shell's FIFO depth.
   // A request is loaded only into an empty register, so lk_req_ready, which
@@ -390,10 +401,38 @@ module access_check
     if (source_answer) begin
       source_dest_mem[rsp_slot] <= {rsp_tenant, answer.gen};
       source_head_mem[rsp_slot] <= {answer.hit, rsp_tenant, answer.gen};
-      slot_stamp[rsp_slot]      <= now + 1'b1;
     end
     if (dest_answer)
       dest_head_mem[rsp_slot] <= {rsp_routed, answer.gen, rsp_egress};
+  end
+
+  // ---- answer effects ----------------------------------------------------------------
+  // What an answer or a response timeout does to its slot's flags is kept in
+  // a register and applied one cycle later, so the match and the timeout end
+  // in flip-flops and not in the slot flags and the destination stage. The
+  // fields above are written first, so every reader of a flag finds them.
+  logic              settle, settle_late, source_settle;
+  logic [SLOT_W-1:0] settle_slot;
+
+  always_ff @(posedge clk) begin
+    settle        <= 1'b0;
+    source_settle <= 1'b0;
+    if (rsp_match) begin
+      if (answer.kind || !rsp_source_ok) settle <= 1'b1;
+      if (!answer.kind && rsp_source_ok) source_settle <= 1'b1;
+    end
+    if (wait_timeout) settle <= 1'b1;
+    settle_late <= wait_timeout && !rst;
+    settle_slot <= rsp_slot;
+    if (rst) begin
+      settle        <= 1'b0;
+      source_settle <= 1'b0;
+    end
+  end
+
+  // stamped in the cycle after the source answer
+  always_ff @(posedge clk) begin
+    if (source_settle) slot_stamp[settle_slot] <= now;
   end
 
   // ---- slot flags --------------------------------------------------------------------
@@ -401,78 +440,120 @@ module access_check
   // answer that settles it.
   // Only the resolved flags are reset. The others are written when a record
   // takes the slot.
-  // The resolved and source-ok flags are formed as next values, so the
-  // destination stage can keep its own slot's pair in registers.
-  logic slot_failed        [SLOTS];
-  logic slot_resolved_next [SLOTS];
-  logic slot_source_ok_next[SLOTS];
+  logic slot_failed [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       slot_failed[i] = (source_fail && source_slot == SLOT_W'(i)) ||
                        (dest_fail && dest_slot == SLOT_W'(i)) ||
-                       (req_expire && req_slot == SLOT_W'(i)) ||
-                       (wait_timeout && rsp_slot == SLOT_W'(i));
-      slot_resolved_next[i]  = slot_resolved[i] || slot_failed[i];
-      slot_source_ok_next[i] = slot_source_ok[i];
-      if (rsp_match && rsp_slot == SLOT_W'(i)) begin
-        if (answer.kind || !rsp_source_ok) slot_resolved_next[i] = 1'b1;
-        if (!answer.kind && rsp_source_ok) slot_source_ok_next[i] = 1'b1;
-      end
-      if (push && tail_slot == SLOT_W'(i)) begin
-        slot_resolved_next[i]  = !needs_lookup(hdr.cls) || group_source;
-        slot_source_ok_next[i] = 1'b0;
-      end
-      if (rst) slot_resolved_next[i] = 1'b1;
+                       (req_withdrawn && req_slot == SLOT_W'(i)) ||
+                       (settle_late && settle_slot == SLOT_W'(i));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_resolved[i]  <= slot_resolved_next[i];
-      slot_source_ok[i] <= slot_source_ok_next[i];
+      if (slot_failed[i] || (settle && settle_slot == SLOT_W'(i))) slot_resolved[i] <= 1'b1;
+      if (source_settle && settle_slot == SLOT_W'(i))              slot_source_ok[i] <= 1'b1;
       if (slot_failed[i]) slot_late[i] <= 1'b1;
       if (push && tail_slot == SLOT_W'(i)) begin
-        slot_wants_source[i] <= needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+        slot_resolved[i]     <= !needs_lookup(hdr.cls) || group_source;
+        slot_source_ok[i]    <= 1'b0;
+        slot_wants_source[i] <= push_wants;
         slot_late[i]         <= 1'b0;
       end
+      if (rst) slot_resolved[i] <= 1'b1;
     end
+  end
+
+  // ---- source slot's lookup flag -----------------------------------------------------
+  // The flag of the source slot is kept in a register, read from the slot
+  // the pointer will hold in the next cycle and from a record written in
+  // this cycle, so the source stage reads a flip-flop and not a slot select.
+  logic              source_advance;
+  logic [SLOT_W-1:0] source_next_slot;
+  logic              here_wants, next_wants;
+
+  assign source_advance   = source_skip || source_fail || load_source;
+  assign source_next_slot = source_slot + 1'b1;
+
+  always_comb begin
+    here_wants = 1'b0;
+    next_wants = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (source_slot == SLOT_W'(i))      here_wants = slot_wants_source[i];
+      if (source_next_slot == SLOT_W'(i)) next_wants = slot_wants_source[i];
+    end
+    if (push && tail_slot == source_slot)      here_wants = push_wants;
+    if (push && tail_slot == source_next_slot) next_wants = push_wants;
+  end
+
+  always_ff @(posedge clk) begin
+    source_wants <= source_advance ? next_wants : here_wants;
   end
 
   // ---- age of the destination stage's source answer ----------------------------------
   logic              dest_advance;
   logic [SLOT_W-1:0] dest_next_slot;
-  logic              source_ok_answer;
 
-  assign source_ok_answer = source_answer && rsp_source_ok;
-  assign dest_advance     = dest_skip || dest_fail || load_dest;
-  assign dest_next_slot   = dest_slot + 1'b1;
+  assign dest_advance   = dest_skip || dest_fail || load_dest;
+  assign dest_next_slot = dest_slot + 1'b1;
 
   // The destination slot's uplink flag is kept in a register, read from the
   // slot the pointer will hold in the next cycle. A slot is written only at
   // its push, and the destination stage reaches it no earlier than two
   // cycles later, after the source stage has passed it, so the register
   // always holds the written value when the stage uses it.
-  // The resolved and source-ok flags of the slot the pointer will hold are
-  // taken from their next values, so they always equal the slot's own.
-  logic [SLOT_W-1:0] dest_slot_ahead;
+  logic here_uplink, next_uplink;
 
-  assign dest_slot_ahead = rst ? '0 : dest_advance ? dest_next_slot : dest_slot;
+  assign here_uplink = slot_uplink[dest_slot];
+  assign next_uplink = slot_uplink[dest_next_slot];
 
   always_ff @(posedge clk) begin
-    dest_uplink    <= slot_uplink[dest_advance ? dest_next_slot : dest_slot];
-    dest_resolved  <= slot_resolved_next[dest_slot_ahead];
-    dest_source_ok <= slot_source_ok_next[dest_slot_ahead];
+    dest_uplink <= dest_advance ? next_uplink : here_uplink;
+  end
+
+  // The resolved and source-ok flags of the destination slot are copied from
+  // the flag registers, so they lag the slot's own flags by one cycle. The
+  // lag only delays the stage. A record resets the flags of its slot at
+  // least one cycle before the destination stage can reach it, and every
+  // later change that the stage does not make itself sets either flag of a
+  // server frame while the other stays clear, which the stage reads as not
+  // yet settled and waits.
+  // Both slots are read by their own select before dest_advance picks one,
+  // to keep the slot reads off the end of the stage decision.
+  logic here_resolved, here_source_ok, next_resolved, next_source_ok;
+
+  always_comb begin
+    here_resolved  = 1'b0;
+    here_source_ok = 1'b0;
+    next_resolved  = 1'b0;
+    next_source_ok = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (dest_slot == SLOT_W'(i)) begin
+        here_resolved  = slot_resolved[i];
+        here_source_ok = slot_source_ok[i];
+      end
+      if (dest_next_slot == SLOT_W'(i)) begin
+        next_resolved  = slot_resolved[i];
+        next_source_ok = slot_source_ok[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dest_resolved  <= rst || (dest_advance ? next_resolved : here_resolved);
+    dest_source_ok <= dest_advance ? next_source_ok : here_source_ok;
   end
 
   always_ff @(posedge clk) begin
     if (dest_advance) begin
-      dest_start <= (source_ok_answer && rsp_slot == dest_next_slot)
-                    ? now + 1'b1 : slot_stamp[dest_next_slot];
-      dest_late  <= !(source_ok_answer && rsp_slot == dest_next_slot) &&
+      dest_start <= (source_settle && settle_slot == dest_next_slot)
+                    ? now : slot_stamp[dest_next_slot];
+      dest_late  <= !(source_settle && settle_slot == dest_next_slot) &&
                     stamp_t'(now_ahead - slot_stamp[dest_next_slot]) >= stamp_t'(DST_BOUND);
-    end else if (source_ok_answer && rsp_slot == dest_slot) begin
-      dest_start <= now + 1'b1;
+    end else if (source_settle && settle_slot == dest_slot) begin
+      dest_start <= now;
       dest_late  <= 1'b0;
     end else begin
       dest_late  <= dest_age_ahead >= stamp_t'(DST_BOUND);
@@ -487,7 +568,7 @@ module access_check
       dest_ptr   <= '0;
     end else begin
       if (push) tail <= tail + 1'b1;
-      if (source_skip || source_fail || load_source) source_ptr <= source_ptr + 1'b1;
+      if (source_advance)                            source_ptr <= source_ptr + 1'b1;
       if (dest_advance)                              dest_ptr   <= dest_ptr + 1'b1;
     end
   end

@@ -285,8 +285,8 @@ module tb_access_check;
 
   // ---- bounds compared one cycle ahead --------------------------------------------------------
   // The access check registers each bound decision from the age it will
-  // have in the next cycle, and the destination slot's uplink flag from the
-  // slot it will point at. Every cycle, each registered flag must equal the
+  // have in the next cycle, and the destination slot's uplink flag and the
+  // source slot's lookup flag from the slot each pointer will hold. Every cycle, each registered flag must equal the
   // comparison or read that it replaces.
   int ahead_compared = 0, ahead_errors = 0;
 
@@ -304,15 +304,60 @@ module tb_access_check;
       ahead_compared++;
       if (u_dut.dest_uplink !== u_dut.slot_uplink[u_dut.dest_slot]) ahead_errors++;
     end
-    if (!rst) begin
+    if (!rst && u_dut.source_present) begin
       ahead_compared++;
-      if (u_dut.dest_resolved !== u_dut.slot_resolved[u_dut.dest_slot] ||
-          (u_dut.dest_present && u_dut.dest_source_ok !== u_dut.slot_source_ok[u_dut.dest_slot]))
-        ahead_errors++;
+      if (u_dut.source_wants !== u_dut.slot_wants_source[u_dut.source_slot]) ahead_errors++;
     end
     if (!rst && u_dut.wait_count != 0) begin
       ahead_compared++;
       if (u_dut.head_due !== (u_dut.head_age >= RSP_TIMEOUT)) ahead_errors++;
+    end
+  end
+
+  // ---- slot effects registered one cycle late --------------------------------------------------
+  // A withdrawal and an answer's effect on its slot are taken into registers
+  // and applied one cycle later, and the destination stage copies its slot's
+  // flags from the flag registers. Every cycle, each register must equal
+  // what the previous cycle decided, and whenever the stage could act on
+  // its copied flags they must equal the slot's own.
+  int   late_compared = 0, late_errors = 0, lag_acting = 0, lag_waits = 0;
+  logic was_rst = 1'b1, was_expire, was_settle, was_settle_late, was_source_settle;
+  logic [2:0] was_rsp_slot;
+  logic was_resolved [HDR_QUEUE];
+  logic was_source_ok [HDR_QUEUE];
+
+  always @(posedge clk) begin
+    if (!was_rst) begin
+      late_compared++;
+      if (u_dut.req_withdrawn !== was_expire) late_errors++;
+      if (u_dut.settle !== was_settle || u_dut.settle_late !== was_settle_late ||
+          u_dut.source_settle !== was_source_settle ||
+          ((was_settle || was_source_settle) && u_dut.settle_slot !== was_rsp_slot))
+        late_errors++;
+      if (u_dut.dest_resolved !== was_resolved[u_dut.dest_slot] ||
+          u_dut.dest_source_ok !== was_source_ok[u_dut.dest_slot])
+        late_errors++;
+    end
+    if (!rst && u_dut.dest_present) begin
+      if (u_dut.dest_resolved || u_dut.dest_uplink || u_dut.dest_source_ok) begin
+        lag_acting++;
+        if (u_dut.dest_resolved !== u_dut.slot_resolved[u_dut.dest_slot] ||
+            u_dut.dest_source_ok !== u_dut.slot_source_ok[u_dut.dest_slot])
+          late_errors++;
+      end else if (u_dut.slot_resolved[u_dut.dest_slot] || u_dut.slot_source_ok[u_dut.dest_slot]) begin
+        lag_waits++;
+      end
+    end
+    was_rst           = rst;
+    was_expire        = u_dut.req_expire;
+    was_settle        = (u_dut.rsp_match && (u_dut.answer.kind || !u_dut.rsp_source_ok)) ||
+                        u_dut.wait_timeout;
+    was_settle_late   = u_dut.wait_timeout;
+    was_source_settle = u_dut.rsp_match && !u_dut.answer.kind && u_dut.rsp_source_ok;
+    was_rsp_slot      = u_dut.rsp_slot;
+    for (int i = 0; i < HDR_QUEUE; i++) begin
+      was_resolved[i]  = u_dut.slot_resolved[i];
+      was_source_ok[i] = u_dut.slot_source_ok[i];
     end
   end
 
@@ -704,6 +749,10 @@ module tb_access_check;
     check("request held stable while waiting", protocol_errors == 0);
     check("bounds registered ahead equal the ages they replace", ahead_errors == 0 && ahead_compared > 10000);
     $display("bounds registered ahead: %0d compared, %0d differ", ahead_compared, ahead_errors);
+    check("slot effects registered late equal the decisions they follow",
+          late_errors == 0 && late_compared > 10000 && lag_acting > 1000);
+    $display("slot effects registered late: %0d compared, %0d differ, %0d acting cycles, %0d waits",
+             late_compared, late_errors, lag_acting, lag_waits);
     check("requests in flight never above four", outstanding_max <= LK_OUTSTANDING);
     $display("access check %s", VARIANT == VARIANT_TUNNEL ? "tunnel" : "tag");
     $display("%0d passed, %0d failed", passed, failed);
