@@ -156,10 +156,26 @@ module shaper
   logic                  queue_push, queue_fetch, queue_nonempty;
   record_t               push_record;
 
+  // The head's re-basing bit and the queue's room are kept in registers
+  // written with the pointers and counts they follow, so the push decision
+  // is two LUT levels.
+  logic    stage_head_rebase, queue_room;
+  logic    stage_read_next;
+  record_t stage_next;
+
   assign stage_head = stage_mem[stage_read_ptr];
   assign admit_head = admit_mem[admit_read_ptr];
-  assign queue_push = (stage_count != 2'd0) && (stage_head.rebase || admit_count != 3'd0) &&
-                      (queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH));
+  assign queue_push = (stage_count != 2'd0) && (stage_head_rebase || admit_count != 3'd0) &&
+                      queue_room;
+  assign stage_read_next = rst ? 1'b0 : stage_read_ptr ^ queue_push;
+  assign stage_next      = stage_mem[stage_read_next];
+
+  always_ff @(posedge clk) begin
+    if (stage_push && stage_write_ptr == stage_read_next)
+      stage_head_rebase <= stage_record.rebase;
+    else
+      stage_head_rebase <= stage_next.rebase;
+  end
 
   always_comb begin
     push_record       = stage_head;
@@ -211,12 +227,28 @@ module shaper
   // simulation the same start.
   initial for (int word = 0; word < RAM_WORDS; word++) ram[word] = '0;
 
-  // Queue pushes take the write port first, and engine writes wait a cycle.
-  always_comb begin
+  // A queue push writes its record one cycle after the push, from
+  // registers, so the engine's write select never waits for the push
+  // decision. The record lands a cycle before the earliest fetch of it.
+  logic                  push_pending;
+  logic [QUEUE_BITS-1:0] push_slot;
+  record_t               push_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) push_pending <= 1'b0;
+    else     push_pending <= queue_push;
     if (queue_push) begin
+      push_slot <= queue_write_ptr;
+      push_held <= push_record;
+    end
+  end
+
+  // Queue writes take the write port first, and engine writes wait a cycle.
+  always_comb begin
+    if (push_pending) begin
       ram_write      = 1'b1;
-      ram_write_addr = ADDR_BITS'(STATE_WORDS) + ADDR_BITS'(queue_write_ptr);
-      ram_write_data = push_record;
+      ram_write_addr = ADDR_BITS'(STATE_WORDS) + ADDR_BITS'(push_slot);
+      ram_write_data = push_held;
     end else begin
       ram_write      = engine_write;
       ram_write_addr = engine_write_addr;
@@ -242,6 +274,15 @@ module shaper
                      (QUEUE_BITS + 1)'(queue_fetch);
       queue_nonempty <= queue_push || (queue_count > (QUEUE_BITS + 1)'(queue_fetch));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_room <= 1'b1;
+    else if (queue_push && !queue_fetch)
+      queue_room <= queue_count != (QUEUE_BITS + 1)'(QUEUE_DEPTH - 1);
+    else if (queue_fetch && !queue_push)
+      queue_room <= 1'b1;
   end
 
   // ---- head of queue and sweep time ----------------------------------------
@@ -321,15 +362,24 @@ module shaper
   logic [7:0]  count_mask;
 
   // ---- pre-decision --------------------------------------------------------
-  // The head's own reasons and charges, and the verdict tenant's cut-off
-  // flag, are registered a cycle ahead, so the decision starts from
-  // registers. A frame is chosen only once both have settled.
+  // The head's own reasons and charges, the verdict's reason classes and the
+  // verdict tenant's cut-off flag are registered a cycle ahead, so the
+  // decision starts from registers. A frame is chosen only once all have
+  // settled.
   logic                   head_settled, head_end_hit;
   reason_t                head_end_reason;
+  logic                   head_end_charged, head_end_violation;
   logic [11:0]            head_charge, head_charge_insert;
   logic                   verdict_settled, verdict_cutoff;
+  logic                   verdict_tenant_ok, verdict_clear, verdict_no_route, verdict_drop;
+  logic                   verdict_drop_charged, verdict_drop_violation;
+  reason_t                verdict_reason;
 
-  logic                   pre_tenant_ok, pre_charged, pre_violation, pre_job, pre_cutoff;
+  logic                   end_hit;
+  reason_t                end_reason;
+
+  logic                   pre_tenant_ok, pre_charged, pre_violation, pre_none, pre_job;
+  logic                   pre_cutoff;
   logic [TENANT_BITS-1:0] pre_tenant;
   reason_t                pre_reason;
   logic [11:0]            pre_charge;
@@ -344,55 +394,84 @@ module shaper
     endcase
   endfunction
 
-  always_ff @(posedge clk) begin
-    head_end_hit    <= 1'b1;
-    head_end_reason <= R_NONE;
+  function automatic logic guard_reason(input reason_t reason);
+    return reason == R_STALLED || reason == R_RUNT || reason == R_OVERSIZE;
+  endfunction
+
+  always_comb begin
+    end_hit    = 1'b1;
+    end_reason = R_NONE;
     if (head.down)
-      head_end_reason <= R_PORT_DOWN;
+      end_reason = R_PORT_DOWN;
     else if (head.stalled)
-      head_end_reason <= R_STALLED;
+      end_reason = R_STALLED;
     else if (head.bad)
-      head_end_reason <= R_FCS;
+      end_reason = R_FCS;
     else if (head.length < (head.uplink ? UPLINK_MIN : SERVER_MIN))
-      head_end_reason <= R_RUNT;
+      end_reason = R_RUNT;
     else if (head.too_long || head.length > (head.uplink ? UPLINK_MAX : SERVER_MAX))
-      head_end_reason <= R_OVERSIZE;
+      end_reason = R_OVERSIZE;
     else
-      head_end_hit <= 1'b0;
+      end_hit = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    head_end_hit       <= end_hit;
+    head_end_reason    <= end_reason;
+    head_end_charged   <= tenant_reason(end_reason);
+    head_end_violation <= guard_reason(end_reason);
 
     if (head.uplink) head_charge <= 12'(head.length) - 12'(INS) + 12'd20;
     else             head_charge <= 12'(head.length) + 12'd20;
     head_charge_insert <= 12'(head.length) + 12'(INS) + 12'd20;
 
-    verdict_cutoff <= verdict_flag;
+    verdict_cutoff         <= verdict_flag;
+    verdict_tenant_ok      <= verdict.tenant_known && ({1'b0, verdict.tenant} < 8'(TENANTS));
+    verdict_reason         <= verdict.reason;
+    verdict_clear          <= verdict.reason == R_NONE;
+    verdict_no_route       <= verdict.reason == R_NO_ROUTE;
+    verdict_drop           <= verdict.reason != R_NONE && verdict.reason != R_NO_ROUTE;
+    verdict_drop_charged   <= tenant_reason(verdict.reason);
+    verdict_drop_violation <= guard_reason(verdict.reason);
   end
 
+  // Reason precedence: end status, verdict drop, cut-off, no route, no
+  // tenant, admission. The flags below are the same rules written out per
+  // outcome, which keeps them off the reason priority chain.
   always_comb begin
-    pre_tenant_ok = verdict.tenant_known && ({1'b0, verdict.tenant} < 8'(TENANTS));
+    pre_tenant_ok = verdict_tenant_ok;
     pre_tenant    = verdict.tenant[TENANT_BITS-1:0];
     pre_cutoff    = verdict_cutoff;
 
     if (head_end_hit)
       pre_reason = head_end_reason;
-    else if (verdict.reason != R_NONE && verdict.reason != R_NO_ROUTE)
-      pre_reason = verdict.reason;
-    else if (pre_tenant_ok && pre_cutoff)
+    else if (verdict_drop)
+      pre_reason = verdict_reason;
+    else if (verdict_tenant_ok && verdict_cutoff)
       pre_reason = R_CUTOFF;
-    else if (verdict.reason == R_NO_ROUTE)
+    else if (verdict_no_route)
       pre_reason = R_NO_ROUTE;
-    else if (!pre_tenant_ok)
+    else if (!verdict_tenant_ok)
       pre_reason = R_NO_TENANT;
     else if (!head.admit)
       pre_reason = R_BUFFER_FULL;
     else
       pre_reason = R_NONE;
 
-    pre_charged   = pre_tenant_ok && tenant_reason(pre_reason);
-    pre_violation = pre_charged &&
-                    (pre_reason == R_STALLED || pre_reason == R_RUNT || pre_reason == R_OVERSIZE);
+    if (head_end_hit)
+      pre_charged = verdict_tenant_ok && head_end_charged;
+    else if (verdict_drop)
+      pre_charged = verdict_tenant_ok && verdict_drop_charged;
+    else
+      pre_charged = verdict_tenant_ok && (verdict_cutoff || verdict_no_route || head.admit);
+
+    pre_violation = verdict_tenant_ok &&
+                    (head_end_hit ? head_end_violation : verdict_drop && verdict_drop_violation);
+    pre_none      = !head_end_hit && verdict_clear && verdict_tenant_ok && !verdict_cutoff &&
+                    head.admit;
     // A tenant already cut off needs no guard update, so its violations skip
     // the bucket job.
-    pre_job       = (pre_reason == R_NONE) || (pre_violation && !pre_cutoff);
+    pre_job       = pre_none || (pre_violation && !verdict_cutoff);
 
     if (!head.uplink && (verdict.egress & cfg_uplink) != 8'd0)
       pre_charge = head_charge_insert;
@@ -406,7 +485,7 @@ module shaper
   logic [3:0]            flag_mem [FLAG_WORDS];
   logic [FLAG_WORDS-1:0] flag_live;
   logic [FLAG_BITS-1:0]  flag_addr, flag_pointer, verdict_flag_addr;
-  logic [3:0]            flag_word, flag_write_data, verdict_flag_word;
+  logic [3:0]            flag_word, flag_read, flag_write_data, verdict_flag_word;
   logic                  flag_write, flag_value;
 
   // The verdict port reads every flag word, so the RAM starts defined.
@@ -423,8 +502,14 @@ module shaper
                            (engine == E_FINISH && job == J_CLEAR);
   assign flag_value      = (engine == E_COMMIT);
 
+  // The engine's flag word is read into a register a cycle before it is
+  // used. Its address holds through a job, and flags are written only in
+  // the last cycle of a job, so the register is current when E_COMMIT,
+  // E_FINISH and E_FLAGS take it.
+  always_ff @(posedge clk) flag_read <= flag_word;
+
   always_comb begin
-    flag_write_data = flag_word;
+    flag_write_data = flag_read;
     flag_write_data[job_tenant[1:0]] = flag_value;
   end
 
@@ -460,7 +545,7 @@ module shaper
   logic        token_over;
   logic [17:0] charge_diff;
   logic        conform, violation_now;
-  logic        guard_over;
+  logic        guard_over, guard_last;
   logic [23:0] guard_accrued;
   logic [24:0] guard_taken;
 
@@ -498,11 +583,15 @@ module shaper
   assign violation_now = job_violation || (job_police && !conform);
 
   // A violation takes one from the accrued guard, floored at zero. The
-  // subtraction acts on bits 24:16 only.
+  // subtraction acts on bits 24:16 only. Both candidates are decremented and
+  // tested before the saturation choice, so no carry chain follows the
+  // compare.
   assign guard_over    = job_full_guard || guard_big || guard_sum[24] ||
                          (guard_sum[23:16] >= threshold);
   assign guard_accrued = guard_over ? {threshold, 16'd0} : guard_sum[23:0];
-  assign guard_taken   = {{1'b0, guard_accrued[23:16]} - 9'd1, guard_accrued[15:0]};
+  assign guard_taken   = guard_over ? {{1'b0, threshold} - 9'd1, 16'd0}
+                                    : {{1'b0, guard_sum[23:16]} - 9'd1, guard_sum[15:0]};
+  assign guard_last    = guard_over ? (threshold <= 8'd1) : (guard_sum[23:16] <= 8'd1);
 
   // ---- counter bundle ------------------------------------------------------
   always_comb begin
@@ -574,7 +663,7 @@ module shaper
   logic [ADDR_BITS-1:0] tenant_base;
   logic [1:0]           peek_word, write_word;
   logic [3:0]           write_ready;
-  logic                 write_any, write_now;
+  logic                 write_any, write_now, write_final;
   logic [3:0]           write_left;
 
   assign tenant_base = ADDR_BITS'({job_tenant, 2'b00});
@@ -606,8 +695,14 @@ module shaper
 
     engine_write      = write_any && (engine == E_MULT || engine == E_ACCRUE ||
                                       engine == E_DECIDE || engine == E_WRITE);
-    write_now         = engine_write && !queue_push;
+    write_now         = engine_write && !push_pending;
     write_left        = write_pending & ~(write_now ? 4'd1 << write_word : 4'd0);
+
+    // Every word is ready in E_WRITE, so the writes end when at most one is
+    // pending and no queue write holds the port. This equals write_left == 0
+    // there, without the write select in the path.
+    write_final       = ((write_pending & (write_pending - 4'd1)) == 4'd0) &&
+                        !(push_pending && write_pending != 4'd0);
     engine_write_addr = tenant_base | ADDR_BITS'(write_word);
     case (write_word)
       2'd0:    engine_write_data = {2'd0, rate, job_keep_last ? last : job_stamp};
@@ -738,7 +833,7 @@ module shaper
         E_DECIDE: engine <= E_WRITE;
 
         E_WRITE: begin
-          if (write_left == 4'd0) begin
+          if (write_final) begin
             case (job)
               J_FRAME: engine <= E_COMMIT;
               J_SWEEP: engine <= E_IDLE;
@@ -768,7 +863,7 @@ module shaper
         E_PEEK: engine <= E_FINISH;
 
         E_FLAGS: begin
-          if (request_register == 8'd0 || flag_pointer[2:0] == 3'd7) engine <= E_FINISH;
+          if (request_register == 8'd0 || flag_pointer[2:0] == 3'd0) engine <= E_FINISH;
         end
 
         E_FINISH: begin
@@ -873,7 +968,7 @@ module shaper
           job             <= J_FRAME;
           job_tenant      <= pre_tenant;
           job_charge      <= pre_charge;
-          job_police      <= (pre_reason == R_NONE);
+          job_police      <= pre_none;
           job_violation   <= pre_violation;
           job_full_tokens <= 1'b0;
           job_full_guard  <= 1'b0;
@@ -913,13 +1008,12 @@ module shaper
         end
         if (violation_now) begin
           new_guard <= guard_taken[24] ? 24'd0 : guard_taken[23:0];
-          frame_cut <= (threshold != 8'd0) && !frame_cutoff &&
-                       (guard_taken[24] || guard_taken[23:16] == 8'd0);
+          frame_cut <= (threshold != 8'd0) && !frame_cutoff && guard_last;
         end
       end
 
       E_WRITE: begin
-        if (write_left == 4'd0 && job == J_SWEEP)
+        if (write_final && job == J_SWEEP)
           sweep_index <= (sweep_index == TENANT_BITS'(TENANTS - 1)) ? '0 : sweep_index + 1'b1;
       end
 
@@ -935,13 +1029,17 @@ module shaper
 
       E_PEEK: host_rdata <= peek_field(request_register[2:0], ram_read_data);
 
+      // The map read starts in E_START, so the pointer runs a word ahead
+      // of the word shifted in.
+      E_START: if (job == J_FLAGS) flag_pointer <= flag_pointer + 1'b1;
+
       // One flag word a cycle, shifted in from the top, so that word k of
       // the map lands in bits 4k+3:4k.
       E_FLAGS: begin
         if (request_register == 8'd0) begin
-          host_rdata <= {35'd0, flag_word[job_tenant[1:0]]};
+          host_rdata <= {35'd0, flag_read[job_tenant[1:0]]};
         end else begin
-          host_rdata   <= {4'd0, flag_word, host_rdata[31:4]};
+          host_rdata   <= {4'd0, flag_read, host_rdata[31:4]};
           flag_pointer <= flag_pointer + 1'b1;
         end
       end

@@ -12,7 +12,7 @@ faults=(
   "sweep to latest stamp :: s/    sweep_time    = latest_stamp;/    sweep_time    = latest_stamp; if (0)/ :: sweep against a pending frame"
   "no background sweep :: s/      sweep_due <= 1'b1;/      sweep_due <= 1'b0;/ :: idle longer than the wrap"
   "FCS ahead of STALLED :: s/    else if (head.stalled)/    else if (head.stalled \&\& !head.bad)/ :: reason precedence"
-  "cut-off one late :: s/(guard_taken\[24\] || guard_taken\[23:16\] == 8'd0)/(guard_taken[24])/ :: guard and cut-off"
+  "cut-off one late :: s/(threshold <= 8'd1) : (guard_sum\[23:16\] <= 8'd1)/(threshold == 8'd0) : (guard_sum[23:16] == 8'd0)/ :: guard and cut-off"
   "uplink charge without insert :: s/    head_charge_insert <= 12'(head.length) + 12'(INS) + 12'd20;/    head_charge_insert <= 12'(head.length) + 12'd20;/ :: policing at several rates"
   "port down keeps buckets :: s/      if (port_down)\$/      if (1'b0)/ :: re-basing after port down"
   "whole charge decides :: s/- {6'd0, job_charge};/- {4'd0, job_total};/ :: smallest burst sends broadcasts"

@@ -633,6 +633,9 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     latency = flags.get(2, 999)
     results.append(("host access within 40 cycles", latency <= 40, f"longest {latency} cycles"))
     results.append(("testbench finished", flags.get(3, 0) == 1, "end marker"))
+    differ, compared = flags.get(6), flags.get(7, 0)
+    results.append(("ahead registers match their logic", differ == 0 and compared > 0,
+                    f"{compared} compared, {differ} differ"))
     return results
 
 

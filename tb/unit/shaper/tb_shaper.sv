@@ -115,6 +115,116 @@ module tb_shaper;
     if (host_done && cycle - host_start > longest) longest <= cycle - host_start;
   end
 
+  // ---- ahead registers -----------------------------------------------------
+  // Registers that replace combinational logic are compared in every cycle
+  // with the logic they replace, written here as it stood before.
+  integer      ahead_compared = 0;
+  integer      ahead_differ = 0;
+  logic        push_expect = 1'b0;
+  logic [7:0]  slot_expect;
+  logic [33:0] held_expect;
+  logic        verdict_seen = 1'b0;
+  logic        ok_expect, clear_expect, no_route_expect, drop_expect;
+  logic        drop_charged_expect, drop_violation_expect;
+  logic [3:0]  reason_expect;
+
+  function automatic logic old_tenant_reason(input logic [3:0] reason);
+    case (reason)
+      R_STALLED, R_FCS, R_RUNT, R_OVERSIZE, R_CUTOFF, R_NO_ROUTE, R_POLICED, R_NONE:
+               return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic old_violation_reason(input logic [3:0] reason);
+    return reason == R_STALLED || reason == R_RUNT || reason == R_OVERSIZE;
+  endfunction
+
+  // The first edge is skipped, because no register has been clocked before it.
+  task automatic compare(input integer line, input logic got, input logic want);
+    if (cycle == 0) return;
+    ahead_compared = ahead_compared + 1;
+    if (got !== want) begin
+      if (ahead_differ < 10)
+        $display("cycle %0d: ahead register at line %0d is %b, its logic gives %b", cycle, line,
+                 got, want);
+      ahead_differ = ahead_differ + 1;
+    end
+  endtask
+
+  always @(posedge clk) begin : ahead_check
+    logic       ok;
+    logic [3:0] reason;
+    logic       charged, violation;
+    logic [3:0] flag_index;
+
+    // queue write one cycle after its push
+    compare(`__LINE__, dut.push_pending, push_expect);
+    if (push_expect) begin
+      compare(`__LINE__, dut.push_slot === slot_expect, 1'b1);
+      compare(`__LINE__, dut.push_held === held_expect, 1'b1);
+    end
+    push_expect <= !rst && dut.queue_push;
+    slot_expect <= dut.queue_write_ptr;
+    held_expect <= dut.push_record;
+
+    // push decision inputs
+    compare(`__LINE__, dut.stage_head_rebase, dut.stage_head[33]);
+    compare(`__LINE__, dut.queue_room, dut.queue_count != 9'(dut.QUEUE_DEPTH));
+
+    // end of the engine's writes
+    if (dut.engine == dut.E_WRITE) compare(`__LINE__, dut.write_final, dut.write_left == 4'd0);
+
+    // engine flag word, read a cycle before use
+    if (dut.engine == dut.E_FLAGS || dut.engine == dut.E_COMMIT || dut.engine == dut.E_FINISH) begin
+      flag_index = (dut.engine == dut.E_FLAGS && dut.flag_map) ? dut.flag_pointer - 4'd1
+                                                               : dut.flag_addr;
+      compare(`__LINE__, dut.flag_read === (dut.flag_live[flag_index] ? dut.flag_mem[flag_index]
+                                                                     : 4'd0), 1'b1);
+    end
+
+    // verdict and head classes
+    if (verdict_seen) begin
+      compare(`__LINE__, dut.verdict_tenant_ok, ok_expect);
+      compare(`__LINE__, dut.verdict_reason === reason_expect, 1'b1);
+      compare(`__LINE__, dut.verdict_clear, clear_expect);
+      compare(`__LINE__, dut.verdict_no_route, no_route_expect);
+      compare(`__LINE__, dut.verdict_drop, drop_expect);
+      compare(`__LINE__, dut.verdict_drop_charged, drop_charged_expect);
+      compare(`__LINE__, dut.verdict_drop_violation, drop_violation_expect);
+    end
+    compare(`__LINE__, dut.head_end_charged, old_tenant_reason(dut.head_end_reason));
+    compare(`__LINE__, dut.head_end_violation, old_violation_reason(dut.head_end_reason));
+    verdict_seen          <= 1'b1;
+    ok_expect             <= verdict.tenant_known && ({1'b0, verdict.tenant} < 8'(TENANTS));
+    reason_expect         <= verdict.reason;
+    clear_expect          <= verdict.reason == R_NONE;
+    no_route_expect       <= verdict.reason == R_NO_ROUTE;
+    drop_expect           <= verdict.reason != R_NONE && verdict.reason != R_NO_ROUTE;
+    drop_charged_expect   <= old_tenant_reason(verdict.reason);
+    drop_violation_expect <= old_violation_reason(verdict.reason);
+
+    // whole pre-decision, from the verdict port, in every cycle it can be taken
+    if (dut.head_valid && dut.head_settled && verdict_valid && dut.verdict_settled) begin
+      ok = verdict.tenant_known && ({1'b0, verdict.tenant} < 8'(TENANTS));
+      if (dut.head_end_hit)                                  reason = dut.head_end_reason;
+      else if (verdict.reason != R_NONE && verdict.reason != R_NO_ROUTE) reason = verdict.reason;
+      else if (ok && dut.verdict_cutoff)                     reason = R_CUTOFF;
+      else if (verdict.reason == R_NO_ROUTE)                 reason = R_NO_ROUTE;
+      else if (!ok)                                          reason = R_NO_TENANT;
+      else if (!dut.head[32])                                reason = R_BUFFER_FULL;
+      else                                                   reason = R_NONE;
+      charged   = ok && old_tenant_reason(reason);
+      violation = charged && old_violation_reason(reason);
+      compare(`__LINE__, dut.pre_tenant_ok, ok);
+      compare(`__LINE__, dut.pre_reason === reason, 1'b1);
+      compare(`__LINE__, dut.pre_charged, charged);
+      compare(`__LINE__, dut.pre_violation, violation);
+      compare(`__LINE__, dut.pre_none, reason == R_NONE);
+      compare(`__LINE__, dut.pre_job, reason == R_NONE || (violation && !dut.verdict_cutoff));
+    end
+  end
+
   // ---- stream driver -------------------------------------------------------
   integer   stamp_x3 = 0;
   logic [15:0] stamp;
@@ -327,6 +437,8 @@ module tb_shaper;
     $fdisplay(log_file, "M 2 %0d", longest);
     $fdisplay(log_file, "M 4 %0d", deepest);
     $fdisplay(log_file, "M 3 %0d", (desc_count + lost == frames_started) ? 1 : 0);
+    $fdisplay(log_file, "M 6 %0d", ahead_differ);
+    $fdisplay(log_file, "M 7 %0d", ahead_compared);
     $fclose(log_file);
     $finish;
   end
