@@ -37,14 +37,23 @@ module xbar_egress #(
   output logic               hold_drop
 );
 
-  function automatic logic [2:0] round_robin(logic [7:0] bits, logic [2:0] start);
-    logic [7:0] upper;
-    logic [2:0] pick;
-    upper = bits & (8'hFF << start);
-    pick  = '0;
-    for (int i = 7; i >= 0; i--) if (bits[i]) pick = 3'(i);
-    for (int i = 7; i >= 0; i--) if (upper[i]) pick = 3'(i);
-    return pick;
+  // Set bits below each position, ORed
+  function automatic logic [7:0] below(logic [7:0] bits);
+    logic [7:0] seen;
+    seen[0] = 1'b0;
+    for (int i = 1; i < 8; i++) seen[i] = seen[i-1] | bits[i-1];
+    return seen;
+  endfunction
+
+  function automatic logic [7:0] lowest(logic [7:0] bits);
+    return bits & ~below(bits);
+  endfunction
+
+  function automatic logic [2:0] encode(logic [7:0] hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) index = index | (3'(i) & {3{hot[i]}});
+    return index;
   endfunction
 
   // Queue words of a copy, its header included.
@@ -65,10 +74,10 @@ module xbar_egress #(
   logic [5:0]  rd_ptr [8];
   logic [7:0]  waiting;
   logic [7:0]  offer;
-  logic [2:0]  offer_pick;
-  logic [2:0]  offer_next;
+  logic [7:0]  offer_upper;
+  logic [7:0]  offer_hot;
+  logic [7:0]  offer_above;
   logic        pick_valid;
-  logic [2:0]  pick_port;
   logic        place_valid;
   logic [2:0]  place_port;
   logic [5:0]  place_slot;
@@ -77,10 +86,6 @@ module xbar_egress #(
   logic [5:0]  slot_from;
   logic [8:0]  voq_raddr;
   logic [33:0] voq_q;
-
-  for (genvar n = 0; n < 8; n++) begin : g_waiting
-    assign waiting[n] = wr_ptr[n] != rd_ptr[n];
-  end
 
   // Offers are registered on arrival and the ingress sees its
   // acknowledgement one cycle later, so a port taken in either of the two
@@ -94,8 +99,12 @@ module xbar_egress #(
     taken_before <= push_taken;
   end
 
-  assign offer      = offer_seen & ~push_taken & ~taken_before;
-  assign offer_pick = round_robin(offer, offer_next);
+  // The round robin starts above the port taken last. offer_above marks
+  // the ports above it and is formed from the offers beside the pick, so no
+  // encoder or adder follows the choice.
+  assign offer       = offer_seen & ~push_taken & ~taken_before;
+  assign offer_upper = offer & offer_above;
+  assign offer_hot   = (offer_upper != 8'd0) ? lowest(offer_upper) : lowest(offer);
 
   // The copy is fetched one cycle after its port is chosen, so the wide
   // select never follows the round robin. The ingress changes its copy no
@@ -108,25 +117,24 @@ module xbar_egress #(
     voq_q <= voq[voq_raddr];
   end
 
+  // A copy is placed two cycles after its port is chosen, so taken_before
+  // names the port being placed.
   always_ff @(posedge clk) begin
     if (rst) begin
       push_taken  <= '0;
-      offer_next  <= '0;
+      offer_above <= '0;
       pick_valid  <= 1'b0;
       place_valid <= 1'b0;
       for (int n = 0; n < 8; n++) wr_ptr[n] <= '0;
     end else begin
-      push_taken  <= '0;
+      push_taken  <= offer_hot;
       pick_valid  <= offer != 8'd0;
       place_valid <= pick_valid;
-      if (offer != 8'd0) begin
-        push_taken <= 8'd1 << offer_pick;
-        offer_next <= offer_pick + 3'd1;
-      end
+      if (offer != 8'd0)
+        offer_above <= (offer_upper != 8'd0) ? below(offer_upper) : below(offer);
       if (place_valid) wr_ptr[place_port] <= place_slot + 6'd1;
     end
-    pick_port  <= offer_pick;
-    place_port <= pick_port;
+    place_port <= encode(push_taken);
     place_slot <= slot_from;
     place_copy <= copy_from;
   end
@@ -150,9 +158,19 @@ module xbar_egress #(
   end
 
   // ---- scheduler -----------------------------------------------------------
-  typedef enum logic [2:0] {S_LOAD, S_CAPTURE, S_DECIDE, S_REQUEST, S_BUSY} sched_t;
+  // One-hot state, so each test of the state is a single flip-flop
+  typedef enum logic [4:0] {
+    S_LOAD    = 5'b00001,
+    S_CAPTURE = 5'b00010,
+    S_DECIDE  = 5'b00100,
+    S_REQUEST = 5'b01000,
+    S_BUSY    = 5'b10000
+  } sched_t;
 
   sched_t      state;
+  logic        in_load, in_capture, in_decide, in_request, in_busy;
+  logic        waiting_here;
+  logic        hold_due;
   logic [2:0]  port;
   logic        fresh;
   logic [16:0] deficit [8];
@@ -176,8 +194,11 @@ module xbar_egress #(
 
   logic [5:0]  cand_frame;
 
-  // The hold timer has no reset, because every LOAD state clears it and the
-  // scheduler starts in LOAD.
+  // The hold timer and its end flag have no reset, because every LOAD state
+  // clears them and the scheduler starts in LOAD.
+
+  assign {in_busy, in_request, in_decide, in_capture, in_load} = state;
+  assign waiting_here = waiting[port];
 
   assign deficit_short = {6'd0, cand_bytes} > deficit_now;
   assign room_ok      = {3'd0, cand_words} <= free_words;
@@ -185,7 +206,7 @@ module xbar_egress #(
   assign request_copy = {cand_bytes, cand_frame};
   assign read_slot    = rd_ptr[port];
   assign voq_raddr    = {port, read_slot[5:0]};
-  assign header_we    = state == S_REQUEST && granted && !request_drop;
+  assign header_we    = in_request && granted && !request_drop;
   assign header_word  = {cand_bytes, cand_tenant, port, uplink_now, 10'd0};
 
   always_ff @(posedge clk) begin
@@ -200,80 +221,87 @@ module xbar_egress #(
       for (int n = 0; n < 8; n++) rd_ptr[n] <= '0;
     end else begin
       hold_drop <= 1'b0;
-      if (deficit_we) begin
-        deficit_valid[port] <= 1'b1;
-        deficit_now         <= deficit_wdata;
+      if (deficit_we) deficit_valid[port] <= 1'b1;
+
+      // The timer is cleared in LOAD whether or not the port has a copy, so
+      // the queue test stays off its enable.
+      if (in_load) begin
+        hold_timer <= '0;
+        hold_due   <= 1'b0;
+        if (waiting_here) begin
+          state <= S_CAPTURE;
+        end else begin
+          port  <= port + 3'd1;
+          fresh <= 1'b1;
+        end
       end
 
-      case (state)
-        // The timer is cleared here whether or not the port has a copy, so
-        // the queue test stays off its enable.
-        S_LOAD: begin
+      // The queue RAM output is slow, so the copy is registered before any
+      // decision is made on it.
+      if (in_capture) begin
+        cand_tenant <= voq_q[23:17];
+        cand_bytes  <= voq_q[16:6];
+        cand_frame  <= voq_q[5:0];
+        cand_words  <= voq_q[33:24];
+        state       <= S_DECIDE;
+      end
+
+      if (in_decide) begin
+        if (fresh) begin
+          fresh <= 1'b0;
+        end else if (deficit_short) begin
+          port       <= port + 3'd1;
+          fresh      <= 1'b1;
           hold_timer <= '0;
-          if (waiting[port]) begin
-            state <= S_CAPTURE;
-          end else begin
-            port  <= port + 3'd1;
-            fresh <= 1'b1;
-          end
+          hold_due   <= 1'b0;
+          state      <= S_LOAD;
+        end else if (room_ok || hold_due) begin
+          request_valid <= 1'b1;
+          request_drop  <= !room_ok;
+          hold_timer    <= '0;
+          hold_due      <= 1'b0;
+          state         <= S_REQUEST;
+        end else begin
+          hold_timer <= hold_timer + 14'd1;
+          hold_due   <= hold_timer == 14'(HOLD_CYCLES - 2);
         end
+      end
 
-        // The queue RAM output is slow, so the copy is registered before
-        // any decision is made on it.
-        S_CAPTURE: begin
-          deficit_now <= deficit_valid[port] ? deficit[port] : 17'd0;
-          cand_tenant <= voq_q[23:17];
-          cand_bytes  <= voq_q[16:6];
-          cand_frame  <= voq_q[5:0];
-          cand_words  <= voq_q[33:24];
-          state       <= S_DECIDE;
-        end
+      if (in_request && granted) begin
+        request_valid <= 1'b0;
+        rd_ptr[port]  <= read_slot + 6'd1;
+        state         <= S_BUSY;
+      end
 
-        S_DECIDE: begin
-          if (fresh) begin
-            fresh <= 1'b0;
-          end else if (deficit_short) begin
-            port       <= port + 3'd1;
-            fresh      <= 1'b1;
-            hold_timer <= '0;
-            state      <= S_LOAD;
-          end else if (room_ok) begin
-            request_valid <= 1'b1;
-            request_drop  <= 1'b0;
-            hold_timer    <= '0;
-            state         <= S_REQUEST;
-          end else if (hold_timer == 14'(HOLD_CYCLES - 1)) begin
-            request_valid <= 1'b1;
-            request_drop  <= 1'b1;
-            hold_timer    <= '0;
-            state         <= S_REQUEST;
-          end else begin
-            hold_timer <= hold_timer + 14'd1;
-          end
-        end
-
-        S_REQUEST: begin
-          if (granted) begin
-            request_valid <= 1'b0;
-            rd_ptr[port]  <= read_slot + 6'd1;
-            state         <= S_BUSY;
-          end
-        end
-
-        S_BUSY: begin
-          if (in_last) begin
-            if (request_drop) hold_drop <= 1'b1;
-            state <= S_LOAD;
-          end
-        end
-
-        default: state <= S_LOAD;
-      endcase
+      if (in_busy && in_last) begin
+        if (request_drop) hold_drop <= 1'b1;
+        state <= S_LOAD;
+      end
     end
+
+    // The deficit is loaded in CAPTURE, so an empty queue clears only the
+    // stored copy and the LOAD test stays off this register.
+    if (in_capture) deficit_now <= deficit_valid[port] ? deficit[port] : 17'd0;
+    else if (deficit_we && !in_load) deficit_now <= deficit_wdata;
 
     // Port settings are taken while the copy is captured, so the read stays
     // off the deficit and header paths.
-    if (state == S_CAPTURE) {uplink_now, quantum_now} <= settings[port];
+    if (in_capture) {uplink_now, quantum_now} <= settings[port];
+  end
+
+  // ---- queue flags ---------------------------------------------------------
+  // A flag per virtual output queue, set by a placement and cleared when the
+  // last copy is granted, stands for the pointer compare in the LOAD test.
+  // A queue is placed into only when taken_before names it.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (rst)
+        waiting[n] <= 1'b0;
+      else if (taken_before[n])
+        waiting[n] <= 1'b1;
+      else if (in_request && granted && port == 3'(n) && rd_ptr[n] + 6'd1 == wr_ptr[n])
+        waiting[n] <= 1'b0;
+    end
   end
 
 
@@ -283,12 +311,12 @@ module xbar_egress #(
   always_comb begin
     deficit_we    = 1'b0;
     deficit_wdata = '0;
-    if (state == S_LOAD && !waiting[port]) begin
+    if (in_load && !waiting_here) begin
       deficit_we = 1'b1;
-    end else if (state == S_DECIDE && fresh) begin
+    end else if (in_decide && fresh) begin
       deficit_we    = 1'b1;
       deficit_wdata = deficit_now + {1'b0, quantum_now};
-    end else if (state == S_BUSY && in_last && !request_drop) begin
+    end else if (in_busy && in_last && !request_drop) begin
       deficit_we    = 1'b1;
       deficit_wdata = deficit_now - {6'd0, cand_bytes};
     end
@@ -356,12 +384,13 @@ module xbar_egress #(
   logic [1:0]  hold_bank;
   logic [31:0] fetch_word [4];
   logic [2:0]  fetch_wr, fetch_rd;
-  logic [2:0]  fetch_count;
   logic        take;
+  logic [1:0]  ahead;
+  logic        used_any;
 
-  assign fetch_count = fetch_wr - fetch_rd;
-  assign issue       = used != 13'd0 &&
-                       (fetch_count + {2'b00, inflight} + {2'b00, arriving}) < 3'd3;
+  // Words issued and not yet taken, and a flag for a nonzero used count,
+  // are kept in registers, so the issue test follows no adder.
+  assign issue       = used_any && ahead != 2'd3;
 
   always_ff @(posedge clk) begin
     bank_hold <= bank_q;
@@ -374,6 +403,8 @@ module xbar_egress #(
       wr_addr    <= '0;
       rd_addr    <= '0;
       used       <= '0;
+      used_any   <= 1'b0;
+      ahead      <= '0;
       free_words <= 13'(DEPTH);
       inflight   <= 1'b0;
       arriving   <= 1'b0;
@@ -383,6 +414,8 @@ module xbar_egress #(
       if (queue_we) wr_addr <= (wr_addr == 13'(DEPTH - 1)) ? 13'd0 : wr_addr + 13'd1;
       if (issue)    rd_addr <= (rd_addr == 13'(DEPTH - 1)) ? 13'd0 : rd_addr + 13'd1;
       used       <= used + {12'd0, write_valid} - {12'd0, issue};
+      used_any   <= write_valid || (used_any && !(issue && used == 13'd1));
+      ahead      <= ahead + {1'b0, issue} - {1'b0, take};
       free_words <= free_words - {12'd0, queue_we} + {12'd0, inflight};
       inflight   <= issue;
       arriving   <= inflight;
@@ -400,7 +433,7 @@ module xbar_egress #(
   logic [31:0] word;
 
   assign word          = fetch_word[fetch_rd[1:0]];
-  assign load          = (!out_valid || out_ready) && fetch_count != 3'd0;
+  assign load          = (!out_valid || out_ready) && fetch_wr != fetch_rd;
   assign take          = load && (at_header ? half : (half || halves_left == 10'd1));
   assign out_err       = 1'b0;
 

@@ -81,6 +81,7 @@ module xbar_ingress #(
   logic [6:0] fresh;
   logic [6:0] free_head, free_tail;
   logic [6:0] free_count;
+  logic       admit;
   logic [5:0] spare_page;
   logic       alloc;
   logic       release_en;
@@ -98,11 +99,17 @@ module xbar_ingress #(
       free_head  <= '0;
       free_tail  <= '0;
       free_count <= 7'(PAGES);
+      admit      <= 1'b1;
     end else begin
       if (alloc && !fresh[6]) fresh <= fresh + 7'd1;
       if (alloc && fresh[6])  free_head <= free_head + 7'd1;
       if (release_en)         free_tail <= free_tail + 7'd1;
       free_count <= free_count - {6'd0, alloc} + {6'd0, release_en};
+      case ({alloc, release_en})
+        2'b10:   admit <= free_count >= 7'(ADMIT_PAGES + 1);
+        2'b01:   admit <= free_count >= 7'(ADMIT_PAGES - 1);
+        default: admit <= free_count >= 7'(ADMIT_PAGES);
+      endcase
     end
   end
 
@@ -154,7 +161,10 @@ module xbar_ingress #(
   // admitted are matched by the skip count held with the next slot.
   logic [SKIP_W+5:0] pend_start [PENDING_DEPTH];
   logic [11:0]       pend_end   [PENDING_DEPTH];
-  logic [6:0]        pend_head, pend_tail;
+  logic [5:0]        pend_head;
+  logic [6:0]        pend_tail;
+  logic [6:0]        pend_after;
+  logic              pend_empty;
   logic [SKIP_W-1:0] tail_skip, head_skip_used;
 
   // ---- receive side --------------------------------------------------------
@@ -167,20 +177,20 @@ module xbar_ingress #(
   logic        open_half;
   logic [15:0] open_high;
   logic        open_trunc;
+  logic        page_filled;
+  logic        last_page;
 
   logic        word_event;
   logic        crossing;
   logic        overflow;
   logic [3:0]  pages_after;
   logic [10:0] end_bytes;
-  logic        admit;
   logic        tail_consume;
   logic [SKIP_W-1:0] skip_up, skip_down;
 
-  assign admit      = free_count >= 7'(ADMIT_PAGES);
   assign word_event = open && !open_trunc && open_half && (is_data || is_end);
-  assign crossing   = word_event && open_words[4:0] == 5'd0 && open_words != 9'd0;
-  assign overflow   = crossing && open_pages == 4'(ADMIT_PAGES);
+  assign crossing   = word_event && page_filled;
+  assign overflow   = crossing && last_page;
   assign alloc      = (is_start && admit) || (crossing && !overflow);
 
   assign buffer_we    = word_event && !overflow;
@@ -216,7 +226,9 @@ module xbar_ingress #(
           open         <= 1'b1;
           open_page    <= spare_page;
           open_words   <= '0;
+          page_filled  <= 1'b0;
           open_pages   <= 4'd1;
+          last_page    <= 1'b0;
           open_entries <= '0;
           open_half    <= 1'b0;
           open_trunc   <= 1'b0;
@@ -238,9 +250,11 @@ module xbar_ingress #(
       end
 
       if (buffer_we) begin
-        open_words <= open_words + 9'd1;
-        open_page  <= crossing ? spare_page : open_page;
-        open_pages <= pages_after;
+        open_words  <= open_words + 9'd1;
+        page_filled <= open_words[4:0] == 5'd31;
+        open_page   <= crossing ? spare_page : open_page;
+        open_pages  <= pages_after;
+        if (link_we) last_page <= open_pages == 4'(ADMIT_PAGES - 1);
       end
       if (overflow) open_trunc <= 1'b1;
 
@@ -288,7 +302,6 @@ module xbar_ingress #(
   end
 
   // ---- descriptor match ----------------------------------------------------
-  logic              pend_empty;
   logic [SKIP_W-1:0] head_skip;
   logic [5:0]        head_frame;
   logic [11:0]       head_end;
@@ -307,8 +320,6 @@ module xbar_ingress #(
   logic [5:0]        reserve_limit;
   logic [3:0]        share_limit;
 
-  assign pend_empty = pend_head == pend_tail;
-
   // The head slot is read into registers one cycle ahead, which keeps the
   // slot RAM off the descriptor decision. A read is trusted only when the
   // head did not move and the queue was not empty in the cycle it was made.
@@ -317,10 +328,10 @@ module xbar_ingress #(
   always_ff @(posedge clk) begin
     if (rst) head_seen <= 1'b0;
     else     head_seen <= !pend_empty && !frame_take;
-    head_skip  <= pend_start[pend_head[5:0]][SKIP_W+5:6];
-    head_frame <= pend_start[pend_head[5:0]][5:0];
-    head_end   <= pend_end[pend_head[5:0]];
-    head_done  <= !(open && open_slot == pend_head[5:0]);
+    head_skip  <= pend_start[pend_head][SKIP_W+5:6];
+    head_frame <= pend_start[pend_head][5:0];
+    head_end   <= pend_end[pend_head];
+    head_done  <= !(open && open_slot == pend_head);
   end
 
   // The match is decided one cycle before it is taken, and nothing is
@@ -350,13 +361,23 @@ module xbar_ingress #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pend_head      <= '0;
+      pend_after     <= 7'd1;
+      pend_empty     <= 1'b1;
       head_skip_used <= '0;
     end else begin
       if (skip_take) head_skip_used <= head_skip_used + SKIP_W'(1);
       if (frame_take) begin
-        pend_head      <= pend_head + 7'd1;
+        pend_head      <= pend_after[5:0];
+        pend_after     <= pend_after + 7'd1;
         head_skip_used <= '0;
       end
+
+      // The empty flag follows both pointers, and pend_after is the head
+      // plus one, so the flag follows no adder.
+      if (is_start && admit)
+        pend_empty <= 1'b0;
+      else if (frame_take)
+        pend_empty <= pend_after == pend_tail;
     end
   end
 

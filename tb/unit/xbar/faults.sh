@@ -14,7 +14,7 @@ mkdir -p $out
 run() {
   name=$1; file=$2; from=$3; to=$4
   d=$out/$name; rm -rf $d; mkdir -p $d
-  cp rtl/common/tie_pkg.sv rtl/core/xbar_ingress.sv rtl/core/xbar_egress.sv rtl/core/xbar.sv $d/
+  cp rtl/common/tie_pkg.sv rtl/core/unit_reset.sv rtl/core/xbar_ingress.sv rtl/core/xbar_egress.sv rtl/core/xbar.sv $d/
   python3 - "$d/$file" "$from" "$to" <<'PY'
 import sys
 p,a,b=sys.argv[1:4]
@@ -24,7 +24,7 @@ open(p,'w').write(s.replace(a,b))
 PY
   if [ $? -ne 0 ]; then echo "NOT PLANTED" > $d/result; echo "$name: fault not planted"; return; fi
   if ! verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-INITIALDLY --top-module xbar_tb -Mdir $d/obj \
-      $d/tie_pkg.sv $d/xbar_ingress.sv $d/xbar_egress.sv $d/xbar.sv tb/unit/xbar/xbar_tb.sv > $d/build.log 2>&1; then
+      $d/tie_pkg.sv $d/unit_reset.sv $d/xbar_ingress.sv $d/xbar_egress.sv $d/xbar.sv tb/unit/xbar/xbar_tb.sv > $d/build.log 2>&1; then
     echo "NOT BUILT" > $d/result; echo "$name: copy does not build"; return
   fi
   timeout 900 $d/obj/Vxbar_tb > $d/run.log 2>&1
@@ -44,7 +44,7 @@ plant() {
 # ---- faults of the first testbench record ------------------------------------
 plant short_transfer xbar_ingress.sv "accept_final  <= words_of(accept_bytes) - 9'd1;" "accept_final  <= words_of(accept_bytes) - 9'd2;"
 plant deficit_kept xbar_egress.sv "deficit_wdata = deficit_now - {6'd0, cand_bytes};" "deficit_wdata = deficit_now;"
-plant early_hold xbar_egress.sv "hold_timer == 14'(HOLD_CYCLES - 1)" "hold_timer == 14'(HOLD_CYCLES / 2)"
+plant early_hold xbar_egress.sv "hold_timer == 14'(HOLD_CYCLES - 2)" "hold_timer == 14'(HOLD_CYCLES / 2 - 1)"
 plant cap_unreported xbar_ingress.sv "cap_drop <= job_fire ? job_capped : 8'd0;" "cap_drop <= 8'd0;"
 plant cap_off_by_one xbar_ingress.sv "assign below_cap     = held_pages <= fit_limit;" "assign below_cap     = held_pages < fit_limit;"
 plant page_leak xbar_ingress.sv "if (xfer_release && (xfer_ending || xfer_offset == 5'd31)) begin" "if (xfer_release && xfer_offset == 5'd31) begin"
@@ -55,11 +55,11 @@ plant carry_lost xbar.sv "high[sweep] <= sweep_high + {23'd0, carry[sweep]};" "h
 plant fetch_wrong_port xbar_ingress.sv "accept_bytes <= copy_from[16:6];" "accept_bytes <= request_copy[pick_port][16:6];"
 plant reason_ignored xbar_ingress.sv "desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0" "desc.egress"
 plant skip_miscount xbar_ingress.sv "tail_skip <= tail_consume ? tail_skip : skip_up;" "tail_skip <= skip_up;"
-plant place_stale_port xbar_egress.sv "copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});" "copy_from = copy_from | (push_copy[n] & {24{offer_pick == 3'(n)}});"
+plant place_stale_port xbar_egress.sv "copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});" "copy_from = copy_from | (push_copy[n] & {24{offer_hot[n]}});"
 plant ending_late xbar_ingress.sv "xfer_ending <= xfer_word + 9'd1 == xfer_final;" "xfer_ending <= xfer_word == xfer_final;"
 plant bank_misaligned xbar_egress.sv "hold_bank <= read_bank;" "hold_bank <= rd_addr[12:11];"
 plant words_short xbar_egress.sv "<= {words_of(place_copy[16:6]), place_copy};" "<= {words_of(place_copy[16:6]) - 10'd1, place_copy};"
-plant source_skewed xbar.sv "source <= 8'd1 << request_port[m];" "source <= 8'd1 << request_port[(m + 1) % 8];"
+plant source_skewed xbar.sv "port_seen <= request_port[m];" "port_seen <= request_port[(m + 1) % 8];"
 
 # ---- faults in the cut-short and oversize paths -------------------------------
 plant cut_pages xbar_ingress.sv "if (open) pend_end[open_slot] <= {1'b1, open_pages, 7'd0};" "if (open) pend_end[open_slot] <= {1'b1, open_pages - 4'd1, 7'd0};"

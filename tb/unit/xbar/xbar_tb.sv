@@ -1241,6 +1241,96 @@ module xbar_tb #(
     finish_test();
   endtask
 
+  // ---- registers formed a cycle ahead ----------------------------------------
+  // Every flag that the RTL keeps in a register in place of a compare is
+  // checked against that compare in every cycle, and any difference fails
+  // the case that is running.
+  longint ahead_compared = 0;
+  longint ahead_differed = 0;
+
+  task automatic ahead_check(bit same, string what, int unit_index);
+    ahead_compared++;
+    if (!same) begin
+      ahead_differed++;
+      errors++;
+      if (ahead_differed <= 10)
+        $display("ERROR %s: %s differs from its compare in unit %0d at cycle %0d", test_name, what,
+                 unit_index, cycle);
+    end
+  endtask
+
+  function automatic logic [2:0] reference_pick(logic [7:0] bits, logic [2:0] start);
+    logic [7:0] upper;
+    logic [2:0] pick;
+    upper = bits & (8'hFF << start);
+    pick  = '0;
+    for (int i = 7; i >= 0; i--) if (bits[i]) pick = 3'(i);
+    for (int i = 7; i >= 0; i--) if (upper[i]) pick = 3'(i);
+    return pick;
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : g_ingress_ahead
+    always @(negedge clk) begin
+      if (!dut.g_ingress[n].u_ingress.rst) begin
+        ahead_check(dut.g_ingress[n].u_ingress.admit ==
+                    (dut.g_ingress[n].u_ingress.free_count >= 7'd13), "admit", n);
+        ahead_check(dut.g_ingress[n].u_ingress.pend_empty ==
+                    (dut.g_ingress[n].u_ingress.pend_after - 7'd1 == dut.g_ingress[n].u_ingress.pend_tail),
+                    "pend_empty", n);
+        ahead_check(dut.g_ingress[n].u_ingress.pend_after[5:0] ==
+                    dut.g_ingress[n].u_ingress.pend_head + 6'd1, "pend_after", n);
+        if (dut.g_ingress[n].u_ingress.open) begin
+          ahead_check(dut.g_ingress[n].u_ingress.page_filled ==
+                      (dut.g_ingress[n].u_ingress.open_words[4:0] == 5'd0 &&
+                       dut.g_ingress[n].u_ingress.open_words != 9'd0), "page_filled", n);
+          ahead_check(dut.g_ingress[n].u_ingress.last_page ==
+                      (dut.g_ingress[n].u_ingress.open_pages == 4'd13), "last_page", n);
+        end
+      end
+    end
+  end
+
+  // The offer round robin is checked against the encoded round robin it
+  // replaced, which starts one above the port it picked last.
+  for (genvar m = 0; m < 8; m++) begin : g_egress_ahead
+    logic [2:0] start;
+    logic [7:0] expect_taken;
+    bit         expect_known;
+
+    always @(negedge clk) begin
+      logic [7:0] offer;
+      logic [2:0] pick;
+      if (dut.g_egress[m].u_egress.rst) begin
+        start        = '0;
+        expect_known = 1'b0;
+      end else begin
+        for (int n = 0; n < 8; n++)
+          ahead_check(dut.g_egress[m].u_egress.waiting[n] ==
+                      (dut.g_egress[m].u_egress.wr_ptr[n] != dut.g_egress[m].u_egress.rd_ptr[n]),
+                      "waiting", m);
+        if (dut.g_egress[m].u_egress.in_decide)
+          ahead_check(dut.g_egress[m].u_egress.hold_due ==
+                      (dut.g_egress[m].u_egress.hold_timer == 14'(HOLD - 1)), "hold_due", m);
+        ahead_check(dut.g_egress[m].u_egress.used_any == (dut.g_egress[m].u_egress.used != 13'd0),
+                    "used_any", m);
+        ahead_check(3'(dut.g_egress[m].u_egress.ahead) ==
+                    3'(dut.g_egress[m].u_egress.fetch_wr - dut.g_egress[m].u_egress.fetch_rd) +
+                    3'(dut.g_egress[m].u_egress.inflight) + 3'(dut.g_egress[m].u_egress.arriving),
+                    "ahead", m);
+        if (expect_known)
+          ahead_check(dut.g_egress[m].u_egress.push_taken == expect_taken, "push_taken", m);
+        ahead_check(dut.g_egress[m].u_egress.offer_above ==
+                    ((start == 3'd0) ? 8'h00 : 8'hFF << start), "offer_above", m);
+        offer = dut.g_egress[m].u_egress.offer_seen & ~dut.g_egress[m].u_egress.push_taken &
+                ~dut.g_egress[m].u_egress.taken_before;
+        pick  = reference_pick(offer, start);
+        expect_taken = (offer != 8'd0) ? 8'd1 << pick : 8'd0;
+        expect_known = 1'b1;
+        if (offer != 8'd0) start = pick + 3'd1;
+      end
+    end
+  end
+
   initial begin
     int seed;
     cycle  = 0;
@@ -1277,6 +1367,12 @@ module xbar_tb #(
     if (selected("r19_two_congested"))   test_r19_two_congested();
     if (selected("refused_back_to_back")) test_refused_back_to_back();
 
+    $display("registers formed a cycle ahead: %0d compared, %0d differed", ahead_compared,
+             ahead_differed);
+    if (ahead_compared == 0 || ahead_differed != 0) begin
+      $display("FAIL ahead_registers");
+      failed++;
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -41,6 +41,30 @@ each. A buffer with all 64 pages free admits exactly 52 of them and refuses
 the 53rd, because a frame needs 13 free pages at its START, so a single lost
 page shows as one admission fewer.
 
+Several flags of the RTL are kept in registers, written together with the
+counters or pointers they describe, in place of a compare on the decision
+path. In every cycle outside reset the testbench compares each of them with
+the compare it replaces, and a difference fails the case that is running.
+The flags and their compares are listed below.
+
+| Register                  | Compared with                                        |
+|---------------------------|------------------------------------------------------|
+| ingress `admit`           | `free_count >= 13`                                   |
+| ingress `pend_empty`      | head pointer equal to `pend_tail`                    |
+| ingress `pend_after`      | `pend_head + 1`                                      |
+| ingress `page_filled`     | `open_words` a nonzero multiple of 32, while a frame is open |
+| ingress `last_page`       | `open_pages == 13`, while a frame is open            |
+| egress `waiting[n]`       | `wr_ptr[n] != rd_ptr[n]`                             |
+| egress `hold_due`         | `hold_timer == HOLD_CYCLES - 1`, in DECIDE           |
+| egress `used_any`         | `used != 0`                                          |
+| egress `ahead`            | `fetch_wr - fetch_rd + inflight + arriving`          |
+| egress `push_taken`       | the encoded round robin over the offers, starting one above the port taken last |
+| egress `offer_above`      | the ports above the port taken last                  |
+
+The run prints the number of comparisons and differences on the line
+before the totals. It adds a failing case `ahead_registers` when any
+comparison differed or none was made.
+
 ## 3. Cases
 
 The cases are listed below in the order they run. The first eleven are the
@@ -129,13 +153,17 @@ the run. A fault follows its line when the line is rewritten, with the same
 operator and meaning. `short_transfer`, `cap_off_by_one`, `fetch_wrong_port`
 and `place_stale_port` now change the rewritten lines that form the copy's
 last word, test the shared cap, take the copy's length and select the
-offered copy. The results are listed below.
+offered copy. `place_stale_port` selects the copy by the port chosen in the
+same cycle (`offer_hot`), `early_hold` sets the hold flag at half the bound
+(`HOLD_CYCLES / 2 - 1` where the flag is formed a cycle ahead), and
+`source_skewed` takes the port copy of the next egress (`port_seen`). The
+results are listed below.
 
 | Fault                | Cases that failed                                         |
 |----------------------|-----------------------------------------------------------|
 | `short_transfer`     | all 17                                                    |
 | `deficit_kept`       | dwrr_shares, held_and_released                            |
-| `early_hold`         | hold_bound                                                |
+| `early_hold`         | head_of_line_held, hold_bound, ahead_registers            |
 | `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, r19_two_congested, refused_back_to_back |
 | `cap_off_by_one`     | head_of_line_held, r19_two_congested                      |
 | `page_leak`          | all 17                                                    |
@@ -144,7 +172,7 @@ offered copy. The results are listed below.
 | `fetch_wrong_port`   | unicast_mixed, multicast_full_rate, refused_back_to_back  |
 | `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back |
 | `skip_miscount`      | refused_back_to_back                                      |
-| `place_stale_port`   | all 17                                                    |
+| `place_stale_port`   | all 17, ahead_registers                                   |
 | `ending_late`        | all 17                                                    |
 | `bank_misaligned`    | all 17                                                    |
 | `words_short`        | egress_queue_exact                                        |
@@ -152,6 +180,11 @@ offered copy. The results are listed below.
 | `cut_pages`          | cut_short_frames                                          |
 | `oversize_pages`     | oversize_frames                                           |
 | `oversize_forwarded` | oversize_frames                                           |
+
+The faults in the table were last run on the RTL with the flags of section
+2, where `early_hold` also shows as a difference of `hold_due` and
+`place_stale_port`, which overfills an egress queue, as one of `used_any`.
+`faults.sh` copies `unit_reset.sv` with the unit, which it needs to build.
 
 `reason_ignored` forwards a frame whose descriptor carries a drop reason, and
 `drop_reason_mask` fails on the dropped frames that leave. `words_short`
