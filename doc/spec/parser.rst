@@ -268,8 +268,8 @@ need. Each answer is taken into a register before it is decoded, for the same
 reason, and that cycle counts against ``RSP_TIMEOUT`` like the rest of the
 round trip. What an answer, a response timeout or a withdrawal does to its
 slot is registered and applied one cycle after it is decided, and the
-destination stage reads its slot's flags from a copy one further cycle
-behind. A server frame's destination request is therefore presented four
+destination and verdict stages read their slots' flags from a copy one
+further cycle behind. A server frame's destination request is therefore presented four
 cycles after its source answer is registered at the earliest. A frame
 that needs no lookup is resolved when its record arrives. The lookups of later frames therefore overlap the
 wait for earlier answers, and each frame's verdict follows two round trips

@@ -115,6 +115,8 @@ module access_check
   logic                  slot_flood     [SLOTS];
   logic [TENANT_W+4:0]   head_info_mem  [SLOTS];   // uplink, early, code, known, tenant
   logic                  slot_uplink    [SLOTS];
+  logic                  next_flood_mem  [SLOTS];
+  logic                  next_uplink_mem [SLOTS];
   // written by the source answer
   logic [TENANT_W:0]     source_dest_mem [SLOTS];  // tenant, generation
   logic [TENANT_W+1:0]   source_head_mem [SLOTS];  // hit, tenant, generation
@@ -152,14 +154,16 @@ module access_check
 
   always_ff @(posedge clk) begin
     if (push) begin
-      source_key_mem[tail_slot] <= hdr.src_key[SOURCE_W-1:0];
-      dest_key_mem[tail_slot]   <= hdr.dst_key[K-1:0];
-      dest_info_mem[tail_slot]  <= hdr.tenant;
-      slot_flood[tail_slot]     <= hdr.cls == C_TAG_FLOOD;
-      slot_uplink[tail_slot]    <= hdr.uplink;
-      head_info_mem[tail_slot]  <= {hdr.uplink, !needs_lookup(hdr.cls) || group_source,
-                                    early_code(hdr.cls),
-                                    hdr.uplink && hdr.tenant_valid, hdr.tenant};
+      source_key_mem[tail_slot]  <= hdr.src_key[SOURCE_W-1:0];
+      dest_key_mem[tail_slot]    <= hdr.dst_key[K-1:0];
+      dest_info_mem[tail_slot]   <= hdr.tenant;
+      slot_flood[tail_slot]      <= hdr.cls == C_TAG_FLOOD;
+      slot_uplink[tail_slot]     <= hdr.uplink;
+      next_flood_mem[tail_slot]  <= hdr.cls == C_TAG_FLOOD;
+      next_uplink_mem[tail_slot] <= hdr.uplink;
+      head_info_mem[tail_slot]   <= {hdr.uplink, !needs_lookup(hdr.cls) || group_source,
+                                     early_code(hdr.cls),
+                                     hdr.uplink && hdr.tenant_valid, hdr.tenant};
     end
     if (push || push_late) slot_late_after[late_slot] <= late_count;
   end
@@ -171,7 +175,7 @@ module access_check
   logic   req_accept, req_expire;
   stamp_t req_age, dest_age;
   stamp_t req_start, dest_start;
-  logic   req_due, dest_late, dest_uplink, dest_resolved, dest_source_ok;
+  logic   req_due, dest_late, dest_uplink, dest_flood, dest_resolved, dest_source_ok;
 
   assign req_age  = now - req_start;
   assign dest_age = now - dest_start;
@@ -238,7 +242,7 @@ module access_check
   assign source_dest = source_dest_mem[dest_slot];
   assign dest_tenant = dest_uplink ? dest_info : source_dest[TENANT_W:1];
   assign dest_gen    = !dest_uplink && source_dest[0];
-  assign dest_key    = (VARIANT == VARIANT_TAG && slot_flood[dest_slot])
+  assign dest_key    = (VARIANT == VARIANT_TAG && dest_flood)
                        ? flood_key(dest_tenant) : dest_key_mem[dest_slot];
 
   // The request fields lie behind lk_req_valid and take no reset. They
@@ -327,7 +331,6 @@ module access_check
                         answer.seq == head_seq && answer.kind == head_kind;
   assign wait_timeout = wait_count != 0 && !rsp_match && head_due;
   assign wait_pop     = rsp_match || wait_timeout;
-  assign wait_next    = wait_head + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!lk_req_valid) req_loaded <= now;
@@ -350,23 +353,31 @@ module access_check
   always_ff @(posedge clk) begin
     if (rst) begin
       wait_head  <= '0;
+      wait_next  <= WAIT_W'(1);
       wait_tail  <= '0;
       wait_count <= '0;
     end else begin
       if (req_accept) wait_tail <= wait_tail + 1'b1;
-      if (wait_pop)   wait_head <= wait_next;
+      if (wait_pop) begin
+        wait_head <= wait_next;
+        wait_next <= wait_next + 1'b1;
+      end
       wait_count <= wait_count + {{WAIT_W{1'b0}}, req_accept} - {{WAIT_W{1'b0}}, wait_pop};
     end
 
     // copy and age of the oldest request, its age counted from when it was
     // first presented
+    // A waiting request that becomes the oldest is never due in the next
+    // cycle. It was loaded at least two cycles after the request it follows,
+    // which leaves at its own bound at the latest, so its age then is at
+    // most RSP_TIMEOUT - 1.
     if (wait_pop && wait_count > 1) begin
       head_seq       <= wait_seq[wait_next];
       head_kind      <= wait_kind[wait_next];
       head_wait_slot <= wait_slot[wait_next];
       head_uplink    <= wait_uplink[wait_next];
       head_start     <= wait_start[wait_next];
-      head_due       <= stamp_t'(now_ahead - wait_start[wait_next]) >= stamp_t'(RSP_TIMEOUT);
+      head_due       <= 1'b0;
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
@@ -499,18 +510,17 @@ module access_check
   assign dest_advance   = dest_skip || dest_fail || load_dest;
   assign dest_next_slot = dest_slot + 1'b1;
 
-  // The destination slot's uplink flag is kept in a register, read from the
-  // slot the pointer will hold in the next cycle. A slot is written only at
-  // its push, and the destination stage reaches it no earlier than two
-  // cycles later, after the source stage has passed it, so the register
-  // always holds the written value when the stage uses it.
-  logic here_uplink, next_uplink;
-
-  assign here_uplink = slot_uplink[dest_slot];
-  assign next_uplink = slot_uplink[dest_next_slot];
-
+  // The destination slot's uplink and flood flags are kept in registers,
+  // read from the slot the pointer will hold in the next cycle. A slot is
+  // written only at its push, and the destination stage reaches it no
+  // earlier than two cycles later, after the source stage has passed it, so
+  // the registers always hold the written values when the stage uses them.
+  // The next slot is read from its own copy of the flags, because yosys
+  // merges two reads of one memory into one read behind an address select,
+  // and dest_advance would then reach the read address.
   always_ff @(posedge clk) begin
-    dest_uplink <= dest_advance ? next_uplink : here_uplink;
+    dest_uplink <= dest_advance ? next_uplink_mem[dest_next_slot] : slot_uplink[dest_slot];
+    dest_flood  <= dest_advance ? next_flood_mem[dest_next_slot] : slot_flood[dest_slot];
   end
 
   // The resolved and source-ok flags of the destination slot are copied from
@@ -576,6 +586,7 @@ module access_check
   // ---- verdicts ----------------------------------------------------------------------
   // The reason of the head slot follows from how it was resolved.
   logic [LATE_W-1:0]   late_pending;
+  logic                late_waiting;  // late_pending != 0
   logic                out_free, head_ready;
   logic [TENANT_W+4:0] head_info;
   logic [TENANT_W+1:0] source_head;
@@ -586,14 +597,27 @@ module access_check
   // A verdict is issued only into an empty register, so the shaper's ready,
   // which depends on the crossbar, reaches only verdict_valid. One verdict
   // every two cycles is far above one a frame.
+  // The head slot's flags are copied from the flag registers, so they lag by
+  // one cycle like the destination stage's copy. The head moves only in the
+  // cycle in which a verdict is issued, and the register is full in the
+  // cycle after, so the copy is read from the new head slot before it is
+  // used. A slot's flags no longer change once it is resolved.
+  logic head_resolved, head_late, head_slot_source_ok;
+
+  always_ff @(posedge clk) begin
+    head_resolved       <= slot_resolved[head_slot];
+    head_late           <= slot_late[head_slot];
+    head_slot_source_ok <= slot_source_ok[head_slot];
+  end
+
   assign out_free       = !verdict_valid;
-  assign head_ready     = head != dest_ptr && slot_resolved[head_slot];
+  assign head_ready     = head != dest_ptr && head_resolved;
   assign head_info      = head_info_mem[head_slot];
   assign source_head    = source_head_mem[head_slot];
   assign dest_head      = dest_head_mem[head_slot];
   assign head_early     = head_info[TENANT_W+3];
   assign head_server    = !head_info[TENANT_W+4];
-  assign head_source_ok = head_server && slot_source_ok[head_slot];
+  assign head_source_ok = head_server && head_slot_source_ok;
 
   logic [1:0] head_code;
   logic       head_hit, head_routed;
@@ -601,7 +625,7 @@ module access_check
   assign head_code   = head_info[TENANT_W+2:TENANT_W+1];
   assign head_hit    = source_head[TENANT_W+1];
   assign head_routed = dest_head[9];
-  assign head_reason = slot_late[head_slot]             ? R_LOOKUP_LATE :
+  assign head_reason = head_late                        ? R_LOOKUP_LATE :
                        head_early                       ? early_reason(head_code) :
                        (head_server && !head_source_ok) ? (head_hit ? R_SPOOF : R_UNKNOWN_SOURCE) :
                        head_routed                      ? R_NONE : R_NO_ROUTE;
@@ -610,11 +634,12 @@ module access_check
     if (verdict_ready) verdict_valid <= 1'b0;
 
     if (out_free) begin
-      if (late_pending != '0) begin
+      if (late_waiting) begin
         verdict_valid       <= 1'b1;
         verdict             <= '0;
         verdict.reason      <= R_LOOKUP_LATE;
         late_pending        <= late_pending - 1'b1;
+        late_waiting        <= late_pending != LATE_W'(1);
       end else if (head_ready) begin
         verdict_valid        <= 1'b1;
         verdict.reason       <= reason_t'(head_reason);
@@ -622,10 +647,11 @@ module access_check
         verdict.tenant       <= head_source_ok ? source_head[TENANT_W:1]
                                                : head_info[TENANT_W-1:0];
         verdict.gen          <= head_source_ok ? source_head[0]
-                                               : !head_server && !slot_late[head_slot] &&
+                                               : !head_server && !head_late &&
                                                  !head_early && dest_head[8];
         verdict.egress       <= head_reason == R_NONE ? dest_head[7:0] : 8'd0;
         late_pending         <= slot_late_after[head_slot];
+        late_waiting         <= slot_late_after[head_slot] != '0;
         head                 <= head + 1'b1;
       end
     end
@@ -633,6 +659,7 @@ module access_check
     if (rst) begin
       head          <= '0;
       late_pending  <= '0;
+      late_waiting  <= 1'b0;
       verdict_valid <= 1'b0;
     end
   end

@@ -13,7 +13,7 @@ faults=(
   "ingress port kept in the mask :: s/rsp_mask \& ~(8'd1 << PORT)/rsp_mask/"
   "server destination on the active generation :: s/lk_req.use_active <= dest_uplink;/lk_req.use_active <= 1'b1;/"
   "no response timeout :: s/!rsp_match \&\& head_due;/1'b0;/"
-  "no flood key :: s/VARIANT == VARIANT_TAG \&\& slot_flood\[dest_slot\]/1'b0/"
+  "no flood key :: s/VARIANT == VARIANT_TAG \&\& dest_flood/1'b0/"
   "destination bound only in the register :: s/(dest_expired || blocked)/blocked/"
   "queue-full frames lost :: s/slot_late_after\[tail_slot - 1'b1\] + 1'b1/slot_late_after[tail_slot - 1'b1]/"
   "bound restarted at the next frame :: s/? now : slot_stamp\[dest_next_slot\];/? now : now;/"

@@ -303,6 +303,8 @@ module tb_access_check;
     if (!rst && u_dut.dest_present) begin
       ahead_compared++;
       if (u_dut.dest_uplink !== u_dut.slot_uplink[u_dut.dest_slot]) ahead_errors++;
+      if (VARIANT == VARIANT_TAG && u_dut.dest_flood !== u_dut.slot_flood[u_dut.dest_slot])
+        ahead_errors++;
     end
     if (!rst && u_dut.source_present) begin
       ahead_compared++;
@@ -312,19 +314,27 @@ module tb_access_check;
       ahead_compared++;
       if (u_dut.head_due !== (u_dut.head_age >= RSP_TIMEOUT)) ahead_errors++;
     end
+    if (!rst) begin
+      ahead_compared++;
+      if (u_dut.wait_next !== 2'(u_dut.wait_head + 1'b1)) ahead_errors++;
+      if (u_dut.late_waiting !== (u_dut.late_pending != 0)) ahead_errors++;
+    end
   end
 
   // ---- slot effects registered one cycle late --------------------------------------------------
   // A withdrawal and an answer's effect on its slot are taken into registers
   // and applied one cycle later, and the destination stage copies its slot's
-  // flags from the flag registers. Every cycle, each register must equal
-  // what the previous cycle decided, and whenever the stage could act on
-  // its copied flags they must equal the slot's own.
+  // flags from the flag registers, as does the verdict stage for the head
+  // slot. Every cycle, each register must equal what the previous cycle
+  // decided, and whenever a stage could act on its copied flags they must
+  // equal the slot's own.
   int   late_compared = 0, late_errors = 0, lag_acting = 0, lag_waits = 0;
+  int   head_acting = 0, head_waits = 0;
   logic was_rst = 1'b1, was_expire, was_settle, was_settle_late, was_source_settle;
-  logic [2:0] was_rsp_slot;
+  logic [2:0] was_rsp_slot, was_head_slot;
   logic was_resolved [HDR_QUEUE];
   logic was_source_ok [HDR_QUEUE];
+  logic was_late [HDR_QUEUE];
 
   always @(posedge clk) begin
     if (!was_rst) begin
@@ -337,6 +347,21 @@ module tb_access_check;
       if (u_dut.dest_resolved !== was_resolved[u_dut.dest_slot] ||
           u_dut.dest_source_ok !== was_source_ok[u_dut.dest_slot])
         late_errors++;
+      if (u_dut.head_resolved !== was_resolved[was_head_slot] ||
+          u_dut.head_late !== was_late[was_head_slot] ||
+          u_dut.head_slot_source_ok !== was_source_ok[was_head_slot])
+        late_errors++;
+    end
+    if (!rst && u_dut.out_free && !u_dut.late_waiting && u_dut.head != u_dut.dest_ptr) begin
+      if (u_dut.head_resolved) begin
+        head_acting++;
+        if (u_dut.head_slot !== was_head_slot || !u_dut.slot_resolved[u_dut.head_slot] ||
+            u_dut.head_late !== u_dut.slot_late[u_dut.head_slot] ||
+            u_dut.head_slot_source_ok !== u_dut.slot_source_ok[u_dut.head_slot])
+          late_errors++;
+      end else if (u_dut.slot_resolved[u_dut.head_slot]) begin
+        head_waits++;
+      end
     end
     if (!rst && u_dut.dest_present) begin
       if (u_dut.dest_resolved || u_dut.dest_uplink || u_dut.dest_source_ok) begin
@@ -355,9 +380,11 @@ module tb_access_check;
     was_settle_late   = u_dut.wait_timeout;
     was_source_settle = u_dut.rsp_match && !u_dut.answer.kind && u_dut.rsp_source_ok;
     was_rsp_slot      = u_dut.rsp_slot;
+    was_head_slot     = u_dut.head_slot;
     for (int i = 0; i < HDR_QUEUE; i++) begin
       was_resolved[i]  = u_dut.slot_resolved[i];
       was_source_ok[i] = u_dut.slot_source_ok[i];
+      was_late[i]      = u_dut.slot_late[i];
     end
   end
 
@@ -753,6 +780,9 @@ module tb_access_check;
           late_errors == 0 && late_compared > 10000 && lag_acting > 1000);
     $display("slot effects registered late: %0d compared, %0d differ, %0d acting cycles, %0d waits",
              late_compared, late_errors, lag_acting, lag_waits);
+    check("head flags copied late equal the slot's own when a verdict can issue",
+          late_errors == 0 && head_acting > 500);
+    $display("head flags copied late: %0d acting cycles, %0d waits", head_acting, head_waits);
     check("requests in flight never above four", outstanding_max <= LK_OUTSTANDING);
     $display("access check %s", VARIANT == VARIANT_TUNNEL ? "tunnel" : "tag");
     $display("%0d passed, %0d failed", passed, failed);
