@@ -69,11 +69,31 @@ ZONES["access"] = {
     4: [(88, 42, 103, 55)],
 }
 
+# The crossbar's ingress halves, each in a box of its own around where the
+# free placement put it, keyed 8 + port. Left free, the ingress of port 4
+# spread over 60 columns beside the full zones of ports 4 and 7, and its
+# paths of four LUTs took 11 ns of routing.
+INGRESS = {
+    8:  [(26, 2, 50, 18)],
+    9:  [(26, 19, 50, 35)],
+    11: [(26, 40, 50, 56)],
+    10: [(22, 68, 44, 88)],
+    14: [(58, 2, 82, 18)],
+    13: [(64, 19, 88, 35)],
+    15: [(45, 57, 69, 77)],
+    12: [(45, 78, 69, 93)],
+}
+ZONES["ports+ingress"] = {**ZONES["ports"], **INGRESS}
+
 UNITS = {
     "access": r"u_core\.g_port\[(\d)\]\.u_access\.",
     "ports": r"u_core\.g_port\[(\d)\]\.",
     "ports+xbar": r"u_core\.(?:g_port\[(\d)\]\.|u_xbar\.g_(?:ingress|egress)\[(\d)\]\.)",
+    "ports+ingress": r"u_core\.(?:g_port\[(\d)\]\.|u_xbar\.g_ingress\[(\d)\]\.)",
 }
+
+# zone key added to the port number for each group of the unit pattern
+OFFSETS = {"ports+ingress": (0, 8)}
 
 # Block RAMs are left out of the zones: two of the right-hand bands hold no
 # free block RAM row, and the placer puts a port's few block RAMs in the
@@ -85,11 +105,18 @@ PLACEABLE = LOGIC
 LIMIT = 75.0
 
 
-def zone_of(key, pattern):
+def zone_of(key, pattern, offsets=None):
     match = re.search(pattern, key or "")
     if match is None:
         return None
-    return int(next(group for group in match.groups() if group is not None))
+    for index, group in enumerate(match.groups()):
+        if group is not None:
+            return int(group) + (offsets[index] if offsets else 0)
+    return None
+
+
+def zone_name(zone):
+    return "ingress %d" % (zone - 8) if zone >= 8 else "port %d" % zone
 
 
 def apply(ctx, keys, is_core, blocked_slices):
@@ -107,7 +134,7 @@ def apply(ctx, keys, is_core, blocked_slices):
     for name, cell in ctx.cells:
         if str(cell.type) not in PLACEABLE or not is_core(keys[name] or ""):
             continue
-        port = zone_of(keys[name], pattern)
+        port = zone_of(keys[name], pattern, OFFSETS.get(plan))
         if port is not None:
             assigned[name] = port
 
@@ -208,10 +235,10 @@ def apply(ctx, keys, is_core, blocked_slices):
             # A fuller zone would leave legalisation searching for sites for
             # hours; it fails here instead.
             if share > LIMIT and demand[port][kind] > 0:
-                print("core_floorplan: ERROR: port %d zone needs %d %s of %d free, above the limit"
-                      % (port, demand[port][kind], kind, capacity[port][kind]))
+                print("core_floorplan: ERROR: %s zone needs %d %s of %d free, above the limit"
+                      % (zone_name(port), demand[port][kind], kind, capacity[port][kind]))
                 errors += 1
-        print("core_floorplan: port %d zone %s: %s" % (port, zones[port], ", ".join(line)))
+        print("core_floorplan: %s zone %s: %s" % (zone_name(port), zones[port], ", ".join(line)))
     if errors:
         raise SystemExit("core_floorplan: %d zones too full" % errors)
     print("core_floorplan: %s, %d core cells given a port zone, %d of them through their group"
