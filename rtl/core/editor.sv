@@ -74,9 +74,10 @@ module editor
     M_PASS, M_DISCARD, M_INSERT, M_STRIP
   } mode_t;
 
-  state_t      state;
+  state_t      state, state_next;
   mode_t       mode;
   logic        space_ok;
+  logic        accepting;
 
   // ---- frame header --------------------------------------------------------
   logic [15:0] header_high;
@@ -228,28 +229,72 @@ module editor
     .new_done(new_done), .new_crc(new_crc), .check_done(check_done), .check_crc(check_crc));
 
   // ---- frame sequencer -----------------------------------------------------
-  logic        new_ready, check_ready, check_good;
+  logic        new_ready, check_ready, check_match;
   logic [7:0]  half_byte;
   logic [1:0]  fcs_index;
   logic [31:0] fcs;
   logic        fcs_step, fcs_final;
 
-  assign eg_ready  = !rst && space_ok &&
-                     (state == S_HEAD0 || state == S_HEAD1 || state == S_BODY);
-  // Both CRC results hold until the next copy starts, which is after this
-  // copy's FCS has gone, so they need no copy of their own.
-  assign fcs       = (frame_bad || !check_good) ? new_crc : ~new_crc;
+  // accepting is written with the state and holds whether it takes words,
+  // so eg_ready and every step behind it start from one flip-flop.
+  assign eg_ready  = !rst && space_ok && accepting;
   assign fcs_step  = (state == S_END) && new_ready && check_ready && space_ok;
   assign fcs_final = payload_half ? (fcs_index == 2'd2) : (fcs_index == 2'd1);
 
   // The sequencer state and the CRC ready flags are reset. The mode and the
   // frame counts are written at the second header word before any use.
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_HEAD0: if (take && eg_sof) state_next = S_HEAD1;
+
+      S_HEAD1: if (take) begin
+        if (eg_eof)
+          state_next = S_HEAD0;
+        else if (next_mode == M_INSERT && INSERT_AT == 0)
+          state_next = S_INSERT;
+        else
+          state_next = S_BODY;
+      end
+
+      S_INSERT: if (insert_step && insert_index == 5'(INSERT_WORDS)) begin
+        if (frame_ended) state_next = S_PAD;
+        else             state_next = S_BODY;
+      end
+
+      S_BODY: if (take) begin
+        if (mode == M_PASS || mode == M_DISCARD) begin
+          if (eg_eof) state_next = S_HEAD0;
+        end else if (insert_point) begin
+          state_next = S_INSERT;
+        end else if (eg_eof) begin
+          if (left_positive) state_next = S_PAD;
+          else               state_next = S_END;
+        end
+      end
+
+      S_PAD: if (space_ok) begin
+        if (insert_point)   state_next = S_INSERT;
+        else if (left_zero) state_next = S_END;
+      end
+
+      S_END: if (fcs_step && fcs_final) state_next = S_HEAD0;
+
+      default: state_next = S_HEAD0;
+    endcase
+    if (rst) state_next = S_HEAD0;
+  end
+
+  always_ff @(posedge clk) begin
+    state     <= state_next;
+    accepting <= state_next == S_HEAD0 || state_next == S_HEAD1 || state_next == S_BODY;
+  end
+
   always_ff @(posedge clk) begin
     if (new_done)   new_ready   <= 1'b1;
     if (check_done) check_ready <= 1'b1;
 
     case (state)
-      S_HEAD0: if (take && eg_sof) state <= S_HEAD1;
 
       S_HEAD1: if (take) begin
         word_index   <= '0;
@@ -259,21 +304,9 @@ module editor
         frame_bad   <= 1'b0;
         frame_ended <= 1'b0;
         mode       <= next_mode;
-        if (eg_eof)
-          state <= S_HEAD0;
-        else if (next_mode == M_INSERT && INSERT_AT == 0)
-          state <= S_INSERT;
-        else
-          state <= S_BODY;
       end
 
-      S_INSERT: if (insert_step) begin
-        insert_index <= insert_index + 5'd1;
-        if (insert_index == 5'(INSERT_WORDS)) begin
-          if (frame_ended) state <= S_PAD;
-          else             state <= S_BODY;
-        end
-      end
+      S_INSERT: if (insert_step) insert_index <= insert_index + 5'd1;
 
       S_BODY: if (take) begin
         if (word_index != 5'd31) word_index <= word_index + 5'd1;
@@ -284,14 +317,6 @@ module editor
           if (eg_err || words_left != 12'hFFE || eg_odd != payload_half)
             frame_bad <= 1'b1;
         end
-        if (mode == M_PASS || mode == M_DISCARD) begin
-          if (eg_eof) state <= S_HEAD0;
-        end else if (insert_point) begin
-          state <= S_INSERT;
-        end else if (eg_eof) begin
-          if (left_positive) state <= S_PAD;
-          else                                 state <= S_END;
-        end
       end
 
       // Missing words of a short frame are sent as zeros with a bad FCS.
@@ -299,23 +324,17 @@ module editor
         if (word_index != 5'd31) word_index <= word_index + 5'd1;
         words_left <= words_left - 12'd1;
         left_zero  <= words_left == 12'd1;
-        if (insert_point)
-          state <= S_INSERT;
-        else if (left_zero)
-          state <= S_END;
       end
 
       S_END: if (fcs_step && fcs_final) begin
-        state       <= S_HEAD0;
         new_ready   <= 1'b0;
         check_ready <= 1'b0;
       end
 
-      default: state <= S_HEAD0;
+      default: ;
     endcase
 
     if (rst) begin
-      state       <= S_HEAD0;
       new_ready   <= 1'b0;
       check_ready <= 1'b0;
     end
@@ -332,7 +351,12 @@ module editor
     end
 
     if (body_step && is_half) half_byte <= body_word[15:8];
-    if (check_done) check_good <= (check_crc == (payload_half ? odd_residue(RESIDUE) : RESIDUE));
+    // The check state holds from the cycle before check_done until the next
+    // preset, so the compare and the FCS choice are registered every cycle and
+    // are current once check_ready is set. Both CRC results hold until the
+    // next copy starts, after this copy's FCS has gone.
+    check_match <= check_crc == (payload_half ? odd_residue(RESIDUE) : RESIDUE);
+    fcs         <= (frame_bad || !check_match) ? new_crc : ~new_crc;
 
     if (state != S_END)
       fcs_index <= '0;

@@ -11,7 +11,7 @@ faults=(
   "wrong residue :: s/32'hDEBB20E3/32'hDEBB20E2/"
   "tenant byte bit 7 set :: s/{EDIT_VERSION, 1'b0, frame_tenant}/{EDIT_VERSION, 1'b1, frame_tenant}/"
   "FCS not complemented :: s/: ~new_crc;/: new_crc;/"
-  "output FIFO margin too small :: s/(fifo_count <= 5'(FIFO_DEPTH - 3))/(fifo_count <= 5'(FIFO_DEPTH - 1))/"
+  "output FIFO margin too small :: s/5'(FIFO_DEPTH - 2);/5'(FIFO_DEPTH);/;s/5'(FIFO_DEPTH - 3);/5'(FIFO_DEPTH - 1);/;s/5'(FIFO_DEPTH - 4);/5'(FIFO_DEPTH - 2);/"
   "strip keeps one word :: s/< 11'(INSERT_WORDS));/< 11'(INSERT_WORDS - 1));/"
   "disabled port sends :: s/if (port_down || !cfg_enable\[PORT\])/if (port_down)/"
 )

@@ -180,15 +180,26 @@ module tb_editor;
     $display("%s case %0d", errors == 0 ? "pass" : "FAIL", number);
   endtask
 
-  // space_ok is registered from the FIFO's next count and left_zero with
-  // words_left; every cycle out of reset each must equal the compare of the
-  // present count that it replaces.
+  // space_ok is registered from the FIFO's next count, left_zero with
+  // words_left and accepting with the state; every cycle out of reset each
+  // must equal the compare that it replaces. The registered FCS must equal
+  // its select from the check result in every cycle that sends an FCS byte.
   int space_compared = 0, space_errors = 0;
+  logic [31:0] fcs_expect;
 
   always @(posedge clk) begin
     if (!rst) begin
       space_compared++;
       if (dut.space_ok !== (dut.fifo_count <= 5'(dut.FIFO_DEPTH - 3))) space_errors++;
+      space_compared++;
+      if (dut.accepting !== (dut.state == dut.S_HEAD0 || dut.state == dut.S_HEAD1 ||
+                             dut.state == dut.S_BODY)) space_errors++;
+    end
+    if (!rst && dut.fcs_step) begin
+      fcs_expect = (dut.frame_bad || dut.check_crc != (dut.payload_half ?
+                    dut.odd_residue(dut.RESIDUE) : dut.RESIDUE)) ? dut.new_crc : ~dut.new_crc;
+      space_compared++;
+      if (dut.fcs !== fcs_expect) space_errors++;
     end
     if (!rst && !$isunknown(dut.words_left)) begin
       space_compared++;
