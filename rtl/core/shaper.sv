@@ -329,6 +329,7 @@ module shaper
 
   // ---- engine registers ----------------------------------------------------
   logic [TENANT_BITS-1:0] job_tenant, rebase_index;
+  logic                   rebase_last;
   logic [15:0]            job_stamp;
   logic [11:0]            job_charge;
   logic [13:0]            job_total;
@@ -485,8 +486,8 @@ module shaper
   logic [3:0]            flag_mem [FLAG_WORDS];
   logic [FLAG_WORDS-1:0] flag_live;
   logic [FLAG_BITS-1:0]  flag_addr, flag_pointer, verdict_flag_addr;
-  logic [3:0]            flag_word, flag_read, flag_write_data, verdict_flag_word;
-  logic                  flag_write, flag_value;
+  logic [3:0]            flag_raw, flag_read, flag_write_data, verdict_flag_word;
+  logic                  flag_write, flag_value, flag_raw_live;
 
   // The verdict port reads every flag word, so the RAM starts defined.
   initial for (int word = 0; word < FLAG_WORDS; word++) flag_mem[word] = '0;
@@ -497,16 +498,21 @@ module shaper
 
   assign flag_addr       = flag_map ? flag_pointer : job_tenant[TENANT_BITS-1:2];
 
-  assign flag_word       = flag_live[flag_addr] ? flag_mem[flag_addr] : 4'd0;
   assign flag_write      = (engine == E_COMMIT && count_valid && frame_cut) ||
                            (engine == E_FINISH && job == J_CLEAR);
   assign flag_value      = (engine == E_COMMIT);
 
-  // The engine's flag word is read into a register a cycle before it is
-  // used. Its address holds through a job, and flags are written only in
-  // the last cycle of a job, so the register is current when E_COMMIT,
-  // E_FINISH and E_FLAGS take it.
-  always_ff @(posedge clk) flag_read <= flag_word;
+  // The engine's flag word and its live bit are read into registers a cycle
+  // before they are used. The address holds through a job, and flags are
+  // written only in the last cycle of a job, so the registers are current
+  // when E_COMMIT, E_FINISH and E_FLAGS take them. The live bit is applied
+  // after the register, which keeps the 16-way live select off its reset.
+  always_ff @(posedge clk) begin
+    flag_raw      <= flag_mem[flag_addr];
+    flag_raw_live <= flag_live[flag_addr];
+  end
+
+  assign flag_read = flag_raw_live ? flag_raw : 4'd0;
 
   always_comb begin
     flag_write_data = flag_read;
@@ -637,14 +643,18 @@ module shaper
     sweep_due   = 1'b0;
   end
   logic        choose_host, choose_fetch, choose_fill, choose_sweep, choose_frame;
+  logic        sweep_go;
 
+  // A fetch or a fill clears sweep_allowed, so a sweep needs only to wait
+  // for the host.
   always_comb begin
+    sweep_go     = sweep_due && sweep_allowed;
     choose_host  = host_engine_pending;
     choose_fetch = !choose_host && !head_valid && queue_nonempty;
     choose_fill  = !choose_host && head_valid && head.rebase;
-    choose_sweep = !choose_host && !choose_fetch && !choose_fill && sweep_due && sweep_allowed;
+    choose_sweep = !choose_host && sweep_go;
     choose_frame = !choose_host && head_valid && !head.rebase && verdict_valid &&
-                   head_settled && verdict_settled && !(sweep_due && sweep_allowed);
+                   head_settled && verdict_settled && !sweep_go;
   end
 
   always_ff @(posedge clk) begin
@@ -746,6 +756,7 @@ module shaper
       head_valid          <= 1'b0;
       rebase_pending      <= '0;
       rebase_index        <= '0;
+      rebase_last         <= 1'b0;
       desc_valid          <= 1'b0;
       cutoff_event        <= 1'b0;
       host_pending        <= 1'b0;
@@ -838,13 +849,15 @@ module shaper
               J_FRAME: engine <= E_COMMIT;
               J_SWEEP: engine <= E_IDLE;
               J_FILL: begin
-                if (rebase_index == TENANT_BITS'(TENANTS - 1)) begin
+                if (rebase_last) begin
                   rebase_index   <= '0;
+                  rebase_last    <= 1'b0;
                   head_valid     <= 1'b0;
                   rebase_pending <= rebase_pending - 2'd1 +
                                     {1'b0, stage_push && stage_record.rebase};
                 end else begin
                   rebase_index <= rebase_index + 1'b1;
+                  rebase_last  <= rebase_index == TENANT_BITS'(TENANTS - 2);
                 end
                 engine <= E_IDLE;
               end
@@ -927,6 +940,10 @@ module shaper
     write_pending <= write_left;
 
     case (engine)
+      // The frame fields and the frame job are loaded in every idle cycle and
+      // replaced by a host, fill or sweep job, so their enables do not wait
+      // for the frame choice. Nothing reads them before the engine leaves
+      // E_IDLE.
       E_IDLE: begin
         decided         <= 1'b0;
         job_police      <= 1'b0;
@@ -934,6 +951,23 @@ module shaper
         job_keep_last   <= 1'b0;
         job_stamp       <= sweep_time;
         flag_map        <= 1'b0;
+
+        frame_tenant    <= verdict.tenant;
+        frame_gen       <= verdict.gen;
+        frame_egress    <= verdict.egress;
+        job             <= J_FRAME;
+        job_tenant      <= pre_tenant;
+        job_charge      <= pre_charge;
+        job_full_tokens <= 1'b0;
+        job_full_guard  <= 1'b0;
+        job_words       <= 4'b1101;
+        frame_reason    <= pre_reason;
+        frame_tenant_ok <= pre_tenant_ok;
+        frame_charged   <= pre_charged;
+        frame_cut       <= 1'b0;
+        frame_cutoff    <= pre_cutoff;
+        job_needed      <= pre_job;
+
         if (choose_host) begin
           job_tenant    <= request_index;
           job_keep_last <= 1'b1;
@@ -955,30 +989,12 @@ module shaper
           job_full_tokens <= 1'b1;
           job_full_guard  <= 1'b1;
           job_words       <= 4'b1101;
-        end else if (choose_sweep) begin
+        end else if (sweep_go) begin
           job             <= J_SWEEP;
           job_tenant      <= sweep_index;
-          job_full_tokens <= 1'b0;
-          job_full_guard  <= 1'b0;
-          job_words       <= 4'b1101;
         end else if (choose_frame) begin
-          frame_tenant    <= verdict.tenant;
-          frame_gen       <= verdict.gen;
-          frame_egress    <= verdict.egress;
-          job             <= J_FRAME;
-          job_tenant      <= pre_tenant;
-          job_charge      <= pre_charge;
           job_police      <= pre_none;
           job_violation   <= pre_violation;
-          job_full_tokens <= 1'b0;
-          job_full_guard  <= 1'b0;
-          job_words       <= 4'b1101;
-          frame_reason    <= pre_reason;
-          frame_tenant_ok <= pre_tenant_ok;
-          frame_charged   <= pre_charged;
-          frame_cut       <= 1'b0;
-          frame_cutoff    <= pre_cutoff;
-          job_needed      <= pre_job;
         end
       end
 

@@ -172,6 +172,9 @@ module tb_shaper;
     compare(`__LINE__, dut.stage_head_rebase, dut.stage_head[33]);
     compare(`__LINE__, dut.queue_room, dut.queue_count != 9'(dut.QUEUE_DEPTH));
 
+    // last tenant of a fill
+    if (!rst) compare(`__LINE__, dut.rebase_last, dut.rebase_index == $clog2(TENANTS)'(TENANTS - 1));
+
     // end of the engine's writes
     if (dut.engine == dut.E_WRITE) compare(`__LINE__, dut.write_final, dut.write_left == 4'd0);
 
