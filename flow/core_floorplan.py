@@ -25,7 +25,10 @@ import sys
 # tile rectangles (x0, y0, x1, y1) of each port's zone
 ZONES = {
     # Each port takes a band of 23 rows from its side of the device to the
-    # middle column. The first zones, 37 to 61 columns wide and 13 to 23
+    # middle column. The bands of ports 7 and 4 lie over the SRAM
+    # controller and reach eleven columns past the middle into those of
+    # ports 3 and 2: at 72% of their free LUT sites the static placer's
+    # strict legalisation ran for an hour without end on two tunnel seeds. The first zones, 37 to 61 columns wide and 13 to 23
     # rows high beside the MACs, could not be legalised: the heap placer
     # found no site for cells of port 7, whose zone was 80% full counting
     # free LUTs in slices that shell cells share.
@@ -36,8 +39,8 @@ ZONES = {
         2: [(2, 71, 60, 93)],
         6: [(61, 2, 124, 24)],
         5: [(61, 25, 124, 47)],
-        7: [(61, 48, 124, 70)],
-        4: [(61, 71, 124, 93)],
+        7: [(50, 48, 124, 70)],
+        4: [(50, 71, 124, 93)],
     },
     # With the crossbar's port halves each zone needs about 6,200 logic
     # cells.
