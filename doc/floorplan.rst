@@ -44,15 +44,18 @@ Port  Tiles (x0, y0, x1, y1)  Port  Tiles (x0, y0, x1, y1)
 ====  ======================  ====  ======================
 0     (2, 2, 60, 24)          6     (61, 2, 124, 24)
 1     (2, 25, 60, 47)         5     (61, 25, 124, 47)
-3     (2, 48, 60, 70)         7     (61, 48, 124, 70)
-2     (2, 71, 60, 93)         4     (61, 71, 124, 93)
+3     (2, 48, 60, 70)         7     (50, 48, 124, 70)
+2     (2, 71, 60, 93)         4     (50, 71, 124, 93)
 ====  ======================  ====  ======================
 
 The left zones follow the order of the left MACs' core-side FIFOs from top
 to bottom. The right MACs all lie in rows 12 to 55, so ports 7 and 4 sit
 below theirs, over the SRAM controller that every access check uses. Their
-zones are the fullest, at 66% of the LUT sites in slices that no shell cell
-uses.
+zones reach eleven columns past the middle into those of ports 3 and 2,
+because at 69% to 72% of their free LUT sites the placer's strict
+legalisation ran without end on some seeds. The zones may overlap, and each
+is checked on its own. They are the fullest, at 53% of the LUT sites in
+slices that no shell cell uses, against 41% to 50% for the others.
 
 The placement of tag seed 1 with these zones is shown below: shell cells in
 orange, each port's units in a colour of its own (port 0 red, 1 yellow, 3
@@ -72,4 +75,4 @@ binds the shell and the register stub to their regions for the shell
 placement, and ``flow/core_floorplan.py`` gives the core its zones in each
 variant run, after the shell is locked. Cells that the packer ties together
 (carry chains, distributed RAM, LUT and flip-flop pairs) take one zone as a
-group, and a run stops before placement when a zone is filled above 75%.
+group, and a run stops before placement when a zone is filled above 65%.

@@ -75,7 +75,9 @@ ZONES["access"] = {
 # The crossbar's ingress halves, each in a box of its own around where the
 # free placement put it, keyed 8 + port. Left free, the ingress of port 4
 # spread over 60 columns beside the full zones of ports 4 and 7, and its
-# paths of four LUTs took 11 ns of routing.
+# paths of four LUTs took 11 ns of routing. This plan stalled in strict
+# legalisation on all four seeds it was tried on, with the boxes 42% to 54%
+# full, and is not used.
 INGRESS = {
     8:  [(26, 2, 50, 18)],
     9:  [(26, 19, 50, 35)],
@@ -104,8 +106,11 @@ OFFSETS = {"ports+ingress": (0, 8)}
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 PLACEABLE = LOGIC
 
-# largest share of a zone's free sites, in percent
-LIMIT = 75.0
+# Largest share of a zone's free sites, in percent. Strict legalisation
+# ran without end on zones filled to 69 and 72%, because flip-flops of other
+# control sets block slices that the LUT count sees as free; at 53% and
+# below every seed placed (runs/2026-12-23-closure-rounds.md).
+LIMIT = 65.0
 
 
 def zone_of(key, pattern, offsets=None):
