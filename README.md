@@ -47,23 +47,25 @@ and Python 3.11. `build/` holds every output.
 
 ## Status
 
-**Release 1.0 is commit f324abd**, with the netlist bench fix of 4177d85,
-which changes only `tb/top`. Main has moved on since by one access-check
-change (be796eb, known issue 1), which no release run has routed. `make -k release` ran once from a clean
-checkout of f324abd (runs/2026-12-23-release-1.0.md): every item of the
-release passed except `core_clk` closure, which tag seed 4 meets and no
-other seed of either variant does (known issue 1), and the netlist smoke
-test, whose bench did not build until 4177d85 and then passed from a clean
-checkout of that commit. The release is made with that target not met, as
-the requirements allow after three well-founded attempts; the known issues
-below give each miss with its reason.
+**Release 1.0 is not yet made.** `make -k release` was started once from a
+clean checkout of commit c847337 (runs/2026-12-23-release-closure.md). At
+landing every simulation and model of it had passed and seven of its eight
+seeds had routed: every clock met, with no hold violation and every
+crossing within bound, on tag seeds 2, 3 and 4 and tunnel seeds 1, 3 and 4,
+and tunnel seed 2 missed `core_clk` at 92.03 MHz. Tag seed 1, the committed
+seed, was still routing, so the tag bitstream, the comparison of the
+committed seed, the interface budgets and the seed sign-off had not run
+(known issue 1). An earlier release run of f324abd missed `core_clk`
+closure (runs/2026-12-23-release-1.0.md); the path cuts, per-unit mapping
+and zone changes since are in runs/2026-12-23-closure-rounds.md.
 
 Figures below come from the runs named with them, on the locked shell K
 (runs/2026-12-22-variants-shell-k.md). The release figures come from the RTL
-and flow of f324abd. `make ci` passed in a clean clone of f324abd in 12
-minutes 12 seconds beside the release run, and in 9 minutes 51 seconds on
-48751ee on an otherwise idle machine. `make ci` runs every check of the first
-table that names it; the known issues follow the table.
+and flow of c847337. `make ci` passed in a clean clone of c847337 in 47
+minutes 35 seconds beside 16 to 20 place-and-route runs on 15 cores, and in
+10 minutes 22 seconds in a second clean clone beside the release run's eight
+seeds; the commits after it change only documents and run records. `make ci` runs every check of the first table that names it; the
+known issues follow the table.
 
 ### Met
 
@@ -73,28 +75,29 @@ table that names it; the known issues follow the table.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | release run, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
+| Update protocol model-checked before the SRAM controller was written | release run of c847337, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 279 passed (commit 41770cf, with the tests of the rate table and of a cut-off clear beside a violation) |
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
-| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci`: tag 66,609 and tunnel 66,999 of 83,640 logic cells (79.6% and 80.1%), 190 of 208 DP16KD |
+| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI and the release run of c847337: tag 69,541 and tunnel 69,899 of 83,640 logic cells (83.1% and 83.6%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell on four seeds each by `make release`, no allow-fail option: every clock but `core_clk` met on every seed, no hold violation, every routed crossing within its bound, no shell cell moved in any pair of seeds; `core_clk` met on tag seed 4 only (known issue 1) | release run of f324abd (runs/2026-12-23-release-1.0.md): core_clk tag 89.35, 86.06, 92.12 and 93.98 MHz, tunnel 81.91, 75.73, 84.13 and 78.29 MHz against 93.75; shell comparison PASS on all four seeds; earlier runs in runs/2026-12-22-unit-resets.md, runs/2026-12-22-core-floorplan.md and runs/2026-12-22-variants-shell-k.md |
-| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release run: 87 rows of the committed seed, every margin positive, and 44 rows on the shell placement; the same on all four seeds of both rounds of runs/2026-12-22-unit-resets.md |
-| Bitstreams of both variants packed from `make release` | release run: `tie_top.bit` of the committed seed, tag and tunnel |
+| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on three of four seeds of each variant, no hold violation, every routed crossing within its bound, no shell cell moved in seeds 2 to 4; the committed seed of tag unfinished at landing (known issue 1) | release run of c847337 (runs/2026-12-23-release-closure.md): core_clk tag seed 1 unfinished, 99.63, 101.65 and 95.17, tunnel 101.61, 92.03, 98.77 and 105.30 MHz against 93.75; shell comparison PASS on seeds 2, 3 and 4; the rounds before it in runs/2026-12-23-closure-rounds.md, the first release run of f324abd (tag 86.06 to 93.98 MHz, tunnel 75.73 to 84.13 MHz) in runs/2026-12-23-release-1.0.md |
+| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release run of c847337: 44 rows on the shell placement, every margin positive; the rows of the committed seed wait for tag seed 1 (known issue 1); in the first release run of f324abd 87 rows of the committed seed, every margin positive |
+| Bitstreams of both variants packed from `make release` | release run of c847337: `tie_top.bit` of the tunnel variant; the tag bitstream waits for tag seed 1 (known issue 1); both in the first release run of f324abd |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 37 CI cases | `make tb-ci TB_JOBS=3`: 37 passed, 0 failed, one known miss (known issue 14) (runs/2026-12-22-release-cases.md) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release run: `attack` passed in both variants, 504 of 504 honest tenants held, runs/2026-12-23-release-rates-tag.txt and -tunnel.txt; the scenario in runs/2026-12-22-full-length.md |
-| Line coverage of rtl/ over the CI cases: 95.1% (target 90%) | release run, `tb-coverage`: 2,983 of 3,136 lines, 38 passed |
-| No unknown control output after reset in a four-state Icarus run | release run, `tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | `make tb-netlist` from a clean checkout of 4177d85 (runs/2026-12-23-release-1.0.md): 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
+| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release run of c847337: `attack` passed in both variants, 504 of 504 honest tenants held, runs/2026-12-23-closure-rates-tag.txt and -tunnel.txt; the scenario in runs/2026-12-22-full-length.md |
+| Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release run of c847337, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
+| No unknown control output after reset in a four-state Icarus run | release run of c847337, `tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | release run of c847337, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 12 minutes 12 seconds in a clean clone of f324abd beside the release run; 9 minutes 51 seconds on 48751ee on an idle machine |
+| `make ci` within its twenty-minute aim | 10 minutes 22 seconds in a clean clone of c847337 beside the eight seeds of the release run; 47 minutes 35 seconds in another clean clone beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-tag-release.png and runs/2026-12-23-tunnel-release.png |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-tag-closure.png and runs/2026-12-23-tunnel-closure.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
+| Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
 | Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
 | Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit |
 | Area of every unit and sub-block from one synthesis per variant | `make area`, runs/2026-12-22-area-breakdown.md |
@@ -103,36 +106,22 @@ table that names it; the known issues follow the table.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **core_clk timing not met.** Both variants route on four seeds on the
-   locked shell with every other clock met, no hold violation and every
-   crossing within bound, but `core_clk` meets its 93.75 MHz only on tag
-   seed 4 of the release run, where the sign-off needs the committed seed
-   and one other in both variants. Figures by run: 59.03 to 77.41 MHz on shell J (runs/2026-12-22-variants.md),
-   62.15 to 82.39 on shell K (runs/2026-12-22-variants-shell-k.md), 69.08
-   to 77.14 with the core zones (runs/2026-12-22-core-floorplan.md), then
-   69.75 to 89.23 and 74.09 to 88.43 in the two rounds after the unit reset
-   fix (runs/2026-12-22-unit-resets.md), and tag 86.06 to 93.98 and tunnel
-   75.73 to 84.13 in the release run (runs/2026-12-23-release-1.0.md).
-   Best figures: tag 93.98 MHz (seed 4, release run), tunnel 89.23 MHz
-   (seed 1, round 1 of runs/2026-12-22-unit-resets.md). Five attempts were made:
-   per-unit resets and cut ready paths; a core floorplan of per-port zones;
-   both together on four seeds; the unit reset copies kept apart by
-   synthesis with the access check's bounds, the editor's FIFO flag and the
-   crossbar counter read registered a cycle ahead; and a parser input
-   register, the destination slot's uplink flag, the editor's last-word
-   flag and a crossbar egress port copy in registers. A sixth, after the
-   release, registers the destination slot's resolved and source-ok flags
-   (commit be796eb, on main after release 1.0): tag 83.66 to 93.02 MHz and
-   tunnel 81.55 to 84.35 MHz on the seeds that finished, no seed met
-   (runs/2026-12-22-unit-resets.md, round 3). In the release run the
-   worst paths are the destination stage of the access checks of ports 4
-   and 7 (11 cells from a slot flag through the 8:1 selects, `pick_dest`
-   and `dest_advance` into `dest_start`), whose zones lie over the shell's
-   SRAM controller with their cells 20 to 40 columns apart, then the
-   editors' CRC select and the shapers' queue push; after round 3 the
-   editors and the crossbar ingress of port 4 lead. Next: room for the
-   zones of ports 4 and 7 outside the SRAM controller, and a register stage
-   in the editors' CRC select.
+1. **Release run unfinished; placement stalls.** Tag seed 1, the committed
+   seed of the release run of c847337, was still routing at landing, with
+   41,650 arcs left after 76 minutes of routing (at 08:28); the other seven
+   seeds took 53 to 72 minutes, and the same netlists and seeds routed by hand
+   beside the release had matched it line for line. Release 1.0 waits for a
+   finished run: this seed ending with every clock met, or the release run
+   again with seed 3, which met in both variants, as the committed seed.
+   The static placer's strict legalisation can run
+   without end when a core zone is too full: it did at 69% and 72% of a
+   zone's free LUT sites (tunnel seeds 3 and 4 of round 5, tag seed 1 of
+   round 6 in runs/2026-12-23-closure-rounds.md), and with boxes of their own
+   for the crossbar ingress halves at 42% to 54%. Counting LUT sites does not
+   see the slices that flip-flops of other control sets block. The zones of
+   ports 7 and 4 were widened to 53% and the zone check stops a run above
+   65%, but nothing bounds legalisation itself, so a stall shows only as a
+   run that ends by its four-hour time-out.
 2. **75% packing bar of the 128-tenant build not met.** The tunnel variant
    built for 128 tenants packs to 67,672 logic cells, 80.9% against 75%, and
    206 of 208 DP16KD (`make flow-growth`). Three attempts were made: the
@@ -141,8 +130,11 @@ Each item is open, with its reason. Figures name the run that made them.
    structure (to 80.1%, runs/ooc-xbar.md runs 20 to 22), and a shared-memory
    crossbar that was specified, reviewed, built and not adopted because it
    saved only 12% of the crossbar's cells and missed 125 MHz
-   (runs/2026-12-22-xbar-shared-memory.md). The first release reaches
-   80.1% (tunnel) and 79.6% (tag) against the plan's 66%.
+   (runs/2026-12-22-xbar-shared-memory.md). The first release run reached
+   80.1% (tunnel) and 79.6% (tag) against the plan's 66%, and release 1.0,
+   with the path cuts and per-unit mapping that closed `core_clk`, 83.6% and
+   83.1%. The 128-tenant figure above predates those changes and was not
+   made again.
 3. **Sizes above the estimates.** Crossbar 23,080 logic cells and 136 DP16KD
    (7,400 LUTs, 128 RAMs; runs/ooc-xbar.md run 22), shaper 1,711 logic cells
    and 2 DP16KD per copy (600 and 1; 4 DP16KD at 128 tenants), SRAM
@@ -155,7 +147,8 @@ Each item is open, with its reason. Figures name the run that made them.
 4. **router2 diverges.** At 80% of the logic cells router2 still fails to
    converge (overuse falls to about 10,000 wires by iteration 11 and then
    rises, runs/2026-12-22-variants.md), so the variants route with router1,
-   which now takes 46 to 146 minutes per seed.
+   which took 53 to 72 minutes per seed in the release run of c847337, and more
+   for tag seed 1 (known issue 1).
 5. **Earlier bitstreams.** Before `flow/route_globals.py`, nextpnr left
    `core_clk`, `tx_clk` and the PLL reference unrouted with no message, so
    the bitstream of the first full-size run (runs/2026-12-21-first-pnr.md,

@@ -1,4 +1,7 @@
-# Release 1.0: make release from a clean checkout of f324abd
+# First release run: make release from a clean checkout of f324abd
+
+This run missed `core_clk` closure. A second release run was started from commit
+c847337 (runs/2026-12-23-release-closure.md).
 
 Commit f324abd was cloned into an empty folder, `build/` was made a link to
 an empty folder, and the release target was run once:
