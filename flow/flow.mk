@@ -15,10 +15,14 @@ FLOW_SOURCE        := $(addprefix $(FLOW_OUT)/src/,$(FLOW_RTL))
 FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATTERN),$(FLOW_RTL)))
 FLOW_LPF           := constraints/tie_top.lpf
 FLOW_DEVICE        := --85k --package CABGA756 --speed 8
-FLOW_SEEDS         := 1 2 3 4
-# The committed seed of the variants gives the bitstreams and the placement
-# comparison; the shell placement has a seed of its own, so choosing another
-# variant seed never places the shell again.
+FLOW_SEEDS         := 3 1 2 4
+# The committed seed of the variants (the first of FLOW_SEEDS) gives the
+# bitstreams and the placement comparison; the shell placement has a seed of
+# its own, so choosing another variant seed never places the shell again.
+# Seed 3 is committed because it met every clock in both variants in the
+# release run of c847337 (runs/2026-12-23-release-closure.md), where seed 1
+# of tag was still routing after 106 minutes; nextpnr gave the same result
+# line for line when a seed was run again by hand, so the choice carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
 FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
