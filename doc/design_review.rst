@@ -56,9 +56,13 @@ R7    A receive clock that stops inside a frame    serious   The stall timeout (
       and cuts it off.                                       reset ends the frame as PORT_DOWN, charged to
                                                              the port.
 R8    Runt floods on two ports take 115% of the    serious   Round-robin arbiter, one probe per grant, so    Top-level case ``r8_runt_flood``, with ports 2 to
-      derated SRAM rate and every port misses its            each port is guaranteed an eighth. A late       7 strict. The SRAM controller unit case
-      verdict bound.                                         verdict is charged to its port.                 ``full_rate_eight_ports`` checks the total lookup
-                                                                                                             rate but not the share of each port.
+      derated SRAM rate and every port misses its            each port is guaranteed an eighth. A late       7 strict. SRAM controller unit case
+      verdict bound.                                         verdict is charged to its port.                 ``full_rate_eight_ports`` checks that each of
+                                                                                                             eight saturated ports gets its share within two
+                                                                                                             lookups and every answer comes within
+                                                                                                             ``RSP_TIMEOUT``. Both checks were seen to fail on
+                                                                                                             planted arbiter faults. No unit case loads the
+                                                                                                             ports unequally.
 R9    Rates that add up to line rate overflow      moderate  Committed rates on an egress port sum to at     Host model test ``test_rate_limit_at_65522``.
       through 200 ppm of clock tolerance.                    most line rate less 200 ppm.                    Full-length run on drifting clocks, every tenant
                                                                                                              into port 7 at 99.40% of the limit. The reference

@@ -426,7 +426,7 @@ change with a probe in flight, that quiesce is never reported inside a burst,
 that the SRAM model sees no setup, hold or control error, and that the data
 bus is never driven from both ends. The
 tests are listed below. ``tb/unit/sram/run.sh`` runs them under Verilator,
-and ``tb/unit/sram/faults.sh`` plants eleven faults in the RTL that the
+and ``tb/unit/sram/faults.sh`` plants fourteen faults in the RTL that the
 tests must catch.
 
 =================================  ===========================================
@@ -438,7 +438,10 @@ Test                               Checks
                                    tenants, both lookup kinds, an overflow way
                                    of another bucket in the same set
 ``full_rate_eight_ports``          12,000 random lookups from eight saturated
-                                   ports, at least 38 M lookups a second
+                                   ports, at least 38 M lookups a second in
+                                   all, each port within two lookups of its
+                                   share and every answer within
+                                   ``RSP_TIMEOUT``
 ``write_atomic_against_lookups``   bucket rewritten 40 times under lookups of
                                    that bucket, never a torn answer
 ``second_update_after_sync``       update, commit, sync, second update: A, C
@@ -459,6 +462,36 @@ Test                               Checks
                                    under full traffic
 ``sram_pins``                      SRAM model errors and bus contention
 =================================  ===========================================
+
+In ``full_rate_eight_ports`` the share of a port is its answers counted from
+the latest first answer of any port to the earliest last one, the only time
+in which all eight ports are busy. It must be within two lookups of
+125 M / 3 / 8 = 5.21 M lookups a second (sections 7.2 and 9.2), which is not
+derated to 70% because the case sends no host command and the SRAM model
+has no wait state. The two lookups cover the ends of the count and the
+answer round robin. The wait of a request is measured from the first cycle
+in which it is presented to its answer, and the longest wait of each port
+must stay within ``RSP_TIMEOUT`` (section 4.7.6). The figures of one run of
+``tb/unit/sram/run.sh`` on the RTL of commit 3a75dc5 are listed below.
+
+===================================  ==========================================
+Figure                               Result
+===================================  ==========================================
+Time with all eight ports busy       287.6 us
+Lookups a port in that time          1,498 (ports 0 to 4, 6, 7) and 1,499
+                                     (port 5), 1,498.1 expected
+Rate a port                          5.208 to 5.212 M lookups a second
+Longest wait                         71 to 86 ``core_clk`` cycles
+===================================  ==========================================
+
+Both checks were seen to fail on two arbiter faults that ``faults.sh``
+plants, and which the case passed before the checks were added. With a
+fixed priority in place of the round robin, ports 3 to 7 waited up to 19,189
+cycles, and some ports had all their answers before others had their first.
+With port 7 granted out of turn, port 7 had 15.17 M lookups a second and
+every other port 3.78 M, while no wait exceeded 113 cycles. The wait bound
+therefore catches only a port held back for more than ten times its
+measured wait, and the share check is the one that sees an uneven arbiter.
 
 7.8 Resources
 -------------

@@ -20,6 +20,8 @@ faults=(
   "overflow bucket tag ignored :: overflow_ways.sv :: s/key_equal\[k\] \&\& tag_equal\[k\] \&\&/key_equal[k] \&\&/"
   "overflow row 1 not compared :: overflow_ways.sv :: s/hit           <= |{earlier_match, row_match};/hit           <= |earlier_match;/"
   "answer pointers kept through an SRAM-domain reset :: sram_ctrl.sv :: s/.rst_in(core_rst | sram_rst_at_answers)/.rst_in(core_rst)/"
+  "fixed priority instead of round robin :: sram_arbiter.sv :: s/after_last\[n\] <= (n > int'(grant_port));/after_last[n] <= 1'b1;/"
+  "last port granted out of turn :: sram_arbiter.sv :: s/after_last\[n\] <= (n > int'(grant_port));/after_last[n] <= (n > int'(grant_port)) || (n == PORTS - 1);/"
 )
 
 mkdir -p "$build"

@@ -8,11 +8,21 @@ module tb_sram_ctrl;
 
   import tie_pkg::*;
 
-  localparam int  HOLDOFF       = 512;
-  localparam real BOARD_OUT_NS  = 3.0;
-  localparam real BOARD_IN_NS   = 1.25;
-  localparam int  PHASE_STEPS   = 37;
-  localparam real PHASE_STEP_NS = 8.0 / 48.0;
+  localparam int  HOLDOFF        = 512;
+  localparam real BOARD_OUT_NS   = 3.0;
+  localparam real BOARD_IN_NS    = 1.25;
+  localparam int  PHASE_STEPS    = 37;
+  localparam real PHASE_STEP_NS  = 8.0 / 48.0;
+  localparam real CORE_PERIOD_NS = 10.666;
+
+  // ---- limits of the specification -----------------------------------------------
+  // Each busy port gets one probe in eight at three sram_clk cycles a probe
+  // (sections 7.2 and 9.2). The full-rate case has no host command and the
+  // SRAM model no wait state, so the share is not derated to 70%.
+  localparam real PORT_SHARE_M   = 125.0 / 3.0 / 8.0;
+
+  // answer within RSP_TIMEOUT of the first cycle presented (sections 4.3, 4.7.6)
+  localparam int  WAIT_LIMIT     = RSP_TIMEOUT;
 
   // ---- clocks --------------------------------------------------------------------
   logic sram_clk = 1'b0, sram_rd_clk = 1'b0, core_clk = 1'b0, host_clk = 1'b0;
@@ -300,6 +310,14 @@ module tb_sram_ctrl;
   bit          next_present [PORTS];
   logic [2:0]  next_seq [PORTS];
 
+  // first cycle each request was presented, and answer times while recorded
+  realtime     presented_at [PORTS];
+  bit          presenting [PORTS];
+  realtime     stamp_presented [PORTS][$];
+  realtime     longest_wait [PORTS];
+  realtime     answer_times [PORTS][$];
+  bit          recording = 1'b0;
+
   // Lookups in flight are lost in an SRAM-domain reset, and the core side
   // drops its record of them, as the access check does by sequence number.
   task automatic forget_pending();
@@ -307,6 +325,7 @@ module tb_sram_ctrl;
       lost[n] += pending[n].size();
       pending[n].delete();
       stamp_sent[n].delete();
+      stamp_presented[n].delete();
     end
   endtask
 
@@ -322,9 +341,15 @@ module tb_sram_ctrl;
     assign lk_req_valid[n] = next_present[n];
 
     always @(posedge core_clk) begin
+      if (lk_req_valid[n] && !presenting[n]) begin
+        presenting[n]   = 1'b1;
+        presented_at[n] = $realtime;
+      end
       if (lk_req_valid[n] && lk_req_ready[n]) begin
         pending[n].push_back(next_request[n]);
         stamp_sent[n].push_back(command_count);
+        stamp_presented[n].push_back(presented_at[n]);
+        presenting[n] = 1'b0;
         sent[n]++;
         next_present[n] <= 1'b0;
       end
@@ -337,8 +362,12 @@ module tb_sram_ctrl;
           error($sformatf("port %0d: answer with nothing outstanding", n));
         end else begin
           int stamp;
+          realtime waited;
           request = pending[n].pop_front();
           stamp   = stamp_sent[n].pop_front();
+          waited  = $realtime - stamp_presented[n].pop_front();
+          if (waited > longest_wait[n]) longest_wait[n] = waited;
+          if (recording) answer_times[n].push_back($realtime);
           want_new = lookup(request, -1);
           want_old = want_new;
           matched  = (got === want_new);
@@ -421,6 +450,69 @@ module tb_sram_ctrl;
     return r;
   endfunction
 
+  // ---- share and wait of each saturated port -----------------------------------------
+  task automatic check_ports();
+    realtime window_open, window_close;
+    real     window_us, expected, least, most;
+    bit      complete;
+
+    // longest wait
+    for (int n = 0; n < PORTS; n++) begin
+      $display("%t   port %0d: longest wait %0.1f core_clk cycles", $realtime, n,
+               longest_wait[n] / (CORE_PERIOD_NS * 1ns));
+      if (longest_wait[n] > WAIT_LIMIT * CORE_PERIOD_NS * 1ns)
+        error($sformatf("port %0d: answer %0.1f cycles after its request, bound %0d", n,
+                        longest_wait[n] / (CORE_PERIOD_NS * 1ns), WAIT_LIMIT));
+    end
+
+    // Shares are counted only while every port is busy, from the latest first
+    // answer to the earliest last one. The ends of that window and the answer
+    // round robin account for the two lookups allowed either side.
+    complete = 1'b1;
+    for (int n = 0; n < PORTS; n++) begin
+      if (answer_times[n].size() == 0) begin
+        error($sformatf("port %0d: no answer", n));
+        complete = 1'b0;
+      end
+    end
+    if (!complete) return;
+    window_open  = answer_times[0][0];
+    window_close = answer_times[0][$];
+    for (int n = 1; n < PORTS; n++) begin
+      if (answer_times[n][0] > window_open)  window_open  = answer_times[n][0];
+      if (answer_times[n][$] < window_close) window_close = answer_times[n][$];
+    end
+    if (window_close <= window_open) begin
+      error("a port finished before every port had its first answer");
+      return;
+    end
+
+    // share of each port
+    window_us = (window_close - window_open) / 1000.0ns;
+    expected  = PORT_SHARE_M * window_us;
+    least     = 1.0e9;
+    most      = 0.0;
+    for (int n = 0; n < PORTS; n++) begin
+      int  count;
+      real port_rate;
+      count = 0;
+      foreach (answer_times[n][k])
+        if (answer_times[n][k] > window_open && answer_times[n][k] <= window_close) count++;
+      port_rate = count / window_us;
+      if (port_rate < least) least = port_rate;
+      if (port_rate > most)  most  = port_rate;
+      $display("%t   port %0d: %0d lookups, %0.3f M lookups/s", $realtime, n, count, port_rate);
+      if (count + 2 < expected)
+        error($sformatf("port %0d: %0.3f M lookups/s, below its share of %0.3f M", n,
+                        port_rate, PORT_SHARE_M));
+      if (count - 2 > expected)
+        error($sformatf("port %0d: %0.3f M lookups/s, above its share of %0.3f M", n,
+                        port_rate, PORT_SHARE_M));
+    end
+    $display("%t   %0.1f us with every port busy, %0.3f to %0.3f M lookups/s a port",
+             $realtime, window_us, least, most);
+  endtask
+
   // ---- tests -------------------------------------------------------------------------
   int running = 0;
 
@@ -429,6 +521,8 @@ module tb_sram_ctrl;
       next_present[n] = 1'b0;
       next_request[n] = '0;
       next_seq[n] = '0;
+      presenting[n] = 1'b0;
+      longest_wait[n] = 0;
       sent[n] = 0;
       answered[n] = 0;
       lost[n] = 0;
@@ -554,7 +648,12 @@ module tb_sram_ctrl;
     begin
       realtime started;
       int      total_before [PORTS];
-      for (int n = 0; n < PORTS; n++) total_before[n] = answered[n];
+      for (int n = 0; n < PORTS; n++) begin
+        total_before[n] = answered[n];
+        longest_wait[n] = 0;
+        answer_times[n].delete();
+      end
+      recording = 1'b1;
       started = $realtime;
       for (int n = 0; n < PORTS; n++) begin
         automatic int port = n;
@@ -568,17 +667,12 @@ module tb_sram_ctrl;
       end
       #1ns wait (running == 0);
       wait_idle(5000);
+      recording = 1'b0;
       begin
-        int   total, least, most;
+        int   total;
         real  rate;
-        total = 0; least = 1 << 30; most = 0;
-        for (int n = 0; n < PORTS; n++) begin
-          int count;
-          count = answered[n] - total_before[n];
-          total += count;
-          if (count < least) least = count;
-          if (count > most) most = count;
-        end
+        total = 0;
+        for (int n = 0; n < PORTS; n++) total += answered[n] - total_before[n];
         rate = total / (($realtime - started) / 1000.0ns);
         $display("%t   %0d lookups in %0t, %0.1f M lookups/s", $realtime, total,
                  $realtime - started, rate);
@@ -586,6 +680,8 @@ module tb_sram_ctrl;
         // three cycles a probe at 125 MHz is 41.7 M probes/s
         if (rate < 38.0) error($sformatf("rate %0.1f below 38 M lookups/s", rate));
       end
+
+      check_ports();
     end
     end_test("full_rate_eight_ports");
 

@@ -77,7 +77,7 @@ known issues follow the table.
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | release run of c847337, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 279 passed (commit 41770cf, with the tests of the rate table and of a cut-off clear beside a violation) |
-| Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 12 of 12, shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
+| Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 14 of 14 (two of them arbiter faults that only the per-port checks of `full_rate_eight_ports` catch), shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI and the release run of c847337: tag 69,541 and tunnel 69,899 of 83,640 logic cells (83.1% and 83.6%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
 | Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on three of four seeds of each variant, no hold violation, every routed crossing within its bound, no shell cell moved in seeds 2 to 4; the committed seed of tag unfinished at landing (known issue 1) | release run of c847337 (runs/2026-12-23-release-closure.md): core_clk tag seed 1 unfinished, 99.63, 101.65 and 95.17, tunnel 101.61, 92.03, 98.77 and 105.30 MHz against 93.75; shell comparison PASS on seeds 2, 3 and 4; the rounds before it in runs/2026-12-23-closure-rounds.md, the first release run of f324abd (tag 86.06 to 93.98 MHz, tunnel 75.73 to 84.13 MHz) in runs/2026-12-23-release-1.0.md |
@@ -225,5 +225,11 @@ Each item is open, with its reason. Figures name the run that made them.
     recorded in doc/interface.rst as the device behaves. The first three lie
     in the shell, whose fix would place the locked shell again; the fourth
     is the core's answer to a unit-4 write and was left as built. The SRAM
-    controller bench's `full_rate_eight_ports` case computes each port's
-    least and most lookups but does not check them (review row R8).
+    controller bench's `full_rate_eight_ports` case now checks each port's
+    lookup rate against its share while all eight ports are busy, and each
+    port's longest wait against `RSP_TIMEOUT` (review row R8). On the RTL of
+    3a75dc5 (`tb/unit/sram/run.sh`) it found no fault, with every port
+    at 5.208 to 5.212 M lookups a second and no wait above 86 core cycles.
+    It still loads every port equally and sends no host command while it
+    counts, and its wait bound lies twelve times above the longest wait
+    measured.
