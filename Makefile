@@ -22,9 +22,14 @@ ci:
 	@echo "ci: every check ran; known misses are listed above"
 
 # ---- clock crossings ---------------------------------------------------------
+# The reset outputs that the checker lists as known misses go to the
+# known-miss list that make ci prints.
 cdc:
 	python3 scripts/cdc_check.py --cases tests/cases/cdc
-	python3 scripts/cdc_check.py
+	@mkdir -p $(BUILD)/ci $(BUILD)/clocking
+	python3 scripts/cdc_check.py | tee $(BUILD)/clocking/cdc.log
+	@grep "^known miss" $(BUILD)/clocking/cdc.log | sort -u > $(BUILD)/ci/known-misses-cdc.txt \
+	  || rm -f $(BUILD)/ci/known-misses-cdc.txt
 
 # ---- synthesis and packing, with the known fit miss --------------------------
 # Packing must succeed for both variants. The one failure accepted is the

@@ -305,6 +305,10 @@ independent bits     several unrelated levels through one  none, as two-flop
                      ``sync_bits``
 DELAYF control       ``LOADN``, ``MOVE``, ``DIRECTION``    none, the cell has no clock
                      from ``delay_stepper``
+reset level          a reset output read as data in its    none, listed only where the
+                     own clock (section 3.5)               level is stable whenever it is
+                                                           sampled or the sample is
+                                                           never read
 ===================  ====================================  ===============================
 
 Held data is stable for at least two destination cycles before the toggle
@@ -368,6 +372,12 @@ lookup answers, 60 bits, x8            sram to core         gray pointer,     ``
                                                             RAM read
 SRAM reset seen in host                sram to host         two-flop          ``sram_ctrl``
 SRAM reset seen in core                sram to core         two-flop          ``sram_ctrl``
+FIFO write enables, x24                rx and core          reset level       ``async_fifo``
+answer FIFO write enable               sram                 reset level       ``sram_ctrl``
+``core_rst`` read by the bridge        core                 reset level       ``core_bridge``
+transmit reset read by counter         host                 reset level       ``mac_counters``
+reads, x8
+SRAM OE_n from ``pin_oe_n``            sram                 reset level       ``sram_phy``
 =====================================  ===================  ================  ================
 
 Two rows are explained here. ``port_down`` is taken from ``rx_rst``, which is the
@@ -443,14 +453,104 @@ independent bits are used independently. Those rules are kept by the shared
 ``handshake`` and ``async_fifo`` modules and the command channel of
 ``sram_ctrl``, and covered by their unit testbenches.
 
+Every output of a ``reset_sync`` is also followed into its own clock domain,
+where the crossing search sees no crossing (section 3.5). Its loads in other
+domains are crossings like any other, and one that does not land on a
+synchroniser is reported as a reset output used as data.
+
 The current state is listed below, from the runs in ``runs/cdc-check.md``.
 
-=========================================================  ===================
+=========================================================  ===========================
 Item                                                       State
-=========================================================  ===================
-Every crossing of the design found and listed              met, 510 and 512
-Bad inputs rejected, 19 cases                              met
+=========================================================  ===========================
+Every crossing of the design found and listed              met, 563 (tag) and 565
+                                                           (tunnel)
+Bad inputs rejected, 24 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``
-Routed delays of the full design within their bounds       not yet run
-=========================================================  ===================
+Reset outputs read as data only where listed               not met, 56 registers in
+                                                           three known misses
+Routed delays of the full design within their bounds       met in the release run of
+                                                           c847337, 56 pairs on every
+                                                           finished seed
+=========================================================  ===========================
+
+3.5 Reset outputs read as data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``reset_sync`` releases on an edge of its own clock but asserts as soon as
+its input does, so in its own domain the output is safe only as a reset. The
+check forces each output to its asserted level and evaluates every register,
+RAM port, I/O register and pin that it reaches through logic, with every
+other signal unknown. A load counts as a reset use when it is an
+asynchronous reset or load, a synchronous reset or the reset of an I/O
+register, or when the register's next value is then a constant whatever the
+other inputs are (a flip-flop cleared by ``if (rst)``, a valid gated low in
+reset). A register set asynchronously by a reset and fed only by resets and
+constants asserts with it, so it is forced and followed in the same way
+(``pin_oe_n``, the ``loaded`` flag of ``delay_stepper``). A register that
+takes a reset on the clock edge alone, such as ``unit_reset`` and
+``core_rst_near``, changes only on edges, and its loads are not followed. A
+reset taken into the first stage of a ``sync_bits`` is synchronised.
+``DELAYF`` ``LOADN`` held low is a reset of the delay.
+
+Every other load reads the reset as a level that carries information, for
+example a register that holds its value while the reset is asserted or a
+status bit. Such a load must match a ``level`` entry of the crossing list,
+whose reason says why a sample at the asserting edge cannot go wrong, or an
+entry of the script's known-miss list. A known miss is printed with its
+reason, ``make cdc`` writes it to the list that ``make ci`` prints, and it
+does not fail the check, but an entry of either list that matches nothing in
+the full design does. The uses found in the current RTL are listed below.
+
+==============================  ======================  ==========  =======================================
+Registers                       Reset output            Verdict     Reason
+==============================  ======================  ==========  =======================================
+``async_fifo`` ``mem`` write    the FIFO's own write    listed      writes stop while the FIFO is held, and
+enable, 24 FIFOs                hold                                an entry written as the hold asserts is
+                                                                    never read, because both pointers are
+                                                                    reset by it
+``sram_ctrl`` ``answer_mem``    the answer FIFO's       listed      as above, for the answer FIFO
+write enable                    write hold
+``core_bridge``, core side      ``core_rst``            listed      ``core_rst`` rises only with
+                                                                    ``host_rst_at_core`` or on a SOFT_RESET
+                                                                    write, which takes 14 SCLK cycles
+                                                                    (105 core cycles) after the command's
+                                                                    own write, longer than the 48-cycle
+                                                                    window of a command
+``mac_counters`` read logic,    ``tx_down``             listed      the transmit reset rises only with
+x8                                                                  ``host_rst`` or on a SOFT_RESET write,
+                                                                    56 host cycles after the MAC_CMD write,
+                                                                    and a read ends within 10
+``sram_phy`` ``u_oe``           ``pin_oe_n``, set by    listed      OE_n only stops the SRAM driving, and
+                                ``sram_rst``                        ``sram_rst`` releases the bus drivers
+                                                                    of every data pin at once
+``mac_counters`` read logic,    ``rx_down``             known miss  a supervisor hold can assert it in any
+x8                                                                  cycle of a read, through the
+                                                                    asynchronous sets of ``u_rx_reset``
+                                                                    and ``u_rx_down``, a path that no tool
+                                                                    times
+``rgmii_rx`` ``cut`` and        RX FIFO write hold      known miss  a core reset asserts it at any point of
+``end_refused``, x8                                                 an ``rx_clk`` cycle
+``mac_tx_fifo`` ``drop_rest``,  ``core_hold``           known miss  a transmit reset asserts it at any
+x8                                                                  point of a ``core_clk`` cycle
+==============================  ======================  ==========  =======================================
+
+The three known misses are faults of the shell, which is locked. A counter
+read whose registers take ``rx_down`` in different cycles can end without
+``cnt_done``, and MAC_STATUS then stays busy until a host reset. When
+``frame_event`` and ``end_refused`` take the RX FIFO hold in different
+cycles, the frame that meets a core reset is counted in both RX_FRAMES and
+RX_FIFO_DROPS, or in neither. When the last entry of a frame is accepted at
+the edge where ``core_hold`` asserts, ``drop_rest`` can be set while
+``in_frame`` is cleared, and the first frame after the release is then
+dropped without a count. Each was found by reading the RTL that the check
+pointed to. Simulation cannot show a level that changes between edges, so no
+testbench reproduces them.
+
+The evaluation treats arithmetic on an unknown input as unknown, so a load
+behind such logic is reported as data even if it is in fact fixed. Two
+hazards stay outside the check. A register that copies a reset on the clock
+edge takes the assertion through one stage only, and a register cleared
+asynchronously by a reset whose output is read by logic outside that reset
+changes between edges as well.

@@ -171,11 +171,15 @@ R22   An SRAM-domain reset changes                 serious   Every SRAM status s
       lookups_ready between host_clk edges, so                                                               was seen to fail once on a copy that took
       register-file flip-flops see it in                                                                     ``lookups_ready`` raw
       different cycles.                                                                                      (runs/2026-12-22-sram-controller.md), a case not
-                                                                                                             kept in tests/cases/cdc. The check still accepts a
-                                                                                                             reset synchronizer's output used as data, the form
-                                                                                                             in which this fault first appeared (README known
-                                                                                                             issue 13). Simulation cannot show a change between
-                                                                                                             ``host_clk`` edges, so no testbench covers it.
+                                                                                                             kept in tests/cases/cdc. It also follows every
+                                                                                                             reset synchronizer's output in its own clock and
+                                                                                                             rejects ``reset_as_status.sv``, the form in which
+                                                                                                             this fault first appeared. On the RTL before
+                                                                                                             commit decd564 it reports the 27 register-file
+                                                                                                             registers that took ``u_sram_rst_at_host``
+                                                                                                             (runs/cdc-check.md). Simulation cannot show a
+                                                                                                             change between ``host_clk`` edges, so no
+                                                                                                             testbench covers it.
 R23   nextpnr gives a global that feeds block RAM  serious   flow/route_globals.py routes every clock-       ``flow/route_globals.py`` runs after routing in
       clocks or a PLL input only lines 0 to 7,               buffer load left open after routing and stops   the shell run and every variant run, and its lines
       which the receive clocks take, and leaves              the run otherwise.                              are quoted in runs/2026-12-22-shell-reset.md,

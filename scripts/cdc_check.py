@@ -63,6 +63,8 @@ RESET_SYNC = {"reset_sync": "chain"}
 # register, reason and, where the entry holds for one pair of domains only,
 # that pair. Registers are glob patterns on the name inside the module, and a
 # destination module may name its parent, as in core_sync.u_port_down_sync.
+# A level entry is a reset output read as data in its own clock, and its
+# source may name its parent too.
 ALLOWED = [
     ("gray", "async_fifo", "wr_gray", "async_fifo.u_wr_ptr_sync", "stage",
      "write pointer in gray code, one bit changes per write"),
@@ -109,6 +111,44 @@ ALLOWED = [
      "level whose inputs change only between resets"),
     ("delay", "delay_stepper", "*", "<DELAYF>", "*",
      "DELAYF controls have no clock, steps are taken while the port is idle"),
+    ("level", "async_fifo.u_wr_hold", "chain", "async_fifo", "mem",
+     "writes stop while the FIFO is held, and an entry written as the hold "
+     "asserts is never read because both pointers are reset by it"),
+    ("level", "sram_ctrl.u_answer_write_hold", "chain", "sram_ctrl", "answer_mem",
+     "writes stop while the answer FIFO is held, and an answer written as the "
+     "hold asserts is never read because both pointers are reset by it"),
+    ("level", "clock_reset.u_core_rst", "chain", "core_bridge", "*",
+     "core_rst rises only with host_rst_at_core or on a SOFT_RESET write, "
+     "which takes 14 SCLK cycles (105 core cycles) after the command's own "
+     "write, longer than a command's 48-cycle window"),
+    ("level", "sram_ctrl", "pin_oe_n", "sram_phy.u_oe", "D[01]",
+     "OE_n only stops the SRAM driving, and sram_rst releases the bus drivers "
+     "of every data pin at once, so a sample one cycle late meets no driven bus"),
+    ("level", "mac_counters.u_tx_down", "chain", "mac_counters", "*",
+     "the transmit reset rises only with host_rst or on a SOFT_RESET write, "
+     "which takes 14 SCLK cycles (56 host cycles) after the MAC_CMD write, "
+     "longer than a read's 10 cycles"),
+]
+
+# ---- known misses ------------------------------------------------------------
+# Reset outputs read as data without a reason that makes them safe. Each
+# entry must still match, so the list never outlives its fault.
+KNOWN_MISSES = [
+    ("level", "mac_counters.u_rx_down", "chain", "mac_counters", "*",
+     "a supervisor hold can assert rx_down in any cycle of a counter read, "
+     "through the asynchronous sets of u_rx_reset and u_rx_down, a path that "
+     "no tool times. A read whose registers take it in different cycles can "
+     "end without cnt_done, which leaves MAC_STATUS busy until a host reset"),
+    ("level", "async_fifo.u_wr_hold", "chain", "rgmii_rx", "*",
+     "a core reset asserts the RX FIFO hold at any point of an rx_clk cycle. "
+     "cut, frame_event and end_refused can take it in different cycles, so "
+     "the frame that meets the reset is counted in RX_FRAMES and "
+     "RX_FIFO_DROPS or in neither"),
+    ("level", "mac_tx_fifo.u_core_hold", "chain", "mac_tx_fifo", "drop_rest",
+     "a transmit reset asserts core_hold at any point of a core_clk cycle. "
+     "When the last entry of a frame is accepted at that edge, drop_rest can "
+     "be set with in_frame cleared, and the first frame after the release is "
+     "then dropped without a count"),
 ]
 
 # ---- cell classes ----------------------------------------------------------
@@ -177,11 +217,15 @@ class Netlist:
 
         # pins
         self.pin_bits = {}
+        self.output_bits = {}
         for name, port in self.ports.items():
             width = len(port["bits"])
             for index, bit in enumerate(port["bits"]):
+                label = name if width == 1 else "%s[%d]" % (name, index)
                 if isinstance(bit, int) and port["direction"] in ("input", "inout"):
-                    self.pin_bits[bit] = name if width == 1 else "%s[%d]" % (name, index)
+                    self.pin_bits[bit] = label
+                if isinstance(bit, int) and port["direction"] in ("output", "inout"):
+                    self.output_bits[bit] = label
 
         # drivers and loads
         self.driver = {}
@@ -342,6 +386,7 @@ class Analysis:
         self.memo = {}
         self.crossings = {}
         self.used_entries = set()
+        self.used_misses = set()
 
     def error(self, text):
         self.errors.append(text)
@@ -596,6 +641,8 @@ class Analysis:
             for domain, source in self.foreign_sources(bit, home):
                 self._record(domain, source, home, where, is_async, port, direct)
         self._judge()
+        self.resets = ResetLevels(self)
+        self.resets.run()
 
     def _record(self, domain, source, home, where, is_async, port, direct):
         module, scope, local, bit_index = where
@@ -653,6 +700,8 @@ class Analysis:
                     "unknown": "the driving cell cannot be seen into"}.get(entry["need"])
             if entry["async"] and what is None:
                 what = "asynchronous %s from another domain" % entry["port"]
+            if what is None and RESET_SYNC.get(source_module) == source_reg:
+                what = "reset output used as data"
             source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
             self.error("unlisted crossing %s -> %s: %s.%s <- %s%s"
                        % (domain, home, scope or self.net.top, base, source,
@@ -681,7 +730,7 @@ class Analysis:
         instance = self.net.instance_label(scope)
         for index, item in enumerate(ALLOWED):
             kind, src_module, src_reg, dst_module, dst_reg = item[:5]
-            if (entry["need"] == "logic") != (kind == "logic"):
+            if kind == "level" or (entry["need"] == "logic") != (kind == "logic"):
                 continue
             if len(item) > 6 and item[6] != (domain, home):
                 continue
@@ -692,6 +741,465 @@ class Analysis:
                     and fnmatch.fnmatchcase(base, dst_reg):
                 self.used_entries.add(index)
                 return kind
+        return None
+
+
+# ===========================================================================
+# Reset outputs used as levels
+# ===========================================================================
+
+COMBINATIONAL = BITWISE | FULL_DEPENDENCY | {"$mux", "$pmux", "$bwmux", "$tribuf"}
+RESET_PORTS = {"ARST", "ALOAD", "SET", "CLR", "SRST"}
+UNKNOWN = "x"
+RESET_LABEL = "reset assertion"
+
+
+class ResetLevels:
+    # A reset synchroniser's output asserts at any point of its clock's
+    # cycle, so in its own domain it may only reset. A load counts as a reset
+    # when asserting the output fixes the register's next value whatever the
+    # other inputs are. A register set asynchronously from resets that takes
+    # nothing else asserts the same way and is followed too. A copy taken on
+    # the clock edge alone changes only on edges and is not.
+
+    def __init__(self, analysis):
+        self.analysis = analysis
+        self.net = analysis.net
+        self.forward = {}
+        self.sources = {}      # bit: register name
+        self.roots = set()
+        self.uses = {}         # crossings key: entry, as in Analysis
+        self.counts = {"reset": 0, "held": 0, "synchronised": 0, "data": 0}
+        self.copies = 0
+
+    # ---- structure ---------------------------------------------------------
+    def _build_forward(self):
+        analysis = self.analysis
+        for bit in self.net.driver:
+            if bit in self.net.pin_bits or analysis.source_of(bit) is not None:
+                continue
+            for item in analysis.fanin_of(bit):
+                if isinstance(item, int):
+                    self.forward.setdefault(item, []).append(bit)
+
+    def _reach(self, start):
+        seen = {start}
+        stack = [start]
+        while stack:
+            for bit in self.forward.get(stack.pop(), ()):
+                if bit not in seen:
+                    seen.add(bit)
+                    stack.append(bit)
+        return seen
+
+    def _synchroniser_stage(self, cell_name, index):
+        module, scope, local, bit = self.net.cell_register(
+            cell_name, index, self.net.cells[cell_name]["connections"]["Q"])
+        stage = SYNC_FIRST_STAGE.get(module)
+        return bool(stage) and stage[0] == local and (stage[1] is None or stage[1] == bit)
+
+    def _reset_chain(self, cell_name):
+        module, _, local, _ = self.net.cell_register(
+            cell_name, 0, self.net.cells[cell_name]["connections"]["Q"])
+        return RESET_SYNC.get(module) == local
+
+    def _only_resets(self, bits):
+        # every register, pin or RAM behind these bits is a known reset
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or not isinstance(bit, (int, tuple)):
+                continue
+            seen.add(bit)
+            if bit in self.sources:
+                continue
+            if isinstance(bit, tuple) or bit not in self.net.driver \
+                    or self.analysis.source_of(bit) is not None:
+                return False
+            stack.extend(self.analysis.fanin_of(bit))
+        return True
+
+    # ---- three-valued evaluation -----------------------------------------
+    def _evaluator(self, forced, region):
+        net = self.net
+        cell_memo = {}
+
+        def value(bit):
+            if bit == "0":
+                return 0
+            if bit == "1":
+                return 1
+            if bit in forced:
+                return forced[bit]
+            if not isinstance(bit, int) or bit not in region:
+                return UNKNOWN
+            cell_name, port, index = net.driver[bit]
+            if port != "Y":
+                return UNKNOWN
+            if cell_name not in cell_memo:
+                settle(cell_name)
+            return cell_memo[cell_name][index]
+
+        def settle(start):
+            # inputs first, without recursion, as in domains_of
+            stack = [start]
+            expanded = set()
+            while stack:
+                name = stack[-1]
+                if name in cell_memo:
+                    stack.pop()
+                    continue
+                cell = net.cells[name]
+                pending = []
+                for port, bits in cell["connections"].items():
+                    if cell["port_directions"].get(port) != "input":
+                        continue
+                    for bit in bits:
+                        if isinstance(bit, int) and bit in region and bit not in forced:
+                            driver, out_port, _ = net.driver[bit]
+                            if out_port == "Y" and driver not in cell_memo:
+                                pending.append(driver)
+                if pending:
+                    if name in expanded:
+                        raise CheckError("combinational loop through %s" % name)
+                    expanded.add(name)
+                    stack.extend(pending)
+                    continue
+                cell_memo[name] = evaluate(cell)
+                stack.pop()
+
+        def vector(cell, port, width=None):
+            values = [value(bit) for bit in cell["connections"][port]]
+            if width is None or len(values) >= width:
+                return values[:width] if width else values
+            signed = param_int(cell["parameters"].get(port + "_SIGNED", "0"))
+            fill = values[-1] if signed and values else 0
+            return values + [fill] * (width - len(values))
+
+        def truth(values):
+            if 1 in values:
+                return 1
+            return UNKNOWN if UNKNOWN in values else 0
+
+        def number(values):
+            if UNKNOWN in values:
+                return None
+            return sum(bit << index for index, bit in enumerate(values))
+
+        def merge(options):
+            return [first if all(option[index] == first for option in options) else UNKNOWN
+                    for index, first in enumerate(options[0])]
+
+        def evaluate(cell):
+            kind = cell["type"]
+            width = len(cell["connections"].get("Y", []))
+            result = [UNKNOWN] * width
+            if kind in ("$not", "$pos"):
+                a = vector(cell, "A", width)
+                result = a if kind == "$pos" else [x if x == UNKNOWN else 1 - x for x in a]
+            elif kind in ("$and", "$or", "$xor", "$xnor"):
+                for index, (x, y) in enumerate(zip(vector(cell, "A", width),
+                                                   vector(cell, "B", width))):
+                    if kind == "$and":
+                        result[index] = 0 if 0 in (x, y) else (1 if x == y == 1 else UNKNOWN)
+                    elif kind == "$or":
+                        result[index] = 1 if 1 in (x, y) else (0 if x == y == 0 else UNKNOWN)
+                    elif UNKNOWN not in (x, y):
+                        result[index] = (x ^ y) if kind == "$xor" else 1 - (x ^ y)
+            elif kind in ("$logic_not", "$reduce_bool", "$reduce_or", "$reduce_and",
+                          "$logic_and", "$logic_or"):
+                a = vector(cell, "A")
+                if kind == "$reduce_and":
+                    bit = 0 if 0 in a else truth(a)
+                elif kind == "$logic_not":
+                    bit = truth(a)
+                    bit = bit if bit == UNKNOWN else 1 - bit
+                elif kind in ("$reduce_bool", "$reduce_or"):
+                    bit = truth(a)
+                else:
+                    x, y = truth(a), truth(vector(cell, "B"))
+                    if kind == "$logic_and":
+                        bit = 0 if 0 in (x, y) else (1 if x == y == 1 else UNKNOWN)
+                    else:
+                        bit = 1 if 1 in (x, y) else (0 if x == y == 0 else UNKNOWN)
+                result = [bit] + [0] * (width - 1)
+            elif kind in ("$eq", "$ne", "$eqx", "$nex"):
+                size = max(len(cell["connections"]["A"]), len(cell["connections"]["B"]))
+                pairs = list(zip(vector(cell, "A", size), vector(cell, "B", size)))
+                if any(UNKNOWN not in pair and pair[0] != pair[1] for pair in pairs):
+                    bit = 0
+                elif any(UNKNOWN in pair for pair in pairs):
+                    bit = UNKNOWN
+                else:
+                    bit = 1
+                if kind in ("$ne", "$nex") and bit != UNKNOWN:
+                    bit = 1 - bit
+                result = [bit] + [0] * (width - 1)
+            elif kind == "$mux":
+                select = value(cell["connections"]["S"][0])
+                if select == UNKNOWN:
+                    result = merge([vector(cell, "A"), vector(cell, "B")])
+                else:
+                    result = vector(cell, "B" if select else "A")
+            elif kind == "$bwmux":
+                a, b, s = vector(cell, "A"), vector(cell, "B"), vector(cell, "S")
+                result = [x if c == 0 else y if c == 1 else (x if x == y else UNKNOWN)
+                          for x, y, c in zip(a, b, s)]
+            elif kind == "$pmux":
+                size = param_int(cell["parameters"]["WIDTH"])
+                selects = vector(cell, "S")
+                cases = cell["connections"]["B"]
+                options = [] if 1 in selects else [vector(cell, "A")]
+                for index, select in enumerate(selects):
+                    if select != 0:
+                        options.append([value(bit) for bit in cases[index * size:(index + 1) * size]])
+                if selects.count(1) > 1 or not options:
+                    options = [[UNKNOWN] * width]
+                result = merge(options)
+            elif kind in ("$add", "$sub", "$lt", "$le", "$gt", "$ge"):
+                a, b = number(vector(cell, "A")), number(vector(cell, "B"))
+                if a is not None and b is not None:
+                    total = {"$add": a + b, "$sub": a - b, "$lt": int(a < b),
+                             "$le": int(a <= b), "$gt": int(a > b), "$ge": int(a >= b)}[kind]
+                    result = [(total >> index) & 1 for index in range(width)]
+            return result
+
+        return value
+
+    def _active(self, value, bit, polarity):
+        level = value(bit)
+        return level if level == UNKNOWN else int(level == polarity)
+
+    def _held(self, cell, index, value):
+        # None when the next value is not fixed, otherwise whether the
+        # register asserts asynchronously and the value it takes
+        params = cell["parameters"]
+        conns = cell["connections"]
+        options = []
+        for port, polarity, load in (
+                ("ARST", "ARST_POLARITY", lambda: (param_int(params["ARST_VALUE"]) >> index) & 1),
+                ("ALOAD", "ALOAD_POLARITY", lambda: value(conns["AD"][index])),
+                ("SET", "SET_POLARITY", lambda: 1),
+                ("CLR", "CLR_POLARITY", lambda: 0)):
+            if port not in conns:
+                continue
+            bits = conns[port]
+            active = self._active(value, bits[index if len(bits) > 1 else 0],
+                                  param_int(params[polarity]))
+            if active == 1:
+                level = load()
+                return None if level == UNKNOWN else (True, level)
+            if active == UNKNOWN:
+                options.append(load())
+        clocked = value(conns["D"][index])
+        if "EN" in conns:
+            enable = self._active(value, conns["EN"][0], param_int(params["EN_POLARITY"]))
+            if enable != 1:
+                clocked = UNKNOWN
+        if "SRST" in conns:
+            reset = self._active(value, conns["SRST"][0], param_int(params["SRST_POLARITY"]))
+            if reset == 1:
+                clocked = (param_int(params["SRST_VALUE"]) >> index) & 1
+            elif reset == UNKNOWN:
+                options.append((param_int(params["SRST_VALUE"]) >> index) & 1)
+        options.append(clocked)
+        return None if UNKNOWN in options else (False, clocked)
+
+    # ---- loads of one reset ----------------------------------------------
+    def _loads(self, forced, domain):
+        # Loads of a reset and of the registers that assert with it, judged
+        # with all of them asserted. Returns the copies found on the way.
+        net = self.net
+        analysis = self.analysis
+        # each load is named after the reset itself where it reaches it
+        origin = {}
+        for bit in forced:
+            for reached in self._reach(bit):
+                origin.setdefault(reached, bit)
+        value = self._evaluator(forced, origin)
+        owners = {net.driver[bit][0] for bit in forced}
+        registers = {}
+        others = {}
+        uses = []
+        for bit, source in origin.items():
+            if bit in net.output_bits:
+                uses.append((domain, ("<pin>", "", net.output_bits[bit], 0), source))
+            for cell_name, port, index in net.loads.get(bit, []):
+                cell = net.cells[cell_name]
+                kind = cell["type"]
+                if cell_name in owners or kind in COMBINATIONAL or kind in NO_OUTPUT:
+                    continue
+                if kind in FLOP_PORTS:
+                    width = len(cell["connections"]["Q"])
+                    for q_index in ([index] if port in PER_BIT_PORTS else range(width)):
+                        ports, sources = registers.setdefault((cell_name, q_index), (set(), set()))
+                        ports.add(port)
+                        sources.add(source)
+                else:
+                    others.setdefault(cell_name, []).append((port, index, source))
+
+        counts = dict.fromkeys(self.counts, 0)
+        copies = {}
+        for (cell_name, index), (ports, sources) in sorted(registers.items()):
+            cell = net.cells[cell_name]
+            if analysis.seq[cell_name] != domain:
+                continue
+            if self._synchroniser_stage(cell_name, index) and ports <= {"D"}:
+                counts["synchronised"] += 1
+                continue
+            held = self._held(cell, index, value)
+            if held is None:
+                uses.append((domain, net.cell_register(cell_name, index, cell["connections"]["Q"]),
+                             min(sources, key=lambda bit: (bit not in self.roots, bit))))
+                continue
+            counts["reset" if ports <= RESET_PORTS else "held"] += 1
+            q_bit = cell["connections"]["Q"][index]
+            if held[0] and q_bit not in forced and isinstance(q_bit, int) \
+                    and not self._reset_chain(cell_name) \
+                    and not self._synchroniser_stage(cell_name, index) and self._only_resets(
+                        [bits[index if port in PER_BIT_PORTS else 0]
+                         for port, bits in cell["connections"].items()
+                         if port not in ("CLK", "Q")]):
+                copies[q_bit] = held[1]
+
+        for cell_name, ports in sorted(others.items()):
+            cell = net.cells[cell_name]
+            kind = cell["type"]
+            conns = cell["connections"]
+            if kind == "$mem_v2":
+                for port, index, source in ports:
+                    use = self._memory_load(cell_name, cell, port, index, domain, value)
+                    if use == "reset":
+                        counts["reset"] += 1
+                    elif use:
+                        uses.append(use + (source,))
+            elif kind in ("IDDRX1F", "ODDRX1F"):
+                if analysis.seq[cell_name] != domain:
+                    continue
+                if "RST" in conns and value(conns["RST"][0]) == 1:
+                    counts["reset"] += len(ports)
+                else:
+                    for port, _, source in ports:
+                        uses.append((domain, (kind, clean_name(cell_name), port, 0), source))
+            elif kind == "DELAYF" and "LOADN" in conns and value(conns["LOADN"][0]) == 0:
+                # LOADN low returns the cell to its default delay
+                counts["reset"] += len(ports)
+            else:
+                for port, _, source in ports:
+                    uses.append(("unclocked " + cell_name,
+                                 ("<%s>" % kind, clean_name(cell_name), port, 0), source))
+        return copies, counts, uses
+
+    def _memory_load(self, cell_name, cell, port, index, domain, value):
+        analysis = self.analysis
+        module, scope, local = analysis.memory_name(cell_name)
+        params = cell["parameters"]
+        if port.startswith("WR_"):
+            home, where = analysis.mem_domain[cell_name], (module, scope, local, 0)
+        else:
+            read_port = index // (param_int(params["ABITS"]) if port == "RD_ADDR" else 1)
+            clocked = str(params["RD_CLK_ENABLE"]).rjust(
+                param_int(params["RD_PORTS"]), "0")[-1 - read_port] == "1"
+            if not clocked:
+                return None
+            home = analysis.domains.clock_of(cell["connections"]["RD_CLK"][read_port], cell_name)
+            where = (module, scope, local + "[read]", 0)
+        if home != domain:
+            return None
+        if port in ("RD_ARST", "RD_SRST") and value(cell["connections"][port][index]) == 1:
+            return "reset"
+        return (home, where)
+
+    def _data(self, home, where, source):
+        module, scope, local, bit_index = where
+        source_module, source_scope, source_reg, _ = source
+        key = (RESET_LABEL, home, module, scope, strip_index(local),
+               source_module, source_scope, strip_index(source_reg))
+        entry = self.uses.setdefault(key, {"bits": set(), "kind": None})
+        entry["bits"].add((local, bit_index))
+
+    # ---- the check ---------------------------------------------------------
+    def run(self):
+        net = self.net
+        analysis = self.analysis
+        self._build_forward()
+        roots = []
+        for (scope, register), cell_name in net.register_cell.items():
+            if RESET_SYNC.get(net.scope_module.get(scope)) != register:
+                continue
+            q_bits = net.cells[cell_name]["connections"]["Q"]
+            for index, bit in enumerate(q_bits):
+                if any(load[0] != cell_name for load in net.loads.get(bit, [])):
+                    self.sources[bit] = net.cell_register(cell_name, index, q_bits)
+                    roots.append((bit, analysis.seq[cell_name]))
+        self.roots = {bit for bit, _ in roots}
+
+        # A copy asserts with its reset, so the two are judged together. A
+        # copy found under one reset can make a register a copy under
+        # another, so the groups are formed again until none grows.
+        while True:
+            known = len(self.sources)
+            groups = [(root, domain, self._group(root, domain)) for root, domain in sorted(roots)]
+            if len(self.sources) == known:
+                break
+        self.copies = len(self.sources) - len(roots)
+        for root, domain, (counts, uses) in groups:
+            for key in counts:
+                self.counts[key] += counts[key]
+            self.counts["data"] += len(uses)
+            for home, where, source in uses:
+                self._data(home, where, self.sources[source])
+        self._judge()
+
+    def _group(self, root, domain):
+        forced = {root: 1}
+        while True:
+            copies, counts, uses = self._loads(forced, domain)
+            if not copies:
+                return counts, uses
+            for bit in copies:
+                cell_name, _, index = self.net.driver[bit]
+                self.sources.setdefault(bit, self.net.cell_register(
+                    cell_name, index, self.net.cells[cell_name]["connections"]["Q"]))
+            forced.update(copies)
+
+    def _judge(self):
+        analysis = self.analysis
+        for key, entry in self.uses.items():
+            found = self._match(key, ALLOWED)
+            if found is not None:
+                entry["kind"] = "level"
+                analysis.used_entries.add(found)
+                continue
+            found = self._match(key, KNOWN_MISSES)
+            if found is not None:
+                entry["kind"] = "miss"
+                entry["miss"] = found
+                analysis.used_misses.add(found)
+                continue
+            _, home, module, scope, base, source_module, source_scope, source_reg = key
+            source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
+            what = "reset output drives a pin" if module == "<pin>" else "reset output used as data"
+            analysis.error("unlisted crossing %s -> %s: %s.%s <- %s (%s)"
+                           % (RESET_LABEL, home, scope or self.net.top, base, source, what))
+
+    def _match(self, key, table):
+        module, scope, base, source_module, source_scope, source_reg = key[2:]
+        net = self.net
+        instance = net.instance_label(scope) if scope else net.top
+        source_instance = net.instance_label(source_scope) if source_scope else net.top
+        for index, item in enumerate(table):
+            kind, src_module, src_reg, dst_module, dst_reg = item[:5]
+            if kind != "level":
+                continue
+            if (fnmatch.fnmatchcase(source_module, src_module)
+                    or fnmatch.fnmatchcase(source_instance, src_module)) \
+                    and fnmatch.fnmatchcase(source_reg, src_reg) \
+                    and (fnmatch.fnmatchcase(module, dst_module)
+                         or fnmatch.fnmatchcase(instance, dst_module)) \
+                    and fnmatch.fnmatchcase(base, dst_reg):
+                return index
         return None
 
 
@@ -718,21 +1226,47 @@ def report(analysis, require_all_entries):
             analysis.error("domain %s runs at %s MHz, the plan says %s MHz" % (label, mhz, plan))
 
     rows = []
-    for key, entry in analysis.crossings.items():
+    misses = []
+    resets = getattr(analysis, "resets", None)
+    found = list(analysis.crossings.items()) + (list(resets.uses.items()) if resets else [])
+    for key, entry in found:
         domain, home, module, scope, base, source_module, source_scope, source_reg = key
         if not entry["kind"]:
             continue
         source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
-        rows.append((domain, home, entry["kind"], "%s.%s" % (scope or net.top, base),
-                     len(entry["bits"]), source))
+        row = (domain, home, entry["kind"], "%s.%s" % (scope or net.top, base),
+               len(entry["bits"]), source)
+        if entry["kind"] == "miss":
+            misses.append((entry["miss"],) + row)
+        else:
+            rows.append(row)
     for row in sorted(rows):
         print("%s: crossing %-22s -> %-22s %-11s %s (%d bits) <- %s" % ((PROG,) + row))
+    for row in sorted(misses):
+        print("%s: miss     %-22s -> %-22s %-11s %s (%d bits) <- %s" % ((PROG,) + row[1:]))
+
+    if resets:
+        counts = resets.counts
+        print("%s: reset outputs %d (%d copies), loads %d resets, %d held while asserted, "
+              "%d synchronised, %d read as data"
+              % (PROG, len(resets.sources), resets.copies, counts["reset"], counts["held"],
+                 counts["synchronised"], counts["data"]))
 
     if require_all_entries:
         for index, entry in enumerate(ALLOWED):
             if index not in analysis.used_entries:
                 analysis.error("list entry %s %s.%s -> %s.%s matches no crossing"
                                % (entry[0], entry[1], entry[2], entry[3], entry[4]))
+        for index, entry in enumerate(KNOWN_MISSES):
+            if index not in analysis.used_misses:
+                analysis.error("known miss %s.%s -> %s.%s matches no crossing"
+                               % (entry[1], entry[2], entry[3], entry[4]))
+
+    for index in sorted(analysis.used_misses):
+        entry = KNOWN_MISSES[index]
+        count = sum(1 for row in misses if row[0] == index)
+        print("known miss: cdc_check %s.%s -> %s.%s, %d registers: %s"
+              % (entry[1], entry[2], entry[3], entry[4], count, entry[5]))
 
     for text in analysis.errors:
         print("%s: ERROR %s" % (PROG, text))
@@ -740,8 +1274,8 @@ def report(analysis, require_all_entries):
     for row in rows:
         kinds[row[2]] = kinds.get(row[2], 0) + 1
     summary = ", ".join("%d %s" % (kinds[k], k) for k in sorted(kinds))
-    print("%s: %d crossings listed (%s), %d errors"
-          % (PROG, len(rows), summary or "none", len(analysis.errors)))
+    print("%s: %d crossings listed (%s), %d errors, %d known misses"
+          % (PROG, len(rows), summary or "none", len(analysis.errors), len(misses)))
     return 1 if analysis.errors else 0
 
 

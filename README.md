@@ -92,7 +92,7 @@ known issues follow the table.
 | Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release run of c847337, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
 | No unknown control output after reset in a four-state Icarus run | release run of c847337, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release run of c847337, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist | `make cdc`: 495 (tag) and 497 (tunnel) crossings, 0 errors |
+| Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
 | `make ci` within its twenty-minute aim | 10 minutes 22 seconds in a clean clone of c847337 beside the eight seeds of the release run; 47 minutes 35 seconds in another clean clone beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
@@ -197,9 +197,28 @@ Each item is open, with its reason. Figures name the run that made them.
     gives every data pin its enable register in its I/O cell
     (runs/2026-12-22-sram-output-enable.md); the figure of shell J stays in
     its record.
-13. **Clock-crossing check.** `scripts/cdc_check.py` accepts the output of a
-    reset synchronizer used as data in its destination domain, which is how
-    the SRAM status once reached the register file unsynchronized.
+13. **Reset outputs read as data.** `scripts/cdc_check.py` now follows every
+    reset synchronizer output into its own clock and accepts a load there
+    only as a reset (an asynchronous or synchronous reset, or a register held
+    at a constant while the reset is asserted) or where its crossing list
+    gives a reason. It rejects the form in which the SRAM status once reached
+    the register file (`tests/cases/cdc/reset_as_status.sv`, which the check
+    passed before), a stretched reset read as data, a reset on a pin and a
+    reset sampled in another clock, and on the RTL before decd564 it reports
+    the 27 register-file registers that took that status
+    (runs/cdc-check.md). In the current RTL five uses are listed with their
+    reasons (doc/clocks_resets.rst section 3.5), and three are faults of the
+    locked shell, kept as known misses that `make cdc` prints. A counter read
+    that meets a supervisor hold can end without `cnt_done`, which leaves
+    MAC_STATUS busy until a host reset. The frame that meets a core reset can
+    be counted in both RX_FRAMES and RX_FIFO_DROPS, or in neither. A transmit
+    reset at the edge that takes the last entry of a frame can make the TX
+    FIFO drop the first frame after the release without a count. The three
+    were found by reading and are not reproduced in simulation, which cannot
+    show a level that changes between edges. Not covered: a register that
+    copies a reset on the clock edge (`unit_reset`, `core_rst_near`) takes
+    the assertion through one stage, and registers cleared asynchronously
+    whose outputs are read outside their reset are not followed.
 14. **Last MDC high time.** The last MDC high of every MDIO frame lasts
     220 ns against the specification's 240 ns, because `mdio_master` lowers
     MDC one host cycle early at the end of the frame. Clause 22's 160 ns is

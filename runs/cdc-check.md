@@ -163,3 +163,95 @@ placement of the MAC is not the locked shell's. The check is structural and
 does not prove that held data is sampled only after its toggle, or that a
 pointer is gray coded. Hold time and the insertion delay of the primary clock
 network are not reported by nextpnr-ecp5.
+
+## Reset outputs read as data
+
+The check used to accept a `reset_sync` output used as data in its own clock,
+because that output is a register of the destination domain and the crossing
+search sees no crossing there. The SRAM status first reached the register file
+that way. The check now forces every reset output to its asserted level and
+evaluates what it reaches (doc/clocks_resets.rst section 3.5). These runs were
+made on the RTL of 3a75dc5 with the same tools.
+
+Five bad inputs were added. The check before this change, run on them with
+`python3 scripts/cdc_check.py --sv ...`, passed three of the four bad ones:
+
+```
+== old checker: reset_as_status
+cdc_check: 4 crossings listed (3 reset, 1 sync), 0 errors
+exit 0
+== old checker: reset_copy_as_data
+cdc_check: 1 crossings listed (1 reset), 0 errors
+exit 0
+```
+
+With the change all 24 cases give their expected status and message, and the
+check fails on the bad inputs, for example:
+
+```
+cdc_check: ERROR unlisted crossing reset assertion -> b_clk: reset_as_status.read_data <- u_a_rst_at_b.chain (reset output used as data)
+cdc_check: ERROR unlisted crossing reset assertion -> b_clk: reset_as_status.request <- u_a_rst_at_b.chain (reset output used as data)
+cdc_check: 4 crossings listed (3 reset, 1 sync), 2 errors, 0 known misses
+```
+
+| Case | Before | After |
+|---|---|---|
+| `reset_uses.sv`, async, sync and stretched resets and a synchronised status | exit 0 | exit 0 |
+| `reset_as_status.sv`, reset output read as a status bit and as a hold | exit 0 | reset output used as data |
+| `reset_copy_as_data.sv`, stretched reset read as data | exit 0 | reset output used as data |
+| `reset_to_pin.sv`, reset output on a pin | exit 0 | reset output drives a pin |
+| `reset_other_domain.sv`, reset output sampled in another clock | unlisted crossing | the same, with reset output used as data |
+
+The check was also run on the tree of the commit before decd564, whose
+`sram_ctrl` took `sram_rst` into `host_clk` through a `reset_sync`. It
+reported 27 register-file registers read from that output (`bus_rdata`,
+`channel`, `tbl_busy`, `commit_pending` and others), for example:
+
+```
+cdc_check: ERROR unlisted crossing reset assertion -> host_clk: u_shell.u_reg_file.bus_rdata <- u_shell.u_sram_ctrl.u_sram_rst_at_host.chain (reset output used as data)
+```
+
+Its other 1,346 errors were 1,304 loads of `core_rst` read as data in the
+core, which then took the reset without the unit copies, 36 crossings from
+the SRAM data pins, which the check reads through their buffers only from
+f332aa1 on, one from the read capture in `sram_rd_clk` of the pin logic of
+that time, and five list entries that name later structures. That tree was
+not judged further.
+
+On the current design `make cdc` passed. The counts are listed below.
+
+| | Tag before | Tag after | Tunnel before | Tunnel after |
+|---|---|---|---|---|
+| crossings listed | 495 | 563 | 497 | 565 |
+| of which reset levels with a reason | 0 | 68 | 0 | 68 |
+| known misses (registers) | 0 | 56 | 0 | 56 |
+| errors | 0 | 0 | 0 | 0 |
+| bad-input cases | 19 | 24 | 19 | 24 |
+
+```
+cdc_check: reset outputs 219 (17 copies), loads 10429 resets, 657 held while asserted, 0 synchronised, 1597 read as data
+cdc_check: 565 crossings listed (120 delay, 72 gray, 53 held, 18 independent, 68 level, 4 logic, 25 ram, 150 reset, 55 sync), 0 errors, 56 known misses
+```
+
+The 68 reset levels are the write enables of the 24 `async_fifo` RAMs and the
+SRAM answer RAM, the core side of `core_bridge` reading `core_rst`, the
+counter reads reading the transmit reset, and the SRAM OE_n register taking
+`pin_oe_n`. Each is listed with its reason. The 56 known misses are three
+faults of the locked shell, found by reading the RTL that the check pointed
+to and not reproduced in simulation: `rx_down` in the counter reads,
+`cut` and `end_refused` of `rgmii_rx` reading the RX FIFO hold, and
+`drop_rest` of `mac_tx_fifo` reading `core_hold`. Each reason is in the
+script and in the clock and reset plan.
+
+The lists were seen to fail on the full tunnel netlist. Without the `rx_down`
+entry the check gave 32 errors. Without the `core_bridge` entry it gave 9.
+With an extra known miss that matches nothing it failed with:
+
+```
+cdc_check: ERROR known miss mac_counters.u_rx_down.chain -> lost_clock.* matches no crossing
+```
+
+Not checked: a register that copies a reset on the clock edge
+(`unit_reset`, `core_rst_near`) takes the assertion through one stage, and
+registers cleared asynchronously whose outputs are read outside their reset
+also change between edges. Neither is followed.
