@@ -20,7 +20,7 @@ FLOW_SEEDS         := 3 1 2 4
 # bitstreams and the placement comparison; the shell placement has a seed of
 # its own, so choosing another variant seed never places the shell again.
 # Seed 3 is committed because it met every clock in both variants in the
-# release run of c847337 (runs/2026-12-23-release-closure.md), where seed 1
+# release run of c847337 (runs/2026-12-23-release-c847337.md), where seed 1
 # of tag was still routing after 106 minutes; nextpnr gave the same result
 # line for line when a seed was run again by hand, so the choice carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))

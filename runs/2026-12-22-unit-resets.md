@@ -139,7 +139,7 @@ release runs it.
 
 ## Round 3, after the release: RTL of be796eb
 
-The release run (runs/2026-12-23-release-1.0.md) still had the access
+The release run (runs/2026-12-23-release-f324abd.md) still had the access
 checks' destination stage among its worst pairs. Commit be796eb forms the
 resolved and source-ok flag arrays as next values and registers the pair of
 the slot that the destination pointer will hold, so `pick_dest` starts from

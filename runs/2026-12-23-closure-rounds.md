@@ -141,7 +141,7 @@ router needed 650,000 to 800,000 iterations against about 400,000.
 The placement of c847337 is the one the release run makes: the release
 routes the same merged netlists (equal but for source paths in attributes)
 with the same seeds, and its router progress lines match these runs line
-for line (runs/2026-12-23-release-closure.md).
+for line (runs/2026-12-23-release-c847337.md).
 
 ## Not run or not checked
 

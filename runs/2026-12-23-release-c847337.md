@@ -6,7 +6,10 @@ an empty folder, and the release target was run once:
     make -k release
 
 It was started at 06:33 and was still running at 08:30, when this record
-was written: tag seed 1, the committed seed, had not finished routing.
+was written: tag seed 1, the committed seed, had not finished routing. The
+run was stopped at about 09:00 with 9,187 arcs of that seed left, so it gave
+no release. The next release run made seed 3 the committed seed
+(runs/2026-12-23-release-1.0.md).
 Every result below comes from that run. The RTL and flow are those of runs/2026-12-23-closure-rounds.md:
 the path cuts of rounds 4 to 6, per-unit mapping in synthesis and the wider
 zones of ports 7 and 4.
@@ -42,8 +45,8 @@ in the run by hand it had been stopped with 66,319 left after 74 minutes.
 The seed sign-off (`flow-seeds`), the tag bitstream, the comparison of the
 committed seed and the interface budgets of both variants wait for it.
 
-The placements of seed 1 are in runs/2026-12-23-tag-closure.png
-and runs/2026-12-23-tunnel-closure.png, drawn by `scripts/placement_png.py --ports` from each run's placement (shell orange, each port's units in the colours of doc/floorplan.rst, the crossbar and the rest of the core blue).
+The placements of seed 1 are in runs/2026-12-23-release-c847337-tag.png
+and runs/2026-12-23-release-c847337-tunnel.png, drawn by `scripts/placement_png.py --ports` from each run's placement (shell orange, each port's units in the colours of doc/floorplan.rst, the crossbar and the rest of the core blue).
 
 ## Shell comparison, crossings and interface budgets
 
@@ -57,7 +60,7 @@ committed seed. The tunnel bitstream was packed.
 
 | Target | Result |
 |---|---|
-| `tb-full` | `attack` passed in both variants (56,516 and 56,508 us simulated; scenario in runs/2026-12-22-full-length.md), 504 of 504 honest tenants held in each, every attacker within its rate and burst (runs/2026-12-23-closure-rates-tag.txt and -tunnel.txt) |
+| `tb-full` | `attack` passed in both variants (56,516 and 56,508 us simulated; scenario in runs/2026-12-22-full-length.md), 504 of 504 honest tenants held in each, every attacker within its rate and burst (runs/2026-12-23-release-c847337-rates-tag.txt and -tunnel.txt) |
 | `tb-coverage` | 38 passed, 0 failed; line coverage of rtl/ 95.5% (3,132 of 3,280 lines), target 90% |
 | `tb-icarus-x` | both variants passed, 12 frames sent, control outputs watched from reset to 134.24 us |
 | `tb-netlist` | 2 passed, 0 failed on the merged netlists of this run, 148 (tag) and 196 (tunnel) checker items; 16 receive-delay settings per variant reported unchecked, as the netlist has no name for them |

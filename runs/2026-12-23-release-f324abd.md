@@ -1,7 +1,7 @@
 # First release run: make release from a clean checkout of f324abd
 
 This run missed `core_clk` closure. A second release run was started from commit
-c847337 (runs/2026-12-23-release-closure.md).
+c847337 (runs/2026-12-23-release-c847337.md).
 
 Commit f324abd was cloned into an empty folder, `build/` was made a link to
 an empty folder, and the release target was run once:
@@ -67,13 +67,13 @@ of ports 4 and 7, then the editors and shapers of ports 4 and 7.
 | Shell comparison, each seed's two variants against the shell placement (`flow-compare`, `flow-compare-seeds`) | PASS on seeds 1 to 4, 30,152 shell cells placed alike in both variants, routed netlists included |
 | Interface budgets against the routed delays of the committed seed (`flow-io-budget`), from `io_delays.json` written inside each run | 87 rows, every margin positive; the shell placement's own check 44 rows, every margin positive |
 | Bitstreams of the committed seed | `tie_top.bit` packed for both variants, 1,778,427 bytes (tag) and 1,791,791 bytes (tunnel), compressed |
-| Placement pictures | every seed; seed 1 of each variant is runs/2026-12-23-tag-release.png and runs/2026-12-23-tunnel-release.png |
+| Placement pictures | every seed; seed 1 of each variant is runs/2026-12-23-release-f324abd-tag.png and runs/2026-12-23-release-f324abd-tunnel.png |
 
 ## Simulation and models
 
 | Target | Result |
 |---|---|
-| `tb-full` | `attack` passed in both variants: 56,516 and 56,508 us simulated, 7,979 bench checks and 215,455 (tag) and 208,150 (tunnel) checker items, 0 failures; 504 of 504 honest tenants held their committed rate in each variant, lowest delivered over committed 1.0037; every attacker within its rate and burst. The rate tables are runs/2026-12-23-release-rates-tag.txt and runs/2026-12-23-release-rates-tunnel.txt. |
+| `tb-full` | `attack` passed in both variants: 56,516 and 56,508 us simulated, 7,979 bench checks and 215,455 (tag) and 208,150 (tunnel) checker items, 0 failures; 504 of 504 honest tenants held their committed rate in each variant, lowest delivered over committed 1.0037; every attacker within its rate and burst. The rate tables are runs/2026-12-23-release-f324abd-rates-tag.txt and runs/2026-12-23-release-f324abd-rates-tunnel.txt. |
 | `tb-coverage` | 38 passed, 0 failed; line coverage of rtl/ 95.1% (2,983 of 3,136 lines), target 90% |
 | `tb-icarus-x` | both variants passed, no unknown control output from reset to 134,240 ns |
 | `model` | safety 7,281,301 states and liveness 1,147,616 states, no error; each of the six planted protocol faults gave a counterexample |
