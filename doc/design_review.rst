@@ -138,12 +138,15 @@ R16   The tunnel variant packs to 90.7% of the     serious   Every unit worked f
                                                                                                              diverges, so the variants route with router1
                                                                                                              (README known issue 4).
 R17   Tenants reached from uplink port 7 fill      serious   No per-ingress limit. Under per-copy charging   Host model test ``test_no_per_ingress_limit`` and
-      each of seven server egress ports. A per-              the copy load of one ingress port is at most    the derivation of specification section 4.8.3. The
-      ingress rate limit at the reader's 3 Gb/s              the square root of seven line rates             reader's cycles per copy were measured once in a
-      would refuse this ordinary configuration.              (specification 9.6), and the reader sets up     copy of the crossbar testbench that is not in the
-                                                             the next copy during a transfer, moving a       repository (runs/ooc-xbar.md), so no committed
-                                                             stripped 89-byte copy in 23.40 cycles against   test checks them.
-                                                             24.09 allowed (4.8.3).
+      each of seven server egress ports. A per-              the copy load of one ingress port is at most    the derivation of specification section 4.8.3.
+      ingress rate limit at the reader's 3 Gb/s              the square root of seven line rates             ``xbar`` unit case ``reader_cycles_per_copy``
+      would refuse this ordinary configuration.              (specification 9.6), and the reader sets up     measures the reader's cycles per copy for the four
+                                                             the next copy during a transfer, moving a       shortest copies of 4.8.3 and fails above the
+                                                             stripped 89-byte copy in 23.40 cycles against   allowed figure. The 89-byte copy takes 23.40 to
+                                                             24.09 allowed (4.8.3).                          23.41 cycles against 24.09 on seeds 1 to 7, and a
+                                                                                                             reader that idles one cycle between copies (fault
+                                                                                                             ``reader_gap``) fails at 24.29
+                                                                                                             (runs/2026-12-23-xbar-reserve-cases.md).
 R18   A tenant with a burst of one smallest frame  serious   A frame conforms when the bucket holds its      Shaper unit cases "largest copy decides", "tokens
       sends an ARP broadcast to two ports.                   largest single copy. The whole per-copy charge  negative and recover" and "smallest burst sends
       Charged per copy it costs 176 bytes, is                is then taken and the tokens may go below zero  broadcasts". Model tests
@@ -152,12 +155,18 @@ R18   A tenant with a burst of one smallest frame  serious   A frame conforms wh
                                                                                                              ``test_smallest_burst_broadcasts_never_policed``.
                                                                                                              Top-level case ``r18_smallest_burst``, both
                                                                                                              variants.
-R19   Ports 2 to 4 congest egress 0 and ports 5    serious   One 32-page cap per ingress buffer for all      ``xbar`` unit case ``r19_two_congested`` and
-      to 7 egress 3. Port 1, with the smallest               waiting egress ports together, with a 13-page   top-level case ``r19_two_congested``, both
-      quantum, holds about 54 of its 64 pages for            reserve, so two largest frames always fit. The  variants. A congested egress port taking the
-      the two, and tenant Y's 1,522-byte frames              pooled-buffering condition of 9.5 shares the    13-page reserve, and a copy still holding it two
-      to idle egress 2 fail admission.                       cap among egress ports congested at once.       frames later, have no bench case (README known
-                                                                                                             issue 8).
+R19   Ports 2 to 4 congest egress 0 and ports 5    serious   One 32-page cap per ingress buffer for all      ``xbar`` unit cases ``r19_two_congested``,
+      to 7 egress 3. Port 1, with the smallest               waiting egress ports together, with a 13-page   ``reserve_congested`` and ``reserve_two_frames``,
+      quantum, holds about 54 of its 64 pages for            reserve, so two largest frames always fit. The  and top-level case ``r19_two_congested``, both
+      the two, and tenant Y's 1,522-byte frames              pooled-buffering condition of 9.5 shares the    variants. ``reserve_congested`` has a congested
+      to idle egress 2 fail admission.                       cap among egress ports congested at once.       egress port take the 13-page reserve and checks
+                                                                                                             that copies for a third egress port are dropped
+                                                                                                             until it is accepted, with every frame admitted
+                                                                                                             and 19 pages free. In ``reserve_two_frames`` a
+                                                                                                             copy still holds the reserve when the frame after
+                                                                                                             the next starts, and that frame is refused with 12
+                                                                                                             pages free. The copy waits at its busy egress port
+                                                                                                             there, not behind seven transfers at the reader.
 R20   The first release packs to 75% and passes,   moderate  The 75% bar applies to the 128-tenant build of  ``make flow-growth``, which fails above 75%. It
       but the growth to 128 tenants adds about               the tunnel variant.                             was seen to fail on the 90.7% pack of the first
       2,270 cells on a shell that can no longer                                                              full-size run (runs/2026-12-22-area-breakdown.md)

@@ -164,8 +164,10 @@ INS``. The allowed overhead falls as the copy gets shorter and is smallest
 for a tunnel frame of 89 bytes, whose 23 words must move in 24.09 cycles.
 The limits for the shortest copies are listed below, with the cycles per
 copy measured by a case that floods every frame to the seven other ports, so
-that requests are always waiting. The case was run in a copy of the unit
-testbench and is not in the repository (runs/ooc-xbar.md).
+that requests are always waiting. The measured column comes from a copy of
+the unit testbench (runs/ooc-xbar.md). The unit testbench case
+``reader_cycles_per_copy`` repeats the measurement at the egress ports and
+fails when a copy takes more than its allowed cycles.
 
 ========================  ======  =====  =======  ========  ========
 Copy                      Stored  Words  Charged  Allowed   Measured

@@ -65,6 +65,12 @@ plant source_skewed xbar.sv "port_seen <= request_port[m];" "port_seen <= reques
 plant cut_pages xbar_ingress.sv "if (open) pend_end[open_slot] <= {1'b1, open_pages, 7'd0};" "if (open) pend_end[open_slot] <= {1'b1, open_pages - 4'd1, 7'd0};"
 plant oversize_pages xbar_ingress.sv "(open_trunc || overflow) ? {pages_after, 7'd0}" "(open_trunc || overflow) ? {pages_after - 4'd1, 7'd0}"
 plant oversize_forwarded xbar_ingress.sv "pend_end[open_slot] <= {open_trunc || overflow, end_bytes};" "pend_end[open_slot] <= {open_trunc, end_bytes};"
+
+# ---- faults in the reserve, the admission and the reader ------------------------
+plant reserve_any_egress xbar_ingress.sv "fits[m] = below_cap || (below_reserve && voq_pages[m] <= {2'b00, share_limit});" "fits[m] = below_cap || below_reserve;"
+plant reserve_narrow xbar_ingress.sv "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, pages_of(head_end[10:0])};" "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES - 1) - {2'b00, pages_of(head_end[10:0])};"
+plant admit_one_low xbar_ingress.sv "default: admit <= free_count >= 7'(ADMIT_PAGES);" "default: admit <= free_count >= 7'(ADMIT_PAGES - 1);"
+plant reader_gap xbar_ingress.sv "&& (engine == E_IDLE || (engine == E_XFER && xfer_ending));" "&& engine == E_IDLE;"
 wait
 
 caught=$(grep -l '^CAUGHT' $out/*/result | wc -l)

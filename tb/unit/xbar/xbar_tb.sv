@@ -70,6 +70,9 @@ module xbar_tb #(
     bit       forwarded;
     longint   start_cycle;
     longint   end_cycle;
+    longint   desc_cycle;
+    longint   out_cycle;
+    int       copies_out;
   } frame_t;
 
   frame_t frames [$];
@@ -112,6 +115,9 @@ module xbar_tb #(
     f.forwarded   = 1'b0;
     f.start_cycle = 0;
     f.end_cycle   = 0;
+    f.desc_cycle  = 0;
+    f.out_cycle   = 0;
+    f.copies_out  = 0;
     frames.push_back(f);
     send_queue[port].push_back(frames.size() - 1);
   endfunction
@@ -170,6 +176,18 @@ module xbar_tb #(
   int  not_admitted [8];
   longint hold_times [8][$];
 
+  // ---- floods --------------------------------------------------------------
+  // A flooding port is kept two frames ahead at line rate until its flag
+  // is cleared.
+  bit          flooding [8];
+  logic [7:0]  flood_mask [8];
+
+  task automatic top_up_floods();
+    for (int n = 0; n < 8; n++)
+      if (flooding[n] && send_queue[n].size() < 2)
+        add_frame(n, random_length(), flood_mask[n], 20 + n, 0, 0, $urandom_range(0, 100), 1'b0);
+  endtask
+
   // ---- egress sinks --------------------------------------------------------
   typedef enum int {K_FULL, K_LINE, K_STALL} sink_t;
 
@@ -190,6 +208,7 @@ module xbar_tb #(
       desc_valid  <= '0;
       eg_ready    <= '0;
     end else begin
+      if (traffic_on) top_up_floods();
       for (int n = 0; n < 8; n++) drive_port(n);
       for (int n = 0; n < 8; n++) descriptor_port(n);
       for (int m = 0; m < 8; m++) begin
@@ -323,6 +342,7 @@ module xbar_tb #(
         end
       end
     end
+    frames[index].desc_cycle = cycle;
     desc[n]       <= d;
     desc_valid[n] <= 1'b1;
   endtask
@@ -427,6 +447,8 @@ module xbar_tb #(
       return;
     end
     delivered[port][m]++;
+    frames[serial].copies_out++;
+    frames[serial].out_cycle = cycle;
     delivered_bytes[port][m] += length;
     if (cycle >= window_start && cycle < window_end) window_bytes[port][m] += length;
   endtask
@@ -476,6 +498,8 @@ module xbar_tb #(
       drive_credit[n] = 0;
       drive_cut[n]    = -1;
       hold_descriptors[n] = 1'b0;
+      flooding[n]     = 1'b0;
+      flood_mask[n]   = 8'd0;
       sink_mode[n]    = K_LINE;
       sink_credit[n]  = 0;
       sink_word[n]    = 0;
@@ -1241,6 +1265,311 @@ module xbar_tb #(
     finish_test();
   endtask
 
+  // ---- the reserve above the cap ---------------------------------------------
+  // Ports 2 to 4 flood egress 0 with a quantum far above port 1's, so port
+  // 1's copies for egress 0 wait until the flood stops and keep its cap
+  // full. Pages are counted as 128-byte units of stored length.
+  localparam int FLOOD_QUANTUM = 65535;
+  localparam int CAP_HELD      = 32;
+
+  task automatic flood_to(int low, int high, logic [7:0] mask, bit on);
+    for (int n = low; n <= high; n++) begin
+      cfg_quantum[n] = 16'(FLOOD_QUANTUM);
+      flood_mask[n]  = mask;
+      flooding[n]    = on;
+    end
+  endtask
+
+  // Waits until every frame queued on the port has been sent and its
+  // descriptor taken, and then for the frames dropped to be freed.
+  task automatic settle_port(int n, longint limit);
+    longint start;
+    start = cycle;
+    while ((send_queue[n].size() != 0 || drive_state[n] != D_IDLE || desc_wait[n].size() != 0)
+           && cycle - start < limit) @(posedge clk);
+    if (cycle - start >= limit) begin
+      $display("ERROR %s: port %0d did not finish its frames within %0d cycles", test_name, n, limit);
+      errors++;
+    end
+    repeat (400) @(posedge clk);
+  endtask
+
+  task automatic wait_delivered(int index, longint limit, string what);
+    longint start;
+    start = cycle;
+    while (frames[index].copies_out == 0 && cycle - start < limit) @(posedge clk);
+    if (frames[index].copies_out == 0) begin
+      $display("ERROR %s: %s (frame %0d) not delivered within %0d cycles", test_name, what, index,
+               limit);
+      errors++;
+    end
+  endtask
+
+  // With the port's descriptors held back, 64-byte frames take one page
+  // each, so a buffer with F free pages admits F - 12 of them and refuses
+  // the next.
+  task automatic probe_free(int n, int pages, string when);
+    int     first, count, admitted, refused;
+    longint start;
+    settle_port(n, 400000);
+    hold_descriptors[n] = 1'b1;
+    count = (pages >= ADMIT_PAGES) ? pages - ADMIT_PAGES + 2 : 1;
+    first = frames.size();
+    for (int k = 0; k < count; k++)
+      add_masked_drop(n, 64, 8'd1 << ((n + 1) % 8), 126, int'(R_POLICED), 0, 0, 1'b0);
+    start = cycle;
+    while (!frames[first + count - 1].seen_admit && cycle - start < 100000) @(posedge clk);
+    admitted = 0;
+    refused  = 0;
+    for (int k = 0; k < count; k++) begin
+      if (!frames[first + k].seen_admit) continue;
+      if (frames[first + k].admitted && refused == 0) admitted++;
+      else refused++;
+    end
+    $display("  %s: port %0d admitted %0d probe frames and refused %0d", when, n, admitted, refused);
+    if (admitted != count - 1 || refused != 1) begin
+      $display("ERROR %s: %s, port %0d admitted %0d probe frames and refused %0d, expected %0d and 1 for %0d free pages",
+               test_name, when, n, admitted, refused, count - 1, pages);
+      errors++;
+    end
+    hold_descriptors[n] = 1'b0;
+    settle_port(n, 400000);
+  endtask
+
+  // Every forwarded copy from the port that never left must show in the
+  // port's own cap drop counter.
+  task automatic expect_port_drops(int n);
+    int lost, value;
+    lost = 0;
+    for (int f = 0; f < frames.size(); f++)
+      if (frames[f].port == n && frames[f].forwarded)
+        lost += $countones(frames[f].mask) - frames[f].copies_out;
+    read_stat(n, value);
+    $display("  port %0d: CAP_DROPS_IN %0d, forwarded copies that never left %0d", n, value, lost);
+    expect_count($sformatf("CAP_DROPS_IN of port %0d against its copies that never left", n),
+                 value, lost);
+  endtask
+
+  task automatic expect_count(string what, int seen, int wanted);
+    if (seen != wanted) begin
+      $display("ERROR %s: %s is %0d, expected %0d", test_name, what, seen, wanted);
+      errors++;
+    end
+  endtask
+
+  // Egress 0 and egress 3 are congested. Port 1 fills its cap with copies
+  // for egress 0, then egress 3, holding nothing of port 1, takes the
+  // reserve, and tenant Y's copies to the idle egress 2 are dropped until
+  // egress 3 accepts its copies.
+  task automatic test_reserve_congested();
+    int first_zero, reserve_large, reserve_small, reserve_over, first_y, second_y;
+    clear_test("reserve_congested");
+    reset_dut();
+    cfg_quantum[1] = 16'd100;
+    flood_to(2, 4, 8'h01, 1'b1);
+    flood_to(5, 7, 8'h08, 1'b1);
+
+    // four 8-page copies fill the cap, the fifth is dropped
+    first_zero = frames.size();
+    for (int k = 0; k < 5; k++)
+      add_frame(1, 1024, 8'h01, 11, 0, (k == 0) ? 30000 : 0, 20, 1'b0);
+
+    // 12 and 1 pages bring egress 3 to 13 and the buffer to 45
+    reserve_large = frames.size();
+    add_frame(1, 1522, 8'h08, 12, 0, 0, 20, 1'b0);
+    reserve_small = frames.size();
+    add_frame(1, 64, 8'h08, 12, 0, 0, 20, 1'b0);
+    reserve_over = frames.size();
+    add_frame(1, 64, 8'h08, 12, 0, 0, 20, 1'b0);
+
+    first_y = frames.size();
+    for (int k = 0; k < 10; k++)
+      add_frame(1, 1522, 8'h04, TENANT_Y, 0, gap_for(1522, 0.9), 20, 1'b0);
+
+    traffic_on = 1'b1;
+    settle_port(1, 400000);
+    expect_count("copies from port 1 dropped at the cap for egress 0", cap_seen[1][0], 1);
+    expect_count("copies from port 1 dropped at the cap for egress 3", cap_seen[1][3], 1);
+    expect_count("copies of tenant Y dropped at the cap while egress 3 holds the reserve",
+                 cap_seen[1][2], 10);
+    expect_count("frames refused on port 1 while egress 3 holds the reserve", not_admitted[1], 0);
+    probe_free(1, PAGES - CAP_HELD - ADMIT_PAGES, "reserve held by egress 3");
+
+    flood_to(5, 7, 8'h08, 1'b0);
+    wait_delivered(reserve_small, 600000, "the last copy in the reserve of egress 3");
+    if (delivered[1][0] != 0) begin
+      $display("ERROR %s: a copy for egress 0 left while it was flooded, so the cap was not held",
+               test_name);
+      errors++;
+    end
+
+    second_y = frames.size();
+    for (int k = 0; k < 10; k++)
+      add_frame(1, 1522, 8'h04, TENANT_Y, 0, gap_for(1522, 0.9), 20, 1'b0);
+    settle_port(1, 400000);
+    wait_delivered(second_y + 9, 100000, "the last frame of tenant Y after the reserve is free");
+    expect_count("copies of tenant Y delivered after the reserve is free", delivered[1][2], 10);
+    expect_count("frames refused on port 1 after the reserve is free", not_admitted[1], 1);
+    probe_free(1, PAGES - CAP_HELD, "reserve free");
+
+    flood_to(2, 4, 8'h01, 1'b0);
+    run_traffic(3_000_000);
+    expect_count("copies from port 1 delivered to egress 0", delivered[1][0], 4);
+    expect_count("copies of the 1,522-byte frame in the reserve delivered",
+                 frames[reserve_large].copies_out, 1);
+    expect_count("copies of the 64-byte frame that brings egress 3 to 13 pages delivered",
+                 frames[reserve_small].copies_out, 1);
+    expect_count("copies of the 64-byte frame beyond 13 pages delivered",
+                 frames[reserve_over].copies_out, 0);
+    expect_count("copies of the fifth frame for egress 0 delivered", frames[first_zero + 4].copies_out, 0);
+    for (int k = 0; k < 10; k++)
+      expect_count("copies of a tenant Y frame sent while the reserve was held delivered",
+                   frames[first_y + k].copies_out, 0);
+    expect_count("frames refused on port 1", not_admitted[1], 2);
+    expect_count("copies from port 1 dropped at the hold bound",
+                 hold_seen[1][0] + hold_seen[1][2] + hold_seen[1][3], 0);
+    expect_port_drops(1);
+    finish_test();
+  endtask
+
+  // Port 1's cap is full with copies for the flooded egress 0. Frame A takes
+  // the reserve for egress 2, which drains at line rate but is busy with
+  // bursts from ports 5 to 7, so A's copy waits. B's descriptor comes late,
+  // so when C starts, A and B hold 13 and 7 pages beyond the cap, 12 are
+  // free and C is refused.
+  task automatic test_reserve_two_frames();
+    int frame_a, after_c;
+    longint quiet, start;
+    clear_test("reserve_two_frames");
+    reset_dut();
+    cfg_quantum[1] = 16'd100;
+    flood_to(2, 4, 8'h01, 1'b1);
+
+    for (int k = 0; k < 5; k++)
+      add_frame(1, 1024, 8'h01, 11, 0, (k == 0) ? 30000 : 0, 20, 1'b0);
+    frame_a = frames.size();
+    add_frame(1, 1546, 8'h04, TENANT_Y, 0, 0, 20, 1'b0);
+    add_frame(1, 800, 8'h04, TENANT_Y, 0, 0, 300, 1'b0);
+    add_frame(1, 1546, 8'h04, TENANT_Y, 0, 0, 20, 1'b0);
+    add_frame(1, 1546, 8'h04, TENANT_Y, 0, 0, 20, 1'b0);
+    for (int n = 5; n < 8; n++)
+      for (int k = 0; k < 12; k++)
+        add_frame(n, 1522, 8'h04, 20 + n, 0, (k == 0) ? 28000 : 0, $urandom_range(0, 100), 1'b0);
+
+    traffic_on = 1'b1;
+    settle_port(1, 400000);
+    if (frames[frame_a + 1].desc_cycle <= frames[frame_a + 2].start_cycle) begin
+      $display("ERROR %s: the descriptor of B came before C started", test_name);
+      errors++;
+    end
+    wait_delivered(frame_a, 600000, "frame A");
+    if (frames[frame_a].copies_out != 0)
+      $display("  B's descriptor %0d cycles after C started, A delivered %0d cycles after C started",
+               frames[frame_a + 1].desc_cycle - frames[frame_a + 2].start_cycle,
+               frames[frame_a].out_cycle - frames[frame_a + 2].start_cycle);
+
+    // egress 2 idle again, then six largest frames at line rate
+    start = cycle;
+    quiet = 0;
+    while (quiet < 3000 && cycle - start < 600000) begin
+      @(posedge clk);
+      if (eg_valid[2] || send_queue[5].size() + send_queue[6].size() + send_queue[7].size() != 0)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    after_c = frames.size();
+    for (int k = 0; k < 6; k++)
+      add_frame(1, 1546, 8'h04, TENANT_Y, 0, 0, $urandom_range(0, 100), 1'b0);
+    settle_port(1, 400000);
+    wait_delivered(after_c + 5, 100000, "the last frame after A left");
+
+    if (delivered[1][0] != 0) begin
+      $display("ERROR %s: a copy for egress 0 left while it was flooded, so the cap was not held",
+               test_name);
+      errors++;
+    end
+    flood_to(2, 4, 8'h01, 1'b0);
+    run_traffic(3_000_000);
+
+    expect_count("frame A admitted", frames[frame_a].admitted, 1);
+    expect_count("frame B admitted", frames[frame_a + 1].admitted, 1);
+    expect_count("frame C admitted", frames[frame_a + 2].admitted, 0);
+    expect_count("frame D admitted", frames[frame_a + 3].admitted, 1);
+    expect_count("frames refused on port 1", not_admitted[1], 1);
+    expect_count("copies of A delivered", frames[frame_a].copies_out, 1);
+    // B is dropped only while A still holds the reserve, which shows that
+    // A held it when C started.
+    expect_count("copies of B delivered", frames[frame_a + 1].copies_out, 0);
+    for (int k = 0; k < 6; k++)
+      expect_count("copies of a frame sent after A left delivered", frames[after_c + k].copies_out, 1);
+    expect_count("copies from port 1 delivered to egress 0", delivered[1][0], 4);
+    expect_count("copies from port 1 dropped at the cap for egress 0", cap_seen[1][0], 1);
+    expect_count("copies from port 1 dropped at the hold bound", hold_seen[1][0] + hold_seen[1][2], 0);
+    expect_port_drops(1);
+    finish_test();
+  endtask
+
+  // ---- reader cycles per copy ------------------------------------------------
+  // Port 0 sends every frame to the seven other ports at line rate, more
+  // copies than its reader can move, so a request is always waiting. The
+  // egress ports take far fewer cycles per copy than the reader, so the
+  // copies leaving them over a window show the reader's cycles per copy.
+  // The allowed cycles are (E + 20) / 3.53 for the edited length E of the
+  // shortest copies of the specification's table.
+  localparam int READER_WARMUP = 6000;
+  localparam int READER_WINDOW = 60000;
+
+  task automatic test_reader_cycles_per_copy();
+    int     stored [4];
+    real    allowed [4];
+    int     first, count, words;
+    longint copies;
+    real    per_copy;
+    stored  = '{64, 72, 88, 89};
+    allowed = '{23.81, 23.81, 23.81, 24.09};
+    clear_test("reader_cycles_per_copy");
+    reset_dut();
+    for (int m = 0; m < 8; m++) sink_mode[m] = K_FULL;
+
+    for (int row = 0; row < 4; row++) begin
+      for (int m = 0; m < 8; m++) window_bytes[0][m] = 0;
+      count = (READER_WARMUP + READER_WINDOW) * 4 / ((stored[row] + 20) * 3) + 200;
+      first = frames.size();
+      for (int k = 0; k < count; k++)
+        add_frame(0, stored[row], 8'hFE, 1, 0, 0, $urandom_range(0, 100), 1'b0);
+      traffic_on = 1'b1;
+      while (frames[first].start_cycle == 0) @(posedge clk);
+      repeat (READER_WARMUP) @(posedge clk);
+      window_start = cycle;
+      window_end   = cycle + READER_WINDOW;
+      repeat (READER_WINDOW) @(posedge clk);
+      if (send_queue[0].size() == 0) begin
+        $display("ERROR %s: port 0 ran out of %0d-byte frames inside the window", test_name,
+                 stored[row]);
+        errors++;
+      end
+      run_traffic(2_000_000);
+
+      copies = 0;
+      for (int m = 1; m < 8; m++) copies += window_bytes[0][m] / stored[row];
+      words    = (stored[row] + 3) / 4;
+      per_copy = (copies == 0) ? 0.0 : real'(READER_WINDOW) / real'(copies);
+      $display("  %0d-byte copies: %0d words, %0.2f cycles per copy, %0.2f allowed", stored[row],
+               words, per_copy, allowed[row]);
+      if (copies == 0 || per_copy < real'(words)) begin
+        $display("ERROR %s: %0d copies of %0d bytes in %0d cycles cannot be a reader's rate",
+                 test_name, copies, stored[row], READER_WINDOW);
+        errors++;
+      end else if (per_copy > allowed[row]) begin
+        $display("ERROR %s: %0d-byte copies take %0.2f cycles each, %0.2f allowed", test_name,
+                 stored[row], per_copy, allowed[row]);
+        errors++;
+      end
+    end
+    finish_test();
+  endtask
+
   // ---- registers formed a cycle ahead ----------------------------------------
   // Every flag that the RTL keeps in a register in place of a compare is
   // checked against that compare in every cycle, and any difference fails
@@ -1366,6 +1695,9 @@ module xbar_tb #(
     if (selected("cut_short_frames"))    test_cut_short_frames();
     if (selected("r19_two_congested"))   test_r19_two_congested();
     if (selected("refused_back_to_back")) test_refused_back_to_back();
+    if (selected("reserve_congested"))   test_reserve_congested();
+    if (selected("reserve_two_frames"))  test_reserve_two_frames();
+    if (selected("reader_cycles_per_copy")) test_reader_cycles_per_copy();
 
     $display("registers formed a cycle ahead: %0d compared, %0d differed", ahead_compared,
              ahead_differed);

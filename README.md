@@ -171,11 +171,17 @@ Each item is open, with its reason. Figures name the run that made them.
    reference model takes the port enables at the start of traffic, so enable
    changes during traffic are not covered at top level; the crossbar's drop
    counters are cleared by a core reset, unlike the shaper's; a lost table
-   write and a lost commit in one cycle reach ABORTED one cycle apart; two
-   cases of the crossbar's 13-page reserve (a congested egress port taking
-   it, and a copy still holding it two frames later) and the reader's cycles
-   per copy (23.40 against 24.09 allowed) have no bench case; the crossbar
-   bench reads internal signals of the unit.
+   write and a lost commit in one cycle reach ABORTED one cycle apart. The
+   crossbar unit cases `reserve_congested` and `reserve_two_frames` cover
+   the two cases outside the page budget of the 13-page reserve (a
+   congested egress port taking it, and a copy still holding it two frames
+   later), and `reader_cycles_per_copy` holds the reader's cycles per copy
+   to the allowed figures (23.41 against 24.09 for the 89-byte copy,
+   runs/2026-12-23-xbar-reserve-cases.md). All three pass on the committed
+   crossbar. In `reserve_two_frames` the copy waits at a busy egress port.
+   A wait behind seven transfers at the reader, the cause that section
+   4.8.6 names, is not set up, and the crossbar bench still reads internal
+   signals of the unit for its drop accounting and free-page check.
 9. **Table capacity.** With two ways per bucket and 256 overflow sets of
    four slots the rated capacity is 8,192 entries at a refusal chance of
    1.1e-6 (specification section 3.13); seven keys chosen to collide in one

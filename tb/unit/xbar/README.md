@@ -39,7 +39,14 @@ The cases with dropped frames also count the free pages at the ports. With
 every descriptor held back, each port sends 53 frames of 64 bytes, one page
 each. A buffer with all 64 pages free admits exactly 52 of them and refuses
 the 53rd, because a frame needs 13 free pages at its START, so a single lost
-page shows as one admission fewer.
+page shows as one admission fewer. The reserve cases probe one port the same
+way while pages are held, and a buffer with F free pages must admit exactly
+F - 12 frames before its first refusal.
+
+The reserve cases take their verdicts from the ports: the admission bits,
+the copies of each frame that leave, and port 1's CAP_DROPS_IN, which must
+equal its forwarded copies that never left. The drop tallies per pair are
+checked beside them.
 
 Several flags of the RTL are kept in registers, written together with the
 counters or pointers they describe, in place of a compare on the decision
@@ -89,6 +96,9 @@ cases of section 4.8.8 of the specification.
 | `cut_short_frames`     | frames cut short by the next START at page, word and 13-page boundaries, and empty frames, never forwarded, all pages free |
 | `r19_two_congested`    | ports 2 to 4 congest egress 0 and ports 5 to 7 egress 3, port 1 has the smallest quantum and keeps copies waiting for both, tenant Y on port 1 sends 1,522-byte frames at 900 Mb/s to the idle egress 2, no frame of Y refused or lost (review row R19) |
 | `refused_back_to_back` | runs of refused frames whose descriptors are taken while the next frames are refused, every descriptor matched to its own frame |
+| `reserve_congested`    | port 1's cap full with copies for the flooded egress 0, the flooded egress 3 takes the 13-page reserve, copies of tenant Y to egress 2 dropped at the cap until egress 3 accepts its copies, no frame refused, 19 and then 32 pages free |
+| `reserve_two_frames`   | port 1's cap full, frame A in the reserve for the busy egress 2 and B's descriptor late, so C is refused with 12 pages free while B and D are admitted, B dropped at the cap, A and the frames after it delivered |
+| `reader_cycles_per_copy` | port 0 sends 64, 72, 88 and 89-byte frames to the seven other ports, at most 23.81, 23.81, 23.81 and 24.09 cycles per copy |
 
 In `drop_reason_mask`, `oversize_frames` and `cut_short_frames` the frames
 that are forwarded go to one egress each, so no egress is overloaded and any
@@ -126,20 +136,69 @@ waiting for each congested egress while Y sends, counted as copies announced
 and neither delivered nor dropped, and that egress 0 and egress 3 each see
 refusals or cap drops.
 
+`reserve_congested` and `reserve_two_frames` work the two cases that section
+4.8.6 of the specification leaves outside the page budget. In both, ports 2
+to 4 flood egress 0 with a quantum of 65,535 bytes against port 1's 100, so
+port 1's copies for egress 0 stay queued while the flood runs. Port 1 sends
+five 1,024-byte frames to egress 0. The first four hold the 32 pages of the
+cap and the fifth must be dropped at the cap. Both cases fail if a copy from
+port 1 to egress 0 leaves before the flood ends, because the cap would then
+not be full.
+
+In `reserve_congested` ports 5 to 7 also flood egress 3. Port 1 sends a
+1,522-byte frame (12 pages) and two 64-byte frames to egress 3. The first two
+must be placed, which brings egress 3 to 13 pages and the buffer to 45, and
+the third must be dropped, because egress 3 would then hold 14. Ten frames of
+tenant Y to egress 2 at 900 Mb/s must all be admitted and all be dropped at
+the cap, and a probe must find 19 free pages. The flood of egress 3 then
+stops. Once the reserved copies have left, ten more frames of Y must all be
+delivered and a probe must find 32 free pages.
+
+In `reserve_two_frames` ports 5 to 7 send twelve 1,522-byte frames each to
+egress 2, which drains at line rate. Port 1 sends frame A (1,546 bytes, 13
+pages), B (800 bytes, 7 pages), C and D (1,546 bytes) to egress 2 back to
+back, with B's descriptor 300 cycles after its END. A takes the reserve and
+waits behind the bursts, so when C starts A and B hold 20 pages beyond the
+cap, 12 are free, and C must be refused. B and D must be admitted. B's copy
+must be dropped at the cap, which also shows that A still held the reserve
+when B's descriptor came, 285 cycles after C started. A must be delivered,
+and six largest frames sent at line rate once egress 2 is idle must all be
+delivered. A waits at its egress port here, not behind seven transfers at
+the reader as in section 4.8.6. To wait there until C starts, A would have
+to lose the reader's round robin to several largest transfers, which depends
+on the order in which the reader last granted the egress ports, so it was
+not attempted.
+
+`reader_cycles_per_copy` repeats the measurement of the table in section
+4.8.3 of the specification. Port 0 sends frames of one stored length to the
+seven other ports at line rate, far more copies than its reader moves, and
+every sink takes words at full speed. After 6,000 cycles of warm-up, the
+copies from port 0 that end at the egress ports within 60,000 cycles give the
+cycles per copy. Each egress port receives one copy in seven and needs 47
+cycles of its 16-bit stream for an 89-byte copy, so the egress side does not
+set the rate. The case fails when a length takes more cycles per copy than
+the specification allows, when port 0 runs out of frames inside the window,
+and when a length takes fewer cycles than its words, which no reader can do.
+
 ## 4. Results
 
 The results below come from the RTL as written in this tree, with
-Verilator 5.046 (runs/2026-12-22-xbar-bench.md).
+Verilator 5.046 (runs/2026-12-23-xbar-reserve-cases.md).
 
 | Run                                   | Result                                |
 |---------------------------------------|---------------------------------------|
-| seeds 1 to 7                          | 17 passed, 0 failed for each seed     |
-| `egress_throughput`, seed 1           | 28.2 cycles per smallest transfer     |
+| seeds 1 to 7                          | 20 passed, 0 failed for each seed     |
+| `egress_throughput`, seed 1           | 28.1 cycles per smallest transfer     |
 | `dwrr_shares`, seed 1                 | 0.099, 0.201, 0.299, 0.400            |
 | `r19_two_congested`, seeds 1 to 7     | 1 to 3 copies waiting for each congested egress, no frame of Y refused |
-| `refused_back_to_back`, seeds 1 to 7  | 299 to 398 frames refused             |
+| `refused_back_to_back`, seeds 1 to 7  | 306 to 402 frames refused             |
+| `reserve_congested`, seeds 1 to 7     | 7 probe frames admitted with the reserve held, 20 after, as required |
+| `reserve_two_frames`, seeds 1 to 7    | C refused, A delivered 33,287 to 33,328 cycles after C started |
+| `reader_cycles_per_copy`, seeds 1 to 7 | 16.33 to 16.34, 18.35, 22.38 to 22.39 and 23.40 to 23.41 cycles per copy |
 
-`known-misses.txt` lists no case. On the crossbar before the cap was shared
+`known-misses.txt` lists no case. The reader figures agree with the
+measurement in a copy of the testbench that the specification's table
+quotes (16.34, 18.36, 22.39 and 23.40). On the crossbar before the cap was shared
 by all egress ports, `r19_two_congested` failed on every seed, with 129 to
 142 of tenant Y's 200 frames refused, because port 1 held copies for
 egress 0 and egress 3 in up to all 64 of its pages.
@@ -161,25 +220,29 @@ results are listed below.
 
 | Fault                | Cases that failed                                         |
 |----------------------|-----------------------------------------------------------|
-| `short_transfer`     | all 17                                                    |
+| `short_transfer`     | all 20                                                    |
 | `deficit_kept`       | dwrr_shares, held_and_released                            |
 | `early_hold`         | head_of_line_held, hold_bound, ahead_registers            |
-| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, r19_two_congested, refused_back_to_back |
-| `cap_off_by_one`     | head_of_line_held, r19_two_congested                      |
-| `page_leak`          | all 17                                                    |
-| `order_swap`         | all 17                                                    |
-| `carry_lost`         | multicast_full_rate, dwrr_shares, egress_throughput, r19_two_congested, refused_back_to_back |
+| `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, r19_two_congested, refused_back_to_back, reserve_congested, reserve_two_frames, reader_cycles_per_copy |
+| `cap_off_by_one`     | head_of_line_held, r19_two_congested, reserve_congested, reserve_two_frames |
+| `page_leak`          | all 20                                                    |
+| `order_swap`         | all 20                                                    |
+| `carry_lost`         | multicast_full_rate, dwrr_shares, egress_throughput, r19_two_congested, refused_back_to_back, reserve_congested, reader_cycles_per_copy |
 | `fetch_wrong_port`   | unicast_mixed, multicast_full_rate, refused_back_to_back  |
-| `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back |
+| `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back, reserve_congested |
 | `skip_miscount`      | refused_back_to_back                                      |
-| `place_stale_port`   | all 17, ahead_registers                                   |
-| `ending_late`        | all 17                                                    |
-| `bank_misaligned`    | all 17                                                    |
+| `place_stale_port`   | all 20, ahead_registers                                   |
+| `ending_late`        | all 20                                                    |
+| `bank_misaligned`    | all 20                                                    |
 | `words_short`        | egress_queue_exact                                        |
-| `source_skewed`      | all 17                                                    |
+| `source_skewed`      | all 20                                                    |
 | `cut_pages`          | cut_short_frames                                          |
 | `oversize_pages`     | oversize_frames                                           |
 | `oversize_forwarded` | oversize_frames                                           |
+| `reserve_any_egress` | head_of_line_held, hold_bound, r19_two_congested, reserve_congested, reserve_two_frames |
+| `reserve_narrow`     | reserve_congested, reserve_two_frames                     |
+| `admit_one_low`      | multicast_full_rate, drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back, reserve_congested, reserve_two_frames, ahead_registers |
+| `reader_gap`         | reader_cycles_per_copy                                    |
 
 The faults in the table were last run on the RTL with the flags of section
 2, where `early_hold` also shows as a difference of `hold_due` and
@@ -197,3 +260,17 @@ frame is taken. The three faults in the last rows free one page too few for
 a cut-short frame or for an oversize one, or forward a frame that overflowed
 its 13th page in its last word. The page probe catches the first two, and
 the forwarded frames catch the third.
+
+The four faults in the last rows were added with the reserve cases and the
+reader case, and each new case is seen to fail on them (seed 1).
+`reserve_any_egress` lets any egress port use the reserve, so port 1's fifth
+copy for egress 0 is placed. `reserve_narrow` lowers the limit of cap and
+reserve to 44 pages, so the 64-byte copy that brings egress 3 to 13 pages in
+`reserve_congested`, and frame A in `reserve_two_frames`, are dropped.
+Only the two reserve cases catch it. `admit_one_low` admits a frame with 12
+free pages when no page moved in the cycle before, so the probe with the
+reserve held admits 8 frames, and frame C is admitted. `reader_gap` starts a
+copy only from an idle reader, one cycle after the last word of the copy
+before, and `reader_cycles_per_copy` alone fails it with 24.29 cycles per
+89-byte copy against 24.09 (17.25, 19.26 and 23.28 for the shorter rows, all
+within their limits).
