@@ -57,15 +57,15 @@ legalisation ran without end on some seeds. The zones may overlap, and each
 is checked on its own. They are the fullest, at 53% of the LUT sites in
 slices that no shell cell uses, against 41% to 50% for the others.
 
-The placement of tag seed 1 of the release run of c847337 is shown below
-(runs/2026-12-23-release-c847337.md): shell cells in
+The placement of tag seed 3, the committed seed of release 1.0, is shown
+below (runs/2026-12-23-release-1.0.md): shell cells in
 orange, each port's units in a colour of its own (port 0 red, 1 yellow, 3
 cyan, 2 green, 6 brown, 5 pink, 7 white, 4 violet), and the crossbar and the
 rest of the core in blue.
 
-.. figure:: ../runs/2026-12-23-release-c847337-tag.png
+.. figure:: ../runs/2026-12-23-release-1.0-tag.png
 
-   Placement of the tag variant, seed 1, with the core zones.
+   Placement of the tag variant, seed 3, with the core zones.
 
 3. Constraints
 --------------

@@ -47,25 +47,24 @@ and Python 3.11. `build/` holds every output.
 
 ## Status
 
-**Release 1.0 is not yet made.** `make -k release` was started once from a
-clean checkout of commit c847337 (runs/2026-12-23-release-c847337.md). At
-landing every simulation and model of it had passed and seven of its eight
-seeds had routed: every clock met, with no hold violation and every
-crossing within bound, on tag seeds 2, 3 and 4 and tunnel seeds 1, 3 and 4,
-and tunnel seed 2 missed `core_clk` at 92.03 MHz. Tag seed 1, the committed
-seed, was still routing, so the tag bitstream, the comparison of the
-committed seed, the interface budgets and the seed sign-off had not run
-(known issue 1). An earlier release run of f324abd missed `core_clk`
-closure (runs/2026-12-23-release-f324abd.md); the path cuts, per-unit mapping
-and zone changes since are in runs/2026-12-23-closure-rounds.md.
+**Release 1.0 is commit 3a75dc5.** `make -k release` ran once from a clean
+checkout of it, from 09:12 to 11:55, and exited with 0
+(runs/2026-12-23-release-1.0.md). Both variants met every clock, with no
+hold violation and every routed crossing within its bound, on the committed
+seed 3 and on seeds 1, 2 and 4 of tag and 1 and 4 of tunnel, on the unchanged shell
+with the placement comparison passing on every seed. Every simulation,
+model and interface budget of the release passed.
 
 Figures below come from the runs named with them, on the locked shell K
-(runs/2026-12-22-variants-shell-k.md). The release figures come from the RTL
-and flow of c847337. `make ci` passed in a clean clone of c847337 in 47
-minutes 35 seconds beside 16 to 20 place-and-route runs on 15 cores, and in
-10 minutes 22 seconds in a second clean clone beside the release run's eight
-seeds; the commits after it change only documents and run records. `make ci` runs every check of the first table that names it; the
-known issues follow the table.
+(runs/2026-12-22-variants-shell-k.md). The release figures come from
+3a75dc5. The commits after it add test cases to the SRAM and crossbar unit
+benches, make the clock-crossing check follow reset outputs into their own
+clock, and change documents and run records; they change nothing under
+rtl/ or constraints/ and only a comment of the flow. `make ci` passed in a
+clean clone of db47aa0, which holds the added tests and checks, in 9
+minutes 40 seconds beside the last seeds of the release run. `make ci`
+runs every check of the first table that names it; the known issues follow
+the table.
 
 ### Met
 
@@ -75,28 +74,28 @@ known issues follow the table.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | release run of c847337, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
+| Update protocol model-checked before the SRAM controller was written | release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 279 passed (commit 41770cf, with the tests of the rate table and of a cut-off clear beside a violation) |
 | Unit benches of every unit pass, and each unit's planted faults are caught | `make unit`; tb/unit/*/faults.sh: crossbar 19 of 19 with 17 cases (runs/2026-12-22-xbar-bench.md), SRAM 14 of 14 (two of them arbiter faults that only the per-port checks of `full_rate_eight_ports` catch), shaper 8 of 8, MAC 5 of 5, editor 6 of 6, access check 9 of 9 (tag) |
-| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI and the release run of c847337: tag 69,541 and tunnel 69,899 of 83,640 logic cells (83.1% and 83.6%), 190 of 208 DP16KD |
+| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI and release 1.0: tag 69,541 and tunnel 69,899 of 83,640 logic cells (83.1% and 83.6%), 190 of 208 DP16KD |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on three of four seeds of each variant, no hold violation, every routed crossing within its bound, no shell cell moved in seeds 2 to 4; the committed seed of tag unfinished at landing (known issue 1) | release run of c847337 (runs/2026-12-23-release-c847337.md): core_clk tag seed 1 unfinished, 99.63, 101.65 and 95.17, tunnel 101.61, 92.03, 98.77 and 105.30 MHz against 93.75; shell comparison PASS on seeds 2, 3 and 4; the rounds before it in runs/2026-12-23-closure-rounds.md, the first release run of f324abd (tag 86.06 to 93.98 MHz, tunnel 75.73 to 84.13 MHz) in runs/2026-12-23-release-f324abd.md |
-| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release run of c847337: 44 rows on the shell placement, every margin positive; the rows of the committed seed wait for tag seed 1 (known issue 1); in the first release run of f324abd 87 rows of the committed seed, every margin positive |
-| Bitstreams of both variants packed from `make release` | release run of c847337: `tie_top.bit` of the tunnel variant; the tag bitstream waits for tag seed 1 (known issue 1); both in the first release run of f324abd |
+| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
+| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
+| Bitstreams of both variants packed from `make release` | release 1.0: `tie_top.bit` of both variants from seed 3 |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a disabled port takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 37 CI cases | `make tb-ci TB_JOBS=3`: 37 passed, 0 failed, one known miss (known issue 14) (runs/2026-12-22-release-cases.md) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release run of c847337: `attack` passed in both variants, 504 of 504 honest tenants held, runs/2026-12-23-release-c847337-rates-tag.txt and -tunnel.txt; the scenario in runs/2026-12-22-full-length.md |
-| Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release run of c847337, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
-| No unknown control output after reset in a four-state Icarus run | release run of c847337, `tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | release run of c847337, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
+| Full-length runs in Verilator, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
+| Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release 1.0, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
+| No unknown control output after reset in a four-state Icarus run | release 1.0, `tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 10 minutes 22 seconds in a clean clone of c847337 beside the eight seeds of the release run; 47 minutes 35 seconds in another clean clone beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
+| `make ci` within its twenty-minute aim | 9 minutes 40 seconds in a clean clone of db47aa0 beside the last seeds of the release run; 47 minutes 35 seconds in a clean clone of c847337 beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-c847337-tag.png and runs/2026-12-23-release-c847337-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-1.0-tag.png and runs/2026-12-23-release-1.0-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
 | Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
 | Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit |
@@ -106,13 +105,12 @@ known issues follow the table.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **Release run unfinished; placement stalls.** Tag seed 1, the committed
-   seed of the release run of c847337, was still routing at landing, with
-   41,650 arcs left after 76 minutes of routing (at 08:28); the other seven
-   seeds took 53 to 72 minutes, and the same netlists and seeds routed by hand
-   beside the release had matched it line for line. Release 1.0 waits for a
-   finished run: this seed ending with every clock met, or the release run
-   again with seed 3, which met in both variants, as the committed seed.
+1. **One seed misses; long routing; placement stalls.** Tunnel seed 2
+   misses `core_clk` at 92.03 MHz against 93.75 in release 1.0, as in the
+   release run of c847337; the other seven seeds meet every clock. Tag seed
+   1 routed in 124 minutes against 50 to 66 for the others, which makes
+   `make release` last 2 h 43 min; in the release run of c847337, where it
+   was the committed seed, it was still routing when that run was stopped.
    The static placer's strict legalisation can run
    without end when a core zone is too full: it did at 69% and 72% of a
    zone's free LUT sites (tunnel seeds 3 and 4 of round 5, tag seed 1 of
@@ -147,7 +145,7 @@ Each item is open, with its reason. Figures name the run that made them.
 4. **router2 diverges.** At 80% of the logic cells router2 still fails to
    converge (overuse falls to about 10,000 wires by iteration 11 and then
    rises, runs/2026-12-22-variants.md), so the variants route with router1,
-   which took 53 to 72 minutes per seed in the release run of c847337, and more
+   which took 50 to 66 minutes per seed in release 1.0, and 124 minutes
    for tag seed 1 (known issue 1).
 5. **Earlier bitstreams.** Before `flow/route_globals.py`, nextpnr left
    `core_clk`, `tx_clk` and the PLL reference unrouted with no message, so
@@ -161,9 +159,10 @@ Each item is open, with its reason. Figures name the run that made them.
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
    general routing, which each variant routes again. `make flow-io-budget`
    checks every interface budget, these ports included, against the routed
-   delays of both variants: in the release run ports 6 and 7 reach their
+   delays of both variants: in release 1.0 ports 6 and 7 reach their
    clock buffers in 0.575 ns in both variants, and every port samples inside
-   the RGMII window with one delay setting per port (runs/2026-12-23-release-f324abd.md).
+   the RGMII window with one delay setting per port, 0.68 ns from its edges
+   (runs/2026-12-23-release-1.0.md).
    The check rests on the assumed PHY figures and must be run again on every
    routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
@@ -236,7 +235,10 @@ Each item is open, with its reason. Figures name the run that made them.
     (specification section 9.5). The run shows every committed rate held
     with paced traffic, not with every tenant's burst arriving at once,
     which no buffer of the device could guarantee for that many tenants.
-    Only seed 1 was run (runs/2026-12-22-full-length.md).
+    Seeds 1 and 2 were run (runs/2026-12-22-full-length.md,
+    runs/2026-12-23-release-1.0.md). The seed changes the ports' clock
+    offsets and the bench's random choices but not the frame streams, so
+    the two runs carry the same traffic.
 16. **Register interface findings.** Reading the register file, bridge and
     MDIO master against the specification for doc/interface.rst found: a
     second write to `TBL_CMD`, `CORE_CMD`, `MAC_CMD` or `MDIO_CMD` while the
