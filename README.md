@@ -61,8 +61,8 @@ Figures below come from the runs named with them, on the locked shell K
 benches, make the clock-crossing check follow reset outputs into their own
 clock, and change documents and run records; they change nothing under
 rtl/ or constraints/ and only a comment of the flow. `make ci` passed in a
-clean clone of db47aa0, which holds the added tests and checks, in 9
-minutes 40 seconds beside the last seeds of the release run. `make ci`
+clean clone of 9cb6fe8, which holds the added tests and checks, in 9
+minutes 17 seconds on an otherwise idle machine. `make ci`
 runs every check of the first table that names it; the known issues follow
 the table.
 
@@ -93,7 +93,7 @@ the table.
 | Smoke test passes on the synthesized netlist of both variants | release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults`: 4 passed, 0 failed |
-| `make ci` within its twenty-minute aim | 9 minutes 40 seconds in a clean clone of db47aa0 beside the last seeds of the release run; 47 minutes 35 seconds in a clean clone of c847337 beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
+| `make ci` within its twenty-minute aim | 9 minutes 17 seconds in a clean clone of 9cb6fe8 on an otherwise idle machine, 9 minutes 40 seconds in a clean clone of db47aa0 beside the last seeds of the release run; 47 minutes 35 seconds in a clean clone of c847337 beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-1.0-tag.png and runs/2026-12-23-release-1.0-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
