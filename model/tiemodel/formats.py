@@ -8,7 +8,7 @@ from typing import NamedTuple
 # ---- sizes ------------------------------------------------------------------
 PORTS = 8
 SHELL_TENANTS = 128
-CORE_TENANTS = 64
+CORE_TENANTS = 128
 BUCKETS = 131072
 OVERFLOW_SETS = 256
 OVERFLOW_SET_WAYS = 4

@@ -10,7 +10,7 @@ package tie_pkg;
 `ifdef TIE_CORE_TENANTS
   localparam int CORE_TENANTS  = `TIE_CORE_TENANTS;
 `else
-  localparam int CORE_TENANTS  = 64;
+  localparam int CORE_TENANTS  = 128;
 `endif
   localparam int TENANT_W      = 7;
 
@@ -115,8 +115,8 @@ package tie_pkg;
     logic [TENANT_W-1:0] tenant;
     logic                gen;
     logic [7:0]          egress;
-    logic [3:0]          stamp_hi;
-    logic [4:0]          reserved;
+    logic                uplink_in;     // ingress role the frame was judged under
+    logic [7:0]          insert;        // copies edited for an uplink egress
     logic [10:0]         length;
   } desc_t;
 
@@ -126,7 +126,8 @@ package tie_pkg;
     logic [TENANT_W-1:0] tenant;
     logic [2:0]          ingress;
     logic                uplink_in;
-    logic [9:0]          reserved;
+    logic                insert;
+    logic [8:0]          reserved;
   } eg_hdr_t;
 
   // ---- timing bounds (core_clk cycles) --------------------------------------
@@ -142,6 +143,7 @@ package tie_pkg;
     logic [TENANT_W-1:0] tenant;
     logic                gen;
     logic [7:0]          egress;
+    logic [7:0]          egress_uplink; // port roles the frame was judged under
   } verdict_t;
 
 endpackage

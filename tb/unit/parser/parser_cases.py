@@ -19,7 +19,7 @@ CLASSES = {
     "ipv4_tcp": 5, "ipv4_udp": 6, "ipv4_other": 7, "arp": 8,
 }
 LOOKUP_CLASSES = {"tag_unicast", "tag_flood", "ipv4_tcp", "ipv4_udp", "ipv4_other", "arp"}
-CORE_TENANTS = 64
+CORE_TENANTS = 128
 STALL_GAP = 300
 
 
