@@ -61,7 +61,8 @@ FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
-        flow-release flow-compare flow-seeds flow-rx-window flow-io-budget flow-diag flow-growth flow-compare-seeds ooc FORCE
+        flow-release flow-compare flow-seeds flow-rx-window flow-io-budget flow-diag flow-growth flow-compare-seeds ooc \
+        flow-shell-record flow-shell-sites FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -78,6 +79,21 @@ synth-ci: flow-script-tests flow-ci
 flow-script-tests:
 	scripts/test_compare_placement.sh
 	scripts/test_flow_checks.sh
+	scripts/test_shell_record.sh
+
+# ---- shell record -----------------------------------------------------------------
+# The shell netlist and the site of every shell cell are held to a record made
+# from release 1.0. The netlist is checked where shell/shell.json is made, the
+# sites in the shell placement and in every variant seed before its routed
+# netlist is kept.
+FLOW_SHELL_RECORD  ?= flow/shell_record.txt
+FLOW_RECORD_COMMIT := 3a75dc5
+FLOW_SITE_CHECK    := python3 flow/shell_record.py sites $(FLOW_SHELL_RECORD)
+
+# A missing record fails the stage that needs it, even when its output is
+# otherwise up to date.
+$(FLOW_SHELL_RECORD):
+	@echo "flow: shell record $@ not found"; exit 1
 
 # ---- file list ------------------------------------------------------------------
 # Every RTL source must be in the list, so a new file cannot be left out of
@@ -127,9 +143,11 @@ $(FLOW_OUT)/shell-%/shell.json: $(FLOW_OUT)/shell-%/inputs.sha
 	    FILES_F=$(FLOW_OUT)/shell-files.f ECP5_CELLS=$(FLOW_CELLS) \
 	    SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" yosys -q -l $(@D)/synth.log -c flow/synth_shell.tcl
 
-$(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell-tunnel/shell.json
+$(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell-tunnel/shell.json \
+                              $(FLOW_SHELL_RECORD) flow/shell_record.py flow/cell_keys.py
 	@mkdir -p $(@D)
-	@cmp -s $^ || { echo "flow: the shell netlist differs between the variants"; exit 1; }
+	@cmp -s $(wordlist 1,2,$^) || { echo "flow: the shell netlist differs between the variants"; exit 1; }
+	python3 flow/shell_record.py netlist $(FLOW_SHELL_RECORD) $<
 	cp $< $@
 	@echo "flow: shell netlist equal for both variants"
 
@@ -195,6 +213,7 @@ $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
 	    $(FLOW_PIN_LIMITS) --summary $(@D)/timing.json > $(@D)/timing.txt || true
 	cat $(@D)/timing.txt
 	$(call FLOW_CDC,$(@D))
+	$(FLOW_SITE_CHECK) $@.new
 	mv $@.new $@
 
 $(FLOW_OUT)/shell/place/placement.png: $(FLOW_OUT)/shell/place/placement.json scripts/placement_png.py
@@ -245,6 +264,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	    $$(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt 2>&1 || true
 	cat $$(@D)/timing.txt
 	$$(call FLOW_CDC,$$(@D))
+	$(FLOW_SITE_CHECK) $$(@D)/placement.json
 	mv $$@.new $$@
 
 $(FLOW_OUT)/$(1)/seed-$(2)/placement.png: $(FLOW_OUT)/$(1)/seed-$(2)/routed.json scripts/placement_png.py
@@ -257,6 +277,8 @@ FLOW_ROUTED := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT
 
 # ---- comparison, bitstreams, pictures -------------------------------------------------
 flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	$(FLOW_SITE_CHECK) $(FLOW_OUT)/shell/place/placement.json \
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json)
 	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
 	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json) \
 	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
@@ -265,13 +287,38 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 # Every seed's pair of routed variants is compared as well, one report each.
 $(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-%/routed.json)
 	@mkdir -p $(@D)
-	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
-	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) \
-	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$*/placement.json \
-	        $(FLOW_OUT)/$(v)/seed-$*/routed.json) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	{ $(FLOW_SITE_CHECK) $(FLOW_OUT)/shell/place/placement.json \
+	      $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) && \
+	  python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
+	      $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) \
+	      $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$*/placement.json \
+	          $(FLOW_OUT)/$(v)/seed-$*/routed.json); } > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@; tail -3 $@
 
 flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
+
+# Every placement dump in the build folder against the record, for runs made
+# before the check was part of their stage.
+FLOW_SITE_DUMPS := $(wildcard $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/*/seed-*/placement.json)
+
+flow-shell-sites:
+	@test -n "$(FLOW_SITE_DUMPS)" || { echo "flow: no placement dump in $(FLOW_OUT)"; exit 1; }
+	$(FLOW_SITE_CHECK) $(FLOW_SITE_DUMPS)
+
+# The record is made again from a checkout of release 1.0, with that
+# release's own flow, in a folder of its own.
+FLOW_RECORD_OUT := $(FLOW_OUT)/record
+
+flow-shell-record:
+	rm -rf $(FLOW_RECORD_OUT)
+	mkdir -p $(FLOW_RECORD_OUT)/src
+	git archive $(FLOW_RECORD_COMMIT) | tar -x -C $(FLOW_RECORD_OUT)/src
+	MAKEFLAGS= $(MAKE) -C $(FLOW_RECORD_OUT)/src FLOW_OUT=build/flow \
+	    build/flow/shell/shell.json build/flow/shell/place/placement.json
+	python3 flow/shell_record.py write --netlist $(FLOW_RECORD_OUT)/src/build/flow/shell/shell.json \
+	    --placement $(FLOW_RECORD_OUT)/src/build/flow/shell/place/placement.json \
+	    --source "commit $$(git rev-parse $(FLOW_RECORD_COMMIT)) (release 1.0)" --command "make flow-shell-record" \
+	    --tools "$(FLOW_TOOLS)" --output $(FLOW_SHELL_RECORD)
 
 # Every interface budget is checked against the routed delays of both
 # variants. Ports 6 and 7 reach their DCCA over general routing, which each

@@ -15,7 +15,7 @@ failures=0
 while IFS='|' read -r case target status message; do
     out="$WORK/$case"
     make -s -f flow/flow.mk FLOW_FILES="$CASES/$case/files.f" FLOW_RTL_DIR="$CASES/$case" \
-        FLOW_CORE_PATTERN="$CASES/$case/tie_core.sv" \
+        FLOW_CORE_PATTERN="$CASES/$case/tie_core.sv" FLOW_SHELL_RECORD="$CASES/$case/shell_record.txt" \
         FLOW_OUT="$out" "${target//@/$out}" > "$WORK/$case.log" 2>&1
     got=$?
     if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
