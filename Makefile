@@ -57,19 +57,32 @@ release:
 	$(MAKE) -j12 flow-release tb-full tb-coverage tb-icarus-x tb-netlist model
 
 # ---- area per unit ---------------------------------------------------------------
-# One synthesis of the whole design per variant, its cells attributed to the
-# plan's units and to the sub-blocks of the crossbar and the shaper.
+# One synthesis of the whole design per variant and tenant count, its cells
+# attributed to the plan's units and to the sub-blocks of the crossbar and the
+# shaper. The 128-tenant core is the product build, and the 64-tenant core is
+# built only to measure each unit's growth.
+AREA_TENANTS := 64 128
+
 area:
 	@mkdir -p $(BUILD)/area
-	for variant in 0 1; do \
-	  yosys -q -l $(BUILD)/area/synth_$$variant.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
-	    -f flow/files.f --top tie_top -G VARIANT=$$variant; hierarchy -top tie_top; \
-	    synth_ecp5 -top tie_top -noflatten; write_json $(BUILD)/area/area_$$variant.json" > /dev/null; \
-	  python3 scripts/area_report.py $(BUILD)/area/area_$$variant.json --units > $(BUILD)/area/units_$$variant.txt; \
-	  python3 scripts/area_report.py $(BUILD)/area/area_$$variant.json > $(BUILD)/area/blocks_$$variant.txt; \
-	done
 	! python3 scripts/area_report.py tests/cases/area/no_top.json > /dev/null 2>&1
-	@cat $(BUILD)/area/units_*.txt
+	! python3 scripts/area_report.py tests/cases/area/growth_64.json --growth tests/cases/area/growth_128.json \
+	    > $(BUILD)/area/growth_case.txt 2>&1
+	grep -q "FAIL, growth of a tenth or more in Shaper, guard and counters" $(BUILD)/area/growth_case.txt
+	for variant in 0 1; do for tenants in $(AREA_TENANTS); do \
+	  name=$${variant}_$${tenants}; \
+	  yosys -q -l $(BUILD)/area/synth_$$name.log -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	    -D TIE_CORE_TENANTS=$$tenants -f flow/files.f --top tie_top -G VARIANT=$$variant; hierarchy -top tie_top; \
+	    synth_ecp5 -top tie_top -noflatten; write_json $(BUILD)/area/area_$$name.json" > /dev/null; \
+	  python3 scripts/area_report.py $(BUILD)/area/area_$$name.json --units > $(BUILD)/area/units_$$name.txt; \
+	  python3 scripts/area_report.py $(BUILD)/area/area_$$name.json > $(BUILD)/area/blocks_$$name.txt; \
+	done; done
+	@cat $(BUILD)/area/units_*_128.txt
+	@status=0; for variant in 0 1; do \
+	  python3 scripts/area_report.py $(BUILD)/area/area_$${variant}_64.json \
+	    --growth $(BUILD)/area/area_$${variant}_128.json > $(BUILD)/area/growth_$$variant.txt || status=1; \
+	  echo "area: variant $$variant, cells per copy at 64 and 128 tenants"; cat $(BUILD)/area/growth_$$variant.txt; \
+	done; exit $$status
 
 # ---- lint --------------------------------------------------------------------
 LINT_WAIVERS := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \

@@ -40,11 +40,14 @@ FLOW_FLOORPLAN     ?= ports
 FLOW_SYNTH_OPTIONS ?= -nowidelut
 FLOW_NUMBER_tag    := 0
 FLOW_NUMBER_tunnel := 1
-# The later growth to 128 tenants is packed on the same shell and must leave
-# a quarter of the logic cells free.
-FLOW_NUMBER_tunnel128  := 1
-FLOW_DEFINES_tunnel128 := -D TIE_CORE_TENANTS=128
-FLOW_COMB_LIMIT_tunnel128 := 75
+# The product build has 128 tenants (CORE_TENANTS in tie_pkg.sv) and must
+# leave a quarter of the logic cells free. The 64-tenant cores are packed on
+# the same shell only to measure the growth.
+FLOW_COMB_BAR        := 75
+FLOW_NUMBER_tag64    := 0
+FLOW_NUMBER_tunnel64 := 1
+FLOW_DEFINES_tag64   := -D TIE_CORE_TENANTS=64
+FLOW_DEFINES_tunnel64 := -D TIE_CORE_TENANTS=64
 # The read phase of PLL_SRAM, for the bound of the sram_rd_clk to sram_clk
 # crossing, is taken from the shell's own parameter.
 FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9]*\).*/\1/p' rtl/shell/tie_shell.sv)
@@ -62,7 +65,7 @@ FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) y
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
         flow-release flow-compare flow-seeds flow-rx-window flow-io-budget flow-diag flow-growth flow-compare-seeds ooc \
-        flow-shell-record flow-shell-sites FORCE
+        flow-shell-record flow-shell-sites flow-pack64 FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -171,14 +174,13 @@ $(FLOW_OUT)/%/merged/merged.json: $(FLOW_OUT)/%/merged/inputs.sha
 
 # ---- packing for the device --------------------------------------------------------
 $(FLOW_OUT)/%/pack/inputs.sha: $(FLOW_OUT)/%/merged/merged.json FORCE
-	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py flow/unit_resets.py flow/report.py --text "$(FLOW_COMB_LIMIT_$*)" "$(FLOW_TOOLS)"
+	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/reset_globals.py flow/unit_resets.py flow/report.py --text "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/%/pack/utilisation.txt: $(FLOW_OUT)/%/pack/inputs.sha
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$*/merged/merged.json --lpf $(FLOW_LPF) \
 	    --pre-pack flow/reset_globals.py --pre-pack flow/unit_resets.py --pack-only --report $(@D)/report.json -l $(@D)/pack.log > $(@D)/pack.out 2>&1 \
 	    || { tail -20 $(@D)/pack.out; exit 1; }
-	python3 flow/report.py utilisation $(@D)/report.json \
-	    $(if $(FLOW_COMB_LIMIT_$*),--comb-limit $(FLOW_COMB_LIMIT_$*)) > $@.new || { cat $@.new; exit 1; }
+	python3 flow/report.py utilisation $(@D)/report.json > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@echo "flow: $* packs and fits the device"; cat $@
 
@@ -186,7 +188,16 @@ flow-synth: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/pack/utilisation.txt)
 
 flow-ci: flow-shell-check flow-synth
 
-flow-growth: $(FLOW_OUT)/tunnel128/pack/utilisation.txt
+# Both variants are held to the bar, and each one's figure is printed even
+# when the other fails.
+flow-growth: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/pack/utilisation.txt)
+	@status=0; for variant in $(FLOW_VARIANTS); do \
+	    python3 flow/report.py utilisation $(FLOW_OUT)/$$variant/pack/report.json --comb-limit $(FLOW_COMB_BAR) \
+	        > $(FLOW_OUT)/$$variant/pack/bar.txt 2>&1 || status=1; \
+	    echo "flow-growth: $$variant: $$(tail -1 $(FLOW_OUT)/$$variant/pack/bar.txt)"; \
+	done; exit $$status
+
+flow-pack64: $(FLOW_OUT)/tag64/pack/utilisation.txt $(FLOW_OUT)/tunnel64/pack/utilisation.txt
 
 # ---- shell placement with the register stub ------------------------------------------
 $(FLOW_OUT)/stub/core/inputs.sha: $(FLOW_OUT)/shell/shell.json FORCE

@@ -194,30 +194,93 @@ def attribute(module, rules_for, totals):
             totals[sink_key[name]][kind] += 1
 
 
+def design_totals(path, top):
+    with open(path) as handle:
+        design = json.load(handle)["modules"]
+    if top not in design:
+        sys.exit(f"area_report: module {top} not in {path}")
+
+    totals = collections.defaultdict(collections.Counter)
+    for name, body in design.items():
+        if body.get("attributes", {}).get("blackbox") or not body.get("cells"):
+            continue
+        if name == top:
+            prefix = ""
+        elif "$" in name:
+            prefix = name.split("$", 1)[1].replace(f"{top}.", "", 1) + "."
+        else:
+            continue
+        attribute(Module(name, body, prefix), lambda kind: RULES.get(kind, []), totals)
+    return totals
+
+
+def unit_of(unit):
+    names = [(name, copies) for name, pattern, copies in UNITS if re.search(pattern, unit)]
+    if not names:
+        sys.exit(f"area_report: unit {unit} belongs to no group")
+    return names[0]
+
+
+def positions(count):
+    return count["LUT4"] + 2 * count["CCU2C"] + 6 * count["TRELLIS_DPR16X4"]
+
+
+# ---- growth from 64 to 128 tenants -------------------------------------------
+# The plan puts the growth of these units under a tenth of their cells.
+GROWTH_LIMIT = 10.0
+GROWTH_UNITS = ("Shaper, guard and counters", "Access check")
+
+
+def growth(before_path, after_path, top):
+    per_copy = {}
+    for label, path in (("before", before_path), ("after", after_path)):
+        for (unit, _, _), count in design_totals(path, top).items():
+            name, copies = unit_of(unit)
+            entry = per_copy.setdefault(name, {"copies": copies, "before": collections.Counter(),
+                                               "after": collections.Counter()})
+            entry[label].update(count)
+
+    print(f"{'unit':50s} {'copies':>6s} {'cells 64':>9s} {'cells 128':>9s} {'growth':>8s} "
+          f"{'DP16KD 64':>9s} {'DP16KD 128':>10s}  estimate")
+    above = []
+    order = [name for name, _, _ in UNITS]
+    for name in sorted(per_copy, key=order.index):
+        entry = per_copy[name]
+        copies = entry["copies"]
+        before = positions(entry["before"]) / copies
+        after = positions(entry["after"]) / copies
+        share = 100.0 * (after - before) / before if before else float("inf")
+        verdict = ""
+        if name in GROWTH_UNITS:
+            verdict = "under 10%" if share < GROWTH_LIMIT else "ABOVE 10%"
+            if share >= GROWTH_LIMIT:
+                above.append(name)
+        print(f"{name:50s} {copies:6d} {before:9.0f} {after:9.0f} {share:7.1f}% "
+              f"{entry['before']['DP16KD'] / copies:9.0f} {entry['after']['DP16KD'] / copies:10.0f}  {verdict}")
+    total_before = sum(positions(entry["before"]) for entry in per_copy.values())
+    total_after = sum(positions(entry["after"]) for entry in per_copy.values())
+    print(f"{'total':50s} {'':6s} {total_before:9.0f} {total_after:9.0f} "
+          f"{100.0 * (total_after - total_before) / total_before:7.1f}%")
+    if above:
+        print("area_report: FAIL, growth of a tenth or more in " + ", ".join(above))
+        sys.exit(1)
+    print("area_report: every listed unit grows by under a tenth")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="yosys JSON of the mapped design")
     parser.add_argument("--top", default="tie_top")
     parser.add_argument("--labels", metavar="UNIT", help="list the registers of one unit by positions")
     parser.add_argument("--units", action="store_true", help="sum the sub-blocks into the plan's units")
+    parser.add_argument("--growth", metavar="NETLIST_128",
+                        help="per-copy cells of each unit from the 64-tenant netlist to this one")
     args = parser.parse_args()
 
-    with open(args.netlist) as handle:
-        design = json.load(handle)["modules"]
-    if args.top not in design:
-        sys.exit(f"area_report: module {args.top} not in {args.netlist}")
-
-    totals = collections.defaultdict(collections.Counter)
-    for name, body in design.items():
-        if body.get("attributes", {}).get("blackbox") or not body.get("cells"):
-            continue
-        if name == args.top:
-            prefix = ""
-        elif "$" in name:
-            prefix = name.split("$", 1)[1].replace(f"{args.top}.", "", 1) + "."
-        else:
-            continue
-        attribute(Module(name, body, prefix), lambda kind: RULES.get(kind, []), totals)
+    if args.growth:
+        growth(args.netlist, args.growth, args.top)
+        return
+    totals = design_totals(args.netlist, args.top)
 
     columns = ["LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"]
     merged = collections.defaultdict(collections.Counter)
@@ -227,17 +290,14 @@ def main():
                 continue
             key = (local, block)
         elif args.units:
-            names = [(name, copies) for name, pattern, copies in UNITS if re.search(pattern, unit)]
-            if not names:
-                sys.exit(f"area_report: unit {unit} belongs to no group")
-            key = (names[0][0], f"{names[0][1]} copies")
+            name, copies = unit_of(unit)
+            key = (name, f"{copies} copies")
         else:
             key = (unit, block)
         merged[key].update(count)
     rows = []
     for key, count in merged.items():
-        positions = count["LUT4"] + 2 * count["CCU2C"] + 6 * count["TRELLIS_DPR16X4"]
-        rows.append((key, positions, [count[c] for c in columns]))
+        rows.append((key, positions(count), [count[c] for c in columns]))
     order = [name for name, _, _ in UNITS]
     if args.labels:
         rows.sort(key=lambda row: (-row[1], row[0]))
@@ -248,8 +308,8 @@ def main():
     grand = sum(row[1] for row in rows)
     titles = ["positions", "LUT4", "CCU2C", "DPR16X4", "FF", "DP16KD"]
     print(f"{'unit':60s} {'sub-block':24s} " + " ".join(f"{t:>9s}" for t in titles))
-    for (first, second), positions, values in rows:
-        print(f"{first:60s} {second:24s} {positions:9.0f} " + " ".join(f"{v:9.0f}" for v in values))
+    for (first, second), count, values in rows:
+        print(f"{first:60s} {second:24s} {count:9.0f} " + " ".join(f"{v:9.0f}" for v in values))
     print(f"{'total':60s} {'':24s} {grand:9.0f}")
 
 
