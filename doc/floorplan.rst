@@ -27,7 +27,9 @@ core          (14, 2, 103, 55), (14, 56, 69, 93)  the core, which may also use
 ============  ==================================  ==============================
 
 The shell regions are sized so that the shell fills about two thirds of
-their LUTs (``flow/README.rst`` section 3).
+their LUTs (``flow/README.rst`` section 3). The site of every shell cell in the
+placement of release 1.0 is recorded, and a run in which any shell cell sits
+elsewhere fails (``flow/README.rst`` section 8).
 
 2. Core Zones
 -------------
