@@ -310,7 +310,7 @@ flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
 
 # Every placement dump in the build folder against the record, for runs made
 # before the check was part of their stage.
-FLOW_SITE_DUMPS := $(wildcard $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/*/seed-*/placement.json)
+FLOW_SITE_DUMPS  = $(wildcard $(FLOW_OUT)/shell/place/placement.json $(FLOW_OUT)/*/seed-*/placement.json)
 
 flow-shell-sites:
 	@test -n "$(FLOW_SITE_DUMPS)" || { echo "flow: no placement dump in $(FLOW_OUT)"; exit 1; }
