@@ -203,7 +203,7 @@ Domain             Cleared                    Kept                        Seen b
                    receive counters, RX FIFO  setting, ``rx_alive``,      after the request, ``rx_valid[n]``
                    of port n, frame in        LOST_CLOCK, other ports     low, the frame in progress ended as
                    progress                                               PORT_DOWN and charged to the port,
-                                                                          buckets of the port re-based, counter
+                                                                          buckets of the port stale, counter
                                                                           reads 0 to 3 end with the error bit,
                                                                           STATUS port-up bit n low
 ``tx_clk``         transmit state and         every register, the core    ``tx_ready`` low on all eight ports,

@@ -92,9 +92,12 @@ edited copy whose received FCS was wrong leaves with the correct FCS
 inverted, and a copy passed unchanged between server ports keeps its
 received FCS.
 
-A disabled port sends no frame that starts later than 40 us after the write
-that disabled it, and every frame it sends is whole. A copy that would have
-gone to a disabled port is not counted. A frame that has no other egress
+A disabled port still sends, whole, every copy that was judged before the
+change (specification 4.4.2), and no copy of a frame judged after it. The
+copies judged before fit in the port's egress queue, the space the ingress
+buffers hold for it and the TX FIFO, so the last of them starts within
+0.70 ms of the write (specification 4.4.1). A copy that would have gone to
+a disabled port is not counted. A frame that has no other egress
 port is dropped as NO_ROUTE and counted against its tenant, and one that has
 is counted once as forwarded.
 
@@ -132,8 +135,8 @@ listed below.
 Register                        After ``host_rst``
 ==============================  ==================================================================
 ID                              0x5449_4531
-BUILD                           0x0000_4000 in the tag variant and 0x0000_4001 in the tunnel
-                                variant (64 core tenants)
+BUILD                           0x0000_8000 in the tag variant and 0x0000_8001 in the tunnel
+                                variant (128 core tenants)
 SOFT_RESET                      zero
 STATUS                          Live. Port-up bits rise when the supervisor releases each port,
                                 about 20 us after its clock runs, and bit 13 once LOAD_ACTIVE and
@@ -161,8 +164,9 @@ RATE, BURST and GUARD (core unit 0)     no reset, zero after configuration
 Tenant counters (unit 1), port          no reset, zero after configuration, wrapping at 36 and 32
 counters (unit 2)                       bits
 Cut-off flags (unit 3)                  a core reset
-Token and guard buckets of a port       filled and re-based by a receive reset of the port or a
-                                        core reset (specification 6.3)
+Token and guard buckets of a port       marked stale by a receive reset of the port or a core
+                                        reset, and taken as full at the first job that touches
+                                        each tenant (specification 6.3)
 Crossbar drop counters (unit 4)         a core reset
 MAC counters 0 to 3 of a port           a receive reset of the port, a supervisor hold included
 MAC counters 4 to 6                     a transmit reset
@@ -407,8 +411,9 @@ receive reset ends                    release is received. A frame already in pr
                                       release is ignored until RX_DV falls. After a supervisor
                                       hold the release itself follows 20 us of continuous clock.
 A frame in the first cycle after a    Entries wait in the RX FIFO, which was reset with the core
-core reset ends                       and accepts no entry during the reset. Buckets are full and
-                                      re-based on the first stamp.
+core reset ends                       and accepts no entry during the reset. Every tenant is
+                                      stale, and its buckets are full at the stamp of its first
+                                      bucket job.
 A TX entry in the first cycle after   The TX FIFO refuses entries, with ``tx_ready`` low, until
 a transmit reset ends                 both sides are released. The rest of a frame cut by the
                                       reset is taken and dropped, and the first whole frame
@@ -428,31 +433,34 @@ queue                                 order between ports is free, and each port
                                       kept.
 Copies of one multicast frame         Each copy is edited for its own egress role. Copies may
                                       leave at different times, in any order between egress ports.
-Port disabled while copies to it are  Every copy whose frame has its SFD 1 us or more after the
-queued or in flight                   write is kept from the port. A copy queued before the write,
-                                      or a frame that started earlier, may be sent or discarded.
-                                      Either outcome is correct, and a discarded copy is not
-                                      counted. A copy being sent is always sent whole.
+Port disabled while copies to it are  Every copy judged before the change is delivered whole,
+queued or in flight                   also after the port is disabled. A frame whose SFD is at or
+                                      after the write's last nibble plus 1 us has no copy for the
+                                      port, one whose SFD is before the write less 0.2 us is judged
+                                      with the port enabled, and a frame in between follows one
+                                      setting or the other (specification 4.4.2).
 Port enabled while frames to it are   A frame whose SFD arrives 1 us or more after the write has
 being judged                          the port in its egress mask where the destination entry
-                                      names it. Earlier frames may or may not have the port in
-                                      their mask, and a copy already queued is sent.
+                                      names it, and one whose SFD is 0.2 us or more before the
+                                      write has not. A frame in between follows one setting or the
+                                      other, wholly.
 Port disabled, and a frame to it      The frame is counted once, as forwarded when a copy is left,
 that names only disabled ports or     otherwise as NO_ROUTE against its tenant. Its charge covers
 also enabled ones                     only the copies left.
 Port enable changed during a frame's  The MAC decides at the SFD. A frame already in progress
 reception on that port                keeps the decision made at its SFD.
-Role or quantum changed while frames  A PORT_CONFIG write reaches the core within 1 us, and the
-of the port are in flight             crossbar takes a new quantum or role within eight
-                                      ``core_clk`` cycles after that. The parser, access check and
-                                      shaper read the role when they handle a frame, and the
-                                      editor when it takes a copy's second header word. A frame in
-                                      flight at a role change can therefore be judged and charged
-                                      under one role and edited under the other, or discarded when
-                                      both its ports are then uplinks. No testbench case changes a
-                                      role during traffic, and a host that needs exact outcomes
-                                      changes a role only while the port is disabled and its
-                                      queues are empty.
+Role changed while frames of the      Each frame is judged, charged and edited under the setting
+port are in flight                    that the core holds when its START leaves the receive guard.
+                                      A frame whose SFD is before the write less 0.2 us follows the
+                                      old roles, one whose SFD is at or after the write plus 1 us
+                                      the new ones, and one in between wholly one or the other
+                                      (specification 4.4.2). Copies already judged are edited under
+                                      their own roles when they leave, also after their egress port
+                                      has changed role. No frame is judged under one role and
+                                      edited under the other.
+Quantum changed while frames are      A PORT_CONFIG write reaches the core within 1 us, and the
+queued                                crossbar takes the new quantum within eight ``core_clk``
+                                      cycles after that.
 Receive delay written while the port  The stepper moves one step every four ``host_clk`` cycles
 steps its DELAYF cells                from its current setting toward the value written last. A
                                       frame received during a step may arrive with a bad FCS

@@ -29,9 +29,9 @@ to pins and to the host and is the same netlist in both variants. It is placed
 once and locked, and both variants are placed and routed around it. The core
 holds the per-port processing and the crossbar.
 
-The shell carries 128 tenants from the first release. The core serves 64
-tenants per port in the first release, and a later release grows it to 128
-without changing the shell.
+The shell carries 128 tenants from the first release. The core of release
+1.0 served 64 tenants per port, and release 1.1 serves 128 tenants per port
+(``CORE_TENANTS`` = 128) in both variants on the unchanged shell.
 
 .. include:: spec/structure.rst
 .. include:: spec/formats.rst

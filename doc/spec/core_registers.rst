@@ -11,8 +11,10 @@ core address of section 8.4. The unit field selects the group, the port
 field the shaper and the tenant field the tenant. Reads return 36 bits, of
 which the host sees bits 31:0 in CORE_RDATA_LO and bits 35:32 in
 CORE_RDATA_HI. Bits not listed read zero and ignore writes. A register that
-is not listed, a unit above 4 or a tenant at or above ``CORE_TENANTS`` reads
-zero and ignores writes.
+is not listed or a unit above 4 reads zero and ignores writes. With
+``CORE_TENANTS`` = 128 every tenant field names a tenant. A build with fewer
+tenants reads zero and ignores writes for a tenant at or above
+``CORE_TENANTS``.
 
 8.5.1 Shaper configuration (unit 0)
 ...................................
@@ -40,7 +42,9 @@ Register  Name            Type  Fields
 A write of RATE or BURST fills the tenant's token bucket to its new size, and
 a write of GUARD fills its guard bucket. A window above 16 is stored as 16.
 TOKENS, GUARD_TOKENS and LAST include the updates made by the background
-sweep. They are for diagnosis and are not predicted by the reference model.
+sweep. After a re-basing they keep their stored values until the first job
+that touches the tenant (section 6.3). They are for diagnosis and are not
+predicted by the reference model.
 
 8.5.2 Tenant counters (unit 1)
 ..............................
@@ -98,8 +102,9 @@ Any command while the core is in       Completes at once with the error bit
 reset                                  (section 8.4) and no effect.
 =====================================  =======================================
 
-A core reset clears every cut-off flag and re-bases the buckets (section
-6.3). Configuration and counters are kept, except that the increments of a
+A core reset clears every cut-off flag and marks every tenant of every
+port stale, so each bucket is re-based at the first job that touches it
+(section 6.3). Configuration and counters are kept, except that the increments of a
 frame caught in the reset are lost.
 
 8.5.6 Decision rules
@@ -124,11 +129,20 @@ The shaper settles the points below, which section 6 leaves open. The reference 
 * VIOLATIONS counts every violation, also when the guard is disabled or the
   tenant is already cut off. CUTOFF_EVENTS counts only a change from not cut
   off to cut off, and ``cutoff_event`` pulses once for each.
-* After a receive reset of the port, the base stamp is the first START or
-  IDLE_STAMP entry that arrives after ``port_down`` falls. After a core reset
-  it is the first such entry after the reset. Frames that ended before
-  ``port_down`` rose are decided with the buckets as they were, and are
-  decided before the re-basing takes effect.
+* After a receive reset of the port, the re-basing point is the first
+  START or IDLE_STAMP entry that arrives after ``port_down`` falls. After a
+  core reset it is the first such entry after the reset. Frames that ended
+  before ``port_down`` rose are decided with the buckets as they were, and
+  are decided before the re-basing point marks the tenants stale.
+* A job of a stale tenant first fills both buckets at its own stamp and
+  clears the stale bit (section 6.3). A frame that runs no bucket job
+  leaves the bit set.
+* The queue record's ingress role is the uplink bit of the port's setting
+  snapshot, which at RX_END still holds the frame's START setting. Copy
+  charges use the verdict's ``egress_uplink``. The descriptor's
+  ``uplink_in`` is the record's role, and ``insert`` is the forwarded egress
+  mask ANDed with ``egress_uplink`` for a server frame and zero for an
+  uplink frame.
 * Frames that have ended but are still waiting for their verdict are held in
   a queue of 256 frames per port. The access check must deliver each verdict
   before 256 later frames have ended. Its bounds of section 4.3 hold a verdict
@@ -150,12 +164,12 @@ Port               Width  Dir  Meaning
 ``rst``            1      in   ``core_rst``
 ``entry``          18     in   guarded entry stream (section 2.3)
 ``entry_valid``    1      in   an entry in every cycle it is set
-``verdict``        21     in   ``verdict_t``, one per frame in frame order
+``verdict``        29     in   ``verdict_t``, one per frame in frame order
 ``verdict_valid``  1      in
 ``verdict_ready``  1      out  one-cycle, when the frame is decided
 ``admit_valid``    1      in   one per START, in frame order
 ``admit_ok``       1      in   the ingress buffer took the frame
-``cfg_uplink``     8      in   port roles
+``cfg_uplink``     8      in   uplink bits of the port's setting snapshot
 ``port_down``      1      in   this port's receive domain is in reset
 ``host_*``                in   one command from ``core_regs``
 ``host_done``      1      out  one-cycle completion

@@ -28,7 +28,6 @@ Port               Width       Dir    Meaning
 ``desc``           8 x 40      in     frame descriptor (section 3.11)
 ``desc_valid``     8           in
 ``desc_ready``     8           out    low while the descriptor queue is full
-``cfg_uplink``     8           in     port roles, for the egress header
 ``cfg_quantum``    8 x 16      in     DWRR quantum of each ingress port, bytes
 ``eg_data``        8 x 16      out    egress stream (section 3.4)
 ``eg_sof``         8           out
@@ -92,8 +91,11 @@ a cycle.
 
 Each egress port keeps eight queues of up to 64 copies, one for each ingress
 port, in one DP16KD block beside the twelve of its egress queue. An entry
-holds the frame's tenant, stored length, first page and the number of queue
-words the copy needs. The ingress buffer offers the copies of a forwarded
+of 36 bits holds the frame's tenant, stored length, first page, the number
+of queue words the copy needs, the descriptor's ``uplink_in`` and bit ``e``
+of its ``insert`` for egress port ``e``, which the egress header of the copy
+carries (section 3.12). At 36 bits and 512 entries the queues still fit one
+DP16KD in its 512 x 36 mode. The ingress buffer offers the copies of a forwarded
 frame to every egress port of its mask at once. Each egress takes one offer
 a cycle, choosing among the ingress ports by round robin, reads the chosen
 copy in the next cycle and writes it to its queue in the cycle after that.
@@ -116,9 +118,10 @@ the deficit covers its length and the egress queue has room for the whole
 copy, and the deficit is reduced by the length after the transfer. When the
 deficit is short, the egress moves to the next ingress port and keeps the
 deficit. An empty queue clears its deficit. A quantum of zero stops the
-port's traffic, so the host must program at least 1. The quantum and role
-of one ingress port a cycle are copied into every egress port, so a change
-of ``cfg_quantum`` or ``cfg_uplink`` takes effect within eight cycles.
+port's traffic, so the host must program at least 1. The quantum of one
+ingress port a cycle is copied into every egress port, so a change of
+``cfg_quantum`` takes effect within eight cycles. The crossbar reads no port
+role.
 
 An ingress buffer has one read port and serves one transfer at a time. Its
 reader grants one of the egress ports that request it, by round robin

@@ -141,12 +141,25 @@ single congested egress port ``A(p,e) = C``. With two, an ingress port whose
 tenants can burst 24 pages to each leaves 8 pages for either, so the other
 16 pages (2,048 bytes) of each burst must fit in the egress queue.
 
-The worst case in the plan has 448 tenants (64 on each of seven server ports)
-each bursting one charged 1,566-byte frame (1,522 bytes, 24 inserted, 20 of
-gap) to one uplink. That needs 448 x 1,566 = 701,568 bytes, more than the
-479,232 bytes (468 KiB) of the device's 208 block RAMs, so no buffer
-organisation can guarantee it. Beyond the limit above, committed rates are
-held only statistically, and the host model warns.
+With 128 tenants on each of seven server ports the worst case has 896
+tenants each bursting one charged 1,566-byte frame (1,522 bytes, 24
+inserted, 20 of gap) to one uplink. That needs 896 x 1,566 = 1,403,136
+bytes, nearly three times the 479,232 bytes (468 KiB) of the device's 208
+block RAMs, so no buffer organisation can guarantee it. Beyond the limit
+above, committed rates are held only statistically, and the host model
+warns.
+
+Doubling the tenants leaves ``Q`` and ``C`` as they are, so the condition
+admits the same pages per egress port and only the count of bursts that
+share them grows. A burst of one smallest frame takes one page. Seven server
+ports that all burst to one uplink, with a single congested egress port,
+give that uplink ``Q`` / 128 = 192 pages beyond the 32 that each ingress
+buffer holds, so each port can carry 32 + 192 / 7 = 59 such bursts, and
+at most 59 of its 128 tenants can hold a one-frame burst toward the uplink
+with a guarantee. With three server ports converging the figure is 32 + 64
+= 96 tenants per port. The host model evaluates the condition over every
+tenant below ``CORE_TENANTS`` that has a shaper setting, so it covers
+tenants 64 to 127 with no change of method.
 
 9.6 Multicast charging
 ----------------------
@@ -214,3 +227,157 @@ An uplink that sends one line rate of unicast to seven server ports, each
 filled to 0.9998 of line rate, passes the per-egress limit (review row R17).
 Its committed rates on the uplink add up to seven line rates, but its copy
 load is one line rate.
+
+9.7 Shaper engine and sweep deadline
+------------------------------------
+
+Each shaper has one engine, which takes frame decisions, sweep visits and
+host commands one at a time and reaches the state RAM through it. Its job
+lengths, counted from the engine's states, are listed below. A decision
+with a bucket job is the record fetch (three cycles), one cycle for the
+head to settle, the start, three reads, four multiply cycles, accrue,
+decide, two writes and the commit. A host command's engine time is at most
+that of a configuration write or a cut-off map read.
+
+==================================  ======  ==================================
+Job                                 Cycles  Rate at which it comes
+==================================  ======  ==================================
+Frame decision with a bucket job    18      once per frame
+Frame decision without one          7       once per frame
+Sweep visit                         13      once every ``SWEEP_INTERVAL`` = 48
+Host command                        12      at most once per CORE_CMD write,
+                                            1.2 us or 112.5 cycles apart
+==================================  ======  ==================================
+
+``SWEEP_INTERVAL`` is the round of 6,144 cycles over 128 tenants. The engine
+load at the smallest frames (63 cycles each) and at the shortest frame that
+can run a bucket job is listed below. That frame is a 16-byte uplink frame
+with a valid tag or outer header, dropped as RUNT and charged to its tenant
+as a violation, 36 byte times or 27 cycles. A server frame that short names
+no tenant, because its source answer cannot return before END, so it is
+charged to the port and runs no bucket job.
+
+==================================  =================  ==================
+Cycles per frame                    64-byte frames     16-byte uplink
+==================================  =================  ==================
+Frame decision                      18                 18
+Sweep visits, 13 x frame / 48       17.1               7.3
+Host commands, 12 x frame / 112.5   6.7                2.9
+Total                               41.8 of 63 (66%)   28.2 of 27 (104%)
+Total without host commands         35.1 of 63 (56%)   25.3 of 27 (94%)
+==================================  =================  ==================
+
+At the smallest frames the engine keeps up with room to spare, and each
+decision, sweep visit or host command reads and writes the state RAM only
+inside its own job. The 16-byte flood fits while the host is idle or reads
+counters (a counter read costs six register transactions, 8.48 us,
+section 9.9). Only a host that writes CORE_CMD back to back with one address
+overloads it, by 5 cycles per 112.5, and the shaper queue then fills by one
+record per five commands. The queue keeps 171 records free beyond the 85 that
+can wait for verdicts (2,304 cycles / 27), so this needs over 850 commands
+in a row during the flood, about 1 ms. This case is a stated limit of the
+shaper and is not covered by a test.
+
+A sweep visit comes due every 48 cycles and waits for at most a job in
+progress (18), a host command that arrived meanwhile (12), a record fetch
+(3) and one cycle for the descriptor register, 34 cycles in all. That is
+less than 48, so no visit is lost, and one bucket is visited again at most
+6,144 + 34 = 6,178 cycles after its last visit. That is 65.9 us, or 8,238
+byte times of a receive clock 100 ppm fast.
+
+Every decision and sweep visit uses the START stamp of the oldest undecided
+frame, or the latest stamp when no frame is pending (section 8.5.6). The lag
+of that stamp behind the wire is longest for the longest reception whose
+verdict is held to its bound. The contributions are listed below, in byte
+times.
+
+==================================================  =========  ===========
+Contribution                                        Cycles     Byte times
+==================================================  =========  ===========
+Reception from SFD to its last byte, 2,047 bytes               2,047
+(an OVERSIZE frame within the FIFO's length)
+MAC, RX FIFO and guard (section 4.4.2)                         25
+Verdict held, ``RSP_TIMEOUT`` + ``DST_BOUND`` +     2,304      3,072
+``RSP_TIMEOUT`` (section 4.3)
+Registers of the access check and the shaper        16         21
+Decision behind a job and a host command, and its   52         69
+own job
+Total ``L``                                                    5,234
+==================================================  =========  ===========
+
+A longer reception ends in the core at 2,047 bytes plus ``STALL_TIMEOUT``,
+but no stamp arrives until RX_DV falls, so its lag grows with its length on
+the wire. The lag of a 1,546-byte frame, the longest that is forwarded, is
+4,733 byte times.
+
+The sweep must visit every bucket within half the stamp wrap less ``L``,
+so that the elapsed time of every update is below half the wrap even when
+one update is taken at the oldest stamp and the next at the newest. The
+deadline is 32,768 - 5,234 = 27,534 byte times, and the round of 8,238 byte
+times meets it 3.3 times over. The same condition bounds the reception that
+a port can take without a wrong accrual to 32,768 - 8,238 - 3,187 = 21,343
+bytes on the wire, where 3,187 is the lag beyond the reception. A PHY that
+keeps RX_DV up for longer can leave the other tenants of its own port with
+too little credit at their next frame, and this is a stated limit.
+
+Design review row G2 gives the case that stated the deadline as the whole
+wrap: a round of 62,500 byte times plus a lag of about 4,600 wraps the
+elapsed time to 1,564 byte times.
+
+9.8 Cut-off bound
+-----------------
+
+A tenant with a guard threshold of ``N`` is cut off at its ``N``-th
+violation within the window (section 6.2). The decision that takes the last
+violation sets the flag, and the next decision of the tenant on the port
+is CUTOFF, because decisions are taken in frame order. The bound in frames is
+therefore ``N`` violations, and no frame of the tenant decided after the
+``N``-th is forwarded.
+
+The bound in time runs from the END of the ``N``-th violating frame at the
+pins to its decision. It is 25 byte times through the MAC and FIFO (0.2 us),
+2,320 cycles for the verdict and the registers (24.75 us) and 52 cycles in
+the engine (0.55 us), 25.5 us in all. A frame queued behind an earlier
+held verdict is not later than this, because the engine decides a backlog
+faster than frames arrive (section 9.7), so each frame behind it waits less
+than the one held. The bound does not depend on the number of tenants
+except through the sweep share, which is included. The fastest attacker
+sends 16-byte uplink frames, one violation every 36 byte times (0.288 us),
+so with the largest threshold of 255 it is cut off within 255 x 0.288 +
+25.5 = 98.9 us of its first violation, and with a threshold of 4 within
+26.7 us.
+
+9.9 Counter wrap and host read period
+-------------------------------------
+
+Each tenant has eight 36-bit counters on each port, and each port has
+sixteen 32-bit reason counters. The fastest of each kind and its wrap time
+at a receive clock 100 ppm fast are listed below.
+
+==================================  ============================  ==========
+Counter                             Fastest rate                  Wrap time
+==================================  ============================  ==========
+FWD_BYTES (36 bits)                 123.4 million bytes a second  557 s
+                                    (1,546-byte frames, 1,566
+                                    byte times)
+FWD_FRAMES and other frame          1,488,244 frames a second     46,174 s
+counters (36 bits)                  (64-byte frames)
+ERRORS, VIOLATIONS and CUTOFF       3.47 million a second         19,789 s
+(36 bits)                           (16-byte uplink frames, 36
+                                    byte times)
+Port reason counters (32 bits)      5.95 million a second         721 s
+                                    (1-byte frames, 21 byte
+                                    times)
+==================================  ============================  ==========
+
+The host reads one counter with a CORE_ADDR write and a CORE_CMD write
+(1.2 us each, the register path's write spacing of the interface document)
+and then CORE_STATUS and CORE_RDATA_LO and HI reads (18 SCLK periods and the
+select time, 1.52 us each). The command completes within 40 ``host_clk``
+cycles (0.8 us), later than the first status read can capture, so a second
+status read is counted. One counter takes 2 x 1.2 + 4 x 1.52 = 8.48 us. A
+full pass over 128 tenants x 8 counters x 8 ports = 8,192 tenant counters
+and 8 x 16 = 128 port counters is 8,320 reads, 70.6 ms, against 35.8 ms
+of the 64-tenant core (4,224 reads). The host must read every counter
+within 557 s of its last read, which a pass every 60 s meets with 0.12% of
+the register path.

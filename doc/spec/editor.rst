@@ -25,10 +25,8 @@ Port               Width  Dir  Meaning
 ``tx_entry``       18     out  TX FIFO entry (section 3.3)
 ``tx_valid``       1      out
 ``tx_ready``       1      in
-``cfg_uplink``     8      in   port roles, bit ``PORT`` is this port's own
 ``cfg_local_mac``  48     in   LOCAL_MAC
 ``cfg_peer_mac``   48     in   PEER_MAC
-``cfg_enable``     8      in   ports enabled, bit ``PORT`` is this port's own
 ``port_down``      1      in   this port's receive domain is in reset
 =================  =====  ===  ===============================================
 
@@ -37,23 +35,28 @@ The parameters are ``VARIANT`` and ``PORT``.
 4.6.1 Modes
 ...........
 
-The mode of a copy is chosen from its egress header (section 3.12), the
-port's role, its ``cfg_enable`` bit and ``port_down``, all sampled when the
-second header word is taken. The modes are listed below.
+The mode of a copy is chosen from its egress header (section 3.12) and
+``port_down`` alone, sampled when the second header word is taken. The
+header's ``uplink_in`` and ``insert`` carry the roles that the frame was
+judged under (section 4.4.2), so the editor reads no port setting. The
+modes are listed below, in order of precedence.
 
 ================================  ==========  ================================
 Condition                         Mode        Output
 ================================  ==========  ================================
-``port_down`` or port disabled    discard     nothing
-server to server                  pass        the frame unchanged with its FCS
-server to uplink                  insert      tag or outer header, new FCS
-uplink to server                  strip       frame without tag or outer
+``port_down``                     discard     nothing
+``uplink_in``, length below 64 +  discard     nothing
+``INS``
+``uplink_in``                     strip       frame without tag or outer
                                               header, new FCS
-uplink to uplink                  discard     nothing
-edited copy shorter than 64       discard     nothing
-bytes, or 64 + ``INS`` from an
-uplink
+``insert``                        insert      tag or outer header, new FCS
+neither                           pass        the frame unchanged with its FCS
 ================================  ==========  ================================
+
+The crossbar never sets both fields, because ``insert`` is zero for a
+frame from an uplink. An uplink frame below the uplink minimum is dropped
+as RUNT before it is queued, so the short-copy row guards only a header
+that disagrees with its length.
 
 In the tag variant the four tag words follow frame word 5, and a strip drops
 frame words 6 to 9. In the tunnel variant the twelve outer header words come

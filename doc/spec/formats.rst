@@ -26,9 +26,13 @@ Largest server frame   1522            1522
 Largest uplink frame   1530            1546
 =====================  ==============  ==============
 
-The shell is sized for 128 tenants (7-bit tenant numbers). The core of the
-first release serves tenants 0 to 63 (``CORE_TENANTS`` = 64). A tenant number
-of 64 or more received on an uplink is treated as a missing tag.
+The shell and the core are sized for 128 tenants (7-bit tenant numbers,
+``CORE_TENANTS`` = 128) in both variants. Every tenant number that a register
+field can carry is therefore valid. A tenant byte of 128 to 255 can arrive
+only in a tag or outer header on an uplink, where it is treated as a missing
+tag (reason NO_TENANT, charged to the port). A build for measurement can set
+``CORE_TENANTS`` to 64 with the define ``TIE_CORE_TENANTS``, and such a
+build then also treats tenants 64 to 127 as missing.
 
 3.2 Receive FIFO entries
 ------------------------
@@ -300,10 +304,14 @@ Bits     Field       Meaning
 35:29    tenant      frame tenant, zero when unknown
 28       gen         generation of the verdict
 27:20    egress      egress port mask, zero when dropped
-19:16    stamp_hi    reserved, zero
-15:11    reserved    zero
+19       uplink_in   the ingress port was an uplink in the frame's setting
+18:11    insert      copies to be edited for an uplink egress
 10:0     length      received length including FCS
 =======  ==========  ====================================================
+
+Both role fields come from the port setting that the frame was judged under
+(section 4.4.2). ``insert`` is the egress mask ANDed with the verdict's
+``egress_uplink`` when ``uplink_in`` is clear, and zero otherwise.
 
 3.12 Egress frame header
 ------------------------
@@ -317,9 +325,13 @@ Bits     Field       Meaning
 31:21    length      received length including FCS
 20:14    tenant      frame tenant
 13:11    ingress     ingress port
-10       uplink_in   the ingress port is an uplink
-9:0      reserved    zero
+10       uplink_in   the frame was received on an uplink
+9        insert      this copy gets a tag or outer header
+8:0      reserved    zero
 =======  ==========  ====================================================
+
+The crossbar copies ``uplink_in`` and bit ``e`` of the descriptor's
+``insert`` into the header of the copy for egress port ``e``.
 
 3.13 Table capacity
 -------------------
@@ -358,3 +370,23 @@ well past it. Keys that share their low 17 bits after the hash split fall in
 one bucket, so a set of keys chosen to collide can exhaust a set's slots at
 any load, with seven keys in one bucket or three in each of five buckets of
 one set.
+
+With 128 tenants on every port the rated 8,192 entries give each tenant 64
+entries on average. A station behind a server port takes one entry in the tag
+variant, where its address is both the source and the destination key, and at
+least two in the tunnel variant (a source key and one destination key per
+class that it serves). The table therefore holds the configurations below at
+the rated load, with every tenant present on all seven server ports.
+
+=========================================  ==================  ==================
+Item                                       Tag                 Tunnel
+=========================================  ==================  ==================
+Flood entries, one per tenant              128                 0
+Entries left for stations                  8,064               8,192
+Entries per station                        1                   2
+Stations per tenant and server port        9 (8,064 / 896)     4 (8,192 / 1,792)
+=========================================  ==================  ==================
+
+An update stages its changed keys in second ways, so a tenant being updated
+needs its changed entries twice until its sync, and the host keeps that many
+entries free.

@@ -85,7 +85,8 @@ see one generation.
 
 A destination miss gives NO_ROUTE. On a hit the egress mask is the way's port
 mask with the ingress port and every disabled port removed, and with every
-uplink removed when the ingress port is an uplink. An empty result gives
+uplink removed when the ingress port is an uplink. Enables and roles are
+those of the frame's port setting (section 4.4.2). An empty result gives
 NO_ROUTE.
 
 The destination request must be accepted by the shell within
@@ -99,7 +100,9 @@ A frame whose header finds the queue full is dropped as LOOKUP_LATE.
 ----------------
 
 Every copy is edited by the editor of its egress port, according to the roles
-of the ingress and egress ports.
+of the ingress and egress ports in the setting that the frame was judged
+under (section 4.4.2). The roles travel with the frame, so the editor reads
+no port setting.
 
 =============  =============  =================================================
 Ingress        Egress         Edit
@@ -112,8 +115,8 @@ uplink         uplink         never happens, removed from the egress mask
 
 The editor checks the received FCS while it computes the new one. When the
 received FCS is wrong, the output FCS is the correct value inverted, so the
-copy is sent with a bad FCS. A copy to a port that is down or disabled is
-discarded by the editor (section 4.4.1).
+copy is sent with a bad FCS. A copy to a port that is down is discarded by
+the editor and not counted.
 
 An uplink frame shorter than ``64 + INS`` bytes is dropped as RUNT, so a
 stripped frame is never shorter than 64 bytes.
@@ -122,7 +125,8 @@ stripped frame is never shorter than 64 bytes.
 ....................
 
 A port is enabled by bit 1 of its PORT_CONFIG register, and the core sees the
-bit as ``cfg_enable``. A disabled port neither receives nor sends frames. Its
+bit as ``cfg_enable``. A disabled port receives no frame, and no frame judged
+while it is disabled has a copy for it. Its
 role, quantum, shaper settings, counters and table entries are kept, so the
 port rejoins without reconfiguration as soon as the bit is set again.
 
@@ -131,35 +135,86 @@ starts while the port is disabled is discarded by the MAC, writes no RX FIFO
 entry and is counted nowhere, so the core never sees it. A frame whose SFD
 came before the port was disabled is received whole and judged like any
 other. The MAC keeps writing IDLE_STAMP entries between frames, so the
-port's buckets stay in step with its receive clock. A frame already in progress when the port is
-enabled is ignored until RX_DV falls.
+port's buckets stay in step with its receive clock. A frame already in
+progress when the port is enabled is ignored until RX_DV falls.
 
-On transmit the core keeps copies away from the port in two places:
+On transmit the access check removes every port that is disabled in the
+frame's setting from the egress mask when it takes the destination answer,
+as it removes the ingress port. A removed copy is not counted on its own.
+The frame is counted once, as forwarded when a copy is left, and otherwise
+as NO_ROUTE against its tenant. The charged length (section 4.5) follows
+the mask that is left. A copy judged while its egress port was enabled is
+delivered, also when the port is disabled before the copy reaches its
+editor, and the MAC sends every entry already in the TX FIFO. Frames judged
+after the change carry no copy for the port, so the port's queue empties
+within the delivery of the copies already judged. Those fit in the egress
+queue (24,576 bytes with headers), the space that the seven other ingress
+buffers hold for it (7 x 4,096 bytes), the TX FIFO (2,048 bytes) and the
+editor's FIFO (32 bytes), 55,328 bytes in all. The smallest tunnel copy
+stores 68 bytes and takes 108 byte times on the wire, so these copies leave
+within 55,328 x 108 / 68 = 87,874 byte times (0.70 ms) of the write, and no
+copy starts on a disabled port after that.
 
-* The access check removes every port whose ``cfg_enable`` bit is clear from
-  the egress mask when it takes the destination answer, as it removes the
-  ingress port. A removed copy is not counted on its own. The frame is
-  counted once, as forwarded when a copy is left, and otherwise as NO_ROUTE
-  against its tenant. The charged length (section 4.5) follows the mask that
-  is left.
-* The editor discards a copy whose egress header arrives while its port is
-  disabled, as it does for a port that is down, and takes the copy's words at
-  one per cycle without writing a TX FIFO entry. Such a copy was queued
-  before the port was disabled and is not counted.
+4.4.2 Port settings during traffic
+..................................
 
-The editor decides at the second header word, so a copy that it has started
-is always sent whole, and the MAC sends every entry already in the TX FIFO.
-No frame starts on a disabled port later than 40 us after the write that
-cleared the bit. The write reaches ``cfg_enable`` within 1 us, and after that
-at most the TX FIFO (1,024 entries, 2,048 bytes), the editor's own FIFO and
-the rest of one largest copy remain to be sent. That is at most 3,626 bytes
-in at most 35 frames, 4,326 byte times or 34.6 us on the wire.
+Each frame is judged and edited under one port setting, the one that the
+core holds when the frame's START entry leaves the receive guard. The core
+keeps for every port ``n`` a snapshot ``frame_setting[n]`` of
+``{cfg_enable, cfg_uplink}``, loaded in the cycle in which port ``n``'s
+guarded stream carries a START entry and held until the next START of that
+port. That START is the frame boundary at which a PORT_CONFIG change takes
+effect for the frames of port ``n``. The units use the snapshot and nothing
+else, as listed below.
 
-After the bit is set again, a copy whose egress header reaches the editor is
-sent, and every frame whose SFD arrives at any port 1 us or more after the
-write has the port in its mask where its destination entry names the port.
-A frame that started before that was judged with the port disabled or
-enabled, and either outcome is correct.
+==============  ============================================================
+Unit            Use of the frame's setting
+==============  ============================================================
+parser          the ingress role, taken with the START one cycle after the
+                guard
+access check    the egress mask (section 4.3), and ``egress_uplink`` of the
+                verdict set to the snapshot's uplink bits, kept per slot
+shaper          the ingress role of the queue record, and the copy charges
+                from ``egress_uplink`` (section 4.5)
+ingress buffer  ``uplink_in`` and ``insert`` of the descriptor (section
+                3.11), kept with the frame and written into every copy's
+                egress header (section 3.12)
+editor          the mode from the egress header alone (section 4.6.1)
+==============  ============================================================
+
+A PORT_CONFIG write reaches ``cfg_uplink`` and ``cfg_enable`` in the core
+within 1 us of its last data nibble. A START entry leaves the guard at most
+0.2 us after the frame's SFD at the pins. The MAC takes the first byte after
+the SFD and writes the START entry with it, the write pointer crosses to
+``core_clk`` through a register and a two-flop synchroniser, and the entry is
+read, registered at the shell boundary and forwarded by the guard, about 40
+ns of ``rx_clk`` and 75 ns of ``core_clk`` in all. The core reads one entry
+a cycle, faster than the MAC writes, so no backlog adds to this. The 0.2 us
+is a bound derived here from that path, not a measured figure. For a write
+whose last nibble is at time ``W`` the frames of every port therefore fall
+as listed below.
+
+=======================================  ===================================
+SFD at the pins                          Setting
+=======================================  ===================================
+before ``W`` - 0.2 us                    the old one
+from ``W`` - 0.2 us to ``W`` + 1 us      either, but wholly one of them
+at or after ``W`` + 1 us                 the new one
+=======================================  ===================================
+
+Wholly means that the frame's reason, egress mask, tenant charges and the
+edit of every copy follow one setting. A frame is never judged under one
+role and edited under the other. Copies already judged are delivered and
+edited under their own setting, also after their egress port has been
+disabled or has changed role. A copy from a server port judged while its
+egress port was an uplink keeps its tag or outer header when the port has
+since become a server port, and a copy from an uplink judged toward a
+server port that has since become an uplink is stripped and sent.
+
+The enable of the MAC is separate. A port disabled at the SFD of a frame
+receives nothing of it (section 4.4.1). Copies to a port whose receive side
+is down (``port_down``) are discarded by the editor and not counted, as
+before, because ``port_down`` is a state of the port and not a setting.
 
 4.5 Charged length
 ------------------

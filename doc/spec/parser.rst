@@ -33,20 +33,21 @@ Port               Width        Dir    Meaning
 **parser**
 ``entry``          18           in     guarded entry
 ``valid``          1            in
-``uplink``         1            in     port role, sampled at START
+``uplink``         1            in     the frame's ingress role, from the
+                                       setting snapshot, latched at START
 ``hdr``            115          out    header record, from a register
 ``hdr_valid``      1            out    one cycle per frame
 **access_check**
 ``hdr``            115          in     header record
 ``hdr_valid``      1            in     always accepted
-``cfg_uplink``     8            in     roles of all ports
-``cfg_enable``     8            in     enabled ports
+``cfg_uplink``     8            in     roles of the frame's setting
+``cfg_enable``     8            in     enables of the frame's setting
 ``lk_req``         67           out    lookup request (section 3.9)
 ``lk_req_valid``   1            out
 ``lk_req_ready``   1            in
 ``lk_rsp``         60           in     lookup response (section 3.9)
 ``lk_rsp_valid``   1            in     always accepted
-``verdict``        21           out    ``verdict_t``, from a register
+``verdict``        29           out    ``verdict_t``, from a register
 ``verdict_valid``  1            out
 ``verdict_ready``  1            in     the shaper takes the verdict
 =================  ===========  =====  ==============================================
@@ -313,9 +314,14 @@ The verdict is formed as below.
   above ``CORE_TENANTS``, which the shaper treats as no tenant.
 * The destination key of TAG_FLOOD is the flood key of the frame's tenant.
 * The egress mask is the destination way's port mask without ``PORT``,
-  without every port whose ``cfg_enable`` bit is clear and, for an uplink
-  frame, without every port set in ``cfg_uplink``. Both are read when the
-  answer arrives. A miss or an empty mask gives NO_ROUTE.
+  without every port whose enable bit is clear and, for an uplink frame,
+  without every port set as an uplink, both taken from the frame's setting.
+  The access check takes the setting snapshot (section 4.4.2) with each
+  header record and keeps it in the frame's slot, so a setting that changes
+  while the lookups are in flight does not reach the frame. A miss or an
+  empty mask gives NO_ROUTE.
+* ``egress_uplink`` of the verdict is the slot's uplink bits, for every
+  reason.
 * The verdict's generation is that of the source answer on a server port and
   that of the destination answer on an uplink. A commit between the two
   lookups of a frame does not change the generation it is judged by.

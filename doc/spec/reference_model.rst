@@ -69,7 +69,14 @@ The model settles the points below, which the sections above leave open.
   descriptor tenant of zero also means unknown, and generated scenarios
   therefore number their tenants from 1.
 * A verdict naming a tenant at or above ``CORE_TENANTS`` is handled as in
-  section 8.5.6.
+  section 8.5.6. With 128 tenants only a tag or outer header can carry one,
+  with a tenant byte of 128 to 255, and the frame is NO_TENANT, charged to
+  the port. No tenant number is reduced to seven bits, so nothing aliases
+  to a valid tenant.
+* Each frame follows the port setting of section 4.4.2 in whole: its
+  reason, egress mask and charges and the edit of every copy. A copy is
+  expected on its egress port whatever that port's setting is when the
+  copy leaves.
 * MAC receive counters restart from zero at a receive reset of their port
   and transmit counters at a transmit reset. LOST_CLOCK is kept.
   RX_BYTES adds the END length.
@@ -89,7 +96,10 @@ result as the sweeps, which keep every update within one wrap. A bucket that
 has not been touched since a reset, a configuration write or a cut-off clear
 is full. A receive reset of a port, a lost clock or a core reset re-bases
 every bucket of the port at its next frame, and a core reset also clears the
-port's cut-offs.
+port's cut-offs. The lazy re-basing of section 6.3 gives the same decisions
+as this rule, because a bucket filled at the re-basing stamp and one filled
+at the stamp of its first job hold the same tokens at that job, so the
+model keeps it.
 
 10.3 Host Model
 ---------------
@@ -121,7 +131,8 @@ Error              Condition
 ``KEY_IN_USE``     a key that a source lookup can match belongs to another
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit
-``TENANT_RANGE``   a tenant at or above ``CORE_TENANTS``
+``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1), for an
+                   entry, a shaper setting or a commit
 ``RATE_RANGE``     a rate that does not fit 16 bits
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)
@@ -303,6 +314,13 @@ the commit, and by nothing else. Within one port the versions used never go
 back. A cut-off clear is handled the same way, over a window that starts
 45 us before its transfer.
 
+A PORT_CONFIG write during traffic changes the roles and enables that the
+model uses. A frame whose SFD lies from 0.2 us before the write's transfer
+begins to 1 us after it ends may follow the setting before or after the
+write (section 4.4.2), wholly, and every later frame follows the new one.
+Within one port the settings used never go back. The quantum and receive
+delay fields of such a write are not modelled.
+
 The reason and the egress mask of every frame's record are compared with the
 model. The tenant is compared when the drop is charged to a tenant or ends
 the frame with STALLED, FCS, RUNT or OVERSIZE, and the generation for NONE,
@@ -336,7 +354,8 @@ fails.
 The model does not predict the order of frames from different ingress ports
 on one egress port, the frames dropped for congestion or late lookups, the
 TOKENS, GUARD_TOKENS and LAST registers or the timing of any interface. It
-takes port roles, edit addresses and shaper settings from the operations
-before ``go``. A change of a shaper setting or a clear of a cut-off during
-traffic is placed by its window, and no other setting may change during
+takes edit addresses and shaper settings from the operations before
+``go``. A change of a shaper setting, a clear of a cut-off or a PORT_CONFIG
+write during traffic is placed by its window, and no other setting may
+change during
 traffic.

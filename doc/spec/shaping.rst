@@ -78,21 +78,70 @@ threshold of zero disables the guard.
 Cut-off takes effect at the next verdict of the tenant on that port. Every
 later frame of the tenant on the port is dropped as CUTOFF until the host
 clears it. A frame dropped as CUTOFF is not a violation. Clearing a cut-off
-fills the guard bucket.
+fills the guard bucket. Section 9.8 derives the bound in frames and in
+microseconds.
 
 6.3 Re-basing after a reset
 ---------------------------
 
 After a receive reset of port ``n`` or a core reset, every bucket of the port
-(both kinds) is filled to its size and its ``last`` is set to the first stamp
-that arrives from the port. Configuration is kept in RAM, which no reset
-clears. A core reset also clears every cut-off.
+(both kinds) behaves as if it had been filled to its size with ``last`` set
+to the re-basing stamp. The re-basing point is the first START or IDLE_STAMP
+entry of the port after ``port_down`` falls, or after the core reset ends,
+and it takes effect in frame order when it reaches the head of the shaper's
+queue. Frames that ended before the reset are decided with the buckets as
+they were. Configuration is kept in RAM, which no reset clears. A core reset
+also clears every cut-off, and nothing else clears one.
+
+The buckets are re-based lazily. The shaper keeps one stale bit per tenant,
+and the re-basing point sets all of them at once. The first job that touches
+a stale tenant's buckets takes both as full at that job's stamp, before it
+does its own work, and clears the bit. The jobs that touch buckets are a
+frame decision that runs a bucket job, a sweep visit, a RATE, BURST or GUARD
+write and a cut-off clear. The fill writes the values below.
+
+=================  =========================================================
+Field              Value after the fill
+=================  =========================================================
+``tokens``         ``burst * 65536``
+guard tokens       ``threshold * 65536``
+``last``           the job's stamp
+=================  =========================================================
+
+The outcome equals an eager fill at the re-basing stamp. Accrual is capped
+at the bucket size, so a bucket filled at stamp ``r`` and updated at a later
+stamp ``t`` holds ``min(burst * 65536, burst * 65536 + (t - r) * rate)``,
+which is the full bucket, exactly as one filled at ``t``. A frame that is
+decided without a bucket job leaves its tenant stale, because its decision
+reads no bucket. The stale bit is read one cycle ahead of the job, like the
+cut-off flag, so it adds no logic level to the bucket's read-modify-write
+loop, and a job of a stale tenant takes the same cycles as any other job.
+
+No frame is held back by the re-basing. The eager fill of release 1.0 ran
+one nine-cycle job per tenant before the next decision, 128 x 9 = 1,152
+cycles, while the access check's eight slots and its verdict register hold
+only nine smallest frames (9 x 63 = 567 cycles), so a port rejoining at line
+rate lost about ten frames as LOOKUP_LATE (review row G1). The lazy fill
+adds no job, and the engine budget of section 9.7 holds from the first
+frame after the re-basing point.
+
+The host reads of TOKENS, GUARD_TOKENS and LAST (section 8.5.1) return the
+stored values. For a stale tenant these are the values from before the
+re-basing, until the first job touches the tenant.
+
+The state of a shaper is held in two block RAMs of 34-bit words, 512 state
+words (four per tenant) and 256 queue words, and its counters in 1,024
+words of 36 bits (eight per tenant). At 128 tenants each takes two DP16KD
+in their 1,024 x 18 mode, split by width and not by depth, so no read
+multiplexer follows the RAM. A shaper therefore uses four DP16KD, and the
+eight shapers bring the device to 206 of its 208.
 
 6.4 Counters
 ------------
 
 Each port keeps eight 36-bit counters per tenant, which wrap. A frame is
-counted once, at its decision, in the counter given by its reason.
+counted once, at its decision, in the counter given by its reason. Section
+9.9 gives the wrap times and the host's read period.
 
 =====  ========================  =============================================
 Index  Name                      Counts

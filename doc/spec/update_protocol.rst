@@ -97,7 +97,14 @@ FIFO crossings and the compare pipeline, 30 cycles          0.24 us
 Total                                                       4.75 us
 ==========================================================  =========
 
-The drain is 4.3 times this figure. The timer starts at the acknowledge,
+The drain is 4.3 times this figure. No term depends on the number of
+tenants, so ``DRAIN`` stays at 1,024 cycles with 128 tenants. The drain and
+the hold-off are per commit. A commit of one tenant holds back only the
+reuse of that tenant's old generation, and lookups of every tenant go on
+during it. One commit is busy at a time, so an update of all 128 tenants
+takes at least 128 commits of a COMMIT write, the drain and a status read
+(1.2 + 20.48 + 1.52 = 23.2 us) and 128 syncs of a write and a read (2.72
+us), 3.3 ms in all before any table write is counted. The timer starts at the acknowledge,
 which comes after the mirror has flipped, so it never starts early. An
 SRAM-domain reset during the drain does not stop the timer, because the
 register file already holds the new bit and LOAD_ACTIVE restores it.
@@ -111,7 +118,8 @@ ABORTED for its tenant, and a lost commit leaves ACTIVE_GEN unchanged. After
 the release the register file sends LOAD_ACTIVE before any other command.
 Lookups stay refused, with ``lk_req_ready`` and STATUS bit 13 low, until
 LOAD_ACTIVE has executed and a hold-off of ``HOLDOFF`` = 512 ``sram_clk``
-cycles (4.10 us) has passed.
+cycles (4.10 us) has passed. LOAD_ACTIVE carries all 128 active bits in one
+command, so the hold-off does not grow with the tenants.
 
 The hold-off covers a commit whose SET_ACTIVE took effect but whose
 acknowledge was lost in the reset. Frames judged in that window used the new
