@@ -132,7 +132,7 @@ Error              Condition
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit
 ``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1), for an
-                   entry, a shaper setting or a commit
+                   entry, a shaper setting, a commit or a cut-off clear
 ``RATE_RANGE``     a rate that does not fit 16 bits
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)
@@ -198,6 +198,10 @@ still fit the egress line rate. The scenarios ``smallest``, ``largest``,
 ``r1_broadcast``, ``r3_bursts`` and ``r6_ip_options`` set every port in
 ``strict_ports``, and ``r8_runt_flood`` sets ports 2 to 7, so no frame of
 those ports may be dropped for congestion or a late lookup.
+
+A scenario changes a port's role or enable during traffic with
+``Scenario.set_port``, which writes PORT_CONFIG at a given time after
+``go`` and keeps the set-up values for the configuration before traffic.
 
 Each frame is sent after its gap of idle byte times, a preamble of seven bytes
 and the SFD. Its nominal START stamp counts receive clock cycles from the

@@ -20,6 +20,15 @@ class ShaperSetting(NamedTuple):
     window: int = 0
 
 
+class Roles(NamedTuple):
+    """Port setting a frame is judged and edited under (specification 4.4.2)."""
+    uplink: int
+    enable: int
+
+    def is_uplink(self, port):
+        return bool((self.uplink >> port) & 1)
+
+
 class Config:
     """Port roles, edit addresses and shaper settings seen by the core."""
 
@@ -51,6 +60,9 @@ class Config:
     def setting(self, port, tenant):
         return self.shaper.get((port, tenant), ShaperSetting())
 
+    def roles(self):
+        return Roles(self.uplink_mask(), self.enable_mask())
+
 
 class Frame(NamedTuple):
     """One received frame as the core sees it."""
@@ -81,6 +93,8 @@ class Outcome(NamedTuple):
     charged_length: int
     version: int
     tenant_claimed: Optional[int] = None
+    setting: int = 0
+    roles: Optional[Roles] = None
 
     def key(self):
         return (self.reason, self.tenant if self.charged_to_tenant else None,
@@ -149,6 +163,7 @@ class PortState:
         self.tenant_counters = defaultdict(lambda: [0] * 8)
         self.port_counters = [0] * 16
         self.version = 0
+        self.setting = 0
 
 
 class Engine:
@@ -182,11 +197,15 @@ class Engine:
         return state.clock.advance(frame.stamp, frame.time_ns)
 
     # ---- verdict ------------------------------------------------------------
-    def evaluate(self, frame, table, version, time, known_at_end=True):
-        """Outcome of one frame for one table version, without side effects."""
+    def evaluate(self, frame, table, version, time, known_at_end=True, roles=None,
+                 setting_number=0):
+        """Outcome of one frame for one table version and one port setting,
+        without side effects. The setting defaults to the present one."""
         config = self.config
         port = frame.port
-        uplink = config.uplink[port]
+        if roles is None:
+            roles = config.roles()
+        uplink = roles.is_uplink(port)
         length = frame.length
         header = parse.classify(self.variant, uplink, frame.data[:fmt.MAX_RECEIVED])
 
@@ -195,7 +214,7 @@ class Engine:
         source_tenant_valid = False
         if lookup_reason == fmt.NONE:
             lookup_reason, tenant, gen, egress, claimed, source_tenant_valid = \
-                self._lookups(frame, header, table, uplink)
+                self._lookups(frame, header, table, uplink, roles)
 
         def outcome(reason, charged_tenant, charged_length=0):
             charged = reason in fmt.TENANT_CHARGED and charged_tenant is not None
@@ -203,7 +222,7 @@ class Engine:
                            gen if charged else None,
                            egress if reason == fmt.NONE else 0,
                            charged_length, version,
-                           claimed if claimed is not None else tenant)
+                           claimed if claimed is not None else tenant, setting_number, roles)
 
         # End-of-frame reasons
         end_reason = None
@@ -239,7 +258,7 @@ class Engine:
 
         # Token bucket at the START stamp: the largest copy decides, and the
         # whole charge is taken
-        charges = self.copy_charges(uplink, length, egress)
+        charges = self.copy_charges(uplink, length, egress, roles)
         charged_length = sum(charges)
         setting = config.setting(port, tenant)
         tokens = self.ports[port].tokens[tenant].value_at(
@@ -248,7 +267,7 @@ class Engine:
             return outcome(fmt.POLICED, tenant, charged_length)
         return outcome(fmt.NONE, tenant, charged_length)
 
-    def _lookups(self, frame, header, table, uplink):
+    def _lookups(self, frame, header, table, uplink, roles):
         """Reason, tenant, generation, egress mask, claimed tenant, tenant valid."""
         port = frame.port
         if uplink:
@@ -277,14 +296,14 @@ class Engine:
         if result.hit:
             egress = result.way.port_mask & ~(1 << port) & 0xFF
             if uplink:
-                egress &= ~self.config.uplink_mask()
-            egress &= self.config.enable_mask()
+                egress &= ~roles.uplink
+            egress &= roles.enable
         return fmt.NONE, tenant, gen, egress, None, True
 
-    def copy_charges(self, uplink, length, egress):
+    def copy_charges(self, uplink, length, egress, roles=None):
         """Charge of every copy in the egress mask, at its edited length."""
         insert = fmt.insert_bytes(self.variant)
-        uplinks = self.config.uplink_mask()
+        uplinks = (roles or self.config.roles()).uplink
         charges = []
         for port in range(fmt.PORTS):
             if not (egress >> port) & 1:
@@ -297,18 +316,20 @@ class Engine:
                 charges.append(length + fmt.PREAMBLE_AND_GAP)
         return charges
 
-    def charged_length(self, uplink, length, egress):
-        return sum(self.copy_charges(uplink, length, egress))
+    def charged_length(self, uplink, length, egress, roles=None):
+        return sum(self.copy_charges(uplink, length, egress, roles))
 
     def end_of_frame_ambiguous(self, frame, outcome):
         """True when the tenant of an end-of-frame drop depends on timing."""
-        return (not self.config.uplink[frame.port]
+        roles = outcome.roles or self.config.roles()
+        return (not roles.is_uplink(frame.port)
                 and outcome.reason in fmt.END_OF_FRAME_REASONS)
 
     # ---- effects ------------------------------------------------------------
     def apply(self, frame, outcome, time):
         state = self.ports[frame.port]
         state.version = max(state.version, outcome.version)
+        state.setting = max(state.setting, outcome.setting)
         reason = outcome.reason
         if not outcome.charged_to_tenant:
             state.port_counters[reason] = \
@@ -353,16 +374,21 @@ class Engine:
                     count(fmt.CUTOFF_EVENTS)
 
     def copies(self, frame, outcome):
-        """Egress copies of a forwarded frame, by egress port."""
+        """Egress copies of a forwarded frame, by egress port.
+
+        Every copy is edited under the roles its frame was judged with, also
+        when its egress port has since been disabled or changed role.
+        """
         if outcome.reason != fmt.NONE:
             return {}
         config = self.config
+        roles = outcome.roles or config.roles()
         result = {}
         for egress in range(fmt.PORTS):
             if not (outcome.egress >> egress) & 1:
                 continue
             copy = fmt.edit_copy(self.variant, frame.data,
-                                 config.uplink[frame.port], config.uplink[egress],
+                                 roles.is_uplink(frame.port), roles.is_uplink(egress),
                                  outcome.tenant, frame.port, config.local_mac,
                                  config.peer_mac)
             if copy is not None:

@@ -168,15 +168,17 @@ def is_group_mac(value):
 
 
 # ---- tag and outer header ---------------------------------------------------
+# The tenant byte is written whole, so a case can place tenants 128 to 255
+# on the wire; it is never folded onto a valid tenant.
 def tenant_tag(tenant, ingress):
     return bytes([ETYPE_TAG >> 8, ETYPE_TAG & 0xFF, EDIT_VERSION,
-                  tenant & 0x7F, ingress & 0x7, 0, 0, 0])
+                  tenant, ingress & 0x7, 0, 0, 0])
 
 
 def outer_header(peer_mac, local_mac, tenant, ingress, inner_length):
     return (mac_bytes(peer_mac) + mac_bytes(local_mac)
             + bytes([ETYPE_TUNNEL >> 8, ETYPE_TUNNEL & 0xFF, EDIT_VERSION,
-                     tenant & 0x7F, ingress & 0x7, 0])
+                     tenant, ingress & 0x7, 0])
             + inner_length.to_bytes(2, "big") + bytes(4))
 
 
@@ -294,22 +296,32 @@ class Descriptor(NamedTuple):
     gen: int
     egress: int
     length: int
+    uplink_in: int = 0
+    insert: int = 0
 
 
 def pack_descriptor(descriptor):
     return ((descriptor.reason & 0xF) << 36) | ((descriptor.tenant & 0x7F) << 29) \
         | ((descriptor.gen & 1) << 28) | ((descriptor.egress & 0xFF) << 20) \
+        | ((descriptor.uplink_in & 1) << 19) | ((descriptor.insert & 0xFF) << 11) \
         | (descriptor.length & 0x7FF)
 
 
 def unpack_descriptor(value):
     return Descriptor((value >> 36) & 0xF, (value >> 29) & 0x7F,
-                      (value >> 28) & 1, (value >> 20) & 0xFF, value & 0x7FF)
+                      (value >> 28) & 1, (value >> 20) & 0xFF, value & 0x7FF,
+                      (value >> 19) & 1, (value >> 11) & 0xFF)
 
 
-def pack_egress_header(length, tenant, ingress, uplink_in):
+def insert_mask(egress, ingress_uplink, egress_uplink):
+    """Copies edited for an uplink egress: none from an uplink."""
+    return 0 if ingress_uplink else egress & egress_uplink & 0xFF
+
+
+def pack_egress_header(length, tenant, ingress, uplink_in, insert=False):
     return ((length & 0x7FF) << 21) | ((tenant & 0x7F) << 14) \
-        | ((ingress & 7) << 11) | ((1 if uplink_in else 0) << 10)
+        | ((ingress & 7) << 11) | ((1 if uplink_in else 0) << 10) \
+        | ((1 if insert else 0) << 9)
 
 
 # ---- frame building ---------------------------------------------------------

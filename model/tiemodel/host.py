@@ -121,9 +121,7 @@ class HostModel:
 
     # ---- checks on entries --------------------------------------------------
     def check_entries(self, tenant, entries):
-        if not 0 <= tenant < fmt.CORE_TENANTS:
-            raise HostError(TENANT_RANGE, "tenant %d is outside 0 to %d"
-                            % (tenant, fmt.CORE_TENANTS - 1))
+        check_tenant(tenant)
         for key in entries:
             if self.variant == fmt.TAG and fmt.is_group_mac(key) \
                     and key != fmt.flood_key(tenant):
@@ -199,6 +197,7 @@ class HostModel:
         self.write_places(touched, tenant, "stage tenant %d" % tenant, expect_lost)
 
     def commit(self, tenant):
+        check_tenant(tenant)
         self.ops.write(reg.COMMIT, tenant | (reg.COMMIT_OP_COMMIT << 8),
                        "commit tenant %d" % tenant)
         self.ops.poll(reg.COMMIT_STATUS, 1, 0)
@@ -232,6 +231,7 @@ class HostModel:
 
     def rewrite_tenant(self, tenant):
         """Write every way of a tenant again, after a write was lost."""
+        check_tenant(tenant)
         places = [place for place, _ in self.places_of(tenant)]
         self.write_places(places, tenant, "rewrite tenant %d" % tenant)
         self.ops.write(reg.COMMIT, tenant | (reg.COMMIT_OP_CLEAR_ABORTED << 8),
@@ -240,6 +240,13 @@ class HostModel:
 
 
 # ---- configuration ----------------------------------------------------------
+def check_tenant(tenant):
+    """Register tenant fields are 7 bits, so tenant 128 + T would reach T."""
+    if not 0 <= tenant < fmt.CORE_TENANTS:
+        raise HostError(TENANT_RANGE, "tenant %d is outside 0 to %d"
+                        % (tenant, fmt.CORE_TENANTS - 1))
+
+
 def configure_ports(ops, config):
     for port in range(fmt.PORTS):
         value = (1 if config.uplink[port] else 0) | (2 if config.enable[port] else 0) \
@@ -254,6 +261,7 @@ def configure_ports(ops, config):
 
 def configure_shapers(ops, config):
     for (port, tenant), setting in sorted(config.shaper.items()):
+        check_tenant(tenant)
         if setting.rate > 0xFFFF:
             raise HostError(RATE_RANGE, "rate %d does not fit 16 bits" % setting.rate)
         for number, (register, value) in enumerate(reg.shaper_writes(setting)):
@@ -263,6 +271,7 @@ def configure_shapers(ops, config):
 
 
 def clear_cutoff(ops, port, tenant):
+    check_tenant(tenant)
     ops.core_write(reg.core_address(reg.UNIT_CUTOFF, port, tenant, reg.CUTOFF_FLAG),
                    1, "clear cut-off port %d tenant %d" % (port, tenant))
 

@@ -21,6 +21,12 @@ DECISION_SPAN_NS = 45000
 HOST_RELOCK_NS = 2600
 SFD_SLACK_NS = 100
 
+# A PORT_CONFIG write reaches the core within SETTING_SLACK_NS after its
+# transfer, and a START leaves the receive guard within SETTING_LEAD_NS of
+# its SFD, so a frame whose SFD lies between may follow either setting.
+SETTING_LEAD_NS = 200
+SETTING_SLACK_NS = 1000
+
 # A mismatch goes back at most this many frames to a frame where a host
 # command could have been placed on either side.
 REWIND_FRAMES = 256
@@ -167,6 +173,27 @@ class Judge:
             upper = self.op_times[versions[number + 1].op_index][1] + EFFECT_SLACK_NS
         return lower, upper
 
+    def setting_window(self, number):
+        """Times between which a frame's SFD may fall under port setting number."""
+        settings = self.registers.settings
+        lower = float("-inf")
+        if number > 0:
+            lower = self.op_times[settings[number].op_index][0] - SETTING_LEAD_NS
+        upper = float("inf")
+        if number + 1 < len(settings):
+            upper = self.op_times[settings[number + 1].op_index][1] + SETTING_SLACK_NS
+        return lower, upper
+
+    def allowed_settings(self, port, time_ns):
+        """Port settings a frame of the port with this SFD time may follow,
+        oldest first. Within one port the settings used never go back."""
+        settings = self.registers.settings
+        first = self.engine.ports[port].setting
+        allowed = [number for number in range(first, len(settings))
+                   if time_ns is None
+                   or self.setting_window(number)[0] <= time_ns <= self.setting_window(number)[1]]
+        return allowed or [len(settings) - 1]
+
     def port_events(self, port):
         events = []
         for event in self.registers.events:
@@ -225,6 +252,11 @@ class Judge:
                     records.append(Marker(start, kind))
                 windows.pop(0)
             inside = windows and windows[0][0] == float("inf") and time_ns <= windows[0][1]
+            roles = self.registers.settings[self.allowed_settings(port, time_ns)[0]].roles
+            if not (roles.enable >> port) & 1:
+                records.append(RxRecord(frame.index, "lost", time_ns, None, None, None,
+                                        None, None))
+                continue
             if inside:
                 status = "mac_drop" if windows[0][2] == "core_reset" else "lost"
                 records.append(RxRecord(frame.index, status, time_ns, None, None, None,
@@ -307,10 +339,15 @@ class Judge:
                 return
             expected_index += 1
             source = stimulus[entry.index]
-            # A port disabled before traffic takes no frame: the MAC discards
-            # it at the SFD and no counter moves (specification 4.4.1).
-            disabled = not self.config.enable[port]
-            if disabled:
+            # A disabled port takes no frame: the MAC discards it at the SFD
+            # and no counter moves (specification 4.4.1). Near a PORT_CONFIG
+            # write the enable at the SFD may be either.
+            sfd_ns = entry.time_ns if entry.time_ns is not None \
+                else self.go_ns + timed[entry.index].time_ns
+            enables = {bool((self.registers.settings[number].roles.enable >> port) & 1)
+                       for number in self.allowed_settings(port, sfd_ns)}
+            disabled = False in enables
+            if True not in enables:
                 report.check(entry.status != "core",
                              "port %d frame %d: taken by the core on a disabled port"
                              % (port, entry.index))
@@ -387,6 +424,8 @@ class Judge:
     def candidates(self, frame, time, events):
         port_state = self.engine.ports[frame.port]
         versions = self.registers.versions
+        settings = [(number, self.registers.settings[number].roles)
+                    for number in self.allowed_settings(frame.port, frame.time_ns)]
         allowed = []
         for number in range(port_state.version, len(versions)):
             lower, upper = self.version_window(number)
@@ -408,13 +447,16 @@ class Judge:
                 if event is not None:
                     saved = (copy.deepcopy(port_state), dict(self.config.shaper))
                     self.apply_event(event)
-                outcome = self.engine.evaluate(frame, table, number, time)
-                choices.append(Choice(outcome, number, event))
-                if self.engine.end_of_frame_ambiguous(frame, outcome) \
-                        and outcome.charged_to_tenant:
-                    other = self.engine.evaluate(frame, table, number, time,
-                                                 known_at_end=False)
-                    choices.append(Choice(other, number, event))
+                for setting, roles in settings:
+                    outcome = self.engine.evaluate(frame, table, number, time,
+                                                   roles=roles, setting_number=setting)
+                    choices.append(Choice(outcome, number, event))
+                    if self.engine.end_of_frame_ambiguous(frame, outcome) \
+                            and outcome.charged_to_tenant:
+                        other = self.engine.evaluate(frame, table, number, time,
+                                                     known_at_end=False, roles=roles,
+                                                     setting_number=setting)
+                        choices.append(Choice(other, number, event))
                 if saved is not None:
                     self.engine.ports[frame.port] = saved[0]
                     self.config.shaper = saved[1]
@@ -429,12 +471,14 @@ class Judge:
         if observed != outcome.reason:
             late_allowed = fmt.RANK[outcome.reason] >= fmt.RANK[fmt.UNKNOWN_SOURCE]
             if observed == fmt.LOOKUP_LATE and late_allowed and not strict:
-                outcome = Outcome(fmt.LOOKUP_LATE, None, False, None, 0, 0,
-                                  outcome.version, outcome.tenant_claimed)
+                outcome = outcome._replace(reason=fmt.LOOKUP_LATE, tenant=None,
+                                           charged_to_tenant=False, gen=None, egress=0,
+                                           charged_length=0)
             elif observed == fmt.BUFFER_FULL and not strict \
                     and outcome.reason in (fmt.NONE, fmt.POLICED):
-                outcome = Outcome(fmt.BUFFER_FULL, None, False, None, 0, 0,
-                                  outcome.version, outcome.tenant_claimed)
+                outcome = outcome._replace(reason=fmt.BUFFER_FULL, tenant=None,
+                                           charged_to_tenant=False, gen=None, egress=0,
+                                           charged_length=0)
             else:
                 return None
         if entry.egress is not None and entry.egress != outcome.egress:

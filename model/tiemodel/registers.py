@@ -204,6 +204,11 @@ class TableVersion(NamedTuple):
     tenant: int
 
 
+class PortSetting(NamedTuple):
+    op_index: int
+    roles: object
+
+
 class Event(NamedTuple):
     op_index: int
     kind: str
@@ -231,6 +236,7 @@ class RegisterModel:
         self.last_write_lost = False
         self.last_commit_refused = False
         self.versions = []
+        self.settings = []
         self.events = []
         self.go_index = None
         self.traffic_config = None
@@ -251,6 +257,7 @@ class RegisterModel:
     def start_traffic(self, index):
         self.go_index = index
         self.versions.append(TableVersion(index, self.table.copy(), -1))
+        self.settings.append(PortSetting(index, self.config.roles()))
         self.traffic_config = self.config.copy()
 
     def write(self, index, address, data):
@@ -269,6 +276,11 @@ class RegisterModel:
             self.config.uplink[port] = bool(data & 1)
             self.config.enable[port] = bool(data & 2)
             self.config.quantum[port] = (data >> 16) & 0xFFFF
+            # Roles and enables written during traffic start a new setting;
+            # the quantum and receive delay are not modelled
+            roles = self.config.roles()
+            if self.go_index is not None and roles != self.settings[-1].roles:
+                self.settings.append(PortSetting(index, roles))
         elif address in (LOCAL_MAC_HI, LOCAL_MAC_LO, PEER_MAC_HI, PEER_MAC_LO):
             self.config.local_mac = ((self.registers.get(LOCAL_MAC_HI, 0) & 0xFFFF) << 32) \
                 | self.registers.get(LOCAL_MAC_LO, 0)

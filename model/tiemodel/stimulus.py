@@ -276,6 +276,7 @@ class Scenario:
         self.always_read = set()
         self.bench = {}
         self.attacker = None
+        self.port_changes = {}
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -324,6 +325,25 @@ class Scenario:
 
     def at(self, time_ns, note=""):
         self.host_ops.add("at", int(time_ns), 0, 0, note)
+
+    def set_port(self, time_ns, port, uplink=None, enable=None, note=""):
+        """A PORT_CONFIG write during traffic, at time_ns after go.
+
+        The set-up keeps the values of self.config, so the roles and enables
+        written during traffic are tracked here, each write starting from the
+        last one of the port.
+        """
+        current = self.port_changes.get(port, (self.config.uplink[port],
+                                               self.config.enable[port]))
+        wanted = (current[0] if uplink is None else bool(uplink),
+                  current[1] if enable is None else bool(enable))
+        self.port_changes[port] = wanted
+        self.at(time_ns, note or "port %d %s, %s" % (
+            port, "uplink" if wanted[0] else "server",
+            "enabled" if wanted[1] else "disabled"))
+        value = (1 if wanted[0] else 0) | (2 if wanted[1] else 0) \
+            | ((self.config.quantum[port] & 0xFFFF) << 16)
+        self.host_ops.write(reg.PORT_CONFIG + port, value)
 
     # ---- output -------------------------------------------------------------
     def finish(self):

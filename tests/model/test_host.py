@@ -4,6 +4,7 @@
 
 import pytest
 
+from tiemodel import formats as fmt
 from tiemodel import registers as reg
 from tiemodel.engine import Config, ShaperSetting
 from tiemodel.host import HostError, HostModel, check_limits, configure_shapers
@@ -269,7 +270,7 @@ def test_group_address_refused():
 def test_tenant_range():
     """Tenants at or above CORE_TENANTS are refused."""
     with pytest.raises(HostError) as error:
-        HostModel(TAG).preload(64, {0x0200_0040_0001: 1})
+        HostModel(TAG).preload(128, {0x0200_0040_0001: 1})
     assert error.value.name == "TENANT_RANGE"
 
 
@@ -413,8 +414,10 @@ def test_shaper_registers():
     assert model.config.shaper[(4, 9)] == ShaperSetting(0, 0, 7, 12)
 
 
-def test_core_writes_ignored():
+def test_core_writes_ignored(monkeypatch):
     """Writes to a tenant at or above CORE_TENANTS, to an unlisted register or of 0 to CUTOFF have no effect."""
+    # Every 7-bit tenant is valid at 128 tenants, so the 64-tenant build is used
+    monkeypatch.setattr(fmt, "CORE_TENANTS", 64)
     ops = reg.OpList()
     core_write(ops, 0, 1, 64, 0x00, 1000)
     core_write(ops, 0, 1, 5, 0x03, 1000)

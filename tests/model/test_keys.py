@@ -78,7 +78,7 @@ def test_tag_uplink_keys():
     ((13, 0xB6), False),
     ((14, 0x02), False),
     ((15, 0x80 | 9), False),
-    ((15, 64), False),
+    ((15, 0xFF), False),
     ((15, 63), True),
     ((16, 0x07), True),
     ((17, 0xFF), True),
@@ -197,7 +197,7 @@ def test_tunnel_uplink_reads_inner():
 
 
 @pytest.mark.parametrize("position, value", [(12, 0x88), (13, 0xB5), (14, 0x00),
-                                             (15, 0x80), (15, 64)])
+                                             (15, 0x80), (15, 0xFF)])
 def test_tunnel_bad_outer_header(position, value):
     """An uplink frame without a valid outer header is NO_TENANT."""
     received = bytearray(tunnelled(ip_frame(17, 53), 12))

@@ -149,8 +149,10 @@ def test_tag_group_source_unknown():
 
 
 @pytest.mark.parametrize("variant", BOTH)
-def test_tenant_above_core_range(variant):
+def test_tenant_above_core_range(variant, monkeypatch):
     """A verdict naming a tenant at or above CORE_TENANTS is NO_TENANT, charged to the port."""
+    # Only the 64-tenant build can name one in a source answer
+    monkeypatch.setattr(fmt, "CORE_TENANTS", 64)
     world = World(variant)
     source = world.station(70, 0, 1)
     destination = world.station(70, 1, 1)
