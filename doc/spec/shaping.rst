@@ -91,7 +91,8 @@ entry of the port after ``port_down`` falls, or after the core reset ends,
 and it takes effect in frame order when it reaches the head of the shaper's
 queue. Frames that ended before the reset are decided with the buckets as
 they were. Configuration is kept in RAM, which no reset clears. A core reset
-also clears every cut-off, and nothing else clears one.
+also clears every cut-off. A receive reset leaves the cut-offs, which only a
+core reset or the host clears.
 
 The buckets are re-based lazily. The shaper keeps one stale bit per tenant,
 and the re-basing point sets all of them at once. The first job that touches

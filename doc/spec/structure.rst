@@ -82,8 +82,9 @@ Signal                Width       Dir       Meaning
 
 The ``cfg_*`` signals are copies of host registers held in ``core_clk`` by
 the shell. They are reloaded after any register write and after each core
-reset, and change only between frames in the sense that a unit samples them
-once per frame.
+reset. ``tie_core`` takes ``cfg_uplink`` and ``cfg_enable`` into a setting
+snapshot per port at each START of that port's guarded stream, and the
+parser, access check and shaper use only the snapshot (section 4.4.2).
 
 2.3 Units inside one port
 -------------------------
