@@ -111,6 +111,11 @@ Each item is open, with its reason. Figures name the run that made them.
    1 routed in 124 minutes against 50 to 66 for the others, which makes
    `make release` last 2 h 43 min; in the release run of c847337, where it
    was the committed seed, it was still routing when that run was stopped.
+   A second `make -k release` of 3a75dc5 on a slower machine repeated the
+   other seven seeds exactly, but tag seed 1 was stopped by the four-hour
+   time-out with about 40,000 wires still overused, and make exited with 2
+   after 4 h 14 min (runs/2026-12-23-release-1.0.md, section "Second
+   machine"), so the release's verdict depends on the machine's speed.
    The static placer's strict legalisation can run
    without end when a core zone is too full: it did at 69% and 72% of a
    zone's free LUT sites (tunnel seeds 3 and 4 of round 5, tag seed 1 of

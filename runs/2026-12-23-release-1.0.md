@@ -102,3 +102,33 @@ the release.
 `make ci` passed in a clean clone of db47aa0 (the release commit with the
 test and check additions after it) in 9 min 40 s, beside the last seeds
 of this run. The 128-tenant packing (`make flow-growth`) was not run.
+
+## Second machine
+
+`make -k release` was run again from a clean checkout of 3a75dc5 on a
+second machine, which routes more slowly than the first, with rumur
+installed from Debian's packages. The figures of that run are those that
+were reported from it; its logs are not in this repository.
+
+Seven of the eight seeds repeated the figures above exactly: tag seeds 3, 2
+and 4 at 101.65, 99.63 and 95.17 MHz and tunnel seeds 3, 1, 2 and 4 at
+98.77, 101.61, 92.03 and 105.30 MHz. Every simulation, model, interface
+budget and comparison, and both bitstreams, matched. Tag seed 1 was stopped
+by the four-hour time-out of `FLOW_NEXTPNR` with router1 still at about
+40,000 overused wires after some 10,000 s, so make exited with 2 after
+4 h 14 min.
+
+| Seed | First machine | Second machine |
+|---|---|---|
+| tag 1 | 97.78 MHz, routed in 124 min | stopped by the time-out, about 40,000 wires overused |
+| tag 2, 3, 4 | 99.63, 101.65, 95.17 MHz | the same |
+| tunnel 1 to 4 | 101.61, 92.03 (missed), 98.77, 105.30 MHz | the same |
+
+The release's verdict therefore depends on the speed of the machine. Under
+the sign-off rule (the committed seed and at least one of three others meet
+every clock, all four reported) tag seed 3 with seeds 2 and 4 still meet
+on the second machine, and tag seed 1 is a miss by time-out, as tunnel seed 2
+is a miss by timing. `flow-seeds` fails on a seed without a routed result
+instead of reporting it as a miss, which is what made the second run exit
+with 2. The cause of the long routing of tag seed 1 is open (README known
+issue 1).
