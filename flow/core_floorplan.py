@@ -106,11 +106,65 @@ OFFSETS = {"ports+ingress": (0, 8)}
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 PLACEABLE = LOGIC
 
-# Largest share of a zone's free sites, in percent. Strict legalisation
-# ran without end on zones filled to 69 and 72%, because flip-flops of other
-# control sets block slices that the LUT count sees as free; at 53% and
-# below every seed placed (runs/2026-12-23-closure-rounds.md).
+# Largest share of a zone that its cells may fill, counted by
+# slice_demand() against the zone's free slices and, for flip-flops, its
+# tiles free of shell flip-flops. Strict legalisation of the static placer
+# ran without end at fills of 71.8% (tunnel seeds 3 and 4 of 714d4f3) and
+# 73.3% (tag seed 1 of d9210ac) of the zones of ports 4 and 7, and every
+# seed placed at 55.0% and below (release 1.0, runs/2026-12-23-zone-fill.md).
 LIMIT = 65.0
+
+
+def entries(mapping):
+    step = iter(mapping)
+    while True:
+        try:
+            yield next(step)
+        except StopIteration:
+            return
+
+
+def net_name(cell, port):
+    for name, info in cell.ports:
+        if str(name) == port:
+            return "" if info.net is None else str(info.net.name)
+    return ""
+
+
+def slice_demand(cells):
+    """Slices that a zone's cells need, with the packing rules of a logic tile.
+
+    Every flip-flop of a tile shares its clock and set/reset with the other
+    seven, and the two of a slice share their clock enable as well, so
+    flip-flops of different control sets cannot fill each other's slices.
+    A distributed RAM's write port takes the third slice of its tile.
+    """
+    lut_cells = sum(1 for cell in cells if str(cell.type) == "TRELLIS_COMB")
+    write_ports = sum(1 for cell in cells if str(cell.type) == "TRELLIS_RAMW")
+    by_slice_class = collections.Counter()
+    for cell in cells:
+        if str(cell.type) != "TRELLIS_FF":
+            continue
+        params = {str(entry.first): str(entry.second).strip() for entry in entries(cell.params)}
+        tile_class = (net_name(cell, "CLK"), net_name(cell, "LSR"), params.get("CLKMUX", ""),
+                      params.get("LSRMUX", ""), params.get("SRMODE", ""))
+        slice_class = tile_class + (net_name(cell, "CE"), params.get("CEMUX", ""),
+                                    params.get("GSR", ""))
+        by_slice_class[slice_class] += 1
+    slices_by_tile_class = collections.Counter()
+    for slice_class, count in by_slice_class.items():
+        slices_by_tile_class[slice_class[:5]] += (count + 1) // 2
+    ff_slices = sum(slices_by_tile_class.values())
+    ff_tiles = sum((count + 3) // 4 for count in slices_by_tile_class.values())
+    lut_slices = (lut_cells + 1) // 2 + write_ports
+    return lut_slices, ff_slices, ff_tiles, len(by_slice_class)
+
+
+def zone_fill(lut_slices, ff_tiles, free_slices, free_tiles):
+    """Fill in percent: the scarcer of the zone's slices and flip-flop tiles."""
+    slice_share = 100.0 * lut_slices / max(free_slices, 1)
+    tile_share = 100.0 * ff_tiles / max(free_tiles, 1)
+    return max(slice_share, tile_share), slice_share, tile_share
 
 
 def zone_of(key, pattern, offsets=None):
@@ -214,9 +268,15 @@ def apply(ctx, keys, is_core, blocked_slices):
     # core flip-flop cannot share a slice's clock, reset and enable with the
     # shell's.
     used_slices = set()
+    shell_ff_tiles = set()
     for bel in ctx.getBels():
         if not ctx.checkBelAvail(bel):
             used_slices.add(str(bel).rsplit(".", 1)[0])
+            if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+                location = ctx.getBelLocation(bel)
+                shell_ff_tiles.add((location.x, location.y))
+    free_slice_names = {port: set() for port in zones}
+    free_ff_tiles = {port: set() for port in zones}
     for bel in ctx.getBels():
         bel_name = str(bel)
         if bel_name.startswith(blocked):
@@ -226,26 +286,46 @@ def apply(ctx, keys, is_core, blocked_slices):
             if any(x0 <= location.x <= x1 and y0 <= location.y <= y1
                    for x0, y0, x1, y1 in rectangles):
                 ctx.addBelToRegion("core_port_%d" % port, bel)
-                if bel_name.rsplit(".", 1)[0] not in used_slices:
-                    capacity[port][str(ctx.getBelType(bel))] += 1
+                slice_name = bel_name.rsplit(".", 1)[0]
+                if slice_name not in used_slices:
+                    bel_type = str(ctx.getBelType(bel))
+                    capacity[port][bel_type] += 1
+                    if bel_type == "TRELLIS_COMB":
+                        free_slice_names[port].add(slice_name)
+                    # A tile that holds a shell flip-flop has the shell's
+                    # clock and set/reset, so core flip-flops need other tiles.
+                    if bel_type == "TRELLIS_FF" and (location.x, location.y) not in shell_ff_tiles:
+                        free_ff_tiles[port].add((location.x, location.y))
 
     demand = {port: collections.Counter() for port in zones}
+    members_of = collections.defaultdict(list)
     for name, port in sorted(assigned.items()):
         ctx.constrainCellToRegion(name, "core_port_%d" % port)
         demand[port][str(ctx.cells[name].type)] += 1
+        members_of[port].append(ctx.cells[name])
+
+    free_slices = {port: len(slices) for port, slices in free_slice_names.items()}
+    free_tiles = {port: len(tiles) for port, tiles in free_ff_tiles.items()}
+    slice_report = {port: slice_demand(members_of[port]) for port in zones}
 
     errors = 0
     for port in sorted(zones):
+        lut_slices, ff_slices, ff_tiles, control_sets = slice_report[port]
+        share, slice_share, tile_share = zone_fill(lut_slices, ff_tiles, free_slices[port],
+                                                   free_tiles[port])
+        print("core_floorplan: %s zone fill %.1f%%: %d slices of %d free (%.1f%%), flip-flops "
+              "in %d slices and %d tiles of %d free (%.1f%%), %d control sets"
+              % (zone_name(port), share, lut_slices, free_slices[port], slice_share, ff_slices,
+                 ff_tiles, free_tiles[port], tile_share, control_sets))
+        # A fuller zone would leave legalisation searching for sites for
+        # hours; it fails here instead, and the zone is widened.
+        if share > LIMIT:
+            print("core_floorplan: ERROR: %s zone filled to %.1f%%, above the limit of %.0f%%"
+                  % (zone_name(port), share, LIMIT))
+            errors += 1
         line = []
         for kind in PLACEABLE:
-            share = 100.0 * demand[port][kind] / max(capacity[port][kind], 1)
             line.append("%s %d/%d" % (kind, demand[port][kind], capacity[port][kind]))
-            # A fuller zone would leave legalisation searching for sites for
-            # hours; it fails here instead.
-            if share > LIMIT and demand[port][kind] > 0:
-                print("core_floorplan: ERROR: %s zone needs %d %s of %d free, above the limit"
-                      % (zone_name(port), demand[port][kind], kind, capacity[port][kind]))
-                errors += 1
         print("core_floorplan: %s zone %s: %s" % (zone_name(port), zones[port], ", ".join(line)))
     if errors:
         raise SystemExit("core_floorplan: %d zones too full" % errors)
