@@ -2,6 +2,7 @@
 # builders.py : frames, keys and table words for the model tests
 # ===========================================================================
 
+import os
 import zlib
 from typing import NamedTuple
 
@@ -364,3 +365,149 @@ def world_of(variant):
     world.c = world.station(2, 2, 1)
     world.stranger = Station(3, 0, 0x020000030001, address(10, 3, 0, 1))
     return world
+
+
+# ---- egress copies as section 4.4 gives them -----------------------------------
+LOCAL_MAC = 0x02AA00000001
+PEER_MAC = 0x02BB00000001
+
+
+def expected_copy(variant, frame, ingress_uplink, egress_uplink, tenant, ingress):
+    """Bytes of one egress copy, or None for a copy that is never sent."""
+    if ingress_uplink and egress_uplink:
+        return None
+    if not ingress_uplink and not egress_uplink:
+        return bytes(frame)
+    body = bytes(frame[:-4])
+    if not ingress_uplink:
+        if variant == TAG:
+            return with_fcs(body[:12] + tag_bytes(tenant, ingress) + body[12:])
+        return with_fcs(outer_bytes(PEER_MAC, LOCAL_MAC, tenant, ingress, len(body)) + body)
+    if variant == TAG:
+        return with_fcs(body[:12] + body[20:])
+    return with_fcs(body[24:])
+
+
+# ---- case and result files for the checker ------------------------------------
+def op_line(name, a=0, b=0, c=0):
+    return "%-4s %08x %08x %08x" % (name, a, b, c)
+
+
+def core_write_lines(unit, port, tenant, register, value):
+    return [op_line("wr", 0x40, (unit << 28) | (port << 24) | (tenant << 16) | register),
+            op_line("wr", 0x41, value),
+            op_line("wr", 0x42, 1),
+            op_line("poll", 0x43, 1, 0)]
+
+
+def port_config_value(uplink, enable=True, quantum=1536):
+    return (1 if uplink else 0) | (2 if enable else 0) | (quantum << 16)
+
+
+def label(kind, port=0, tenant=0, index=0, high=0):
+    return (kind << 28) | (port << 24) | (tenant << 16) | (index << 4) | high
+
+
+class CaseFiles:
+    """Stimulus and testbench results of one small case, written for the checker.
+
+    Frames are given with their SFD time, the descriptor fields that the
+    testbench would record and the copies that would leave each egress port.
+    """
+
+    def __init__(self, variant, strict_ports=0, uplinks=(UPLINK,)):
+        self.variant = variant
+        self.strict_ports = strict_ports
+        self.buckets = {}
+        self.setup = []
+        for port in range(fmt.PORTS):
+            self.setup.append(op_line("wr", 0x10 + port,
+                                      port_config_value(port in uplinks)))
+        self.setup += [op_line("wr", 0x08, LOCAL_MAC >> 32),
+                       op_line("wr", 0x09, LOCAL_MAC & 0xFFFFFFFF),
+                       op_line("wr", 0x0A, PEER_MAC >> 32),
+                       op_line("wr", 0x0B, PEER_MAC & 0xFFFFFFFF)]
+        self.timed = []
+        self.readback = []
+        self.frames = {port: [] for port in range(fmt.PORTS)}
+        self.copies = {port: [] for port in range(fmt.PORTS)}
+
+    def entry(self, tenant, key, port_mask, gen_mask=3):
+        index, stored = split(key)
+        ways = self.buckets.setdefault(index, [])
+        assert len(ways) < 2, "case tables use bucket ways only"
+        ways.append((tenant, way_value(gen_mask, tenant, stored, port_mask)))
+
+    def shaper(self, port, tenant, rate, burst, guard=0):
+        for register, value in ((0, rate), (1, burst), (2, guard)):
+            self.setup += core_write_lines(0, port, tenant, register, value)
+
+    def frame(self, port, sfd_ns, data, fields, copies=None):
+        """fields: 'REASON tenant gen egress' as in rxN.txt; copies: {egress: (time, bytes)}."""
+        self.frames[port].append((sfd_ns, bytes(data), fields))
+        for egress, (time, copy) in (copies or {}).items():
+            self.copies[egress].append((time, copy))
+
+    def op(self, line, start_ns, end_ns):
+        self.timed.append((line, start_ns, end_ns))
+
+    def port_config(self, port, start_ns, uplink, enable=True, quantum=1536):
+        """A PORT_CONFIG write during traffic, one QSPI transfer of 1.3 us."""
+        self.op(op_line("wr", 0x10 + port, port_config_value(uplink, enable, quantum)),
+                start_ns, start_ns + 1300)
+
+    def read(self, address, tag, value):
+        self.readback.append((op_line("log", address, tag), value))
+
+    def write(self, directory):
+        directory = str(directory)
+
+        def put(name, lines):
+            with open(os.path.join(directory, name), "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
+
+        put("config.txt", ["scenario single", "variant %d" % self.variant, "seed 1",
+                           "scale 1", "strict_ports %d" % self.strict_ports])
+        load = [op_line("poll", 0x03, 0x2000, 0x2000)]
+        for index, ways in sorted(self.buckets.items()):
+            value = ways[0][1] | ((ways[1][1] if len(ways) > 1 else 0) << 54)
+            load += [op_line("wr", 0x20, index),
+                     op_line("wr", 0x21, value & 0xFFFFFFFF),
+                     op_line("wr", 0x22, (value >> 32) & 0xFFFFFFFF),
+                     op_line("wr", 0x23, (value >> 64) & 0xFFFFFFFF),
+                     op_line("wr", 0x24, (value >> 96) & 0xFFF),
+                     op_line("wr", 0x25, 1 | (ways[0][0] << 8)),
+                     op_line("poll", 0x26, 1, 0)]
+        put("table_load.txt", load)
+        setup = self.setup + [op_line("go")]
+        put("host_ops.txt", setup + [line for line, _, _ in self.timed])
+        put("readback.txt", [line for line, _ in self.readback])
+
+        for port in range(fmt.PORTS):
+            put("port%d.txt" % port,
+                ["%d 12 0 0 0 %d %s" % (number, len(data), " ".join("%02x" % b for b in data))
+                 for number, (_, data, _) in enumerate(self.frames[port])])
+            put("rx%d.txt" % port,
+                ["F %d core %d %d %s" % (number, time, (time // 8) & 0xFFFF, fields)
+                 for number, (time, _, fields) in enumerate(self.frames[port])])
+            put("tx%d.txt" % port,
+                ["F %d %d %s" % (time, len(data), " ".join("%02x" % b for b in data))
+                 for time, data in sorted(self.copies[port], key=lambda item: item[0])])
+
+        log = ["ops %d %d %d 0" % (number, 10 * number - 100000, 10 * number - 99995)
+               for number in range(len(setup))]
+        log += ["ops %d %d %d 0" % (len(setup) + number, start, end)
+                for number, (_, start, end) in enumerate(self.timed)]
+        log += ["readback %d %d %d %x" % (number, 9000000 + 100 * number,
+                                          9000050 + 100 * number, value)
+                for number, (_, value) in enumerate(self.readback)]
+        put("host_log.txt", log)
+        put("discards.txt", [])
+
+
+def judge_case(directory):
+    """The checker's report on a written case, run in this process."""
+    from tiemodel import exchange
+    from tiemodel.judge import Judge
+    return Judge(exchange.read_case(str(directory)),
+                 exchange.read_results(str(directory))).run()
