@@ -1,0 +1,184 @@
+# ===========================================================================
+# test_port_settings.py : PORT_CONFIG writes during traffic
+# ===========================================================================
+
+import pytest
+
+from tiemodel import formats as fmt
+
+from builders import (TAG, TUNNEL, UPLINK, CaseFiles, World, expected_copy, judge_case, op_line,
+                      port_config_value,
+                      tunnel_key)
+
+BOTH = [TAG, TUNNEL]
+
+# The write's QSPI transfer starts at WRITE_NS. Frames far enough on either
+# side of it must follow the old or the new setting alone.
+WRITE_NS = 200000
+BEFORE_NS = WRITE_NS - 100000
+INSIDE_NS = WRITE_NS + 300
+AFTER_NS = WRITE_NS + 100000
+
+
+class Setup:
+    """Stations of one tenant: A on server port 0, D on port 1, E on port 2, R behind the uplink."""
+
+    def __init__(self, variant, tenant):
+        self.variant = variant
+        self.tenant = tenant
+        self.world = World(variant)
+        self.a = self.world.station(tenant, 0, 1)
+        self.d = self.world.station(tenant, 1, 1)
+        self.e = self.world.station(tenant, 2, 1, port_mask=0x06)
+        self.r = self.world.station(tenant, UPLINK, 1)
+
+    def case(self, strict_ports=0xFF):
+        case = CaseFiles(self.variant, strict_ports)
+        for station, source in ((self.a, True), (self.d, False), (self.e, False),
+                                (self.r, False)):
+            mask = 0x06 if station is self.e else 1 << station.port
+            if self.variant == TAG:
+                case.entry(self.tenant, station.mac, mask)
+            else:
+                if source:
+                    case.entry(self.tenant, station.ip, mask)
+                case.entry(self.tenant, tunnel_key(1, 2, 53, station.ip), mask)
+        for port in (0, UPLINK):
+            case.shaper(port, self.tenant, 30000, 20000)
+        return case
+
+    def copy(self, data, ingress, ingress_uplink, egress_uplink):
+        return expected_copy(self.variant, data, ingress_uplink, egress_uplink, self.tenant,
+                             ingress)
+
+    def forwarded(self, mask):
+        return "NONE %d 0 %02x" % (self.tenant, mask)
+
+
+def failures(tmp_path, case):
+    case.write(tmp_path)
+    return judge_case(tmp_path).failures
+
+
+# ---- egress role changes ------------------------------------------------------------
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("tenant", [5, 100])
+@pytest.mark.parametrize("before_edit, after_edit, passes", [
+    ("old", "new", True),
+    ("new", "new", False),
+    ("old", "old", False),
+])
+def test_egress_becomes_uplink(tmp_path, variant, tenant, before_edit, after_edit, passes):
+    """Port 1 turns from server to uplink: a copy judged before the write leaves unedited, also after the write, and one judged after carries the tag or outer header."""
+    setup = Setup(variant, tenant)
+    case = setup.case()
+    case.port_config(1, WRITE_NS, uplink=True)
+    data = setup.world.frame(setup.a, setup.d)
+    edits = {"old": setup.copy(data, 0, False, False), "new": setup.copy(data, 0, False, True)}
+    case.frame(0, BEFORE_NS, data, setup.forwarded(0x02),
+               {1: (WRITE_NS + 5000, edits[before_edit])})
+    case.frame(0, AFTER_NS, data, setup.forwarded(0x02), {1: (AFTER_NS + 2000, edits[after_edit])})
+    assert (not failures(tmp_path, case)) == passes
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("tenant", [5, 100])
+@pytest.mark.parametrize("after, passes", [("no_route", True), ("stripped", False)])
+def test_uplink_frames_to_egress_turned_uplink(tmp_path, variant, tenant, after, passes):
+    """From the uplink, a copy to port 1 judged before it turns uplink is stripped and sent; after the write the frame is NO_ROUTE."""
+    setup = Setup(variant, tenant)
+    case = setup.case()
+    case.port_config(1, WRITE_NS, uplink=True)
+    inner = setup.world.inner(setup.r, setup.d)
+    data = setup.world.frame(setup.r, setup.d)
+    case.frame(UPLINK, BEFORE_NS, data, setup.forwarded(0x02),
+               {1: (WRITE_NS + 3000, inner)})
+    if after == "no_route":
+        case.frame(UPLINK, AFTER_NS, data, "NO_ROUTE %d 0 00" % tenant)
+    else:
+        case.frame(UPLINK, AFTER_NS, data, setup.forwarded(0x02), {1: (AFTER_NS + 2000, inner)})
+    assert (not failures(tmp_path, case)) == passes
+
+
+# ---- ingress role changes ---------------------------------------------------------
+def ingress_case(setup, outcomes):
+    """Port 0 turns from server to uplink at WRITE_NS; frames are untagged server frames.
+
+    outcomes holds, per frame time, 'old' (forwarded as from a server), 'new'
+    (NO_TENANT, as an uplink frame without a header) or 'mixed' (forwarded,
+    but its copy edited as if it came from an uplink).
+    """
+    case = setup.case()
+    case.port_config(0, WRITE_NS, uplink=True)
+    data = setup.world.frame(setup.a, setup.d)
+    for time, outcome in outcomes:
+        if outcome == "old":
+            case.frame(0, time, data, setup.forwarded(0x02), {1: (time + 2000, data)})
+        elif outcome == "new":
+            case.frame(0, time, data, "NO_TENANT - - 00")
+        else:
+            case.frame(0, time, data, setup.forwarded(0x02),
+                       {1: (time + 2000, setup.copy(data, 0, True, False))})
+    return case
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("inside", ["old", "new"])
+def test_frame_inside_window_either_setting(tmp_path, variant, inside):
+    """A frame whose START meets the write may be judged under the old or the new role, wholly."""
+    setup = Setup(variant, 100)
+    outcomes = [(BEFORE_NS, "old"), (INSIDE_NS, inside), (AFTER_NS, "new")]
+    assert not failures(tmp_path, ingress_case(setup, outcomes))
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("outcomes", [
+    [(BEFORE_NS, "new"), (INSIDE_NS, "new"), (AFTER_NS, "new")],
+    [(BEFORE_NS, "old"), (INSIDE_NS, "old"), (AFTER_NS, "old")],
+    [(BEFORE_NS, "old"), (INSIDE_NS, "mixed"), (AFTER_NS, "new")],
+    [(BEFORE_NS, "old"), (INSIDE_NS, "new"), (INSIDE_NS + 400, "old"), (AFTER_NS, "new")],
+], ids=["new_too_early", "old_too_late", "judged_one_edited_other", "back_to_old"])
+def test_ingress_role_rejects(tmp_path, variant, outcomes):
+    """The old role far after the write, the new one far before it, a frame judged under one role and edited under the other, or a port going back to the old role fail."""
+    setup = Setup(variant, 100)
+    assert failures(tmp_path, ingress_case(setup, outcomes))
+
+
+# ---- enable changes -------------------------------------------------------------------
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("tenant", [5, 100])
+@pytest.mark.parametrize("judged_copy, after, passes", [
+    ("sent", "no_route", True),
+    ("missing", "no_route", False),
+    ("sent", "forwarded", False),
+])
+def test_disable_keeps_judged_copies(tmp_path, variant, tenant, judged_copy, after, passes):
+    """A copy judged before port 1 is disabled is still sent after the write; a frame judged after it is NO_ROUTE."""
+    setup = Setup(variant, tenant)
+    case = setup.case()
+    case.port_config(1, WRITE_NS, uplink=False, enable=False)
+    data = setup.world.frame(setup.a, setup.d)
+    copies = {1: (WRITE_NS + 4000, data)} if judged_copy == "sent" else None
+    case.frame(0, BEFORE_NS, data, setup.forwarded(0x02), copies)
+    if after == "no_route":
+        case.frame(0, AFTER_NS, data, "NO_ROUTE %d 0 00" % tenant)
+    else:
+        case.frame(0, AFTER_NS, data, setup.forwarded(0x02), {1: (AFTER_NS + 2000, data)})
+    assert (not failures(tmp_path, case)) == passes
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("after_mask, passes", [(0x06, True), (0x02, False)])
+def test_enable_adds_port(tmp_path, variant, after_mask, passes):
+    """Port 2 disabled before traffic and enabled during it joins the mask of frames judged after the write only."""
+    setup = Setup(variant, 64)
+    case = setup.case()
+    case.setup.append(op_line("wr", 0x12, port_config_value(False, enable=False)))
+    case.port_config(2, WRITE_NS, uplink=False, enable=True)
+    data = setup.world.frame(setup.a, setup.e)
+    case.frame(0, BEFORE_NS, data, setup.forwarded(0x02), {1: (BEFORE_NS + 2000, data)})
+    copies = {1: (AFTER_NS + 2000, data)}
+    if after_mask & 0x04:
+        copies[2] = (AFTER_NS + 2000, data)
+    case.frame(0, AFTER_NS, data, setup.forwarded(after_mask), copies)
+    assert (not failures(tmp_path, case)) == passes
