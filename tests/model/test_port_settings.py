@@ -182,3 +182,59 @@ def test_enable_adds_port(tmp_path, variant, after_mask, passes):
         copies[2] = (AFTER_NS + 2000, data)
     case.frame(0, AFTER_NS, data, setup.forwarded(after_mask), copies)
     assert (not failures(tmp_path, case)) == passes
+
+
+# ---- the engine alone -------------------------------------------------------------------
+def engine_frame(lane, data):
+    from tiemodel.engine import Frame
+    return Frame(lane.port, lane.index - 1, bytes(data))
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("change", ["egress_uplink", "egress_server", "egress_disabled",
+                                    "ingress_uplink"])
+def test_copies_keep_judged_setting(variant, change):
+    """Copies of a frame judged before a role or enable change are edited under the setting it was judged with."""
+    setup = Setup(variant, 127)
+    world = setup.world
+    if change == "egress_server":
+        data, port, egress = world.frame(setup.a, setup.r), 0, UPLINK
+    elif change == "ingress_uplink":
+        data, port, egress = world.frame(setup.a, setup.d), 0, 1
+    else:
+        data, port, egress = world.frame(setup.a, setup.d), 0, 1
+    lane = world.lane(port)
+    config = lane.engine.config
+    outcome = lane.send(data, 1000)
+    assert outcome.reason == fmt.NONE and outcome.egress == 1 << egress
+    judged = lane.engine.copies(engine_frame(lane, data), outcome)
+
+    if change == "egress_uplink":
+        config.uplink[1] = True
+    elif change == "egress_server":
+        config.uplink[UPLINK] = False
+    elif change == "egress_disabled":
+        config.enable[1] = False
+    else:
+        config.uplink[0] = True
+    later = lane.engine.copies(engine_frame(lane, data), outcome)
+    assert later == judged
+    assert later == {egress: setup.copy(data, 0, False, egress == UPLINK)}
+
+
+@pytest.mark.parametrize("variant", BOTH)
+def test_charge_and_edit_from_one_setting(variant):
+    """A frame judged with port 1 a server is charged and edited as a server copy, and the next one, after the change, as an uplink copy."""
+    setup = Setup(variant, 64)
+    world = setup.world
+    lane = world.lane(0)
+    data = world.frame(setup.a, setup.d)
+    first = lane.send(data, 1000)
+    first_copies = lane.engine.copies(engine_frame(lane, data), first)
+    lane.engine.config.uplink[1] = True
+    second = lane.send(data, 2000)
+    second_copies = lane.engine.copies(engine_frame(lane, data), second)
+    assert first.charged_length == len(data) + 20
+    assert first_copies == {1: setup.copy(data, 0, False, False)}
+    assert second.charged_length == len(data) + 20 + (8 if variant == TAG else 24)
+    assert second_copies == {1: setup.copy(data, 0, False, True)}
