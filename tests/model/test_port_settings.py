@@ -12,11 +12,14 @@ from builders import (TAG, TUNNEL, UPLINK, CaseFiles, World, expected_copy, judg
 
 BOTH = [TAG, TUNNEL]
 
-# The write's QSPI transfer starts at WRITE_NS. Frames far enough on either
-# side of it must follow the old or the new setting alone.
+# The write's QSPI transfer takes 1.3 us from WRITE_NS. A frame whose SFD is
+# more than 0.2 us before it follows the old setting, one 1 us or more after
+# it the new one, and INSIDE_NS lies within 0.2 us of the last nibble.
 WRITE_NS = 200000
 BEFORE_NS = WRITE_NS - 100000
-INSIDE_NS = WRITE_NS + 300
+EARLY_NS = WRITE_NS - 300
+INSIDE_NS = WRITE_NS + 1200
+LATE_NS = WRITE_NS + 1300 + 1100
 AFTER_NS = WRITE_NS + 100000
 
 
@@ -127,7 +130,8 @@ def ingress_case(setup, outcomes):
 def test_frame_inside_window_either_setting(tmp_path, variant, inside):
     """A frame whose START meets the write may be judged under the old or the new role, wholly."""
     setup = Setup(variant, 100)
-    outcomes = [(BEFORE_NS, "old"), (INSIDE_NS, inside), (AFTER_NS, "new")]
+    outcomes = [(BEFORE_NS, "old"), (EARLY_NS, "old"), (INSIDE_NS, inside), (LATE_NS, "new"),
+                (AFTER_NS, "new")]
     assert not failures(tmp_path, ingress_case(setup, outcomes))
 
 
@@ -137,7 +141,10 @@ def test_frame_inside_window_either_setting(tmp_path, variant, inside):
     [(BEFORE_NS, "old"), (INSIDE_NS, "old"), (AFTER_NS, "old")],
     [(BEFORE_NS, "old"), (INSIDE_NS, "mixed"), (AFTER_NS, "new")],
     [(BEFORE_NS, "old"), (INSIDE_NS, "new"), (INSIDE_NS + 400, "old"), (AFTER_NS, "new")],
-], ids=["new_too_early", "old_too_late", "judged_one_edited_other", "back_to_old"])
+    [(BEFORE_NS, "old"), (EARLY_NS, "new"), (AFTER_NS, "new")],
+    [(BEFORE_NS, "old"), (LATE_NS, "old"), (AFTER_NS, "new")],
+], ids=["new_too_early", "old_too_late", "judged_one_edited_other", "back_to_old",
+        "new_0.3us_before", "old_1.1us_after"])
 def test_ingress_role_rejects(tmp_path, variant, outcomes):
     """The old role far after the write, the new one far before it, a frame judged under one role and edited under the other, or a port going back to the old role fail."""
     setup = Setup(variant, 100)
