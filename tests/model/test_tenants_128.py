@@ -313,3 +313,17 @@ def test_checker_out_of_range_on_the_wire(tmp_path, variant, tenant_byte):
     stripped = world.inner(remote, server)
     report, _ = build("NONE %d 0 02" % alias, {1: (12000, stripped)})
     assert report.failures
+
+
+# ---- register fields of seven bits ----------------------------------------------------
+@pytest.mark.parametrize("tenant", [0, 5, 127])
+def test_register_tenant_bit_seven_dropped(tenant):
+    """Core address bit 23, COMMIT bit 7 and TBL_CMD bit 15 are dropped, so a write for 128 + T reaches T."""
+    ops = reg.OpList()
+    address = reg.core_address(reg.UNIT_SHAPER, 4, tenant, reg.SHAPER_BURST) | (1 << 23)
+    ops.core_write(address, 1234)
+    ops.write(reg.COMMIT, 0x80 | tenant)
+    model = reg.RegisterModel(TAG, Config(TAG)).run(ops.ops)
+    assert model.config.shaper == {(4, tenant): ShaperSetting(0, 1234, 0, 0)}
+    assert model.table.active[tenant] == 1 and sum(model.table.active) == 1
+    assert model.unsynced[tenant] and sum(model.unsynced) == 1
