@@ -103,6 +103,42 @@ def test_uplink_frames_to_egress_turned_uplink(tmp_path, variant, tenant, after,
     assert (not failures(tmp_path, case)) == passes
 
 
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("judged_edit, passes", [("inserted", True), ("unedited", False)])
+def test_egress_becomes_server(tmp_path, variant, judged_edit, passes):
+    """Uplink 7 turns server: a copy judged before keeps its tag or outer header when it leaves after the write, and later copies are unedited."""
+    setup = Setup(variant, 127)
+    case = setup.case()
+    case.port_config(UPLINK, WRITE_NS, uplink=False)
+    data = setup.world.frame(setup.a, setup.r)
+    edits = {"inserted": setup.copy(data, 0, False, True),
+             "unedited": setup.copy(data, 0, False, False)}
+    case.frame(0, BEFORE_NS, data, setup.forwarded(0x80),
+               {UPLINK: (WRITE_NS + 4000, edits[judged_edit])})
+    case.frame(0, AFTER_NS, data, setup.forwarded(0x80),
+               {UPLINK: (AFTER_NS + 2000, edits["unedited"])})
+    assert (not failures(tmp_path, case)) == passes
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("outcome, passes", [("old", True), ("new", True), ("mixed", False)])
+def test_charge_and_edit_wholly_one(tmp_path, variant, outcome, passes):
+    """With a burst of one server copy, a frame in the window is forwarded unedited (old) or POLICED (new), never forwarded with the uplink edit."""
+    setup = Setup(variant, 64)
+    case = setup.case()
+    case.shaper(0, 64, 0, 84)
+    case.port_config(1, WRITE_NS, uplink=True)
+    data = setup.world.frame(setup.a, setup.d)
+    if outcome == "old":
+        case.frame(0, INSIDE_NS, data, setup.forwarded(0x02), {1: (INSIDE_NS + 2000, data)})
+    elif outcome == "new":
+        case.frame(0, INSIDE_NS, data, "POLICED 64 0 00")
+    else:
+        case.frame(0, INSIDE_NS, data, setup.forwarded(0x02),
+                   {1: (INSIDE_NS + 2000, setup.copy(data, 0, False, True))})
+    assert (not failures(tmp_path, case)) == passes
+
+
 # ---- ingress role changes ---------------------------------------------------------
 def ingress_case(setup, outcomes):
     """Port 0 turns from server to uplink at WRITE_NS; frames are untagged server frames.
