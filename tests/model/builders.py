@@ -442,9 +442,9 @@ class CaseFiles:
         for register, value in ((0, rate), (1, burst), (2, guard)):
             self.setup += core_write_lines(0, port, tenant, register, value)
 
-    def frame(self, port, sfd_ns, data, fields, copies=None):
+    def frame(self, port, sfd_ns, data, fields, copies=None, status="core"):
         """fields: 'REASON tenant gen egress' as in rxN.txt; copies: {egress: (time, bytes)}."""
-        self.frames[port].append((sfd_ns, bytes(data), fields))
+        self.frames[port].append((sfd_ns, bytes(data), fields, status))
         for egress, (time, copy) in (copies or {}).items():
             self.copies[egress].append((time, copy))
 
@@ -486,10 +486,15 @@ class CaseFiles:
         for port in range(fmt.PORTS):
             put("port%d.txt" % port,
                 ["%d 12 0 0 0 %d %s" % (number, len(data), " ".join("%02x" % b for b in data))
-                 for number, (_, data, _) in enumerate(self.frames[port])])
-            put("rx%d.txt" % port,
-                ["F %d core %d %d %s" % (number, time, (time // 8) & 0xFFFF, fields)
-                 for number, (time, _, fields) in enumerate(self.frames[port])])
+                 for number, (_, data, _, _) in enumerate(self.frames[port])])
+            records = []
+            for number, (time, _, fields, status) in enumerate(self.frames[port]):
+                if status == "core":
+                    records.append("F %d core %d %d %s" % (number, time, (time // 8) & 0xFFFF,
+                                                           fields))
+                else:
+                    records.append("F %d %s %d - - - - -" % (number, status, time))
+            put("rx%d.txt" % port, records)
             put("tx%d.txt" % port,
                 ["F %d %d %s" % (time, len(data), " ".join("%02x" % b for b in data))
                  for time, data in sorted(self.copies[port], key=lambda item: item[0])])

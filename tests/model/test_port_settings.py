@@ -149,7 +149,8 @@ def ingress_case(setup, outcomes):
     """
     case = setup.case()
     case.port_config(0, WRITE_NS, uplink=True)
-    data = setup.world.frame(setup.a, setup.d)
+    # Long enough to pass the uplink minimum, so that the new role gives NO_TENANT
+    data = setup.world.frame(setup.a, setup.d, 128)
     for time, outcome in outcomes:
         if outcome == "old":
             case.frame(0, time, data, setup.forwarded(0x02), {1: (time + 2000, data)})
@@ -224,6 +225,33 @@ def test_enable_adds_port(tmp_path, variant, after_mask, passes):
     if after_mask & 0x04:
         copies[2] = (AFTER_NS + 2000, data)
     case.frame(0, AFTER_NS, data, setup.forwarded(after_mask), copies)
+    assert (not failures(tmp_path, case)) == passes
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("statuses, passes", [
+    (("core", "core", "lost", "lost"), True),
+    (("core", "lost", "lost", "lost"), True),
+    (("core", "core", "core", "lost"), False),
+    (("lost", "core", "lost", "lost"), False),
+    pytest.param(("core", "lost", "core", "lost", "lost"), False, marks=pytest.mark.xfail(
+        strict=True, reason="checker fault: a frame lost to the new enable does not advance "
+        "the port's setting, so a later frame in the window may still be taken")),
+], ids=["received_inside", "lost_inside", "taken_after", "lost_before", "back_to_enabled"])
+def test_ingress_disabled_in_traffic(tmp_path, variant, statuses, passes):
+    """Port 0 disabled during traffic takes every frame before the window, none after it, and a frame inside it either way."""
+    setup = Setup(variant, 100)
+    case = setup.case()
+    case.port_config(0, WRITE_NS, uplink=False, enable=False)
+    data = setup.world.frame(setup.a, setup.d)
+    times = (BEFORE_NS, INSIDE_NS, LATE_NS, AFTER_NS)
+    if len(statuses) == 5:
+        times = (BEFORE_NS, WRITE_NS + 300, INSIDE_NS, LATE_NS, AFTER_NS)
+    for time, status in zip(times, statuses):
+        if status == "core":
+            case.frame(0, time, data, setup.forwarded(0x02), {1: (time + 2000, data)})
+        else:
+            case.frame(0, time, data, "", status="lost")
     assert (not failures(tmp_path, case)) == passes
 
 
