@@ -8,9 +8,8 @@ from tiemodel import formats as fmt
 from tiemodel import registers as reg
 from tiemodel.engine import Config, ShaperSetting
 
-from builders import (TAG, TUNNEL, INSERT, UNIT, UPLINK, CaseFiles, World, break_fcs,
-                      ethernet, expected_copy, flood_key, judge_case, label, on_uplink,
-                      with_fcs)
+from builders import (TAG, TUNNEL, INSERT, UPLINK, CaseFiles, World, break_fcs, ethernet,
+                      expected_copy, flood_key, judge_case, label, on_uplink, tunnel_key)
 
 BOTH = [TAG, TUNNEL]
 EDGE_TENANTS = [0, 63, 64, 127]
@@ -282,7 +281,6 @@ def test_checker_counters_of_both_halves(tmp_path, variant):
 
 def world_keys(world, source, destination):
     """Table entries of a source and a destination station as World.station makes them."""
-    from builders import tunnel_key
     if world.variant == TAG:
         return [(source.mac, 1 << source.port), (destination.mac, 1 << destination.port)]
     return [(source.ip, 1 << source.port),
@@ -327,3 +325,48 @@ def test_register_tenant_bit_seven_dropped(tenant):
     assert model.config.shaper == {(4, tenant): ShaperSetting(0, 1234, 0, 0)}
     assert model.table.active[tenant] == 1 and sum(model.table.active) == 1
     assert model.unsynced[tenant] and sum(model.unsynced) == 1
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("tenant", EDGE_TENANTS)
+def test_checker_frame_paths(tmp_path, variant, tenant):
+    """The checker takes the verdicts and edited copies of tenants 0, 63, 64 and 127 on server, uplink and broadcast paths, and refuses a copy tagged with tenant T +/- 64."""
+    world = path_world(variant, tenant)
+    stations = [world.a, world.b, world.r, world.servers, world.both]
+
+    def build(tag_tenant):
+        case = CaseFiles(variant)
+        for station in stations:
+            mask = {world.servers: 0x06, world.both: 0x84}.get(station, 1 << station.port)
+            if variant == TAG:
+                keys = [station.mac]
+            else:
+                keys = [tunnel_key(1, 2, 53, station.ip)]
+                if station in (world.a, world.b):
+                    keys.append(station.ip)
+            for key in keys:
+                case.entry(tenant, key, mask)
+        for port in (0, UPLINK):
+            case.shaper(port, tenant, 30000, 20000)
+        time = 10000
+        for port, source, destination, egress in (
+                (0, world.a, world.b, {1: False}),
+                (0, world.a, world.r, {UPLINK: True}),
+                (0, world.a, world.both, {2: False, UPLINK: True}),
+                (UPLINK, world.r, world.b, {1: False}),
+                (UPLINK, world.r, world.servers, {1: False, 2: False})):
+            data = world.frame(source, destination)
+            copies = {}
+            for copy_port, to_uplink in egress.items():
+                named = tag_tenant if to_uplink else tenant
+                copies[copy_port] = (time + 3000, expected_copy(
+                    variant, data, port == UPLINK, to_uplink, named, port))
+            mask = sum(1 << copy_port for copy_port in egress)
+            case.frame(port, time, data, "NONE %d 0 %02x" % (tenant, mask), copies)
+            time += 10000
+        case.write(tmp_path)
+        return judge_case(tmp_path)
+
+    report = build(tenant)
+    assert not report.failures, report.failures
+    assert build(tenant ^ 64).failures
