@@ -8,8 +8,8 @@ from tiemodel import formats as fmt
 from tiemodel import registers as reg
 from tiemodel.engine import Config, ShaperSetting
 
-from builders import (TAG, TUNNEL, INSERT, UPLINK, CaseFiles, World, break_fcs, ethernet,
-                      expected_copy, flood_key, judge_case, label, on_uplink, tunnel_key)
+from builders import (TAG, TUNNEL, INSERT, UPLINK, CaseFiles, World, break_fcs,
+                      core_write_lines, ethernet, expected_copy, flood_key, judge_case, label, on_uplink, tunnel_key)
 
 BOTH = [TAG, TUNNEL]
 EDGE_TENANTS = [0, 63, 64, 127]
@@ -370,3 +370,36 @@ def test_checker_frame_paths(tmp_path, variant, tenant):
     report = build(tenant)
     assert not report.failures, report.failures
     assert build(tenant ^ 64).failures
+
+
+@pytest.mark.parametrize("variant", BOTH)
+@pytest.mark.parametrize("swapped", [False, True])
+def test_checker_shaper_write_in_traffic(tmp_path, variant, swapped):
+    """A BURST write for tenant 127 during traffic refills tenant 127 alone, not tenant 63 of the same port."""
+    world = World(variant)
+    pairs = {tenant: (world.station(tenant, 0, 1), world.station(tenant, 1, 1))
+             for tenant in (63, 127)}
+    case = CaseFiles(variant)
+    for tenant, (source, destination) in pairs.items():
+        for key, mask in world_keys(world, source, destination):
+            case.entry(tenant, key, mask)
+        case.shaper(0, tenant, 0, 84)
+
+    for number, line in enumerate(core_write_lines(0, 0, 127, 1, 84)):
+        case.op(line, 100000 + 1300 * number, 101300 + 1300 * number)
+
+    def send(time, tenant, forwarded):
+        source, destination = pairs[tenant]
+        data = world.frame(source, destination)
+        if forwarded:
+            case.frame(0, time, data, "NONE %d 0 02" % tenant, {1: (time + 2000, data)})
+        else:
+            case.frame(0, time, data, "POLICED %d 0 00" % tenant)
+
+    send(10000, 63, True)
+    send(20000, 127, True)
+    send(30000, 127, False)
+    send(150000, 127, not swapped)
+    send(160000, 63, swapped)
+    case.write(tmp_path)
+    assert bool(judge_case(tmp_path).failures) == swapped
