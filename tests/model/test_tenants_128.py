@@ -9,7 +9,8 @@ from tiemodel import registers as reg
 from tiemodel.engine import Config, ShaperSetting
 
 from builders import (TAG, TUNNEL, INSERT, UPLINK, CaseFiles, World, break_fcs,
-                      core_write_lines, ethernet, expected_copy, flood_key, judge_case, label, on_uplink, tunnel_key)
+                      core_write_lines, ethernet, expected_copy, flood_key, judge_case, label,
+                      on_uplink, tunnel_key)
 
 BOTH = [TAG, TUNNEL]
 EDGE_TENANTS = [0, 63, 64, 127]
