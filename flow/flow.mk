@@ -61,6 +61,11 @@ FLOW_CELLS         := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 FLOW_TOOLS         := $(subst ",,$(shell yosys -V 2>/dev/null) $(shell nextpnr-ecp5 --version 2>&1 | head -1))
 FLOW_STAMP         := python3 flow/stamp.py
 FLOW_NEXTPNR       := timeout $(or $(FLOW_TIMEOUT),4h) nextpnr-ecp5
+# Placement took 25 to 31 minutes a seed in release 1.0 and strict
+# legalisation that stalls never ends, so a seed still placing after three
+# times the longest placement seen is stopped (flow/stage_watch.py).
+FLOW_PLACE_MINUTES ?= 90
+FLOW_WATCH         := python3 flow/stage_watch.py --placement-minutes $(FLOW_PLACE_MINUTES)
 FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) yosys -q
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
@@ -74,7 +79,7 @@ FORCE:
            $(FLOW_OUT)/%/core/inputs.sha $(FLOW_OUT)/%/core/core.json \
            $(FLOW_OUT)/%/merged/inputs.sha $(FLOW_OUT)/%/merged/merged.json \
            $(FLOW_OUT)/%/pack/inputs.sha $(FLOW_OUT)/%/pack/utilisation.txt \
-           $(FLOW_OUT)/stub/core/inputs.sha $(FLOW_OUT)/%/tie_top.bit
+           $(FLOW_OUT)/stub/core/inputs.sha $(FLOW_OUT)/%/tie_top.bit $(FLOW_OUT)/%/run.txt
 
 # ---- CI ---------------------------------------------------------------------------
 synth-ci: flow-script-tests flow-ci
@@ -259,24 +264,34 @@ $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLO
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" \
 	    "floorplan $(FLOW_FLOORPLAN)" "$(FLOW_TOOLS)"
 
-$(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
+# A seed's run always ends with its stage record (run.txt), also when
+# nextpnr is stopped, so that flow-seeds reports it as a miss with its cause.
+# routed.json exists only for a seed that routed. A shell cell off its
+# recorded site fails the run itself, because that is never a seed's miss.
+$(FLOW_OUT)/$(1)/seed-$(2)/run.txt: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
-	    $$(@D)/io_delays.json $$@ $$@.new
+	    $$(@D)/io_delays.json $$(@D)/stage.txt $$(@D)/routed.json $$(@D)/routed.json.new $$@
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
+	    $(FLOW_WATCH) --log $$(@D)/pnr.log --stage-out $$(@D)/stage.txt -- \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
 	    --pre-pack flow/unit_resets.py --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
 	    --post-route flow/io_delays.py --post-route flow/path_survey.py \
-	    --report $$(@D)/report.json --write $$@.new --textcfg $$(@D)/design.config \
+	    --report $$(@D)/report.json --write $$(@D)/routed.json.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
-	python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
-	    $$(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt 2>&1 || true
-	cat $$(@D)/timing.txt
-	$$(call FLOW_CDC,$$(@D))
-	$(FLOW_SITE_CHECK) $$(@D)/placement.json
-	mv $$@.new $$@
+	@echo "flow: $(1) seed $(2): $$$$(cat $$(@D)/stage.txt 2>/dev/null || echo no stage record)"
+	if [ -f $$(@D)/report.json ]; then \
+	  python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
+	      $$(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt 2>&1 || true; \
+	  cat $$(@D)/timing.txt; $$(call FLOW_CDC,$$(@D)); fi
+	if [ -f $$(@D)/placement.json ]; then $(FLOW_SITE_CHECK) $$(@D)/placement.json; fi
+	cp $$(@D)/stage.txt $$@ 2>/dev/null || echo "no stage record, status $$$$(cat $$(@D)/status)" > $$@
+	if [ "$$$$(cat $$(@D)/status)" = 0 ]; then mv $$(@D)/routed.json.new $$(@D)/routed.json; fi
+
+$(FLOW_OUT)/$(1)/seed-$(2)/routed.json: $(FLOW_OUT)/$(1)/seed-$(2)/run.txt
+	@test -f $$@ || { echo "flow: $(1) seed $(2) has no routed result: $$$$(cat $$<)"; exit 1; }
 
 $(FLOW_OUT)/$(1)/seed-$(2)/placement.png: $(FLOW_OUT)/$(1)/seed-$(2)/routed.json scripts/placement_png.py
 	python3 scripts/placement_png.py $$(@D)/placement.json $$@
@@ -285,6 +300,7 @@ endef
 $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(eval $(call FLOW_PNR,$(v),$(s)))))
 
 FLOW_ROUTED := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/routed.json))
+FLOW_RUNS   := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/run.txt))
 
 # ---- comparison, bitstreams, pictures -------------------------------------------------
 flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
@@ -295,15 +311,21 @@ flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/ro
 	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
 	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
 
-# Every seed's pair of routed variants is compared as well, one report each.
-$(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-%/routed.json)
+# Every seed's pair of variants is compared as well, one report each. A
+# seed stopped before routing is compared on its placement, and one stopped
+# before placement is reported as not compared; flow-seeds lists it as a miss.
+$(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-%/run.txt)
 	@mkdir -p $(@D)
+	@missing=""; for v in $(FLOW_VARIANTS); do [ -f $(FLOW_OUT)/$$v/seed-$*/placement.json ] || missing="$$missing $$v"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "compare: seed $*: not compared, no placement of$$missing" | tee $@; exit 0; fi; \
+	routed=""; for v in $(FLOW_VARIANTS); do [ -f $(FLOW_OUT)/$$v/seed-$*/routed.json ] && \
+	  routed="$$routed --routed $(FLOW_OUT)/$$v/seed-$*/placement.json $(FLOW_OUT)/$$v/seed-$*/routed.json"; done; \
 	{ $(FLOW_SITE_CHECK) $(FLOW_OUT)/shell/place/placement.json \
 	      $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) && \
 	  python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
-	      $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) \
-	      $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$*/placement.json \
-	          $(FLOW_OUT)/$(v)/seed-$*/routed.json); } > $@.new 2>&1 || { cat $@.new; exit 1; }
+	      $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$*/placement.json) $$routed; } > $@.new 2>&1 \
+	  || { cat $@.new; exit 1; }; \
 	mv $@.new $@; tail -3 $@
 
 flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
@@ -348,13 +370,13 @@ $(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
 # Every clock must be met and every routed clock crossing kept within its
 # bound on the shell placement, on the committed seed and on at least one
 # other seed of each variant.
-flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_ROUTED)
+flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_RUNS)
 	python3 flow/report.py seeds $(FLOW_OUT) --shell $(FLOW_OUT)/shell/place/timing.json \
 	    --variants $(FLOW_VARIANTS) --seeds $(FLOW_SEEDS)
 
-flow-release: flow-ci flow-shell-place $(FLOW_ROUTED) \
+flow-release: flow-ci flow-shell-place $(FLOW_RUNS) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
-              $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/placement.png)) \
+              $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.png) \
               flow-compare flow-compare-seeds flow-seeds flow-io-budget
 
 # ---- diagnostics of one placement ---------------------------------------------------

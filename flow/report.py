@@ -280,7 +280,14 @@ def seeds(arguments):
         for seed in arguments.seeds:
             result = results[seed]
             if result is None:
-                print("  seed %-4s no timing summary" % seed)
+                # A seed stopped by its placement bound or time-out has only
+                # its stage record; it is a miss, reported with its cause.
+                record = os.path.join(arguments.build, variant, "seed-%s" % seed, "run.txt")
+                cause = "no stage record"
+                if os.path.isfile(record):
+                    with open(record) as handle:
+                        cause = handle.read().strip() or "empty stage record"
+                print("  seed %-4s miss, no timing summary: %s" % (seed, cause))
                 continue
             worst = min(result["clocks"], key=lambda c: c["achieved"] / c["constraint"])
             print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d, clock crossings %s"

@@ -49,6 +49,71 @@ else
     failures=$((failures + 1))
 fi
 
+# A seed stopped by its time-out has only its stage record: it is reported
+# as a miss with its cause, and the check passes while the committed seed 3
+# and seed 2 meet. With seed 1 committed the same records fail.
+if python3 flow/report.py seeds $CASES/seeds_miss --shell $CASES/seeds_miss/shell/place/timing.json \
+       --variants tag --seeds 3 1 2 > "$WORK/seeds-miss.log" 2>&1 \
+   && grep -q "seed 1    miss, no timing summary: stopped by the time-out in routing" "$WORK/seeds-miss.log"; then
+    echo "PASS  seeds: a seed stopped by its time-out is a miss with its cause"
+else
+    cat "$WORK/seeds-miss.log"
+    echo "FAIL  seeds: a seed stopped by its time-out was not reported as a miss"
+    failures=$((failures + 1))
+fi
+if python3 flow/report.py seeds $CASES/seeds_miss --shell $CASES/seeds_miss/shell/place/timing.json \
+       --variants tag --seeds 1 3 2 > "$WORK/seeds-miss-committed.log" 2>&1; then
+    cat "$WORK/seeds-miss-committed.log"
+    echo "FAIL  seeds: a committed seed stopped by its time-out was accepted"
+    failures=$((failures + 1))
+elif grep -q "FAIL: the committed seed 1 does not meet timing" "$WORK/seeds-miss-committed.log"; then
+    echo "PASS  seeds: a committed seed stopped by its time-out fails"
+else
+    cat "$WORK/seeds-miss-committed.log"
+    echo "FAIL  seeds: unexpected summary with the committed seed stopped"
+    failures=$((failures + 1))
+fi
+
+# The placement bound: a run still placing after its bound is stopped with
+# exit 3, and a run stopped by its time-out in routing says so.
+fake=$CASES/fake_nextpnr.sh
+python3 flow/stage_watch.py --log "$WORK/watch1.log" --placement-minutes 0.1 --stage-out "$WORK/watch1.txt" \
+    -- "$fake" "$WORK/watch1.log" 30 0 > /dev/null 2>&1
+got=$?
+if [ $got -eq 3 ] && grep -q "stopped in placement" "$WORK/watch1.txt"; then
+    echo "PASS  stage_watch: a placement past its bound is stopped"
+else
+    echo "FAIL  stage_watch: placement past its bound gave exit $got, $(cat "$WORK/watch1.txt" 2>/dev/null)"
+    failures=$((failures + 1))
+fi
+python3 flow/stage_watch.py --log "$WORK/watch2.log" --placement-minutes 0.5 --stage-out "$WORK/watch2.txt" \
+    -- timeout 3 "$fake" "$WORK/watch2.log" 1 30 > /dev/null 2>&1
+got=$?
+if [ $got -eq 124 ] && grep -q "stopped by the time-out in routing" "$WORK/watch2.txt"; then
+    echo "PASS  stage_watch: a time-out in routing is recorded as such"
+else
+    echo "FAIL  stage_watch: time-out in routing gave exit $got, $(cat "$WORK/watch2.txt" 2>/dev/null)"
+    failures=$((failures + 1))
+fi
+python3 flow/stage_watch.py --log "$WORK/watch3.log" --placement-minutes 0.5 --stage-out "$WORK/watch3.txt" \
+    -- "$fake" "$WORK/watch3.log" 1 1 > /dev/null 2>&1
+got=$?
+if [ $got -eq 0 ] && grep -q "finished" "$WORK/watch3.txt"; then
+    echo "PASS  stage_watch: a run inside its bound finishes"
+else
+    echo "FAIL  stage_watch: a run inside its bound gave exit $got"
+    failures=$((failures + 1))
+fi
+
+# The zone fill of core_floorplan.py on made-up cells.
+if python3 $CASES/zone_fill_check.py > "$WORK/zone.log" 2>&1; then
+    echo "PASS  $(cat "$WORK/zone.log")"
+else
+    cat "$WORK/zone.log"
+    echo "FAIL  zone fill"
+    failures=$((failures + 1))
+fi
+
 # The congestion summary: the good maps give the shares of each unit, and a
 # line of the net map without a count fails.
 cp -r $CASES/congestion "$WORK/congestion"
