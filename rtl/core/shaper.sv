@@ -71,7 +71,7 @@ module shaper
   } record_t;
 
   typedef enum logic [2:0] {
-    J_FRAME, J_SWEEP, J_FILL, J_CLEAR, J_CONFIG, J_READ, J_FLAGS
+    J_FRAME, J_SWEEP, J_CLEAR, J_CONFIG, J_READ, J_FLAGS
   } job_t;
 
   typedef enum logic [3:0] {
@@ -132,9 +132,13 @@ module shaper
     end
   end
 
+  // A host job on a stale tenant can take the latest stamp before any entry
+  // has arrived, so it starts from zero rather than unknown.
   always_ff @(posedge clk) begin
     if (entry_valid && entry_type == RX_START) frame_stamp <= entry_value;
-    if (entry_valid && (entry_type == RX_START || entry_type == RX_IDLE))
+    if (rst)
+      latest_stamp <= '0;
+    else if (entry_valid && (entry_type == RX_START || entry_type == RX_IDLE))
       latest_stamp <= entry_value;
   end
 
@@ -215,17 +219,12 @@ module shaper
   //   3  guard tokens [23:0]
   // The engine never reads a word in the cycle it writes it, and a queue
   // push never meets a fetch, so no collision bypass is built.
-  (* no_rw_check *) logic [33:0] ram [RAM_WORDS];
   logic                 ram_write;
   logic [ADDR_BITS-1:0] ram_write_addr, ram_read_addr;
   logic [33:0]          ram_write_data, ram_read_data;
   logic                 engine_write;
   logic [ADDR_BITS-1:0] engine_write_addr;
   logic [33:0]          engine_write_data;
-
-  // Block RAM starts at zero after configuration, and the loop gives
-  // simulation the same start.
-  initial for (int word = 0; word < RAM_WORDS; word++) ram[word] = '0;
 
   // A queue push writes its record one cycle after the push, from
   // registers, so the engine's write select never waits for the push
@@ -256,9 +255,35 @@ module shaper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ram_write) ram[ram_write_addr] <= ram_write_data;
-    ram_read_data <= ram[ram_read_addr];
+  // Above 512 words the RAM is split by width into two halves of 1024 x 17,
+  // one DP16KD each. A split by depth would put a select after the blocks,
+  // on the path into the bucket arithmetic. Block RAM starts at zero after
+  // configuration, and the loops give simulation the same start.
+  if (RAM_WORDS > 512) begin : split_ram
+    (* no_rw_check *) logic [16:0] ram_low  [RAM_WORDS];
+    (* no_rw_check *) logic [16:0] ram_high [RAM_WORDS];
+
+    initial for (int word = 0; word < RAM_WORDS; word++) begin
+      ram_low[word]  = '0;
+      ram_high[word] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (ram_write) begin
+        ram_low[ram_write_addr]  <= ram_write_data[16:0];
+        ram_high[ram_write_addr] <= ram_write_data[33:17];
+      end
+      ram_read_data <= {ram_high[ram_read_addr], ram_low[ram_read_addr]};
+    end
+  end else begin : whole_ram
+    (* no_rw_check *) logic [33:0] ram [RAM_WORDS];
+
+    initial for (int word = 0; word < RAM_WORDS; word++) ram[word] = '0;
+
+    always_ff @(posedge clk) begin
+      if (ram_write) ram[ram_write_addr] <= ram_write_data;
+      ram_read_data <= ram[ram_read_addr];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -328,8 +353,7 @@ module shaper
                             (request_register <= 8'(MAP_WORDS));
 
   // ---- engine registers ----------------------------------------------------
-  logic [TENANT_BITS-1:0] job_tenant, rebase_index;
-  logic                   rebase_last;
+  logic [TENANT_BITS-1:0] job_tenant;
   logic [15:0]            job_stamp;
   logic [11:0]            job_charge;
   logic [13:0]            job_total;
@@ -354,7 +378,7 @@ module shaper
 
   logic [6:0]  frame_tenant;
   logic        frame_gen;
-  logic [7:0]  frame_egress;
+  logic [7:0]  frame_egress, frame_insert;
   reason_t     frame_reason;
   logic        frame_tenant_ok, frame_charged, frame_cut, frame_cutoff;
 
@@ -474,7 +498,7 @@ module shaper
     // the bucket job.
     pre_job       = pre_none || (pre_violation && !verdict_cutoff);
 
-    if (!head.uplink && (verdict.egress & cfg_uplink) != 8'd0)
+    if (!head.uplink && (verdict.egress & verdict.egress_uplink) != 8'd0)
       pre_charge = head_charge_insert;
     else
       pre_charge = head_charge;
@@ -526,6 +550,47 @@ module shaper
   always_ff @(posedge clk) begin
     if (rst)             flag_live <= '0;
     else if (flag_write) flag_live[flag_addr] <= 1'b1;
+  end
+
+  // ---- stale buckets -------------------------------------------------------
+  // A tenant is fresh once a bucket job has run on it since the last
+  // re-basing. The fresh bits are kept like the cut-off flags, and clearing
+  // the live bits marks every tenant of the port stale in one cycle. A job
+  // on a stale tenant takes both buckets as full at its own stamp, which
+  // equals a fill at the re-basing because accrual stops at the bucket size.
+  logic [3:0]            fresh_mem [FLAG_WORDS];
+  logic [FLAG_WORDS-1:0] fresh_live;
+  logic [FLAG_BITS-1:0]  fresh_addr;
+  logic [3:0]            fresh_raw, fresh_read, fresh_write_data;
+  logic                  fresh_raw_live, fresh_write, job_stale, rebase_now;
+
+  initial for (int word = 0; word < FLAG_WORDS; word++) fresh_mem[word] = '0;
+
+  assign fresh_addr = job_tenant[TENANT_BITS-1:2];
+
+  // The word is read into registers a cycle ahead, as for the flags. The
+  // tenant is loaded on entry to E_START and fresh bits change only in the
+  // last cycle of a job, so the registers are current from E_READ1 on.
+  always_ff @(posedge clk) begin
+    fresh_raw      <= fresh_mem[fresh_addr];
+    fresh_raw_live <= fresh_live[fresh_addr];
+  end
+
+  assign fresh_read = fresh_raw_live ? fresh_raw : 4'd0;
+  assign job_stale  = !fresh_read[job_tenant[1:0]];
+
+  always_comb begin
+    fresh_write_data = fresh_read;
+    fresh_write_data[job_tenant[1:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fresh_write) fresh_mem[fresh_addr] <= fresh_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rebase_now) fresh_live <= '0;
+    else if (fresh_write)  fresh_live[fresh_addr] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -642,20 +707,22 @@ module shaper
     sweep_timer = '0;
     sweep_due   = 1'b0;
   end
-  logic        choose_host, choose_fetch, choose_fill, choose_sweep, choose_frame;
+  logic        choose_host, choose_fetch, choose_rebase, choose_sweep, choose_frame;
   logic        sweep_go;
 
-  // A fetch or a fill clears sweep_allowed, so a sweep needs only to wait
-  // for the host.
+  // A fetch or a re-basing clears sweep_allowed, so a sweep needs only to
+  // wait for the host.
   always_comb begin
-    sweep_go     = sweep_due && sweep_allowed;
-    choose_host  = host_engine_pending;
-    choose_fetch = !choose_host && !head_valid && queue_nonempty;
-    choose_fill  = !choose_host && head_valid && head.rebase;
-    choose_sweep = !choose_host && sweep_go;
+    sweep_go      = sweep_due && sweep_allowed;
+    choose_host   = host_engine_pending;
+    choose_fetch  = !choose_host && !head_valid && queue_nonempty;
+    choose_rebase = !choose_host && head_valid && head.rebase;
+    choose_sweep  = !choose_host && sweep_go;
     choose_frame = !choose_host && head_valid && !head.rebase && verdict_valid &&
                    head_settled && verdict_settled && !sweep_go;
   end
+
+  assign rebase_now = (engine == E_IDLE) && choose_rebase;
 
   always_ff @(posedge clk) begin
     if (sweep_timer == 13'(SWEEP_INTERVAL - 1)) sweep_timer <= '0;
@@ -722,6 +789,8 @@ module shaper
     endcase
   end
 
+  assign fresh_write = (engine == E_WRITE) && write_final;
+
   // ---- host read data ------------------------------------------------------
   function automatic logic [35:0] peek_field(input logic [2:0] register, input logic [33:0] word);
     case (register)
@@ -739,7 +808,7 @@ module shaper
   always_ff @(posedge clk) begin
     if (engine == E_IDLE) begin
       copy_mask   <= verdict.egress;
-      copy_uplink <= head.uplink ? 8'd0 : cfg_uplink;
+      copy_uplink <= head.uplink ? 8'd0 : verdict.egress_uplink;
       job_total   <= '0;
     end else begin
       copy_mask   <= copy_mask >> 1;
@@ -755,8 +824,6 @@ module shaper
       engine              <= E_IDLE;
       head_valid          <= 1'b0;
       rebase_pending      <= '0;
-      rebase_index        <= '0;
-      rebase_last         <= 1'b0;
       desc_valid          <= 1'b0;
       cutoff_event        <= 1'b0;
       host_pending        <= 1'b0;
@@ -809,12 +876,19 @@ module shaper
       if (count_read_done) host_done <= 1'b1;
 
       case (engine)
+        // A re-basing point leaves the head at once and marks every tenant
+        // stale, and the engine stays idle.
         E_IDLE: begin
           if (choose_host)       engine <= E_START;
           else if (choose_fetch) engine <= E_FETCH;
-          else if (choose_fill)  engine <= E_START;
           else if (choose_sweep) engine <= E_START;
           else if (choose_frame) engine <= E_START;
+
+          if (choose_rebase) begin
+            head_valid     <= 1'b0;
+            rebase_pending <= rebase_pending - 2'd1 +
+                              {1'b0, stage_push && stage_record.rebase};
+          end
         end
 
         E_FETCH: engine <= E_FETCH_WAIT;
@@ -848,19 +922,6 @@ module shaper
             case (job)
               J_FRAME: engine <= E_COMMIT;
               J_SWEEP: engine <= E_IDLE;
-              J_FILL: begin
-                if (rebase_last) begin
-                  rebase_index   <= '0;
-                  rebase_last    <= 1'b0;
-                  head_valid     <= 1'b0;
-                  rebase_pending <= rebase_pending - 2'd1 +
-                                    {1'b0, stage_push && stage_record.rebase};
-                end else begin
-                  rebase_index <= rebase_index + 1'b1;
-                  rebase_last  <= rebase_index == TENANT_BITS'(TENANTS - 2);
-                end
-                engine <= E_IDLE;
-              end
               default: engine <= E_FINISH;
             endcase
           end
@@ -955,6 +1016,7 @@ module shaper
         frame_tenant    <= verdict.tenant;
         frame_gen       <= verdict.gen;
         frame_egress    <= verdict.egress;
+        frame_insert    <= head.uplink ? 8'd0 : verdict.egress & verdict.egress_uplink;
         job             <= J_FRAME;
         job_tenant      <= pre_tenant;
         job_charge      <= pre_charge;
@@ -983,12 +1045,6 @@ module shaper
           else                                  job_words <= 4'b1010;
           flag_map     <= request_unit == 4'd3 && !request_write && request_register != 8'd0;
           flag_pointer <= FLAG_BITS'({request_register - 8'd1, 3'd0});
-        end else if (choose_fill) begin
-          job             <= J_FILL;
-          job_tenant      <= rebase_index;
-          job_full_tokens <= 1'b1;
-          job_full_guard  <= 1'b1;
-          job_words       <= 4'b1101;
         end else if (sweep_go) begin
           job             <= J_SWEEP;
           job_tenant      <= sweep_index;
@@ -999,6 +1055,14 @@ module shaper
       end
 
       E_FETCH_WAIT: head <= record_t'(ram_read_data);
+
+      // stale tenant filled first
+      E_READ1: if (job_stale) begin
+        job_full_tokens <= 1'b1;
+        job_full_guard  <= 1'b1;
+        job_keep_last   <= 1'b0;
+        job_words       <= job_words | 4'b1101;
+      end
 
       E_READ3: begin
         write_pending <= job_words;
@@ -1034,13 +1098,13 @@ module shaper
       end
 
       E_COMMIT: if (count_valid) begin
-        desc.reason   <= frame_reason;
-        desc.tenant   <= frame_tenant_ok ? frame_tenant : 7'd0;
-        desc.gen      <= frame_gen;
-        desc.egress   <= (frame_reason == R_NONE) ? frame_egress : 8'd0;
-        desc.stamp_hi <= '0;
-        desc.reserved <= '0;
-        desc.length   <= head.length;
+        desc.reason    <= frame_reason;
+        desc.tenant    <= frame_tenant_ok ? frame_tenant : 7'd0;
+        desc.gen       <= frame_gen;
+        desc.egress    <= (frame_reason == R_NONE) ? frame_egress : 8'd0;
+        desc.uplink_in <= head.uplink;
+        desc.insert    <= (frame_reason == R_NONE) ? frame_insert : 8'd0;
+        desc.length    <= head.length;
       end
 
       E_PEEK: host_rdata <= peek_field(request_register[2:0], ram_read_data);

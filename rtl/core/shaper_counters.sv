@@ -45,9 +45,6 @@ module shaper_counters #(
   assign count_busy = count_pending;
 
   // ---- storage -------------------------------------------------------------
-  // A collision in the add cycle reads a value that is never used, so no
-  // bypass is built.
-  (* no_rw_check *) logic [35:0] tenant_mem [WORDS];
   logic [31:0] port_mem   [16];
   logic [TENANT_BITS+2:0] tenant_read_addr, tenant_write_addr;
   logic [35:0] tenant_read_data, tenant_value, tenant_write_data;
@@ -57,16 +54,39 @@ module shaper_counters #(
   logic        port_write;
   logic        value_from_port;
 
-  // Block RAM starts at zero after configuration, and the loop gives
+  // Block RAM starts at zero after configuration, and the loops give
   // simulation the same start.
-  initial begin
-    for (int word = 0; word < WORDS; word++) tenant_mem[word] = '0;
-    for (int word = 0; word < 16; word++)    port_mem[word]   = '0;
-  end
+  initial for (int word = 0; word < 16; word++) port_mem[word] = '0;
 
-  always_ff @(posedge clk) begin
-    if (tenant_write) tenant_mem[tenant_write_addr] <= tenant_write_data;
-    tenant_read_data <= tenant_mem[tenant_read_addr];
+  // A collision in the add cycle reads a value that is never used, so no
+  // bypass is built. Above 512 words the counters are split by width into
+  // two halves of 1024 x 18, one DP16KD each, so that no select follows the
+  // blocks.
+  if (WORDS > 512) begin : split_mem
+    (* no_rw_check *) logic [17:0] tenant_low  [WORDS];
+    (* no_rw_check *) logic [17:0] tenant_high [WORDS];
+
+    initial for (int word = 0; word < WORDS; word++) begin
+      tenant_low[word]  = '0;
+      tenant_high[word] = '0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (tenant_write) begin
+        tenant_low[tenant_write_addr]  <= tenant_write_data[17:0];
+        tenant_high[tenant_write_addr] <= tenant_write_data[35:18];
+      end
+      tenant_read_data <= {tenant_high[tenant_read_addr], tenant_low[tenant_read_addr]};
+    end
+  end else begin : whole_mem
+    (* no_rw_check *) logic [35:0] tenant_mem [WORDS];
+
+    initial for (int word = 0; word < WORDS; word++) tenant_mem[word] = '0;
+
+    always_ff @(posedge clk) begin
+      if (tenant_write) tenant_mem[tenant_write_addr] <= tenant_write_data;
+      tenant_read_data <= tenant_mem[tenant_read_addr];
+    end
   end
 
   assign port_value = port_mem[port_addr];

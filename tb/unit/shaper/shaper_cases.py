@@ -17,7 +17,7 @@ import sys
 
 TAG, TUNNEL = 0, 1
 PORT = 2
-TENANTS = 64
+TENANTS = 128
 UNIT = 1 << 16
 
 R_NONE, R_FCS, R_RUNT, R_OVERSIZE, R_STALLED = 0, 1, 2, 3, 4
@@ -32,8 +32,25 @@ VIOLATIONS = {R_RUNT, R_OVERSIZE, R_STALLED, R_POLICED}
 ST_FCS_BAD, ST_RX_ERROR, ST_TOO_LONG, ST_STALLED, ST_PORT_DOWN = 15, 14, 13, 12, 11
 
 
+# Host read expectations taken from the golden model or the log
 GOLDEN_TOKENS = -3
+STAMP_WINDOW = -4
+GOLDEN_GUARD = -5
+
 NEVER_POLICED = "smallest burst sends broadcasts"
+
+# Longest wait of a verdict for its decision, in cycles, for scenarios that
+# must keep up with smallest frames at line rate (a 64-byte frame with
+# preamble and gap lasts 63 cycles).
+# Bucket jobs that must find a stale tenant, as job kind, police and
+# violation flags, logged by the testbench
+STALE_JOBS = {"frame": (0, 1, 0), "violation": (0, 0, 1), "sweep": (1, 0, 0),
+              "clear": (2, 0, 0), "rate": (3, 0, 0), "burst": (3, 0, 0), "guard": (3, 0, 0)}
+
+HOLD_LIMITS = {
+    "no decision held back after port down": 63,
+    "no decision held back after core reset": 63,
+}
 
 
 def ins_bytes(variant):
@@ -117,7 +134,7 @@ class Golden:
         state.cutoff = False
         state.guard.tokens = state.threshold * UNIT
 
-    def decide(self, frame, stamp, cfg_uplink):
+    def decide(self, frame, stamp):
         length = frame["status"] & 0x7FF
         down = (frame["status"] >> ST_PORT_DOWN) & 1
         stalled = (frame["status"] >> ST_STALLED) & 1
@@ -163,7 +180,7 @@ class Golden:
                     continue
                 if uplink:
                     charges.append(length - self.ins + 20)
-                elif (cfg_uplink >> port) & 1:
+                elif (frame["vuplink"] >> port) & 1:
                     charges.append(length + self.ins + 20)
                 else:
                     charges.append(length + 20)
@@ -199,12 +216,15 @@ class Golden:
         else:
             self.port_counters[reason] += 1
 
+        forwarded = frame["vegress"] if reason == R_NONE else 0
         descriptor = {
             "reason": reason,
             "tenant": tenant if known else 0,
             "gen": frame["vgen"],
-            "egress": frame["vegress"] if reason == R_NONE else 0,
+            "egress": forwarded,
             "length": length,
+            "uplink_in": uplink,
+            "insert": 0 if uplink else forwarded & frame["vuplink"],
         }
         return descriptor, cut
 
@@ -222,6 +242,7 @@ class Scenario:
         self.lines = []
         self.uplink = 0
         self.cfg_uplink = 0x80
+        self.stale_jobs = []
 
     def config(self, tenant, rate, burst, threshold=0, window=0):
         self.lines.append(f"C {tenant} {rate} {burst} {threshold} {window}")
@@ -232,13 +253,17 @@ class Scenario:
         self.lines.append(f"U {mask}")
 
     def frame(self, length, tenant=0, gap=16, words=None, flags=0, admit=1, admit_delay=1,
-              vreason=R_NONE, vknown=1, gen=0, egress=0x01, vdelay=4):
+              vreason=R_NONE, vknown=1, gen=0, egress=0x01, vdelay=4, roles=None):
+        """One frame. ``roles`` is the verdict's egress_uplink, by default the
+        port roles in force."""
         if words is None:
             words = max(1, (min(length, 2047) + 1) // 2)
+        if roles is None:
+            roles = self.cfg_uplink
         status = (flags | min(length, 2047)) & 0xFFFF
         self.lines.append(
             f"F {gap} {words} {status} {admit} {admit_delay} {vreason} {vknown} {tenant} "
-            f"{gen} {egress} {vdelay} {self.uplink}")
+            f"{gen} {egress} {vdelay} {self.uplink} {roles}")
 
     def idle(self, cycles):
         self.lines.append(f"I {cycles}")
@@ -256,7 +281,9 @@ class Scenario:
         self.lines.append(f"L {int(enable)}")
 
     def text(self):
-        return "\n".join(self.lines + ["E"]) + "\n"
+        lines = self.lines + ["E"]
+        lines += [f"# stale {' '.join(map(str, job))} {tenant}" for job, tenant in self.stale_jobs]
+        return "\n".join(lines) + "\n"
 
 
 def line_rate(fraction):
@@ -499,7 +526,143 @@ def build(variant, seed):
     s.host(0, 0, 5, 20, expect=-2)
     scenarios.append(s)
 
+    scenarios.append(roles_from_verdict(variant, seed + 17))
+    scenarios.append(stale_tenants(variant, seed + 18, core_reset=False))
+    scenarios.append(stale_tenants(variant, seed + 19, core_reset=True))
+    scenarios.append(line_rate_after_reset(variant, seed + 20, core_reset=False))
+    scenarios.append(line_rate_after_reset(variant, seed + 21, core_reset=True))
     return scenarios
+
+
+# ---------------------------------------------------------------------------
+# Port roles carried by the verdict
+# ---------------------------------------------------------------------------
+
+def roles_from_verdict(variant, seed):
+    """Copy charges, uplink_in and insert follow the verdict's port roles,
+    whatever the role input holds when the frame is decided."""
+    s = Scenario("port roles from the verdict", variant, seed)
+    ins = s.ins
+    s.config(30, 0, 20000)
+    s.config(101, 0, 20000)
+    s.frame(200, 30, gap=20, egress=0x81, roles=0x00)
+    s.host(0, 0, 3, 30, expect=GOLDEN_TOKENS)
+    s.frame(200, 30, gap=20, egress=0x81, roles=0x01)
+    s.host(0, 0, 3, 30, expect=GOLDEN_TOKENS)
+    s.frame(200, 30, gap=20, egress=0x7B, roles=0xFB)
+    s.host(0, 0, 3, 30, expect=GOLDEN_TOKENS)
+    s.set_uplink(0x03)
+    s.frame(200, 101, gap=20, egress=0x81, roles=0x80)
+    s.host(0, 0, 3, 101, expect=GOLDEN_TOKENS)
+
+    # uplink ingress: stripped charge, no insert
+    s.set_uplink(0x80 | (1 << PORT))
+    s.frame(200 + ins, 101, gap=20, egress=0x83, roles=0x83)
+    s.frame(200 + ins, 101, gap=20, egress=0x03, roles=0x00)
+    s.host(0, 0, 3, 101, expect=GOLDEN_TOKENS)
+    s.set_uplink(0x80)
+
+    # random roles against small bursts
+    settings = [(32, 0.05, 64 + ins + 20), (77, 0.3, 300), (127, 0.5, 1600)]
+    for tenant, fraction, burst in settings:
+        s.config(tenant, line_rate(fraction), burst)
+    for _ in range(200):
+        tenant = s.rng.choice(settings)[0]
+        egress = (s.rng.randrange(1, 256) & ~(1 << PORT)) or 0x01
+        s.frame(s.rng.choice([64, 65, 300, 1522]), tenant, gap=s.rng.randrange(15, 300),
+                egress=egress, roles=s.rng.randrange(256) & ~(1 << PORT),
+                vdelay=s.rng.randrange(0, 40))
+    return s
+
+
+# ---------------------------------------------------------------------------
+# Lazy re-basing
+# ---------------------------------------------------------------------------
+
+def stale_tenants(variant, seed, core_reset):
+    """One round per job kind. The tenant under test empties both buckets,
+    the reset follows at once, and the job under test is the first to touch
+    the tenant, so only a fill at that job gives the expected decisions and
+    reads. The testbench logs every bucket job that finds its tenant stale,
+    and the check requires each round's job among them."""
+    kind = "core reset" if core_reset else "port down"
+    s = Scenario(f"stale tenants after {kind}", variant, seed)
+    rate, burst, threshold, window = 300, 3000, 6, 16
+    rounds = [("frame", 64), ("violation", 90), ("guard", 100), ("rate", 113),
+              ("burst", 120), ("sweep", 63), ("frame", 127), ("rate", 1)]
+    if not core_reset:
+        rounds.append(("clear", 127))
+    for tenant in sorted({tenant for _, tenant in rounds}):
+        s.config(tenant, rate, burst, threshold=threshold, window=window)
+
+    for job, tenant in rounds:
+        # two frames conform, two are policed, then runts
+        for _ in range(4):
+            s.frame(1000, tenant, gap=30, egress=0x81)
+        for _ in range(threshold if job == "clear" else 2):
+            s.frame(20, tenant, gap=30)
+        s.idle(300)
+        if core_reset:
+            s.reset()
+        else:
+            s.port_down(300)
+        s.stale_jobs.append((STALE_JOBS[job], tenant))
+
+        # The first job comes within about 50 cycles of the re-basing, and
+        # the sweep, which visits a tenant every 48 cycles, seldom reaches the
+        # tenant first. A host command waits for the base stamp, because
+        # before it the tenant is not yet stale. Host writes fill both
+        # buckets and take the job's stamp. Bucket reads are checked only
+        # while full, where a sweep changes nothing.
+        if job not in ("frame", "violation"):
+            s.idle(20)
+        if job == "frame":
+            s.frame(64, tenant, gap=0, egress=0x81)
+        elif job == "violation":
+            s.frame(20, tenant, gap=0)
+        elif job == "sweep":
+            s.idle(7000)
+        elif job == "clear":
+            s.frame(1000, tenant, gap=10, egress=0x81)
+            s.host(1, 3, 0, tenant, 1)
+        else:
+            register = {"rate": 0, "burst": 1, "guard": 2}[job]
+            value = {"rate": rate, "burst": burst, "guard": (window << 16) | threshold}[job]
+            s.host(1, 0, register, tenant, value)
+        if job != "frame" and job != "violation":
+            if job != "sweep":
+                s.host(0, 0, 5, tenant, expect=STAMP_WINDOW)
+            s.host(0, 0, 3, tenant, expect=GOLDEN_TOKENS)
+            s.host(0, 0, 4, tenant, expect=GOLDEN_GUARD)
+        for _ in range(3):
+            s.frame(1000, tenant, gap=30, egress=0x81)
+        for _ in range(threshold):
+            s.frame(20, tenant, gap=30)
+    return s
+
+
+def line_rate_after_reset(variant, seed, core_reset):
+    """Smallest frames at line rate from both halves of the tenant range
+    before and right after a reset. With no walk to wait for, every verdict
+    is decided within one frame time."""
+    kind = "core reset" if core_reset else "port down"
+    s = Scenario(f"no decision held back after {kind}", variant, seed)
+    tenants = [0, 1, 31, 62, 63, 64, 65, 96, 126, 127]
+    for tenant in tenants:
+        s.config(tenant, line_rate(0.05), 400, threshold=8, window=12)
+    for _ in range(40):
+        s.frame(64, s.rng.choice(tenants), gap=29, words=32, egress=0x81,
+                vdelay=s.rng.randrange(0, 8))
+    if core_reset:
+        s.reset()
+    else:
+        s.idle(400)
+        s.port_down(200)
+    for number in range(120):
+        length = 20 if number % 9 == 8 else 64
+        s.frame(length, s.rng.choice(tenants), gap=29, words=32, egress=0x81,
+                vdelay=s.rng.randrange(0, 8))
+    return s
 
 
 # ---------------------------------------------------------------------------
@@ -511,7 +674,9 @@ def parse_scenario(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if fields:
+            if fields and fields[0] == "#":
+                events.append((fields[1], [int(x) for x in fields[2:]]))
+            elif fields:
                 events.append((fields[0], [int(x) for x in fields[1:]]))
     return events
 
@@ -536,7 +701,10 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
 
     golden = Golden(variant, tenants)
     frames = []
+    stale_wanted = []
     for kind, values in events:
+        if kind == "stale":
+            stale_wanted.append(tuple(values))
         if kind == "C":
             tenant, rate, burst, threshold, window = values
             golden.configure(tenant, 0, rate)
@@ -544,7 +712,7 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
             golden.configure(tenant, 2, (window << 16) | threshold)
         elif kind == "F":
             keys = ("gap", "words", "status", "admit", "admit_delay", "vreason", "vknown",
-                    "vtenant", "vgen", "vegress", "vdelay", "uplink")
+                    "vtenant", "vgen", "vegress", "vdelay", "uplink", "vuplink")
             frames.append(dict(zip(keys, values)))
 
     # Frames and re-basing points are decided in the order they reached the
@@ -557,7 +725,15 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     host_results = []
     finals = {}
     flags = {}
+    holds = []
+    previous_stamp = None
+    bases = 0
+    stale_seen = set()
     for kind, values in log:
+        if kind == "B":
+            bases += 1
+        elif kind == "Z":
+            stale_seen.add((bases,) + tuple(values))
         if kind == "S":
             order.append(("frame", values))
         elif kind == "B":
@@ -569,8 +745,8 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
             if not order:
                 expected.append(None)
                 continue
-            index, _, mask, time = order.pop(0)[1]
-            descriptor, _ = golden.decide(frames[index], time, mask)
+            index, _, _, time = order.pop(0)[1]
+            descriptor, _ = golden.decide(frames[index], time)
             expected.append(descriptor)
         elif kind == "R":
             lost += sum(1 for item in order if item[0] == "frame")
@@ -578,12 +754,26 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
             golden.reset()
         elif kind == "X":
             events_seen += 1
+        elif kind == "W":
+            holds.append(values[1])
         elif kind == "H":
-            write, unit, register, tenant, data = values[:5]
-            if values[5] == GOLDEN_TOKENS and tenant < tenants:
-                values = values[:5] + [golden.tenants[tenant].token.tokens % (1 << 36)] + \
-                    values[6:]
-            host_results.append(values)
+            # Every frame is decided before a host command, so re-basing
+            # points still ahead of it have taken effect.
+            while order and order[0][0] == "base":
+                golden.rebase(order.pop(0)[1])
+            write, unit, register, tenant, data, expect, result, before, after = values
+            ok = expect < 0 or result == expect
+            if expect == GOLDEN_TOKENS and tenant < tenants:
+                ok = result == golden.tenants[tenant].token.tokens % (1 << 36)
+            elif expect == GOLDEN_GUARD and tenant < tenants:
+                ok = result == golden.tenants[tenant].guard.tokens
+            elif expect == STAMP_WINDOW:
+                # LAST lies between the stamp before the previous command and
+                # the stamp after this one.
+                low = before if previous_stamp is None else previous_stamp
+                ok = (result - low) % 65536 <= (after - low) % 65536
+            previous_stamp = before
+            host_results.append((values, ok))
             if write and unit == 3 and register == 0 and data & 1 and tenant < tenants:
                 golden.clear(tenant)
             elif write and unit == 0 and register <= 2 and tenant < tenants:
@@ -600,7 +790,8 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     first_bad = ""
     mismatches = 0
     for number, (got, want) in enumerate(zip(descriptors, expected)):
-        got_desc = dict(zip(("reason", "tenant", "gen", "egress", "length"), got[1:]))
+        got_desc = dict(zip(("reason", "tenant", "gen", "egress", "length", "uplink_in",
+                             "insert"), got[1:]))
         if want != got_desc:
             mismatches += 1
             if not first_bad:
@@ -625,7 +816,7 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     results.append(("cut-off events", events_seen == golden.cutoff_events,
                     f"{events_seen} seen, {golden.cutoff_events} expected"))
 
-    host_bad = [h for h in host_results if h[5] >= 0 and h[6] != h[5]]
+    host_bad = [values for values, ok in host_results if not ok]
     results.append(("host results", not host_bad,
                     f"{host_bad[0]}" if host_bad else f"{len(host_results)} accesses"))
     results.append(("no queue overflow", flags.get(1, 1) == 0,
@@ -636,6 +827,20 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     differ, compared = flags.get(6), flags.get(7, 0)
     results.append(("ahead registers match their logic", differ == 0 and compared > 0,
                     f"{compared} compared, {differ} differ"))
+    if stale_wanted:
+        # round k follows base k + 1, the first base being the one after the
+        # power-up reset
+        missing = [want for round_number, want in enumerate(stale_wanted)
+                   if (round_number + 2,) + want not in stale_seen]
+        results.append(("each round's job finds its tenant stale", not missing,
+                         f"missing {missing[0]}" if missing
+                         else f"{len(stale_wanted)} rounds"))
+    if name in HOLD_LIMITS:
+        longest = max(holds, default=None)
+        results.append(("decisions keep up", longest is not None and
+                        longest <= HOLD_LIMITS[name] and len(holds) == total,
+                        f"longest wait {longest} cycles for {len(holds)} verdicts, "
+                        f"limit {HOLD_LIMITS[name]}"))
     return results
 
 

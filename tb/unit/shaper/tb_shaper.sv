@@ -64,6 +64,14 @@ module tb_shaper;
   integer   verdict_next = 0;
   integer   admit_next = 0;
   logic     flush = 1'b0;
+  integer   shown_index = -1;
+  integer   shown_cycle = 0;
+
+  // Cycles from the first offer of a verdict to its decision
+  always @(posedge clk) begin
+    if (!flush && verdict_valid && verdict_ready)
+      $fdisplay(log_file, "W %0d %0d", verdict_next, cycle - shown_cycle);
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -80,6 +88,10 @@ module tb_shaper;
     if (!flush && verdict_next < frames_started && cycle >= verdict_release[verdict_next]) begin
       verdict_valid <= 1'b1;
       verdict       <= verdict_value[verdict_next];
+      if (shown_index != verdict_next) begin
+        shown_index = verdict_next;
+        shown_cycle = cycle;
+      end
     end else begin
       verdict_valid <= 1'b0;
     end
@@ -102,12 +114,15 @@ module tb_shaper;
 
   always @(posedge clk) begin
     if (desc_valid && desc_ready) begin
-      $fdisplay(log_file, "D %0d %0d %0d %0d %0d %0d", desc_count, desc.reason, desc.tenant,
-                desc.gen, desc.egress, desc.length);
+      $fdisplay(log_file, "D %0d %0d %0d %0d %0d %0d %0d %0d", desc_count, desc.reason,
+                desc.tenant, desc.gen, desc.egress, desc.length, desc.uplink_in, desc.insert);
       desc_count      <= desc_count + 1;
       last_desc_cycle <= cycle;
     end
     if (cutoff_event) $fdisplay(log_file, "X %0d", cycle);
+    if (dut.engine == dut.E_READ1 && dut.job_stale)
+      $fdisplay(log_file, "Z %0d %0d %0d %0d", dut.job, dut.job_police, dut.job_violation,
+                dut.job_tenant);
     if (dut.stage_push && dut.stage_count == 2'd2 && !dut.queue_push) overflow <= 1;
     if (admit_valid && dut.admit_count == 3'd4) overflow <= 1;
     if (dut.queue_count > deepest) deepest <= dut.queue_count;
@@ -156,7 +171,7 @@ module tb_shaper;
     logic       ok;
     logic [3:0] reason;
     logic       charged, violation;
-    logic [3:0] flag_index;
+    logic [$clog2(TENANTS)-3:0] flag_index;
 
     // queue write one cycle after its push
     compare(`__LINE__, dut.push_pending, push_expect);
@@ -172,15 +187,17 @@ module tb_shaper;
     compare(`__LINE__, dut.stage_head_rebase, dut.stage_head[33]);
     compare(`__LINE__, dut.queue_room, dut.queue_count != 9'(dut.QUEUE_DEPTH));
 
-    // last tenant of a fill
-    if (!rst) compare(`__LINE__, dut.rebase_last, dut.rebase_index == $clog2(TENANTS)'(TENANTS - 1));
+    // stale bit of the job's tenant, read a cycle before use
+    if (dut.engine == dut.E_READ1)
+      compare(`__LINE__, dut.fresh_read === (dut.fresh_live[dut.fresh_addr] ?
+                                             dut.fresh_mem[dut.fresh_addr] : 4'd0), 1'b1);
 
     // end of the engine's writes
     if (dut.engine == dut.E_WRITE) compare(`__LINE__, dut.write_final, dut.write_left == 4'd0);
 
     // engine flag word, read a cycle before use
     if (dut.engine == dut.E_FLAGS || dut.engine == dut.E_COMMIT || dut.engine == dut.E_FINISH) begin
-      flag_index = (dut.engine == dut.E_FLAGS && dut.flag_map) ? dut.flag_pointer - 4'd1
+      flag_index = (dut.engine == dut.E_FLAGS && dut.flag_map) ? dut.flag_pointer - 1'b1
                                                                : dut.flag_addr;
       compare(`__LINE__, dut.flag_read === (dut.flag_live[flag_index] ? dut.flag_mem[flag_index]
                                                                      : 4'd0), 1'b1);
@@ -235,6 +252,7 @@ module tb_shaper;
   logic     base_pending = 1'b1;
   logic     background = 1'b0;
   integer   lost = 0;
+  logic [15:0] sent_stamp = '0;
 
   assign stamp = 16'((stamp_x3 / 3) % 65536);
 
@@ -248,7 +266,7 @@ module tb_shaper;
       host_write    = 1'b0;
       host_unit     = 4'd1;
       host_register = 8'(cycle % 8);
-      host_tenant   = 7'(cycle % 64);
+      host_tenant   = 7'(cycle % TENANTS);
       host_busy     = 1'b1;
     end
   endtask
@@ -262,6 +280,7 @@ module tb_shaper;
   task automatic stamp_entry(input logic [1:0] kind, input logic [15:0] value);
     entry       = {kind, value};
     entry_valid = 1'b1;
+    sent_stamp  = value;
     last_block  = stamp / 256;
     if (base_pending && !port_down) begin
       $fdisplay(log_file, "B %0d %0d", value, stamp_x3 / 3 - (stamp - value));
@@ -280,10 +299,12 @@ module tb_shaper;
   endtask
 
   task automatic host_op(input integer write, input integer unit, input integer register,
-                         input integer tenant, input integer data, output logic [35:0] result);
+                         input integer tenant, input integer data, output logic [35:0] result,
+                         output logic [15:0] stamp_before);
     integer limit;
     wait_host_free();
     tick();
+    stamp_before  = sent_stamp;
     host_valid    = 1'b1;
     host_write    = write[0];
     host_unit     = 4'(unit);
@@ -313,14 +334,14 @@ module tb_shaper;
                             input integer admit, input integer admit_delay,
                             input integer vreason, input integer vknown, input integer vtenant,
                             input integer vgen, input integer vegress, input integer vdelay,
-                            input integer uplink);
+                            input integer uplink, input integer vuplink);
     integer index;
     for (int g = 0; g < gap; g++) idle_tick();
     tick();
     cfg_uplink[PORT] = uplink[0];
     index = frames_started;
     verdict_value[index]   = verdict_t'({vreason[3:0], vknown[0], vtenant[6:0], vgen[0],
-                                         vegress[7:0]});
+                                         vegress[7:0], vuplink[7:0]});
     verdict_release[index] = cycle + words + 1 + vdelay;
     admit_value[index]     = admit[0];
     admit_release[index]   = cycle + admit_delay;
@@ -339,8 +360,9 @@ module tb_shaper;
 
   // ---- scenario player -----------------------------------------------------
   initial begin
-    integer file, status, a, b, c, d, e, f, g, h, i, j, k, l;
+    integer file, status, a, b, c, d, e, f, g, h, i, j, k, l, m;
     logic [35:0] result;
+    logic [15:0] earlier;
     string scenario_name, log_name;
     logic [7:0] kind;
 
@@ -366,9 +388,9 @@ module tb_shaper;
       case (kind)
         "C": begin
           status = $fscanf(file, "%d %d %d %d %d", a, b, c, d, e);
-          host_op(1, 0, 0, a, b, result);
-          host_op(1, 0, 1, a, c, result);
-          host_op(1, 0, 2, a, (e << 16) | d, result);
+          host_op(1, 0, 0, a, b, result, earlier);
+          host_op(1, 0, 1, a, c, result, earlier);
+          host_op(1, 0, 2, a, (e << 16) | d, result, earlier);
         end
         "U": begin
           status = $fscanf(file, "%d", a);
@@ -376,9 +398,9 @@ module tb_shaper;
           cfg_uplink = 8'(a);
         end
         "F": begin
-          status = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d",
-                           a, b, c, d, e, f, g, h, i, j, k, l);
-          play_frame(a, b, c, d, e, f, g, h, i, j, k, l);
+          status = $fscanf(file, "%d %d %d %d %d %d %d %d %d %d %d %d %d",
+                           a, b, c, d, e, f, g, h, i, j, k, l, m);
+          play_frame(a, b, c, d, e, f, g, h, i, j, k, l, m);
         end
         "I": begin
           status = $fscanf(file, "%d", a);
@@ -397,8 +419,9 @@ module tb_shaper;
         "H": begin
           status = $fscanf(file, "%d %d %d %d %d %d", a, b, c, d, e, f);
           wait_decided();
-          host_op(a, b, c, d, e, result);
-          $fdisplay(log_file, "H %0d %0d %0d %0d %0d %0d %0d", a, b, c, d, e, f, result);
+          host_op(a, b, c, d, e, result, earlier);
+          $fdisplay(log_file, "H %0d %0d %0d %0d %0d %0d %0d %0d %0d", a, b, c, d, e, f, result,
+                    earlier, sent_stamp);
         end
         "R": begin
           while (cycle - last_desc_cycle < 30) idle_tick();
@@ -429,11 +452,11 @@ module tb_shaper;
     wait_decided();
     for (int tenant = 0; tenant < TENANTS; tenant++)
       for (int register = 0; register < 8; register++) begin
-        host_op(0, 1, register, tenant, 0, result);
+        host_op(0, 1, register, tenant, 0, result, earlier);
         $fdisplay(log_file, "T 1 %0d %0d %0d", register, tenant, result);
       end
     for (int register = 0; register < 16; register++) begin
-      host_op(0, 2, register, 0, 0, result);
+      host_op(0, 2, register, 0, 0, result, earlier);
       $fdisplay(log_file, "T 2 %0d 0 %0d", register, result);
     end
     $fdisplay(log_file, "M 1 %0d", overflow);
