@@ -323,7 +323,7 @@ flow-diag: $(FLOW_OUT)/$(DIAG)/placement.json
 	    -- $(FLOW_DIAG_RUN) --threads $(FLOW_THREADS)
 
 # ---- one unit out of context -----------------------------------------------------------
-# make ooc UNIT=editor CLK=125 [PARAMS="-G VARIANT=1"]
+# make ooc UNIT=editor CLK=125 [PARAMS="-G VARIANT=1"] [SEED=2]
 ooc: $(FLOW_OUT)/files.ok
 	@test -n "$(UNIT)" -a -n "$(CLK)" || { echo "usage: make ooc UNIT=<module> CLK=<MHz> [PARAMS=...]"; exit 1; }
 	@mkdir -p $(FLOW_OUT)/ooc/$(UNIT)
@@ -331,7 +331,8 @@ ooc: $(FLOW_OUT)/files.ok
 	OUT=$(FLOW_OUT)/ooc/$(UNIT) UNIT=$(UNIT) PARAMS="$(PARAMS)" SYNTH_OPTIONS="$(FLOW_SYNTH_OPTIONS)" $(FLOW_YOSYS) \
 	    -l $(FLOW_OUT)/ooc/$(UNIT)/synth.log -c flow/synth_ooc.tcl
 	$(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/ooc/$(UNIT)/unit.json --out-of-context \
-	    --freq $(CLK) --placer static --threads 1 --report $(FLOW_OUT)/ooc/$(UNIT)/report.json \
+	    --freq $(CLK) --placer static --threads 1 $(if $(SEED),--seed $(SEED)) \
+	    --report $(FLOW_OUT)/ooc/$(UNIT)/report.json \
 	    -l $(FLOW_OUT)/ooc/$(UNIT)/pnr.log > $(FLOW_OUT)/ooc/$(UNIT)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(FLOW_OUT)/ooc/$(UNIT)/status
 	python3 flow/report.py utilisation $(FLOW_OUT)/ooc/$(UNIT)/report.json
