@@ -823,6 +823,8 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
                     f"overflow flag {flags.get(1)}, deepest queue {flags.get(4)}"))
     latency = flags.get(2, 999)
     results.append(("host access within 40 cycles", latency <= 40, f"longest {latency} cycles"))
+    results.append(("every host command completes", flags.get(5, 0) == 0 and 3 in flags,
+                    "host timeout flag"))
     results.append(("testbench finished", flags.get(3, 0) == 1, "end marker"))
     differ, compared = flags.get(6), flags.get(7, 0)
     results.append(("ahead registers match their logic", differ == 0 and compared > 0,

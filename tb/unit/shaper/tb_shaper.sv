@@ -12,7 +12,7 @@ module tb_shaper;
 
   localparam int PORT       = 2;
   localparam int MAX_FRAMES = 16384;
-  localparam int SYNC_LIMIT = 400000;
+  localparam int SYNC_LIMIT = 100000;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -252,6 +252,7 @@ module tb_shaper;
   logic     base_pending = 1'b1;
   logic     background = 1'b0;
   integer   lost = 0;
+  logic     stuck = 1'b0;
   logic [15:0] sent_stamp = '0;
 
   assign stamp = 16'((stamp_x3 / 3) % 65536);
@@ -318,7 +319,10 @@ module tb_shaper;
       limit++;
     end while (!host_done && limit < 1000);
     result = host_rdata;
-    if (!host_done) $fdisplay(log_file, "M 5 1");
+    if (!host_done) begin
+      $fdisplay(log_file, "M 5 1");
+      stuck = 1'b1;
+    end
   endtask
 
   task automatic wait_decided();
@@ -328,6 +332,7 @@ module tb_shaper;
       idle_tick();
       limit++;
     end
+    if (desc_count + lost < frames_started) stuck = 1'b1;
   endtask
 
   task automatic play_frame(input integer gap, input integer words, input integer status,
@@ -382,9 +387,11 @@ module tb_shaper;
     rst = 1'b0;
     repeat (2) tick();
 
+    // A design that stops deciding or answering ends the scenario at the
+    // first wait that runs out, so a hang fails in seconds.
     forever begin
       status = $fscanf(file, " %c", kind);
-      if (status != 1 || kind == "E") break;
+      if (status != 1 || kind == "E" || stuck) break;
       case (kind)
         "C": begin
           status = $fscanf(file, "%d %d %d %d %d", a, b, c, d, e);
@@ -449,13 +456,13 @@ module tb_shaper;
     end
 
     background = 1'b0;
-    wait_decided();
-    for (int tenant = 0; tenant < TENANTS; tenant++)
+    if (!stuck) wait_decided();
+    for (int tenant = 0; tenant < TENANTS && !stuck; tenant++)
       for (int register = 0; register < 8; register++) begin
         host_op(0, 1, register, tenant, 0, result, earlier);
         $fdisplay(log_file, "T 1 %0d %0d %0d", register, tenant, result);
       end
-    for (int register = 0; register < 16; register++) begin
+    for (int register = 0; register < 16 && !stuck; register++) begin
       host_op(0, 2, register, 0, 0, result, earlier);
       $fdisplay(log_file, "T 2 %0d 0 %0d", register, result);
     end
