@@ -296,14 +296,23 @@ module tb_shaper;
   endtask
 
   task automatic wait_host_free();
-    while (host_busy) idle_tick();
+    integer limit;
+    limit = 0;
+    while (host_busy && limit < 1000) begin
+      idle_tick();
+      limit++;
+    end
+    if (host_busy) stuck = 1'b1;
   endtask
 
   task automatic host_op(input integer write, input integer unit, input integer register,
                          input integer tenant, input integer data, output logic [35:0] result,
                          output logic [15:0] stamp_before);
     integer limit;
+    stamp_before = sent_stamp;
+    result       = '0;
     wait_host_free();
+    if (stuck) return;
     tick();
     stamp_before  = sent_stamp;
     host_valid    = 1'b1;
