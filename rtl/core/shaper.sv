@@ -718,8 +718,8 @@ module shaper
     choose_fetch  = !choose_host && !head_valid && queue_nonempty;
     choose_rebase = !choose_host && head_valid && head.rebase;
     choose_sweep  = !choose_host && sweep_go;
-    choose_frame = !choose_host && head_valid && !head.rebase && verdict_valid &&
-                   head_settled && verdict_settled && !sweep_go;
+    choose_frame  = !choose_host && head_valid && !head.rebase && verdict_valid &&
+                    head_settled && verdict_settled && !sweep_go;
   end
 
   assign rebase_now = (engine == E_IDLE) && choose_rebase;
