@@ -194,6 +194,8 @@ def run(only, keep):
     if not rows:
         raise SystemExit("the fault table is empty")
     live = [row for row in rows if row["status"] != "removed" and (not only or row["id"] == only)]
+    if not live:
+        raise SystemExit("no live fault row %s" % (only or "in the table"))
     caught = 0
     missed = []
     for row in live:
