@@ -19,7 +19,6 @@ module xbar #(
   input  logic [7:0]              desc_valid,
   output logic [7:0]              desc_ready,
 
-  input  logic [7:0]              cfg_uplink,
   input  logic [7:0][15:0]        cfg_quantum,
 
   output logic [7:0][15:0]        eg_data,
@@ -36,7 +35,7 @@ module xbar #(
 
   // ---- ingress side --------------------------------------------------------
   logic [7:0][7:0]        push_valid;
-  logic [7:0][23:0]       push_copy;
+  logic [7:0][32:0]       push_copy;
   logic [7:0][7:0]        push_taken;
   logic [7:0][7:0]        request;
   logic [7:0][7:0]        grant;
@@ -96,20 +95,20 @@ module xbar #(
     );
   end
 
-  // ---- port settings -------------------------------------------------------
-  // The role and quantum of one ingress port a cycle are sent round, and
-  // every egress keeps its own copy in distributed RAM in place of an 8:1
-  // select. A new setting is in place within eight cycles, long before the
-  // first copy after a reset can be captured.
+  // ---- quantum settings ----------------------------------------------------
+  // The quantum of one ingress port a cycle is sent round, and every egress
+  // keeps its own copy in distributed RAM in place of an 8:1 select. A new
+  // quantum is in place within eight cycles, long before the first copy
+  // after a reset can be captured.
   logic [2:0]  setting_port;
   logic [2:0]  setting_at;
-  logic [16:0] setting;
+  logic [15:0] setting;
 
   always_ff @(posedge clk) begin
     if (scheduler_rst) setting_port <= '0;
     else     setting_port <= setting_port + 3'd1;
     setting_at <= setting_port;
-    setting    <= {cfg_uplink[setting_port], cfg_quantum[setting_port]};
+    setting    <= cfg_quantum[setting_port];
   end
 
   // ---- crossbar and egress side --------------------------------------------
@@ -133,8 +132,11 @@ module xbar #(
     logic [31:0]       in_data;
     logic [7:0]        source;
     logic [2:0]        port_seen;
+    logic [7:0][25:0]  copy_to;
 
     for (genvar n = 0; n < 8; n++) begin : g_source
+      // Each egress keeps only its own bit of the insert mask.
+      assign copy_to[n]    = {push_copy[n][25 + m], push_copy[n][24:0]};
       assign offered[n]    = push_valid[n][m];
       assign granted_by[n] = grant[n][m];
       assign valid_from[n] = xfer_valid[n][m];
@@ -165,7 +167,7 @@ module xbar #(
       .clk           (clk),
       .rst           (egress_rst),
       .push_valid    (offered),
-      .push_copy     (push_copy),
+      .push_copy     (copy_to),
       .push_taken    (push_taken[m]),
       .setting_at    (setting_at),
       .setting       (setting),

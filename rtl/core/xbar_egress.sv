@@ -10,11 +10,11 @@ module xbar_egress #(
   input  logic               rst,
 
   input  logic [7:0]         push_valid,
-  input  logic [7:0][23:0]   push_copy,
+  input  logic [7:0][25:0]   push_copy,
   output logic [7:0]         push_taken,
 
   input  logic [2:0]         setting_at,
-  input  logic [16:0]        setting,
+  input  logic [15:0]        setting,
 
   output logic               request_valid,
   output logic               request_drop,
@@ -63,13 +63,13 @@ module xbar_egress #(
 
   // ---- virtual output queues -----------------------------------------------
   // Copies waiting for this egress are held here, one queue per ingress
-  // port, each entry the queue words, tenant, length and first page of a
-  // frame. The words are counted before the entry is written, so no adder
+  // port, each entry the insert flag, ingress role, queue words, tenant,
+  // length and first page of a frame. The words are counted before the entry is written, so no adder
   // follows the slow block RAM output.
   // An entry is used only after its write pointer has moved past it.
   // The cap and its reserve keep a queue below 46 copies, so six-bit
   // pointers never wrap onto a full queue.
-  (* no_rw_check *) logic [33:0] voq [512];
+  (* no_rw_check *) logic [35:0] voq [512];
   logic [5:0]  wr_ptr [8];
   logic [5:0]  rd_ptr [8];
   logic [7:0]  waiting;
@@ -81,11 +81,11 @@ module xbar_egress #(
   logic        place_valid;
   logic [2:0]  place_port;
   logic [5:0]  place_slot;
-  logic [23:0] place_copy;
-  logic [23:0] copy_from;
+  logic [25:0] place_copy;
+  logic [25:0] copy_from;
   logic [5:0]  slot_from;
   logic [8:0]  voq_raddr;
-  logic [33:0] voq_q;
+  logic [35:0] voq_q;
 
   // Offers are registered on arrival and the ingress sees its
   // acknowledgement one cycle later, so a port taken in either of the two
@@ -113,7 +113,8 @@ module xbar_egress #(
   // scheduler's LOAD state is used, and an enable would have to cross the
   // device to the block.
   always_ff @(posedge clk) begin
-    if (place_valid) voq[{place_port, place_slot}] <= {words_of(place_copy[16:6]), place_copy};
+    if (place_valid)
+      voq[{place_port, place_slot}] <= {place_copy[25:24], words_of(place_copy[16:6]), place_copy[23:0]};
     voq_q <= voq[voq_raddr];
   end
 
@@ -145,13 +146,13 @@ module xbar_egress #(
     copy_from = '0;
     slot_from = '0;
     for (int n = 0; n < 8; n++) begin
-      copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});
+      copy_from = copy_from | (push_copy[n] & {26{push_taken[n]}});
       slot_from = slot_from | (wr_ptr[n] & {6{push_taken[n]}});
     end
   end
 
-  // ---- port settings -------------------------------------------------------
-  logic [16:0] settings [8];
+  // ---- quantum settings ----------------------------------------------------
+  logic [15:0] settings [8];
 
   always_ff @(posedge clk) begin
     settings[setting_at] <= setting;
@@ -180,7 +181,8 @@ module xbar_egress #(
   logic [16:0] deficit_now;
   logic        deficit_short;
   logic [15:0] quantum_now;
-  logic        uplink_now;
+  logic        cand_insert;
+  logic        cand_uplink_in;
   logic [6:0]  cand_tenant;
   logic [10:0] cand_bytes;
   logic [9:0]  cand_words;
@@ -207,7 +209,7 @@ module xbar_egress #(
   assign read_slot    = rd_ptr[port];
   assign voq_raddr    = {port, read_slot[5:0]};
   assign header_we    = in_request && granted && !request_drop;
-  assign header_word  = {cand_bytes, cand_tenant, port, uplink_now, 10'd0};
+  assign header_word  = {cand_bytes, cand_tenant, port, cand_uplink_in, cand_insert, 9'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,11 +241,13 @@ module xbar_egress #(
       // The queue RAM output is slow, so the copy is registered before any
       // decision is made on it.
       if (in_capture) begin
-        cand_tenant <= voq_q[23:17];
-        cand_bytes  <= voq_q[16:6];
-        cand_frame  <= voq_q[5:0];
-        cand_words  <= voq_q[33:24];
-        state       <= S_DECIDE;
+        cand_insert    <= voq_q[35];
+        cand_uplink_in <= voq_q[34];
+        cand_tenant    <= voq_q[23:17];
+        cand_bytes     <= voq_q[16:6];
+        cand_frame     <= voq_q[5:0];
+        cand_words     <= voq_q[33:24];
+        state          <= S_DECIDE;
       end
 
       if (in_decide) begin
@@ -284,9 +288,9 @@ module xbar_egress #(
     if (in_capture) deficit_now <= deficit_valid[port] ? deficit[port] : 17'd0;
     else if (deficit_we && !in_load) deficit_now <= deficit_wdata;
 
-    // Port settings are taken while the copy is captured, so the read stays
-    // off the deficit and header paths.
-    if (in_capture) {uplink_now, quantum_now} <= settings[port];
+    // The quantum is taken while the copy is captured, so the read stays off
+    // the deficit path.
+    if (in_capture) quantum_now <= settings[port];
   end
 
   // ---- queue flags ---------------------------------------------------------

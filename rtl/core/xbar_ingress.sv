@@ -21,7 +21,7 @@ module xbar_ingress #(
   output logic                desc_ready,
 
   output logic [7:0]          push_valid,
-  output logic [23:0]         push_copy,
+  output logic [32:0]         push_copy,
   input  logic [7:0]          push_taken,
 
   input  logic [7:0]          request,
@@ -276,11 +276,11 @@ module xbar_ingress #(
   end
 
   // ---- descriptor queue ----------------------------------------------------
-  logic [14:0] desc_mem [DESC_DEPTH];
+  logic [23:0] desc_mem [DESC_DEPTH];
   logic [4:0]  desc_head, desc_tail;
   logic        desc_any;
   logic        desc_take;
-  logic [14:0] desc_front;
+  logic [23:0] desc_front;
 
   assign desc_any   = desc_head != desc_tail;
   assign desc_ready = !(desc_head[4] != desc_tail[4] && desc_head[3:0] == desc_tail[3:0]);
@@ -288,7 +288,8 @@ module xbar_ingress #(
 
   always_ff @(posedge clk) begin
     if (desc_valid && desc_ready)
-      desc_mem[desc_tail[3:0]] <= {desc.tenant, desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0};
+      desc_mem[desc_tail[3:0]] <= {desc.insert, desc.uplink_in, desc.tenant,
+                                   desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0};
   end
 
   always_ff @(posedge clk) begin
@@ -316,6 +317,8 @@ module xbar_ingress #(
   logic              job_trunc;
   logic [6:0]        job_tenant;
   logic [7:0]        job_egress;
+  logic              job_uplink_in;
+  logic [7:0]        job_insert;
   logic [5:0]        fit_limit;
   logic [5:0]        reserve_limit;
   logic [3:0]        share_limit;
@@ -383,12 +386,14 @@ module xbar_ingress #(
 
   always_ff @(posedge clk) begin
     if (frame_take) begin
-      job_frame  <= head_frame;
-      job_bytes  <= head_end[10:0];
-      job_trunc  <= head_end[11];
-      job_pages  <= pages_of(head_end[10:0]);
-      job_tenant <= desc_front[14:8];
-      job_egress <= desc_front[7:0];
+      job_frame     <= head_frame;
+      job_bytes     <= head_end[10:0];
+      job_trunc     <= head_end[11];
+      job_pages     <= pages_of(head_end[10:0]);
+      job_insert    <= desc_front[23:16];
+      job_uplink_in <= desc_front[15];
+      job_tenant    <= desc_front[14:8];
+      job_egress    <= desc_front[7:0];
       fit_limit     <= 6'(CAP_PAGES) - {2'b00, pages_of(head_end[10:0])};
       reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, pages_of(head_end[10:0])};
       share_limit   <= 4'(ADMIT_PAGES) - pages_of(head_end[10:0]);
@@ -486,7 +491,7 @@ module xbar_ingress #(
       job_place  <= want & fits;
       job_capped <= want & ~fits;
     end
-    if (job_fire) push_copy <= {job_tenant, job_bytes, job_frame};
+    if (job_fire) push_copy <= {job_insert, job_uplink_in, job_tenant, job_bytes, job_frame};
   end
 
   // ---- reference counts ----------------------------------------------------

@@ -23,7 +23,6 @@ module xbar_tb #(
   logic [7:0]        admit_valid, admit_ok;
   desc_t [7:0]       desc;
   logic [7:0]        desc_valid, desc_ready;
-  logic [7:0]        cfg_uplink;
   logic [7:0][15:0]  cfg_quantum;
   logic [7:0][15:0]  eg_data;
   logic [7:0]        eg_sof, eg_eof, eg_odd, eg_err, eg_valid, eg_ready;
@@ -40,7 +39,6 @@ module xbar_tb #(
     .desc        (desc),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
-    .cfg_uplink  (cfg_uplink),
     .cfg_quantum (cfg_quantum),
     .eg_data     (eg_data),
     .eg_sof      (eg_sof),
@@ -52,6 +50,10 @@ module xbar_tb #(
     .stat_addr   (stat_addr),
     .stat_data   (stat_data)
   );
+
+  // Port roles as the shaper saw them when it issued each descriptor. The
+  // crossbar no longer reads them, and every copy must carry its own frame's.
+  logic [7:0]        cfg_uplink;
 
   // ---- frame records -------------------------------------------------------
   typedef struct {
@@ -73,6 +75,8 @@ module xbar_tb #(
     longint   desc_cycle;
     longint   out_cycle;
     int       copies_out;
+    bit       uplink_in;
+    logic [7:0] insert;
   } frame_t;
 
   frame_t frames [$];
@@ -118,6 +122,8 @@ module xbar_tb #(
     f.desc_cycle  = 0;
     f.out_cycle   = 0;
     f.copies_out  = 0;
+    f.uplink_in   = 1'b0;
+    f.insert      = 8'd0;
     frames.push_back(f);
     send_queue[port].push_back(frames.size() - 1);
   endfunction
@@ -332,6 +338,10 @@ module xbar_tb #(
     d.length = 11'(f.length);
     d.reason = f.admitted ? reason_t'(f.reason) : R_BUFFER_FULL;
     if (f.masked || d.reason == R_NONE) d.egress = f.mask;
+    d.uplink_in = cfg_uplink[n];
+    d.insert    = cfg_uplink[n] ? 8'd0 : d.egress & cfg_uplink;
+    frames[index].uplink_in = d.uplink_in;
+    frames[index].insert    = d.insert;
     if (d.reason == R_NONE && forwardable(f)) begin
       frames[index].forwarded = 1'b1;
       for (int m = 0; m < 8; m++) begin
@@ -425,7 +435,8 @@ module xbar_tb #(
       end
     end
     if (header[31:21] != 11'(length) || header[20:14] != 7'(f.tenant) ||
-        header[13:11] != 3'(port) || header[10] != cfg_uplink[port] || header[9:0] != 10'd0) begin
+        header[13:11] != 3'(port) || header[10] != f.uplink_in || header[9] != f.insert[m] ||
+        header[8:0] != 9'd0) begin
       $display("ERROR %s: frame %0d header %08h on egress %0d", test_name, serial, header, m);
       errors++;
     end
@@ -1660,6 +1671,55 @@ module xbar_tb #(
     end
   end
 
+  // Port roles change while copies are queued and in flight. Egress 6 and 7
+  // are stopped until every frame has its descriptor, so their copies wait
+  // in the crossbar across several changes, and every copy must leave with
+  // the ingress role and insert flag of its own descriptor.
+  task automatic test_roles_changed_in_flight();
+    int changes, kinds;
+    logic [7:0] seen_insert;
+    clear_test("roles_changed_in_flight");
+    reset_dut();
+    sink_mode[6] = K_STALL;
+    sink_mode[7] = K_STALL;
+    for (int n = 0; n < 6; n++)
+      for (int k = 0; k < 12; k++)
+        add_frame(n, int'($urandom_range(64, 128)), 8'hC0 | random_mask(n, 1'b1) & 8'h3F & ~(8'd1 << n),
+                  n * 16 + k, 0, int'($urandom_range(0, 300)), $urandom_range(0, 200), 1'b0);
+    traffic_on = 1'b1;
+    changes = 0;
+    while (sending()) begin
+      repeat (200) @(posedge clk);
+      cfg_uplink = 8'($urandom_range(0, 255));
+      changes++;
+    end
+    cfg_uplink = 8'h00;
+    sink_mode[6] = K_LINE;
+    sink_mode[7] = K_LINE;
+    run_traffic(2_000_000);
+
+    // The roles must really have differed between frames of one port and
+    // between the copies of one frame.
+    kinds = 0;
+    seen_insert = 8'd0;
+    for (int f = 0; f < frames.size(); f++) begin
+      if (frames[f].uplink_in) kinds |= 1;
+      else kinds |= 2;
+      seen_insert |= frames[f].insert;
+    end
+    if (changes < 4 || kinds != 3 || seen_insert[7:6] != 2'b11) begin
+      $display("ERROR %s: %0d changes, roles %0d, insert flags %02h do not cover the case",
+               test_name, changes, kinds, seen_insert);
+      errors++;
+    end
+    if (total_lost() != 0 || total_not_admitted() != 0) begin
+      $display("ERROR %s: %0d copies lost and %0d frames refused", test_name,
+               total_lost(), total_not_admitted());
+      errors++;
+    end
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     cycle  = 0;
@@ -1698,6 +1758,7 @@ module xbar_tb #(
     if (selected("reserve_congested"))   test_reserve_congested();
     if (selected("reserve_two_frames"))  test_reserve_two_frames();
     if (selected("reader_cycles_per_copy")) test_reader_cycles_per_copy();
+    if (selected("roles_changed_in_flight")) test_roles_changed_in_flight();
 
     $display("registers formed a cycle ahead: %0d compared, %0d differed", ahead_compared,
              ahead_differed);
