@@ -14,8 +14,6 @@ module access_check
 
   input  hdr_t       hdr,
   input  logic       hdr_valid,
-  input  logic [7:0] cfg_uplink,
-  input  logic [7:0] cfg_enable,
 
   output lk_req_t    lk_req,
   output logic       lk_req_valid,
@@ -117,6 +115,8 @@ module access_check
   logic                  slot_uplink    [SLOTS];
   logic                  next_flood_mem  [SLOTS];
   logic                  next_uplink_mem [SLOTS];
+  logic [7:0]            dest_allow_mem  [SLOTS];  // egress allowed by the frame's settings
+  logic [7:0]            head_roles_mem  [SLOTS];  // port roles of the frame's settings
   // written by the source answer
   logic [TENANT_W:0]     source_dest_mem [SLOTS];  // tenant, generation
   logic [TENANT_W+1:0]   source_head_mem [SLOTS];  // hit, tenant, generation
@@ -143,8 +143,10 @@ module access_check
   assign group_source = VARIANT == VARIANT_TAG && !hdr.uplink && hdr.src_key[40];
 
   logic push_wants;
+  logic [7:0] push_allow;
 
   assign push_wants = needs_lookup(hdr.cls) && !group_source && !hdr.uplink;
+  assign push_allow = hdr.port_enable & ~(8'd1 << PORT) & (hdr.uplink ? ~hdr.port_uplink : 8'hFF);
 
   logic [SLOT_W-1:0] late_slot;
   logic [LATE_W-1:0] late_count;
@@ -161,6 +163,8 @@ module access_check
       slot_uplink[tail_slot]     <= hdr.uplink;
       next_flood_mem[tail_slot]  <= hdr.cls == C_TAG_FLOOD;
       next_uplink_mem[tail_slot] <= hdr.uplink;
+      dest_allow_mem[tail_slot]  <= push_allow;
+      head_roles_mem[tail_slot]  <= hdr.port_uplink;
       head_info_mem[tail_slot]   <= {hdr.uplink, !needs_lookup(hdr.cls) || group_source,
                                      early_code(hdr.cls),
                                      hdr.uplink && hdr.tenant_valid, hdr.tenant};
@@ -186,6 +190,7 @@ module access_check
   assign req_age_ahead  = now_ahead - req_start;
   assign dest_age_ahead = now_ahead - dest_start;
   logic   req_dest_bound, req_uplink;
+  logic [7:0] req_allow;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
 
@@ -272,6 +277,7 @@ module access_check
       req_dest_bound <= pick_dest && !dest_uplink;
       req_slot       <= pick_dest ? dest_slot : source_slot;
       req_uplink     <= pick_dest && dest_uplink;
+      req_allow      <= dest_allow_mem[dest_slot];
       lk_req.seq     <= seq_next;
       if (pick_dest) begin
         lk_req.kind       <= 1'b1;
@@ -312,6 +318,7 @@ module access_check
   logic              wait_kind   [LK_OUTSTANDING];
   logic [SLOT_W-1:0] wait_slot   [LK_OUTSTANDING];
   logic              wait_uplink [LK_OUTSTANDING];
+  logic [7:0]        wait_allow  [LK_OUTSTANDING];
   stamp_t            wait_start  [LK_OUTSTANDING];
   stamp_t            req_loaded, head_age, head_start;
   logic              head_due;  // head_age >= RSP_TIMEOUT, registered one cycle ahead
@@ -323,6 +330,7 @@ module access_check
   // copy of the oldest request, so that an answer meets registers only
   logic [2:0]        head_seq;
   logic              head_kind, head_uplink;
+  logic [7:0]        head_allow;
   logic [SLOT_W-1:0] head_wait_slot;
 
   // Responses come back in request order, so only the oldest can match.
@@ -346,6 +354,7 @@ module access_check
       wait_kind[wait_tail]   <= pick_dest;
       wait_slot[wait_tail]   <= pick_dest ? dest_slot : source_slot;
       wait_uplink[wait_tail] <= pick_dest && dest_uplink;
+      wait_allow[wait_tail]  <= dest_allow_mem[dest_slot];
       wait_start[wait_tail]  <= now;
     end
   end
@@ -376,6 +385,7 @@ module access_check
       head_kind      <= wait_kind[wait_next];
       head_wait_slot <= wait_slot[wait_next];
       head_uplink    <= wait_uplink[wait_next];
+      head_allow     <= wait_allow[wait_next];
       head_start     <= wait_start[wait_next];
       head_due       <= 1'b0;
     end else if (wait_pop || wait_count == 0) begin
@@ -383,6 +393,7 @@ module access_check
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
       head_uplink    <= req_uplink;
+      head_allow     <= req_allow;
       head_start     <= req_loaded;
       head_due       <= stamp_t'(now_ahead - req_loaded) >= stamp_t'(RSP_TIMEOUT);
     end else begin
@@ -399,8 +410,10 @@ module access_check
   assign rsp_slot   = head_wait_slot;
   assign rsp_tenant = answer.way[WAY_TENANT_LO +: TENANT_W];
   assign rsp_mask   = answer.way[WAY_MASK_LO +: 8];
-  assign rsp_egress = rsp_mask & ~(8'd1 << PORT) & cfg_enable &
-                      (head_uplink ? ~cfg_uplink : 8'hFF);
+  // The ports a frame may reach were formed from its own settings when its
+  // record arrived, and travel with the request, so the answer meets one AND.
+  // A source request carries a value it never uses.
+  assign rsp_egress = rsp_mask & head_allow;
 
   // A tenant outside the core is passed on, and the shaper treats it as none.
   assign rsp_source_ok = answer.hit && rsp_mask[PORT];
@@ -641,18 +654,19 @@ module access_check
         late_pending        <= late_pending - 1'b1;
         late_waiting        <= late_pending != LATE_W'(1);
       end else if (head_ready) begin
-        verdict_valid        <= 1'b1;
-        verdict.reason       <= reason_t'(head_reason);
-        verdict.tenant_known <= head_server ? head_source_ok : head_info[TENANT_W];
-        verdict.tenant       <= head_source_ok ? source_head[TENANT_W:1]
-                                               : head_info[TENANT_W-1:0];
-        verdict.gen          <= head_source_ok ? source_head[0]
-                                               : !head_server && !head_late &&
-                                                 !head_early && dest_head[8];
-        verdict.egress       <= head_reason == R_NONE ? dest_head[7:0] : 8'd0;
-        late_pending         <= slot_late_after[head_slot];
-        late_waiting         <= slot_late_after[head_slot] != '0;
-        head                 <= head + 1'b1;
+        verdict_valid         <= 1'b1;
+        verdict.reason        <= reason_t'(head_reason);
+        verdict.tenant_known  <= head_server ? head_source_ok : head_info[TENANT_W];
+        verdict.tenant        <= head_source_ok ? source_head[TENANT_W:1]
+                                                : head_info[TENANT_W-1:0];
+        verdict.gen           <= head_source_ok ? source_head[0]
+                                                : !head_server && !head_late &&
+                                                  !head_early && dest_head[8];
+        verdict.egress        <= head_reason == R_NONE ? dest_head[7:0] : 8'd0;
+        verdict.egress_uplink <= head_roles_mem[head_slot];
+        late_pending          <= slot_late_after[head_slot];
+        late_waiting          <= slot_late_after[head_slot] != '0;
+        head                  <= head + 1'b1;
       end
     end
 

@@ -19,6 +19,8 @@ module parser
   input  logic [17:0] entry,
   input  logic        valid,
   input  logic        uplink,
+  input  logic [7:0]  port_enable,
+  input  logic [7:0]  port_uplink,
 
   output hdr_t        hdr,
   output logic        hdr_valid
@@ -126,6 +128,7 @@ module parser
 
   // ---- field capture ------------------------------------------------------------
   logic        ihl_bad, header_ok, end_not_ip, frame_uplink;
+  logic [7:0]  frame_enable, frame_roles;
   logic [7:0]  tenant_byte;
   logic [15:0] src_word [3];
   logic [15:0] dst_word [3];
@@ -133,6 +136,8 @@ module parser
   always_ff @(posedge clk) begin
     if (in_start) begin
       frame_uplink <= uplink;
+      frame_enable <= port_enable;
+      frame_roles  <= port_uplink;
       held_ipv4    <= 1'b0;
       held_arp     <= 1'b0;
       held_udp     <= 1'b0;
@@ -237,6 +242,8 @@ module parser
     if (finished) begin
       hdr.cls          <= final_class;
       hdr.uplink       <= frame_uplink;
+      hdr.port_enable  <= frame_enable;
+      hdr.port_uplink  <= frame_roles;
       hdr.tenant_valid <= tenant_valid;
       hdr.tenant       <= tenant_valid ? tenant_byte[TENANT_W-1:0] : '0;
       if (VARIANT == VARIANT_TUNNEL) begin

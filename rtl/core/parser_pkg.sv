@@ -72,6 +72,8 @@ package parser_pkg;
   typedef struct packed {
     class_t                      cls;
     logic                        uplink;
+    logic [7:0]                  port_enable;   // port settings at the frame's START
+    logic [7:0]                  port_uplink;
     logic                        tenant_valid;
     logic [tie_pkg::TENANT_W-1:0] tenant;
     logic [KEY_W-1:0]            src_key;

@@ -23,6 +23,7 @@ module tb_access_check;
   // ---- design --------------------------------------------------------------------
   hdr_t     hdr;
   logic     hdr_valid = 1'b0;
+  // port settings taken into each frame's record, as at its START
   logic [7:0] cfg_uplink = 8'b1000_0001;
   logic [7:0] cfg_enable = 8'hFF;
   lk_req_t  lk_req;
@@ -37,8 +38,6 @@ module tb_access_check;
     .rst          (rst),
     .hdr          (hdr),
     .hdr_valid    (hdr_valid),
-    .cfg_uplink   (cfg_uplink),
-    .cfg_enable   (cfg_enable),
     .lk_req       (lk_req),
     .lk_req_valid (lk_req_valid),
     .lk_req_ready (lk_req_ready),
@@ -111,6 +110,8 @@ module tb_access_check;
   logic        want_gen     [FRAMES];
   logic [7:0]  want_egress  [FRAMES];
   logic [7:0]  want_enabled_only [FRAMES];  // mask lost to disabled ports
+  logic        want_differs [FRAMES];       // other settings would route it elsewhere
+  logic [7:0]  other_uplink = 8'h00, other_enable = 8'hFF;
   int          late_rule    [FRAMES];   // 0 exact, 1 exact or late, 2 late
 
   function automatic logic [KEY_W-1:0] flood(logic [6:0] tenant);
@@ -129,6 +130,7 @@ module tb_access_check;
     want_gen[index]    = 1'b0;
     want_egress[index] = 8'd0;
     want_enabled_only[index] = 8'd0;
+    want_differs[index] = 1'b0;
     case (h.cls)
       C_PARSE:     begin want_reason[index] = R_PARSE;     return; end
       C_NO_TENANT: begin want_reason[index] = R_NO_TENANT; return; end
@@ -164,9 +166,12 @@ module tb_access_check;
       want_gen[index] = result[54];
     end
 
-    egress = result[7:0] & ~(8'd1 << PORT) & (h.uplink ? ~cfg_uplink : 8'hFF);
-    if (result[55]) want_enabled_only[index] = egress & ~cfg_enable;
-    egress &= cfg_enable;
+    want_differs[index] = result[55] &&
+      ((result[7:0] & ~(8'd1 << PORT) & (h.uplink ? ~other_uplink : 8'hFF) & other_enable) !=
+       (result[7:0] & ~(8'd1 << PORT) & (h.uplink ? ~h.port_uplink : 8'hFF) & h.port_enable));
+    egress = result[7:0] & ~(8'd1 << PORT) & (h.uplink ? ~h.port_uplink : 8'hFF);
+    if (result[55]) want_enabled_only[index] = egress & ~h.port_enable;
+    egress &= h.port_enable;
     if (!result[55] || egress == 8'd0) begin
       want_reason[index] = R_NO_ROUTE;
     end else begin
@@ -175,11 +180,23 @@ module tb_access_check;
     end
   endtask
 
+  // Settings that alternate from frame to frame, {uplink, enable}
+  localparam logic [15:0] SETTINGS_A = {8'b1000_0001, 8'hFF};
+  localparam logic [15:0] SETTINGS_B = {8'b0111_0000, 8'b1110_1111};
+  logic vary_settings = 1'b0;
+
   task automatic add_frame(int at, class_t cls, logic uplink, int tenant,
                            logic [KEY_W-1:0] src_key, logic [KEY_W-1:0] dst_key, int rule = 0);
     hdr_t h;
+    if (vary_settings) begin
+      {cfg_uplink, cfg_enable}     = (frame_count % 2 == 0) ? SETTINGS_A : SETTINGS_B;
+      {other_uplink, other_enable} = (frame_count % 2 == 0) ? SETTINGS_B : SETTINGS_A;
+    end
     h.cls          = cls;
     h.uplink       = uplink;
+    h.port_enable  = cfg_enable;
+    h.port_uplink  = cfg_uplink;
+    h.port_uplink[PORT] = uplink;
     h.tenant_valid = uplink && cls != C_NO_TENANT;
     h.tenant       = h.tenant_valid ? 7'(tenant) : 7'd0;
     h.src_key      = src_key;
@@ -405,14 +422,17 @@ module tb_access_check;
   always @(posedge clk) verdict_ready <= stall_verdicts ? 1'b0 : ($urandom_range(0, 9) != 0);
 
   function automatic logic exact(int index);
+    hdr_t h = frame_hdr[index];
     return verdict.reason == reason_t'(want_reason[index]) &&
            verdict.tenant_known == want_known[index] &&
            (!want_known[index] || verdict.tenant == want_tenant[index]) &&
            (verdict.reason != R_NONE || verdict.gen == want_gen[index]) &&
-           verdict.egress == want_egress[index];
+           verdict.egress == want_egress[index] &&
+           verdict.egress_uplink == h.port_uplink;
   endfunction
 
   logic ok, is_late;
+  hdr_t judged_hdr;
 
   always @(posedge clk) begin
     if (verdict_valid && verdict_ready) begin
@@ -427,10 +447,12 @@ module tb_access_check;
         endcase
         if (is_late) late_seen++;
         if (!ok) begin
-          $display("  frame %0d: got reason %0d known %0d tenant %0d gen %0d egress %b, want %0d %0d %0d %0d %b rule %0d",
+          judged_hdr = frame_hdr[judged];
+          $display("  frame %0d: got reason %0d known %0d tenant %0d gen %0d egress %b roles %b, want %0d %0d %0d %0d %b %b rule %0d",
                    judged, verdict.reason, verdict.tenant_known, verdict.tenant, verdict.gen,
-                   verdict.egress, want_reason[judged], want_known[judged], want_tenant[judged],
-                   want_gen[judged], want_egress[judged], late_rule[judged]);
+                   verdict.egress, verdict.egress_uplink, want_reason[judged], want_known[judged],
+                   want_tenant[judged], want_gen[judged], want_egress[judged],
+                   judged_hdr.port_uplink, late_rule[judged]);
         end
         check($sformatf("verdict of frame %0d", judged), ok);
         verdict_cycle[judged] = cycle;
@@ -762,6 +784,25 @@ module tb_access_check;
       check("disabled ports: a mask trimmed and a mask emptied", trimmed > 0 && emptied > 0);
     end
     cfg_enable = 8'hFF;
+
+    // settings changed between every two frames of the port while earlier
+    // frames still wait for answers: each frame is judged under its own
+    restart();
+    fill_table();
+    vary_settings = 1'b1;
+    mixed_frames(0, 20);
+    mixed_frames(320, 20);
+    vary_settings = 1'b0;
+    {cfg_uplink, cfg_enable} = SETTINGS_A;
+    run("settings per frame", 10000);
+    check("settings per frame: no frame late", late_seen == 0);
+    begin
+      int differs;
+      differs = 0;
+      for (int f = 0; f < frame_count; f++) if (want_differs[f]) differs++;
+      $display("settings per frame: %0d frames routed differently by the other settings", differs);
+      check("settings per frame: the settings change outcomes", differs >= 4);
+    end
 
     // reset in mid-traffic, then a header in the first cycle after it
     restart();

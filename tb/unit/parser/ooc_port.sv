@@ -36,11 +36,12 @@ module ooc_port
   );
 
   parser #(.VARIANT(VARIANT)) u_parser (
-    .clk, .rst, .entry, .valid, .uplink, .hdr, .hdr_valid
+    .clk, .rst, .entry, .valid, .uplink, .port_enable(cfg_enable), .port_uplink(cfg_uplink),
+    .hdr, .hdr_valid
   );
 
   access_check #(.VARIANT(VARIANT), .PORT(3)) u_access (
-    .clk, .rst, .hdr, .hdr_valid, .cfg_uplink, .cfg_enable, .lk_req, .lk_req_valid,
+    .clk, .rst, .hdr, .hdr_valid, .lk_req, .lk_req_valid,
     .lk_req_ready, .lk_rsp, .lk_rsp_valid, .verdict, .verdict_valid, .verdict_ready
   );
 

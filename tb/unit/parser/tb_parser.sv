@@ -83,6 +83,7 @@ module tb_parser;
   // ---- design --------------------------------------------------------------------
   logic [17:0] rx_entry;
   logic        rx_valid, rx_ready, port_down, uplink;
+  logic [7:0]  port_enable, port_uplink;
   logic [17:0] guarded;
   logic        guarded_valid;
   hdr_t        hdr;
@@ -99,14 +100,38 @@ module tb_parser;
     .valid    (guarded_valid)
   );
 
+  // The settings are shown to the parser as the frame's own only with its
+  // START and change in every other cycle, so a record holds the settings
+  // of its START or fails. Every frame gets settings of its own.
+  logic        start_out;
+  logic        parser_uplink;
+  logic [7:0]  parser_enable, parser_roles;
+  logic [16:0] noise;
+
+  function automatic logic [7:0] enable_of(int index);
+    return 8'(index * 37 + 5);
+  endfunction
+
+  function automatic logic [7:0] roles_of(int index);
+    return 8'(index * 91 + 3);
+  endfunction
+
+  assign start_out = guarded_valid && guarded[17:16] == RX_START;
+  assign {parser_uplink, parser_enable, parser_roles} =
+    start_out ? {uplink, port_enable, port_uplink} : noise;
+
+  always @(posedge clk) noise <= 17'($urandom);
+
   parser #(.VARIANT(VARIANT)) u_parser (
-    .clk      (clk),
-    .rst      (rst),
-    .entry    (guarded),
-    .valid    (guarded_valid),
-    .uplink   (uplink),
-    .hdr      (hdr),
-    .hdr_valid(hdr_valid)
+    .clk        (clk),
+    .rst        (rst),
+    .entry      (guarded),
+    .valid      (guarded_valid),
+    .uplink     (parser_uplink),
+    .port_enable(parser_enable),
+    .port_uplink(parser_roles),
+    .hdr        (hdr),
+    .hdr_valid  (hdr_valid)
   );
 
   // ---- stimulus -------------------------------------------------------------------
@@ -130,6 +155,8 @@ module tb_parser;
     if (int'(hdr.cls) != want_class[index] || hdr.uplink != frame_uplink[index] ||
         int'(hdr.tenant_valid) != want_valid[index] || int'(hdr.tenant) != want_tenant[index])
       return 1'b0;
+    if (hdr.port_enable != enable_of(index) || hdr.port_uplink != roles_of(index))
+      return 1'b0;
     if (check_keys[index] && (hdr.src_key != want_src[index] || hdr.dst_key != want_dst[index]))
       return 1'b0;
     return 1'b1;
@@ -144,10 +171,11 @@ module tb_parser;
         passed++;
       end else begin
         failed++;
-        $display("FAIL %0d %s: got class %0d tenant %0d/%0d src %h dst %h, want class %0d tenant %0d/%0d src %h dst %h",
+        $display("FAIL %0d %s: got class %0d tenant %0d/%0d src %h dst %h settings %h/%h, want class %0d tenant %0d/%0d src %h dst %h settings %h/%h",
                  received, frame_name[received], hdr.cls, hdr.tenant_valid, hdr.tenant,
-                 hdr.src_key, hdr.dst_key, want_class[received], want_valid[received],
-                 want_tenant[received], want_src[received], want_dst[received]);
+                 hdr.src_key, hdr.dst_key, hdr.port_enable, hdr.port_uplink,
+                 want_class[received], want_valid[received], want_tenant[received],
+                 want_src[received], want_dst[received], enable_of(received), roles_of(received));
       end
       received++;
     end
@@ -162,12 +190,16 @@ module tb_parser;
     rx_valid  = 1'b0;
     port_down = 1'b0;
     uplink    = 1'b0;
+    port_enable = '0;
+    port_uplink = '0;
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     repeat (2) @(posedge clk);
 
     for (int f = 0; f < frame_count; f++) begin
-      uplink <= frame_uplink[f];
+      uplink      <= frame_uplink[f];
+      port_enable <= enable_of(f);
+      port_uplink <= roles_of(f);
       send(f);
       // idle stamp between frames now and then
       if (f % 7 == 0) begin
