@@ -23,10 +23,8 @@ module editor
   output logic        tx_valid,
   input  logic        tx_ready,
 
-  input  logic [7:0]  cfg_uplink,
   input  logic [47:0] cfg_local_mac,
   input  logic [47:0] cfg_peer_mac,
-  input  logic [7:0]  cfg_enable,
   input  logic        port_down
 );
 
@@ -101,14 +99,15 @@ module editor
   logic unused_reserved;
   assign unused_reserved = ^header.reserved;
 
+  // The edit was decided with the frame's own port settings and travels in
+  // the header, so a copy is edited the same way after the port's role or
+  // enable has changed.
   always_comb begin
     min_length = header.uplink_in ? 11'(MIN_FRAME + INS) : 11'(MIN_FRAME);
-    if (port_down || !cfg_enable[PORT])
+    if (port_down)
       next_mode = M_DISCARD;
-    else if (!header.uplink_in && !cfg_uplink[PORT])
+    else if (!header.uplink_in && !header.insert)
       next_mode = M_PASS;
-    else if (header.uplink_in == cfg_uplink[PORT])
-      next_mode = M_DISCARD;
     else if (header.length < min_length)
       next_mode = M_DISCARD;
     else if (header.uplink_in)

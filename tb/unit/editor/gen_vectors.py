@@ -27,8 +27,9 @@ def fcs_bytes(data):
     return zlib.crc32(data).to_bytes(4, "little")
 
 
-def make_header(length, tenant, ingress, uplink_in):
-    return (length << 21) | (tenant << 14) | (ingress << 11) | (uplink_in << 10)
+def make_header(length, tenant, ingress, uplink_in, insert_flag):
+    return ((length << 21) | (tenant << 14) | (ingress << 11) | (uplink_in << 10)
+            | (insert_flag << 9))
 
 
 def insert(variant, inner, tenant, ingress):
@@ -60,12 +61,14 @@ def tx_entries(frame):
 
 
 class Case:
-    def __init__(self, name, egress_uplink=0, port_down=0, disabled=0, ready_mode=0,
-                 valid_mode=0):
+    """Copies to one egress port. egress_uplink is the role the copies were
+    judged under unless a copy gives its own insert flag; the editor sees
+    only the header."""
+
+    def __init__(self, name, egress_uplink=0, port_down=0, ready_mode=0, valid_mode=0):
         self.name = name
         self.egress_uplink = egress_uplink
         self.port_down = port_down
-        self.disabled = disabled
         self.ready_mode = ready_mode
         self.valid_mode = valid_mode
         self.inputs = []
@@ -74,8 +77,10 @@ class Case:
         self.wire_cycles = 0
 
     def add(self, variant, rng, length, uplink_in, tenant=5, ingress=3,
-            bad_fcs=False, err=False, stream_length=None):
+            bad_fcs=False, err=False, stream_length=None, insert_flag=None):
         ins = ins_bytes(variant)
+        if insert_flag is None:
+            insert_flag = int(not uplink_in and self.egress_uplink)
         if uplink_in:
             inner = bytes(rng.randrange(256) for _ in range(length - ins - 4))
             body = insert(variant, inner, tenant, ingress)
@@ -90,7 +95,7 @@ class Case:
         if stream_length is not None:
             stream = (frame + bytes(stream_length))[:stream_length]
 
-        header = make_header(length, tenant, ingress, uplink_in)
+        header = make_header(length, tenant, ingress, uplink_in, insert_flag)
         self.inputs.append((1, 0, 0, 0, header >> 16))
         self.inputs.append((0, 0, 0, 0, header & 0xFFFF))
         words = words_of(stream)
@@ -99,18 +104,18 @@ class Case:
             odd = last and len(stream) % 2 == 1
             self.inputs.append((0, int(last), int(odd), int(last and err), word))
 
-        expected = self.edit(variant, frame, stream, uplink_in, tenant, ingress, err)
+        expected = self.edit(variant, frame, stream, uplink_in, insert_flag, tenant, ingress, err)
         self.frames += 1
         if expected is not None:
             self.expected.extend(tx_entries(expected))
             self.wire_cycles += (len(expected) + 20) * 3 / 4
 
-    def edit(self, variant, frame, stream, uplink_in, tenant, ingress, err):
+    def edit(self, variant, frame, stream, uplink_in, insert_flag, tenant, ingress, err):
         ins = ins_bytes(variant)
         length = len(frame)
-        if self.port_down or self.disabled or uplink_in == self.egress_uplink == 1:
+        if self.port_down:
             return None
-        if not uplink_in and not self.egress_uplink:
+        if not uplink_in and not insert_flag:
             if not err:
                 return stream
             last = len(stream) - (1 if len(stream) % 2 else 2)
@@ -131,7 +136,7 @@ class Case:
         return out + fcs.to_bytes(4, "little")
 
     def lines(self, number):
-        text = [f"1 {number} {self.egress_uplink} {self.port_down | self.disabled << 1} {self.ready_mode} "
+        text = [f"1 {number} {self.egress_uplink} {self.port_down} {self.ready_mode} "
                 f"{self.valid_mode} {len(self.expected)} {self.frames} {int(self.wire_cycles)}"]
         for sof, eof, odd, err, word in self.inputs:
             text.append(f"2 {sof} {eof} {odd} {err} {word:04x}")
@@ -157,9 +162,26 @@ def build(variant, seed):
             case.add(variant, rng, length, uplink_in)
         cases.append(case)
 
-    case = Case("uplink to uplink discarded", egress_uplink=1)
+    # An uplink copy can reach an uplink port only when the port became an
+    # uplink after the frame was judged; the header still says strip.
+    case = Case("uplink copy at a port now an uplink, strip", egress_uplink=1)
     case.add(variant, rng, 100 + ins, 1)
     case.add(variant, rng, 80, 0)
+    cases.append(case)
+
+    case = Case("role now uplink, judged for a server, pass", egress_uplink=1)
+    for length in (64, 65, 200, 1522):
+        case.add(variant, rng, length, 0, insert_flag=0)
+    cases.append(case)
+
+    case = Case("role now server, judged for an uplink, insert", egress_uplink=0)
+    for length in (64, 65, 200, 1522):
+        case.add(variant, rng, length, 0, insert_flag=1)
+    cases.append(case)
+
+    case = Case("uplink copy with the insert flag set, strip", egress_uplink=1)
+    case.add(variant, rng, 64 + ins, 1, insert_flag=1)
+    case.add(variant, rng, 130 + ins, 1, insert_flag=1)
     cases.append(case)
 
     for name, uplink_in, egress_uplink in (("insert", 0, 1), ("strip", 1, 0), ("pass", 0, 0)):
@@ -180,8 +202,9 @@ def build(variant, seed):
     case.add(variant, rng, 90, 0)
     cases.append(case)
 
+    # A port disabled after its copies were judged still sends them.
     for name, uplink_in, egress_uplink in (("insert", 0, 1), ("strip", 1, 0), ("pass", 0, 0)):
-        case = Case(f"disabled port discards, {name}", egress_uplink=egress_uplink, disabled=1)
+        case = Case(f"port disabled after judging, {name}", egress_uplink=egress_uplink)
         case.add(variant, rng, 64 + (ins if uplink_in else 0), uplink_in)
         case.add(variant, rng, 91 + (ins if uplink_in else 0), uplink_in)
         cases.append(case)

@@ -20,8 +20,6 @@ module tb_editor;
   logic        eg_sof, eg_eof, eg_odd, eg_err, eg_valid, eg_ready;
   logic [17:0] tx_entry;
   logic        tx_valid, tx_ready;
-  logic [7:0]  cfg_uplink;
-  logic [7:0]  cfg_enable;
   logic        port_down;
 
   always #5 clk = ~clk;
@@ -31,9 +29,7 @@ module tb_editor;
     .eg_data(eg_data), .eg_sof(eg_sof), .eg_eof(eg_eof), .eg_odd(eg_odd),
     .eg_err(eg_err), .eg_valid(eg_valid), .eg_ready(eg_ready),
     .tx_entry(tx_entry), .tx_valid(tx_valid), .tx_ready(tx_ready),
-    .cfg_uplink(cfg_uplink),
     .cfg_local_mac(48'h02AABBCCDDEE), .cfg_peer_mac(48'h021122334455),
-    .cfg_enable(cfg_enable),
     .port_down(port_down));
 
   // ---- vectors -------------------------------------------------------------
@@ -116,9 +112,7 @@ module tb_editor;
     limit      = 200 * (case_input_count[number] + case_expect_count[number]) + 2000;
 
     @(negedge clk);
-    cfg_uplink = {7'd0, case_uplink[number][0]};
     port_down  = case_down[number][0];
-    cfg_enable = {7'h7F, !case_down[number][1]};
 
     while (idle < 60 && cycles < limit) begin
       @(negedge clk);
@@ -212,8 +206,6 @@ module tb_editor;
     eg_data    = '0;
     {eg_sof, eg_eof, eg_odd, eg_err} = '0;
     tx_ready   = 1'b1;
-    cfg_uplink = '0;
-    cfg_enable = '1;
     port_down  = 1'b0;
     load_vectors();
     repeat (4) @(posedge clk);
