@@ -103,31 +103,46 @@ module tie_core #(
       .valid     (guard_valid[n])
     );
 
+    // PORT_CONFIG takes effect for a port's frames at the START that leaves
+    // its guard. Every unit judges and edits the frame with this copy, so a
+    // role or enable change never splits one frame between two settings.
+    logic        frame_start;
+    logic [15:0] frame_setting, setting_next;
+
+    assign frame_start  = guard_valid[n] && guard_entry[n][17:16] == tie_pkg::RX_START;
+    assign setting_next = (frame_start || guard_rst) ? {cfg_enable, cfg_uplink} : frame_setting;
+
+    always_ff @(posedge clk) frame_setting <= setting_next;
+
     // The guard sits beside its MAC and the parser beside its microcode
     // ROM, so the stream is registered once more on its way to the parser.
     // Its headers come one cycle later, and the frame waits in the ingress
     // buffer for its verdict as before. The crossbar's copy of the stream
     // is an equal register, so this one is kept apart to stay with the
-    // parser.
+    // parser. The settings ride along from the snapshot's input, so the
+    // parser finds the frame's own settings with its START.
     logic [17:0] parser_entry;
     logic        parser_valid;
+    logic [7:0]  parser_enable, parser_uplink;
 
-    kept_register #(.WIDTH(19)) u_parser_input (
+    kept_register #(.WIDTH(35)) u_parser_input (
       .clk (clk),
-      .d   ({guard_valid[n] && !guard_rst, guard_entry[n]}),
-      .q   ({parser_valid, parser_entry})
+      .d   ({guard_valid[n] && !guard_rst, guard_entry[n], setting_next}),
+      .q   ({parser_valid, parser_entry, parser_enable, parser_uplink})
     );
 
     parser #(
       .VARIANT (VARIANT)
     ) u_parser (
-      .clk       (clk),
-      .rst       (guard_rst),
-      .entry     (parser_entry),
-      .valid     (parser_valid),
-      .uplink    (cfg_uplink[n]),
-      .hdr       (hdr),
-      .hdr_valid (hdr_valid)
+      .clk         (clk),
+      .rst         (guard_rst),
+      .entry       (parser_entry),
+      .valid       (parser_valid),
+      .uplink      (parser_uplink[n]),
+      .port_enable (parser_enable),
+      .port_uplink (parser_uplink),
+      .hdr         (hdr),
+      .hdr_valid   (hdr_valid)
     );
 
     access_check #(
@@ -138,8 +153,6 @@ module tie_core #(
       .rst           (access_rst),
       .hdr           (hdr),
       .hdr_valid     (hdr_valid),
-      .cfg_uplink    (cfg_uplink),
-      .cfg_enable    (cfg_enable),
       .lk_req        (request),
       .lk_req_valid  (lk_req_valid[n]),
       .lk_req_ready  (lk_req_ready[n]),
@@ -163,7 +176,7 @@ module tie_core #(
       .verdict_ready (verdict_ready[n]),
       .admit_valid   (admit_valid[n]),
       .admit_ok      (admit_ok[n]),
-      .cfg_uplink    (cfg_uplink),
+      .cfg_uplink    (frame_setting[7:0]),
       .port_down     (port_down[n]),
       .host_valid    (host_valid[n]),
       .host_write    (host_write),
@@ -204,10 +217,8 @@ module tie_core #(
       .tx_entry      (tx_entry[n]),
       .tx_valid      (tx_valid[n]),
       .tx_ready      (tx_ready[n]),
-      .cfg_uplink    (cfg_uplink),
       .cfg_local_mac (cfg_local_mac),
       .cfg_peer_mac  (cfg_peer_mac),
-      .cfg_enable    (cfg_enable),
       .port_down     (port_down[n])
     );
   end
@@ -226,7 +237,6 @@ module tie_core #(
     .desc        (desc),
     .desc_valid  (desc_valid),
     .desc_ready  (desc_ready),
-    .cfg_uplink  (cfg_uplink),
     .cfg_quantum (cfg_quantum),
     .eg_data     (eg_data),
     .eg_sof      (eg_sof),
