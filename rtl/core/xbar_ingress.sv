@@ -306,6 +306,7 @@ module xbar_ingress #(
   logic [SKIP_W-1:0] head_skip;
   logic [5:0]        head_frame;
   logic [11:0]       head_end;
+  logic [3:0]        head_pages;
   logic              head_done;
   logic              skip_take;
   logic              frame_take;
@@ -326,6 +327,8 @@ module xbar_ingress #(
   // The head slot is read into registers one cycle ahead, which keeps the
   // slot RAM off the descriptor decision. A read is trusted only when the
   // head did not move and the queue was not empty in the cycle it was made.
+  // The page count is formed from the same read, so the limits below follow
+  // a register and one subtraction.
   logic              head_seen;
 
   always_ff @(posedge clk) begin
@@ -334,6 +337,7 @@ module xbar_ingress #(
     head_skip  <= pend_start[pend_head][SKIP_W+5:6];
     head_frame <= pend_start[pend_head][5:0];
     head_end   <= pend_end[pend_head];
+    head_pages <= pages_of(pend_end[pend_head][10:0]);
     head_done  <= !(open && open_slot == pend_head);
   end
 
@@ -389,14 +393,14 @@ module xbar_ingress #(
       job_frame     <= head_frame;
       job_bytes     <= head_end[10:0];
       job_trunc     <= head_end[11];
-      job_pages     <= pages_of(head_end[10:0]);
+      job_pages     <= head_pages;
       job_insert    <= desc_front[23:16];
       job_uplink_in <= desc_front[15];
       job_tenant    <= desc_front[14:8];
       job_egress    <= desc_front[7:0];
-      fit_limit     <= 6'(CAP_PAGES) - {2'b00, pages_of(head_end[10:0])};
-      reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, pages_of(head_end[10:0])};
-      share_limit   <= 4'(ADMIT_PAGES) - pages_of(head_end[10:0]);
+      fit_limit     <= 6'(CAP_PAGES) - {2'b00, head_pages};
+      reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, head_pages};
+      share_limit   <= 4'(ADMIT_PAGES) - head_pages;
     end
   end
 

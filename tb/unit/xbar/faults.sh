@@ -55,10 +55,10 @@ plant carry_lost xbar.sv "high[sweep] <= sweep_high + {23'd0, carry[sweep]};" "h
 plant fetch_wrong_port xbar_ingress.sv "accept_bytes <= copy_from[16:6];" "accept_bytes <= request_copy[pick_port][16:6];"
 plant reason_ignored xbar_ingress.sv "desc.reason == tie_pkg::R_NONE ? desc.egress : 8'd0" "desc.egress"
 plant skip_miscount xbar_ingress.sv "tail_skip <= tail_consume ? tail_skip : skip_up;" "tail_skip <= skip_up;"
-plant place_stale_port xbar_egress.sv "copy_from = copy_from | (push_copy[n] & {24{push_taken[n]}});" "copy_from = copy_from | (push_copy[n] & {24{offer_hot[n]}});"
+plant place_stale_port xbar_egress.sv "copy_from = copy_from | (push_copy[n] & {26{push_taken[n]}});" "copy_from = copy_from | (push_copy[n] & {26{offer_hot[n]}});"
 plant ending_late xbar_ingress.sv "xfer_ending <= xfer_word + 9'd1 == xfer_final;" "xfer_ending <= xfer_word == xfer_final;"
 plant bank_misaligned xbar_egress.sv "hold_bank <= read_bank;" "hold_bank <= rd_addr[12:11];"
-plant words_short xbar_egress.sv "<= {words_of(place_copy[16:6]), place_copy};" "<= {words_of(place_copy[16:6]) - 10'd1, place_copy};"
+plant words_short xbar_egress.sv "words_of(place_copy[16:6]), place_copy[23:0]};" "words_of(place_copy[16:6]) - 10'd1, place_copy[23:0]};"
 plant source_skewed xbar.sv "port_seen <= request_port[m];" "port_seen <= request_port[(m + 1) % 8];"
 
 # ---- faults in the cut-short and oversize paths -------------------------------
@@ -68,9 +68,14 @@ plant oversize_forwarded xbar_ingress.sv "pend_end[open_slot] <= {open_trunc || 
 
 # ---- faults in the reserve, the admission and the reader ------------------------
 plant reserve_any_egress xbar_ingress.sv "fits[m] = below_cap || (below_reserve && voq_pages[m] <= {2'b00, share_limit});" "fits[m] = below_cap || below_reserve;"
-plant reserve_narrow xbar_ingress.sv "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, pages_of(head_end[10:0])};" "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES - 1) - {2'b00, pages_of(head_end[10:0])};"
+plant reserve_narrow xbar_ingress.sv "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES) - {2'b00, head_pages};" "reserve_limit <= 6'(CAP_PAGES + ADMIT_PAGES - 1) - {2'b00, head_pages};"
 plant admit_one_low xbar_ingress.sv "default: admit <= free_count >= 7'(ADMIT_PAGES);" "default: admit <= free_count >= 7'(ADMIT_PAGES - 1);"
 plant reader_gap xbar_ingress.sv "&& (engine == E_IDLE || (engine == E_XFER && xfer_ending));" "&& engine == E_IDLE;"
+
+# ---- faults in the per-copy settings -------------------------------------------
+plant insert_of_egress_0 xbar.sv "assign copy_to[n]    = {push_copy[n][25 + m], push_copy[n][24:0]};" "assign copy_to[n]    = {push_copy[n][25], push_copy[n][24:0]};"
+plant role_not_kept xbar_ingress.sv "job_uplink_in <= desc_front[15];" "job_uplink_in <= desc.uplink_in;"
+plant header_flags_swapped xbar_egress.sv "port, cand_uplink_in, cand_insert, 9'd0};" "port, cand_insert, cand_uplink_in, 9'd0};"
 wait
 
 caught=$(grep -l '^CAUGHT' $out/*/result | wc -l)
