@@ -189,8 +189,7 @@ module access_check
 
   assign req_age_ahead  = now_ahead - req_start;
   assign dest_age_ahead = now_ahead - dest_start;
-  logic   req_dest_bound, req_uplink;
-  logic [7:0] req_allow;
+  logic   req_dest_bound;
   logic [SLOT_W-1:0] req_slot;
   logic [2:0] seq_next;
 
@@ -276,8 +275,6 @@ module access_check
       req_start      <= (pick_dest && !dest_uplink) ? dest_start : now + 1'b1;
       req_dest_bound <= pick_dest && !dest_uplink;
       req_slot       <= pick_dest ? dest_slot : source_slot;
-      req_uplink     <= pick_dest && dest_uplink;
-      req_allow      <= dest_allow_mem[dest_slot];
       lk_req.seq     <= seq_next;
       if (pick_dest) begin
         lk_req.kind       <= 1'b1;
@@ -317,8 +314,6 @@ module access_check
   logic [2:0]        wait_seq    [LK_OUTSTANDING];
   logic              wait_kind   [LK_OUTSTANDING];
   logic [SLOT_W-1:0] wait_slot   [LK_OUTSTANDING];
-  logic              wait_uplink [LK_OUTSTANDING];
-  logic [7:0]        wait_allow  [LK_OUTSTANDING];
   stamp_t            wait_start  [LK_OUTSTANDING];
   stamp_t            req_loaded, head_age, head_start;
   logic              head_due;  // head_age >= RSP_TIMEOUT, registered one cycle ahead
@@ -329,8 +324,7 @@ module access_check
 
   // copy of the oldest request, so that an answer meets registers only
   logic [2:0]        head_seq;
-  logic              head_kind, head_uplink;
-  logic [7:0]        head_allow;
+  logic              head_kind;
   logic [SLOT_W-1:0] head_wait_slot;
 
   // Responses come back in request order, so only the oldest can match.
@@ -338,7 +332,9 @@ module access_check
   assign rsp_match    = answer_valid && wait_count != 0 &&
                         answer.seq == head_seq && answer.kind == head_kind;
   assign wait_timeout = wait_count != 0 && !rsp_match && head_due;
-  assign wait_pop     = rsp_match || wait_timeout;
+  // wait_pop is written without !rsp_match, which it does not need, because
+  // abc otherwise maps the head copy below at seven LUT levels.
+  assign wait_pop     = rsp_match || (wait_count != 0 && head_due);
 
   always_ff @(posedge clk) begin
     if (!lk_req_valid) req_loaded <= now;
@@ -353,8 +349,6 @@ module access_check
       wait_seq[wait_tail]    <= seq_next;
       wait_kind[wait_tail]   <= pick_dest;
       wait_slot[wait_tail]   <= pick_dest ? dest_slot : source_slot;
-      wait_uplink[wait_tail] <= pick_dest && dest_uplink;
-      wait_allow[wait_tail]  <= dest_allow_mem[dest_slot];
       wait_start[wait_tail]  <= now;
     end
   end
@@ -384,16 +378,12 @@ module access_check
       head_seq       <= wait_seq[wait_next];
       head_kind      <= wait_kind[wait_next];
       head_wait_slot <= wait_slot[wait_next];
-      head_uplink    <= wait_uplink[wait_next];
-      head_allow     <= wait_allow[wait_next];
       head_start     <= wait_start[wait_next];
       head_due       <= 1'b0;
     end else if (wait_pop || wait_count == 0) begin
       head_seq       <= lk_req.seq;
       head_kind      <= lk_req.kind;
       head_wait_slot <= req_slot;
-      head_uplink    <= req_uplink;
-      head_allow     <= req_allow;
       head_start     <= req_loaded;
       head_due       <= stamp_t'(now_ahead - req_loaded) >= stamp_t'(RSP_TIMEOUT);
     end else begin
@@ -411,9 +401,8 @@ module access_check
   assign rsp_tenant = answer.way[WAY_TENANT_LO +: TENANT_W];
   assign rsp_mask   = answer.way[WAY_MASK_LO +: 8];
   // The ports a frame may reach were formed from its own settings when its
-  // record arrived, and travel with the request, so the answer meets one AND.
-  // A source request carries a value it never uses.
-  assign rsp_egress = rsp_mask & head_allow;
+  // record arrived, so the answer meets one slot read and one AND.
+  assign rsp_egress = rsp_mask & dest_allow_mem[rsp_slot];
 
   // A tenant outside the core is passed on, and the shaper treats it as none.
   assign rsp_source_ok = answer.hit && rsp_mask[PORT];
