@@ -10,14 +10,16 @@ variant="${VARIANT:-0}"
 # name :: sed expression on access_check.sv
 faults=(
   "answer kind not compared :: s/answer.kind == head_kind/1'b1/"
-  "ingress port kept in the mask :: s/rsp_mask \& ~(8'd1 << PORT)/rsp_mask/"
+  "ingress port kept in the mask :: s/hdr.port_enable \& ~(8'd1 << PORT) \&/hdr.port_enable \&/"
   "server destination on the active generation :: s/lk_req.use_active <= dest_uplink;/lk_req.use_active <= 1'b1;/"
   "no response timeout :: s/!rsp_match \&\& head_due;/1'b0;/"
   "no flood key :: s/VARIANT == VARIANT_TAG \&\& dest_flood/1'b0/"
   "destination bound only in the register :: s/(dest_expired || blocked)/blocked/"
   "queue-full frames lost :: s/slot_late_after\[tail_slot - 1'b1\] + 1'b1/slot_late_after[tail_slot - 1'b1]/"
   "bound restarted at the next frame :: s/? now : slot_stamp\[dest_next_slot\];/? now : now;/"
-  "disabled ports kept in the mask :: s/ \& cfg_enable \&/ \&/"
+  "disabled ports kept in the mask :: s/assign push_allow = hdr.port_enable \&/assign push_allow = 8'hFF \&/"
+  "allowed ports of the newest slot :: s/dest_allow_mem\[rsp_slot\]/dest_allow_mem[tail_slot - 1'b1]/"
+  "roles of the verdict not the frame's :: s/verdict.egress_uplink <= head_roles_mem\[head_slot\];/verdict.egress_uplink <= hdr.port_uplink;/"
 )
 
 mkdir -p "$build"

@@ -13,7 +13,8 @@ faults=(
   "FCS not complemented :: s/: ~new_crc;/: new_crc;/"
   "output FIFO margin too small :: s/5'(FIFO_DEPTH - 2);/5'(FIFO_DEPTH);/;s/5'(FIFO_DEPTH - 3);/5'(FIFO_DEPTH - 1);/;s/5'(FIFO_DEPTH - 4);/5'(FIFO_DEPTH - 2);/"
   "strip keeps one word :: s/< 11'(INSERT_WORDS));/< 11'(INSERT_WORDS - 1));/"
-  "disabled port sends :: s/if (port_down || !cfg_enable\[PORT\])/if (port_down)/"
+  "insert flag ignored :: s/else if (!header.uplink_in \&\& !header.insert)/else if (!header.uplink_in)/"
+  "port down sends :: s/    if (port_down)\$/    if (1'b0)/"
 )
 
 mkdir -p "$build"

@@ -16,6 +16,8 @@ faults=(
   "tenant 64 accepted :: rtl/core/parser.sv :: s/tenant_byte < 8'(CORE_TENANTS)/tenant_byte <= 8'(CORE_TENANTS)/ :: tag"
   "VLAN type taken as not IP :: rtl/core/parser.sv :: s/!is_ipv4 \&\& !is_arp \&\& !is_vlan/!is_ipv4 \&\& !is_arp/ :: tunnel"
   "group bit test always true :: rtl/core/microcode_tag.mem :: s/^@000 07601/@000 07001/ :: tag"
+  "enables taken after START :: rtl/core/parser.sv :: s/hdr.port_enable  <= frame_enable;/hdr.port_enable  <= port_enable;/ :: tag"
+  "role taken after START :: rtl/core/parser.sv :: s/frame_uplink <= uplink;/frame_uplink <= frame_uplink;/ :: tunnel"
 )
 
 mkdir -p "$build"
