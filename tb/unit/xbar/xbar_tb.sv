@@ -51,8 +51,9 @@ module xbar_tb #(
     .stat_data   (stat_data)
   );
 
-  // Port roles as the shaper saw them when it issued each descriptor. The
-  // crossbar no longer reads them, and every copy must carry its own frame's.
+  // Port roles, taken into each frame's record at its START as the core's
+  // snapshot does. The crossbar no longer reads them, and every copy must
+  // carry its own frame's.
   logic [7:0]        cfg_uplink;
 
   // ---- frame records -------------------------------------------------------
@@ -76,6 +77,7 @@ module xbar_tb #(
     longint   out_cycle;
     int       copies_out;
     bit       uplink_in;
+    logic [7:0] roles;
     logic [7:0] insert;
   } frame_t;
 
@@ -123,6 +125,7 @@ module xbar_tb #(
     f.out_cycle   = 0;
     f.copies_out  = 0;
     f.uplink_in   = 1'b0;
+    f.roles       = 8'd0;
     f.insert      = 8'd0;
     frames.push_back(f);
     send_queue[port].push_back(frames.size() - 1);
@@ -248,6 +251,8 @@ module xbar_tb #(
           entry[n]       <= {RX_START, 16'(cycle)};
           entry_valid[n] <= 1'b1;
           frames[drive_frame[n]].start_cycle = cycle;
+          frames[drive_frame[n]].uplink_in   = cfg_uplink[n];
+          frames[drive_frame[n]].roles       = cfg_uplink;
           if (drive_cut[n] >= 0) frames[drive_cut[n]].end_cycle = cycle;
           drive_cut[n] = -1;
           admit_wait[n].push_back(drive_frame[n]);
@@ -338,10 +343,9 @@ module xbar_tb #(
     d.length = 11'(f.length);
     d.reason = f.admitted ? reason_t'(f.reason) : R_BUFFER_FULL;
     if (f.masked || d.reason == R_NONE) d.egress = f.mask;
-    d.uplink_in = cfg_uplink[n];
-    d.insert    = cfg_uplink[n] ? 8'd0 : d.egress & cfg_uplink;
-    frames[index].uplink_in = d.uplink_in;
-    frames[index].insert    = d.insert;
+    d.uplink_in = f.uplink_in;
+    d.insert    = f.uplink_in ? 8'd0 : d.egress & f.roles;
+    frames[index].insert = d.insert;
     if (d.reason == R_NONE && forwardable(f)) begin
       frames[index].forwarded = 1'b1;
       for (int m = 0; m < 8; m++) begin
@@ -1674,7 +1678,9 @@ module xbar_tb #(
   // Port roles change while copies are queued and in flight. Egress 6 and 7
   // are stopped until every frame has its descriptor, so their copies wait
   // in the crossbar across several changes, and every copy must leave with
-  // the ingress role and insert flag of its own descriptor.
+  // the ingress role and insert flag of its own descriptor. Descriptors come
+  // late and in bursts, so several wait in a port's queue under different
+  // roles.
   task automatic test_roles_changed_in_flight();
     int changes, kinds;
     logic [7:0] seen_insert;
@@ -1685,11 +1691,11 @@ module xbar_tb #(
     for (int n = 0; n < 6; n++)
       for (int k = 0; k < 12; k++)
         add_frame(n, int'($urandom_range(64, 128)), 8'hC0 | random_mask(n, 1'b1) & 8'h3F & ~(8'd1 << n),
-                  n * 16 + k, 0, int'($urandom_range(0, 300)), $urandom_range(0, 200), 1'b0);
+                  n * 16 + k, 0, int'($urandom_range(0, 100)), $urandom_range(100, 600), 1'b0);
     traffic_on = 1'b1;
     changes = 0;
     while (sending()) begin
-      repeat (200) @(posedge clk);
+      repeat (40) @(posedge clk);
       cfg_uplink = 8'($urandom_range(0, 255));
       changes++;
     end
