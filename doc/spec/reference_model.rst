@@ -131,8 +131,8 @@ Error              Condition
 ``KEY_IN_USE``     a key that a source lookup can match belongs to another
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit
-``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1), for an
-                   entry, a shaper setting, a commit or a cut-off clear
+``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1) in any
+                   procedure, refused before its first register operation
 ``RATE_RANGE``     a rate that does not fit 16 bits
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)

@@ -210,6 +210,7 @@ class HostModel:
         Without this a second update would revive entries removed by the
         first, because the old generation was never brought up to date.
         """
+        check_tenant(tenant)
         active = self.table.active[tenant]
         touched = []
         for place, way in self.places_of(tenant):

@@ -82,14 +82,6 @@ def host_calls(variant):
 
 CALL_NAMES = [name for name, _ in host_calls(TAG)]
 
-# reconcile ends with a COMMIT sync-done write, which the register file takes
-# for tenant T when it is given 128 + T.
-RECONCILE_FAULT = pytest.mark.xfail(
-    strict=True, reason="host model fault: reconcile writes COMMIT sync done for an "
-    "out-of-range tenant instead of refusing it, so 128 + T reports tenant T as synced")
-REFUSED_CALLS = [pytest.param(name, marks=RECONCILE_FAULT) if name == "reconcile" else name
-                 for name in CALL_NAMES]
-
 
 def call_named(variant, name):
     return dict(host_calls(variant))[name]
@@ -97,7 +89,7 @@ def call_named(variant, name):
 
 # ---- tenant range ---------------------------------------------------------------
 @pytest.mark.parametrize("variant", [TAG, TUNNEL])
-@pytest.mark.parametrize("name", REFUSED_CALLS)
+@pytest.mark.parametrize("name", CALL_NAMES)
 @pytest.mark.parametrize("tenant", REFUSED)
 def test_tenant_range_refused(variant, name, tenant):
     """Tenants outside 0 to 127 are refused as TENANT_RANGE by every procedure, before any register operation."""
@@ -125,7 +117,6 @@ def test_tenant_range_accepted(variant, name, tenant):
     assert {field for _, field in fields} == {tenant}
 
 
-@RECONCILE_FAULT
 def test_sync_of_tenant_128_leaves_tenant_0_unsynced():
     """A reconcile asked for tenant 128 while tenant 0 awaits its sync must be refused, not report tenant 0 as synced."""
     keys = keys_in_bucket(BUCKET, 2)
