@@ -322,7 +322,9 @@ A PORT_CONFIG write during traffic changes the roles and enables that the
 model uses. A frame whose SFD lies from 0.2 us before the write's transfer
 begins to 1 us after it ends may follow the setting before or after the
 write (section 4.4.2), wholly, and every later frame follows the new one.
-Within one port the settings used never go back. The quantum and receive
+Within one port the settings used never go back, and a frame recorded as
+``lost`` outside a reset counts as following the first setting in which its
+port is disabled. The quantum and receive
 delay fields of such a write are not modelled.
 
 The reason and the egress mask of every frame's record are compared with the

@@ -358,6 +358,15 @@ class Judge:
                              % (port, entry.index, entry.status))
                 if entry.status == "mac_drop":
                     mac["drops"] += 1
+
+                # A frame lost to a disabled port moves the port to that
+                # setting, so no later frame may follow the old enable.
+                if entry.status == "lost" and disabled and not in_reset \
+                        and entry.index not in before_reset:
+                    state = self.engine.ports[port]
+                    state.setting = min(
+                        number for number in self.allowed_settings(port, sfd_ns)
+                        if not (self.registers.settings[number].roles.enable >> port) & 1)
                 self.frame_results[port].append(
                     FrameResult(port, entry.index, None, None, [], entry.status))
                 continue

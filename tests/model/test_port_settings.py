@@ -234,9 +234,7 @@ def test_enable_adds_port(tmp_path, variant, after_mask, passes):
     (("core", "lost", "lost", "lost"), True),
     (("core", "core", "core", "lost"), False),
     (("lost", "core", "lost", "lost"), False),
-    pytest.param(("core", "lost", "core", "lost", "lost"), False, marks=pytest.mark.xfail(
-        strict=True, reason="checker fault: a frame lost to the new enable does not advance "
-        "the port's setting, so a later frame in the window may still be taken")),
+    (("core", "lost", "core", "lost", "lost"), False),
 ], ids=["received_inside", "lost_inside", "taken_after", "lost_before", "back_to_enabled"])
 def test_ingress_disabled_in_traffic(tmp_path, variant, statuses, passes):
     """Port 0 disabled during traffic takes every frame before the window, none after it, and a frame inside it either way."""
