@@ -319,13 +319,14 @@ back. A cut-off clear is handled the same way, over a window that starts
 45 us before its transfer.
 
 A PORT_CONFIG write during traffic changes the roles and enables that the
-model uses. A frame whose SFD lies from 0.2 us before the write's transfer
-begins to 1 us after it ends may follow the setting before or after the
-write (section 4.4.2), wholly, and every later frame follows the new one.
-Within one port the settings used never go back, and a frame recorded as
-``lost`` outside a reset counts as following the first setting in which its
-port is disabled. The quantum and receive
-delay fields of such a write are not modelled.
+model uses. The checker takes the end of the write's QSPI transfer as its
+last data nibble ``W`` and applies the windows of section 4.4.2. A frame
+whose SFD lies from ``W`` - 0.2 us to ``W`` + 1 us may follow the setting
+before or after the write, wholly, an earlier frame follows the old one and
+a later frame the new one. Within one port the settings used never go back,
+and a frame recorded as ``lost`` outside a reset counts as following the
+first setting in which its port is disabled. The quantum and receive delay
+fields of such a write are not modelled.
 
 The reason and the egress mask of every frame's record are compared with the
 model. The tenant is compared when the drop is charged to a tenant or ends

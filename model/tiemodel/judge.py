@@ -22,8 +22,8 @@ HOST_RELOCK_NS = 2600
 SFD_SLACK_NS = 100
 
 # A PORT_CONFIG write reaches the core within SETTING_SLACK_NS after its
-# transfer, and a START leaves the receive guard within SETTING_LEAD_NS of
-# its SFD, so a frame whose SFD lies between may follow either setting.
+# last nibble, and a START leaves the receive guard within SETTING_LEAD_NS
+# of its SFD, so a frame whose SFD lies between may follow either setting.
 SETTING_LEAD_NS = 200
 SETTING_SLACK_NS = 1000
 
@@ -178,7 +178,7 @@ class Judge:
         settings = self.registers.settings
         lower = float("-inf")
         if number > 0:
-            lower = self.op_times[settings[number].op_index][0] - SETTING_LEAD_NS
+            lower = self.op_times[settings[number].op_index][1] - SETTING_LEAD_NS
         upper = float("inf")
         if number + 1 < len(settings):
             upper = self.op_times[settings[number + 1].op_index][1] + SETTING_SLACK_NS
