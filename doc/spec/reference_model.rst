@@ -157,10 +157,20 @@ figure and the two above.
 
 A scenario is built from a seed, so one seed always gives the same files.
 The ``scale`` argument multiplies the number of frames for full-length runs.
-Stations are numbered by tenant, port and number, with MAC address
-``02:00:00:TT:PP:NN`` on server ports and ``02:01:00:TT:PP:NN`` behind an
-uplink, and IPv4 address ``10.T.P.N`` or ``10.T.(100+P).N``. Port 7 is the
-uplink in every scenario. The scenarios are listed below.
+Stations are numbered by tenant ``T``, port ``P`` and number ``N`` (0 to
+255). The low 17 bits of a station's address, which the hash split of section
+3.7 keeps as the bucket index, hold ``T`` in bits 16:10, ``P`` in bits 9:7 and
+bits 6:0 of ``N``. Bit 7 of ``N`` goes to address bit 17. The MAC address
+adds ``02:00:00:00:00:00`` on a server port and ``02:01:00:00:00:00`` behind
+an uplink, and the IPv4 address adds ``10.0.0.0`` or ``10.4.0.0``. The same
+key of two stations numbered below 128 therefore lands in two different
+buckets, and the rated configurations of section 3.13 are placed. The
+numbering is not byte-aligned because one byte each for tenant, port and
+number (``02:00:00:TT:PP:NN``) puts tenant bits 6:1 in the stored key, whose
+fold lands them on the number byte, and the port outside the bits that pick
+the overflow set. At 128 tenants a third station per tenant and server port
+in the tag variant, or a second in the tunnel variant, then finds no free
+way. Port 7 is the uplink in every scenario. The scenarios are listed below.
 
 ==================  ==========================================================
 Scenario            Traffic

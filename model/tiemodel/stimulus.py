@@ -111,11 +111,16 @@ class World:
         self.groups = {}
 
     def station(self, tenant, port, number):
+        # Tenant, port and the low number bits fill the 17 bits that the hash
+        # split keeps as the bucket index, so distinct stations of one kind
+        # never share a bucket.
+        if not (0 <= tenant < fmt.CORE_TENANTS and 0 <= port < fmt.PORTS
+                and 0 <= number < 256):
+            raise ValueError("station %d/%d/%d outside the numbering" % (tenant, port, number))
         remote = port in self.uplinks
-        prefix = 0x020100000000 if remote else 0x020000000000
-        mac = prefix | (tenant << 16) | (port << 8) | number
-        third = 100 + port if remote else port
-        ip = (10 << 24) | (tenant << 16) | (third << 8) | number
+        low = (number >> 7) << 17 | tenant << 10 | port << 7 | (number & 0x7F)
+        mac = (0x020100000000 if remote else 0x020000000000) | low
+        ip = (10 << 24) | (4 << 16 if remote else 0) | low
         found = Station(tenant, port, number, mac, ip, remote)
         self.stations.setdefault(tenant, []).append(found)
         return found
