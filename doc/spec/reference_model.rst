@@ -131,8 +131,8 @@ Error              Condition
 ``KEY_IN_USE``     a key that a source lookup can match belongs to another
                    tenant
 ``GROUP_ADDRESS``  a tag-variant key other than a flood key has the group bit
-``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1), for an
-                   entry, a shaper setting, a commit or a cut-off clear
+``TENANT_RANGE``   a tenant outside 0 to 127 (``CORE_TENANTS`` - 1) in any
+                   procedure, refused before its first register operation
 ``RATE_RANGE``     a rate that does not fit 16 bits
 ``RATE_LIMIT``     committed rates that can reach one egress port sum to more
                    than 65,522 (section 9.4)
@@ -157,10 +157,20 @@ figure and the two above.
 
 A scenario is built from a seed, so one seed always gives the same files.
 The ``scale`` argument multiplies the number of frames for full-length runs.
-Stations are numbered by tenant, port and number, with MAC address
-``02:00:00:TT:PP:NN`` on server ports and ``02:01:00:TT:PP:NN`` behind an
-uplink, and IPv4 address ``10.T.P.N`` or ``10.T.(100+P).N``. Port 7 is the
-uplink in every scenario. The scenarios are listed below.
+Stations are numbered by tenant ``T``, port ``P`` and number ``N`` (0 to
+255). The low 17 bits of a station's address, which the hash split of section
+3.7 keeps as the bucket index, hold ``T`` in bits 16:10, ``P`` in bits 9:7 and
+bits 6:0 of ``N``. Bit 7 of ``N`` goes to address bit 17. The MAC address
+adds ``02:00:00:00:00:00`` on a server port and ``02:01:00:00:00:00`` behind
+an uplink, and the IPv4 address adds ``10.0.0.0`` or ``10.4.0.0``. The same
+key of two stations numbered below 128 therefore lands in two different
+buckets, and the rated configurations of section 3.13 are placed. The
+numbering is not byte-aligned because one byte each for tenant, port and
+number (``02:00:00:TT:PP:NN``) puts tenant bits 6:1 in the stored key, whose
+fold lands them on the number byte, and the port outside the bits that pick
+the overflow set. At 128 tenants a third station per tenant and server port
+in the tag variant, or a second in the tunnel variant, then finds no free
+way. Port 7 is the uplink in every scenario. The scenarios are listed below.
 
 ==================  ==========================================================
 Scenario            Traffic
@@ -319,11 +329,14 @@ back. A cut-off clear is handled the same way, over a window that starts
 45 us before its transfer.
 
 A PORT_CONFIG write during traffic changes the roles and enables that the
-model uses. A frame whose SFD lies from 0.2 us before the write's transfer
-begins to 1 us after it ends may follow the setting before or after the
-write (section 4.4.2), wholly, and every later frame follows the new one.
-Within one port the settings used never go back. The quantum and receive
-delay fields of such a write are not modelled.
+model uses. The checker takes the end of the write's QSPI transfer as its
+last data nibble ``W`` and applies the windows of section 4.4.2. A frame
+whose SFD lies from ``W`` - 0.2 us to ``W`` + 1 us may follow the setting
+before or after the write, wholly, an earlier frame follows the old one and
+a later frame the new one. Within one port the settings used never go back,
+and a frame recorded as ``lost`` outside a reset counts as following the
+first setting in which its port is disabled. The quantum and receive delay
+fields of such a write are not modelled.
 
 The reason and the egress mask of every frame's record are compared with the
 model. The tenant is compared when the drop is charged to a tenant or ends

@@ -22,8 +22,8 @@ HOST_RELOCK_NS = 2600
 SFD_SLACK_NS = 100
 
 # A PORT_CONFIG write reaches the core within SETTING_SLACK_NS after its
-# transfer, and a START leaves the receive guard within SETTING_LEAD_NS of
-# its SFD, so a frame whose SFD lies between may follow either setting.
+# last nibble, and a START leaves the receive guard within SETTING_LEAD_NS
+# of its SFD, so a frame whose SFD lies between may follow either setting.
 SETTING_LEAD_NS = 200
 SETTING_SLACK_NS = 1000
 
@@ -178,7 +178,7 @@ class Judge:
         settings = self.registers.settings
         lower = float("-inf")
         if number > 0:
-            lower = self.op_times[settings[number].op_index][0] - SETTING_LEAD_NS
+            lower = self.op_times[settings[number].op_index][1] - SETTING_LEAD_NS
         upper = float("inf")
         if number + 1 < len(settings):
             upper = self.op_times[settings[number + 1].op_index][1] + SETTING_SLACK_NS
@@ -358,6 +358,15 @@ class Judge:
                              % (port, entry.index, entry.status))
                 if entry.status == "mac_drop":
                     mac["drops"] += 1
+
+                # A frame lost to a disabled port moves the port to that
+                # setting, so no later frame may follow the old enable.
+                if entry.status == "lost" and disabled and not in_reset \
+                        and entry.index not in before_reset:
+                    state = self.engine.ports[port]
+                    state.setting = min(
+                        number for number in self.allowed_settings(port, sfd_ns)
+                        if not (self.registers.settings[number].roles.enable >> port) & 1)
                 self.frame_results[port].append(
                     FrameResult(port, entry.index, None, None, [], entry.status))
                 continue
