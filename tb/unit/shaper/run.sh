@@ -35,4 +35,6 @@ iverilog -g2012 -o "$build/tb_core_regs" "${sources[@]:0:4}" "$root/rtl/core/cor
   "$root/tb/unit/shaper/tb_core_regs.sv" 2> >(grep -v "sorry: constant selects" >&2)
 vvp -n "$build/tb_core_regs" | grep -v '\$finish' | tee "$build/core_regs.out"
 grep -q " 0 failed" "$build/core_regs.out" || status=1
+echo "directed cases at 128 tenants"
+bash "$root/tb/unit/shaper/run_tenants.sh" || status=1
 exit $status

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run_tenants.sh : directed shaper cases at 128 tenants
+# ===========================================================================
+set -uo pipefail
+root="$(cd "$(dirname "$0")/../../.." && pwd)"
+build="${BUILD:-$root/build/shaper}/tenants"
+sources=(
+  "$root/rtl/common/tie_pkg.sv"
+  "$root/rtl/core/shaper_mult.sv"
+  "$root/rtl/core/shaper_counters.sv"
+  "${SHAPER:-$root/rtl/core/shaper.sv}"
+  "$root/tb/unit/shaper/tb_shaper_tenants.sv"
+)
+cases=(sweep_lag sweep_held rebase_port_down rebase_core_reset upper_half)
+
+status=0
+for variant in 0 1; do
+  dir="$build/sim_$variant"
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  if ! iverilog -g2012 -o "$dir/tb" -P "tb_shaper_tenants.VARIANT=$variant" "${sources[@]}" \
+       2> >(grep -v "sorry: constant selects" >&2); then
+    echo "variant $variant: the bench does not build"
+    status=1
+    continue
+  fi
+  # two simulations at a time
+  printf '%s\n' "${cases[@]}" | ( cd "$dir" && \
+    xargs -P 2 -I{} sh -c 'timeout 1200 vvp -n tb +case={} > {}.log 2>&1' )
+  for name in "${cases[@]}"; do
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/$name.log" | tail -1)
+    echo "variant $variant $name: ${line:-no result}"
+    grep '^FAIL' "$dir/$name.log"
+    if [[ -z "$line" || "$line" != *" 0 failed" ]]; then status=1; fi
+  done
+done
+exit $status
