@@ -32,4 +32,5 @@ for variant in 0 1; do
   echo "access_check_$variant: ${line:-no result}"
   if [[ -z "$line" || "$line" != *" 0 failed" ]]; then status=1; fi
 done
+bash "$root/tb/unit/access/run_tenants.sh" || status=1
 exit $status
