@@ -11,6 +11,9 @@
 `ifndef SHAPER_SWEEP_INDEX
 `define SHAPER_SWEEP_INDEX dut.sweep_index
 `endif
+`ifndef SHAPER_FIRST_TOUCH
+`define SHAPER_FIRST_TOUCH (dut.fresh_write && dut.job_stale)
+`endif
 
 module tb_shaper_tenants;
   import tie_pkg::*;
@@ -574,6 +577,34 @@ module tb_shaper_tenants;
     for (int t = 0; t < TENANTS; t++) m_cutoff[t] = 1'b0;
   endtask
 
+  // ---- first job on each stale tenant ---------------------------------------
+  // Seen from inside the shaper, so that each case below is known to reach
+  // the job it was written for.
+  localparam int TOUCH_NONE = 0, TOUCH_FRAME = 1, TOUCH_SWEEP = 2, TOUCH_RATE = 3,
+                 TOUCH_BURST = 4, TOUCH_GUARD = 5, TOUCH_CLEAR = 6, TOUCH_OTHER = 7;
+
+  int first_touch [TENANTS];
+
+  task automatic forget_touches();
+    for (int t = 0; t < TENANTS; t++) first_touch[t] = TOUCH_NONE;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst && `SHAPER_FIRST_TOUCH && first_touch[dut.job_tenant] == TOUCH_NONE) begin
+      if (dut.job == dut.J_FRAME)       first_touch[dut.job_tenant] = TOUCH_FRAME;
+      else if (dut.job == dut.J_SWEEP)  first_touch[dut.job_tenant] = TOUCH_SWEEP;
+      else if (dut.job == dut.J_CLEAR)  first_touch[dut.job_tenant] = TOUCH_CLEAR;
+      else if (dut.job == dut.J_CONFIG && dut.request_register == 8'd0)
+        first_touch[dut.job_tenant] = TOUCH_RATE;
+      else if (dut.job == dut.J_CONFIG && dut.request_register == 8'd1)
+        first_touch[dut.job_tenant] = TOUCH_BURST;
+      else if (dut.job == dut.J_CONFIG && dut.request_register == 8'd2)
+        first_touch[dut.job_tenant] = TOUCH_GUARD;
+      else
+        first_touch[dut.job_tenant] = TOUCH_OTHER;
+    end
+  end
+
   // ---- closing checks -------------------------------------------------------
   task automatic final_checks();
     longint value;
@@ -773,6 +804,9 @@ module tb_shaper_tenants;
 
   task automatic case_rebase(input bit core);
     int     stale [10] = '{0, 127, 1, 62, 63, 64, 65, 126, 30, 100};
+    int     intended [10] = '{TOUCH_FRAME, TOUCH_FRAME, TOUCH_FRAME, TOUCH_FRAME, TOUCH_RATE,
+                              TOUCH_BURST, TOUCH_GUARD, TOUCH_CLEAR, TOUCH_SWEEP, TOUCH_SWEEP};
+    string  wrong_touch;
     int     first, base_first, waited, slowest, base_slowest, to_first, base_to_first;
     longint route_tokens, route_guard, route_last, tokens, guard, last, value;
 
@@ -799,16 +833,16 @@ module tb_shaper_tenants;
         base_slowest = verdict_taken[n] - verdict_shown[n];
     base_to_first = got_cycle[base_first] - f_end_cycle[base_first] - f_delay[base_first];
 
-    read_bucket(62, route_tokens, route_guard, route_last);
-
     waited = 0;
     while (`SHAPER_SWEEP_INDEX != 2 && waited < 2 * ROUND) begin
       idle_tick();
       waited++;
     end
     check("sweep placed before the reset", `SHAPER_SWEEP_INDEX == 2);
+    read_bucket(62, route_tokens, route_guard, route_last);
     if (core) core_reset(8);
     else      receive_reset(200);
+    forget_touches();
 
     first = frames_started;
     send(0, 64);
@@ -837,6 +871,9 @@ module tb_shaper_tenants;
           tokens == route_tokens && guard == route_guard && last == route_last,
           $sformatf("tokens %0d guard %0d LAST %0d, before the reset %0d %0d %0d", tokens, guard,
                     last, route_tokens, route_guard, route_last));
+    send(62, 64);
+    wait_decided();
+    expect_bucket("frame after one without a bucket job", 62, rebase_time);
 
     set_rate(63, 0);
     set_burst(64, 500);
@@ -869,6 +906,14 @@ module tb_shaper_tenants;
     send(100, 64);
     wait_decided();
     expect_bucket("sweep long before the first frame", 100, rebase_time);
+
+    wrong_touch = "";
+    foreach (stale[i])
+      if (first_touch[stale[i]] != intended[i])
+        wrong_touch = {wrong_touch, $sformatf(" tenant %0d by %0d, not %0d", stale[i],
+                                              first_touch[stale[i]], intended[i])};
+    check("each stale tenant first touched by its own job kind", wrong_touch.len() == 0,
+          either(wrong_touch.len() == 0, "10 tenants", wrong_touch));
     for (int n = 0; n < 3; n++) send(100, 40);
     send(100, 64);
   endtask
@@ -919,7 +964,7 @@ module tb_shaper_tenants;
         if (word < 4 && m_cutoff[word * 32 + bit_index]) expected |= longint'(1) << bit_index;
       read_register(3, 1 + word, 0, value);
       check($sformatf("CUTOFF_MAP[%0d]", word), value == expected,
-            $sformatf("%08x, expected %08x", value, expected));
+            $sformatf("%08x, expected %08x", 32'(value), 32'(expected)));
     end
     wrong = 0;
     for (int t = 0; t < TENANTS; t++) begin
@@ -936,7 +981,7 @@ module tb_shaper_tenants;
         if (m_cutoff[word * 32 + bit_index]) expected |= longint'(1) << bit_index;
       read_register(3, 1 + word, 0, value);
       check($sformatf("CUTOFF_MAP[%0d] after clearing 95 and 127", word), value == expected,
-            $sformatf("%08x, expected %08x", value, expected));
+            $sformatf("%08x, expected %08x", 32'(value), 32'(expected)));
     end
     send(95, 64);
     send(127, 64);
