@@ -31,8 +31,14 @@ module tb_shaper_tenants;
   localparam int HOLD  = 2304;
   localparam int HALF_WRAP = 32768;
 
-  // stamp advance of the held case, at the deadline
-  localparam int HELD_ADVANCE = HALF_WRAP;
+  // The elapsed time of every update stays below half the wrap, so the held
+  // case takes the first stamp that can reach 32,766 and lands on 32,766 or
+  // 32,767, because the stamp moves by one or two each cycle.
+  localparam int HELD_ADVANCE = HALF_WRAP - 2;
+
+  // Without the hold, the idle gap spans seven visits, the first ones below
+  // the burst and the later ones capped.
+  localparam int IDLE_GAP = 60000;
 
   // ---- design ---------------------------------------------------------------
   logic        clk = 1'b0;
@@ -682,15 +688,15 @@ module tb_shaper_tenants;
   // ===========================================================================
   // Sweep deadline behind the longest decision lag
   // ===========================================================================
-  // Tenant 100 at a tenth of line rate with a 1,600-byte burst sends the
-  // role's largest frame from an uplink, and its verdict is held for the
-  // access check's bound, so the bucket is decided at a stamp about 4,600
-  // byte times behind the wire. The port then idles until the tenant's next
-  // frame, which starts a little less than half the wrap after the first.
-  // With `hold_sweep` the bench keeps the sweep off over that gap, so the
-  // next frame is the bucket's next visit and its stamp advance is close to
-  // half the wrap; otherwise the bench follows every sweep visit through
-  // LAST and checks each credit.
+  // Tenant 100 at a tenth of line rate with a 4,000-byte burst is drained by
+  // two frames and then sends the role's largest frame from an uplink with
+  // its verdict held for the access check's bound. That frame leaves the
+  // bucket nearly empty and is decided at a stamp about 4,600 byte times
+  // behind the wire. The port then idles until the tenant's next frame.
+  // With hold_sweep the bench keeps the sweep off, so that frame is the
+  // bucket's next visit, with a stamp advance just below half the wrap.
+  // Otherwise every sweep visit is followed through LAST and its credit
+  // checked.
   task automatic case_sweep_lag(input bit hold_sweep);
     int     lagged, next;
     longint tokens, guard, last, at, previous, advance, largest, visit_cycle, longest, lag;
@@ -733,7 +739,7 @@ module tb_shaper_tenants;
     wrong_credit = 0;
     visit_cycle  = got_cycle[lagged];
     detail       = "";
-    while (now() < f_start[lagged] + HALF_WRAP - 512) begin
+    while (now() < f_start[lagged] + (hold_sweep ? HELD_ADVANCE : IDLE_GAP) - 256) begin
       idle(48);
       read_bucket(100, tokens, guard, last);
       at = unwrap(16'(last));
@@ -757,7 +763,7 @@ module tb_shaper_tenants;
     if (hold_sweep) begin
       check("no visit while the sweep is held", visits == 0, $sformatf("%0d visits", visits));
     end else begin
-      check("every sweep visit credits the bucket exactly", wrong_credit == 0 && visits >= 3,
+      check("every sweep visit credits the bucket exactly", wrong_credit == 0 && visits >= 6,
             either(wrong_credit == 0, $sformatf("%0d visits", visits), detail));
       check("stamp advance between visits within half the wrap", largest <= HALF_WRAP,
             $sformatf("largest %0d byte times", largest));
@@ -765,11 +771,12 @@ module tb_shaper_tenants;
             first_advance <= lag + ROUND * 4 / 3 + 64,
             $sformatf("advance %0d, lag %0d, round %0d byte times", first_advance, lag,
                       ROUND * 4 / 3));
-      check("sweep round of 6,144 cycles", visits >= 3 && longest <= ROUND + 160,
+      // a visit waits at most 34 cycles, and LAST is polled every 100 or less
+      check("sweep round of 6,144 cycles", visits >= 6 && longest <= ROUND + 34 + 100,
             $sformatf("longest %0d cycles between %0d visits", longest, visits));
     end
 
-    wire_free = f_start[lagged] + (hold_sweep ? HELD_ADVANCE : HALF_WRAP - 256);
+    wire_free = f_start[lagged] + (hold_sweep ? HELD_ADVANCE : IDLE_GAP);
     send(100, 1522 + INS, 8'h01, 20);
     next = frames_started - 1;
     wait_decided();
@@ -777,7 +784,8 @@ module tb_shaper_tenants;
     if (hold_sweep) begin
       release `SHAPER_SWEEP_DUE;
       check("stamp advance at the next visit is close to half the wrap",
-            f_start[next] - f_start[lagged] == HELD_ADVANCE,
+            f_start[next] - f_start[lagged] >= HELD_ADVANCE &&
+            f_start[next] - f_start[lagged] < HALF_WRAP,
             $sformatf("%0d byte times", f_start[next] - f_start[lagged]));
     end
     check("next conforming frame forwarded", got_reason(next) == R_NONE,
