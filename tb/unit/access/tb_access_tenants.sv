@@ -44,11 +44,10 @@ module tb_access_tenants;
 
   parser #(.VARIANT(VARIANT)) u_parser (
     .clk(clk), .rst(rst), .entry(guarded), .valid(guarded_valid), .uplink(cfg_uplink[PORT]),
-    .hdr(hdr), .hdr_valid(hdr_valid));
+    .port_enable(cfg_enable), .port_uplink(cfg_uplink), .hdr(hdr), .hdr_valid(hdr_valid));
 
   access_check #(.VARIANT(VARIANT), .PORT(PORT)) u_access (
     .clk(clk), .rst(rst), .hdr(hdr), .hdr_valid(hdr_valid),
-    .cfg_uplink(cfg_uplink), .cfg_enable(cfg_enable),
     .lk_req(lk_req), .lk_req_valid(lk_req_valid), .lk_req_ready(lk_req_ready),
     .lk_rsp(lk_rsp), .lk_rsp_valid(lk_rsp_valid),
     .verdict(verdict), .verdict_valid(verdict_valid), .verdict_ready(verdict_ready));
@@ -181,6 +180,7 @@ module tb_access_tenants;
       end else begin
         wrong[2]++;
       end
+      if (verdict.egress_uplink != cfg_uplink) wrong[3]++;
       if (first_wrong == verdicts)
         $display("tenant byte %0d: reason %0d known %0d tenant %0d egress %02x", verdicts,
                  verdict.reason, verdict.tenant_known, verdict.tenant, verdict.egress);
@@ -209,6 +209,8 @@ module tb_access_tenants;
           wrong[1] == 0);
     check($sformatf("no lookup for tenant bytes 128 to 255 (%0d lookups for 256 frames)",
                     lookup_count), lookup_count == 128);
+    check($sformatf("egress_uplink of every verdict is the frame's uplink setting (%0d wrong)",
+                    wrong[3]), wrong[3] == 0);
     $display("access tenants %s", VARIANT == VARIANT_TUNNEL ? "tunnel" : "tag");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
