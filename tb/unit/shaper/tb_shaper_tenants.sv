@@ -959,6 +959,9 @@ module tb_shaper_tenants;
     set_burst(127, 65535);
     for (int n = 0; n < 180; n++) send(127, 1522);
     wait_decided();
+    read_register(1, 1, 127, value);
+    check("FWD_BYTES of tenant 127 past bit 18", value == m_count[127 * 8 + 1] && value >= 1 << 18,
+          $sformatf("%0d, expected %0d", value, m_count[127 * 8 + 1]));
 
     foreach (cut[i]) begin
       for (int n = 0; n < 3; n++) send(cut[i], 40);
