@@ -561,8 +561,8 @@ module tb_shaper_tenants;
   endtask
 
   // ---- resets ---------------------------------------------------------------
-  task automatic receive_reset(input int cycles);
-    wait_decided();
+  task automatic receive_reset(input int cycles, input bit pending = 1'b0);
+    if (!pending) wait_decided();
     tick();
     port_down = 1'b1;
     for (int n = 0; n < cycles; n++) tick();
@@ -815,6 +815,7 @@ module tb_shaper_tenants;
     int     intended [10] = '{TOUCH_FRAME, TOUCH_FRAME, TOUCH_FRAME, TOUCH_FRAME, TOUCH_RATE,
                               TOUCH_BURST, TOUCH_GUARD, TOUCH_CLEAR, TOUCH_SWEEP, TOUCH_SWEEP};
     string  wrong_touch;
+    int     pending_frame;
     int     first, base_first, waited, slowest, base_slowest, to_first, base_to_first;
     longint route_tokens, route_guard, route_last, tokens, guard, last, value;
 
@@ -924,6 +925,25 @@ module tb_shaper_tenants;
           either(wrong_touch.len() == 0, "10 tenants", wrong_touch));
     for (int n = 0; n < 3; n++) send(100, 40);
     send(100, 64);
+
+    // A frame that ended before port_down rose is decided with the bucket as
+    // it was, even when its verdict comes after the re-basing point, and
+    // the next frame finds the bucket full.
+    if (!core) begin
+      configure(96, 0, 300);
+      send(96, 260);
+      wait_decided();
+      send(96, 64, 8'h01, 600);
+      pending_frame = frames_started - 1;
+      receive_reset(200, 1'b1);
+      send(96, 64);
+      wait_decided();
+      check("frame ended before the receive reset decided with the old bucket",
+            got_reason(pending_frame) == R_POLICED && got_reason(pending_frame + 1) == R_NONE,
+            $sformatf("reasons %0d and %0d, verdict %0d cycles after the re-basing point",
+                      got_reason(pending_frame), got_reason(pending_frame + 1),
+                      verdict_taken[pending_frame] - rebase_cycle));
+    end
   endtask
 
   // ===========================================================================
