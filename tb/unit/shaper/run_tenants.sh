@@ -35,4 +35,13 @@ for variant in 0 1; do
     if [[ -z "$line" || "$line" != *" 0 failed" ]]; then status=1; fi
   done
 done
+
+iverilog -g2012 -o "$build/tb_core_regs_tenants" "${sources[@]:0:4}" "$root/rtl/core/core_regs.sv" \
+  "$root/tb/unit/shaper/tb_core_regs_tenants.sv" 2> >(grep -v "sorry: constant selects" >&2) \
+  || status=1
+timeout 600 vvp -n "$build/tb_core_regs_tenants" > "$build/core_regs_tenants.log" 2>&1
+line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/core_regs_tenants.log" | tail -1)
+echo "core register decode of tenants 64 to 127: ${line:-no result}"
+grep '^FAIL' "$build/core_regs_tenants.log"
+if [[ -z "$line" || "$line" != *" 0 failed" ]]; then status=1; fi
 exit $status
