@@ -31,6 +31,9 @@ module tb_shaper_tenants;
   localparam int HOLD  = 2304;
   localparam int HALF_WRAP = 32768;
 
+  // longest lag of a decision stamp behind the wire, in byte times
+  localparam int LONGEST_LAG = 5234;
+
   // The elapsed time of every update stays below half the wrap, so the held
   // case takes the first stamp that can reach 32,766 and lands on 32,766 or
   // 32,767, because the stamp moves by one or two each cycle.
@@ -692,13 +695,15 @@ module tb_shaper_tenants;
   // two frames and then sends the role's largest frame from an uplink with
   // its verdict held for the access check's bound. That frame leaves the
   // bucket nearly empty and is decided at a stamp about 4,600 byte times
-  // behind the wire. The port then idles until the tenant's next frame.
+  // behind the wire, and an OVERSIZE frame held the same way follows it.
+  // The port then idles until the tenant's next frame.
   // With hold_sweep the bench keeps the sweep off, so that frame is the
   // bucket's next visit, with a stamp advance just below half the wrap.
   // Otherwise every sweep visit is followed through LAST and its credit
   // checked.
   task automatic case_sweep_lag(input bit hold_sweep);
-    int     lagged, next;
+    int     lagged, oversize, next;
+    longint oversize_lag, gap_start;
     longint tokens, guard, last, at, previous, advance, largest, visit_cycle, longest, lag;
     longint first_advance, left;
     int     length;
@@ -719,27 +724,45 @@ module tb_shaper_tenants;
     send(100, length);
     wait_decided();
 
+    // The forwarded frame and then an OVERSIZE frame of 2,047 bytes, the
+    // longest reception the FIFO writes, each with its verdict held to the
+    // bound. The second is a violation, so its bucket job runs at the
+    // specification's longest lag.
     if (hold_sweep) force `SHAPER_SWEEP_DUE = 1'b0;
     send(100, 1522 + INS, 8'h01, HOLD);
     lagged = frames_started - 1;
+    send(100, 2047, 8'h01, HOLD);
+    oversize = frames_started - 1;
     wait_decided();
     lag = now() - f_start[lagged] - (cycle - got_cycle[lagged]) * 4 / 3;
+    oversize_lag = now() - f_start[oversize] - (cycle - got_cycle[oversize]) * 4 / 3;
     check("bucket empty after the lagged frame", m_tokens[100] >= 0 && m_tokens[100] < 64 * UNIT,
           $sformatf("%0d bytes left", m_tokens[100] / UNIT));
     check("largest frame forwarded behind the longest lag", got_reason(lagged) == R_NONE,
           $sformatf("decision stamp %0d byte times behind the wire", lag));
     check("decision lag covers the largest frame and the verdict bound",
           lag >= 1522 + INS + HOLD * 4 / 3 - 8, $sformatf("%0d byte times", lag));
+    check("OVERSIZE frame decided within the longest lag of 5,234 byte times",
+          got_reason(oversize) == R_OVERSIZE && oversize_lag >= 2047 + HOLD * 4 / 3 - 8 &&
+          oversize_lag <= LONGEST_LAG,
+          $sformatf("reason %0d, %0d byte times", got_reason(oversize), oversize_lag));
 
-    previous     = f_start[lagged];
+    // The bucket's own LAST after both decisions is where the gap starts.
+    read_bucket(100, tokens, guard, last);
+    previous = unwrap(16'(last));
+    check("LAST after the lagged decisions is one of their stamps",
+          previous == f_start[lagged] || previous == f_start[oversize],
+          $sformatf("LAST at +%0d from the forwarded frame", previous - f_start[lagged]));
+    gap_start = previous;
+
     largest      = 0;
     first_advance = 0;
     longest      = 0;
     visits       = 0;
     wrong_credit = 0;
-    visit_cycle  = got_cycle[lagged];
+    visit_cycle  = got_cycle[oversize];
     detail       = "";
-    while (now() < f_start[lagged] + (hold_sweep ? HELD_ADVANCE : IDLE_GAP) - 256) begin
+    while (now() < gap_start + (hold_sweep ? HELD_ADVANCE : IDLE_GAP) - 256) begin
       idle(48);
       read_bucket(100, tokens, guard, last);
       at = unwrap(16'(last));
@@ -753,7 +776,7 @@ module tb_shaper_tenants;
           wrong_credit++;
           if (detail == "")
             detail = $sformatf("visit %0d at +%0d: %0d, expected %0d", visits,
-                               at - f_start[lagged], tokens, tokens_at(100, at));
+                               at - gap_start, tokens, tokens_at(100, at));
         end
         previous    = at;
         visit_cycle = cycle;
@@ -767,16 +790,16 @@ module tb_shaper_tenants;
             either(wrong_credit == 0, $sformatf("%0d visits", visits), detail));
       check("stamp advance between visits within half the wrap", largest <= HALF_WRAP,
             $sformatf("largest %0d byte times", largest));
-      check("first visit after the lagged decision within the lag and one round",
-            first_advance <= lag + ROUND * 4 / 3 + 64,
-            $sformatf("advance %0d, lag %0d, round %0d byte times", first_advance, lag,
+      check("first visit after the lagged decisions within the lag and one round",
+            first_advance <= oversize_lag + ROUND * 4 / 3 + 64,
+            $sformatf("advance %0d, lag %0d, round %0d byte times", first_advance, oversize_lag,
                       ROUND * 4 / 3));
       // a visit waits at most 34 cycles, and LAST is polled every 100 or less
       check("sweep round of 6,144 cycles", visits >= 6 && longest <= ROUND + 34 + 100,
             $sformatf("longest %0d cycles between %0d visits", longest, visits));
     end
 
-    wire_free = f_start[lagged] + (hold_sweep ? HELD_ADVANCE : IDLE_GAP);
+    wire_free = gap_start + (hold_sweep ? HELD_ADVANCE : IDLE_GAP);
     send(100, 1522 + INS, 8'h01, 20);
     next = frames_started - 1;
     wait_decided();
@@ -784,9 +807,8 @@ module tb_shaper_tenants;
     if (hold_sweep) begin
       release `SHAPER_SWEEP_DUE;
       check("stamp advance at the next visit is close to half the wrap",
-            f_start[next] - f_start[lagged] >= HELD_ADVANCE &&
-            f_start[next] - f_start[lagged] < HALF_WRAP,
-            $sformatf("%0d byte times", f_start[next] - f_start[lagged]));
+            f_start[next] - gap_start >= HELD_ADVANCE && f_start[next] - gap_start < HALF_WRAP,
+            $sformatf("%0d byte times", f_start[next] - gap_start));
     end
     check("next conforming frame forwarded", got_reason(next) == R_NONE,
           $sformatf("reason %0d", got_reason(next)));
