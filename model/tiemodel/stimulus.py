@@ -276,6 +276,7 @@ class Scenario:
         self.always_read = set()
         self.bench = {}
         self.attacker = None
+        self.rejoin_ports = 0
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -381,6 +382,11 @@ class Scenario:
 # ---- traffic helpers --------------------------------------------------------
 PAIRS = ((0, 1), (2, 3), (4, 5), (6, 7))
 
+# Tenants of the pair and ring scenarios, one from each half of the 128 in
+# every pair of ports and every two neighbours of a ring
+PAIR_TENANTS = (1, 127, 2, 64, 63, 100, 3, 126)
+RING_TENANTS = (1, 127, 2, 100, 3, 64, 63, 90)
+
 
 def tenant_world(scenario, tenants, ports, stations_per_port=1):
     """Stations of each tenant on the given ports, by tenant and port."""
@@ -393,17 +399,17 @@ def tenant_world(scenario, tenants, ports, stations_per_port=1):
     return result
 
 
-def pair_world(scenario, tenants_per_pair, first_tenant=1):
+def pair_world(scenario, tenants_per_pair, tenants=PAIR_TENANTS):
     """Tenants that live on one pair of ports each, as (tenant, port, peer)."""
     flows = []
-    tenant = first_tenant
+    numbers = iter(tenants)
     for port, peer in PAIRS:
         for _ in range(tenants_per_pair):
+            tenant = next(numbers)
             near = scenario.world.station(tenant, port, 1)
             far = scenario.world.station(tenant, peer, 1)
             flows.append((tenant, near, far))
             flows.append((tenant, far, near))
-            tenant += 1
     return flows
 
 
@@ -510,11 +516,11 @@ def place(scenario, port, planned):
 def smoke(scenario):
     scenario.description = "a few frames of every kind on four ports"
     world = scenario.world
-    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7], 2)
+    stations = tenant_world(scenario, [1, 127], [0, 1, 2, 7], 2)
     shape_stations(scenario, rate_of(0.12), 3000, threshold=4)
     scenario.load_tables()
     a0, a1, a2, ar = (stations[1][port][0] for port in (0, 1, 2, 7))
-    b1, b2, br = (stations[2][port][0] for port in (1, 2, 7))
+    b1, b2, br = (stations[127][port][0] for port in (1, 2, 7))
     insert = fmt.insert_bytes(scenario.variant)
     for _ in range(scenario.scale):
         scenario.send(a0, a1, 64, 100, note="server to server")
@@ -528,7 +534,7 @@ def smoke(scenario):
         scenario.send(b2, stations[1][0][1], 80, 100, note="other tenant, no route")
         data = world.frame(a2, a0, 100, sequence=scenario.next_sequence())
         scenario.add(2, fmt.corrupt_fcs(data), 100, INJECT_FCS, note="bad FCS")
-        stranger = Station(3, 2, 9, 0x020000030209, (10 << 24) | (3 << 16) | 0x0209, False)
+        stranger = Station(99, 2, 9, 0x020000630209, (10 << 24) | (99 << 16) | 0x0209, False)
         scenario.add(2, world.frame(stranger, a0, 90, sequence=scenario.next_sequence()),
                      100, note="unknown source")
         scenario.add(0, world.frame(a1._replace(port=0), a2, 90,
@@ -561,10 +567,10 @@ def errors(scenario):
     world = scenario.world
     variant = scenario.variant
     insert = fmt.insert_bytes(variant)
-    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 3, 7])
+    stations = tenant_world(scenario, [127, 2], [0, 1, 2, 3, 7])
     shape_stations(scenario, rate_of(0.1), 3000, threshold=3, window=14)
     scenario.load_tables()
-    a = {port: stations[1][port][0] for port in (0, 1, 2, 3, 7)}
+    a = {port: stations[127][port][0] for port in (0, 1, 2, 3, 7)}
     b = {port: stations[2][port][0] for port in (0, 1, 2, 3, 7)}
     gap = 200
     for _ in range(scenario.scale):
@@ -597,7 +603,7 @@ def errors(scenario):
             scenario.add(2, fmt.append_fcs(other), gap, note="not IP")
             scenario.send(b[2], b[3], 64, gap, kind="arp", note="ARP")
         else:
-            group = Station(2, 2, 1, b[2].mac | (1 << 40), b[2].ip, False)
+            group = b[2]._replace(mac=b[2].mac | (1 << 40))
             scenario.add(2, world.frame(group, b[3], 80, sequence=scenario.next_sequence()),
                          gap, note="group source address")
 
@@ -613,34 +619,39 @@ def errors(scenario):
 
 def r1_broadcast(scenario):
     scenario.description = "broadcast from a server port to a server port and an uplink"
-    stations = tenant_world(scenario, [1], [0, 1, 7])
-    shape_stations(scenario, rate_of(0.3), 3000)
+    tenants = (1, 127)
+    stations = tenant_world(scenario, tenants, [0, 1, 7])
+    shape_stations(scenario, rate_of(0.15), 3000)
     scenario.load_tables()
     insert = fmt.insert_bytes(scenario.variant)
     kind = "arp" if scenario.variant == fmt.TAG else "udp"
     for number in range(6 * scenario.scale):
         length = (64, 200, 1500)[number % 3]
-        scenario.send(stations[1][0][0], "broadcast", length, 3000, kind=kind,
-                      note="broadcast to ports 1 and 7")
-        scenario.send(stations[1][7][0], "broadcast", length + insert, 3000,
-                      note="uplink broadcast to ports 0 and 1")
+        for tenant in tenants:
+            scenario.send(stations[tenant][0][0], "broadcast", length, 3000, kind=kind,
+                          note="broadcast to ports 1 and 7")
+            scenario.send(stations[tenant][7][0], "broadcast", length + insert, 3000,
+                          note="uplink broadcast to ports 0 and 1")
     scenario.strict_ports = 0xFF
 
 
 def r3_bursts(scenario):
     scenario.description = "0.6 of line rate to the uplink plus six bursts of one largest frame"
+    steady = 127
+    bursting = {1: 2, 2: 64, 3: 3, 4: 100, 5: 63, 6: 126}
     stations = {tenant: tenant_world(scenario, [tenant], [port, 7])[tenant]
-                for tenant, port in ((1, 0), (2, 1), (3, 2), (4, 3), (5, 4), (6, 5), (7, 6))}
+                for port, tenant in [(0, steady)] + sorted(bursting.items())}
     scenario.load_tables()
-    scenario.shaper(0, 1, rate_of(0.6), 3000)
-    for tenant in range(2, 8):
-        scenario.shaper(tenant - 1, tenant, rate_of(0.066), 1600)
+    scenario.shaper(0, steady, rate_of(0.6), 3000)
+    for port, tenant in sorted(bursting.items()):
+        scenario.shaper(port, tenant, rate_of(0.066), 1600)
     charge = charge_on_wire(scenario.variant, 64, False, True)
     gap = int(charge / 0.59) - 64 - 8
     for _ in range(120 * scenario.scale):
-        scenario.send(stations[1][0][0], stations[1][7][0], 64, gap, note="tenant A")
-    for tenant in range(2, 8):
-        scenario.send(stations[tenant][tenant - 1][0], stations[tenant][7][0], 1522, 2000,
+        scenario.send(stations[steady][0][0], stations[steady][7][0], 64, gap,
+                      note="tenant A")
+    for port, tenant in sorted(bursting.items()):
+        scenario.send(stations[tenant][port][0], stations[tenant][7][0], 1522, 2000,
                       note="one-frame burst")
     scenario.strict_ports = 0xFF
 
@@ -660,10 +671,10 @@ def r6_ip_options(scenario):
 
 def r7_clock_loss(scenario):
     scenario.description = "receive clock of port 2 stopped inside frames three times"
-    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 3, 7])
+    stations = tenant_world(scenario, [127, 2], [0, 1, 2, 3, 7])
     shape_stations(scenario, rate_of(0.08), 3000, threshold=2, window=16)
     scenario.load_tables()
-    victim, peer = stations[1][2][0], stations[1][3][0]
+    victim, peer = stations[127][2][0], stations[127][3][0]
     for _ in range(3 * scenario.scale):
         for _ in range(5):
             scenario.send(victim, peer, 200, 200)
@@ -683,7 +694,7 @@ def r8_runt_flood(scenario):
     scenario.load_tables()
     pair_traffic(scenario, flows, length_of, 60 * scenario.scale)
     for port in (0, 1):
-        sources = [station for station in scenario.world.stations[1 + port]
+        sources = [station for station in scenario.world.stations[PAIR_TENANTS[port]]
                    if station.port == port]
         source = sources[0]
         for _ in range(120 * scenario.scale):
@@ -692,83 +703,114 @@ def r8_runt_flood(scenario):
     scenario.strict_ports = 0xFC
 
 
-def mid_update(scenario):
-    scenario.description = "two updates of tenant 1 in mid-traffic, the second after sync"
+def update_stations(scenario, tenant, home):
+    """Stations of a tenant on its home port that a mid-traffic update removes,
+    adds, moves to another port, and adds only in a second update."""
     world = scenario.world
-    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7])
-    extra = {name: world.station(1, 1, number)
+    extra = {name: world.station(tenant, home, number)
              for name, number in (("removed", 2), ("added", 3), ("moved", 4), ("later", 5))}
     for name in ("added", "later"):
-        world.stations[1].remove(extra[name])
-    shape_stations(scenario, rate_of(0.16), 3000)
-    scenario.load_tables()
+        world.stations[tenant].remove(extra[name])
+    return extra
 
-    # Update 1 removes one station, adds one and moves one to port 2
-    first = dict(scenario.host.entries[1])
+
+def updated_entries(scenario, tenant, extra, moved_to):
+    """Entries of the first update of a tenant and of the second after it."""
+    world = scenario.world
+    first = dict(scenario.host.entries[tenant])
     for key in world.station_entries(extra["removed"]):
         del first[key]
     first.update(world.station_entries(extra["added"]))
-    first.update(world.station_entries(extra["moved"], 1 << 2))
+    first.update(world.station_entries(extra["moved"], 1 << moved_to))
     second = dict(first)
     second.update(world.station_entries(extra["later"]))
+    return first, second
 
-    source = stations[1][0][0]
-    targets = [stations[1][2][0], extra["removed"], extra["added"], extra["moved"],
-               extra["later"]]
+
+def mid_update(scenario):
+    scenario.description = ("updates of tenants 127, 64 and 1 in mid-traffic, tenant 127 "
+                            "twice, the second after sync")
+    world = scenario.world
+    stations = tenant_world(scenario, [127, 2], [0, 1, 2, 7])
+    stations.update(tenant_world(scenario, [64], [3, 4, 5]))
+    stations.update(tenant_world(scenario, [1], [4, 5, 6]))
+    extra = {127: update_stations(scenario, 127, 1),
+             64: update_stations(scenario, 64, 4),
+             1: update_stations(scenario, 1, 5)}
+    moved_to = {127: 2, 64: 5, 1: 6}
+    shape_stations(scenario, rate_of(0.16), 3000)
+    scenario.load_tables()
+
+    # Each update removes one station, adds one and moves one to another port
+    updates = {tenant: updated_entries(scenario, tenant, extra[tenant], moved_to[tenant])
+               for tenant in extra}
+
+    targets = {tenant: [extra[tenant][name] for name in ("removed", "added", "moved", "later")]
+               for tenant in extra}
+    targets[127].insert(0, stations[127][2][0])
+    targets[64].insert(0, stations[64][5][0])
+    targets[1].insert(0, stations[1][6][0])
+    sources = {127: stations[127][0][0], 64: stations[64][3][0], 1: stations[1][4][0]}
+    gaps = {127: 700, 64: 760, 1: 820}
     for number in range(90 * scenario.scale):
-        scenario.send(source, targets[number % len(targets)], scenario.length(64, 200), 700)
+        for tenant in (127, 64, 1):
+            scenario.send(sources[tenant], targets[tenant][number % len(targets[tenant])],
+                          scenario.length(64, 200), gaps[tenant])
         scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 400), 900)
-        remote_target = targets[2 + number % 3] if number % 2 else source
-        scenario.send(stations[1][7][0], remote_target, scenario.length(100, 200), 800)
+        remote_target = targets[127][2 + number % 3] if number % 2 else sources[127]
+        scenario.send(stations[127][7][0], remote_target, scenario.length(100, 200), 800)
 
     scenario.host.ops = scenario.host_ops
-    scenario.at(30000, "update 1 of tenant 1")
-    scenario.host.update(1, first)
-    scenario.at(220000, "update 2 of tenant 1")
-    scenario.host.update(1, second)
+    for time_ns, tenant, number in ((30000, 127, 0), (110000, 64, 0), (170000, 1, 0),
+                                    (230000, 127, 1)):
+        scenario.at(time_ns, "update %d of tenant %d" % (number + 1, tenant))
+        scenario.host.update(tenant, updates[tenant][number])
 
 
 def sram_reset(scenario):
     scenario.description = "SRAM-domain reset in mid-update, a lost write and a refused commit"
     world = scenario.world
-    stations = tenant_world(scenario, [1, 2], [0, 1, 7])
-    late = world.station(1, 1, 7)
-    world.stations[1].remove(late)
+    updated, other = 127, 2
+    stations = tenant_world(scenario, [updated, other], [0, 1, 7])
+    late = world.station(updated, 1, 7)
+    world.stations[updated].remove(late)
     shape_stations(scenario, rate_of(0.15), 3000)
     scenario.load_tables()
     for number in range(60 * scenario.scale):
-        scenario.send(stations[1][0][0], late if number % 2 else stations[1][1][0],
+        scenario.send(stations[updated][0][0], late if number % 2 else stations[updated][1][0],
                       scenario.length(64, 300), 400)
-        scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 300), 400)
+        scenario.send(stations[other][1][0], stations[other][7][0], scenario.length(64, 300),
+                      400)
 
-    staged = dict(scenario.host.entries[1])
+    staged = dict(scenario.host.entries[updated])
     staged.update(world.station_entries(late))
     host = scenario.host
     host.ops = scenario.host_ops
     ops = scenario.host_ops
     scenario.at(20000, "SRAM-domain reset while an update is staged")
     ops.write(reg.SOFT_RESET, reg.SOFT_RESET_SRAM, "hold the SRAM domain in reset")
-    host.stage(1, staged, expect_lost=True)
-    ops.read(reg.ABORTED, 2, 2, "tenant 1 aborted")
+    host.stage(updated, staged, expect_lost=True)
+    flag = 1 << (updated % 32)
+    ops.read(reg.ABORTED + updated // 32, flag, flag, "tenant %d aborted" % updated)
     ops.write(reg.SOFT_RESET, 0, "release the SRAM domain")
     ops.poll(reg.STATUS, reg.STATUS_LOOKUPS_READY, reg.STATUS_LOOKUPS_READY)
-    ops.write(reg.COMMIT, 1, "commit refused while aborted")
+    ops.write(reg.COMMIT, updated, "commit refused while aborted")
     ops.poll(reg.COMMIT_STATUS, 1, 0)
     ops.read(reg.COMMIT_STATUS, 2, 2)
-    host.rewrite_tenant(1)
-    host.commit(1)
-    host.reconcile(1)
+    host.rewrite_tenant(updated)
+    host.commit(updated)
+    host.reconcile(updated)
 
 
 def resets(scenario):
     scenario.description = "each domain reset alone in mid-traffic"
-    stations = tenant_world(scenario, [1, 2], [0, 1, 2, 7])
+    stations = tenant_world(scenario, [100, 2], [0, 1, 2, 7])
     shape_stations(scenario, rate_of(0.08), 3000)
     scenario.load_tables()
     for _ in range(100 * scenario.scale):
-        scenario.send(stations[1][0][0], stations[1][1][0], scenario.length(64, 300), 300)
+        scenario.send(stations[100][0][0], stations[100][1][0], scenario.length(64, 300), 300)
         scenario.send(stations[2][1][0], stations[2][7][0], scenario.length(64, 300), 300)
-        scenario.send(stations[1][7][0], stations[1][2][0], scenario.length(100, 300), 300)
+        scenario.send(stations[100][7][0], stations[100][2][0], scenario.length(100, 300), 300)
     ops = scenario.host_ops
     for time_ns, bits, name in ((40000, 1 << 0, "receive port 0"),
                                 (100000, reg.SOFT_RESET_TX, "transmit"),
@@ -787,18 +829,19 @@ def r15_multicast_flood(scenario):
                             "port 0, tenant Z on the same port sends at 0.4 to port 2")
     world = scenario.world
     variant = scenario.variant
-    flooder = world.station(1, 0, 1)
+    flooding, steady_tenant = 127, 2
+    flooder = world.station(flooding, 0, 1)
     for port in range(1, fmt.PORTS):
-        world.station(1, port, 1)
-    steady, steady_peer = world.station(2, 0, 1), world.station(2, 2, 1)
+        world.station(flooding, port, 1)
+    steady, steady_peer = world.station(steady_tenant, 0, 1), world.station(steady_tenant, 2, 1)
     scenario.load_tables()
 
     # X is paced for a frame charged once, at its largest copy
     largest = fmt.largest_frame(variant, False)
     flood_charge = charge_on_wire(variant, largest, False, True)
     flood_rate, steady_rate = rate_of(0.5), rate_of(0.4)
-    scenario.shaper(0, 1, flood_rate, 2 * flood_charge + 800)
-    scenario.shaper(0, 2, steady_rate, 4000)
+    scenario.shaper(0, flooding, flood_rate, 2 * flood_charge + 800)
+    scenario.shaper(0, steady_tenant, steady_rate, 4000)
 
     count = 16 * scenario.scale
     planned = [(start, flooder, "broadcast", largest, "udp", "X broadcast")
@@ -812,7 +855,7 @@ def r15_multicast_flood(scenario):
     planned += [(start, steady, steady_peer, length, "udp", "Z")
                 for start, length in zip(starts, lengths)]
     place(scenario, 0, planned)
-    scenario.protect(0, 2, 1 << 2)
+    scenario.protect(0, steady_tenant, 1 << 2)
     scenario.strict_ports = 0x01
 
 
@@ -821,17 +864,18 @@ def r18_smallest_burst(scenario):
                             "and multicast at their committed rates")
     world = scenario.world
     variant = scenario.variant
-    everywhere = {port: world.station(1, port, 1) for port in range(fmt.PORTS)}
-    pair = {port: world.station(2, port, 1) for port in (0, 1, 7)}
-    group = world.group(2, 1)
+    spread, paired = 127, 1
+    everywhere = {port: world.station(spread, port, 1) for port in range(fmt.PORTS)}
+    pair = {port: world.station(paired, port, 1) for port in (0, 1, 7)}
+    group = world.group(paired, 1)
     scenario.load_tables()
 
     # The burst holds the largest copy of a smallest frame and nothing more
     smallest = fmt.smallest_frame(variant, False)
     burst = charge_on_wire(variant, smallest, False, True)
     rate = rate_of(0.3)
-    scenario.shaper(2, 1, rate, burst, threshold=2, window=12)
-    scenario.shaper(0, 2, rate, burst, threshold=2, window=12)
+    scenario.shaper(2, spread, rate, burst, threshold=2, window=12)
+    scenario.shaper(0, paired, rate, burst, threshold=2, window=12)
     broadcast_kind = "arp" if variant == fmt.TAG else "udp"
 
     flood_mask = 0xFF & ~(1 << 2)
@@ -853,8 +897,8 @@ def r18_smallest_burst(scenario):
                             "broadcast to ports 1 and 7"))
     place(scenario, 0, planned)
 
-    scenario.protect(2, 1, flood_mask)
-    scenario.protect(0, 2, pair_mask)
+    scenario.protect(2, spread, flood_mask)
+    scenario.protect(0, paired, pair_mask)
     scenario.strict_ports = 0xFF
 
 
@@ -864,12 +908,15 @@ def r19_two_congested(scenario):
     world = scenario.world
     variant = scenario.variant
     congested = {2: 0, 3: 0, 4: 0, 5: 3, 6: 3, 7: 3}
+    congesting = {2: 3, 3: 70, 4: 5, 5: 90, 6: 63, 7: 110}
+    waiting_tenant, steady_tenant = 2, 127
     senders = {}
     for port, egress in congested.items():
-        tenant = port + 1
+        tenant = congesting[port]
         senders[port] = (world.station(tenant, port, 1), world.station(tenant, egress, 1))
-    waiting = (world.station(2, 1, 1), world.station(2, 0, 1), world.station(2, 3, 1))
-    steady, steady_peer = world.station(1, 1, 1), world.station(1, 2, 1)
+    waiting = tuple(world.station(waiting_tenant, port, 1) for port in (1, 0, 3))
+    steady = world.station(steady_tenant, 1, 1)
+    steady_peer = world.station(steady_tenant, 2, 1)
     scenario.load_tables()
     scenario.config.quantum[1] = 64
 
@@ -877,7 +924,7 @@ def r19_two_congested(scenario):
     fill_end = 12500
     hold_end = 34000 * scenario.scale
     for port, (source, destination) in senders.items():
-        scenario.shaper(port, port + 1, rate_of(0.3), 16000)
+        scenario.shaper(port, congesting[port], rate_of(0.3), 16000)
         length = fmt.largest_frame(variant, scenario.config.uplink[port])
         charge = charge_on_wire(variant, length, scenario.config.uplink[port], False)
         starts = []
@@ -889,7 +936,7 @@ def r19_two_congested(scenario):
                                for start in starts])
 
     # Port 1 queues smallest frames for egress 0 and 3 while they are full
-    scenario.shaper(1, 2, rate_of(0.05), 6000)
+    scenario.shaper(1, waiting_tenant, rate_of(0.05), 6000)
     smallest = fmt.smallest_frame(variant, False)
     planned = [(fill_end + 500 + number * (smallest + 20), waiting[0], waiting[1 + number % 2],
                 smallest, "udp", "waits for a congested egress") for number in range(64)]
@@ -897,14 +944,14 @@ def r19_two_congested(scenario):
     # Y at 900 Mb/s to the idle egress 2
     largest = fmt.largest_frame(variant, False)
     steady_rate = rate_of(0.9)
-    scenario.shaper(1, 1, steady_rate, 4000)
+    scenario.shaper(1, steady_tenant, steady_rate, 4000)
     first = planned[-1][0] + 200
     count = int((hold_end - first) * 0.9 / (largest + 20))
     planned += [(start, steady, steady_peer, largest, "udp", "Y")
                 for start in committed_starts(steady_rate, [largest + 20] * count,
                                               first=first)]
     place(scenario, 1, planned)
-    scenario.protect(1, 1, 1 << 2)
+    scenario.protect(1, steady_tenant, 1 << 2)
 
 
 def disabled_port(scenario):
@@ -913,24 +960,27 @@ def disabled_port(scenario):
     world = scenario.world
     variant = scenario.variant
     insert = fmt.insert_bytes(variant)
-    stations = tenant_world(scenario, [1, 2], [0, 1, 3, 7])
+    first, second, charged_tenant = 1, 127, 64
+    stations = tenant_world(scenario, [first, second], [0, 1, 3, 7])
     for port in (0, 1, 7):
-        world.station(3, port, 1)
+        world.station(charged_tenant, port, 1)
     scenario.config.enable[3] = scenario.config.enable[7] = False
     scenario.load_tables()
-    scenario.shaper(0, 1, rate_of(0.45), 3000)
-    scenario.shaper(1, 2, rate_of(0.3), 3000)
+    scenario.shaper(0, first, rate_of(0.45), 3000)
+    scenario.shaper(1, second, rate_of(0.3), 3000)
     for port in (3, 7):
-        for tenant in (1, 2):
+        for tenant in (first, second):
             scenario.shaper(port, tenant, rate_of(0.05), 3000)
 
-    # Tenant 3's bucket holds a smallest frame to a server port only, so its
-    # broadcasts conform only when the disabled uplink is left out of the charge
+    # The broadcasting tenant's bucket holds a smallest frame to a server port
+    # only, so its broadcasts conform only when the disabled uplink is left out
+    # of the charge
     smallest = fmt.smallest_frame(variant, False)
-    scenario.shaper(0, 3, rate_of(0.1), smallest + fmt.PREAMBLE_AND_GAP)
-    charged = world.stations[3][0]
+    scenario.shaper(0, charged_tenant, rate_of(0.1), smallest + fmt.PREAMBLE_AND_GAP)
+    charged = world.stations[charged_tenant][0]
 
-    a, b = ({port: stations[tenant][port][0] for port in (0, 1, 3, 7)} for tenant in (1, 2))
+    a, b = ({port: stations[tenant][port][0] for port in (0, 1, 3, 7)}
+            for tenant in (first, second))
     gap = 300
     for _ in range(6 * scenario.scale):
         scenario.send(a[0], a[1], scenario.length(64, 600), gap, note="to an enabled port")
@@ -953,9 +1003,139 @@ def disabled_port(scenario):
         scenario.send(b[7], "broadcast", scenario.length(64, 600) + insert, gap,
                       note="broadcast into the disabled uplink")
 
-    scenario.protect(0, 3, 1 << 1)
-    scenario.always_read |= {(port, tenant) for port in (3, 7) for tenant in (1, 2)}
+    scenario.protect(0, charged_tenant, 1 << 1)
+    scenario.always_read |= {(port, tenant) for port in (3, 7) for tenant in (first, second)}
     scenario.strict_ports = 0xFF
+
+
+# ---- tenants above 63 ---------------------------------------------------------
+OUT_OF_RANGE = (128, 129, 191, 255)
+
+
+def with_tenant_byte(data, value):
+    """An uplink frame with the tenant byte of its tag or outer header replaced."""
+    body = bytearray(data[:-4])
+    body[15] = value
+    return fmt.append_fcs(bytes(body))
+
+
+def tenant_range(scenario):
+    scenario.description = ("tenant bytes 128 to 255 in the tag or outer header on the "
+                            "uplink dropped as NO_TENANT beside traffic of tenants 0 and 127")
+    world = scenario.world
+    insert = fmt.insert_bytes(scenario.variant)
+    uplink = 7
+    served = (0, 1, 63, 127)
+    stations = tenant_world(scenario, served, [0, 1, uplink])
+    shape_stations(scenario, rate_of(0.1), 4000)
+    scenario.load_tables()
+
+    # Each out-of-range byte names the stations of the tenant it would alias
+    # to if bit 7 were dropped, so an alias is forwarded and seen.
+    gap = 200
+    for _ in range(3 * scenario.scale):
+        scenario.send(stations[0][uplink][0], stations[0][0][0],
+                      scenario.length(64, 300) + insert, gap, note="tenant 0")
+        scenario.send(stations[127][uplink][0], stations[127][1][0],
+                      scenario.length(64, 300) + insert, gap, note="tenant 127")
+        for value in OUT_OF_RANGE:
+            alias = value & 0x7F
+            data = world.frame(stations[alias][uplink][0], stations[alias][0][0],
+                               scenario.length(64, 300) + insert,
+                               sequence=scenario.next_sequence())
+            scenario.add(uplink, with_tenant_byte(data, value), gap,
+                         note="tenant byte %d" % value)
+        data = world.frame(stations[0][uplink][0], "broadcast", 100 + insert,
+                           sequence=scenario.next_sequence())
+        scenario.add(uplink, with_tenant_byte(data, 0x80), gap,
+                     note="broadcast, tenant byte 128")
+        scenario.send(stations[0][0][0], stations[0][uplink][0], scenario.length(64, 300),
+                      gap, note="tenant 0 to the uplink")
+        scenario.send(stations[127][1][0], stations[127][uplink][0],
+                      scenario.length(64, 300), gap, note="tenant 127 to the uplink")
+
+    scenario.protect(uplink, 0, 1 << 0)
+    scenario.protect(uplink, 127, 1 << 1)
+    scenario.protect(0, 0, 1 << uplink)
+    scenario.protect(1, 127, 1 << uplink)
+    scenario.strict_ports = 0xFF
+
+
+# ---- re-basing after resets ---------------------------------------------------
+# Each strict port carries smallest frames at line rate, in rounds of one frame
+# per tenant. A round is REBASE_TENANTS x 84 byte times, and a tenant's bucket
+# holds exactly the REBASE_ROUNDS rounds of one phase at half its offered rate,
+# plus REBASE_MARGIN bytes. A filler tenant with a large bucket keeps the wire
+# at line rate between phases and across each reset.
+REBASE_TENANTS = 8
+REBASE_ROUNDS = 5
+REBASE_MARGIN = 20
+REBASE_SHARE = 0.5
+FILLER_RATE = 0.45
+FILLER_BURST = 8000
+
+
+def rebase_tenants(first, last):
+    return [first + number * (last - first) // (REBASE_TENANTS - 1)
+            for number in range(REBASE_TENANTS)]
+
+
+def rebase(scenario):
+    scenario.description = ("receive reset of port 0, then a core reset, with smallest "
+                            "frames at line rate from eight tenants on each of ports 0 "
+                            "and 2, spread over 0 to 127, each bucket just holding one "
+                            "phase")
+    world = scenario.world
+    smallest = fmt.smallest_frame(scenario.variant, False)
+    charge = smallest + fmt.PREAMBLE_AND_GAP
+    round_bytes = REBASE_TENANTS * charge
+    rate = int(REBASE_SHARE * 65536 * charge / round_bytes)
+    drain = charge - rate * round_bytes / 65536.0
+    burst = int(charge + (REBASE_ROUNDS - 1) * drain + REBASE_MARGIN)
+
+    lanes = {0: (1, rebase_tenants(0, 127), 65), 2: (3, rebase_tenants(9, 126), 66)}
+    flows = {}
+    for port, (peer, tenants, filler) in lanes.items():
+        for tenant in tenants:
+            flows[port, tenant] = (world.station(tenant, port, 1), world.station(tenant, peer, 1))
+            scenario.shaper(port, tenant, rate, burst)
+        flows[port, filler] = (world.station(filler, port, 1), world.station(filler, peer, 1))
+        scenario.shaper(port, filler, rate_of(FILLER_RATE), FILLER_BURST)
+    scenario.load_tables()
+
+    phase_ns = REBASE_ROUNDS * round_bytes * BYTE_NS
+    receive_reset_ns = phase_ns + 3000
+    core_reset_ns = receive_reset_ns + RELEASE_LEAD_NS + phase_ns + 3000
+    phases = {0: [0.0, receive_reset_ns + RELEASE_LEAD_NS, core_reset_ns + 6000],
+              2: [0.0, core_reset_ns + 6000]}
+
+    for port, (peer, tenants, filler) in lanes.items():
+        for number, start_ns in enumerate(phases[port]):
+            filler_source, filler_target = flows[port, filler]
+            while scenario.port_time(port) + (MIN_GAP + 8 + 2 * smallest) * BYTE_NS < start_ns:
+                scenario.send(filler_source, filler_target, smallest, note="filler")
+            for round_number in range(REBASE_ROUNDS):
+                for position, tenant in enumerate(tenants):
+                    source, target = flows[port, tenant]
+                    if port == 0 and number == 1 and round_number == 0 and position == 0:
+                        add_release_frame(scenario, source, target, smallest, start_ns,
+                                          "first frame after the receive reset")
+                    else:
+                        gap = MIN_GAP
+                        if round_number == 0 and position == 0:
+                            free = scenario.port_time(port)
+                            gap = max(MIN_GAP, int((start_ns - free) / BYTE_NS) - 7)
+                        scenario.send(source, target, smallest, gap, note="phase %d" % number)
+
+    ops = scenario.host_ops
+    for time_ns, bits, name in ((receive_reset_ns, 1 << 0, "receive port 0"),
+                                (core_reset_ns, reg.SOFT_RESET_CORE, "core")):
+        scenario.at(time_ns, "reset the %s domain at line rate" % name)
+        ops.write(reg.SOFT_RESET, bits)
+        ops.add("wait", RESET_HOLD_NS)
+        ops.write(reg.SOFT_RESET, 0)
+    scenario.strict_ports = 0x05
+    scenario.rejoin_ports = 0x05
 
 
 # ---- full-length attack -------------------------------------------------------
@@ -1207,8 +1387,9 @@ def ring_flows(scenario, ports):
     flows = {port: [] for port in ports}
     for position, port in enumerate(ports):
         peer = ports[(position + 1) % len(ports)]
-        near = scenario.world.station(position + 1, port, 1)
-        far = scenario.world.station(position + 1, peer, 1)
+        tenant = RING_TENANTS[position]
+        near = scenario.world.station(tenant, port, 1)
+        far = scenario.world.station(tenant, peer, 1)
         flows[port].append((near, far))
         flows[peer].append((far, near))
     return flows
@@ -1374,6 +1555,8 @@ SCENARIOS = {
     "r18_smallest_burst": r18_smallest_burst,
     "r19_two_congested": r19_two_congested,
     "disabled_port": disabled_port,
+    "tenant_range": tenant_range,
+    "rebase": rebase,
     "attack": attack,
     "domain_resets": domain_resets,
     "mdio": mdio,

@@ -40,6 +40,7 @@ BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic")
 CI_CASES = [
     ("domain_resets", ("tag", "tunnel")),
     ("mid_update", ("tag", "tunnel")),
+    ("rebase", ("tag", "tunnel")),
     ("smallest", ("tag", "tunnel")),
     ("largest", ("tag", "tunnel")),
     ("r8_runt_flood", ("tag", "tunnel")),
@@ -51,6 +52,7 @@ CI_CASES = [
     ("r15_multicast_flood", ("tag", "tunnel")),
     ("rx_delay", ("tag", "tunnel")),
     ("mdio", ("tag", "tunnel")),
+    ("tenant_range", ("tag", "tunnel")),
     ("smoke", ("tag", "tunnel")),
     ("r18_smallest_burst", ("tag", "tunnel")),
     ("disabled_port", ("tag", "tunnel")),
@@ -497,7 +499,7 @@ def check_scenario(case, out):
     scenario = stimulus.build(name, settings["variant"], settings.get("seed", 1),
                               settings.get("scale", 1))
     disabled = [port for port in range(fmt.PORTS) if not scenario.config.enable[port]]
-    if not scenario.protected and not disabled:
+    if not scenario.protected and not disabled and not scenario.rejoin_ports:
         return [], True
     try:
         results = exchange.read_results(out)
@@ -563,6 +565,13 @@ def check_scenario(case, out):
         lines.append("protected: %d of %d flows lost nothing"
                      % (flows_passed, len(scenario.protected)))
 
+    for port in range(fmt.PORTS):
+        if (scenario.rejoin_ports >> port) & 1:
+            port_lines, port_ok = check_rejoin(port, stimulus_case.frames[port], results,
+                                               delivered_frames, settings["variant"], config)
+            lines += port_lines
+            ok = ok and port_ok
+
     # A scenario with an attacker is also judged by the rate of every tenant
     if scenario.attacker is not None:
         table = os.path.join(out, "rates.txt")
@@ -576,6 +585,71 @@ def check_scenario(case, out):
                 not re.match(r"^\d+ held, 0 short$", rate_lines[-1]):
             lines += ["rates: " + line for line in rates.stderr.splitlines()[-5:]]
             ok = False
+    return lines, ok
+
+
+# ---- frames after a rejoin ------------------------------------------------------
+# On a port in rejoin_ports every frame from the first one that the core takes
+# after a receive or core reset must be forwarded and every copy delivered.
+# Frames whose SFD falls within REJOIN_MARGIN_NS before the next reset are left
+# out, because that reset may cut them or empty the queue they wait in. Each
+# rejoin must be followed by REJOIN_LEAST frames at least.
+REJOIN_MARKERS = ("rx_reset", "core_reset", "lost_clock", "host_reset")
+REJOIN_MARGIN_NS = 10000
+REJOIN_LEAST = 20
+
+
+def check_rejoin(port, sent, results, delivered_frames, variant, config):
+    segments = []
+    current = None
+    for entry in results.rx[port]:
+        if isinstance(entry, exchange.Marker):
+            if entry.kind not in REJOIN_MARKERS:
+                continue
+            if current is not None and entry.time_ns is not None:
+                current = [record for record in current
+                           if record.time_ns is None
+                           or record.time_ns < entry.time_ns - REJOIN_MARGIN_NS]
+            if current is not None:
+                segments.append(current)
+            current = []
+            continue
+        if current is None or (not current and entry.status != "core"):
+            continue
+        current.append(entry)
+    if current:
+        segments.append(current)
+
+    lines = []
+    ok = bool(segments)
+    checked = forwarded = copies = delivered = 0
+    for segment in segments:
+        ok = ok and len(segment) >= REJOIN_LEAST
+        for record in segment:
+            checked += 1
+            if record.status != "core" or record.reason != fmt.NONE \
+                    or not record.egress or record.index >= len(sent):
+                if checked - forwarded <= 4:
+                    lines.append("rejoin: port %d frame %d %s after a rejoin, FAILED"
+                                 % (port, record.index, record.status if record.status != "core"
+                                    else fmt.reason_name(record.reason)))
+                continue
+            forwarded += 1
+            frame = sent[record.index]
+            for egress in range(fmt.PORTS):
+                if not (record.egress >> egress) & 1:
+                    continue
+                copies += 1
+                data = fmt.edit_copy(variant, frame.data, config.uplink[port],
+                                     config.uplink[egress], record.tenant, port,
+                                     config.local_mac, config.peer_mac)
+                if delivered_frames[egress].get(data, 0) > 0:
+                    delivered_frames[egress][data] -= 1
+                    delivered += 1
+    ok = ok and forwarded == checked and delivered == copies
+    lines.append("rejoin: port %d, %d rejoins, %d frames after them, %d forwarded, %d of %d "
+                 "copies delivered%s" % (port, len(segments), checked, forwarded, delivered,
+                                         copies, "" if ok else ", FAILED"))
     return lines, ok
 
 
