@@ -110,8 +110,10 @@ class World:
         self.stations = {}
         self.groups = {}
 
-    def station(self, tenant, port, number):
-        remote = port in self.uplinks
+    def station(self, tenant, port, number, remote=None):
+        """A station on a port, behind it when the port is an uplink unless told."""
+        if remote is None:
+            remote = port in self.uplinks
         prefix = 0x020100000000 if remote else 0x020000000000
         mac = prefix | (tenant << 16) | (port << 8) | number
         third = 100 + port if remote else port
@@ -277,6 +279,7 @@ class Scenario:
         self.bench = {}
         self.attacker = None
         self.rejoin_ports = 0
+        self.queued_checks = []
 
     # ---- set-up -------------------------------------------------------------
     def shaper(self, port, tenant, rate, burst, threshold=0, window=12):
@@ -1138,6 +1141,204 @@ def rebase(scenario):
     scenario.rejoin_ports = 0x05
 
 
+# ---- port settings changed during traffic ---------------------------------------
+# A PORT_CONFIG write reaches the core within 1 us of its QSPI transfer, and
+# the frames of a port whose START leaves the guard meanwhile may be judged
+# under either setting. No frame of a port whose outcome depends on the
+# setting has its SFD from SETTING_LEAD_NS before a write's start to
+# SETTING_TAIL_NS after its start, so every frame has one expected outcome.
+SETTING_LEAD_NS = 3000
+SETTING_TAIL_NS = WRITE_NS + 1000 + 3000
+QUEUED_FRAMES = 3
+SETTING_GAP = 1200
+SETTING_BURST = 12000
+
+
+def phase_traffic(scenario, port, flows, start_ns, end_ns, lengths, gap):
+    """Frames of the flows in turn, each starting after start_ns and ending by end_ns.
+
+    A flow is (source, destination, kind); a destination of None sends the
+    source's frame in server format whatever the source is.
+    """
+    insert = fmt.insert_bytes(scenario.variant)
+    number = 0
+    while True:
+        source, destination, kind = flows[number % len(flows)]
+        length = scenario.length(*lengths)
+        remote = source.remote and destination is not None
+        if remote:
+            length += insert
+        free = scenario.port_time(port)
+        wait = max(gap, -(-int(start_ns - free) // int(BYTE_NS)) - 7)
+        if free + (wait + 8 + length) * BYTE_NS > end_ns:
+            return
+        if destination is None:
+            local = source._replace(remote=False)
+            data = scenario.world.inner_frame(local, scenario.world.stations[source.tenant][0],
+                                              length, sequence=scenario.next_sequence())
+            scenario.add(port, data, wait, note="server format")
+        else:
+            scenario.send(source, destination, length, wait, kind=kind)
+        number += 1
+
+
+def queue_span(scenario, source):
+    length = fmt.largest_frame(scenario.variant, source.remote)
+    return QUEUED_FRAMES * (length + 8 + MIN_GAP) * BYTE_NS
+
+
+def queue_largest(scenario, ports_and_flows, end_ns):
+    """QUEUED_FRAMES largest frames back to back on each port, ending by end_ns,
+    so that copies still wait at their egress port when a setting changes."""
+    sent = []
+    for port, (source, destination) in ports_and_flows.items():
+        length = fmt.largest_frame(scenario.variant, source.remote)
+        start = end_ns - queue_span(scenario, source)
+        free = scenario.port_time(port)
+        gap = max(MIN_GAP, int((start - free) / BYTE_NS) - 7)
+        for number in range(QUEUED_FRAMES):
+            frame = scenario.send(source, destination, length,
+                                  gap if number == 0 else MIN_GAP, kind="tcp",
+                                  note="queued for the setting change")
+            sent.append((port, frame.index))
+    return sent
+
+
+def check_quiet(scenario, ports, writes):
+    for port in ports:
+        for item in schedule(scenario.ports[port]):
+            for time_ns in writes:
+                if time_ns - SETTING_LEAD_NS <= item.time_ns <= time_ns + SETTING_TAIL_NS:
+                    raise ValueError("%s: port %d frame %d has its SFD at %.0f ns, inside "
+                                     "the window of the write at %d ns"
+                                     % (scenario.name, port, item.frame.index, item.time_ns,
+                                        time_ns))
+
+
+def write_port_config(scenario, time_ns, port, note):
+    scenario.at(time_ns, note)
+    scenario.host_ops.write(reg.PORT_CONFIG + port,
+                            port_config_value(scenario.config, port), note)
+
+
+def role_change(scenario):
+    scenario.description = ("port 3 changed from server to uplink and back during traffic, "
+                            "with copies queued to it and frames arriving on it")
+    world = scenario.world
+    changed, uplink = 3, 7
+    tenants = (5, 100)
+    local = {tenant: {port: world.station(tenant, port, 1) for port in (0, 1, changed)}
+             for tenant in tenants}
+    behind = {tenant: world.station(tenant, changed, 2, remote=True) for tenant in tenants}
+    remote = {tenant: world.station(tenant, uplink, 1) for tenant in tenants}
+    shape_stations(scenario, rate_of(0.15), SETTING_BURST)
+    scenario.load_tables()
+    low, high = tenants
+
+    # Port 3 is a server until the first write and after the second
+    first_write, second_write, end = 62000, 152000, 222000
+    as_server = {
+        0: [(local[low][0], local[low][changed], "udp"),
+            (local[high][0], local[high][changed], "udp"),
+            (local[low][0], local[low][1], "udp"), (local[high][0], "broadcast", "udp")],
+        1: [(local[high][1], local[high][changed], "udp"),
+            (local[low][1], local[low][changed], "udp"), (local[high][1], remote[high], "udp")],
+        uplink: [(remote[low], local[low][changed], "udp"),
+                 (remote[high], local[high][1], "udp"),
+                 (remote[high], local[high][changed], "udp")],
+        changed: [(local[high][changed], local[high][0], "udp"),
+                  (local[low][changed], remote[low], "tcp"),
+                  (local[low][changed], local[low][1], "udp")],
+    }
+    as_uplink = {
+        0: [(local[low][0], behind[low], "udp"), (local[high][0], behind[high], "udp"),
+            (local[low][0], local[low][1], "udp"), (local[high][0], "broadcast", "udp")],
+        1: [(local[high][1], behind[high], "udp"), (local[low][1], behind[low], "udp"),
+            (local[high][1], remote[high], "udp")],
+        uplink: [(remote[low], behind[low], "udp"), (remote[high], local[high][1], "udp"),
+                 (remote[high], local[high][changed], "udp")],
+        changed: [(behind[high], local[high][0], "udp"), (behind[low], "broadcast", "udp"),
+                  (local[low][changed], None, "udp"), (behind[low], local[low][1], "udp")],
+    }
+    phases = ((0, first_write, as_server, {0: (local[low][0], local[low][changed]),
+                                           1: (local[high][1], local[high][changed]),
+                                           uplink: (remote[low], local[low][changed])}),
+              (first_write, second_write, as_uplink, {0: (local[low][0], behind[low]),
+                                                      1: (local[high][1], behind[high])}),
+              (second_write, end, as_server, {}))
+    queued = setting_phases(scenario, phases, end)
+    scenario.queued_checks = [(changed, 0, False, queued[0]), (changed, 1, True, queued[1])]
+
+    config = scenario.config
+    config.uplink[changed] = True
+    write_port_config(scenario, first_write, changed, "port 3 becomes an uplink")
+    config.uplink[changed] = False
+    write_port_config(scenario, second_write, changed, "port 3 becomes a server again")
+    check_quiet(scenario, (0, 1, changed, uplink), (first_write, second_write))
+    scenario.strict_ports = 0xFF
+
+
+def enable_change(scenario):
+    scenario.description = ("server port 2 disabled and enabled again during traffic, "
+                            "with copies queued to it and frames arriving on it")
+    world = scenario.world
+    changed, uplink = 2, 7
+    tenants = (6, 120)
+    local = {tenant: {port: world.station(tenant, port, 1) for port in (0, 1, changed)}
+             for tenant in tenants}
+    remote = {tenant: world.station(tenant, uplink, 1) for tenant in tenants}
+    shape_stations(scenario, rate_of(0.15), SETTING_BURST)
+    scenario.load_tables()
+    low, high = tenants
+
+    disable_write, enable_write, end = 62000, 152000, 222000
+    flows = {
+        0: [(local[low][0], local[low][changed], "udp"),
+            (local[high][0], local[high][changed], "udp"),
+            (local[low][0], "broadcast", "udp"), (local[high][0], local[high][1], "udp")],
+        1: [(local[high][1], local[high][changed], "udp"),
+            (local[low][1], local[low][0], "udp"), (local[low][1], local[low][changed], "udp")],
+        uplink: [(remote[low], local[low][changed], "udp"),
+                 (remote[high], local[high][1], "udp"),
+                 (remote[high], local[high][changed], "udp")],
+        changed: [(local[high][changed], local[high][0], "udp"),
+                  (local[low][changed], remote[low], "tcp"),
+                  (local[low][changed], "broadcast", "udp"),
+                  (local[high][changed], local[high][1], "udp")],
+    }
+    queued = {0: (local[low][0], local[low][changed]),
+              1: (local[high][1], local[high][changed]),
+              uplink: (remote[low], local[low][changed])}
+    phases = ((0, disable_write, flows, queued), (disable_write, enable_write, flows, {}),
+              (enable_write, end, flows, {}))
+    queued_frames = setting_phases(scenario, phases, end)
+    scenario.queued_checks = [(changed, 0, False, queued_frames[0])]
+
+    config = scenario.config
+    config.enable[changed] = False
+    write_port_config(scenario, disable_write, changed, "port 2 disabled")
+    config.enable[changed] = True
+    write_port_config(scenario, enable_write, changed, "port 2 enabled again")
+    check_quiet(scenario, (0, 1, changed, uplink), (disable_write, enable_write))
+    scenario.strict_ports = 0xFF
+
+
+def setting_phases(scenario, phases, end):
+    """Traffic of each phase between the quiet windows, and the queued frames
+    at its end, which are returned by phase."""
+    queued_frames = []
+    for start, stop, flows, queued in phases:
+        begin = start + SETTING_TAIL_NS + 200 if start else 0
+        finish = stop - SETTING_LEAD_NS - 200 if stop != end else end
+        for port, port_flows in sorted(flows.items()):
+            stop_ns = finish
+            if port in queued:
+                stop_ns -= queue_span(scenario, queued[port][0]) + 1000
+            phase_traffic(scenario, port, port_flows, begin, stop_ns, (64, 200), SETTING_GAP)
+        queued_frames.append(queue_largest(scenario, queued, finish))
+    return queued_frames
+
+
 # ---- full-length attack -------------------------------------------------------
 # Committed rates of the attack scenario. The honest tenants of the server
 # ports share CONVERGE_SHARE of the rate limit of uplink port 7, and the uplink
@@ -1557,6 +1758,8 @@ SCENARIOS = {
     "disabled_port": disabled_port,
     "tenant_range": tenant_range,
     "rebase": rebase,
+    "role_change": role_change,
+    "enable_change": enable_change,
     "attack": attack,
     "domain_resets": domain_resets,
     "mdio": mdio,

@@ -17,6 +17,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from tiemodel import exchange, stimulus
+from tiemodel import registers as reg
 from tiemodel import formats as fmt
 
 BUILD = os.path.join(ROOT, "build", "topbench")
@@ -42,6 +43,8 @@ CI_CASES = [
     ("mid_update", ("tag", "tunnel")),
     ("rebase", ("tag", "tunnel")),
     ("smallest", ("tag", "tunnel")),
+    ("role_change", ("tag", "tunnel")),
+    ("enable_change", ("tag", "tunnel")),
     ("largest", ("tag", "tunnel")),
     ("r8_runt_flood", ("tag", "tunnel")),
     ("r6_ip_options", ("tunnel",)),
@@ -499,7 +502,8 @@ def check_scenario(case, out):
     scenario = stimulus.build(name, settings["variant"], settings.get("seed", 1),
                               settings.get("scale", 1))
     disabled = [port for port in range(fmt.PORTS) if not scenario.config.enable[port]]
-    if not scenario.protected and not disabled and not scenario.rejoin_ports:
+    if not scenario.protected and not disabled and not scenario.rejoin_ports \
+            and not scenario.queued_checks:
         return [], True
     try:
         results = exchange.read_results(out)
@@ -571,6 +575,11 @@ def check_scenario(case, out):
                                                delivered_frames, settings["variant"], config)
             lines += port_lines
             ok = ok and port_ok
+
+    for queued in scenario.queued_checks:
+        queued_lines, queued_ok = check_queued(scenario, stimulus_case, results, queued)
+        lines += queued_lines
+        ok = ok and queued_ok
 
     # A scenario with an attacker is also judged by the rate of every tenant
     if scenario.attacker is not None:
@@ -651,6 +660,45 @@ def check_rejoin(port, sent, results, delivered_frames, variant, config):
                  "copies delivered%s" % (port, len(segments), checked, forwarded, delivered,
                                          copies, "" if ok else ", FAILED"))
     return lines, ok
+
+
+# ---- copies queued across a setting change ------------------------------------
+# A scenario names frames sent just before the n-th PORT_CONFIG write of a
+# port after go. QUEUED_LEAST of their copies to that port, edited under the
+# role the port had before the write, must leave it QUEUED_AFTER_NS or more
+# after the write's QSPI transfer ends. The TX FIFO holds at most 2,048
+# bytes, so at least two of those copies were still in the egress queue,
+# not yet edited, when the new setting reached the core.
+QUEUED_AFTER_NS = 1000
+QUEUED_LEAST = 3
+
+
+def check_queued(scenario, stimulus_case, results, queued):
+    port, number, uplink_before, frames = queued
+    ops = stimulus_case.ops["ops"]
+    go = [index for index, op in enumerate(ops) if op.name == "go"]
+    writes = [index for index, op in enumerate(ops)
+              if go and index > go[0] and op.name == "wr" and op.a == reg.PORT_CONFIG + port]
+    if number >= len(writes) or ("ops", writes[number]) not in results.log:
+        return ["queued: port %d has no logged write %d" % (port, number)], False
+    landed = results.log["ops", writes[number]].end_ns + QUEUED_AFTER_NS
+
+    config = scenario.config
+    variant = stimulus_case.settings["variant"]
+    expected = {}
+    for ingress, index in frames:
+        data = fmt.edit_copy(variant, stimulus_case.frames[ingress][index].data,
+                             config.uplink[ingress], uplink_before,
+                             scenario.frame_tenants[ingress, index], ingress,
+                             config.local_mac, config.peer_mac)
+        expected[data] = expected.get(data, 0) + 1
+    late = sum(1 for entry in results.tx[port]
+               if isinstance(entry, exchange.TxRecord) and entry.good
+               and entry.time_ns is not None and entry.time_ns > landed
+               and expected.get(entry.data, 0) > 0)
+    ok = late >= QUEUED_LEAST
+    return ["queued: port %d write %d, %d of %d copies judged before it sent after it "
+            "lands%s" % (port, number, late, len(frames), "" if ok else ", FAILED")], ok
 
 
 # ---- known misses -------------------------------------------------------------
