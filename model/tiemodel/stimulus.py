@@ -1235,12 +1235,6 @@ def check_quiet(scenario, ports, writes):
                                         time_ns))
 
 
-def write_port_config(scenario, time_ns, port, note):
-    scenario.at(time_ns, note)
-    scenario.host_ops.write(reg.PORT_CONFIG + port,
-                            port_config_value(scenario.config, port), note)
-
-
 def role_change(scenario):
     scenario.description = ("port 3 changed from server to uplink and back during traffic, "
                             "with copies queued to it and frames arriving on it")
@@ -1289,11 +1283,9 @@ def role_change(scenario):
     queued = setting_phases(scenario, phases, end)
     scenario.queued_checks = [(changed, 0, False, queued[0]), (changed, 1, True, queued[1])]
 
-    config = scenario.config
-    config.uplink[changed] = True
-    write_port_config(scenario, first_write, changed, "port 3 becomes an uplink")
-    config.uplink[changed] = False
-    write_port_config(scenario, second_write, changed, "port 3 becomes a server again")
+    scenario.set_port(first_write, changed, uplink=True, note="port 3 becomes an uplink")
+    scenario.set_port(second_write, changed, uplink=False,
+                      note="port 3 becomes a server again")
     check_quiet(scenario, (0, 1, changed, uplink), (first_write, second_write))
     scenario.strict_ports = 0xFF
 
@@ -1334,11 +1326,8 @@ def enable_change(scenario):
     queued_frames = setting_phases(scenario, phases, end)
     scenario.queued_checks = [(changed, 0, False, queued_frames[0])]
 
-    config = scenario.config
-    config.enable[changed] = False
-    write_port_config(scenario, disable_write, changed, "port 2 disabled")
-    config.enable[changed] = True
-    write_port_config(scenario, enable_write, changed, "port 2 enabled again")
+    scenario.set_port(disable_write, changed, enable=False, note="port 2 disabled")
+    scenario.set_port(enable_write, changed, enable=True, note="port 2 enabled again")
     check_quiet(scenario, (0, 1, changed, uplink), (disable_write, enable_write))
     scenario.strict_ports = 0xFF
 
