@@ -1120,7 +1120,8 @@ def rebase(scenario):
     flows = {}
     for port, (peer, tenants, filler) in lanes.items():
         for tenant in tenants:
-            flows[port, tenant] = (world.station(tenant, port, 1), world.station(tenant, peer, 1))
+            flows[port, tenant] = (world.station(tenant, port, 1),
+                                   world.station(tenant, peer, 1))
             scenario.shaper(port, tenant, rate, burst)
         flows[port, filler] = (world.station(filler, port, 1), world.station(filler, peer, 1))
         scenario.shaper(port, filler, rate_of(FILLER_RATE), FILLER_BURST)
@@ -1129,11 +1130,10 @@ def rebase(scenario):
     phase_ns = REBASE_ROUNDS * round_bytes * BYTE_NS
     receive_reset_ns = phase_ns + 3000
     core_reset_ns = receive_reset_ns + RELEASE_LEAD_NS + phase_ns + 3000
-    phases = {0: [0.0, receive_reset_ns + RELEASE_LEAD_NS, core_reset_ns + 6000],
-              2: [0.0, core_reset_ns + 6000]}
+    phases = [0.0, receive_reset_ns + RELEASE_LEAD_NS, core_reset_ns + 6000]
 
     for port, (peer, tenants, filler) in lanes.items():
-        for number, start_ns in enumerate(phases[port]):
+        for number, start_ns in enumerate(phases):
             filler_source, filler_target = flows[port, filler]
             while scenario.port_time(port) + (MIN_GAP + 8 + 2 * smallest) * BYTE_NS < start_ns:
                 scenario.send(filler_source, filler_target, smallest, note="filler")
@@ -1276,10 +1276,12 @@ def role_change(scenario):
     }
     phases = ((0, first_write, as_server, {0: (local[low][0], local[low][changed]),
                                            1: (local[high][1], local[high][changed]),
-                                           uplink: (remote[low], local[low][changed])}),
+                                           uplink: (remote[low], local[low][changed])},
+               {changed: (local[high][changed], local[high][0])}),
               (first_write, second_write, as_uplink, {0: (local[low][0], behind[low]),
-                                                      1: (local[high][1], behind[high])}),
-              (second_write, end, as_server, {}))
+                                                      1: (local[high][1], behind[high])},
+               {changed: (behind[high], local[high][0])}),
+              (second_write, end, as_server, {}, {}))
     queued = setting_phases(scenario, phases, end)
     scenario.queued_checks = [(changed, 0, False, queued[0]), (changed, 1, True, queued[1])]
 
@@ -1321,8 +1323,8 @@ def enable_change(scenario):
     queued = {0: (local[low][0], local[low][changed]),
               1: (local[high][1], local[high][changed]),
               uplink: (remote[low], local[low][changed])}
-    phases = ((0, disable_write, flows, queued), (disable_write, enable_write, flows, {}),
-              (enable_write, end, flows, {}))
+    phases = ((0, disable_write, flows, queued, {}), (disable_write, enable_write, flows, {}, {}),
+              (enable_write, end, flows, {}, {}))
     queued_frames = setting_phases(scenario, phases, end)
     scenario.queued_checks = [(changed, 0, False, queued_frames[0])]
 
@@ -1333,18 +1335,31 @@ def enable_change(scenario):
 
 
 def setting_phases(scenario, phases, end):
-    """Traffic of each phase between the quiet windows, and the queued frames
-    at its end, which are returned by phase."""
+    """Traffic of each phase between the quiet windows, the queued frames at
+    its end, which are returned by phase, and the frames across its write.
+
+    A phase is (start, stop, flows, queued, across). A flow of across sends
+    one largest frame whose SFD comes just before the quiet window of the
+    write that ends the phase and whose end comes after the new setting is
+    in the core, so the frame must still be judged and edited wholly under
+    the old setting.
+    """
     queued_frames = []
-    for start, stop, flows, queued in phases:
+    for start, stop, flows, queued, across in phases:
         begin = start + SETTING_TAIL_NS + 200 if start else 0
         finish = stop - SETTING_LEAD_NS - 200 if stop != end else end
         for port, port_flows in sorted(flows.items()):
             stop_ns = finish
             if port in queued:
                 stop_ns -= queue_span(scenario, queued[port][0]) + 1000
+            if port in across:
+                stop_ns = min(stop_ns, finish - 2000)
             phase_traffic(scenario, port, port_flows, begin, stop_ns, (64, 200), SETTING_GAP)
         queued_frames.append(queue_largest(scenario, queued, finish))
+        for port, (source, destination) in sorted(across.items()):
+            length = fmt.largest_frame(scenario.variant, source.remote)
+            gap = max(MIN_GAP, int((finish + 100 - scenario.port_time(port)) / BYTE_NS) - 7)
+            scenario.send(source, destination, length, gap, note="across the write")
     return queued_frames
 
 
