@@ -122,10 +122,11 @@ def scenarios():
 
 
 def test_strict_ports(scenarios):
-    """smallest, largest, r1_broadcast, r3_bursts, r6_ip_options, r18_smallest_burst and disabled_port are strict on every port, r8_runt_flood on ports 2 to 7, r15_multicast_flood on port 0."""
+    """smallest, largest, r1_broadcast, r3_bursts, r6_ip_options, r18_smallest_burst, disabled_port, tenant_range, role_change and enable_change are strict on every port, r8_runt_flood on ports 2 to 7, r15_multicast_flood on port 0, rebase on ports 0 and 2."""
     strict = {"smallest": 0xFF, "largest": 0xFF, "r1_broadcast": 0xFF, "r3_bursts": 0xFF,
               "r6_ip_options": 0xFF, "r8_runt_flood": 0xFC, "r15_multicast_flood": 0x01,
-              "r18_smallest_burst": 0xFF, "disabled_port": 0xFF}
+              "r18_smallest_burst": 0xFF, "disabled_port": 0xFF, "tenant_range": 0xFF,
+              "rebase": 0x05, "role_change": 0xFF, "enable_change": 0xFF}
     for (name, variant), scenario in scenarios.items():
         assert scenario.strict_ports == strict.get(name, 0), (name, variant)
 
@@ -196,12 +197,18 @@ def test_r8_runts(scenarios):
 
 
 def test_r3_rates(scenarios):
-    """r3_bursts commits 0.6 of line rate on port 0 and 0.066 for each one-frame burst on ports 1 to 6."""
+    """r3_bursts commits 0.6 of line rate to one tenant on port 0 and 0.066 to one tenant for each one-frame burst on ports 1 to 6, with tenants from both halves."""
     for variant in (0, 1):
         scenario = scenarios["r3_bursts", variant]
-        rates = {key: setting.rate for key, setting in scenario.config.shaper.items()}
-        assert rates[(0, 1)] == int(0.6 * 65536)
-        for tenant in range(2, 8):
-            assert rates[(tenant - 1, tenant)] == int(0.066 * 65536)
-            largest = [frame for frame in scenario.ports[tenant - 1] if len(frame.data) == 1522]
+        by_port = {}
+        for (port, tenant), setting in scenario.config.shaper.items():
+            by_port.setdefault(port, []).append((tenant, setting.rate))
+        assert sorted(by_port) == list(range(7))
+        assert all(len(pairs) == 1 for pairs in by_port.values())
+        assert by_port[0][0][1] == int(0.6 * 65536)
+        for port in range(1, 7):
+            assert by_port[port][0][1] == int(0.066 * 65536)
+            largest = [frame for frame in scenario.ports[port] if len(frame.data) == 1522]
             assert len(largest) == 1
+        tenants = [pairs[0][0] for pairs in by_port.values()]
+        assert min(tenants) < 64 <= max(tenants)
