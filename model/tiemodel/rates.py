@@ -18,12 +18,13 @@ MEGABITS = 1000.0 / fmt.BYTE_UNIT
 class Row(NamedTuple):
     port: int
     tenant: int
-    attacker: bool
+    role: str
     committed: int
     burst: int
     offered: float
     forwarded: float
     delivered: float
+    interval: int
     sent: int
     forwarded_frames: int
     copies: int
@@ -32,6 +33,11 @@ class Row(NamedTuple):
     worst: int
     held: bool
     note: str
+
+
+HONEST = "honest"
+OVER = "over"
+ATTACKER = "attacker"
 
 
 # ---- measurement ------------------------------------------------------------
@@ -49,12 +55,38 @@ def unwrapped_stamps(records):
     return stamps
 
 
-def window(starts):
-    """Byte times that the frames stand for: the span of their STARTs, with
-    one mean interval added so that N frames cover N intervals."""
-    if len(starts) < 2 or starts[-1] <= starts[0]:
+def window(interval, frames):
+    """Byte times that N paced frames stand for: the span of their STARTs
+    times N / (N - 1), so that N frames cover N intervals."""
+    if frames < 2 or interval <= 0:
         return None
-    return (starts[-1] - starts[0]) * len(starts) / (len(starts) - 1.0)
+    return interval * frames / (frames - 1.0)
+
+
+# ---- checks -------------------------------------------------------------------
+# Bytes are charged bytes (edited length plus preamble and gap), rates are in
+# 1/BYTE_UNIT of a byte per byte time and intervals in the port's own byte
+# times, so the bounds of a policed tenant are compared in exact integers.
+def honest_held(rate, delivered, forwarded, span):
+    """A paced tenant gets at least its committed rate over its window."""
+    return delivered * fmt.BYTE_UNIT >= rate * span and \
+        forwarded * fmt.BYTE_UNIT >= rate * span
+
+
+def policed_bounds(rate, burst, interval):
+    """Least and most bytes of a policed tenant with STARTs in an interval, in
+    1/BYTE_UNIT of a byte."""
+    return rate * interval, rate * interval + burst * fmt.BYTE_UNIT
+
+
+def policed_held(rate, burst, interval, delivered, forwarded):
+    low, high = policed_bounds(rate, burst, interval)
+    return all(low <= amount * fmt.BYTE_UNIT <= high for amount in (delivered, forwarded))
+
+
+def attacker_held(rate, burst, interval, worst):
+    """Copies to any one egress port cost at most rate and burst (9.6)."""
+    return worst * fmt.BYTE_UNIT <= rate * interval + burst * fmt.BYTE_UNIT
 
 
 def copy_charges(variant, config, frame, port, tenant, egress_mask):
@@ -88,7 +120,7 @@ def counter_values(case, results):
 
 
 def measure(case, results, scenario):
-    """One row for every protected flow and every port of the attacker."""
+    """One row for every honest flow and every port of the attacker."""
     variant = case.settings["variant"]
     flat = case.ops["load"] + case.ops["ops"] + case.ops["readback"]
     committed = reg.RegisterModel(variant, Config(variant)).run(flat).traffic_config
@@ -104,13 +136,15 @@ def measure(case, results, scenario):
     records = [{entry.index: entry for entry in results.rx[port]
                 if isinstance(entry, exchange.RxRecord)} for port in range(fmt.PORTS)]
 
-    flows = [(flow.port, flow.tenant, flow.egress, False) for flow in scenario.protected]
+    flows = [(flow.port, flow.tenant, flow.egress, HONEST) for flow in scenario.protected]
+    flows += [(flow.port, flow.tenant, flow.egress, OVER)
+              for flow in getattr(scenario, "over_offering", ())]
     if scenario.attacker is not None:
-        flows += [(port, scenario.attacker, None, True) for port in range(fmt.PORTS)
+        flows += [(port, scenario.attacker, None, ATTACKER) for port in range(fmt.PORTS)
                   if (port, scenario.attacker) in config.shaper]
 
     rows = []
-    for port, tenant, egress_mask, attacker in flows:
+    for port, tenant, egress_mask, role in flows:
         setting = committed.setting(port, tenant)
         frames = scenario.frames_of(port, tenant)
         sent = case.frames[port]
@@ -121,33 +155,39 @@ def measure(case, results, scenario):
         starts = [stamps[port].get(frame.index) for frame in frames]
         if None in starts:
             notes.append("%d frames without a START stamp" % starts.count(None))
-        span = window(sorted(start for start in starts if start is not None))
+        starts = sorted(start for start in starts if start is not None)
+        interval = starts[-1] - starts[0] if len(starts) >= 2 else 0
+        span = window(interval, len(starts))
         if span is None:
             notes.append("fewer than two STARTs")
             span = float("nan")
 
-        offered = delivered = 0.0
+        offered = delivered = 0
         copies = delivered_copies = forwarded_frames = 0
         per_egress = Counter()
         for frame in frames:
             record = records[port].get(frame.index)
-            if attacker:
+            passed = record is not None and record.reason == fmt.NONE \
+                and record.egress is not None
+            if role == ATTACKER:
                 offered += len(frame.data) + fmt.PREAMBLE_AND_GAP
-                if record is None or record.reason != fmt.NONE or record.egress is None:
+                if not passed:
                     continue
                 mask = record.egress
             else:
                 mask = egress_mask
             charges = copy_charges(variant, config, frame, port, tenant, mask)
-            if not attacker:
+            if role != ATTACKER:
                 offered += sum(charge for charge, _ in charges.values())
             for egress, (charge, data) in charges.items():
-                copies += 1
+                copies += passed
                 if delivered_pool[egress][data] > 0:
                     delivered_pool[egress][data] -= 1
                     delivered_copies += 1
                     delivered += charge
                     per_egress[egress] += charge
+        if role != ATTACKER and delivered_copies != copies:
+            notes.append("%d copies delivered of %d forwarded" % (delivered_copies, copies))
 
         frames_counted = counters.get((port, tenant, fmt.FWD_FRAMES))
         bytes_counted = counters.get((port, tenant, fmt.FWD_BYTES))
@@ -156,40 +196,50 @@ def measure(case, results, scenario):
             notes.append("forwarding counters not read back")
         else:
             forwarded_frames = frames_counted
-            if not attacker and egress_mask:
+            if role != ATTACKER and egress_mask:
                 egress = egress_mask.bit_length() - 1
                 edit = fmt.insert_bytes(variant) * (int(config.uplink[egress])
                                                     - int(config.uplink[port]))
-                forwarded = (bytes_counted + frames_counted * (edit + fmt.PREAMBLE_AND_GAP)) \
-                    * fmt.BYTE_UNIT / span
+                forwarded = bytes_counted + frames_counted * (edit + fmt.PREAMBLE_AND_GAP)
 
         rate = setting.rate
+        burst = setting.burst
         worst = max(per_egress.values()) if per_egress else 0
-        if attacker:
-            # Copies to one egress port in any interval cost at most the
-            # committed rate over it plus the burst (specification 9.6)
-            bound = rate * span / fmt.BYTE_UNIT * (len(frames) - 1) / len(frames) \
-                + setting.burst
-            held = not notes and worst <= bound
-            if worst > bound:
-                notes.append("%d bytes to one egress port, above %.0f" % (worst, bound))
+        if role == ATTACKER:
+            bound = rate + burst * fmt.BYTE_UNIT / interval if interval else float("nan")
+            held = not notes and attacker_held(rate, burst, interval, worst)
+            if not held and not notes:
+                notes.append("%d bytes to one egress port, above %.0f"
+                             % (worst, (rate * interval) / fmt.BYTE_UNIT + burst))
+            base = span
+        elif role == OVER:
+            bound = rate + burst * fmt.BYTE_UNIT / interval if interval else float("nan")
+            held = not notes and policed_held(rate, burst, interval, delivered, forwarded)
+            if not held and not notes:
+                low, high = policed_bounds(rate, burst, interval)
+                notes.append("delivered %d, forwarded %.0f bytes, bounds %.1f to %.1f"
+                             % (delivered, forwarded, low / fmt.BYTE_UNIT,
+                                high / fmt.BYTE_UNIT))
+            base = interval or float("nan")
         else:
             bound = float("nan")
-            held = not notes and delivered * fmt.BYTE_UNIT / span >= rate \
-                and forwarded >= rate
-        rows.append(Row(port, tenant, attacker, rate, setting.burst,
-                        offered * fmt.BYTE_UNIT / span, forwarded,
-                        delivered * fmt.BYTE_UNIT / span, len(frames), forwarded_frames,
-                        copies, delivered_copies, bound, worst, held, "; ".join(notes)))
+            held = not notes and honest_held(rate, delivered, forwarded, span)
+            base = span
+        rows.append(Row(port, tenant, role, rate, burst,
+                        offered * fmt.BYTE_UNIT / base, forwarded * fmt.BYTE_UNIT / base,
+                        delivered * fmt.BYTE_UNIT / base, interval, len(frames),
+                        forwarded_frames, copies, delivered_copies, bound, worst, held,
+                        "; ".join(notes)))
     return rows
 
 
 # ---- report -----------------------------------------------------------------
-HEADER = ("%-4s %-6s %-8s %9s %9s %9s %9s %6s %6s %9s  %s"
-          % ("port", "tenant", "role", "committed", "offered", "forwarded", "delivered",
-             "frames", "fwd", "copies", "result"))
-UNITS = ("%-4s %-6s %-8s %9s %9s %9s %9s %6s %6s %9s"
-         % ("", "", "", "Mb/s", "Mb/s", "Mb/s", "Mb/s", "sent", "count", "delivered"))
+HEADER = ("%-4s %-6s %-8s %9s %6s %9s %9s %9s %9s %9s %6s %6s %9s  %s"
+          % ("port", "tenant", "role", "committed", "burst", "offered", "forwarded",
+             "delivered", "bound", "interval", "frames", "fwd", "copies", "result"))
+UNITS = ("%-4s %-6s %-8s %9s %6s %9s %9s %9s %9s %9s %6s %6s %9s"
+         % ("", "", "", "Mb/s", "bytes", "Mb/s", "Mb/s", "Mb/s", "Mb/s", "bytes", "sent",
+            "count", "delivered"))
 
 
 def megabits(rate):
@@ -197,26 +247,28 @@ def megabits(rate):
 
 
 def row_line(row):
-    if row.attacker:
-        result = "%s, %d of %.0f bytes to one egress port" % (
-            "within rate and burst" if row.held else "ABOVE rate and burst", row.worst,
-            row.bound)
+    if row.role == ATTACKER:
+        result = "%s, %d bytes to one egress port" % (
+            "within rate and burst" if row.held else "ABOVE rate and burst", row.worst)
+    elif row.role == OVER:
+        result = "within rate and burst" if row.held else "OUTSIDE rate and burst"
     else:
         result = "held" if row.held else "SHORT"
     if row.note:
         result += " (%s)" % row.note
-    return "%-4d %-6d %-8s %9s %9s %9s %9s %6d %6d %9s  %s" % (
-        row.port, row.tenant, "attacker" if row.attacker else "honest",
-        megabits(row.committed), megabits(row.offered), megabits(row.forwarded),
-        megabits(row.delivered), row.sent, row.forwarded_frames,
+    return "%-4d %-6d %-8s %9s %6d %9s %9s %9s %9s %9d %6d %6d %9s  %s" % (
+        row.port, row.tenant, row.role, megabits(row.committed), row.burst,
+        megabits(row.offered), megabits(row.forwarded), megabits(row.delivered),
+        megabits(row.bound), row.interval, row.sent, row.forwarded_frames,
         "%d/%d" % (row.delivered_copies, row.copies), result)
 
 
 def summary(rows, variant_name):
-    honest = [row for row in rows if not row.attacker]
-    short = [row for row in honest if not row.held]
+    honest = [row for row in rows if row.role == HONEST]
+    over = [row for row in rows if row.role == OVER]
     lines = ["%s variant: %d honest tenant rows, %d held, %d short"
-             % (variant_name, len(honest), len(honest) - len(short), len(short))]
+             % (variant_name, len(honest), sum(row.held for row in honest),
+                sum(not row.held for row in honest))]
     by_port = {}
     for row in honest:
         by_port.setdefault(row.port, []).append(row)
@@ -226,14 +278,27 @@ def summary(rows, variant_name):
                      "over committed %.4f" % (port, len(port_rows),
                                               sum(row.committed for row in port_rows)
                                               * MEGABITS, ratio))
+    if over:
+        lines.append("%d tenants over their rate: %d within rate and burst, %d outside, "
+                     "offered over committed %.3f to %.3f"
+                     % (len(over), sum(row.held for row in over),
+                        sum(not row.held for row in over),
+                        min(row.offered / row.committed for row in over),
+                        max(row.offered / row.committed for row in over)))
+        lowest = min(over, key=lambda row: row.delivered / row.committed)
+        highest = max(over, key=lambda row: row.delivered / row.bound)
+        lines.append("over their rate: lowest delivered over committed %.4f (port %d tenant "
+                     "%d), highest delivered over bound %.4f (port %d tenant %d)"
+                     % (lowest.delivered / lowest.committed, lowest.port, lowest.tenant,
+                        highest.delivered / highest.bound, highest.port, highest.tenant))
     for row in rows:
-        if row.attacker:
+        if row.role == ATTACKER:
             lines.append("attacker on port %d: committed %.3f Mb/s, offered %.1f Mb/s, "
                          "delivered %.3f Mb/s, %s" % (
                              row.port, row.committed * MEGABITS, row.offered * MEGABITS,
                              row.delivered * MEGABITS,
                              "within rate and burst" if row.held else "ABOVE rate and burst"))
-    for row in short[:20]:
+    for row in [row for row in rows if not row.held][:20]:
         lines.append("SHORT " + row_line(row))
     return lines
 

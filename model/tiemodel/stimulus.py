@@ -961,8 +961,9 @@ def disabled_port(scenario):
 # ---- full-length attack -------------------------------------------------------
 # Committed rates of the attack scenario. The honest tenants of the server
 # ports share CONVERGE_SHARE of the rate limit of uplink port 7, and the uplink
-# tenants take what the server egress ports leave. Each honest tenant offers
-# OFFER_MARGIN of its committed rate, which its burst covers over the run.
+# tenants take what the server egress ports leave. A quarter of the honest
+# tenants offer OVER_OFFER times their committed rate and are policed down to
+# it. The others offer OFFER_MARGIN of their rate, which their burst covers.
 ATTACKER = 20
 ATTACK_RATE = 256
 ATTACK_BURST = 400
@@ -973,7 +974,8 @@ CONVERGE_FLOOR = 0.95
 HONEST_WEIGHTS = (1, 2, 3, 4)
 HONEST_BURST_FRAMES = 2
 OFFER_MARGIN = 1.005
-SCALE_BYTE_TIMES = 13125
+OVER_OFFER = 1.5
+SCALE_BYTE_TIMES = 25100
 STALL_OFFSET = 100
 STALL_CYCLES = 400
 OWED_WAIT = 8192
@@ -1004,6 +1006,12 @@ def attack_rates(scenario, servers, uplink):
         raise ValueError("honest rates to port %d sum to %d, below %.0f"
                          % (uplink, converging, CONVERGE_FLOOR * RATE_SUM_LIMIT))
     return rates
+
+
+def attack_over_offering(port, tenant):
+    """Honest tenants that offer OVER_OFFER times their rate: blocks of four
+    tenants, every fourth block, shifted by one block from port to port."""
+    return tenant != ATTACKER and ((tenant >> 2) + port) % 4 == 0
 
 
 class AttackStream:
@@ -1106,9 +1114,10 @@ def fill_port(scenario, port, planned, stream, end):
 
 
 def attack(scenario):
-    scenario.description = ("64 tenants on every port, smallest frames at line rate, the "
-                            "server ports converging on the uplink, and tenant %d attacking "
-                            "on every port" % ATTACKER)
+    scenario.description = ("%d tenants on every port, smallest frames at line rate, the "
+                            "server ports converging on the uplink, a quarter of the "
+                            "honest tenants over their rate, and tenant %d attacking on "
+                            "every port" % (fmt.CORE_TENANTS, ATTACKER))
     world = scenario.world
     variant = scenario.variant
     config = scenario.config
@@ -1134,6 +1143,7 @@ def attack(scenario):
                                 not to_uplink, to_uplink)
         scenario.shaper(port, tenant, rate, HONEST_BURST_FRAMES * charge)
     scenario.attacker = ATTACKER
+    scenario.over_offering = []
 
     # Honest frames: server tenants to their station behind the uplink, uplink
     # tenants to their station on one server port, evenly spread in phase
@@ -1151,12 +1161,18 @@ def attack(scenario):
                 length = smallest
             charge = charge_on_wire(variant, length, config.uplink[port],
                                     config.uplink[destination.port])
-            period = charge * 65536.0 / (rates[port, tenant] * OFFER_MARGIN)
-            start = period * ((tenant * 41 + port * 13) % 64) / 64.0
+            over = attack_over_offering(port, tenant)
+            offer = OVER_OFFER if over else OFFER_MARGIN
+            period = charge * 65536.0 / (rates[port, tenant] * offer)
+            start = period * ((tenant * 41 + port * 13) % 128) / 128.0
             while start < end:
                 planned.append((start, stations[tenant, port], destination, length))
                 start += period
-            scenario.protect(port, tenant, 1 << destination.port)
+            flow = ProtectedFlow(port, tenant, 1 << destination.port)
+            if over:
+                scenario.over_offering.append(flow)
+            else:
+                scenario.protected.append(flow)
         if config.uplink[port]:
             targets = [stations[ATTACKER, other] for other in servers]
         else:

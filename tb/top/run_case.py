@@ -295,12 +295,15 @@ def write_tb_ops(case, out):
 def generate(scenario, variant, seed, scale, readback, out):
     command = [sys.executable, "-m", "tiemodel.gen", scenario, "--variant", variant,
                "--seed", str(seed), "--scale", str(scale), "--out", out,
-               "--readback", "all" if readback == "all" else "used"]
+               "--readback", "all" if readback in ("all", "rates") else "used"]
     result = subprocess.run(command, cwd=ROOT, env=model_env(), capture_output=True, text=True)
     if result.returncode == 0 and scenario == "errors":
         add_stall(out)
     if result.returncode == 0 and readback == "short":
         trim_readback(out, variant)
+    if result.returncode == 0 and readback == "rates":
+        attacker = stimulus.build(scenario, VARIANTS[variant], seed, scale).attacker
+        trim_rates_readback(out, attacker)
     return result
 
 
@@ -351,6 +354,45 @@ def trim_readback(case, variant):
             dropped += 1
         elif kind == LABEL_MAC and variant == "tag" and index not in MAC_FRAME_COUNTERS:
             dropped += len(group)
+        else:
+            kept += group
+        group = []
+    kept += group
+    with open(path, "w") as handle:
+        handle.write("\n".join(kept) + "\n")
+    return dropped
+
+
+# The full-length readback keeps, for every tenant but the attacker, the low
+# words of the counters that the rate table needs (FWD_FRAMES, FWD_BYTES) and
+# of POLICED. The attacker's counters and cut-off flags are read whole, as are
+# the port and MAC counters. A low word costs 5.8 us of QSPI, a high word 1.6 us.
+RATES_COUNTERS = (fmt.FWD_FRAMES, fmt.FWD_BYTES, fmt.POLICED_FRAMES)
+LABEL_CUTOFF = 3
+
+
+def trim_rates_readback(case, attacker):
+    """Cuts the readback of a generated case down to the full-length set."""
+    path = os.path.join(case, "readback.txt")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    kept = ["# full-length readback written by tb/top/run_case.py from the generated file"]
+    group = []
+    dropped = 0
+    for line in lines:
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            kept.append(line)
+            continue
+        group.append(line)
+        if fields[0] != "log":
+            continue
+        label = int(fields[2], 16)
+        kind, tenant, index = label >> 28, (label >> 16) & 0x7F, (label >> 4) & 0xFF
+        partial = kind in (LABEL_TENANT, LABEL_CUTOFF) and tenant != attacker
+        if partial and (kind == LABEL_CUTOFF or label & 1 or index not in RATES_COUNTERS):
+            kept += [item for item in group if item.split()[0] in ("at", "wait")]
+            dropped += 1
         else:
             kept += group
         group = []
@@ -713,9 +755,10 @@ def main(argv=None):
     parser.add_argument("--variants", default="tag,tunnel")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=int, default=1)
-    parser.add_argument("--readback", choices=("short", "used", "all"), default="short",
+    parser.add_argument("--readback", choices=("short", "used", "all", "rates"),
+                        default="short",
                         help="short: the trimmed set, used: the generator's default, "
-                        "all: every counter")
+                        "all: every counter, rates: the full-length set")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--case-dir", help="run this case directory instead of generating")

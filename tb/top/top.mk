@@ -18,7 +18,7 @@ tb-ci:
 	$(TB_RUN) ci --jobs $(TB_JOBS)
 
 tb-full:
-	$(TB_RUN) full --jobs $(TB_JOBS) --scale $(TB_FULL_SCALE) --readback all \
+	$(TB_RUN) full --jobs $(TB_JOBS) --scale $(TB_FULL_SCALE) --readback rates \
 	  --wall-limit 20000 --out $(TB_TOP_BUILD)/full
 
 tb-coverage:

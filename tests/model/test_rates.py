@@ -94,7 +94,7 @@ def test_rates_and_limit():
                 if port in servers)
     assert honest >= 0.95 * 65522
     assert every <= 65522
-    assert len(scenario.protected) == 8 * (fmt.CORE_TENANTS - 1)
+    assert len(scenario.protected) + len(scenario.over_offering) == 8 * (fmt.CORE_TENANTS - 1)
 
 
 def test_model_behaviour_holds_every_rate(attack_run):
