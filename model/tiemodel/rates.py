@@ -286,11 +286,12 @@ def summary(rows, variant_name):
                         min(row.offered / row.committed for row in over),
                         max(row.offered / row.committed for row in over)))
         lowest = min(over, key=lambda row: row.delivered / row.committed)
-        highest = max(over, key=lambda row: row.delivered / row.bound)
+        closest = min(over, key=lambda row: (row.bound - row.delivered) * row.interval)
         lines.append("over their rate: lowest delivered over committed %.4f (port %d tenant "
-                     "%d), highest delivered over bound %.4f (port %d tenant %d)"
+                     "%d), least room below the bound %.4f bytes (port %d tenant %d)"
                      % (lowest.delivered / lowest.committed, lowest.port, lowest.tenant,
-                        highest.delivered / highest.bound, highest.port, highest.tenant))
+                        (closest.bound - closest.delivered) * closest.interval
+                        / fmt.BYTE_UNIT, closest.port, closest.tenant))
     for row in rows:
         if row.role == ATTACKER:
             lines.append("attacker on port %d: committed %.3f Mb/s, offered %.1f Mb/s, "
