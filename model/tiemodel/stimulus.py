@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import random
+from collections import Counter
 from typing import NamedTuple
 
 from . import formats as fmt
@@ -1014,6 +1015,41 @@ def attack_over_offering(port, tenant):
     return tenant != ATTACKER and ((tenant >> 2) + port) % 4 == 0
 
 
+def attack_stations(scenario):
+    """One station of every tenant on every port, numbered so that no bucket
+    of the tables holds more than its two ways.
+
+    An entry in an overflow way is not in the backdoor image of the tables, and
+    the bench then loads every entry over QSPI, which at 128 tenants adds tens
+    of milliseconds. The first number tried is the one release 1.0 used.
+    """
+    world = scenario.world
+    ways = Counter()
+
+    def fits(entries):
+        wanted = Counter(fmt.split_key(scenario.variant, key)[0] for key in entries)
+        if any(ways[index] + count > 2 for index, count in wanted.items()):
+            return False
+        ways.update(wanted)
+        return True
+
+    stations = {}
+    for tenant in range(fmt.CORE_TENANTS):
+        if not fits(world.flood_entries(tenant)):
+            raise ValueError("flood keys of tenant %d find no free way" % tenant)
+        for port in range(fmt.PORTS):
+            for step in range(250):
+                station = world.station(tenant, port, 1 + (tenant * 8 + port + step) % 250)
+                if fits(world.station_entries(station)):
+                    break
+                world.stations[tenant].pop()
+            else:
+                raise ValueError("no station number of tenant %d on port %d fits the "
+                                 "tables" % (tenant, port))
+            stations[tenant, port] = station
+    return stations
+
+
 class AttackStream:
     """Frames of the attacker on one port: a flood with runts, oversize and stalls.
 
@@ -1123,10 +1159,7 @@ def attack(scenario):
     config = scenario.config
     uplink = fmt.PORTS - 1
     servers = [port for port in range(fmt.PORTS) if not config.uplink[port]]
-    # Station numbers spread the keys so that no bucket holds more than its two
-    # ways, which keeps every entry in the backdoor image of the tables
-    stations = {(tenant, port): world.station(tenant, port, 1 + (tenant * 8 + port) % 250)
-                for tenant in range(fmt.CORE_TENANTS) for port in range(fmt.PORTS)}
+    stations = attack_stations(scenario)
     scenario.load_tables()
 
     # Committed rates and bursts

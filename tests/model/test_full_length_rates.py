@@ -11,6 +11,7 @@ import pytest
 
 from tiemodel import exchange, gen, rates, stimulus
 from tiemodel import formats as fmt
+from tiemodel import registers as reg
 from tiemodel.host import RATE_SUM_LIMIT
 from test_rates import write_results
 
@@ -37,6 +38,13 @@ def test_every_port_carries_every_tenant(full):
     assert len(honest_flows(full)) == fmt.PORTS * (fmt.CORE_TENANTS - 1)
     assert {flow.tenant for flow in honest_flows(full)} == \
         set(range(fmt.CORE_TENANTS)) - {stimulus.ATTACKER}
+
+
+def test_tables_fit_two_ways(full):
+    """No entry needs an overflow way, so the bench loads the tables by backdoor."""
+    assert all(way.free() for _, way in full.host.table.overflow)
+    assert all(op.b & 3 == 1 for op in full.load_ops.ops
+               if op.name == "wr" and op.a == reg.TBL_CMD)
 
 
 def test_converging_rates_within_limit(full):
