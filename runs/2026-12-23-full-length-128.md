@@ -2,7 +2,7 @@
 
 ## 1. Scenario
 
-The `attack` scenario of commit 715aeba carries all 128 tenants on all eight
+The `attack` scenario of commit c377f37 carries all 128 tenants on all eight
 ports of both variants. Smallest frames fill every wire for 2,510,000 byte
 times (20.08 ms at 8 ns, at least 20.077 ms on a port whose clock runs 100
 ppm fast), the seven server ports converge on uplink port 7, and tenant 20
@@ -10,7 +10,7 @@ attacks on every port with the flood, runts, oversize and stalled frames of
 the release run (runs/2026-12-22-full-length.md). `make tb-full` runs it at
 scale 100, which is now 25,100 byte times for each unit of scale. The
 figures in sections 1 to 3 come from the generator and the reference model
-of 715aeba (`python3 -m tiemodel.gen attack --scale 100`), not from a
+of c377f37 (`python3 -m tiemodel.gen attack --scale 100`), not from a
 simulation.
 
 The rates are set as in release 1.0, with 127 honest tenants to a port in
@@ -45,6 +45,15 @@ on port 7). The frame counts are listed below.
 
 The phase of each honest tenant is now spread over 128 steps, so that
 tenants t and t + 64, which have the same rate, no longer fall due together.
+
+The bench loads the tables by backdoor only when no entry needs an overflow
+way. With the station numbers of release 1.0, 1 + (8t + p) mod 250, the
+tunnel variant's 4,224 keys at 128 tenants needed 82 overflow ways, because
+the bucket index is a fold of the key by XOR and the stations' addresses
+differ in few bits. The whole table would then have gone over QSPI. Each
+station now takes the first number, from that one on, whose keys find a
+free way in their buckets. 49 of the 1,024 tunnel stations moved, and the
+tag variant kept every number.
 
 ## 2. Tenants over their rate
 
@@ -98,7 +107,7 @@ copies to any one egress port must cost at most r x T / 65,536 + B, as
 before. The rate table (`rates.txt` beside the records) has one row for
 every tenant on every port with its role, committed rate, burst, offered,
 forwarded and delivered rate, bound, interval and copies. The model's run
-of 715aeba (the generated case with the copies and counters the model
+of c377f37 (the generated case with the copies and counters the model
 predicts, as in `tests/model/test_rates.py`) gave the summary below for the
 tunnel variant, and the tag variant held every row as well.
 
@@ -144,9 +153,9 @@ shortened. Each core write ends with a poll and a status read, 6,144 of the
 ## 5. Checks seen to fail
 
 `tests/model/test_full_length_rates.py` checks the scenario at full length
-in both variants (128 tenants on every port, the sums of section 1, the
-quarter of section 2, at least 20 ms and ten frames, every attack kind on
-every port), the bounds at their exact edges, and five cases on a model run
+in both variants (128 tenants on every port, the sums of section 1, tables
+without an overflow way, the quarter of section 2, at least 20 ms and ten
+frames, every attack kind on every port), the bounds at their exact edges, and five cases on a model run
 of the tag variant at scale 30 (6 ms). Four of them are bad inputs, on each
 of which `python3 -m tiemodel.rates` exited with 1:
 
@@ -159,8 +168,9 @@ of which `python3 -m tiemodel.rates` exited with 1:
 
 The checks themselves were also broken in copies of `rates.py`. With the
 upper bound removed three tests failed, with the lower bound removed two,
-and with the paced check eased by 10% two. On 715aeba the file passed 17
-tests, `tests/model/test_rates.py` 4, and `make model-test` 290 of 296. The
+and with the paced check eased by 10% two. On c377f37 the file passed 19
+tests, `tests/model/test_rates.py` 4, and `make model-test` 292 of 298 in
+132 s. The
 six that fail (`test_host.py`, `test_keys.py`, `test_verdict.py`) expect
 tenant 64 to be out of range, and fail in the same way on f56d674 before
 this work.
