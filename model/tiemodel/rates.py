@@ -263,6 +263,12 @@ def row_line(row):
         "%d/%d" % (row.delivered_copies, row.copies), result)
 
 
+def share(part, whole):
+    """Ratio for the summary, with a row that has no rate counted as zero."""
+    ratio = part / whole
+    return ratio if ratio == ratio else 0.0
+
+
 def summary(rows, variant_name):
     honest = [row for row in rows if row.role == HONEST]
     over = [row for row in rows if row.role == OVER]
@@ -273,7 +279,7 @@ def summary(rows, variant_name):
     for row in honest:
         by_port.setdefault(row.port, []).append(row)
     for port, port_rows in sorted(by_port.items()):
-        ratio = min(row.delivered / row.committed for row in port_rows)
+        ratio = min(share(row.delivered, row.committed) for row in port_rows)
         lines.append("port %d: %d tenants, committed %.2f Mb/s in all, lowest delivered "
                      "over committed %.4f" % (port, len(port_rows),
                                               sum(row.committed for row in port_rows)
@@ -285,11 +291,12 @@ def summary(rows, variant_name):
                         sum(not row.held for row in over),
                         min(row.offered / row.committed for row in over),
                         max(row.offered / row.committed for row in over)))
-        lowest = min(over, key=lambda row: row.delivered / row.committed)
-        closest = min(over, key=lambda row: (row.bound - row.delivered) * row.interval)
+        lowest = min(over, key=lambda row: share(row.delivered, row.committed))
+        closest = min(over, key=lambda row: share((row.bound - row.delivered) * row.interval,
+                                                  1))
         lines.append("over their rate: lowest delivered over committed %.4f (port %d tenant "
                      "%d), least room below the bound %.4f bytes (port %d tenant %d)"
-                     % (lowest.delivered / lowest.committed, lowest.port, lowest.tenant,
+                     % (share(lowest.delivered, lowest.committed), lowest.port, lowest.tenant,
                         (closest.bound - closest.delivered) * closest.interval
                         / fmt.BYTE_UNIT, closest.port, closest.tenant))
     for row in rows:

@@ -65,7 +65,9 @@ ports 3 and 7 (31, because tenant 20 falls in their blocks), 254 of the
 1,016 honest rows, 126 of them below 64 and 128 above, and every weight on
 every port. The other 762 offer 1.005 times their rate as before and are
 the protected flows of the run. The policed excess is dropped at ingress
-as POLICED, so the egress sums above are unchanged.
+as POLICED, so the egress sums above are unchanged. Like every honest
+tenant they have a guard threshold of 0, so their policed frames never lead
+to a cut-off.
 
 ## 3. Interval and bounds
 
@@ -142,6 +144,20 @@ us of simulated time per second during setup, 18.9 during traffic and 22.5
 during readback. At those speeds a variant takes about 2,900 s (48 min)
 with the full-length set and about 5,100 s (85 min) with every counter,
 before the checker and the rate table. The 128-tenant RTL was not measured.
+
+The plumbing was run once on the same release simulator with the case of
+c377f37 at scale 10 (2 ms of traffic), through `run_case.run_one` with the
+full-length readback. The bench configured all 1,024 settings, loaded the
+tables by backdoor and read back the trimmed set, and the checker and the
+rate table ran on its records. It simulated 43.0 ms in 1,762 s (24.4 us/s)
+with 9,563 bench checks and no failure. The checker and the rate table
+failed, as they must on a core of 64 tenants: frames of tenants 64 to 127
+were dropped as NO_TENANT, and the attacker, whose settings alias those of
+tenant 84, was cut off where the model expected it policed.
+
+    Verilator: $finish at 43ms; walltime 1762.134 s; speed 24.405 us/s
+    checker: FAIL port 0 frame 14: observed NO_TENANT tenant 0 gen 0 egress 0x00, model NONE tenant 75 gen 0 egress 0x80
+    protected: 378 of 762 flows lost nothing
 
 The full-length set leaves out, for the honest tenants, the five counters
 that the run never changes (NO_ROUTE, ERRORS, CUTOFF, VIOLATIONS,
