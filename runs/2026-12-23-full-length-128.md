@@ -155,6 +155,15 @@ failed, as they must on a core of 64 tenants: frames of tenants 64 to 127
 were dropped as NO_TENANT, and the attacker, whose settings alias those of
 tenant 84, was cut off where the model expected it policed.
 
+Tenants 0 to 63 other than the attacker ran correctly there, because each
+one's settings were overwritten by those of tenant t + 64, which are the
+same. All 120 of them that were over their rate and had two STARTs stayed
+within both bounds on the recorded stamps. Of the paced ones, 14 fell short
+by 0.06% to 0.57% over intervals of 106,000 to 213,000 byte times with
+every copy delivered, because their last frame started 1,100 to 1,600 byte
+times late. At scale 100 the shortest interval is 2,141,508 byte times, so
+such a delay costs at most 0.08% against the 0.5% that they offer.
+
     Verilator: $finish at 43ms; walltime 1762.134 s; speed 24.405 us/s
     checker: FAIL port 0 frame 14: observed NO_TENANT tenant 0 gen 0 egress 0x00, model NONE tenant 75 gen 0 egress 0x80
     protected: 378 of 762 flows lost nothing
