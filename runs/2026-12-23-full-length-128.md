@@ -160,7 +160,7 @@ one's settings were overwritten by those of tenant t + 64, which are the
 same. All 120 of them that were over their rate and had two STARTs stayed
 within both bounds on the recorded stamps. Of the paced ones, 14 fell short
 by 0.06% to 0.57% over intervals of 106,000 to 213,000 byte times with
-every copy delivered, because their last frame started 1,100 to 1,600 byte
+every copy delivered, because their last frame started about 650 to 1,500 byte
 times late. At scale 100 the shortest interval is 2,141,508 byte times, so
 such a delay costs at most 0.08% against the 0.5% that they offer.
 
