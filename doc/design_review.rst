@@ -318,39 +318,38 @@ run covers, or which target is still missed.
 
 The growth of the core to 128 tenants was read by a reviewer who had no part
 in it, against the requirements, the plan and the documents of release 1.0.
-The rows are listed below. The tests that they name are planned and not yet
-in the repository.
+The rows are listed below with the tests and runs that cover them.
 
 ====  ===========================================  ========  ==============================================  ==================================================
 Row   Failing case                                 Severity  Fix                                             Covered by
 ====  ===========================================  ========  ==============================================  ==================================================
-G1    After a receive or core reset the shaper     serious   Buckets are re-based lazily. The re-basing      Planned: top-level cases rx_reset_rejoin_128 and
-      ran one fill job per tenant, nine cycles               point marks every tenant of the port stale,     core_reset_rejoin_128 at line rate of smallest
-      each, before its next decision, 1,152                  and the first job that touches a stale tenant   frames, with no honest frame of a strict port
-      cycles at 128 tenants, while the access                takes both buckets as full at its own stamp     dropped after its rejoin, and a shaper unit case
-      check's slots and verdict register hold                (specification section 6.3). No walk remains,   of a stale tenant's first decision, sweep and
-      nine 64-byte frames (567 cycles). A port               and a job of a stale tenant costs the cycles    configuration write.
-      rejoining at line rate loses frames 10 to              of any other.
-      19 as LOOKUP_LATE, on all eight ports after
+G1    After a receive or core reset the shaper     serious   Buckets are re-based lazily. The re-basing      Top-level case rebase, both variants: a receive
+      ran one fill job per tenant, nine cycles               point marks every tenant of the port stale,     reset and a core reset at line rate of smallest
+      each, before its next decision, 1,152                  and the first job that touches a stale tenant   frames on strict ports 0 and 2, every frame
+      cycles at 128 tenants, while the access                takes both buckets as full at its own stamp     forwarded after the port's rejoin (frames 10 to
+      check's slots and verdict register hold                (specification section 6.3). No walk remains,   19 were LOOKUP_LATE with the walk). Shaper unit
+      nine 64-byte frames (567 cycles). A port               and a job of a stale tenant costs the cycles    cases rebase_port_down and rebase_core_reset:
+      rejoining at line rate loses frames 10 to              of any other.                                   each job kind's first touch of a stale tenant,
+      19 as LOOKUP_LATE, on all eight ports after                                                            first decision 84 cycles after the re-basing.
       a core reset.
-G2    A sweep period of 62,500 byte times met the  moderate  The deadline is half the wrap less the longest  Derivation in specification section 9.7. Planned:
-      stated deadline of the whole wrap. A bucket            lag of a decision stamp, 32,768 - 5,234 =       a shaper unit case at 128 tenants with the longest
-      swept behind a 1,546-byte frame and its                27,534 byte times, against a round of 8,238     lag followed by an idle gap.
-      held verdict (about 4,600 byte times of                byte times that includes the wait behind
+G2    A sweep period of 62,500 byte times met the  moderate  The deadline is half the wrap less the longest  Derivation in specification section 9.7. Shaper
+      stated deadline of the whole wrap. A bucket            lag of a decision stamp, 32,768 - 5,234 =       unit cases sweep_lag (a decision 5,141 byte times
+      swept behind a 1,546-byte frame and its                27,534 byte times, against a round of 8,238     behind the wire, then 60,000 idle byte times) and
+      held verdict (about 4,600 byte times of                byte times that includes the wait behind        sweep_held (a stamp advance of 32,766).
       lag) and next swept on an idle port sees               decisions and host commands (specification
       its stamp advance 67,100 byte times, which             section 9.7). The round of 6,144 cycles is
       wraps to 1,564, so a conforming frame is               kept.
       POLICED.
-G3    Register tenant fields are 7 bits in the     moderate  With 128 tenants every number that a field can  Planned: a top-level case with tenant bytes 127
-      locked shell. A RATE write for tenant 128              carry is valid. The field widths and the        and 128 to 255 in both variants, and a host-model
-      sets core address bit 23, which is dropped,            ignored bit 23 are specified (section 8.4). A   test of TENANT_RANGE at 128.
-      so it programs tenant 0, and COMMIT with               tenant byte of 128 to 255 in a tag or outer
+G3    Register tenant fields are 7 bits in the     moderate  With 128 tenants every number that a field can  Top-level case tenant_range, both variants
+      locked shell. A RATE write for tenant 128              carry is valid. The field widths and the        (tenant bytes 128, 129, 191 and 255 beside
+      sets core address bit 23, which is dropped,            ignored bit 23 are specified (section 8.4). A   tenants 0 and 127), and tests/model/test_host_128.py
+      so it programs tenant 0, and COMMIT with               tenant byte of 128 to 255 in a tag or outer     (TENANT_RANGE at every host procedure).
       0x0000_0080 commits tenant 0.                          header gives NO_TENANT, and the host model
                                                              refuses tenants outside 0 to 127 as
                                                              TENANT_RANGE.
-G4    Section 9 of the plan counted one added      minor     The resources section points to the measured    Planned: the packing report of the 128-tenant
-      block RAM per shaper, 190 in all, but                  figures of the growth: four DP16KD per shaper,  build of both variants.
-      release 1.0 already uses 190 and the                   the state and counter RAMs each split by
+G4    Section 9 of the plan counted one added      minor     The resources section points to the measured    The packing of the 128-tenant build of both
+      block RAM per shaper, 190 in all, but                  figures of the growth: four DP16KD per shaper,  variants, 206 of 208 DP16KD
+      release 1.0 already uses 190 and the                   the state and counter RAMs each split by        (runs/2026-12-23-growth-128.md).
       128-tenant state and counter tables take               width, 206 of 208 in all.
       two more per shaper, 206 of 208. A unit
       planned from it would count 18 free blocks
