@@ -104,8 +104,18 @@ reset                                  (section 8.4) and no effect.
 
 A core reset clears every cut-off flag and marks every tenant of every
 port stale, so each bucket is re-based at the first job that touches it
-(section 6.3). Configuration and counters are kept, except that the increments of a
-frame caught in the reset are lost.
+(section 6.3). Configuration and counters are kept. The counters of a frame
+are updated whole or not at all, and the rule is as follows.
+
+* A frame whose decision was taken before the reset (its descriptor has left
+  the shaper) is counted in full. Its counter update, at most 12 cycles, runs
+  to the end while the shaper is in reset.
+* A frame not yet decided when the reset arrives is lost with every increment
+  it would have made, in the tenant counters and in the port counters.
+
+A PLL_SYS lock loss stops ``core_clk`` at once, and the shaper sees the reset
+one edge after the clock returns. An update frozen by the stop is completed
+after the clock returns, under the same rule.
 
 8.5.6 Decision rules
 ....................

@@ -34,7 +34,8 @@ module shaper_counters #(
   state_t state;
 
   // ---- pending requests ----------------------------------------------------
-  logic                   count_pending, read_pending;
+  logic                   read_pending;
+  logic                   count_pending = 1'b0;
   logic                   pending_port, pending_read_port;
   logic [TENANT_BITS-1:0] pending_tenant, pending_read_tenant;
   logic [7:0]             pending_mask;
@@ -165,13 +166,21 @@ module shaper_counters #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      state         <= C_IDLE;
-      count_pending <= 1'b0;
-      read_pending  <= 1'b0;
+    if (rst)                        read_pending <= 1'b0;
+    else if (state == C_HOST_DONE)  read_pending <= 1'b0;
+    else if (read_valid)            read_pending <= 1'b1;
+  end
+
+  // A reset lets the increments of a decided frame run to the end (at most
+  // 12 cycles), so that FWD_FRAMES and FWD_BYTES never disagree. The clock
+  // can stop in mid-sequence on a PLL_SYS lock loss, and the reset then
+  // arrives one edge after it returns. count_pending has an initial value
+  // for the four-state run, as every flip-flop is cleared at configuration.
+  always_ff @(posedge clk) begin
+    if (rst && !count_pending) begin
+      state <= C_IDLE;
     end else begin
       if (count_valid) count_pending <= 1'b1;
-      if (read_valid)  read_pending  <= 1'b1;
 
       case (state)
         C_IDLE: begin
@@ -199,10 +208,7 @@ module shaper_counters #(
 
         C_HOST:      state <= C_HOST_WAIT;
         C_HOST_WAIT: state <= C_HOST_DONE;
-        C_HOST_DONE: begin
-          read_pending <= 1'b0;
-          state        <= C_IDLE;
-        end
+        C_HOST_DONE: state <= C_IDLE;
 
         default: state <= C_IDLE;
       endcase

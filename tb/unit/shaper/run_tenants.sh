@@ -12,7 +12,7 @@ sources=(
   "${SHAPER:-$root/rtl/core/shaper.sv}"
   "$root/tb/unit/shaper/tb_shaper_tenants.sv"
 )
-cases=(sweep_lag sweep_held rebase_port_down rebase_core_reset upper_half)
+cases=(sweep_lag sweep_held rebase_port_down rebase_core_reset upper_half reset_in_count)
 
 status=0
 for variant in 0 1; do

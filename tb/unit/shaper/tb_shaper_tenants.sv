@@ -1041,6 +1041,45 @@ module tb_shaper_tenants;
   endtask
 
   // ===========================================================================
+  // Core reset inside a frame's counter update
+  // ===========================================================================
+  // The reset rises when FWD_FRAMES of a forwarded frame is being written and
+  // FWD_BYTES is still to come, as after a PLL_SYS lock loss that stops the
+  // clock in mid-update. Both counters must take the frame, and the first
+  // frame after the release is counted behind it.
+  task automatic case_reset_in_count();
+    longint frames, bytes;
+    int     waited;
+
+    configure(20, 30000, 6000);
+    for (int n = 0; n < 3; n++) send(20, 300 + 40 * n);
+    wait_decided();
+
+    send(20, 517);
+    waited = 0;
+    while (!(dut.u_counters.state == dut.u_counters.C_ADD && dut.u_counters.index == 3'd0 &&
+             dut.u_counters.pending_tenant == 7'd20) && waited < 20000) begin
+      idle_tick();
+      waited++;
+    end
+    check("reset lands on the FWD_FRAMES write", waited < 20000);
+    rst = 1'b1;
+    for (int n = 0; n < 40; n++) tick();
+    rst        = 1'b0;
+    rebase_due = 1'b1;
+    for (int t = 0; t < TENANTS; t++) m_cutoff[t] = 1'b0;
+
+    send(20, 64);
+    wait_decided();
+    read_register(1, 0, 20, frames);
+    read_register(1, 1, 20, bytes);
+    check("FWD_FRAMES after the reset", frames == m_count[20 * 8 + 0],
+          $sformatf("%0d, expected %0d", frames, m_count[20 * 8 + 0]));
+    check("FWD_BYTES after the reset", bytes == m_count[20 * 8 + 1],
+          $sformatf("%0d, expected %0d", bytes, m_count[20 * 8 + 1]));
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
@@ -1060,6 +1099,7 @@ module tb_shaper_tenants;
     else if (case_name == "rebase_port_down")  case_rebase(1'b0);
     else if (case_name == "rebase_core_reset") case_rebase(1'b1);
     else if (case_name == "upper_half")        case_upper_half();
+    else if (case_name == "reset_in_count")    case_reset_in_count();
     else                                       check("known case name", 1'b0, case_name);
     final_checks();
     $display("shaper %s %s: %0d passed, %0d failed", VARIANT == VARIANT_TUNNEL ? "tunnel" : "tag",
