@@ -116,7 +116,16 @@ Otherwise no entry of it is written and it is counted in RX_FIFO_DROPS. An
 admitted frame is cut only when the FIFO is reset under it from the core side.
 A cut frame writes no further entry and no END, and it is counted in
 RX_FIFO_DROPS. Every enabled frame is therefore counted exactly once, in
-RX_FRAMES or in RX_FIFO_DROPS.
+RX_FRAMES or in RX_FIFO_DROPS. At line rate a core reset always cuts the
+frame in progress, and that frame adds nothing to RX_BYTES. Note that the
+frame whose END meets the core reset in the same edge can be counted in both
+RX_FRAMES and RX_FIFO_DROPS or in neither, which is listed as a known issue
+of the shell.
+
+The transmit side of a core reset is specified here as the device behaves.
+A frame being sent when the core is reset ends with TX_ER (section 11.3). Its
+last byte is never sent, so it is counted in TX_UNDERRUNS and not in
+TX_FRAMES or TX_BYTES. The same holds for every frame that ends with TX_ER.
 
 The core reads one entry per cycle, so the FIFO fills only while the core is
 in reset, and then the FIFO is itself in reset. The cut therefore never leaves

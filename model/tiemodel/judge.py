@@ -3,6 +3,7 @@
 # ===========================================================================
 
 import copy
+import itertools
 from collections import Counter, defaultdict
 from typing import NamedTuple, Optional
 
@@ -10,7 +11,7 @@ from . import formats as fmt
 from . import registers as reg
 from .engine import Config, Engine, Frame, Outcome
 from .exchange import Marker, RxRecord
-from .stimulus import INJECT_RX_ER, INJECT_STALL, WRITE_NS, READ_NS, DRAIN_NS, \
+from .stimulus import BYTE_NS, INJECT_RX_ER, INJECT_STALL, WRITE_NS, READ_NS, DRAIN_NS, \
     schedule
 
 # A frame's source lookup falls within LOOKUP_SPAN_NS after its SFD, and a
@@ -21,11 +22,17 @@ DECISION_SPAN_NS = 45000
 HOST_RELOCK_NS = 2600
 SFD_SLACK_NS = 100
 
+# A frame whose last byte arrives more than CUT_SLACK_NS after a core
+# reset's marker is cut by it. Within the slack it may also be whole.
+CUT_SLACK_NS = 100
+
 # A PORT_CONFIG write reaches the core within SETTING_SLACK_NS after its
 # last nibble, and a START leaves the receive guard within SETTING_LEAD_NS
 # of its SFD, so a frame whose SFD lies between may follow either setting.
 SETTING_LEAD_NS = 200
 SETTING_SLACK_NS = 1000
+
+RECEIVE_COUNTERS = (fmt.RX_FRAMES, fmt.RX_BYTES, fmt.RX_FCS_ERRORS, fmt.RX_FIFO_DROPS)
 
 # A mismatch goes back at most this many frames to a frame where a host
 # command could have been placed on either side.
@@ -299,6 +306,18 @@ class Judge:
             else:
                 last_frame = entry.index
 
+        # The frame being received at a core reset is cut (section 11.2), or
+        # whole when its last byte came just before the marker
+        cut_by_reset = {}
+        for entry, following in zip(records, records[1:]) if self.results is not None else []:
+            if isinstance(entry, RxRecord) and isinstance(following, Marker) \
+                    and following.kind == "core_reset" and entry.status == "core" \
+                    and entry.reason is None and entry.time_ns is not None \
+                    and following.time_ns is not None:
+                end_ns = entry.time_ns + len(stimulus[entry.index].data) * BYTE_NS
+                if end_ns > following.time_ns - CUT_SLACK_NS:
+                    cut_by_reset[entry.index] = end_ns <= following.time_ns + CUT_SLACK_NS
+
         # A frame whose SFD came just before a reset's marker is admitted or
         # refused only when the MAC sees the SFD, a few receive cycles later
         before_reset = set()
@@ -311,7 +330,7 @@ class Judge:
 
         expected_index = 0
         in_reset = False
-        mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0}
+        mac = {"frames": 0, "bytes": 0, "errors": 0, "drops": 0, "lost": 0, "cut": []}
         checkpoints = []
         forced = set()
         position = 0
@@ -321,7 +340,7 @@ class Judge:
             if isinstance(entry, Marker):
                 if entry.kind in ("rx_reset", "lost_clock", "host_reset"):
                     self.engine.receive_reset(port)
-                    mac.update(frames=0, bytes=0, errors=0, drops=0)
+                    mac.update(frames=0, bytes=0, errors=0, drops=0, cut=[])
                     if entry.kind == "lost_clock":
                         mac["lost"] += 1
                     elif entry.kind == "host_reset":
@@ -395,7 +414,9 @@ class Judge:
             checkpoints = [saved for saved in checkpoints
                            if position - 1 - saved[0] <= REWIND_FRAMES]
 
-            if not frame.port_down:
+            if entry.index in cut_by_reset:
+                mac["cut"] = mac["cut"] + [(frame.length, cut_by_reset[entry.index])]
+            elif not frame.port_down:
                 mac["frames"] += 1
                 mac["bytes"] += frame.length
                 if frame.rx_error or not fmt.fcs_ok(frame.data):
@@ -700,9 +721,12 @@ class Judge:
                 continue
             if reset_ns is not None and entry.time_ns is not None and entry.time_ns < reset_ns:
                 continue
-            frames += 1
-            length += len(entry.data)
-            if not entry.good:
+            # A frame ended with TX_ER never sends its last byte, so only
+            # TX_UNDERRUNS takes it (section 11.2)
+            if entry.good:
+                frames += 1
+                length += len(entry.data)
+            else:
                 underruns += 1
         return {"frames": frames, "bytes": length, "underruns": underruns}
 
@@ -723,6 +747,7 @@ class Judge:
         report = self.report
         values = self.readback_values()
         unread = 0
+        receive = defaultdict(dict)
         for label, value in sorted(values.items()):
             kind, port, tenant, index, high = reg.split_label(label)
             if high:
@@ -740,6 +765,8 @@ class Judge:
                 expected = int(tenant in self.engine.ports[port].cutoff)
                 report.check((value & 1) == expected, "port %d tenant %d cut-off: read %d, "
                              "model %d" % (port, tenant, value & 1, expected))
+            elif kind == reg.LABEL_MAC_COUNTER and index in RECEIVE_COUNTERS:
+                receive[port][index] = value
             elif kind == reg.LABEL_MAC_COUNTER:
                 expected = self.mac_counter(port, index)
                 if expected is None:
@@ -754,8 +781,54 @@ class Judge:
                 if expected is not None:
                     report.check(value == expected, "register 0x%04x: read 0x%08x, model "
                                  "0x%08x" % (address, value, expected))
+        for port, read in sorted(receive.items()):
+            self.check_receive_counters(port, read)
         if unread:
             report.note("%d MAC counters had no expectation" % unread)
+
+    def check_receive_counters(self, port, read):
+        """Receive counters of a port, with every way of counting its cut frames.
+
+        A cut frame is counted in RX_FIFO_DROPS as specified, and the frame
+        that meets a core reset may instead be counted in both RX_FRAMES and
+        RX_FIFO_DROPS or in neither (README known issue 13). A frame that ends
+        within CUT_SLACK_NS of the reset may also be whole.
+        """
+        report = self.report
+        expected = self.mac_expected[port]
+        if expected.get("frames") is None:
+            report.fail("port %d: receive counters read but not modelled" % port)
+            return
+        choices = []
+        for length, edge in expected["cut"]:
+            ways = [(0, 0, 1), (1, length, 1), (0, 0, 0)]
+            if edge:
+                ways.append((1, length, 0))
+            choices.append(ways)
+
+        def totals(picked):
+            return {fmt.RX_FRAMES: expected["frames"] + sum(way[0] for way in picked),
+                    fmt.RX_BYTES: expected["bytes"] + sum(way[1] for way in picked),
+                    fmt.RX_FCS_ERRORS: expected["errors"],
+                    fmt.RX_FIFO_DROPS: expected["drops"] + sum(way[2] for way in picked)}
+
+        specified = totals([ways[0] for ways in choices])
+        for picked in itertools.product(*choices):
+            counts = totals(picked)
+            if all(value == counts[index] & fmt.MAC_COUNTER_MASK
+                   for index, value in read.items()):
+                report.passed += len(read)
+                if picked and any(way != ways[0] for way, ways in zip(picked, choices)):
+                    report.note("port %d: a frame cut by a core reset counted as known "
+                                "issue 13 allows" % port)
+                return
+        for index, value in sorted(read.items()):
+            report.check(value == specified[index] & fmt.MAC_COUNTER_MASK,
+                         "port %d %s: read %d, expected %d"
+                         % (port, fmt.MAC_COUNTER_NAMES[index], value, specified[index]))
+        if choices:
+            report.fail("port %d: receive counters match no way of counting %d frames cut "
+                        "by a core reset" % (port, len(choices)))
 
     def mac_counter(self, port, index):
         expected = self.mac_expected[port]
