@@ -108,14 +108,16 @@ port stale, so each bucket is re-based at the first job that touches it
 are updated whole or not at all, and the rule is as follows.
 
 * A frame whose decision was taken before the reset (its descriptor has left
-  the shaper) is counted in full. Its counter update, at most 12 cycles, runs
-  to the end while the shaper is in reset.
+  the shaper) is counted in full. The counters it has not yet written stay
+  pending through the reset and are written within 12 cycles of the release,
+  ahead of any later frame. A counter read in those cycles returns the value
+  before them (the first row of the table above).
 * A frame not yet decided when the reset arrives is lost with every increment
   it would have made, in the tenant counters and in the port counters.
 
 A PLL_SYS lock loss stops ``core_clk`` at once, and the shaper sees the reset
-one edge after the clock returns. An update frozen by the stop is completed
-after the clock returns, under the same rule.
+one edge after the clock returns, so an update can be frozen between two of
+its counters. It is completed after the release under the same rule.
 
 8.5.6 Decision rules
 ....................

@@ -34,8 +34,7 @@ module shaper_counters #(
   state_t state;
 
   // ---- pending requests ----------------------------------------------------
-  logic                   read_pending;
-  logic                   count_pending = 1'b0;
+  logic                   count_pending, read_pending;
   logic                   pending_port, pending_read_port;
   logic [TENANT_BITS-1:0] pending_tenant, pending_read_tenant;
   logic [7:0]             pending_mask;
@@ -58,6 +57,7 @@ module shaper_counters #(
   // Block RAM starts at zero after configuration, and the loops give
   // simulation the same start.
   initial for (int word = 0; word < 16; word++) port_mem[word] = '0;
+  initial count_pending = 1'b0;
 
   // A collision in the add cycle reads a value that is never used, so no
   // bypass is built. Above 512 words the counters are split by width into
@@ -165,30 +165,33 @@ module shaper_counters #(
     end
   end
 
+  // A reset leaves a frame's count pending with the words not yet written
+  // in pending_mask, and the sequence takes them up after the release, so
+  // that FWD_FRAMES and FWD_BYTES never disagree. The clock can stop in
+  // mid-sequence on a PLL_SYS lock loss, and the reset then arrives one edge
+  // after it returns. count_pending is given its start value above for the
+  // four-state run, as every flip-flop is cleared at configuration.
   always_ff @(posedge clk) begin
-    if (rst)                        read_pending <= 1'b0;
-    else if (state == C_HOST_DONE)  read_pending <= 1'b0;
-    else if (read_valid)            read_pending <= 1'b1;
+    if (count_valid)
+      count_pending <= 1'b1;
+    else if (state == C_IDLE && !pending_port && !mask_left)
+      count_pending <= 1'b0;
+    else if (state == C_ADD && !(!pending_port && more_left))
+      count_pending <= 1'b0;
   end
 
-  // A reset lets the increments of a decided frame run to the end (at most
-  // 12 cycles), so that FWD_FRAMES and FWD_BYTES never disagree. The clock
-  // can stop in mid-sequence on a PLL_SYS lock loss, and the reset then
-  // arrives one edge after it returns. count_pending has an initial value
-  // for the four-state run, as every flip-flop is cleared at configuration.
   always_ff @(posedge clk) begin
-    if (rst && !count_pending) begin
-      state <= C_IDLE;
+    if (rst) begin
+      state         <= C_IDLE;
+      read_pending  <= 1'b0;
     end else begin
-      if (count_valid) count_pending <= 1'b1;
+      if (read_valid)  read_pending  <= 1'b1;
 
       case (state)
         C_IDLE: begin
           if (read_pending)
             state <= C_HOST;
-          else if (count_pending && !pending_port && !mask_left)
-            count_pending <= 1'b0;
-          else if (count_pending)
+          else if (count_pending && (pending_port || mask_left))
             state <= C_READ;
         end
 
@@ -198,17 +201,16 @@ module shaper_counters #(
         C_LATCH: state <= C_ADD;
 
         C_ADD: begin
-          if (!pending_port && more_left) begin
-            state <= C_READ;
-          end else begin
-            count_pending <= 1'b0;
-            state         <= C_IDLE;
-          end
+          if (!pending_port && more_left) state <= C_READ;
+          else                            state <= C_IDLE;
         end
 
         C_HOST:      state <= C_HOST_WAIT;
         C_HOST_WAIT: state <= C_HOST_DONE;
-        C_HOST_DONE: state <= C_IDLE;
+        C_HOST_DONE: begin
+          read_pending <= 1'b0;
+          state        <= C_IDLE;
+        end
 
         default: state <= C_IDLE;
       endcase
