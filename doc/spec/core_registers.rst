@@ -107,13 +107,15 @@ port stale, so each bucket is re-based at the first job that touches it
 (section 6.3). Configuration and counters are kept. The counters of a frame
 are updated whole or not at all, and the rule is as follows.
 
-* A frame whose decision was taken before the reset (its descriptor has left
-  the shaper) is counted in full. The counters it has not yet written stay
-  pending through the reset and are written within 12 cycles of the release,
-  ahead of any later frame. A counter read in those cycles returns the value
-  before them (the first row of the table above).
-* A frame not yet decided when the reset arrives is lost with every increment
-  it would have made, in the tenant counters and in the port counters.
+* A frame whose verdict the shaper took before the reset (``verdict_ready``)
+  is counted in full, also when its descriptor is dropped by the reset. The
+  counters it has not yet written stay pending through the reset and are
+  written within 12 cycles of the release, ahead of any later frame. A
+  counter read in those cycles returns the value before them (the first row
+  of the table above).
+* A frame whose verdict was not taken when the reset arrives is lost with
+  every increment it would have made, in the tenant counters and in the port
+  counters.
 
 A PLL_SYS lock loss stops ``core_clk`` at once, and the shaper sees the reset
 one edge after the clock returns, so an update can be frozen between two of
