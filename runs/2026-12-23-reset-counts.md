@@ -74,7 +74,16 @@ TX_UNDERRUNS. Section 11.2 states the transmit rule as the device behaves.
 
 The new checker on the old `domain_resets` tag results still fails on
 FWD_BYTES, and the old checker on the new `rebase` results still fails as
-before, so each fix is needed for its own case. `make model-test`, `make
-unit-shaper`, `make lint` and the top-level cases `resets`, `r7_clock_loss`,
-`smoke` and `errors` pass in both variants. The rest of the CI set, the
-four-state run and the planted-fault run were not run.
+before, so each fix is needed for its own case. `make model-test` (606
+passed), `make unit-shaper`, `make lint`, `make doc-check` and the top-level
+cases `resets`, `r7_clock_loss`, `smoke`, `errors`, `sram_reset`,
+`mid_update`, `smallest`, `enable_change`, `role_change` and
+`disabled_port` pass in both variants at cceb2d0. The other CI cases, the
+four-state run, the netlist smoke run and the planted-fault run were not
+run, and no fault row was drawn for the changed lines.
+
+The model still takes a frame without a descriptor before a core reset as
+lost when none of its copies arrived. Since cceb2d0 such a frame is counted
+in full when the shaper took its verdict and the reset then dropped its
+descriptor (crossbar back-pressure at the reset), so a tenant counter can
+read one frame above the model there. No case has shown it.
