@@ -57,6 +57,7 @@ module shaper_counters #(
   // Block RAM starts at zero after configuration, and the loops give
   // simulation the same start.
   initial for (int word = 0; word < 16; word++) port_mem[word] = '0;
+  initial count_pending = 1'b0;
 
   // A collision in the add cycle reads a value that is never used, so no
   // bypass is built. Above 512 words the counters are split by width into
@@ -164,22 +165,33 @@ module shaper_counters #(
     end
   end
 
+  // A reset leaves a frame's count pending with the words not yet written
+  // in pending_mask, and the sequence takes them up after the release, so
+  // that FWD_FRAMES and FWD_BYTES never disagree. The clock can stop in
+  // mid-sequence on a PLL_SYS lock loss, and the reset then arrives one edge
+  // after it returns. count_pending is given its start value above for the
+  // four-state run, as every flip-flop is cleared at configuration.
+  always_ff @(posedge clk) begin
+    if (count_valid)
+      count_pending <= 1'b1;
+    else if (state == C_IDLE && !pending_port && !mask_left)
+      count_pending <= 1'b0;
+    else if (state == C_ADD && !(!pending_port && more_left))
+      count_pending <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= C_IDLE;
-      count_pending <= 1'b0;
       read_pending  <= 1'b0;
     end else begin
-      if (count_valid) count_pending <= 1'b1;
       if (read_valid)  read_pending  <= 1'b1;
 
       case (state)
         C_IDLE: begin
           if (read_pending)
             state <= C_HOST;
-          else if (count_pending && !pending_port && !mask_left)
-            count_pending <= 1'b0;
-          else if (count_pending)
+          else if (count_pending && (pending_port || mask_left))
             state <= C_READ;
         end
 
@@ -189,12 +201,8 @@ module shaper_counters #(
         C_LATCH: state <= C_ADD;
 
         C_ADD: begin
-          if (!pending_port && more_left) begin
-            state <= C_READ;
-          end else begin
-            count_pending <= 1'b0;
-            state         <= C_IDLE;
-          end
+          if (!pending_port && more_left) state <= C_READ;
+          else                            state <= C_IDLE;
         end
 
         C_HOST:      state <= C_HOST_WAIT;
