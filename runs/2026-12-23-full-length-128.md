@@ -210,6 +210,37 @@ held with paced traffic and with the policed quarter, not with every
 tenant's burst arriving at once, which the device cannot buffer at 128
 tenants any more than at 64.
 
-No simulation of this scenario had run when this record was written. The
+Only the tunnel variant has run on the 128-tenant RTL (section 7). The
 verification document (section 4.1) and the README still describe the
 64-tenant run.
+
+## 7. First run on the 128-tenant RTL
+
+The tunnel variant was run once at full scale in a clone of this branch
+merged with work/shaper 50f592e, work/settings 46790e2 and work/spec
+0520aad. Its RTL differs from that of the merge e11e4ea only by the
+alignment of one assignment in `shaper.sv`, and the generated case was
+identical byte for byte to the one of the model's run in section 3.
+
+    python3 tb/top/run_case.py full --variants tunnel --jobs 2 --scale 100 --readback rates --wall-limit 20000
+
+    case attack_tunnel: PASS (3426 s, 61086 us simulated)
+      testbench: 9563 checks, 0 failures, 61086 us simulated
+      checker: 395045 passed, 0 failed
+      protected: 762 of 762 flows lost nothing
+      rates: tunnel variant: 762 honest tenant rows, 762 held, 0 short
+      rates: 254 tenants over their rate: 254 within rate and burst, 0 outside, offered over committed 1.518 to 1.616
+      rates: over their rate: lowest delivered over committed 1.0244 (port 7 tenant 4), least room below the bound 0.0004 bytes (port 3 tenant 23)
+      rates: 1024 held, 0 short
+    Verilator: $finish at 61ms; walltime 3380.599 s; speed 18.071 us/s
+
+The simulated time met the estimate of section 4 (61.0 ms), and the
+simulator ran at 18.1 us/s against the 22 of the release RTL, so the case
+took 57 minutes with one core at a machine load of 8 to 11. The
+core took 182,196 frames, of which 27,259 were forwarded, 3,376 policed,
+129,003 dropped as CUTOFF, and 19,004 runts, 2,368 oversize and 1,186
+stalled frames were dropped as such. The attacker's largest charge to one
+egress port was 2,376 bytes against a bound of about 10,200. The lowest
+ratios equal those of the model's run to four places, because no honest
+frame's START moved far enough to change them. The rate table was not
+kept, because the RTL is not yet the release's.
