@@ -27,13 +27,16 @@ is corrected as soon as a miss is fixed.
 For every pair of ingress and egress port the testbench keeps the frames
 announced by forwarding descriptors in order. Each frame that leaves must be
 the next one of its pair or a later one, with its bytes, length and egress
-header intact. A frame whose descriptor did not forward it, or which the
-buffer must not forward (empty, cut short or longer than 13 pages), fails
-the case when it leaves. Frames passed over are lost copies, and at the end
-of a case the lost copies of each pair must equal the cap drops and hold
-drops seen on the unit's internal drop pulses for that pair. The three drop
-counters read through `stat_addr` must match the same tallies, and every
-ingress buffer must have all 64 pages free again.
+header intact. The header's ingress role and insert flag must be those of
+the frame's own descriptor, which the testbench fills from the port roles at
+the frame's START, and the insert flag is the descriptor's bit for the
+egress the copy leaves on. A frame whose descriptor did not forward it, or
+which the buffer must not forward (empty, cut short or longer than 13
+pages), fails the case when it leaves. Frames passed over are lost copies,
+and at the end of a case the lost copies of each pair must equal the cap
+drops and hold drops seen on the unit's internal drop pulses for that pair.
+The three drop counters read through `stat_addr` must match the same
+tallies, and every ingress buffer must have all 64 pages free again.
 
 The cases with dropped frames also count the free pages at the ports. With
 every descriptor held back, each port sends 53 frames of 64 bytes, one page
@@ -99,6 +102,7 @@ cases of section 4.8.8 of the specification.
 | `reserve_congested`    | port 1's cap full with copies for the flooded egress 0, the flooded egress 3 takes the 13-page reserve, copies of tenant Y to egress 2 dropped at the cap until egress 3 accepts its copies, no frame refused, 19 and then 32 pages free |
 | `reserve_two_frames`   | port 1's cap full, frame A in the reserve for the busy egress 2 and B's descriptor late, so C is refused with 12 pages free while B and D are admitted, B dropped at the cap, A and the frames after it delivered |
 | `reader_cycles_per_copy` | port 0 sends 64, 72, 88 and 89-byte frames to the seven other ports, at most 23.81, 23.81, 23.81 and 24.09 cycles per copy |
+| `roles_changed_in_flight` | random port roles every 40 cycles, descriptors 100 to 600 cycles late, egress 6 and 7 stopped until every descriptor is in, every copy with its own frame's role and insert flag, no loss |
 
 In `drop_reason_mask`, `oversize_frames` and `cut_short_frames` the frames
 that are forwarded go to one egress each, so no egress is overloaded and any
@@ -220,22 +224,22 @@ results are listed below.
 
 | Fault                | Cases that failed                                         |
 |----------------------|-----------------------------------------------------------|
-| `short_transfer`     | all 20                                                    |
+| `short_transfer`     | all 21                                                    |
 | `deficit_kept`       | dwrr_shares, held_and_released                            |
 | `early_hold`         | head_of_line_held, hold_bound, ahead_registers            |
 | `cap_unreported`     | multicast_full_rate, head_of_line_mixed, head_of_line_small, head_of_line_held, dwrr_shares, hold_bound, egress_throughput, r19_two_congested, refused_back_to_back, reserve_congested, reserve_two_frames, reader_cycles_per_copy |
 | `cap_off_by_one`     | head_of_line_held, r19_two_congested, reserve_congested, reserve_two_frames |
-| `page_leak`          | all 20                                                    |
-| `order_swap`         | all 20                                                    |
+| `page_leak`          | all 21                                                    |
+| `order_swap`         | all 21                                                    |
 | `carry_lost`         | multicast_full_rate, dwrr_shares, egress_throughput, r19_two_congested, refused_back_to_back, reserve_congested, reader_cycles_per_copy |
 | `fetch_wrong_port`   | unicast_mixed, multicast_full_rate, refused_back_to_back  |
 | `reason_ignored`     | drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back, reserve_congested |
 | `skip_miscount`      | refused_back_to_back                                      |
-| `place_stale_port`   | all 20, ahead_registers                                   |
-| `ending_late`        | all 20                                                    |
-| `bank_misaligned`    | all 20                                                    |
+| `place_stale_port`   | all 21, ahead_registers                                   |
+| `ending_late`        | all 21                                                    |
+| `bank_misaligned`    | all 21 but roles_changed_in_flight                        |
 | `words_short`        | egress_queue_exact                                        |
-| `source_skewed`      | all 20                                                    |
+| `source_skewed`      | all 21                                                    |
 | `cut_pages`          | cut_short_frames                                          |
 | `oversize_pages`     | oversize_frames                                           |
 | `oversize_forwarded` | oversize_frames                                           |
@@ -243,11 +247,24 @@ results are listed below.
 | `reserve_narrow`     | reserve_congested, reserve_two_frames                     |
 | `admit_one_low`      | multicast_full_rate, drop_reason_mask, oversize_frames, cut_short_frames, refused_back_to_back, reserve_congested, reserve_two_frames, ahead_registers |
 | `reader_gap`         | reader_cycles_per_copy                                    |
+| `insert_of_egress_0` | multicast_full_rate, review_r3, roles_changed_in_flight   |
+| `role_not_kept`      | roles_changed_in_flight                                   |
+| `header_flags_swapped` | multicast_full_rate, review_r3, roles_changed_in_flight   |
 
 The faults in the table were last run on the RTL with the flags of section
 2, where `early_hold` also shows as a difference of `hold_due` and
 `place_stale_port`, which overfills an egress queue, as one of `used_any`.
 `faults.sh` copies `unit_reset.sv` with the unit, which it needs to build.
+
+The three faults in the last rows of the table came with the per-copy
+settings. `insert_of_egress_0` gives every egress the insert bit of egress
+0, `role_not_kept` takes a job's ingress role from the descriptor at the
+port instead of the queued one, and `header_flags_swapped` swaps the role
+and insert flag in the egress header. `role_not_kept` needs several
+descriptors waiting under different roles, which only
+`roles_changed_in_flight` has since its descriptors come late. The table
+was last run on commit 9c8790b's RTL and testbench with 21 cases (26 of 26
+caught).
 
 `reason_ignored` forwards a frame whose descriptor carries a drop reason, and
 `drop_reason_mask` fails on the dropped frames that leave. `words_short`
