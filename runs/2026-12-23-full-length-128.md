@@ -210,11 +210,11 @@ held with paced traffic and with the policed quarter, not with every
 tenant's burst arriving at once, which the device cannot buffer at 128
 tenants any more than at 64.
 
-Only the tunnel variant has run on the 128-tenant RTL (section 7). The
+Both variants have run once on the 128-tenant RTL (section 7). The
 verification document (section 4.1) and the README still describe the
 64-tenant run.
 
-## 7. First run on the 128-tenant RTL
+## 7. First runs on the 128-tenant RTL
 
 The tunnel variant was run once at full scale in a clone of this branch
 merged with work/shaper 50f592e, work/settings 46790e2 and work/spec
@@ -242,5 +242,23 @@ core took 182,196 frames, of which 27,259 were forwarded, 3,376 policed,
 stalled frames were dropped as such. The attacker's largest charge to one
 egress port was 2,376 bytes against a bound of about 10,200. The lowest
 ratios equal those of the model's run to four places, because no honest
-frame's START moved far enough to change them. The rate table was not
-kept, because the RTL is not yet the release's.
+frame's START moved far enough to change them.
+
+The tag variant was then run the same way in this worktree on the merge
+e11e4ea itself. It passed as well. The two runs are compared below.
+
+| Figure                                  | Tag              | Tunnel           |
+|-----------------------------------------|------------------|------------------|
+| Simulated, wall time of the simulator   | 61,077 us, 3,488 s | 61,086 us, 3,381 s |
+| Testbench checks, failures              | 9,563, 0         | 9,563, 0         |
+| Checker passed, failed                  | 404,665, 0       | 395,045, 0       |
+| Protected flows that lost nothing       | 762 of 762       | 762 of 762       |
+| Rate rows held                          | 1,024 of 1,024   | 1,024 of 1,024   |
+| Lowest paced delivered over committed   | 1.0043           | 1.0043           |
+| Lowest policed delivered over committed | 1.0217           | 1.0244           |
+| Least room below the policed bound      | 0.0014 bytes     | 0.0004 bytes     |
+| Frames forwarded, policed, CUTOFF       | 31,161, 3,892, 127,656 | 27,259, 3,376, 129,003 |
+| Attacker's largest charge to one egress | 2,668 bytes      | 2,376 bytes      |
+
+The rate tables were not kept, because the RTL is not yet the release's.
+Only seed 1 was run.
