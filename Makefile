@@ -138,7 +138,7 @@ unit-sram:
 
 # ---- planted faults ----------------------------------------------------------
 faults:
-	python3 scripts/plant_bugs.py run
+	python3 scripts/plant_bugs.py run --jobs 4
 
 # ---- fragments ---------------------------------------------------------------
 include flow/flow.mk

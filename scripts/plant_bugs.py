@@ -17,6 +17,7 @@ removed only when its logic was deleted or the mutant does not build.
 """
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -189,35 +190,46 @@ def copy_tree(destination):
     shutil.copytree(ROOT, destination, ignore=ignore, symlinks=False)
 
 
-def run(only, keep):
+def run_row(row, keep):
+    """Plant one row in its own copy of the tree; (caught, report lines)."""
+    tree = tempfile.mkdtemp(prefix=f"fault-{row['id']}-", dir=os.environ.get("TMPDIR", "/tmp"))
+    try:
+        copy_tree(os.path.join(tree, "work"))
+        work = os.path.join(tree, "work")
+        os.makedirs(os.path.join(work, "build"), exist_ok=True)
+        plant(work, row)
+        command = CHECK_COMMANDS[row["check"]]
+        result = subprocess.run(command, cwd=work, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=1800)
+        if result.returncode != 0:
+            return True, [f"caught {row['id']} ({row['operator']} in {row['file']}) by {row['check']}"]
+        return False, [f"MISSED {row['id']} ({row['operator']} in {row['file']}) by {row['check']}",
+                       result.stdout[-2000:]]
+    finally:
+        if not keep:
+            shutil.rmtree(tree, ignore_errors=True)
+
+
+def run(only, keep, jobs=1):
     rows = load_table()
     if not rows:
         raise SystemExit("the fault table is empty")
     live = [row for row in rows if row["status"] != "removed" and (not only or row["id"] == only)]
     if not live:
         raise SystemExit("no live fault row %s" % (only or "in the table"))
+    # Each row works in its own copy of the tree, so rows run side by side;
+    # the report keeps the table's order.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        outcomes = list(pool.map(lambda row: run_row(row, keep), live))
     caught = 0
     missed = []
-    for row in live:
-        tree = tempfile.mkdtemp(prefix=f"fault-{row['id']}-", dir=os.environ.get("TMPDIR", "/tmp"))
-        try:
-            copy_tree(os.path.join(tree, "work"))
-            work = os.path.join(tree, "work")
-            os.makedirs(os.path.join(work, "build"), exist_ok=True)
-            plant(work, row)
-            command = CHECK_COMMANDS[row["check"]]
-            result = subprocess.run(command, cwd=work, stdout=subprocess.PIPE,
-                                    stderr=subprocess.STDOUT, text=True, timeout=1800)
-            if result.returncode != 0:
-                caught += 1
-                print(f"caught {row['id']} ({row['operator']} in {row['file']}) by {row['check']}")
-            else:
-                missed.append(row["id"])
-                print(f"MISSED {row['id']} ({row['operator']} in {row['file']}) by {row['check']}")
-                print(result.stdout[-2000:])
-        finally:
-            if not keep:
-                shutil.rmtree(tree, ignore_errors=True)
+    for row, (was_caught, lines) in zip(live, outcomes):
+        for line in lines:
+            print(line)
+        if was_caught:
+            caught += 1
+        else:
+            missed.append(row["id"])
     print(f"planted faults: {caught} passed, {len(missed)} failed")
     return 0 if not missed and caught == len(live) else 1
 
@@ -234,12 +246,13 @@ def main():
     running = sub.add_parser("run")
     running.add_argument("--only")
     running.add_argument("--keep", action="store_true")
+    running.add_argument("--jobs", type=int, default=1)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.constraint)
         return 0
     try:
-        return run(args.only, args.keep)
+        return run(args.only, args.keep, args.jobs)
     except (RuntimeError, subprocess.TimeoutExpired) as error:
         print(f"planted faults: cannot run: {error}")
         return 1

@@ -2,7 +2,7 @@
 
 An eight-port gigabit tenant-isolation engine for a rack appliance, on an
 ECP5 LFE5U-85F, speed grade 8, CABGA756. Each RGMII port faces servers
-carrying up to 64 tenants, or an uplink. Every frame is parsed, checked
+carrying up to 128 tenants, or an uplink. Every frame is parsed, checked
 against its tenant's access table in external SRAM, policed by the tenant's
 token bucket, tagged or encapsulated per egress copy with a regenerated FCS,
 and switched through a weighted round-robin crossbar. The host writes the
@@ -40,31 +40,37 @@ and Python 3.11. `build/` holds every output.
 | `make ci` | the test command CI runs: lint, document check, unit tests, reference-model tests, pin check, clock-crossing check, top-level testbench of both variants, synthesis and packing of both variants, planted faults |
 | `make model` | Murphi models of the table-update protocol (needs the rumur package) |
 | `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, interface budgets, bitstreams, full-length simulations, smoke case on the synthesized netlists |
-| `make area` | cells of one synthesis per variant shared out to units and sub-blocks |
-| `make flow-growth` | packing of the 128-tenant tunnel build against the 75% bar |
+| `make area` | cells of one synthesis per variant at 64 and at 128 tenants shared out to units and sub-blocks, with each unit's growth |
+| `make flow-growth` | packing of both variants against the 75% bar (`make flow-pack64` packs the 64-tenant core for comparison) |
+| `make flow-shell-record` | the shell record made again from a checkout of release 1.0 (flow/README.rst section 8) |
 | `make flow-io-budget` | every interface budget against the routed delays of both variants' committed seed (doc/interface_budgets.rst section 1.1) |
 | `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
 
 ## Status
 
-**Release 1.0 is commit 3a75dc5.** `make -k release` ran once from a clean
-checkout of it, from 09:12 to 11:55, and exited with 0
+The core now carries 128 tenants per port in both variants (`CORE_TENANTS`
+= 128), with lazy re-basing of the buckets after a reset, and every frame is
+judged and edited under the port roles and enables that its port held at
+its START (specification section 4.4.2). This is the build that CI and every
+top-level case run. Figures of the 128-tenant build come from commit
+@@HEAD@@ and the runs named with them. Both variants are not yet closed
+again at 128 tenants, and there is no release 1.1: the place-and-route runs
+started on this build had not finished when this was written (known issue
+1).
+
+**Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
+from a clean checkout of it, from 09:12 to 11:55, and exited with 0
 (runs/2026-12-23-release-1.0.md). Both variants met every clock, with no
 hold violation and every routed crossing within its bound, on the committed
 seed 3 and on seeds 1, 2 and 4 of tag and 1 and 4 of tunnel, on the unchanged shell
 with the placement comparison passing on every seed. Every simulation,
-model and interface budget of the release passed.
+model and interface budget of the release passed. A second run of it on a
+slower machine lost tag seed 1 to the time-out (known issue 1).
 
-Figures below come from the runs named with them, on the locked shell K
-(runs/2026-12-22-variants-shell-k.md). The release figures come from
-3a75dc5. The commits after it add test cases to the SRAM and crossbar unit
-benches, make the clock-crossing check follow reset outputs into their own
-clock, and change documents and run records; they change nothing under
-rtl/ or constraints/ and only a comment of the flow. `make ci` passed in a
-clean clone of 9cb6fe8, which holds the added tests and checks, in 9
-minutes 17 seconds on an otherwise idle machine. `make ci`
-runs every check of the first table that names it; the known issues follow
-the table.
+The shell is that of release 1.0, held to a committed record of its netlist
+and of every shell cell's site (`flow/shell_record.txt`), which every flow
+run checks. `make ci` runs every check of the first table that names it;
+the known issues follow the table.
 
 ### Met
 
