@@ -50,8 +50,9 @@ routing, to give the last full-length runs their cores; their stage records
 say so.
 
 An earlier run of the release 1.0 RTL built with 128 tenants and the eager
-walk (85d95c2 with `-D TIE_CORE_TENANTS=128`) routed tag seed 3 in 5,634 s
-of router time to 95.81 MHz on `core_clk`, every other clock met, and was
+walk (85d95c2 with `-D TIE_CORE_TENANTS=128`) routed tag seed 3 in 5,867 s
+of router time to 95.81 MHz on `core_clk` against 93.75, every other clock
+met, no hold violation and 56 clock pairs within bound, and was
 still routing the tunnel variant with 6,934 arcs left after 8,887 s when it
 was stopped.
 
