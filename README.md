@@ -119,8 +119,13 @@ Each item is open, with its reason. Figures name the run that made them.
 
 1. **128 tenants not closed; one seed misses; long routing.** The
    128-tenant build of 1677510 was placed and routed on seeds 3 and 1 of
-   both variants from 20:11 and on seeds 2 and 4 from 20:53, beside the
-   simulations; @@PNR@@ No seed of the 128-tenant build has a timing result
+   both variants from 20:24 and on seeds 2 and 4 from 20:52, beside the
+   simulations. Every seed placed in 17 to 22 minutes with every shell cell
+   on its recorded site, but routing ran far slower than in release 1.0:
+   after 83 minutes the first four seeds still had 80,000 to 165,000 arcs
+   to route, 60% to 90% more than release 1.0 at the same iteration count,
+   and all eight were stopped before they routed, to free cores for the
+   full-length and CI runs (runs/2026-12-23-closure-128.md). No seed of the 128-tenant build has a timing result
    yet, so its closure is open. In release 1.0 tunnel seed 2
    misses `core_clk` at 92.03 MHz against 93.75 in release 1.0, as in the
    release run of c847337; the other seven seeds meet every clock. Tag seed

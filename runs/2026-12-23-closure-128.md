@@ -46,8 +46,16 @@ The machine was loaded more than in release 1.0, which accounts for part of
 the router time, but not for the arcs left at equal iteration counts: the
 128-tenant build leaves 60% to 90% more arcs to route at the same point.
 Seeds 2 and 4 of both variants were stopped at 21:45, after 52 minutes of
-routing, to give the last full-length runs their cores; their stage records
-say so.
+routing, to give the last full-length runs their cores, and seeds 3 and 1
+at 22:10, after about 88 minutes of routing, to give the last CI run its
+cores. Their stage records say so. The last progress lines were these:
+
+| Run | Iterations | Arcs left | Router time |
+|---|---|---|---|
+| tag seed 3 | 445,000 | 156,058 | 5,259 s |
+| tag seed 1 | 673,000 | 74,027 | 5,345 s |
+| tunnel seed 3 | 534,000 | 127,870 | 5,215 s |
+| tunnel seed 1 | 416,000 | 164,271 | 5,014 s |
 
 An earlier run of the release 1.0 RTL built with 128 tenants and the eager
 walk (85d95c2 with `-D TIE_CORE_TENANTS=128`) routed tag seed 3 in 5,867 s
