@@ -109,3 +109,10 @@ shaper alone passes `verilator --lint-only -Wall` with the Makefile's
 waivers at 64 and 128 tenants in both variants. No unit case yet holds a
 decision at the longest stamp lag across an idle gap at 128 tenants (review
 row G2).
+
+## 6. After the counter fix
+
+The shaper of 2a95b6b (the counter update finished after a reset, runs/2026-12-23-reset-counts.md)
+was timed again alone, `make ooc UNIT=shaper CLK=125 PARAMS="-G VARIANT=1"
+SEED=<s>`, at 128 tenants: 1,885 logic cells and 4 DP16KD, 157.95 MHz on
+seed 1 and 152.35 MHz on seed 2 against 125, no hold violation.
