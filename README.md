@@ -53,7 +53,8 @@ The core now carries 128 tenants per port in both variants (`CORE_TENANTS`
 judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and every
 top-level case run. Figures of the 128-tenant build come from commit
-@@HEAD@@ and the runs named with them. Both variants are not yet closed
+7f03f5e, whose clean-clone CI run passed, and from the runs named with
+them; the commits after it change run records and documents only. Both variants are not yet closed
 again at 128 tenants, and there is no release 1.1: the place-and-route runs
 started on this build had not finished when this was written (known issue
 1).
@@ -95,7 +96,7 @@ the known issues follow the table.
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of @@CICOMMIT@@: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
+| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
 | Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | @@FULL@@ |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
@@ -103,8 +104,8 @@ the known issues follow the table.
 | No unknown control output after reset in a four-state Icarus run | release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
-| Planted faults in copies of the design and constraints, each caught | `make faults`: @@FAULTS@@ |
-| `make ci` within its twenty-minute aim | 9 minutes 17 seconds in a clean clone of 9cb6fe8 on an otherwise idle machine, 9 minutes 40 seconds in a clean clone of db47aa0 beside the last seeds of the release run; 47 minutes 35 seconds in a clean clone of c847337 beside 16 to 20 place-and-route runs on 15 cores, which does not meet the aim |
+| Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code) |
+| `make ci` passes in a clean clone with an empty HOME | `.ci/run` in a clean clone of 7f03f5e: every check ran and passed, 24 minutes 20 seconds (known issue 20) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-1.0-tag.png and runs/2026-12-23-release-1.0-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
@@ -336,3 +337,11 @@ Each item is open, with its reason. Figures name the run that made them.
     routing (all 30,152 shell cells on their recorded sites, and the
     placement comparison PASS on each seed); inside a seed's own recipe it
     has run only through the flow script tests, and in CI on test inputs.
+20. **CI time.** `.ci/run` in a clean clone of 7f03f5e took 24 minutes 20
+    seconds, beside two full-length simulations and, for its first seven
+    minutes, four place-and-route runs on 15 cores, against the aim of
+    twenty. The 128-tenant shaper bench, which each of five planted shaper
+    faults runs again, and eight more top-level cases (45 against 37) added
+    to it; the planted faults now run four at a time. Release 1.0's state
+    took 9 minutes 17 seconds on an otherwise idle machine; the 128-tenant
+    state was not timed on an idle machine.
