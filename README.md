@@ -231,8 +231,9 @@ Each item is open, with its reason. Figures name the run that made them.
    signals of the unit for its drop accounting and free-page check.
 9. **Table capacity.** With two ways per bucket and 256 overflow sets of
    four slots the rated capacity is 8,192 entries at a refusal chance of
-   1.1e-6 (specification section 3.13); seven keys chosen to collide in one
-   bucket exhaust its set.
+   1.1e-6 (specification section 3.13), which at 128 tenants is 9 stations
+   per tenant and server port in the tag variant and 4 in the tunnel
+   variant; seven keys chosen to collide in one bucket exhaust its set.
 10. **Assumed interface figures.** The RGMII, SRAM, QSPI and MDIO budgets rest
     on assumed board and device figures, marked in doc/interface_budgets.rst
     and held in the `FIGURES` table of `flow/io_budget.py`.
