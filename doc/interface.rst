@@ -436,13 +436,13 @@ Copies of one multicast frame         Each copy is edited for its own egress rol
 Port disabled while copies to it are  Every copy judged before the change is delivered whole,
 queued or in flight                   also after the port is disabled. A frame whose SFD is at or
                                       after the write's last nibble plus 1 us has no copy for the
-                                      port, one whose SFD is before the write less 0.2 us is judged
-                                      with the port enabled, and a frame in between follows one
+                                      port, one whose SFD is 0.2 us or more before that nibble is
+                                      judged with the port enabled, and a frame in between follows one
                                       setting or the other (specification 4.4.2).
-Port enabled while frames to it are   A frame whose SFD arrives 1 us or more after the write has
-being judged                          the port in its egress mask where the destination entry
-                                      names it, and one whose SFD is 0.2 us or more before the
-                                      write has not. A frame in between follows one setting or the
+Port enabled while frames to it are   A frame whose SFD arrives 1 us or more after the write's last
+being judged                          nibble has the port in its egress mask where the destination
+                                      entry names it, and one whose SFD is 0.2 us or more before
+                                      that nibble has not. A frame in between follows one setting or the
                                       other, wholly.
 Port disabled, and a frame to it      The frame is counted once, as forwarded when a copy is left,
 that names only disabled ports or     otherwise as NO_ROUTE against its tenant. Its charge covers
@@ -451,9 +451,9 @@ Port enable changed during a frame's  The MAC decides at the SFD. A frame alread
 reception on that port                keeps the decision made at its SFD.
 Role changed while frames of the      Each frame is judged, charged and edited under the setting
 port are in flight                    that the core holds when its START leaves the receive guard.
-                                      A frame whose SFD is before the write less 0.2 us follows the
-                                      old roles, one whose SFD is at or after the write plus 1 us
-                                      the new ones, and one in between wholly one or the other
+                                      A frame whose SFD is 0.2 us or more before the write's last
+                                      nibble follows the old roles, one whose SFD is 1 us or more
+                                      after it the new ones, and one in between wholly one or the other
                                       (specification 4.4.2). Copies already judged are edited under
                                       their own roles when they leave, also after their egress port
                                       has changed role. No frame is judged under one role and
