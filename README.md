@@ -98,7 +98,7 @@ the known issues follow the table.
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | @@FULL@@ |
+| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | `make tb-full` in a clean clone of 3b53419: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
 | Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release 1.0, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
 | No unknown control output after reset in a four-state Icarus run | release 1.0, `tb-icarus-x`: both variants passed |

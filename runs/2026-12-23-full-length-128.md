@@ -262,3 +262,26 @@ e11e4ea itself. It passed as well. The two runs are compared below.
 
 The rate tables were not kept, because the RTL is not yet the release's.
 Only seed 1 was run.
+
+## 7. Run of the landed RTL
+
+`make tb-full TB_JOBS=2` ran in a clean clone of 3b53419, whose RTL is that
+of the landing (the counter fix of runs/2026-12-23-reset-counts.md
+included), from 21:45 to 22:48, beside a CI run. Both variants passed, with
+the same figures as the runs above, which is expected because no reset
+falls inside the run:
+
+    case attack_tag: PASS (3518 s, 61077 us simulated)
+      checker: 404665 passed, 0 failed
+      protected: 762 of 762 flows lost nothing
+      rates: 254 tenants over their rate: 254 within rate and burst, 0 outside, offered over committed 1.518 to 1.595
+      rates: 1024 held, 0 short
+    case attack_tunnel: PASS (3555 s, 61086 us simulated)
+      checker: 395045 passed, 0 failed
+      protected: 762 of 762 flows lost nothing
+      rates: 254 tenants over their rate: 254 within rate and burst, 0 outside, offered over committed 1.518 to 1.616
+      rates: 1024 held, 0 short
+
+The rate tables of this run, written by `python3 -m tiemodel.rates`, are
+runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt. Only seed 1
+was run.
