@@ -23,13 +23,13 @@ zone check (`FLOORPLAN_EXIT=1`, shell placement of release 1.0). The
 netlist of d9210ac is that of release 1.0, placed there with the zones before
 c847337 widened those of ports 4 and 7.
 
-| Netlist and zones | Port 4 fill | Port 7 fill | LUT sites, old count | Seeds placed |
+| Netlist and zones | Port 4 fill | Port 7 fill | LUT sites of ports 4 and 7, old count | Seeds placed |
 |---|---|---|---|---|
-| 714d4f3 tunnel, old zones | 71.8% | 71.6% | 69.4% | 2 of 4, seeds 3 and 4 stalled |
-| d9210ac tag, old zones | 73.3% | 73.1% | 71.6% | 3 of 4, seed 1 stalled |
-| d9210ac tunnel, old zones | 74.0% | 74.0% | 72.3% | 4 of 4 |
-| release 1.0 tag (c847337 zones) | 53.7% | 54.3% | 52.4% | 4 of 4, and 4 of 4 on the second machine |
-| release 1.0 tunnel (c847337 zones) | 54.2% | 55.0% | 53.0% | 4 of 4, and 4 of 4 on the second machine |
+| 714d4f3 tunnel, old zones | 71.8% | 71.6% | 69.4%, 69.2% | 2 of 4, seeds 3 and 4 stalled |
+| d9210ac tag, old zones | 73.3% | 73.1% | 70.8%, 70.6% | 3 of 4, seed 1 stalled |
+| d9210ac tunnel, old zones | 74.0% | 74.0% | 71.7%, 71.6% | 4 of 4 |
+| release 1.0 tag (c847337 zones) | 53.7% | 54.3% | 51.9%, 52.5% | 4 of 4, and 4 of 4 on the second machine |
+| release 1.0 tunnel (c847337 zones) | 54.2% | 55.0% | 52.5%, 53.2% | 4 of 4, and 4 of 4 on the second machine |
 
 In every zone measured the flip-flop term stayed below the LUT term (at
 most 57.5% of the free tiles, 534 tiles free in port 4's old zone, where the
