@@ -13,6 +13,13 @@ sources=(
   "$root/tb/unit/shaper/tb_shaper.sv"
 )
 
+# Cases run UNIT_JOBS at a time. The longest took 11 s on a loaded machine,
+# so a case still running after 120 s has hung and is stopped as a failure.
+# UNIT_FAIL_FAST=1 ends the bench at its first failing case.
+jobs="${UNIT_JOBS:-4}"
+fail_fast=()
+[[ "${UNIT_FAIL_FAST:-0}" == 1 ]] && fail_fast=(--fail-fast)
+
 status=0
 for variant in 0 1; do
   dir="$build/sim_$variant"
@@ -21,20 +28,22 @@ for variant in 0 1; do
   python3 "$root/tb/unit/shaper/shaper_cases.py" gen --variant "$variant" --out "$dir"
   iverilog -g2012 -o "$dir/tb" -P "tb_shaper.VARIANT=$variant" "${sources[@]}" \
     2> >(grep -v "sorry: constant selects" >&2)
-  count=$(wc -l < "$dir/names.txt")
-  for ((number = 0; number < count; number++)); do
-    ( cd "$dir" && timeout 1200 vvp -n tb "+scenario=scenario_$number.txt" \
-        "+log=log_$number.txt" > "sim_$number.out" 2>&1 ) || true
-  done
   echo "variant $variant"
-  python3 "$root/tb/unit/shaper/shaper_cases.py" check --variant "$variant" --dir "$dir" \
-    || status=1
+  python3 "$root/tb/unit/shaper/shaper_cases.py" run --variant "$variant" --dir "$dir" \
+    --jobs "$jobs" --limit 120 "${fail_fast[@]}" || status=1
+  [[ $status -ne 0 && ${#fail_fast[@]} -ne 0 ]] && exit 1
 done
+
 echo "core register decode"
 iverilog -g2012 -o "$build/tb_core_regs" "${sources[@]:0:4}" "$root/rtl/core/core_regs.sv" \
   "$root/tb/unit/shaper/tb_core_regs.sv" 2> >(grep -v "sorry: constant selects" >&2)
-vvp -n "$build/tb_core_regs" | grep -v '\$finish' | tee "$build/core_regs.out"
+timeout 60 vvp -n "$build/tb_core_regs" > "$build/core_regs.log" 2>&1 \
+  || echo "core register decode stopped with exit $?" >> "$build/core_regs.log"
+grep -v '\$finish' "$build/core_regs.log" > "$build/core_regs.out" || true
+cat "$build/core_regs.out"
 grep -q " 0 failed" "$build/core_regs.out" || status=1
+[[ $status -ne 0 && ${#fail_fast[@]} -ne 0 ]] && exit 1
+
 echo "directed cases at 128 tenants"
 bash "$root/tb/unit/shaper/run_tenants.sh" || status=1
 exit $status

@@ -8,12 +8,15 @@
 every START stamp, base stamp, descriptor, cut-off event and host result.
 ``check`` replays the log through a golden model of the shaping section,
 using the stamps the testbench drove, and prints ``N passed, M failed``.
+``run`` plays the cases side by side and then checks them.
 """
 
 import argparse
 import os
 import random
+import subprocess
 import sys
+import time
 
 TAG, TUNNEL = 0, 1
 PORT = 2
@@ -846,6 +849,92 @@ def check(variant, scenario_path, log_path, tenants=TENANTS, name=""):
     return results
 
 
+# ---------------------------------------------------------------------------
+# Simulation of every case
+# ---------------------------------------------------------------------------
+
+def read_names(directory):
+    with open(os.path.join(directory, "names.txt")) as handle:
+        return [line.strip() for line in handle if line.strip()]
+
+
+def case_results(variant, directory, number, name, tenants, timed_out, limit):
+    results = check(variant, os.path.join(directory, f"scenario_{number}.txt"),
+                    os.path.join(directory, f"log_{number}.txt"), tenants, name)
+    if timed_out:
+        results.insert(0, ("finished within the time-out", False, f"stopped after {limit} s"))
+    return results
+
+
+def report(name, results):
+    failed = 0
+    for check_name, ok, detail in results:
+        print(f"{'pass' if ok else 'FAIL'}  {name}: {check_name} ({detail})")
+        failed += not ok
+    return len(results) - failed, failed
+
+
+# A case still running after limit seconds is stopped and fails. With
+# fail_fast each case is checked as it ends, and the first failure stops the
+# cases still running.
+def run_cases(variant, directory, jobs, limit, fail_fast, tenants):
+    names = read_names(directory)
+    waiting = list(range(len(names)))
+    running = {}
+    timed_out = set()
+    stopped_at = None
+
+    while running or (waiting and stopped_at is None):
+        while waiting and stopped_at is None and len(running) < jobs:
+            number = waiting.pop(0)
+            with open(os.path.join(directory, f"sim_{number}.out"), "w") as output:
+                process = subprocess.Popen(
+                    ["vvp", "-n", "tb", f"+scenario=scenario_{number}.txt",
+                     f"+log=log_{number}.txt"],
+                    cwd=directory, stdout=output, stderr=subprocess.STDOUT)
+            running[number] = (process, time.monotonic())
+        time.sleep(0.1)
+
+        for number, (process, started) in list(running.items()):
+            if process.poll() is None:
+                if time.monotonic() - started < limit:
+                    continue
+                process.kill()
+                process.wait()
+                timed_out.add(number)
+            del running[number]
+            if not fail_fast:
+                continue
+            results = case_results(variant, directory, number, names[number], tenants,
+                                   number in timed_out, limit)
+            if not all(ok for _, ok, _ in results):
+                stopped_at = (number, results)
+                for other, _ in running.values():
+                    other.kill()
+                    other.wait()
+                running.clear()
+                break
+
+    # failing case alone
+    if stopped_at is not None:
+        number, results = stopped_at
+        passed, failed = report(names[number], results)
+        started = len(names) - len(waiting)
+        print(f"stopped at the first failing case, {started} of {len(names)} cases started")
+        print(f"{passed} passed, {failed} failed")
+        return 1
+
+    passed = failed = 0
+    for number, name in enumerate(names):
+        results = case_results(variant, directory, number, name, tenants,
+                               number in timed_out, limit)
+        case_passed, case_failed = report(name, results)
+        passed += case_passed
+        failed += case_failed
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -857,6 +946,13 @@ def main():
     chk.add_argument("--variant", type=int, choices=(0, 1), required=True)
     chk.add_argument("--dir", required=True)
     chk.add_argument("--tenants", type=int, default=TENANTS)
+    play = sub.add_parser("run")
+    play.add_argument("--variant", type=int, choices=(0, 1), required=True)
+    play.add_argument("--dir", required=True)
+    play.add_argument("--tenants", type=int, default=TENANTS)
+    play.add_argument("--jobs", type=int, default=4)
+    play.add_argument("--limit", type=int, required=True, help="seconds per case")
+    play.add_argument("--fail-fast", action="store_true")
     args = parser.parse_args()
 
     if args.command == "gen":
@@ -870,16 +966,17 @@ def main():
             handle.write("\n".join(names) + "\n")
         return 0
 
-    with open(os.path.join(args.dir, "names.txt")) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+    if args.command == "run":
+        return run_cases(args.variant, args.dir, max(1, args.jobs), args.limit,
+                         args.fail_fast, args.tenants)
+
     passed = failed = 0
-    for number, name in enumerate(names):
-        results = check(args.variant, os.path.join(args.dir, f"scenario_{number}.txt"),
-                        os.path.join(args.dir, f"log_{number}.txt"), args.tenants, name)
-        for check_name, ok, detail in results:
-            print(f"{'pass' if ok else 'FAIL'}  {name}: {check_name} ({detail})")
-            passed += ok
-            failed += not ok
+    for number, name in enumerate(read_names(args.dir)):
+        case_passed, case_failed = report(name, check(
+            args.variant, os.path.join(args.dir, f"scenario_{number}.txt"),
+            os.path.join(args.dir, f"log_{number}.txt"), args.tenants, name))
+        passed += case_passed
+        failed += case_failed
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
