@@ -24,10 +24,12 @@ for variant in 0 1; do
   rm -f "$bench"
   iverilog -g2012 -P "tb_access_tenants.VARIANT=$variant" -o "$bench" "${sources[@]}" \
     2> >(grep -v "sorry: constant selects" >&2) || status=1
-  timeout 600 vvp -n "$bench" > "$build/access_tenants_$variant.log" 2>&1
+  timeout 60 vvp -n "$bench" > "$build/access_tenants_$variant.log" 2>&1 \
+    || echo "FAIL vvp stopped with exit $?" >> "$build/access_tenants_$variant.log"
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/access_tenants_$variant.log" | tail -1)
   echo "access_tenants_$variant: ${line:-no result}"
   grep '^FAIL' "$build/access_tenants_$variant.log"
   if [[ -z "$line" || "$line" != *" 0 failed" ]]; then status=1; fi
+  if [[ $status -ne 0 && "${UNIT_FAIL_FAST:-0}" == 1 ]]; then exit 1; fi
 done
 exit $status

@@ -48,7 +48,9 @@ rm -rf "$build/obj"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sram_ctrl \
   -Mdir "$build/obj" -o tb_sram_ctrl "${bench[@]}" > "$build/build.log" 2>&1 || status=1
 if [[ -x "$build/obj/tb_sram_ctrl" ]]; then
-  timeout 900 "$build/obj/tb_sram_ctrl" "$@" > "$build/sram.log" 2>&1
+  # 3 s on a loaded machine
+  timeout 60 "$build/obj/tb_sram_ctrl" "$@" > "$build/sram.log" 2>&1 \
+    || echo "sram: bench stopped with exit $?" >> "$build/sram.log"
 else
   echo "sram: bench did not build" > "$build/sram.log"
 fi

@@ -27,9 +27,11 @@ $(BUILD)/obj/Vxbar_tb: $(RTL) xbar_tb.sv
 	  --top-module xbar_tb -Mdir $(BUILD)/obj $(RTL) $(CURDIR)/xbar_tb.sv > $(BUILD)/build.log
 
 # Only the cases listed in known-misses.txt may fail. Their lines go to
-# the known-miss list that make ci prints.
+# the known-miss list that make ci prints. The run took 52 s on a loaded
+# machine, so it is stopped as a hang after 600 s.
 sim: $(BUILD)/obj/Vxbar_tb
-	$(BUILD)/obj/Vxbar_tb +seed=$(SEED) > $(BUILD)/sim.log
+	timeout 600 $(BUILD)/obj/Vxbar_tb +seed=$(SEED) > $(BUILD)/sim.log \
+	  || { status=$$?; tail -20 $(BUILD)/sim.log; echo "xbar: bench stopped with exit $$status"; exit 1; }
 	cat $(BUILD)/sim.log
 	mkdir -p $(ROOT)/build/ci
 	bash $(CURDIR)/verdict.sh $(BUILD)/sim.log > $(BUILD)/verdict.txt; status=$$?; \
