@@ -23,6 +23,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -63,6 +64,10 @@ CHECKS = [
 ]
 
 # The make target that runs each check in a tree; a non-zero exit is a catch.
+# The unit benches stop at their first failing case there, because one
+# failure already catches the fault, and run two cases at a time.
+CHECK_ENV = {"UNIT_FAIL_FAST": "1", "UNIT_JOBS": "2"}
+CHECK_SECONDS = 1800
 CHECK_COMMANDS = {
     "pin_check":   ["make", "-s", "pin-check"],
     "unit_parser": ["make", "-s", "unit-parser"],
@@ -74,6 +79,10 @@ CHECK_COMMANDS = {
     "unit_mac":    ["make", "-s", "unit-mac"],
     "top":         ["make", "-s", "tb-smoke"],
 }
+
+# Rows start in this order, longest check first, so the pool ends together.
+CHECK_ORDER = ["top", "unit_shaper", "unit_xbar", "unit_access", "unit_sram", "unit_editor",
+               "unit_mac", "unit_parser", "pin_check"]
 
 
 def load_table():
@@ -198,13 +207,24 @@ def run_row(row, keep):
         work = os.path.join(tree, "work")
         os.makedirs(os.path.join(work, "build"), exist_ok=True)
         plant(work, row)
-        command = CHECK_COMMANDS[row["check"]]
-        result = subprocess.run(command, cwd=work, stdout=subprocess.PIPE,
-                                stderr=subprocess.STDOUT, text=True, timeout=1800)
-        if result.returncode != 0:
-            return True, [f"caught {row['id']} ({row['operator']} in {row['file']}) by {row['check']}"]
+        # The check runs in a session of its own, so a time-out stops its
+        # simulations too and none is left running in a deleted tree.
+        with subprocess.Popen(CHECK_COMMANDS[row["check"]], cwd=work, stdout=subprocess.PIPE,
+                              stderr=subprocess.STDOUT, text=True, start_new_session=True,
+                              env=dict(os.environ, **CHECK_ENV)) as process:
+            try:
+                output, _ = process.communicate(timeout=CHECK_SECONDS)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.communicate()
+                raise
+        if process.returncode != 0:
+            closing = [line for line in output.splitlines()
+                       if line.strip() and not line.startswith("make")][-2:]
+            return True, [f"caught {row['id']} ({row['operator']} in {row['file']}) by {row['check']}"] \
+                + ["  " + line for line in closing]
         return False, [f"MISSED {row['id']} ({row['operator']} in {row['file']}) by {row['check']}",
-                       result.stdout[-2000:]]
+                       output[-2000:]]
     finally:
         if not keep:
             shutil.rmtree(tree, ignore_errors=True)
@@ -219,8 +239,10 @@ def run(only, keep, jobs=1):
         raise SystemExit("no live fault row %s" % (only or "in the table"))
     # Each row works in its own copy of the tree, so rows run side by side;
     # the report keeps the table's order.
+    started = sorted(live, key=lambda row: CHECK_ORDER.index(row["check"]))
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
-        outcomes = list(pool.map(lambda row: run_row(row, keep), live))
+        futures = {row["id"]: pool.submit(run_row, row, keep) for row in started}
+        outcomes = [futures[row["id"]].result() for row in live]
     caught = 0
     missed = []
     for row, (was_caught, lines) in zip(live, outcomes):
