@@ -858,12 +858,12 @@ def read_names(directory):
         return [line.strip() for line in handle if line.strip()]
 
 
+# The log of a stopped case can end in a cut line, so it is not checked.
 def case_results(variant, directory, number, name, tenants, timed_out, limit):
-    results = check(variant, os.path.join(directory, f"scenario_{number}.txt"),
-                    os.path.join(directory, f"log_{number}.txt"), tenants, name)
     if timed_out:
-        results.insert(0, ("finished within the time-out", False, f"stopped after {limit} s"))
-    return results
+        return [("finished within the time-out", False, f"stopped after {limit} s")]
+    return check(variant, os.path.join(directory, f"scenario_{number}.txt"),
+                 os.path.join(directory, f"log_{number}.txt"), tenants, name)
 
 
 def report(name, results):
