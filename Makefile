@@ -13,11 +13,20 @@ export TMPDIR := /tmp
         synth-ci-known release area
 
 # ---- CI ----------------------------------------------------------------------
-# The checks run side by side; each writes its own log under build/.
+# The checks run side by side, the longest first, and each writes its own log
+# under build/. The job counts are sized for the 15 cores of the CI machine.
+# Synthesis is the longest chain, the tunnel core alone taking about nine
+# minutes on a loaded machine, so it starts first with its own five jobs (the
+# flow script tests, two shells and two cores run at once).
+CI_TB_JOBS    := 8
+CI_SYNTH_JOBS := 5
+CI_FAULT_JOBS := 3
+
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/known-misses*.txt
-	$(MAKE) -k -j4 --output-sync=target lint pin-check doc-check model-test unit cdc tb-ci synth-ci-known faults
+	$(MAKE) -k -j5 --output-sync=target synth-ci-known tb-ci faults unit model-test cdc lint \
+	  pin-check doc-check TB_JOBS=$(CI_TB_JOBS) SYNTH_JOBS=$(CI_SYNTH_JOBS) FAULT_JOBS=$(CI_FAULT_JOBS)
 	@cat $(BUILD)/ci/known-misses*.txt
 	@echo "ci: every check ran; known misses are listed above"
 
@@ -35,9 +44,12 @@ cdc:
 # Packing must succeed for both variants. The one failure accepted is the
 # utilisation check's report that the design does not fit the device, which
 # stays a listed miss until the design fits; any other failure fails CI.
+SYNTH_JOBS ?= 5
+
 synth-ci-known:
 	@mkdir -p $(BUILD)/ci
-	@set +e; $(MAKE) -k synth-ci > $(BUILD)/ci/synth-ci.log 2>&1; status=$$?; set -e; \
+	@set +e; $(MAKE) -k -j$(SYNTH_JOBS) --output-sync=target synth-ci > $(BUILD)/ci/synth-ci.log 2>&1; \
+	status=$$?; set -e; \
 	cat $(BUILD)/ci/synth-ci.log; \
 	misses=$$(grep -c "utilisation: FAIL, the design does not fit" $(BUILD)/ci/synth-ci.log || true); \
 	errors=$$(grep -E '\*\*\* \[' $(BUILD)/ci/synth-ci.log | grep -vc 'pack/utilisation.txt\]' || true); \
@@ -117,7 +129,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
 # ---- unit testbenches --------------------------------------------------------
-unit: unit-shell unit-mac unit-parser unit-access unit-shaper unit-editor unit-xbar unit-sram
+unit: unit-shaper unit-xbar unit-sram unit-access unit-editor unit-mac unit-parser unit-shell
 
 unit-shell:
 	$(MAKE) -C tb/unit/shell icarus
@@ -137,8 +149,10 @@ unit-sram:
 	bash tb/unit/sram/run.sh
 
 # ---- planted faults ----------------------------------------------------------
+FAULT_JOBS ?= 4
+
 faults:
-	python3 scripts/plant_bugs.py run --jobs 4
+	python3 scripts/plant_bugs.py run --jobs $(FAULT_JOBS)
 
 # ---- fragments ---------------------------------------------------------------
 include flow/flow.mk

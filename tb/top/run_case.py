@@ -37,31 +37,31 @@ RELOCK_US = 3.0
 BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic")
 
 # Cases of the CI set and the variants each runs in, longest first so that
-# the pool finishes together
+# the pool finishes together (case times of two CI runs on a loaded machine)
 CI_CASES = [
     ("domain_resets", ("tag", "tunnel")),
     ("mid_update", ("tag", "tunnel")),
-    ("rebase", ("tag", "tunnel")),
     ("smallest", ("tag", "tunnel")),
-    ("role_change", ("tag", "tunnel")),
-    ("enable_change", ("tag", "tunnel")),
-    ("largest", ("tag", "tunnel")),
-    ("r8_runt_flood", ("tag", "tunnel")),
-    ("r6_ip_options", ("tunnel",)),
-    ("sram_reset", ("tag", "tunnel")),
-    ("r3_bursts", ("tag", "tunnel")),
-    ("r19_two_congested", ("tag", "tunnel")),
-    ("resets", ("tag", "tunnel")),
-    ("r15_multicast_flood", ("tag", "tunnel")),
-    ("rx_delay", ("tag", "tunnel")),
+    ("rebase", ("tag", "tunnel")),
     ("mdio", ("tag", "tunnel")),
-    ("tenant_range", ("tag", "tunnel")),
-    ("smoke", ("tag", "tunnel")),
-    ("r18_smallest_burst", ("tag", "tunnel")),
+    ("largest", ("tag", "tunnel")),
+    ("rx_delay", ("tag", "tunnel")),
+    ("r19_two_congested", ("tag", "tunnel")),
+    ("role_change", ("tag", "tunnel")),
+    ("r6_ip_options", ("tunnel",)),
+    ("resets", ("tag", "tunnel")),
+    ("enable_change", ("tag", "tunnel")),
     ("disabled_port", ("tag", "tunnel")),
+    ("tenant_range", ("tag", "tunnel")),
+    ("r8_runt_flood", ("tag", "tunnel")),
+    ("r15_multicast_flood", ("tag", "tunnel")),
+    ("smoke", ("tag", "tunnel")),
     ("errors", ("tag", "tunnel")),
-    ("r7_clock_loss", ("tag", "tunnel")),
     ("r1_broadcast", ("tag", "tunnel")),
+    ("r7_clock_loss", ("tag", "tunnel")),
+    ("r18_smallest_burst", ("tag", "tunnel")),
+    ("r3_bursts", ("tag", "tunnel")),
+    ("sram_reset", ("tag", "tunnel")),
 ]
 
 # Readback kept in the short runs: the upper four bits of the 36-bit tenant
