@@ -27,6 +27,7 @@ import signal
 import subprocess
 import sys
 import tempfile
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted_faults.csv")
@@ -207,6 +208,7 @@ def run_row(row, keep):
         work = os.path.join(tree, "work")
         os.makedirs(os.path.join(work, "build"), exist_ok=True)
         plant(work, row)
+        started = time.monotonic()
         # The check runs in a session of its own, so a time-out stops its
         # simulations too and none is left running in a deleted tree.
         with subprocess.Popen(CHECK_COMMANDS[row["check"]], cwd=work, stdout=subprocess.PIPE,
@@ -218,13 +220,13 @@ def run_row(row, keep):
                 os.killpg(process.pid, signal.SIGKILL)
                 process.communicate()
                 raise
+        seconds = time.monotonic() - started
+        name = f"{row['id']} ({row['operator']} in {row['file']}) by {row['check']}, {seconds:.0f} s"
         if process.returncode != 0:
             closing = [line for line in output.splitlines()
                        if line.strip() and not line.startswith("make")][-2:]
-            return True, [f"caught {row['id']} ({row['operator']} in {row['file']}) by {row['check']}"] \
-                + ["  " + line for line in closing]
-        return False, [f"MISSED {row['id']} ({row['operator']} in {row['file']}) by {row['check']}",
-                       output[-2000:]]
+            return True, [f"caught {name}"] + ["  " + line for line in closing]
+        return False, [f"MISSED {name}", output[-2000:]]
     finally:
         if not keep:
             shutil.rmtree(tree, ignore_errors=True)
