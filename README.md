@@ -54,7 +54,9 @@ judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and every
 top-level case run. Figures of the 128-tenant build come from commit
 7f03f5e, whose clean-clone CI run passed, and from the runs named with
-them; the commits after it change run records and documents only. Both variants are not yet closed
+them; the commits after it change no RTL, flow script or constraint, only
+run records, documents and the test scripts of CI
+(runs/2026-12-24-ci-time.md). Both variants are not yet closed
 again at 128 tenants, and there is no release 1.1: the place-and-route runs
 started on this build had not finished when this was written (known issue
 1).
@@ -104,8 +106,8 @@ the known issues follow the table.
 | No unknown control output after reset in a four-state Icarus run | release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
-| Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code) |
-| `make ci` passes in a clean clone with an empty HOME | `.ci/run` in a clean clone of 7f03f5e: every check ran and passed, 24 minutes 20 seconds (known issue 20) |
+| Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 caught all 12 rows again (runs/2026-12-24-ci-time.md) |
+| `make ci` passes in a clean clone with an empty HOME | `.ci/run` in a clean clone of 0e05894: every check ran and passed, 16 minutes 40 seconds on 8 of the 15 cores of a machine loaded by place-and-route runs (known issue 20, runs/2026-12-24-ci-time.md) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-1.0-tag.png and runs/2026-12-23-release-1.0-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
@@ -338,11 +340,20 @@ Each item is open, with its reason. Figures name the run that made them.
     routing (all 30,152 shell cells on their recorded sites, and the
     placement comparison PASS on each seed); inside a seed's own recipe it
     has run only through the flow script tests, and in CI on test inputs.
-20. **CI time.** `.ci/run` in a clean clone of 7f03f5e took 24 minutes 20
-    seconds, beside two full-length simulations and, for its first seven
-    minutes, four place-and-route runs on 15 cores, against the aim of
-    twenty. The 128-tenant shaper bench, which each of five planted shaper
-    faults runs again, and eight more top-level cases (45 against 37) added
-    to it; the planted faults now run four at a time. Release 1.0's state
-    took 9 minutes 17 seconds on an otherwise idle machine; the 128-tenant
-    state was not timed on an idle machine.
+20. **CI time not measured on the CI machine.** On the project's shared
+    machine, limited to 8 of its 15 cores beside nine or ten place-and-route
+    runs, `make ci` of a08edac took 14 min 44 s (4,728 s of CPU time, median
+    load average 18.6) and `.ci/run` of 0e05894 took 16 min 40 s (4,882 s,
+    median load average 20.2). `make ci` of aa80dde took 33 min 5 s there
+    and failed, because a planted shaper fault that slows a 128-tenant case
+    from seconds to minutes outlasted its row's 30 minutes
+    (runs/2026-12-24-ci-time.md). The unit benches now run their cases side
+    by side, stop a hung case after about ten times its normal run time, and
+    under the fault check stop at their first failure, and synthesis has job
+    slots of its own. `tb-ci` is now the longest check (14 min 44 s and 16
+    min 40 s in the two runs). The job counts of `make ci` are sized for 15
+    cores but were measured only on 8. Earlier, `.ci/run` of 7f03f5e took 24
+    minutes 20 seconds beside other runs on all 15 cores, and release 1.0's
+    state 9 minutes 17 seconds on an otherwise idle machine. The 15-core CI
+    machine and an idle machine were not timed with the current state, so
+    whether CI stays under twenty minutes there is not shown by a run.
