@@ -115,6 +115,122 @@ PLACEABLE = LOGIC
 LIMIT = 65.0
 
 
+# ---- block RAM sites --------------------------------------------------------
+# With 128 tenants the design uses 206 of the 208 DP16KD, and the placer put
+# each block RAM in whatever site was left: the four block RAMs of one
+# crossbar ingress buffer, which share their address, lay up to 90 columns
+# apart, and a shaper's state and counter RAMs up to 35 rows from its zone
+# (tag seed 3 of aa80dde, runs/2026-12-24-ram-plan.md). FLOW_RAMS=rows gives
+# every core block RAM a planned site before placement instead.
+#
+# The device has four rows of 52 block RAM sites, at y 22, 46, 70 and 82,
+# one inside each band of zones. Each port's 22 block RAMs (crossbar ingress
+# buffer 4, parser microcode 1, egress queue index 1, egress queue banks 12,
+# shaper counters 2, shaper state 2) take the row of its zone, on its side
+# of the device, from the middle column outward in that order: the crossbar
+# parts nearest the middle, where the crossbar's transfers meet, and the
+# shaper nearest its zone's logic. Rows 46 and 82 on the right and row 46 on
+# the left hold shell block RAMs (the MAC FIFOs and the SRAM controller), so
+# three groups take sites in the next row instead, each a group whose
+# ports are registered on both sides.
+RAM_ROWS = {0: 22, 6: 22, 1: 46, 5: 46, 3: 70, 7: 70, 2: 82, 4: 82}
+RAM_LEFT_PORTS = (0, 1, 2, 3)
+RAM_MIDDLE = 61
+RAM_GROUPS = (
+    ("ingress", r"u_core\.u_xbar\.g_ingress\[{port}\]\.u_ingress\.buffer\.0\.[0-3]$", 4),
+    ("parser", r"u_core\.g_port\[{port}\]\.u_parser\.u_rom\.rom\.0\.0$", 1),
+    ("voq", r"u_core\.u_xbar\.g_egress\[{port}\]\.u_egress\.voq\.0\.0$", 1),
+    ("queue", r"u_core\.u_xbar\.g_egress\[{port}\]\.u_egress\.g_bank\[[0-2]\]\.queue\.0\.[0-3]$", 12),
+    ("counters", r"u_core\.g_port\[{port}\]\.u_shaper\.u_counters\.split_mem\.tenant_(low|high)\.0\.0$", 2),
+    ("state", r"u_core\.g_port\[{port}\]\.u_shaper\.split_ram\.ram_(low|high)\.0\.0$", 2),
+)
+# Groups placed outside their port's row: (port, group) -> (row, sites).
+RAM_ELSEWHERE = {
+    (5, "ingress"): (70, (62, 64, 69, 71)),
+    (4, "ingress"): (82, (58, 60, 62, 64)),
+    (1, "voq"): (22, (60,)),
+}
+
+
+def ram_plan(free_sites, keys):
+    """Planned site of every core block RAM: {cell key: (x, y)}.
+
+    free_sites is the set of (x, y) of DP16KD sites that the shell leaves,
+    keys the keys of the core's DP16KD cells. Raises ValueError when a cell
+    has no group, a group has the wrong size or a port runs out of sites.
+    """
+    claimed = set()
+    plan = {}
+    left = sorted(keys)
+    for (port, group), (row, xs) in RAM_ELSEWHERE.items():
+        for x in xs:
+            if (x, row) not in free_sites:
+                raise ValueError("site (%d, %d) for %s of port %d is not free" % (x, row, group, port))
+            claimed.add((x, row))
+    for port in sorted(RAM_ROWS):
+        row = RAM_ROWS[port]
+        if port in RAM_LEFT_PORTS:
+            side = sorted((x for x, y in free_sites if y == row and x < RAM_MIDDLE), reverse=True)
+        else:
+            side = sorted(x for x, y in free_sites if y == row and x > RAM_MIDDLE)
+        sites = iter([(x, row) for x in side if (x, row) not in claimed])
+        for group, pattern, size in RAM_GROUPS:
+            expression = re.compile(pattern.format(port=port))
+            members = sorted(key for key in left if expression.match(key))
+            if len(members) != size:
+                raise ValueError("port %d %s: %d block RAMs, the plan has %d" % (port, group, len(members), size))
+            if (port, group) in RAM_ELSEWHERE:
+                row_elsewhere, xs = RAM_ELSEWHERE[(port, group)]
+                places = [(x, row_elsewhere) for x in xs]
+            else:
+                places = []
+                for _ in members:
+                    place = next(sites, None)
+                    if place is None:
+                        raise ValueError("port %d: no free site left in row %d for %s" % (port, row, group))
+                    places.append(place)
+            if len(places) != len(members):
+                raise ValueError("port %d %s: %d sites for %d block RAMs" % (port, group, len(places), len(members)))
+            for key, place in zip(members, places):
+                plan[key] = place
+                claimed.add(place)
+            left = [key for key in left if key not in members]
+    if left:
+        raise ValueError("%d core block RAMs outside the plan, first %s" % (len(left), left[0]))
+    return plan
+
+
+def place_rams(ctx, keys, is_core, strength):
+    """Bind every core DP16KD to its planned site; return the number bound."""
+    if os.environ.get("FLOW_RAMS", "free") == "free":
+        return 0
+    if os.environ["FLOW_RAMS"] != "rows":
+        raise SystemExit("core_floorplan: unknown block RAM plan %r" % os.environ["FLOW_RAMS"])
+    bels = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            bels[(location.x, location.y)] = bel
+    free_sites = {place for place, bel in bels.items() if ctx.checkBelAvail(bel)}
+    cells = {}
+    for name, cell in ctx.cells:
+        if str(cell.type) == "DP16KD" and is_core(keys[name] or ""):
+            if cell.bel is not None:
+                raise SystemExit("core_floorplan: block RAM %s was placed before the plan" % keys[name])
+            cells[keys[name]] = cell
+    try:
+        plan = ram_plan(free_sites, cells)
+    except ValueError as error:
+        raise SystemExit("core_floorplan: block RAM plan: %s" % error)
+    for key in sorted(plan):
+        ctx.bindBel(bels[plan[key]], cells[key], strength)
+    rows = collections.Counter(y for x, y in plan.values())
+    print("core_floorplan: %d core block RAMs on planned sites, rows %s, %d sites left free"
+          % (len(plan), ", ".join("y%d %d" % item for item in sorted(rows.items())),
+             len(free_sites) - len(plan)))
+    return len(plan)
+
+
 def entries(mapping):
     step = iter(mapping)
     while True:
@@ -181,8 +297,12 @@ def zone_name(zone):
     return "ingress %d" % (zone - 8) if zone >= 8 else "port %d" % zone
 
 
-def apply(ctx, keys, is_core, blocked_slices):
-    """Constrain core cells; return the number of cells given a zone."""
+def apply(ctx, keys, is_core, blocked_slices, strength=None):
+    """Constrain core cells; return the number of cells given a zone.
+
+    strength is nextpnr's STRENGTH_LOCKED, which binds the planned block RAMs.
+    """
+    place_rams(ctx, keys, is_core, strength)
     plan = os.environ.get("FLOW_FLOORPLAN", "none")
     if plan == "none":
         return 0

@@ -34,6 +34,9 @@ FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
 # zones of the core in the variant runs (flow/core_floorplan.py)
 FLOW_FLOORPLAN     ?= ports
+# block RAM sites of the core: rows gives each core block RAM a planned site
+# in its port's row (flow/core_floorplan.py), free leaves them to the placer
+FLOW_RAMS          ?= rows
 # Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
 # without them the tunnel variant packed to 72,112 logic cells against 73,506
 # (runs/2026-12-22-area-breakdown.md).
@@ -262,7 +265,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLO
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/unit_resets.py \
 	    flow/route_globals.py flow/io_delays.py flow/core_floorplan.py flow/path_survey.py \
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" \
-	    "floorplan $(FLOW_FLOORPLAN)" "$(FLOW_TOOLS)"
+	    "floorplan $(FLOW_FLOORPLAN)" "rams $(FLOW_RAMS)" "$(FLOW_TOOLS)"
 
 # A seed's run always ends with its stage record (run.txt), also when
 # nextpnr is stopped, so that flow-seeds reports it as a miss with its cause.
@@ -272,7 +275,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/run.txt: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
 	    $$(@D)/io_delays.json $$(@D)/stage.txt $$(@D)/routed.json $$(@D)/routed.json.new $$@
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
-	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
+	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) FLOW_RAMS=$(FLOW_RAMS) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
 	    $(FLOW_WATCH) --log $$(@D)/pnr.log --stage-out $$(@D)/stage.txt -- \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \

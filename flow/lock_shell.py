@@ -186,5 +186,5 @@ sys.stdout.flush()
 # zone's free sites are counted without the shell's.
 import core_floorplan  # noqa: E402
 
-core_floorplan.apply(ctx, keys, is_core, blocked)
+core_floorplan.apply(ctx, keys, is_core, blocked, STRENGTH_LOCKED)
 sys.stdout.flush()
