@@ -114,6 +114,16 @@ else
     failures=$((failures + 1))
 fi
 
+# The block RAM plan of core_floorplan.py on the device's sites, with four
+# bad inputs that it must refuse.
+if python3 $CASES/ram_plan_check.py > "$WORK/rams.log" 2>&1; then
+    echo "PASS  $(cat "$WORK/rams.log")"
+else
+    cat "$WORK/rams.log"
+    echo "FAIL  block RAM plan"
+    failures=$((failures + 1))
+fi
+
 # The congestion summary: the good maps give the shares of each unit, and a
 # line of the net map without a count fails.
 cp -r $CASES/congestion "$WORK/congestion"

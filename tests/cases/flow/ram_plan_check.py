@@ -1,0 +1,67 @@
+# ===========================================================================
+# ram_plan_check.py : block RAM plan of core_floorplan.py
+# ===========================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "flow"))
+import core_floorplan  # noqa: E402
+
+# sites of the device and those of the shell placement of release 1.0
+ROWS = (22, 46, 70, 82)
+COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
+           58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107,
+           109, 111, 114, 116, 118, 120)
+SHELL = {(6, 22), (8, 22), (10, 22), (105, 22), (111, 22), (114, 22), (116, 22),
+         (4, 46), (6, 46), (8, 46), (10, 46), (13, 46), (105, 46), (107, 46), (109, 46), (111, 46),
+         (114, 46), (116, 46), (118, 46), (120, 46),
+         (4, 70), (6, 70), (8, 70), (10, 70),
+         (100, 82), (102, 82), (107, 82), (109, 82), (111, 82), (114, 82)}
+FREE = {(x, y) for x in COLUMNS for y in ROWS} - SHELL
+
+
+def core_keys():
+    keys = []
+    for port in range(8):
+        keys += ["u_core.u_xbar.g_ingress[%d].u_ingress.buffer.0.%d" % (port, bit) for bit in range(4)]
+        keys.append("u_core.g_port[%d].u_parser.u_rom.rom.0.0" % port)
+        keys.append("u_core.u_xbar.g_egress[%d].u_egress.voq.0.0" % port)
+        keys += ["u_core.u_xbar.g_egress[%d].u_egress.g_bank[%d].queue.0.%d" % (port, bank, bit)
+                 for bank in range(3) for bit in range(4)]
+        keys += ["u_core.g_port[%d].u_shaper.u_counters.split_mem.tenant_%s.0.0" % (port, half)
+                 for half in ("low", "high")]
+        keys += ["u_core.g_port[%d].u_shaper.split_ram.ram_%s.0.0" % (port, half) for half in ("low", "high")]
+    return keys
+
+
+def expect(condition, message):
+    if not condition:
+        print("ram_plan_check: FAIL, " + message)
+        sys.exit(1)
+
+
+def refused(free, keys, words):
+    try:
+        core_floorplan.ram_plan(free, keys)
+    except ValueError as error:
+        return words in str(error)
+    return False
+
+
+# the 176 core block RAMs on 176 distinct free sites, each port in its row
+keys = core_keys()
+plan = core_floorplan.ram_plan(FREE, keys)
+expect(len(plan) == 176 and len(set(plan.values())) == 176, "%d RAMs on %d sites" % (len(plan), len(set(plan.values()))))
+expect(set(plan.values()) <= FREE, "a RAM on a shell site")
+expect(plan["u_core.g_port[2].u_shaper.split_ram.ram_low.0.0"][1] == 82, "port 2 state RAM off its row")
+expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (62, 70), "port 5 ingress not in row 70")
+expect(sorted(FREE - set(plan.values())) == [(4, 82), (6, 82)], "free sites %r" % sorted(FREE - set(plan.values())))
+
+# bad inputs: a shell RAM on a planned site, a RAM outside every group, a
+# group short of a RAM, and a row without room
+expect(refused(FREE - {(62, 70)}, keys, "is not free"), "a planned site held by the shell was accepted")
+expect(refused(FREE, keys + ["u_core.u_xbar.spare.0.0"], "outside the plan"), "an extra RAM was accepted")
+expect(refused(FREE, keys[1:], "the plan has 4"), "a group short of a RAM was accepted")
+expect(refused(FREE - {(73, 70)}, keys, "no free site left"), "a full row was accepted")
+print("ram_plan_check: pass, 176 core block RAMs planned on free sites, four bad inputs refused")
