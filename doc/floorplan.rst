@@ -37,9 +37,9 @@ elsewhere fails (``flow/README.rst`` section 8).
 Each port's guard, parser, access check, shaper and editor are placed in a
 zone of 23 rows that runs from the port's side of the device to the middle
 column, so that a unit's paths stay short and the port's units sit between
-its MAC and the crossbar. The crossbar, the core registers and every block
-RAM are placed freely, which puts the crossbar in the middle of the device
-between the zones. The zones are listed below.
+its MAC and the crossbar. The crossbar, the core registers and every core
+block RAM are placed freely, which puts the crossbar in the middle of the
+device between the zones. The zones are listed below.
 
 ====  ======================  ====  ======================
 Port  Tiles (x0, y0, x1, y1)  Port  Tiles (x0, y0, x1, y1)
@@ -56,18 +56,47 @@ below theirs, over the SRAM controller that every access check uses. Their
 zones reach eleven columns past the middle into those of ports 3 and 2,
 because at 69% to 72% of their free LUT sites the placer's strict
 legalisation ran without end on some seeds. The zones may overlap, and each
-is checked on its own. They are the fullest, at 53% of the LUT sites in
-slices that no shell cell uses, against 41% to 50% for the others.
+is checked on its own. With 128 tenants they are the fullest, at 57.1% to
+57.6% of the slices and flip-flop tiles that their cells need, against
+44.5% to 55.1% for the others (runs/2026-12-24-release-aa80dde.md). They
+also carry two thirds of the routing overuse of that build, because the SRAM
+controller under them is where the lookups of every port meet
+(runs/2026-12-24-routing-trials.md).
 
-The placement of tag seed 3, the committed seed of release 1.0, is shown
-below (runs/2026-12-23-release-1.0.md): shell cells in
-orange, each port's units in a colour of its own (port 0 red, 1 yellow, 3
-cyan, 2 green, 6 brown, 5 pink, 7 white, 4 violet), and the crossbar and the
-rest of the core in blue.
+The placement of tag seed 3 of the 128-tenant build is shown below
+(runs/2026-12-24-release-aa80dde.md): shell cells in orange, each port's
+units in a colour of its own (port 0 red, 1 yellow, 3 cyan, 2 green, 6
+brown, 5 pink, 7 white, 4 violet), and the crossbar and the rest of the
+core in blue. The tunnel placement of the same run is in
+runs/2026-12-24-release-aa80dde-tunnel.png, and that of release 1.0 (64
+tenants) in runs/2026-12-23-release-1.0-tag.png.
 
-.. figure:: ../runs/2026-12-23-release-1.0-tag.png
+.. figure:: ../runs/2026-12-24-release-aa80dde-tag.png
 
-   Placement of the tag variant, seed 3, with the core zones.
+   Placement of the tag variant at 128 tenants, seed 3, with the core zones.
+
+2.1 Block RAM Sites
+~~~~~~~~~~~~~~~~~~~
+
+The device has 208 block RAM sites in four rows, at y 22, 46, 70 and 82,
+one inside each band of zones. The shell holds 30 of them: the MAC FIFOs at
+the left and right ends of the rows and the SRAM controller's six in row
+82. With 128 tenants the core uses the other 176 but two, 22 per port
+(crossbar ingress buffer 4, parser microcode 1, egress queue index 1, egress
+queue banks 12, shaper counters 2, shaper state 2). Left to the placer,
+the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
+are bound to sites in the row inside its zones before placement. They are
+placed from the middle column outward in the order above, so that the
+crossbar's parts lie nearest the middle and the shaper's nearest its zone.
+Three groups whose row half holds shell block RAMs take sites in the next
+row or across the middle column: the ingress buffer of port 5 in row 70 at
+x 62 to 71, that of port 4 in row 82 at x 58 to 64, and the egress queue
+index of port 1 in row 22 at x 60. Two sites stay free, at x 4 and 6 of row
+82.
+
+The release run of aa80dde, shown in the picture above, still left the
+block RAMs to the placer. The planned rows were tried on seed 3 of both
+variants (runs/2026-12-24-routing-trials.md).
 
 3. Constraints
 --------------

@@ -121,8 +121,8 @@ LIMIT = 65.0
 # crossbar ingress buffer, which share their address, lay up to 90 columns
 # apart, and a shaper's state and counter RAMs up to 35 rows from its zone
 # (tag seed 3 of aa80dde). FLOW_RAMS=rows gives every core block RAM a
-# planned site before placement instead. It shortened the placed wire by a
-# tenth but routed more slowly, so the default stays free
+# planned site before placement instead, which shortened the placed wire by
+# a tenth and left router1 17% to 38% fewer arcs at equal iteration counts
 # (runs/2026-12-24-routing-trials.md).
 #
 # The device has four rows of 52 block RAM sites, at y 22, 46, 70 and 82,

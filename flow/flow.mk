@@ -34,9 +34,9 @@ FLOW_PLACER        ?= static
 FLOW_ROUTER        ?= router1
 # zones of the core in the variant runs (flow/core_floorplan.py)
 FLOW_FLOORPLAN     ?= ports
-# block RAM sites of the core: free leaves them to the placer, rows gives each
-# core block RAM a planned site in its port's row (flow/core_floorplan.py)
-FLOW_RAMS          ?= free
+# block RAM sites of the core: rows gives each core block RAM a planned site
+# in its port's row (flow/core_floorplan.py), free leaves them to the placer
+FLOW_RAMS          ?= rows
 # Wide-LUT muxes are left out: they tie LUT pairs together in the packer, and
 # without them the tunnel variant packed to 72,112 logic cells against 73,506
 # (runs/2026-12-22-area-breakdown.md).

@@ -1,0 +1,88 @@
+# Routing of the 128-tenant build: cause and trials
+
+## 1. Cause
+
+The release run of aa80dde (runs/2026-12-24-release-aa80dde.md) routed its
+seeds with router1 far more slowly than release 1.0, and seven of eight
+were stopped by the four-hour time-out. `make flow-diag DIAG=tag/seed-3` on
+that run's committed tag placement ran router2 to its sixth iteration with
+heat maps. The overuse charged to nets was 50,432, against 35,684 and
+32,288 for tag seeds 1 and 2 of release 1.0 at the same iteration. The
+shares by unit were these:
+
+    7508  14.9%  u_core.g_port[*].u_shaper
+    6372  12.6%  u_core.u_xbar
+    6214  12.3%  u_core.u_xbar.g_egress[*]
+    5507  10.9%  u_core.g_port[*].u_access
+    3937   7.8%  u_core.g_port[*].u_editor
+    3212   6.4%  u_core.u_xbar.g_ingress[*]
+
+Summed by place, two thirds of the overuse (67.2%) lies in the zones of
+ports 7 and 4, which sit over the SRAM controller in shell_bottom, at 9.3 to
+9.6 per tile, against 0.7 to 3.9 in the other six zones. shell_bottom alone
+holds 47.4% of it. Counted per block of 10 by 8 tiles, the shell and core
+LUTs together fill 78% to 94% of the sites across the whole device, so the
+hot spot is where the wiring demand is highest (the SRAM controller, the
+access checks' lookups into it, and the units of ports 7 and 4), not a zone
+that is fuller than the rest.
+
+The block RAMs are the second finding. The design uses 206 of the 208
+DP16KD, and the placer put each core block RAM in whatever site was left:
+the four block RAMs of the crossbar ingress buffer of port 0, which share
+their address, lay at (51, 82), (64, 22), (58, 70) and (87, 46), and the
+counter RAMs of the shaper of port 5 were 23 to 35 rows from its zone.
+
+## 2. Fix: planned block RAM rows
+
+`FLOW_RAMS=rows` (flow/README.rst section 3.1) binds every core block RAM to
+a site in its port's row before placement. Its check,
+`tests/cases/flow/ram_plan_check.py`, refuses four bad inputs. It was tried
+on seed 3 of both variants, with the release's other settings, beside the
+release run on the same machine. That machine carried the release's eight
+seeds, its simulations and the CI timing runs (load average 4 to 24 on 15
+cores), and the trials started 35 to 190 minutes after the release seeds,
+so router time per iteration is not comparable between the runs. router1's
+iteration count is: each iteration routes one arc, whatever the load. The
+arcs left to route at equal iteration counts are listed below.
+
+| Run | Placed wire | 200k | 400k | 600k | 700k | 800k |
+|---|---|---|---|---|---|---|
+| tag seed 3, release (free) | 618,552 | 210.2k | 148.8k | 94.0k | 74.6k | 51.2k |
+| tag seed 3, rows | 557,646 | 205.9k | 132.4k | 77.6k | 51.8k | - |
+| tunnel seed 3, release (free) | 634,614 | 209.6k | 152.1k | 103.8k | 87.2k | 66.0k |
+| tunnel seed 3, rows | 565,145 | 194.8k | 121.2k | 64.2k | - | - |
+
+The rows cut the placed wire by 9.8% (tag) and 10.9% (tunnel) and leave
+17% to 38% fewer arcs at equal iterations, the gap growing as routing goes
+on. Both trials were still routing when this was written, with 55,030
+arcs left at 640k iterations (tunnel) and 35,257 at 768k (tag), so neither
+has a timing result yet. In router time alone the tag
+trial looked slower (81k arcs left at 8,000 s against 36k), because its
+first two hours ran at the heaviest load, and that reading was first taken
+for the result. `FLOW_RAMS=rows` is now the default of the
+variant runs, and the next release run is the first to use it on every
+seed.
+
+## 3. Other trials
+
+router2 with four threads, on the release's tag seed 3 placement locked by
+`flow/lock_placement.py`, brought the overused wires from 95,171 to 23,515
+by its seventh iteration and then rose again (24,451, 25,796, 27,864 at
+iterations 8 to 10), as it did at 80% of the logic cells
+(runs/2026-12-22-variants.md). It was stopped there.
+
+    iter=7 wires=1317282 overused=23515 overuse=24076 archfail=NA
+    iter=10 wires=1343051 overused=27864 overuse=28596 archfail=NA
+
+The zones of ports 7 and 4 widened to column 40 (a `ports-wide` floorplan on
+a trial branch, fills of 45.9% and 46.7% against 57.1% and 57.6%), together
+with the block RAM rows on tag seed 3, left 128.7k arcs at 400k iterations
+against 132.4k for the rows alone and was still routing when this was
+written. It is not part of the flow.
+
+## 4. Not run
+
+No trial reduced the number of cells, which the fill of the whole device
+points to. The shaper's token multiplier in a MULT18X18D, which would remove
+about 150 LUT positions from each shaper (README known issue 3), was not
+tried. No seed was timed on an idle machine.
