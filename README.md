@@ -52,14 +52,20 @@ The core now carries 128 tenants per port in both variants (`CORE_TENANTS`
 = 128), with lazy re-basing of the buckets after a reset, and every frame is
 judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and every
-top-level case run. Figures of the 128-tenant build come from commit
-7f03f5e, whose clean-clone CI run passed, and from the runs named with
-them; the commits after it change no RTL, flow script or constraint, only
-run records, documents and the test scripts of CI
-(runs/2026-12-24-ci-time.md). Both variants are not yet closed
-again at 128 tenants, and there is no release 1.1: the place-and-route runs
-started on this build had not finished when this was written (known issue
-1).
+top-level case run. Its RTL is that of 7f03f5e. `make -k release` ran once
+from a clean checkout of aa80dde (runs/2026-12-24-release-aa80dde.md): every
+simulation and model of the release passed at 128 tenants, and tag seed 4
+met every clock (`core_clk` 102.66 MHz against 93.75), but the other seven
+seeds were stopped by the four-hour time-out while still routing, the
+committed seed 3 among them in both variants, so there is no release 1.1
+and both variants are not yet closed at 128 tenants (known issue 1). The
+cause was traced to routing congestion over the SRAM controller and to the
+block RAMs scattered at 206 of 208 sites, and the variant runs now bind
+every core block RAM to a planned row, which left router1 17% to 38% fewer
+arcs at equal iteration counts in its trial (runs/2026-12-24-routing-trials.md).
+No release run has used it yet. The commits after aa80dde change the CI
+scripts and benches (runs/2026-12-24-ci-time.md), that flow setting,
+documents and run records, and no RTL or constraint.
 
 **Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
 from a clean checkout of it, from 09:12 to 11:55, and exited with 0
@@ -83,14 +89,14 @@ the known issues follow the table.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
+| Update protocol model-checked before the SRAM controller was written | release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 625 passed on 7f03f5e, among them the tests of tenants 0 to 127 on every frame path, tenant bytes 128 to 255 as NO_TENANT, TENANT_RANGE at every host procedure, re-basing equal to an eager fill, PORT_CONFIG writes during traffic and the rated table capacity at 128 tenants; two model faults that they found were fixed (a tenant of 128 or more reaching COMMIT through `reconcile`, a port's enable going back inside the window) |
 | Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5 |
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
 | Shell of release 1.0 recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from 3a75dc5, remade in 8 min 42 s and equal line for line); the shell netlist of 7f03f5e equals the record in `make synth-ci`; the release 1.0 shell placement and all eight seed placements match; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
-| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI; at 128 tenants (1677510) tag 71,505 and tunnel 71,802 of 83,640 logic cells (85.5% and 85.8%), 206 of 208 DP16KD (runs/2026-12-23-growth-128.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
+| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI; at 128 tenants, in the release run of aa80dde, tag 71,497 and tunnel 71,794 of 83,640 logic cells (85.5% and 85.8%), 206 of 208 DP16KD (runs/2026-12-24-release-aa80dde.md, runs/2026-12-23-growth-128.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
 | Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
 | Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
@@ -100,16 +106,16 @@ the known issues follow the table.
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | `make tb-full` in a clean clone of 3b53419: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
+| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | `make tb-full` in a clean clone of 3b53419, and again in the release run of aa80dde with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
-| Line coverage of rtl/ over the CI cases: 95.5% (target 90%) | release 1.0, `tb-coverage`: 3,132 of 3,280 lines, 38 passed |
-| No unknown control output after reset in a four-state Icarus run | release 1.0, `tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
+| Line coverage of rtl/ over the CI cases: 95.6% at 128 tenants (target 90%) | release run of aa80dde, `tb-coverage`: 3,157 of 3,303 lines, 46 passed; release 1.0: 95.5% |
+| No unknown control output after reset in a four-state Icarus run | release run of aa80dde and release 1.0, `tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | release run of aa80dde (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 caught all 12 rows again (runs/2026-12-24-ci-time.md) |
 | `make ci` passes in a clean clone with an empty HOME | `.ci/run` in a clean clone of 0e05894: every check ran and passed, 16 minutes 40 seconds on 8 of the 15 cores of a machine loaded by place-and-route runs (known issue 20, runs/2026-12-24-ci-time.md) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; release placements runs/2026-12-23-release-1.0-tag.png and runs/2026-12-23-release-1.0-tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md) |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements at 128 tenants runs/2026-12-24-release-aa80dde-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, checked on four bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
 | Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
 | Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit; rows G1 to G4 of the growth (section 7) name their cases and runs |
@@ -120,51 +126,46 @@ the known issues follow the table.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **128 tenants not closed; one seed misses; long routing.** The
-   128-tenant build of 1677510 was placed and routed on seeds 3 and 1 of
-   both variants from 20:24 and on seeds 2 and 4 from 20:52, beside the
-   simulations. Every seed placed in 17 to 22 minutes with every shell cell
-   on its recorded site, but routing ran far slower than in release 1.0:
-   after 83 minutes the first four seeds still had 80,000 to 165,000 arcs
-   to route, 60% to 90% more than release 1.0 at the same iteration count,
-   and all eight were stopped before they routed, to free cores for the
-   full-length and CI runs (runs/2026-12-23-closure-128.md). No seed of the 128-tenant build has a timing result
-   yet, so its closure is open. In release 1.0 tunnel seed 2
-   misses `core_clk` at 92.03 MHz against 93.75 in release 1.0, as in the
-   release run of c847337; the other seven seeds meet every clock. Tag seed
-   1 routed in 124 minutes against 50 to 66 for the others, which makes
-   `make release` last 2 h 43 min; in the release run of c847337, where it
-   was the committed seed, it was still routing when that run was stopped.
-   A second `make -k release` of 3a75dc5 on a slower machine repeated the
-   other seven seeds exactly, but tag seed 1 was stopped by the four-hour
-   time-out with about 40,000 wires still overused, and make exited with 2
-   after 4 h 14 min (runs/2026-12-23-release-1.0.md, section "Second
-   machine"), so the release's verdict depends on the machine's speed.
-   `make flow-diag` on tag seeds 1 and 2 of release 1.0 found the same two
-   hot spots in both (the core zones of ports 4 and 7 over the SRAM
-   controller, and the crossbar in the middle of the device) and about 10%
-   more overuse in seed 1 at router2's sixth iteration (35,684 against
-   32,288), with the crossbar ingress of port 4 spread from column 6 to 110
-   in both seeds; no change of the placement was made from it yet. A seed
-   stopped by its placement bound or by the time-out is now reported as a
-   miss with its cause instead of stopping `make` (flow/README.rst section
-   3.2).
-   The static placer's strict legalisation can run
-   without end when a core zone is too full: it did at 69% and 72% of a
-   zone's free LUT sites (tunnel seeds 3 and 4 of round 5, tag seed 1 of
-   round 6 in runs/2026-12-23-closure-rounds.md), and with boxes of their own
-   for the crossbar ingress halves at 42% to 54%. Counting LUT sites does not
-   see the slices that flip-flops of other control sets block. The zones of
-   ports 7 and 4 were widened to 53% and the zone check stops a run above
-   65%, but nothing bounds legalisation itself, so a stall shows only as a
-   run that ends by its four-hour time-out. The zone check now counts
-   slices and flip-flop tiles (runs/2026-12-23-zone-fill.md), and a
-   placement still running after 90 minutes is stopped.
-2. **75% packing bar of the 128-tenant build not met.** The 128-tenant
-   build of 1677510 packs to 71,505 (tag) and 71,802 (tunnel) logic cells,
-   85.5% and 85.8% against 75%, and 206 of 208 DP16KD
-   (runs/2026-12-23-growth-128.md); `make flow-growth` checks both variants
-   against the bar and fails while they are above it. Before the path cuts
+1. **128 tenants not closed; routing runs past the time-out.** `make -k
+   release` from a clean checkout of aa80dde placed every seed in 19 to 25
+   minutes with every shell cell on its recorded site, but router1 was still
+   routing seven of the eight seeds when the four-hour time-out stopped them:
+   the committed seed 3 with 704 arcs left (tag) and 39,658 (tunnel), and
+   tunnel seed 1 with 5,890. Only tag seed 4 routed, in 225 minutes, and it
+   met every clock (`core_clk` 102.66 MHz, no hold violation, 56 crossings
+   within bound), so `flow-seeds` failed for both variants and no bitstream
+   or routed interface budget was made (runs/2026-12-24-release-aa80dde.md).
+   The machine was shared with the release's simulations, the CI timing runs
+   and three trial seeds (load average 4 to 24 on 15 cores). `make flow-diag`
+   on tag seed 3 found 50,432 of overuse at router2's sixth iteration against
+   32,288 and 35,684 for release 1.0, two thirds of it in the zones of ports
+   7 and 4 over the SRAM controller, and every core block RAM put wherever a
+   site was left (206 of 208 used), with the block RAMs of one buffer up to
+   90 columns apart. The variant runs now bind each port's block RAMs to the
+   row inside its zones (`FLOW_RAMS=rows`): on seed 3 of both variants this
+   cut the placed wire by a tenth and left 17% to 38% fewer arcs at equal
+   router1 iteration counts, but no seed with it had finished routing when
+   this was written and no release has run with it, so whether every seed
+   now finishes, with margin on a machine half as fast, is not shown
+   (runs/2026-12-24-routing-trials.md). Fewer cells in the congested units,
+   such as the shaper's token multiplier in a MULT18X18D (known issue 3),
+   were not tried. router2 still diverges at 128 tenants (known issue 4).
+   In release 1.0 tunnel seed 2 missed `core_clk` at 92.03 MHz against
+   93.75, and tag seed 1 routed in 124 minutes against 50 to 66 for the
+   others; a second `make -k release` of 3a75dc5 on a slower machine
+   repeated the other seven seeds exactly but lost tag seed 1 to the
+   time-out (runs/2026-12-23-release-1.0.md, section "Second machine").
+   A seed stopped by its placement bound or by the time-out is reported as
+   a miss with its cause (flow/README.rst section 3.2), as this run shows.
+   The static placer's strict legalisation can run without end when a core
+   zone is too full (at 71.8% and 73.3% in runs/2026-12-23-zone-fill.md),
+   so the zone check counts slices and flip-flop tiles and stops a run
+   above 65%, and a placement still running after 90 minutes is stopped.
+2. **75% packing bar of the 128-tenant build not met.** `make flow-growth` on
+   the 128-tenant build of aa80dde fails for both variants: 71,497 (tag) and
+   71,794 (tunnel) logic cells, 85.5% and 85.8% against 75%, with 206 of 208
+   DP16KD (runs/2026-12-24-release-aa80dde.md; 1677510 packed to 71,505 and
+   71,802, runs/2026-12-23-growth-128.md). Before the path cuts
    and per-unit mapping of release 1.0 the tunnel build at 128 tenants packed
    to 67,672 (80.9%). Three attempts were made: the
    unit reworks with synthesis without wide-LUT muxes (90.7% to 80.9% for
@@ -188,7 +189,9 @@ Each item is open, with its reason. Figures name the run that made them.
    Nothing was padded or cut to match.
 4. **router2 diverges.** At 80% of the logic cells router2 still fails to
    converge (overuse falls to about 10,000 wires by iteration 11 and then
-   rises, runs/2026-12-22-variants.md), so the variants route with router1,
+   rises, runs/2026-12-22-variants.md), and at 128 tenants it fell to 23,515
+   overused wires by iteration 7 on tag seed 3 of aa80dde and then rose
+   (runs/2026-12-24-routing-trials.md), so the variants route with router1,
    which took 50 to 66 minutes per seed in release 1.0, and 124 minutes
    for tag seed 1 (known issue 1).
 5. **Earlier bitstreams.** Before `flow/route_globals.py`, nextpnr left
@@ -335,11 +338,10 @@ Each item is open, with its reason. Figures name the run that made them.
     3.13. The model treats a frame whose descriptor a core reset dropped
     as lost, while the device counts it in full when the shaper had taken
     its verdict; no case has shown it (runs/2026-12-23-reset-counts.md).
-    The site check of the shell record has run on real placements of
-    release 1.0 and, by hand, on the eight placements of 1677510 before
-    routing (all 30,152 shell cells on their recorded sites, and the
-    placement comparison PASS on each seed); inside a seed's own recipe it
-    has run only through the flow script tests, and in CI on test inputs.
+    The site check of the shell record ran inside each seed's own recipe on
+    the shell placement and the eight seeds of the release run of aa80dde
+    (all 30,152 shell cells on their recorded sites), and in CI on test
+    inputs; a moved cell has failed it only on those test inputs.
 20. **CI time not measured on the CI machine.** On the project's shared
     machine, limited to 8 of its 15 cores beside nine or ten place-and-route
     runs, `make ci` of a08edac took 14 min 44 s (4,728 s of CPU time, median
