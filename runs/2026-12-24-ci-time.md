@@ -118,11 +118,18 @@ The first run of the shaper time-out raised an exception on the cut last
 line of a stopped case's log and left the other cases unreported. It still
 exited with 1. 27e964f reports a stopped case by its time-out alone.
 
-## 5. Not measured
+## 5. On all 15 cores
 
-The 15-core CI machine and an idle machine were not used, so the time of
-`make ci` there is not known from a run. The job counts were chosen for 15
-cores and only measured on 8. `tb-ci` with more than eight jobs, and
+`.ci/run` was run once more in a clean clone of 9781b6a, which adds the
+block RAM plan of the flow and documents to these changes, with an empty
+HOME and no core limit, beside three place-and-route runs (load average 5
+to 10). It took 8 min 20 s and passed, with 45 of 45 top-level cases and
+12 of 12 planted faults.
+
+## 6. Not measured
+
+The CI machine and an idle machine were not used, so the time of `make ci`
+there is not known from a run. The job counts were chosen for 15 cores. `tb-ci` with more than eight jobs, and
 `make release`, were not timed. The access, crossbar, parser, SRAM, MAC
 and shell time-outs were not seen to stop a hung run, because no planted
 fault hangs those benches. The sub-make of synthesis prints
