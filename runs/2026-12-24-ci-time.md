@@ -122,8 +122,9 @@ exited with 1. 27e964f reports a stopped case by its time-out alone.
 
 `.ci/run` was run once more in a clean clone of 9781b6a, which adds the
 block RAM plan of the flow and documents to these changes, with an empty
-HOME and no core limit, beside three place-and-route runs (load average 5
-to 10). It took 8 min 20 s and passed, with 45 of 45 top-level cases and
+HOME and no core limit, beside three place-and-route runs, the load
+average reading 10.1 over the 15 minutes that ended with it. It took 8 min
+20 s and passed, with 45 of 45 top-level cases and
 12 of 12 planted faults.
 
 ## 6. Not measured
