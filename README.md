@@ -62,8 +62,9 @@ and both variants are not yet closed at 128 tenants (known issue 1). The
 cause was traced to routing congestion over the SRAM controller and to the
 block RAMs scattered at 206 of 208 sites, and the variant runs now bind
 every core block RAM to a planned row, which left router1 17% to 38% fewer
-arcs at equal iteration counts in its trial (runs/2026-12-24-routing-trials.md).
-No release run has used it yet. The commits after aa80dde change the CI
+arcs at equal iteration counts in its trial and routed tunnel seed 3 in 133
+minutes, 0.7% short of `core_clk` (runs/2026-12-24-routing-trials.md). No
+release run has used it yet. The commits after aa80dde change the CI
 scripts and benches (runs/2026-12-24-ci-time.md), that flow setting,
 documents and run records, and no RTL or constraint.
 
@@ -144,10 +145,14 @@ Each item is open, with its reason. Figures name the run that made them.
    90 columns apart. The variant runs now bind each port's block RAMs to the
    row inside its zones (`FLOW_RAMS=rows`): on seed 3 of both variants this
    cut the placed wire by a tenth and left 17% to 38% fewer arcs at equal
-   router1 iteration counts, but no seed with it had finished routing when
-   this was written and no release has run with it, so whether every seed
-   now finishes, with margin on a machine half as fast, is not shown
-   (runs/2026-12-24-routing-trials.md). Fewer cells in the congested units,
+   router1 iteration counts. Tunnel seed 3 with it routed completely in 133
+   minutes from start to end, where the release's tunnel seed 3 was stopped
+   after 240, and met every clock but `core_clk`, at 93.07 MHz against
+   93.75, on a path through the host dispatch of the shaper of port 4 that
+   is not yet pipelined; the tag trial was stopped by the time-out with
+   24,040 arcs left where the release's had 45,861. No release has run with
+   the rows, so whether every seed now finishes, with margin on a machine
+   half as fast, is not shown (runs/2026-12-24-routing-trials.md). Fewer cells in the congested units,
    such as the shaper's token multiplier in a MULT18X18D (known issue 3),
    were not tried. router2 still diverges at 128 tenants (known issue 4).
    In release 1.0 tunnel seed 2 missed `core_clk` at 92.03 MHz against

@@ -35,7 +35,8 @@ counter RAMs of the shaper of port 5 were 23 to 35 rows from its zone.
 ## 2. Fix: planned block RAM rows
 
 `FLOW_RAMS=rows` (flow/README.rst section 3.1) binds every core block RAM to
-a site in its port's row before placement. Its check,
+a site in its port's row before placement. The trials ran it from commit
+fdb4492, whose sites are those of the flow today. Its check,
 `tests/cases/flow/ram_plan_check.py`, refuses four bad inputs. It was tried
 on seed 3 of both variants, with the release's other settings, beside the
 release run on the same machine. That machine carried the release's eight
@@ -48,15 +49,32 @@ arcs left to route at equal iteration counts are listed below.
 | Run | Placed wire | 200k | 400k | 600k | 700k | 800k |
 |---|---|---|---|---|---|---|
 | tag seed 3, release (free) | 618,552 | 210.2k | 148.8k | 94.0k | 74.6k | 51.2k |
-| tag seed 3, rows | 557,646 | 205.9k | 132.4k | 77.6k | 51.8k | - |
+| tag seed 3, rows | 557,646 | 205.9k | 132.4k | 77.6k | 51.8k | 28.7k |
 | tunnel seed 3, release (free) | 634,614 | 209.6k | 152.1k | 103.8k | 87.2k | 66.0k |
-| tunnel seed 3, rows | 565,145 | 194.8k | 121.2k | 64.2k | - | - |
+| tunnel seed 3, rows | 565,145 | 194.8k | 121.2k | 64.2k | 40.7k | 23.8k |
 
 The rows cut the placed wire by 9.8% (tag) and 10.9% (tunnel) and leave
 17% to 38% fewer arcs at equal iterations, the gap growing as routing goes
-on. Both trials were still routing when this was written, with 55,030
-arcs left at 640k iterations (tunnel) and 35,257 at 768k (tag), so neither
-has a timing result yet. In router time alone the tag
+on. The tag trial was stopped by its own four-hour time-out at 07:32 with
+24,040 arcs left at 832k iterations, where the release's tag seed 3 had
+45,861 left. The tunnel trial routed completely, at 880k iterations, in 133
+minutes from start to end (placement 26 minutes, from 05:36 to 07:49, at a
+load average of 4 to 10), where the release's tunnel seed 3 was stopped
+after 240 minutes with 39,658 arcs left at 944k. It met every clock but
+`core_clk`, which reached 93.07 MHz against 93.76, with no hold violation,
+56 clock pairs within bound and every shell cell on its recorded site:
+
+    core_clk                                      93.76      93.07    FAIL
+    u_shell.sram_clk                             125.00     178.00    pass
+    u_shell.tx_clk                               125.00     152.02    pass
+    hold violations reported: 0
+
+The worst path runs inside the shaper of port 4, from `request_register`
+through the host dispatch to the enable of `host_engine_pending`, seven
+LUTs and about 9.1 ns of its 10.74 ns in routing, in the zone of port 4
+over the SRAM controller; `flow/path_survey.py` lists ten endpoints above the period, six
+of them in that shaper. Pipelining the host dispatch, which carries no
+frame traffic, is the next change for it. In router time alone the tag
 trial looked slower (81k arcs left at 8,000 s against 36k), because its
 first two hours ran at the heaviest load, and that reading was first taken
 for the result. `FLOW_RAMS=rows` is now the default of the
