@@ -336,6 +336,7 @@ module shaper
 
   // ---- host requests -------------------------------------------------------
   logic                   host_pending, host_engine_pending;
+  logic                   host_dispatch, dispatch_engine, dispatch_count;
   logic                   request_write;
   logic [3:0]             request_unit;
   logic [7:0]             request_register;
@@ -827,6 +828,7 @@ module shaper
       desc_valid          <= 1'b0;
       cutoff_event        <= 1'b0;
       host_pending        <= 1'b0;
+      host_dispatch       <= 1'b0;
       host_engine_pending <= 1'b0;
       host_done           <= 1'b0;
       count_read          <= 1'b0;
@@ -840,39 +842,16 @@ module shaper
         rebase_pending <= rebase_pending + 2'd1;
 
       // host dispatch
+      // The request is sorted in one cycle and acted on in the next. Both in
+      // one cycle made the worst core_clk path of a routed tunnel run.
       if (host_valid) host_pending <= 1'b1;
-      if (host_pending) begin
-        host_pending <= 1'b0;
-        case (request_unit)
-          4'd0: begin
-            if (request_in_range && request_register <= 8'd5 &&
-                !(request_write && request_register > 8'd2))
-              host_engine_pending <= 1'b1;
-            else
-              host_done <= 1'b1;
-          end
-          4'd1: begin
-            if (request_in_range && request_register < 8'd8 && !request_write)
-              count_read <= 1'b1;
-            else
-              host_done <= 1'b1;
-          end
-          4'd2: begin
-            if (request_register < 8'd16 && !request_write)
-              count_read <= 1'b1;
-            else
-              host_done <= 1'b1;
-          end
-          4'd3: begin
-            if (request_write ? (request_register == 8'd0 && request_in_range && request_wdata[0])
-                              : ((request_register == 8'd0 && request_in_range) || request_map))
-              host_engine_pending <= 1'b1;
-            else
-              host_done <= 1'b1;
-          end
-          default: host_done <= 1'b1;
-        endcase
+      host_dispatch <= host_pending;
+      if (host_dispatch) begin
+        if (dispatch_engine)     host_engine_pending <= 1'b1;
+        else if (dispatch_count) count_read <= 1'b1;
+        else                     host_done <= 1'b1;
       end
+      if (host_pending) host_pending <= 1'b0;
       if (count_read_done) host_done <= 1'b1;
 
       case (engine)
@@ -965,6 +944,19 @@ module shaper
     if (host_pending) begin
       host_rdata      <= '0;
       count_read_port <= request_unit == 4'd2;
+      dispatch_engine <= 1'b0;
+      dispatch_count  <= 1'b0;
+      case (request_unit)
+        4'd0: dispatch_engine <= request_in_range && request_register <= 8'd5 &&
+                                 !(request_write && request_register > 8'd2);
+        4'd1: dispatch_count  <= request_in_range && request_register < 8'd8 && !request_write;
+        4'd2: dispatch_count  <= request_register < 8'd16 && !request_write;
+        4'd3: dispatch_engine <= request_write ? (request_register == 8'd0 && request_in_range &&
+                                                  request_wdata[0])
+                                               : ((request_register == 8'd0 && request_in_range) ||
+                                                  request_map);
+        default: ;
+      endcase
     end
     if (count_read_done) host_rdata <= count_read_data;
 
