@@ -73,8 +73,18 @@ The worst path runs inside the shaper of port 4, from `request_register`
 through the host dispatch to the enable of `host_engine_pending`, seven
 LUTs and about 9.1 ns of its 10.74 ns in routing, in the zone of port 4
 over the SRAM controller; `flow/path_survey.py` lists ten endpoints above the period, six
-of them in that shaper. Pipelining the host dispatch, which carries no
-frame traffic, is the next change for it. In router time alone the tag
+of them in that shaper. Commit 54032a9 sorts each host request in one
+cycle and acts on it in the next, so the enable of `host_engine_pending`
+follows two registers and a LUT. Host requests carry no frame traffic, and
+the longest host access in the shaper bench went from 21 to 23 cycles,
+within the 40 of specification section 8.5.5, with every shaper case
+passing. The shaper alone out of context at 125 MHz (tunnel variant, 128
+tenants) reached 152.67 MHz on seed 1 and 147.62 MHz on seed 2, against
+157.95 and 152.35 before (runs/2026-12-23-shaper-128.md). Planted fault
+F002 sat on the rewritten line, so its row follows the line to its new
+text with the same operator and is still caught (`plant_bugs.py run --only
+F002`: caught after 4 of 21 shaper cases). The change has not been placed
+and routed in the design yet. In router time alone the tag
 trial looked slower (81k arcs left at 8,000 s against 36k), because its
 first two hours ran at the heaviest load, and that reading was first taken
 for the result. `FLOW_RAMS=rows` is now the default of the
