@@ -125,7 +125,10 @@ block RAM plan of the flow and documents to these changes, with an empty
 HOME and no core limit, beside three place-and-route runs, the load
 average reading 10.1 over the 15 minutes that ended with it. It took 8 min
 20 s and passed, with 45 of 45 top-level cases and
-12 of 12 planted faults.
+12 of 12 planted faults. `.ci/run` of 01d60d7, which adds the two-cycle
+host dispatch of the shaper and the planted-fault row that follows it, took
+7 min 57 s the same way beside two place-and-route runs and passed with
+45 of 45 cases and 12 of 12 faults.
 
 ## 6. Not measured
 
