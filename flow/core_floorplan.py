@@ -146,6 +146,12 @@ RAM_GROUPS = (
     ("counters", r"u_core\.g_port\[{port}\]\.u_shaper\.u_counters\.split_mem\.tenant_(low|high)\.0\.0$", 2),
     ("state", r"u_core\.g_port\[{port}\]\.u_shaper\.split_ram\.ram_(low|high)\.0\.0$", 2),
 )
+# Port 4 takes its shaper's block RAMs next to its parser. In the order
+# above they fell among the SRAM controller's block RAMs at the far end of
+# row 82, and the placer split that shaper between them and its descriptor
+# queue near the middle, with about 650 connections of 40 tiles or more
+# across the most congested zone (tag and tunnel seed 3 of b3aa355).
+RAM_ORDER = {4: ("ingress", "parser", "counters", "state", "voq", "queue")}
 # Groups placed outside their port's row: (port, group) -> (row, sites).
 RAM_ELSEWHERE = {
     (5, "ingress"): (70, (62, 64, 69, 71)),
@@ -176,7 +182,8 @@ def ram_plan(free_sites, keys):
         else:
             side = sorted(x for x, y in free_sites if y == row and x > RAM_MIDDLE)
         sites = iter([(x, row) for x in side if (x, row) not in claimed])
-        for group, pattern, size in RAM_GROUPS:
+        order = RAM_ORDER.get(port, [group for group, pattern, size in RAM_GROUPS])
+        for group, pattern, size in sorted(RAM_GROUPS, key=lambda item: order.index(item[0])):
             expression = re.compile(pattern.format(port=port))
             members = sorted(key for key in left if expression.match(key))
             if len(members) != size:

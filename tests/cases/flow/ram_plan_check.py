@@ -58,6 +58,10 @@ expect(plan["u_core.g_port[2].u_shaper.split_ram.ram_low.0.0"][1] == 82, "port 2
 expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (62, 70), "port 5 ingress not in row 70")
 expect(sorted(FREE - set(plan.values())) == [(4, 82), (6, 82)], "free sites %r" % sorted(FREE - set(plan.values())))
 
+# port 4's shaper next to its parser, clear of the SRAM controller's RAMs
+shaper_4 = [place for key, place in plan.items() if key.startswith("u_core.g_port[4].u_shaper.")]
+expect(sorted(shaper_4) == [(71, 82), (73, 82), (75, 82), (78, 82)], "port 4 shaper RAMs at %r" % sorted(shaper_4))
+
 # bad inputs: a shell RAM on a planned site, a RAM outside every group, a
 # group short of a RAM, and a row without room
 expect(refused(FREE - {(62, 70)}, keys, "is not free"), "a planned site held by the shell was accepted")
