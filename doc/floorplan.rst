@@ -88,6 +88,11 @@ the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
 are bound to sites in the row inside its zones before placement. They are
 placed from the middle column outward in the order above, so that the
 crossbar's parts lie nearest the middle and the shaper's nearest its zone.
+Port 4 is the exception. Its row half holds the SRAM controller's block
+RAMs at x 100 to 114, and its shaper's four, placed last, fell among them
+at x 105 to 120, so the placer split that shaper between them and its
+descriptor queue near the middle. Port 4 therefore takes its shaper's block
+RAMs right after its parser microcode, at x 71 to 78.
 Three groups whose row half holds shell block RAMs take sites in the next
 row or across the middle column: the ingress buffer of port 5 in row 70 at
 x 62 to 71, that of port 4 in row 82 at x 58 to 64, and the egress queue
