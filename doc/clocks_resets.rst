@@ -156,18 +156,21 @@ bursts, after ``quiesce_ack`` or after 64 ``host_clk`` cycles (1.28 us).
 2.1 Distribution
 ~~~~~~~~~~~~~~~~
 
-``core_rst`` reaches about 7,400 loads across the device and ``host_rst``
-about 2,900, each from one register in the clock and reset unit. The flow
-puts every LSR load of these two nets on a global line through a DCCA at a
-fixed bottom BEL (``flow/reset_globals.py``, BDCC0 and BDCC1), and their LUT,
-CE and data loads stay on general routing. The loads of each net and the
-routed delay from the register to its DCCA are printed by every run. The
-release of either reset then reaches its loads one primary-network insertion
-(about 2 ns, assumed) after the DCCA, which nextpnr does not time, so the
-release path has that much less margin than reported. The other resets
-stay on general routing, because ``sram_rst`` (about 680 loads) lies in the
-bottom region and each port's receive and transmit resets are made again in
-the port's own MAC.
+``core_rst`` and ``host_rst`` each come from one register in the clock and
+reset unit. ``host_rst`` reaches about 2,900 loads across the device.
+``core_rst`` reached about 7,400 while every core register took it directly,
+as counted on a 64-tenant netlist in ``runs/2026-12-22-shell-reset.md``, and
+it now reaches the shell's core side and the unit copies described below.
+The flow puts every LSR load of these two nets on a global line through a
+DCCA at a fixed bottom BEL (``flow/reset_globals.py``, BDCC0 and BDCC1), and
+their LUT, CE and data loads stay on general routing. The loads of each net
+and the routed delay from the register to its DCCA are printed by every run.
+The release of either reset then reaches its loads one primary-network
+insertion (about 2 ns, assumed) after the DCCA, which nextpnr does not time,
+so the release path has that much less margin than reported. The other
+resets stay on general routing, because ``sram_rst`` (about 680 loads) lies
+in the bottom region and each port's receive and transmit resets are made
+again in the port's own MAC.
 
 Inside the core, every unit takes ``core_rst`` through a register of its own
 (``rtl/core/unit_reset.sv``): the guard and parser, access check, shaper and
@@ -178,17 +181,22 @@ d56bc4a all 49 were one flip-flop driving about 5,000 loads on general
 routing. ``flow/synth_core.tcl`` now puts ``keep`` on each copy's flip-flop,
 and the core floorplan places each with its unit, so a unit's LUT and CE
 loads are reached from nearby. All sixteen global lines are taken, so the
-copies' LSR loads (4,171) take over the line of ``core_rst``: in the variant
-runs ``flow/unit_resets.py`` feeds the BDCC0 buffer from the first copy and
+copies' LSR loads take over the line of ``core_rst``. In the variant runs
+``flow/unit_resets.py`` feeds the BDCC0 buffer from the first copy and
 returns the shell's 61 core-side LSR loads of ``core_rst`` to general
 routing. This is sound because every copy holds the same value in every
-cycle. The units therefore enter and leave reset one cycle after
-``core_rst``, as the MAC FIFOs' core sides do through ``core_rst_near``.
-The register bridge, the core registers, the SRAM controller's lookup side
-and the cut-off event take ``core_rst`` itself. A host command reaches a
-shaper at the earliest one cycle after the bridge sees ``core_rst`` low, when
-the shaper has left reset, and no lookup is taken in the extra cycle because
-the access check drives ``lk_req_valid`` low while in reset.
+cycle. The copies had 4,171 LSR loads in the packed netlists of the
+64-tenant core (``runs/2026-12-22-unit-resets.md``). Every variant run
+prints the count, but none is recorded for the 128-tenant core.
+
+The units enter and leave reset one cycle after ``core_rst``, as the MAC
+FIFOs' core sides do through ``core_rst_near``. The register bridge, the
+core registers, the answer of unit 4, the stream register in front of the
+ingress buffers, the SRAM controller's lookup side and the cut-off event
+take ``core_rst`` itself. A host command reaches a shaper at the earliest
+one cycle after the bridge sees ``core_rst`` low, when the shaper has left
+reset, and no lookup is taken in the extra cycle because the access check
+drives ``lk_req_valid`` low while in reset.
 
 2.2 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,11 +222,11 @@ Domain             Cleared                    Kept                        Seen b
                                                                           counted, reads 4 to 6 end with the
                                                                           error bit, STATUS bit 10
 ``core_clk``       parser, access check,      every register, the         RX FIFO and TX FIFO of every port
-                   shaper state and cut-off   ``cfg_*`` copies, tenant    flushed with ``rx_valid`` and
-                   flags, buffers and         configuration and           ``tx_ready`` low, a frame being
-                   queues, crossbar drop      counters in core RAM        received cut and counted in
-                   counters, lookup FIFOs                                 RX_FIFO_DROPS, a frame being sent
-                                                                          ended with TX_ER, core register
+                   shaper queue and cut-off   ``cfg_*`` copies, tenant    flushed with ``rx_valid`` and
+                   flags, every tenant        configuration, bucket       ``tx_ready`` low, a frame being
+                   marked stale, buffers and  values and counters in      received cut and counted in
+                   queues, crossbar drop      core RAM                    RX_FIFO_DROPS, a frame being sent
+                   counters, lookup FIFOs                                 ended with TX_ER, core register
                                                                           commands ended with the error bit,
                                                                           ``cfg_*`` sent again after release,
                                                                           STATUS bit 11
@@ -429,8 +437,8 @@ and reset unit to port 0's RX and TX synchronisers, over the 8.0 ns bound.
 
 The largest delay of each pair in the probe run of ``runs/cdc-check.md`` was
 4.59 ns (``ref_clk`` into the ``rx_clk[7]`` reset synchroniser), against the
-smallest bound of 8.0 ns. The placed and routed full design has not yet been
-checked this way.
+smallest bound of 8.0 ns. Every variant run now checks the routed full
+design this way, with the results of section 3.4.
 
 3.4 Structural check
 ~~~~~~~~~~~~~~~~~~~~
@@ -458,21 +466,34 @@ where the crossing search sees no crossing (section 3.5). Its loads in other
 domains are crossings like any other, and one that does not land on a
 synchroniser is reported as a reset output used as data.
 
-The current state is listed below, from the runs in ``runs/cdc-check.md``.
+The current state is listed below. The counts come from the runs of
+``runs/cdc-check.md`` on the RTL of 3a75dc5 (release 1.0, 64 tenants). The
+check passed on the 128-tenant RTL as part of the ``.ci/run`` of 01d60d7
+(``runs/2026-12-24-ci-time.md``), but the counts of that run were not
+recorded.
 
-=========================================================  ===========================
+=========================================================  ============================================
 Item                                                       State
-=========================================================  ===========================
-Every crossing of the design found and listed              met, 563 (tag) and 565
-                                                           (tunnel)
+=========================================================  ============================================
+Every crossing of the design found and listed              met, 563 (tag) and 565 (tunnel) at 64
+                                                           tenants, met at 128 tenants
 Bad inputs rejected, 24 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``
-Reset outputs read as data only where listed               not met, 56 registers in
-                                                           three known misses
-Routed delays of the full design within their bounds       met in release 1.0, 56
-                                                           pairs on all eight seeds
-=========================================================  ===========================
+Reset outputs read as data only where listed               not met, 56 registers in three known
+                                                           misses
+Routed delays of the full design within their bounds,      met in release 1.0, 56 pairs on all eight
+64 tenants                                                 seeds (``runs/2026-12-23-release-1.0.md``)
+Routed delays of the full design within their bounds,      not shown on the committed seed 3, which
+128 tenants                                                routed in neither variant. 56 pairs met on
+                                                           tag seed 4 of the release run of aa80dde
+                                                           (``runs/2026-12-24-release-aa80dde.md``)
+                                                           and on the tunnel seed 3 trial with the
+                                                           block RAM rows
+                                                           (``runs/2026-12-24-routing-trials.md``).
+                                                           Both precede the two-cycle host dispatch
+                                                           of 54032a9, which has not been routed.
+=========================================================  ============================================
 
 3.5 Reset outputs read as data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -102,7 +102,15 @@ Static pins        register to pad, checked for its ``host_clk`` register only
 
 The figures quoted below are those of the shell placement and of seed 1 of
 both variants on the same locked shell, from
-``runs/2026-12-22-io-budget.md``.
+``runs/2026-12-22-io-budget.md``. Those variants carried the 64-tenant core,
+as did release 1.0, whose committed seed 3 passed all 87 rows of both
+variants (``runs/2026-12-23-release-1.0.md``). No variant of the 128-tenant
+core has been checked, because the release run of aa80dde routed neither
+committed seed and checked only the shell placement's 44 rows, every margin
+positive (``runs/2026-12-24-release-aa80dde.md``). The I/O cells and the
+shell's registers keep their sites, but their fabric routes are made again
+in every run, so every routed figure below is that of the 64-tenant runs
+until a routed committed seed of both variants is checked.
 
 2. RGMII Receive
 ----------------
@@ -360,6 +368,8 @@ The budgets that are not yet closed are listed below.
 Item                                            Needed
 ==============================================  ======================================
 ``G`` and the DELAYF step                       the DELAYF sweep on the board
+Routed figures of the 128-tenant variants       ``make flow-io-budget`` on a routed
+                                                committed seed of both variants
 Assumed board, PHY, host and SRAM figures       the datasheets of the fitted parts
 QSPI output margin of 3.0 ns                    output registers in the I/O cells
 ==============================================  ======================================

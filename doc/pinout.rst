@@ -203,18 +203,18 @@ The I/O standard follows the bank voltage. Outputs on 3.3 V banks drive
 strength only on 3.3 V pins, so 2.5 V outputs keep the default drive and set
 only the slew rate. The settings are listed below.
 
-==========================  ==========  =======  ====  =======
-Group                       Standard    Drive    Slew  Pull
-==========================  ==========  =======  ====  =======
-RGMII receive               LVCMOS25                   none
-RGMII transmit              LVCMOS25    default  fast  default
-MDC, PHY resets, LEDs       LVCMOS25    default  slow  default
-MDIO                        LVCMOS25    default  slow  up
-SRAM clock, address, data   LVCMOS33    8 mA     fast  default
-QSPI IO, interrupt          LVCMOS33    4 mA     slow  default
-QSPI SCLK, reference        LVCMOS33                   default
-QSPI CS_N                   LVCMOS33                   up
-==========================  ==========  =======  ====  =======
+==================================  ==========  =======  ====  =======
+Group                               Standard    Drive    Slew  Pull
+==================================  ==========  =======  ====  =======
+RGMII receive                       LVCMOS25                   none
+RGMII transmit                      LVCMOS25    default  fast  default
+MDC, PHY resets, LEDs               LVCMOS25    default  slow  default
+MDIO                                LVCMOS25    default  slow  up
+SRAM clock, address, control, data  LVCMOS33    8 mA     fast  default
+QSPI IO, interrupt                  LVCMOS33    4 mA     slow  default
+QSPI SCLK, reference                LVCMOS33                   default
+QSPI CS_N                           LVCMOS33                   up
+==================================  ==========  =======  ====  =======
 
 The constraint file also declares the input clocks to the timing analysis,
 ``clk_ref`` at 25 MHz and each ``rgmii_rxc`` at 125 MHz. The PLL outputs are
