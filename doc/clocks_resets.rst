@@ -467,16 +467,15 @@ domains are crossings like any other, and one that does not land on a
 synchroniser is reported as a reset output used as data.
 
 The current state is listed below. The counts come from the runs of
-``runs/cdc-check.md`` on the RTL of 3a75dc5 (release 1.0, 64 tenants). The
-check passed on the 128-tenant RTL as part of the ``.ci/run`` of 01d60d7
-(``runs/2026-12-24-ci-time.md``), but the counts of that run were not
-recorded.
+``runs/cdc-check.md`` on the RTL of 3a75dc5 (release 1.0, 64 tenants), and
+``make cdc`` on the 128-tenant RTL of b3aa355 listed the same counts with
+0 errors and the same 56 known misses (``runs/2026-12-24-release-b3aa355.md``).
 
 =========================================================  ============================================
 Item                                                       State
 =========================================================  ============================================
 Every crossing of the design found and listed              met, 563 (tag) and 565 (tunnel) at 64
-                                                           tenants, met at 128 tenants
+                                                           and at 128 tenants
 Bad inputs rejected, 24 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``
