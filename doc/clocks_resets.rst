@@ -469,7 +469,7 @@ synchroniser is reported as a reset output used as data.
 The current state is listed below. The counts come from the runs of
 ``runs/cdc-check.md`` on the RTL of 3a75dc5 (release 1.0, 64 tenants), and
 ``make cdc`` on the 128-tenant RTL of b3aa355 listed the same counts with
-0 errors and the same 56 known misses (``runs/2026-12-24-release-b3aa355.md``).
+0 errors and the same 56 known misses (``runs/2026-12-24-release-c7a2ea3.md``).
 
 =========================================================  ============================================
 Item                                                       State
@@ -483,15 +483,11 @@ Reset outputs read as data only where listed               not met, 56 registers
                                                            misses
 Routed delays of the full design within their bounds,      met in release 1.0, 56 pairs on all eight
 64 tenants                                                 seeds (``runs/2026-12-23-release-1.0.md``)
-Routed delays of the full design within their bounds,      not shown on the committed seed 3, which
-128 tenants                                                routed in neither variant. 56 pairs met on
-                                                           tag seed 4 of the release run of aa80dde
-                                                           (``runs/2026-12-24-release-aa80dde.md``)
-                                                           and on the tunnel seed 3 trial with the
-                                                           block RAM rows
-                                                           (``runs/2026-12-24-routing-trials.md``).
-                                                           Both precede the two-cycle host dispatch
-                                                           of 54032a9, which has not been routed.
+Routed delays of the full design within their bounds,      met, 56 pairs with 0 errors on every
+128 tenants                                                routed seed of the release run of c7a2ea3,
+                                                           the four tag seeds and tunnel seed 3
+                                                           among them
+                                                           (``runs/2026-12-24-release-c7a2ea3.md``)
 =========================================================  ============================================
 
 3.5 Reset outputs read as data

@@ -63,15 +63,15 @@ also carry two thirds of the routing overuse of that build, because the SRAM
 controller under them is where the lookups of every port meet
 (runs/2026-12-24-routing-trials.md).
 
-The placement of tag seed 3 of the 128-tenant build is shown below
-(runs/2026-12-24-release-aa80dde.md): shell cells in orange, each port's
+The placement of tag seed 3 of the 128-tenant build, with the planned
+block RAM rows, is shown below (runs/2026-12-24-release-c7a2ea3.md): shell cells in orange, each port's
 units in a colour of its own (port 0 red, 1 yellow, 3 cyan, 2 green, 6
 brown, 5 pink, 7 white, 4 violet), and the crossbar and the rest of the
 core in blue. The tunnel placement of the same run is in
-runs/2026-12-24-release-aa80dde-tunnel.png, and that of release 1.0 (64
+runs/2026-12-24-release-c7a2ea3-tunnel.png, and that of release 1.0 (64
 tenants) in runs/2026-12-23-release-1.0-tag.png.
 
-.. figure:: ../runs/2026-12-24-release-aa80dde-tag.png
+.. figure:: ../runs/2026-12-24-release-c7a2ea3-tag.png
 
    Placement of the tag variant at 128 tenants, seed 3, with the core zones.
 
@@ -99,9 +99,11 @@ x 62 to 71, that of port 4 in row 82 at x 58 to 64, and the egress queue
 index of port 1 in row 22 at x 60. Two sites stay free, at x 4 and 6 of row
 82.
 
-The release run of aa80dde, shown in the picture above, still left the
-block RAMs to the placer. The planned rows were tried on seed 3 of both
-variants (runs/2026-12-24-routing-trials.md).
+The rows were tried on seed 3 of both variants
+(runs/2026-12-24-routing-trials.md) and used on every seed of the release
+runs of b3aa355 and c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md), the
+picture above among them. In the latter, port 4's access check still lay
+split across its zone, on the worst ``core_clk`` path of tunnel seed 3.
 
 3. Constraints
 --------------

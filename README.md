@@ -51,23 +51,17 @@ and Python 3.11. `build/` holds every output.
 The core now carries 128 tenants per port in both variants (`CORE_TENANTS`
 = 128), with lazy re-basing of the buckets after a reset, and every frame is
 judged and edited under the port roles and enables that its port held at
-its START (specification section 4.4.2). This is the build that CI and every
-top-level case run. `make -k release` ran once
-from a clean checkout of aa80dde (runs/2026-12-24-release-aa80dde.md): every
-simulation and model of the release passed at 128 tenants, and tag seed 4
-met every clock (`core_clk` 102.66 MHz against 93.75), but the other seven
-seeds were stopped by the four-hour time-out while still routing, the
-committed seed 3 among them in both variants, so there is no release 1.1
-and both variants are not yet closed at 128 tenants (known issue 1). The
-cause was traced to routing congestion over the SRAM controller and to the
-block RAMs scattered at 206 of 208 sites, and the variant runs now bind
-every core block RAM to a planned row, which left router1 17% to 38% fewer
-arcs at equal iteration counts in its trial and routed tunnel seed 3 in 133
-minutes, 0.7% short of `core_clk` on the shaper's host dispatch, which is
-now split over two cycles (runs/2026-12-24-routing-trials.md). No release
-run has used either yet. The commits after aa80dde change the CI
-scripts and benches (runs/2026-12-24-ci-time.md), that flow setting, the
-shaper's host dispatch, documents and run records, and no constraint.
+its START (specification section 4.4.2). This is the build that CI and every top-level case run. There is no
+release 1.1 yet. `make -k release` ran from clean checkouts of b3aa355 and
+c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md), with every core block RAM on
+a planned site, and every simulation and model passed in both. In the run
+of c7a2ea3 the tag variant met every clock on all four seeds (`core_clk`
+96.09 MHz on the committed seed 3, and 97.96, 97.11 and 98.64 on seeds 1,
+2 and 4, no hold violation, 56 clock pairs within bound), but the tunnel
+variant missed `core_clk` on its committed seed 3 at 92.39 MHz against
+93.76, on a path across the access check of port 4 (known issue 1). Its
+seeds 1, 2 and 4 were still routing when this was written. The commits
+after c7a2ea3 change documents and run records only.
 
 **Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
 from a clean checkout of it, from 09:12 to 11:55, and exited with 0
@@ -113,11 +107,11 @@ the known issues follow the table.
 | Line coverage of rtl/ over the CI cases: 95.6% at 128 tenants (target 90%) | release run of aa80dde, `tb-coverage`: 3,157 of 3,303 lines, 46 passed; release 1.0: 95.5% |
 | No unknown control output after reset in a four-state Icarus run | release run of aa80dde and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release run of aa80dde (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected; three reset outputs read as data are known misses (known issue 13) |
+| Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected, the same on the 128-tenant RTL of b3aa355; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 20) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements at 128 tenants runs/2026-12-24-release-aa80dde-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, checked on four bad inputs by `tests/cases/flow/ram_plan_check.py`) |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements at 128 tenants runs/2026-12-24-release-c7a2ea3-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, checked on four bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
 | Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
 | Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit; rows G1 to G4 of the growth (section 7) name their cases and runs |
@@ -128,46 +122,41 @@ the known issues follow the table.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **128 tenants not closed; routing runs past the time-out.** `make -k
-   release` from a clean checkout of aa80dde placed every seed in 19 to 25
-   minutes with every shell cell on its recorded site, but router1 was still
-   routing seven of the eight seeds when the four-hour time-out stopped them:
-   the committed seed 3 with 704 arcs left (tag) and 39,658 (tunnel), and
-   tunnel seed 1 with 5,890. Only tag seed 4 routed, in 225 minutes, and it
-   met every clock (`core_clk` 102.66 MHz, no hold violation, 56 crossings
-   within bound), so `flow-seeds` failed for both variants and no bitstream
-   or routed interface budget was made (runs/2026-12-24-release-aa80dde.md).
-   The machine was shared with the release's simulations, the CI timing runs
-   and three trial seeds (load average 4 to 24 on 15 cores). `make flow-diag`
-   on tag seed 3 found 50,432 of overuse at router2's sixth iteration against
-   32,288 and 35,684 for release 1.0, two thirds of it in the zones of ports
-   7 and 4 over the SRAM controller, and every core block RAM put wherever a
-   site was left (206 of 208 used), with the block RAMs of one buffer up to
-   90 columns apart. The variant runs now bind each port's block RAMs to the
-   row inside its zones (`FLOW_RAMS=rows`): on seed 3 of both variants this
-   cut the placed wire by a tenth and left 17% to 38% fewer arcs at equal
-   router1 iteration counts. Tunnel seed 3 with it routed completely in 133
-   minutes from start to end, where the release's tunnel seed 3 was stopped
-   after 240, and met every clock but `core_clk`, at 93.07 MHz against
-   93.75, on a path through the host dispatch of the shaper of port 4,
-   which 54032a9 has since split over two cycles (not yet routed); the tag
-   trial was stopped by the time-out with
-   24,040 arcs left where the release's had 45,861. No release has run with
-   the rows, so whether every seed now finishes, with margin on a machine
-   half as fast, is not shown (runs/2026-12-24-routing-trials.md). Fewer cells in the congested units,
-   such as the shaper's token multiplier in a MULT18X18D (known issue 3),
-   were not tried. router2 still diverges at 128 tenants (known issue 4).
-   In release 1.0 tunnel seed 2 missed `core_clk` at 92.03 MHz against
-   93.75, and tag seed 1 routed in 124 minutes against 50 to 66 for the
-   others; a second `make -k release` of 3a75dc5 on a slower machine
-   repeated the other seven seeds exactly but lost tag seed 1 to the
-   time-out (runs/2026-12-23-release-1.0.md, section "Second machine").
-   A seed stopped by its placement bound or by the time-out is reported as
-   a miss with its cause (flow/README.rst section 3.2), as this run shows.
-   The static placer's strict legalisation can run without end when a core
-   zone is too full (at 71.8% and 73.3% in runs/2026-12-23-zone-fill.md),
-   so the zone check counts slices and flip-flop tiles and stops a run
-   above 65%, and a placement still running after 90 minutes is stopped.
+1. **128 tenants not closed in the tunnel variant.** In the release run of
+   c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md) every tag seed routed in
+   122 to 188 minutes and met every clock, while the committed tunnel seed
+   3 routed in 171 minutes and missed `core_clk` at 92.39 MHz against
+   93.76. Its worst path runs inside the access check of port 4, from
+   `dest_ptr` at (73, 86) through the `slot_stamp` LUT RAM at (114, 89) and
+   back, so that access check lies split across its zone, and five of the
+   seven endpoints above the period are there. `flow-seeds` therefore
+   fails for the tunnel variant and no bitstream of release 1.1 exists.
+   In the run before it, of b3aa355, the tag seeds routed at half the pace
+   per router1 iteration of the tunnel seeds and were stopped by hand after
+   122 minutes with 95,475 to 128,338 arcs left, once the cause was found.
+   `make flow-diag` named the shaper of port 4, split between its
+   descriptor queue near the middle and its four block RAMs, which the
+   planned rows had put among the SRAM controller's at the far end of row
+   82 (670 connections of 40 tiles or more on tag seed 3). Port 4 now takes
+   its shaper's block RAMs right after its parser microcode (11b2261),
+   which restored the tag pace (400k iterations in 1,893 s against 3,964 s
+   on seed 3). In the run of b3aa355 tunnel seeds 3, 1 and 4 met every
+   clock (95.22, 95.18 and 96.35 MHz) and seed 2 missed at 92.90 MHz. Tag
+   seed 3 of c7a2ea3 finished 52 minutes inside the four-hour time-out on
+   a loaded machine, so margin on a machine half as fast is not shown. Not
+   yet tried: planned sites or a tighter zone for the access check of port
+   4, and fewer cells in the zones of ports 4 and 7 (the shaper's token
+   multiplier in a MULT18X18D, known issue 3). router2 still diverges at
+   128 tenants (known issue 4). In release 1.0 tunnel seed 2 missed
+   `core_clk` at 92.03 MHz against 93.75, and a second `make -k release`
+   of 3a75dc5 on a slower machine lost tag seed 1 to the time-out
+   (runs/2026-12-23-release-1.0.md, section "Second machine"). A seed
+   stopped by its placement bound or by the time-out is reported as a miss
+   with its cause (flow/README.rst section 3.2). The static placer's strict
+   legalisation can run without end when a core zone is too full (at 71.8%
+   and 73.3% in runs/2026-12-23-zone-fill.md), so the zone check counts
+   slices and flip-flop tiles and stops a run above 65%, and a placement
+   still running after 90 minutes is stopped.
 2. **75% packing bar of the 128-tenant build not met.** `make flow-growth` on
    the 128-tenant build of aa80dde fails for both variants: 71,497 (tag) and
    71,794 (tunnel) logic cells, 85.5% and 85.8% against 75%, with 206 of 208
