@@ -59,8 +59,8 @@ of c7a2ea3 the tag variant met every clock on all four seeds (`core_clk`
 96.09 MHz on the committed seed 3, and 97.96, 97.11 and 98.64 on seeds 1,
 2 and 4, no hold violation, 56 clock pairs within bound), but the tunnel
 variant missed `core_clk` on its committed seed 3 at 92.39 MHz against
-93.76, on a path across the access check of port 4 (known issue 1). Its
-seeds 1, 2 and 4 were still routing when this was written. The commits
+93.76, on a path across the access check of port 4, and its seeds 1, 2
+and 4 were stopped by the four-hour time-out (known issue 1). The commits
 after c7a2ea3 change documents and run records only.
 
 **Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
@@ -129,8 +129,12 @@ Each item is open, with its reason. Figures name the run that made them.
    93.76. Its worst path runs inside the access check of port 4, from
    `dest_ptr` at (73, 86) through the `slot_stamp` LUT RAM at (114, 89) and
    back, so that access check lies split across its zone, and five of the
-   seven endpoints above the period are there. `flow-seeds` therefore
-   fails for the tunnel variant and no bitstream of release 1.1 exists.
+   seven endpoints above the period are there. Tunnel seeds 1, 2 and 4
+   were stopped by the four-hour time-out with 40,008, 5,747 and 2,387
+   arcs left, slower than the tunnel seeds of the run of b3aa355, so the
+   new block RAM order of port 4 helped the tag variant and not the tunnel
+   variant, for a reason not yet traced. `flow-seeds` therefore fails for
+   the tunnel variant and no bitstream of release 1.1 exists.
    In the run before it, of b3aa355, the tag seeds routed at half the pace
    per router1 iteration of the tunnel seeds and were stopped by hand after
    122 minutes with 95,475 to 128,338 arcs left, once the cause was found.

@@ -82,7 +82,9 @@ committed seed 3 missed `core_clk`:
 | tag | 2 | 180.7 min | 97.11 | 0 | 56, 0 errors |
 | tag | 4 | 125.9 min | 98.64 | 0 | 56, 0 errors |
 | tunnel | 3 | 170.7 min | 92.39, miss | 0 | 56, 0 errors |
-| tunnel | 1, 2, 4 | still routing at 14:17 | | | |
+| tunnel | 1 | stopped at 240 min | 40,008 arcs left at 968k | | |
+| tunnel | 2 | stopped at 240 min | 5,747 arcs left at 1,141k | | |
+| tunnel | 4 | stopped at 240 min | 2,387 arcs left at 1,033k | | |
 
 Every other clock of the routed seeds met its target. The worst path of
 tunnel seed 3 now runs inside the access check of port 4, 12.24 ns in the
@@ -91,8 +93,12 @@ and its carry chain at (114 to 116, 89 to 93) back to `dest_late` at (77,
 75): the access check of port 4 is split across its zone the way the
 shaper was, and the path survey lists five of the seven endpoints above
 the period there. The release fails for the tunnel variant on its
-committed seed, so `flow-seeds`, the bitstreams and the routed interface
-budgets of B are not a release. Tag seed 3 routed in 188 minutes, 52 below
+committed seed and on every other, so `flow-seeds` failed for it, make
+exited with 2 at 14:52, and no bitstream or routed interface budget of the
+tunnel variant was made. The three tunnel seeds stopped by the time-out
+routed more slowly than the tunnel seeds of run A, which finished in 97 to
+229 minutes, so the new order of port 4 helped the tag variant and not the
+tunnel variant; why was not traced. Tag seed 3 routed in 188 minutes, 52 below
 the time-out, on a machine that also carried the trial seed, so the
 margin asked for on a machine half as fast is not shown.
 
@@ -114,6 +120,5 @@ crossings with 0 errors and 56 known misses, as at 64 tenants.
 
 ## Not done
 
-The tunnel seeds 1, 2 and 4 of B were still routing when this was written.
 The access check of port 4 was not given planned sites or a zone of its
 own. No seed was timed on an idle machine.
