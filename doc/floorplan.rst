@@ -88,11 +88,16 @@ the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
 are bound to sites in the row inside its zones before placement. They are
 placed from the middle column outward in the order above, so that the
 crossbar's parts lie nearest the middle and the shaper's nearest its zone.
-Port 4 is the exception. Its row half holds the SRAM controller's block
-RAMs at x 100 to 114, and its shaper's four, placed last, fell among them
-at x 105 to 120, so the placer split that shaper between them and its
-descriptor queue near the middle. Port 4 therefore takes its shaper's block
-RAMs right after its parser microcode, at x 71 to 78.
+Port 4 of the tag variant is the exception. Its row half holds the SRAM
+controller's block RAMs at x 100 to 114, and its shaper's four, placed
+last, fell among them at x 105 to 120, so the placer split that shaper
+between them and its descriptor queue near the middle, and the tag seeds
+routed at half the tunnel pace. In the tag variant port 4 therefore takes
+its shaper's block RAMs right after its parser microcode, at x 71 to 78.
+The tunnel variant keeps the common order: with the tag order its port 4
+access check moved from x 50 to 80 out to x 60 to 125, between the shaper
+and the SRAM controller, and its worst ``core_clk`` path took 8.9 ns of
+routing (tunnel seed 3 of c7a2ea3).
 Three groups whose row half holds shell block RAMs take sites in the next
 row or across the middle column: the ingress buffer of port 5 in row 70 at
 x 62 to 71, that of port 4 in row 82 at x 58 to 64, and the egress queue
@@ -102,8 +107,10 @@ index of port 1 in row 22 at x 60. Two sites stay free, at x 4 and 6 of row
 The rows were tried on seed 3 of both variants
 (runs/2026-12-24-routing-trials.md) and used on every seed of the release
 runs of b3aa355 and c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md), the
-picture above among them. In the latter, port 4's access check still lay
-split across its zone, on the worst ``core_clk`` path of tunnel seed 3.
+picture above among them. The order of port 4 that each variant keeps is
+the one with which it met every clock in those runs: tag with its shaper
+next to the parser (c7a2ea3, four seeds of four), tunnel with the common
+order (b3aa355, three seeds of four).
 
 3. Constraints
 --------------

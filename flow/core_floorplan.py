@@ -146,12 +146,26 @@ RAM_GROUPS = (
     ("counters", r"u_core\.g_port\[{port}\]\.u_shaper\.u_counters\.split_mem\.tenant_(low|high)\.0\.0$", 2),
     ("state", r"u_core\.g_port\[{port}\]\.u_shaper\.split_ram\.ram_(low|high)\.0\.0$", 2),
 )
-# Port 4 takes its shaper's block RAMs next to its parser. In the order
-# above they fell among the SRAM controller's block RAMs at the far end of
-# row 82, and the placer split that shaper between them and its descriptor
-# queue near the middle, with about 650 connections of 40 tiles or more
-# across the most congested zone (tag and tunnel seed 3 of b3aa355).
-RAM_ORDER = {4: ("ingress", "parser", "counters", "state", "voq", "queue")}
+# Orders that differ from the one above, per variant and port. In the tag
+# variant port 4 takes its shaper's block RAMs next to its parser. In the
+# order above they fell among the SRAM controller's block RAMs at the far
+# end of row 82, and the placer split that shaper between them and its
+# descriptor queue near the middle, with about 650 connections of 40 tiles
+# or more across the most congested zone (tag seed 3 of b3aa355); the tag
+# seeds routed at half the tunnel pace and were stopped. With this order all
+# four tag seeds met every clock (release run of c7a2ea3).
+# The tunnel variant keeps the order above. With the tag order its port 4
+# access check moved from columns 50 to 80 out to columns 60 to 125, between
+# the shaper now near the middle and the SRAM controller, and its slot-stamp
+# check to the destination flags took 8.9 ns of routing: seed 3 missed
+# core_clk at 92.39 MHz and seeds 1, 2 and 4 were stopped by the time-out
+# (release run of c7a2ea3). In the order above tunnel seeds 3, 1 and 4 met
+# every clock (release run of b3aa355), with the shaper split as in tag.
+# runs/2026-12-24-release-c7a2ea3.md has both runs.
+RAM_ORDER = {
+    "tag": {4: ("ingress", "parser", "counters", "state", "voq", "queue")},
+    "tunnel": {},
+}
 # Groups placed outside their port's row: (port, group) -> (row, sites).
 RAM_ELSEWHERE = {
     (5, "ingress"): (70, (62, 64, 69, 71)),
@@ -160,13 +174,16 @@ RAM_ELSEWHERE = {
 }
 
 
-def ram_plan(free_sites, keys):
+def ram_plan(free_sites, keys, variant):
     """Planned site of every core block RAM: {cell key: (x, y)}.
 
     free_sites is the set of (x, y) of DP16KD sites that the shell leaves,
-    keys the keys of the core's DP16KD cells. Raises ValueError when a cell
-    has no group, a group has the wrong size or a port runs out of sites.
+    keys the keys of the core's DP16KD cells, variant "tag" or "tunnel".
+    Raises ValueError when the variant is unknown, a cell has no group, a
+    group has the wrong size or a port runs out of sites.
     """
+    if variant not in RAM_ORDER:
+        raise ValueError("unknown variant %r, the plan has %s" % (variant, ", ".join(sorted(RAM_ORDER))))
     claimed = set()
     plan = {}
     left = sorted(keys)
@@ -182,7 +199,7 @@ def ram_plan(free_sites, keys):
         else:
             side = sorted(x for x, y in free_sites if y == row and x > RAM_MIDDLE)
         sites = iter([(x, row) for x in side if (x, row) not in claimed])
-        order = RAM_ORDER.get(port, [group for group, pattern, size in RAM_GROUPS])
+        order = RAM_ORDER[variant].get(port, [group for group, pattern, size in RAM_GROUPS])
         for group, pattern, size in sorted(RAM_GROUPS, key=lambda item: order.index(item[0])):
             expression = re.compile(pattern.format(port=port))
             members = sorted(key for key in left if expression.match(key))
@@ -228,7 +245,7 @@ def place_rams(ctx, keys, is_core, strength):
                 raise SystemExit("core_floorplan: block RAM %s was placed before the plan" % keys[name])
             cells[keys[name]] = cell
     try:
-        plan = ram_plan(free_sites, cells)
+        plan = ram_plan(free_sites, cells, os.environ.get("FLOW_VARIANT", ""))
     except ValueError as error:
         raise SystemExit("core_floorplan: block RAM plan: %s" % error)
     for key in sorted(plan):

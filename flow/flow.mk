@@ -275,7 +275,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/run.txt: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
 	    $$(@D)/io_delays.json $$(@D)/stage.txt $$(@D)/routed.json $$(@D)/routed.json.new $$@
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
-	    FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) FLOW_RAMS=$(FLOW_RAMS) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
+	    FLOW_VARIANT=$(1) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) FLOW_RAMS=$(FLOW_RAMS) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
 	    $(FLOW_WATCH) --log $$(@D)/pnr.log --stage-out $$(@D)/stage.txt -- \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \

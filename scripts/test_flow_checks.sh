@@ -114,7 +114,7 @@ else
     failures=$((failures + 1))
 fi
 
-# The block RAM plan of core_floorplan.py on the device's sites, with four
+# The block RAM plan of core_floorplan.py on the device's sites, with five
 # bad inputs that it must refuse.
 if python3 $CASES/ram_plan_check.py > "$WORK/rams.log" 2>&1; then
     echo "PASS  $(cat "$WORK/rams.log")"

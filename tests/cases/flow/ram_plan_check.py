@@ -41,9 +41,9 @@ def expect(condition, message):
         sys.exit(1)
 
 
-def refused(free, keys, words):
+def refused(free, keys, words, variant="tag"):
     try:
-        core_floorplan.ram_plan(free, keys)
+        core_floorplan.ram_plan(free, keys, variant)
     except ValueError as error:
         return words in str(error)
     return False
@@ -51,21 +51,32 @@ def refused(free, keys, words):
 
 # the 176 core block RAMs on 176 distinct free sites, each port in its row
 keys = core_keys()
-plan = core_floorplan.ram_plan(FREE, keys)
+plan = core_floorplan.ram_plan(FREE, keys, "tag")
 expect(len(plan) == 176 and len(set(plan.values())) == 176, "%d RAMs on %d sites" % (len(plan), len(set(plan.values()))))
 expect(set(plan.values()) <= FREE, "a RAM on a shell site")
 expect(plan["u_core.g_port[2].u_shaper.split_ram.ram_low.0.0"][1] == 82, "port 2 state RAM off its row")
 expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (62, 70), "port 5 ingress not in row 70")
 expect(sorted(FREE - set(plan.values())) == [(4, 82), (6, 82)], "free sites %r" % sorted(FREE - set(plan.values())))
 
-# port 4's shaper next to its parser, clear of the SRAM controller's RAMs
+# tag: port 4's shaper next to its parser, clear of the SRAM controller's RAMs
 shaper_4 = [place for key, place in plan.items() if key.startswith("u_core.g_port[4].u_shaper.")]
-expect(sorted(shaper_4) == [(71, 82), (73, 82), (75, 82), (78, 82)], "port 4 shaper RAMs at %r" % sorted(shaper_4))
+expect(sorted(shaper_4) == [(71, 82), (73, 82), (75, 82), (78, 82)], "tag port 4 shaper RAMs at %r" % sorted(shaper_4))
+
+# tunnel: port 4 in the common order, its shaper at the far end of row 82;
+# every other port on the same sites as in tag
+tunnel = core_floorplan.ram_plan(FREE, keys, "tunnel")
+shaper_4 = [place for key, place in tunnel.items() if key.startswith("u_core.g_port[4].u_shaper.")]
+expect(sorted(shaper_4) == [(105, 82), (116, 82), (118, 82), (120, 82)],
+       "tunnel port 4 shaper RAMs at %r" % sorted(shaper_4))
+expect(tunnel["u_core.u_xbar.g_egress[4].u_egress.voq.0.0"] == (71, 82), "tunnel port 4 voq off (71, 82)")
+differ = sorted(key for key in keys if plan[key] != tunnel[key])
+expect(len(differ) == 17 and all("[4]" in key for key in differ), "tag and tunnel differ in %r" % differ)
 
 # bad inputs: a shell RAM on a planned site, a RAM outside every group, a
-# group short of a RAM, and a row without room
+# group short of a RAM, a row without room and no variant
 expect(refused(FREE - {(62, 70)}, keys, "is not free"), "a planned site held by the shell was accepted")
 expect(refused(FREE, keys + ["u_core.u_xbar.spare.0.0"], "outside the plan"), "an extra RAM was accepted")
 expect(refused(FREE, keys[1:], "the plan has 4"), "a group short of a RAM was accepted")
 expect(refused(FREE - {(73, 70)}, keys, "no free site left"), "a full row was accepted")
-print("ram_plan_check: pass, 176 core block RAMs planned on free sites, four bad inputs refused")
+expect(refused(FREE, keys, "unknown variant", variant=""), "a plan without a variant was accepted")
+print("ram_plan_check: pass, 176 core block RAMs planned on free sites in both variants, five bad inputs refused")
