@@ -484,10 +484,9 @@ Reset outputs read as data only where listed               not met, 56 registers
 Routed delays of the full design within their bounds,      met in release 1.0, 56 pairs on all eight
 64 tenants                                                 seeds (``runs/2026-12-23-release-1.0.md``)
 Routed delays of the full design within their bounds,      met, 56 pairs with 0 errors on every
-128 tenants                                                routed seed of the release run of c7a2ea3,
-                                                           the four tag seeds and tunnel seed 3
-                                                           among them
-                                                           (``runs/2026-12-24-release-c7a2ea3.md``)
+128 tenants                                                routed seed of release 1.1, both
+                                                           variants
+                                                           (``runs/2026-12-24-release-1.1.md``)
 =========================================================  ============================================
 
 3.5 Reset outputs read as data

@@ -174,7 +174,8 @@ R19   Ports 2 to 4 congest egress 0 and ports 5    serious   One 32-page cap per
 R20   The first release packs to 75% and passes,   moderate  The 75% bar applies to the 128-tenant build of  ``make flow-growth``, which fails above 75%. It
       but the growth to 128 tenants adds about               the tunnel variant.                             was seen to fail on the 90.7% pack of the first
       2,270 cells on a shell that can no longer                                                              full-size run (runs/2026-12-22-area-breakdown.md)
-      move.                                                                                                  and fails today at 80.9% (README known issue 2).
+      move.                                                                                                  and fails on the packs of release 1.1 at 85.3%
+                                                                                                             (tag) and 85.8% (tunnel) (README known issue 2).
 R21   A port whose enable bit is clear still       moderate  Disabled ports leave the egress mask at the     Access and editor unit cases of disabled
       receives copies, because cfg_enable is not             destination answer, and the editor discards     ports; model test
       used in the core.                                      copies already queued (specification 4.4.1).    test_disabled_port_removed; top-level case

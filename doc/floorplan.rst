@@ -63,15 +63,15 @@ also carry two thirds of the routing overuse of that build, because the SRAM
 controller under them is where the lookups of every port meet
 (runs/2026-12-24-routing-trials.md).
 
-The placement of tag seed 3 of the 128-tenant build, with the planned
-block RAM rows, is shown below (runs/2026-12-24-release-c7a2ea3.md): shell cells in orange, each port's
+The placement of tag seed 3 of release 1.1 (128 tenants, planned block RAM
+rows) is shown below (runs/2026-12-24-release-1.1.md): shell cells in orange, each port's
 units in a colour of its own (port 0 red, 1 yellow, 3 cyan, 2 green, 6
 brown, 5 pink, 7 white, 4 violet), and the crossbar and the rest of the
 core in blue. The tunnel placement of the same run is in
-runs/2026-12-24-release-c7a2ea3-tunnel.png, and that of release 1.0 (64
+runs/2026-12-24-release-1.1-tunnel.png, and that of release 1.0 (64
 tenants) in runs/2026-12-23-release-1.0-tag.png.
 
-.. figure:: ../runs/2026-12-24-release-c7a2ea3-tag.png
+.. figure:: ../runs/2026-12-24-release-1.1-tag.png
 
    Placement of the tag variant at 128 tenants, seed 3, with the core zones.
 
@@ -110,7 +110,8 @@ runs of b3aa355 and c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md), the
 picture above among them. The order of port 4 that each variant keeps is
 the one with which it met every clock in those runs: tag with its shaper
 next to the parser (c7a2ea3, four seeds of four), tunnel with the common
-order (b3aa355, three seeds of four).
+order (b3aa355, three seeds of four). Release 1.1 (runs/2026-12-24-release-1.1.md)
+uses both and repeated those placements byte for byte.
 
 3. Constraints
 --------------

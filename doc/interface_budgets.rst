@@ -104,13 +104,15 @@ The figures quoted below are those of the shell placement and of seed 1 of
 both variants on the same locked shell, from
 ``runs/2026-12-22-io-budget.md``. Those variants carried the 64-tenant core,
 as did release 1.0, whose committed seed 3 passed all 87 rows of both
-variants (``runs/2026-12-23-release-1.0.md``). No variant of the 128-tenant
-core has been checked, because the release run of aa80dde routed neither
-committed seed and checked only the shell placement's 44 rows, every margin
-positive (``runs/2026-12-24-release-aa80dde.md``). The I/O cells and the
-shell's registers keep their sites, but their fabric routes are made again
-in every run, so every routed figure below is that of the 64-tenant runs
-until a routed committed seed of both variants is checked.
+variants (``runs/2026-12-23-release-1.0.md``). Release 1.1, with the
+128-tenant core, passed all 87 rows on its committed seed 3 of both
+variants and the shell placement's 44 rows, every margin positive, the
+smallest 0.266 ns (the transmit clock against data at the PHY), and every
+receive port samples inside the RGMII window with 0.682 ns of margin or
+more, ports 6 and 7 with their clocks 0.575 ns later
+(``runs/2026-12-24-release-1.1.md``). The I/O cells and the shell's
+registers keep their sites, but their fabric routes are made again in every
+run, so the check is part of every release.
 
 2. RGMII Receive
 ----------------
@@ -368,8 +370,6 @@ The budgets that are not yet closed are listed below.
 Item                                            Needed
 ==============================================  ======================================
 ``G`` and the DELAYF step                       the DELAYF sweep on the board
-Routed figures of the 128-tenant variants       ``make flow-io-budget`` on a routed
-                                                committed seed of both variants
 Assumed board, PHY, host and SRAM figures       the datasheets of the fitted parts
 QSPI output margin of 3.0 ns                    output registers in the I/O cells
 ==============================================  ======================================

@@ -48,20 +48,25 @@ and Python 3.11. `build/` holds every output.
 
 ## Status
 
-The core now carries 128 tenants per port in both variants (`CORE_TENANTS`
-= 128), with lazy re-basing of the buckets after a reset, and every frame is
+The core carries 128 tenants per port in both variants (`CORE_TENANTS` =
+128), with lazy re-basing of the buckets after a reset, and every frame is
 judged and edited under the port roles and enables that its port held at
-its START (specification section 4.4.2). This is the build that CI and every top-level case run. There is no
-release 1.1 yet. `make -k release` ran from clean checkouts of b3aa355 and
-c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md), with every core block RAM on
-a planned site, and every simulation and model passed in both. In the run
-of c7a2ea3 the tag variant met every clock on all four seeds (`core_clk`
-96.09 MHz on the committed seed 3, and 97.96, 97.11 and 98.64 on seeds 1,
-2 and 4, no hold violation, 56 clock pairs within bound), but the tunnel
-variant missed `core_clk` on its committed seed 3 at 92.39 MHz against
-93.76, on a path across the access check of port 4, and its seeds 1, 2
-and 4 were stopped by the four-hour time-out (known issue 1). The commits
-after c7a2ea3 change documents and run records only.
+its START (specification section 4.4.2). This is the build that CI and
+every top-level case run.
+
+**Release 1.1 is commit 9169995** (128 tenants). `make -k release` ran once
+from a clean checkout of it, from 15:04 to 19:07, and exited with 0
+(runs/2026-12-24-release-1.1.md). Both variants met every clock, with no
+hold violation and every routed crossing within its bound, on the
+committed seed 3 (`core_clk` 96.09 MHz tag and 95.22 MHz tunnel against
+93.76) and on seeds 1, 2 and 4 of tag and 1 and 4 of tunnel, on the shell of release 1.0 with the placement
+comparison passing on every seed. Tunnel seed 2 missed `core_clk` at 92.90 MHz. Every simulation, model and
+interface budget of the release passed, and both bitstreams were packed.
+The seeds ran on one machine of 15 cores, eight side by side, and the
+committed tag seed finished 6.4 minutes inside the four-hour time-out, so
+the margin asked for on a machine that routes half as fast is not met
+(known issue 1). The
+commits after 9169995 change documents and run records only.
 
 **Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
 from a clean checkout of it, from 09:12 to 11:55, and exited with 0
@@ -85,33 +90,33 @@ the known issues follow the table.
 | Pin and bank plan from the Trellis database, receive clocks on their own banks' clock pins | doc/pinout.rst, `make pin-check` (11 bad inputs rejected) |
 | Both variants elaborate from one source and lint clean | `make lint` |
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
-| Update protocol model-checked before the SRAM controller was written | release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
+| Update protocol model-checked before the SRAM controller was written | release 1.1 (runs/2026-12-24-release-1.1.md), the release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 625 passed on 7f03f5e, among them the tests of tenants 0 to 127 on every frame path, tenant bytes 128 to 255 as NO_TENANT, TENANT_RANGE at every host procedure, re-basing equal to an eager fill, PORT_CONFIG writes during traffic and the rated table capacity at 128 tenants; two model faults that they found were fixed (a tenant of 128 or more reaching COMMIT through `reconcile`, a port's enable going back inside the window) |
 | Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5 |
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 152.67 and 147.62 MHz with the host dispatch over two cycles (54032a9, runs/2026-12-24-routing-trials.md), 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
 | Shell of release 1.0 recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from 3a75dc5, remade in 8 min 42 s and equal line for line); the shell netlist of 7f03f5e equals the record in `make synth-ci`; the release 1.0 shell placement and all eight seed placements match; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
-| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI; at 128 tenants, in the release run of aa80dde, tag 71,497 and tunnel 71,794 of 83,640 logic cells (85.5% and 85.8%), 206 of 208 DP16KD (runs/2026-12-24-release-aa80dde.md, runs/2026-12-23-growth-128.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
+| Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI; release 1.1 (128 tenants): tag 71,332 and tunnel 71,746 of 83,640 logic cells (85.3% and 85.8%), 206 of 208 DP16KD (runs/2026-12-24-release-1.1.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
 | Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
-| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
-| Bitstreams of both variants packed from `make release` | release 1.0: `tie_top.bit` of both variants from seed 3 |
+| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | release 1.1 at 128 tenants (runs/2026-12-24-release-1.1.md): core_clk on seeds 3, 1, 2 and 4, tag 96.09, 97.96, 97.11 and 98.64 MHz, tunnel 95.22, 95.18, 92.90 (missed) and 96.35 MHz against 93.76, no hold violation, 56 crossing pairs with 0 errors on every seed; `flow-seeds` passed; shell comparison PASS on all four seeds; release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
+| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.1 (128 tenants): 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns, every receive port inside the RGMII window with 0.682 ns or more; release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
+| Bitstreams of both variants packed from `make release` | release 1.1 and release 1.0: `tie_top.bit` of both variants from seed 3 |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
 | Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
-| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | `make tb-full` in a clean clone of 3b53419, and again in the release run of aa80dde with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
+| Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | release 1.1 (runs/2026-12-24-release-1.1.md), and before it `make tb-full` in a clean clone of 3b53419 and in the release runs of aa80dde, b3aa355 and c7a2ea3, with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
-| Line coverage of rtl/ over the CI cases: 95.6% at 128 tenants (target 90%) | release run of aa80dde, `tb-coverage`: 3,157 of 3,303 lines, 46 passed; release 1.0: 95.5% |
-| No unknown control output after reset in a four-state Icarus run | release run of aa80dde and release 1.0, `tb-icarus-x`: both variants passed |
-| Smoke test passes on the synthesized netlist of both variants | release run of aa80dde (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
+| Line coverage of rtl/ over the CI cases: 95.7% at 128 tenants (target 90%) | release 1.1, `tb-coverage`: 3,156 of 3,299 lines, 46 passed, 0 failed; release 1.0: 95.5% |
+| No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
+| Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected, the same on the 128-tenant RTL of b3aa355; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 20) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
-| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements at 128 tenants runs/2026-12-24-release-c7a2ea3-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, port 4 of the tag variant with its shaper next to its parser, checked on five bad inputs by `tests/cases/flow/ram_plan_check.py`) |
+| Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements of release 1.1 runs/2026-12-24-release-1.1-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, port 4 of the tag variant with its shaper next to its parser, checked on five bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
 | Each core unit's reset copy kept apart by synthesis, its LSR loads on a global line | runs/2026-12-22-unit-resets.md: 49 copies and 4,171 LSR loads in every packed netlist |
 | Review table names a test or run for every row, and says where coverage is missing | doc/design_review.rst, section 6 records the audit; rows G1 to G4 of the growth (section 7) name their cases and runs |
@@ -122,50 +127,52 @@ the known issues follow the table.
 
 Each item is open, with its reason. Figures name the run that made them.
 
-1. **128 tenants not closed in the tunnel variant.** In the release run of
-   c7a2ea3 (runs/2026-12-24-release-c7a2ea3.md) every tag seed routed in
-   122 to 188 minutes and met every clock, while the committed tunnel seed
-   3 routed in 171 minutes and missed `core_clk` at 92.39 MHz against
-   93.76. Its worst path runs inside the access check of port 4, from
-   `dest_ptr` at (73, 86) through the `slot_stamp` LUT RAM at (114, 89) and
-   back, so that access check lies split across its zone, and five of the
-   seven endpoints above the period are there. Tunnel seeds 1, 2 and 4
-   were stopped by the four-hour time-out with 40,008, 5,747 and 2,387
-   arcs left, slower than the tunnel seeds of the run of b3aa355, so the
-   new block RAM order of port 4 helped the tag variant and not the tunnel
-   variant, for a reason not yet traced. `flow-seeds` therefore fails for
-   the tunnel variant and no bitstream of release 1.1 exists.
-   In the run before it, of b3aa355, the tag seeds routed at half the pace
-   per router1 iteration of the tunnel seeds and were stopped by hand after
-   122 minutes with 95,475 to 128,338 arcs left, once the cause was found.
-   `make flow-diag` named the shaper of port 4, split between its
-   descriptor queue near the middle and its four block RAMs, which the
-   planned rows had put among the SRAM controller's at the far end of row
-   82 (670 connections of 40 tiles or more on tag seed 3). Port 4 now takes
-   its shaper's block RAMs right after its parser microcode (11b2261),
-   which restored the tag pace (400k iterations in 1,893 s against 3,964 s
-   on seed 3). In the run of b3aa355 tunnel seeds 3, 1 and 4 met every
-   clock (95.22, 95.18 and 96.35 MHz) and seed 2 missed at 92.90 MHz. Tag
-   seed 3 of c7a2ea3 finished 52 minutes inside the four-hour time-out on
-   a loaded machine, so margin on a machine half as fast is not shown. Not
-   yet tried: planned sites or a tighter zone for the access check of port
-   4, and fewer cells in the zones of ports 4 and 7 (the shaper's token
-   multiplier in a MULT18X18D, known issue 3). router2 still diverges at
-   128 tenants (known issue 4). In release 1.0 tunnel seed 2 missed
-   `core_clk` at 92.03 MHz against 93.75, and a second `make -k release`
-   of 3a75dc5 on a slower machine lost tag seed 1 to the time-out
-   (runs/2026-12-23-release-1.0.md, section "Second machine"). A seed
-   stopped by its placement bound or by the time-out is reported as a miss
-   with its cause (flow/README.rst section 3.2). The static placer's strict
-   legalisation can run without end when a core zone is too full (at 71.8%
-   and 73.3% in runs/2026-12-23-zone-fill.md), so the zone check counts
-   slices and flip-flop tiles and stops a run above 65%, and a placement
-   still running after 90 minutes is stopped.
-2. **75% packing bar of the 128-tenant build not met.** `make flow-growth` on
-   the 128-tenant build of aa80dde fails for both variants: 71,497 (tag) and
-   71,794 (tunnel) logic cells, 85.5% and 85.8% against 75%, with 206 of 208
-   DP16KD (runs/2026-12-24-release-aa80dde.md; 1677510 packed to 71,505 and
-   71,802, runs/2026-12-23-growth-128.md). Before the path cuts
+1. **Routing time without margin, and seeds that miss.** Release 1.1
+   (runs/2026-12-24-release-1.1.md) meets the sign-off rule in both
+   variants, but its seeds ran 99 to 234 minutes of the four-hour
+   time-out on one machine of 15 cores with eight seeds side by side, the
+   committed tag seed 3 233.6 minutes and tunnel seed 1 224.7, so the
+   margin asked for on a machine that routes half as fast is not met: on
+   such a machine those seeds would be lost to the time-out, as
+   the second run of release 1.0 lost tag seed 1
+   (runs/2026-12-23-release-1.0.md, section "Second machine"). Tunnel seed
+   2 misses `core_clk` at 92.90 MHz against 93.76. The reports point at
+   the zone of port 4: it spans 75 columns between the crossbar and block RAM rows
+   near the middle and the MACs and SRAM controller at the right end, holds
+   44% of router2's overuse heat at iteration 6 on the tunnel seeds of
+   release 1.1 (16,138 to 18,472), and on every seed that `make flow-diag`
+   was run on one of its units lay split across it. The slowest tunnel seed, 1, starts routing with an eighth
+   more overuse than seed 3 (43,120 against 38,014). Three attempts were
+   made: (a) the zone check by slices and flip-flop tiles with a 65% limit
+   and the zones of ports 7 and 4 widened (release 1.0), which ended the
+   placement stalls; (b) every core block RAM on a planned site in its
+   port's row (b3aa355), which cut the placed wire by a tenth but put port
+   4's shaper block RAMs among the SRAM controller's, split that shaper
+   (about 650 connections of 40 tiles or more) and halved the tag seeds'
+   routing pace; (c) port 4's shaper block RAMs next to its parser
+   (c7a2ea3), which restored the tag pace and met every clock on all four
+   tag seeds, but in the tunnel variant moved the split into port 4's
+   access check, editor and parser (overuse 44,656), missed `core_clk` on
+   seed 3 at 92.39 MHz and lost seeds 1, 2 and 4 to the time-out. Release
+   1.1 therefore gives each variant the order it closed with (9169995):
+   the tunnel variant's port 4 shaper stays split, and its worst `core_clk`
+   path runs across that split. Not yet tried: planned sites or a zone of
+   its own for port 4's shaper and access check, fewer cells in the zones
+   of ports 4 and 7 (the shaper's token multiplier in a MULT18X18D, known
+   issue 3), and zones that follow the chain of each port's units. router2
+   still diverges at 128 tenants (known issue 4). A seed stopped by its
+   placement bound or by the time-out is reported as a miss with its cause
+   (flow/README.rst section 3.2). The static placer's strict legalisation
+   can run without end when a core zone is too full (at 71.8% and 73.3% in
+   runs/2026-12-23-zone-fill.md), so the zone check counts slices and
+   flip-flop tiles and stops a run above 65%, and a placement still running
+   after 90 minutes is stopped. In release 1.0 tunnel seed 2 missed
+   `core_clk` at 92.03 MHz against 93.75.
+2. **75% packing bar of the 128-tenant build not met.** The check of `make
+   flow-growth` on the pack reports of release 1.1 fails for both variants:
+   71,332 (tag) and 71,746 (tunnel) logic cells, 85.3% and 85.8% against
+   75%, with 206 of 208 DP16KD (runs/2026-12-24-release-1.1.md; aa80dde
+   packed to 71,497 and 71,794, runs/2026-12-24-release-aa80dde.md). Before the path cuts
    and per-unit mapping of release 1.0 the tunnel build at 128 tenants packed
    to 67,672 (80.9%). Three attempts were made: the
    unit reworks with synthesis without wide-LUT muxes (90.7% to 80.9% for
@@ -206,10 +213,11 @@ Each item is open, with its reason. Figures name the run that made them.
 7. **Ports 6 and 7.** Their receive clocks reach the clock network through
    general routing, which each variant routes again. `make flow-io-budget`
    checks every interface budget, these ports included, against the routed
-   delays of both variants: in release 1.0 ports 6 and 7 reach their
-   clock buffers in 0.575 ns in both variants, and every port samples inside
-   the RGMII window with one delay setting per port, 0.68 ns from its edges
-   (runs/2026-12-23-release-1.0.md).
+   delays of both variants: in release 1.0 and in release 1.1 ports 6 and
+   7 reach their clock buffers in 0.575 ns in both variants, and every port
+   samples inside the RGMII window with one delay setting per port, 0.68 ns
+   from its edges (runs/2026-12-23-release-1.0.md,
+   runs/2026-12-24-release-1.1.md).
    The check rests on the assumed PHY figures and must be run again on every
    routed pair.
 8. **Untested corners.** Copies that reach the editor of a port that is down
