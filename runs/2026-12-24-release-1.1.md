@@ -193,5 +193,7 @@ fast; the committed tag seed 3 ran 233.6 minutes and tunnel seed 1 224.7
 minutes against the four-hour time-out. The access check and shaper of
 port 4 were not given planned sites or a zone of their own. `make
 flow-growth` itself was not run; its command was run on this run's pack
-reports, as above. `make ci` of 9169995 passed in a clean clone with an
-empty HOME in 10 min 52 s beside the start of this run.
+reports, as above. `.ci/run` of 9169995 passed in a clean clone with an
+empty HOME in 10 min 52 s beside the start of this run, and `.ci/run` of
+5375ae9, the commit that records this run, in 7 min 14 s after it, with
+nothing else running.
