@@ -350,7 +350,7 @@ Each item is open, with its reason. Figures name the run that made them.
     the shell placement and the eight seeds of the release run of aa80dde
     (all 30,152 shell cells on their recorded sites), and in CI on test
     inputs; a moved cell has failed it only on those test inputs.
-20. **CI time not measured on the CI machine.** `.ci/run` of 5375ae9 took
+20. **CI time of the current state not measured on the CI machine.** `.ci/run` of 5375ae9 took
     7 minutes 14 seconds on this machine's 15 cores with nothing beside it,
     and that of 9169995 10 minutes 52 seconds beside the release 1.1 run.
     `.ci/run` of 01d60d7 took
@@ -360,5 +360,5 @@ Each item is open, with its reason. Figures name the run that made them.
     the bench and job changes of that record, `make ci` of aa80dde took 33
     minutes and failed there, because a planted shaper fault slowed a
     128-tenant case from seconds to minutes, and CI took 1,341 s for that
-    commit. The CI machine was not timed with the current state; on landing,
-    CI reported 407 s for 04518a8.
+    commit. CI reported 407 s for 04518a8, the landing before release 1.1;
+    the current state has not run there.
