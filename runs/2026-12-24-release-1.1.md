@@ -184,7 +184,7 @@ the overuse gathers: the heat map of iteration 6 (summed over each zone's
 tiles) puts 1,800 to 2,300 more in port 4's zone and about 1,150 more in
 port 7's than on the other two seeds. Tunnel seed 1 of c7a2ea3, with the tag
 order, had 23,267 in port 4's zone. No placement change that removes the split of port 4 in the tunnel
-variant without moving it into another unit was found in this session.
+variant without moving it into another unit has been found.
 
 ## Not run or not checked
 
