@@ -126,7 +126,8 @@ The RTL is that of b3aa355 and c7a2ea3, and every result repeated theirs:
 The coverage run holds the reset cases: `domain_resets` reset every receive
 port, the transmit, core and SRAM domains alone and the host domain through
 a PLL lock loss in mid-traffic, each with its first transfer checked (rx 16
-of 16 frames, core 2 of 2 resets, in both variants). The `mdio` case
+of 16 frames, tx 1 of 1, core 2 of 2, SRAM 1 of 1 and host 1 of 1 resets,
+in both variants). The `mdio` case
 reports its known miss, the last MDC high of 220 ns against 240 ns (README
 known issue 14).
 
