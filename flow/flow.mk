@@ -94,12 +94,21 @@ flow-script-tests:
 
 # ---- shell record -----------------------------------------------------------------
 # The shell netlist and the site of every shell cell are held to a record made
-# from release 1.0. The netlist is checked where shell/shell.json is made, the
-# sites in the shell placement and in every variant seed before its routed
-# netlist is kept.
+# from the commit that last changed the shell. The netlist is checked where
+# shell/shell.json is made, the sites in the shell placement and in every
+# variant seed before its routed netlist is kept. While the record itself is
+# made (FLOW_MAKING_RECORD=1, set only by flow-shell-record in its own
+# checkout), the tree is checked against nothing and each check says so.
 FLOW_SHELL_RECORD  ?= flow/shell_record.txt
-FLOW_RECORD_COMMIT := 3a75dc5
+FLOW_RECORD_COMMIT ?= 3a75dc5
+FLOW_RECORD_NAME   ?= release 1.0
+ifeq ($(FLOW_MAKING_RECORD),1)
+FLOW_SITE_CHECK    := echo "flow: the shell record is being made from this tree, no site check of"
+FLOW_NETLIST_CHECK := echo "flow: the shell record is being made from this tree, no netlist check of"
+else
 FLOW_SITE_CHECK    := python3 flow/shell_record.py sites $(FLOW_SHELL_RECORD)
+FLOW_NETLIST_CHECK := python3 flow/shell_record.py netlist $(FLOW_SHELL_RECORD)
+endif
 
 # A missing record fails the stage that needs it, even when its output is
 # otherwise up to date.
@@ -158,7 +167,7 @@ $(FLOW_OUT)/shell/shell.json: $(FLOW_OUT)/shell-tag/shell.json $(FLOW_OUT)/shell
                               $(FLOW_SHELL_RECORD) flow/shell_record.py flow/cell_keys.py
 	@mkdir -p $(@D)
 	@cmp -s $(wordlist 1,2,$^) || { echo "flow: the shell netlist differs between the variants"; exit 1; }
-	python3 flow/shell_record.py netlist $(FLOW_SHELL_RECORD) $<
+	$(FLOW_NETLIST_CHECK) $<
 	cp $< $@
 	@echo "flow: shell netlist equal for both variants"
 
@@ -341,19 +350,19 @@ flow-shell-sites:
 	@test -n "$(FLOW_SITE_DUMPS)" || { echo "flow: no placement dump in $(FLOW_OUT)"; exit 1; }
 	$(FLOW_SITE_CHECK) $(FLOW_SITE_DUMPS)
 
-# The record is made again from a checkout of release 1.0, with that
-# release's own flow, in a folder of its own.
+# The record is made again from a checkout of the commit that last changed
+# the shell, with that commit's own flow, in a folder of its own.
 FLOW_RECORD_OUT := $(FLOW_OUT)/record
 
 flow-shell-record:
 	rm -rf $(FLOW_RECORD_OUT)
 	mkdir -p $(FLOW_RECORD_OUT)/src
 	git archive $(FLOW_RECORD_COMMIT) | tar -x -C $(FLOW_RECORD_OUT)/src
-	MAKEFLAGS= $(MAKE) -C $(FLOW_RECORD_OUT)/src FLOW_OUT=build/flow \
+	MAKEFLAGS= $(MAKE) -C $(FLOW_RECORD_OUT)/src FLOW_OUT=build/flow FLOW_MAKING_RECORD=1 \
 	    build/flow/shell/shell.json build/flow/shell/place/placement.json
 	python3 flow/shell_record.py write --netlist $(FLOW_RECORD_OUT)/src/build/flow/shell/shell.json \
 	    --placement $(FLOW_RECORD_OUT)/src/build/flow/shell/place/placement.json \
-	    --source "commit $$(git rev-parse $(FLOW_RECORD_COMMIT)) (release 1.0)" --command "make flow-shell-record" \
+	    --source "commit $$(git rev-parse $(FLOW_RECORD_COMMIT)) ($(FLOW_RECORD_NAME))" --command "make flow-shell-record" \
 	    --tools "$(FLOW_TOOLS)" --output $(FLOW_SHELL_RECORD)
 
 # Every interface budget is checked against the routed delays of both

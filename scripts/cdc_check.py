@@ -58,6 +58,10 @@ SYNC_FIRST_STAGE = {
 }
 RESET_SYNC = {"reset_sync": "chain"}
 
+RESET_LABEL   = "reset assertion"
+CLEARED_LABEL = "asynchronous clear"
+EVERY_RESET   = "<every reset>"
+
 # ---- crossing list ---------------------------------------------------------
 # kind, source module, source register, destination module, destination
 # register, reason and, where the entry holds for one pair of domains only,
@@ -103,14 +107,27 @@ ALLOWED = [
      "receive clock toggles, each port used alone"),
     ("independent", "<pin>", "qspi_*", "qspi_slave.u_pin_sync", "stage",
      "QSPI pins, IO taken with the SCLK edge through equal stages"),
-    ("logic", "clock_reset", "*", "core_sync.u_port_down_sync", "stage",
+    ("logic", "clock_reset", "rx_request", "core_sync.u_port_down_sync", "stage",
      "receive reset request ORed with the power-on and lock-loss reset, a "
      "level whose inputs change only between resets"),
+    ("logic", "clock_reset", "power_count", "core_sync.u_port_down_sync", "stage",
+     "power-on count ORed into the receive reset, a level that changes only "
+     "between resets"),
+    ("logic", "clock_reset", "power_started", "core_sync.u_port_down_sync", "stage",
+     "power-on start ORed into the receive reset, a level that changes only "
+     "between resets"),
     ("logic", "<pll>", "LOCK", "core_sync.u_port_down_sync", "stage",
-     "receive reset request ORed with the power-on and lock-loss reset, a "
-     "level whose inputs change only between resets"),
-    ("delay", "delay_stepper", "*", "<DELAYF>", "*",
-     "DELAYF controls have no clock, steps are taken while the port is idle"),
+     "system PLL lock ORed into the receive reset, a level that changes only "
+     "between resets"),
+    ("delay", "delay_stepper", "loadn", "<DELAYF>", "LOADN",
+     "DELAYF has no clock, so the crossing has no bound. A frame received "
+     "during a step can arrive with a bad FCS (interface section 3.5)"),
+    ("delay", "delay_stepper", "move", "<DELAYF>", "MOVE",
+     "DELAYF has no clock, so the crossing has no bound. A frame received "
+     "during a step can arrive with a bad FCS (interface section 3.5)"),
+    ("delay", "delay_stepper", "direction", "<DELAYF>", "DIRECTION",
+     "DELAYF has no clock, so the crossing has no bound. A frame received "
+     "during a step can arrive with a bad FCS (interface section 3.5)"),
     ("level", "async_fifo.u_wr_hold", "chain", "async_fifo", "mem",
      "writes stop while the FIFO is held, and an entry written as the hold "
      "asserts is never read because both pointers are reset by it"),
@@ -128,6 +145,75 @@ ALLOWED = [
      "the transmit reset rises only with host_rst or on a SOFT_RESET write, "
      "which takes 14 SCLK cycles (56 host cycles) after the MAC_CMD write, "
      "longer than a read's 10 cycles"),
+
+    # Registers cleared asynchronously on a reset request and read in their
+    # own clock by a register that the request does not hold. The last field
+    # names the request.
+    ("cleared", "*", "*", "*", "*",
+     "the power-on and system PLL lock-loss reset asserts every reset "
+     "synchronizer. The reader has no reset, so it holds an unknown value "
+     "after power-up too, and the four-state run shows that no such value "
+     "reaches a control output after the release", EVERY_RESET),
+    ("cleared", "async_fifo", "rd_bin", "async_fifo", "rd_data",
+     "rd_data is used only while rd_valid is set, and the hold that clears "
+     "rd_bin clears rd_valid at once", "*"),
+    ("cleared", "sram_arbiter", "after_last", "sram_ctrl", "answer_port",
+     "answer_port is used only with answer_valid, which the same hold "
+     "clears at once", "*"),
+    ("cleared", "sram_ctrl", "answer_valid", "sram_ctrl", "lk_rsp_valid*",
+     "each port's valid takes answer_valid with answer_port, a register, so "
+     "at most one port takes the answer, whole with lk_rsp. An answer lost "
+     "this way is one that the SRAM-domain reset drops (clocks and resets "
+     "section 2.3)", "*sram_hold*"),
+    ("cleared", "async_fifo", "rd_bin_q", "sram_ctrl", "port*.ready",
+     "ready is one bit per port. A request taken while the request FIFO is "
+     "held is lost with it, as the SRAM-domain reset drops every lookup in "
+     "flight (clocks and resets section 2.3)", "*sram_hold*"),
+    ("cleared", "async_fifo", "rd_valid", "sram_ctrl", "eligible",
+     "a request taken as a core reset asserts is probed, and its answer is "
+     "dropped by the answer hold that the same reset asserts. port_inflight "
+     "counts it back with the dropped answer", "*core_request*"),
+    ("cleared", "sram_ctrl", "command_ack", "sram_ctrl", "acknowledge_toggle",
+     "one bit read by the toggle alone, so the toggle moves once or not at "
+     "all, and the host sees the command done or lost (interface section "
+     "2.3)", "*sram_hold*"),
+    ("cleared", "sram_ctrl", "*", "sram_ctrl", "next_*",
+     "request data taken with fetched_valid, used only behind next_valid, "
+     "which sram_rst clears at once", "*sram_hold*"),
+    ("cleared", "sram_arbiter", "after_last", "sram_ctrl", "fetched_port",
+     "taken with grant_valid, used only behind fetched_valid, which sram_rst "
+     "clears at once", "*sram_hold*"),
+    ("cleared", "sram_ctrl", "*", "sram_ctrl", "pin_address",
+     "drives the address pins, which the SRAM ignores while the reset holds "
+     "CE_N high", "*sram_hold*"),
+    ("cleared", "sram_ctrl", "probe_allowed", "sram_ctrl", "probe_plus?",
+     "next probe addresses, used only by a probe that sram_rst has not "
+     "cancelled", "*sram_hold*"),
+    ("cleared", "sram_ctrl", "state", "sram_ctrl", "write_stage1",
+     "write data, driven only during a write burst, which the reset ends. "
+     "The word cut this way is the limit of specification section 5.1",
+     "*sram_hold*"),
+    ("cleared", "sram_ctrl", "*", "sram_ctrl", "bucket_data",
+     "bucket words taken behind word_marker and used only behind "
+     "bucket_done, both of which sram_rst clears at once", "*sram_hold*"),
+    ("cleared", "sram_ctrl", "mirror", "*", "*group*",
+     "lookup pipeline data, used only behind the pipeline's valid bits, "
+     "which sram_rst clears at once", "*"),
+    ("cleared", "sram_ctrl", "ring_write", "sram_ctrl", "probe_ring",
+     "an entry written as the reset asserts is never read, because "
+     "ring_write and ring_read are cleared together", "*"),
+    ("cleared", "overflow_ways", "write_held", "overflow_ways", "position?",
+     "one enable writes the whole entry from registers, so the entry is "
+     "written whole or not at all, as any table write that a reset cuts", "*"),
+    ("cleared", "mac_counters", "rx_index_q", "mac_counters", "rx_table",
+     "a word written as the reset asserts reads as zero until it is written "
+     "again, because rx_written is cleared with it", "*"),
+    ("cleared", "mac_counters", "tx_index_q", "mac_counters", "tx_table",
+     "a word written as the reset asserts reads as zero until it is written "
+     "again, because tx_written is cleared with it", "*"),
+    ("cleared", "sync_bits", "q", "shaper", "stage_mem",
+     "two entries whose pointers the same reset clears, so an entry written "
+     "as it asserts is never read", "*"),
 ]
 
 # ---- known misses ------------------------------------------------------------
@@ -144,11 +230,18 @@ KNOWN_MISSES = [
      "cut, frame_event and end_refused can take it in different cycles, so "
      "the frame that meets the reset is counted in RX_FRAMES and "
      "RX_FIFO_DROPS or in neither"),
-    ("level", "mac_tx_fifo.u_core_hold", "chain", "mac_tx_fifo", "drop_rest",
-     "a transmit reset asserts core_hold at any point of a core_clk cycle. "
-     "When the last entry of a frame is accepted at that edge, drop_rest can "
-     "be set with in_frame cleared, and the first frame after the release is "
-     "then dropped without a count"),
+    ("cleared", "handshake", "src_done", "mac_counters", "*",
+     "a supervisor hold clears src_done at any point of a host_clk cycle, "
+     "and the read state, cnt_done and cnt_data can take it in different "
+     "cycles, the fault of the level entry above", "*rx_request*"),
+    ("cleared", "handshake", "src_done", "mac_counters", "*",
+     "a transmit reset clears src_done at any point of a host_clk cycle, "
+     "and the read state, cnt_done and cnt_data can take it in different "
+     "cycles", "*tx_request*"),
+    ("cleared", "async_fifo", "wr_full", "rgmii_rx", "*",
+     "a core reset clears wr_full at any point of an rx_clk cycle, and cut "
+     "and end_refused can take it in different cycles, the fault of the "
+     "level entry above", "*core_request*"),
 ]
 
 # ---- cell classes ----------------------------------------------------------
@@ -751,7 +844,6 @@ class Analysis:
 COMBINATIONAL = BITWISE | FULL_DEPENDENCY | {"$mux", "$pmux", "$bwmux", "$tribuf"}
 RESET_PORTS = {"ARST", "ALOAD", "SET", "CLR", "SRST"}
 UNKNOWN = "x"
-RESET_LABEL = "reset assertion"
 
 
 class ResetLevels:
@@ -769,7 +861,7 @@ class ResetLevels:
         self.sources = {}      # bit: register name
         self.roots = set()
         self.uses = {}         # crossings key: entry, as in Analysis
-        self.counts = {"reset": 0, "held": 0, "synchronised": 0, "data": 0}
+        self.counts = {"reset": 0, "held": 0, "synchronised": 0, "data": 0, "cleared": 0}
         self.copies = 0
 
     # ---- structure ---------------------------------------------------------
@@ -1006,6 +1098,134 @@ class ResetLevels:
         options.append(clocked)
         return None if UNKNOWN in options else (False, clocked)
 
+    # ---- registers cleared asynchronously ----------------------------------
+    def _asserted(self, forced, delayed):
+        # The bits that assert with this reset. Reset synchronisers and copies
+        # set asynchronously by it assert at the same instant. With delayed,
+        # registers of its clock that copy only asserted bits on the clock
+        # edge are added too: they assert a few cycles later.
+        net = self.net
+        asserted = dict(forced)
+        while True:
+            region = set()
+            for bit in asserted:
+                region |= self._reach(bit)
+            value = self._evaluator(asserted, region)
+            added = {}
+            for bit in region:
+                for cell_name, port, index in net.loads.get(bit, []):
+                    cell = net.cells[cell_name]
+                    if cell["type"] not in FLOP_PORTS:
+                        continue
+                    q_bits = cell["connections"]["Q"]
+                    for q_index in ([index] if port in PER_BIT_PORTS else range(len(q_bits))):
+                        q_bit = q_bits[q_index]
+                        if not isinstance(q_bit, int) or q_bit in asserted or q_bit in added:
+                            continue
+                        held = self._held(cell, q_index, value)
+                        if held is None:
+                            continue
+                        if held[0] and (self._reset_chain(cell_name)
+                                        or self._only_from(cell, q_index, asserted)):
+                            added[q_bit] = held[1]
+                        elif delayed and not held[0] \
+                                and self._only_from(cell, q_index, asserted):
+                            added[q_bit] = held[1]
+            if not added:
+                return asserted, region, value
+            asserted.update(added)
+
+    def _only_from(self, cell, index, asserted):
+        # every input of this register bit is computed from asserted bits
+        bits = [bits[index if port in PER_BIT_PORTS else 0]
+                for port, bits in cell["connections"].items()
+                if port not in ("CLK", "Q") and cell["port_directions"].get(port) == "input"]
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or bit in ("0", "1"):
+                continue
+            seen.add(bit)
+            if bit in asserted:
+                continue
+            if not isinstance(bit, int) or bit not in self.net.driver \
+                    or self.analysis.source_of(bit) is not None:
+                return False
+            stack.extend(self.analysis.fanin_of(bit))
+        return True
+
+    def _cleared_readers(self, forced):
+        # A register that this reset clears asynchronously changes between
+        # the edges of its clock. A register of the same clock that reads it
+        # must be held by the same reset, at once or a few cycles later
+        # through the reset's copies, else it can take a value in which some
+        # bits are cleared and others are not, or take one bit in different
+        # cycles, and keep it. A memory written from it must not be written
+        # while the reset is asserted.
+        net = self.net
+        analysis = self.analysis
+        asserted, region, value = self._asserted(forced, False)
+        cleared = {}
+        for bit in region:
+            for cell_name, port, index in net.loads.get(bit, []):
+                cell = net.cells[cell_name]
+                if cell["type"] not in FLOP_PORTS or port not in ASYNC_PORTS \
+                        or self._reset_chain(cell_name):
+                    continue
+                q_bits = cell["connections"]["Q"]
+                for q_index in ([index] if port in PER_BIT_PORTS else range(len(q_bits))):
+                    q_bit = q_bits[q_index]
+                    if isinstance(q_bit, int) and q_bit not in asserted:
+                        held = self._held(cell, q_index, value)
+                        if held is not None and held[0]:
+                            cleared[q_bit] = (cell_name, q_index)
+        if not cleared:
+            return []
+        later, later_region, later_value = self._asserted(asserted, True)
+        origin = {}
+        stack = []
+        for bit in sorted(cleared):
+            origin[bit] = bit
+            stack.append(bit)
+        while stack:
+            bit = stack.pop()
+            for reached in self.forward.get(bit, ()):
+                if reached not in origin:
+                    origin[reached] = origin[bit]
+                    stack.append(reached)
+        found = {}
+        for bit, source in origin.items():
+            domain = analysis.seq[cleared[source][0]]
+            for cell_name, port, index in net.loads.get(bit, []):
+                cell = net.cells[cell_name]
+                kind = cell["type"]
+                if kind in FLOP_PORTS:
+                    if analysis.seq[cell_name] != domain:
+                        continue
+                    q_bits = cell["connections"]["Q"]
+                    for q_index in ([index] if port in PER_BIT_PORTS else range(len(q_bits))):
+                        if q_bits[q_index] not in cleared and q_bits[q_index] not in later:
+                            found.setdefault((cell_name, q_index), source)
+                elif kind == "$mem_v2" and port.startswith("WR_") \
+                        and analysis.mem_domain[cell_name] == domain:
+                    found.setdefault((cell_name, -1), source)
+        uses = []
+        for (cell_name, index), source in sorted(found.items()):
+            cell = net.cells[cell_name]
+            domain = analysis.seq[cleared[source][0]]
+            if index < 0:
+                enables = cell["connections"]["WR_EN"]
+                if any(later_value(bit) != 0 for bit in enables):
+                    module, scope, local = analysis.memory_name(cell_name)
+                    uses.append((domain, (module, scope, local, 0), source, False))
+                continue
+            if self._held(cell, index, later_value) is None:
+                reset_free = not any(port in cell["connections"] for port in RESET_PORTS)
+                uses.append((domain, net.cell_register(cell_name, index, cell["connections"]["Q"]),
+                             source, reset_free))
+        return uses
+
     # ---- loads of one reset ----------------------------------------------
     def _loads(self, forced, domain):
         # Loads of a reset and of the registers that assert with it, judged
@@ -1111,11 +1331,13 @@ class ResetLevels:
             return "reset"
         return (home, where)
 
-    def _data(self, home, where, source):
+    def _data(self, home, where, source, label=RESET_LABEL, event=None):
         module, scope, local, bit_index = where
         source_module, source_scope, source_reg, _ = source
-        key = (RESET_LABEL, home, module, scope, strip_index(local),
+        key = (label, home, module, scope, strip_index(local),
                source_module, source_scope, strip_index(source_reg))
+        if event is not None:
+            key += (event,)
         entry = self.uses.setdefault(key, {"bits": set(), "kind": None})
         entry["bits"].add((local, bit_index))
 
@@ -1150,7 +1372,96 @@ class ResetLevels:
             self.counts["data"] += len(uses)
             for home, where, source in uses:
                 self._data(home, where, self.sources[source])
+        events = self._events()
+        every = set().union(*(chains for _, chains in events)) if events else set()
+        self.events = []
+        for event, chains in events:
+            whole = chains == every
+            self.events.append((event, len(chains), whole))
+            cleared_uses = self._cleared_readers({bit: 1 for bit in chains})
+            self.counts["cleared"] += len(cleared_uses)
+            for home, where, source, reset_free in cleared_uses:
+                cell_name, _, index = net.driver[source]
+                self._data(home, where, net.cell_register(
+                    cell_name, index, net.cells[cell_name]["connections"]["Q"]),
+                    CLEARED_LABEL, EVERY_RESET if whole and reset_free else event)
         self._judge()
+
+    def _events(self):
+        # A reset request reaches every synchroniser behind it at the same
+        # instant. The requests are the registers, pins and PLL outputs that
+        # the asynchronous inputs of the synchronisers are computed from;
+        # each request is judged with every synchroniser behind it asserted.
+        # A register that copies a reset on the clock edge joins the request
+        # of that reset, one cycle later.
+        net = self.net
+        analysis = self.analysis
+        chain_bits = {}
+        feeds = {}
+        for cell_name, cell in net.cells.items():
+            if cell["type"] not in FLOP_PORTS or not self._reset_chain(cell_name):
+                continue
+            q_bits = [bit for bit in cell["connections"]["Q"] if isinstance(bit, int)]
+            for bit in q_bits:
+                chain_bits[bit] = cell_name
+            for port in ASYNC_PORTS:
+                for bit in cell["connections"].get(port, []):
+                    feeds.setdefault(cell_name, set()).add(bit)
+        while True:
+            added = False
+            for cell_name, cell in net.cells.items():
+                if cell["type"] not in FLOP_PORTS or cell_name in feeds:
+                    continue
+                q_bits = cell["connections"]["Q"]
+                if len(q_bits) != 1 or not isinstance(q_bits[0], int) \
+                        or not any(bit in chain_bits for bit in cell["connections"].get("D", [])) \
+                        or not self._only_from(cell, 0, chain_bits):
+                    continue
+                chain_bits[q_bits[0]] = cell_name
+                feeds[cell_name] = {bit for port, bits in cell["connections"].items()
+                                    if port not in ("CLK", "Q") for bit in bits}
+                added = True
+            if not added:
+                break
+        behind = {}
+        for cell_name, bits in feeds.items():
+            seen = set()
+            stack = list(bits)
+            while stack:
+                bit = stack.pop()
+                if bit in seen or bit in ("0", "1"):
+                    continue
+                seen.add(bit)
+                if bit in chain_bits:
+                    behind.setdefault(("chain", chain_bits[bit]), set()).add(cell_name)
+                    continue
+                source = analysis.source_of(bit) if isinstance(bit, int) else None
+                if source is not None or not isinstance(bit, int) or bit not in net.driver:
+                    label = source[1] if source else ("?", "", str(bit), 0)
+                    behind.setdefault(("request", label), set()).add(cell_name)
+                    continue
+                stack.extend(analysis.fanin_of(bit))
+        events = {}
+        for key, first in behind.items():
+            if key[0] != "request":
+                continue
+            cells = set()
+            stack = list(first)
+            while stack:
+                cell_name = stack.pop()
+                if cell_name in cells:
+                    continue
+                cells.add(cell_name)
+                stack.extend(behind.get(("chain", cell_name), ()))
+            module, scope, local, bit = key[1]
+            name = "%s.%s" % (scope, local) if scope else local
+            if any(other[0] == "request" and other[1][:3] == key[1][:3] and other[1][3] != bit
+                   for other in behind):
+                name += "[%d]" % bit
+            bits = frozenset(bit for bit, owner in chain_bits.items() if owner in cells
+                             and self._reset_chain(owner))
+            events.setdefault(bits, []).append(name)
+        return sorted((" or ".join(sorted(names)), bits) for bits, names in events.items())
 
     def _group(self, root, domain):
         forced = {root: 1}
@@ -1167,31 +1478,40 @@ class ResetLevels:
     def _judge(self):
         analysis = self.analysis
         for key, entry in self.uses.items():
-            found = self._match(key, ALLOWED)
+            kind = "level" if key[0] == RESET_LABEL else "cleared"
+            found = self._match(key, ALLOWED, kind)
             if found is not None:
-                entry["kind"] = "level"
+                entry["kind"] = kind
                 analysis.used_entries.add(found)
                 continue
-            found = self._match(key, KNOWN_MISSES)
+            found = self._match(key, KNOWN_MISSES, kind)
             if found is not None:
                 entry["kind"] = "miss"
                 entry["miss"] = found
                 analysis.used_misses.add(found)
                 continue
-            _, home, module, scope, base, source_module, source_scope, source_reg = key
+            label, home, module, scope, base, source_module, source_scope, source_reg = key[:8]
             source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
-            what = "reset output drives a pin" if module == "<pin>" else "reset output used as data"
+            if kind == "cleared":
+                what = "cleared on a reset requested by %s, read outside that reset" % key[8]
+            elif module == "<pin>":
+                what = "reset output drives a pin"
+            else:
+                what = "reset output used as data"
             analysis.error("unlisted crossing %s -> %s: %s.%s <- %s (%s)"
-                           % (RESET_LABEL, home, scope or self.net.top, base, source, what))
+                           % (label, home, scope or self.net.top, base, source, what))
 
-    def _match(self, key, table):
-        module, scope, base, source_module, source_scope, source_reg = key[2:]
+    def _match(self, key, table, wanted):
+        module, scope, base, source_module, source_scope, source_reg = key[2:8]
+        event = key[8] if len(key) > 8 else None
         net = self.net
         instance = net.instance_label(scope) if scope else net.top
         source_instance = net.instance_label(source_scope) if source_scope else net.top
         for index, item in enumerate(table):
             kind, src_module, src_reg, dst_module, dst_reg = item[:5]
-            if kind != "level":
+            if kind != wanted:
+                continue
+            if event is not None and not fnmatch.fnmatchcase(event, item[6]):
                 continue
             if (fnmatch.fnmatchcase(source_module, src_module)
                     or fnmatch.fnmatchcase(source_instance, src_module)) \
@@ -1230,7 +1550,7 @@ def report(analysis, require_all_entries):
     resets = getattr(analysis, "resets", None)
     found = list(analysis.crossings.items()) + (list(resets.uses.items()) if resets else [])
     for key, entry in found:
-        domain, home, module, scope, base, source_module, source_scope, source_reg = key
+        domain, home, module, scope, base, source_module, source_scope, source_reg = key[:8]
         if not entry["kind"]:
             continue
         source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg

@@ -20,10 +20,15 @@ module mac_rx_fifo #(
 );
 
   // ---- output register reset -----------------------------------------------
-  logic rx_at_core, core_hold;
+  // The core reads the output registers without being held by a receive
+  // reset, so they are cleared on a core_clk edge from a copy of the hold
+  // taken on that clock. The core then sees each entry whole or not at all.
+  logic rx_at_core, core_hold, hold_q;
 
   reset_sync u_rx_at_core (.clk(core_clk), .rst_in(rx_rst), .rst_out(rx_at_core));
   reset_sync u_core_hold  (.clk(core_clk), .rst_in(core_rst | rx_at_core), .rst_out(core_hold));
+
+  always_ff @(posedge core_clk) hold_q <= core_hold;
 
   // ---- FIFO ----------------------------------------------------------------
   logic        rd_valid, rd_ready;
@@ -46,8 +51,8 @@ module mac_rx_fifo #(
   assign rd_ready = !skid_valid;
   assign out_free = !rx_valid || rx_ready;
 
-  always_ff @(posedge core_clk or posedge core_hold) begin
-    if (core_hold) begin
+  always_ff @(posedge core_clk) begin
+    if (hold_q) begin
       rx_valid   <= 1'b0;
       rx_entry   <= '0;
       skid_valid <= 1'b0;

@@ -29,13 +29,20 @@ module mac_tx_fifo
   // ---- reset replicas ------------------------------------------------------
   // These follow the FIFO's own whole-FIFO reset, so the frame counts on the
   // two sides restart together with the pointers.
-  logic core_reset, tx_at_core, core_hold, core_at_tx;
+  logic core_reset, tx_at_core, core_hold, core_at_tx, tx_hold;
 
   reset_sync u_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_out(core_reset));
   reset_sync u_tx_at_core (.clk(core_clk), .rst_in(tx_rst), .rst_out(tx_at_core));
   reset_sync u_core_hold  (.clk(core_clk), .rst_in(core_rst | tx_at_core), .rst_out(core_hold));
   reset_sync u_core_at_tx (.clk(tx_clk), .rst_in(core_rst), .rst_out(core_at_tx));
-  reset_sync u_fifo_hold  (.clk(tx_clk), .rst_in(tx_rst | core_at_tx), .rst_out(fifo_hold));
+  reset_sync u_fifo_hold  (.clk(tx_clk), .rst_in(tx_rst | core_at_tx), .rst_out(tx_hold));
+
+  // The core reads tx_ready without being held by a transmit reset, so
+  // tx_ready and the frame tracking below take the hold through a copy made
+  // on the core_clk edge and change only on edges.
+  logic hold_q;
+
+  always_ff @(posedge core_clk) hold_q <= core_hold;
 
   // ---- write stage ---------------------------------------------------------
   logic                  wr_valid, wr_ready, accept, entry_last;
@@ -48,26 +55,29 @@ module mac_tx_fifo
 
   // tx_ready leaves four entries of margin, so the write one cycle later
   // always finds room.
-  always_ff @(posedge core_clk or posedge core_hold) begin
-    if (core_hold) tx_ready <= 1'b0;
-    else           tx_ready <= wr_ready && (wr_used < (DEPTH_LOG2 + 1)'(DEPTH - 4));
+  always_ff @(posedge core_clk) begin
+    if (hold_q) tx_ready <= 1'b0;
+    else        tx_ready <= wr_ready && (wr_used < (DEPTH_LOG2 + 1)'(DEPTH - 4));
   end
 
   // A transmit reset inside a frame flushes its head, so the rest of that
-  // frame is taken from the core and dropped. core_hold is read here as data,
-  // which is safe because its release is already in core_clk.
-  /* verilator lint_off SYNCASYNCNET */
+  // frame is taken from the core and dropped. The frame is inside when it
+  // goes on past this edge, so a last entry taken as the hold is seen ends
+  // the frame and sets nothing.
+  logic in_frame_next;
+
+  assign in_frame_next = accept ? !entry_last : in_frame;
+
   always_ff @(posedge core_clk or posedge core_reset) begin
     if (core_reset) begin
       in_frame  <= 1'b0;
       drop_rest <= 1'b0;
     end else begin
-      if (accept) in_frame <= !entry_last;
-      if (core_hold && in_frame)      drop_rest <= 1'b1;
-      else if (accept && entry_last)  drop_rest <= 1'b0;
+      in_frame <= in_frame_next;
+      if (hold_q && in_frame_next)   drop_rest <= 1'b1;
+      else if (accept && entry_last) drop_rest <= 1'b0;
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge core_clk or posedge core_hold) begin
     if (core_hold) begin
@@ -117,9 +127,14 @@ module mac_tx_fifo
   logic [COUNT_W-1:0] ready_at_tx, started, started_gray;
 
   sync_bits #(.WIDTH(COUNT_W)) u_ready_sync (
-    .clk(tx_clk), .rst(fifo_hold), .d(ready_gray), .q(ready_at_tx));
+    .clk(tx_clk), .rst(tx_hold), .d(ready_gray), .q(ready_at_tx));
 
-  always_ff @(posedge tx_clk or posedge fifo_hold) begin
+  // The transmitter is not held by a core reset, so the registers that it
+  // reads take the hold through a copy made on the tx_clk edge, and so does
+  // the transmitter itself through fifo_hold.
+  always_ff @(posedge tx_clk) fifo_hold <= tx_hold;
+
+  always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin
       started      <= '0;
       started_gray <= '0;
@@ -136,7 +151,7 @@ module mac_tx_fifo
   // one-entry prefetch off the block RAM output
   assign rd_ready = !entry_valid || entry_take;
 
-  always_ff @(posedge tx_clk or posedge fifo_hold) begin
+  always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin
       entry_valid <= 1'b0;
       entry       <= '0;

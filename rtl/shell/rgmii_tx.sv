@@ -55,8 +55,9 @@ module rgmii_tx
 
   // ---- discard after an underrun -------------------------------------------
   // The rest of an underrun frame is dropped up to its last entry. A FIFO
-  // reset empties the FIFO, so it also ends the discard.
-  always_ff @(posedge tx_clk or posedge fifo_hold) begin
+  // reset empties the FIFO, so it also ends the discard. fifo_hold is a
+  // register of tx_clk, so the clear is taken on the edge.
+  always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin
       discard <= 1'b0;
     end else if (state == HIGH && !entry_valid) begin
