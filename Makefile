@@ -10,7 +10,7 @@ export TMPDIR := /tmp
 
 .PHONY: ci lint unit unit-shell unit-mac unit-parser unit-access unit-shaper \
         unit-editor unit-xbar unit-sram model-test pin-check doc-check faults cdc \
-        synth-ci-known release area
+        synth-ci-log release area
 
 # ---- CI ----------------------------------------------------------------------
 # The checks run side by side, the longest first, and each writes its own log
@@ -25,9 +25,9 @@ CI_FAULT_JOBS := 3
 ci:
 	@mkdir -p $(BUILD)/ci
 	@rm -f $(BUILD)/ci/known-misses*.txt
-	$(MAKE) -k -j5 --output-sync=target synth-ci-known tb-ci faults unit model-test cdc lint \
+	$(MAKE) -k -j5 --output-sync=target synth-ci-log tb-ci faults unit model-test cdc lint \
 	  pin-check doc-check TB_JOBS=$(CI_TB_JOBS) SYNTH_JOBS=$(CI_SYNTH_JOBS) FAULT_JOBS=$(CI_FAULT_JOBS)
-	@cat $(BUILD)/ci/known-misses*.txt
+	@shopt -s nullglob; lists=($(BUILD)/ci/known-misses*.txt); cat /dev/null "$${lists[@]}"
 	@echo "ci: every check ran; known misses are listed above"
 
 # ---- clock crossings ---------------------------------------------------------
@@ -40,27 +40,18 @@ cdc:
 	@grep "^known miss" $(BUILD)/clocking/cdc.log | sort -u > $(BUILD)/ci/known-misses-cdc.txt \
 	  || rm -f $(BUILD)/ci/known-misses-cdc.txt
 
-# ---- synthesis and packing, with the known fit miss --------------------------
-# Packing must succeed for both variants. The one failure accepted is the
-# utilisation check's report that the design does not fit the device, which
-# stays a listed miss until the design fits; any other failure fails CI.
+# ---- synthesis and packing ---------------------------------------------------
+# synth-ci runs in a make of its own to keep its five jobs beside the five
+# slots of the other checks. Every failure in it fails CI, a pack that does
+# not fit the device among them, and its log stays in build/ci/synth-ci.log.
 SYNTH_JOBS ?= 5
 
-synth-ci-known:
-	@mkdir -p $(BUILD)/ci
-	@set +e; $(MAKE) -k -j$(SYNTH_JOBS) --output-sync=target synth-ci > $(BUILD)/ci/synth-ci.log 2>&1; \
-	status=$$?; set -e; \
+synth-ci-log:
+	@mkdir -p $(BUILD)/ci; status=0; \
+	$(MAKE) -k -j$(SYNTH_JOBS) --output-sync=target synth-ci > $(BUILD)/ci/synth-ci.log 2>&1 || status=$$?; \
 	cat $(BUILD)/ci/synth-ci.log; \
-	misses=$$(grep -c "utilisation: FAIL, the design does not fit" $(BUILD)/ci/synth-ci.log || true); \
-	errors=$$(grep -E '\*\*\* \[' $(BUILD)/ci/synth-ci.log | grep -vc 'pack/utilisation.txt\]' || true); \
-	if [ $$status -eq 0 ]; then \
-	  echo "synth-ci: both variants fit and pack" > $(BUILD)/ci/known-misses.txt; \
-	elif [ $$misses -ge 1 ] && [ $$errors -eq 0 ]; then \
-	  { echo "known miss: the design does not fit the device:"; \
-	    grep "utilisation: FAIL" $(BUILD)/ci/synth-ci.log; } > $(BUILD)/ci/known-misses.txt; \
-	else \
-	  echo "synth-ci: failed for a reason other than the known fit miss"; exit 1; \
-	fi
+	if [ $$status -ne 0 ]; then echo "synth-ci: FAIL, exit $$status, log in build/ci/synth-ci.log"; exit 1; fi
+	@echo "synth-ci: both variants fit and pack"
 
 # ---- full-size runs ----------------------------------------------------------
 # The eight seed runs take one core each, so the simulations get four more

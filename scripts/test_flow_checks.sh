@@ -34,6 +34,52 @@ core_lut_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_sh
 core_ram_feeds_shell|@/tag/merged/merged.json|1|alone feeds shell flip-flop u_shell.data_out
 CASES
 
+# The fit check of packing. The reports have the resource list and totals of
+# a nextpnr 0.11 pack report of the device, and their used counts are set by
+# hand. fits.json uses every block RAM, which still fits.
+PACK=$CASES/pack_fit
+while IFS='|' read -r report status message; do
+    python3 flow/report.py utilisation $PACK/$report > "$WORK/fit.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qE -- "$message" "$WORK/fit.log"; then
+            echo "PASS  utilisation $report: exit $got"
+            continue
+        fi
+    fi
+    cat "$WORK/fit.log"
+    echo "FAIL  utilisation $report: exit $got, expected $status and '$message'"
+    failures=$((failures + 1))
+done <<'CASES'
+fits.json|0|^DP16KD +208 +208 100.0%$
+ram_over.json|1|utilisation: FAIL, the design does not fit: DP16KD 211 of 208$
+comb_over.json|1|utilisation: FAIL, the design does not fit: TRELLIS_COMB 83641 of 83640$
+CASES
+
+# The pack stage of both variants as synth-ci runs it, with nextpnr replaced
+# by fake_pack.sh and the input stamps taken as up to date. A pack that does
+# not fit fails the stage and leaves no utilisation.txt behind.
+for case in 'fits|0|2|flow: tunnel packs and fits the device' \
+            'ram_over|1|0|does not fit: DP16KD 211 of 208'; do
+    IFS='|' read -r report status kept message <<< "$case"
+    out="$WORK/pack-$report"
+    mkdir -p "$out/tag/pack" "$out/tunnel/pack"
+    make -k -s -f flow/flow.mk FLOW_OUT="$out" FLOW_NEXTPNR="$CASES/fake_pack.sh $PACK/$report.json" \
+        -o "$out/tag/pack/inputs.sha" -o "$out/tunnel/pack/inputs.sha" flow-synth > "$WORK/pack.log" 2>&1
+    got=$?
+    found=$(ls "$out"/*/pack/utilisation.txt 2>/dev/null | wc -l)
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if [ "$found" -eq "$kept" ] && grep -qF -- "$message" "$WORK/pack.log"; then
+            echo "PASS  flow-synth on $report.json: exit $got, $found utilisation reports"
+            continue
+        fi
+    fi
+    cat "$WORK/pack.log"
+    echo "FAIL  flow-synth on $report.json: exit $got and $found utilisation reports," \
+         "expected $status, $kept and '$message'"
+    failures=$((failures + 1))
+done
+
 # The seed summary: seed 2 meets every clock but has two clock crossings over
 # their bound, so no seed but the committed one passes and the check fails.
 if python3 flow/report.py seeds $CASES/seeds --shell $CASES/seeds/shell/place/timing.json \

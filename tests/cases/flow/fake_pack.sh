@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+# fake_pack.sh REPORT NEXTPNR_ARGUMENTS...: a pack run that gives REPORT
+source=$1
+shift
+while [ $# -gt 0 ]; do
+    case $1 in
+        --report) cp "$source" "$2"; shift ;;
+        -l) echo "Info: Program finished normally." > "$2"; shift ;;
+    esac
+    shift
+done
