@@ -225,8 +225,10 @@ request 1 or 2    falls                                             ignored, and
 A table write that a reset cuts may still have changed the SRAM. It is
 reported lost all the same, and the host writes the tenant again
 (specification section 5.1). A status or data register keeps the result of
-the last completed command until the next one completes. TBL_STATUS bit 1 is cleared only when a later
-write is acknowledged, so it reports the last write once bit 0 is clear.
+the last completed command until the next one completes. COMMIT_STATUS bit 2
+falls when the next commit is taken. TBL_STATUS bit 1 is cleared only when a
+later write is acknowledged, so it reports the last write once bit 0 is
+clear.
 MDIO_STATUS bits 31:16 shift in the data of a read while it runs and hold
 them once bit 0 is clear, and a write leaves them unchanged. After a core
 register write CORE_RDATA reads zero, except for unit 4, whose counters
@@ -337,10 +339,12 @@ Table write and SRAM-domain reset     A reset requested by SOFT_RESET bit 10 is 
                                       bursts, after a quiesce of at most 64 ``host_clk`` cycles. A
                                       command that has not started when the quiesce begins waits
                                       and is lost with the reset, as is a write queued behind it.
-                                      A PLL_SRAM lock loss resets at once and can cut a burst, and
-                                      the placement rule of specification section 5.1 then leaves
-                                      each way old or new. Every lost write or commit is reported
-                                      as in section 2.3.
+                                      A PLL_SRAM lock loss can leave the word being written with
+                                      undefined data, which may belong to the other way of the
+                                      bucket, and lookups of that bucket can use it until the host
+                                      writes the whole bucket again, which it does before its
+                                      recovery commit. Every lost write or commit is reported as in
+                                      section 2.3.
 QSPI access during an SRAM-domain     Every register reads and writes as usual, because the
 reset                                 register file is in ``host_clk`` and keeps ACTIVE_GEN.
                                       STATUS bit 12 is high and bit 13 low. A TBL_CMD is lost at
@@ -433,6 +437,9 @@ queue                                 order between ports is free, and each port
                                       kept.
 Copies of one multicast frame         Each copy is edited for its own egress role. Copies may
                                       leave at different times, in any order between egress ports.
+Copies beyond the ingress reader's    A frame is refused as BUFFER_FULL at its START or its copies
+rate                                  are dropped at the cap, and which is free. Each frame is
+                                      counted once, and each copy is delivered or counted once.
 Port disabled while copies to it are  Every copy judged before the change is delivered whole,
 queued or in flight                   also after the port is disabled. A frame whose SFD is at or
                                       after the write's last nibble plus 1 us has no copy for the

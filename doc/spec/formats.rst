@@ -289,7 +289,8 @@ Code  Name                Condition                                           Ch
 A reason charged to the tenant falls back to the port when the frame's tenant
 is not known. A frame dropped as SPOOF has no known tenant, because the claimed
 tenant is not trusted. Reasons 4, 1, 2 and 3 are decided at end of frame, so the
-tenant is known when the source lookup (or the tag) was complete by then.
+tenant is known when the source lookup (on an uplink, bytes 12 to 15 of the tag
+or outer header) was complete by then.
 
 3.11 Frame descriptor
 ---------------------

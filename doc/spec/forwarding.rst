@@ -81,7 +81,8 @@ lookup, because it could otherwise match a flood entry. A source hit names the
 tenant and generation of the frame, and its port mask must contain the ingress
 port or the frame is dropped as SPOOF. The destination lookup then uses that
 tenant and generation with ``use_active`` clear, so both lookups of a frame
-see one generation.
+see one generation. A source address belongs to one tenant in the whole
+table, so the host must not install one for two tenants.
 
 A destination miss gives NO_ROUTE. On a hit the egress mask is the way's port
 mask with the ingress port and every disabled port removed, and with every

@@ -41,7 +41,9 @@ Address   Name             Type  Fields
 0x0001    BUILD            RO    [0] variant (1 tunnel), [15:8] core tenants
 0x0002    SOFT_RESET       RW    [7:0] rx port, [8] tx, [9] core, [10] sram;
                                  a set bit holds the domain in reset
-0x0003    STATUS           RO    [7:0] port up, [8] PLL_SYS lock,
+0x0003    STATUS           RO    [7:0] port up (enabled in PORT_CONFIG,
+                                 its SOFT_RESET bit clear and released by
+                                 the supervisor), [8] PLL_SYS lock,
                                  [9] PLL_SRAM lock, [10] tx in reset,
                                  [11] core in reset, [12] sram in reset,
                                  [13] lookups ready
@@ -70,7 +72,9 @@ Address   Name             Type  Fields
                                  [2] last commit done
 0x0030+i  ACTIVE_GEN[i]    RO    active generation of tenants 32i to 32i+31
 0x0034+i  ABORTED[i]       RO    aborted flags
-0x0038+i  UNSYNCED[i]      RO    committed, sync not yet reported
+0x0038+i  UNSYNCED[i]      RO    set when the commit's drain ends
+                                 (COMMIT_STATUS bit 2 rises), cleared by
+                                 sync done
 0x0040    CORE_ADDR        RW    core register address
 0x0041    CORE_WDATA       RW    write data
 0x0042    CORE_CMD         WO    [0] 1 write, 0 read; starts the access
@@ -86,11 +90,12 @@ Address   Name             Type  Fields
 0x0061    MDIO_STATUS      RO    [0] busy, [31:16] read data
 ========  ===============  ====  =============================================
 
-A write to TBL_CMD, CORE_CMD or MAC_CMD while its busy bit is set is
-ignored. A write to COMMIT while a commit is busy is ignored too and sets
-COMMIT_STATUS bit 1. The BUILD fields come from the core's constant
-``core_info`` output, because the shell does not depend on the variant. The table, commit and counter protocols are given in sections 5 and
-8.4.
+A write-only register reads zero. A write to TBL_CMD, CORE_CMD or MAC_CMD
+while its busy bit is set is ignored. A write to COMMIT while a commit is
+busy is ignored too and sets COMMIT_STATUS bit 1. The BUILD fields come from
+the core's constant ``core_info`` output, because the shell does not depend
+on the variant. The table, commit and counter protocols are given in
+sections 5 and 8.4.
 
 8.3 MAC counters
 ----------------
@@ -129,6 +134,7 @@ Bits       Field
 23         ignored
 22:16      tenant
 7:0        register within the unit
+27, 15:8   ignored
 =========  ================================================================
 
 Every tenant field of the register map is 7 bits wide: the core address

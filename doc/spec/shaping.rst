@@ -51,7 +51,7 @@ Frame                              Copy charges  ``m``, ``c``    Tokens after
 (bucket full)                                                    92
 broadcast at stamp ``t``           84, 92        92, 176         -84
 broadcast at ``t + 1,759``         84, 92        92, 176         91.91, POLICED
-broadcast at ``t + 1,760``         84, 92        92, 176         -83.99
+broadcast at ``t + 1,760``         84, 92        92, 176         -84
 =================================  ============  ==============  ==============
 
 The tokens reach zero 840 byte times after the first broadcast and hold 92

@@ -187,17 +187,19 @@ MDIO within the 300 ns that clause 22 allows after the previous rise leaves
 140 ns of margin, less the board delay. The timing is listed
 below.
 
-=========================  ==========  =================
-Figure                     Value       Clause 22 limit
-=========================  ==========  =================
-MDC period                 480 ns      400 ns min
-MDC high, low              240 ns      160 ns min
-MDIO setup to MDC rise     240 ns      10 ns min
-MDIO hold after MDC rise   240 ns      10 ns min
-=========================  ==========  =================
+=========================  =====================  =================
+Figure                     Value                  Clause 22 limit
+=========================  =====================  =================
+MDC period                 480 ns                 400 ns min
+MDC high, low              240 ns, the last high  160 ns min
+                           of a frame 220 ns
+MDIO setup to MDC rise     240 ns                 10 ns min
+MDIO hold after MDC rise   240 ns                 10 ns min
+=========================  =====================  =================
 
 MDIO_CMD with a request of 0 or 3, or written while MDIO_STATUS is busy, is
-ignored. MDIO_STATUS holds the data of the last read.
+ignored. MDIO_STATUS bits 31:16 shift in a read's data while it runs and hold
+it once bit 0 is clear.
 
 12.7 Core boundary
 ------------------

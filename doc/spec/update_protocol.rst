@@ -44,8 +44,10 @@ Step 5 makes the inactive generation equal to the committed table, which is
 what steps 1 and 2 of the next update assume. Without it a second update
 revives entries removed by the first and loses the ones it added. A write
 changes either only the generation masks of live ways or fills ways that are
-free in the SRAM, never both in one way, so a write torn at a word boundary
-leaves each way either old or new.
+free in the SRAM, never both in one way. A PLL_SRAM lock loss can leave the
+word being written with undefined data, which may belong to the other way of
+the bucket, and lookups of that bucket can use it until the host writes the
+whole bucket again, which it does before its recovery commit.
 
 When a commit is refused with ABORTED[T] set, the host recovers in this
 order: COMMIT op 2 (clear aborted) first, then every way of ``T`` is written
@@ -183,8 +185,10 @@ The model leaves out the following. Time is abstract, so ``DST_BOUND``,
 sharing a stored key across tenants, placement across several buckets and
 more than one overflow way are not modelled, and neither is the key hash.
 There is one frame in flight, one reset per run and at most two updates per
-tenant. Bucket writes are atomic, and the torn write of a PLL_SRAM lock loss
-is covered only by the placement rule of section 5.1. The lookup pipeline
+tenant. Bucket writes are atomic. A PLL_SRAM lock loss can leave the word
+being written with undefined data, which may belong to the other way of the
+bucket, and lookups of that bucket can use it until the host writes the whole
+bucket again, which it does before its recovery commit. The lookup pipeline
 is not modelled cycle by cycle, because it reads the mirror but never writes
 protocol state. Its rule, that the mirror and the overflow ways change only
 with no probe in flight, is checked by an assertion in the controller
