@@ -286,11 +286,10 @@ Each item is open, with its reason. Figures name the run that made them.
     copies a reset on the clock edge (`unit_reset`, `core_rst_near`) takes
     the assertion through one stage, and registers cleared asynchronously
     whose outputs are read outside their reset are not followed.
-14. **Last MDC high time.** The last MDC high of every MDIO frame lasts
-    220 ns against the specification's 240 ns, because `mdio_master` lowers
-    MDC one host cycle early at the end of the frame. Clause 22's 160 ns is
-    met. The one-line fix would place the locked shell again and is not
-    made; the `mdio` case lists the miss (runs/2026-12-22-release-cases.md).
+14. **MDC high time in the `mdio` case.** The case's PHY model holds every
+    MDC high to 240 ns, so it fails the last high of each frame, 220 ns as
+    specification section 12.6 gives it, and the case lists that failure as
+    a known miss.
 15. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
@@ -311,14 +310,13 @@ Each item is open, with its reason. Figures name the run that made them.
     second write to `TBL_CMD`, `CORE_CMD`, `MAC_CMD` or `MDIO_CMD` while the
     first is busy is dropped with no status bit (only `COMMIT` records a
     refusal); `TBL_INDEX` stores and reads back bits 27:26, which the
-    specification lists as reading zero; `MDIO_STATUS[31:16]` shifts while
-    a read runs instead of holding the last read; after a write
-    `CORE_RDATA` returns the counter value for unit 4 and zero for the
-    others. Each is recorded in doc/interface.rst as the device behaves. (A
-    role change during traffic that judged a frame under one role and
-    edited it under the other was fixed in the core, status above.) The first three lie
-    in the shell, whose fix would place the locked shell again; the fourth
-    is the core's answer to a unit-4 write and was left as built. The SRAM
+    specification lists as reading zero; after a write `CORE_RDATA` returns
+    the counter value for unit 4 and zero for the others. Each is recorded
+    in doc/interface.rst as the device behaves. (A role change during
+    traffic that judged a frame under one role and edited it under the
+    other was fixed in the core, status above.) The first two lie in the
+    shell, whose fix would place the locked shell again; the third is the
+    core's answer to a unit-4 write and was left as built. The SRAM
     controller bench's `full_rate_eight_ports` case now checks each port's
     lookup rate against its share while all eight ports are busy, and each
     port's longest wait against `RSP_TIMEOUT` (review row R8). On the RTL of
