@@ -286,6 +286,17 @@ clock and holds its pointers until both sides are released, so the side that
 is not in reset reports empty or full for the whole reset and for six of its
 own cycles after the other side's release.
 
+The registers that a side not in reset reads are cleared on its own clock
+edge, from a copy of the hold taken one edge after the hold asserts: the RX
+FIFO's ``rx_valid``, ``rx_entry`` and skid pair in ``core_clk``, ``tx_ready``
+and the frame tracking of the TX FIFO in ``core_clk``, and the TX FIFO's
+``entry``, ``entry_valid``, ``frame_ready`` and the transmitter's discard flag
+in ``tx_clk`` (``fifo_hold``). The guard, the editor and the transmitter
+therefore see each entry whole or not at all, and a frame in progress ends at
+an entry boundary. A register cleared asynchronously would change between
+the reader's edges, and a word taken across the clear could hold cleared and
+uncleared bits (section 3.6).
+
 3. Clock Crossings
 ------------------
 
@@ -323,9 +334,10 @@ Held data is stable for at least two destination cycles before the toggle
 that announces it leaves the second synchroniser stage, so one destination
 period is a bound with margin. The gray-pointer bound keeps every bit of one
 pointer value in the same destination sample or the next one. A DELAYF step
-changes the data delay while data passes, so the setting is changed while the
-port is disabled, and a frame received during a step may arrive with a bad
-FCS.
+changes the data delay while data passes. ``delay_stepper`` steps whenever
+the PORT_CONFIG setting differs from its position, whatever the port is
+doing, so a frame received during a step may arrive with a bad FCS
+(interface section 3.5).
 
 3.2 Crossing list
 ~~~~~~~~~~~~~~~~~
@@ -464,23 +476,26 @@ independent bits are used independently. Those rules are kept by the shared
 Every output of a ``reset_sync`` is also followed into its own clock domain,
 where the crossing search sees no crossing (section 3.5). Its loads in other
 domains are crossings like any other, and one that does not land on a
-synchroniser is reported as a reset output used as data.
+synchroniser is reported as a reset output used as data. The registers that
+a reset clears asynchronously are followed to their readers in the same
+clock (section 3.6).
 
-The current state is listed below. The counts come from the runs of
-``runs/cdc-check.md`` on the RTL of 3a75dc5 (release 1.0, 64 tenants), and
-``make cdc`` on the 128-tenant RTL of b3aa355 listed the same counts with
-0 errors and the same 56 known misses (``runs/2026-12-24-release-c7a2ea3.md``).
+The current state is listed below. The counts come from ``make cdc`` on
+the RTL of 1d34673 (``runs/2026-12-25-cleared-registers.md``).
 
 =========================================================  ============================================
 Item                                                       State
 =========================================================  ============================================
-Every crossing of the design found and listed              met, 563 (tag) and 565 (tunnel) at 64
-                                                           and at 128 tenants
-Bad inputs rejected, 24 cases                              met
+Every crossing of the design found and listed              met, 836 (tag) and 846 (tunnel), 273 and
+                                                           281 of them registers cleared
+                                                           asynchronously and read in their clock
+Bad inputs rejected, 28 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``
-Reset outputs read as data only where listed               not met, 56 registers in three known
+Reset outputs read as data only where listed               not met, 48 registers in two known
                                                            misses
+Registers cleared asynchronously read outside their        not met, 80 registers in three known
+reset only where listed                                    misses, the same two faults
 Routed delays of the full design within their bounds,      met in release 1.0, 56 pairs on all eight
 64 tenants                                                 seeds (``runs/2026-12-23-release-1.0.md``)
 Routed delays of the full design within their bounds,      met, 56 pairs with 0 errors on every
@@ -546,25 +561,85 @@ x8                                                                  cycle of a r
                                                                     times
 ``rgmii_rx`` ``cut`` and        RX FIFO write hold      known miss  a core reset asserts it at any point of
 ``end_refused``, x8                                                 an ``rx_clk`` cycle
-``mac_tx_fifo`` ``drop_rest``,  ``core_hold``           known miss  a transmit reset asserts it at any
-x8                                                                  point of a ``core_clk`` cycle
 ==============================  ======================  ==========  =======================================
 
-The three known misses are faults of the shell, which is locked. A counter
-read whose registers take ``rx_down`` in different cycles can end without
+The two known misses are faults of the shell. A counter read whose
+registers take ``rx_down`` in different cycles can end without
 ``cnt_done``, and MAC_STATUS then stays busy until a host reset. When
 ``frame_event`` and ``end_refused`` take the RX FIFO hold in different
 cycles, the frame that meets a core reset is counted in both RX_FRAMES and
-RX_FIFO_DROPS, or in neither. When the last entry of a frame is accepted at
-the edge where ``core_hold`` asserts, ``drop_rest`` can be set while
-``in_frame`` is cleared, and the first frame after the release is then
-dropped without a count. Each was found by reading the RTL that the check
-pointed to. Simulation cannot show a level that changes between edges, so no
-testbench reproduces them.
+RX_FIFO_DROPS, or in neither. Each was found by reading the RTL that the
+check pointed to. Simulation cannot show a level that changes between edges,
+so no testbench reproduces them. ``drop_rest`` of the TX FIFO, a third such
+fault, now reads a copy of ``core_hold`` taken on the clock edge.
 
 The evaluation treats arithmetic on an unknown input as unknown, so a load
-behind such logic is reported as data even if it is in fact fixed. Two
-hazards stay outside the check. A register that copies a reset on the clock
-edge takes the assertion through one stage only, and a register cleared
-asynchronously by a reset whose output is read by logic outside that reset
-changes between edges as well.
+behind such logic is reported as data even if it is in fact fixed. A
+register that copies a reset on the clock edge takes the assertion through
+one stage only, and its loads are not followed here.
+
+3.6 Registers cleared asynchronously
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register cleared by an asynchronous reset changes as soon as the reset
+asserts, between the edges of its own clock. A register of the same clock
+that reads it and is not held by the same reset can take a word in which
+some bits are cleared and others are not, and several such readers can take
+one bit in different cycles. The check therefore works per reset request:
+each register, pin or PLL lock from which the asynchronous inputs of the
+``reset_sync`` cells are computed, with a register that copies a reset on
+the clock edge joined to that reset's request. For each request it asserts
+every synchroniser behind it, finds every register that is then cleared
+asynchronously, and evaluates each register of the same clock that reads one
+of them through logic. The reader passes when its next value is fixed by the
+request, at once or through the request's copies on the clock edge. A
+memory written from such a register passes when its write enable is then
+low. Every other reader must match a ``cleared`` entry of the crossing list,
+which names the request, or a known miss.
+
+The power-on and PLL_SYS lock-loss request asserts every synchroniser of
+the design. A reader without any reset is then listed with the reason that
+it holds an unknown value after power-up too, and the four-state run shows
+that no such value reaches a control output after the release. The other
+entries are listed below.
+
+==================================  ===================  ==========  ======================================
+Reader                              Cleared register     Verdict     Reason
+==================================  ===================  ==========  ======================================
+``async_fifo`` ``rd_data``          ``rd_bin``           listed      used only while ``rd_valid`` is set,
+                                                                     which the same hold clears at once
+``sram_ctrl`` ``answer_port``       arbiter state        listed      used only with ``answer_valid``,
+                                                                     cleared at once by the same hold
+``sram_ctrl`` ``lk_rsp_valid``,     ``answer_valid``     listed      taken with ``answer_port``, so at most
+SRAM-domain request                                                  one port takes the answer, whole; a
+                                                                     lost answer is one that the reset
+                                                                     drops (section 2.3)
+``sram_ctrl`` ``ready``,            ``rd_bin_q``         listed      a request taken while the FIFO is
+SRAM-domain request                                                  held is lost with the FIFO
+``sram_ctrl`` ``eligible``, core    ``rd_valid``         listed      the request is probed, its answer
+request                                                              dropped by the answer hold, and
+                                                                     ``port_inflight`` counts it back
+``acknowledge_toggle`` of           ``command_ack``      listed      one bit, one reader: the command is
+``sram_ctrl``                                                        seen done or lost
+``sram_ctrl`` lookup pipeline       valid and state      listed      data used only behind valid bits that
+data, ``pin_address``,              registers                        ``sram_rst`` clears at once, or pins
+``write_stage1``                                                     that the SRAM ignores with CE_N high
+``sram_ctrl`` ``probe_ring``,       pointers and         listed      an entry written as the reset asserts
+``shaper`` ``stage_mem``            valid bits                       is never read, the pointers being
+                                                                     cleared with it
+``overflow_ways`` ways              ``write_held``       listed      one enable writes the whole entry
+``mac_counters`` ``rx_table``,      index registers      listed      the word reads as zero until written
+``tx_table``                                                         again, ``rx_written`` or
+                                                                     ``tx_written`` being cleared
+``mac_counters`` read logic         ``src_done``         known miss  the fault of ``rx_down`` above, also
+                                                                     under a transmit reset
+``rgmii_rx`` ``cut``,               ``wr_full``          known miss  the fault of the RX FIFO write hold
+``end_refused``                                                      above
+==================================  ===================  ==========  ======================================
+
+On the RTL before 1d34673 the check reports 256 readers that no entry
+covers, among them the guard's registers reading ``rx_valid`` and
+``rx_entry`` under each receive reset and the editor's registers reading
+``tx_ready`` under a transmit reset. The check is structural and judges each
+reader alone. It does not follow a pin that a cleared register drives, and
+it trusts each entry's reason, which was found by reading the RTL.

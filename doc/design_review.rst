@@ -200,6 +200,14 @@ R23   nextpnr gives a global that feeds block RAM  serious   flow/route_globals.
       core_clk, tx_clk and the reference unrouted                                                            runs/2026-12-22-locked-shell.md (runs J and K) and
       with no message.                                                                                       runs/2026-12-22-variants.md. Its stop on a load
                                                                                                              left open has no committed bad case.
+R24   A receive reset clears the RX FIFO's output  serious   Registers that a reader outside the reset       ``make cdc`` follows every register cleared
+      registers asynchronously while the guard,              takes are cleared on the reader's clock edge,   asynchronously to its readers in the same clock
+      which it does not hold, samples them on                from a copy of the hold (clocks and resets      and fails on ``cleared_read_outside.sv``. On the
+      every core_clk edge, so an END can arrive              section 2.3): the RX FIFO outputs,              RTL before 1d34673 it reports 256 readers, the
+      with its error flags cleared. The same                 ``tx_ready`` and the TX FIFO's transmit side.   guard's among them
+      holds for ``tx_ready`` toward the editor               Other readers are listed with reasons or as     (runs/2026-12-25-cleared-registers.md).
+      and the TX FIFO toward the transmitter.                known misses (section 3.6 there).               Simulation cannot show a clear between edges, so
+                                                                                                             no testbench covers it.
 ====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar
@@ -299,10 +307,10 @@ R10                            ``scripts/test_pin_check.sh`` and
                                ``tests/cases/pin_check``
 R12, R16, R20                  ``flow/flow.mk`` and
                                ``scripts/test_flow_checks.sh``
-R22                            the ``cdc`` target, ``tests/cases/cdc/cases.txt``
+R22, R24                       the ``cdc`` target, ``tests/cases/cdc/cases.txt``
                                and ``tests/planted_faults.csv``
 R4, R9, R11, R12, R16, R17,    the run records that the rows name, and the
-R19, R20, R22, R23             known issues of the README
+R19, R20, R22, R23, R24        known issues of the README
 C1 to C11                      names only, since the structure was not adopted
 =============================  ==============================================
 
