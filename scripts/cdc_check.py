@@ -128,9 +128,6 @@ ALLOWED = [
     ("delay", "delay_stepper", "direction", "<DELAYF>", "DIRECTION",
      "DELAYF has no clock, so the crossing has no bound. A frame received "
      "during a step can arrive with a bad FCS (interface section 3.5)"),
-    ("level", "async_fifo.u_wr_hold", "chain", "async_fifo", "mem",
-     "writes stop while the FIFO is held, and an entry written as the hold "
-     "asserts is never read because both pointers are reset by it"),
     ("level", "sram_ctrl.u_answer_write_hold", "chain", "sram_ctrl", "answer_mem",
      "writes stop while the answer FIFO is held, and an answer written as the "
      "hold asserts is never read because both pointers are reset by it"),
@@ -141,10 +138,6 @@ ALLOWED = [
     ("level", "sram_ctrl", "pin_oe_n", "sram_phy.u_oe", "D[01]",
      "OE_n only stops the SRAM driving, and sram_rst releases the bus drivers "
      "of every data pin at once, so a sample one cycle late meets no driven bus"),
-    ("level", "mac_counters.u_tx_down", "chain", "mac_counters", "*",
-     "the transmit reset rises only with host_rst or on a SOFT_RESET write, "
-     "which takes 14 SCLK cycles (56 host cycles) after the MAC_CMD write, "
-     "longer than a read's 10 cycles"),
 
     # Registers cleared asynchronously on a reset request and read in their
     # own clock by a register that the request does not hold. The last field
@@ -165,7 +158,7 @@ ALLOWED = [
      "at most one port takes the answer, whole with lk_rsp. An answer lost "
      "this way is one that the SRAM-domain reset drops (clocks and resets "
      "section 2.3)", "*sram_hold*"),
-    ("cleared", "async_fifo", "rd_bin_q", "sram_ctrl", "port*.ready",
+    ("cleared", "async_fifo", "wr_bin", "sram_ctrl", "port*.ready",
      "ready is one bit per port. A request taken while the request FIFO is "
      "held is lost with it, as the SRAM-domain reset drops every lookup in "
      "flight (clocks and resets section 2.3)", "*sram_hold*"),
@@ -211,37 +204,22 @@ ALLOWED = [
     ("cleared", "mac_counters", "tx_index_q", "mac_counters", "tx_table",
      "a word written as the reset asserts reads as zero until it is written "
      "again, because tx_written is cleared with it", "*"),
+    ("cleared", "handshake", "src_done", "mac_counters", "?x_done_q",
+     "the done pulse is read by its copy alone, and the read logic decides "
+     "from that copy and the copy of the same reset, taken on one edge", "*"),
+    ("cleared", "handshake", "src_done", "mac_counters", "cnt_data",
+     "the word taken with the done pulse is kept only when the copies one "
+     "edge later show no reset, else the read ends with the error bit and "
+     "the register file returns zero", "*"),
     ("cleared", "sync_bits", "q", "shaper", "stage_mem",
      "two entries whose pointers the same reset clears, so an entry written "
      "as it asserts is never read", "*"),
 ]
 
 # ---- known misses ------------------------------------------------------------
-# Reset outputs read as data without a reason that makes them safe. Each
+# Crossings of the two reset rules without a reason that makes them safe. Each
 # entry must still match, so the list never outlives its fault.
 KNOWN_MISSES = [
-    ("level", "mac_counters.u_rx_down", "chain", "mac_counters", "*",
-     "a supervisor hold can assert rx_down in any cycle of a counter read, "
-     "through the asynchronous sets of u_rx_reset and u_rx_down, a path that "
-     "no tool times. A read whose registers take it in different cycles can "
-     "end without cnt_done, which leaves MAC_STATUS busy until a host reset"),
-    ("level", "async_fifo.u_wr_hold", "chain", "rgmii_rx", "*",
-     "a core reset asserts the RX FIFO hold at any point of an rx_clk cycle. "
-     "cut, frame_event and end_refused can take it in different cycles, so "
-     "the frame that meets the reset is counted in RX_FRAMES and "
-     "RX_FIFO_DROPS or in neither"),
-    ("cleared", "handshake", "src_done", "mac_counters", "*",
-     "a supervisor hold clears src_done at any point of a host_clk cycle, "
-     "and the read state, cnt_done and cnt_data can take it in different "
-     "cycles, the fault of the level entry above", "*rx_request*"),
-    ("cleared", "handshake", "src_done", "mac_counters", "*",
-     "a transmit reset clears src_done at any point of a host_clk cycle, "
-     "and the read state, cnt_done and cnt_data can take it in different "
-     "cycles", "*tx_request*"),
-    ("cleared", "async_fifo", "wr_full", "rgmii_rx", "*",
-     "a core reset clears wr_full at any point of an rx_clk cycle, and cut "
-     "and end_refused can take it in different cycles, the fault of the "
-     "level entry above", "*core_request*"),
 ]
 
 # ---- cell classes ----------------------------------------------------------

@@ -37,6 +37,15 @@ module async_fifo #(
   reset_sync u_wr_hold (.clk(wr_clk), .rst_in(wr_rst_any), .rst_out(wr_hold));
   reset_sync u_rd_hold (.clk(rd_clk), .rst_in(rd_rst_any), .rst_out(rd_hold));
 
+  // The writer is not held by a reset of the read side, so wr_ready and the
+  // full flag take the hold through a copy made on the wr_clk edge and change
+  // only on edges. The pointers are still cleared at once, also with the
+  // write clock stopped. A write in the first cycle of the hold lands in an
+  // entry that is never read, because both pointers are reset.
+  logic wr_hold_q;
+
+  always_ff @(posedge wr_clk) wr_hold_q <= wr_hold;
+
   // ---- storage -------------------------------------------------------------
   // A LUT RAM holds 16 words. A shallower FIFO repeats its index into the
   // upper address bits, so those pins take a routed signal instead of the
@@ -73,11 +82,11 @@ module async_fifo #(
 
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
   assign wr_used      = wr_bin - rd_bin_q;
-  assign wr_ready     = !wr_hold && !wr_full;
+  assign wr_ready     = !wr_hold_q && !wr_full;
   assign wr_fire      = wr_valid && wr_ready;
 
-  always_ff @(posedge wr_clk or posedge wr_hold) begin
-    if (wr_hold) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold_q) begin
       rd_bin_q <= '0;
       wr_full  <= 1'b0;
     end else begin

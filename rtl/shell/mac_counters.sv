@@ -194,6 +194,20 @@ module mac_counters (
     .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(tx_pulse), .dst_data(tx_sel_at_tx),
     .dst_ack(tx_pulse));
 
+  // rx_down, tx_down and the done pulses, which those resets clear, change
+  // between host_clk edges when a domain enters reset. The read logic decides
+  // from copies taken on the edge, one cycle later, so all of its registers
+  // see one value. The counter word is taken with the done pulse itself, and
+  // a reset that was asserted at that edge is in the copy that decides.
+  logic rx_down_q, tx_down_q, rx_done_q, tx_done_q;
+
+  always_ff @(posedge host_clk) begin
+    rx_down_q <= rx_down;
+    tx_down_q <= tx_down;
+    rx_done_q <= rx_done;
+    tx_done_q <= tx_done;
+  end
+
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst)        rx_capture <= '0;
     else if (rx_read_capture) rx_capture <= rx_word;
@@ -214,8 +228,8 @@ module mac_counters (
   read_t read_state;
 
   assign cnt_busy = (read_state != READY);
-  assign rx_start = (read_state == READY) && cnt_start && !cnt_sel[2] && !rx_down;
-  assign tx_start = (read_state == READY) && cnt_start && cnt_sel[2] && cnt_sel[1:0] != 2'd3 && !tx_down;
+  assign rx_start = (read_state == READY) && cnt_start && !cnt_sel[2] && !rx_down_q;
+  assign tx_start = (read_state == READY) && cnt_start && cnt_sel[2] && cnt_sel[1:0] != 2'd3 && !tx_down_q;
 
   always_ff @(posedge host_clk or posedge host_rst) begin
     if (host_rst) begin
@@ -232,7 +246,7 @@ module mac_counters (
               cnt_done  <= 1'b1;
               cnt_error <= 1'b0;
               cnt_data  <= lost_clocks;
-            end else if ((!cnt_sel[2] && rx_down) || (cnt_sel[2] && tx_down)) begin
+            end else if ((!cnt_sel[2] && rx_down_q) || (cnt_sel[2] && tx_down_q)) begin
               cnt_done  <= 1'b1;
               cnt_error <= 1'b1;
             end else if (cnt_sel[2]) begin
@@ -244,28 +258,28 @@ module mac_counters (
         end
 
         WAIT_RX: begin
-          if (rx_down) begin
+          if (rx_done) cnt_data <= rx_capture;
+          if (rx_down_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
-          end else if (rx_done) begin
+          end else if (rx_done_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b0;
-            cnt_data   <= rx_capture;
           end
         end
 
         default: begin
-          if (tx_down) begin
+          if (tx_done) cnt_data <= tx_capture;
+          if (tx_down_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
-          end else if (tx_done) begin
+          end else if (tx_done_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b0;
-            cnt_data   <= tx_capture;
           end
         end
       endcase
