@@ -16,16 +16,19 @@ module mdio_phy #(
 
   // ---- limits --------------------------------------------------------------
   // Clause 22 minimums, and the figures of the specification's MDIO timing
-  // table, which the master must give within TOLERANCE_NS.
-  localparam real PERIOD_MIN_NS   = 400.0;
-  localparam real LEVEL_MIN_NS    = 160.0;
-  localparam real SETUP_MIN_NS    = 10.0;
-  localparam real HOLD_MIN_NS     = 10.0;
-  localparam real SPEC_PERIOD_NS  = 480.0;
-  localparam real SPEC_LEVEL_NS   = 240.0;
-  localparam real TOLERANCE_NS    = 1.0;
-  localparam real FRAME_GAP_NS    = 1000.0;
-  localparam int  FRAME_BITS      = 64;
+  // table, which the master must give within TOLERANCE_NS. The last high of
+  // a frame is one host cycle short, because the master ends the frame at
+  // the last phase of the bit.
+  localparam real PERIOD_MIN_NS     = 400.0;
+  localparam real LEVEL_MIN_NS      = 160.0;
+  localparam real SETUP_MIN_NS      = 10.0;
+  localparam real HOLD_MIN_NS       = 10.0;
+  localparam real SPEC_PERIOD_NS    = 480.0;
+  localparam real SPEC_LEVEL_NS     = 240.0;
+  localparam real SPEC_LAST_HIGH_NS = 220.0;
+  localparam real TOLERANCE_NS      = 1.0;
+  localparam real FRAME_GAP_NS      = 1000.0;
+  localparam int  FRAME_BITS        = 64;
 
   // ---- registers -----------------------------------------------------------
   // Contents before any write, as the scenarios expect them.
@@ -80,20 +83,27 @@ module mdio_phy #(
 
   // ---- timing at the pins --------------------------------------------------
   realtime last_rise, last_fall, last_change;
-  real     min_period, max_period, min_high, min_low, min_setup, min_hold;
+  real     min_period, max_period, min_setup, min_hold;
+  real     min_high, max_high, min_last_high, max_last_high, min_low, max_low;
+  int      last_highs;
 
   initial begin
-    frames      = 0;
-    errors      = 0;
-    last_rise   = -1.0e9 * 1.0ns;
-    last_fall   = -1.0e9 * 1.0ns;
-    last_change = -1.0e9 * 1.0ns;
-    min_period  = 1.0e9;
-    max_period  = 0.0;
-    min_high    = 1.0e9;
-    min_low     = 1.0e9;
-    min_setup   = 1.0e9;
-    min_hold    = 1.0e9;
+    frames        = 0;
+    errors        = 0;
+    last_rise     = -1.0e9 * 1.0ns;
+    last_fall     = -1.0e9 * 1.0ns;
+    last_change   = -1.0e9 * 1.0ns;
+    min_period    = 1.0e9;
+    max_period    = 0.0;
+    min_high      = 1.0e9;
+    max_high      = 0.0;
+    min_last_high = 1.0e9;
+    max_last_high = 0.0;
+    min_low       = 1.0e9;
+    max_low       = 0.0;
+    min_setup     = 1.0e9;
+    min_hold      = 1.0e9;
+    last_highs    = 0;
   end
 
   always @(mdio) begin
@@ -101,11 +111,6 @@ module mdio_phy #(
       if (($realtime - last_rise) / 1.0ns < min_hold) min_hold = ($realtime - last_rise) / 1.0ns;
       last_change = $realtime;
     end
-  end
-
-  always @(negedge mdc) begin
-    if (($realtime - last_rise) / 1.0ns < min_high) min_high = ($realtime - last_rise) / 1.0ns;
-    last_fall = $realtime;
   end
 
   // ---- frames --------------------------------------------------------------
@@ -148,6 +153,7 @@ module mdio_phy #(
       if (since_rise < min_period) min_period = since_rise;
       if (since_rise > max_period) max_period = since_rise;
       if (($realtime - last_fall) / 1.0ns < min_low) min_low = ($realtime - last_fall) / 1.0ns;
+      if (($realtime - last_fall) / 1.0ns > max_low) max_low = ($realtime - last_fall) / 1.0ns;
     end
     if (master_driving && ($realtime - last_change) / 1.0ns < min_setup)
       min_setup = ($realtime - last_change) / 1.0ns;
@@ -182,6 +188,23 @@ module mdio_phy #(
     end
   end
 
+  // ---- high times ----------------------------------------------------------
+  // The high that follows the last rise of a frame is kept apart.
+  always @(negedge mdc) begin
+    real high_ns;
+    high_ns = ($realtime - last_rise) / 1.0ns;
+
+    if (position == FRAME_BITS) begin
+      last_highs++;
+      if (high_ns < min_last_high) min_last_high = high_ns;
+      if (high_ns > max_last_high) max_last_high = high_ns;
+    end else if (position > 0) begin
+      if (high_ns < min_high) min_high = high_ns;
+      if (high_ns > max_high) max_high = high_ns;
+    end
+    last_fall = $realtime;
+  end
+
   // ---- end of run ----------------------------------------------------------
   // Called by the testbench; checks the last frame and the measured figures.
   task automatic finish(output string summary);
@@ -190,24 +213,34 @@ module mdio_phy #(
     if (frames > 0) begin
       if (min_period < PERIOD_MIN_NS)
         fail($sformatf("MDC period %0.1f ns below %0.0f ns", min_period, PERIOD_MIN_NS));
-      if (min_high < LEVEL_MIN_NS || min_low < LEVEL_MIN_NS)
-        fail($sformatf("MDC high %0.1f ns, low %0.1f ns", min_high, min_low));
+      if (min_high < LEVEL_MIN_NS || min_last_high < LEVEL_MIN_NS || min_low < LEVEL_MIN_NS)
+        fail($sformatf("MDC high %0.1f ns, last high %0.1f ns, low %0.1f ns below %0.0f ns",
+                       min_high, min_last_high, min_low, LEVEL_MIN_NS));
       if (min_setup < SETUP_MIN_NS || min_hold < HOLD_MIN_NS)
         fail($sformatf("MDIO setup %0.1f ns, hold %0.1f ns", min_setup, min_hold));
       if (min_period < SPEC_PERIOD_NS - TOLERANCE_NS || max_period > SPEC_PERIOD_NS + TOLERANCE_NS)
         fail($sformatf("MDC period %0.1f to %0.1f ns, specified %0.0f ns",
                        min_period, max_period, SPEC_PERIOD_NS));
-      if (min_high < SPEC_LEVEL_NS - TOLERANCE_NS)
-        fail($sformatf("MDC high time %0.1f ns, specified %0.0f ns", min_high, SPEC_LEVEL_NS));
-      if (min_low < SPEC_LEVEL_NS - TOLERANCE_NS)
-        fail($sformatf("MDC low time %0.1f ns, specified %0.0f ns", min_low, SPEC_LEVEL_NS));
+      if (last_highs != frames)
+        fail($sformatf("%0d last MDC highs measured for %0d frames", last_highs, frames));
+      if (min_high < SPEC_LEVEL_NS - TOLERANCE_NS || max_high > SPEC_LEVEL_NS + TOLERANCE_NS)
+        fail($sformatf("MDC high time %0.1f to %0.1f ns, specified %0.0f ns",
+                       min_high, max_high, SPEC_LEVEL_NS));
+      if (min_last_high < SPEC_LAST_HIGH_NS - TOLERANCE_NS ||
+          max_last_high > SPEC_LAST_HIGH_NS + TOLERANCE_NS)
+        fail($sformatf("last MDC high time of a frame %0.1f to %0.1f ns, specified %0.0f ns",
+                       min_last_high, max_last_high, SPEC_LAST_HIGH_NS));
+      if (min_low < SPEC_LEVEL_NS - TOLERANCE_NS || max_low > SPEC_LEVEL_NS + TOLERANCE_NS)
+        fail($sformatf("MDC low time %0.1f to %0.1f ns, specified %0.0f ns",
+                       min_low, max_low, SPEC_LEVEL_NS));
       if (min_setup < SPEC_LEVEL_NS - TOLERANCE_NS)
         fail($sformatf("MDIO setup %0.1f ns, specified %0.0f ns", min_setup, SPEC_LEVEL_NS));
       if (min_hold < SPEC_LEVEL_NS - TOLERANCE_NS)
         fail($sformatf("MDIO hold %0.1f ns, specified %0.0f ns", min_hold, SPEC_LEVEL_NS));
     end
-    summary = $sformatf("MDIO %0d frames, %0d errors, MDC period %0.1f to %0.1f ns, high %0.1f, low %0.1f, setup %0.1f, hold %0.1f ns, PHY drive %0.0f ns",
-                        frames, errors, min_period, max_period, min_high, min_low,
+    summary = $sformatf("MDIO %0d frames, %0d errors, MDC period %0.1f to %0.1f ns, high %0.1f to %0.1f, last high %0.1f to %0.1f, low %0.1f to %0.1f, setup %0.1f, hold %0.1f ns, PHY drive %0.0f ns",
+                        frames, errors, min_period, max_period, min_high, max_high,
+                        min_last_high, max_last_high, min_low, max_low,
                         min_setup, min_hold, drive_ns);
   endtask
 

@@ -747,10 +747,7 @@ def check_queued(scenario, stimulus_case, results, queued):
 # A testbench failure listed here is reported and recorded but does not fail
 # the case, while its cause is open in the README's known issues. The
 # checker's comparison with the reference model must still pass.
-KNOWN_MISSES = [
-    (r"MDIO: MDC high time 220\.0 ns, specified 240 ns$",
-     "the last MDC high of a frame is one host cycle short, README known issue 14"),
-]
+KNOWN_MISSES = []
 
 
 def known_miss(line):

@@ -105,7 +105,7 @@ the known issues follow the table.
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
+| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss then listed (the last MDC high of a frame, which the PHY model held to 240 ns); the model now checks that high against the 220 ns of specification section 12.6, and `mdio` passed in both variants on the RTL of 63cd687 with no known miss listed, each MDC timing figure seen to fail on a planted fault; every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
 | Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | release 1.1 (runs/2026-12-24-release-1.1.md), and before it `make tb-full` in a clean clone of 3b53419 and in the release runs of aa80dde, b3aa355 and c7a2ea3, with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
@@ -114,7 +114,7 @@ the known issues follow the table.
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist | `make cdc`: 563 (tag) and 565 (tunnel) crossings, 0 errors, 24 bad inputs rejected, the same on the 128-tenant RTL of b3aa355; three reset outputs read as data are known misses (known issue 13) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
-| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 5375ae9 with an empty HOME: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 20) |
+| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 5375ae9 with an empty HOME: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements of release 1.1 runs/2026-12-24-release-1.1-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, port 4 of the tag variant with its shaper next to its parser, checked on five bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
@@ -286,11 +286,7 @@ Each item is open, with its reason. Figures name the run that made them.
     copies a reset on the clock edge (`unit_reset`, `core_rst_near`) takes
     the assertion through one stage, and registers cleared asynchronously
     whose outputs are read outside their reset are not followed.
-14. **MDC high time in the `mdio` case.** The case's PHY model holds every
-    MDC high to 240 ns, so it fails the last high of each frame, 220 ns as
-    specification section 12.6 gives it, and the case lists that failure as
-    a known miss.
-15. **Full-length run beyond the burst guarantee.** With 128 tenants on
+14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
     bytes of bursts against an egress queue of 24,576, specification section
@@ -305,7 +301,7 @@ Each item is open, with its reason. Figures name the run that made them.
     slack, which the verdict-by-verdict check covers. At 64 tenants seeds 1
     and 2 were run (runs/2026-12-22-full-length.md,
     runs/2026-12-23-release-1.0.md).
-16. **Register interface findings.** Reading the register file, bridge and
+15. **Register interface findings.** Reading the register file, bridge and
     MDIO master against the specification for doc/interface.rst found: a
     second write to `TBL_CMD`, `CORE_CMD`, `MAC_CMD` or `MDIO_CMD` while the
     first is busy is dropped with no status bit (only `COMMIT` records a
@@ -325,7 +321,7 @@ Each item is open, with its reason. Figures name the run that made them.
     It still loads every port equally and sends no host command while it
     counts, and its wait bound lies twelve times above the longest wait
     measured.
-17. **Shaper engine load at 128 tenants.** The sweep's share of the shaper's
+16. **Shaper engine load at 128 tenants.** The sweep's share of the shaper's
     engine doubles with the tenants. A flood of the shortest uplink frames
     with a valid header takes 94% of the engine with no host command, and
     back-to-back core register commands raise it to 104%, so the queue of
@@ -334,11 +330,11 @@ Each item is open, with its reason. Figures name the run that made them.
     job, the 0.2 us from SFD to the START leaving the guard and the cycle of
     the descriptor register in the specification's derivations were counted
     from the RTL, not measured (specification sections 4.4.2 and 9.7).
-18. **Long receptions.** No stamp arrives while RX_DV is held, so a
+17. **Long receptions.** No stamp arrives while RX_DV is held, so a
     reception longer than about 21,300 bytes on the wire can let a bucket's
     stamp wrap for the other tenants of its port (stated as a limit in the
     specification, section 9.7).
-19. **Model and case limits at 128 tenants.** Stations numbered N and
+18. **Model and case limits at 128 tenants.** Stations numbered N and
     N + 128 of one tenant and port can share a table bucket, so the rated
     capacity holds only for the configurations of specification section
     3.13. The model treats a frame whose descriptor a core reset dropped
@@ -348,7 +344,7 @@ Each item is open, with its reason. Figures name the run that made them.
     the shell placement and the eight seeds of the release run of aa80dde
     (all 30,152 shell cells on their recorded sites), and in CI on test
     inputs; a moved cell has failed it only on those test inputs.
-20. **CI time of the current state not measured on the CI machine.** `.ci/run` of 5375ae9 took
+19. **CI time of the current state not measured on the CI machine.** `.ci/run` of 5375ae9 took
     7 minutes 14 seconds on this machine's 15 cores with nothing beside it,
     and that of 9169995 10 minutes 52 seconds beside the release 1.1 run.
     `.ci/run` of 01d60d7 took
