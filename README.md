@@ -54,12 +54,11 @@ judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and
 every top-level case run.
 
-**The shell changed in 1d34673**, which clears the RX and TX FIFO registers
-that a reader outside their reset takes on that reader's clock edge (known
-issue 13). Its record was made again (f7c1270), and `make -k release` of
-f7c1270 from a clean checkout started at 13:02 on 25 December; release 1.1
-below is of the shell before it, and no result of the new run is recorded
-yet.
+**The shell changed in 1d34673 and d4bb20c**, which take the resets of
+other domains into the FIFOs and the counter read logic through copies made
+on the reader's clock edge (doc/clocks_resets.rst sections 2.3 and 3.6).
+Release 1.1 below is of the shell before them, and no place-and-route run
+of the new shell is recorded yet.
 
 **Release 1.1 is commit 9169995** (128 tenants). `make -k release` ran once
 from a clean checkout of it, from 15:04 to 19:07, and exited with 0
@@ -84,7 +83,7 @@ with the placement comparison passing on every seed. Every simulation,
 model and interface budget of the release passed. A second run of it on a
 slower machine lost tag seed 1 to the time-out (known issue 1).
 
-The shell is that of 1d34673, held to a committed record of its netlist
+The shell is that of d4bb20c, held to a committed record of its netlist
 and of every shell cell's site (`flow/shell_record.txt`), which every flow
 run checks. `make ci` runs every check of the first table that names it;
 the known issues follow the table.
@@ -112,16 +111,16 @@ the known issues follow the table.
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss (known issue 14); every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
+| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss then listed (the last MDC high of a frame, which the PHY model held to 240 ns); the model now checks that high against the 220 ns of specification section 12.6, and `mdio` passed in both variants on the RTL of 63cd687 with no known miss listed, each MDC timing figure seen to fail on a planted fault; every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
 | Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | release 1.1 (runs/2026-12-24-release-1.1.md), and before it `make tb-full` in a clean clone of 3b53419 and in the release runs of aa80dde, b3aa355 and c7a2ea3, with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
 | Line coverage of rtl/ over the CI cases: 95.7% at 128 tenants (target 90%) | release 1.1, `tb-coverage`: 3,156 of 3,299 lines, 46 passed, 0 failed; release 1.0: 95.5% |
 | No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist, every register cleared asynchronously followed to its readers | `make cdc` on 1d34673: 836 (tag) and 846 (tunnel) crossings, 0 errors, 28 bad inputs rejected; on the RTL before it the new rule reports 256 readers per variant, the guard's reads of the RX FIFO among them (runs/2026-12-25-cleared-registers.md); two shell faults stay known misses (known issue 13) |
+| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock | `make cdc` on d4bb20c: 828 (tag) and 838 (tunnel) crossings, 0 errors, no known miss, 28 bad inputs rejected; on the RTL before 1d34673 the new rule reports 256 readers per variant, the guard's reads of the RX FIFO among them (runs/2026-12-25-cleared-registers.md); the checks' limits are known issue 13 |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
-| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 5375ae9 with an empty HOME: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 20) |
+| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 5375ae9 with an empty HOME: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements of release 1.1 runs/2026-12-24-release-1.1-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, port 4 of the tag variant with its shaper next to its parser, checked on five bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
@@ -271,35 +270,23 @@ Each item is open, with its reason. Figures name the run that made them.
     gives every data pin its enable register in its I/O cell
     (runs/2026-12-22-sram-output-enable.md); the figure of shell J stays in
     its record.
-13. **Reset levels and cleared registers read in their own clock.**
-    `scripts/cdc_check.py` follows every reset synchronizer output into its
-    own clock and accepts a load there only as a reset or where its crossing
-    list gives a reason (doc/clocks_resets.rst section 3.5). It also asserts
-    each reset request's synchronizers, finds the registers that this clears
+13. **Limits of the reset checks.** `scripts/cdc_check.py` follows every
+    reset synchronizer output into its own clock and accepts a load there
+    only as a reset or where its crossing list gives a reason
+    (doc/clocks_resets.rst section 3.5). It also asserts each reset
+    request's synchronizers, finds the registers that this clears
     asynchronously, and requires every reader in the same clock to be held
     by the request or listed with a reason (section 3.6). On the RTL before
-    1d34673 it reports 256 readers per variant, among them the guard's reads
-    of the RX FIFO outputs, the editor's of `tx_ready` and the transmitter's
-    of the TX FIFO, which 1d34673 mended by clearing those registers on the
-    reader's edge; the `drop_rest` miss went with them. Two faults of the
-    shell remain, each reported under both rules and printed by `make cdc`
-    as known misses (128 registers). A counter read that meets a receive or
-    transmit reset can end without `cnt_done`, because `rx_down` and the
-    handshake's `src_done` reach the read logic between `host_clk` edges,
-    which leaves MAC_STATUS busy until a host reset. The frame that meets a
-    core reset can be counted in both RX_FRAMES and RX_FIFO_DROPS, or in
-    neither, because `cut`, `frame_event` and `end_refused` take the RX FIFO
-    hold and `wr_full` in different cycles. Both were found by reading and
-    are not reproduced in simulation, which cannot show a change between
-    edges. 1d34673 does not mend them, and their mend, which changes the
-    shell again, is not yet written. The listed readers
-    rest on reasons found by reading the RTL, each reader is judged alone,
-    and a pin driven by a cleared register is not followed.
-14. **MDC high time in the `mdio` case.** The case's PHY model holds every
-    MDC high to 240 ns, so it fails the last high of each frame, 220 ns as
-    specification section 12.6 gives it, and the case lists that failure as
-    a known miss.
-15. **Full-length run beyond the burst guarantee.** With 128 tenants on
+    1d34673 the second rule reports 256 readers per variant, among them the
+    guard's reads of the RX FIFO outputs; 1d34673 and d4bb20c mended every
+    fault it and the first rule found, and `make cdc` reports no known miss.
+    What the checks do not cover: each listed reader rests on a reason found
+    by reading the RTL; each reader is judged alone; a reader that the
+    request holds only through a copy taken on the clock edge is accepted
+    although it can keep a torn value until the copy asserts, and what it
+    passes on in those cycles is not followed; a pin driven by a cleared
+    register is not followed. No simulation shows a change between edges.
+14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
     bytes of bursts against an egress queue of 24,576, specification section
@@ -314,7 +301,7 @@ Each item is open, with its reason. Figures name the run that made them.
     slack, which the verdict-by-verdict check covers. At 64 tenants seeds 1
     and 2 were run (runs/2026-12-22-full-length.md,
     runs/2026-12-23-release-1.0.md).
-16. **Register interface findings.** Reading the register file, bridge and
+15. **Register interface findings.** Reading the register file, bridge and
     MDIO master against the specification for doc/interface.rst found: a
     second write to `TBL_CMD`, `CORE_CMD`, `MAC_CMD` or `MDIO_CMD` while the
     first is busy is dropped with no status bit (only `COMMIT` records a
@@ -334,7 +321,7 @@ Each item is open, with its reason. Figures name the run that made them.
     It still loads every port equally and sends no host command while it
     counts, and its wait bound lies twelve times above the longest wait
     measured.
-17. **Shaper engine load at 128 tenants.** The sweep's share of the shaper's
+16. **Shaper engine load at 128 tenants.** The sweep's share of the shaper's
     engine doubles with the tenants. A flood of the shortest uplink frames
     with a valid header takes 94% of the engine with no host command, and
     back-to-back core register commands raise it to 104%, so the queue of
@@ -343,11 +330,11 @@ Each item is open, with its reason. Figures name the run that made them.
     job, the 0.2 us from SFD to the START leaving the guard and the cycle of
     the descriptor register in the specification's derivations were counted
     from the RTL, not measured (specification sections 4.4.2 and 9.7).
-18. **Long receptions.** No stamp arrives while RX_DV is held, so a
+17. **Long receptions.** No stamp arrives while RX_DV is held, so a
     reception longer than about 21,300 bytes on the wire can let a bucket's
     stamp wrap for the other tenants of its port (stated as a limit in the
     specification, section 9.7).
-19. **Model and case limits at 128 tenants.** Stations numbered N and
+18. **Model and case limits at 128 tenants.** Stations numbered N and
     N + 128 of one tenant and port can share a table bucket, so the rated
     capacity holds only for the configurations of specification section
     3.13. The model treats a frame whose descriptor a core reset dropped
@@ -357,7 +344,7 @@ Each item is open, with its reason. Figures name the run that made them.
     the shell placement and the eight seeds of the release run of aa80dde
     (all 30,152 shell cells on their recorded sites), and in CI on test
     inputs; a moved cell has failed it only on those test inputs.
-20. **CI time of the current state not measured on the CI machine.** `.ci/run` of 5375ae9 took
+19. **CI time of the current state not measured on the CI machine.** `.ci/run` of 5375ae9 took
     7 minutes 14 seconds on this machine's 15 cores with nothing beside it,
     and that of 9169995 10 minutes 52 seconds beside the release 1.1 run.
     `.ci/run` of 01d60d7 took
