@@ -289,9 +289,11 @@ own cycles after the other side's release.
 The registers that a side not in reset reads are cleared on its own clock
 edge, from a copy of the hold taken one edge after the hold asserts: the RX
 FIFO's ``rx_valid``, ``rx_entry`` and skid pair in ``core_clk``, ``tx_ready``
-and the frame tracking of the TX FIFO in ``core_clk``, and the TX FIFO's
+and the frame tracking of the TX FIFO in ``core_clk``, the TX FIFO's
 ``entry``, ``entry_valid``, ``frame_ready`` and the transmitter's discard flag
-in ``tx_clk`` (``fifo_hold``). The guard, the editor and the transmitter
+in ``tx_clk`` (``fifo_hold``), and every FIFO's ``wr_ready`` and full flag
+in its write clock. The MAC counter read logic decides from copies of
+``rx_down``, ``tx_down`` and the done pulses taken on the ``host_clk`` edge. The guard, the editor and the transmitter
 therefore see each entry whole or not at all, and a frame in progress ends at
 an entry boundary. A register cleared asynchronously would change between
 the reader's edges, and a word taken across the clear could hold cleared and
@@ -481,21 +483,20 @@ a reset clears asynchronously are followed to their readers in the same
 clock (section 3.6).
 
 The current state is listed below. The counts come from ``make cdc`` on
-the RTL of 1d34673 (``runs/2026-12-25-cleared-registers.md``).
+the RTL of d4bb20c (``runs/2026-12-25-cleared-registers.md``).
 
 =========================================================  ============================================
 Item                                                       State
 =========================================================  ============================================
-Every crossing of the design found and listed              met, 836 (tag) and 846 (tunnel), 273 and
-                                                           281 of them registers cleared
+Every crossing of the design found and listed              met, 828 (tag) and 838 (tunnel), 321 and
+                                                           329 of them registers cleared
                                                            asynchronously and read in their clock
 Bad inputs rejected, 28 cases                              met
 ``sram_ctrl`` status into ``host_clk``, each from one      met
 register through ``sync_bits``
-Reset outputs read as data only where listed               not met, 48 registers in two known
-                                                           misses
-Registers cleared asynchronously read outside their        not met, 80 registers in three known
-reset only where listed                                    misses, the same two faults
+Reset outputs read as data only where listed               met, no known miss
+Registers cleared asynchronously read outside their        met, no known miss
+reset only where listed
 Routed delays of the full design within their bounds,      met in release 1.0, 56 pairs on all eight
 64 tenants                                                 seeds (``runs/2026-12-23-release-1.0.md``)
 Routed delays of the full design within their bounds,      met, 56 pairs with 0 errors on every
@@ -535,10 +536,6 @@ the full design does. The uses found in the current RTL are listed below.
 ==============================  ======================  ==========  =======================================
 Registers                       Reset output            Verdict     Reason
 ==============================  ======================  ==========  =======================================
-``async_fifo`` ``mem`` write    the FIFO's own write    listed      writes stop while the FIFO is held, and
-enable, 24 FIFOs                hold                                an entry written as the hold asserts is
-                                                                    never read, because both pointers are
-                                                                    reset by it
 ``sram_ctrl`` ``answer_mem``    the answer FIFO's       listed      as above, for the answer FIFO
 write enable                    write hold
 ``core_bridge``, core side      ``core_rst``            listed      ``core_rst`` rises only with
@@ -547,31 +544,21 @@ write enable                    write hold
                                                                     (105 core cycles) after the command's
                                                                     own write, longer than the 48-cycle
                                                                     window of a command
-``mac_counters`` read logic,    ``tx_down``             listed      the transmit reset rises only with
-x8                                                                  ``host_rst`` or on a SOFT_RESET write,
-                                                                    56 host cycles after the MAC_CMD write,
-                                                                    and a read ends within 10
 ``sram_phy`` ``u_oe``           ``pin_oe_n``, set by    listed      OE_n only stops the SRAM driving, and
                                 ``sram_rst``                        ``sram_rst`` releases the bus drivers
                                                                     of every data pin at once
-``mac_counters`` read logic,    ``rx_down``             known miss  a supervisor hold can assert it in any
-x8                                                                  cycle of a read, through the
-                                                                    asynchronous sets of ``u_rx_reset``
-                                                                    and ``u_rx_down``, a path that no tool
-                                                                    times
-``rgmii_rx`` ``cut`` and        RX FIFO write hold      known miss  a core reset asserts it at any point of
-``end_refused``, x8                                                 an ``rx_clk`` cycle
 ==============================  ======================  ==========  =======================================
 
-The two known misses are faults of the shell. A counter read whose
-registers take ``rx_down`` in different cycles can end without
-``cnt_done``, and MAC_STATUS then stays busy until a host reset. When
-``frame_event`` and ``end_refused`` take the RX FIFO hold in different
-cycles, the frame that meets a core reset is counted in both RX_FRAMES and
-RX_FIFO_DROPS, or in neither. Each was found by reading the RTL that the
-check pointed to. Simulation cannot show a level that changes between edges,
-so no testbench reproduces them. ``drop_rest`` of the TX FIFO, a third such
-fault, now reads a copy of ``core_hold`` taken on the clock edge.
+Three faults of this kind were found by reading the RTL that the check
+pointed to, and each now reads a copy of the reset taken on its clock edge.
+A counter read whose registers took ``rx_down`` in different cycles could
+end without ``cnt_done`` and leave MAC_STATUS busy until a host reset. When
+``frame_event`` and ``end_refused`` took the RX FIFO write hold in
+different cycles, the frame that met a core reset was counted in both
+RX_FRAMES and RX_FIFO_DROPS, or in neither. When the last entry of a frame
+was accepted at the edge where ``core_hold`` asserted, ``drop_rest`` could
+mark the first frame after the release for dropping. Simulation cannot show
+a level that changes between edges, so no testbench reproduces them.
 
 The evaluation treats arithmetic on an unknown input as unknown, so a load
 behind such logic is reported as data even if it is in fact fixed. A
@@ -614,7 +601,7 @@ Reader                              Cleared register     Verdict     Reason
 SRAM-domain request                                                  one port takes the answer, whole; a
                                                                      lost answer is one that the reset
                                                                      drops (section 2.3)
-``sram_ctrl`` ``ready``,            ``rd_bin_q``         listed      a request taken while the FIFO is
+``sram_ctrl`` ``ready``,            ``wr_bin``           listed      a request taken while the FIFO is
 SRAM-domain request                                                  held is lost with the FIFO
 ``sram_ctrl`` ``eligible``, core    ``rd_valid``         listed      the request is probed, its answer
 request                                                              dropped by the answer hold, and
@@ -631,15 +618,20 @@ data, ``pin_address``,              registers                        ``sram_rst`
 ``mac_counters`` ``rx_table``,      index registers      listed      the word reads as zero until written
 ``tx_table``                                                         again, ``rx_written`` or
                                                                      ``tx_written`` being cleared
-``mac_counters`` read logic         ``src_done``         known miss  the fault of ``rx_down`` above, also
-                                                                     under a transmit reset
-``rgmii_rx`` ``cut``,               ``wr_full``          known miss  the fault of the RX FIFO write hold
-``end_refused``                                                      above
+``mac_counters`` ``rx_done_q``,     ``src_done``         listed      read by its copy alone, and the read
+``tx_done_q``                                                        logic decides from that copy and the
+                                                                     copy of the same reset
+``mac_counters`` ``cnt_data``       ``src_done``         listed      kept only when the copies one edge
+                                                                     later show no reset, else the read
+                                                                     ends with the error bit
 ==================================  ===================  ==========  ======================================
 
 On the RTL before 1d34673 the check reports 256 readers that no entry
 covers, among them the guard's registers reading ``rx_valid`` and
 ``rx_entry`` under each receive reset and the editor's registers reading
 ``tx_ready`` under a transmit reset. The check is structural and judges each
-reader alone. It does not follow a pin that a cleared register drives, and
-it trusts each entry's reason, which was found by reading the RTL.
+reader alone. A reader that the request holds only through a copy taken on
+the clock edge passes, although it can keep a torn value for the cycles
+until the copy asserts, and what it passes on in those cycles is not
+followed. The check does not follow a pin that a cleared register drives,
+and it trusts each entry's reason, which was found by reading the RTL.

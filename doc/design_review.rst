@@ -203,11 +203,12 @@ R23   nextpnr gives a global that feeds block RAM  serious   flow/route_globals.
 R24   A receive reset clears the RX FIFO's output  serious   Registers that a reader outside the reset       ``make cdc`` follows every register cleared
       registers asynchronously while the guard,              takes are cleared on the reader's clock edge,   asynchronously to its readers in the same clock
       which it does not hold, samples them on                from a copy of the hold (clocks and resets      and fails on ``cleared_read_outside.sv``. On the
-      every core_clk edge, so an END can arrive              section 2.3): the RX FIFO outputs,              RTL before 1d34673 it reports 256 readers, the
-      with its error flags cleared. The same                 ``tx_ready`` and the TX FIFO's transmit side.   guard's among them
-      holds for ``tx_ready`` toward the editor               Other readers are listed with reasons or as     (runs/2026-12-25-cleared-registers.md).
-      and the TX FIFO toward the transmitter.                known misses (section 3.6 there).               Simulation cannot show a clear between edges, so
-                                                                                                             no testbench covers it.
+      every core_clk edge, so an END can arrive              section 2.3): the FIFO outputs, ``tx_ready``    RTL before 1d34673 it reports 256 readers, the
+      with its error flags cleared. The same                 and every FIFO's ``wr_ready`` (1d34673,         guard's among them
+      holds for ``tx_ready`` toward the editor,              d4bb20c). The counter read decides from copies  (runs/2026-12-25-cleared-registers.md).
+      the TX FIFO toward the transmitter, the                of its resets and done pulses. Other readers    Simulation cannot show a clear between edges, so
+      counter read logic and the RX FIFO's                   are listed with reasons (section 3.6 there).    no testbench covers it.
+      admission.
 ====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar

@@ -211,7 +211,7 @@ CORE_CMD          CORE_STATUS bit 0       under 40 ``host_clk``     the core is 
                                                                     CORE_RDATA reads zero.
 MAC_CMD           MAC_STATUS bit 0 falls  within 10 ``host_clk``    the counter's domain is in reset
                                           cycles, LOST_CLOCK in     at the write or during the read,
-                                          the next cycle. A read    or was released less than three
+                                          the next cycle. A read    or was released less than four
                                           of a stopped receive      ``host_clk`` cycles before, or
                                           clock ends with the       MAC_SEL names counter 8 to 15.
                                           supervisor hold, in       MAC_STATUS bit 1 is set and

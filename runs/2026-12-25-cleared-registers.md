@@ -31,6 +31,19 @@ For each reset request it asserts every synchronizer behind it, finds the
 registers then cleared asynchronously, and requires every reader of the same
 clock to be held by the request or to match a listed reason.
 
+## Second fix
+
+The first checker run on 1d34673 still listed the two older faults of the
+shell as known misses, now under both rules: the counter read, whose logic
+took `rx_down` and the handshakes' `src_done` between `host_clk` edges, and
+the RX FIFO admission, whose `cut`, `frame_event` and `end_refused` took the
+write hold and `wr_full` between `rx_clk` edges. Commit d4bb20c makes the
+counter read decide from copies taken on the `host_clk` edge (the counter
+word is kept only when the copies one edge later show no reset), and gives
+every FIFO a `wr_ready` and full flag that change on the write clock's edge.
+The longest counter read in `tb_mac` went from 6 to 7 host cycles against
+the bound of 10.
+
 ## Runs
 
 `python3 scripts/cdc_check.py` on the whole design, both variants, with the
@@ -43,6 +56,8 @@ checker of 1d34673 copied in.
 | 82259c2 (before) | tunnel | 862 | 256 | 128 |
 | 1d34673 | tag | 836 | 0 | 128 |
 | 1d34673 | tunnel | 846 | 0 | 128 |
+| d4bb20c | tag | 828 | 0 | 0 |
+| d4bb20c | tunnel | 838 | 0 | 0 |
 
 Lines from the run on 82259c2, one per kind (each repeated for every port
 and every request that clears the register):
@@ -53,11 +68,12 @@ ERROR unlisted crossing asynchronous clear -> core_clk: u_core.g_port[0].u_edito
 ERROR unlisted crossing asynchronous clear -> tx_clk: u_shell.g_mac[0].u_mac.u_tx.state <- u_shell.g_mac[0].u_mac.u_tx_fifo.frame_ready (cleared on a reset requested by u_shell.u_clock_reset.core_request, read outside that reset)
 ```
 
-The 128 known misses on 1d34673 are the two known faults of the shell,
-each now reported under both rules: the counter read (`rx_down` as a level,
+The 128 known misses on 1d34673 are the two older faults of the shell,
+each reported under both rules: the counter read (`rx_down` as a level,
 `src_done` cleared by a receive or transmit reset) and the RX FIFO
 admission (`u_wr_hold` as a level, `wr_full` cleared by a core reset).
-The `drop_rest` miss is gone.
+The `drop_rest` miss is gone. On d4bb20c none is left, and the list of
+known misses is empty.
 
 ## Cases
 
@@ -76,11 +92,13 @@ feeds `port_down`, which the old entry (any register of `clock_reset`)
 accepted. `delay_swapped` swaps MOVE and DIRECTION, which the old entry (any
 `delay_stepper` register into any DELAYF pin) accepted.
 
-## Other checks of 1d34673
+## Other checks
 
-`make lint` (both variants clean), `make unit-mac` (17 passed),
-`make unit-shell`, `make tb-ci` (45 passed, the `domain_resets` and
-`sram_reset` cases among them), `make faults` (12 passed).
+On 1d34673 and again on d4bb20c: `make lint` (both variants clean),
+`make unit-mac` (17 passed), `make unit-shell`, `make tb-ci` (45 passed,
+the `domain_resets` and `sram_reset` cases among them), `make faults`
+(12 passed). On d4bb20c also `make unit-sram` (13 passed) and the MAC
+bench's planted faults (5 of 5).
 
 ## Not checked
 
