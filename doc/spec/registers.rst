@@ -129,7 +129,7 @@ no effect. Core addresses are 32 bits.
 Bits       Field
 =========  ================================================================
 31:28      unit: 0 shaper configuration, 1 tenant counters, 2 port
-           counters, 3 cut-off control
+           counters, 3 cut-off control, 4 crossbar drop counters
 26:24      port
 23         ignored
 22:16      tenant
@@ -138,9 +138,9 @@ Bits       Field
 =========  ================================================================
 
 Every tenant field of the register map is 7 bits wide: the core address
-(bits 22:16), TBL_CMD (bits 14:8) and COMMIT (bits 6:0). The shell passes
-only these bits, so bit 23 of a core address and bit 7 of a COMMIT tenant
-byte are dropped. A host that writes tenant 128 + ``T`` therefore reaches
+(bits 22:16), TBL_CMD (bits 14:8) and COMMIT (bits 6:0). The core ignores
+bit 23 of a core address and the register file takes only bits 6:0 of a
+COMMIT tenant byte. A host that writes tenant 128 + ``T`` therefore reaches
 tenant ``T``, and the host model refuses such a tenant before it is written
 (``TENANT_RANGE``, section 10.3). With 128 core tenants every number that
 the fields can carry names a valid tenant.
