@@ -24,7 +24,10 @@ FLOW_SEEDS         := 3 1 2 4
 # of tag was still routing after 106 minutes; nextpnr gave the same result
 # line for line when a seed was run again by hand, so the choice carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
-FLOW_SHELL_SEED    := 1
+# Shell seed 2: on the shell of d4bb20c seed 1 missed rgmii_rxc[4] by
+# 0.02 ns on MAC 4's counter read, whose cells lay 37 rows apart, and seed 3
+# missed tx_clk (runs/2026-12-25-cleared-registers.md).
+FLOW_SHELL_SEED    := 2
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
