@@ -92,6 +92,36 @@ feeds `port_down`, which the old entry (any register of `clock_reset`)
 accepted. `delay_swapped` swaps MOVE and DIRECTION, which the old entry (any
 `delay_stepper` register into any DELAYF pin) accepted.
 
+## Shell placement
+
+The shell changes, so its record is made again from the changing commit
+with `make flow-shell-record FLOW_RECORD_COMMIT=<commit>`, which places the
+shell with that commit's flow. Each placement below is of the same stub
+design and differs only in the shell RTL or the seed.
+
+| Shell of | Seed | core_clk | rgmii_rxc, lowest | tx_clk | sram_clk | host_clk | Result |
+|---|---|---|---|---|---|---|---|
+| 1d34673 | 1 | 106.21 | 138.56 | 139.70 | 145.94 | 72.50 | every clock met |
+| d4bb20c | 1 | 127.68 | 124.77 (port 4) | 131.42 | 140.33 | 70.03 | rgmii_rxc[4] missed |
+| d4bb20c | 3 | 131.63 | 126.69 | 122.32 | 147.43 | 67.26 | tx_clk missed |
+| d4bb20c | 2 | 116.65 | 133.96 | 131.41 | 152.79 | 65.36 | every clock met |
+
+Figures are MHz against 93.76 (core_clk), 125 and 50. The miss of seed 1
+is one path of MAC 4's counter read:
+
+```
+clk-to-q  0.40  0.40 Source u_shell.g_mac[4].u_mac.u_counters.rx_read_index_TRELLIS_FF_Q.Q
+routing   2.68  3.08 Net u_shell.g_mac[4].u_mac.u_counters.rx_read_index[0] (119,53) -> (118,27)
+routing   2.27  5.53 Net u_shell.g_mac[4].u_mac.u_counters.rx_table.0.5_DO[0] (118,27) -> (123,54)
+routing   2.31  8.02 Net u_shell.g_mac[4].u_mac.u_counters.rx_word[20] (123,54) -> (120,17)
+0.75 ns logic, 7.26 ns routing
+```
+
+The four MACs of the right side share one region, and the placer spread
+MAC 4 over rows 11 to 55 of it. Seed 2 was kept (`FLOW_SHELL_SEED`,
+6c09dd2); its 44 interface budget rows were all positive and its 56
+crossing pairs had 0 errors. A region for each MAC was not tried.
+
 ## Other checks
 
 On 1d34673 and again on d4bb20c: `make lint` (both variants clean),
