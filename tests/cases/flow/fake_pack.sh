@@ -1,5 +1,8 @@
 #!/usr/bin/env bash
-# fake_pack.sh REPORT NEXTPNR_ARGUMENTS...: a pack run that gives REPORT
+# ===========================================================================
+# fake_pack.sh : pack run that writes a prepared report
+# ===========================================================================
+# usage: fake_pack.sh REPORT NEXTPNR_ARGUMENTS...
 source=$1
 shift
 while [ $# -gt 0 ]; do
