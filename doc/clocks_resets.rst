@@ -610,7 +610,9 @@ request                                                              dropped by 
 ``sram_ctrl``                                                        seen done or lost
 ``sram_ctrl`` lookup pipeline       valid and state      listed      data used only behind valid bits that
 data, ``pin_address``,              registers                        ``sram_rst`` clears at once, or pins
-``write_stage1``                                                     that the SRAM ignores with CE_N high
+``write_stage1``                                                     that the SRAM ignores from the first
+                                                                     edge after the assertion, when CE_N
+                                                                     leaves its I/O register high
 ``sram_ctrl`` ``probe_ring``,       pointers and         listed      an entry written as the reset asserts
 ``shaper`` ``stage_mem``            valid bits                       is never read, the pointers being
                                                                      cleared with it

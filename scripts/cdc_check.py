@@ -177,8 +177,9 @@ ALLOWED = [
      "taken with grant_valid, used only behind fetched_valid, which sram_rst "
      "clears at once", "*sram_hold*"),
     ("cleared", "sram_ctrl", "*", "sram_ctrl", "pin_address",
-     "drives the address pins, which the SRAM ignores while the reset holds "
-     "CE_N high", "*sram_hold*"),
+     "drives the address pins, and CE_N leaves the I/O register that takes "
+     "pin_ce_n, which the reset sets at once, so the SRAM ignores the "
+     "address from the first edge after the assertion", "*sram_hold*"),
     ("cleared", "sram_ctrl", "probe_allowed", "sram_ctrl", "probe_plus?",
      "next probe addresses, used only by a probe that sram_rst has not "
      "cancelled", "*sram_hold*"),
