@@ -73,8 +73,7 @@ interface budget of the release passed, and both bitstreams were packed.
 The seeds ran on one machine of 15 cores, eight side by side, and the
 committed tag seed finished 6.4 minutes inside the four-hour time-out, so
 the margin asked for on a machine that routes half as fast is not met
-(known issue 1). The
-commits after 9169995 change documents and run records only.
+(known issue 1).
 
 **Release 1.0 is commit 3a75dc5** (64 tenants). `make -k release` ran once
 from a clean checkout of it, from 09:12 to 11:55, and exited with 0
