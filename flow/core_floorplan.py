@@ -131,10 +131,12 @@ LIMIT = 65.0
 # shaper counters 2, shaper state 2) take the row of its zone, on its side
 # of the device, from the middle column outward in that order: the crossbar
 # parts nearest the middle, where the crossbar's transfers meet, and the
-# shaper nearest its zone's logic. Rows 46 and 82 on the right and row 46 on
-# the left hold shell block RAMs (the MAC FIFOs and the SRAM controller), so
-# three groups take sites in the next row instead, each a group whose
-# ports are registered on both sides.
+# shaper nearest its zone's logic. Every row holds shell block RAMs (the MAC
+# FIFOs and the SRAM controller), most of them rows 46 and 82 on the right
+# and row 46 on the left, so four groups take sites in the next row instead,
+# each a group whose ports are registered on both sides. Port 7's queue
+# index moved to row 82 with the shell of 6c09dd2, which put one MAC block
+# RAM in row 70 on the right and left port 7 one site short there.
 RAM_ROWS = {0: 22, 6: 22, 1: 46, 5: 46, 3: 70, 7: 70, 2: 82, 4: 82}
 RAM_LEFT_PORTS = (0, 1, 2, 3)
 RAM_MIDDLE = 61
@@ -171,6 +173,7 @@ RAM_ELSEWHERE = {
     (5, "ingress"): (70, (62, 64, 69, 71)),
     (4, "ingress"): (82, (58, 60, 62, 64)),
     (1, "voq"): (22, (60,)),
+    (7, "voq"): (82, (69,)),
 }
 
 
