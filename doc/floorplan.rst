@@ -80,8 +80,8 @@ tenants) in runs/2026-12-23-release-1.0-tag.png.
 
 The device has 208 block RAM sites in four rows, at y 22, 46, 70 and 82,
 one inside each band of zones. The shell holds 30 of them: the MAC FIFOs at
-the left and right ends of the rows and the SRAM controller's six in row
-82. With 128 tenants the core uses the other 176 but two, 22 per port
+the left and right ends of the rows and the SRAM controller's block RAMs,
+most of them in row 82. With 128 tenants the core uses the other 176 but two, 22 per port
 (crossbar ingress buffer 4, parser microcode 1, egress queue index 1, egress
 queue banks 12, shaper counters 2, shaper state 2). Left to the placer,
 the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
@@ -89,20 +89,22 @@ are bound to sites in the row inside its zones before placement. They are
 placed from the middle column outward in the order above, so that the
 crossbar's parts lie nearest the middle and the shaper's nearest its zone.
 Port 4 of the tag variant is the exception. Its row half holds the SRAM
-controller's block RAMs at x 100 to 114, and its shaper's four, placed
-last, fell among them at x 105 to 120, so the placer split that shaper
+controller's block RAMs at x 98 to 116, and its shaper's four, placed
+last, fall among them, so the placer split that shaper
 between them and its descriptor queue near the middle, and the tag seeds
 routed at half the tunnel pace. In the tag variant port 4 therefore takes
-its shaper's block RAMs right after its parser microcode, at x 71 to 78.
+its shaper's block RAMs right after its parser microcode, at x 73 to 80.
 The tunnel variant keeps the common order: with the tag order its port 4
 access check moved from x 50 to 80 out to x 60 to 125, between the shaper
 and the SRAM controller, and its worst ``core_clk`` path took 8.9 ns of
 routing (tunnel seed 3 of c7a2ea3).
-Three groups whose row half holds shell block RAMs take sites in the next
+Four groups whose row half holds shell block RAMs take sites in the next
 row or across the middle column: the ingress buffer of port 5 in row 70 at
-x 62 to 71, that of port 4 in row 82 at x 58 to 64, and the egress queue
-index of port 1 in row 22 at x 60. Two sites stay free, at x 4 and 6 of row
-82.
+x 62 to 71, that of port 4 in row 82 at x 58 to 64, the egress queue index
+of port 1 in row 22 at x 60, and that of port 7 in row 82 at x 69, since
+the shell of 6c09dd2 holds one site of row 70 on the right. Two sites stay
+free, at x 4 and 6 of row 82. The sites are those of the shell record, and
+``tests/cases/flow/ram_plan_check.py`` checks the plan against them.
 
 The rows were tried on seed 3 of both variants
 (runs/2026-12-24-routing-trials.md) and used on every seed of the release

@@ -57,8 +57,10 @@ every top-level case run.
 **The shell changed in 1d34673 and d4bb20c**, which take the resets of
 other domains into the FIFOs and the counter read logic through copies made
 on the reader's clock edge (doc/clocks_resets.rst sections 2.3 and 3.6).
-The shell is placed with seed 2 (6c09dd2) and recorded in 08d4608, and
-`make -k release` of 08d4608 from a clean checkout started at 13:45 on
+The shell is placed with seed 2 (6c09dd2) and recorded in 08d4608. The
+release run of 08d4608 stopped every seed at the block RAM plan, which had
+one site too few for port 7 on the new shell (52f2662 mends it), and
+`make -k release` of 52f2662 from a clean checkout started at 14:13 on
 25 December. Release 1.1 below is of the shell before these changes, and no
 variant run on the new shell is recorded yet.
 
