@@ -1,0 +1,72 @@
+# Release run on the shell of 6c09dd2
+
+## Runs
+
+`make -k release` from a clean checkout on one machine of 15 cores, with
+eight seed runs side by side. Tools: Yosys 0.69, nextpnr-ecp5 0.11.
+
+| Commit | Start | Result |
+|---|---|---|
+| 08d4608 | 13:45 | every seed stopped before placement by the block RAM plan |
+| 52f2662 | 14:13 | shell and simulations passed, tag seeds stopped in placement, tunnel seeds below |
+
+The first run stopped all eight seeds within a minute:
+
+```
+core_floorplan: block RAM plan: port 7: no free site left in row 70 for state
+```
+
+The shell of 6c09dd2 holds a block RAM at (116, 70) and one fewer in row 82
+on the right. 52f2662 gives port 7's queue index the site (69, 82).
+
+## Shell placement
+
+The shell placement of the run was equal to the record, 30,199 cells, and
+met every clock (core_clk 116.65 MHz, rgmii_rxc 133.96 to 176.24, tx_clk
+131.41, sram_clk 152.79, host_clk 65.36), with 56 crossing pairs and 0
+errors and 44 interface budget rows, every margin positive.
+
+## Tag seeds
+
+All four tag seeds entered the static placer's strict legalisation about
+twenty minutes after their start and were stopped by the 90-minute
+placement bound:
+
+```
+flow: tag seed 3: stopped in placement after 90.0 minutes, bound 90.0
+```
+
+The zone check had passed on every port (fill 44.6% to 57.7% of free
+slices, flip-flop tiles 29.5% to 41.7%, limit 65%). The overlap before
+legalisation was COMB 16.4% and FF 3.7%, against 15.8% and 3.4% for tunnel
+seed 3, which legalised. Two trials on the release build, seed 3, stopped
+after placement:
+
+| Trial | Result |
+|---|---|
+| tunnel variant's block RAM order for port 4 | still legalising after 25 minutes, stopped |
+| no port zones (`FLOW_FLOORPLAN=none`) | legalised, in refinement after 12 minutes, stopped |
+
+So the zones, with this shell's cells inside them, leave some group of tag
+cells without a legal site, and the zone check does not see it. Which group
+it is was not found in this session.
+
+## Tunnel seeds
+
+To be filled in when the seeds end.
+
+## Simulations and models
+
+| Target | Result |
+|---|---|
+| `tb-full` | `attack` passed in both variants, 762 of 762 honest tenants held, 1,024 rows held, checker 404,665 (tag) and 395,045 (tunnel) with no failure; rate tables equal line for line to runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt |
+| `tb-coverage` | 46 passed, 95.7% of rtl/ lines (3,166 of 3,309) |
+| `tb-icarus-x` | both variants passed |
+| `tb-netlist` | 2 passed |
+| `model` | safety 7,281,301 states, liveness 1,147,616 states, no error; planted protocol faults each gave a counterexample |
+
+## Not run or not passed
+
+The tag variant has no routed seed, so the bitstream of tag, the placement
+comparison of the variants, the interface budgets of both variants' routed
+seeds and `flow-seeds` fail.
