@@ -142,11 +142,16 @@ Each item is open, with its reason. Figures name the run that made them.
    without margin; seeds that miss.** In the release run of 52f2662
    (runs/2026-12-25-release-1.2.md) all four tag seeds were stopped by the
    90-minute placement bound in the static placer's strict legalisation,
-   at port zone fills of 44.6% to 57.7%, below the 65% limit. Tag seed 3
-   with the tunnel variant's block RAM order stalled the same way, and
-   without port zones it legalised within 12 minutes, so the zones meet
-   something on this shell that the zone check does not count; it is not
-   yet found. Release 1.1
+   at port zone fills of 44.6% to 57.7%, below the 65% limit. Trials of
+   seed 3 narrowed it to the tag editor of the zones of ports 4 and 7,
+   which overlap the bottom shell region: with only port 4's editor zoned
+   the placer still stalled, with any other unit or port alone it
+   legalised, and with no zones in 12 minutes. What the editor's packed
+   cells need that those zones lack on this shell is not yet found, and
+   the zone check does not count it. Tunnel seed 2 met every clock
+   (`core_clk` 102.88 MHz, no hold violation, 56 crossing pairs in bound)
+   in 160 minutes; the other tunnel seeds were still routing when this was
+   written. Release 1.1
    (runs/2026-12-24-release-1.1.md) meets the sign-off rule in both
    variants, but its seeds ran 99 to 234 minutes of the four-hour
    time-out on one machine of 15 cores with eight seeds side by side, the

@@ -47,13 +47,34 @@ after placement:
 | tunnel variant's block RAM order for port 4 | still legalising after 25 minutes, stopped |
 | no port zones (`FLOW_FLOORPLAN=none`) | legalised, in refinement after 12 minutes, stopped |
 
-So the zones, with this shell's cells inside them, leave some group of tag
-cells without a legal site, and the zone check does not see it. Which group
-it is was not found in this session.
+Further trials of seed 3, each with only some cells given their port
+zone and every other cell free, ran side by side and were stopped after
+placement or after 14 minutes:
+
+| Cells zoned | Result |
+|---|---|
+| ports 0 to 3 | legalised |
+| port 4 alone, port 7 alone | still legalising |
+| port 5 alone, port 6 alone | legalised |
+| port 4's access check, parser or shaper alone | legalised |
+| port 4's editor alone (1,191 cells) | still legalising |
+
+The zones of ports 4 and 7 are the two that overlap the bottom shell region
+(x 70 to 124, y 56 to 93), and the tag editor is the unit whose cells find
+no legal site there on this shell. A count of tiles in port 4's zone whose
+slices A to C hold no shell cell gave 792 of 1,725, so distributed RAM
+sites are not short; what the editor's packed cells need that the zone
+lacks is not yet known.
 
 ## Tunnel seeds
 
-To be filled in when the seeds end.
+| Seed | Ended | core_clk | Other clocks | Hold | Crossings | Shell sites |
+|---|---|---|---|---|---|---|
+| 2 | finished after 160.0 minutes | 102.88 MHz | all met (rgmii_rxc 148.79 to 202.22, tx_clk 144.43, sram_clk 181.39, host_clk 87.22) | 0 violations | 56 pairs, 0 errors | equal to the record |
+
+Seeds 1, 3 and 4 were still routing when this record was written; router1
+reported 24,406, 67,879 and 19,833 overused wires after 138 to 141 minutes
+of routing.
 
 ## Simulations and models
 
