@@ -146,12 +146,13 @@ Each item is open, with its reason. Figures name the run that made them.
    seed 3 narrowed it to the tag editor of the zones of ports 4 and 7,
    which overlap the bottom shell region: with only port 4's editor zoned
    the placer still stalled, with any other unit or port alone it
-   legalised, and with no zones in 12 minutes. What the editor's packed
-   cells need that those zones lack on this shell is not yet found, and
-   the zone check does not count it. Tunnel seed 2 met every clock
-   (`core_clk` 102.88 MHz, no hold violation, 56 crossing pairs in bound)
-   in 160 minutes; the other tunnel seeds were still routing when this was
-   written. Release 1.1
+   legalised, and with no zones in 12 minutes; taking either its carry
+   chains or its distributed RAM out of the zone was enough. What the
+   editor's packed cells need together that those zones lack on this
+   shell is not yet found, and the zone check does not count it. Tunnel
+   seeds 2 and 4 met every clock (`core_clk` 102.88 and 108.91 MHz, no
+   hold violation, 56 crossing pairs in bound) in 160 and 180 minutes;
+   seeds 1 and 3 were still routing when this was written. Release 1.1
    (runs/2026-12-24-release-1.1.md) meets the sign-off rule in both
    variants, but its seeds ran 99 to 234 minutes of the four-hour
    time-out on one machine of 15 cores with eight seeds side by side, the

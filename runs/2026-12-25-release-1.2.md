@@ -58,22 +58,27 @@ placement or after 14 minutes:
 | port 5 alone, port 6 alone | legalised |
 | port 4's access check, parser or shaper alone | legalised |
 | port 4's editor alone (1,191 cells) | still legalising |
+| port 4's editor without its 96 carry-chain cells | legalised |
+| port 4's editor without its 25 distributed RAM cells | legalised |
 
 The zones of ports 4 and 7 are the two that overlap the bottom shell region
 (x 70 to 124, y 56 to 93), and the tag editor is the unit whose cells find
 no legal site there on this shell. A count of tiles in port 4's zone whose
 slices A to C hold no shell cell gave 792 of 1,725, so distributed RAM
-sites are not short; what the editor's packed cells need that the zone
-lacks is not yet known.
+sites are not short. Taking either the carry chains or the distributed
+RAM of the editor out of the zone was enough, so the stall does not point
+at one cell type; what the editor's packed cells need together that the
+zone lacks is not yet known.
 
 ## Tunnel seeds
 
 | Seed | Ended | core_clk | Other clocks | Hold | Crossings | Shell sites |
 |---|---|---|---|---|---|---|
 | 2 | finished after 160.0 minutes | 102.88 MHz | all met (rgmii_rxc 148.79 to 202.22, tx_clk 144.43, sram_clk 181.39, host_clk 87.22) | 0 violations | 56 pairs, 0 errors | equal to the record |
+| 4 | finished after 180.0 minutes | 108.91 MHz | all met (rgmii_rxc 146.91 to 207.04, tx_clk 145.24, sram_clk 186.57, host_clk 85.69) | 0 violations | 56 pairs, 0 errors | equal to the record |
 
-Seeds 1, 3 and 4 were still routing when this record was written; router1
-reported 24,406, 67,879 and 19,833 overused wires after 138 to 141 minutes
+Seeds 1 and 3 were still routing when this record was written; router1
+reported 6,819 and 34,933 overused wires after about 157 and 160 minutes
 of routing.
 
 ## Simulations and models
