@@ -150,9 +150,10 @@ Each item is open, with its reason. Figures name the run that made them.
    chains or its distributed RAM out of the zone was enough. What the
    editor's packed cells need together that those zones lack on this
    shell is not yet found, and the zone check does not count it. Tunnel
-   seeds 2 and 4 met every clock (`core_clk` 102.88 and 108.91 MHz, no
-   hold violation, 56 crossing pairs in bound) in 160 and 180 minutes;
-   seeds 1 and 3 were still routing when this was written. Release 1.1
+   seeds 2, 4 and 1 met every clock (`core_clk` 102.88, 108.91 and
+   102.20 MHz, no hold violation, 56 crossing pairs in bound) in 160, 180
+   and 192 minutes; the committed seed 3 was still routing when this was
+   written. Release 1.1
    (runs/2026-12-24-release-1.1.md) meets the sign-off rule in both
    variants, but its seeds ran 99 to 234 minutes of the four-hour
    time-out on one machine of 15 cores with eight seeds side by side, the

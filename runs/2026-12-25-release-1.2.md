@@ -75,15 +75,16 @@ zone lacks is not yet known.
 | Seed | Ended | core_clk | Other clocks | Hold | Crossings | Shell sites |
 |---|---|---|---|---|---|---|
 | 2 | finished after 160.0 minutes | 102.88 MHz | all met (rgmii_rxc 148.79 to 202.22, tx_clk 144.43, sram_clk 181.39, host_clk 87.22) | 0 violations | 56 pairs, 0 errors | equal to the record |
+| 1 | finished after 192.0 minutes | 102.20 MHz | all met (rgmii_rxc 152.60 to 202.47, tx_clk 145.12, sram_clk 186.50, host_clk 83.24) | 0 violations | 56 pairs, 0 errors | equal to the record |
 | 4 | finished after 180.0 minutes | 108.91 MHz | all met (rgmii_rxc 146.91 to 207.04, tx_clk 145.24, sram_clk 186.57, host_clk 85.69) | 0 violations | 56 pairs, 0 errors | equal to the record |
 
 `runs/2026-12-25-release-1.2-tunnel.png` is the placement of tunnel seed 2
 (`scripts/placement_png.py --ports`). The tag variant has no placement to
 draw.
 
-Seeds 1 and 3 were still routing when this record was written; router1
-reported 6,819 and 34,933 overused wires after about 157 and 160 minutes
-of routing.
+The committed seed 3 was still routing when this record was written;
+router1 reported 28,976 overused wires after about 171 minutes of routing,
+and the four-hour time-out falls at about 18:21.
 
 ## Simulations and models
 
