@@ -152,8 +152,8 @@ Each item is open, with its reason. Figures name the run that made them.
    shell is not yet found, and the zone check does not count it. Tunnel
    seeds 2, 4 and 1 met every clock (`core_clk` 102.88, 108.91 and
    102.20 MHz, no hold violation, 56 crossing pairs in bound) in 160, 180
-   and 192 minutes; the committed seed 3 was still routing when this was
-   written. Release 1.1
+   and 192 minutes, and the committed seed 3 was stopped by the four-hour
+   time-out with 8,430 overused wires left. Release 1.1
    (runs/2026-12-24-release-1.1.md) meets the sign-off rule in both
    variants, but its seeds ran 99 to 234 minutes of the four-hour
    time-out on one machine of 15 cores with eight seeds side by side, the

@@ -82,9 +82,12 @@ zone lacks is not yet known.
 (`scripts/placement_png.py --ports`). The tag variant has no placement to
 draw.
 
-The committed seed 3 was still routing when this record was written;
-router1 reported 28,976 overused wires after about 171 minutes of routing,
-and the four-hour time-out falls at about 18:21.
+The committed seed 3 was stopped by the four-hour time-out in routing,
+with 8,430 overused wires left (`flow: tunnel seed 3: stopped by the
+time-out in routing after 240.0 minutes`). It had started routing with
+about 152,000 overused wires against 86,000 to 110,000 for the other three
+at the same point, so the committed seed is the slowest of the four on
+this shell.
 
 ## Simulations and models
 
