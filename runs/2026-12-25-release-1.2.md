@@ -84,10 +84,9 @@ draw.
 
 The committed seed 3 was stopped by the four-hour time-out in routing,
 with 8,430 overused wires left (`flow: tunnel seed 3: stopped by the
-time-out in routing after 240.0 minutes`). It had started routing with
-about 152,000 overused wires against 86,000 to 110,000 for the other three
-at the same point, so the committed seed is the slowest of the four on
-this shell.
+time-out in routing after 240.0 minutes`). At 15:35, about fifty
+minutes into routing, it had 152,795 overused wires against 86,240 to
+109,713 for the other three, and it stayed the slowest of the four.
 
 ## Simulations and models
 
