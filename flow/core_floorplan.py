@@ -106,6 +106,36 @@ OFFSETS = {"ports+ingress": (0, 8)}
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 PLACEABLE = LOGIC
 
+# Distributed RAM is left to the placer as well: the LUTs that hold the
+# words (mode DPRAM), the write port (TRELLIS_RAMW) and the two LUT sites
+# that the packer reserves beside it (mode RAMW_BLOCK). One such RAM takes
+# slices A to C of a tile. The static placer's strict legalisation places
+# clusters before single cells, largest first, and never moves a cluster
+# cell again; the packer makes a cluster of every LUT with the flip-flop that
+# its output alone feeds, so by the time a distributed RAM of a full zone is
+# placed its tiles are taken by those pairs. With the RAMs in their zones
+# the legalisation of the tag variant on the shell of 6c09dd2 ran without
+# end on all four seeds; with them left free it ended on all four, in the
+# same trial that left every other core cell in its zone
+# (runs/2026-12-25-distributed-ram.md). A flip-flop that a RAM's output
+# alone feeds keeps its zone, and the packer places it beside the RAM.
+LEFT_FREE = ("DPRAM", "RAMW_BLOCK", "RAMW")
+
+
+def cell_kind(cell):
+    """RAMW for a write port, else the MODE of a LUT cell ("" for others)."""
+    if str(cell.type) == "TRELLIS_RAMW":
+        return "RAMW"
+    for entry in entries(cell.params):
+        if str(entry.first) == "MODE":
+            return str(entry.second).strip()
+    return ""
+
+
+def left_free(cell):
+    """True for a cell that no zone holds although its unit has one."""
+    return cell_kind(cell) in LEFT_FREE
+
 # Largest share of a zone that its cells may fill, counted by
 # slice_demand() against the zone's free slices and, for flip-flops, its
 # tiles free of shell flip-flops. Strict legalisation of the static placer
@@ -404,6 +434,10 @@ def apply(ctx, keys, is_core, blocked_slices, strength=None):
                 joined += 1
             assigned[name] = port
 
+    free = [name for name in assigned if left_free(ctx.cells[name])]
+    for name in free:
+        del assigned[name]
+
     # regions, without the blocked slices, in one pass over the BELs
     capacity = {port: collections.Counter() for port in zones}
     # The placers draw a region's cells toward its bounding box, so each
@@ -478,8 +512,8 @@ def apply(ctx, keys, is_core, blocked_slices, strength=None):
         print("core_floorplan: %s zone %s: %s" % (zone_name(port), zones[port], ", ".join(line)))
     if errors:
         raise SystemExit("core_floorplan: %d zones too full" % errors)
-    print("core_floorplan: %s, %d core cells given a port zone, %d of them through their group"
-          % (plan, len(assigned), joined))
+    print("core_floorplan: %s, %d core cells given a port zone, %d of them through their group, "
+          "%d cells of distributed RAM left to the placer" % (plan, len(assigned), joined, len(free)))
     # a check of the zones alone ends the run here
     if os.environ.get("FLOORPLAN_EXIT") == "1":
         sys.stdout.flush()

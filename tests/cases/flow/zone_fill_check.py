@@ -25,11 +25,13 @@ class Entry:
 
 
 class Cell:
-    def __init__(self, kind, clk=None, lsr=None, ce=None):
+    def __init__(self, kind, clk=None, lsr=None, ce=None, mode=None):
         self.type = kind
         self.ports = [("CLK", Port(clk)), ("LSR", Port(lsr)), ("CE", Port(ce))]
         self.params = [Entry("CLKMUX", "CLK"), Entry("LSRMUX", "LSR"), Entry("SRMODE", "LSR_OVER_CE"),
                        Entry("CEMUX", "CE"), Entry("GSR", "DISABLED")]
+        if mode is not None:
+            self.params.append(Entry("MODE", mode))
 
 
 def expect(condition, message):
@@ -55,4 +57,13 @@ expect(abs(share - 52.0) < 1e-9 and share <= core_floorplan.LIMIT, "fill %.1f of
 # tiles decide, and the zone is above the limit.
 share, _, _ = core_floorplan.zone_fill(lut_slices, ff_tiles, free_slices=100, free_tiles=10)
 expect(share > core_floorplan.LIMIT, "a zone with 7 of 10 free tiles needed passed at %.1f%%" % share)
-print("zone_fill_check: pass, slice demand and fill as expected, a zone short of tiles is over the limit")
+# Distributed RAM (its word LUTs, the write port and the LUT sites reserved
+# beside it) is left to the placer; logic, carry and flip-flops keep the zone.
+for cell, free in ((Cell("TRELLIS_COMB", mode="DPRAM"), True), (Cell("TRELLIS_COMB", mode="RAMW_BLOCK"), True),
+                   (Cell("TRELLIS_RAMW"), True), (Cell("TRELLIS_COMB", mode="LOGIC"), False),
+                   (Cell("TRELLIS_COMB", mode="CCU2"), False), (Cell("TRELLIS_COMB"), False),
+                   (Cell("TRELLIS_FF", "clk", "rst", "en"), False)):
+    expect(core_floorplan.left_free(cell) == free, "%s %s %s to the placer" % (
+        cell.type, core_floorplan.cell_kind(cell) or "-", "not left" if free else "left"))
+print("zone_fill_check: pass, slice demand and fill as expected, a zone short of tiles is over the limit, "
+      "distributed RAM alone left to the placer")
