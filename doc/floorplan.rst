@@ -37,9 +37,12 @@ elsewhere fails (``flow/README.rst`` section 8).
 Each port's guard, parser, access check, shaper and editor are placed in a
 zone of 23 rows that runs from the port's side of the device to the middle
 column, so that a unit's paths stay short and the port's units sit between
-its MAC and the crossbar. The crossbar, the core registers and every core
-block RAM are placed freely, which puts the crossbar in the middle of the
-device between the zones. The zones are listed below.
+its MAC and the crossbar. The crossbar, the core registers, every core
+block RAM and every distributed RAM are placed freely, which puts the
+crossbar in the middle of the device between the zones. A distributed RAM
+left in a zone could find no tile of three free slices once the zone's LUT
+and flip-flop pairs were placed, and the placer's legalisation of the tag
+variant then ran without end (runs/2026-12-25-distributed-ram.md). The zones are listed below.
 
 ====  ======================  ====  ======================
 Port  Tiles (x0, y0, x1, y1)  Port  Tiles (x0, y0, x1, y1)
@@ -123,5 +126,6 @@ because nextpnr-ecp5 reads no region from an LPF. ``flow/floorplan.py``
 binds the shell and the register stub to their regions for the shell
 placement, and ``flow/core_floorplan.py`` gives the core its zones in each
 variant run, after the shell is locked. Cells that the packer ties together
-(carry chains, distributed RAM, LUT and flip-flop pairs) take one zone as a
-group, and a run stops before placement when a zone is filled above 65%.
+(carry chains, LUT and flip-flop pairs) take one zone as a group, the cells
+of distributed RAM take none, and a run stops before placement when a zone
+is filled above 65%.
