@@ -63,8 +63,12 @@ one site too few for port 7 on the new shell (52f2662 mends it), and
 `make -k release` of 52f2662 from a clean checkout started at 14:13 on
 25 December (runs/2026-12-25-release-1.2.md). Its shell placement and every
 simulation and model passed, but all four tag seeds were stopped in
-placement (known issue 1), so both variants are not yet closed on the new
-shell. Release 1.1 below is of the shell before these changes.
+placement (known issue 1). f2a957b leaves every distributed RAM of the core
+to the placer, which ended that legalisation on all four tag seeds in
+trials (runs/2026-12-25-distributed-ram.md), and `make -k release` of
+f2a957b from a clean checkout started at 20:02 on 25 December. Until its
+record lands, both variants are not closed on the new shell. Release 1.1
+below is of the shell before these changes.
 
 **Release 1.1 is commit 9169995** (128 tenants). `make -k release` ran once
 from a clean checkout of it, from 15:04 to 19:07, and exited with 0
@@ -142,14 +146,16 @@ Each item is open, with its reason. Figures name the run that made them.
    without margin; seeds that miss.** In the release run of 52f2662
    (runs/2026-12-25-release-1.2.md) all four tag seeds were stopped by the
    90-minute placement bound in the static placer's strict legalisation,
-   at port zone fills of 44.6% to 57.7%, below the 65% limit. Trials of
-   seed 3 narrowed it to the tag editor of the zones of ports 4 and 7,
-   which overlap the bottom shell region: with only port 4's editor zoned
-   the placer still stalled, with any other unit or port alone it
-   legalised, and with no zones in 12 minutes; taking either its carry
-   chains or its distributed RAM out of the zone was enough. What the
-   editor's packed cells need together that those zones lack on this
-   shell is not yet found, and the zone check does not count it. Tunnel
+   at port zone fills of 44.6% to 57.7%, below the 65% limit. The packer
+   makes a cluster of every LUT with the flip-flop its output alone feeds,
+   and the legaliser places clusters first and never moves them again, so
+   in the zones of ports 4 and 7, which have the fewest free slices, a
+   distributed RAM found no tile with slices A to C free, although every
+   zone held all its clusters in a count before placement. With every
+   distributed RAM left to the placer (f2a957b) all four tag seeds
+   legalised in trials (runs/2026-12-25-distributed-ram.md); the release
+   run of f2a957b is the first to route them. The zone check counts room,
+   not the order of legalisation, so it would not have caught this. Tunnel
    seeds 2, 4 and 1 met every clock (`core_clk` 102.88, 108.91 and
    102.20 MHz, no hold violation, 56 crossing pairs in bound) in 160, 180
    and 192 minutes, and the committed seed 3 was stopped by the four-hour
