@@ -15,14 +15,16 @@ FLOW_SOURCE        := $(addprefix $(FLOW_OUT)/src/,$(FLOW_RTL))
 FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATTERN),$(FLOW_RTL)))
 FLOW_LPF           := constraints/tie_top.lpf
 FLOW_DEVICE        := --85k --package CABGA756 --speed 8
-FLOW_SEEDS         := 3 1 2 4
+FLOW_SEEDS         := 1 3 2 4
 # The committed seed of the variants (the first of FLOW_SEEDS) gives the
 # bitstreams and the placement comparison; the shell placement has a seed of
 # its own, so choosing another variant seed never places the shell again.
-# Seed 3 is committed because it met every clock in both variants in the
-# release run of c847337 (runs/2026-12-23-release-c847337.md), where seed 1
-# of tag was still routing after 106 minutes; nextpnr gave the same result
-# line for line when a seed was run again by hand, so the choice carries over.
+# Seed 1 is committed because it met every clock in both variants in the
+# release run of f2a957b on the shell of 6c09dd2 (runs/2026-12-25-release-1.3.md),
+# where the seed committed before it, 3, stopped in the tunnel variant's
+# placement; nextpnr gave the same result line for line when a seed was run
+# again by hand, and the seed order enters no stage's stamp, so the choice
+# carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
 # Shell seed 2: on the shell of d4bb20c seed 1 missed rgmii_rxc[4] by
 # 0.02 ns on MAC 4's counter read, whose cells lay 37 rows apart, and seed 3
