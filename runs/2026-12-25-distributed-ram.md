@@ -86,6 +86,25 @@ the RAM. The zone fills of tag seed 3 fell from 44.6%–57.7% to
 41.7%). `tests/cases/flow/zone_fill_check.py` covers the rule and failed
 on two planted errors: the list emptied, and RAMW_BLOCK left out of it.
 
+## After the change
+
+In the release run of f2a957b (runs/2026-12-25-release-1.3.md) all four tag
+seeds and tunnel seeds 1, 2 and 4 legalised within 25 minutes, and tunnel
+seed 3 did not: it entered strict legalisation at 20:27 and was still in it
+when its placement bound stopped it. The same seed run outside the
+release, with the netlists and shell of the trials above, was still in
+strict legalisation after 6 minutes, when it was stopped. Two further
+rules, each added to that of f2a957b, were tried:
+
+| Added to f2a957b | Tag seed 1 | Tag seed 2 | Tag seed 4 | Tunnel seed 3 |
+|---|---|---|---|---|
+| every carry chain's LUTs left free (A) | ended | ended | ended | ended |
+| zones 4 and 7 widened to x 40 (B) | ended | ended | ended | ended |
+
+Neither was tried on tag seed 3 or tunnel seeds 1, 2 and 4, and neither is
+in the flow: a rule that changes the placement needs a release run of its
+own, which did not fit in the time left after this one.
+
 ## Not done
 
 The trials stopped after placement, so none of them says anything of
