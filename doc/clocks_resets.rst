@@ -397,8 +397,8 @@ SRAM reset seen in core                sram to core         two-flop          ``
 FIFO write enables, x24                rx and core          reset level       ``async_fifo``
 answer FIFO write enable               sram                 reset level       ``sram_ctrl``
 ``core_rst`` read by the bridge        core                 reset level       ``core_bridge``
-transmit reset read by counter         host                 reset level       ``mac_counters``
-reads, x8
+receive and transmit resets read by    host                 reset level       ``mac_counters``
+counter reads, x8
 SRAM OE_n from ``pin_oe_n``            sram                 reset level       ``sram_phy``
 =====================================  ===================  ================  ================
 
@@ -547,18 +547,20 @@ write enable                    write hold
 ``sram_phy`` ``u_oe``           ``pin_oe_n``, set by    listed      OE_n only stops the SRAM driving, and
                                 ``sram_rst``                        ``sram_rst`` releases the bus drivers
                                                                     of every data pin at once
+``mac_counters`` ``cnt_error``  ``rx_down``,            listed      sampled by ``cnt_error`` alone, one
+                                ``tx_down``                         edge after the counter word is taken,
+                                                                    while ``cnt_done`` is set whatever it
+                                                                    takes, so the read ends with the error
+                                                                    or the whole word
 ==============================  ======================  ==========  =======================================
 
-Three faults of this kind were found by reading the RTL that the check
-pointed to, and each now reads a copy of the reset taken on its clock edge.
-A counter read whose registers took ``rx_down`` in different cycles could
-end without ``cnt_done`` and leave MAC_STATUS busy until a host reset. When
-``frame_event`` and ``end_refused`` took the RX FIFO write hold in
-different cycles, the frame that met a core reset was counted in both
-RX_FRAMES and RX_FIFO_DROPS, or in neither. When the last entry of a frame
-was accepted at the edge where ``core_hold`` asserted, ``drop_rest`` could
-mark the first frame after the release for dropping. Simulation cannot show
-a level that changes between edges, so no testbench reproduces them.
+The counter read, the RX FIFO admission and ``drop_rest`` of the TX FIFO
+read copies of their resets taken on the clock edge, so each of their
+registers sees one value of the reset. The counter read takes its word one
+edge after the acknowledge and samples the domain's reset one edge after
+that, so the read is right only while the reset reaches ``u_rx_down`` or
+``u_tx_down`` less than one host cycle after it reaches the captured word.
+The MAC bench shows the read against a synchronizer reset 2 ns late.
 
 The evaluation treats arithmetic on an unknown input as unknown, so a load
 behind such logic is reported as data even if it is in fact fixed. A
@@ -601,8 +603,6 @@ Reader                              Cleared register     Verdict     Reason
 SRAM-domain request                                                  one port takes the answer, whole; a
                                                                      lost answer is one that the reset
                                                                      drops (section 2.3)
-``sram_ctrl`` ``ready``,            ``wr_bin``           listed      a request taken while the FIFO is
-SRAM-domain request                                                  held is lost with the FIFO
 ``sram_ctrl`` ``eligible``, core    ``rd_valid``         listed      the request is probed, its answer
 request                                                              dropped by the answer hold, and
                                                                      ``port_inflight`` counts it back
@@ -620,12 +620,9 @@ data, ``pin_address``,              registers                        ``sram_rst`
 ``mac_counters`` ``rx_table``,      index registers      listed      the word reads as zero until written
 ``tx_table``                                                         again, ``rx_written`` or
                                                                      ``tx_written`` being cleared
-``mac_counters`` ``rx_done_q``,     ``src_done``         listed      read by its copy alone, and the read
-``tx_done_q``                                                        logic decides from that copy and the
-                                                                     copy of the same reset
-``mac_counters`` ``cnt_data``       ``src_done``         listed      kept only when the copies one edge
-                                                                     later show no reset, else the read
-                                                                     ends with the error bit
+``mac_counters`` ``rx_done_q``,     ``src_done``         listed      read by its copy alone, and the word
+``tx_done_q``                                                        is taken under that copy one edge
+                                                                     later
 ==================================  ===================  ==========  ======================================
 
 On the RTL before 1d34673 the check reports 256 readers that no entry

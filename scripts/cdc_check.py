@@ -135,6 +135,11 @@ ALLOWED = [
      "core_rst rises only with host_rst_at_core or on a SOFT_RESET write, "
      "which takes 14 SCLK cycles (105 core cycles) after the command's own "
      "write, longer than a command's 48-cycle window"),
+    ("level", "mac_counters.u_?x_down", "chain", "mac_counters", "cnt_error",
+     "sampled by cnt_error alone, one edge after the counter word is taken, "
+     "while cnt_done is set whatever it takes. A reset that cleared the "
+     "captured word before it was taken is in that sample, so the read ends "
+     "with the error bit or with the whole word"),
     ("level", "sram_ctrl", "pin_oe_n", "sram_phy.u_oe", "D[01]",
      "OE_n only stops the SRAM driving, and sram_rst releases the bus drivers "
      "of every data pin at once, so a sample one cycle late meets no driven bus"),
@@ -158,10 +163,6 @@ ALLOWED = [
      "at most one port takes the answer, whole with lk_rsp. An answer lost "
      "this way is one that the SRAM-domain reset drops (clocks and resets "
      "section 2.3)", "*sram_hold*"),
-    ("cleared", "async_fifo", "wr_bin", "sram_ctrl", "port*.ready",
-     "ready is one bit per port. A request taken while the request FIFO is "
-     "held is lost with it, as the SRAM-domain reset drops every lookup in "
-     "flight (clocks and resets section 2.3)", "*sram_hold*"),
     ("cleared", "async_fifo", "rd_valid", "sram_ctrl", "eligible",
      "a request taken as a core reset asserts is probed, and its answer is "
      "dropped by the answer hold that the same reset asserts. port_inflight "
@@ -206,12 +207,9 @@ ALLOWED = [
      "a word written as the reset asserts reads as zero until it is written "
      "again, because tx_written is cleared with it", "*"),
     ("cleared", "handshake", "src_done", "mac_counters", "?x_done_q",
-     "the done pulse is read by its copy alone, and the read logic decides "
-     "from that copy and the copy of the same reset, taken on one edge", "*"),
-    ("cleared", "handshake", "src_done", "mac_counters", "cnt_data",
-     "the word taken with the done pulse is kept only when the copies one "
-     "edge later show no reset, else the read ends with the error bit and "
-     "the register file returns zero", "*"),
+     "the done pulse is read by its copy alone, and the word is taken under "
+     "that copy one edge later, so no reset can cut the enable of some of "
+     "its bits", "*"),
     ("cleared", "sync_bits", "q", "shaper", "stage_mem",
      "two entries whose pointers the same reset clears, so an entry written "
      "as it asserts is never read", "*"),

@@ -37,11 +37,13 @@ module async_fifo #(
   reset_sync u_wr_hold (.clk(wr_clk), .rst_in(wr_rst_any), .rst_out(wr_hold));
   reset_sync u_rd_hold (.clk(rd_clk), .rst_in(rd_rst_any), .rst_out(rd_hold));
 
-  // The writer is not held by a reset of the read side, so wr_ready and the
-  // full flag take the hold through a copy made on the wr_clk edge and change
-  // only on edges. The pointers are still cleared at once, also with the
-  // write clock stopped. A write in the first cycle of the hold lands in an
-  // entry that is never read, because both pointers are reset.
+  // The writer is not held by a reset of the read side, so wr_ready, the
+  // full flag and wr_used take the hold through a copy made on the wr_clk
+  // edge. Up to that edge they read only registers that the hold has not
+  // cleared, and from it wr_ready is low, which every reader of wr_used
+  // also takes. The pointers are still cleared at once, also with the write
+  // clock stopped. A write in the first cycle of the hold lands in an entry
+  // that is never read, because both pointers are reset.
   logic wr_hold_q;
 
   always_ff @(posedge wr_clk) wr_hold_q <= wr_hold;
@@ -80,17 +82,23 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] rd_bin_q;
   logic                wr_full;
 
+  // wr_used subtracts rd_bin_q from wr_count, a copy of wr_bin cleared on the
+  // same edge, so a reader never sees one pointer cleared and not the other
+  logic [DEPTH_LOG2:0] wr_count;
+
   assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
-  assign wr_used      = wr_bin - rd_bin_q;
+  assign wr_used      = wr_count - rd_bin_q;
   assign wr_ready     = !wr_hold_q && !wr_full;
   assign wr_fire      = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if (wr_hold_q) begin
       rd_bin_q <= '0;
+      wr_count <= '0;
       wr_full  <= 1'b0;
     end else begin
       rd_bin_q <= rd_bin_at_wr;
+      if (wr_fire) wr_count <= wr_count + 1'b1;
       wr_full  <= wr_fire ? (wr_used == (DEPTH_LOG2 + 1)'(DEPTH - 1))
                           : (wr_used == (DEPTH_LOG2 + 1)'(DEPTH));
     end

@@ -195,10 +195,11 @@ module mac_counters (
     .dst_ack(tx_pulse));
 
   // rx_down, tx_down and the done pulses, which those resets clear, change
-  // between host_clk edges when a domain enters reset. The read logic decides
-  // from copies taken on the edge, one cycle later, so all of its registers
-  // see one value. The counter word is taken with the done pulse itself, and
-  // a reset that was asserted at that edge is in the copy that decides.
+  // between host_clk edges when a domain enters reset. The word is taken one
+  // edge after the done pulse, under its copy, which no reset clears, and the
+  // read is decided from a sample of rx_down or tx_down taken one edge after
+  // the word. A reset that had cleared the captured word before it was taken
+  // is then certainly in that sample.
   logic rx_down_q, tx_down_q, rx_done_q, tx_done_q;
 
   always_ff @(posedge host_clk) begin
@@ -219,10 +220,12 @@ module mac_counters (
   end
 
   // ---- host side -----------------------------------------------------------
-  typedef enum logic [1:0] {
-    READY   = 2'd0,
-    WAIT_RX = 2'd1,
-    WAIT_TX = 2'd2
+  typedef enum logic [2:0] {
+    READY    = 3'd0,
+    WAIT_RX  = 3'd1,
+    WAIT_TX  = 3'd2,
+    TAKEN_RX = 3'd3,
+    TAKEN_TX = 3'd4
   } read_t;
 
   read_t read_state;
@@ -258,29 +261,38 @@ module mac_counters (
         end
 
         WAIT_RX: begin
-          if (rx_done) cnt_data <= rx_capture;
           if (rx_down_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
           end else if (rx_done_q) begin
-            read_state <= READY;
-            cnt_done   <= 1'b1;
-            cnt_error  <= 1'b0;
+            read_state <= TAKEN_RX;
+            cnt_data   <= rx_capture;
           end
         end
 
-        default: begin
-          if (tx_done) cnt_data <= tx_capture;
+        WAIT_TX: begin
           if (tx_down_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
           end else if (tx_done_q) begin
-            read_state <= READY;
-            cnt_done   <= 1'b1;
-            cnt_error  <= 1'b0;
+            read_state <= TAKEN_TX;
+            cnt_data   <= tx_capture;
           end
+        end
+
+        // cnt_error is the one register that samples the reset here
+        TAKEN_RX: begin
+          read_state <= READY;
+          cnt_done   <= 1'b1;
+          cnt_error  <= rx_down;
+        end
+
+        default: begin
+          read_state <= READY;
+          cnt_done   <= 1'b1;
+          cnt_error  <= tx_down;
         end
       endcase
     end

@@ -126,13 +126,15 @@ module mac_tx_fifo
   // ---- transmit side -------------------------------------------------------
   logic [COUNT_W-1:0] ready_at_tx, started, started_gray;
 
-  sync_bits #(.WIDTH(COUNT_W)) u_ready_sync (
-    .clk(tx_clk), .rst(tx_hold), .d(ready_gray), .q(ready_at_tx));
-
   // The transmitter is not held by a core reset, so the registers that it
-  // reads take the hold through a copy made on the tx_clk edge, and so does
-  // the transmitter itself through fifo_hold.
+  // reads take the hold through fifo_hold, a copy made on the tx_clk edge,
+  // and so does the ready count that frame_ready compares. The count is
+  // cleared just after the edge that takes the copy, and frame_ready on the
+  // next, so the compare never sees a cleared count beside a live one.
   always_ff @(posedge tx_clk) fifo_hold <= tx_hold;
+
+  sync_bits #(.WIDTH(COUNT_W)) u_ready_sync (
+    .clk(tx_clk), .rst(fifo_hold), .d(ready_gray), .q(ready_at_tx));
 
   always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin

@@ -45,8 +45,10 @@ module rgmii_tx
 
   logic entry_last, start_now, take_data, take_discard;
 
+  // No frame starts once fifo_hold is seen, because the FIFO's entries are
+  // cleared on that edge.
   assign entry_last   = (entry[17:16] == TX_LAST2) || (entry[17:16] == TX_LAST1);
-  assign start_now    = frame_ready && !discard &&
+  assign start_now    = frame_ready && !discard && !fifo_hold &&
                         (state == IDLE || (state == GAP && count == 4'(GAP_BYTES - 1)));
   assign take_data    = (state == HIGH) && entry_valid;
   assign take_discard = discard && entry_valid;
