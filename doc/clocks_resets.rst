@@ -579,10 +579,11 @@ the clock edge joined to that reset's request. For each request it asserts
 every synchroniser behind it, finds every register that is then cleared
 asynchronously, and evaluates each register of the same clock that reads one
 of them through logic. The reader passes when its next value is fixed by the
-request, at once or through the request's copies on the clock edge. A
-memory written from such a register passes when its write enable is then
-low. Every other reader must match a ``cleared`` entry of the crossing list,
-which names the request, or a known miss.
+request at once. A memory written from such a register passes when its
+write enable is then low. A reader that is fixed only through the request's
+copies on the clock edge is judged by the rule of section 3.7. Every other
+reader must match a ``cleared`` entry of the crossing list, which names the
+request, or a known miss.
 
 The power-on and PLL_SYS lock-loss request asserts every synchroniser of
 the design. A reader without any reset is then listed with the reason that
@@ -632,8 +633,67 @@ On the RTL before 1d34673 the check reports 256 readers that no entry
 covers, among them the guard's registers reading ``rx_valid`` and
 ``rx_entry`` under each receive reset and the editor's registers reading
 ``tx_ready`` under a transmit reset. The check is structural and judges each
-reader alone. A reader that the request holds only through a copy taken on
-the clock edge passes, although it can keep a torn value for the cycles
-until the copy asserts, and what it passes on in those cycles is not
-followed. The check does not follow a pin that a cleared register drives,
-and it trusts each entry's reason, which was found by reading the RTL.
+reader alone. The check does not follow a pin that a cleared register
+drives, and it trusts each entry's reason, which was found by reading the
+RTL.
+
+3.7 Readers held through a clocked copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reader that a request holds only through a copy of the hold taken on the
+clock edge is free on the edges before the copy asserts. On those edges it
+takes the value that the request has cleared at once beside registers that
+the copy has not yet cleared, a pair that is never seen otherwise. In
+``mac_tx_fifo`` a core reset clears ``ready_at_tx`` at once while
+``started_gray`` is still counted, so ``frame_ready`` compares the two and
+can be set, and the idle transmitter starts a frame that ends with TX_ER.
+
+For each request the check therefore takes every register and memory of
+section 3.6 that passes only through the request's copies, and reports it
+with each register cleared at once that it reads through logic. The report
+also names the registers held through a copy that the same reader takes, so
+a compare, a count or a pointer difference across the two kinds is seen at
+once. Every such reader must match an ``edge`` entry of the crossing list,
+which names the request. A reader that takes one cleared flag whose cleared
+value reads as no entry can be listed, and one that combines registers
+cleared at once with registers cleared on the edge is a fault to mend in
+the RTL, by clearing the registers that it uses together from the same
+copy. Under the power-on and PLL_SYS lock-loss request every register with
+a reset is cleared while the request lasts, so a value taken before a copy
+asserts does not outlive it, and those readers are listed together.
+
+The entries are listed below.
+
+==================================  ======================  ==========  ===================================
+Reader                              Cleared at once         Verdict     Reason
+==================================  ======================  ==========  ===================================
+``async_fifo`` ``rd_bin_q``         ``rd_gray_at_wr``       listed      takes the cleared pointer whole,
+                                                                        and ``wr_bin`` is cleared by the
+                                                                        same hold at once
+``async_fifo`` ``wr_full``          ``wr_bin``, written     listed      read only through ``wr_ready``,
+                                    valid                               which ``wr_hold_q`` holds low
+                                                                        until ``wr_full`` is cleared
+``async_fifo`` ``mem``              ``wr_bin``, written     listed      the entry at the cleared
+                                    data and valid                      ``wr_bin`` is written again
+                                                                        before it can be read
+``mac_rx_fifo`` output and skid     ``rd_valid``            listed      reads as an empty FIFO, so the
+                                                                        output takes the skid entry or
+                                                                        nothing
+``mac_tx_fifo`` ``entry``,          ``rd_valid``            listed      reads as an empty FIFO
+``entry_valid``
+``mac_tx_fifo`` and ``rgmii_tx``,   ``state``, ``count``    listed      GAP with count zero starts no
+transmit request                    of ``rgmii_tx``                     frame and takes no data entry
+``access_check`` request and        ``ready``,              listed      reads as a request not taken or
+answer registers, core request      ``lk_rsp_valid``                    no answer, and the unit reset
+                                                                        one edge later clears the rest
+``mac_tx_fifo`` ``frame_ready``     ``ready_at_tx``         fault       compared with ``started_gray``
+``mac_tx_fifo`` ``tx_ready``        ``wr_bin``              fault       compares ``wr_used``, the
+                                                                        difference of ``wr_bin`` and
+                                                                        ``rd_bin_q``
+``rgmii_rx`` ``admit_ok``,          ``wr_bin``              fault       compares ``wr_used``, as above
+``idle_room``, core request
+==================================  ======================  ==========  ===================================
+
+The check judges the reader's own next value only. What a reader passes on
+in the cycle before its copy clears it is not followed, so a listed reason
+must cover the registers that read it.

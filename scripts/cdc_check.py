@@ -60,6 +60,7 @@ RESET_SYNC = {"reset_sync": "chain"}
 
 RESET_LABEL   = "reset assertion"
 CLEARED_LABEL = "asynchronous clear"
+EDGE_LABEL    = "clear before the hold"
 EVERY_RESET   = "<every reset>"
 
 # ---- crossing list ---------------------------------------------------------
@@ -215,6 +216,47 @@ ALLOWED = [
     ("cleared", "sync_bits", "q", "shaper", "stage_mem",
      "two entries whose pointers the same reset clears, so an entry written "
      "as it asserts is never read", "*"),
+
+    # Registers cleared asynchronously on a reset request and read, on the
+    # edges before a clocked copy of the hold asserts, by a register that the
+    # copy clears. The reason must hold for the cleared value beside every
+    # other input that the copy has not yet cleared.
+    ("edge", "*", "*", "*", "*",
+     "every reset synchronizer asserts, so every register with a reset is "
+     "cleared while the reset lasts and a value taken before its copy "
+     "asserts is gone by the release. Registers and memories without a "
+     "reset hold unknown values after power-up too", EVERY_RESET),
+    ("edge", "async_fifo.u_rd_ptr_sync", "q", "async_fifo", "rd_bin_q",
+     "rd_bin_q takes the cleared read pointer whole, and wr_bin, from which "
+     "it is subtracted, is cleared by the same hold at once", "*"),
+    ("edge", "*", "*", "async_fifo", "wr_full",
+     "wr_full is read only through wr_ready, and wr_hold_q holds wr_ready "
+     "low from the edge at which wr_full can first take the cleared value "
+     "until the edge at which it clears wr_full", "*"),
+    ("edge", "*", "*", "async_fifo", "mem",
+     "an entry written before wr_hold_q asserts lands at the cleared wr_bin, "
+     "and after the release that entry is written again before the read "
+     "side can see the write pointer move past it", "*"),
+    ("edge", "async_fifo", "rd_valid", "mac_rx_fifo", "*",
+     "the cleared rd_valid reads as an empty FIFO, so the output takes the "
+     "skid entry whole or nothing, and the skid register takes nothing", "*"),
+    ("edge", "async_fifo", "rd_valid", "mac_tx_fifo", "entry*",
+     "the cleared rd_valid reads as an empty FIFO, so entry_valid takes no "
+     "entry and entry keeps its word", "*"),
+    ("edge", "rgmii_tx", "state", "*", "*",
+     "tx_rst clears state to GAP with count zero, which starts no frame, "
+     "takes no data entry and sets no discard", "*tx_request*"),
+    ("edge", "rgmii_tx", "count", "mac_tx_fifo", "*",
+     "count is read only with state, which tx_rst clears to GAP, and GAP "
+     "with count zero starts no frame", "*tx_request*"),
+    ("edge", "sram_ctrl", "port*.ready", "access_check", "*",
+     "the cleared ready reads as the SRAM controller not taking the request "
+     "for a cycle, as it may at any time, and the unit reset one edge later "
+     "clears the request, its wait pointers and the slot flags that a "
+     "withdrawal sets", "*core_request*"),
+    ("edge", "sram_ctrl", "lk_rsp_valid*", "access_check", "answer_valid",
+     "the cleared valid reads as no answer, and the answer lost this way "
+     "belongs to a request that the same core reset drops", "*core_request*"),
 ]
 
 # ---- known misses ------------------------------------------------------------
@@ -1137,11 +1179,16 @@ class ResetLevels:
     def _cleared_readers(self, forced):
         # A register that this reset clears asynchronously changes between
         # the edges of its clock. A register of the same clock that reads it
-        # must be held by the same reset, at once or a few cycles later
-        # through the reset's copies, else it can take a value in which some
-        # bits are cleared and others are not, or take one bit in different
-        # cycles, and keep it. A memory written from it must not be written
-        # while the reset is asserted.
+        # must be held by the same reset, else it can take a value in which
+        # some bits are cleared and others are not, or take one bit in
+        # different cycles, and keep it. A memory written from it must not be
+        # written while the reset is asserted.
+        #
+        # A reader that the reset holds only through a clocked copy is free
+        # on the edges before the copy asserts, so it takes the cleared value
+        # beside registers that the copy has not yet cleared. These readers
+        # are returned apart, each with the registers cleared at once and
+        # the registers held through a copy that it reads.
         net = self.net
         analysis = self.analysis
         asserted, region, value = self._asserted(forced, False)
@@ -1160,7 +1207,7 @@ class ResetLevels:
                         if held is not None and held[0]:
                             cleared[q_bit] = (cell_name, q_index)
         if not cleared:
-            return []
+            return [], []
         later, later_region, later_value = self._asserted(asserted, True)
         origin = {}
         stack = []
@@ -1190,20 +1237,65 @@ class ResetLevels:
                         and analysis.mem_domain[cell_name] == domain:
                     found.setdefault((cell_name, -1), source)
         uses = []
+        edge = []
         for (cell_name, index), source in sorted(found.items()):
             cell = net.cells[cell_name]
             domain = analysis.seq[cleared[source][0]]
             if index < 0:
                 enables = cell["connections"]["WR_EN"]
+                module, scope, local = analysis.memory_name(cell_name)
                 if any(later_value(bit) != 0 for bit in enables):
-                    module, scope, local = analysis.memory_name(cell_name)
                     uses.append((domain, (module, scope, local, 0), source, False))
+                elif any(value(bit) != 0 for bit in enables):
+                    inputs = [bit for port in ("WR_EN", "WR_ADDR", "WR_DATA")
+                              for bit in cell["connections"].get(port, [])]
+                    edge.append((domain, (module, scope, local, 0)) + self._edge_cone(
+                        inputs, domain, cleared, asserted, later, value, later_value))
                 continue
             if self._held(cell, index, later_value) is None:
                 reset_free = not any(port in cell["connections"] for port in RESET_PORTS)
                 uses.append((domain, net.cell_register(cell_name, index, cell["connections"]["Q"]),
                              source, reset_free))
-        return uses
+            elif self._held(cell, index, value) is None:
+                inputs = [bits[index if port in PER_BIT_PORTS else 0]
+                          for port, bits in cell["connections"].items()
+                          if port not in ("CLK", "Q")
+                          and cell["port_directions"].get(port) == "input"]
+                edge.append((domain, net.cell_register(cell_name, index, cell["connections"]["Q"]))
+                            + self._edge_cone(inputs, domain, cleared, asserted, later, value,
+                                              later_value))
+        return uses, edge
+
+    def _edge_cone(self, inputs, domain, cleared, asserted, later, value, later_value):
+        # The registers cleared at once and those held only through a clocked
+        # copy that one reader takes through logic, as two sorted lists of
+        # their bits. The copies themselves are the hold, not data.
+        net = self.net
+        analysis = self.analysis
+        at_once = set()
+        on_edge = set()
+        seen = set()
+        stack = list(inputs)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or not isinstance(bit, int):
+                continue
+            seen.add(bit)
+            if bit in cleared:
+                at_once.add(bit)
+                continue
+            if bit in asserted or bit in later or bit not in net.driver:
+                continue
+            cell_name, port, index = net.driver[bit]
+            if analysis.source_of(bit) is not None:
+                cell = net.cells[cell_name]
+                if cell["type"] in FLOP_PORTS and analysis.seq.get(cell_name) == domain \
+                        and self._held(cell, index, later_value) is not None \
+                        and self._held(cell, index, value) is None:
+                    on_edge.add(bit)
+                continue
+            stack.extend(analysis.fanin_of(bit))
+        return sorted(at_once), sorted(on_edge)
 
     # ---- loads of one reset ----------------------------------------------
     def _loads(self, forced, domain):
@@ -1310,15 +1402,16 @@ class ResetLevels:
             return "reset"
         return (home, where)
 
-    def _data(self, home, where, source, label=RESET_LABEL, event=None):
+    def _data(self, home, where, source, label=RESET_LABEL, event=None, beside=()):
         module, scope, local, bit_index = where
         source_module, source_scope, source_reg, _ = source
         key = (label, home, module, scope, strip_index(local),
                source_module, source_scope, strip_index(source_reg))
         if event is not None:
             key += (event,)
-        entry = self.uses.setdefault(key, {"bits": set(), "kind": None})
+        entry = self.uses.setdefault(key, {"bits": set(), "kind": None, "beside": set()})
         entry["bits"].add((local, bit_index))
+        entry["beside"].update(beside)
 
     # ---- the check ---------------------------------------------------------
     def run(self):
@@ -1357,14 +1450,26 @@ class ResetLevels:
         for event, chains in events:
             whole = chains == every
             self.events.append((event, len(chains), whole))
-            cleared_uses = self._cleared_readers({bit: 1 for bit in chains})
+            cleared_uses, edge_uses = self._cleared_readers({bit: 1 for bit in chains})
             self.counts["cleared"] += len(cleared_uses)
             for home, where, source, reset_free in cleared_uses:
-                cell_name, _, index = net.driver[source]
-                self._data(home, where, net.cell_register(
-                    cell_name, index, net.cells[cell_name]["connections"]["Q"]),
-                    CLEARED_LABEL, EVERY_RESET if whole and reset_free else event)
+                self._data(home, where, self._register_of(source),
+                           CLEARED_LABEL, EVERY_RESET if whole and reset_free else event)
+            for home, where, at_once, on_edge in edge_uses:
+                beside = {self._register_label(bit) for bit in on_edge}
+                for source in at_once:
+                    self._data(home, where, self._register_of(source), EDGE_LABEL,
+                               EVERY_RESET if whole else event, beside)
         self._judge()
+
+    def _register_of(self, bit):
+        cell_name, _, index = self.net.driver[bit]
+        return self.net.cell_register(cell_name, index,
+                                      self.net.cells[cell_name]["connections"]["Q"])
+
+    def _register_label(self, bit):
+        _, scope, local, _ = self._register_of(bit)
+        return "%s.%s" % (scope, strip_index(local)) if scope else strip_index(local)
 
     def _events(self):
         # A reset request reaches every synchroniser behind it at the same
@@ -1457,7 +1562,7 @@ class ResetLevels:
     def _judge(self):
         analysis = self.analysis
         for key, entry in self.uses.items():
-            kind = "level" if key[0] == RESET_LABEL else "cleared"
+            kind = {RESET_LABEL: "level", CLEARED_LABEL: "cleared", EDGE_LABEL: "edge"}[key[0]]
             found = self._match(key, ALLOWED, kind)
             if found is not None:
                 entry["kind"] = kind
@@ -1473,6 +1578,15 @@ class ResetLevels:
             source = "%s.%s" % (source_scope, source_reg) if source_scope else source_reg
             if kind == "cleared":
                 what = "cleared on a reset requested by %s, read outside that reset" % key[8]
+            elif kind == "edge" and entry["beside"]:
+                beside = sorted(entry["beside"])
+                what = ("cleared at once on a reset requested by %s, read beside %s, which a "
+                        "clocked copy of the hold clears on a later edge"
+                        % (key[8], ", ".join(beside[:3]) + (" and %d more" % (len(beside) - 3)
+                                                            if len(beside) > 3 else "")))
+            elif kind == "edge":
+                what = ("cleared at once on a reset requested by %s, read where only a "
+                        "clocked copy of the hold holds the reader" % key[8])
             elif module == "<pin>":
                 what = "reset output drives a pin"
             else:

@@ -322,11 +322,15 @@ Each item is open, with its reason. Figures name the run that made them.
     1d34673 the second rule reports 256 readers per variant, among them the
     guard's reads of the RX FIFO outputs; 1d34673 and d4bb20c mended every
     fault it and the first rule found, and `make cdc` reports no known miss.
+    A reader that the request holds only through a copy taken on the clock
+    edge must be listed too (section 3.7). On c17685f that rule reports 48
+    readers per variant: `frame_ready` and `tx_ready` of `mac_tx_fifo`
+    under core and transmit requests, and `admit_ok` and `idle_room` of
+    `rgmii_rx` under a core request, on every port, so `make cdc` fails
+    until they are mended.
     What the checks do not cover: each listed reader rests on a reason found
-    by reading the RTL; each reader is judged alone; a reader that the
-    request holds only through a copy taken on the clock edge is accepted
-    although it can keep a torn value until the copy asserts, and what it
-    passes on in those cycles is not followed; a pin driven by a cleared
+    by reading the RTL; each reader is judged alone, and what it passes on
+    before its copy asserts is not followed; a pin driven by a cleared
     register is not followed. No simulation shows a change between edges.
 14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
