@@ -318,16 +318,19 @@ Each item is open, with its reason. Figures name the run that made them.
     (doc/clocks_resets.rst section 3.5). It also asserts each reset
     request's synchronizers, finds the registers that this clears
     asynchronously, and requires every reader in the same clock to be held
-    by the request or listed with a reason (section 3.6). On the RTL before
-    1d34673 the second rule reports 256 readers per variant, among them the
-    guard's reads of the RX FIFO outputs; 1d34673 and d4bb20c mended every
-    fault it and the first rule found, and `make cdc` reports no known miss.
+    by the request at once or listed with a reason (section 3.6), and a
+    reader that the request holds only through a copy taken on the clock
+    edge to be listed as well (section 3.7). `make cdc` reports no error and
+    no known miss on the RTL of d4dea26.
     What the checks do not cover: each listed reader rests on a reason found
-    by reading the RTL; each reader is judged alone; a reader that the
-    request holds only through a copy taken on the clock edge is accepted
-    although it can keep a torn value until the copy asserts, and what it
-    passes on in those cycles is not followed; a pin driven by a cleared
-    register is not followed. No simulation shows a change between edges.
+    by reading the RTL; each reader is judged alone, and what it passes on
+    before its copy asserts is not followed; a pin driven by a cleared
+    register is not followed; a word taken across clocks at the same edge as
+    the copies that decide its read has no structural check. The counter
+    read is right only while a domain's reset reaches its `host_clk`
+    synchronizer less than one host cycle (20 ns) after it reaches the
+    captured word, a route that no constraint bounds; the MAC bench shows
+    the read with that reset 2 ns late.
 14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
