@@ -324,7 +324,10 @@ section 11.2 states.
 
 The unit testbench ``tb/unit/mac/tb_mac.sv`` drives RGMII on a receive clock
 100 ppm fast and reads the transmit pins 2 ns after each edge of TXC, as a PHY
-with its clock delay does. ``tb_prims.sv`` checks the primitive models.
+with its clock delay does. Beside ``rgmii_mac`` it holds a copy of
+``mac_counters``, made from the RTL by ``late_sync.sh``, whose two reset
+synchronisers get the domain resets 2 ns after the rest of the module, as a
+longer route would deliver them. ``tb_prims.sv`` checks the primitive models.
 ``make -C tb/unit/mac`` lints both units with Verilator -Wall and runs both
 testbenches in Icarus and Verilator. The cases are listed below.
 
@@ -353,6 +356,11 @@ receive reset released inside a frame        frame ignored, next one whole
 receive clock stopped inside a frame         hold within 32 host cycles, read
                                              error, release after 20 us,
                                              LOST_CLOCK
+RX_FRAMES and TX_FRAMES at 5, read while     error bit or 5, never another
+the domain reset, 2 ns later at              value, within 10 host cycles
+``u_rx_down`` and ``u_tx_down``, asserts
+0.1 ns apart within 3 ns of the done edge
+and 1 ns apart over the rest of the read
 ===========================================  ===============================
 
 ``tb/unit/mac/faults.sh`` plants five faults in copies of the RTL (gap of 11

@@ -18,7 +18,11 @@ MAC_FILES := $(COMMON)/tie_pkg.sv $(COMMON)/sync_bits.sv $(COMMON)/reset_sync.sv
 
 TESTS := tb_mac tb_prims
 
-files_tb_mac   := $(PRIMS) $(MAC_FILES)
+# tb_mac also reads a copy of mac_counters whose synchronisers take their
+# resets from ports of their own
+LATE_SYNC := $(BUILD)/mac_counters_late_sync.sv
+
+files_tb_mac   := $(PRIMS) $(MAC_FILES) $(LATE_SYNC)
 files_tb_prims := $(PRIMS)
 
 .PHONY: all lint icarus verilator ooc clean
@@ -29,6 +33,15 @@ lint:
 	verilator --lint-only -Wall -Wno-TIMESCALEMOD $(HERE)/lint.vlt $(PRIMS) $(MAC_FILES) \
 	  --top-module rgmii_mac
 	verilator --lint-only -Wall $(HERE)/lint.vlt $(MAC_FILES) --top-module lost_clock
+
+# ---- mac_counters copy -------------------------------------------------------
+# Made again on every run, so that it never lags the RTL.
+.PHONY: $(LATE_SYNC)
+$(LATE_SYNC):
+	@mkdir -p $(BUILD)
+	bash $(HERE)/late_sync.sh $(SHELL_RTL)/mac_counters.sv $@
+
+icarus-tb_mac verilator-tb_mac: $(LATE_SYNC)
 
 # ---- Icarus ------------------------------------------------------------------
 icarus: $(addprefix icarus-,$(TESTS))

@@ -45,6 +45,16 @@ for fault in "${faults[@]}"; do
     if [ "$unit" = "$file" ]; then list+=("$dir/$file"); else list+=("$root/rtl/shell/$unit"); fi
   done
 
+  counters="$root/rtl/shell/mac_counters.sv"
+  if [ "$file" = "mac_counters.sv" ]; then counters="$dir/$file"; fi
+  if ! bash "$root/tb/unit/mac/late_sync.sh" "$counters" "$dir/mac_counters_late_sync.sv" \
+       2> "$dir/late_sync.out"; then
+    echo "FAIL  $name: no late-synchroniser copy of mac_counters"
+    missed=$((missed + 1))
+    continue
+  fi
+  list+=("$dir/mac_counters_late_sync.sv")
+
   if ! iverilog -g2012 -o "$dir/tb.vvp" -s tb_mac "${list[@]}" "$root/tb/unit/mac/tb_mac.sv" \
        2> "$dir/compile.out"; then
     echo "FAIL  $name: does not build"
