@@ -1746,6 +1746,90 @@ def domain_resets(scenario):
         | reg.SOFT_RESET_SRAM | FIRST_HOST
 
 
+# ---- core reset with idle transmitters ----------------------------------------
+# A port whose TX FIFO holds nothing sends nothing at a core reset and keeps
+# its TX_UNDERRUNS (interface section 1.3). Every port sends frames first,
+# and the reset comes after QUIET_NS with nothing queued. The bench's
+# quiet_ports must then show no TX_EN and no TX_ER from the reset write on,
+# and busy_ports may end only a frame already on the wire with TX_ER.
+QUIET_NS = 20000
+READS_NS = 80000
+SETTLE_NS = 10000
+BUSY_GAP = 300
+BUSY_RATE = 0.9
+BUSY_BURST = 8000
+LIGHT_RATE = 0.04
+
+
+def underrun_reads(ops, note):
+    for port in range(fmt.PORTS):
+        ops.mac_read(port, fmt.TX_UNDERRUNS, "port %d TX_UNDERRUNS %s" % (port, note))
+        ops.read(reg.MAC_STATUS, 2, 0)
+
+
+def core_reset_reads(scenario, reset_ns):
+    """TX_UNDERRUNS of every port before and after a core reset at reset_ns."""
+    ops = scenario.host_ops
+    scenario.at(reset_ns - READS_NS, "every port's TX_UNDERRUNS before the core reset")
+    underrun_reads(ops, "before the core reset")
+    scenario.at(reset_ns, "reset the core domain alone")
+    ops.write(reg.SOFT_RESET, reg.SOFT_RESET_CORE)
+    ops.add("wait", RESET_HOLD_NS)
+    ops.write(reg.SOFT_RESET, 0)
+    ops.add("wait", SETTLE_NS)
+    underrun_reads(ops, "after the core reset")
+
+
+def partner_flows(scenario):
+    """One tenant on each pair of ports, each port sending to its partner, so
+    every port sends and receives and each egress port has one sender."""
+    flows = {}
+    for tenant, near, far in pair_world(scenario, 1):
+        flows[near.port] = [(near, far)]
+    return flows
+
+
+def core_reset_idle(scenario):
+    scenario.description = ("frames sent on all eight ports, then a core reset with every "
+                            "port idle, no TX_EN or TX_ER after it and TX_UNDERRUNS unchanged")
+    flows = partner_flows(scenario)
+    shape_stations(scenario, rate_of(0.4), 3000)
+    scenario.load_tables()
+    ring_traffic(scenario, flows, 6000, 300, (64, 300))
+
+    core_reset_reads(scenario, scenario.traffic_end_ns() + QUIET_NS + READS_NS)
+    scenario.bench["quiet_ports"] = 0xFF
+
+
+def core_reset_busy(scenario):
+    scenario.description = ("frames sent on all eight ports, then a core reset while ports "
+                            "1, 3 and 5 send largest frames and the others are idle")
+    flows = partner_flows(scenario)
+    busy = (0, 2, 4)
+    for port, port_flows in flows.items():
+        source = port_flows[0][0]
+        if port in busy:
+            scenario.shaper(port, source.tenant, rate_of(BUSY_RATE), BUSY_BURST)
+        else:
+            scenario.shaper(port, source.tenant, rate_of(LIGHT_RATE), 3000)
+    scenario.load_tables()
+    ring_traffic(scenario, flows, 6000, 300, (64, 300))
+
+    busy_ns = scenario.traffic_end_ns() + QUIET_NS
+    reset_ns = busy_ns + READS_NS + QUIET_NS
+    length = fmt.largest_frame(scenario.variant, False)
+    for port in busy:
+        source, destination = flows[port][0]
+        gap = max(MIN_GAP, int((busy_ns - scenario.port_time(port)) / BYTE_NS) - 7)
+        while scenario.port_time(port) < reset_ns + 3 * QUIET_NS // 2:
+            scenario.send(source, destination, length, gap, kind="tcp",
+                          note="through the core reset")
+            gap = BUSY_GAP
+
+    core_reset_reads(scenario, reset_ns)
+    scenario.bench["quiet_ports"] = 0xFF & ~0x2A
+    scenario.bench["busy_ports"] = 0x2A
+
 def mdio(scenario):
     scenario.description = "MDIO reads and writes to the PHYs during traffic"
     flows = ring_flows(scenario, [0, 1, 7])
@@ -1840,6 +1924,8 @@ SCENARIOS = {
     "enable_change": enable_change,
     "attack": attack,
     "domain_resets": domain_resets,
+    "core_reset_idle": core_reset_idle,
+    "core_reset_busy": core_reset_busy,
     "mdio": mdio,
     "rx_delay": rx_delay,
 }

@@ -34,7 +34,8 @@ START_US = 150.0
 RELOCK_US = 3.0
 
 # Case settings handed to the bench as plusargs of the same name
-BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic")
+BENCH_SETTINGS = ("first_cycle", "mdio_frames", "delay_traffic", "quiet_ports",
+                  "busy_ports")
 
 # Cases of the CI set and the variants each runs in, longest first so that
 # the pool finishes together (case times of two CI runs on a loaded machine)
@@ -53,6 +54,8 @@ CI_CASES = [
     ("enable_change", ("tag", "tunnel")),
     ("disabled_port", ("tag", "tunnel")),
     ("tenant_range", ("tag", "tunnel")),
+    ("core_reset_idle", ("tag", "tunnel")),
+    ("core_reset_busy", ("tag", "tunnel")),
     ("r8_runt_flood", ("tag", "tunnel")),
     ("r15_multicast_flood", ("tag", "tunnel")),
     ("smoke", ("tag", "tunnel")),
@@ -544,8 +547,9 @@ def check_scenario(case, out):
     scenario = stimulus.build(name, settings["variant"], settings.get("seed", 1),
                               settings.get("scale", 1))
     disabled = [port for port in range(fmt.PORTS) if not scenario.config.enable[port]]
+    reset_ports = settings.get("quiet_ports", 0) | settings.get("busy_ports", 0)
     if not scenario.protected and not disabled and not scenario.rejoin_ports \
-            and not scenario.queued_checks:
+            and not scenario.queued_checks and not reset_ports:
         return [], True
     try:
         results = exchange.read_results(out)
@@ -622,6 +626,11 @@ def check_scenario(case, out):
         queued_lines, queued_ok = check_queued(scenario, stimulus_case, results, queued)
         lines += queued_lines
         ok = ok and queued_ok
+
+    if reset_ports:
+        underrun_lines, underrun_ok = check_underruns(stimulus_case, results)
+        lines += underrun_lines
+        ok = ok and underrun_ok
 
     # A scenario with an attacker is also judged by the rate of every tenant
     if scenario.attacker is not None:
@@ -741,6 +750,44 @@ def check_queued(scenario, stimulus_case, results, queued):
     ok = late >= QUEUED_LEAST
     return ["queued: port %d write %d, %d of %d copies judged before it sent after it "
             "lands%s" % (port, number, late, len(frames), "" if ok else ", FAILED")], ok
+
+
+# ---- TX_UNDERRUNS across a core reset --------------------------------------------
+# A case that names quiet_ports or busy_ports reads TX_UNDERRUNS of each of
+# those ports once before its core reset and once after. A quiet port must
+# read the same value both times. A busy port must have gained exactly the
+# frames recorded with TX_ER between the two reads.
+def check_underruns(stimulus_case, results):
+    settings = stimulus_case.settings
+    quiet = settings.get("quiet_ports", 0)
+    busy = settings.get("busy_ports", 0)
+    lines = []
+    ok = True
+    for port in range(fmt.PORTS):
+        if not ((quiet | busy) >> port) & 1:
+            continue
+        label = reg.make_label(reg.LABEL_MAC_COUNTER, port, 0, fmt.TX_UNDERRUNS)
+        reads = [results.log.get(("ops", index))
+                 for index, op in enumerate(stimulus_case.ops["ops"])
+                 if op.name == "log" and op.a == reg.MAC_DATA and op.b == label]
+        if len(reads) != 2 or None in reads:
+            lines.append("underruns: port %d has %d logged TX_UNDERRUNS reads, 2 needed, FAILED"
+                         % (port, sum(1 for read in reads if read is not None)))
+            ok = False
+            continue
+        before, after = reads
+        errored = sum(1 for entry in results.tx[port]
+                      if isinstance(entry, exchange.TxRecord) and not entry.good
+                      and entry.time_ns is not None
+                      and before.end_ns < entry.time_ns < after.start_ns)
+        expected = before.value + (0 if (quiet >> port) & 1 else errored)
+        passed = after.value == expected & fmt.MAC_COUNTER_MASK
+        lines.append("underruns: port %d %s, TX_UNDERRUNS %d before the core reset and %d "
+                     "after, %d frames with TX_ER between%s"
+                     % (port, "quiet" if (quiet >> port) & 1 else "busy", before.value,
+                        after.value, errored, "" if passed else ", FAILED"))
+        ok = ok and passed
+    return lines, ok
 
 
 # ---- known misses -------------------------------------------------------------

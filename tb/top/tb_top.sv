@@ -47,6 +47,8 @@ module tb_top #(
   int    first_required;
   int    mdio_frames_expected;
   int    delay_traffic_required;
+  int    quiet_ports;
+  int    busy_ports;
 
   initial begin
     case_dir   = ".";
@@ -64,9 +66,13 @@ module tb_top #(
     first_required         = 0;
     mdio_frames_expected   = -1;
     delay_traffic_required = 0;
+    quiet_ports            = 0;
+    busy_ports             = 0;
     void'($value$plusargs("first_cycle=%d", first_required));
     void'($value$plusargs("mdio_frames=%d", mdio_frames_expected));
     void'($value$plusargs("delay_traffic=%d", delay_traffic_required));
+    void'($value$plusargs("quiet_ports=%d", quiet_ports));
+    void'($value$plusargs("busy_ports=%d", busy_ports));
   end
 
   // ---- first transfers and receive delays -------------------------------------
@@ -131,6 +137,40 @@ module tb_top #(
       delay_moves[n]    = 0;
       delay_planned[n]  = 0;
       delay_inside[n]   = 0;
+    end
+  end
+
+  // ---- transmit pins at a core reset ----------------------------------------
+  // Counted from the first core reset written after go and checked at the
+  // end of the run. A frame that a busy port ends with TX_ER must have been
+  // on the wire by CUT_START_NS after core_rst rises. That allows the MAC's
+  // own copy of core_rst one core_clk cycle later, the tx_clk edge at which
+  // the transmit side takes the hold and the registers from there to the
+  // PHY's sample of the first byte.
+  localparam real PIN_SAMPLE_NS   = 2.0;
+  localparam real CUT_START_NS    = 48.0;
+  localparam real QUIET_BEFORE_NS = 10000.0;
+
+  logic    core_written;
+  realtime core_write_time, core_reset_time;
+  int      pin_frames [8];
+  int      pin_en_after [8];
+  int      pin_er_after [8];
+  int      pin_cut [8];
+  realtime pin_last_time [8];
+  realtime pin_first_after [8];
+
+  initial begin
+    core_written    = 1'b0;
+    core_write_time = 0.0;
+    core_reset_time = 0.0;
+    for (int n = 0; n < 8; n++) begin
+      pin_frames[n]      = 0;
+      pin_en_after[n]    = 0;
+      pin_er_after[n]    = 0;
+      pin_cut[n]         = 0;
+      pin_last_time[n]   = 0.0;
+      pin_first_after[n] = 0.0;
     end
   end
 
@@ -271,6 +311,10 @@ module tb_top #(
     case (op)
       OP_WR: begin
         if (a[15:3] == 13'h0002) delay_before[a[2:0]] = delay_now[a[2:0]];
+        if (a[15:0] == 16'h0002 && b[9] && traffic_go && !core_written) begin
+          core_written    = 1'b1;
+          core_write_time = $realtime;
+        end
         u_host.reg_write(a[15:0], b);
         data = b;
         if (a[15:3] == 13'h0002) begin
@@ -628,6 +672,44 @@ module tb_top #(
       stall_due = 1'b0;
     end
 
+    // ---- transmit pins at a core reset -----------------------------------------
+    logic    pin_en;
+    logic    pin_in_frame = 1'b0;
+    realtime pin_frame_time = 0.0;
+
+    always @(posedge rgmii_txc[n]) begin
+      #(PIN_SAMPLE_NS * 1.0ns);
+      pin_en = rgmii_tx_ctl[n];
+    end
+
+    always @(negedge rgmii_txc[n]) begin
+      logic pin_er;
+      #(PIN_SAMPLE_NS * 1.0ns);
+      pin_er = rgmii_tx_ctl[n] ^ pin_en;
+      if (pin_en && !pin_in_frame) begin
+        pin_frame_time = $realtime;
+        if (!core_written) pin_frames[n]++;
+      end
+      pin_in_frame = pin_en;
+
+      if (!core_written) begin
+        if (pin_en || pin_er) pin_last_time[n] = $realtime;
+      end else if (quiet_ports[n]) begin
+        if ((pin_en || pin_er) && pin_en_after[n] == 0 && pin_er_after[n] == 0)
+          pin_first_after[n] = $realtime;
+        if (pin_en) pin_en_after[n]++;
+        if (pin_er) pin_er_after[n]++;
+      end else if (busy_ports[n] && pin_er) begin
+        if (!pin_en)
+          tb_fail($sformatf("port %0d: TX_ER without TX_EN after the core reset", n));
+        else if (core_reset_time == 0.0 || pin_frame_time > core_reset_time + CUT_START_NS * 1.0ns)
+          tb_fail($sformatf("port %0d: frame started at %0.1f ns ended with TX_ER, %0.1f ns after core_rst rose",
+                            n, pin_frame_time / 1.0ns, (pin_frame_time - core_reset_time) / 1.0ns));
+        else
+          pin_cut[n]++;
+      end
+    end
+
     // ---- first frame on the wire after a transmit reset ---------------------
     always @(g_phy[n].u_phy.tx_count) begin
       if (tx_compare[n] && g_phy[n].u_phy.tx_last_start > tx_release_time) begin
@@ -792,6 +874,9 @@ module tb_top #(
   end
 
   always @(negedge `SHELL.tx_rst) tx_release_time = $realtime;
+
+  always @(posedge u_dut.core_rst)
+    if (core_written && core_reset_time == 0.0) core_reset_time = $realtime;
 
   always @(posedge u_dut.core_clk) begin
     logic [17:0] entry;
@@ -978,6 +1063,41 @@ module tb_top #(
     end
   endtask
 
+  // Every quiet port sent a frame and then nothing for QUIET_BEFORE_NS before
+  // the core reset write, and nothing from it on. Some busy port was inside
+  // a frame at the reset.
+  task automatic check_core_reset_pins(output string summary);
+    int cut;
+    summary = "";
+    if (quiet_ports == 0 && busy_ports == 0) return;
+    tb_checks++;
+    if (!core_written) begin
+      tb_fail("no core reset written after traffic started");
+      return;
+    end
+    cut = 0;
+    for (int n = 0; n < 8; n++) begin
+      if (quiet_ports[n]) begin
+        tb_checks++;
+        if (pin_frames[n] == 0)
+          tb_fail($sformatf("port %0d: no frame sent before the core reset write", n));
+        else if (core_write_time - pin_last_time[n] < QUIET_BEFORE_NS * 1.0ns)
+          tb_fail($sformatf("port %0d: TX_EN at %0.1f ns, less than %0.0f ns before the core reset write",
+                            n, pin_last_time[n] / 1.0ns, QUIET_BEFORE_NS));
+        if (pin_en_after[n] != 0 || pin_er_after[n] != 0)
+          tb_fail($sformatf("port %0d: %0d byte times with TX_EN and %0d with TX_ER from %0.1f ns, after the core reset written at %0.1f ns with the port idle",
+                            n, pin_en_after[n], pin_er_after[n], pin_first_after[n] / 1.0ns,
+                            core_write_time / 1.0ns));
+      end
+      if (busy_ports[n]) cut += pin_cut[n];
+    end
+    if (busy_ports != 0 && cut == 0)
+      tb_fail($sformatf("no port of 0x%02x was inside a frame at the core reset", busy_ports));
+    summary = $sformatf("core reset written at %0.1f ns, core_rst at %0.1f ns, ports 0x%02x quiet, %0d frames ended with TX_ER on ports 0x%02x",
+                        core_write_time / 1.0ns, core_reset_time / 1.0ns, quiet_ports, cut,
+                        busy_ports);
+  endtask
+
   // ---- end of run ----------------------------------------------------------
   task automatic finish_run();
     int    phy_errors;
@@ -1004,6 +1124,8 @@ module tb_top #(
                         mdio_frames_expected));
     if (u_mdio_phy.frames != 0 || mdio_frames_expected >= 0)
       $fdisplay(status_fd, "INFO %s", summary);
+    check_core_reset_pins(summary);
+    if (summary != "") $fdisplay(status_fd, "INFO %s", summary);
     check_delays(summary);
     if (summary != "") $fdisplay(status_fd, "INFO receive delay %s", summary);
     if (delay_unchecked != 0)
