@@ -626,11 +626,7 @@ data, ``pin_address``,              registers                        ``sram_rst`
                                                                      later
 ==================================  ===================  ==========  ======================================
 
-On the RTL before 1d34673 the check reports 256 readers that no entry
-covers, among them the guard's registers reading ``rx_valid`` and
-``rx_entry`` under each receive reset and the editor's registers reading
-``tx_ready`` under a transmit reset. The check is structural and judges each
-reader alone. The check does not follow a pin that a cleared register
+The check is structural and judges each reader alone. The check does not follow a pin that a cleared register
 drives, and it trusts each entry's reason, which was found by reading the
 RTL.
 
