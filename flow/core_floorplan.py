@@ -164,9 +164,11 @@ LIMIT = 65.0
 # shaper nearest its zone's logic. Every row holds shell block RAMs (the MAC
 # FIFOs and the SRAM controller), most of them rows 46 and 82 on the right
 # and row 46 on the left, so four groups take sites in the next row instead,
-# each a group whose ports are registered on both sides. Port 7's queue
-# index moved to row 82 with the shell of 6c09dd2, which put one MAC block
-# RAM in row 70 on the right and left port 7 one site short there.
+# each a group whose ports are registered on both sides. The shell of
+# d4dea26 holds three block RAMs in row 70 on the right and three in row 82,
+# which leaves port 7 two sites short in row 70, so port 7's crossbar
+# ingress buffer and queue index take row 82 beside the middle, and port 4's
+# ingress buffer moves wholly left of the middle column.
 RAM_ROWS = {0: 22, 6: 22, 1: 46, 5: 46, 3: 70, 7: 70, 2: 82, 4: 82}
 RAM_LEFT_PORTS = (0, 1, 2, 3)
 RAM_MIDDLE = 61
@@ -201,9 +203,10 @@ RAM_ORDER = {
 # Groups placed outside their port's row: (port, group) -> (row, sites).
 RAM_ELSEWHERE = {
     (5, "ingress"): (70, (62, 64, 69, 71)),
-    (4, "ingress"): (82, (58, 60, 62, 64)),
+    (4, "ingress"): (82, (53, 55, 58, 60)),
+    (7, "ingress"): (82, (62, 64, 69, 71)),
     (1, "voq"): (22, (60,)),
-    (7, "voq"): (82, (69,)),
+    (7, "voq"): (82, (73,)),
 }
 
 

@@ -145,6 +145,28 @@ print("lock_shell: %d shell flip-flops take their data through M, paired otherwi
 for name, home in sorted(partners.items()):
     print("lock_shell: constant driver %s locked at %s" % (name, home))
 
+# ---- clock buffers ---------------------------------------------------------------
+# The packer binds each global's DCCA to the free DCC nearest its loads, in
+# the order of the globals' fanout, so globals that share a DCC tile can take
+# each other's slots when a variant orders them otherwise than the stub run.
+# Such a DCCA is moved to its saved slot, which the shell placement routed.
+moved_buffers = []
+if not errors:
+    for key in sorted(saved):
+        cell = current[key]
+        if str(cell.type) == "DCCA" and cell.bel is not None and str(cell.bel) != saved[key]["bel"]:
+            moved_buffers.append((key, str(cell.bel)))
+    for key, bel in moved_buffers:
+        ctx.unbindBel(bel)
+    for key, bel in moved_buffers:
+        home = saved[key]["bel"]
+        if not ctx.checkBelAvail(home):
+            errors.append("clock buffer %s was put at %s by the packer, and its saved %s is taken by %s"
+                          % (key, bel, home, ctx.getBoundBelCell(home).name))
+            continue
+        ctx.bindBel(home, current[key], STRENGTH_LOCKED)
+        print("lock_shell: clock buffer %s moved from %s to its saved %s" % (key, bel, home))
+
 # ---- lock ---------------------------------------------------------------------
 locked = 0
 if not errors:

@@ -8,16 +8,16 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "flow"))
 import core_floorplan  # noqa: E402
 
-# sites of the device and those of the shell placement of 6c09dd2
+# sites of the device and those of the shell placement of d4dea26
 ROWS = (22, 46, 70, 82)
 COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
            58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107,
            109, 111, 114, 116, 118, 120)
-SHELL = {(4, 22), (10, 22), (13, 22), (105, 22), (109, 22), (114, 22), (116, 22),
+SHELL = {(4, 22), (8, 22), (13, 22), (107, 22), (109, 22), (116, 22), (118, 22),
          (4, 46), (6, 46), (8, 46), (10, 46), (13, 46), (105, 46), (107, 46), (109, 46), (111, 46),
          (114, 46), (116, 46), (118, 46), (120, 46),
-         (4, 70), (6, 70), (8, 70), (10, 70), (116, 70),
-         (98, 82), (100, 82), (105, 82), (107, 82), (116, 82)}
+         (4, 70), (8, 70), (10, 70), (13, 70), (109, 70), (111, 70), (114, 70),
+         (98, 82), (100, 82), (109, 82)}
 FREE = {(x, y) for x in COLUMNS for y in ROWS} - SHELL
 
 
@@ -56,21 +56,23 @@ expect(len(plan) == 176 and len(set(plan.values())) == 176, "%d RAMs on %d sites
 expect(set(plan.values()) <= FREE, "a RAM on a shell site")
 expect(plan["u_core.g_port[2].u_shaper.split_ram.ram_low.0.0"][1] == 82, "port 2 state RAM off its row")
 expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (62, 70), "port 5 ingress not in row 70")
-expect(plan["u_core.u_xbar.g_egress[7].u_egress.voq.0.0"] == (69, 82), "port 7 voq not at (69, 82)")
-expect(sorted(FREE - set(plan.values())) == [(4, 82), (6, 82)], "free sites %r" % sorted(FREE - set(plan.values())))
+expect(plan["u_core.u_xbar.g_egress[7].u_egress.voq.0.0"] == (73, 82), "port 7 voq not at (73, 82)")
+expect(plan["u_core.u_xbar.g_ingress[7].u_ingress.buffer.0.0"] == (62, 82), "port 7 ingress not in row 82")
+expect(plan["u_core.u_xbar.g_ingress[4].u_ingress.buffer.0.3"] == (60, 82), "port 4 ingress not left of the middle")
+expect(sorted(FREE - set(plan.values())) == [(118, 70), (120, 70)], "free sites %r" % sorted(FREE - set(plan.values())))
 
 # tag: port 4's shaper next to its parser, clear of the SRAM controller's RAMs
 shaper_4 = [place for key, place in plan.items() if key.startswith("u_core.g_port[4].u_shaper.")]
-expect(sorted(shaper_4) == [(73, 82), (75, 82), (78, 82), (80, 82)], "tag port 4 shaper RAMs at %r" % sorted(shaper_4))
-expect(plan["u_core.g_port[4].u_parser.u_rom.rom.0.0"] == (71, 82), "tag port 4 parser off (71, 82)")
+expect(sorted(shaper_4) == [(78, 82), (80, 82), (82, 82), (84, 82)], "tag port 4 shaper RAMs at %r" % sorted(shaper_4))
+expect(plan["u_core.g_port[4].u_parser.u_rom.rom.0.0"] == (75, 82), "tag port 4 parser off (75, 82)")
 
 # tunnel: port 4 in the common order, its shaper at the far end of row 82;
 # every other port on the same sites as in tag
 tunnel = core_floorplan.ram_plan(FREE, keys, "tunnel")
 shaper_4 = [place for key, place in tunnel.items() if key.startswith("u_core.g_port[4].u_shaper.")]
-expect(sorted(shaper_4) == [(111, 82), (114, 82), (118, 82), (120, 82)],
+expect(sorted(shaper_4) == [(114, 82), (116, 82), (118, 82), (120, 82)],
        "tunnel port 4 shaper RAMs at %r" % sorted(shaper_4))
-expect(tunnel["u_core.u_xbar.g_egress[4].u_egress.voq.0.0"] == (73, 82), "tunnel port 4 voq off (73, 82)")
+expect(tunnel["u_core.u_xbar.g_egress[4].u_egress.voq.0.0"] == (78, 82), "tunnel port 4 voq off (78, 82)")
 differ = sorted(key for key in keys if plan[key] != tunnel[key])
 expect(len(differ) == 17 and all("[4]" in key for key in differ), "tag and tunnel differ in %r" % differ)
 
@@ -79,6 +81,6 @@ expect(len(differ) == 17 and all("[4]" in key for key in differ), "tag and tunne
 expect(refused(FREE - {(62, 70)}, keys, "is not free"), "a planned site held by the shell was accepted")
 expect(refused(FREE, keys + ["u_core.u_xbar.spare.0.0"], "outside the plan"), "an extra RAM was accepted")
 expect(refused(FREE, keys[1:], "the plan has 4"), "a group short of a RAM was accepted")
-expect(refused(FREE - {(73, 70)}, keys, "no free site left"), "a full row was accepted")
+expect(refused(FREE - {(73, 70), (75, 70), (78, 70)}, keys, "no free site left"), "a full row was accepted")
 expect(refused(FREE, keys, "unknown variant", variant=""), "a plan without a variant was accepted")
 print("ram_plan_check: pass, 176 core block RAMs planned on free sites in both variants, five bad inputs refused")
