@@ -336,7 +336,11 @@ The unit testbench ``tb/unit/mac/tb_mac.sv`` drives RGMII on a receive clock
 with its clock delay does. Beside ``rgmii_mac`` it holds a copy of
 ``mac_counters``, made from the RTL by ``late_sync.sh``, whose two reset
 synchronisers get the domain resets 2 ns after the rest of the module, as a
-longer route would deliver them. ``tb_prims.sv`` checks the primitive models.
+longer route would deliver them. A second ``rgmii_mac`` shares ``tx_clk`` and
+``host_clk`` and has a core clock of its own, which is restarted at a chosen
+phase of ``tx_clk`` while that port's core is in reset. The port registers
+``core_rst`` on ``core_clk``, so only the phase of that edge moves the hold
+against ``tx_clk``. ``tb_prims.sv`` checks the primitive models.
 ``make -C tb/unit/mac`` lints both units with Verilator -Wall and runs both
 testbenches in Icarus and Verilator. The cases are listed below.
 
@@ -370,9 +374,22 @@ the domain reset, 2 ns later at              value, within 10 host cycles
 ``u_rx_down`` and ``u_tx_down``, asserts
 0.1 ns apart within 3 ns of the done edge
 and 1 ns apart over the rest of the read
+16-entry frame, core reset held 12 core      no start after the ``tx_clk``
+cycles from 0 to 3 core cycles after the     edge that takes the reset, a
+frame's count edge, core clock moved 0.2 ns  frame started by that edge ends
+at a time over one ``tx_clk`` period, 160    with TX_ER and is counted once in
+runs, each begun by a core reset of the      TX_UNDERRUNS, only the new frame
+idle port                                    after the release, whole,
+                                             nothing sent at the reset of the
+                                             idle port, and ``frame_ready``
+                                             high as ``fifo_hold`` rises in at
+                                             least one run
 ===========================================  ===============================
 
-``tb/unit/mac/faults.sh`` plants five faults in copies of the RTL (gap of 11
+``tb/unit/mac/faults.sh`` plants six faults in copies of the RTL (gap of 11
 bytes, wrong FCS residue, admission without the free-space test, loss
-detection after 48 cycles, no discard after an underrun), and the testbench
-caught each of them.
+detection after 48 cycles, no discard after an underrun, a frame start not
+stopped by ``fifo_hold``), and the testbench caught each of them. Only the
+core reset sweep catches the last one, because a frame that starts one edge
+after the edge that takes the reset looks the same at the pins as one that
+starts at it, except for its time.

@@ -13,6 +13,7 @@ faults=(
   "admission ignores free space :: rgmii_rx.sv :: s/(wr_used <= ADMIT_USED)/(wr_used <= IDLE_USED)/ :: fourth frame refused"
   "loss detected late :: lost_clock.sv :: s/parameter int LOSS_CYCLES = 32,/parameter int LOSS_CYCLES = 48,/ :: hold within 32 host cycles"
   "underrun not discarded :: rgmii_tx.sv :: s/      discard <= 1'b1;/      discard <= 1'b0;/ :: frame after an underrun is whole"
+  "start after the hold :: rgmii_tx.sv :: s/ !fifo_hold &&// :: no frame starts after the transmit side takes the core reset"
 )
 
 sources=(tie_pkg.sv sync_bits.sv reset_sync.sv async_fifo.sv handshake.sv)

@@ -428,6 +428,342 @@ module tb_mac;
     late_finished = 1'b1;
   end
 
+  // ---- core reset against the frame-ready crossing -------------------------
+  // sweep_mac is a second port on tx_clk and host_clk with a core clock of its
+  // own. The port registers core_rst on core_clk (core_rst_near), so the hold
+  // always starts at a core edge and moving the assertion inside a core cycle
+  // changes nothing. The core clock is therefore restarted at a new phase of
+  // tx_clk while the port is in reset, in SWEEP_PHASES steps over one tx_clk
+  // period, and the reset is asserted 0 to 3 core cycles after the edge that
+  // counts the frame ready. The hold then falls from 16 ns before to 24 ns
+  // after the tx_clk edge at which the count reaches the transmit side.
+  localparam int  SWEEP_WORDS  = 16;
+  localparam real SWEEP_STEP   = 0.2;
+  localparam int  SWEEP_PHASES = 40;
+  localparam int  SWEEP_HOLD   = 12;
+
+  logic        sweep_core_clk = 1'b0, sweep_core_run = 1'b0;
+  logic        sweep_core_rst = 1'b1, sweep_tx_rst = 1'b1;
+  logic [17:0] sweep_tx_entry = '0;
+  logic        sweep_tx_valid = 1'b0, sweep_tx_ready;
+  logic        sweep_txc, sweep_tx_ctl;
+  logic [3:0]  sweep_txd;
+  logic [2:0]  sweep_sel = 3'd0;
+  logic        sweep_start = 1'b0, sweep_busy, sweep_done, sweep_error;
+  logic [31:0] sweep_data;
+
+  // The clock stops low once sweep_core_run falls and restarts half a
+  // period after it rises.
+  always begin
+    wait (sweep_core_run);
+    #(CORE_HALF);
+    if (sweep_core_run) sweep_core_clk = !sweep_core_clk;
+    else                sweep_core_clk = 1'b0;
+  end
+
+  rgmii_mac sweep_mac (
+    .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
+    .rgmii_txc(sweep_txc), .rgmii_tx_ctl(sweep_tx_ctl), .rgmii_txd(sweep_txd), .rx_clk_out(),
+    .rx_rst(1'b1), .tx_clk(tx_clk), .tx_rst(sweep_tx_rst),
+    .core_clk(sweep_core_clk), .core_rst(sweep_core_rst), .host_clk(host_clk), .host_rst(host_rst),
+    .rx_delay(7'd0), .enable(1'b0),
+    .rx_entry(), .rx_valid(), .rx_ready(1'b1),
+    .tx_entry(sweep_tx_entry), .tx_valid(sweep_tx_valid), .tx_ready(sweep_tx_ready),
+    .rx_alive(),
+    .cnt_sel(sweep_sel), .cnt_start(sweep_start), .cnt_busy(sweep_busy), .cnt_done(sweep_done),
+    .cnt_error(sweep_error), .cnt_data(sweep_data), .lost_event(1'b0));
+
+  function automatic logic [7:0] sweep_byte(input int seed, input int i);
+    return 8'((seed * 29 + i * 7 + 3) & 8'hFF);
+  endfunction
+
+  // ---- sweep probes ----
+  // Taken at each tx_clk edge before the edge updates them. Stage 0 is the
+  // core reset of the idle port between runs. Stage 1 runs from the frame
+  // write to the hold edge, the edge at which fifo_hold takes the hold, stage
+  // 2 to the release, stage 3 is a quiet wait and stage 4 the frame written
+  // after the release.
+  int      sweep_stage = 0;
+  int      sweep_idle = 0, sweep_early = 0, sweep_late = 0, sweep_stray = 0, sweep_new = 0;
+  bit      sweep_window = 1'b0, sweep_seen_count = 1'b0, sweep_count_next = 1'b0;
+  realtime sweep_hold_edge, sweep_count_edge, sweep_early_edge, sweep_new_edge;
+
+  always @(posedge tx_clk) begin
+    if (sweep_count_next) sweep_count_edge = $realtime;
+    sweep_count_next = sweep_stage == 1 && !sweep_seen_count && sweep_mac.u_tx_fifo.ready_gray != '0;
+    if (sweep_count_next) sweep_seen_count = 1'b1;
+    if (sweep_stage == 2 && sweep_early == 0 && sweep_mac.tx_fifo_hold && sweep_mac.tx_frame_ready)
+      sweep_window = 1'b1;
+
+    if (sweep_mac.tx_frame_start) begin
+      if (sweep_stage == 0) begin
+        sweep_idle++;
+      end else if (sweep_stage == 1) begin
+        sweep_early++;
+        sweep_early_edge = $realtime;
+      end else if (sweep_mac.tx_fifo_hold) begin
+        sweep_late++;
+      end else if (sweep_stage == 4) begin
+        sweep_new++;
+        sweep_new_edge = $realtime;
+      end else begin
+        sweep_stray++;
+      end
+    end
+
+    if (sweep_stage == 1 && sweep_mac.u_tx_fifo.tx_hold && !sweep_mac.tx_fifo_hold) begin
+      sweep_hold_edge = $realtime;
+      sweep_stage     = 2;
+    end
+  end
+
+  // ---- sweep pin monitor ----
+  localparam int SWEEP_FRAMES = 8;
+
+  logic       sweep_rise_en;
+  logic [3:0] sweep_rise_nibble;
+  bit         sweep_active = 1'b0;
+  int         sweep_index = 0, sweep_pins = 0;
+  realtime    sweep_pin_start [SWEEP_FRAMES];
+  bit         sweep_pin_error [SWEEP_FRAMES];
+  bit         sweep_pin_preamble_ok [SWEEP_FRAMES];
+  int         sweep_pin_len [SWEEP_FRAMES];
+  logic [7:0] sweep_pin_bytes [SWEEP_FRAMES][2 * SWEEP_WORDS];
+
+  always @(posedge sweep_txc) begin
+    #2.0;
+    sweep_rise_en     = sweep_tx_ctl;
+    sweep_rise_nibble = sweep_txd;
+  end
+
+  always @(negedge sweep_txc) begin
+    logic [7:0] data;
+    int         f;
+    #2.0;
+    data = {sweep_txd, sweep_rise_nibble};
+    if (sweep_rise_en && (sweep_active || sweep_pins < SWEEP_FRAMES)) begin
+      if (!sweep_active) begin
+        sweep_pin_start[sweep_pins]       = $realtime;
+        sweep_pin_error[sweep_pins]       = 1'b0;
+        sweep_pin_preamble_ok[sweep_pins] = 1'b1;
+        sweep_pin_len[sweep_pins]         = 0;
+        sweep_index                       = 0;
+        sweep_pins++;
+      end
+      sweep_active = 1'b1;
+      f = (sweep_pins > 0) ? sweep_pins - 1 : 0;
+      if (sweep_rise_en ^ sweep_tx_ctl) sweep_pin_error[f] = 1'b1;
+      if (sweep_index < 7 && data != 8'h55)  sweep_pin_preamble_ok[f] = 1'b0;
+      if (sweep_index == 7 && data != 8'hD5) sweep_pin_preamble_ok[f] = 1'b0;
+      if (sweep_index >= 8 && sweep_index < 8 + 2 * SWEEP_WORDS) begin
+        sweep_pin_bytes[f][sweep_index - 8] = data;
+        sweep_pin_len[f] = sweep_index - 7;
+      end
+      if (sweep_index >= 8 + 2 * SWEEP_WORDS) sweep_pin_len[f] = sweep_index - 7;
+      sweep_index++;
+    end else if (!sweep_rise_en) begin
+      sweep_active = 1'b0;
+    end
+  end
+
+  // ---- sweep drivers ----
+  // frame of SWEEP_WORDS entries. The task returns at the falling edge before
+  // the core edge that counts the frame ready.
+  task automatic sweep_write(input int seed);
+    int w;
+    w = 0;
+    while (w < SWEEP_WORDS) begin
+      @(negedge sweep_core_clk);
+      sweep_tx_entry = {(w == SWEEP_WORDS - 1) ? TX_LAST2 : TX_DATA,
+                        sweep_byte(seed, 2 * w), sweep_byte(seed, 2 * w + 1)};
+      sweep_tx_valid = 1'b1;
+      if (sweep_tx_ready) w++;
+    end
+    @(negedge sweep_core_clk);
+    sweep_tx_valid = 1'b0;
+  endtask
+
+  task automatic sweep_read(input int index, output logic [31:0] value, output logic error);
+    int cycles;
+    @(negedge host_clk);
+    sweep_sel   = 3'(index);
+    sweep_start = 1'b1;
+    @(negedge host_clk);
+    sweep_start = 1'b0;
+    cycles      = 1;
+    while (sweep_done !== 1'b1 && cycles < 40) begin
+      @(negedge host_clk);
+      cycles++;
+    end
+    value = sweep_data;
+    error = sweep_error !== 1'b0 || cycles >= 40;
+  endtask
+
+  task automatic sweep_wait_quiet(input int edges);
+    int quiet;
+    quiet = 0;
+    while (quiet < edges) begin
+      @(posedge tx_clk);
+      quiet = sweep_active ? 0 : quiet + 1;
+    end
+  endtask
+
+  // ---- sweep results ----
+  int  sweep_runs = 0, sweep_windows = 0, sweep_started = 0, sweep_at_hold = 0, sweep_quiet = 0;
+  int  sweep_late_runs = 0, sweep_pin_bad = 0, sweep_count_bad = 0, sweep_after_bad = 0;
+  int  sweep_idle_bad = 0;
+  logic [31:0] sweep_underruns_before = '0, sweep_frames_before = '0;
+  real sweep_latency_min = 1.0e9, sweep_latency_max = -1.0e9;
+  real sweep_offset_min = 1.0e9, sweep_offset_max = -1.0e9;
+
+  // One run, the core clock restarted shift ns after a tx_clk edge and the
+  // reset asserted delay core cycles after the edge that counts the frame.
+  // The port is taken through a core reset alone between runs, so after the
+  // first run that reset meets an idle port that has sent a frame.
+  task automatic sweep_run(input real shift, input int delay, input int seed);
+    realtime     reset_at;
+    real         latency, offset;
+    int          idle_pins, before_release;
+    bit          pins_ok, count_ok, after_ok;
+    logic [31:0] underruns, frames, underruns_added, frames_added;
+    logic        underruns_error, frames_error;
+
+    // idle port reset, core clock moved
+    sweep_idle     = 0;
+    sweep_pins     = 0;
+    sweep_stage    = 0;
+    sweep_core_rst = 1'b1;
+    if (sweep_core_run) repeat (2) @(posedge sweep_core_clk);
+    sweep_core_run = 1'b0;
+    #(4.0 * CORE_HALF);
+    @(posedge tx_clk);
+    #(shift);
+    sweep_core_run = 1'b1;
+    repeat (4) @(posedge sweep_core_clk);
+    @(negedge sweep_core_clk);
+    sweep_tx_rst   = 1'b0;
+    sweep_core_rst = 1'b0;
+    while (sweep_tx_ready !== 1'b1 || sweep_mac.tx_fifo_hold !== 1'b0) @(negedge sweep_core_clk);
+    sweep_wait_quiet(16);
+    idle_pins = sweep_pins;
+
+    // frame, then the core reset
+    sweep_early      = 0;
+    sweep_late       = 0;
+    sweep_stray      = 0;
+    sweep_new        = 0;
+    sweep_window     = 1'b0;
+    sweep_seen_count = 1'b0;
+    sweep_pins       = 0;
+    sweep_stage      = 1;
+    sweep_write(seed);
+    repeat (delay) @(negedge sweep_core_clk);
+    sweep_core_rst = 1'b1;
+    @(posedge sweep_core_clk);
+    reset_at = $realtime;
+    repeat (SWEEP_HOLD) @(negedge sweep_core_clk);
+    sweep_core_rst = 1'b0;
+
+    // release, a quiet wait, then a new frame
+    wait (sweep_stage == 2);
+    while (sweep_tx_ready !== 1'b1 || sweep_mac.tx_fifo_hold !== 1'b0) @(negedge sweep_core_clk);
+    sweep_stage = 3;
+    sweep_wait_quiet(40);
+    before_release = sweep_pins;
+    sweep_stage    = 4;
+    sweep_write(seed + 1);
+    repeat (2 * SWEEP_WORDS + 40) @(posedge tx_clk);
+    sweep_wait_quiet(16);
+    sweep_stage = 0;
+    sweep_read(6, underruns, underruns_error);
+    sweep_read(4, frames, frames_error);
+
+    // pins against the probes. The pin latency comes from the new frame.
+    latency = (sweep_new == 1 && sweep_pins == before_release + 1)
+              ? sweep_pin_start[before_release] - sweep_new_edge : 0.0;
+    if (latency < sweep_latency_min) sweep_latency_min = latency;
+    if (latency > sweep_latency_max) sweep_latency_max = latency;
+
+    pins_ok = before_release == sweep_early;
+    for (int f = 0; f < before_release && f < SWEEP_FRAMES; f++)
+      if (!sweep_pin_error[f] || sweep_pin_start[f] - latency > sweep_hold_edge + 1.0) pins_ok = 1'b0;
+    underruns_added        = underruns - sweep_underruns_before;
+    frames_added           = frames - sweep_frames_before;
+    sweep_underruns_before = underruns;
+    sweep_frames_before    = frames;
+
+    count_ok = !underruns_error && underruns_added == 32'(sweep_early) && sweep_early <= 1;
+    after_ok = sweep_new == 1 && sweep_stray == 0 && sweep_pins == before_release + 1 &&
+               !frames_error && frames_added == 32'd1;
+    if (after_ok) begin
+      after_ok = !sweep_pin_error[before_release] && sweep_pin_preamble_ok[before_release] &&
+                 sweep_pin_len[before_release] == 2 * SWEEP_WORDS;
+      for (int i = 0; i < 2 * SWEEP_WORDS; i++)
+        if (sweep_pin_bytes[before_release][i] !== sweep_byte(seed + 1, i)) after_ok = 1'b0;
+    end
+
+    offset = reset_at - sweep_count_edge;
+    if (sweep_seen_count && offset < sweep_offset_min) sweep_offset_min = offset;
+    if (sweep_seen_count && offset > sweep_offset_max) sweep_offset_max = offset;
+
+    sweep_runs++;
+    if (sweep_idle > 0 || idle_pins > 0) sweep_idle_bad++;
+    if (sweep_window) sweep_windows++;
+    if (sweep_early > 0) sweep_started++;
+    if (sweep_early > 0 && sweep_early_edge == sweep_hold_edge) sweep_at_hold++;
+    if (sweep_early == 0 && sweep_late == 0) sweep_quiet++;
+    if (sweep_late > 0) sweep_late_runs++;
+    if (!pins_ok) sweep_pin_bad++;
+    if (!count_ok) sweep_count_bad++;
+    if (!after_ok) sweep_after_bad++;
+
+    if (sweep_idle > 0 || idle_pins > 0 || sweep_late > 0 || !pins_ok || !count_ok || !after_ok) begin
+      if (sweep_seen_count)
+        $display("  shift %.1f ns, reset %0d core cycles after the count, hold %.1f ns after the count reached tx_clk:",
+                 shift, delay, offset);
+      else
+        $display("  shift %.1f ns, reset %0d core cycles after the count, hold before the count reached tx_clk:",
+                 shift, delay);
+      $display("    idle reset: %0d starts, %0d pin frames", sweep_idle, idle_pins);
+      $display("    starts by the hold edge %0d, after it %0d, stray %0d, new %0d; pin frames %0d before the new one, %0d in all",
+               sweep_early, sweep_late, sweep_stray, sweep_new, before_release, sweep_pins);
+      for (int f = 0; f < sweep_pins && f < SWEEP_FRAMES; f++)
+        $display("    pin frame %0d: %0d bytes, TX_ER %0d, started %.1f ns after the hold edge", f,
+                 sweep_pin_len[f], sweep_pin_error[f], sweep_pin_start[f] - latency - sweep_hold_edge);
+      $display("    TX_UNDERRUNS +%0d error %0d, TX_FRAMES +%0d error %0d, frame_ready high with fifo_hold %0d",
+               underruns_added, underruns_error, frames_added, frames_error, sweep_window);
+    end
+  endtask
+
+  bit sweep_finished = 1'b0;
+
+  initial begin
+    int seed;
+    wait (host_rst === 1'b0);
+    seed = 1;
+    for (int delay = 0; delay <= 3; delay++) begin
+      for (int step = 0; step < SWEEP_PHASES; step++) begin
+        sweep_run(step * SWEEP_STEP, delay, seed);
+        seed += 2;
+      end
+    end
+    sweep_core_run = 1'b0;
+
+    check(sweep_idle_bad == 0, "a core reset of an idle port after traffic sends nothing");
+    check(sweep_late_runs == 0, "no frame starts after the transmit side takes the core reset");
+    check(sweep_pin_bad == 0, "a frame on the pins at a core reset started by the hold edge and ends with TX_ER");
+    check(sweep_count_bad == 0, "TX_UNDERRUNS counts a frame started by the hold edge once");
+    check(sweep_after_bad == 0, "after a core reset only the new frame is sent, whole");
+    check(sweep_latency_max - sweep_latency_min < 0.01 && sweep_latency_min > 0.0,
+          "pin latency of a frame start is the same in every run");
+    check(sweep_windows > 0, "the sweep meets frame_ready high as fifo_hold rises");
+    $display("core reset against the frame-ready crossing: %0d runs, hold %.1f to %.1f ns from the count at tx_clk, %0d with frame_ready high as fifo_hold rose",
+             sweep_runs, sweep_offset_min, sweep_offset_max, sweep_windows);
+    $display("  %0d with a frame started by the hold edge (%0d at it), %0d with nothing sent, %0d with a start after it, pin latency %.3f ns",
+             sweep_started, sweep_at_hold, sweep_quiet, sweep_late_runs, sweep_latency_min);
+    sweep_finished = 1'b1;
+  end
+
   // ---- transmit driver -----------------------------------------------------
   localparam int TX_ENTRIES = 8192;
 
@@ -815,6 +1151,7 @@ module tb_mac;
     $display("longest counter read %0d host cycles", read_cycles_max);
 
     wait (late_finished);
+    wait (sweep_finished);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
