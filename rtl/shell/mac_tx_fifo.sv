@@ -150,9 +150,7 @@ module mac_tx_fifo
     end
   end
 
-  // One-entry prefetch off the block RAM output. entry takes rd_data
-  // whether or not rd_valid is set, because a FIFO reset clears rd_valid
-  // between edges and as an enable it could load part of the word.
+  // one-entry prefetch off the block RAM output
   assign rd_ready = !entry_valid || entry_take;
 
   always_ff @(posedge tx_clk) begin
@@ -161,7 +159,7 @@ module mac_tx_fifo
       entry       <= '0;
     end else if (rd_ready) begin
       entry_valid <= rd_valid;
-      entry       <= rd_data;
+      if (rd_valid) entry <= rd_data;
     end
   end
 
