@@ -663,10 +663,13 @@ Reader                              Cleared at once         Verdict     Reason
 ==================================  ======================  ==========  ===================================
 ``async_fifo`` ``rd_bin_q``         ``rd_gray_at_wr``       listed      takes the cleared pointer whole,
                                                                         and ``wr_hold_q`` holds
-                                                                        ``wr_ready`` low, which every
-                                                                        reader of ``wr_used`` takes, until
+                                                                        ``wr_ready`` low until
                                                                         ``rd_bin_q`` and ``wr_count`` are
-                                                                        cleared together
+                                                                        cleared together. The ready of
+                                                                        ``sram_ctrl``'s request FIFOs,
+                                                                        which does not take ``wr_ready``,
+                                                                        can take one request that the
+                                                                        SRAM-domain reset then drops
 ``async_fifo`` ``wr_count``         written valid, or       listed      reads as no write, as ``wr_bin``
                                     ``ready`` of                        takes none
                                     ``sram_ctrl``

@@ -226,8 +226,12 @@ ALLOWED = [
      "reset hold unknown values after power-up too", EVERY_RESET),
     ("edge", "async_fifo.u_rd_ptr_sync", "q", "async_fifo", "rd_bin_q",
      "rd_bin_q takes the cleared read pointer whole, and from that edge "
-     "wr_hold_q holds wr_ready low, which every reader of wr_used takes, "
-     "until the edge at which it clears rd_bin_q and wr_count together", "*"),
+     "wr_hold_q holds wr_ready low until the edge at which it clears "
+     "rd_bin_q and wr_count together. Every reader of wr_used takes wr_ready "
+     "but the ready of sram_ctrl's request FIFOs, which can then take one "
+     "request into a FIFO that the SRAM-domain reset empties, a lookup "
+     "dropped as that reset drops every lookup in flight (clocks and resets "
+     "section 2.3)", "*"),
     ("edge", "*", "wr_valid", "async_fifo", "wr_count",
      "a cleared write valid reads as no write, and wr_bin, which the same "
      "hold clears at once, takes none either. wr_count is cleared with "

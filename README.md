@@ -138,7 +138,7 @@ the known issues follow the table.
 | Line coverage of rtl/ over the CI cases: 95.7% at 128 tenants (target 90%) | release 1.1, `tb-coverage`: 3,156 of 3,299 lines, 46 passed, 0 failed; release 1.0: 95.5% |
 | No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock | `make cdc` on d4bb20c: 828 (tag) and 838 (tunnel) crossings, 0 errors, no known miss, 28 bad inputs rejected; on the RTL before 1d34673 the new rule reports 256 readers per variant, the guard's reads of the RX FIFO among them (runs/2026-12-25-cleared-registers.md); the checks' limits are known issue 13 |
+| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of d4dea26 with the check of 4d29386: 1,588 (tag) and 1,614 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
@@ -401,3 +401,36 @@ Each item is open, with its reason. Figures name the run that made them.
     128-tenant case from seconds to minutes, and CI took 1,341 s for that
     commit. CI reported 407 s for 04518a8, the landing before release 1.1;
     the current state has not run there.
+20. **Shell faults found in the shell of d4dea26, mended in a964782 but not
+    placed.** Cases worked through the shell with unequal reset routes, in
+    Icarus with delays on named nets, found the causes that d4dea26 mends
+    elsewhere in the shell:
+    the TX FIFO's prefetch and the RX FIFO's skid register load their word
+    under `rd_valid`, which the FIFO's hold clears between edges, so with
+    `rd_valid` reaching some bits 0.4 ns later a torn word was sent (a frame
+    ending 4e 4d for 4e 4f, counted in TX_FRAMES) or taken by the core;
+    the counter read ends without the error bit and with a cleared word when
+    the domain reset reaches its `host_clk` synchronizer more than about
+    20 ns after the captured word, a route that no check bounds, and returns
+    the previous read's word when the receive clock stops between the
+    acknowledge and the capture; a core reset of one or two core cycles lets
+    a frame started at the hold edge set `discard`, so the first frame after
+    the release leaves as one TX_ER byte (`core_rst` lasts at least the
+    three core cycles of its synchronizer in the device, and the MAC bench
+    shows no such frame at three). a964782 mends these four (no word loaded under
+    `rd_valid`, counter captures without reset and acknowledged on the
+    capture edge, a frame cut by a hold sets no discard); rerun in the same
+    benches, every case passed and the counter read holds with the
+    synchronizer reset up to 60 ns late. Its shell placement with shell
+    seed 2 missed `tx_clk` at 103.79 MHz (the counter captures placed far
+    from MAC 4's counter RAM) and its shell block RAMs left port 3 one site
+    short in the block RAM plan, so adde097 reverts it until the shell is
+    placed again and both variants with it.
+    Open in both: an idle port can still send a TX_ER frame at a core reset
+    when the core side's clear of the ready count reaches the transmit
+    synchronizer more than about two `tx_clk` cycles (16 ns) before the
+    transmit side's hold is taken (2 of 33 reset phases at 16.5 ns of
+    skew, none at 16.0 ns), because the count is cleared on both sides;
+    and the comment in `async_fifo` says every reader of `wr_used` takes
+    `wr_ready`, which the request ready of `sram_ctrl` does not (the
+    crossing list's reason says so).
