@@ -42,7 +42,7 @@ and Python 3.11. `build/` holds every output.
 | `make release` | full-size runs: locked shell, both variants placed and routed on four seeds, placement comparison, routed clock crossings, interface budgets, bitstreams, full-length simulations, smoke case on the synthesized netlists |
 | `make area` | cells of one synthesis per variant at 64 and at 128 tenants shared out to units and sub-blocks, with each unit's growth |
 | `make flow-growth` | packing of both variants against the 75% bar (`make flow-pack64` packs the 64-tenant core for comparison) |
-| `make flow-shell-record` | the shell record made again from a checkout of release 1.0 (flow/README.rst section 8) |
+| `make flow-shell-record` | the shell record made again from a checkout of the commit that last changed the shell (flow/README.rst section 8) |
 | `make flow-io-budget` | every interface budget against the routed delays of both variants' committed seed (doc/interface_budgets.rst section 1.1) |
 | `make flow-diag DIAG=tunnel/seed-1` | long connections and router2 congestion of a placed seed (flow/README.rst section 6) |
 
