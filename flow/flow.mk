@@ -15,13 +15,13 @@ FLOW_SOURCE        := $(addprefix $(FLOW_OUT)/src/,$(FLOW_RTL))
 FLOW_SHELL_SOURCE  := $(addprefix $(FLOW_OUT)/src/,$(filter-out $(FLOW_CORE_PATTERN),$(FLOW_RTL)))
 FLOW_LPF           := constraints/tie_top.lpf
 FLOW_DEVICE        := --85k --package CABGA756 --speed 8
-FLOW_SEEDS         := 1 3 2 4
+FLOW_SEEDS         := 4 1 3 2
 # The committed seed of the variants (the first of FLOW_SEEDS) gives the
 # bitstreams and the placement comparison; the shell placement has a seed of
 # its own, so choosing another variant seed never places the shell again.
-# Seed 1 is committed because it met every clock in both variants in the
-# release run of f2a957b on the shell of 6c09dd2 (runs/2026-12-25-release-1.3.md),
-# where the seed committed before it, 3, stopped in the tunnel variant's
+# Seed 4 is committed because it met every clock in both variants in the
+# release run of f75a501 on the shell of d4dea26 (runs/2026-12-26-release-1.4.md),
+# where the seed committed before it, 1, stopped in the tag variant's
 # placement; nextpnr gave the same result line for line when a seed was run
 # again by hand, and the seed order enters no stage's stamp, so the choice
 # carries over.
