@@ -101,13 +101,15 @@ The tunnel variant keeps the common order: with the tag order its port 4
 access check moved from x 50 to 80 out to x 60 to 125, between the shaper
 and the SRAM controller, and its worst ``core_clk`` path took 8.9 ns of
 routing (tunnel seed 3 of c7a2ea3).
-Four groups whose row half holds shell block RAMs take sites in the next
+Five groups whose row half holds shell block RAMs take sites in the next
 row or across the middle column: the ingress buffer of port 5 in row 70 at
-x 62 to 71, that of port 4 in row 82 at x 58 to 64, the egress queue index
-of port 1 in row 22 at x 60, and that of port 7 in row 82 at x 69, since
-the shell of 6c09dd2 holds one site of row 70 on the right. Two sites stay
-free, at x 4 and 6 of row 82. The sites are those of the shell record, and
-``tests/cases/flow/ram_plan_check.py`` checks the plan against them.
+x 62 to 71, that of port 4 in row 82 at x 53 to 60, left of the middle
+column, the egress queue index of port 1 in row 22 at x 60, and the
+ingress buffer and queue index of port 7 in row 82 at x 62 to 73, since
+the shell of d4dea26 holds three sites of row 70 on the right. Two sites
+stay free, at x 118 and 120 of row 70. The sites are those of the shell
+record, and ``tests/cases/flow/ram_plan_check.py`` checks the plan against
+them.
 
 The rows were tried on seed 3 of both variants
 (runs/2026-12-24-routing-trials.md) and used on every seed of the release

@@ -54,32 +54,32 @@ judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and
 every top-level case run.
 
-**The shell changed in 1d34673 and d4bb20c**, which take the resets of
-other domains into the FIFOs and the counter read logic through copies made
-on the reader's clock edge (doc/clocks_resets.rst sections 2.3 and 3.6).
-The shell is placed with seed 2 (6c09dd2) and recorded in 08d4608. The
-release run of 08d4608 stopped every seed at the block RAM plan, which had
-one site too few for port 7 on the new shell (52f2662 mends it), and
-`make -k release` of 52f2662 from a clean checkout started at 14:13 on
-25 December (runs/2026-12-25-release-1.2.md). Its shell placement and every
-simulation and model passed, but all four tag seeds were stopped in
-placement (known issue 1). f2a957b leaves every distributed RAM of the core
-to the placer, which ended that legalisation on all four tag seeds in
-trials (runs/2026-12-25-distributed-ram.md). `make -k release` of f2a957b
-from a clean checkout, started at 20:02 on 25 December
-(runs/2026-12-25-release-1.3.md), met every clock on the shell of 6c09dd2
-with no hold violation and 56 crossing pairs in bound on tag seeds 1 and 2
-(`core_clk` 106.78 and 98.95 MHz) and tunnel seeds 1, 2 and 4 (101.17,
-95.21 and 99.46 MHz); every simulation, the model and the shell placement
-passed. Tunnel seed 3, then the committed seed, stayed in strict
-legalisation until its bound (known issue 1), so the run failed its
-committed-seed stages and `flow-seeds`. 54e53aa commits seed 1, and
-`make -k flow-release` with that seed order on the release build then
-exited with 0: shell cells alike in both variants, 87 interface rows
-positive, both bitstreams packed, `flow-seeds` passed. Tag seeds 3 and 4
-were stopped by hand in routing after 217 minutes so that the record could
-land. `make release` of 54e53aa itself was not run from a clean checkout.
-Release 1.1 below is of the shell before these changes.
+**Release 1.4 is the shell of d4dea26 with the flow of f75a501 and the
+committed seed of fd1387d.** d4dea26 mends two faults of the locked shell:
+an idle port sent a frame with TX_ER at every core reset, because the TX
+FIFO's frame-ready synchronizer was cleared one `tx_clk` edge before the
+count it is compared with, and a MAC counter read could end without the
+error bit and with a cleared word, because the word was taken at the edge
+of the copies that decided the read (doc/clocks_resets.rst sections 3.5
+to 3.7). The top-level cases `core_reset_idle` and `core_reset_busy`, two
+MAC bench cases and a third rule of `make cdc` each fail before the mend
+and pass after it. The shell was placed again with shell seed 2 and
+recorded (2b374ab), and `make -k release` of f75a501 from a clean checkout,
+started at 02:06 on 26 December (runs/2026-12-26-release-1.4.md), met every
+clock with no hold violation and 56 crossing pairs in bound on tag seeds
+2, 3 and 4 (`core_clk` 109.91, 96.03 and 109.35 MHz against 93.76) and
+tunnel seeds 1, 2 and 4 (105.03, 109.34 and 105.33 MHz); every simulation and model passed, the
+full-length rate tables equal the committed ones, and the shell placement
+met every clock. Tag seed 1, then the committed seed, stayed in the static
+placer's strict legalisation until its bound (known issue 1), so fd1387d
+commits seed 4, and the committed-seed stages on the release build with
+that seed order placed 31,009 shell cells alike in both variants, checked
+87 interface rows with every margin positive and packed both bitstreams.
+`make -k flow-release FLOW_SEEDS="4 1 3 2"` on the release build then exited with 0 and `flow-seeds` passed. Tunnel seed 3 was stopped by hand in routing after 215.8 minutes with 4,717 arcs left, so that the record could land. `make release` of fd1387d itself was not run from a
+clean checkout. Later reading of the shell found the same causes in four
+more places, mended in a964782 but not yet placed, so adde097 reverts it
+(known issue 20). The shell before d4dea26, that of 6c09dd2, closed in the
+release run of f2a957b (runs/2026-12-25-release-1.3.md).
 
 **Release 1.1 is commit 9169995** (128 tenants). `make -k release` ran once
 from a clean checkout of it, from 15:04 to 19:07, and exited with 0
@@ -103,7 +103,7 @@ with the placement comparison passing on every seed. Every simulation,
 model and interface budget of the release passed. A second run of it on a
 slower machine lost tag seed 1 to the time-out (known issue 1).
 
-The shell is that of 6c09dd2, held to a committed record of its netlist
+The shell is that of d4dea26, held to a committed record of its netlist
 and of every shell cell's site (`flow/shell_record.txt`), which every flow
 run checks. `make ci` runs every check of the first table that names it;
 the known issues follow the table.
@@ -122,16 +122,16 @@ the known issues follow the table.
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 152.67 and 147.62 MHz with the host dispatch over two cycles (54032a9, runs/2026-12-24-routing-trials.md), 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
-| Shell recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from 6c09dd2 in 8 min 22 s, 26,798 netlist cells and 30,199 placed shell cells, every shell clock met in that placement, runs/2026-12-25-cleared-registers.md); the record of release 1.0 (3a75dc5) was remade equal line for line, and the release 1.0 shell placement and all eight seed placements matched it; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
+| Shell recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from d4dea26 in 8 min 31 s, 27,448 netlist cells and 31,009 placed shell cells, every shell clock met in that placement, runs/2026-12-26-release-1.4.md); the record of release 1.0 (3a75dc5) was remade equal line for line, and the release 1.0 shell placement and all eight seed placements matched it; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI, where a count over the device fails the pack stage and CI (`scripts/test_flow_checks.sh`, 211 of 208 DP16KD in `tests/cases/flow/pack_fit`); release 1.1 (128 tenants): tag 71,332 and tunnel 71,746 of 83,640 logic cells (85.3% and 85.8%), 206 of 208 DP16KD (runs/2026-12-24-release-1.1.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
-| Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | shell of 6c09dd2 (seed 2), in its record run and again in the release run of 52f2662: core_clk 116.65, rgmii_rxc 133.96 to 176.24, tx_clk 131.41, sram_clk 152.79, host_clk 65.36 MHz, 56 pairs 0 errors, 44 interface budget rows positive (runs/2026-12-25-cleared-registers.md); the shell before 1d34673, runs/2026-12-22-locked-shell.md, run K: rx_clk 139.10 to 176.27 MHz, tx_clk 138.83, sram_clk 144.74, host_clk 67.62, 56 pairs 0 errors |
-| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | on the shell of 6c09dd2, release run of f2a957b (runs/2026-12-25-release-1.3.md): committed seed 1 (54e53aa) `core_clk` 106.78 MHz tag and 101.17 MHz tunnel against 93.76, tag seed 2 98.95, tunnel seeds 2 and 4 95.21 and 99.46, no hold violation, 56 crossing pairs with 0 errors on each, shell cells alike; `flow-seeds` passed with the seed order of 54e53aa on that build; the run's own exit status was 2, because seed 3 was committed then and tunnel seed 3 stopped in placement (known issue 1). Release 1.1 at 128 tenants (runs/2026-12-24-release-1.1.md): core_clk on seeds 3, 1, 2 and 4, tag 96.09, 97.96, 97.11 and 98.64 MHz, tunnel 95.22, 95.18, 92.90 (missed) and 96.35 MHz against 93.76, no hold violation, 56 crossing pairs with 0 errors on every seed; `flow-seeds` passed; shell comparison PASS on all four seeds; release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
-| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | on the shell of 6c09dd2: 87 rows of seed 1 of both variants in the release run of f2a957b and 44 rows of the shell placement, every margin positive (runs/2026-12-25-release-1.3.md). Release 1.1 (128 tenants): 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns, every receive port inside the RGMII window with 0.682 ns or more; release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
-| Bitstreams of both variants packed from `make release` | on the shell of 6c09dd2, `tie_top.bit` of both variants from seed 1 on the build of the release run of f2a957b, with the seed order of 54e53aa; release 1.1 and release 1.0, on the shell before 1d34673: from seed 3 |
+| Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | shell of d4dea26 (seed 2), in its record run and again in the release run of f75a501: core_clk 123.99, rgmii_rxc 153.30 to 186.43, tx_clk 155.93, sram_clk 141.66, host_clk 60.77 MHz, 56 pairs 0 errors, 44 interface budget rows positive (runs/2026-12-26-release-1.4.md); the shell of 6c09dd2 before it, runs/2026-12-25-cleared-registers.md: core_clk 116.65, tx_clk 131.41, host_clk 65.36 MHz |
+| Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | release 1.4, on the shell of d4dea26, release run of f75a501 (runs/2026-12-26-release-1.4.md): committed seed 4 (fd1387d) `core_clk` 109.35 MHz tag and 105.33 MHz tunnel against 93.76, tag seeds 2 and 3 109.91 and 96.03, tunnel seeds 1 and 2 105.03 and 109.34, no hold violation, 56 crossing pairs with 0 errors on each, 31,009 shell cells alike; tag seed 1 stopped in placement at its 90-minute bound (known issue 1); `flow-seeds` passed with the seed order of fd1387d on that build; the run's own exit status was 2, because seed 1 was committed then; tunnel seed 3 was stopped by hand in routing after 215.8 minutes with 4,717 arcs left. On the shell of 6c09dd2, release run of f2a957b (runs/2026-12-25-release-1.3.md): committed seed 1 (54e53aa) `core_clk` 106.78 MHz tag and 101.17 MHz tunnel against 93.76, tag seed 2 98.95, tunnel seeds 2 and 4 95.21 and 99.46, no hold violation, 56 crossing pairs with 0 errors on each, shell cells alike; `flow-seeds` passed with the seed order of 54e53aa on that build; the run's own exit status was 2, because seed 3 was committed then and tunnel seed 3 stopped in placement (known issue 1). Release 1.1 at 128 tenants (runs/2026-12-24-release-1.1.md): core_clk on seeds 3, 1, 2 and 4, tag 96.09, 97.96, 97.11 and 98.64 MHz, tunnel 95.22, 95.18, 92.90 (missed) and 96.35 MHz against 93.76, no hold violation, 56 crossing pairs with 0 errors on every seed; `flow-seeds` passed; shell comparison PASS on all four seeds; release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
+| Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.4, on the shell of d4dea26: 87 rows of seed 4 of both variants in the release run of f75a501 and 44 rows of the shell placement, every margin positive, RGMII receive sample window -0.632 to 0.740 ns after RXC (runs/2026-12-26-release-1.4.md); on the shell of 6c09dd2: 87 rows of seed 1 of both variants in the release run of f2a957b and 44 rows of the shell placement, every margin positive (runs/2026-12-25-release-1.3.md). Release 1.1 (128 tenants): 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns, every receive port inside the RGMII window with 0.682 ns or more; release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
+| Bitstreams of both variants packed from `make release` | release 1.4, on the shell of d4dea26, `tie_top.bit` of both variants from seed 4 on the build of the release run of f75a501, with the seed order of fd1387d; on the shell of 6c09dd2, from seed 1 on the build of the release run of f2a957b, with the seed order of 54e53aa; release 1.1 and release 1.0, on the shell before 1d34673: from seed 3 |
 | SRAM address, control, write data and the 36 output enables registered in their I/O cells; every SRAM path of the budget positive at the committed read phase | doc/spec/sram.rst section 7.3 with the assumed figures; runs/2026-12-22-sram-output-enable.md; no sram_clk register to pad path in run K and the seven routed seeds on it |
 | core_rst and host_rst on global lines; constant-zero net halved | runs/2026-12-22-shell-reset.md: core_rst 1,502 loads left on general routing of 7,429, constant-zero pins 4,102 of 8,030 |
 | Multicast charged per copy, largest copy decides (R15, R17, R18); two congested egress ports leave room for a third (R19); a port disabled before traffic takes and sends nothing | top-level cases r15_multicast_flood, r18_smallest_burst, r19_two_congested, disabled_port, both variants (runs/2026-12-22-review-cases.md) |
-| Top-level bench on the pins against the reference model, both variants, 45 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 7f03f5e: 45 passed, 0 failed, one known miss then listed (the last MDC high of a frame, which the PHY model held to 240 ns); the model now checks that high against the 220 ns of specification section 12.6, and `mdio` passed in both variants on the RTL of 63cd687 with no known miss listed, each MDC timing figure seen to fail on a planted fault; every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
+| Top-level bench on the pins against the reference model, both variants, 49 CI cases at 128 tenants | `make tb-ci` in the clean-clone CI run of 549e7ad: 49 passed, 0 failed, among them core_reset_idle and core_reset_busy, which check every port's transmit pins and TX_UNDERRUNS at a core reset and fail in both variants on the shell before d4dea26; in that of 7f03f5e 45 passed, 0 failed, one known miss then listed (the last MDC high of a frame, which the PHY model held to 240 ns); the model now checks that high against the 220 ns of specification section 12.6, and `mdio` passed in both variants on the RTL of 63cd687 with no known miss listed, each MDC timing figure seen to fail on a planted fault; every case that names tenants uses tenants from both halves, tenant 127 among them; new cases tenant_range (G3), rebase (G1), role_change and enable_change, and mid_update with tenants 64 and 127, each seen to fail on a planted fault (tests/cases/tb_top/faults.txt) |
 | Each domain's reset in mid-traffic with a transfer in its first cycle after, checked by the bench: every receive port, transmit, core and SRAM alone, host through a PLL_SYS lock loss; MDIO and the receive-delay stepper at the pins | top-level cases domain_resets, mdio, rx_delay, both variants; each check seen to fail on a planted fault (doc/verification.rst section 7) |
 | Full-length runs in Verilator at 128 tenants, both variants: smallest frames on all eight ports for 20.08 ms, 128 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.25% of the limit after insertion, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames, a quarter of the honest tenants (254) offering 1.5 times their rate | release 1.1 (runs/2026-12-24-release-1.1.md), and before it `make tb-full` in a clean clone of 3b53419 and in the release runs of aa80dde, b3aa355 and c7a2ea3, with rate tables equal line for line: `attack` passed in both variants, 61.1 ms simulated; 762 of 762 paced honest tenants held (lowest delivered over committed 1.0043), the 254 over their rate each between committed rate and committed rate plus burst (lowest 1.0217 tag, 1.0244 tunnel), 1,024 of 1,024 rows held, checker 404,665 and 395,045 items with no failure, the attacker within its rate and burst; rate tables runs/2026-12-23-full-length-128-rates-tag.txt and -tunnel.txt, scenario and bounds in runs/2026-12-23-full-length-128.md |
 | Full-length runs in Verilator, release 1.0, both variants: smallest frames on all eight ports for 10.5 ms, 64 tenants on every port, the server ports converging on uplink 7 with honest committed rates at 96.66% of the limit, tenant 20 attacking on every port with a flood, runts, oversize and stalled frames; every other tenant's committed rate held and the attacker within its rate and burst | release 1.0: `attack` passed in both variants, 504 of 504 honest tenants held, lowest delivered over committed 1.0037, runs/2026-12-23-release-1.0-rates-tag.txt and -tunnel.txt; the same with `--seed 2` beside the release; the scenario in runs/2026-12-22-full-length.md |
@@ -172,7 +172,15 @@ Each item is open, with its reason. Figures name the run that made them.
    x 40, ended that legalisation on tunnel seed 3 and on tag seeds 1, 2
    and 4 in trials (runs/2026-12-25-distributed-ram.md); neither is in the
    flow, because a placement change needs a release run of its own. In
-   that release run the seeds that routed took 182.6 to 196.7 minutes of
+   the release run of f75a501 on the shell of d4dea26
+   (runs/2026-12-26-release-1.4.md) tag seed 1, then the committed seed,
+   stayed in strict legalisation from about 8 minutes after its start
+   until its bound, while the other seven left it; on that run's build
+   either rule took the same seed out of strict legalisation within 16
+   minutes of its start in trials, as both had done for the stalled seeds
+   of the two release runs before. The
+   seeds of that run that routed took 112.7 to 217.3 minutes. In the
+   release run of f2a957b the seeds that routed took 182.6 to 196.7 minutes of
    the four-hour time-out, eight side by side on 15 cores, and tag seeds
    3 and 4 were stopped by hand after 217.4 minutes with 41,548 and 5,856
    arcs left; the committed seed moved from 3 to 1 (54e53aa). Release 1.1
@@ -399,8 +407,10 @@ Each item is open, with its reason. Figures name the run that made them.
     the bench and job changes of that record, `make ci` of aa80dde took 33
     minutes and failed there, because a planted shaper fault slowed a
     128-tenant case from seconds to minutes, and CI took 1,341 s for that
-    commit. CI reported 407 s for 04518a8, the landing before release 1.1;
-    the current state has not run there.
+    commit. CI reported 407 s for 04518a8, the landing before release 1.1,
+    and 1,341 s and 568 s for later landings. `.ci/run` of 549e7ad took 11
+    minutes 26 seconds on this machine beside the release run of f75a501;
+    the current state has not run on the CI machine.
 20. **Shell faults found in the shell of d4dea26, mended in a964782 but not
     placed.** Cases worked through the shell with unequal reset routes, in
     Icarus with delays on named nets, found the causes that d4dea26 mends
