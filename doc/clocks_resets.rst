@@ -397,8 +397,6 @@ SRAM reset seen in core                sram to core         two-flop          ``
 FIFO write enables, x24                rx and core          reset level       ``async_fifo``
 answer FIFO write enable               sram                 reset level       ``sram_ctrl``
 ``core_rst`` read by the bridge        core                 reset level       ``core_bridge``
-receive and transmit resets read by    host                 reset level       ``mac_counters``
-counter reads, x8
 SRAM OE_n from ``pin_oe_n``            sram                 reset level       ``sram_phy``
 =====================================  ===================  ================  ================
 
@@ -547,20 +545,17 @@ write enable                    write hold
 ``sram_phy`` ``u_oe``           ``pin_oe_n``, set by    listed      OE_n only stops the SRAM driving, and
                                 ``sram_rst``                        ``sram_rst`` releases the bus drivers
                                                                     of every data pin at once
-``mac_counters`` ``cnt_error``  ``rx_down``,            listed      sampled by ``cnt_error`` alone, one
-                                ``tx_down``                         edge after the counter word is taken,
-                                                                    while ``cnt_done`` is set whatever it
-                                                                    takes, so the read ends with the error
-                                                                    or the whole word
 ==============================  ======================  ==========  =======================================
 
 The counter read, the RX FIFO admission and ``drop_rest`` of the TX FIFO
 read copies of their resets taken on the clock edge, so each of their
-registers sees one value of the reset. The counter read takes its word one
-edge after the acknowledge and samples the domain's reset one edge after
-that, so the read is right only while the reset reaches ``u_rx_down`` or
-``u_tx_down`` less than one host cycle after it reaches the captured word.
-The MAC bench shows the read against a synchronizer reset 2 ns late.
+registers sees one value of the reset. The counter read takes its word
+under the copy of the acknowledge and decides from the copy of the domain's
+reset at the same edge. The captured word has no reset, so only a reset at
+the capture edge can cut it, and that reset reaches ``u_rx_down`` or
+``u_tx_down`` before the acknowledge has crossed and been copied as long as
+its route is less than about three host cycles longer. The MAC bench shows
+the read against a synchronizer reset 2 ns late.
 
 The evaluation treats arithmetic on an unknown input as unknown, so a load
 behind such logic is reported as data even if it is in fact fixed. A
@@ -622,8 +617,11 @@ data, ``pin_address``,              registers                        ``sram_rst`
 ``tx_table``                                                         again, ``rx_written`` or
                                                                      ``tx_written`` being cleared
 ``mac_counters`` ``rx_done_q``,     ``src_done``         listed      read by its copy alone, and the word
-``tx_done_q``                                                        is taken under that copy one edge
-                                                                     later
+``tx_done_q``                                                        is taken under that copy
+``mac_counters`` ``rx_capture``,    capture enables      listed      a capture cut by the reset is never
+``tx_capture``                                                       reported, the reset reaching the
+                                                                     copy of ``rx_down`` or ``tx_down``
+                                                                     before the acknowledge is copied
 ==================================  ===================  ==========  ======================================
 
 The check is structural and judges each reader alone. The check does not follow a pin that a cleared register

@@ -212,12 +212,13 @@ R24   A receive reset clears the RX FIFO's output  serious   Registers that a re
 R25   A core reset clears the TX FIFO's ready      serious   The ready synchronizer is reset from            ``make cdc`` requires a reader held through a
       count synchronizer at once, while                      ``fifo_hold``, the copy that clears the         clocked copy to be listed, and fails on
       ``frame_ready`` and the started count                  counts, and no frame starts while               ``edge_hold_compare.sv``. The top-level cases
-      clear on the next ``tx_clk`` edge, so an               ``fifo_hold`` is high (d4dea26). Readers of     ``core_reset_idle`` and ``core_reset_busy`` check
-      idle port sends a frame with TX_ER. A                  ``wr_used`` take two registers cleared on       the pins and TX_UNDERRUNS, and the MAC bench reads
-      counter read takes its word on the edge                one edge. A counter word is taken one edge      counters against a synchronizer reset 2 ns late.
-      of the copies that decide it, so a reset               after the done pulse, and the read is           All three fail on the RTL before d4dea26.
-      reaching the synchronizer late ends it                 decided from a sample of the domain's reset
-      without the error and with a cleared word.             one edge after that.
+      clear on the next ``tx_clk`` edge, so an               ``fifo_hold`` is high. Readers of ``wr_used``   ``core_reset_idle`` and ``core_reset_busy`` check
+      idle port sends a frame with TX_ER. A                  take two registers cleared on one edge, and     the pins and TX_UNDERRUNS. The MAC bench sweeps a
+      counter read takes its word on the edge                no data word is loaded under ``rd_valid``.      core reset across the frame-ready crossing and
+      of the copies that decide it, so a reset               The captured counter word has no reset, the     reads counters against a synchronizer reset 2 ns
+      reaching the synchronizer late ends it                 acknowledge leaves on the capture edge, and     late. The first two fail on the RTL before
+      without the error and with a cleared word.             the word is taken under the copy of the         d4dea26.
+                                                             acknowledge.
 ====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar

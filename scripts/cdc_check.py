@@ -136,11 +136,6 @@ ALLOWED = [
      "core_rst rises only with host_rst_at_core or on a SOFT_RESET write, "
      "which takes 14 SCLK cycles (105 core cycles) after the command's own "
      "write, longer than a command's 48-cycle window"),
-    ("level", "mac_counters.u_?x_down", "chain", "mac_counters", "cnt_error",
-     "sampled by cnt_error alone, one edge after the counter word is taken, "
-     "while cnt_done is set whatever it takes. A reset that cleared the "
-     "captured word before it was taken is in that sample, so the read ends "
-     "with the error bit or with the whole word"),
     ("level", "sram_ctrl", "pin_oe_n", "sram_phy.u_oe", "D[01]",
      "OE_n only stops the SRAM driving, and sram_rst releases the bus drivers "
      "of every data pin at once, so a sample one cycle late meets no driven bus"),
@@ -201,6 +196,14 @@ ALLOWED = [
     ("cleared", "overflow_ways", "write_held", "overflow_ways", "position?",
      "one enable writes the whole entry from registers, so the entry is "
      "written whole or not at all, as any table write that a reset cuts", "*"),
+    ("cleared", "mac_counters", "rx_read_capture", "mac_counters", "rx_capture",
+     "a capture that the receive reset cuts is never reported: the same "
+     "reset clears or moves the acknowledge, and it reaches rx_down_q before "
+     "the acknowledge has crossed two stages and been copied", "*"),
+    ("cleared", "mac_counters", "tx_read_capture", "mac_counters", "tx_capture",
+     "a capture that the transmit reset cuts is never reported: the same "
+     "reset clears or moves the acknowledge, and it reaches tx_down_q before "
+     "the acknowledge has crossed two stages and been copied", "*"),
     ("cleared", "mac_counters", "rx_index_q", "mac_counters", "rx_table",
      "a word written as the reset asserts reads as zero until it is written "
      "again, because rx_written is cleared with it", "*"),
@@ -209,8 +212,7 @@ ALLOWED = [
      "again, because tx_written is cleared with it", "*"),
     ("cleared", "handshake", "src_done", "mac_counters", "?x_done_q",
      "the done pulse is read by its copy alone, and the word is taken under "
-     "that copy one edge later, so no reset can cut the enable of some of "
-     "its bits", "*"),
+     "that copy, so no reset can cut the enable of some of its bits", "*"),
     ("cleared", "sync_bits", "q", "shaper", "stage_mem",
      "two entries whose pointers the same reset clears, so an entry written "
      "as it asserts is never read", "*"),
@@ -257,6 +259,9 @@ ALLOWED = [
     ("edge", "rgmii_tx", "state", "*", "*",
      "tx_rst clears state to GAP with count zero, which starts no frame, "
      "takes no data entry and sets no discard", "*tx_request*"),
+    ("edge", "rgmii_tx", "cut", "rgmii_tx", "discard",
+     "cut is read only with state, which tx_rst clears to GAP at once with "
+     "it, and GAP sets no discard", "*tx_request*"),
     ("edge", "rgmii_tx", "count", "mac_tx_fifo", "*",
      "count is read only with state, which tx_rst clears to GAP, and GAP "
      "with count zero starts no frame", "*tx_request*"),

@@ -129,7 +129,10 @@ cleared together. A frame being sent at that edge ends with TX_ER (section
 11.3). Its last byte is never sent, so it is counted in TX_UNDERRUNS and not
 in TX_FRAMES or TX_BYTES. The same holds for every frame that ends with
 TX_ER. No frame starts after that edge until the reset ends, so a port whose
-transmitter is idle sends nothing and its TX_UNDERRUNS is unchanged.
+transmitter is idle sends nothing and its TX_UNDERRUNS is unchanged. A frame
+that meets the reset sets no discard of the entries that follow, because the
+reset has flushed the rest of it, even when the reset ends before the
+frame's first data byte is due.
 
 The core reads one entry per cycle, so the FIFO fills only while the core is
 in reset, and then the FIFO is itself in reset. The cut therefore never leaves
@@ -215,13 +218,14 @@ Index  Name                Adds
 
 A read is a pulse on ``cnt_start`` with ``cnt_sel``. Counter 7 is answered in
 the next cycle. Counters 0 to 6 are captured in their own clock after a
-request crosses from ``host_clk``. The value is taken into ``cnt_data`` one
-cycle after the acknowledge crosses back, under a registered copy of the
-acknowledge, and the read completes in the next cycle, with ``cnt_error``
-taken from the domain's reset as seen in ``host_clk`` at that edge. A reset
-that has cleared the captured value before it was taken therefore ends the
-read with the error, provided that the reset reaches ``host_clk``'s
-synchronizer less than one host cycle after it reaches the captured value.
+request crosses from ``host_clk``, and the acknowledge leaves on the capture
+edge. The captured value has no reset, so a domain reset never clears it.
+The value is taken into ``cnt_data`` under a registered copy of the
+acknowledge in ``host_clk``, and ``cnt_error`` is set at that edge from the
+copy of the domain's reset. A reset that cuts the capture therefore ends the
+read with the error, provided that it reaches ``host_clk``'s synchronizer
+before the acknowledge has crossed two stages and been copied, about three
+host cycles.
 A read completes within 10 host cycles. The captured value is taken at one
 edge of the counter's clock and is never torn. An increment becomes visible 2 to 8 cycles of its clock after the event,
 and a host read takes priority over an update in its cycle, so a read in that

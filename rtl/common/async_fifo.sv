@@ -40,10 +40,10 @@ module async_fifo #(
   // The writer is not held by a reset of the read side, so wr_ready, the
   // full flag and wr_used take the hold through a copy made on the wr_clk
   // edge. Up to that edge they read only registers that the hold has not
-  // cleared, and from it wr_ready is low, which every reader of wr_used
-  // also takes. The pointers are still cleared at once, also with the write
-  // clock stopped. A write in the first cycle of the hold lands in an entry
-  // that is never read, because both pointers are reset.
+  // cleared, and from it wr_ready is low. The pointers are still cleared at
+  // once, also with the write clock stopped. A write in the first cycle of
+  // the hold lands in an entry that is never read, because both pointers are
+  // reset.
   logic wr_hold_q;
 
   always_ff @(posedge wr_clk) wr_hold_q <= wr_hold;

@@ -186,20 +186,20 @@ module mac_counters (
     .src_clk(host_clk), .src_rst(rx_link_rst), .src_start(rx_start), .src_data(cnt_sel[1:0]),
     .src_busy(rx_busy_unused), .src_done(rx_done),
     .dst_clk(rx_clk), .dst_rst(rx_rst), .dst_pulse(rx_pulse), .dst_data(rx_sel_at_rx),
-    .dst_ack(rx_pulse));
+    .dst_ack(rx_read_capture));
 
   handshake #(.WIDTH(2)) u_tx_link (
     .src_clk(host_clk), .src_rst(tx_link_rst), .src_start(tx_start), .src_data(cnt_sel[1:0]),
     .src_busy(tx_busy_unused), .src_done(tx_done),
     .dst_clk(tx_clk), .dst_rst(tx_rst), .dst_pulse(tx_pulse), .dst_data(tx_sel_at_tx),
-    .dst_ack(tx_pulse));
+    .dst_ack(tx_read_capture));
 
   // rx_down, tx_down and the done pulses, which those resets clear, change
-  // between host_clk edges when a domain enters reset. The word is taken one
-  // edge after the done pulse, under its copy, which no reset clears, and the
-  // read is decided from a sample of rx_down or tx_down taken one edge after
-  // the word. A reset that had cleared the captured word before it was taken
-  // is then certainly in that sample.
+  // between host_clk edges when a domain enters reset. The read logic decides
+  // from copies taken on the edge, so all of its registers see one value, and
+  // takes the word under the copy of the done pulse, which no reset can cut.
+  // A reset that cut the capture reaches the copy of rx_down or tx_down
+  // before the acknowledge has crossed and been copied.
   logic rx_down_q, tx_down_q, rx_done_q, tx_done_q;
 
   always_ff @(posedge host_clk) begin
@@ -209,23 +209,22 @@ module mac_counters (
     tx_done_q <= tx_done;
   end
 
-  always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst)        rx_capture <= '0;
-    else if (rx_read_capture) rx_capture <= rx_word;
+  // The captured words have no reset, so a domain reset never clears the
+  // word that a read is taking, and the acknowledge leaves on the capture
+  // edge itself.
+  always_ff @(posedge rx_clk) begin
+    if (rx_read_capture) rx_capture <= rx_word;
   end
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst)        tx_capture <= '0;
-    else if (tx_read_capture) tx_capture <= tx_word;
+  always_ff @(posedge tx_clk) begin
+    if (tx_read_capture) tx_capture <= tx_word;
   end
 
   // ---- host side -----------------------------------------------------------
-  typedef enum logic [2:0] {
-    READY    = 3'd0,
-    WAIT_RX  = 3'd1,
-    WAIT_TX  = 3'd2,
-    TAKEN_RX = 3'd3,
-    TAKEN_TX = 3'd4
+  typedef enum logic [1:0] {
+    READY   = 2'd0,
+    WAIT_RX = 2'd1,
+    WAIT_TX = 2'd2
   } read_t;
 
   read_t read_state;
@@ -266,33 +265,24 @@ module mac_counters (
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
           end else if (rx_done_q) begin
-            read_state <= TAKEN_RX;
+            read_state <= READY;
+            cnt_done   <= 1'b1;
+            cnt_error  <= 1'b0;
             cnt_data   <= rx_capture;
           end
         end
 
-        WAIT_TX: begin
+        default: begin
           if (tx_down_q) begin
             read_state <= READY;
             cnt_done   <= 1'b1;
             cnt_error  <= 1'b1;
           end else if (tx_done_q) begin
-            read_state <= TAKEN_TX;
+            read_state <= READY;
+            cnt_done   <= 1'b1;
+            cnt_error  <= 1'b0;
             cnt_data   <= tx_capture;
           end
-        end
-
-        // cnt_error is the one register that samples the reset here
-        TAKEN_RX: begin
-          read_state <= READY;
-          cnt_done   <= 1'b1;
-          cnt_error  <= rx_down;
-        end
-
-        default: begin
-          read_state <= READY;
-          cnt_done   <= 1'b1;
-          cnt_error  <= tx_down;
         end
       endcase
     end

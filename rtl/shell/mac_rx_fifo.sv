@@ -43,7 +43,9 @@ module mac_rx_fifo #(
   // ---- core-side registers ------------------------------------------------
   // A skid register takes the entry popped in the cycle the core stops
   // taking, so rx_ready from the core reaches only register enables and
-  // never the FIFO's read logic.
+  // never the FIFO's read logic. No word is loaded under rd_valid, because a
+  // FIFO reset clears rd_valid between edges and as an enable it could load
+  // part of the word.
   logic        skid_valid;
   logic [17:0] skid_entry;
   logic        out_free;
@@ -61,8 +63,8 @@ module mac_rx_fifo #(
       rx_valid   <= skid_valid || rd_valid;
       rx_entry   <= skid_valid ? skid_entry : rd_data;
       skid_valid <= 1'b0;
-    end else if (rd_valid && !skid_valid) begin
-      skid_valid <= 1'b1;
+    end else if (!skid_valid) begin
+      skid_valid <= rd_valid;
       skid_entry <= rd_data;
     end
   end

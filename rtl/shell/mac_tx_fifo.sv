@@ -150,7 +150,9 @@ module mac_tx_fifo
     end
   end
 
-  // one-entry prefetch off the block RAM output
+  // One-entry prefetch off the block RAM output. entry takes rd_data
+  // whether or not rd_valid is set, because a FIFO reset clears rd_valid
+  // between edges and as an enable it could load part of the word.
   assign rd_ready = !entry_valid || entry_take;
 
   always_ff @(posedge tx_clk) begin
@@ -159,7 +161,7 @@ module mac_tx_fifo
       entry       <= '0;
     end else if (rd_ready) begin
       entry_valid <= rd_valid;
-      if (rd_valid) entry <= rd_data;
+      entry       <= rd_data;
     end
   end
 

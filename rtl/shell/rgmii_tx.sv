@@ -40,7 +40,7 @@ module rgmii_tx
   state_t      state;
   logic [3:0]  count;
   logic [7:0]  low_byte;
-  logic        last_word, discard;
+  logic        last_word, discard, cut;
   logic [15:0] length;
 
   logic entry_last, start_now, take_data, take_discard;
@@ -62,7 +62,7 @@ module rgmii_tx
   always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin
       discard <= 1'b0;
-    end else if (state == HIGH && !entry_valid) begin
+    end else if (state == HIGH && !entry_valid && !cut) begin
       discard <= 1'b1;
     end else if (take_discard && entry_last) begin
       discard <= 1'b0;
@@ -70,8 +70,12 @@ module rgmii_tx
   end
 
   // ---- framing -------------------------------------------------------------
+  // A frame that meets fifo_hold is cut: the hold has flushed the rest of
+  // it, so its underrun sets no discard, also when the hold ends before the
+  // frame's first data byte is due.
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
+      cut            <= 1'b0;
       state          <= GAP;
       count          <= '0;
       low_byte       <= '0;
@@ -86,6 +90,7 @@ module rgmii_tx
     end else begin
       frame_event    <= 1'b0;
       underrun_event <= 1'b0;
+      cut            <= (state == PREAMBLE || state == HIGH || state == LOW) && (cut || fifo_hold);
       tx_en          <= 1'b0;
       tx_er          <= 1'b0;
       tx_byte        <= 8'h00;
