@@ -213,6 +213,15 @@ ALLOWED = [
     ("cleared", "handshake", "src_done", "mac_counters", "?x_done_q",
      "the done pulse is read by its copy alone, and the word is taken under "
      "that copy, so no reset can cut the enable of some of its bits", "*"),
+    ("cleared", "mac_tx_fifo", "*", "mac_tx_fifo", "ready_gray",
+     "each frame changes one bit of the count, so a count that the hold cuts "
+     "is the old one or the new one. The core side reads it again only after "
+     "core_hold ends, and the transmit side follows it through the hold", "*"),
+    ("cleared", "rgmii_tx", "*", "mac_tx_fifo", "started*",
+     "a count that tx_rst cuts is loaded again from the ready count under "
+     "fifo_hold, which the same reset sets, and rgmii_tx is held by that "
+     "reset until long after, so no start or compare that reaches the pins "
+     "uses it", "*tx_request*"),
     ("cleared", "sync_bits", "q", "shaper", "stage_mem",
      "two entries whose pointers the same reset clears, so an entry written "
      "as it asserts is never read", "*"),

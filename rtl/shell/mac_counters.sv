@@ -47,7 +47,8 @@ module mac_counters (
   logic [10:0] rx_length_held;
   logic [1:0]  rx_pick, rx_read_index, rx_sel_at_rx, rx_index_q;
   logic        rx_pulse, rx_pick_now, rx_write_q, rx_read_pick, rx_read_capture;
-  logic [31:0] rx_word, rx_word_q;
+  logic [31:0] rx_raw, rx_word, rx_raw_q;
+  logic        rx_written_q;
   logic [10:0] rx_step_q;
 
   always_comb begin
@@ -57,11 +58,15 @@ module mac_counters (
   end
 
   assign rx_pick_now = |rx_due && !rx_pulse && !rx_read_pick;
-  assign rx_word     = rx_written[rx_read_index] ? rx_table[{rx_read_index, rx_read_index}] : '0;
+  // The update takes the RAM word and its written bit apart, so the masked
+  // word has the capture register as its one load.
+  assign rx_raw      = rx_table[{rx_read_index, rx_read_index}];
+  assign rx_word     = rx_written[rx_read_index] ? rx_raw : '0;
 
   always_ff @(posedge rx_clk) begin
-    if (rx_write_q) rx_table[{rx_index_q, rx_index_q}] <= rx_word_q + 32'(rx_step_q);
+    if (rx_write_q) rx_table[{rx_index_q, rx_index_q}] <= (rx_written_q ? rx_raw_q : 32'd0) + 32'(rx_step_q);
   end
+
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
@@ -73,7 +78,8 @@ module mac_counters (
       rx_read_capture <= 1'b0;
       rx_read_index  <= '0;
       rx_index_q     <= '0;
-      rx_word_q      <= '0;
+      rx_written_q   <= 1'b0;
+      rx_raw_q       <= '0;
       rx_step_q      <= '0;
     end else begin
       rx_read_pick    <= rx_pick_now;
@@ -86,7 +92,8 @@ module mac_counters (
       end
       if (rx_read_pick) begin
         rx_index_q <= rx_read_index;
-        rx_word_q  <= rx_word;
+        rx_written_q <= rx_written[rx_read_index];
+        rx_raw_q     <= rx_raw;
       end
       if (rx_write_q) rx_written[rx_index_q] <= 1'b1;
 
@@ -106,7 +113,8 @@ module mac_counters (
   logic [15:0] tx_length_held;
   logic [1:0]  tx_pick, tx_read_index, tx_sel_at_tx, tx_index_q;
   logic        tx_pulse, tx_pick_now, tx_write_q, tx_read_pick, tx_read_capture;
-  logic [31:0] tx_word, tx_word_q;
+  logic [31:0] tx_raw, tx_word, tx_raw_q;
+  logic        tx_written_q;
   logic [15:0] tx_step_q;
 
   always_comb begin
@@ -116,11 +124,13 @@ module mac_counters (
   end
 
   assign tx_pick_now = |tx_due && !tx_pulse && !tx_read_pick;
-  assign tx_word     = tx_written[tx_read_index] ? tx_table[{tx_read_index, tx_read_index}] : '0;
+  assign tx_raw      = tx_table[{tx_read_index, tx_read_index}];
+  assign tx_word     = tx_written[tx_read_index] ? tx_raw : '0;
 
   always_ff @(posedge tx_clk) begin
-    if (tx_write_q) tx_table[{tx_index_q, tx_index_q}] <= tx_word_q + 32'(tx_step_q);
+    if (tx_write_q) tx_table[{tx_index_q, tx_index_q}] <= (tx_written_q ? tx_raw_q : 32'd0) + 32'(tx_step_q);
   end
+
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -132,7 +142,8 @@ module mac_counters (
       tx_read_capture <= 1'b0;
       tx_read_index  <= '0;
       tx_index_q     <= '0;
-      tx_word_q      <= '0;
+      tx_written_q   <= 1'b0;
+      tx_raw_q       <= '0;
       tx_step_q      <= '0;
     end else begin
       tx_read_pick    <= tx_pick_now;
@@ -145,7 +156,8 @@ module mac_counters (
       end
       if (tx_read_pick) begin
         tx_index_q <= tx_read_index;
-        tx_word_q  <= tx_word;
+        tx_written_q <= tx_written[tx_read_index];
+        tx_raw_q     <= tx_raw;
       end
       if (tx_write_q) tx_written[tx_index_q] <= 1'b1;
 

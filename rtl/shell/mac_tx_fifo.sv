@@ -27,13 +27,14 @@ module mac_tx_fifo
   localparam int COUNT_W     = 11;
 
   // ---- reset replicas ------------------------------------------------------
-  // These follow the FIFO's own whole-FIFO reset, so the frame counts on the
-  // two sides restart together with the pointers.
+  // These follow the FIFO's own whole-FIFO reset. The core side is also held
+  // until the transmit side has left its hold (fifo_hold), so no frame is
+  // counted while the transmit side follows the count.
   logic core_reset, tx_at_core, core_hold, core_at_tx, tx_hold;
 
   reset_sync u_core_reset (.clk(core_clk), .rst_in(core_rst), .rst_out(core_reset));
   reset_sync u_tx_at_core (.clk(core_clk), .rst_in(tx_rst), .rst_out(tx_at_core));
-  reset_sync u_core_hold  (.clk(core_clk), .rst_in(core_rst | tx_at_core), .rst_out(core_hold));
+  reset_sync u_core_hold  (.clk(core_clk), .rst_in(core_rst | tx_at_core | fifo_hold), .rst_out(core_hold));
   reset_sync u_core_at_tx (.clk(tx_clk), .rst_in(core_rst), .rst_out(core_at_tx));
   reset_sync u_fifo_hold  (.clk(tx_clk), .rst_in(tx_rst | core_at_tx), .rst_out(tx_hold));
 
@@ -92,25 +93,42 @@ module mac_tx_fifo
   // ---- frame-ready count ---------------------------------------------------
   // A frame counts once, at its 32nd entry or at its last, whichever is first.
   logic [5:0]         words;
-  logic [COUNT_W-1:0] ready_count, ready_gray;
   logic               wr_last;
 
   assign wr_last = (wr_data[17:16] == TX_LAST2) || (wr_data[17:16] == TX_LAST1);
 
+  // The ready count is never cleared: a reset that cleared it between edges
+  // could reach the transmit side's synchroniser before the hold does and
+  // read as a frame ready. Through every hold the transmit side copies the
+  // count into its own, so the two are equal when the hold ends, and the core
+  // side, held until then, adds nothing meanwhile. The count is kept in Gray
+  // code only, so each frame changes one bit, and an enable that core_hold
+  // cuts between edges (wr_valid) leaves the old count or the new one.
+  // The initial value is the configured value of the flip-flops.
+  /* verilator lint_off PROCASSINIT */
+  logic [COUNT_W-1:0] ready_gray = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [COUNT_W-1:0] ready_bin, ready_next;
+  logic               count_frame;
+
+  always_comb begin
+    for (int k = 0; k < COUNT_W; k++) ready_bin[k] = ^(ready_gray >> k);
+    ready_next = (ready_bin + 1'b1) ^ ((ready_bin + 1'b1) >> 1);
+  end
+
+  assign count_frame = wr_valid && words < 6'(START_WORDS) && (wr_last || words == 6'(START_WORDS - 1));
+
   always_ff @(posedge core_clk or posedge core_hold) begin
     if (core_hold) begin
-      words       <= '0;
-      ready_count <= '0;
-      ready_gray  <= '0;
+      words <= '0;
     end else if (wr_valid) begin
       if (wr_last)                      words <= '0;
       else if (words != 6'(START_WORDS)) words <= words + 1'b1;
-
-      if (words < 6'(START_WORDS) && (wr_last || words == 6'(START_WORDS - 1))) begin
-        ready_count <= ready_count + 1'b1;
-        ready_gray  <= (ready_count + 1'b1) ^ ((ready_count + 1'b1) >> 1);
-      end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (count_frame) ready_gray <= ready_next;
   end
 
   // ---- FIFO ----------------------------------------------------------------
@@ -127,19 +145,25 @@ module mac_tx_fifo
   logic [COUNT_W-1:0] ready_at_tx, started, started_gray;
 
   // The transmitter is not held by a core reset, so the registers that it
-  // reads take the hold through fifo_hold, a copy made on the tx_clk edge,
-  // and so does the ready count that frame_ready compares. The count is
-  // cleared just after the edge that takes the copy, and frame_ready on the
-  // next, so the compare never sees a cleared count beside a live one.
+  // reads take the hold through fifo_hold, a copy made on the tx_clk edge.
+  // The ready count crosses without a reset, and while fifo_hold is set the
+  // started count follows it, so frame_ready compares two counts that no
+  // reset changes between edges and that are equal when the hold ends.
   always_ff @(posedge tx_clk) fifo_hold <= tx_hold;
 
   sync_bits #(.WIDTH(COUNT_W)) u_ready_sync (
-    .clk(tx_clk), .rst(fifo_hold), .d(ready_gray), .q(ready_at_tx));
+    .clk(tx_clk), .rst(1'b0), .d(ready_gray), .q(ready_at_tx));
+
+  logic [COUNT_W-1:0] ready_at_tx_bin;
+
+  always_comb begin
+    for (int k = 0; k < COUNT_W; k++) ready_at_tx_bin[k] = ^(ready_at_tx >> k);
+  end
 
   always_ff @(posedge tx_clk) begin
     if (fifo_hold) begin
-      started      <= '0;
-      started_gray <= '0;
+      started      <= ready_at_tx_bin;
+      started_gray <= ready_at_tx;
       frame_ready  <= 1'b0;
     end else begin
       if (frame_start) begin
