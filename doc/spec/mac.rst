@@ -344,7 +344,14 @@ longer route would deliver them. A second ``rgmii_mac`` shares ``tx_clk`` and
 ``host_clk`` and has a core clock of its own, which is restarted at a chosen
 phase of ``tx_clk`` while that port's core is in reset. The port registers
 ``core_rst`` on ``core_clk``, so only the phase of that edge moves the hold
-against ``tx_clk``. ``tb_prims.sv`` checks the primitive models.
+against ``tx_clk``. A third port is built from copies of ``rgmii_mac`` and
+``mac_tx_fifo``, made by ``late_hold.sh``, in which ``u_core_at_tx`` takes
+``core_rst_near`` from an added port. The testbench delays that one net on
+both edges, as a long route to the transmit side's hold would, while the TX
+FIFO's own synchronisers and every other load take the reset on time. A
+frame in flight therefore runs dry before ``fifo_hold`` is set. The port's
+core clock is moved against ``tx_clk`` in the same way as the second port's.
+``tb_prims.sv`` checks the primitive models.
 ``make -C tb/unit/mac`` lints both units with Verilator -Wall and runs both
 testbenches in Icarus and Verilator. The cases are listed below.
 
@@ -388,12 +395,32 @@ idle port                                    after the release, whole,
                                              idle port, and ``frame_ready``
                                              high as ``fifo_hold`` rises in at
                                              least one run
+core reset held 12 core cycles, reaching     ``fifo_hold`` set within one
+``u_core_at_tx`` 0, 8, 16, 24, 32, 48 or     ``tx_clk`` period of the late
+80 ns late, core clock moved 1 ns at a time  reset, no start and no TX_ER from
+over one ``tx_clk`` period, three resets at  the reset to the release,
+each step (two of an idle port that has      TX_UNDERRUNS of the idle port
+sent a frame, one 100 bytes into a           unchanged, the cut frame ends
+600-byte frame), 168 in all, a 64-byte       with TX_ER once and is counted
+frame offered from the first cycle after     once, the new frame whole
+each release
 ===========================================  ===============================
 
-``tb/unit/mac/faults.sh`` plants six faults in copies of the RTL (gap of 11
+``tb/unit/mac/faults.sh`` plants seven faults in copies of the RTL (gap of 11
 bytes, wrong FCS residue, admission without the free-space test, loss
 detection after 48 cycles, no discard after an underrun, a frame start not
-stopped by ``fifo_hold``), and the testbench caught each of them. Only the
-core reset sweep catches the last one, because a frame that starts one edge
-after the edge that takes the reset looks the same at the pins as one that
-starts at it, except for its time.
+stopped by ``fifo_hold``, ``fifo_hold`` left out of the core side's hold),
+and the testbench caught each of them. Only the core reset sweep catches the
+sixth, because a frame that starts one edge after the edge that takes the
+reset looks the same at the pins as one that starts at it, except for its
+time. Only the late-route case catches the seventh. With the route 48 ns late
+or more, the core side leaves its hold while ``fifo_hold`` is still set, and
+the read side drains the first entries of the frame offered at the release,
+which goes out short (14 of 24 resets at 48 ns, all 24 at 80 ns).
+
+The late-route case also fails on the TX FIFO of the commit before d151a7f,
+which cleared its ready count at the core reset. At every route of 24 ns or
+more the idle port then sent seven 0x55 bytes, the SFD and one byte with
+TX_ER, and TX_UNDERRUNS counted it. Note that the core side's hold covers a
+late route only while ``core_rst_near`` lasts longer than the route less about
+three core cycles. Every reset of the case lasts 12 core cycles.

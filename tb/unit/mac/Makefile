@@ -19,10 +19,12 @@ MAC_FILES := $(COMMON)/tie_pkg.sv $(COMMON)/sync_bits.sv $(COMMON)/reset_sync.sv
 TESTS := tb_mac tb_prims
 
 # tb_mac also reads a copy of mac_counters whose synchronisers take their
-# resets from ports of their own
+# resets from ports of their own, and copies of rgmii_mac and mac_tx_fifo
+# whose u_core_at_tx takes the core reset from a port
 LATE_SYNC := $(BUILD)/mac_counters_late_sync.sv
+LATE_HOLD := $(BUILD)/mac_tx_fifo_late_hold.sv $(BUILD)/rgmii_mac_late_hold.sv
 
-files_tb_mac   := $(PRIMS) $(MAC_FILES) $(LATE_SYNC)
+files_tb_mac   := $(PRIMS) $(MAC_FILES) $(LATE_SYNC) $(LATE_HOLD)
 files_tb_prims := $(PRIMS)
 
 .PHONY: all lint icarus verilator ooc clean
@@ -34,14 +36,18 @@ lint:
 	  --top-module rgmii_mac
 	verilator --lint-only -Wall $(HERE)/lint.vlt $(MAC_FILES) --top-module lost_clock
 
-# ---- mac_counters copy -------------------------------------------------------
-# Made again on every run, so that it never lags the RTL.
-.PHONY: $(LATE_SYNC)
+# ---- RTL copies --------------------------------------------------------------
+# Made again on every run, so that they never lag the RTL.
+.PHONY: $(LATE_SYNC) late-hold
 $(LATE_SYNC):
 	@mkdir -p $(BUILD)
 	bash $(HERE)/late_sync.sh $(SHELL_RTL)/mac_counters.sv $@
 
-icarus-tb_mac verilator-tb_mac: $(LATE_SYNC)
+late-hold:
+	@mkdir -p $(BUILD)
+	bash $(HERE)/late_hold.sh $(SHELL_RTL)/mac_tx_fifo.sv $(SHELL_RTL)/rgmii_mac.sv $(BUILD)
+
+icarus-tb_mac verilator-tb_mac: $(LATE_SYNC) late-hold
 
 # ---- Icarus ------------------------------------------------------------------
 icarus: $(addprefix icarus-,$(TESTS))

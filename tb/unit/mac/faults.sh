@@ -14,6 +14,7 @@ faults=(
   "loss detected late :: lost_clock.sv :: s/parameter int LOSS_CYCLES = 32,/parameter int LOSS_CYCLES = 48,/ :: hold within 32 host cycles"
   "underrun not discarded :: rgmii_tx.sv :: s/      discard <= 1'b1;/      discard <= 1'b0;/ :: frame after an underrun is whole"
   "start after the hold :: rgmii_tx.sv :: s/ !fifo_hold &&// :: no frame starts after the transmit side takes the core reset"
+  "core side free inside the hold :: mac_tx_fifo.sv :: s/ | tx_at_core | fifo_hold)/ | tx_at_core)/ :: first cycle after the release is sent whole"
 )
 
 sources=(tie_pkg.sv sync_bits.sv reset_sync.sv async_fifo.sv handshake.sv)
@@ -55,6 +56,17 @@ for fault in "${faults[@]}"; do
     continue
   fi
   list+=("$dir/mac_counters_late_sync.sv")
+
+  fifo="$root/rtl/shell/mac_tx_fifo.sv"
+  mac="$root/rtl/shell/rgmii_mac.sv"
+  if [ "$file" = "mac_tx_fifo.sv" ]; then fifo="$dir/$file"; fi
+  if [ "$file" = "rgmii_mac.sv" ]; then mac="$dir/$file"; fi
+  if ! bash "$root/tb/unit/mac/late_hold.sh" "$fifo" "$mac" "$dir" 2> "$dir/late_hold.out"; then
+    echo "FAIL  $name: no late-hold copies of mac_tx_fifo and rgmii_mac"
+    missed=$((missed + 1))
+    continue
+  fi
+  list+=("$dir/mac_tx_fifo_late_hold.sv" "$dir/rgmii_mac_late_hold.sv")
 
   if ! iverilog -g2012 -o "$dir/tb.vvp" -s tb_mac "${list[@]}" "$root/tb/unit/mac/tb_mac.sv" \
        2> "$dir/compile.out"; then

@@ -764,6 +764,374 @@ module tb_mac;
     sweep_finished = 1'b1;
   end
 
+  // ---- core reset over a late route to the transmit hold -------------------
+  // hold_mac is a third port, built from the copies that late_hold.sh makes.
+  // Its u_core_at_tx takes core_rst_near hold_route ns late on both edges, as
+  // a long route from that register to the transmit side's hold would deliver
+  // it. The TX FIFO's own synchronisers take the reset on time, so a frame in
+  // flight runs dry before fifo_hold is set. Each route is met at
+  // HOLD_PHASES phases of the core clock against tx_clk, moved as in the
+  // sweep above, by three resets: one that moves the clock and one at the new
+  // phase, both of an idle port that has sent a frame, and one with a long
+  // frame on the pins. After each the port must send only the frame that the
+  // core offers from the first cycle after the release.
+  localparam int  HOLD_ROUTES = 7;
+  localparam int  HOLD_PHASES = 8;
+  localparam real HOLD_STEP   = 1.0;
+  localparam int  HOLD_RESET  = 12;
+  localparam int  HOLD_SHORT  = 64;
+  localparam int  HOLD_LONG   = 600;
+  localparam int  HOLD_CUT_AT = 100;
+  localparam int  HOLD_FRAMES = 4;
+
+  function automatic real hold_route_of(input int index);
+    case (index)
+      0:       return 0.0;
+      1:       return 8.0;
+      2:       return 16.0;
+      3:       return 24.0;
+      4:       return 32.0;
+      5:       return 48.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  logic        hold_core_clk = 1'b0, hold_core_run = 1'b0;
+  logic        hold_core_rst = 1'b1, hold_tx_rst = 1'b1, hold_rst_at_tx = 1'b1;
+  real         hold_route = 0.0;
+  logic [17:0] hold_tx_entry = '0;
+  logic        hold_tx_valid = 1'b0, hold_tx_ready;
+  logic        hold_txc, hold_tx_ctl;
+  logic [3:0]  hold_txd;
+  logic [2:0]  hold_sel = 3'd0;
+  logic        hold_start = 1'b0, hold_busy, hold_done, hold_error;
+  logic [31:0] hold_data;
+
+  always begin
+    wait (hold_core_run);
+    #(CORE_HALF);
+    if (hold_core_run) hold_core_clk = !hold_core_clk;
+    else               hold_core_clk = 1'b0;
+  end
+
+  rgmii_mac_late_hold hold_mac (
+    .core_rst_at_tx(hold_rst_at_tx),
+    .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
+    .rgmii_txc(hold_txc), .rgmii_tx_ctl(hold_tx_ctl), .rgmii_txd(hold_txd), .rx_clk_out(),
+    .rx_rst(1'b1), .tx_clk(tx_clk), .tx_rst(hold_tx_rst),
+    .core_clk(hold_core_clk), .core_rst(hold_core_rst), .host_clk(host_clk), .host_rst(host_rst),
+    .rx_delay(7'd0), .enable(1'b0),
+    .rx_entry(), .rx_valid(), .rx_ready(1'b1),
+    .tx_entry(hold_tx_entry), .tx_valid(hold_tx_valid), .tx_ready(hold_tx_ready),
+    .rx_alive(),
+    .cnt_sel(hold_sel), .cnt_start(hold_start), .cnt_busy(hold_busy), .cnt_done(hold_done),
+    .cnt_error(hold_error), .cnt_data(hold_data), .lost_event(1'b0));
+
+  // late route, a transport delay
+  always @(hold_mac.core_rst_near) hold_rst_at_tx <= #(hold_route) hold_mac.core_rst_near;
+
+  // ---- late route probes ----
+  realtime hold_tx_edge = 0.0, hold_reset_at = 0.0, hold_fifo_hold_at = 0.0;
+  realtime hold_fifo_free_at = 0.0, hold_ready_at = 0.0;
+  real     hold_phase = 0.0;
+
+  always @(posedge tx_clk) hold_tx_edge = $realtime;
+
+  always @(posedge hold_mac.core_rst_near) begin
+    hold_reset_at = $realtime;
+    hold_phase    = $realtime - hold_tx_edge;
+  end
+
+  always @(posedge hold_mac.tx_fifo_hold) hold_fifo_hold_at = $realtime;
+  always @(negedge hold_mac.tx_fifo_hold) hold_fifo_free_at = $realtime;
+  always @(posedge hold_tx_ready)         hold_ready_at     = $realtime;
+
+  // ---- late route pin monitor ----
+  // Frames are counted from zero before each reset. A byte time with TX_ER
+  // and without TX_EN is counted apart.
+  logic       hold_rise_en;
+  logic [3:0] hold_rise_nibble;
+  bit         hold_active = 1'b0;
+  int         hold_index = 0, hold_pins = 0, hold_pin_stray = 0;
+  realtime    hold_pin_start [HOLD_FRAMES];
+  bit         hold_pin_preamble_ok [HOLD_FRAMES];
+  bit         hold_pin_error_end [HOLD_FRAMES];
+  int         hold_pin_errors [HOLD_FRAMES];
+  int         hold_pin_len [HOLD_FRAMES];
+  logic [7:0] hold_pin_bytes [HOLD_FRAMES][HOLD_LONG];
+
+  always @(posedge hold_txc) begin
+    #2.0;
+    hold_rise_en     = hold_tx_ctl;
+    hold_rise_nibble = hold_txd;
+  end
+
+  always @(negedge hold_txc) begin
+    logic [7:0] data;
+    logic       error;
+    int         f;
+    #2.0;
+    data  = {hold_txd, hold_rise_nibble};
+    error = hold_rise_en ^ hold_tx_ctl;
+    if (hold_rise_en) begin
+      if (!hold_active) begin
+        if (hold_pins < HOLD_FRAMES) begin
+          hold_pin_start[hold_pins]       = $realtime;
+          hold_pin_preamble_ok[hold_pins] = 1'b1;
+          hold_pin_errors[hold_pins]      = 0;
+          hold_pin_len[hold_pins]         = 0;
+        end
+        hold_index = 0;
+        hold_pins++;
+      end
+      hold_active = 1'b1;
+      f = hold_pins - 1;
+      if (f < HOLD_FRAMES) begin
+        if (error) hold_pin_errors[f]++;
+        hold_pin_error_end[f] = error;
+        if (hold_index < 7 && data != 8'h55)  hold_pin_preamble_ok[f] = 1'b0;
+        if (hold_index == 7 && data != 8'hD5) hold_pin_preamble_ok[f] = 1'b0;
+        if (hold_index >= 8) begin
+          if (hold_index < 8 + HOLD_LONG) hold_pin_bytes[f][hold_index - 8] = data;
+          hold_pin_len[f] = hold_index - 7;
+        end
+      end
+      hold_index++;
+    end else begin
+      hold_active = 1'b0;
+      if (error) hold_pin_stray++;
+    end
+  end
+
+  // ---- late route drivers ----
+  logic [7:0] hold_frame [2][HOLD_LONG];
+  int         hold_len [2];
+  bit         hold_abort = 1'b0;
+
+  // slot 0 holds the frame cut by a reset, slot 1 the frame after it
+  task automatic hold_build(input int slot, input int n, input int seed);
+    logic [31:0] crc;
+    crc = '1;
+    for (int i = 0; i < n - 4; i++) begin
+      hold_frame[slot][i] = 8'((seed * 53 + i * 11 + (i >> 4)) & 8'hFF);
+      crc = crc_step(crc, hold_frame[slot][i]);
+    end
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) hold_frame[slot][n - 4 + i] = crc[8*i +: 8];
+    hold_len[slot] = n;
+  endtask
+
+  // The entry stays valid while tx_ready is low, so the first one is taken
+  // in the first cycle after a release. hold_abort ends the frame where it
+  // is, as the core's own reset would.
+  task automatic hold_write(input int slot);
+    int w, words;
+    words = hold_len[slot] / 2;
+    w     = 0;
+    while (w < words) begin
+      @(negedge hold_core_clk);
+      if (hold_abort) break;
+      hold_tx_entry = {(w == words - 1) ? TX_LAST2 : TX_DATA,
+                       hold_frame[slot][2 * w], hold_frame[slot][2 * w + 1]};
+      hold_tx_valid = 1'b1;
+      if (hold_tx_ready === 1'b1) w++;
+    end
+    if (!hold_abort) begin
+      @(negedge hold_core_clk);
+      hold_tx_valid = 1'b0;
+    end
+  endtask
+
+  task automatic hold_read(input int index, output logic [31:0] value, output logic error);
+    int cycles;
+    @(negedge host_clk);
+    hold_sel   = 3'(index);
+    hold_start = 1'b1;
+    @(negedge host_clk);
+    hold_start = 1'b0;
+    cycles     = 1;
+    while (hold_done !== 1'b1 && cycles < 40) begin
+      @(negedge host_clk);
+      cycles++;
+    end
+    value = hold_data;
+    error = hold_error !== 1'b0 || cycles >= 40;
+  endtask
+
+  task automatic hold_wait_quiet(input int edges);
+    int quiet;
+    quiet = 0;
+    while (quiet < edges) begin
+      @(posedge tx_clk);
+      quiet = hold_active ? 0 : quiet + 1;
+    end
+  endtask
+
+  // One core reset of HOLD_RESET core cycles, the clock moved to shift ns
+  // after a tx_clk edge when move is set, with the frame of slot 1 offered
+  // from the reset on.
+  task automatic hold_reset(input bit move, input real shift);
+    @(negedge hold_core_clk);
+    hold_abort    = 1'b1;
+    hold_tx_valid = 1'b0;
+    hold_core_rst = 1'b1;
+    repeat (2) @(negedge hold_core_clk);
+    hold_abort = 1'b0;
+    if (move) begin
+      hold_core_run = 1'b0;
+      #(4.0 * CORE_HALF);
+      @(posedge tx_clk);
+      #(shift);
+      hold_core_run = 1'b1;
+    end
+    fork
+      hold_write(1);
+      begin
+        repeat (HOLD_RESET - 2) @(negedge hold_core_clk);
+        hold_core_rst = 1'b0;
+      end
+    join
+  endtask
+
+  // ---- late route results ----
+  int          hold_resets = 0, hold_route_bad = 0, hold_quiet_bad = 0, hold_idle_count_bad = 0;
+  int          hold_cut_bad = 0, hold_after_bad = 0, hold_shown = 0;
+  logic [31:0] hold_underruns = '0, hold_frames = '0;
+  real         hold_phase_min = 1.0e9, hold_phase_max = -1.0e9;
+  real         hold_margin_min = 1.0e9, hold_margin_max = -1.0e9;
+
+  // One reset of the idle port, or of the port sending a long frame when cut
+  // is set, then the checks of the pins and counters. The frame after the
+  // reset takes seed, the long one seed + 1.
+  task automatic hold_step(input bit cut, input bit move, input real shift, input int seed);
+    real         phase, lag, margin;
+    int          edges;
+    bit          route_ok, quiet_ok, count_ok, cut_ok, after_ok;
+    logic [31:0] underruns, frames;
+    logic        underruns_error, frames_error;
+    int          after;
+
+    hold_pins      = 0;
+    hold_pin_stray = 0;
+    hold_build(1, HOLD_SHORT, seed);
+    if (cut) begin
+      hold_build(0, HOLD_LONG, seed + 1);
+      fork
+        hold_write(0);
+      join_none
+      edges = 0;
+      while (!(hold_pins == 1 && hold_index >= 8 + HOLD_CUT_AT) && edges < 1000) begin
+        @(posedge tx_clk);
+        edges++;
+      end
+    end
+    hold_reset(move, shift);
+    hold_wait_quiet(40);
+    hold_read(6, underruns, underruns_error);
+    hold_read(4, frames, frames_error);
+
+    // the route in effect, the phase met and the core's release against
+    // the end of fifo_hold
+    lag      = hold_fifo_hold_at - hold_reset_at;
+    route_ok = lag >= hold_route && lag <= hold_route + 2.0 * TX_HALF + 0.01;
+    phase    = hold_phase;
+    margin   = hold_ready_at - hold_fifo_free_at;
+    if (phase < hold_phase_min)   hold_phase_min  = phase;
+    if (phase > hold_phase_max)   hold_phase_max  = phase;
+    if (margin < hold_margin_min) hold_margin_min = margin;
+    if (margin > hold_margin_max) hold_margin_max = margin;
+
+    // pins and counters. Nothing may start between the reset and the rise
+    // of tx_ready that ends it.
+    after    = cut ? 1 : 0;
+    quiet_ok = hold_pin_stray == 0 && hold_pins <= after + 1;
+    for (int f = 0; f < hold_pins && f < HOLD_FRAMES; f++)
+      if (hold_pin_start[f] > hold_reset_at && hold_pin_start[f] < hold_ready_at) quiet_ok = 1'b0;
+    underruns = underruns - hold_underruns;
+    frames    = frames - hold_frames;
+    count_ok  = !underruns_error && underruns == 32'(after);
+    cut_ok    = 1'b1;
+    if (cut) begin
+      cut_ok = count_ok && hold_pins >= 1 && hold_pin_start[0] < hold_reset_at &&
+               hold_pin_preamble_ok[0] && hold_pin_errors[0] == 1 && hold_pin_error_end[0] &&
+               hold_pin_len[0] > HOLD_CUT_AT && hold_pin_len[0] < HOLD_LONG;
+      if (cut_ok)
+        for (int i = 0; i < hold_pin_len[0] - 1; i++)
+          if (hold_pin_bytes[0][i] !== hold_frame[0][i]) cut_ok = 1'b0;
+    end
+    after_ok = hold_pins == after + 1 && !frames_error && frames == 32'd1;
+    if (after_ok) begin
+      after_ok = hold_pin_errors[after] == 0 && hold_pin_preamble_ok[after] &&
+                 hold_pin_len[after] == HOLD_SHORT && hold_pin_start[after] > hold_ready_at;
+      for (int i = 0; i < HOLD_SHORT; i++)
+        if (hold_pin_bytes[after][i] !== hold_frame[1][i]) after_ok = 1'b0;
+    end
+    hold_underruns = hold_underruns + underruns;
+    hold_frames    = hold_frames + frames;
+
+    hold_resets++;
+    if (!route_ok)         hold_route_bad++;
+    if (!quiet_ok)         hold_quiet_bad++;
+    if (!cut && !count_ok) hold_idle_count_bad++;
+    if (!cut_ok)           hold_cut_bad++;
+    if (!after_ok)         hold_after_bad++;
+
+    if ((!route_ok || !quiet_ok || !count_ok || !cut_ok || !after_ok) && hold_shown < 12) begin
+      hold_shown++;
+      $display("  route %.0f ns, reset %.2f ns after a tx_clk edge, %s: fifo_hold %.1f ns after core_rst_near, tx_ready %.1f ns after fifo_hold fell",
+               hold_route, phase, cut ? "frame in flight" : "idle port", lag, margin);
+      $display("    %0d pin frames, %0d byte times with TX_ER alone, TX_UNDERRUNS +%0d error %0d, TX_FRAMES +%0d error %0d",
+               hold_pins, hold_pin_stray, underruns, underruns_error, frames, frames_error);
+      for (int f = 0; f < hold_pins && f < HOLD_FRAMES; f++)
+        $display("    pin frame %0d: %0d bytes, %0d with TX_ER, last with TX_ER %0d, preamble %0d, started %.1f ns after the reset",
+                 f, hold_pin_len[f], hold_pin_errors[f], hold_pin_error_end[f],
+                 hold_pin_preamble_ok[f], hold_pin_start[f] - hold_reset_at);
+    end
+  endtask
+
+  bit hold_finished = 1'b0;
+
+  initial begin
+    int   seed;
+    logic error;
+    wait (host_rst === 1'b0);
+
+    // first frame, so that every reset meets a port that has sent one
+    hold_core_run = 1'b1;
+    repeat (4) @(posedge hold_core_clk);
+    @(negedge hold_core_clk);
+    hold_tx_rst   = 1'b0;
+    hold_core_rst = 1'b0;
+    seed = 500;
+    hold_build(1, HOLD_SHORT, seed);
+    hold_write(1);
+    hold_wait_quiet(40);
+    hold_read(6, hold_underruns, error);
+    hold_read(4, hold_frames, error);
+    check(hold_pins == 1 && hold_pin_len[0] == HOLD_SHORT && hold_pin_errors[0] == 0,
+          "late route: first frame of the port sent");
+
+    for (int route = 0; route < HOLD_ROUTES; route++) begin
+      for (int step = 0; step < HOLD_PHASES; step++) begin
+        hold_route = hold_route_of(route);
+        hold_step(1'b0, 1'b1, step * HOLD_STEP, seed + 2);
+        hold_step(1'b0, 1'b0, 0.0, seed + 4);
+        hold_step(1'b1, 1'b0, 0.0, seed + 6);
+        seed += 8;
+      end
+    end
+    hold_core_run = 1'b0;
+
+    check(hold_route_bad == 0, "late route: fifo_hold rises within one tx_clk period after the route delivers core_rst_near");
+    check(hold_quiet_bad == 0, "late route: no frame starts and no TX_ER from a core reset to its release");
+    check(hold_idle_count_bad == 0, "late route: TX_UNDERRUNS of an idle port unchanged by a core reset");
+    check(hold_cut_bad == 0, "late route: a frame in flight at a core reset ends with TX_ER once and is counted once");
+    check(hold_after_bad == 0, "late route: the frame offered from the first cycle after the release is sent whole");
+    $display("core reset over a late route: %0d resets, routes 0 to 80 ns, reset %.2f to %.2f ns after a tx_clk edge, tx_ready %.1f to %.1f ns after fifo_hold fell",
+             hold_resets, hold_phase_min, hold_phase_max, hold_margin_min, hold_margin_max);
+    hold_finished = 1'b1;
+  end
+
   // ---- transmit driver -----------------------------------------------------
   localparam int TX_ENTRIES = 8192;
 
@@ -1152,6 +1520,7 @@ module tb_mac;
 
     wait (late_finished);
     wait (sweep_finished);
+    wait (hold_finished);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
