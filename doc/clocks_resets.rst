@@ -618,6 +618,14 @@ data, ``pin_address``,              registers                        ``sram_rst`
                                                                      ``tx_written`` being cleared
 ``mac_counters`` ``rx_done_q``,     ``src_done``         listed      read by its copy alone, and the word
 ``tx_done_q``                                                        is taken under that copy
+``mac_tx_fifo`` ``ready_gray``      write valid, word    listed      one bit changes per frame, so a cut
+                                    count                            count is the old or the new one, and
+                                                                     the core side reads it again only
+                                                                     after ``core_hold`` ends
+``mac_tx_fifo`` ``started``,        ``rgmii_tx`` state   listed      loaded again from the ready count
+``started_gray``, transmit                                           under ``fifo_hold``, which the same
+request                                                              reset sets while ``rgmii_tx`` is
+                                                                     held
 ``mac_counters`` ``rx_capture``,    capture enables      listed      a capture cut by the reset is never
 ``tx_capture``                                                       reported, the reset reaching the
                                                                      copy of ``rx_down`` or ``tx_down``
@@ -638,7 +646,10 @@ the copy has not yet cleared, a pair that is never seen otherwise. If
 ``frame_ready`` of ``mac_tx_fifo`` compared a ready count cleared at once
 with ``started_gray``, still counted, it could be set at a core reset, and
 the idle transmitter would start a frame that ends with TX_ER. The ready
-count's synchronizer is therefore reset from ``fifo_hold``, the copy itself.
+count is therefore never cleared. While ``fifo_hold`` is set the started
+count is loaded from the synchronised ready count, and the core side is held
+until ``fifo_hold`` ends, so both counts are equal at the release in
+whichever order the two sides take the hold.
 
 For each request the check therefore takes every register and memory of
 section 3.6 that passes only through the request's copies, and reports it

@@ -185,7 +185,11 @@ frames that have reached 32 entries or their last entry and passes that count
 to ``tx_clk`` in gray code. A frame is started only when this count exceeds
 the number of frames started, which sets the start rule without a fill level
 on the read side. The count and the pointers cross separately, and the eight
-byte times of preamble cover the difference.
+byte times of preamble cover the difference. No reset clears the count. While
+the transmit side is held it loads its started count from the count it
+receives, and the core side stays held until the transmit side is released,
+so the two counts are equal when the hold ends and an idle port starts no
+frame at a core reset.
 
 11.5 Counters
 -------------
