@@ -161,14 +161,16 @@ LIMIT = 65.0
 # shaper counters 2, shaper state 2) take the row of its zone, on its side
 # of the device, from the middle column outward in that order: the crossbar
 # parts nearest the middle, where the crossbar's transfers meet, and the
-# shaper nearest its zone's logic. Every row holds shell block RAMs (the MAC
-# FIFOs and the SRAM controller), most of them rows 46 and 82 on the right
-# and row 46 on the left, so four groups take sites in the next row instead,
-# each a group whose ports are registered on both sides. The shell of
-# d4dea26 holds three block RAMs in row 70 on the right and three in row 82,
-# which leaves port 7 two sites short in row 70, so port 7's crossbar
-# ingress buffer and queue index take row 82 beside the middle, and port 4's
-# ingress buffer moves wholly left of the middle column.
+# shaper nearest its zone's logic. Every row also holds shell block RAMs (the
+# MAC FIFOs and the SRAM controller), 30 in all, so the core's 176 leave two
+# sites free and some row sides run short. Groups whose ports are registered
+# on both sides (the ingress buffer and the queue index) then move to another
+# row side, taking its sites nearest the middle ahead of that side's own
+# groups. The moves are the cheapest set that fits every row side, found by
+# a depth-first search from the first row side that runs short. A move costs
+# the square of its row distance in tiles, 100 more if it crosses the middle
+# column, and one more for an ingress buffer, so short chains of moves to
+# the next row are preferred to one long move.
 RAM_ROWS = {0: 22, 6: 22, 1: 46, 5: 46, 3: 70, 7: 70, 2: 82, 4: 82}
 RAM_LEFT_PORTS = (0, 1, 2, 3)
 RAM_MIDDLE = 61
@@ -180,6 +182,8 @@ RAM_GROUPS = (
     ("counters", r"u_core\.g_port\[{port}\]\.u_shaper\.u_counters\.split_mem\.tenant_(low|high)\.0\.0$", 2),
     ("state", r"u_core\.g_port\[{port}\]\.u_shaper\.split_ram\.ram_(low|high)\.0\.0$", 2),
 )
+RAM_MOVABLE = {"ingress": 4, "voq": 1}
+RAM_MOVES_MAX = 6
 # Orders that differ from the one above, per variant and port. In the tag
 # variant port 4 takes its shaper's block RAMs next to its parser. In the
 # order above they fell among the SRAM controller's block RAMs at the far
@@ -200,14 +204,65 @@ RAM_ORDER = {
     "tag": {4: ("ingress", "parser", "counters", "state", "voq", "queue")},
     "tunnel": {},
 }
-# Groups placed outside their port's row: (port, group) -> (row, sites).
-RAM_ELSEWHERE = {
-    (5, "ingress"): (70, (62, 64, 69, 71)),
-    (4, "ingress"): (82, (53, 55, 58, 60)),
-    (7, "ingress"): (82, (62, 64, 69, 71)),
-    (1, "voq"): (22, (60,)),
-    (7, "voq"): (82, (73,)),
-}
+
+
+def ram_side(x):
+    return "left" if x < RAM_MIDDLE else "right"
+
+
+def ram_home(port):
+    return (RAM_ROWS[port], "left" if port in RAM_LEFT_PORTS else "right")
+
+
+def ram_moves(free_sites):
+    """Cheapest moves of movable groups that fit every row side.
+
+    Returns {(port, group): (row, side)}. Raises ValueError when no set of
+    up to RAM_MOVES_MAX moves fits.
+    """
+    per_port = sum(size for group, pattern, size in RAM_GROUPS)
+    capacity = collections.Counter((y, ram_side(x)) for x, y in free_sites)
+    sides = sorted({(row, side) for row in set(RAM_ROWS.values()) for side in ("left", "right")})
+    owner = {ram_home(port): port for port in RAM_ROWS}
+    load = {side: 0 for side in sides}
+    for port in RAM_ROWS:
+        load[ram_home(port)] += per_port
+    best = [None, None]
+
+    def cost(port, group, target):
+        row, side = ram_home(port)
+        return (target[0] - row) ** 2 + (100 if target[1] != side else 0) + (1 if group == "ingress" else 0)
+
+    def search(moved, total, depth):
+        if best[0] is not None and total >= best[0]:
+            return
+        short = [side for side in sides if load[side] > capacity[side]]
+        if not short:
+            best[0], best[1] = total, list(moved)
+            return
+        if depth == 0:
+            return
+        port = owner[short[0]]
+        for group, size in RAM_MOVABLE.items():
+            if any(m[0] == port and m[1] == group for m in moved):
+                continue
+            for target in sides:
+                if target == short[0]:
+                    continue
+                load[short[0]] -= size
+                load[target] += size
+                moved.append((port, group, target))
+                search(moved, total + cost(port, group, target), depth - 1)
+                moved.pop()
+                load[short[0]] += size
+                load[target] -= size
+
+    search([], 0, RAM_MOVES_MAX)
+    if best[1] is None:
+        raise ValueError("no set of %d moves of %s fits the free sites (%s)"
+                         % (RAM_MOVES_MAX, " and ".join(RAM_MOVABLE),
+                            ", ".join("y%d %s %d" % (row, side, capacity[(row, side)]) for row, side in sides)))
+    return {(port, group): target for port, group, target in best[1]}
 
 
 def ram_plan(free_sites, keys, variant):
@@ -216,41 +271,36 @@ def ram_plan(free_sites, keys, variant):
     free_sites is the set of (x, y) of DP16KD sites that the shell leaves,
     keys the keys of the core's DP16KD cells, variant "tag" or "tunnel".
     Raises ValueError when the variant is unknown, a cell has no group, a
-    group has the wrong size or a port runs out of sites.
+    group has the wrong size or no set of moves fits the free sites.
     """
     if variant not in RAM_ORDER:
         raise ValueError("unknown variant %r, the plan has %s" % (variant, ", ".join(sorted(RAM_ORDER))))
+    moves = ram_moves(free_sites)
+
+    def outward(row, side):
+        columns = [x for x, y in free_sites if y == row and ram_side(x) == side]
+        return [(x, row) for x in sorted(columns, reverse=(side == "left"))]
+
     claimed = set()
+    elsewhere = {}
+    for (port, group), (row, side) in sorted(moves.items()):
+        sites = [place for place in outward(row, side) if place not in claimed][:RAM_MOVABLE[group]]
+        elsewhere[(port, group)] = sites
+        claimed.update(sites)
     plan = {}
     left = sorted(keys)
-    for (port, group), (row, xs) in RAM_ELSEWHERE.items():
-        for x in xs:
-            if (x, row) not in free_sites:
-                raise ValueError("site (%d, %d) for %s of port %d is not free" % (x, row, group, port))
-            claimed.add((x, row))
     for port in sorted(RAM_ROWS):
-        row = RAM_ROWS[port]
-        if port in RAM_LEFT_PORTS:
-            side = sorted((x for x, y in free_sites if y == row and x < RAM_MIDDLE), reverse=True)
-        else:
-            side = sorted(x for x, y in free_sites if y == row and x > RAM_MIDDLE)
-        sites = iter([(x, row) for x in side if (x, row) not in claimed])
+        sites = iter([place for place in outward(*ram_home(port)) if place not in claimed])
         order = RAM_ORDER[variant].get(port, [group for group, pattern, size in RAM_GROUPS])
         for group, pattern, size in sorted(RAM_GROUPS, key=lambda item: order.index(item[0])):
             expression = re.compile(pattern.format(port=port))
             members = sorted(key for key in left if expression.match(key))
             if len(members) != size:
                 raise ValueError("port %d %s: %d block RAMs, the plan has %d" % (port, group, len(members), size))
-            if (port, group) in RAM_ELSEWHERE:
-                row_elsewhere, xs = RAM_ELSEWHERE[(port, group)]
-                places = [(x, row_elsewhere) for x in xs]
+            if (port, group) in elsewhere:
+                places = elsewhere[(port, group)]
             else:
-                places = []
-                for _ in members:
-                    place = next(sites, None)
-                    if place is None:
-                        raise ValueError("port %d: no free site left in row %d for %s" % (port, row, group))
-                    places.append(place)
+                places = [place for _, place in zip(members, sites)]
             if len(places) != len(members):
                 raise ValueError("port %d %s: %d sites for %d block RAMs" % (port, group, len(places), len(members)))
             for key, place in zip(members, places):

@@ -26,10 +26,12 @@ FLOW_SEEDS         := 4 1 3 2
 # again by hand, and the seed order enters no stage's stamp, so the choice
 # carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
-# Shell seed 2: on the shell of d4bb20c seed 1 missed rgmii_rxc[4] by
-# 0.02 ns on MAC 4's counter read, whose cells lay 37 rows apart, and seed 3
-# missed tx_clk (runs/2026-12-25-cleared-registers.md).
-FLOW_SHELL_SEED    := 2
+# Shell seed 4: of twelve shell seeds of the shell of d151a7f, nine met every
+# clock and kept every crossing in bound, and seed 4 gave the highest
+# core_clk of those (130.46 MHz against 93.76). Seed 9 missed rgmii_rxc[2],
+# and seeds 2 and 10 left a crossing above its bound
+# (runs/2026-12-26-shell-seeds.md).
+FLOW_SHELL_SEED    := 4
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1

@@ -49,38 +49,48 @@ def refused(free, keys, words, variant="tag"):
     return False
 
 
-# the 176 core block RAMs on 176 distinct free sites, each port in its row
+# the 176 core block RAMs on 176 distinct free sites, each group in its
+# port's row side unless the cheapest set of moves takes it elsewhere
 keys = core_keys()
+moves = core_floorplan.ram_moves(FREE)
+expect(moves == {(1, "voq"): (22, "left"), (3, "ingress"): (82, "left"), (5, "ingress"): (70, "left")},
+       "moves %r" % sorted(moves.items()))
 plan = core_floorplan.ram_plan(FREE, keys, "tag")
 expect(len(plan) == 176 and len(set(plan.values())) == 176, "%d RAMs on %d sites" % (len(plan), len(set(plan.values()))))
 expect(set(plan.values()) <= FREE, "a RAM on a shell site")
-expect(plan["u_core.g_port[2].u_shaper.split_ram.ram_low.0.0"][1] == 82, "port 2 state RAM off its row")
-expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (62, 70), "port 5 ingress not in row 70")
-expect(plan["u_core.u_xbar.g_egress[7].u_egress.voq.0.0"] == (73, 82), "port 7 voq not at (73, 82)")
-expect(plan["u_core.u_xbar.g_ingress[7].u_ingress.buffer.0.0"] == (62, 82), "port 7 ingress not in row 82")
-expect(plan["u_core.u_xbar.g_ingress[4].u_ingress.buffer.0.3"] == (60, 82), "port 4 ingress not left of the middle")
-expect(sorted(FREE - set(plan.values())) == [(118, 70), (120, 70)], "free sites %r" % sorted(FREE - set(plan.values())))
+for key, (x, y) in plan.items():
+    port = int(key.split("[")[1].split("]")[0])
+    group = [name for name, pattern, size in core_floorplan.RAM_GROUPS
+             if core_floorplan.re.match(pattern.format(port=port), key)][0]
+    row, side = moves.get((port, group), core_floorplan.ram_home(port))
+    expect(y == row and core_floorplan.ram_side(x) == side, "%s at (%d, %d), off %d %s" % (key, x, y, row, side))
+expect(plan["u_core.u_xbar.g_ingress[5].u_ingress.buffer.0.0"] == (60, 70), "port 5 ingress not next to the middle")
+expect(plan["u_core.u_xbar.g_ingress[3].u_ingress.buffer.0.0"] == (60, 82), "port 3 ingress not next to the middle")
+expect(plan["u_core.u_xbar.g_egress[1].u_egress.voq.0.0"] == (60, 22), "port 1 voq not next to the middle")
+expect(sorted(FREE - set(plan.values())) == [(120, 70), (120, 82)], "free sites %r" % sorted(FREE - set(plan.values())))
 
 # tag: port 4's shaper next to its parser, clear of the SRAM controller's RAMs
 shaper_4 = [place for key, place in plan.items() if key.startswith("u_core.g_port[4].u_shaper.")]
-expect(sorted(shaper_4) == [(78, 82), (80, 82), (82, 82), (84, 82)], "tag port 4 shaper RAMs at %r" % sorted(shaper_4))
-expect(plan["u_core.g_port[4].u_parser.u_rom.rom.0.0"] == (75, 82), "tag port 4 parser off (75, 82)")
+expect(sorted(shaper_4) == [(75, 82), (78, 82), (80, 82), (82, 82)], "tag port 4 shaper RAMs at %r" % sorted(shaper_4))
+expect(plan["u_core.g_port[4].u_parser.u_rom.rom.0.0"] == (73, 82), "tag port 4 parser off (73, 82)")
 
 # tunnel: port 4 in the common order, its shaper at the far end of row 82;
 # every other port on the same sites as in tag
 tunnel = core_floorplan.ram_plan(FREE, keys, "tunnel")
 shaper_4 = [place for key, place in tunnel.items() if key.startswith("u_core.g_port[4].u_shaper.")]
-expect(sorted(shaper_4) == [(114, 82), (116, 82), (118, 82), (120, 82)],
+expect(sorted(shaper_4) == [(111, 82), (114, 82), (116, 82), (118, 82)],
        "tunnel port 4 shaper RAMs at %r" % sorted(shaper_4))
-expect(tunnel["u_core.u_xbar.g_egress[4].u_egress.voq.0.0"] == (78, 82), "tunnel port 4 voq off (78, 82)")
+expect(tunnel["u_core.u_xbar.g_egress[4].u_egress.voq.0.0"] == (75, 82), "tunnel port 4 voq off (75, 82)")
 differ = sorted(key for key in keys if plan[key] != tunnel[key])
-expect(len(differ) == 17 and all("[4]" in key for key in differ), "tag and tunnel differ in %r" % differ)
+expect(len(differ) == 17 and all("[4]" in key for key in differ), "tag and tunnel differ in %d: %r" % (len(differ), differ))
 
-# bad inputs: a shell RAM on a planned site, a RAM outside every group, a
-# group short of a RAM, a row without room and no variant
-expect(refused(FREE - {(62, 70)}, keys, "is not free"), "a planned site held by the shell was accepted")
+# bad inputs: fewer free sites than core RAMs, a row side short by more
+# than its port's movable groups, a RAM outside every group, a group short of a RAM
+# and no variant
+expect(refused(FREE - {(120, 70), (120, 82), (6, 22)}, keys, "no set of"), "175 free sites were accepted")
+crowded = {(x, y) for x in COLUMNS for y in ROWS} - {(x, 46) for x in COLUMNS[26:36]}
+expect(len(crowded) == 198 and refused(crowded, keys, "no set of"), "row 46 right six sites short was accepted")
 expect(refused(FREE, keys + ["u_core.u_xbar.spare.0.0"], "outside the plan"), "an extra RAM was accepted")
 expect(refused(FREE, keys[1:], "the plan has 4"), "a group short of a RAM was accepted")
-expect(refused(FREE - {(73, 70), (75, 70), (78, 70)}, keys, "no free site left"), "a full row was accepted")
 expect(refused(FREE, keys, "unknown variant", variant=""), "a plan without a variant was accepted")
 print("ram_plan_check: pass, 176 core block RAMs planned on free sites in both variants, five bad inputs refused")
