@@ -343,8 +343,9 @@ The unit testbench ``tb/unit/mac/tb_mac.sv`` drives RGMII on a receive clock
 100 ppm fast and reads the transmit pins 2 ns after each edge of TXC, as a PHY
 with its clock delay does. Beside ``rgmii_mac`` it holds a copy of
 ``mac_counters``, made from the RTL by ``late_sync.sh``, whose two reset
-synchronisers get the domain resets 2 ns after the rest of the module, as a
-longer route would deliver them. A second ``rgmii_mac`` shares ``tx_clk`` and
+synchronisers get the domain resets through a transport delay of the
+testbench, 2, 20, 40 or 80 ns after the rest of the module, as a longer route
+would deliver them. A second ``rgmii_mac`` shares ``tx_clk`` and
 ``host_clk`` and has a core clock of its own, which is restarted at a chosen
 phase of ``tx_clk`` while that port's core is in reset. The port registers
 ``core_rst`` on ``core_clk``, so only the phase of that edge moves the hold
@@ -385,10 +386,13 @@ receive clock stopped inside a frame         hold within 32 host cycles, read
                                              error, release after 20 us,
                                              LOST_CLOCK
 RX_FRAMES and TX_FRAMES at 5, read while     error bit or 5, never another
-the domain reset, 2 ns later at              value, within 10 host cycles
-``u_rx_down`` and ``u_tx_down``, asserts
+the domain reset, 2, 20, 40 or 80 ns later   value, within 10 host cycles
+at ``u_rx_down`` and ``u_tx_down``, asserts
 0.1 ns apart within 3 ns of the done edge
-and 1 ns apart over the rest of the read
+at the domain and at the synchronisers, and
+1 ns apart from 60 ns after that edge back
+to one host cycle before the read at the
+synchronisers, 2,604 reads
 16-entry frame, core reset held 12 core      no start after the ``tx_clk``
 cycles from 0 to 3 core cycles after the     edge that takes the reset, a
 frame's count edge, core clock moved 0.2 ns  frame started by that edge ends
@@ -428,3 +432,11 @@ more the idle port then sent seven 0x55 bytes, the SFD and one byte with
 TX_ER, and TX_UNDERRUNS counted it. Note that the core side's hold covers a
 late route only while ``core_rst_near`` lasts longer than the route less about
 three core cycles. Every reset of the case lasts 12 core cycles.
+
+The late-synchroniser case fails on the counters of d4dea26, which cleared
+the captured word at the domain reset and set the error bit from ``rx_down``
+or ``tx_down`` one host cycle after taking the word. With the synchronisers
+40 ns late or more, a reset reaching the domain up to 19 ns after the done
+edge cleared the word before it was taken and reached the synchroniser after
+that sample, so the read returned 0 without the error bit (47 of 339 reads on
+each side at 40 ns, 114 of 379 at 80 ns). At 2 and 20 ns every read passed.
