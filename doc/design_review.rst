@@ -209,16 +209,21 @@ R24   A receive reset clears the RX FIFO's output  serious   Registers that a re
       the TX FIFO toward the transmitter, the                of its resets and done pulses. Other readers    Simulation cannot show a clear between edges, so
       counter read logic and the RX FIFO's                   are listed with reasons (section 3.6 there).    no testbench covers it.
       admission.
-R25   A core reset clears the TX FIFO's ready      serious   The ready synchronizer is reset from            ``make cdc`` requires a reader held through a
-      count synchronizer at once, while                      ``fifo_hold``, the copy that clears the         clocked copy to be listed, and fails on
-      ``frame_ready`` and the started count                  counts, and no frame starts while               ``edge_hold_compare.sv``. The top-level cases
-      clear on the next ``tx_clk`` edge, so an               ``fifo_hold`` is high. Readers of ``wr_used``   ``core_reset_idle`` and ``core_reset_busy`` check
-      idle port sends a frame with TX_ER. A                  take two registers cleared on one edge, and     the pins and TX_UNDERRUNS. The MAC bench sweeps a
-      counter read takes its word on the edge                no data word is loaded under ``rd_valid``.      core reset across the frame-ready crossing and
-      of the copies that decide it, so a reset               The captured counter word has no reset, the     reads counters against a synchronizer reset 2 ns
-      reaching the synchronizer late ends it                 acknowledge leaves on the capture edge, and     late. The first two fail on the RTL before
-      without the error and with a cleared word.             the word is taken under the copy of the         d4dea26.
-                                                             acknowledge.
+R25   A core reset clears the TX FIFO's ready      serious   No frame starts while ``fifo_hold`` is high,    ``make cdc`` requires a reader held through a
+      count synchronizer at once, while                      and readers of ``wr_used`` take two registers   clocked copy to be listed, and fails on
+      ``frame_ready`` and the started count clear            cleared on one edge. No data word is loaded     ``edge_hold_compare.sv``. The top-level cases
+      on the next ``tx_clk`` edge, so an idle                under ``rd_valid``. The captured counter word   ``core_reset_idle`` and ``core_reset_busy`` check
+      port sends a frame with TX_ER. A counter               has no reset, the acknowledge leaves on the     the pins and TX_UNDERRUNS. The MAC bench sweeps a
+      read takes its word on the edge of the                 capture edge, and the word is taken under the   core reset across the frame-ready crossing and
+      copies that decide it, so a reset reaching             copy of the acknowledge.                        reads counters against a synchronizer reset 2, 20,
+      the synchronizer late ends it without the                                                              40 and 80 ns late, which the unit before a964782
+      error and with a cleared word.                                                                         fails at 40 and 80 ns.
+R26   The core reset reaches the transmit side's   serious   The ready count is never cleared and is kept    The MAC bench delays the reset at ``u_core_at_tx``
+      hold through a longer route than the ready             in Gray code only. The transmit side loads its  by 0 to 80 ns (``late_hold.sh``). The FIFO before
+      count it clears. With the route two                    started count from it while ``fifo_hold`` is    d151a7f sends the TX_ER frame at every route of 24
+      ``tx_clk`` periods longer, the cleared                 set, and the core side stays held until         ns or more, and a planted fault without
+      count arrives first and an idle port sends             ``fifo_hold`` ends (d151a7f).                   ``fifo_hold`` in the core hold is caught.
+      a frame with TX_ER.
 ====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar

@@ -82,9 +82,9 @@ tenants) in runs/2026-12-23-release-1.0-tag.png.
 ~~~~~~~~~~~~~~~~~~~
 
 The device has 208 block RAM sites in four rows, at y 22, 46, 70 and 82,
-one inside each band of zones. The shell holds 30 of them: the MAC FIFOs at
-the left and right ends of the rows and the SRAM controller's block RAMs,
-most of them in row 82. With 128 tenants the core uses the other 176 but two, 22 per port
+one inside each band of zones. The shell holds 30 of them, the MAC FIFOs
+and the SRAM controller's block RAMs, in every row (12 in row 46 in the
+shell of 16b0838). With 128 tenants the core uses the other 176 but two, 22 per port
 (crossbar ingress buffer 4, parser microcode 1, egress queue index 1, egress
 queue banks 12, shaper counters 2, shaper state 2). Left to the placer,
 the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
@@ -101,15 +101,18 @@ The tunnel variant keeps the common order: with the tag order its port 4
 access check moved from x 50 to 80 out to x 60 to 125, between the shaper
 and the SRAM controller, and its worst ``core_clk`` path took 8.9 ns of
 routing (tunnel seed 3 of c7a2ea3).
-Five groups whose row half holds shell block RAMs take sites in the next
-row or across the middle column: the ingress buffer of port 5 in row 70 at
-x 62 to 71, that of port 4 in row 82 at x 53 to 60, left of the middle
-column, the egress queue index of port 1 in row 22 at x 60, and the
-ingress buffer and queue index of port 7 in row 82 at x 62 to 73, since
-the shell of d4dea26 holds three sites of row 70 on the right. Two sites
-stay free, at x 118 and 120 of row 70. The sites are those of the shell
-record, and ``tests/cases/flow/ram_plan_check.py`` checks the plan against
-them.
+Row halves that hold shell block RAMs can run short of sites. The ingress
+buffer and the egress queue index of a port, whose ports are registered on
+both sides, then move to another row half, where they take the sites
+nearest the middle column ahead of that half's own groups. The moves are
+the cheapest set of up to six that fits every row half, a move costing the
+square of its row distance in tiles and 100 more across the middle column,
+so short chains to the next row are preferred to one long move. For the
+shell of 16b0838 the ingress buffers of ports 4 and 5 move to row 82 left
+and row 70 right, and the queue indexes of ports 1, 2, 3 and 6 to row 46
+right, row 82 right (two) and row 22 left. Two sites stay free.
+``tests/cases/flow/ram_plan_check.py`` checks the search on the shell sites
+of d4dea26 and on inputs that no set of moves can serve.
 
 The rows were tried on seed 3 of both variants
 (runs/2026-12-24-routing-trials.md) and used on every seed of the release

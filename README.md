@@ -54,6 +54,21 @@ judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and
 every top-level case run.
 
+**The shell of 16b0838 is recorded; both variants are not yet placed on
+it.** It mends the faults that reading the shell of d4dea26 found
+(known issue 20): no data word is loaded under `rd_valid`, the counter
+captures have no reset and acknowledge on the capture edge, a frame cut by
+a hold sets no discard (a964782), and the TX FIFO's ready count is never
+cleared, the transmit side following it through its hold while the core
+side waits for that hold to end (d151a7f). The counter update now keeps the
+RAM word apart from the masked word, so the capture shares a slice with the
+LUT that feeds it, and twelve shell placements met `tx_clk` at 142 to 152
+MHz where the four of a964782 missed it (101.52 to 113.57 MHz). Shell seed
+4 met every clock (`core_clk` 130.46 MHz) with every crossing in bound, and
+the block RAM plan is now found by a search that fits any shell's free
+sites (runs/2026-12-26-shell-seeds.md). Known issue 20 lists what is
+open.
+
 **Release 1.4 is the shell of d4dea26 with the flow of f75a501 and the
 committed seed of fd1387d.** d4dea26 mends two faults of the locked shell:
 an idle port sent a frame with TX_ER at every core reset, because the TX
@@ -77,8 +92,7 @@ that seed order placed 31,009 shell cells alike in both variants, checked
 87 interface rows with every margin positive and packed both bitstreams.
 `make -k flow-release FLOW_SEEDS="4 1 3 2"` on the release build then exited with 0 and `flow-seeds` passed. Tunnel seed 3 was stopped by hand in routing after 215.8 minutes with 4,717 arcs left, so that the record could land. `make release` of fd1387d itself was not run from a
 clean checkout. Later reading of the shell found the same causes in four
-more places, mended in a964782 but not yet placed, so adde097 reverts it
-(known issue 20). The shell before d4dea26, that of 6c09dd2, closed in the
+more places, mended in a964782 and placed with the shell of 16b0838. The shell before d4dea26, that of 6c09dd2, closed in the
 release run of f2a957b (runs/2026-12-25-release-1.3.md).
 
 **Release 1.1 is commit 9169995** (128 tenants). `make -k release` ran once
@@ -103,7 +117,7 @@ with the placement comparison passing on every seed. Every simulation,
 model and interface budget of the release passed. A second run of it on a
 slower machine lost tag seed 1 to the time-out (known issue 1).
 
-The shell is that of d4dea26, held to a committed record of its netlist
+The shell is that of 16b0838, held to a committed record of its netlist
 and of every shell cell's site (`flow/shell_record.txt`), which every flow
 run checks. `make ci` runs every check of the first table that names it;
 the known issues follow the table.
@@ -118,7 +132,7 @@ the known issues follow the table.
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | release 1.1 (runs/2026-12-24-release-1.1.md), the release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 625 passed on 7f03f5e, among them the tests of tenants 0 to 127 on every frame path, tenant bytes 128 to 255 as NO_TENANT, TENANT_RANGE at every host procedure, re-basing equal to an eager fill, PORT_CONFIG writes during traffic and the rated table capacity at 128 tenants; two model faults that they found were fixed (a tenant of 128 or more reaching COMMIT through `reconcile`, a port's enable going back inside the window) |
-| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 549e7ad `make unit-mac` passes 76 and 17 checks with the counter read against a synchronizer reset 2 ns late and a core reset swept across the frame-ready crossing, and tb/unit/mac/faults.sh catches 6 of 6, the start gate of the transmitter among them |
+| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 851d80f with 80e26e4 merged `make unit-mac` passes 100 and 17 checks with the counter read against a synchronizer reset 2, 20, 40 and 80 ns late, a core reset swept across the frame-ready crossing and a core reset reaching the transmit hold 0 to 80 ns late, and tb/unit/mac/faults.sh catches 7 of 7, the start gate of the transmitter and the core side's wait for `fifo_hold` among them |
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 152.67 and 147.62 MHz with the host dispatch over two cycles (54032a9, runs/2026-12-24-routing-trials.md), 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
@@ -138,7 +152,7 @@ the known issues follow the table.
 | Line coverage of rtl/ over the CI cases: 95.7% at 128 tenants (target 90%) | release 1.1, `tb-coverage`: 3,156 of 3,299 lines, 46 passed, 0 failed; release 1.0: 95.5% |
 | No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of d4dea26 with the check of 4d29386: 1,588 (tag) and 1,614 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
+| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of 16b0838: 1,572 (tag) and 1,598 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
@@ -336,9 +350,9 @@ Each item is open, with its reason. Figures name the run that made them.
     register is not followed; a word taken across clocks at the same edge as
     the copies that decide its read has no structural check. The counter
     read is right only while a domain's reset reaches its `host_clk`
-    synchronizer less than one host cycle (20 ns) after it reaches the
-    captured word, a route that no constraint bounds; the MAC bench shows
-    the read with that reset 2 ns late.
+    synchronizer less than about 60 ns after it reaches the domain's own
+    registers, a route that no constraint bounds (known issue 20); the MAC
+    bench shows the read with that reset 2, 20, 40 and 80 ns late.
 14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
@@ -411,38 +425,33 @@ Each item is open, with its reason. Figures name the run that made them.
     and 1,341 s and 568 s for later landings. `.ci/run` of 549e7ad took 11
     minutes 26 seconds on this machine beside the release run of f75a501;
     the current state has not run on the CI machine.
-20. **Shell faults found in the shell of d4dea26, mended in a964782 but not
-    placed.** Cases worked through the shell with unequal reset routes, in
-    Icarus with delays on named nets, found the causes that d4dea26 mends
-    elsewhere in the shell:
-    the TX FIFO's prefetch and the RX FIFO's skid register load their word
-    under `rd_valid`, which the FIFO's hold clears between edges, so with
-    `rd_valid` reaching some bits 0.4 ns later a torn word was sent (a frame
-    ending 4e 4d for 4e 4f, counted in TX_FRAMES) or taken by the core;
-    the counter read ends without the error bit and with a cleared word when
-    the domain reset reaches its `host_clk` synchronizer more than about
-    20 ns after the captured word, a route that no check bounds, and returns
-    the previous read's word when the receive clock stops between the
-    acknowledge and the capture; a core reset of one or two core cycles lets
-    a frame started at the hold edge set `discard`, so the first frame after
-    the release leaves as one TX_ER byte (`core_rst` lasts at least the
-    three core cycles of its synchronizer in the device, and the MAC bench
-    shows no such frame at three). a964782 mends these four (no word loaded under
-    `rd_valid`, counter captures without reset and acknowledged on the
-    capture edge, a frame cut by a hold sets no discard); rerun in the same
-    benches, every case passed and the counter read holds with the
-    synchronizer reset up to 60 ns late. Its shell placement missed
-    `tx_clk` on all four shell seeds (101.52 to 113.57 MHz against 125;
-    on seed 2 MAC 4's counter captures, which lost their reset, lay in
-    rows 9 to 32 and the words that feed them in rows 49 to 55), and on seeds 2, 3 and 4 its shell block RAMs
-    left a port one site short in the block RAM plan, whose sites are fixed
-    per shell (runs/2026-12-26-release-1.4.md). adde097 therefore reverts
-    it until the shell is placed again and both variants with it.
-    Open in both: an idle port can still send a TX_ER frame at a core reset
-    when the core side's clear of the ready count reaches the transmit
-    synchronizer more than about two `tx_clk` cycles (16 ns) before the
-    transmit side's hold is taken (2 of 33 reset phases at 16.5 ns of
-    skew, none at 16.0 ns), because the count is cleared on both sides;
-    and the comment in `async_fifo` says every reader of `wr_used` takes
-    `wr_ready`, which the request ready of `sram_ctrl` does not (the
-    crossing list's reason says so).
+20. **Shell of 16b0838 not yet closed with both variants; limits of the
+    reset mends.** The shell of 16b0838 mends every fault that reading the
+    shell of d4dea26 found: a torn word loaded under `rd_valid` (a frame
+    ending 4e 4d for 4e 4f with `rd_valid` reaching some bits 0.4 ns
+    later), a counter read ending without the error bit and with a cleared
+    word when the domain reset reaches its `host_clk` synchronizer 21 ns or
+    more after the captured word (the MAC bench fails the unit of d4dea26 at
+    routes of 40 and 80 ns), the previous word returned when the receive
+    clock stops between acknowledge and capture, a frame set to discard by
+    a core reset of one or two core cycles, and an idle port's TX_ER frame
+    when the core reset reaches the transmit side's hold two `tx_clk`
+    periods later than the ready count (every route of 24 ns or more in the
+    MAC bench on the FIFO of d4dea26). Its shell placement meets every
+    clock, but both variants have not been placed and routed on it, so the
+    release checks of that shell have not run.
+    What stays open in the mends: the counter read holds with the domain
+    reset reaching the host synchronizer up to 60 ns after the domain's own
+    registers. A probe (not committed) that reads another counter just
+    before each read of the MAC bench's sweep got that counter's value back
+    without the error bit at routes of 61 ns and more, because the
+    domain reset returns the handshake's acknowledge toggle from 1 to 0,
+    which the host takes as an acknowledge. Keeping the acknowledge toggle
+    and its synchronizer out of the domain reset would remove that case; a
+    reset that cuts the capture enable itself still needs the synchronizer
+    reached within about four host cycles. No check bounds the routes of
+    the receive and transmit resets. The core side's wait for `fifo_hold`
+    covers a late route to the transmit side only while `core_rst` lasts
+    longer than that route less about three core cycles (a three-cycle
+    reset with an 80 ns route lost the next frame in a probe; `core_rst`
+    lasts at least three host cycles in the device).
