@@ -106,11 +106,12 @@ buffer and the egress queue index of a port, whose ports are registered on
 both sides, then move to another row half, where they take the sites
 nearest the middle column ahead of that half's own groups. The moves are
 the cheapest set of up to six that fits every row half, a move costing the
-square of its row distance in tiles and 100 more across the middle column,
-so short chains to the next row are preferred to one long move. For the
-shell of 16b0838 the ingress buffers of ports 4 and 5 move to row 82 left
-and row 70 right, and the queue indexes of ports 1, 2, 3 and 6 to row 46
-right, row 82 right (two) and row 22 left. Two sites stay free.
+square of its row distance in tiles and 3,000 more across the middle
+column, so short chains to the next row are preferred to one long move and
+a group crosses the middle only where its side has too few sites. For the
+shell of 16b0838 the ingress buffers of ports 4 and 5 move to row 70 right
+and row 22 left, and the queue indexes of ports 0, 1 and 3 to row 82 left
+and that of port 6 to row 46 right. Two sites stay free.
 ``tests/cases/flow/ram_plan_check.py`` checks the search on the shell sites
 of d4dea26 and on inputs that no set of moves can serve.
 

@@ -168,9 +168,13 @@ LIMIT = 65.0
 # row side, taking its sites nearest the middle ahead of that side's own
 # groups. The moves are the cheapest set that fits every row side, found by
 # a depth-first search from the first row side that runs short. A move costs
-# the square of its row distance in tiles, 100 more if it crosses the middle
-# column, and one more for an ingress buffer, so short chains of moves to
-# the next row are preferred to one long move.
+# the square of its row distance in tiles, 3,000 more if it crosses the
+# middle column, and one more for an ingress buffer, so short chains of
+# moves to the next row are preferred to one long move, and a group crosses
+# the middle only where its side has too few sites. At 100 for a crossing
+# the shell of 16b0838 had five groups cross, and router2's overuse at
+# iteration 6 on tag seed 4 was 52,268; at 3,000 one crosses and it was
+# 48,044 (runs/2026-12-26-release-1.5.md).
 RAM_ROWS = {0: 22, 6: 22, 1: 46, 5: 46, 3: 70, 7: 70, 2: 82, 4: 82}
 RAM_LEFT_PORTS = (0, 1, 2, 3)
 RAM_MIDDLE = 61
@@ -231,7 +235,7 @@ def ram_moves(free_sites):
 
     def cost(port, group, target):
         row, side = ram_home(port)
-        return (target[0] - row) ** 2 + (100 if target[1] != side else 0) + (1 if group == "ingress" else 0)
+        return (target[0] - row) ** 2 + (3000 if target[1] != side else 0) + (1 if group == "ingress" else 0)
 
     def search(moved, total, depth):
         if best[0] is not None and total >= best[0]:
