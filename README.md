@@ -462,7 +462,10 @@ Each item is open, with its reason. Figures name the run that made them.
     without the error bit at routes of 61 ns and more, because the
     domain reset returns the handshake's acknowledge toggle from 1 to 0,
     which the host takes as an acknowledge. Keeping the acknowledge toggle
-    and its synchronizer out of the domain reset would remove that case; a
+    and its synchronizer out of the domain reset removes that case in the
+    MAC bench up to routes of 640 ns; that change, its bench case and four
+    shell placements are in doc/proposals/handshake_ack.rst, not in the
+    design, because it changes the locked shell; a
     reset that cuts the capture enable itself still needs the synchronizer
     reached within about four host cycles. No check bounds the routes of
     the receive and transmit resets. The core side's wait for `fifo_hold`
