@@ -26,12 +26,14 @@ FLOW_SEEDS         := 4 1 3 2
 # again by hand, and the seed order enters no stage's stamp, so the choice
 # carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
-# Shell seed 4: of twelve shell seeds of the shell of d151a7f, nine met every
-# clock and kept every crossing in bound, and seed 4 gave the highest
-# core_clk of those (130.46 MHz against 93.76). Seed 9 missed rgmii_rxc[2],
-# and seeds 2 and 10 left a crossing above its bound
-# (runs/2026-12-26-shell-seeds.md).
-FLOW_SHELL_SEED    := 4
+# Shell seed 1: of twelve shell seeds of the shell of the acknowledge mend,
+# all met every clock and nine kept every crossing in bound. Under the block
+# RAM search of core_floorplan.py seven of those nine need one crossing of the
+# middle column, and seed 1 has the shortest moves of the seven (188 tiles of
+# moved block RAM against 224 to 284). Its moves are those of release 1.4, the
+# last layout that routed, but for one queue index
+# (runs/2026-12-27-shell-seeds.md).
+FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
@@ -66,6 +68,10 @@ FLOW_SRAM_RD_PHASE := $(shell sed -n 's/.*parameter int SRAM_RD_PHASE *= *\([0-9
 FLOW_PIN_LIMITS    := --no-pin-path '\bsram_clk$$'
 FLOW_CDC           = python3 scripts/cdc_check.py --timing $(1)/pnr.log --sram-rd-phase $(FLOW_SRAM_RD_PHASE) \
                          > $(1)/cdc.txt 2>&1 || true; tail -1 $(1)/cdc.txt
+# The MAC reset races of doc/clocks_resets.rst section 3.8 on the routed arcs;
+# flow-seeds reads the verdict, like that of the crossings.
+FLOW_RESET_BUDGET  = python3 flow/reset_budget.py $(1)/reset_routes.json > $(1)/reset_budget.txt 2>&1 || true; \
+                     tail -1 $(1)/reset_budget.txt
 
 FLOW_CELLS         := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 FLOW_TOOLS         := $(subst ",,$(shell yosys -V 2>/dev/null) $(shell nextpnr-ecp5 --version 2>&1 | head -1))
@@ -108,7 +114,7 @@ flow-script-tests:
 # checkout), the tree is checked against nothing and each check says so.
 FLOW_SHELL_RECORD  ?= flow/shell_record.txt
 FLOW_RECORD_COMMIT ?= 16b0838
-FLOW_RECORD_NAME   ?= release 1.5
+FLOW_RECORD_NAME   ?= release 1.6
 ifeq ($(FLOW_MAKING_RECORD),1)
 FLOW_SITE_CHECK    := echo "flow: the shell record is being made from this tree, no site check of"
 FLOW_NETLIST_CHECK := echo "flow: the shell record is being made from this tree, no netlist check of"
@@ -233,21 +239,25 @@ $(FLOW_OUT)/stub/core/core.json: $(FLOW_OUT)/stub/core/inputs.sha
 
 $(FLOW_OUT)/shell/place/inputs.sha: $(FLOW_OUT)/stub/merged/merged.json FORCE
 	@$(FLOW_STAMP) $@ $< $(FLOW_LPF) flow/floorplan.py flow/placement_dump.py flow/cell_keys.py \
-	    flow/reset_globals.py flow/route_globals.py flow/io_delays.py --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
+	    flow/reset_globals.py flow/route_globals.py flow/io_delays.py flow/reset_routes.py \
+	    --text "$(FLOW_SHELL_SEED)" "$(FLOW_TOOLS)"
 
 $(FLOW_OUT)/shell/place/placement.json: $(FLOW_OUT)/shell/place/inputs.sha
-	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $(@D)/io_delays.json $@.new
-	FLOW_DIR=flow PLACEMENT_OUT=$@.new IO_DELAYS_OUT=$(@D)/io_delays.json $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
+	rm -f $(@D)/report.json $(@D)/timing.json $(@D)/status $(@D)/cdc.txt $(@D)/io_delays.json \
+	    $(@D)/reset_routes.json $(@D)/reset_budget.txt $@.new
+	FLOW_DIR=flow PLACEMENT_OUT=$@.new IO_DELAYS_OUT=$(@D)/io_delays.json RESET_ROUTES_OUT=$(@D)/reset_routes.json \
+	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) \
 	    --json $(FLOW_OUT)/stub/merged/merged.json --lpf $(FLOW_LPF) --seed $(FLOW_SHELL_SEED) \
 	    --placer static --router router2 --threads 1 --pre-pack flow/reset_globals.py \
 	    --pre-place flow/floorplan.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
-	    --post-route flow/io_delays.py \
+	    --post-route flow/io_delays.py --post-route flow/reset_routes.py \
 	    --report $(@D)/report.json -l $(@D)/pnr.log > $(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$?; echo $$status > $(@D)/status
 	python3 flow/report.py timing $(@D)/report.json $(@D)/pnr.log --status $(@D)/status \
 	    $(FLOW_PIN_LIMITS) --summary $(@D)/timing.json > $(@D)/timing.txt || true
 	cat $(@D)/timing.txt
 	$(call FLOW_CDC,$(@D))
+	$(call FLOW_RESET_BUDGET,$(@D))
 	$(FLOW_SITE_CHECK) $@.new
 	mv $@.new $@
 
@@ -279,7 +289,7 @@ define FLOW_PNR
 $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_OUT)/$(1)/merged/merged.json $(FLOW_OUT)/shell/place/placement.json $(FLOW_LPF) \
 	    flow/lock_shell.py flow/placement_dump.py flow/cell_keys.py flow/reset_globals.py flow/unit_resets.py \
-	    flow/route_globals.py flow/io_delays.py flow/core_floorplan.py flow/path_survey.py \
+	    flow/route_globals.py flow/io_delays.py flow/reset_routes.py flow/core_floorplan.py flow/path_survey.py \
 	    --text "$(2)" $(FLOW_THREADS_TEXT) "placer $(FLOW_PLACER)" "router $(FLOW_ROUTER)" \
 	    "floorplan $(FLOW_FLOORPLAN)" "rams $(FLOW_RAMS)" "$(FLOW_TOOLS)"
 
@@ -289,14 +299,16 @@ $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha: $(FLOW_OUT)/$(1)/merged/merged.json $(FLO
 # recorded site fails the run itself, because that is never a seed's miss.
 $(FLOW_OUT)/$(1)/seed-$(2)/run.txt: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	rm -f $$(@D)/placement.json $$(@D)/report.json $$(@D)/timing.json $$(@D)/status $$(@D)/cdc.txt \
-	    $$(@D)/io_delays.json $$(@D)/stage.txt $$(@D)/routed.json $$(@D)/routed.json.new $$@
+	    $$(@D)/io_delays.json $$(@D)/reset_routes.json $$(@D)/reset_budget.txt \
+	    $$(@D)/stage.txt $$(@D)/routed.json $$(@D)/routed.json.new $$@
 	FLOW_DIR=flow SHELL_PLACEMENT=$(FLOW_OUT)/shell/place/placement.json PLACEMENT_OUT=$$(@D)/placement.json \
 	    FLOW_VARIANT=$(1) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) FLOW_RAMS=$(FLOW_RAMS) SURVEY_OUT=$$(@D)/survey.txt IO_DELAYS_OUT=$$(@D)/io_delays.json \
+	    RESET_ROUTES_OUT=$$(@D)/reset_routes.json \
 	    $(FLOW_WATCH) --log $$(@D)/pnr.log --stage-out $$(@D)/stage.txt -- \
 	    $(FLOW_NEXTPNR) $(FLOW_DEVICE) --json $(FLOW_OUT)/$(1)/merged/merged.json --lpf $(FLOW_LPF) \
 	    --seed $(2) --placer $(FLOW_PLACER) --router $(FLOW_ROUTER) --threads $(FLOW_THREADS) --pre-pack flow/reset_globals.py \
 	    --pre-pack flow/unit_resets.py --pre-place flow/lock_shell.py --pre-route flow/placement_dump.py --post-route flow/route_globals.py \
-	    --post-route flow/io_delays.py --post-route flow/path_survey.py \
+	    --post-route flow/io_delays.py --post-route flow/reset_routes.py --post-route flow/path_survey.py \
 	    --report $$(@D)/report.json --write $$(@D)/routed.json.new --textcfg $$(@D)/design.config \
 	    -l $$(@D)/pnr.log > $$(@D)/pnr.out 2>&1 \
 	    && status=0 || status=$$$$?; echo $$$$status > $$(@D)/status
@@ -304,7 +316,7 @@ $(FLOW_OUT)/$(1)/seed-$(2)/run.txt: $(FLOW_OUT)/$(1)/seed-$(2)/inputs.sha
 	if [ -f $$(@D)/report.json ]; then \
 	  python3 flow/report.py timing $$(@D)/report.json $$(@D)/pnr.log --status $$(@D)/status \
 	      $$(FLOW_PIN_LIMITS) --summary $$(@D)/timing.json > $$(@D)/timing.txt 2>&1 || true; \
-	  cat $$(@D)/timing.txt; $$(call FLOW_CDC,$$(@D)); fi
+	  cat $$(@D)/timing.txt; $$(call FLOW_CDC,$$(@D)); $$(call FLOW_RESET_BUDGET,$$(@D)); fi
 	if [ -f $$(@D)/placement.json ]; then $(FLOW_SITE_CHECK) $$(@D)/placement.json; fi
 	cp $$(@D)/stage.txt $$@ 2>/dev/null || echo "no stage record, status $$$$(cat $$(@D)/status)" > $$@
 	if [ "$$$$(cat $$(@D)/status)" = 0 ]; then mv $$(@D)/routed.json.new $$(@D)/routed.json; fi

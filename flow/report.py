@@ -252,6 +252,25 @@ def cdc_result(path):
     return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
 
 
+RESET_CLOSE = re.compile(r"^reset_budget: (\d+) races, (\d+) errors$")
+
+
+def reset_result(path):
+    """pass, or what is wrong with the routed reset-race check of a run."""
+    if not os.path.isfile(path):
+        return "not run"
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if lines and lines[-1].startswith("reset_budget: ERROR"):
+        return "check error"
+    match = RESET_CLOSE.match(lines[-1]) if lines else None
+    if match is None:
+        return "not understood"
+    if int(match.group(1)) == 0:
+        return "no race found"
+    return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
+
+
 def seeds(arguments):
     failed = False
     if arguments.shell:
@@ -262,8 +281,10 @@ def seeds(arguments):
             with open(arguments.shell) as handle:
                 shell = json.load(handle)
             shell_cdc = cdc_result(os.path.join(os.path.dirname(arguments.shell), "cdc.txt"))
-            print("shell placement: %s, clock crossings %s" % ("pass" if shell["pass"] else "FAIL", shell_cdc))
-            failed = failed or not shell["pass"] or shell_cdc != "pass"
+            shell_reset = reset_result(os.path.join(os.path.dirname(arguments.shell), "reset_budget.txt"))
+            print("shell placement: %s, clock crossings %s, reset races %s"
+                  % ("pass" if shell["pass"] else "FAIL", shell_cdc, shell_reset))
+            failed = failed or not shell["pass"] or shell_cdc != "pass" or shell_reset != "pass"
 
     for variant in arguments.variants:
         results = {}
@@ -273,7 +294,9 @@ def seeds(arguments):
                 with open(path) as handle:
                     results[seed] = json.load(handle)
                 results[seed]["cdc"] = cdc_result(os.path.join(os.path.dirname(path), "cdc.txt"))
-                results[seed]["pass"] = results[seed]["pass"] and results[seed]["cdc"] == "pass"
+                results[seed]["reset"] = reset_result(os.path.join(os.path.dirname(path), "reset_budget.txt"))
+                results[seed]["pass"] = (results[seed]["pass"] and results[seed]["cdc"] == "pass"
+                                         and results[seed]["reset"] == "pass")
             else:
                 results[seed] = None
         print("%s:" % variant)
@@ -290,9 +313,9 @@ def seeds(arguments):
                 print("  seed %-4s miss, no timing summary: %s" % (seed, cause))
                 continue
             worst = min(result["clocks"], key=lambda c: c["achieved"] / c["constraint"])
-            print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d, clock crossings %s"
+            print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d, clock crossings %s, reset races %s"
                   % (seed, "pass" if result["pass"] else "FAIL", worst["clock"], worst["achieved"],
-                     worst["constraint"], result["hold_violations"], result["cdc"]))
+                     worst["constraint"], result["hold_violations"], result["cdc"], result["reset"]))
         committed = results[arguments.seeds[0]]
         others = [results[s] for s in arguments.seeds[1:]]
         if committed is None or not committed["pass"]:

@@ -197,13 +197,23 @@ ALLOWED = [
      "one enable writes the whole entry from registers, so the entry is "
      "written whole or not at all, as any table write that a reset cuts", "*"),
     ("cleared", "mac_counters", "rx_read_capture", "mac_counters", "rx_capture",
-     "a capture that the receive reset cuts is never reported: the same "
-     "reset clears or moves the acknowledge, and it reaches rx_down_q before "
-     "the acknowledge has crossed two stages and been copied", "*"),
+     "a capture that the receive reset cuts is reported only by an "
+     "acknowledge toggled at the same edge, and the same reset reaches "
+     "rx_down_q before that acknowledge has crossed two stages and been "
+     "copied", "*"),
+    ("cleared", "mac_counters", "rx_read_capture", "mac_counters.u_rx_link", "ack_toggle",
+     "one bit read by the toggle alone, so a capture that the receive reset "
+     "cuts toggles it once or not at all, and a toggle without its capture "
+     "is never reported, for the reason of the capture", "*"),
     ("cleared", "mac_counters", "tx_read_capture", "mac_counters", "tx_capture",
-     "a capture that the transmit reset cuts is never reported: the same "
-     "reset clears or moves the acknowledge, and it reaches tx_down_q before "
-     "the acknowledge has crossed two stages and been copied", "*"),
+     "a capture that the transmit reset cuts is reported only by an "
+     "acknowledge toggled at the same edge, and the same reset reaches "
+     "tx_down_q before that acknowledge has crossed two stages and been "
+     "copied", "*"),
+    ("cleared", "mac_counters", "tx_read_capture", "mac_counters.u_tx_link", "ack_toggle",
+     "one bit read by the toggle alone, so a capture that the transmit reset "
+     "cuts toggles it once or not at all, and a toggle without its capture "
+     "is never reported, for the reason of the capture", "*"),
     ("cleared", "mac_counters", "rx_index_q", "mac_counters", "rx_table",
      "a word written as the reset asserts reads as zero until it is written "
      "again, because rx_written is cleared with it", "*"),

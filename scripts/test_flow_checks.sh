@@ -120,6 +120,47 @@ else
     failures=$((failures + 1))
 fi
 
+# The seed summary with the reset races: seed 2 has a race over its bound and
+# seed 3 no race check, so neither passes beside the committed seed 1.
+if python3 flow/report.py seeds $CASES/seeds_reset --shell $CASES/seeds_reset/shell/place/timing.json \
+       --variants tag --seeds 1 2 3 > "$WORK/seeds-reset.log" 2>&1; then
+    cat "$WORK/seeds-reset.log"
+    echo "FAIL  seeds: a seed with a reset race over its bound was accepted"
+    failures=$((failures + 1))
+elif grep -q "seed 2    FAIL .*reset races 1 errors" "$WORK/seeds-reset.log" \
+     && grep -q "seed 3    FAIL .*reset races not run" "$WORK/seeds-reset.log"; then
+    echo "PASS  seeds: a reset race over its bound or not checked fails the seed"
+else
+    cat "$WORK/seeds-reset.log"
+    echo "FAIL  seeds: unexpected summary with the reset races"
+    failures=$((failures + 1))
+fi
+
+# The reset race check on arcs files made by tests/cases/flow/reset_budget/make_cases.py.
+RACES=$CASES/reset_budget
+while IFS='|' read -r routes status message; do
+    python3 flow/reset_budget.py $RACES/$routes > "$WORK/races.log" 2>&1
+    got=$?
+    if { [ "$status" -eq 0 ] && [ $got -eq 0 ]; } || { [ "$status" -ne 0 ] && [ $got -ne 0 ]; }; then
+        if grep -qE -- "$message" "$WORK/races.log"; then
+            echo "PASS  reset_budget $routes: exit $got"
+            continue
+        fi
+    fi
+    cat "$WORK/races.log"
+    echo "FAIL  reset_budget $routes: exit $got, expected $status and '$message'"
+    failures=$((failures + 1))
+done <<'CASES'
+good.json|0|^reset_budget: 24 races, 0 errors$
+rx_late.json|1|^mac 4 rx read .* lateness  70.600 bound  56.00 ns  FAIL$
+hold_late.json|1|^mac 2 tx hold .* lateness  82.700 bound  67.33 ns  FAIL$
+unrouted.json|1|ERROR: net u_shell.g_mac\[1\].u_mac.tx_reset to .* has no routed delay
+mac_missing.json|1|ERROR: no cell of MAC 7 rx read
+split_net.json|1|ERROR: MAC 0 rx read: .* is not reached from net
+script_error.json|1|ERROR: reset_routes.py failed in nextpnr$
+truncated.json|1|ERROR: .*truncated.json: Unterminated string
+CASES
+
 # The placement bound: a run still placing after its bound is stopped with
 # exit 3, and a run stopped by its time-out in routing says so.
 fake=$CASES/fake_nextpnr.sh

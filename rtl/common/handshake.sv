@@ -21,7 +21,10 @@ module handshake #(
   input  logic             dst_ack
 );
 
-  logic req_toggle, ack_toggle, req_at_dst, ack_at_src, req_seen, ack_seen;
+  logic req_toggle, req_at_dst, ack_at_src, req_seen, ack_seen;
+  /* verilator lint_off PROCASSINIT */
+  logic ack_toggle = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [WIDTH-1:0] held;
 
   // ---- source --------------------------------------------------------------
@@ -46,7 +49,7 @@ module handshake #(
     end
   end
 
-  sync_bits u_ack_sync (.clk(src_clk), .rst(src_rst), .d(ack_toggle), .q(ack_at_src));
+  sync_bits u_ack_sync (.clk(src_clk), .rst(1'b0), .d(ack_toggle), .q(ack_at_src));
 
   // ---- destination ---------------------------------------------------------
   sync_bits u_req_sync (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_at_dst));
@@ -57,17 +60,22 @@ module handshake #(
 
   always_ff @(posedge dst_clk or posedge dst_rst) begin
     if (dst_rst) begin
-      req_seen   <= 1'b0;
-      ack_toggle <= 1'b0;
-      dst_pulse  <= 1'b0;
+      req_seen  <= 1'b0;
+      dst_pulse <= 1'b0;
     end else begin
       dst_pulse <= 1'b0;
       if (req_at_dst != req_seen) begin
         req_seen  <= req_at_dst;
         dst_pulse <= 1'b1;
       end
-      if (dst_ack) ack_toggle <= ~ack_toggle;
     end
+  end
+
+  // The acknowledge toggle and its synchroniser have no reset. A destination
+  // reset that returned the toggle to zero would read at the source as an
+  // acknowledge of a request that the destination never answered.
+  always_ff @(posedge dst_clk) begin
+    if (dst_ack) ack_toggle <= ~ack_toggle;
   end
 
 endmodule

@@ -361,9 +361,24 @@ module tb_mac;
   // RX_FRAMES or TX_FRAMES, with the domain reset asserted reset_after ns
   // after the start when reset is set. The start lies at least the route and
   // 40 ns ahead, so that a negative reset_after can put the reset before it.
+  int late_ahead_bad = 0;
+
   task automatic late_read(input bit transmit, input bit reset, input real reset_after,
                            output realtime start, output logic [31:0] value, output logic error,
                            output int cycles);
+    // A read of the byte counter (320) goes first, so that the acknowledge
+    // toggle is 1 when the domain reset comes and a toggle cleared by it
+    // would read as the acknowledge of the swept read.
+    if (reset) begin
+      do @(negedge host_clk); while ($time % 40 != 0);
+      late_sel   = transmit ? 3'd5 : 3'd1;
+      late_start = 1'b1;
+      @(negedge host_clk);
+      late_start = 1'b0;
+      while (late_done !== 1'b1) @(negedge host_clk);
+      if (late_data !== 32'd320 || late_error !== 1'b0) late_ahead_bad++;
+      repeat (2) @(negedge host_clk);
+    end
     start = 40.0 * $ceil(($realtime + sync_route + 40.0) / 40.0);
     fork
       if (reset) begin
@@ -442,6 +457,8 @@ module tb_mac;
     end
 
     check(bad == 0, {name, ": a read meeting it ends with the error bit or the whole value"});
+    check(late_ahead_bad == 0, {name, ": every byte counter read ahead of a swept read returns 320"});
+    late_ahead_bad = 0;
     check(longest <= 10, {name, ": reads meeting it complete within 10 host cycles"});
     $display("%s: %0d reads, %0d with the error bit, %0d with the whole value, %0d with neither, longest %0d host cycles",
              name, reads, errors, wholes, bad, longest);
