@@ -551,11 +551,13 @@ The counter read, the RX FIFO admission and ``drop_rest`` of the TX FIFO
 read copies of their resets taken on the clock edge, so each of their
 registers sees one value of the reset. The counter read takes its word
 under the copy of the acknowledge and decides from the copy of the domain's
-reset at the same edge. The captured word has no reset, so only a reset at
-the capture edge can cut it, and that reset reaches ``u_rx_down`` or
-``u_tx_down`` before the acknowledge has crossed and been copied as long as
-its route is less than about three host cycles longer. The MAC bench shows
-the read against a synchronizer reset 2 ns late.
+reset at the same edge. The captured word has no reset, and neither has the
+acknowledge toggle of the read's handshake, so only a reset at the capture
+edge can cut the word, and the acknowledge then leaves at that edge or not
+at all. That reset reaches ``u_rx_down`` or ``u_tx_down`` before the
+acknowledge has crossed and been copied as long as its route there is at
+most 56 ns longer than its route to the capture enable, which the routed
+check of section 3.8 holds.
 
 The evaluation treats arithmetic on an unknown input as unknown, so a load
 behind such logic is reported as data even if it is in fact fixed. A
@@ -626,10 +628,16 @@ data, ``pin_address``,              registers                        ``sram_rst`
 ``started_gray``, transmit                                           under ``fifo_hold``, which the same
 request                                                              reset sets while ``rgmii_tx`` is
                                                                      held
-``mac_counters`` ``rx_capture``,    capture enables      listed      a capture cut by the reset is never
-``tx_capture``                                                       reported, the reset reaching the
+``mac_counters`` ``rx_capture``,    capture enables      listed      a capture cut by the reset is reported
+``tx_capture``                                                       only by an acknowledge toggled at
+                                                                     that edge, and the reset reaches the
                                                                      copy of ``rx_down`` or ``tx_down``
-                                                                     before the acknowledge is copied
+                                                                     before that acknowledge is copied
+                                                                     (section 3.8)
+acknowledge toggles of the          capture enables      listed      one bit read by the toggle alone,
+counter reads                                                        which toggles once or not at all;
+                                                                     a toggle without its capture is
+                                                                     never reported, as above
 ==================================  ===================  ==========  ======================================
 
 The check is structural and judges each reader alone. The check does not follow a pin that a cleared register
@@ -703,3 +711,80 @@ answer registers, core request      ``lk_rsp_valid``                    no answe
 The check judges the reader's own next value only. What a reader passes on
 in the cycle before its copy clears it is not followed, so a listed reason
 must cover the registers that read it.
+
+3.8 Reset races held on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mends in the MAC depend on one load of a reset being reached no later
+than a bound after another load of the same reset. The structural check of
+sections 3.5 to 3.7 cannot see a route, so ``flow/reset_routes.py`` writes
+the routed arcs of these resets after routing in the shell placement and in
+every variant run, and ``flow/reset_budget.py`` holds each MAC's races to
+the bounds below. A seed, or the shell placement, whose races are over their
+bound, or whose arcs are missing, unrouted or not understood, fails
+``flow-seeds``. The arcs through a LUT count the LUT as 0.5 ns on the late
+side and as no delay on the early side, so that each figure errs towards a
+longer lateness. Each bound allows 1 ns for each flip-flop that the race
+passes (set to output, clock to output or setup) and 2 ns of insertion skew
+between two primary clock networks, which nextpnr does not time (section
+1.2).
+
+Counter read against its domain reset (``rx read`` and ``tx read``, per
+MAC). The acknowledge toggle of the read's handshake has no reset, so a
+domain reset never changes it. A reset that reaches ``rx_read_capture`` or
+``tx_read_capture`` at a capture edge can cut the captured word and still
+let the toggle change at that edge. The host's first synchroniser stage can
+take the change at once, its second one host cycle later, the done pulse one
+later and its copy ``rx_done_q`` one later, so the read logic can take the
+word three host periods after the capture edge. By then the same reset must
+have set ``rx_down_q``. The figure is the latest arc of the reset to the
+three ``u_rx_down`` flip-flops less its arc to the capture enable, plus the
+arc from ``u_rx_down`` to ``rx_down_q``:
+
+=========================================================  ==========
+Term                                                       ns
+=========================================================  ==========
+three host periods                                         60.00
+``u_rx_down`` set to output, ``rx_down_q`` setup           -2.00
+insertion skew of ``rx_clk`` or ``tx_clk`` and             -2.00
+``host_clk``
+Bound                                                      56.00
+=========================================================  ==========
+
+Transmit hold against the core reset (``tx hold``, per MAC). The core side
+of the TX FIFO waits for ``fifo_hold`` (section 3.7), which the transmit side
+sets from ``core_rst_near`` through ``u_core_at_tx``. The wait holds only
+while ``fifo_hold`` comes back to ``u_core_hold`` before the core side's own
+hold ends, which is at the earliest two core periods after ``core_rst_near``
+falls. ``core_rst`` lasts at least three host cycles in the device: a
+lock-loss pulse of any length holds ``host_rst`` for at least two host
+periods, ``core_request`` for one more, and ``u_core_rst`` for two more
+core periods; a SOFT_RESET bit lasts from one register write to the next.
+The figure is the arc of ``core_rst_near`` to the three ``u_core_at_tx``
+flip-flops less its way through the LUT to ``u_core_hold``, plus the way
+back: ``u_core_at_tx`` through the LUT to ``u_fifo_hold``, ``u_fifo_hold``
+to ``fifo_hold``, and ``fifo_hold`` through the LUT to ``u_core_hold``.
+
+=========================================================  ==========
+Term                                                       ns
+=========================================================  ==========
+shortest ``core_rst``, three host periods                  60.00
+core side's release, two core periods                      21.33
+wait for the ``tx_clk`` edge that sets ``fifo_hold``       -8.00
+four flip-flops (``u_core_at_tx`` and ``u_fifo_hold``      -4.00
+set, ``fifo_hold`` setup and clock to output)
+insertion skew of ``core_clk`` and ``tx_clk``              -2.00
+Bound                                                      67.33
+=========================================================  ==========
+
+The MAC bench shows both at the level of the RTL: the counter reads with the
+synchroniser reset 2, 20, 40, 56 and 80 ns late, each after a read of
+another counter, and the transmit hold with the core reset reaching
+``u_core_at_tx`` up to 80 ns late while the reset lasts 12 core cycles
+(doc/spec/mac.rst section 11.9). The bench does not tear a captured word,
+which only a real edge can, so it passes at 80 ns, and the bound of the
+counter read comes from the count above. ``tests/cases/flow/reset_budget``
+holds a good arcs file and seven bad ones (a receive reset 70 ns late at its
+synchroniser, a core reset 80 ns late at ``u_core_at_tx``, an arc without a
+routed delay, a missing MAC, a capture enable on a net of its own, a script
+failure and a cut file), each of which the check fails.

@@ -113,7 +113,7 @@ flow-script-tests:
 # made (FLOW_MAKING_RECORD=1, set only by flow-shell-record in its own
 # checkout), the tree is checked against nothing and each check says so.
 FLOW_SHELL_RECORD  ?= flow/shell_record.txt
-FLOW_RECORD_COMMIT ?= 16b0838
+FLOW_RECORD_COMMIT ?= 7e5f23f
 FLOW_RECORD_NAME   ?= release 1.6
 ifeq ($(FLOW_MAKING_RECORD),1)
 FLOW_SITE_CHECK    := echo "flow: the shell record is being made from this tree, no site check of"

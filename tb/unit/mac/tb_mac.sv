@@ -280,13 +280,16 @@ module tb_mac;
   // exactly 8 ns against the 20 ns host_clk, so every read started at a
   // multiple of 40 ns meets the same clock phases and the done edge of a read
   // without reset marks the done edge of every other.
-  localparam int SYNC_ROUTES = 4;
+  // 56 ns is the bound that flow/reset_budget.py holds the routed design to
+  // (doc/clocks_resets.rst section 3.8); 80 ns lies beyond it.
+  localparam int SYNC_ROUTES = 5;
 
   function automatic real sync_route_of(input int index);
     case (index)
       0:       return 2.0;
       1:       return 20.0;
       2:       return 40.0;
+      3:       return 56.0;
       default: return 80.0;
     endcase
   endfunction
