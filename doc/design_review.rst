@@ -224,6 +224,13 @@ R26   The core reset reaches the transmit side's   serious   The ready count is 
       ``tx_clk`` periods longer, the cleared                 set, and the core side stays held until         ns or more, and a planted fault without
       count arrives first and an idle port sends             ``fifo_hold`` ends (d151a7f).                   ``fifo_hold`` in the core hold is caught.
       a frame with TX_ER.
+R27   A domain reset returns the counter read's    serious   The acknowledge toggle and its synchronizer     The MAC bench reads the byte counter before each
+      acknowledge toggle from 1 to 0, which the              have no reset (rtl/common/handshake.sv). The    swept read, with the synchronizer reset 2, 20, 40,
+      host takes as the acknowledge of a read                routes of each MAC's receive and transmit       56 and 80 ns late; the handshake before 7e5f23f
+      the domain never answered: with the reset              resets to their host synchronizers and of       fails at 80 ns. ``flow/reset_budget.py`` holds the
+      reaching the host synchronizer more than               ``core_rst_near`` to the transmit side's hold   routed races to 56.00 and 67.33 ns in every run
+      about 60 ns late, the read ends with the               are held to bounds on every routed layout       and fails on seven bad arcs files
+      previous read's word and no error bit.                 (clocks and resets section 3.8).                (``tests/cases/flow/reset_budget``).
 ====  ===========================================  ========  ==============================================  ==================================================
 
 5. Review of the shared-memory crossbar
@@ -310,7 +317,7 @@ R2, R5, S1                     ``formal/model.mk`` and the fault switches of
 R3, R19, S2                    ``tb/unit/xbar/xbar_tb.sv`` and
                                ``tb/unit/xbar/README.md``
 R5, R8                         ``tb/unit/sram/tb_sram_ctrl.sv``
-R7                             ``tb/unit/mac/tb_mac.sv``
+R7, R25 to R27                 ``tb/unit/mac/tb_mac.sv``
 R14, R15, R18, S4              ``tb/unit/shaper/shaper_cases.py`` and
                                ``tb/unit/shaper/tb_shaper.sv`` (stamp rate)
 S3, R21                        ``tb/unit/access/tb_access_check.sv``
@@ -321,7 +328,7 @@ R2, R4, R9, R14, R15, R17,     ``tests/model/test_host.py``,
 R18, R21, S1, S4               ``test_shaping.py`` and ``test_verdict.py``
 R10                            ``scripts/test_pin_check.sh`` and
                                ``tests/cases/pin_check``
-R12, R16, R20                  ``flow/flow.mk`` and
+R12, R16, R20, R27             ``flow/flow.mk`` and
                                ``scripts/test_flow_checks.sh``
 R22, R24                       the ``cdc`` target, ``tests/cases/cdc/cases.txt``
                                and ``tests/planted_faults.csv``

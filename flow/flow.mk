@@ -32,7 +32,7 @@ FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
 # middle column, and seed 1 has the shortest moves of the seven (188 tiles of
 # moved block RAM against 224 to 284). Its moves are those of release 1.4, the
 # last layout that routed, but for one queue index
-# (runs/2026-12-27-shell-seeds.md).
+# (runs/2026-12-26-shell-seeds-acknowledge.md).
 FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
 # nextpnr threads of one variant run; seeds run side by side with one each

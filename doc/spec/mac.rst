@@ -226,10 +226,15 @@ request crosses from ``host_clk``, and the acknowledge leaves on the capture
 edge. The captured value has no reset, so a domain reset never clears it.
 The value is taken into ``cnt_data`` under a registered copy of the
 acknowledge in ``host_clk``, and ``cnt_error`` is set at that edge from the
-copy of the domain's reset. A reset that cuts the capture therefore ends the
-read with the error, provided that it reaches ``host_clk``'s synchronizer
-before the acknowledge has crossed two stages and been copied, about three
-host cycles.
+copy of the domain's reset. The acknowledge toggle and its synchronizer
+have no reset, because a domain reset that returned the toggle to zero would
+read in ``host_clk`` as the acknowledge of a read that the domain never
+answered. A reset that cuts the capture therefore ends the read with the
+error, provided that it reaches ``host_clk``'s synchronizer before the
+acknowledge toggled at the capture edge has crossed two stages and been
+copied: its route to ``u_rx_down`` or ``u_tx_down`` may be at most 56 ns
+longer than its route to the capture enable, which every routed run checks
+(doc/clocks_resets.rst section 3.8).
 A read completes within 10 host cycles. The captured value is taken at one
 edge of the counter's clock and is never torn. An increment becomes visible 2 to 8 cycles of its clock after the event,
 and a host read takes priority over an update in its cycle, so a read in that
@@ -386,13 +391,16 @@ receive clock stopped inside a frame         hold within 32 host cycles, read
                                              error, release after 20 us,
                                              LOST_CLOCK
 RX_FRAMES and TX_FRAMES at 5, read while     error bit or 5, never another
-the domain reset, 2, 20, 40 or 80 ns later   value, within 10 host cycles
-at ``u_rx_down`` and ``u_tx_down``, asserts
-0.1 ns apart within 3 ns of the done edge
-at the domain and at the synchronisers, and
-1 ns apart from 60 ns after that edge back
-to one host cycle before the read at the
-synchronisers, 2,604 reads
+the domain reset, 2, 20, 40, 56 or 80 ns     value, within 10 host cycles;
+later at ``u_rx_down`` and ``u_tx_down``,    the byte counter read just
+asserts 0.1 ns apart within 3 ns of the      before each, 320 without the
+done edge at the domain and at the           error bit
+synchronisers, and 1 ns apart from 60 ns
+after that edge back to one host cycle
+before the read at the synchronisers, each
+read after a read of RX_BYTES or TX_BYTES
+so that the acknowledge toggle is 1 when
+the reset comes, 3,314 reads
 16-entry frame, core reset held 12 core      no start after the ``tx_clk``
 cycles from 0 to 3 core cycles after the     edge that takes the reset, a
 frame's count edge, core clock moved 0.2 ns  frame started by that edge ends

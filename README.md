@@ -54,24 +54,29 @@ judged and edited under the port roles and enables that its port held at
 its START (specification section 4.4.2). This is the build that CI and
 every top-level case run.
 
-**The shell of 16b0838 is recorded, and both variants do not yet close on
-it.** `make -k release` of 8550e14 from a clean checkout (started at 08:14
-on 26 December, runs/2026-12-26-release-1.5.md) passed every simulation
-and model, and every seed of both variants placed, but all eight were still
-routing when the four-hour time-out stopped them (known issue 1), so no
-bitstream of this shell exists and the release is not made. It mends the faults that reading the shell of d4dea26 found
-(known issue 20): no data word is loaded under `rd_valid`, the counter
-captures have no reset and acknowledge on the capture edge, a frame cut by
-a hold sets no discard (a964782), and the TX FIFO's ready count is never
-cleared, the transmit side following it through its hold while the core
-side waits for that hold to end (d151a7f). The counter update now keeps the
-RAM word apart from the masked word, so the capture shares a slice with the
-LUT that feeds it, and twelve shell placements met `tx_clk` at 142 to 152
-MHz where the four of a964782 missed it (101.52 to 113.57 MHz). Shell seed
-4 met every clock (`core_clk` 130.46 MHz) with every crossing in bound, and
-the block RAM plan is now found by a search that fits any shell's free
-sites (runs/2026-12-26-shell-seeds.md). Known issue 20 lists what is
-open.
+**The shell of 7e5f23f is recorded; its release run has no result
+recorded yet.** It carries every reset mend of the shell (known issue 20):
+no data word is loaded under `rd_valid`, the counter captures have no reset
+and acknowledge on the capture edge, a frame cut by a hold sets no discard
+(a964782), the TX FIFO's ready count is never cleared, the transmit side
+following it through its hold while the core side waits for that hold to
+end (d151a7f), and the counter read's acknowledge toggle and its
+synchronizer have no reset, so a domain reset can no longer read as the
+acknowledge of an unanswered read (7e5f23f). The routes whose lateness
+these mends limit, each MAC's receive and transmit reset to its host
+synchronizer and `core_rst_near` to the transmit side's hold, are held to
+bounds of 56.00 and 67.33 ns on every routed layout by
+`flow/reset_budget.py` (doc/clocks_resets.rst section 3.8), and
+`flow-seeds` fails a seed whose races are over their bound or unchecked.
+Shell seed 1 met every clock (`core_clk` 110.58 MHz) with every crossing
+and reset race in bound, and needs the shortest block RAM moves of the
+seeds with one crossing of the middle column
+(runs/2026-12-26-shell-seeds-acknowledge.md). `make -k release` of 3c91061
+from a clean checkout started at 23:05 on 26 December.
+
+The shell of 16b0838 before it was not closed: in the release run of
+8550e14 (runs/2026-12-26-release-1.5.md) every seed of both variants placed
+and was stopped in routing by the four-hour time-out (known issue 1).
 
 **Release 1.4 is the shell of d4dea26 with the flow of f75a501 and the
 committed seed of fd1387d.** d4dea26 mends two faults of the locked shell:
@@ -121,7 +126,7 @@ with the placement comparison passing on every seed. Every simulation,
 model and interface budget of the release passed. A second run of it on a
 slower machine lost tag seed 1 to the time-out (known issue 1).
 
-The shell is that of 16b0838, held to a committed record of its netlist
+The shell is that of 7e5f23f, held to a committed record of its netlist
 and of every shell cell's site (`flow/shell_record.txt`), which every flow
 run checks. `make ci` runs every check of the first table that names it;
 the known issues follow the table.
@@ -136,13 +141,13 @@ the known issues follow the table.
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | release 1.1 (runs/2026-12-24-release-1.1.md), the release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 625 passed on 7f03f5e, among them the tests of tenants 0 to 127 on every frame path, tenant bytes 128 to 255 as NO_TENANT, TENANT_RANGE at every host procedure, re-basing equal to an eager fill, PORT_CONFIG writes during traffic and the rated table capacity at 128 tenants; two model faults that they found were fixed (a tenant of 128 or more reaching COMMIT through `reconcile`, a port's enable going back inside the window) |
-| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 851d80f with 80e26e4 merged `make unit-mac` passes 100 and 17 checks with the counter read against a synchronizer reset 2, 20, 40 and 80 ns late, a core reset swept across the frame-ready crossing and a core reset reaching the transmit hold 0 to 80 ns late, and tb/unit/mac/faults.sh catches 7 of 7, the start gate of the transmitter and the core side's wait for `fifo_hold` among them |
+| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 3c91061 `make unit-mac` passes 116 and 17 checks with the counter read against a synchronizer reset 2, 20, 40, 56 and 80 ns late, each read after a read of the byte counter (the handshake of d58ba59 fails 2, at 80 ns), a core reset swept across the frame-ready crossing and a core reset reaching the transmit hold 0 to 80 ns late; on 851d80f with 80e26e4 merged tb/unit/mac/faults.sh caught 7 of 7, the start gate of the transmitter and the core side's wait for `fifo_hold` among them |
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 152.67 and 147.62 MHz with the host dispatch over two cycles (54032a9, runs/2026-12-24-routing-trials.md), 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
-| Shell recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from d4dea26 in 8 min 31 s, 27,448 netlist cells and 31,009 placed shell cells, every shell clock met in that placement, runs/2026-12-26-release-1.4.md); the record of release 1.0 (3a75dc5) was remade equal line for line, and the release 1.0 shell placement and all eight seed placements matched it; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
+| Shell recorded and checked: every flow run fails when the shell netlist or any shell cell's site differs from the record | `flow/shell_record.py`, `flow/shell_record.txt` (generated by `make flow-shell-record` from 7e5f23f in 8 minutes, every shell clock met in that placement, runs/2026-12-26-shell-seeds-acknowledge.md); the record of d4dea26 before it, 27,448 netlist cells and 31,009 placed shell cells (runs/2026-12-26-release-1.4.md); the record of release 1.0 (3a75dc5) was remade equal line for line, and the release 1.0 shell placement and all eight seed placements matched it; `scripts/test_shell_record.sh` shows a moved shell cell failing the seed and a changed shell flip-flop failing the netlist check (flow/README.rst section 8) |
 | Shell netlist identical for both variants; both variants synthesize and pack | `make synth-ci` in CI, where a count over the device fails the pack stage and CI (`scripts/test_flow_checks.sh`, 211 of 208 DP16KD in `tests/cases/flow/pack_fit`); release 1.1 (128 tenants): tag 71,332 and tunnel 71,746 of 83,640 logic cells (85.3% and 85.8%), 206 of 208 DP16KD (runs/2026-12-24-release-1.1.md); release 1.0: 69,541 and 69,899 (83.1% and 83.6%), 190 of 208 |
-| Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | shell of d4dea26 (seed 2), in its record run and again in the release run of f75a501: core_clk 123.99, rgmii_rxc 153.30 to 186.43, tx_clk 155.93, sram_clk 141.66, host_clk 60.77 MHz, 56 pairs 0 errors, 44 interface budget rows positive (runs/2026-12-26-release-1.4.md); the shell of 6c09dd2 before it, runs/2026-12-25-cleared-registers.md: core_clk 116.65, tx_clk 131.41, host_clk 65.36 MHz |
+| Shell final and locked, every shell clock met with the stub, every crossing within bound, no SRAM register to pad path in the fabric | shell of 7e5f23f (seed 1) in its record run: core_clk 110.58, rgmii_rxc 147.21 to 184.98, tx_clk 137.25, sram_clk 141.34, host_clk 64.13 MHz, 56 pairs 0 errors, 24 reset races within their bounds (runs/2026-12-26-shell-seeds-acknowledge.md); shell of d4dea26 (seed 2), in its record run and again in the release run of f75a501: core_clk 123.99, rgmii_rxc 153.30 to 186.43, tx_clk 155.93, sram_clk 141.66, host_clk 60.77 MHz, 56 pairs 0 errors, 44 interface budget rows positive (runs/2026-12-26-release-1.4.md); the shell of 6c09dd2 before it, runs/2026-12-25-cleared-registers.md: core_clk 116.65, tx_clk 131.41, host_clk 65.36 MHz |
 | Both variants placed and routed at full size on the locked shell by `make release`, no allow-fail option: every clock met on the committed seed and on at least one other of each variant, no hold violation, every routed crossing within its bound, no shell cell moved | not met on the current shell, that of 16b0838: in the release run of 8550e14 every seed was stopped in routing by the four-hour time-out (runs/2026-12-26-release-1.5.md, known issue 1). Met on the earlier shells: release 1.4, on the shell of d4dea26, release run of f75a501 (runs/2026-12-26-release-1.4.md): committed seed 4 (fd1387d) `core_clk` 109.35 MHz tag and 105.33 MHz tunnel against 93.76, tag seeds 2 and 3 109.91 and 96.03, tunnel seeds 1 and 2 105.03 and 109.34, no hold violation, 56 crossing pairs with 0 errors on each, 31,009 shell cells alike; tag seed 1 stopped in placement at its 90-minute bound (known issue 1); `flow-seeds` passed with the seed order of fd1387d on that build; the run's own exit status was 2, because seed 1 was committed then; tunnel seed 3 was stopped by hand in routing after 215.8 minutes with 4,717 arcs left. On the shell of 6c09dd2, release run of f2a957b (runs/2026-12-25-release-1.3.md): committed seed 1 (54e53aa) `core_clk` 106.78 MHz tag and 101.17 MHz tunnel against 93.76, tag seed 2 98.95, tunnel seeds 2 and 4 95.21 and 99.46, no hold violation, 56 crossing pairs with 0 errors on each, shell cells alike; `flow-seeds` passed with the seed order of 54e53aa on that build; the run's own exit status was 2, because seed 3 was committed then and tunnel seed 3 stopped in placement (known issue 1). Release 1.1 at 128 tenants (runs/2026-12-24-release-1.1.md): core_clk on seeds 3, 1, 2 and 4, tag 96.09, 97.96, 97.11 and 98.64 MHz, tunnel 95.22, 95.18, 92.90 (missed) and 96.35 MHz against 93.76, no hold violation, 56 crossing pairs with 0 errors on every seed; `flow-seeds` passed; shell comparison PASS on all four seeds; release 1.0 (runs/2026-12-23-release-1.0.md): core_clk on seeds 3, 1, 2 and 4, tag 101.65, 97.78, 99.63 and 95.17 MHz, tunnel 98.77, 101.61, 92.03 (missed) and 105.30 MHz against 93.75; `flow-seeds` passed; shell comparison PASS on all four seeds, 30,152 shell cells alike; the rounds before it in runs/2026-12-23-closure-rounds.md, earlier release runs of f324abd (runs/2026-12-23-release-f324abd.md) and c847337 (runs/2026-12-23-release-c847337.md) |
 | Every external interface budget checked against the routed delays of both variants, from `flow/io_delays.py` inside each run | release 1.4, on the shell of d4dea26: 87 rows of seed 4 of both variants in the release run of f75a501 and 44 rows of the shell placement, every margin positive, RGMII receive sample window -0.632 to 0.740 ns after RXC (runs/2026-12-26-release-1.4.md); on the shell of 6c09dd2: 87 rows of seed 1 of both variants in the release run of f2a957b and 44 rows of the shell placement, every margin positive (runs/2026-12-25-release-1.3.md). Release 1.1 (128 tenants): 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns, every receive port inside the RGMII window with 0.682 ns or more; release 1.0: 87 rows of the committed seed of both variants and 44 rows of the shell placement, every margin positive, smallest 0.266 ns (RGMII transmit clock against data); assumed figures marked in doc/interface_budgets.rst |
 | Bitstreams of both variants packed from `make release` | release 1.4, on the shell of d4dea26, `tie_top.bit` of both variants from seed 4 on the build of the release run of f75a501, with the seed order of fd1387d; on the shell of 6c09dd2, from seed 1 on the build of the release run of f2a957b, with the seed order of 54e53aa; release 1.1 and release 1.0, on the shell before 1d34673: from seed 3 |
@@ -156,7 +161,7 @@ the known issues follow the table.
 | Line coverage of rtl/ over the CI cases: 95.7% at 128 tenants (target 90%) | release 1.1, `tb-coverage`: 3,156 of 3,299 lines, 46 passed, 0 failed; release 1.0: 95.5% |
 | No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
-| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of 16b0838: 1,572 (tag) and 1,598 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
+| Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of 7e5f23f: 1,606 (tag) and 1,632 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 8ff9d37 with an empty HOME: every check ran and passed in 7 minutes 20 seconds with no other run beside it; `.ci/run` in a clean clone of 8550e14 with an empty HOME: every check ran and passed in 13 minutes 53 seconds beside the start of the release run of the same commit (synthesis and full-length simulations); `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
@@ -362,11 +367,10 @@ Each item is open, with its reason. Figures name the run that made them.
     by reading the RTL; each reader is judged alone, and what it passes on
     before its copy asserts is not followed; a pin driven by a cleared
     register is not followed; a word taken across clocks at the same edge as
-    the copies that decide its read has no structural check. The counter
-    read is right only while a domain's reset reaches its `host_clk`
-    synchronizer less than about 60 ns after it reaches the domain's own
-    registers, a route that no constraint bounds (known issue 20); the MAC
-    bench shows the read with that reset 2, 20, 40 and 80 ns late.
+    the copies that decide its read has no structural check. The routes
+    on which two mends depend are held by a routed check instead
+    (`flow/reset_budget.py`, doc/clocks_resets.rst section 3.8), whose
+    limits are in known issue 20.
 14. **Full-length run beyond the burst guarantee.** With 128 tenants on
     every port each tenant can burst to every egress port, so the host
     model warns `BURST_LIMIT` on all eight for the full-length run (232,064
@@ -439,37 +443,27 @@ Each item is open, with its reason. Figures name the run that made them.
     and 1,341 s and 568 s for later landings. `.ci/run` of 549e7ad took 11
     minutes 26 seconds on this machine beside the release run of f75a501;
     the current state has not run on the CI machine.
-20. **Shell of 16b0838 not closed with either variant; limits of the
-    reset mends.** The shell of 16b0838 mends every fault that reading the
-    shell of d4dea26 found: a torn word loaded under `rd_valid` (a frame
-    ending 4e 4d for 4e 4f with `rd_valid` reaching some bits 0.4 ns
-    later), a counter read ending without the error bit and with a cleared
-    word when the domain reset reaches its `host_clk` synchronizer 21 ns or
-    more after the captured word (the MAC bench fails the unit of d4dea26 at
-    routes of 40 and 80 ns), the previous word returned when the receive
-    clock stops between acknowledge and capture, a frame set to discard by
-    a core reset of one or two core cycles, and an idle port's TX_ER frame
-    when the core reset reaches the transmit side's hold two `tx_clk`
-    periods later than the ready count (every route of 24 ns or more in the
-    MAC bench on the FIFO of d4dea26). Its shell placement meets every
-    clock, but neither variant has been routed on it (known issue 1), so
-    the release checks of that shell that need a routed result have not
-    passed.
-    What stays open in the mends: the counter read holds with the domain
-    reset reaching the host synchronizer up to 60 ns after the domain's own
-    registers. A probe (not committed) that reads another counter just
-    before each read of the MAC bench's sweep got that counter's value back
-    without the error bit at routes of 61 ns and more, because the
-    domain reset returns the handshake's acknowledge toggle from 1 to 0,
-    which the host takes as an acknowledge. Keeping the acknowledge toggle
-    and its synchronizer out of the domain reset removes that case in the
-    MAC bench up to routes of 640 ns; that change, its bench case and four
-    shell placements are in doc/proposals/handshake_ack.rst, not in the
-    design, because it changes the locked shell; a
-    reset that cuts the capture enable itself still needs the synchronizer
-    reached within about four host cycles. No check bounds the routes of
-    the receive and transmit resets. The core side's wait for `fifo_hold`
-    covers a late route to the transmit side only while `core_rst` lasts
-    longer than that route less about three core cycles (a three-cycle
-    reset with an 80 ns route lost the next frame in a probe; `core_rst`
-    lasts at least three host cycles in the device).
+20. **Limits of the reset mends.** The shell of 7e5f23f mends every fault
+    that reading the shells of d4dea26 and 16b0838 found: a torn word loaded
+    under `rd_valid`, a counter read ending without the error bit and with a
+    cleared word when the domain reset reaches its `host_clk` synchronizer
+    late (the MAC bench fails the unit of d4dea26 at routes of 40 and 80 ns),
+    the previous word returned when the receive clock stops between
+    acknowledge and capture, a frame set to discard by a core reset of one
+    or two core cycles, an idle port's TX_ER frame when the core reset
+    reaches the transmit side's hold late (every route of 24 ns or more on
+    the FIFO of d4dea26), and the previous read's word returned without the
+    error bit when a domain reset returned the acknowledge toggle from 1 to
+    0 (the MAC bench, with a read of the byte counter before each swept read,
+    fails the handshake of d58ba59 at routes of 80 ns).
+    What stays open: the bounds of the routed check (56.00 ns for the
+    counter reads, 67.33 ns for the transmit hold) rest on allowances that
+    no tool here gives, 1 ns per flip-flop passed, 2 ns of insertion skew
+    between two primary clock networks and 0.5 ns per LUT on a late path;
+    the counter read's bound comes from counting host cycles, because no
+    simulation tears a captured word; the transmit hold's bound takes
+    `core_rst` to last at least three host cycles, read from `clock_reset`
+    and not checked by a test, and the MAC bench shows the hold with a
+    12-cycle core reset only (a three-cycle reset with an 80 ns route, over
+    the bound, lost the next frame in a probe). The routed figures of the
+    shell placement are a few ns (largest lateness 3.96 and 6.46 ns).
