@@ -737,9 +737,12 @@ let the toggle change at that edge. The host's first synchroniser stage can
 take the change at once, its second one host cycle later, the done pulse one
 later and its copy ``rx_done_q`` one later, so the read logic can take the
 word three host periods after the capture edge. By then the same reset must
-have set ``rx_down_q``. The figure is the latest arc of the reset to the
-three ``u_rx_down`` flip-flops less its arc to the capture enable, plus the
-arc from ``u_rx_down`` to ``rx_down_q``:
+have set ``rx_down_q``. A reset can cut the capture at its enable or at
+the registers that select the captured word (the written bits and the read
+index), so the figure is the latest arc of the reset to the three
+``u_rx_down`` flip-flops less its earliest arc to any register of the
+counters in the receive domain that it clears, plus the arc from
+``u_rx_down`` to ``rx_down_q``:
 
 =========================================================  ==========
 Term                                                       ns
@@ -784,7 +787,11 @@ another counter, and the transmit hold with the core reset reaching
 (doc/spec/mac.rst section 11.9). The bench does not tear a captured word,
 which only a real edge can, so it passes at 80 ns, and the bound of the
 counter read comes from the count above. ``tests/cases/flow/reset_budget``
-holds a good arcs file and seven bad ones (a receive reset 70 ns late at its
-synchroniser, a core reset 80 ns late at ``u_core_at_tx``, an arc without a
-routed delay, a missing MAC, a capture enable on a net of its own, a script
-failure and a cut file), each of which the check fails.
+holds a good arcs file and eight bad ones (a receive reset 70 ns late at its
+synchroniser, one 56.5 ns late that is within the bound against the capture
+enable but not against a written bit, a core reset 80 ns late at
+``u_core_at_tx``, an arc without a routed delay, a missing MAC, a capture
+enable on a net of its own, a script failure and a cut file), each of which
+the check fails. ``make flow-reset-races`` checks the arcs of every routed
+run in a build folder again, for runs whose stage ran an earlier version of
+the check.

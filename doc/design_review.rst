@@ -229,7 +229,7 @@ R27   A domain reset returns the counter read's    serious   The acknowledge tog
       host takes as the acknowledge of a read                routes of each MAC's receive and transmit       56 and 80 ns late; the handshake before 7e5f23f
       the domain never answered: with the reset              resets to their host synchronizers and of       fails at 80 ns. ``flow/reset_budget.py`` holds the
       reaching the host synchronizer more than               ``core_rst_near`` to the transmit side's hold   routed races to 56.00 and 67.33 ns in every run
-      about 60 ns late, the read ends with the               are held to bounds on every routed layout       and fails on seven bad arcs files
+      about 60 ns late, the read ends with the               are held to bounds on every routed layout       and fails on eight bad arcs files
       previous read's word and no error bit.                 (clocks and resets section 3.8).                (``tests/cases/flow/reset_budget``).
 ====  ===========================================  ========  ==============================================  ==================================================
 

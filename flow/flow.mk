@@ -86,7 +86,7 @@ FLOW_YOSYS         := FILES_F=$(FLOW_OUT)/all-files.f ECP5_CELLS=$(FLOW_CELLS) y
 
 .PHONY: synth-ci flow-script-tests flow-ci flow-synth flow-shell-check flow-shell-place \
         flow-release flow-compare flow-seeds flow-rx-window flow-io-budget flow-diag flow-growth flow-compare-seeds ooc \
-        flow-shell-record flow-shell-sites flow-pack64 FORCE
+        flow-shell-record flow-shell-sites flow-reset-races flow-pack64 FORCE
 FORCE:
 
 # Stage outputs are kept, so a stage is redone only when its inputs change.
@@ -360,6 +360,16 @@ $(FLOW_OUT)/compare/seed-%.txt: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/se
 	mv $@.new $@; tail -3 $@
 
 flow-compare-seeds: $(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/compare/seed-$(s).txt)
+
+# The reset races of every routed run in the build folder checked again from
+# its arcs, for runs whose stage ran an earlier reset_budget.py.
+FLOW_RESET_RUNS = $(wildcard $(FLOW_OUT)/shell/place/reset_routes.json $(FLOW_OUT)/*/seed-*/reset_routes.json)
+
+flow-reset-races:
+	@test -n "$(FLOW_RESET_RUNS)" || { echo "flow: no reset_routes.json in $(FLOW_OUT)"; exit 1; }
+	@status=0; for routes in $(FLOW_RESET_RUNS); do \
+	    python3 flow/reset_budget.py $$routes > $$(dirname $$routes)/reset_budget.txt 2>&1 || status=1; \
+	    echo "$$(dirname $$routes): $$(tail -1 $$(dirname $$routes)/reset_budget.txt)"; done; exit $$status
 
 # Every placement dump in the build folder against the record, for runs made
 # before the check was part of their stage.

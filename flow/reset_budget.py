@@ -60,7 +60,10 @@ RACES = (
         "bound": READ_BOUND,
         "source": (r"u_counters\.rx_read_capture_", "LSR"),
         "late": (r"u_counters\.u_rx_down\.", "LSR"),
-        "early": (r"u_counters\.rx_read_capture_", "LSR"),
+        # every receive-domain register of the counters that the reset
+        # clears: the capture enable, and the written bits and read index
+        # that select the captured word
+        "early": (r"u_counters\.(?!u_[rt]x_down\.)", "LSR", "loads"),
         "after": [((r"u_counters\.u_rx_down\.rst_out_", "Q"), (r"u_counters\.rx_down_q_", ("DI", "M")))],
     },
     {
@@ -68,7 +71,7 @@ RACES = (
         "bound": READ_BOUND,
         "source": (r"u_counters\.tx_read_capture_", "LSR"),
         "late": (r"u_counters\.u_tx_down\.", "LSR"),
-        "early": (r"u_counters\.tx_read_capture_", "LSR"),
+        "early": (r"u_counters\.(?!u_[rt]x_down\.)", "LSR", "loads"),
         "after": [((r"u_counters\.u_tx_down\.rst_out_", "Q"), (r"u_counters\.tx_down_q_", ("DI", "M")))],
     },
     {
@@ -160,7 +163,20 @@ def race(arcs, mac, rule):
     source = arcs.net_on(arcs.find(prefix + pattern, "of %s (%s)" % (rule["name"], pattern))[0], port)
     figures = {}
     for side, pick in (("late", max), ("early", min)):
-        pattern, port = rule[side]
+        pattern, port = rule[side][:2]
+        if rule[side][2:] == ("loads",):
+            # the matching loads of the source net itself, on that port
+            expression = re.compile(prefix + pattern)
+            delays = []
+            for cell, pin, kind, delay in arcs.nets[source]["users"]:
+                if pin == port and expression.match(cell):
+                    if delay is None:
+                        raise CheckError("net %s to %s.%s has no routed delay" % (source, cell, pin))
+                    delays.append(delay)
+            if not delays:
+                raise CheckError("%s: no load of net %s matches %s" % (rule["name"], source, pattern))
+            figures[side] = pick(delays)
+            continue
         delays = []
         for cell in arcs.find(prefix + pattern, "of %s (%s)" % (rule["name"], pattern)):
             reached = arcs.arrivals(source, cell, (port,), LOGIC if side == "late" else 0.0)

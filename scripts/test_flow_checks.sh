@@ -152,7 +152,8 @@ while IFS='|' read -r routes status message; do
     failures=$((failures + 1))
 done <<'CASES'
 good.json|0|^reset_budget: 24 races, 0 errors$
-rx_late.json|1|^mac 4 rx read .* lateness  70.600 bound  56.00 ns  FAIL$
+rx_late.json|1|^mac 4 rx read .* lateness  70.800 bound  56.00 ns  FAIL$
+written_early.json|1|^mac 3 rx read .* early  0.100 .* lateness  57.000 bound  56.00 ns  FAIL$
 hold_late.json|1|^mac 2 tx hold .* lateness  82.700 bound  67.33 ns  FAIL$
 unrouted.json|1|ERROR: net u_shell.g_mac\[1\].u_mac.tx_reset to .* has no routed delay
 mac_missing.json|1|ERROR: no cell of MAC 7 rx read

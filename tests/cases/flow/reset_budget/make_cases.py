@@ -37,8 +37,14 @@ def mac(n):
                 ff(c + "u_%s_down.rst_out_TRELLIS_FF_Q" % side)]
         cap = ff(c + "%s_read_capture_TRELLIS_FF_Q" % side)
         copy_q = ff(c + "%s_down_q_TRELLIS_FF_Q" % side)
+        # a written bit under a name that synthesis made up, and a framing
+        # register outside the counters, both on the same reset
+        written = ff(c + "%s_write_q_TRELLIS_FF_CE_Q_LUT4_B_C_TRELLIS_FF_Q" % side)
+        framing = ff(p + "u_%s.state_TRELLIS_FF_Q" % side)
         net("%s_reset" % side, (src, "Q", "TRELLIS_FF"),
-            [(d, "LSR", "TRELLIS_FF", 2.1 + 0.1 * k) for k, d in enumerate(down)] + [(cap, "LSR", "TRELLIS_FF", 1.4)])
+            [(d, "LSR", "TRELLIS_FF", 2.1 + 0.1 * k) for k, d in enumerate(down)]
+            + [(cap, "LSR", "TRELLIS_FF", 1.4), (written, "LSR", "TRELLIS_FF", 1.2),
+               (framing, "LSR", "TRELLIS_FF", 0.2)])
         net("u_counters.%s_down" % side, (down[2], "Q", "TRELLIS_FF"), [(copy_q, "DI", "TRELLIS_FF", 0.6)])
     near = ff(p + "core_rst_near_TRELLIS_FF_Q")
     at_tx = [ff(f + "u_core_at_tx.chain_TRELLIS_FF_Q"), ff(f + "u_core_at_tx.chain_TRELLIS_FF_Q_1"),
@@ -87,6 +93,17 @@ for user in late["nets"]["u_shell.g_mac[4].u_mac.rx_reset"]["users"]:
     if "u_rx_down" in user[0]:
         user[3] = 71.4
 write("rx_late.json", late)
+
+# the receive reset of MAC 3 reaches its host synchronizer 56.5 ns late,
+# within the bound against the capture enable (1.4 ns) but not against a
+# written bit of the counters that it reaches at 0.1 ns
+written = copy.deepcopy(good)
+for user in written["nets"]["u_shell.g_mac[3].u_mac.rx_reset"]["users"]:
+    if "u_rx_down" in user[0]:
+        user[3] = 56.5
+    if "rx_write_q" in user[0]:
+        user[3] = 0.1
+write("written_early.json", written)
 
 # core_rst_near of MAC 2 reaches u_core_at_tx 80 ns late
 hold = copy.deepcopy(good)
