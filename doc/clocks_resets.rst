@@ -783,10 +783,15 @@ Bound                                                      67.33
 The MAC bench shows both at the level of the RTL: the counter reads with the
 synchroniser reset 2, 20, 40, 56 and 80 ns late, each after a read of
 another counter, and the transmit hold with the core reset reaching
-``u_core_at_tx`` up to 80 ns late while the reset lasts 12 core cycles
+``u_core_at_tx`` up to 80 ns late while the reset lasts 12 core cycles and
+up to 64 ns late while it lasts 6, the shortest that the device makes
 (doc/spec/mac.rst section 11.9). The bench does not tear a captured word,
 which only a real edge can, so it passes at 80 ns, and the bound of the
-counter read comes from the count above. ``tests/cases/flow/reset_budget``
+counter read comes from the count above. The bound of the transmit hold is
+cautious by about one core cycle: a probe of the bench, not kept, passed
+routes of 72 and 80 ns with the 6-cycle reset, and with a 3-cycle reset,
+shorter than the device makes, lost the frame after the release at 72 and
+80 ns. ``tests/cases/flow/reset_budget``
 holds a good arcs file and eight bad ones (a receive reset 70 ns late at its
 synchroniser, one 56.5 ns late that is within the bound against the capture
 enable but not against a written bit, a core reset 80 ns late at

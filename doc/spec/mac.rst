@@ -413,13 +413,15 @@ idle port                                    after the release, whole,
                                              least one run
 core reset held 12 core cycles, reaching     ``fifo_hold`` set within one
 ``u_core_at_tx`` 0, 8, 16, 24, 32, 48 or     ``tx_clk`` period of the late
-80 ns late, core clock moved 1 ns at a time  reset, no start and no TX_ER from
-over one ``tx_clk`` period, three resets at  the reset to the release,
-each step (two of an idle port that has      TX_UNDERRUNS of the idle port
-sent a frame, one 100 bytes into a           unchanged, the cut frame ends
-600-byte frame), 168 in all, a 64-byte       with TX_ER once and is counted
-frame offered from the first cycle after     once, the new frame whole
-each release
+80 ns late, and held 6 core cycles (the      reset, no start and no TX_ER from
+shortest core reset, 60 ns or more),         the reset to the release,
+reaching it 0, 32 or 64 ns late, core clock  TX_UNDERRUNS of the idle port
+moved 1 ns at a time over one ``tx_clk``     unchanged, the cut frame ends
+period, three resets at each step (two of    with TX_ER once and is counted
+an idle port that has sent a frame, one 100  once, the new frame whole
+bytes into a 600-byte frame), 240 in all, a
+64-byte frame offered from the first cycle
+after each release
 ===========================================  ===============================
 
 ``tb/unit/mac/faults.sh`` plants seven faults in copies of the RTL (gap of 11

@@ -55,7 +55,7 @@ icarus: $(addprefix icarus-,$(TESTS))
 icarus-%:
 	@mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/$*.vvp -s $* $(files_$*) $(HERE)/$*.sv
-	timeout 60 vvp -n $(BUILD)/$*.vvp | tee $(BUILD)/$*.icarus.log
+	timeout 300 vvp -n $(BUILD)/$*.vvp | tee $(BUILD)/$*.icarus.log
 	@grep -q " passed, 0 failed" $(BUILD)/$*.icarus.log
 
 # ---- Verilator ---------------------------------------------------------------
@@ -69,7 +69,7 @@ verilator-%:
 	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/$*.obj -o $* --top-module $* \
 	  $(files_$*) $(HERE)/$*.sv
-	timeout 60 $(BUILD)/$*.obj/$* | tee $(BUILD)/$*.verilator.log
+	timeout 300 $(BUILD)/$*.obj/$* | tee $(BUILD)/$*.verilator.log
 	@grep -q " passed, 0 failed" $(BUILD)/$*.verilator.log
 
 # ---- out-of-context timing ---------------------------------------------------

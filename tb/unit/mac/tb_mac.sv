@@ -833,6 +833,11 @@ module tb_mac;
   localparam int  HOLD_PHASES = 8;
   localparam real HOLD_STEP   = 1.0;
   localparam int  HOLD_RESET  = 12;
+  // The shortest core reset of the device lasts three host cycles (60 ns,
+  // doc/clocks_resets.rst section 3.8), six core cycles here, and is met at
+  // routes up to 64 ns, inside the routed check's bound of 67.33 ns.
+  localparam int  HOLD_SHORT_RESET  = 6;
+  localparam int  HOLD_SHORT_ROUTES = 3;
   localparam int  HOLD_SHORT  = 64;
   localparam int  HOLD_LONG   = 600;
   localparam int  HOLD_CUT_AT = 100;
@@ -850,6 +855,15 @@ module tb_mac;
     endcase
   endfunction
 
+  function automatic real hold_short_route_of(input int index);
+    case (index)
+      0:       return 0.0;
+      1:       return 32.0;
+      default: return 64.0;
+    endcase
+  endfunction
+
+  int          hold_reset_cycles = HOLD_RESET;
   logic        hold_core_clk = 1'b0, hold_core_run = 1'b0;
   logic        hold_core_rst = 1'b1, hold_tx_rst = 1'b1, hold_rst_at_tx = 1'b1;
   real         hold_route = 0.0;
@@ -1021,7 +1035,7 @@ module tb_mac;
     end
   endtask
 
-  // One core reset of HOLD_RESET core cycles, the clock moved to shift ns
+  // One core reset of hold_reset_cycles core cycles, the clock moved to shift ns
   // after a tx_clk edge when move is set, with the frame of slot 1 offered
   // from the reset on.
   task automatic hold_reset(input bit move, input real shift);
@@ -1041,7 +1055,7 @@ module tb_mac;
     fork
       hold_write(1);
       begin
-        repeat (HOLD_RESET - 2) @(negedge hold_core_clk);
+        repeat (hold_reset_cycles - 2) @(negedge hold_core_clk);
         hold_core_rst = 1'b0;
       end
     join
@@ -1174,6 +1188,16 @@ module tb_mac;
         seed += 8;
       end
     end
+    hold_reset_cycles = HOLD_SHORT_RESET;
+    for (int route = 0; route < HOLD_SHORT_ROUTES; route++) begin
+      for (int step = 0; step < HOLD_PHASES; step++) begin
+        hold_route = hold_short_route_of(route);
+        hold_step(1'b0, 1'b1, step * HOLD_STEP, seed + 2);
+        hold_step(1'b0, 1'b0, 0.0, seed + 4);
+        hold_step(1'b1, 1'b0, 0.0, seed + 6);
+        seed += 8;
+      end
+    end
     hold_core_run = 1'b0;
 
     check(hold_route_bad == 0, "late route: fifo_hold rises within one tx_clk period after the route delivers core_rst_near");
@@ -1181,7 +1205,7 @@ module tb_mac;
     check(hold_idle_count_bad == 0, "late route: TX_UNDERRUNS of an idle port unchanged by a core reset");
     check(hold_cut_bad == 0, "late route: a frame in flight at a core reset ends with TX_ER once and is counted once");
     check(hold_after_bad == 0, "late route: the frame offered from the first cycle after the release is sent whole");
-    $display("core reset over a late route: %0d resets, routes 0 to 80 ns, reset %.2f to %.2f ns after a tx_clk edge, tx_ready %.1f to %.1f ns after fifo_hold fell",
+    $display("core reset over a late route: %0d resets, routes 0 to 80 ns with a 12-cycle reset and 0 to 64 ns with a 6-cycle reset, reset %.2f to %.2f ns after a tx_clk edge, tx_ready %.1f to %.1f ns after fifo_hold fell",
              hold_resets, hold_phase_min, hold_phase_max, hold_margin_min, hold_margin_max);
     hold_finished = 1'b1;
   end
