@@ -236,39 +236,33 @@ def paths(arguments):
 
 # ---- seeds -------------------------------------------------------------------
 CDC_CLOSE = re.compile(r"^cdc_check: (\d+) clock pairs, (\d+) errors$")
+RESET_CLOSE = re.compile(r"^reset_budget: (\d+) races, (\d+) errors$")
+
+
+def check_result(path, close, error_prefix, nothing):
+    """pass, or what is wrong with the routed check whose output is path."""
+    if not os.path.isfile(path):
+        return "not run"
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if error_prefix and lines and lines[-1].startswith(error_prefix):
+        return "check error"
+    match = close.match(lines[-1]) if lines else None
+    if match is None:
+        return "not understood"
+    if int(match.group(1)) == 0:
+        return nothing
+    return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
 
 
 def cdc_result(path):
     """pass, or what is wrong with the routed clock-crossing check of a run."""
-    if not os.path.isfile(path):
-        return "not run"
-    with open(path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
-    match = CDC_CLOSE.match(lines[-1]) if lines else None
-    if match is None:
-        return "not understood"
-    if int(match.group(1)) == 0:
-        return "no pair found"
-    return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
-
-
-RESET_CLOSE = re.compile(r"^reset_budget: (\d+) races, (\d+) errors$")
+    return check_result(path, CDC_CLOSE, None, "no pair found")
 
 
 def reset_result(path):
     """pass, or what is wrong with the routed reset-race check of a run."""
-    if not os.path.isfile(path):
-        return "not run"
-    with open(path) as handle:
-        lines = [line.strip() for line in handle if line.strip()]
-    if lines and lines[-1].startswith("reset_budget: ERROR"):
-        return "check error"
-    match = RESET_CLOSE.match(lines[-1]) if lines else None
-    if match is None:
-        return "not understood"
-    if int(match.group(1)) == 0:
-        return "no race found"
-    return "pass" if int(match.group(2)) == 0 else "%s errors" % match.group(2)
+    return check_result(path, RESET_CLOSE, "reset_budget: ERROR", "no race found")
 
 
 def seeds(arguments):

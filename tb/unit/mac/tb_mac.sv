@@ -829,15 +829,14 @@ module tb_mac;
   // phase, both of an idle port that has sent a frame, and one with a long
   // frame on the pins. After each the port must send only the frame that the
   // core offers from the first cycle after the release.
-  localparam int  HOLD_ROUTES = 7;
+  // Each step of the sweep is a route and a reset length. The first seven
+  // hold the core reset 12 core cycles; the last three hold it 6, the
+  // shortest core reset of the device (three host cycles, 60 ns,
+  // doc/clocks_resets.rst section 3.8), at routes up to 64 ns, inside the
+  // routed check's bound of 67.33 ns.
+  localparam int  HOLD_ROUTES = 10;
   localparam int  HOLD_PHASES = 8;
   localparam real HOLD_STEP   = 1.0;
-  localparam int  HOLD_RESET  = 12;
-  // The shortest core reset of the device lasts three host cycles (60 ns,
-  // doc/clocks_resets.rst section 3.8), six core cycles here, and is met at
-  // routes up to 64 ns, inside the routed check's bound of 67.33 ns.
-  localparam int  HOLD_SHORT_RESET  = 6;
-  localparam int  HOLD_SHORT_ROUTES = 3;
   localparam int  HOLD_SHORT  = 64;
   localparam int  HOLD_LONG   = 600;
   localparam int  HOLD_CUT_AT = 100;
@@ -845,25 +844,22 @@ module tb_mac;
 
   function automatic real hold_route_of(input int index);
     case (index)
-      0:       return 0.0;
+      0, 7:    return 0.0;
       1:       return 8.0;
       2:       return 16.0;
       3:       return 24.0;
-      4:       return 32.0;
+      4, 8:    return 32.0;
       5:       return 48.0;
-      default: return 80.0;
-    endcase
-  endfunction
-
-  function automatic real hold_short_route_of(input int index);
-    case (index)
-      0:       return 0.0;
-      1:       return 32.0;
+      6:       return 80.0;
       default: return 64.0;
     endcase
   endfunction
 
-  int          hold_reset_cycles = HOLD_RESET;
+  function automatic int hold_reset_of(input int index);
+    return (index < 7) ? 12 : 6;
+  endfunction
+
+  int          hold_reset_cycles = 12;
   logic        hold_core_clk = 1'b0, hold_core_run = 1'b0;
   logic        hold_core_rst = 1'b1, hold_tx_rst = 1'b1, hold_rst_at_tx = 1'b1;
   real         hold_route = 0.0;
@@ -1181,17 +1177,8 @@ module tb_mac;
 
     for (int route = 0; route < HOLD_ROUTES; route++) begin
       for (int step = 0; step < HOLD_PHASES; step++) begin
-        hold_route = hold_route_of(route);
-        hold_step(1'b0, 1'b1, step * HOLD_STEP, seed + 2);
-        hold_step(1'b0, 1'b0, 0.0, seed + 4);
-        hold_step(1'b1, 1'b0, 0.0, seed + 6);
-        seed += 8;
-      end
-    end
-    hold_reset_cycles = HOLD_SHORT_RESET;
-    for (int route = 0; route < HOLD_SHORT_ROUTES; route++) begin
-      for (int step = 0; step < HOLD_PHASES; step++) begin
-        hold_route = hold_short_route_of(route);
+        hold_route        = hold_route_of(route);
+        hold_reset_cycles = hold_reset_of(route);
         hold_step(1'b0, 1'b1, step * HOLD_STEP, seed + 2);
         hold_step(1'b0, 1'b0, 0.0, seed + 4);
         hold_step(1'b1, 1'b0, 0.0, seed + 6);
