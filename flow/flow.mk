@@ -26,6 +26,17 @@ FLOW_SEEDS         := 4 1 3 2
 # again by hand, and the seed order enters no stage's stamp, so the choice
 # carries over.
 FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
+# Each variant runs every seed of FLOW_SEEDS. FLOW_SEEDS_<variant> orders
+# them for that variant, its first being the variant's committed seed, which
+# gives its bitstream, its side of the placement comparison and its
+# interface budget rows. Both follow FLOW_SEEDS unless set; FLOW_SEED on the
+# command line commits one seed for both.
+FLOW_SEEDS_tag     ?= $(FLOW_SEEDS)
+FLOW_SEEDS_tunnel  ?= $(FLOW_SEEDS)
+flow_seed           = $(if $(filter command line,$(origin FLOW_SEED)),$(FLOW_SEED),$(firstword $(FLOW_SEEDS_$(1))))
+flow_comma         := ,
+flow_empty         :=
+flow_space         := $(flow_empty) $(flow_empty)
 # Shell seed 1: of twelve shell seeds of the shell of the acknowledge mend,
 # all met every clock and nine kept every crossing in bound. Under the block
 # RAM search of core_floorplan.py seven of those nine need one crossing of the
@@ -35,6 +46,8 @@ FLOW_SEED          ?= $(firstword $(FLOW_SEEDS))
 # (runs/2026-12-26-shell-seeds-acknowledge.md).
 FLOW_SHELL_SEED    := 1
 FLOW_VARIANTS      := tag tunnel
+$(foreach v,$(FLOW_VARIANTS),$(if $(filter-out $(FLOW_SEEDS),$(FLOW_SEEDS_$(v)))$(filter-out $(FLOW_SEEDS_$(v)),$(FLOW_SEEDS)),\
+    $(error FLOW_SEEDS_$(v) ($(FLOW_SEEDS_$(v))) must order the seeds of FLOW_SEEDS ($(FLOW_SEEDS)))))
 # nextpnr threads of one variant run; seeds run side by side with one each
 FLOW_THREADS       ?= 1
 FLOW_THREADS_TEXT  := $(if $(filter-out 1,$(FLOW_THREADS)),"threads $(FLOW_THREADS)")
@@ -334,13 +347,13 @@ FLOW_ROUTED := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT
 FLOW_RUNS   := $(foreach v,$(FLOW_VARIANTS),$(foreach s,$(FLOW_SEEDS),$(FLOW_OUT)/$(v)/seed-$(s)/run.txt))
 
 # ---- comparison, bitstreams, pictures -------------------------------------------------
-flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+flow-compare: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/routed.json)
 	$(FLOW_SITE_CHECK) $(FLOW_OUT)/shell/place/placement.json \
-	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json)
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/placement.json)
 	python3 scripts/compare_placement.py $(FLOW_OUT)/shell/place/placement.json \
-	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json) \
-	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.json \
-	        $(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+	    $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/placement.json) \
+	    $(foreach v,$(FLOW_VARIANTS),--routed $(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/placement.json \
+	        $(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/routed.json)
 
 # Every seed's pair of variants is compared as well, one report each. A
 # seed stopped before routing is compared on its placement, and one stopped
@@ -397,27 +410,33 @@ flow-shell-record:
 # Every interface budget is checked against the routed delays of both
 # variants. Ports 6 and 7 reach their DCCA over general routing, which each
 # variant routes again, so one DELAYF setting per port must serve both.
-FLOW_IO_RUNS := $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/io_delays.json)
+FLOW_IO_RUNS = $(foreach v,$(FLOW_VARIANTS),--run $(v)=$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/io_delays.json)
 
-flow-io-budget: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+flow-io-budget: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/routed.json)
 	python3 flow/io_budget.py --sram-rd-phase $(FLOW_SRAM_RD_PHASE) $(FLOW_IO_RUNS)
 
-flow-rx-window: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/routed.json)
+flow-rx-window: $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/routed.json)
 	python3 flow/io_budget.py --sram-rd-phase $(FLOW_SRAM_RD_PHASE) --only receive $(FLOW_IO_RUNS)
 
-$(FLOW_OUT)/%/tie_top.bit: $(FLOW_OUT)/%/seed-$(FLOW_SEED)/routed.json
-	ecppack --compress $(FLOW_OUT)/$*/seed-$(FLOW_SEED)/design.config $@
+define FLOW_BIT
+$(FLOW_OUT)/$(1)/tie_top.bit: $(FLOW_OUT)/$(1)/seed-$(call flow_seed,$(1))/routed.json
+	ecppack --compress $(FLOW_OUT)/$(1)/seed-$(call flow_seed,$(1))/design.config $$@
+endef
+
+$(foreach v,$(FLOW_VARIANTS),$(eval $(call FLOW_BIT,$(v))))
 
 # Every clock must be met and every routed clock crossing kept within its
 # bound on the shell placement, on the committed seed and on at least one
 # other seed of each variant.
 flow-seeds: $(FLOW_OUT)/shell/place/placement.json $(FLOW_RUNS)
 	python3 flow/report.py seeds $(FLOW_OUT) --shell $(FLOW_OUT)/shell/place/timing.json \
-	    --variants $(FLOW_VARIANTS) --seeds $(FLOW_SEEDS)
+	    --variants $(FLOW_VARIANTS) --seeds $(FLOW_SEEDS) \
+	    $(foreach v,$(FLOW_VARIANTS),--order $(v)=$(subst $(flow_space),$(flow_comma),$(strip \
+	        $(call flow_seed,$(v)) $(filter-out $(call flow_seed,$(v)),$(FLOW_SEEDS_$(v))))))
 
 flow-release: flow-ci flow-shell-place $(FLOW_RUNS) \
               $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/tie_top.bit) \
-              $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(FLOW_SEED)/placement.png) \
+              $(foreach v,$(FLOW_VARIANTS),$(FLOW_OUT)/$(v)/seed-$(call flow_seed,$(v))/placement.png) \
               flow-compare flow-compare-seeds flow-seeds flow-io-budget
 
 # ---- diagnostics of one placement ---------------------------------------------------

@@ -280,9 +280,17 @@ def seeds(arguments):
                   % ("pass" if shell["pass"] else "FAIL", shell_cdc, shell_reset))
             failed = failed or not shell["pass"] or shell_cdc != "pass" or shell_reset != "pass"
 
+    orders = {}
+    for entry in arguments.order:
+        variant, _, seeds = entry.partition("=")
+        orders[variant] = [seed for seed in seeds.split(",") if seed]
+        if variant not in arguments.variants or sorted(orders[variant]) != sorted(arguments.seeds):
+            raise CheckError("order %s is not an order of the seeds %s of a variant"
+                             % (entry, " ".join(arguments.seeds)))
     for variant in arguments.variants:
+        seed_list = orders.get(variant, arguments.seeds)
         results = {}
-        for seed in arguments.seeds:
+        for seed in seed_list:
             path = os.path.join(arguments.build, variant, "seed-%s" % seed, "timing.json")
             if os.path.isfile(path):
                 with open(path) as handle:
@@ -294,7 +302,7 @@ def seeds(arguments):
             else:
                 results[seed] = None
         print("%s:" % variant)
-        for seed in arguments.seeds:
+        for seed in seed_list:
             result = results[seed]
             if result is None:
                 # A seed stopped by its placement bound or time-out has only
@@ -310,10 +318,10 @@ def seeds(arguments):
             print("  seed %-4s %-4s worst %s %.2f of %.2f MHz, hold violations %d, clock crossings %s, reset races %s"
                   % (seed, "pass" if result["pass"] else "FAIL", worst["clock"], worst["achieved"],
                      worst["constraint"], result["hold_violations"], result["cdc"], result["reset"]))
-        committed = results[arguments.seeds[0]]
-        others = [results[s] for s in arguments.seeds[1:]]
+        committed = results[seed_list[0]]
+        others = [results[s] for s in seed_list[1:]]
         if committed is None or not committed["pass"]:
-            print("  FAIL: the committed seed %s does not meet timing" % arguments.seeds[0])
+            print("  FAIL: the committed seed %s does not meet timing" % seed_list[0])
             failed = True
         if not any(o is not None and o["pass"] for o in others):
             print("  FAIL: no other seed meets timing")
@@ -345,6 +353,8 @@ def main():
     command.add_argument("--shell")
     command.add_argument("--variants", nargs="+", required=True)
     command.add_argument("--seeds", nargs="+", required=True)
+    command.add_argument("--order", action="append", default=[], metavar="VARIANT=S,S,...",
+                         help="the seeds of one variant in its own order, its committed seed first")
     arguments = parser.parse_args()
     try:
         {"utilisation": utilisation, "timing": timing, "paths": paths, "seeds": seeds}[arguments.command](arguments)

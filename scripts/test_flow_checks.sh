@@ -120,6 +120,31 @@ else
     failures=$((failures + 1))
 fi
 
+# A variant's own seed order: with the seeds given as 1 3 2, an order that
+# commits seed 3 passes, and one that is not an order of the seeds fails.
+if python3 flow/report.py seeds $CASES/seeds_miss --shell $CASES/seeds_miss/shell/place/timing.json \
+       --variants tag --seeds 1 3 2 --order tag=3,1,2 > "$WORK/seeds-order.log" 2>&1 \
+   && head -3 "$WORK/seeds-order.log" | grep -q "seed 3    pass" \
+   && ! python3 flow/report.py seeds $CASES/seeds_miss --shell $CASES/seeds_miss/shell/place/timing.json \
+       --variants tag --seeds 1 3 2 --order tag=3,1 > "$WORK/seeds-order-bad.log" 2>&1 \
+   && grep -q "is not an order of the seeds" "$WORK/seeds-order-bad.log"; then
+    echo "PASS  seeds: a variant's own order commits its first seed, and a wrong order fails"
+else
+    cat "$WORK/seeds-order.log" "$WORK/seeds-order-bad.log"
+    echo "FAIL  seeds: a variant's own seed order"
+    failures=$((failures + 1))
+fi
+if make -n -f flow/flow.mk flow-seeds FLOW_SEEDS_tunnel="1 2 5 3" > "$WORK/order-make.log" 2>&1; then
+    echo "FAIL  flow: a variant order with a seed outside FLOW_SEEDS was accepted"
+    failures=$((failures + 1))
+elif grep -q "must order the seeds of FLOW_SEEDS" "$WORK/order-make.log"; then
+    echo "PASS  flow: a variant order with a seed outside FLOW_SEEDS stops make"
+else
+    cat "$WORK/order-make.log"
+    echo "FAIL  flow: unexpected message for a wrong variant order"
+    failures=$((failures + 1))
+fi
+
 # The seed summary with the reset races: seed 2 has a race over its bound and
 # seed 3 no race check, so neither passes beside the committed seed 1.
 if python3 flow/report.py seeds $CASES/seeds_reset --shell $CASES/seeds_reset/shell/place/timing.json \
