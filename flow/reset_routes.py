@@ -13,6 +13,7 @@
 import json
 import os
 import re
+import time
 import traceback
 
 CELLS = re.compile(
@@ -21,6 +22,17 @@ CELLS = re.compile(
     r"|u_counters\.(?:u_rx_down\.|u_tx_down\.|rx_read_capture|tx_read_capture|rx_down_q|tx_down_q)"
     r"|u_tx_fifo\.(?:u_core_at_tx\.|u_fifo_hold\.|u_core_hold\.|fifo_hold))")
 LOGIC_OUTPUTS = ("F", "OFX")
+# Only the reset, output and data pins are followed. A clock pin would bring
+# in a global net with tens of thousands of loads: in the release run of
+# 3c91061 this script walked core_clk load by load, building the net's wire
+# list again for each, until the time-out stopped a seed that had routed.
+PORTS = ("LSR", "Q", "DI", "M")
+# A net of more loads than this is not a reset race's net, and the script
+# stops rather than walk it.
+MOST_LOADS = 5000
+# The script gives up after this many seconds and writes an error, which the
+# check reports, so that it can never hold a routed run past its time-out.
+MOST_SECONDS = 300.0
 
 
 def items(sequence):
@@ -33,11 +45,16 @@ def items(sequence):
             return result
 
 
-def arc(net, user):
-    """Routed delay of one arc in ns, None when the net has no routing to read."""
-    if not items(net.wires):
-        return None
-    return round(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), 3)
+class TooLong(Exception):
+    pass
+
+
+START = time.monotonic()
+
+
+def in_time():
+    if time.monotonic() - START > MOST_SECONDS:
+        raise TooLong("reset_routes.py stopped after %.0f s" % MOST_SECONDS)
 
 
 def describe(net):
@@ -45,8 +62,14 @@ def describe(net):
     entry = {"driver": None, "users": []}
     if driver is not None and driver.cell is not None:
         entry["driver"] = [driver.cell.name, driver.port, driver.cell.type]
-    for user in items(net.users):
-        entry["users"].append([user.cell.name, user.port, user.cell.type, arc(net, user)])
+    users = items(net.users)
+    if len(users) > MOST_LOADS:
+        raise TooLong("net %s has %d loads, more than the %d of a reset race" % (net.name, len(users), MOST_LOADS))
+    routed = bool(next(iter(net.wires), None))
+    for user in users:
+        in_time()
+        delay = round(ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)), 3) if routed else None
+        entry["users"].append([user.cell.name, user.port, user.cell.type, delay])
     return entry
 
 
@@ -59,7 +82,8 @@ def collect():
         cells[name] = cell.type
         for entry in items(cell.ports):
             net = entry.second.net
-            if net is None or net.name in nets or net.name.startswith("$PACKER_"):
+            if entry.first not in PORTS or net is None or net.name in nets \
+                    or net.name.startswith("$PACKER_") or net.name.startswith("$glbnet$"):
                 continue
             nets[net.name] = net
     # one level of logic between a reset and its load
@@ -76,6 +100,8 @@ def collect():
 target = os.environ["RESET_ROUTES_OUT"]
 try:
     result = collect()
+except TooLong as error:
+    result = {"error": str(error)}
 except Exception:
     # A failure here must not stop a routed run, so it is written into the
     # file, where the check reports it.
