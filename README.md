@@ -150,7 +150,7 @@ the known issues follow the table.
 | Every document renders with no docutils warning | `make doc-check` (a malformed table is rejected) |
 | Update protocol model-checked before the SRAM controller was written | release 1.1 (runs/2026-12-24-release-1.1.md), the release run of aa80dde and release 1.0, `model`: 7,281,301 states (safety) and 1,147,616 (liveness), no error; six planted protocol faults each give a counterexample |
 | Reference model tested from the specification by an engineer other than its author | `make model-test`: 625 passed on 7f03f5e, among them the tests of tenants 0 to 127 on every frame path, tenant bytes 128 to 255 as NO_TENANT, TENANT_RANGE at every host procedure, re-basing equal to an eager fill, PORT_CONFIG writes during traffic and the rated table capacity at 128 tenants; two model faults that they found were fixed (a tenant of 128 or more reaching COMMIT through `reconcile`, a port's enable going back inside the window) |
-| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 3c91061 `make unit-mac` passes 116 and 17 checks with the counter read against a synchronizer reset 2, 20, 40, 56 and 80 ns late, each read after a read of the byte counter (the handshake of d58ba59 fails 2, at 80 ns), a core reset swept across the frame-ready crossing and a core reset reaching the transmit hold 0 to 80 ns late (12 core cycles) and 0 to 64 ns late (6 core cycles, the shortest of the device); on 851d80f with 80e26e4 merged tb/unit/mac/faults.sh caught 7 of 7, the start gate of the transmitter and the core side's wait for `fifo_hold` among them |
+| Unit benches of every unit pass at 128 tenants, and each unit's planted faults are caught | `make unit` on 7f03f5e, with the shaper cases of lazy re-basing, the longest stamp lag across an idle gap (sweep_lag, sweep_held), counters and cut-off map of tenants 64 to 127, a reset inside a counter update, and tenant bytes 0 to 255 through guard, parser and access check; tb/unit/*/faults.sh: crossbar 26 of 26, access check 11 of 11 (tag) and 10 of 11 (tunnel, the flood-key fault is of the tag variant), parser 10 of 10, editor 7 of 7 (runs/2026-12-23-port-setting.md), shaper 8 of 8 (runs/2026-12-23-shaper-128.md), SRAM 14 of 14, MAC 5 of 5; on 3c91061 `make unit-mac` passes 116 and 17 checks with the counter read against a synchronizer reset 2, 20, 40, 56 and 80 ns late, each read after a read of the byte counter (the handshake of d58ba59 fails 2, at 80 ns), a core reset swept across the frame-ready crossing and a core reset reaching the transmit hold 0 to 80 ns late (12 core cycles) and 0 to 64 ns late (6 core cycles, the shortest of the device); on f039189 tb/unit/mac/faults.sh catches 7 of 7, the start gate of the transmitter and the core side's wait for `fifo_hold` among them |
 | One port setting per frame: each frame judged and edited under the roles and enables that its port held at its START, copies already judged delivered under their own setting | specification 4.4.2, doc/interface.rst; unit cases in the parser, access check, crossbar and editor benches; top-level cases role_change and enable_change, both variants, each seen to fail on a planted fault (`setting_not_held.patch`, `enable_ignored.patch`) |
 | Growth to 128 tenants adds under a tenth to the shapers, counters and access checks | `make area` on 1677510 (runs/2026-12-23-growth-128.md): shaper, guard and counters 8.2% (tag) and 8.3% (tunnel), access check 0.8% and 1.0%; DP16KD 2 to 4 per shaper, 206 of 208 in all |
 | Changed units out of context at 125 MHz on two seeds | shaper at 128 tenants 152.67 and 147.62 MHz with the host dispatch over two cycles (54032a9, runs/2026-12-24-routing-trials.md), 157.95 and 152.35 MHz after the counter fix of 2a95b6b, 152.07 and 146.69 MHz before it (runs/2026-12-23-shaper-128.md); crossbar 132.15 and 133.94, parser 164.02 and 164.31, access check 178.64 and 173.97, editor 189.14 and 192.98 MHz (runs/2026-12-23-port-setting.md) |
