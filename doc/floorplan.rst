@@ -83,8 +83,11 @@ tenants) in runs/2026-12-23-release-1.0-tag.png.
 
 The device has 208 block RAM sites in four rows, at y 22, 46, 70 and 82,
 one inside each band of zones. The shell holds 30 of them, the MAC FIFOs
-and the SRAM controller's block RAMs, in every row (12 in row 46 in the
-shell of 16b0838). With 128 tenants the core uses the other 176 but two, 22 per port
+and the SRAM controller's block RAMs, in every row (13 in row 46 in the
+shell of 7e5f23f). Three belong to each MAC and lie in its region, and six
+to the SRAM controller in the bottom region, so the right half of the
+device keeps 86 free sites for the 88 block RAMs of ports 4 to 7 on every
+shell seed tried, and one group must cross the middle column. With 128 tenants the core uses the other 176 but two, 22 per port
 (crossbar ingress buffer 4, parser microcode 1, egress queue index 1, egress
 queue banks 12, shaper counters 2, shaper state 2). Left to the placer,
 the block RAMs of one buffer lay up to 90 columns apart, so each port's 22
@@ -109,9 +112,9 @@ the cheapest set of up to six that fits every row half, a move costing the
 square of its row distance in tiles and 3,000 more across the middle
 column, so short chains to the next row are preferred to one long move and
 a group crosses the middle only where its side has too few sites. For the
-shell of 16b0838 the ingress buffers of ports 4 and 5 move to row 70 right
-and row 22 left, and the queue indexes of ports 0, 1 and 3 to row 82 left
-and that of port 6 to row 46 right. Two sites stay free.
+shell of 7e5f23f the queue indexes of ports 1 and 3 move to row 22 left,
+the ingress buffer of port 4 to row 82 left, that of port 5 to row 70 right
+and the queue index of port 7 to row 82 right. Two sites stay free.
 ``tests/cases/flow/ram_plan_check.py`` checks the search on the shell sites
 of d4dea26 and on inputs that no set of moves can serve.
 
