@@ -53,37 +53,43 @@ READ_BOUND = 3 * HOST_PERIOD - 2 * STAGE - SKEW
 HOLD_BOUND = CORE_RESET_MIN + 2 * CORE_PERIOD - TX_PERIOD - 4 * STAGE - SKEW
 
 MAC = r"u_shell\.g_mac\[{n}\]\.u_mac\."
+# The three flip-flops of a reset_sync, and a named register alone: synthesis
+# names other cells after the nets a register drives
+# (tx_down_q_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_CE), which must not match.
+SYNC = r"%s\.(?:chain|rst_out)_TRELLIS_FF_Q(?:_\d+)?$"
 
 RACES = (
     {
         "name": "rx read",
         "bound": READ_BOUND,
-        "source": (r"u_counters\.rx_read_capture_", "LSR"),
-        "late": (r"u_counters\.u_rx_down\.", "LSR"),
+        "source": (r"u_counters\.rx_read_capture_TRELLIS_FF_Q$", "LSR"),
+        "late": (SYNC % r"u_counters\.u_rx_down", "LSR"),
         # every receive-domain register of the counters that the reset
         # clears: the capture enable, and the written bits and read index
         # that select the captured word
         "early": (r"u_counters\.(?!u_[rt]x_down\.)", "LSR", "loads"),
-        "after": [((r"u_counters\.u_rx_down\.rst_out_", "Q"), (r"u_counters\.rx_down_q_", ("DI", "M")))],
+        "after": [((r"u_counters\.u_rx_down\.rst_out_TRELLIS_FF_Q$", "Q"),
+                   (r"u_counters\.rx_down_q_TRELLIS_FF_Q$", ("DI", "M")))],
     },
     {
         "name": "tx read",
         "bound": READ_BOUND,
-        "source": (r"u_counters\.tx_read_capture_", "LSR"),
-        "late": (r"u_counters\.u_tx_down\.", "LSR"),
+        "source": (r"u_counters\.tx_read_capture_TRELLIS_FF_Q$", "LSR"),
+        "late": (SYNC % r"u_counters\.u_tx_down", "LSR"),
         "early": (r"u_counters\.(?!u_[rt]x_down\.)", "LSR", "loads"),
-        "after": [((r"u_counters\.u_tx_down\.rst_out_", "Q"), (r"u_counters\.tx_down_q_", ("DI", "M")))],
+        "after": [((r"u_counters\.u_tx_down\.rst_out_TRELLIS_FF_Q$", "Q"),
+                   (r"u_counters\.tx_down_q_TRELLIS_FF_Q$", ("DI", "M")))],
     },
     {
         "name": "tx hold",
         "bound": HOLD_BOUND,
-        "source": (r"core_rst_near_", "Q"),
-        "late": (r"u_tx_fifo\.u_core_at_tx\.", "LSR"),
-        "early": (r"u_tx_fifo\.u_core_hold\.", "LSR"),
+        "source": (r"core_rst_near_TRELLIS_FF_Q$", "Q"),
+        "late": (SYNC % r"u_tx_fifo\.u_core_at_tx", "LSR"),
+        "early": (SYNC % r"u_tx_fifo\.u_core_hold", "LSR"),
         "after": [
-            ((r"u_tx_fifo\.u_core_at_tx\.rst_out_", "Q"), (r"u_tx_fifo\.u_fifo_hold\.", ("LSR",))),
-            ((r"u_tx_fifo\.u_fifo_hold\.rst_out_", "Q"), (r"u_tx_fifo\.fifo_hold_", ("DI", "M"))),
-            ((r"u_tx_fifo\.fifo_hold_", "Q"), (r"u_tx_fifo\.u_core_hold\.", ("LSR",))),
+            ((r"u_tx_fifo\.u_core_at_tx\.rst_out_TRELLIS_FF_Q$", "Q"), (SYNC % r"u_tx_fifo\.u_fifo_hold", ("LSR",))),
+            ((r"u_tx_fifo\.u_fifo_hold\.rst_out_TRELLIS_FF_Q$", "Q"), (r"u_tx_fifo\.fifo_hold_TRELLIS_FF_Q$", ("DI", "M"))),
+            ((r"u_tx_fifo\.fifo_hold_TRELLIS_FF_Q$", "Q"), (SYNC % r"u_tx_fifo\.u_core_hold", ("LSR",))),
         ],
     },
 )
@@ -119,8 +125,11 @@ class Arcs:
                 raise CheckError("net %s: entry not understood" % name)
 
     def find(self, pattern, what):
+        """The flip-flops whose names match; a LUT named after the register
+        that it feeds is not one of them."""
         expression = re.compile(pattern)
-        found = sorted(cell for cell in self.cells if expression.match(cell))
+        found = sorted(cell for cell, kind in self.cells.items()
+                       if kind == "TRELLIS_FF" and expression.match(cell))
         if not found:
             raise CheckError("no cell %s" % what)
         return found

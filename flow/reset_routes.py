@@ -22,7 +22,8 @@ CELLS = re.compile(
     r"|u_counters\.(?:u_rx_down\.|u_tx_down\.|rx_read_capture|tx_read_capture|rx_down_q|tx_down_q)"
     r"|u_tx_fifo\.(?:u_core_at_tx\.|u_fifo_hold\.|u_core_hold\.|fifo_hold))")
 LOGIC_OUTPUTS = ("F", "OFX")
-# Only the reset, output and data pins are followed. A clock pin would bring
+# Only the reset, output and data pins are followed, and no net of a global
+# buffer (a clock, or host_rst behind its DCCA). A clock pin would bring
 # in a global net with tens of thousands of loads: in the release run of
 # 3c91061 this script walked core_clk load by load, building the net's wire
 # list again for each, until the time-out stopped a seed that had routed.
@@ -83,7 +84,9 @@ def collect():
         for entry in items(cell.ports):
             net = entry.second.net
             if entry.first not in PORTS or net is None or net.name in nets \
-                    or net.name.startswith("$PACKER_") or net.name.startswith("$glbnet$"):
+                    or net.name.startswith("$PACKER_") or net.name.startswith("$glbnet$") \
+                    or (net.driver is not None and net.driver.cell is not None
+                        and net.driver.cell.type == "DCCA"):
                 continue
             nets[net.name] = net
     # one level of logic between a reset and its load

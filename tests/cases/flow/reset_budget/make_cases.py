@@ -45,7 +45,14 @@ def mac(n):
             [(d, "LSR", "TRELLIS_FF", 2.1 + 0.1 * k) for k, d in enumerate(down)]
             + [(cap, "LSR", "TRELLIS_FF", 1.4), (written, "LSR", "TRELLIS_FF", 1.2),
                (framing, "LSR", "TRELLIS_FF", 0.2)])
-        net("u_counters.%s_down" % side, (down[2], "Q", "TRELLIS_FF"), [(copy_q, "DI", "TRELLIS_FF", 0.6)])
+        # cells that synthesis names after the copy's nets, which the check
+        # must not take for the copy
+        decoy_lut = lut(c + "%s_down_q_LUT4_B" % side)
+        decoy_ff = ff(c + "%s_down_q_LUT4_B_Z_LUT4_D_Z_TRELLIS_FF_CE" % side)
+        net("u_counters.%s_down" % side, (down[2], "Q", "TRELLIS_FF"),
+            [(copy_q, "DI", "TRELLIS_FF", 0.6), (decoy_lut, "B", "TRELLIS_COMB", 0.9)])
+        net("u_counters.%s_down_decoy" % side, (decoy_lut, "F", "TRELLIS_COMB"),
+            [(decoy_ff, "CE", "TRELLIS_FF", 0.3)])
     near = ff(p + "core_rst_near_TRELLIS_FF_Q")
     at_tx = [ff(f + "u_core_at_tx.chain_TRELLIS_FF_Q"), ff(f + "u_core_at_tx.chain_TRELLIS_FF_Q_1"),
              ff(f + "u_core_at_tx.rst_out_TRELLIS_FF_Q")]
