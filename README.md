@@ -78,7 +78,8 @@ every seed placed, and the four-hour time-out stopped all eight (known issue
 1). Tunnel seed 1 had routed completely and met every clock in nextpnr's
 report (`core_clk` 101.41 MHz), but the new post-route script of the reset
 races then ran on the clock nets until the time-out, so it kept no result;
-ac3223f mends that script. Tag seeds 4 and 3 were stopped with 12,371 and
+ac3223f and f283b0d mend that script, which now takes 1.1 s on a full
+routed netlist. Tag seeds 4 and 3 were stopped with 12,371 and
 12,645 arcs left. Release 1.4's committed tag seed, run beside it on the
 same machine, finished in 173 minutes with its recorded figures, so this
 shell is slower to route than that one, not the machine.
@@ -171,7 +172,7 @@ the known issues follow the table.
 | No unknown control output after reset in a four-state Icarus run | release 1.1 and release 1.0, `tb-icarus-x`: both variants passed |
 | Smoke test passes on the synthesized netlist of both variants | release 1.1 (128 tenants) and release 1.0, `tb-netlist`: 2 passed, 0 failed, 148 and 196 checker items as in the RTL smoke runs; the 16 receive-delay settings per variant that the netlist cannot name are reported unchecked; the bench and wrapper in runs/2026-12-22-netlist-smoke.md |
 | Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of 7e5f23f: 1,606 (tag) and 1,632 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
-| The MAC reset races held on every routed layout: each receive and transmit reset to its host synchronizer within 56.00 ns of its earliest counter register, `core_rst_near` to the transmit hold within 67.33 ns | `flow/reset_budget.py` on the arcs that `flow/reset_routes.py` writes after routing, read by `flow-seeds` (doc/clocks_resets.rst section 3.8); the shell placement of 7e5f23f: 24 races, largest lateness 4.47 and 6.46 ns; eight bad arcs files and a seed summary fail in `scripts/test_flow_checks.sh`. Not yet run on a routed variant: the one seed that routed in the release run of 3c91061 was stopped inside the script before ac3223f mended it (known issue 1) |
+| The MAC reset races held on every routed layout: each receive and transmit reset to its host synchronizer within 56.00 ns of its earliest counter register, `core_rst_near` to the transmit hold within 67.33 ns | `flow/reset_budget.py` on the arcs that `flow/reset_routes.py` writes after routing, read by `flow-seeds` (doc/clocks_resets.rst section 3.8); the shell placement of 7e5f23f: 24 races, largest lateness 4.47 and 6.46 ns; eight bad arcs files and a seed summary fail in `scripts/test_flow_checks.sh`. by hand with nextpnr on the reloaded routed netlist of release 1.4's committed tag seed (f283b0d): the 16 counter-read races pass, largest lateness 4.61 ns, and the transmit-hold race stops with an error, because that shell's core-side hold lacks the mend of d151a7f. Not yet run inside a variant run: the one seed that routed in the release run of 3c91061 was stopped inside the script before ac3223f and f283b0d mended it (known issue 1) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
 | `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of c0b2095 with an empty HOME: every check ran and passed in 8 minutes 16 seconds beside three place-and-route runs; `.ci/run` in a clean clone of f23b570 with an empty HOME: every check ran and passed in 13 minutes 43 seconds beside the eight seed runs of the release run of 3c91061 (the clone of ce22bb8 before it failed only where the MAC bench's 60-second limit stopped it, now 300 seconds); `.ci/run` in a clean clone of 8ff9d37 with an empty HOME: every check ran and passed in 7 minutes 20 seconds with no other run beside it; `.ci/run` in a clean clone of 8550e14 with an empty HOME: every check ran and passed in 13 minutes 53 seconds beside the start of the release run of the same commit (synthesis and full-length simulations); `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
@@ -194,8 +195,9 @@ Each item is open, with its reason. Figures name the run that made them.
    nextpnr's report (`core_clk` 101.41 MHz, 56 crossing pairs within bound
    and 44 interface rows positive on its log and delays), but it kept no
    result, because the new post-route script `flow/reset_routes.py` walked
-   the clock nets load by load until the time-out (mended in ac3223f, not
-   yet run on a full routed design). Tag seeds 4 and 3 were stopped with
+   the clock nets load by load until the time-out (mended in ac3223f and
+   f283b0d, and run by hand on a reloaded full routed netlist in 1.1 s, but
+   not yet inside a variant run). Tag seeds 4 and 3 were stopped with
    12,371 and 12,645 arcs left, the others with 31,949 to 112,603. The
    committed tag seed of release 1.4 (fd1387d), run beside it on the same
    machine, finished in 173.0 minutes with its recorded figures; at equal

@@ -55,7 +55,14 @@ read the net's whole wire list again; `core_clk` has tens of thousands of
 loads in the full design. The time-out stopped it there, so the seed wrote no
 report, routed netlist or configuration, its reset races were not checked,
 its hold figures are not known, and its stage record says "stopped by the
-time-out in routing". ac3223f mends the script (below).
+time-out in routing". ac3223f and f283b0d mend the script: it now takes
+only reset, output and data pins, leaves out global nets, reads each net's
+routing once and stops itself after 300 s. Run by hand with `nextpnr-ecp5
+--run` on the reloaded routed netlist of release 1.4's committed tag seed
+(115,981 cells), it wrote 849 nets in 1.1 s. That reload lacks the global
+routes that `route_globals.py` adds, so the script of 3c91061 also
+finished there (19.2 s, 7,046 nets), and the hang itself was not shown
+again.
 
 `flow-seeds` failed: no seed of either variant has a timing summary.
 `flow-compare-seeds` compared the placement dumps of all four seeds and
@@ -110,6 +117,9 @@ packed and `flow-compare` and `flow-io-budget` had nothing to check. The
 pictures (runs/2026-12-26-release-1.6-tag.png and -tunnel.png) show the
 placements of tag seed 4 and tunnel seed 1 before routing, drawn by
 `scripts/placement_png.py` from their dumps outside the flow's stage. The
-reset races of a full routed design were checked on no run: the mended
-script was run on the shell placement of seed 1 only, where it wrote 647
-nets in place of 1,714 and gave the same 24 figures.
+reset races of a full routed design were checked inside no run: the
+mended script gave the same 24 figures as before on the shell placement of
+seed 1 (647 nets in place of 1,714), and on the reloaded layout of release
+1.4 the 16 counter-read races passed (largest lateness 4.61 ns) while the
+transmit-hold race stopped with an error, because that shell's core-side
+hold does not take `fifo_hold`.
