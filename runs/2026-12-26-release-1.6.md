@@ -100,6 +100,29 @@ zone of port 4 carried 11,849 on this shell against 9,499, and that of port
 7 8,914 against 10,217; by unit, the editors 2,571 against 1,491 and the
 access checks 5,601 against 4,898.
 
+## Trials stopped early
+
+From about 02:30, when the release's seeds could no longer be helped by the
+cores they shared, tag seed 4 was placed and routed three more times on
+copies of the release build: on shell seeds 3 and 10 (two block RAM
+crossings each, the shortest moves of the twelve, shell placed again from
+the same netlist) and on shell seed 1 with the block RAM moves priced by
+distance (block RAMs moved times rows moved, ten rows for a crossing, which
+moves the queue indexes of ports 4 and 7 to row 82 left instead of the
+ingress buffer of port 4). They were stopped at 03:58 so that the record
+could land, long before they could finish. Arcs left at equal router1
+iterations:
+
+| Iterations | Shell seed 1 (release) | Release 1.4 shell | Shell seed 3 | Shell seed 10 | Seed 1, moves by distance |
+|---|---|---|---|---|---|
+| 100,000 | 248.9k | 253.0k | 256.6k | 250.9k | 252.5k |
+| 200,000 | 201.1k | 202.7k | 216.8k | 206.1k | 210.6k |
+| 300,000 | 166.5k | 164.6k | not reached | 174.9k | 179.1k |
+
+None was ahead of the release's own placement where the runs stopped; the
+two shells differed only after 400,000 iterations, so the trials decide
+nothing.
+
 ## Simulations and model
 
 | Target | Result |
