@@ -120,7 +120,8 @@ iterations:
 | 300,000 | 166.5k | 164.6k | not reached | 174.9k | 179.1k |
 
 None was ahead of the release's own placement where the runs stopped; the
-two shells differed only after 400,000 iterations, so the trials decide
+shell of the release and that of release 1.4 differed only after 400,000
+iterations, so the trials decide
 nothing.
 
 ## Simulations and model
