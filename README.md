@@ -81,8 +81,9 @@ races then ran on the clock nets until the time-out, so it kept no result;
 ac3223f and f283b0d mend that script, which now takes 1.1 s on a full
 routed netlist. Tag seeds 4 and 3 were stopped with 12,371 and
 12,645 arcs left. Release 1.4's committed tag seed, run beside it on the
-same machine, finished in 173 minutes with its recorded figures, so this
-shell is slower to route than that one, not the machine.
+same machine, finished in 173 minutes with its recorded figures, so the
+time-outs come from the new shell's layout, which routes slower than that
+of d4dea26, and not from the machine.
 
 The shell of 16b0838 before it was not closed: in the release run of
 8550e14 (runs/2026-12-26-release-1.5.md) every seed of both variants placed
