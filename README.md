@@ -175,7 +175,7 @@ the known issues follow the table.
 | Every clock crossing listed and checked in the netlist, every reset output and every register cleared asynchronously followed to its readers in its own clock, and every reader held only through a clocked copy of a hold checked against the registers that the hold clears at once | `make cdc` on the RTL of 7e5f23f: 1,606 (tag) and 1,632 (tunnel) crossings, 0 errors, no known miss, 33 cases passed (a bad input of each rule rejected); the third rule reports 48 readers per variant on c17685f, `frame_ready` of every TX FIFO among them, and the old check passed that RTL (doc/clocks_resets.rst section 3.7); the checks' limits are known issue 13 |
 | The MAC reset races held on every routed layout: each receive and transmit reset to its host synchronizer within 56.00 ns of its earliest counter register, `core_rst_near` to the transmit hold within 67.33 ns | `flow/reset_budget.py` on the arcs that `flow/reset_routes.py` writes after routing, read by `flow-seeds` (doc/clocks_resets.rst section 3.8); the shell placement of 7e5f23f: 24 races, largest lateness 4.47 and 6.46 ns; eight bad arcs files and a seed summary fail in `scripts/test_flow_checks.sh`. by hand with nextpnr on the reloaded routed netlist of release 1.4's committed tag seed (f283b0d): the 16 counter-read races pass, largest lateness 4.61 ns, and the transmit-hold race stops with an error, because that shell's core-side hold lacks the mend of d151a7f. Not yet run inside a variant run: the one seed that routed in the release run of 3c91061 was stopped inside the script before ac3223f and f283b0d mended it (known issue 1) |
 | Planted faults in copies of the design and constraints, each caught | `make faults` in the clean-clone CI run of 7f03f5e: 12 passed, 0 failed (rows F005 to F012 drawn by the script in the changed shaper, access check, editor and crossbar code). The unit benches now stop at their first failing case under the fault check, and `.ci/run` of 0e05894 and of 01d60d7 caught all 12 rows again, F002 on its line rewritten by the two-cycle host dispatch (runs/2026-12-24-ci-time.md, runs/2026-12-24-routing-trials.md) |
-| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of c0b2095 with an empty HOME: every check ran and passed in 8 minutes 16 seconds beside three place-and-route runs; `.ci/run` in a clean clone of f23b570 with an empty HOME: every check ran and passed in 13 minutes 43 seconds beside the eight seed runs of the release run of 3c91061 (the clone of ce22bb8 before it failed only where the MAC bench's 60-second limit stopped it, now 300 seconds); `.ci/run` in a clean clone of 8ff9d37 with an empty HOME: every check ran and passed in 7 minutes 20 seconds with no other run beside it; `.ci/run` in a clean clone of 8550e14 with an empty HOME: every check ran and passed in 13 minutes 53 seconds beside the start of the release run of the same commit (synthesis and full-length simulations); `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
+| `make ci` passes in a clean clone with an empty HOME, within twenty minutes | `.ci/run` in a clean clone of 80aad5c with an empty HOME: every check ran and passed in 8 minutes 59 seconds with no other run beside it; `.ci/run` in a clean clone of c0b2095 with an empty HOME: every check ran and passed in 8 minutes 16 seconds beside three place-and-route runs; `.ci/run` in a clean clone of f23b570 with an empty HOME: every check ran and passed in 13 minutes 43 seconds beside the eight seed runs of the release run of 3c91061 (the clone of ce22bb8 before it failed only where the MAC bench's 60-second limit stopped it, now 300 seconds); `.ci/run` in a clean clone of 8ff9d37 with an empty HOME: every check ran and passed in 7 minutes 20 seconds with no other run beside it; `.ci/run` in a clean clone of 8550e14 with an empty HOME: every check ran and passed in 13 minutes 53 seconds beside the start of the release run of the same commit (synthesis and full-length simulations); `.ci/run` in a clean clone of dfe4ff8 with an empty HOME: every check ran and passed in 10 minutes 28 seconds beside the eight seed runs and the full-length simulations of the release run of 52f2662; in a clean clone of 5375ae9: every check ran and passed in 7 minutes 14 seconds on the 15 cores of this machine with no other run beside it; 10 minutes 52 seconds for 9169995 beside the start of the release 1.1 run (runs/2026-12-24-release-1.1.md); in a clean clone of 01d60d7: every check ran and passed in 7 minutes 57 seconds on the 15 cores of this machine beside two place-and-route runs, and 8 minutes 20 seconds for 9781b6a beside three; 16 minutes 40 seconds for 0e05894 on 8 of the cores beside nine or ten (runs/2026-12-24-ci-time.md, known issue 19) |
 | Crossbar out of context at 125 MHz | runs/ooc-xbar.md run 22: 129.60 and 131.96 MHz |
 | Core floorplan: each port's guard, parser, access check, shaper and editor in a zone beside its side of the device, checked before placement | doc/floorplan.rst, `flow/core_floorplan.py` (FLOW_FLOORPLAN=ports, the default), runs/2026-12-22-core-floorplan.md; placements of release 1.1 runs/2026-12-24-release-1.1-tag.png and -tunnel.png, release 1.0 runs/2026-12-23-release-1.0-tag.png and -tunnel.png; the zones of ports 7 and 4 widened and the zone limit lowered to 65% after placement stalls (runs/2026-12-23-closure-rounds.md); every core block RAM bound to its port's row before placement (`FLOW_RAMS=rows`, doc/floorplan.rst section 2.1, port 4 of the tag variant with its shaper next to its parser, checked on five bad inputs by `tests/cases/flow/ram_plan_check.py`) |
 | Core paths cut to six LUT levels or fewer after mapping, each unit mapped on its own | runs/2026-12-23-closure-rounds.md: endpoint depth histogram of the tunnel core, no endpoint above six levels (1,169 at six) against up to nine when the core was mapped as one module; every register that replaced logic compared with that logic in every cycle by its unit bench, each check seen to fail on a bad version |
